@@ -1,0 +1,440 @@
+Beamspace combiner specification
+================================
+
+The beamspace combiner takes the uplink samples of a millimetre-wave radio
+unit and turns them into compressed beams for the fronthaul framer. The radio
+has 16 analog subarrays per polarization and four 400 MHz carriers at 120 kHz
+subcarrier spacing. Eight identical partitions (``beam_partition``) do the
+signal processing, one for each carrier c and polarization p. The top level
+(``beamspace_combiner``) holds the AXI4-Lite control interface, symbol timing,
+the input pipeline and one 256-bit output stream per carrier. The design is
+built on ASAP7 and runs at 1.06 GHz (943 ps).
+
+Stream number s = 2c + p names the top's sample ports, and partition instance
+``u_part_c{c}_p{p}`` serves stream s. Ports and registers are listed in the
+interface document (Beamspace combiner interface).
+
+Levels
+------
+
+========= ===================== ====== ==========================================
+level     module                copies planned cells
+========= ===================== ====== ==========================================
+partition ``beam_partition``    8      26,000 each
+top       ``beamspace_combiner`` 1     14,000 of its own
+========= ===================== ====== ==========================================
+
+The partition is hardened once and placed eight times. Its only parameter is
+the beam lane count ``BEAMS`` (L in this document), fixed in
+``beam_partition_pkg`` and never overridden at instantiation. L is the number of
+beams that one partition forms, with one crossbar lane for each. It may lie
+between 6 and 10 at the same subcarrier rate. We chose L = 8 after the first
+synthesis, as recorded in the run record of that synthesis.
+
+Sample format and framing
+-------------------------
+
+A subcarrier arrives at a partition as two 192-bit beats. Beat 0 holds
+subarrays 0 to 7 and beat 1 holds subarrays 8 to 15. Subarray n of a beat
+occupies bits 24k+23 to 24k, with k = n mod 8, as a 12-bit two's complement I
+value in bits 24k+11 to 24k and a 12-bit Q value in bits 24k+23 to 24k+12.
+
+A symbol carries 264 PRBs of 12 subcarriers, 3,168 subcarriers in all, in
+subcarrier order. ``in_first`` is asserted with beat 0 of subcarrier 0. The
+partition accepts a beat in every cycle with ``in_valid`` asserted and never
+stalls the radio. Gaps between beats are allowed anywhere.
+
+``sample_input`` checks the framing. A beat with ``in_first`` always starts a
+new symbol as beat 0 of subcarrier 0. A framing error is counted once in
+``status_frame_errors`` for each of these events:
+
+* ``in_first`` arrives while the previous symbol is incomplete (a subcarrier
+  count other than 0 or 3,168, or after beat 0 of a subcarrier). The section
+  that was being collected is abandoned and never written out.
+* A beat without ``in_first`` arrives after a complete symbol, or after reset
+  before any ``in_first``. It and every following beat up to the next
+  ``in_first`` are discarded, and the whole run of discarded beats counts as
+  one error.
+
+Sections already complete are not affected by a framing error.
+
+Sections
+--------
+
+A symbol is cut into 17 sections. Sections 0 to 14 hold 16 PRBs each. The last
+24 PRBs form sections 15 and 16, 12 and 12 PRBs for L up to 9, or 13 and 11 at
+L = 10. The cut follows from the buffer's read time. Reading out a section of
+P PRBs takes L * ceil(28P / 16) cycles with the output ready, while a section
+of P PRBs arrives in 24P cycles at full rate. With this cut every section
+arrives no faster than the one before it can leave:
+
+===== ============= ======================== ===============================
+L     section PRBs  read time of predecessor spare cycles at full rate
+===== ============= ======================== ===============================
+8     16 after 16   224                      160
+8     12 after 16   224                      64
+8     12 after 12   168                      120
+10    13 after 16   280                      32
+10    11 after 13   230                      34
+===== ============= ======================== ===============================
+
+A single short section of 8 PRBs, as in a cut of 16 x 16 + 8, would arrive in
+192 cycles while its 16-PRB predecessor still needs 224 to leave, which breaks
+both the latency bound and the buffer.
+
+The 160 spare cycles at L = 8 are what the framer may hold ``out_ready`` low
+during a 16-PRB section without losing data.
+
+Spatial DFT
+-----------
+
+``spatial_dft`` computes a 16-point DFT across the subarrays of each
+subcarrier, one subcarrier every two cycles. With x[n] = xr[n] + j xi[n] the
+subarray samples and W = exp(-j 2 pi / 16), the DFT is split as 4 x 4 with
+n = 4 n1 + n2 and k = k1 + 4 k2. All arithmetic is exact two's complement
+unless a rounding step is named.
+
+1. First stage. A[n2][k1] = sum over n1 of x[4 n1 + n2] (-j)^(n1 k1). The sums
+   are exact and fit 15-bit signed values.
+2. Twiddles. For m = n2 k1 (one of 0, 1, 2, 3, 4, 6, 9), C = round(cos(2 pi m /
+   16) * 2^14) and S = round(sin(2 pi m / 16) * 2^14), rounded half away from
+   zero. The products are PR = Ar C + Ai S and PI = Ai C - Ar S, exact. Then
+   Br = (PR + 2^11) >> 12 and Bi = (PI + 2^11) >> 12, with an arithmetic
+   shift. B keeps two fraction bits and fits 17-bit signed values. For m = 0
+   and m = 4 this is an exact multiplication by 4 and by -4j.
+3. Second stage. X[k1 + 4 k2] = sum over n2 of B[n2][k1] (-j)^(n2 k2), exact,
+   in 19-bit signed values with two fraction bits.
+4. Scaling by one half. Y[k] = (X[k] + 4) >> 3 for the I and the Q part, which
+   is X / 2 in integer units, rounded half up.
+
+The coefficients used are:
+
+===== ======= =======
+m     C       S
+===== ======= =======
+0     16384   0
+1     15137   6270
+2     11585   11585
+3     6270    15137
+4     0       16384
+6     -11585  11585
+9     -15137  -6270
+===== ======= =======
+
+Without the scaling a bin would overflow 16 bits: bin 1 reaches about 41,000
+for inputs at full scale. After it every Y[k] lies within about +-20,700 and
+fits a 16-bit signed value with room to spare, so no saturation is needed.
+A bin is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16.
+
+Steering and alias tables
+-------------------------
+
+Each partition holds two steering banks, A and B, each a 256 x 64 SRAM. A
+steering entry is the 4-bit bin index that beam b uses in PRB r. Entry
+e = r L + b lies in word e div 16, bits 4(e mod 16)+3 to 4(e mod 16). At L = 8
+one word holds two PRBs. A symbol uses words 0 to ceil(264 L / 16) - 1 (132 at
+L = 8, 165 at L = 10). The rest of the bank is not read.
+
+The alias table is one 128 x 64 SRAM. Its address is the steering state
+(7 bits), which the top gives for each symbol. Bits 4n+3 to 4n of a word
+describe bin n:
+
+====== ==========================================================
+bits   meaning
+====== ==========================================================
+4n+1:0 quarter-turn phase q: the bin is multiplied by j^q
+4n+2   valid: when 0 the beam is zero
+4n+3   spare, ignored
+====== ==========================================================
+
+One bank is current and the other can be loaded over AXI. Each partition keeps
+its own ownership. A steering bank accepts a table access (read or write) only
+while it is neither the current bank nor the armed bank of that partition.
+Other steering accesses are refused with an error and change nothing. The alias
+table accepts accesses at any time.
+
+Configuration and symbol timing
+-------------------------------
+
+On each symbol strobe the top sends every partition a configuration:
+steering bank, steering state and symbol number (``cfg_strobe``,
+``cfg_bank``, ``cfg_state``, ``cfg_symbol``). The bank and state come from the
+partition's ``NEXT_CFG`` register, and the symbol number is the top's 7-bit
+symbol counter, which then advances by one.
+
+A partition holds one armed configuration. It applies it at the next first
+beat (``in_first``), or at the next strobe if no first beat came in between,
+and pulses ``cfg_applied`` when it does. The rules for one cycle are applied in
+this order:
+
+1. A first beat with a configuration armed before this cycle applies it.
+2. A strobe applies a configuration that is still armed from an earlier strobe
+   (no first beat came), then arms its own.
+3. A first beat that finds nothing armed keeps the current bank and state and
+   advances the symbol number by one.
+
+Applying a configuration makes its bank current, clears the armed one, sets the
+symbol number and reads the alias word of its steering state once into a
+register. The per-PRB path reads only the current steering bank.
+
+A carrier with no input still follows the strobes, so its banks swap and its
+ownership stays correct while the other carriers run.
+
+After a core reset the current bank is A, the steering state 0, the symbol
+number 0, nothing is armed and the alias word register is zero, so every beam
+is zero until the first configuration is applied.
+
+Selector and crossbar
+---------------------
+
+``beam_select`` reads the steering entries of the next PRB from the current
+bank, one or two words, while the DFT still works on the PRB before. It
+registers the L bin indices and the alias fields of the chosen bins and
+replicates the selects for the crossbar lanes.
+
+``beam_crossbar`` forms lane b from the bin that beam b selects, for each
+subcarrier:
+
+* If the alias valid bit of that bin is 0, the lane carries 0.
+* Otherwise the bin is multiplied by j^q: q = 0 keeps (I, Q), q = 1 gives
+  (-Q, I), q = 2 gives (-I, -Q) and q = 3 gives (Q, -I).
+
+A negated value saturates, so -(-32768) becomes 32767. The DFT range makes this
+case unreachable from real samples, but the rule holds for every input. A lane
+sample is 32 bits with I in bits 15 to 0.
+
+Beam buffer
+-----------
+
+``beam_buffer`` is a ping-pong store of two halves, each of four 256 x 64
+banks (``sram_256x64``). It is written in subcarrier order and read in beam
+order. A word holds two consecutive subcarriers of one beam, the even one in
+bits 31 to 0. Pair q of a section (subcarriers 2q and 2q + 1) of beam b goes
+to bank (q + b) mod 4 of the write half, at address 24 b + q div 4. A 16-PRB
+section therefore uses 24 L words of each bank, 240 of 256 at L = 10. Every
+four cycles at full rate the L words of one pair are written, at most
+ceil(L / 4) into each bank, and no bank is read while it is written.
+
+A read cycle fetches all four banks of the read half at one address, which is
+eight subcarriers of one beam. The bank mux selects the half and undoes the
+rotation by b mod 4 inside the SRAM read cycle, with no stage of its own.
+
+Each half is free, being written, full or being read. When the first pair of a
+section is due to be written, its half is chosen as the one that did not take
+the last kept section. If that half is full or being read, the whole section is
+dropped: it is never written, ``status_drops`` counts it once, and the next
+section tries the same half again. Otherwise the section is written, and its
+half becomes full when its last pair is written. The reader takes a full half
+whenever it is idle, so sections leave in order and the output never carries a
+partial section. A section abandoned by a framing error leaves its half free.
+
+Block-floating-point compressor
+-------------------------------
+
+``bfp_compressor`` turns each PRB of each beam into one block: 24 values
+(subcarriers 0 to 11 of the PRB, I then Q), a 4-bit exponent e and 24 9-bit
+two's complement mantissas. The exponent is the smallest e >= 0 for which every
+mantissa m = RNE(v / 2^e) lies in -256 to 255, where RNE rounds to nearest with
+ties to even (Arithmetic for Computer, chapter 3 notes, Floating Point
+Numbers). It is found from the largest magnitude and raised by one when
+rounding would carry a mantissa past 255 (for example v = 511 at e = 1 gives
+255.5, which rounds to 256, so e becomes 2). Since values are 16-bit, e never
+exceeds 8.
+
+A block is packed into 28 bytes (224 bits), least significant bit first:
+
+========== ===========================================
+bits       field
+========== ===========================================
+3:0        exponent e
+12+9k:4+9k mantissa k, k = 0..23 (k = 2i + 1 is Q of subcarrier i)
+223:220    zero
+========== ===========================================
+
+The blocks of one beam within one section form a byte string in PRB order.
+Byte i goes to beat i div 16, bits 8(i mod 16)+7 to 8(i mod 16). The last beat
+of a beam's section is padded with zero bytes, so a beam of a P-PRB section
+takes ceil(28P / 16) beats: 28 for 16 PRBs, 21 for 12, 23 for 13 and 20 for 11.
+At L = 8 a 16-PRB section is 224 beats.
+
+Output stream
+-------------
+
+``stream_output`` drives a 128-bit valid/ready stream. A beat moves in a cycle
+with ``out_valid`` and ``out_ready`` both asserted, and the data, last and
+user fields hold while ``out_valid`` is asserted and ``out_ready`` is low.
+Beams leave in order 0 to L - 1 within a section. ``out_last`` marks the last
+beat of each beam's section. ``out_user`` carries:
+
+======= =============================
+bits    field
+======= =============================
+15:9    symbol number
+8:4     section number (0 to 16)
+3:0     beam number (0 to L - 1)
+======= =============================
+
+Latency
+-------
+
+A section's latency is counted at the partition's ports, from the cycle of its
+last input beat (beat 1 of its last subcarrier) to the cycle of its first output
+beat, with the output ready. It must not exceed 36 cycles, and the testbench
+prints the largest value over a sustained workload as ``section_latency_cycles``.
+
+============ ================= ====== =====================================
+unit         module            cycles what the stages do
+============ ================= ====== =====================================
+input        ``sample_input``  2      port register, subcarrier assembly
+DFT          ``spatial_dft``   9      first stage, twiddle products,
+                                      second stage, scaling
+crossbar     ``beam_crossbar`` 2      16:1 select, rotation
+buffer       ``beam_buffer``   4      pair assembly, write, read with mux
+compressor   ``bfp_compressor`` 7     magnitudes, exponent, rounding, pack
+output       ``stream_output`` 2      beat register, port register
+total                          26     bound 36
+============ ================= ====== =====================================
+
+The selector works ahead of the data and adds no cycles. The measured figure of
+each run stands in the run records.
+
+Feedthroughs
+------------
+
+In each row of the top the west partition passes its neighbour's samples and
+the east partition relays its neighbour's output stream. ``sample_pass``
+carries ``pass_in_*`` to ``pass_out_*`` through two registers, one near each
+edge. ``stream_relay`` carries ``relay_in_*`` to ``relay_out_*`` through two
+full-rate register slices, one near each edge, so that ready is registered too.
+In each copy the unused pair is tied off. Every other partition port also goes
+straight to or from a flop near its pin, so each path between levels runs from
+one flop to one flop across a channel.
+
+Top level
+---------
+
+``input_pipeline`` registers the eight sample streams at the west edge and
+drives each west partition's ``in_*`` (polarization 0) and ``pass_in_*``
+(polarization 1). The east partition gets its samples two cycles later through
+the pass path. The west partition's output reaches the join through the relay,
+also two cycles, so the halves arrive at the join nearly aligned.
+
+``stream_join`` joins a carrier's two 128-bit streams side by side into its
+256-bit ``fh{c}`` stream, polarization 0 in bits 127 to 0. It moves a beat only
+when both halves are valid and carry the same user field. Skew between the two
+inputs or a framer stall can make the two partitions drop different sections.
+The join then sees different keys, where a key is (symbol, section, beam) and
+symbols compare modulo 128 (a symbol is older when the difference is 64 or
+more). It discards beats of the older half until the keys match, which
+realigns within one section. Each run of discarded beats counts once in the
+carrier's ``JOIN_DISCARDS`` register. ``fh{c}_user`` and ``fh{c}_last`` are
+those of the joined halves.
+
+``symbol_timing`` detects a strobe as a rising edge of ``sym_strobe`` (a
+cycle with 1 after a cycle with 0) and sends the configuration of every
+partition in the next cycle.
+
+``control_registers`` holds the AXI4-Lite slave and the registers on the
+control clock, and passes table accesses to the partitions through their table
+ports. The register and table map is in the interface document.
+
+Clocks
+------
+
+========== ===================================== ======== ========================
+clock      source                                period   sinks
+========== ===================================== ======== ========================
+clk_core   port ``clk_core``, southwest corner   943 ps   partitions, input
+                                                          pipeline, joins, symbol
+                                                          timing, transfer logic
+clk_ctrl   clk_core divided by two in            1,887 ps AXI slave and registers
+           ``clock_control``
+========== ===================================== ======== ========================
+
+The two clocks are synchronous, and paths between them are timed as ordinary
+paths. Nothing is asynchronous. The divider is a toggle register behind the
+``clock_mux`` wrapper, which selects ``clk_core`` itself in scan shift
+(``test_mode`` = 1). The divider never stops. A one-cycle pulse, made when
+``rst_n`` is first sampled low, sets it to a known phase, and it otherwise runs
+free. The re-phase can stretch one low phase of ``clk_ctrl`` by one core
+cycle, never shorten it.
+
+``ctrl_phase`` is a ``clk_core`` output that is 1 during each core cycle that
+starts with a rising edge of ``clk_ctrl``. An AXI master on the core clock
+launches on those edges. Its output delay is 425 ps, like the fronthaul.
+
+Control-to-core transfers are turned into one-cycle pulses in the core domain,
+made with the divider's phase, so that each control-cycle request is seen
+exactly once. Core results are held for at least one whole control cycle. The
+partitions see only core-clock signals.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the control domain. Both
+are active low, synchronous and registered at each level's boundary. The
+tables keep their contents through either reset.
+
+=============== ============ ================================================
+reset           minimum      what it clears
+=============== ============ ================================================
+``rst_n``       8 core       partitions (pipelines, buffer states, counters,
+                cycles       configuration), input pipeline, joins, symbol
+                             timing, the core side of table transfers
+``axi_aresetn`` 4 control    AXI slave, control registers (``NEXT_CFG`` to
+                cycles       0, staging registers), the control side of
+                             table transfers
+=============== ============ ================================================
+
+The minimum lengths cover the boundary registers of both levels (three core
+cycles from the port to the partition logic), the divider's re-phase and one
+whole control cycle in which the control domain sees the core in reset.
+
+A core reset alone drops every section in flight and every beat held by the
+joins. While it lasts no port accepts a transfer: ``in_valid``, ``rx*_valid``
+and ``sym_strobe`` are ignored, ``fh*_valid`` and ``out_valid`` are 0, and
+every AXI table access is answered SLVERR without effect. A table transfer in
+flight when the core enters reset is answered SLVERR. Register accesses go on
+normally. The control clock keeps running.
+
+A control reset alone ends the AXI transaction in progress without a
+response, and the AXI ready outputs are 0 while it lasts. The core goes on with
+its current configuration, and from the next strobe on each partition is armed
+with ``NEXT_CFG`` = 0 (bank A, state 0). A table write whose request had
+already reached the core domain lands exactly once.
+
+Any access after a reset ends behaves as in normal operation. A table access
+that starts within four core cycles of ``rst_n`` rising may still see the core
+in reset and get SLVERR. Every AXI write lands exactly once if it is answered
+OKAY, and not at all if it is answered SLVERR.
+
+Modes
+-----
+
+====== ========================================== ===========================
+mode   clocks                                     held
+====== ========================================== ===========================
+func   as above                                   test_mode = 0, scan_en = 0
+shift  clk_core at 100 MHz, clk_ctrl = clk_core   test_mode = 1, scan_en = 1
+====== ========================================== ===========================
+
+Scan chains hold at most 400 flops and stay inside their level. The partition
+has 24 chains and the top 16 of its own, so the top's ``scan_in`` and
+``scan_out`` carry 208.
+
+Memories
+--------
+
+============== ==================== ============= ============================
+role           kit macro            per partition wrapper
+============== ==================== ============= ============================
+steering A, B  ``fakeram_256x64``   2             ``sram_256x64``
+alias table    ``fakeram7_128x64``  1             ``sram_128x64``
+beam buffer    ``fakeram_256x64``   8             ``sram_256x64``
+============== ==================== ============= ============================
+
+The release withdraws the 256 x 128 single-port shape, so the beam buffer is
+banked onto eight 256 x 64 macros. The technology set-up removes that shape's
+views from its run-time copy of the kit, and no level refers to it. The
+SRAMs have a typical view only, so timing through them takes a 10% derate and
+every figure that rests on it is an estimate.
