@@ -11,27 +11,64 @@
     "rtl/partition/table_port.sv",
     "rtl/partition/beam_buffer.sv",
     "rtl/partition/bfp_compressor.sv",
+    "rtl/partition/stream_slice.sv",
     "rtl/partition/stream_output.sv",
     "rtl/partition/sample_pass.sv",
     "rtl/partition/stream_relay.sv",
     "rtl/partition/beam_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "beam_partition_tb",
-    "files": ["tb/beam_partition_tb.sv"],
+    "files": [
+      "tb/beam_partition_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/partition"],
+    "data": [
+      "tests/cases/partition"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall +seed=2",
+      "+test=framing +seed=3",
+      "+test=tables +seed=4",
+      "+test=config +seed=5",
+      "+test=reset +seed=6",
+      "+test=crossbar +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/partition.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/beam_partition.sdc"]},
-  "goal": {"figure": "bench_section_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/beam_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_section_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,94 @@
+Design review
+=============
+
+Before the design work the plan was given, with the requirements alone, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. The specification carries the fixes
+below. A partition bench run is written ``partition:NAME`` and a top-level
+bench run ``combiner:NAME``, after its ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 28 22
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A 264-PRB symbol cut as 16 x 16 + 8. At L = 8 and full rate the 8-PRB
+       section's last beat comes 192 cycles after the previous section's,
+       while that section still needs 224 cycles to leave. Its latency is then
+       at least 58 cycles, and with symbols back to back the next symbol's
+       first writes land in a half that is still being read.
+     - The last 24 PRBs form two sections, 12 and 12 for L up to 9 and 13 and
+       11 at L = 10, so that every section arrives no faster than its
+       predecessor leaves, with at least 32 cycles to spare.
+     - ``partition:workload`` (symbols back to back at full rate, every
+       section's latency against 36 cycles, no drop)
+   * - R2
+     - serious
+     - The drop test ran when a section completed. By then its first writes
+       had landed in the half being read, so a long framer stall corrupted
+       data before any drop.
+     - The keep or drop decision is made when a section's first pair is due,
+       against its own half. A dropped section is never written and is
+       counted.
+     - ``partition:stall`` (stall longer than the 160-cycle slack)
+   * - R3
+     - serious
+     - The two partitions of a carrier drop on their own. With one cycle of
+       pass skew and a stall ending inside that window, polarization 0 drops
+       section n and polarization 1 keeps it, and the join pairs different
+       sections for ever.
+     - ``out_user`` carries symbol, section and beam. The join compares both
+       halves, discards the older half's section, counts it and realigns
+       within one section.
+     - ``combiner:realign``
+   * - R4
+     - serious
+     - A carrier with no input never sees a first beat, so its partitions keep
+       bank A current and B armed. Ownership judged over all partitions then
+       refuses every steering write everywhere.
+     - Ownership is kept for each partition. A partition applies the armed
+       configuration at the next first beat, or at the next strobe when none
+       came.
+     - ``combiner:idle_carrier``, ``partition:config``
+   * - R5
+     - serious
+     - AXI is budgeted on the divided clock, but no port gives its phase, so
+       the master can launch on the wrong core edge. Resetting the divider
+       with ``rst_n`` stops ``clk_ctrl`` during a core-only reset, and a
+       control-clock strobe crossing to the core is seen twice.
+     - ``ctrl_phase`` output. The divider never stops and is re-phased only
+       when ``rst_n`` is asserted. Control-to-core transfers become one-cycle
+       core pulses made with the phase.
+     - ``combiner:core_reset``, ``combiner:reset_sweep``
+   * - R6
+     - serious
+     - Top registers tapping the trunk near the southwest root see about
+       100 ps of insertion against about 550 ps at partition flops, which
+       breaks the 100 ps flat skew and needs about 450 ps of hold padding on
+       1,552 bits.
+     - Every core sink of both levels lands at one latency of about 550 ps.
+       Top register groups hang on padded branches, and the rx and fh port
+       registers get one balanced tap each.
+     - Open: the flat skew and insertion-delay script after clock tree
+       synthesis, and sign-off's port register check. Neither has run yet.
+   * - R7
+     - moderate
+     - The pass and relay paths had one register stage, so in one of the two
+       column positions a path between levels ran 300 um inside the
+       partition.
+     - A stage near each edge, a register slice where the stream has ready.
+     - ``partition:feedthrough`` for function. Open: flat timing of the top
+       at both column positions.
+   * - R8
+     - moderate
+     - Beam lanes read as hardware lanes serving a fixed 8 beams, so that
+       changing L would change the output format.
+     - No change. L is the number of beams that a partition forms, one lane
+       each, and the specification states it.
+     - ``partition:workload`` at the chosen L

@@ -1,0 +1,525 @@
+"""Writes the partition testbench vectors into tests/cases/partition; run as python3 -m model.gen_cases."""
+
+import argparse
+import cmath
+import random
+import shutil
+import sys
+from pathlib import Path
+
+from model import partition as p
+from model.partition import Configuration, ModelError
+from model.stimulus import (CHECK_ALL, CHECK_APPLIED, CHECK_ARMED, CHECK_BANK, CHECK_DROPS,
+                            CHECK_FRAME_ERRORS, CHECK_STATE, MODE_EXTREME, MODE_STORED, MODE_UNIFORM,
+                            ProgramBuilder, READY_HALF, READY_HIGH, READY_LOW, READY_RANDOM)
+
+BANK_A = 0
+BANK_B = 1
+ALIAS = 2
+NONE = 3
+SECTION_BEATS = 2 * 16 * p.PRB_SUBCARRIERS
+
+
+# Table contents
+
+def random_steering(generator, beams):
+    """Return bins[prb][beam] drawn uniformly."""
+    return [[generator.randrange(16) for _ in range(beams)] for _ in range(p.PRBS)]
+
+
+def random_alias(generator, valid_share=0.85):
+    """Return an alias word with random quarter turns, spare bits and mostly valid bins."""
+    return p.alias_word([(generator.randrange(4), int(generator.random() < valid_share), generator.randrange(2))
+                         for _ in range(16)])
+
+
+def load_steering(builder, bank, bins, blocking=True):
+    """Write the words of a steering image that a symbol reads."""
+    words = p.steering_image(bins, builder.beams)
+    for address in range(p.steering_words_used(builder.beams)):
+        if blocking:
+            builder.table(1, bank, address, words[address])
+        else:
+            builder.queue_table(1, bank, address, words[address])
+    return words
+
+
+def start(builder, reset=10):
+    """Reset the partition and wait a little."""
+    builder.reset(reset)
+    builder.idle(40)
+
+
+# Workload signal
+
+def user_signal(beams, symbols, generator):
+    """Return stored beats of a few users seen across the subarrays, with noise, near -15 dBFS."""
+    users = [(2.3, 1.0, 0.7), (7.8, 0.8, 1.9), (12.6, 0.6, 3.1)]
+    levels = [-3, -1, 1, 3]
+    beats = []
+    for _ in range(symbols):
+        phases = [generator.uniform(0, 6.283) for _ in users]
+        for subcarrier in range(p.SUBCARRIERS):
+            samples = []
+            values = [0j] * 16
+            for (direction, gain, delay), phase in zip(users, phases):
+                symbol = complex(generator.choice(levels), generator.choice(levels))
+                rotation = cmath.exp(1j * (phase + 2 * cmath.pi * delay * subcarrier / p.SUBCARRIERS * 8))
+                for n in range(16):
+                    values[n] += 95 * gain * symbol * rotation * cmath.exp(2j * cmath.pi * direction * n / 16)
+            for n in range(16):
+                value = values[n] + complex(generator.gauss(0, 40), generator.gauss(0, 40))
+                i = max(-2048, min(2047, round(value.real)))
+                q = max(-2048, min(2047, round(value.imag)))
+                samples.append((i, q))
+            beats.append(p.pack_beat(samples[:8]))
+            beats.append(p.pack_beat(samples[8:]))
+    return beats
+
+
+def user_steering(beams, generator, shift):
+    """Return steering bins that follow the users' directions, changing every few PRBs."""
+    centres = [2, 8, 13]
+    bins = []
+    for prb in range(p.PRBS):
+        drift = (prb // 24 + shift) % 3 - 1
+        row = []
+        for beam in range(beams):
+            centre = centres[beam % 3]
+            row.append((centre + drift + (beam // 3) * (1 if beam % 2 else -1)) % 16)
+        bins.append(row)
+    return bins
+
+
+# Runs
+
+def run_workload(beams):
+    """Three back-to-back symbols at full rate with a bank swap before each, output always ready."""
+    generator = random.Random(11)
+    builder = ProgramBuilder(beams, 0x1234567, 0x9E3779B9)
+    start(builder)
+    load_steering(builder, BANK_B, user_steering(beams, generator, 0))
+    states = (5, 9, 77)
+    for state in states:
+        word = p.alias_word([(generator.randrange(4), 1) for _ in range(16)])
+        builder.table(1, ALIAS, state, word)
+    builder.idle(20)
+    builder.strobe(BANK_B, states[0], 20)
+    builder.idle(30)
+    stored = user_signal(beams, 3, generator)
+    per_symbol = 2 * p.SUBCARRIERS
+    banks = (BANK_B, BANK_A, BANK_B)
+    for number in range(3):
+        data = stored[number * per_symbol:(number + 1) * per_symbol]
+        events = {}
+        if number < 2:
+            idle_bank = 1 - banks[number]
+            steering = user_steering(beams, generator, number + 1)
+            words = p.steering_image(steering, beams)
+
+            def queue(builder, bank=idle_bank, words=words):
+                for address in range(p.steering_words_used(beams)):
+                    builder.queue_table(1, bank, address, words[address])
+                builder.queue_table(0, bank, 3)
+                builder.queue_table(0, 1 - bank, 3)
+            events[200] = queue
+            events[5000] = {"strobe": Configuration(banks[number + 1], states[number + 1], 21 + number)}
+        builder.beats(per_symbol, first=True, mode=MODE_STORED, data=data, events=events)
+    builder.idle(200)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000, figures=True)
+    return builder
+
+
+def run_stall(beams):
+    """Framer stalls around the 160-cycle slack while two symbols arrive back to back at full rate."""
+    generator = random.Random(12)
+    builder = ProgramBuilder(beams, 0x2468ACE, 0x13579BDF)
+    start(builder)
+    load_steering(builder, BANK_B, random_steering(generator, beams))
+    builder.table(1, ALIAS, 33, random_alias(generator, 0.95))
+    builder.strobe(BANK_B, 33, 100)
+    builder.idle(30)
+
+    def ready(mode):
+        return lambda builder: builder.set_ready(mode)
+
+    # a long stall starts in the middle of a section's read-out, short ones stay well below the slack
+    section = SECTION_BEATS
+    middle = 20 + 14 * beams
+    short = p.section_arrival_cycles(0, beams) - p.section_read_cycles(0, beams) - 60
+    events = {
+        2 * section + middle: ready(READY_LOW),
+        2 * section + middle + short: ready(READY_HIGH),
+        5 * section + middle: ready(READY_LOW),
+        7 * section + middle: ready(READY_HIGH),
+        9 * section: ready(READY_RANDOM),
+        12 * section + 300: ready(READY_HIGH),
+        14 * section + middle: ready(READY_LOW),
+    }
+    builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
+    events = {
+        900: ready(READY_HIGH),
+        3 * section: ready(READY_RANDOM),
+        6 * section: ready(READY_HIGH),
+        8 * section + middle: ready(READY_LOW),
+        8 * section + middle + short: ready(READY_HIGH),
+    }
+    builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
+    builder.idle(300)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=4000)
+    return builder
+
+
+def run_framing(beams):
+    """Framing errors of every kind, with gaps, and the sections around them."""
+    generator = random.Random(13)
+    builder = ProgramBuilder(beams, 0x51ED2701, 0x0BADCAFE)
+    start(builder)
+    builder.check(CHECK_ALL)
+    load_steering(builder, BANK_B, random_steering(generator, beams))
+    builder.table(1, ALIAS, 3, random_alias(generator))
+    builder.strobe(BANK_B, 3, 40)
+
+    def gaps(index):
+        return generator.choice((0, 0, 0, 1, 2, 5)) if index % 3 == 0 else 0
+
+    # beats before any first after reset count once
+    builder.beats(3)
+    builder.idle(10)
+    builder.beats(4, gap=gaps)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # in_first inside a section abandons it
+    builder.subcarriers(2 * 192 + 160, first=True, gap=gaps)
+    builder.subcarriers(2 * 192, first=True)
+    builder.beats(1)
+
+    # in_first after beat 0 of a subcarrier, then after beat 0 of subcarrier 0
+    builder.beats(1, first=True)
+    builder.idle(3)
+    builder.subcarriers(192, first=True)
+
+    # in_first exactly at a section boundary abandons nothing
+    builder.subcarriers(p.SUBCARRIERS, first=True)
+    builder.idle(5)
+    builder.beats(5)
+    builder.idle(17)
+    builder.beats(3, gap=gaps)
+    builder.idle(400)
+    builder.check(CHECK_ALL)
+
+    # a symbol after the error run, cut at its end by an idle stretch
+    builder.subcarriers(200, first=True, gap=gaps)
+    builder.idle(300)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+def run_tables(beams):
+    """Table ownership, refusals, read-back and the alias collision with the symbol-start read."""
+    generator = random.Random(14)
+    builder = ProgramBuilder(beams, 0x7F4A7C15, 0x2545F491, variants=("old", "new"))
+    start(builder)
+
+    # refusals while bank A is current
+    builder.table(1, BANK_A, 0, 0x1111)
+    builder.table(0, BANK_A, 5)
+    builder.table(1, NONE, 0, 0x2222)
+    builder.table(0, NONE, 9)
+    builder.table(1, ALIAS, 0x80, 0x3333)
+    builder.table(0, ALIAS, 0xFF)
+    bins_b = random_steering(generator, beams)
+    words_b = load_steering(builder, BANK_B, bins_b)
+    for state in (1, 2, 3, 127):
+        builder.table(1, ALIAS, state, random_alias(generator))
+    for address in (0, 1, 77, p.steering_words_used(beams) - 1):
+        builder.table(0, BANK_B, address)
+    builder.table(1, BANK_B, 200, 0xDEADBEEF01234567)
+    builder.table(0, BANK_B, 200)
+    builder.table(1, BANK_B, 200, 0xFEDCBA9876543210)
+    builder.table(0, BANK_B, 200)
+    builder.table(0, ALIAS, 127)
+    builder.idle(50)
+    builder.check(CHECK_ALL)
+
+    # a strobe arming bank B refuses an access in the same cycle
+    builder.step(strobe=Configuration(BANK_B, 1, 50), table=(0, BANK_B, 0, 0))
+    builder.idle(20)
+    builder.table(0, BANK_B, 1)
+    builder.table(0, BANK_A, 1)
+
+    # a strobe applying bank B frees bank A in the same cycle
+    builder.step(strobe=Configuration(BANK_B, 2, 51), table=(1, BANK_A, 7, 0x0F0F0F0F0F0F0F0F))
+    builder.idle(20)
+    builder.table(0, BANK_A, 7)
+    builder.table(0, BANK_B, 7)
+    builder.idle(30)
+    builder.check(CHECK_ALL)
+
+    # traffic with background accesses, bank A loaded meanwhile
+    bins_a = random_steering(generator, beams)
+    words_a = p.steering_image(bins_a, beams)
+
+    def background(builder):
+        for address in range(p.steering_words_used(beams)):
+            builder.queue_table(1, BANK_A, address, words_a[address])
+            if address % 16 == 0:
+                builder.queue_table(0, BANK_B, address)
+                builder.queue_table(1, ALIAS, 1, random_alias(generator))
+                builder.queue_table(0, ALIAS, 2)
+        builder.queue_table(0, BANK_A, 9)
+    builder.subcarriers(3 * 192, first=True, events={40: background})
+    builder.flush_tables()
+    builder.idle(40)
+    builder.check(CHECK_ALL)
+
+    # the symbol-start read of state 3 meets a write of state 3
+    builder.strobe(BANK_A, 3, 52)
+    builder.idle(30)
+    builder.beats(2 * 192, first=True, events={0: {"table": (1, ALIAS, 3, random_alias(generator))}})
+    builder.idle(40)
+
+    # the next symbol of state 3 uses the new word
+    builder.strobe(BANK_B, 3, 53)
+    builder.idle(30)
+    builder.subcarriers(192, first=True)
+    builder.idle(40)
+
+    # a first beat applying bank A meets an access of bank B; the order at the ports is open
+    builder.strobe(BANK_A, 2, 54)
+    builder.idle(30)
+    builder.beats(2 * 192, first=True, events={
+        0: {"table": (0, BANK_B, 5, 0), "ambiguous": True},
+        12: {"table": (0, BANK_B, 6, 0), "ambiguous": True},
+        30: {"table": (0, BANK_B, 7, 0)},
+        45: {"table": (0, BANK_A, 7, 0)}})
+    builder.idle(100)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+def run_config(beams):
+    """Configuration at the first beat, at the next strobe, and first beats with nothing armed."""
+    generator = random.Random(15)
+    builder = ProgramBuilder(beams, 0x3C6EF372, 0xA54FF53A)
+    start(builder)
+    builder.check(CHECK_ALL)
+    load_steering(builder, BANK_B, random_steering(generator, beams))
+    for state in (4, 5, 6, 100):
+        builder.table(1, ALIAS, state, random_alias(generator))
+
+    # a first beat with nothing armed after reset: bank A, state 0, every beam zero
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # arm, then a second strobe applies the first when no first beat came
+    builder.strobe(BANK_B, 4, 60)
+    builder.idle(45)
+    builder.check(CHECK_ALL)
+    builder.strobe(BANK_B, 6, 61)
+    builder.idle(45)
+    builder.check(CHECK_ALL)
+    load_steering(builder, BANK_A, random_steering(generator, beams))
+    builder.idle(45)
+
+    # the first beat applies the armed configuration
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # a first beat with nothing armed keeps bank and state and counts the symbol on
+    builder.subcarriers(192, first=True, gap=lambda index: index % 7 == 3)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # a strobe inside a symbol arms the next one
+    builder.subcarriers(192 + 40, first=True, events={100: {"strobe": Configuration(BANK_A, 5, 127)}})
+    builder.idle(300)
+    builder.check(CHECK_ALL)
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # the symbol number wraps from 127
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # three strobes without a first beat apply twice
+    builder.strobe(BANK_B, 100, 10)
+    builder.idle(20)
+    builder.strobe(BANK_A, 4, 11)
+    builder.idle(20)
+    builder.strobe(BANK_B, 5, 12)
+    builder.idle(45)
+    builder.check(CHECK_ALL)
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+def run_reset(beams):
+    """Core resets of the minimum length in mid-traffic, with accesses in the first cycle after."""
+    generator = random.Random(16)
+    builder = ProgramBuilder(beams, 0x6A09E667, 0xBB67AE85)
+    start(builder, reset=8)
+    words_b = load_steering(builder, BANK_B, random_steering(generator, beams))
+    builder.table(1, ALIAS, 8, random_alias(generator))
+    builder.table(1, ALIAS, 9, random_alias(generator))
+    builder.strobe(BANK_B, 8, 90)
+    builder.idle(30)
+
+    # reset while section 3 arrives and section 2 leaves
+    builder.subcarriers(3 * 192 + 50, first=True)
+    builder.reset(8)
+
+    # first cycle after reset: a first beat and a table read of the free bank B
+    builder.beats(2 * 192, first=True, events={0: {"table": (0, BANK_B, 4, 0)}})
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+    builder.strobe(BANK_B, 9, 91)
+    builder.idle(30)
+    builder.subcarriers(2 * 192, first=True)
+
+    # reset while the framer stalls with two sections held
+    builder.set_ready(READY_LOW)
+    builder.subcarriers(192 + 20, first=False)
+    builder.reset(8)
+    builder.set_ready(READY_HIGH)
+    builder.step(valid=True, first=False)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # traffic after the second reset, then a reset in an idle stretch and a table write straight after
+    builder.strobe(BANK_B, 8, 92)
+    builder.idle(30)
+    builder.subcarriers(2 * 192, first=True)
+    builder.idle(300)
+    builder.reset(8)
+    builder.step(table=(1, BANK_B, 250, 0x5555AAAA5555AAAA))
+    builder.idle(20)
+    builder.table(0, BANK_B, 250)
+    builder.table(0, BANK_B, 4)
+    builder.idle(45)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+def pattern_beats(beams):
+    """Return stored beats of subcarriers with impulses, tones and full-scale patterns."""
+    patterns = []
+    for subarray in (0, 5, 15):
+        patterns.append([(2047, -2048) if n == subarray else (0, 0) for n in range(16)])
+    for tone in range(16):
+        samples = []
+        for n in range(16):
+            value = 2047 * cmath.exp(2j * cmath.pi * tone * n / 16)
+            samples.append((max(-2048, min(2047, round(value.real))), max(-2048, min(2047, round(value.imag)))))
+        patterns.append(samples)
+    patterns.append([(-2048, -2048)] * 16)
+    patterns.append([(2047, 2047)] * 16)
+    patterns.append([(2047, -2048) if n % 2 else (-2048, 2047) for n in range(16)])
+    for k in (1, 3, 7):
+        samples = []
+        for n in range(16):
+            twiddle = cmath.exp(-2j * cmath.pi * n * k / 16)
+            samples.append((2047 if twiddle.real >= 0 else -2048, -2048 if twiddle.imag >= 0 else 2047))
+        patterns.append(samples)
+    patterns.append([(1, -1)] * 16)
+    patterns.append([(0, 0)] * 16)
+    beats = []
+    for index in range(192):
+        samples = patterns[index % len(patterns)]
+        beats.append(p.pack_beat(samples[:8]))
+        beats.append(p.pack_beat(samples[8:]))
+    return beats
+
+
+def run_crossbar(beams):
+    """Every bin on every lane, every quarter turn, invalid bins, full-scale and pattern inputs."""
+    generator = random.Random(17)
+    builder = ProgramBuilder(beams, 0x510E527F, 0x9B05688C)
+    start(builder)
+    bins = [[(prb * 3 + beam * 5 + prb // 16) % 16 for beam in range(beams)] for prb in range(p.PRBS)]
+    load_steering(builder, BANK_B, bins)
+    builder.table(1, ALIAS, 10, p.alias_word([(n % 4, 1, n // 8) for n in range(16)]))
+    builder.table(1, ALIAS, 11, p.alias_word([((n // 2) % 4, n % 2, (n // 4) % 2) for n in range(16)]))
+    builder.table(1, ALIAS, 12, p.alias_word([(3, int(n == 0), 1) for n in range(16)]))
+    builder.table(1, ALIAS, 13, p.alias_word([(n % 4, 1, 0) for n in range(16)]))
+    builder.strobe(BANK_B, 10, 1)
+    builder.idle(30)
+
+    # extreme samples, then patterns
+    builder.subcarriers(2 * 192, first=True, mode=MODE_EXTREME)
+    builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))
+    builder.subcarriers(192, mode=MODE_EXTREME, gap=lambda index: index % 5 == 0)
+    builder.idle(40)
+    builder.strobe(BANK_B, 11, 2)
+    builder.idle(30)
+    builder.subcarriers(2 * 192, first=True, mode=MODE_EXTREME)
+    builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))
+    builder.idle(40)
+    builder.strobe(BANK_B, 12, 3)
+    builder.idle(30)
+    builder.subcarriers(192, first=True)
+    builder.idle(40)
+
+    # steering bank A, loaded while B is current, with the bins reversed
+    load_steering(builder, BANK_A, [[15 - b for b in row] for row in bins])
+    builder.strobe(BANK_A, 13, 4)
+    builder.idle(30)
+    builder.subcarriers(192, first=True, mode=MODE_EXTREME)
+    builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))
+    builder.idle(60)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+RUNS = {
+    "workload": run_workload,
+    "stall": run_stall,
+    "framing": run_framing,
+    "tables": run_tables,
+    "config": run_config,
+    "reset": run_reset,
+    "crossbar": run_crossbar,
+}
+
+
+def main():
+    """Generate every run, or the runs named on the command line."""
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--beams", type=int, default=None)
+    parser.add_argument("--out", default="tests/cases/partition")
+    arguments = parser.parse_args()
+    beams = arguments.beams or p.package_beams() or 8
+    p.check_beams(beams)
+    for name in arguments.runs:
+        builder = RUNS[name](beams)
+        comment = f"run {name}, BEAMS = {beams}"
+        directory = Path(arguments.out) / name
+        if directory.exists():
+            shutil.rmtree(directory)
+        program, expect, answers = builder.write(directory, comment)
+        dropped = sum(1 for t in builder.timing[0][1] if t.dropped)
+        print(f"{name}: {builder.cycle_count} cycles, {len(program)} instructions, "
+              f"{builder.section_count()} sections, {dropped} dropped, {len(answers)} table accesses")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
