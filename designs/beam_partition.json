@@ -46,7 +46,7 @@
       "+test=framing +seed=3",
       "+test=tables +seed=4",
       "+test=config +seed=5",
-      "+test=reset +seed=6",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=crossbar +seed=7"
     ]
   },

@@ -28,8 +28,10 @@ The partition is hardened once and placed eight times. Its only parameter is
 the beam lane count ``BEAMS`` (L in this document), fixed in
 ``beam_partition_pkg`` and never overridden at instantiation. L is the number of
 beams that one partition forms, with one crossbar lane for each. It may lie
-between 6 and 10 at the same subcarrier rate. We chose L = 8 after the first
-synthesis, as recorded in the run record of that synthesis.
+between 6 and 10 at the same subcarrier rate, and every unit works for any L
+in that range. After the first synthesis we set L = 6, the count that comes
+nearest the planned cells (run record First synthesis and the beam lane
+count).
 
 Sample format and framing
 -------------------------
@@ -282,18 +284,22 @@ last input beat (beat 1 of its last subcarrier) to the cycle of its first output
 beat, with the output ready. It must not exceed 36 cycles, and the testbench
 prints the largest value over a sustained workload as ``section_latency_cycles``.
 
-============ ================= ====== =====================================
-unit         module            cycles what the stages do
-============ ================= ====== =====================================
-input        ``sample_input``  2      port register, subcarrier assembly
-DFT          ``spatial_dft``   9      first stage, twiddle products,
-                                      second stage, scaling
-crossbar     ``beam_crossbar`` 2      16:1 select, rotation
-buffer       ``beam_buffer``   4      pair assembly, write, read with mux
-compressor   ``bfp_compressor`` 7     magnitudes, exponent, rounding, pack
-output       ``stream_output`` 2      beat register, port register
-total                          26     bound 36
-============ ================= ====== =====================================
+============ ================== ====== ====================================
+unit         module             cycles what the stages do
+============ ================== ====== ====================================
+input        ``sample_input``   1      port register, subcarrier assembly
+DFT          ``spatial_dft``    7      first stage, twiddle products,
+                                       second stage with the scaling folded
+                                       into an earlier adder
+crossbar     ``beam_crossbar``  1      rotation of each bin, 8:1 select
+                                       per phase
+buffer       ``beam_buffer``    5      pair register, up to ceil(L/4)
+                                       write cycles, read with bank mux
+compressor   ``bfp_compressor`` 5      second word of PRB 0, exponent,
+                                       mantissas, packer, beat register
+output       ``stream_output``  2      two register slices
+total                           21     bound 36 (22 at L = 9 and 10)
+============ ================== ====== ====================================
 
 The selector works ahead of the data and adds no cycles. The measured figure of
 each run stands in the run records.

@@ -66,10 +66,7 @@ def key_older(user_a, user_b):
 
 
 def join_sections(half0, half1):
-    """Join two streams of (user, data, ...) beats; return the joined pairs and the discard events.
-
-    A discard event is one run of discarded beats of one half, ended by matching keys.
-    """
+    """Join two beat lists of (user, data, ...) and return the joined pairs and the count of discard runs."""
     joined = []
     events = 0
     position0 = position1 = 0

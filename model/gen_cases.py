@@ -8,10 +8,9 @@ import sys
 from pathlib import Path
 
 from model import partition as p
-from model.partition import Configuration, ModelError
-from model.stimulus import (CHECK_ALL, CHECK_APPLIED, CHECK_ARMED, CHECK_BANK, CHECK_DROPS,
-                            CHECK_FRAME_ERRORS, CHECK_STATE, MODE_EXTREME, MODE_STORED, MODE_UNIFORM,
-                            ProgramBuilder, READY_HALF, READY_HIGH, READY_LOW, READY_RANDOM)
+from model.partition import Configuration
+from model.stimulus import (CHECK_ALL, MODE_EXTREME, MODE_STORED, ProgramBuilder, READY_HIGH, READY_LOW,
+                            READY_RANDOM)
 
 BANK_A = 0
 BANK_B = 1

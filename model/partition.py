@@ -371,15 +371,13 @@ def split_user(user):
 
 
 def lanes_of_subcarriers(samples, prbs, steering, alias, beams):
-    """Return lane samples [subcarrier][beam] of subcarriers given as 16 (I, Q) each, with their PRB numbers.
-
-    An alias word without a valid bin makes every lane zero whatever the steering bank holds.
-    """
+    """Return lane samples [subcarrier][beam] of subcarriers given as 16 (I, Q) each, with their PRB numbers."""
     samples = np.asarray(samples, dtype=np.int64)
     if samples.size == 0:
         return []
     real, imag = spatial_dft(samples[..., 0], samples[..., 1])
     lanes = []
+    # without a valid bin every lane is zero whatever the steering bank holds
     any_valid = alias & 0x4444444444444444
     for index, prb in enumerate(prbs):
         bins = list(zip(real[index].tolist(), imag[index].tolist()))
@@ -463,12 +461,11 @@ class _Symbol:
 
 
 class PartitionModel:
-    """Transaction model of one partition at its ports, stepped one core cycle at a time.
+    """Transaction model of one partition at its ports, stepped one core cycle at a time."""
 
-    It ignores the internal latencies: everything given in one port cycle acts in
-    that cycle. Sections are listed as they complete at the input. Drops depend on
-    timing and are decided by model.timing.
-    """
+    # Everything given in one port cycle acts in that cycle, and sections are
+    # listed as they complete at the input. Drops depend on internal timing and
+    # are decided by model.timing.
 
     def __init__(self, beams, alias_collision="old"):
         """Create a model with unwritten tables; alias_collision picks the word that a colliding apply reads."""
@@ -607,11 +604,7 @@ class PartitionModel:
 
     def step(self, reset=False, in_valid=False, in_first=False, in_data=0, strobe=None,
              table=None):
-        """Apply one port cycle; strobe is a Configuration and table is (write, select, address, wdata).
-
-        Returns the TableAnswer of an access made in this cycle (else None) and
-        whether a section completed in this cycle.
-        """
+        """Apply one port cycle and return (TableAnswer or None, whether a section completed)."""
         cycle = self.cycle
         self.cycle += 1
         if reset:

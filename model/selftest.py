@@ -186,6 +186,32 @@ def test_join():
     expect(combiner.key_older((127 << 9), (1 << 9)), "symbol 127 is older than 1")
 
 
+def test_table_window():
+    """The table window stages low halves, keeps read high halves and refuses what it must."""
+    partitions = combiner.new_partitions(8)
+    registers = combiner.RegisterModel(partitions)
+    address = combiner.table_address(3, p.TABLE_STEERING_B, 17, 0)
+    expect(registers.write(address, 0x89ABCDEF) == combiner.OKAY, "low half staged")
+    expect(partitions[3].steering[1][17] is None, "a low half alone writes nothing")
+    expect(registers.write(address | 4, 0x01234567) == combiner.OKAY, "high half writes the word")
+    expect(partitions[3].steering[1][17] == 0x0123456789ABCDEF, "word assembled from both halves")
+    expect(registers.read(address) == (combiner.OKAY, 0x89ABCDEF), "low half read")
+    expect(registers.read(address | 4) == (combiner.OKAY, 0x01234567), "kept high half")
+    expect(registers.write(combiner.table_address(3, p.TABLE_STEERING_A, 0, 1), 0)
+           == combiner.SLVERR, "current bank refused")
+    expect(registers.read(combiner.table_address(0, p.TABLE_NONE, 0, 0))[0] == combiner.SLVERR, "table 3")
+    expect(registers.read(combiner.table_address(0, p.TABLE_ALIAS, 128, 0))[0] == combiner.SLVERR, "alias 128")
+    expect(registers.read(address | 1 << 11)[0] == combiner.SLVERR, "bits 13 to 11 set")
+    expect(registers.write(address, 0, strobes=0x3) == combiner.SLVERR, "partial strobes")
+    registers.core_in_reset = True
+    expect(registers.read(address)[0] == combiner.SLVERR, "core in reset")
+    registers.core_in_reset = False
+    expect(registers.read(combiner.ADDRESS_ID) == (combiner.OKAY, combiner.ID_VALUE), "ID register")
+    registers.write(combiner.ADDRESS_NEXT_CFG + 8, combiner.next_cfg_word(1, 42))
+    configurations = registers.strobe()
+    expect(configurations[2] == p.Configuration(1, 42, 0) and registers.timing.symbol == 1, "strobe contents")
+
+
 def main():
     """Run every check and report."""
     tests = [value for name, value in globals().items() if name.startswith("test_")]

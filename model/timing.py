@@ -11,6 +11,10 @@ FREE, WRITING, FULL, READING = range(4)
 @dataclass(frozen=True)
 class Latencies:
     """Internal delays that the specification leaves to the implementation."""
+    # Cycles from a pair's last input beat to its buffer write, and from a
+    # reader start to its first output beat. A half is freed when lead beats of
+    # its section are still to leave, gap idles the port between sections, and
+    # abandon_keeps counts an abandoned section as the last kept one.
     write: int = 14
     read: int = 11
     lead: int = 0
@@ -28,10 +32,7 @@ class SectionTiming:
 
 
 def simulate(sections, resets, ready, beams, latencies):
-    """Return a SectionTiming for each section record under one set of latencies.
-
-    ready[t] is out_ready in cycle t. The simulation runs over len(ready) cycles.
-    """
+    """Return a SectionTiming for each section record under one set of latencies, ready[t] being out_ready."""
     timings = [SectionTiming() for _ in sections]
     events = {}
     for index, record in enumerate(sections):

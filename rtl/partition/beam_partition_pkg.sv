@@ -1,7 +1,7 @@
 // Partition sizes and section layout
 package beam_partition_pkg;
 
-  localparam int BEAMS = 8;
+  localparam int BEAMS = 6;
   // Only the testbench reads the symbol length.
   /* verilator lint_off UNUSEDPARAM */
   localparam int SUBCARRIERS = 3168;

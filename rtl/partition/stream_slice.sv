@@ -51,21 +51,20 @@ module stream_slice #(
   end
 
   // output register
+  // The ready input reaches only the load enable. The data select uses the
+  // skid flag alone, so the port does not fan out to every data pin. A beat
+  // loaded while nothing is taken is never marked valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tag <= '0;
-    end else if (output_load && skid_valid) begin
-      out_tag <= skid_tag;
-    end else if (output_load && input_take) begin
-      out_tag <= in_tag;
+    end else if (output_load) begin
+      out_tag <= skid_valid ? skid_tag : in_tag;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_load && skid_valid) begin
-      out_data <= skid_data;
-    end else if (output_load && input_take) begin
-      out_data <= in_data;
+    if (output_load) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
