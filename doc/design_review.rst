@@ -92,3 +92,17 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - No change. L is the number of beams that a partition forms, one lane
        each, and the specification states it.
      - ``partition:workload`` at the chosen L
+   * - R9
+     - serious
+     - Found by the top-level bench after the plan's fixes. Polarization 1
+       drops section n and polarization 0 keeps it. The join cannot tell
+       which half is older until polarization 1's section n + 1 arrives,
+       about 384 cycles later at full rate, so it holds polarization 0's
+       section n at its head. That stalls polarization 0 past its 160-cycle
+       slack, it drops section n + 1, and the two halves go on dropping
+       sections in turn (20 sections lost after one uneven drop).
+     - A partition announces a run of dropped sections with one drop marker
+       (beam number 15) in its stream, in order. The join discards the other
+       half's copies of the dropped sections as soon as they reach the head,
+       then the marker, and never shows a marker to the framer.
+     - ``combiner:realign``, ``partition:stall``

@@ -34,7 +34,7 @@ port                             dir   width edge    description
 ``out_data``                     out   128   east    own compressed stream
 ``out_valid``                    out   1     east
 ``out_last``                     out   1     east    last beat of a beam's section
-``out_user``                     out   16    east    symbol 15:9, section 8:4, beam 3:0
+``out_user``                     out   16    east    symbol 15:9, section 8:4, beam 3:0 (15: marker)
 ``out_ready``                    in    1     east
 ``relay_in_data``                in    128   west    neighbour's stream
 ``relay_in_valid``               in    1     west

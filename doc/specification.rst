@@ -230,6 +230,16 @@ half becomes full when its last pair is written. The reader takes a full half
 whenever it is idle, so sections leave in order and the output never carries a
 partial section. A section abandoned by a framing error leaves its half free.
 
+Dropped sections are announced in the output stream, so that the join can
+realign without waiting for the other half's next section. The buffer keeps
+the key (symbol, section) of the latest section that it dropped since the
+last section it handed to the reader. Before the reader starts the next kept
+section, and also whenever it is idle with no full half, it sends one drop
+marker carrying that key. A marker is a single beat with beam number 15,
+``out_last`` = 1 and zero data. A run of dropped sections therefore gives one
+marker, with the key of the last section of the run, after the last beat of
+the section before the run and before the first beat of the section after it.
+
 Block-floating-point compressor
 -------------------------------
 
@@ -273,7 +283,7 @@ bits    field
 ======= =============================
 15:9    symbol number
 8:4     section number (0 to 16)
-3:0     beam number (0 to L - 1)
+3:0     beam number (0 to L - 1), or 15 in a drop marker
 ======= =============================
 
 Latency
@@ -327,14 +337,25 @@ also two cycles, so the halves arrive at the join nearly aligned.
 
 ``stream_join`` joins a carrier's two 128-bit streams side by side into its
 256-bit ``fh{c}`` stream, polarization 0 in bits 127 to 0. It moves a beat only
-when both halves are valid and carry the same user field. Skew between the two
-inputs or a framer stall can make the two partitions drop different sections.
-The join then sees different keys, where a key is (symbol, section, beam) and
-symbols compare modulo 128 (a symbol is older when the difference is 64 or
-more). It discards beats of the older half until the keys match, which
-realigns within one section. Each run of discarded beats counts once in the
-carrier's ``JOIN_DISCARDS`` register. ``fh{c}_user`` and ``fh{c}_last`` are
-those of the joined halves.
+when both halves are valid and carry the same user field and neither is a drop
+marker. Skew between the two inputs or a framer stall can make the two
+partitions drop different sections. The join then sees different keys at the
+heads of the two halves, where a key is (symbol, section, beam), a marker's
+beam counts as 15, and symbols compare modulo 128 (a symbol is older when the
+difference is 64 or more). It discards the head of the older half, one beat a
+cycle whatever ``fh{c}_ready`` is, until the keys match. Two markers with equal
+keys are discarded together. Because a half that dropped sections sends a
+marker at once, the other half's copies of those sections are discarded as
+soon as they reach the head, and the join realigns within one section. Each
+run of discarded data beats counts once in the carrier's ``JOIN_DISCARDS``
+register, and markers are never counted. ``fh{c}_user`` and ``fh{c}_last``
+are those of the joined halves, so the framer never sees a marker.
+
+For example, polarization 1 drops section 5 of symbol 3 and polarization 0
+keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
+4. The join discards polarization 0's section 5, which is older than the
+marker, then the marker, which is older than polarization 0's section 6, and
+joins section 6 of both halves.
 
 ``symbol_timing`` detects a strobe as a rising edge of ``sym_strobe`` (a
 cycle with 1 after a cycle with 0) and sends the configuration of every

@@ -8,13 +8,11 @@ gds = "build/beam_partition/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/beam_partition.sdc"]
-vars = { MODE = "func" }
+sdc = ["flow/sdc/beam_partition.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/beam_partition.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/beam_partition.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

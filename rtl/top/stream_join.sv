@@ -1,0 +1,131 @@
+// Join of one carrier's two polarization streams into its fronthaul stream.
+// Both halves come straight from the east partition's port registers, so the
+// readies back to it are combinational but end in its port registers. A beat
+// moves when both halves are valid, carry the same user field, are not drop
+// markers and the output slice has room. Otherwise, with both halves valid,
+// the head of the older half is discarded, one beat a cycle whatever the
+// framer's ready is, and two equal markers are discarded together. A head
+// with nothing opposite waits. Each run of discarded data beats between two
+// joined beats counts once, and a discarded marker neither counts nor ends
+// a run.
+module stream_join (
+  input  logic         clk_core,
+  input  logic         core_reset_n,
+  input  logic [127:0] polarization0_data,
+  input  logic         polarization0_valid,
+  input  logic         polarization0_last,
+  input  logic [15:0]  polarization0_user,
+  output logic         polarization0_ready,
+  input  logic [127:0] polarization1_data,
+  input  logic         polarization1_valid,
+  input  logic         polarization1_last,
+  input  logic [15:0]  polarization1_user,
+  output logic         polarization1_ready,
+  output logic [255:0] fh_data,
+  output logic         fh_valid,
+  output logic         fh_last,
+  output logic [15:0]  fh_user,
+  input  logic         fh_ready,
+  output logic [15:0]  discard_count
+);
+
+  localparam int OUT_WIDTH = 273;
+
+  logic [15:0]           key0;
+  logic [15:0]           key1;
+  logic [6:0]            symbol_difference;
+  logic                  half0_older;
+  logic                  both_valid;
+  logic                  keys_equal;
+  logic                  marker0;
+  logic                  marker1;
+  logic                  markers_equal;
+  logic                  push;
+  logic                  discard0;
+  logic                  discard1;
+  logic                  join_ready;
+  logic [OUT_WIDTH-1:0]  joined;
+  logic [OUT_WIDTH-1:0]  out_word;
+  logic                  data_discard;
+  logic                  discarding_q;
+  logic [15:0]           discard_count_q;
+  logic                  unused_last;
+
+  // key comparison
+  assign key0 = polarization0_user;
+  assign key1 = polarization1_user;
+  assign keys_equal = key0 == key1;
+  assign marker0 = key0[3:0] == 4'd15;
+  assign marker1 = key1[3:0] == 4'd15;
+  assign symbol_difference = key0[15:9] - key1[15:9];
+
+  // Symbols compare modulo 128. Half 0 is older when its symbol trails by a
+  // difference of 64 or more, and within a symbol the lower section and beam
+  // is older. A marker carries beam 15, so it follows every beat of its own
+  // section. A symbol difference of exactly 64 makes both halves older, and
+  // the tie discards half 0.
+  always_comb begin
+    if (symbol_difference == 7'd0) begin
+      half0_older = key0[8:0] < key1[8:0];
+    end else begin
+      half0_older = symbol_difference[6];
+    end
+  end
+
+  // decision
+  // Equal keys with a marker on one side mean a marker on both, so the marker
+  // test of half 0 alone separates joins from discards of two markers.
+  assign both_valid = polarization0_valid & polarization1_valid;
+  assign markers_equal = keys_equal & marker0;
+  assign push = both_valid & keys_equal & ~marker0 & join_ready;
+  assign discard0 = both_valid & (markers_equal | (~keys_equal & half0_older));
+  assign discard1 = both_valid & (markers_equal | (~keys_equal & ~half0_older));
+  assign polarization0_ready = push | discard0;
+  assign polarization1_ready = push | discard1;
+
+  // output slice
+  // Both halves end a beam's section on the same beat, so the last flag is
+  // taken from polarization 0 alone.
+  assign joined = {key0, polarization0_last, polarization1_data, polarization0_data};
+
+  join_register_slice #(
+    .WIDTH   (OUT_WIDTH),
+    .CLEARED (17)
+  ) u_slice_out (
+    .clk_core     (clk_core),
+    .core_reset_n (core_reset_n),
+    .in_valid     (push),
+    .in_data      (joined),
+    .in_ready     (join_ready),
+    .out_valid    (fh_valid),
+    .out_data     (out_word),
+    .out_ready    (fh_ready)
+  );
+
+  assign fh_data = out_word[255:0];
+  assign fh_last = out_word[256];
+  assign fh_user = out_word[272:257];
+
+  // discard runs
+  assign data_discard = (discard0 & ~marker0) | (discard1 & ~marker1);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      discarding_q <= 1'b0;
+      discard_count_q <= '0;
+    end else begin
+      if (data_discard) begin
+        discarding_q <= 1'b1;
+      end else if (push) begin
+        discarding_q <= 1'b0;
+      end
+      if (data_discard && !discarding_q) begin
+        discard_count_q <= discard_count_q + 16'd1;
+      end
+    end
+  end
+
+  assign discard_count = discard_count_q;
+  assign unused_last = polarization1_last;
+
+endmodule

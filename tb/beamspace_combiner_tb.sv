@@ -1,0 +1,2130 @@
+// Self-checking testbench of beamspace_combiner
+module beamspace_combiner_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int L = beam_partition_pkg::BEAMS;
+  localparam int PARTITIONS = 8;
+  localparam int CARRIERS = 4;
+  localparam int SECTIONS = 17;
+  localparam int SYMBOL_BEATS = 6336;
+  localparam int EXPECT_MAX = 4630;
+  localparam int SEQUENCES = 32;
+  localparam string CASES = "tests/cases/combiner/";
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int NO_RESPONSE = -1;
+  localparam int NOT_SENT = -2;
+
+  localparam int TABLE_A = 0;
+  localparam int TABLE_B = 1;
+  localparam int TABLE_ALIAS = 2;
+
+  localparam int KIND_NONE = 0;
+  localparam int KIND_ZERO = 1;
+  localparam int KIND_FILE = 2;
+  localparam int KIND_EITHER = 3;
+
+  localparam logic [31:0] ID_VALUE = 32'h4253_4301;
+
+  // clock, resets and ports
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic sym_strobe = 1'b0;
+  logic [191:0] rx_data [PARTITIONS];
+  logic rx_valid [PARTITIONS];
+  logic rx_first [PARTITIONS];
+  logic [255:0] fh_data [CARRIERS];
+  logic fh_valid [CARRIERS];
+  logic fh_last [CARRIERS];
+  logic [15:0] fh_user [CARRIERS];
+  logic fh_ready [CARRIERS];
+  logic ctrl_phase;
+  logic [207:0] scan_out;
+
+  logic [19:0] m_awaddr = '0;
+  logic m_awvalid = 1'b0;
+  logic [31:0] m_wdata = '0;
+  logic [3:0] m_wstrb = '0;
+  logic m_wvalid = 1'b0;
+  logic m_bready = 1'b0;
+  logic [19:0] m_araddr = '0;
+  logic m_arvalid = 1'b0;
+  logic m_rready = 1'b0;
+  logic s_awready;
+  logic s_wready;
+  logic [1:0] s_bresp;
+  logic s_bvalid;
+  logic s_arready;
+  logic [31:0] s_rdata;
+  logic [1:0] s_rresp;
+  logic s_rvalid;
+
+  beamspace_combiner dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .rx0_data(rx_data[0]), .rx0_valid(rx_valid[0]), .rx0_first(rx_first[0]),
+    .rx1_data(rx_data[1]), .rx1_valid(rx_valid[1]), .rx1_first(rx_first[1]),
+    .rx2_data(rx_data[2]), .rx2_valid(rx_valid[2]), .rx2_first(rx_first[2]),
+    .rx3_data(rx_data[3]), .rx3_valid(rx_valid[3]), .rx3_first(rx_first[3]),
+    .rx4_data(rx_data[4]), .rx4_valid(rx_valid[4]), .rx4_first(rx_first[4]),
+    .rx5_data(rx_data[5]), .rx5_valid(rx_valid[5]), .rx5_first(rx_first[5]),
+    .rx6_data(rx_data[6]), .rx6_valid(rx_valid[6]), .rx6_first(rx_first[6]),
+    .rx7_data(rx_data[7]), .rx7_valid(rx_valid[7]), .rx7_first(rx_first[7]),
+    .fh0_data(fh_data[0]), .fh0_valid(fh_valid[0]), .fh0_last(fh_last[0]), .fh0_user(fh_user[0]),
+    .fh0_ready(fh_ready[0]),
+    .fh1_data(fh_data[1]), .fh1_valid(fh_valid[1]), .fh1_last(fh_last[1]), .fh1_user(fh_user[1]),
+    .fh1_ready(fh_ready[1]),
+    .fh2_data(fh_data[2]), .fh2_valid(fh_valid[2]), .fh2_last(fh_last[2]), .fh2_user(fh_user[2]),
+    .fh2_ready(fh_ready[2]),
+    .fh3_data(fh_data[3]), .fh3_valid(fh_valid[3]), .fh3_last(fh_last[3]), .fh3_user(fh_user[3]),
+    .fh3_ready(fh_ready[3]),
+    .sym_strobe(sym_strobe),
+    .ctrl_phase(ctrl_phase),
+    .axi_aresetn(axi_aresetn),
+    .axi_awaddr(m_awaddr),
+    .axi_awvalid(m_awvalid),
+    .axi_awready(s_awready),
+    .axi_wdata(m_wdata),
+    .axi_wstrb(m_wstrb),
+    .axi_wvalid(m_wvalid),
+    .axi_wready(s_wready),
+    .axi_bresp(s_bresp),
+    .axi_bvalid(s_bvalid),
+    .axi_bready(m_bready),
+    .axi_araddr(m_araddr),
+    .axi_arvalid(m_arvalid),
+    .axi_arready(s_arready),
+    .axi_rdata(s_rdata),
+    .axi_rresp(s_rresp),
+    .axi_rvalid(s_rvalid),
+    .axi_rready(m_rready)
+  );
+
+  // run settings
+  string test_name = "workload";
+  real period_ns = 0.943;
+  int period_ps;
+  int seed = 1;
+  int watchdog_cycles = 200000;
+  int errors = 0;
+  int cycle = 0;
+  logic [31:0] rng_state = 32'h2545_f491;
+
+  // vectors
+  logic [31:0] meta [0:31];
+  logic [63:0] steer_a [0:2047];
+  logic [63:0] steer_b [0:2047];
+  logic [63:0] steer_decoy [0:2047];
+  logic [63:0] alias_words [0:1023];
+  logic [127:0] expect_mem [0:PARTITIONS * 4 * EXPECT_MAX - 1];
+  int steer_words;
+  int state_a;
+  int state_b;
+  int rewrite_modulus;
+  int rewrite_residue;
+
+  // section geometry
+  int section_beats [SECTIONS];
+  int section_base [SECTIONS];
+  int section_end_subcarrier [SECTIONS];
+  int symbol_out_beats;
+
+  // bench model of the configuration
+  int next_cfg [PARTITIONS];
+  int current_bank [PARTITIONS];
+  int current_state [PARTITIONS];
+  bit armed_valid [PARTITIONS];
+  int armed_bank [PARTITIONS];
+  int armed_state [PARTITIONS];
+  int top_symbol = 0;
+  bit staging_known = 1'b0;
+  logic [31:0] staging_value;
+  int control_reset_count = 0;
+
+  // helpers
+
+  function automatic logic [31:0] xorshift(logic [31:0] x);
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    rng_state = xorshift(rng_state);
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic int section_prbs(int section);
+    if (section < 15) return 16;
+    if (L == 10) return (section == 15) ? 13 : 11;
+    return 12;
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 40) finish_bench();
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("beamspace_combiner_tb: %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [19:0] table_address(int partition, int table_index, int word, int half);
+    return {1'b1, partition[2:0], table_index[1:0], 3'b000, word[7:0], half[0], 2'b00};
+  endfunction
+
+  function automatic int register_address(int base, int index);
+    return base + 4 * index;
+  endfunction
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    period_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(period_ps / 2) clk_core = 1'b1;
+      #(period_ps - period_ps / 2) clk_core = 1'b0;
+    end
+  end
+
+  // stream drivers
+
+  typedef struct {
+    logic [31:0] seed;
+    int mode;
+    int beats;
+    int start;
+    int gap;
+    bit first;
+  } job_t;
+
+  localparam int MODE_UNIFORM = 0;
+  localparam int MODE_ZERO = 3;
+  localparam int JOB_SLOTS = 4;
+
+  job_t job_queue [PARTITIONS][JOB_SLOTS];
+  int job_head [PARTITIONS];
+  int job_count [PARTITIONS];
+  bit job_busy [PARTITIONS];
+  job_t job_now [PARTITIONS];
+  int job_sent [PARTITIONS];
+  logic [31:0] job_state [PARTITIONS];
+  bit stream_stop [PARTITIONS];
+  bit latency_tracking = 1'b0;
+  int section_end_queue [PARTITIONS][$];
+  int first_beat_cycle = -1;
+  int last_beat_cycle = -1;
+
+  // framer ready
+  int ready_mode [CARRIERS];
+  int stall_from [CARRIERS];
+  int stall_until [CARRIERS];
+
+  // reset bookkeeping
+  int core_reset_edges = 0;
+  int core_reset_fall_cycle = -100;
+  int control_reset_edges = 0;
+
+  function automatic logic [223:0] draw_beat(logic [31:0] state, int mode);
+    logic [191:0] beat;
+    for (int k = 0; k < 8; k++) begin
+      state = xorshift(state);
+      if (mode == MODE_UNIFORM) beat[24 * k +: 24] = state[23:0];
+      else beat[24 * k +: 24] = {state[1] ? 12'h800 : 12'h7ff, state[0] ? 12'h800 : 12'h7ff};
+    end
+    return {state, beat};
+  endfunction
+
+  task automatic queue_job(int stream, logic [31:0] job_seed, int mode, int beats, int start, int gap, bit first);
+    job_t job;
+    if (job_count[stream] == JOB_SLOTS) begin
+      fail($sformatf("job queue of stream %0d full", stream));
+      return;
+    end
+    job.seed = job_seed;
+    job.mode = mode;
+    job.beats = beats;
+    job.start = start;
+    job.gap = gap;
+    job.first = first;
+    job_queue[stream][(job_head[stream] + job_count[stream]) % JOB_SLOTS] = job;
+    job_count[stream]++;
+  endtask
+
+  function automatic bit streams_idle();
+    for (int s = 0; s < PARTITIONS; s++) if (job_busy[s] || job_count[s] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  logic [191:0] drive_beat;
+  logic [223:0] drawn;
+  bit drive_valid;
+  bit drive_first;
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_bench();
+    end
+
+    // reset counters as sampled at this edge
+    if (!rst_n) begin
+      if (core_reset_edges == 0) core_reset_fall_cycle = cycle;
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+    end
+
+    // samples
+    for (int s = 0; s < PARTITIONS; s++) begin
+      drive_valid = 1'b0;
+      drive_first = 1'b0;
+      drive_beat = {6{random32()}};
+      if (stream_stop[s]) begin
+        job_busy[s] = 1'b0;
+        job_count[s] = 0;
+        stream_stop[s] = 1'b0;
+      end
+      if (!job_busy[s] && job_count[s] != 0) begin
+        job_now[s] = job_queue[s][job_head[s]];
+        job_head[s] = (job_head[s] + 1) % JOB_SLOTS;
+        job_count[s]--;
+        job_busy[s] = 1'b1;
+        job_sent[s] = 0;
+        job_state[s] = job_now[s].seed;
+      end
+      if (job_busy[s] && cycle >= job_now[s].start) begin
+        if (job_now[s].gap >= 8 || int'(random32() & 7) < job_now[s].gap) begin
+          drive_valid = 1'b1;
+          drive_first = job_now[s].first && job_sent[s] == 0;
+          if (job_now[s].mode == MODE_ZERO) begin
+            drive_beat = '0;
+          end else begin
+            drawn = draw_beat(job_state[s], job_now[s].mode);
+            drive_beat = drawn[191:0];
+            job_state[s] = drawn[223:192];
+          end
+          job_sent[s]++;
+          if (latency_tracking) begin
+            if (first_beat_cycle < 0) first_beat_cycle = cycle;
+            last_beat_cycle = cycle;
+            for (int k = 0; k < SECTIONS; k++)
+              if (job_now[s].first && job_sent[s] == 2 * section_end_subcarrier[k])
+                section_end_queue[s].push_back(cycle);
+          end
+          if (job_sent[s] == job_now[s].beats) job_busy[s] = 1'b0;
+        end
+      end
+      rx_valid[s] <= drive_valid;
+      rx_first[s] <= drive_first;
+      rx_data[s] <= drive_beat;
+    end
+
+    // framer ready
+    for (int c = 0; c < CARRIERS; c++) begin
+      bit ready;
+      if (ready_mode[c] >= 8) ready = 1'b1;
+      else if (ready_mode[c] <= 0) ready = 1'b0;
+      else ready = int'(random32() & 7) < ready_mode[c];
+      if (cycle >= stall_from[c] && cycle < stall_until[c]) ready = 1'b0;
+      fh_ready[c] <= ready;
+    end
+  end
+
+  // expected output bookkeeping
+
+  int sequence_of [CARRIERS][128];
+  int expect_kind [CARRIERS][2][128];
+  int expect_symbol [CARRIERS][2][128];
+  int expect_config [CARRIERS][2][128];
+  int sequence_count [CARRIERS];
+  bit loose_order [CARRIERS];
+  bit strict_order [CARRIERS];
+  bit delivered [CARRIERS][SEQUENCES * SECTIONS];
+  int delivered_count [CARRIERS];
+  int section_start_cycle [CARRIERS][SEQUENCES * SECTIONS];
+  int either_outcome [CARRIERS][SEQUENCES * SECTIONS];
+  int latency_max = 0;
+  int latency_count = 0;
+
+  task automatic clear_expectations(int carrier);
+    for (int n = 0; n < 128; n++) begin
+      sequence_of[carrier][n] = -1;
+      for (int h = 0; h < 2; h++) expect_kind[carrier][h][n] = KIND_NONE;
+    end
+    for (int k = 0; k < SEQUENCES * SECTIONS; k++) begin
+      delivered[carrier][k] = 1'b0;
+      section_start_cycle[carrier][k] = -1;
+      either_outcome[carrier][k] = 0;
+    end
+    sequence_count[carrier] = 0;
+    delivered_count[carrier] = 0;
+    monitor_last_key[carrier] = -1;
+    monitor_section_open[carrier] = 1'b0;
+    monitor_in_beam[carrier] = 1'b0;
+  endtask
+
+  // register what carrier c sends for one symbol number; returns its sequence index
+  function automatic int expect_symbol_for(int carrier, int symbol, int kind0, int data0, int config0,
+                                           int kind1, int data1, int config1);
+    int sequence_index;
+    sequence_index = sequence_count[carrier];
+    sequence_count[carrier]++;
+    sequence_of[carrier][symbol & 127] = sequence_index;
+    expect_kind[carrier][0][symbol & 127] = kind0;
+    expect_symbol[carrier][0][symbol & 127] = data0;
+    expect_config[carrier][0][symbol & 127] = config0;
+    expect_kind[carrier][1][symbol & 127] = kind1;
+    expect_symbol[carrier][1][symbol & 127] = data1;
+    expect_config[carrier][1][symbol & 127] = config1;
+    return sequence_index;
+  endfunction
+
+  task automatic expect_all_zero(int carrier);
+    clear_expectations(carrier);
+    loose_order[carrier] = 1'b1;
+    for (int n = 0; n < 128; n++) begin
+      sequence_of[carrier][n] = 0;
+      expect_kind[carrier][0][n] = KIND_ZERO;
+      expect_kind[carrier][1][n] = KIND_ZERO;
+    end
+  endtask
+
+  function automatic int expect_index(int stream, int data_symbol, int config_index, int section, int beam,
+                                      int beat);
+    return ((stream * 2 + data_symbol) * 2 + config_index) * EXPECT_MAX + section_base[section]
+           + beam * section_beats[section] + beat;
+  endfunction
+
+  // framer monitor
+
+  bit monitor_in_beam [CARRIERS];
+  int monitor_beat [CARRIERS];
+  logic [15:0] monitor_user [CARRIERS];
+  bit monitor_section_open [CARRIERS];
+  int monitor_beam [CARRIERS];
+  int monitor_key [CARRIERS];
+  int monitor_last_key [CARRIERS];
+  bit monitor_hold [CARRIERS];
+  logic [255:0] held_data [CARRIERS];
+  logic [15:0] held_user [CARRIERS];
+  logic held_last [CARRIERS];
+  bit either_zero [CARRIERS];
+  bit either_file [CARRIERS];
+  bit monitor_enable = 1'b0;
+  int mismatch_reports = 0;
+
+  task automatic check_half(int carrier, int half, int symbol, int section, int beam, int beat,
+                            logic [127:0] value);
+    int kind;
+    logic [127:0] expected;
+    kind = expect_kind[carrier][half][symbol];
+    expected = '0;
+    if (kind == KIND_FILE || kind == KIND_EITHER)
+      expected = expect_mem[expect_index(2 * carrier + half, expect_symbol[carrier][half][symbol],
+                                         expect_config[carrier][half][symbol], section, beam, beat)];
+    if (kind == KIND_EITHER) begin
+      if (value != 128'd0) either_zero[carrier] = 1'b0;
+      if (value != expected) either_file[carrier] = 1'b0;
+      return;
+    end
+    if (kind == KIND_ZERO || kind == KIND_FILE) begin
+      if (value !== expected) begin
+        mismatch_reports++;
+        fail($sformatf("fh%0d half %0d symbol %0d section %0d beam %0d beat %0d: %h, expected %h", carrier,
+                       half, symbol, section, beam, beat, value, expected));
+      end
+      return;
+    end
+    fail($sformatf("fh%0d half %0d carries symbol %0d, which is not expected", carrier, half, symbol));
+  endtask
+
+  task automatic monitor_beat_in(int carrier);
+    int symbol;
+    int section;
+    int beam;
+    int beat;
+    int beats;
+    int sequence_index;
+    int key;
+    symbol = int'(fh_user[carrier][15:9]);
+    section = int'(fh_user[carrier][8:4]);
+    beam = int'(fh_user[carrier][3:0]);
+    if (section >= SECTIONS || beam >= L) begin
+      fail($sformatf("fh%0d user %h names no section or beam", carrier, fh_user[carrier]));
+      return;
+    end
+    beats = section_beats[section];
+    sequence_index = sequence_of[carrier][symbol];
+    if (sequence_index < 0) begin
+      fail($sformatf("fh%0d carries symbol %0d, which is not expected", carrier, symbol));
+      return;
+    end
+    key = sequence_index * SECTIONS + section;
+    if (monitor_in_beam[carrier]) begin
+      if (fh_user[carrier] != monitor_user[carrier]) begin
+        fail($sformatf("fh%0d beam %h cut short by %h", carrier, monitor_user[carrier], fh_user[carrier]));
+        monitor_in_beam[carrier] = 1'b0;
+        monitor_section_open[carrier] = 1'b0;
+        return;
+      end
+      beat = monitor_beat[carrier] + 1;
+    end else begin
+      beat = 0;
+      if (beam == 0) begin
+        if (monitor_section_open[carrier])
+          fail($sformatf("fh%0d section key %0d left after %0d of %0d beams", carrier, monitor_key[carrier],
+                         monitor_beam[carrier] + 1, L));
+        if (!loose_order[carrier]) begin
+          if (key <= monitor_last_key[carrier])
+            fail($sformatf("fh%0d symbol %0d section %0d out of order", carrier, symbol, section));
+          else if (strict_order[carrier] && monitor_last_key[carrier] >= 0 && key != monitor_last_key[carrier] + 1)
+            fail($sformatf("fh%0d symbol %0d section %0d follows key %0d, sections are missing", carrier, symbol,
+                           section, monitor_last_key[carrier]));
+          monitor_last_key[carrier] = key;
+          section_start_cycle[carrier][key] = cycle;
+        end
+        monitor_section_open[carrier] = 1'b1;
+        monitor_key[carrier] = key;
+        either_zero[carrier] = 1'b1;
+        either_file[carrier] = 1'b1;
+        if (latency_tracking) begin
+          int ends;
+          if (section_end_queue[2 * carrier].size() == 0 || section_end_queue[2 * carrier + 1].size() == 0) begin
+            fail($sformatf("fh%0d section %0d leaves before its input ended", carrier, section));
+          end else begin
+            ends = section_end_queue[2 * carrier].pop_front();
+            ends = (section_end_queue[2 * carrier + 1][0] > ends) ? section_end_queue[2 * carrier + 1][0] : ends;
+            void'(section_end_queue[2 * carrier + 1].pop_front());
+            if (cycle - ends > latency_max) latency_max = cycle - ends;
+            latency_count++;
+          end
+        end
+      end else if (!monitor_section_open[carrier] || monitor_key[carrier] != key
+                   || beam != monitor_beam[carrier] + 1) begin
+        fail($sformatf("fh%0d beam %0d of symbol %0d section %0d out of order", carrier, beam, symbol, section));
+      end
+      monitor_beam[carrier] = beam;
+    end
+    if (fh_last[carrier] != (beat == beats - 1))
+      fail($sformatf("fh%0d last is %0d on beat %0d of %0d (symbol %0d section %0d beam %0d)", carrier,
+                     fh_last[carrier], beat, beats, symbol, section, beam));
+    check_half(carrier, 0, symbol, section, beam, beat, fh_data[carrier][127:0]);
+    check_half(carrier, 1, symbol, section, beam, beat, fh_data[carrier][255:128]);
+    if (beat == beats - 1) begin
+      monitor_in_beam[carrier] = 1'b0;
+      if (beam == L - 1) begin
+        monitor_section_open[carrier] = 1'b0;
+        delivered_count[carrier]++;
+        if (!loose_order[carrier]) begin
+          if (delivered[carrier][key]) fail($sformatf("fh%0d section key %0d delivered twice", carrier, key));
+          delivered[carrier][key] = 1'b1;
+          if (expect_kind[carrier][0][symbol] == KIND_EITHER) begin
+            if (either_file[carrier] && !either_zero[carrier]) either_outcome[carrier][key] = 2;
+            else if (either_zero[carrier] && !either_file[carrier]) either_outcome[carrier][key] = 1;
+            else either_outcome[carrier][key] = 3;
+          end
+        end
+      end
+    end else begin
+      monitor_in_beam[carrier] = 1'b1;
+      monitor_beat[carrier] = beat;
+      monitor_user[carrier] = fh_user[carrier];
+    end
+  endtask
+
+  // control phase and AXI output monitor
+
+  bit phase_check = 1'b0;
+  logic last_phase = 1'b0;
+  int phase_zero_run = 0;
+  logic [40:0] axi_outputs_seen;
+  logic [40:0] axi_outputs_before;
+  logic n_awready;
+  logic n_wready;
+  logic n_bvalid;
+  logic [1:0] n_bresp;
+  logic n_arready;
+  logic n_rvalid;
+  logic [31:0] n_rdata;
+  logic [1:0] n_rresp;
+  logic aresetn_before = 1'b0;
+
+  always @(negedge clk_core) begin
+    n_awready = s_awready;
+    n_wready = s_wready;
+    n_bvalid = s_bvalid;
+    n_bresp = s_bresp;
+    n_arready = s_arready;
+    n_rvalid = s_rvalid;
+    n_rdata = s_rdata;
+    n_rresp = s_rresp;
+    axi_outputs_seen = {s_awready, s_wready, s_bvalid, s_bresp, s_arready, s_rvalid, s_rresp, s_rdata};
+
+    // control edges at which the slave has sampled axi_aresetn low
+    if (ctrl_phase === 1'b1) begin
+      if (!aresetn_before) control_reset_edges++;
+      else control_reset_edges = 0;
+    end
+    aresetn_before = axi_aresetn;
+    if (phase_check) begin
+      if (ctrl_phase === 1'b1) begin
+        if (last_phase === 1'b1) fail("ctrl_phase is 1 in two core cycles in a row");
+        phase_zero_run = 0;
+      end else begin
+        phase_zero_run++;
+        if (phase_zero_run > 2) fail("ctrl_phase stays 0 for more than two core cycles");
+        else if (phase_zero_run == 2 && cycle - core_reset_fall_cycle > 8)
+          fail("the control clock stretches without a core reset");
+      end
+      if (axi_outputs_seen !== axi_outputs_before && ctrl_phase !== 1'b1)
+        fail($sformatf("AXI outputs change in a core cycle that starts no control cycle (%h to %h)",
+                       axi_outputs_before, axi_outputs_seen));
+      if (!axi_aresetn && control_reset_edges >= 2
+          && (s_awready || s_wready || s_arready || s_bvalid || s_rvalid))
+        fail("AXI ready or valid outputs are 1 during the control reset");
+    end
+    last_phase = ctrl_phase;
+    axi_outputs_before = axi_outputs_seen;
+
+    // framer streams
+    if (monitor_enable) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (!rst_n || core_reset_edges != 0) begin
+          if (core_reset_edges >= 4 && fh_valid[c]) fail($sformatf("fh%0d_valid is 1 during the core reset", c));
+          monitor_in_beam[c] = 1'b0;
+          monitor_section_open[c] = 1'b0;
+          monitor_hold[c] = 1'b0;
+        end else begin
+          if (monitor_hold[c] && (!fh_valid[c] || fh_data[c] !== held_data[c] || fh_user[c] !== held_user[c]
+                                  || fh_last[c] !== held_last[c]))
+            fail($sformatf("fh%0d changes while valid and not ready", c));
+          monitor_hold[c] = fh_valid[c] && !fh_ready[c];
+          held_data[c] = fh_data[c];
+          held_user[c] = fh_user[c];
+          held_last[c] = fh_last[c];
+          if (fh_valid[c] && fh_ready[c]) monitor_beat_in(c);
+        end
+      end
+    end
+  end
+
+  // AXI master on the control edges that ctrl_phase marks
+
+  task automatic control_edge();
+    do begin
+      @(posedge clk_core);
+      #1;
+    end while (ctrl_phase !== 1'b1);
+  endtask
+
+  task automatic launch_edge();
+    if (control_edge_time != $time) control_edge();
+    control_edge_time = $time;
+  endtask
+
+  time control_edge_time = 0;
+  int response_delay_max = 0;
+
+  task automatic axi_write(logic [19:0] address, logic [31:0] data, logic [3:0] strobes, output int response,
+                           input int guard = -1);
+    int waited;
+    bit address_taken;
+    bit data_taken;
+    bit held;
+    int delay;
+    logic [1:0] held_response;
+    launch_edge();
+    while (!axi_aresetn) begin
+      control_edge();
+      control_edge_time = $time;
+    end
+
+    // a control reset since the low half cleared the staging register
+    if (guard >= 0 && guard != control_reset_count) begin
+      response = NOT_SENT;
+      return;
+    end
+    m_awaddr = address;
+    m_awvalid = 1'b1;
+    m_wdata = data;
+    m_wstrb = strobes;
+    m_wvalid = 1'b1;
+    m_bready = response_delay_max == 0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    response = NO_RESPONSE;
+    waited = 0;
+    held = 1'b0;
+    delay = 0;
+    forever begin
+      control_edge();
+      control_edge_time = $time;
+      waited++;
+
+      // handshakes at this edge, from the values held before it
+      if (m_bready && n_bvalid) begin
+        response = int'(n_bresp);
+        m_bready = 1'b0;
+        if (held && n_bresp != held_response) fail("write response changed while the master held it off");
+        return;
+      end
+      if (held && !n_bvalid) fail($sformatf("write response of %h withdrawn before it was taken", address));
+      if (n_bvalid && !m_bready) begin
+        if (!held) begin
+          held = 1'b1;
+          held_response = n_bresp;
+          delay = random_range(1, response_delay_max);
+        end else if (n_bresp != held_response) begin
+          fail("write response changed while the master held it off");
+        end
+        delay--;
+        if (delay <= 0) m_bready = 1'b1;
+      end
+      if (m_awvalid && n_awready) address_taken = 1'b1;
+      if (m_wvalid && n_wready) data_taken = 1'b1;
+      if (address_taken != data_taken && m_awvalid && m_wvalid)
+        fail($sformatf("write address and data of %h accepted in different cycles", address));
+      if (n_bvalid && !(address_taken && data_taken))
+        fail($sformatf("write response for %h before its address and data were accepted", address));
+      if (address_taken) m_awvalid = 1'b0;
+      if (data_taken) m_wvalid = 1'b0;
+      if (!axi_aresetn) begin
+        m_awvalid = 1'b0;
+        m_wvalid = 1'b0;
+        m_bready = 1'b0;
+        staging_known = 1'b0;
+        return;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI write to %h got no response", address));
+        m_awvalid = 1'b0;
+        m_wvalid = 1'b0;
+        m_bready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read(logic [19:0] address, output logic [31:0] data, output int response);
+    int waited;
+    bit address_taken;
+    bit held;
+    int delay;
+    logic [33:0] held_value;
+    launch_edge();
+    while (!axi_aresetn) begin
+      control_edge();
+      control_edge_time = $time;
+    end
+    m_araddr = address;
+    m_arvalid = 1'b1;
+    m_rready = response_delay_max == 0;
+    address_taken = 1'b0;
+    response = NO_RESPONSE;
+    data = '0;
+    waited = 0;
+    held = 1'b0;
+    delay = 0;
+    forever begin
+      control_edge();
+      control_edge_time = $time;
+      waited++;
+      if (m_rready && n_rvalid) begin
+        response = int'(n_rresp);
+        data = n_rdata;
+        m_rready = 1'b0;
+        if (held && {n_rresp, n_rdata} != held_value) fail("read data changed while the master held it off");
+        return;
+      end
+      if (held && !n_rvalid) fail($sformatf("read data of %h withdrawn before it was taken", address));
+      if (n_rvalid && !m_rready) begin
+        if (!held) begin
+          held = 1'b1;
+          held_value = {n_rresp, n_rdata};
+          delay = random_range(1, response_delay_max);
+        end else if ({n_rresp, n_rdata} != held_value) begin
+          fail("read data changed while the master held it off");
+        end
+        delay--;
+        if (delay <= 0) m_rready = 1'b1;
+      end
+      if (m_arvalid && n_arready) address_taken = 1'b1;
+      if (n_rvalid && !address_taken) fail($sformatf("read data for %h before its address was accepted", address));
+      if (address_taken) m_arvalid = 1'b0;
+      if (!axi_aresetn) begin
+        m_arvalid = 1'b0;
+        m_rready = 1'b0;
+        return;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI read of %h got no response", address));
+        m_arvalid = 1'b0;
+        m_rready = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // write and read launched on the same control edge
+  task automatic axi_write_read(logic [19:0] address, logic [31:0] data, output int write_response,
+                                output logic [31:0] read_data, output int read_response);
+    bit write_done;
+    bit read_done;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    int waited;
+    launch_edge();
+    m_awaddr = address;
+    m_awvalid = 1'b1;
+    m_wdata = data;
+    m_wstrb = 4'hf;
+    m_wvalid = 1'b1;
+    m_araddr = address;
+    m_arvalid = 1'b1;
+    m_bready = 1'b1;
+    m_rready = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    aw_taken = 1'b0;
+    w_taken = 1'b0;
+    ar_taken = 1'b0;
+    write_response = NO_RESPONSE;
+    read_response = NO_RESPONSE;
+    read_data = '0;
+    waited = 0;
+    while (!(write_done && read_done) && waited < 400) begin
+      control_edge();
+      control_edge_time = $time;
+      waited++;
+      if (m_bready && n_bvalid) begin
+        write_response = int'(n_bresp);
+        write_done = 1'b1;
+        m_bready = 1'b0;
+      end
+      if (m_rready && n_rvalid) begin
+        read_response = int'(n_rresp);
+        read_data = n_rdata;
+        read_done = 1'b1;
+        m_rready = 1'b0;
+      end
+      if (m_awvalid && n_awready) aw_taken = 1'b1;
+      if (m_wvalid && n_wready) w_taken = 1'b1;
+      if (m_arvalid && n_arready) ar_taken = 1'b1;
+      if (aw_taken) m_awvalid = 1'b0;
+      if (w_taken) m_wvalid = 1'b0;
+      if (ar_taken) m_arvalid = 1'b0;
+    end
+    if (!(write_done && read_done)) fail("write and read launched together did not both finish");
+  endtask
+
+  // access helpers
+
+  task automatic expect_response(int got, int expected, string what);
+    if (got != expected) fail($sformatf("%s answered %0d, expected %0d", what, got, expected));
+  endtask
+
+  task automatic register_write(int address, logic [31:0] data);
+    int response;
+    axi_write(20'(address), data, 4'hf, response);
+    expect_response(response, OKAY, $sformatf("register write %h", address));
+  endtask
+
+  task automatic register_read(int address, output logic [31:0] data);
+    int response;
+    axi_read(20'(address), data, response);
+    expect_response(response, OKAY, $sformatf("register read %h", address));
+  endtask
+
+  task automatic register_expect(int address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", what, data, expected));
+  endtask
+
+  // one 64-bit table write; the response is that of the high half, or of a refused low half
+  task automatic table_write(int partition, int table_index, int word, logic [63:0] value, output int response);
+    int epoch;
+    epoch = control_reset_count;
+    if (!staging_known || staging_value != value[31:0]) begin
+      axi_write(table_address(partition, table_index, word, 0), value[31:0], 4'hf, response);
+      if (response == OKAY) begin
+        staging_known = 1'b1;
+        staging_value = value[31:0];
+      end else begin
+        return;
+      end
+    end
+    axi_write(table_address(partition, table_index, word, 1), value[63:32], 4'hf, response, epoch);
+  endtask
+
+  task automatic table_read(int partition, int table_index, int word, output logic [63:0] value,
+                            output int response);
+    logic [31:0] low;
+    logic [31:0] high;
+    int high_response;
+    axi_read(table_address(partition, table_index, word, 0), low, response);
+    axi_read(table_address(partition, table_index, word, 1), high, high_response);
+    if (response == OKAY) expect_response(high_response, OKAY, "high half read after an answered low half");
+    value = {high, low};
+  endtask
+
+  task automatic table_load(int partition, int table_index, int word, logic [63:0] value);
+    int response;
+    table_write(partition, table_index, word, value, response);
+    expect_response(response, OKAY, $sformatf("table write partition %0d table %0d word %0d", partition,
+                                              table_index, word));
+  endtask
+
+  task automatic load_bank(int partition, int bank, bit decoy);
+    for (int w = 0; w < steer_words; w++) begin
+      if (bank == TABLE_A) table_load(partition, TABLE_A, w, steer_a[256 * partition + w]);
+      else if (decoy) table_load(partition, TABLE_B, w, steer_decoy[256 * partition + w]);
+      else table_load(partition, TABLE_B, w, steer_b[256 * partition + w]);
+    end
+  endtask
+
+  function automatic bit is_rewrite_word(int word);
+    return word % rewrite_modulus == rewrite_residue;
+  endfunction
+
+  // configuration model
+
+  task automatic set_next(int partition, int bank, int state);
+    next_cfg[partition] = (bank << 8) | state;
+    register_write(register_address(32'h10, partition), 32'(next_cfg[partition]));
+  endtask
+
+  function automatic bit owned(int partition, int bank);
+    return current_bank[partition] == bank || (armed_valid[partition] && armed_bank[partition] == bank);
+  endfunction
+
+  function automatic logic [31:0] current_word(int partition);
+    return 32'(current_state[partition] | (current_bank[partition] << 8) | (int'(armed_valid[partition]) << 9));
+  endfunction
+
+  task automatic model_apply(int partition);
+    current_bank[partition] = armed_bank[partition];
+    current_state[partition] = armed_state[partition];
+    armed_valid[partition] = 1'b0;
+  endtask
+
+  task automatic model_first_beat(int partition);
+    if (armed_valid[partition]) model_apply(partition);
+  endtask
+
+  task automatic model_core_reset();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      current_bank[p] = 0;
+      current_state[p] = 0;
+      armed_valid[p] = 1'b0;
+    end
+    top_symbol = 0;
+  endtask
+
+  // a rising edge of sym_strobe; returns the symbol number that it sends
+  task automatic strobe(output int symbol);
+    @(posedge clk_core);
+    sym_strobe <= 1'b1;
+    repeat (2) @(posedge clk_core);
+    sym_strobe <= 1'b0;
+    @(posedge clk_core);
+    symbol = top_symbol;
+    top_symbol = (top_symbol + 1) % 128;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (armed_valid[p]) model_apply(p);
+      armed_valid[p] = 1'b1;
+      armed_bank[p] = (next_cfg[p] >> 8) & 1;
+      armed_state[p] = next_cfg[p] & 127;
+    end
+  endtask
+
+  task automatic check_current_all();
+    for (int p = 0; p < PARTITIONS; p++)
+      register_expect(register_address(32'h40, p), current_word(p), $sformatf("CURRENT[%0d]", p));
+  endtask
+
+  // resets
+
+  task automatic core_reset(int length, bit stop = 1'b0);
+    @(posedge clk_core);
+    #2;
+    rst_n = 1'b0;
+    repeat (length - 1) @(posedge clk_core);
+    if (stop) for (int s = 0; s < PARTITIONS; s++) stream_stop[s] = 1'b1;
+    @(posedge clk_core);
+    #2;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic control_reset(int length, bit now = 1'b0);
+    if (!now) begin
+      control_edge();
+      control_edge_time = $time;
+    end
+    #1;
+    axi_aresetn = 1'b0;
+    control_reset_count++;
+    repeat (length) control_edge();
+    control_edge_time = $time;
+    #1;
+    axi_aresetn = 1'b1;
+    staging_known = 1'b0;
+  endtask
+
+  // both resets at their minimum lengths, asserted on one control edge
+  task automatic both_resets(bit now = 1'b0);
+    if (!now) begin
+      control_edge();
+      control_edge_time = $time;
+    end
+    #1;
+    axi_aresetn = 1'b0;
+    rst_n = 1'b0;
+    control_reset_count++;
+    repeat (4) control_edge();
+    control_edge_time = $time;
+    #1;
+    axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+    staging_known = 1'b0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(posedge clk_core);
+  endtask
+
+  task automatic stop_streams();
+    for (int s = 0; s < PARTITIONS; s++) stream_stop[s] = 1'b1;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_streams_idle(int limit);
+    int start;
+    start = cycle;
+    while (!streams_idle()) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail("streams did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // wait until a section starts on a carrier; returns its cycle, or -1 after the limit
+  task automatic wait_section(int carrier, int sequence_index, int section, int limit, output int start);
+    int begun;
+    begun = cycle;
+    while (section_start_cycle[carrier][sequence_index * SECTIONS + section] < 0 && cycle - begun < limit)
+      @(posedge clk_core);
+    start = section_start_cycle[carrier][sequence_index * SECTIONS + section];
+  endtask
+
+  task automatic wait_delivered(int carrier, int count, int limit);
+    int begun;
+    begun = cycle;
+    while (delivered_count[carrier] < count && cycle - begun < limit) @(posedge clk_core);
+    if (delivered_count[carrier] < count)
+      fail($sformatf("fh%0d delivered %0d sections, expected %0d", carrier, delivered_count[carrier], count));
+  endtask
+
+  task automatic check_sections(int carrier, int sequence_index, int first, int last);
+    for (int k = first; k <= last; k++)
+      if (!delivered[carrier][sequence_index * SECTIONS + k])
+        fail($sformatf("fh%0d sequence %0d section %0d was not delivered", carrier, sequence_index, k));
+  endtask
+
+  // start of every run: both resets from power-up
+  task automatic power_up(int core_length, int control_edges);
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    fork
+      begin
+        repeat (core_length) @(posedge clk_core);
+        #2;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (control_edges) control_edge();
+        control_edge_time = $time;
+        #1;
+        axi_aresetn = 1'b1;
+      end
+    join
+    wait_cycles(2);
+    phase_check = 1'b1;
+    monitor_enable = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  task automatic load_alias_all(bit zero_word);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      table_load(p, TABLE_ALIAS, state_a, zero_word ? 64'd0 : alias_words[128 * p + state_a]);
+      table_load(p, TABLE_ALIAS, state_b, zero_word ? 64'd0 : alias_words[128 * p + state_b]);
+    end
+  endtask
+
+  // scratch words checked for exactly-once landing
+
+  localparam int SCRATCH = 16;
+  int scratch_partition [SCRATCH];
+  int scratch_table [SCRATCH];
+  int scratch_word [SCRATCH];
+  logic [63:0] scratch_value [SCRATCH];
+  logic [63:0] scratch_other [SCRATCH];
+  bit scratch_known [SCRATCH];
+  bit scratch_open [SCRATCH];
+  int scratch_serial = 1;
+
+  task automatic scratch_setup();
+    for (int k = 0; k < SCRATCH; k++) begin
+      scratch_partition[k] = k % PARTITIONS;
+      scratch_table[k] = (k < 12) ? TABLE_ALIAS : TABLE_A;
+      scratch_word[k] = (k < 12) ? 100 + k : 240 + k;
+      scratch_known[k] = 1'b0;
+      scratch_open[k] = 1'b0;
+    end
+  endtask
+
+  function automatic logic [63:0] scratch_new();
+    scratch_serial++;
+    return {random32(), 16'(scratch_serial), 16'(random32())};
+  endfunction
+
+  // account for a write's response: OKAY means landed, SLVERR not, no response either
+  task automatic scratch_written(int k, logic [63:0] value, int response);
+    if (response == OKAY) begin
+      scratch_value[k] = value;
+      scratch_known[k] = 1'b1;
+      scratch_open[k] = 1'b0;
+    end else if (response == NO_RESPONSE) begin
+      scratch_other[k] = value;
+      scratch_open[k] = 1'b1;
+    end
+  endtask
+
+  task automatic scratch_write(int k, output int response);
+    logic [63:0] value;
+    value = scratch_new();
+    table_write(scratch_partition[k], scratch_table[k], scratch_word[k], value, response);
+    scratch_written(k, value, response);
+  endtask
+
+  task automatic scratch_check(int k, bit quiet_core);
+    logic [63:0] value;
+    int response;
+    table_read(scratch_partition[k], scratch_table[k], scratch_word[k], value, response);
+    if (response != OKAY) begin
+      if (quiet_core && !(scratch_table[k] != TABLE_ALIAS && owned(scratch_partition[k], scratch_table[k])))
+        fail($sformatf("scratch %0d read answered %0d", k, response));
+      return;
+    end
+    if (scratch_open[k]) begin
+      if (value !== scratch_other[k] && !(scratch_known[k] && value === scratch_value[k]))
+        fail($sformatf("scratch %0d holds %h after an unanswered write of %h over %h", k, value,
+                       scratch_other[k], scratch_value[k]));
+      scratch_value[k] = value;
+      scratch_known[k] = 1'b1;
+      scratch_open[k] = 1'b0;
+    end else if (scratch_known[k] && value !== scratch_value[k]) begin
+      fail($sformatf("scratch %0d (partition %0d table %0d word %0d) holds %h, expected %h", k,
+                     scratch_partition[k], scratch_table[k], scratch_word[k], value, scratch_value[k]));
+    end
+  endtask
+
+  task automatic scratch_traffic(int until_cycle);
+    int response;
+    int k;
+    logic [31:0] data;
+    while (cycle < until_cycle) begin
+      k = random_range(0, SCRATCH - 1);
+      case (random_range(0, 4))
+        0, 1: scratch_write(k, response);
+        2, 3: scratch_check(k, 1'b0);
+        default: begin
+          axi_read(20'h0, data, response);
+          if (response == OKAY && data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+        end
+      endcase
+    end
+  endtask
+
+  // tests
+
+  task automatic run_workload();
+    int symbol;
+    int start;
+    int rewrite_count;
+    real rate;
+    watchdog_cycles = 90000;
+    power_up(16, 8);
+    load_alias_all(1'b0);
+
+    // bank B with decoys, then bank A behind an armed B
+    for (int p = 0; p < PARTITIONS; p++) load_bank(p, TABLE_B, 1'b1);
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
+    strobe(symbol);
+    wait_cycles(20);
+    strobe(symbol);
+    wait_cycles(20);
+    for (int p = 0; p < PARTITIONS; p++) load_bank(p, TABLE_A, 1'b0);
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_A, state_a);
+    strobe(symbol);
+    check_current_all();
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      strict_order[c] = 1'b1;
+      void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 0, KIND_FILE, 0, 0));
+      void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+    end
+
+    // two symbols back to back on every stream
+    start = cycle + 40;
+    latency_tracking = 1'b1;
+    for (int s = 0; s < PARTITIONS; s++) begin
+      queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start, 8, 1'b1);
+      queue_job(s, meta[7 + 2 * s], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
+    end
+    wait_until(start + 60);
+    for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+
+    // rewrite the decoy words of the idle bank B
+    rewrite_count = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int w = 0; w < steer_words; w++)
+        if (is_rewrite_word(w)) begin
+          table_load(p, TABLE_B, w, steer_b[256 * p + w]);
+          rewrite_count++;
+        end
+    if (cycle > start + 5200) fail($sformatf("bank B rewrite ended at cycle %0d, too late", cycle - start));
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
+    wait_until(start + 5600);
+    strobe(symbol);
+    check_current_all();
+    wait_until(start + SYMBOL_BEATS + 60);
+    for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+    wait_streams_idle(SYMBOL_BEATS + 200);
+    latency_tracking = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) wait_delivered(c, 2 * SECTIONS, 3000);
+
+    // a short run of beats without in_first after a complete symbol
+    for (int s = 0; s < PARTITIONS; s++) queue_job(s, 32'h1357_9bdf, MODE_UNIFORM, 3, cycle + 5, 8, 1'b0);
+    wait_streams_idle(100);
+    wait_cycles(40);
+    for (int p = 0; p < PARTITIONS; p++)
+      register_expect(register_address(32'h60, p), 32'h0001_0000, $sformatf("COUNTS[%0d]", p));
+    for (int c = 0; c < CARRIERS; c++)
+      register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d]", c));
+    check_current_all();
+    register_expect(32'h8, 32'(top_symbol), "SYMBOL");
+    register_expect(32'hc, 32'hff, "APPLIED");
+    for (int c = 0; c < CARRIERS; c++) begin
+      check_sections(c, 0, 0, SECTIONS - 1);
+      check_sections(c, 1, 0, SECTIONS - 1);
+    end
+    $display("workload: %0d rewrites of the idle bank, %0d sections timed", rewrite_count, latency_count);
+
+    // figures over the input span, every section delivered whole
+    rate = 2.0 * SYMBOL_BEATS / 2.0 / ((last_beat_cycle - first_beat_cycle + 1) * period_ns) * 1000.0;
+    if (errors == 0) begin
+      $display("FIGURE subcarrier_rate_msps %0.1f", rate);
+      $display("FIGURE top_section_latency_cycles %0d", latency_max);
+    end
+    if (rate < 530.0) fail($sformatf("subcarrier rate %0.1f M/s below 530", rate));
+  endtask
+
+  // join realignment after unequal drops, and a long framer stall
+
+  task automatic long_stall_carrier1();
+    int start;
+    wait_section(1, 0, 4, 4000, start);
+    if (start < 0) begin
+      fail("fh1 section 4 never started");
+      return;
+    end
+    stall_from[1] = start + 20;
+    stall_until[1] = start + 1020;
+    wait_section(1, 1, 1, 8000, start);
+    ready_mode[1] = 7;
+    wait_section(1, 1, 12, 6000, start);
+    ready_mode[1] = 8;
+  endtask
+
+  task automatic run_realign();
+    int symbol;
+    int start;
+    int stall;
+    int low;
+    int high;
+    int uneven;
+    int dropping_attempts;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    logic [31:0] before0;
+    logic [31:0] before1;
+    int drops0;
+    int drops1;
+    int missing;
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    for (int p = 0; p < 4; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+      load_bank(p, TABLE_B, 1'b0);
+      set_next(p, TABLE_B, state_b);
+    end
+    strobe(symbol);
+    for (int c = 0; c < 2; c++) begin
+      clear_expectations(c);
+      void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+    end
+
+    // carrier 0 with one cycle of skew, carrier 1 aligned
+    register_read(32'h60, before0);
+    register_read(32'h64, before1);
+    start = cycle + 40;
+    for (int s = 0; s < 4; s++) begin
+      queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start + (s == 0 ? 1 : 0), 8, 1'b1);
+      queue_job(s, meta[7 + 2 * s], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
+    end
+    fork
+      long_stall_carrier1();
+      begin
+        wait_until(start + 3000);
+        strobe(symbol);
+      end
+    join_none
+
+    // search the stall length at which the two halves drop differently
+    low = 384 - 28 * L - 30;
+    high = 384 - 28 * L + 90;
+    uneven = 0;
+    dropping_attempts = 0;
+    for (int attempt = 0; attempt < 10 && uneven == 0; attempt++) begin
+      wait_section(0, attempt / 5, 3 * (attempt % 5), 3000, start);
+      if (start < 0) begin
+        fail($sformatf("fh0 section %0d of sequence %0d never started", 3 * (attempt % 5), attempt / 5));
+        break;
+      end
+      stall = (low + high) / 2;
+      if (cycle >= start + 20) begin
+        fail("a stall attempt starts late");
+        continue;
+      end
+      stall_from[0] = start + 20;
+      stall_until[0] = start + 20 + stall;
+      wait_until(start + 20 + stall + 700);
+      register_read(32'h60, counts0);
+      register_read(32'h64, counts1);
+      register_read(32'h80, discards);
+      drops0 = int'(16'(counts0[15:0] - before0[15:0]));
+      drops1 = int'(16'(counts1[15:0] - before1[15:0]));
+      $display("realign: attempt %0d stall %0d cycles, drops %0d and %0d", attempt, stall, drops0, drops1);
+      if (drops0 > 1 || drops1 > 1) fail("an attempt dropped more than one section");
+      if (drops0 != 0 || drops1 != 0) dropping_attempts++;
+      if (drops0 != drops1) begin
+        uneven = 1;
+      end else begin
+        if (discards[15:0] != 16'd0) fail("JOIN_DISCARDS[0] rose after equal drops");
+        if (drops0 == 0) low = stall;
+        else high = stall;
+      end
+      before0 = counts0;
+      before1 = counts1;
+      if (high - low <= 1) break;
+    end
+    if (uneven == 0) fail("no stall length made the two halves of carrier 0 drop differently");
+    wait_streams_idle(2 * SYMBOL_BEATS + 500);
+    wait_cycles(1500);
+
+    // carrier 0: every attempt that dropped costs one section, the uneven one a single discard run
+    missing = 2 * SECTIONS - delivered_count[0];
+    register_read(32'h60, counts0);
+    register_read(32'h64, counts1);
+    register_read(32'h80, discards);
+    $display("realign: carrier 0 misses %0d sections, COUNTS %h %h, JOIN_DISCARDS %h", missing, counts0, counts1,
+             discards);
+    if (missing != dropping_attempts)
+      fail($sformatf("fh0 misses %0d sections after %0d dropping attempts", missing, dropping_attempts));
+    if (counts0 != before0 || counts1 != before1) fail("carrier 0 dropped sections after the search ended");
+    if (discards[15:0] != 16'(uneven)) fail($sformatf("JOIN_DISCARDS[0] is %0d after %0d unequal drops",
+                                                      discards[15:0], uneven));
+
+    // carrier 1: the long stall
+    register_read(32'h68, counts0);
+    register_read(32'h6c, counts1);
+    register_read(32'h84, discards);
+    drops0 = int'(counts0[15:0]);
+    drops1 = int'(counts1[15:0]);
+    missing = 2 * SECTIONS - delivered_count[1];
+    $display("realign: long stall dropped %0d and %0d sections, fh1 misses %0d, join discards %0d", drops0, drops1,
+             missing, discards[15:0]);
+    if (drops0 < 2 || drops1 < 2) fail("the long stall dropped fewer than two sections");
+    if (missing < drops0 || missing < drops1 || missing > drops0 + drops1)
+      fail("fh1 missing sections disagree with COUNTS");
+    if (discards[15:0] == 0 && !(drops0 == drops1 && missing == drops0))
+      fail("unequal drops on carrier 1 without a join discard");
+    for (int c = 2; c < CARRIERS; c++)
+      register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d]", c));
+  endtask
+
+  // an idle carrier across several strobes while the others swap banks
+  task automatic probe_ownership(string phase);
+    int response;
+    logic [31:0] value;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        axi_write(table_address(p, bank, 250, 1), random32(), 4'hf, response);
+        expect_response(response, owned(p, bank) ? SLVERR : OKAY,
+                        $sformatf("%s: write to partition %0d bank %0d", phase, p, bank));
+        axi_read(table_address(p, bank, 250, 0), value, response);
+        expect_response(response, owned(p, bank) ? SLVERR : OKAY,
+                        $sformatf("%s: read of partition %0d bank %0d", phase, p, bank));
+        if (owned(p, bank) && value != 32'd0) fail("a refused read returns data");
+      end
+    end
+    check_current_all();
+  endtask
+
+  task automatic run_idle_carrier();
+    int symbol;
+    int start;
+    int bank;
+    watchdog_cycles = 40000;
+    power_up(16, 8);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      table_load(p, TABLE_ALIAS, 17, 64'd0);
+      table_load(p, TABLE_ALIAS, 34, 64'd0);
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      strict_order[c] = 1'b0;
+    end
+
+    // bank patterns: alternate, steady, pairs; carrier 3 gets no input
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        case (p)
+          0, 1, 6: bank = round % 2;
+          2, 3, 7: bank = 1;
+          default: bank = (round / 2) % 2;
+        endcase
+        set_next(p, bank, (round % 2 == 1) ? 34 : 17);
+      end
+      strobe(symbol);
+      for (int c = 0; c < 3; c++) void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      wait_cycles(30);
+      probe_ownership($sformatf("round %0d after strobe", round));
+      start = cycle + 30;
+      for (int s = 0; s < 6; s++) queue_job(s, 32'h0bad_cafe + s, MODE_UNIFORM, 400, start, 7, 1'b1);
+      wait_until(start + 60);
+      for (int p = 0; p < 6; p++) model_first_beat(p);
+      probe_ownership($sformatf("round %0d after first beat", round));
+      wait_streams_idle(1000);
+      wait_cycles(20);
+    end
+    for (int c = 0; c < 3; c++) begin
+      wait_delivered(c, 6, 2000);
+      for (int k = 0; k < 6; k++) check_sections(c, k, 0, 0);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      register_expect(register_address(32'h60, p), (p < 6) ? 32'h0005_0000 : 32'h0,
+                      $sformatf("COUNTS[%0d]", p));
+    register_expect(32'hc, 32'hff, "APPLIED");
+  endtask
+
+  // core reset alone during AXI traffic
+  task automatic run_core_reset();
+    int symbol;
+    int start;
+    int response;
+    int length;
+    int target;
+    logic [31:0] data;
+    watchdog_cycles = 40000;
+    power_up(16, 8);
+    scratch_setup();
+    for (int p = 0; p < PARTITIONS; p++)
+      table_load(p, TABLE_ALIAS, state_b, (p < 2) ? alias_words[128 * p + state_b] : 64'd0);
+    for (int p = 0; p < 2; p++) load_bank(p, TABLE_B, 1'b0);
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
+    for (int k = 0; k < SCRATCH; k++) if (scratch_table[k] == TABLE_ALIAS) scratch_write(k, response);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < CARRIERS; c++) clear_expectations(c);
+      if (round != 1) begin
+        strobe(symbol);
+        void'(expect_symbol_for(0, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      end else begin
+        symbol = 1;
+        void'(expect_symbol_for(0, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      end
+      for (int c = 1; c < CARRIERS; c++) void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      start = cycle + 30;
+      for (int s = 0; s < PARTITIONS; s++)
+        queue_job(s, meta[6 + 2 * s], int'(meta[22]), (round == 2) ? 2 * 576 : SYMBOL_BEATS, start,
+                  (round == 2) ? 7 : 8, 1'b1);
+      wait_until(start + 60);
+      for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+      if (round == 1) check_current_all();
+      if (round == 2) begin
+        scratch_traffic(start + 1400);
+        wait_streams_idle(2000);
+        for (int c = 0; c < CARRIERS; c++) begin
+          wait_delivered(c, 3, 1000);
+          check_sections(c, 0, 0, 2);
+        end
+        break;
+      end
+      scratch_traffic(start + 900 + random_range(0, 600));
+
+      // a table write meets the reset, and accesses go on while it lasts
+      length = (round == 0) ? random_range(8, 16) : 120;
+      target = random_range(0, 11);
+      fork
+        begin
+          wait_cycles(random_range(0, 14));
+          core_reset(length, 1'b1);
+        end
+        begin
+          scratch_write(target, response);
+          if (response == NO_RESPONSE) fail("a table write met a core reset and got no response");
+          for (int n = 0; n < 40 && rst_n; n++) wait_cycles(1);
+          while (core_reset_edges < 4 && !rst_n) wait_cycles(1);
+          if (!rst_n && length >= 40) begin
+            register_expect(32'h4, 32'h1, "STATUS during the core reset");
+            axi_write(table_address(3, TABLE_ALIAS, 101, 1), 32'hdead_0001, 4'hf, response);
+            if (!rst_n) expect_response(response, SLVERR, "table write during the core reset");
+            axi_read(table_address(3, TABLE_ALIAS, 101, 0), data, response);
+            if (!rst_n) expect_response(response, SLVERR, "table read during the core reset");
+            register_expect(register_address(32'h10, 2), 32'(next_cfg[2]), "NEXT_CFG[2] during the core reset");
+
+            // a strobe that the reset must ignore
+            if (core_reset_edges > length - 8) fail("bench: the core reset ended before its strobe");
+            @(posedge clk_core);
+            sym_strobe <= 1'b1;
+            repeat (2) @(posedge clk_core);
+            sym_strobe <= 1'b0;
+          end
+        end
+      join
+
+      // first control cycle after the reset
+      scratch_write(random_range(0, 11), response);
+      if (response == NO_RESPONSE) fail("the access after the core reset got no response");
+      model_core_reset();
+      stop_streams();
+      wait_cycles(20);
+      register_expect(32'h4, 32'h0, "STATUS after the core reset");
+      register_expect(32'h8, 32'h0, "SYMBOL after the core reset");
+      check_current_all();
+      for (int k = 0; k < SCRATCH; k++) scratch_check(k, 1'b1);
+    end
+    for (int k = 0; k < SCRATCH; k++) scratch_check(k, 1'b1);
+    register_expect(32'h60, 32'h0, "COUNTS[0]");
+  endtask
+
+  // control reset alone in mid-traffic
+  task automatic run_control_reset();
+    int symbol;
+    int start;
+    int response;
+    int target;
+    logic [63:0] new_value;
+    watchdog_cycles = 30000;
+    power_up(16, 8);
+    scratch_setup();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, (p < 2) ? alias_words[128 * p + state_b] : 64'd0);
+      table_load(p, TABLE_ALIAS, 0, 64'd0);
+    end
+    for (int p = 0; p < 2; p++) load_bank(p, TABLE_B, 1'b0);
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
+    for (int k = 0; k < SCRATCH; k++) if (scratch_table[k] == TABLE_ALIAS) scratch_write(k, response);
+    strobe(symbol);
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      if (c == 0) void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      else void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+    end
+    start = cycle + 30;
+    for (int s = 0; s < PARTITIONS; s++) queue_job(s, meta[6 + 2 * s], int'(meta[22]), 2 * 5 * 192, start, 8, 1'b1);
+    wait_until(start + 60);
+    for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+    scratch_traffic(start + 700);
+
+    // a table write cut by the control reset
+    target = 5;
+    new_value = scratch_new();
+    table_write(scratch_partition[target], TABLE_ALIAS, scratch_word[target], new_value, response);
+    scratch_written(target, new_value, response);
+    new_value = scratch_new();
+    axi_write(table_address(scratch_partition[target], TABLE_ALIAS, scratch_word[target], 0), new_value[31:0],
+              4'hf, response);
+    expect_response(response, OKAY, "low half before the control reset");
+    fork
+      begin
+        axi_write(table_address(scratch_partition[target], TABLE_ALIAS, scratch_word[target], 1),
+                  new_value[63:32], 4'hf, response);
+        if (response != NO_RESPONSE) $display("control reset: the cut write was answered %0d", response);
+        scratch_written(target, new_value, response);
+      end
+      begin
+        wait_cycles(2 * random_range(0, 3));
+        control_reset(6);
+      end
+    join
+    for (int p = 0; p < PARTITIONS; p++) next_cfg[p] = 0;
+
+    // first control cycle after the reset
+    register_expect(register_address(32'h10, 0), 32'h0, "NEXT_CFG[0] after the control reset");
+    for (int p = 1; p < PARTITIONS; p++)
+      register_expect(register_address(32'h10, p), 32'h0, $sformatf("NEXT_CFG[%0d]", p));
+    register_expect(32'hc, 32'h0, "APPLIED after the control reset");
+    wait_cycles(40);
+    scratch_check(target, 1'b1);
+    scratch_write(target, response);
+    expect_response(response, OKAY, "table write after the control reset");
+    wait_cycles(40);
+    scratch_check(target, 1'b1);
+    for (int k = 0; k < SCRATCH; k++) scratch_check(k, 1'b1);
+
+    // streams went on; the next strobe arms bank A, state 0
+    wait_streams_idle(3000);
+    for (int c = 0; c < CARRIERS; c++) begin
+      wait_delivered(c, 5, 2000);
+      check_sections(c, 0, 0, 4);
+    end
+    strobe(symbol);
+    check_current_all();
+    for (int c = 0; c < CARRIERS; c++)
+      void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+    start = cycle + 30;
+    for (int s = 0; s < PARTITIONS; s++) queue_job(s, meta[7 + 2 * s], int'(meta[23]), 2 * 2 * 192, start, 8, 1'b1);
+    wait_until(start + 60);
+    for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+    check_current_all();
+    wait_streams_idle(2000);
+    for (int c = 0; c < CARRIERS; c++) begin
+      wait_delivered(c, 7, 2000);
+      check_sections(c, 1, 0, 1);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      register_expect(register_address(32'h60, p), 32'h0001_0000, $sformatf("COUNTS[%0d]", p));
+  endtask
+
+  // minimum-length resets, alone and together, and swept across a table write
+  task automatic restart_zero_streams();
+    stop_streams();
+    for (int s = 0; s < PARTITIONS; s++) begin
+      queue_job(s, 32'h600d_0000 + s, MODE_UNIFORM, 2 * 200, cycle + 4, 6, 1'b1);
+      queue_job(s, 32'h600d_1000 + s, MODE_UNIFORM, 2 * 200, cycle + 4, 6, 1'b1);
+    end
+  endtask
+
+  task automatic keep_streams_going();
+    for (int s = 0; s < PARTITIONS; s++)
+      if (job_count[s] == 0) queue_job(s, random32() | 1, MODE_UNIFORM, 2 * 200, cycle + 4, 6, 1'b1);
+  endtask
+
+  task automatic after_reset_checks(int kind);
+    if (kind != 0) begin
+      for (int p = 0; p < PARTITIONS; p++) next_cfg[p] = 0;
+      register_expect(register_address(32'h10, 3), 32'h0, "NEXT_CFG[3] after a control reset");
+    end
+    wait_cycles(8);
+    register_expect(32'h4, 32'h0, "STATUS after a reset");
+    register_expect(32'h0, ID_VALUE, "ID after a reset");
+    set_next(3, 1, 9);
+    register_expect(register_address(32'h10, 3), 32'h109, "NEXT_CFG[3] write after a reset");
+    set_next(3, 0, 0);
+    for (int k = 0; k < SCRATCH; k++) scratch_check(k, 1'b1);
+  endtask
+
+  task automatic run_reset_sweep();
+    int response;
+    int duration;
+    int launch;
+    int kinds [9];
+    int swap;
+    int index;
+    int k;
+    logic [63:0] new_value;
+    string trace;
+    watchdog_cycles = 40000;
+    power_up(8, 4);
+    scratch_setup();
+    for (int c = 0; c < CARRIERS; c++) expect_all_zero(c);
+    register_expect(32'h0, ID_VALUE, "ID after power-up");
+    for (int n = 0; n < SCRATCH; n++) if (scratch_table[n] == TABLE_ALIAS) scratch_write(n, response);
+    for (int n = 0; n < SCRATCH; n++) scratch_check(n, 1'b1);
+    restart_zero_streams();
+
+    // resets at random points of the traffic
+    for (int n = 0; n < 9; n++) kinds[n] = n % 3;
+    for (int n = 8; n > 0; n--) begin
+      index = random_range(0, n);
+      swap = kinds[n];
+      kinds[n] = kinds[index];
+      kinds[index] = swap;
+    end
+    for (int n = 0; n < 9; n++) begin
+      keep_streams_going();
+      scratch_traffic(cycle + random_range(50, 400));
+      k = random_range(0, 11);
+      fork
+        begin
+          wait_cycles(random_range(0, 20));
+          case (kinds[n])
+            0: core_reset(8);
+            1: control_reset(4);
+            default: both_resets();
+          endcase
+        end
+        begin
+          scratch_write(k, response);
+          if (kinds[n] == 0 && response == NO_RESPONSE) fail("a table write met a core reset and got no response");
+        end
+      join
+      scratch_write(random_range(0, 11), response);
+      if (kinds[n] == 0 && response == NO_RESPONSE) fail("the access after a core reset got no response");
+      if (kinds[n] != 1) begin
+        model_core_reset();
+        restart_zero_streams();
+      end
+      after_reset_checks(kinds[n]);
+    end
+
+    // how long a table write takes
+    new_value = scratch_new();
+    axi_write(table_address(scratch_partition[0], TABLE_ALIAS, scratch_word[0], 0), new_value[31:0], 4'hf,
+              response);
+    expect_response(response, OKAY, "low half of the timed write");
+    staging_known = 1'b1;
+    staging_value = new_value[31:0];
+    launch_edge();
+    launch = cycle;
+    axi_write(table_address(scratch_partition[0], TABLE_ALIAS, scratch_word[0], 1), new_value[63:32], 4'hf,
+              response);
+    expect_response(response, OKAY, "timed table write");
+    scratch_written(0, new_value, response);
+    duration = cycle - launch;
+    $display("reset_sweep: a table write takes %0d core cycles", duration);
+
+    // sweep each reset across one table write
+    for (int kind = 0; kind < 3; kind++) begin
+      trace = "";
+      for (int offset = 0; offset <= duration + 3; offset += (kind == 0) ? 1 : 2) begin
+        k = (offset + kind) % 12;
+        keep_streams_going();
+        new_value = scratch_new();
+        axi_write(table_address(scratch_partition[k], TABLE_ALIAS, scratch_word[k], 0), new_value[31:0], 4'hf,
+                  response);
+        expect_response(response, OKAY, "low half before a swept reset");
+        staging_known = 1'b0;
+        fork
+          begin
+            axi_write(table_address(scratch_partition[k], TABLE_ALIAS, scratch_word[k], 1), new_value[63:32],
+                      4'hf, response);
+            if (kind == 0 && response == NO_RESPONSE) fail("a table write met a core reset and got no response");
+            scratch_written(k, new_value, response);
+            trace = {trace, (response == OKAY) ? "O" : (response == SLVERR) ? "S" : "-"};
+          end
+          begin
+            if (kind == 0) begin
+              wait_cycles(offset);
+              core_reset(8);
+            end else begin
+              repeat (offset / 2) control_edge();
+              if (kind == 1) control_reset(4, 1'b1);
+              else both_resets(1'b1);
+            end
+          end
+        join
+        if (kind != 1) begin
+          model_core_reset();
+          restart_zero_streams();
+        end
+        wait_cycles(8);
+        scratch_check(k, 1'b1);
+        if (kind != 0) begin
+          scratch_write(k, response);
+          expect_response(response, OKAY, "table write after a swept reset");
+          wait_cycles(30);
+          scratch_check(k, 1'b1);
+        end
+      end
+      $display("reset_sweep: %s reset swept across a table write, answers %s",
+               (kind == 0) ? "core" : (kind == 1) ? "control" : "both", trace);
+    end
+    after_reset_checks(1);
+    stop_streams();
+  endtask
+
+  // register map
+  task automatic run_registers();
+    int symbol;
+    int sequence_index;
+    int response;
+    int write_response;
+    int read_response;
+    int start;
+    int duration;
+    int launch;
+    int outcome;
+    int last_outcome;
+    int refused_seen;
+    int old_seen;
+    int new_seen;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [63:0] expected;
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+
+    // identity and reset values
+    register_expect(32'h0, ID_VALUE, "ID");
+    register_expect(32'h4, 32'h0, "STATUS");
+    register_expect(32'h8, 32'h0, "SYMBOL");
+    register_expect(32'hc, 32'h0, "APPLIED");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      register_expect(register_address(32'h10, p), 32'h0, $sformatf("NEXT_CFG[%0d] after reset", p));
+      register_expect(register_address(32'h40, p), 32'h0, $sformatf("CURRENT[%0d] after reset", p));
+      register_expect(register_address(32'h60, p), 32'h0, $sformatf("COUNTS[%0d] after reset", p));
+    end
+    for (int c = 0; c < CARRIERS; c++)
+      register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d] after reset", c));
+
+    // framing errors: stray beats after reset, in_first while incomplete, in_first after beat 0
+    queue_job(0, 32'h1111_2222, MODE_UNIFORM, 3, cycle + 4, 8, 1'b0);
+    queue_job(0, 32'h3333_4444, MODE_UNIFORM, 20, cycle + 4, 6, 1'b1);
+    queue_job(0, 32'h5555_6666, MODE_UNIFORM, 1, cycle + 4, 8, 1'b1);
+    queue_job(0, 32'h7777_8888, MODE_UNIFORM, 2, cycle + 4, 8, 1'b1);
+    wait_streams_idle(200);
+    wait_cycles(30);
+    register_expect(32'h60, 32'h0003_0000, "COUNTS[0] after three framing errors");
+    register_expect(32'h40, 32'h0, "CURRENT[0] after first beats with nothing armed");
+
+    // NEXT_CFG fields, partition decode and strobes, with responses held off
+    response_delay_max = 4;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      register_write(register_address(32'h10, p), 32'hffff_ffff);
+      register_expect(register_address(32'h10, p), 32'h17f, $sformatf("NEXT_CFG[%0d] all ones", p));
+    end
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, p % 2, 7 * p + 3);
+    for (int p = 0; p < PARTITIONS; p++)
+      register_expect(register_address(32'h10, p), 32'(next_cfg[p]), $sformatf("NEXT_CFG[%0d]", p));
+    axi_write(20'h10, 32'h0000_0055, 4'h1, response);
+    expect_response(response, SLVERR, "NEXT_CFG write with wstrb 1");
+    axi_write(20'h10, 32'h0000_0055, 4'h7, response);
+    expect_response(response, SLVERR, "NEXT_CFG write with wstrb 7");
+    register_expect(32'h10, 32'(next_cfg[0]), "NEXT_CFG[0] after refused writes");
+    response_delay_max = 0;
+    axi_write_read(20'h14, 32'h0000_0122, write_response, data, read_response);
+    expect_response(write_response, OKAY, "write launched with a read");
+    expect_response(read_response, OKAY, "read launched with a write");
+    if (data !== 32'h122) fail($sformatf("read launched with a write returns %h, the write goes first", data));
+    set_next(1, 1, 10);
+    strobe(symbol);
+    register_expect(32'h8, 32'h1, "SYMBOL after one strobe");
+    register_expect(32'hc, 32'h0, "APPLIED after arming");
+    check_current_all();
+    strobe(symbol);
+    register_expect(32'hc, 32'hff, "APPLIED after the second strobe");
+    check_current_all();
+    register_write(32'hc, 32'h0000_0005);
+    register_expect(32'hc, 32'hfa, "APPLIED after clearing bits 0 and 2");
+    register_write(32'hc, 32'hffff_ff00);
+    register_expect(32'hc, 32'hfa, "APPLIED after writing zeros to its bits");
+    register_write(32'hc, 32'h0000_00fa);
+    register_expect(32'hc, 32'h0, "APPLIED cleared");
+
+    // unmapped addresses
+    for (int n = 0; n < 5; n++) begin
+      int address;
+      address = (n == 0) ? 32'h30 : (n == 1) ? 32'h3c : (n == 2) ? 32'h90 : (n == 3) ? 32'h1000 : 32'h7fffc;
+      axi_read(20'(address), data, response);
+      expect_response(response, SLVERR, $sformatf("read of unmapped %h", address));
+      if (data !== 32'h0) fail($sformatf("read of unmapped %h returns %h", address, data));
+      axi_write(20'(address), 32'h1234_5678, 4'hf, response);
+      expect_response(response, SLVERR, $sformatf("write of unmapped %h", address));
+    end
+
+    // symbol counter wraps at 128
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, p);
+    for (int n = 0; n < 127; n++) begin
+      strobe(symbol);
+      wait_cycles(2);
+    end
+    register_expect(32'h8, 32'(top_symbol), "SYMBOL after 129 strobes");
+    if (top_symbol != 1) fail("bench symbol count");
+    check_current_all();
+
+    // table window: partition decode and read-back of the idle bank B
+    response_delay_max = 3;
+    for (int p = 0; p < PARTITIONS; p++) table_load(p, TABLE_B, 200, {32'hb0b0_0000 | p, 32'h5a5a_0000 | p});
+    for (int p = 0; p < PARTITIONS; p++) begin
+      table_read(p, TABLE_B, 200, value, response);
+      expect_response(response, OKAY, "read-back of the idle bank");
+      if (value !== {32'hb0b0_0000 | p, 32'h5a5a_0000 | p})
+        fail($sformatf("idle bank of partition %0d reads back %h", p, value));
+    end
+
+    response_delay_max = 0;
+
+    // halves: the high half comes from the last low-half read
+    table_read(2, TABLE_B, 200, value, response);
+    table_load(2, TABLE_B, 200, 64'h0123_4567_89ab_cdef);
+    axi_read(table_address(2, TABLE_B, 200, 1), data, response);
+    expect_response(response, OKAY, "high half read");
+    if (data !== 32'hb0b0_0002) fail($sformatf("high half read returns %h, not the kept %h", data, 32'hb0b0_0002));
+    table_read(2, TABLE_B, 200, value, response);
+    if (value !== 64'h0123_4567_89ab_cdef) fail($sformatf("table word reads %h after a write", value));
+
+    // strobes and address bits
+    axi_write(table_address(4, TABLE_B, 201, 0), 32'h1111_1111, 4'hf, response);
+    expect_response(response, OKAY, "low half write");
+    axi_write(table_address(4, TABLE_B, 201, 0), 32'h2222_2222, 4'h3, response);
+    expect_response(response, SLVERR, "low half write with wstrb 3");
+    axi_write(table_address(4, TABLE_B, 201, 1) | 20'h3, 32'h3333_3333, 4'hf, response);
+    expect_response(response, OKAY, "high half write with address bits 1:0 set");
+    staging_known = 1'b1;
+    staging_value = 32'h1111_1111;
+    table_read(4, TABLE_B, 201, value, response);
+    if (value !== 64'h3333_3333_1111_1111) fail($sformatf("word after a refused low half reads %h", value));
+    axi_write(table_address(4, TABLE_B, 201, 1), 32'h4444_4444, 4'he, response);
+    expect_response(response, SLVERR, "high half write with wstrb e");
+    table_read(4, TABLE_B, 201, value, response);
+    if (value !== 64'h3333_3333_1111_1111) fail("a refused high half write landed");
+
+    // refused table accesses
+    axi_write(table_address(4, TABLE_A, 201, 1), 32'h5555_5555, 4'hf, response);
+    expect_response(response, SLVERR, "write to the current bank");
+    axi_read(table_address(4, TABLE_A, 201, 0), data, response);
+    expect_response(response, SLVERR, "read of the current bank");
+    if (data !== 32'h0) fail("a refused table read returns data");
+    axi_write(table_address(4, 3, 201, 1), 32'h5555_5555, 4'hf, response);
+    expect_response(response, SLVERR, "write to table 3");
+    axi_read(table_address(4, 3, 201, 0), data, response);
+    expect_response(response, SLVERR, "read of table 3");
+    axi_write(table_address(4, TABLE_B, 201, 1) | 20'h800, 32'h5555_5555, 4'hf, response);
+    expect_response(response, SLVERR, "write with address bit 11 set");
+    axi_read(table_address(4, TABLE_B, 201, 0) | 20'h2000, data, response);
+    expect_response(response, SLVERR, "read with address bit 13 set");
+    axi_write(table_address(4, TABLE_ALIAS, 130, 1), 32'h5555_5555, 4'hf, response);
+    expect_response(response, SLVERR, "alias write above word 127");
+    axi_read(table_address(4, TABLE_ALIAS, 200, 0), data, response);
+    expect_response(response, SLVERR, "alias read above word 127");
+    table_read(4, TABLE_B, 201, value, response);
+    if (value !== 64'h3333_3333_1111_1111) fail("a refused access changed the table");
+
+    // a steering write against the strobe that arms its bank (partition 6)
+    staging_known = 1'b0;
+    table_load(6, TABLE_B, 210, 64'h0);
+    new_seen = 0;
+    refused_seen = 0;
+    last_outcome = OKAY;
+    launch_edge();
+    launch = cycle;
+    axi_write(table_address(6, TABLE_B, 210, 1), 32'h0, 4'hf, response);
+    duration = cycle - launch;
+    for (int offset = -duration - 4; offset <= 8; offset += 2) begin
+      for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
+      strobe(symbol);
+      wait_cycles(4);
+      strobe(symbol);
+      wait_cycles(10);
+      table_load(6, TABLE_B, 210, 64'h0);
+      set_next(6, 1, 6);
+      value = {16'(offset + 100), 48'h0000_aaaa_bbbb};
+      axi_write(table_address(6, TABLE_B, 210, 0), value[31:0], 4'hf, response);
+      staging_known = 1'b0;
+      start = cycle + 30;
+      fork
+        begin
+          wait_until(start - 1);
+          @(posedge clk_core);
+          sym_strobe <= 1'b1;
+          repeat (2) @(posedge clk_core);
+          sym_strobe <= 1'b0;
+        end
+        begin
+          wait_until(start + offset - 1);
+          axi_write(table_address(6, TABLE_B, 210, 1), value[63:32], 4'hf, response);
+        end
+      join
+      wait_cycles(4);
+      symbol = top_symbol;
+      top_symbol = (top_symbol + 1) % 128;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (armed_valid[p]) model_apply(p);
+        armed_valid[p] = 1'b1;
+        armed_bank[p] = (next_cfg[p] >> 8) & 1;
+        armed_state[p] = next_cfg[p] & 127;
+      end
+      for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
+      strobe(symbol);
+      strobe(symbol);
+      wait_cycles(10);
+      table_read(6, TABLE_B, 210, expected, read_response);
+      expect_response(read_response, OKAY, "read-back after the strobe sweep");
+      if (response == OKAY && expected !== value) fail($sformatf("write answered OKAY at offset %0d did not land", offset));
+      if (response == SLVERR && expected !== 64'h0) fail($sformatf("write answered SLVERR at offset %0d landed", offset));
+      if (response == OKAY) new_seen++;
+      else refused_seen++;
+      if (last_outcome == SLVERR && response == OKAY) fail("a later write got OKAY after an earlier one was refused");
+      last_outcome = response;
+    end
+    $display("registers: strobe sweep %0d accepted, %0d refused", new_seen, refused_seen);
+    if (new_seen == 0 || refused_seen == 0) fail("the strobe sweep did not span the arming cycle");
+
+    // alias write against the symbol-start read (partition 0, carrier 0)
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
+    strobe(symbol);
+    strobe(symbol);
+    load_bank(0, TABLE_B, 1'b0);
+    table_load(1, TABLE_ALIAS, state_b, 64'd0);
+    set_next(0, 1, state_b);
+    set_next(1, 1, state_b);
+    clear_expectations(0);
+    old_seen = 0;
+    new_seen = 0;
+    last_outcome = 2;
+    for (int offset = -duration - 4; offset <= 6; offset += 2) begin
+      table_load(0, TABLE_ALIAS, state_b, 64'd0);
+      expected = alias_words[state_b];
+      axi_write(table_address(0, TABLE_ALIAS, state_b, 0), expected[31:0], 4'hf, response);
+      expect_response(response, OKAY, "alias low half");
+      staging_known = 1'b0;
+      strobe(symbol);
+      sequence_index = expect_symbol_for(0, symbol, KIND_EITHER, 0, 1, KIND_ZERO, 0, 0);
+      start = cycle + 30;
+      queue_job(0, meta[6], int'(meta[22]), 2 * 192 + 2, start, 8, 1'b1);
+      queue_job(1, meta[8], int'(meta[22]), 2 * 192 + 2, start, 8, 1'b1);
+      wait_until(start + offset - 1);
+      axi_write(table_address(0, TABLE_ALIAS, state_b, 1), expected[63:32], 4'hf, response);
+      expect_response(response, OKAY, "alias write against the symbol start");
+      wait_until(start + 60);
+      model_first_beat(0);
+      model_first_beat(1);
+      wait_delivered(0, sequence_index + 1, 1500);
+      outcome = either_outcome[0][sequence_index * SECTIONS];
+      if (outcome == 3 || outcome == 0) fail($sformatf("alias sweep offset %0d: section 0 matches neither word", offset));
+      if (outcome == 1) old_seen++;
+      if (outcome == 2) new_seen++;
+      if (last_outcome == 1 && outcome == 2) fail("a later alias write was seen by the symbol start");
+      last_outcome = outcome;
+      table_read(0, TABLE_ALIAS, state_b, value, response);
+      if (value !== expected) fail($sformatf("alias write at offset %0d did not land (%h)", offset, value));
+      wait_streams_idle(600);
+    end
+    $display("registers: alias sweep %0d new word, %0d old word", new_seen, old_seen);
+    if (new_seen == 0 || old_seen == 0) fail("the alias sweep did not span the symbol-start read");
+    wait_cycles(30);
+    register_expect(32'h60, 32'((3 + new_seen + old_seen) << 16), "COUNTS[0] at the end");
+    register_expect(32'h64, 32'((new_seen + old_seen - 1) << 16), "COUNTS[1] at the end");
+  endtask
+
+  // main
+  initial begin
+    for (int s = 0; s < PARTITIONS; s++) begin
+      rx_valid[s] = 1'b0;
+      rx_first[s] = 1'b0;
+      rx_data[s] = '0;
+      job_head[s] = 0;
+      job_count[s] = 0;
+      job_busy[s] = 1'b0;
+      stream_stop[s] = 1'b0;
+      next_cfg[s] = 0;
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      fh_ready[c] = 1'b1;
+      ready_mode[c] = 8;
+      stall_from[c] = 0;
+      stall_until[c] = 0;
+      monitor_in_beam[c] = 1'b0;
+      monitor_hold[c] = 1'b0;
+      loose_order[c] = 1'b0;
+      strict_order[c] = 1'b0;
+      clear_expectations(c);
+    end
+    model_core_reset();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = xorshift(32'h9e37_79b9 ^ seed) | 1;
+
+    // vectors
+    $readmemh({CASES, "meta.hex"}, meta);
+    $readmemh({CASES, "steer_a.hex"}, steer_a);
+    $readmemh({CASES, "steer_b.hex"}, steer_b);
+    $readmemh({CASES, "steer_b_decoy.hex"}, steer_decoy);
+    $readmemh({CASES, "alias.hex"}, alias_words);
+    if (meta[0] != 32'(L)) begin
+      $display("vectors were made for %0d beams, the package has %0d", meta[0], L);
+      fail("vectors do not match BEAMS");
+      finish_bench();
+    end
+    steer_words = int'(meta[1]);
+    state_a = int'(meta[2]);
+    state_b = int'(meta[3]);
+    rewrite_modulus = int'(meta[4]);
+    rewrite_residue = int'(meta[5]);
+    symbol_out_beats = 0;
+    for (int k = 0; k < SECTIONS; k++) begin
+      section_beats[k] = (28 * section_prbs(k) + 15) / 16;
+      section_base[k] = symbol_out_beats;
+      symbol_out_beats += L * section_beats[k];
+      section_end_subcarrier[k] = ((k == 0) ? 0 : section_end_subcarrier[k - 1]) + 12 * section_prbs(k);
+    end
+    for (int s = 0; s < PARTITIONS; s++)
+      for (int d = 0; d < 2; d++)
+        for (int k = 0; k < 2; k++) begin
+          int base;
+          base = ((s * 2 + d) * 2 + k) * EXPECT_MAX;
+          $readmemh($sformatf("%sexpect_s%0d_d%0d_%s.hex", CASES, s, d, (k == 1) ? "b" : "a"), expect_mem, base,
+                    base + symbol_out_beats - 1);
+        end
+    $display("beamspace_combiner_tb: test %s, period %0d ps, seed %0d, %0d beams", test_name, period_ps, seed, L);
+
+    case (test_name)
+      "workload": run_workload();
+      "realign": run_realign();
+      "idle_carrier": run_idle_carrier();
+      "core_reset": run_core_reset();
+      "control_reset": run_control_reset();
+      "reset_sweep": run_reset_sweep();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    $display("%s: %0d cycles, %0d errors", test_name, cycle, errors);
+    finish_bench();
+  end
+endmodule
