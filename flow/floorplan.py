@@ -6,7 +6,19 @@ import openroad
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
-tcl = design.evalTclString
+
+import odb
+
+
+def tcl(command):
+    # evalTclString returns an error's text instead of raising it
+    result = design.evalTclString(f"list [catch {{{command}}} message] $message")
+    status, _, message = result.partition(" ")
+    if status != "0":
+        raise SystemExit(f"floorplan: Tcl error in {command!r}: {message}")
+    return design.evalTclString("set message")
+
+
 tcl("source flow/common.tcl")
 
 
@@ -60,8 +72,10 @@ macro_area = sum(m.getMaster().getWidth() * m.getMaster().getHeight() for m in m
 
 # core from utilization and aspect ratio
 core_area = macro_area + cell_area / number("utilization")
-core_width = snap_up(math.sqrt(core_area * number("aspect_ratio")), 0.432)
-core_height = snap_up(core_area / core_width, 8 * row_height)
+# The height takes whole groups of eight rows, so it is fixed first and the
+# width, on a fine grid, absorbs the rounding.
+core_height = round(math.sqrt(core_area / number("aspect_ratio")) / (8 * row_height)) * 8 * row_height
+core_width = snap_up(core_area / core_height, 0.432)
 margin = number("core_margin")
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
@@ -118,8 +132,9 @@ for (inst, orient, gap_after), offset in zip(row, offsets):
     print(f"macro {inst.getName()} {orient} at {left:.3f} {bottom:.3f}")
 west_group_start = start
 west_group_end = start + offsets[3]
-tcl("foreach inst [[ord::get_db_block] getInsts] { if {[[$inst getMaster] isBlock]} { "
-    "$inst setHalo $macro_halo } }")
+halo = round(number("macro_halo") * unit)
+for inst in macros:
+    odb.dbBox_create(inst, halo, halo, halo, halo)
 
 
 # pins

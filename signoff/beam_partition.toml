@@ -21,3 +21,37 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# Partition port budgets, the project's own (derived in flow/sdc/beam_partition.func.sdc).
+# Ready inputs come first: their driver is a flop at the far side of one channel.
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "relay_out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "relay_in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # mode
+# Functional mode holds the test mode input low.
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift off.
 set_case_analysis 0 [get_ports scan_en]
 
 # derates
@@ -37,11 +39,16 @@ set south_inputs [get_ports {rst_n scan_in*}]
 # samples and streams, west
 set_input_delay {*}$outside -max 566 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 566 [get_ports relay_in_ready]
+# A ready output leaves straight from a flop, so it needs far less than 377 ps
+# inside and gives the receiving side's ready input the rest (see east).
+set_output_delay {*}$outside -max 700 [get_ports relay_in_ready]
 set_output_delay {*}$outside -min 0 [get_ports relay_in_ready]
 
 # samples and streams, east
-set_input_delay {*}$outside -max 566 $east_inputs
+# The ready inputs load every register of an output slice, so they get 543 ps
+# inside. Their driver is a flop at most 243 ps from its pin (700 ps output
+# delay above), which leaves 157 ps for the channel.
+set_input_delay {*}$outside -max 400 $east_inputs
 set_input_delay {*}$outside -min 0 $east_inputs
 set_output_delay {*}$outside -max 566 [get_ports {out_data* out_valid out_last out_user* pass_out_* relay_out_data* relay_out_valid relay_out_last relay_out_user*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid out_last out_user* pass_out_* relay_out_data* relay_out_valid relay_out_last relay_out_user*}]

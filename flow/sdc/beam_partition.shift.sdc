@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # mode
+# Shift mode holds the test mode input high.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode holds scan shift on.
 set_case_analysis 1 [get_ports scan_en]
 
 # derates

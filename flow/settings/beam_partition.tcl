@@ -38,5 +38,9 @@ set max_layer M6
 # power grid
 set power_pin_layer M6
 
+# scan
+set scan_chains 24
+set scan_max_length 400
+
 # placement
 set place_density 0.65
