@@ -74,7 +74,8 @@
   "model": "model/combiner.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "beam_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -138,6 +138,8 @@ ports             clock        budget
 ``axi_*``         clk_ctrl     945 ps input and output delay
 ``sym_strobe``    clk_core     330 ps input delay
 ``ctrl_phase``    clk_core     425 ps output delay
+``rst_n``,        clk_core     472 ps input delay, and 472 ps output delay on
+``scan_*``                     ``scan_out``
 ================= ============ ================================
 
 AXI4-Lite slave

@@ -231,14 +231,16 @@ whenever it is idle, so sections leave in order and the output never carries a
 partial section. A section abandoned by a framing error leaves its half free.
 
 Dropped sections are announced in the output stream, so that the join can
-realign without waiting for the other half's next section. The buffer keeps
-the key (symbol, section) of the latest section that it dropped since the
-last section it handed to the reader. Before the reader starts the next kept
-section, and also whenever it is idle with no full half, it sends one drop
-marker carrying that key. A marker is a single beat with beam number 15,
-``out_last`` = 1 and zero data. A run of dropped sections therefore gives one
-marker, with the key of the last section of the run, after the last beat of
-the section before the run and before the first beat of the section after it.
+realign without waiting for the other half's next section. A section is only
+dropped while the other half is full or being read, so the last kept section
+before a run of drops has not left yet. Its half therefore keeps the key
+(symbol, section) of the latest section dropped after it, and the reader sends
+one drop marker carrying that key right after the last beat of that section.
+A marker is a single beat with beam number 15, ``out_last`` = 1 and zero data.
+A run of dropped sections therefore gives one marker, with the key of the last
+section of the run, after the last beat of the section before the run and
+before the first beat of the section after it. A kept section leaves in the
+same cycle as it would without markers when the output is ready.
 
 Block-floating-point compressor
 -------------------------------
@@ -342,13 +344,15 @@ marker. Skew between the two inputs or a framer stall can make the two
 partitions drop different sections. The join then sees different keys at the
 heads of the two halves, where a key is (symbol, section, beam), a marker's
 beam counts as 15, and symbols compare modulo 128 (a symbol is older when the
-difference is 64 or more). It discards the head of the older half, one beat a
+difference is 64 or more, and at exactly 64 polarization 0 counts as older).
+It discards the head of the older half, one beat a
 cycle whatever ``fh{c}_ready`` is, until the keys match. Two markers with equal
 keys are discarded together. Because a half that dropped sections sends a
 marker at once, the other half's copies of those sections are discarded as
 soon as they reach the head, and the join realigns within one section. Each
 run of discarded data beats counts once in the carrier's ``JOIN_DISCARDS``
-register, and markers are never counted. ``fh{c}_user`` and ``fh{c}_last``
+register. A run ends at the next joined beat, and markers are never counted
+and end no run. ``fh{c}_user`` and ``fh{c}_last``
 are those of the joined halves, so the framer never sees a marker.
 
 For example, polarization 1 drops section 5 of symbol 3 and polarization 0
@@ -465,3 +469,46 @@ banked onto eight 256 x 64 macros. The technology set-up removes that shape's
 views from its run-time copy of the kit, and no level refers to it. The
 SRAMs have a typical view only, so timing through them takes a 10% derate and
 every figure that rests on it is an estimate.
+
+Partition floorplan
+-------------------
+
+The partition is a rectangle with its long side east-west, following its data
+flow. Its core is sized so that the standard cells, each flop counted as its
+scan twin, fill 53% of the core area that the macros leave free, with the
+height fixed first in whole groups of eight rows. At L = 6 the cells take
+about 6,200 um2 and the eleven macros 7,384 um2, which gives a core of
+285.1 x 67.0 um inside a die of 287.3 x 69.1 um, and 71% of the core covered
+by cells and macros together.
+
+The macros form one row along the north edge, 42 um deep, which leaves a
+logic band of about 25 um along the south. The steering banks and the alias
+table sit at the west end next to the selector, and the eight beam-buffer
+banks fill the middle with a 12 um gap for the read register between the two
+halves. The fakeram pins lie on the macros' west edges (M4), so macros stand
+in pairs facing each other across 8 um pin channels, MY then R0. The alias
+table stands alone, mirrored, with logic under it. Every macro has a 2 um
+halo.
+
+Pins are placed by name from the data flow: samples, passed samples and the
+relayed stream on the west edge (M4), the own stream and every output of a
+feedthrough on the east edge (M4), tables, configuration and status on the
+north edge (M5), and ``clk_core`` at the middle of the south edge with
+``rst_n``, ``test_mode`` and the scan ports (M5). ``in_*`` lines up with
+``pass_out_*`` and ``relay_in_*`` with ``out_*``, so that the pins of two
+neighbouring copies face each other across the middle channel. Signals route
+on M2 to M6, and the power grid has M1 and M2 rails with M5 and M6 straps,
+pins on M6 and macro grids onto the SRAMs' M4 pins.
+
+Port budgets of the partition
+-----------------------------
+
+Every partition port goes to or from a flop near its pin, and a path between
+levels runs from one flop to one flop across a channel. Each side therefore
+takes 60% of the period as its outside delay (566 ps) and keeps 377 ps
+inside, which leaves 189 ps for the channel wire. Ready ports are the
+exception. A ready input loads every register of an output slice, so it gets
+400 ps of outside delay and 543 ps inside. The ready output that it faces
+leaves straight from a flop and is given 700 ps of outside delay, which keeps
+243 ps for the path from flop to pin and leaves 157 ps for the channel. In
+``shift`` every budget is 6 ns of the 10 ns period.

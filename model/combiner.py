@@ -1,6 +1,6 @@
 """Transaction model of the combiner top: registers, table window, symbol timing and stream joins."""
 
-from model.partition import (Configuration, ModelError, PartitionModel, TABLE_ALIAS, TABLE_NONE,
+from model.partition import (MARKER_BEAM, Configuration, ModelError, PartitionModel, TABLE_ALIAS, TABLE_NONE,
                              split_user)
 
 PARTITIONS = 8
@@ -57,7 +57,10 @@ def table_address(partition, table, word, half):
 
 
 def key_older(user_a, user_b):
-    """Return whether the key of user_a is older than that of user_b (symbols modulo 128)."""
+    """Return whether the key of user_a is older than that of user_b (symbols modulo 128).
+
+    A drop marker carries beam 15 in its user field, so it sorts after every beam of its section.
+    """
     symbol_a, section_a, beam_a = split_user(user_a)
     symbol_b, section_b, beam_b = split_user(user_b)
     if symbol_a != symbol_b:
@@ -65,25 +68,42 @@ def key_older(user_a, user_b):
     return (section_a, beam_a) < (section_b, beam_b)
 
 
+def is_marker(user):
+    """Return whether a user field is that of a drop marker."""
+    return split_user(user)[2] == MARKER_BEAM
+
+
 def join_sections(half0, half1):
-    """Join two beat lists of (user, data, ...) and return the joined pairs and the count of discard runs."""
+    """Join two beat lists of (user, data, ...) and return the joined pairs and the count of discard runs.
+
+    Heads with equal keys join, or are discarded together when both are drop markers. Otherwise the older
+    head is discarded. A run of discarded data beats counts once and ends at the next joined beat; markers
+    are never counted and end no run.
+    """
     joined = []
     events = 0
     position0 = position1 = 0
-    discarding = None
+    in_run = False
     while position0 < len(half0) and position1 < len(half1):
         user0 = half0[position0][0]
         user1 = half1[position1][0]
         if user0 == user1:
+            if is_marker(user0):
+                position0 += 1
+                position1 += 1
+                continue
             joined.append((half0[position0], half1[position1]))
             position0 += 1
             position1 += 1
-            discarding = None
+            in_run = False
             continue
         side = 0 if key_older(user0, user1) else 1
-        if discarding != side:
+        user = user0 if side == 0 else user1
+        if is_marker(user):
+            pass
+        elif not in_run:
             events += 1
-            discarding = side
+            in_run = True
         if side == 0:
             position0 += 1
         else:

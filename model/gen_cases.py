@@ -158,12 +158,23 @@ def run_stall(beams):
         14 * section + middle: ready(READY_LOW),
     }
     builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
+
+    # A stall a little longer than the slack drops one section. A second stall in the read-out of the section
+    # before that drop holds it until the section after the drop is full, so that its drop marker comes
+    # straight before a full half, and it drops the next section but one.
+    single = p.section_arrival_cycles(0, beams) - p.section_read_cycles(0, beams) + 100
+    second_start = 10 * section + middle + single + 28 * beams
+    second_end = 13 * section + 120 - 14 * beams
     events = {
         900: ready(READY_HIGH),
         3 * section: ready(READY_RANDOM),
         6 * section: ready(READY_HIGH),
         8 * section + middle: ready(READY_LOW),
         8 * section + middle + short: ready(READY_HIGH),
+        10 * section + middle: ready(READY_LOW),
+        10 * section + middle + single: ready(READY_HIGH),
+        second_start: ready(READY_LOW),
+        second_end: ready(READY_HIGH),
     }
     builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
     builder.idle(300)
@@ -516,7 +527,8 @@ def main():
         program, expect, answers = builder.write(directory, comment)
         dropped = sum(1 for t in builder.timing[0][1] if t.dropped)
         print(f"{name}: {builder.cycle_count} cycles, {len(program)} instructions, "
-              f"{builder.section_count()} sections, {dropped} dropped, {len(answers)} table accesses")
+              f"{builder.section_count()} sections, {dropped} dropped, {builder.marker_count()} drop markers, "
+              f"{len(answers)} table accesses")
     return 0
 
 

@@ -360,6 +360,9 @@ def beam_beats(blocks):
     return beats
 
 
+MARKER_BEAM = 15
+
+
 def out_user(symbol, section, beam):
     """Return the 16-bit out_user field."""
     return (symbol & 127) << 9 | (section & 31) << 4 | (beam & 15)
@@ -464,8 +467,8 @@ class PartitionModel:
     """Transaction model of one partition at its ports, stepped one core cycle at a time."""
 
     # Everything given in one port cycle acts in that cycle, and sections are
-    # listed as they complete at the input. Drops depend on internal timing and
-    # are decided by model.timing.
+    # listed as they complete at the input. Drops and drop markers depend on
+    # internal timing and are decided by model.timing.
 
     def __init__(self, beams, alias_collision="old"):
         """Create a model with unwritten tables; alias_collision picks the word that a colliding apply reads."""

@@ -3,6 +3,7 @@
 import cmath
 import random
 import sys
+import tempfile
 
 from model import partition as p
 from model import stimulus
@@ -177,13 +178,65 @@ def test_model_symbol():
     expect(model.frame_errors == 1, "beat after a complete symbol")
 
 
+def test_drop_marker():
+    """A run of two dropped sections gives one marker with the later key, after the section before the run."""
+    builder = stimulus.ProgramBuilder(8, 0x1234567, 0x89ABCDEF)
+    builder.reset(10)
+    builder.idle(40)
+
+    # stall in the read-out of section 1 until sections 3 and 4 find its half busy
+    events = {800: lambda b: b.set_ready(stimulus.READY_LOW), 1500: lambda b: b.set_ready(stimulus.READY_HIGH)}
+    builder.beats(8 * 384, first=True, mode=stimulus.MODE_ZERO, events=events)
+    builder.idle(100)
+    builder.finish(drain=2000)
+    dropped = [record.section for record, entry in zip(builder.model.sections, builder.timing[0][1])
+               if entry.dropped]
+    expect(dropped == [3, 4], f"dropped sections {dropped}")
+    order = [(entry[0], entry[1].section) for entry in builder.expected if entry[0] != "reset"]
+    expect(order == [("section", 0), ("section", 1), ("section", 2), ("marker", 4), ("section", 5),
+                     ("section", 6), ("section", 7)], f"expected stream {order}")
+    for _, timing, markers in builder.timing:
+        expect(len(markers) == 1 and timing[2].last_beat < markers[0].beat < timing[5].first_beat,
+               "marker between sections 2 and 5 under every latency set")
+    with tempfile.TemporaryDirectory() as directory:
+        _, words, _ = builder.write(directory, "drop marker selftest")
+    header = next(word for word in words if word >> 120 == stimulus.MARK_SECTION and (word >> 112) & 8)
+    expect((header >> 32) & 0xFFFF == p.out_user(1, 4, 15), f"marker user {(header >> 32) & 0xFFFF:04x}")
+    expect((header >> 48) & 0xFFFFFFFF == 0x10001, "marker record holds one beat of one beam")
+    expect(words[words.index(header) + 1] == 0, "marker data word is zero")
+
+
 def test_join():
-    """The join discards the older half until the keys match."""
+    """The join discards the older head until the keys match, and drops markers without counting them."""
     older = [(p.out_user(3, 2, b), b) for b in range(2)]
     newer = [(p.out_user(3, 4, b), b) for b in range(2)]
     joined, discards = combiner.join_sections(older + newer, newer)
     expect(len(joined) == 2 and discards == 1, f"join gave {len(joined)} beats and {discards} discards")
     expect(combiner.key_older((127 << 9), (1 << 9)), "symbol 127 is older than 1")
+
+    def section(number):
+        return [(p.out_user(3, number, beam), number) for beam in range(6)]
+
+    def marker(number):
+        return [(p.out_user(3, number, 15), 0)]
+
+    # the specification's example: polarization 1 drops section 5 of symbol 3
+    joined, discards = combiner.join_sections(section(4) + section(5) + section(6),
+                                              section(4) + marker(5) + section(6))
+    sections = sorted({pair[0][1] for pair in joined})
+    expect(sections == [4, 6] and len(joined) == 12 and discards == 1, f"example gave {sections}, {discards}")
+
+    # equal drops: the two markers go together and count nothing
+    joined, discards = combiner.join_sections(section(4) + marker(5) + section(6),
+                                              section(4) + marker(5) + section(6))
+    expect(len(joined) == 12 and discards == 0, f"equal drops gave {len(joined)} beats and {discards} discards")
+
+    # different drops: no beat is joined between the two discards, so they form one run
+    joined, discards = combiner.join_sections(section(4) + marker(5) + section(6) + section(7),
+                                              section(4) + section(5) + marker(6) + section(7))
+    sections = sorted({pair[0][1] for pair in joined})
+    expect(sections == [4, 7] and discards == 1, f"different drops gave {sections}, {discards}")
+    expect(not any(combiner.is_marker(pair[0][0]) for pair in joined), "a marker was joined")
 
 
 def test_table_window():

@@ -9,6 +9,7 @@ module beam_partition_tb;
   localparam int ACK_LIMIT = 8;
   localparam int RESET_SETTLE = 3;
   localparam int ERROR_LIMIT = 10;
+  localparam int RELAY_DEPTH = 4;
   localparam logic [127:0] EMPTY = '1;
 
   localparam logic [3:0] OP_DRIVE = 4'd1;
@@ -207,8 +208,11 @@ module beam_partition_tb;
   int section_lanes = 0;
   logic [15:0] section_user = '0;
   longint section_first_cycle = 0;
+  longint previous_beat_cycle = 0;
+  longint last_out_cycle = 0;
   int max_latency = -1;
   int sections_seen = 0;
+  int markers_seen = 0;
   int group_choice [256];
   logic held_valid = 1'b0;
   logic [127:0] held_data;
@@ -225,6 +229,7 @@ module beam_partition_tb;
   logic relay_out_held = 1'b0;
   logic [144:0] relay_out_previous;
   int relay_ready_run = 0;
+  int relay_waiting = 0;
   longint relay_items = 0;
 
   task automatic fail(input string message);
@@ -271,7 +276,8 @@ module beam_partition_tb;
       $finish;
     end
     for (int i = 0; i < EXPECT_WORDS; i++) begin
-      if (expect_memory[i][127:120] == MARK_SECTION && expect_memory[i][63:48] != 16'(BEAMS)) begin
+      if (expect_memory[i][127:120] == MARK_SECTION && !expect_memory[i][115]
+          && expect_memory[i][63:48] != 16'(BEAMS)) begin
         $display("ERROR: vectors of run %s are for %0d beams, the package has %0d; regenerate them with model/gen_cases.py",
                  run_name, expect_memory[i][63:48], BEAMS);
         $display("BENCH FAIL");
@@ -341,7 +347,7 @@ module beam_partition_tb;
         break;
       end
       if (!header[112]) begin
-        fail($sformatf("output user %h where user %h was due (section missing or out of order)",
+        fail($sformatf("output user %h where user %h was due (missing or out of order)",
                        out_user, header[47:32]));
         return;
       end
@@ -366,6 +372,7 @@ module beam_partition_tb;
     section_beats = int'(header[79:64]);
     section_lanes = int'(header[63:48]);
     section_user = header[47:32];
+    previous_beat_cycle = last_out_cycle;
     section_first_cycle = cycle - 1;
   endtask
 
@@ -399,6 +406,7 @@ module beam_partition_tb;
     if (!any_live) begin
       candidate_live[0] = 1'b1;
     end
+    last_out_cycle = cycle - 1;
     section_beat++;
     if (section_beat == section_beats) begin
       section_beat = 0;
@@ -418,7 +426,12 @@ module beam_partition_tb;
         group_choice[header[111:104]] = int'(expect_memory[candidate[c]][103:96]);
       end
     end
-    if (header[113]) begin
+    if (header[113] && header[115]) begin
+      if (section_first_cycle - previous_beat_cycle > longint'(LATENCY_LIMIT)) begin
+        fail($sformatf("drop marker %h left %0d cycles after the beat before it, bound %0d", section_user,
+                       section_first_cycle - previous_beat_cycle, LATENCY_LIMIT));
+      end
+    end else if (header[113]) begin
       latency = int'(section_first_cycle - section_end_cycle[header[95:80]]);
       if (latency > max_latency) max_latency = latency;
       if (latency > LATENCY_LIMIT) begin
@@ -427,7 +440,11 @@ module beam_partition_tb;
     end
     expect_pointer = candidate[candidates - 1] + record_words(candidate[candidates - 1]);
     in_section = 1'b0;
-    sections_seen++;
+    if (header[115]) begin
+      markers_seen++;
+    end else begin
+      sections_seen++;
+    end
   endtask
 
   // Table answers
@@ -682,8 +699,8 @@ module beam_partition_tb;
       if (rate < 530.0) fail($sformatf("subcarrier rate %0.1f M/s below 530", rate));
       if (max_latency < 0) fail("no section latency was measured");
     end
-    $display("%0d sections checked, %0d table answers, %0d relay items, largest latency %0d", sections_seen,
-             table_answer, relay_items, max_latency);
+    $display("%0d sections and %0d drop markers checked, %0d table answers, %0d relay items, largest latency %0d",
+             sections_seen, markers_seen, table_answer, relay_items, max_latency);
     finish_run();
   endtask
 
@@ -743,6 +760,7 @@ module beam_partition_tb;
       relay_queue.delete();
       relay_out_held = 1'b0;
       relay_ready_run = 0;
+      relay_waiting = 0;
       return;
     end
     if (relay_out_held && (!relay_out_valid || {relay_out_last, relay_out_user, relay_out_data} != relay_out_previous)) begin
@@ -762,9 +780,14 @@ module beam_partition_tb;
         relay_items++;
       end
     end
+    relay_waiting = (relay_queue.size() != 0 && !relay_out_valid) ? relay_waiting + 1 : 0;
+    if (relay_waiting > RELAY_DEPTH) begin
+      fail($sformatf("%0d relay items entered but relay_out_valid stayed low", relay_queue.size()));
+      relay_waiting = 0;
+    end
     relay_out_held = relay_out_valid && !relay_out_ready;
     relay_out_previous = {relay_out_last, relay_out_user, relay_out_data};
-    if (relay_ready_run >= 4 && !relay_in_ready && reset_history == '0) begin
+    if (relay_ready_run >= RELAY_DEPTH && !relay_in_ready && reset_history == '0) begin
       fail("relay_in_ready low although relay_out_ready was high for four cycles");
     end
     relay_ready_run = relay_out_ready ? relay_ready_run + 1 : 0;

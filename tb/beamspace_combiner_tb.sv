@@ -470,6 +470,10 @@ module beamspace_combiner_tb;
     symbol = int'(fh_user[carrier][15:9]);
     section = int'(fh_user[carrier][8:4]);
     beam = int'(fh_user[carrier][3:0]);
+    if (beam == 15) begin
+      fail($sformatf("fh%0d passes the drop marker %h to the framer", carrier, fh_user[carrier]));
+      return;
+    end
     if (section >= SECTIONS || beam >= L) begin
       fail($sformatf("fh%0d user %h names no section or beam", carrier, fh_user[carrier]));
       return;
@@ -1182,7 +1186,9 @@ module beamspace_combiner_tb;
     int start;
     int rewrite_count;
     real rate;
-    watchdog_cycles = 90000;
+
+    // most of the run is AXI loading, about 30 core cycles for each steering word
+    watchdog_cycles = 40000 + 2 * PARTITIONS * steer_words * 40;
     power_up(16, 8);
     load_alias_all(1'b0);
 
@@ -1276,42 +1282,155 @@ module beamspace_combiner_tb;
     ready_mode[1] = 8;
   endtask
 
-  task automatic run_realign();
-    int symbol;
+  // Carriers 0 and 2 search the stall length at which their two halves drop different sections, with
+  // opposite input skew so that each polarization once drops alone. Their register reads take turns.
+
+  bit register_lock = 1'b0;
+  int search_uneven [CARRIERS];
+  int search_dropping [CARRIERS];
+  int search_alone [CARRIERS];
+  bit search_missing [CARRIERS][2 * SECTIONS];
+  logic [31:0] search_counts [CARRIERS][2];
+
+  task automatic shared_read(int address, output logic [31:0] data);
+    while (register_lock) @(posedge clk_core);
+    register_lock = 1'b1;
+    register_read(address, data);
+    register_lock = 1'b0;
+  endtask
+
+  task automatic stall_search(int carrier);
     int start;
     int stall;
     int low;
     int high;
-    int uneven;
-    int dropping_attempts;
+    int section;
+    int sequence_index;
+    int drops0;
+    int drops1;
     logic [31:0] counts0;
     logic [31:0] counts1;
     logic [31:0] discards;
-    logic [31:0] before0;
-    logic [31:0] before1;
+    low = 384 - 28 * L - 30;
+    high = 384 - 28 * L + 90;
+    search_uneven[carrier] = 0;
+    search_dropping[carrier] = 0;
+    search_alone[carrier] = -1;
+    for (int k = 0; k < 2 * SECTIONS; k++) search_missing[carrier][k] = 1'b0;
+    for (int attempt = 0; attempt < 10 && search_uneven[carrier] == 0; attempt++) begin
+      sequence_index = attempt / 5;
+      section = 3 * (attempt % 5);
+      wait_section(carrier, sequence_index, section, 3000, start);
+      if (start < 0) begin
+        fail($sformatf("fh%0d section %0d of sequence %0d never started", carrier, section, sequence_index));
+        break;
+      end
+      stall = (low + high) / 2;
+      if (cycle >= start + 20) begin
+        fail($sformatf("fh%0d: a stall attempt starts late", carrier));
+        continue;
+      end
+      stall_from[carrier] = start + 20;
+      stall_until[carrier] = start + 20 + stall;
+      wait_until(start + 20 + stall + 700);
+      shared_read(register_address(32'h60, 2 * carrier), counts0);
+      shared_read(register_address(32'h60, 2 * carrier + 1), counts1);
+      shared_read(register_address(32'h80, carrier), discards);
+      drops0 = int'(16'(counts0[15:0] - search_counts[carrier][0][15:0]));
+      drops1 = int'(16'(counts1[15:0] - search_counts[carrier][1][15:0]));
+      $display("realign: fh%0d attempt %0d stall %0d cycles, drops %0d and %0d", carrier, attempt, stall, drops0,
+               drops1);
+      if (drops0 > 1 || drops1 > 1) fail($sformatf("fh%0d: an attempt dropped more than one section", carrier));
+
+      // the stall holds section n in its half, so section n + 2 finds that half busy
+      if (drops0 != 0 || drops1 != 0) begin
+        search_dropping[carrier]++;
+        search_missing[carrier][sequence_index * SECTIONS + section + 2] = 1'b1;
+      end
+      if (drops0 != drops1) begin
+        search_uneven[carrier] = 1;
+        search_alone[carrier] = drops1;
+      end else begin
+        if (discards[15:0] != 16'd0)
+          fail($sformatf("JOIN_DISCARDS[%0d] rose after equal drops", carrier));
+        if (drops0 == 0) low = stall;
+        else high = stall;
+      end
+      search_counts[carrier][0] = counts0;
+      search_counts[carrier][1] = counts1;
+      if (high - low <= 1) break;
+    end
+    if (search_uneven[carrier] == 0)
+      fail($sformatf("no stall length made the two halves of carrier %0d drop differently", carrier));
+  endtask
+
+  // after one uneven drop a carrier loses only the sections that were dropped, and counts one discard run
+  task automatic check_search(int carrier);
+    int missing;
+    int wrong;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    missing = 2 * SECTIONS - delivered_count[carrier];
+    register_read(register_address(32'h60, 2 * carrier), counts0);
+    register_read(register_address(32'h60, 2 * carrier + 1), counts1);
+    register_read(register_address(32'h80, carrier), discards);
+    $display("realign: carrier %0d misses %0d sections, polarization %0d dropped alone, COUNTS %h %h, JOIN_DISCARDS %h",
+             carrier, missing, search_alone[carrier], counts0, counts1, discards);
+    if (missing != search_dropping[carrier])
+      fail($sformatf("fh%0d misses %0d sections after %0d dropping attempts", carrier, missing,
+                     search_dropping[carrier]));
+    wrong = 0;
+    for (int k = 0; k < 2 * SECTIONS; k++) begin
+      if (delivered[carrier][k] != search_missing[carrier][k]) continue;
+      if (wrong == 0 && search_missing[carrier][k])
+        fail($sformatf("fh%0d delivered sequence %0d section %0d, which was dropped", carrier, k / SECTIONS,
+                       k % SECTIONS));
+      else if (wrong == 0)
+        fail($sformatf("fh%0d lost sequence %0d section %0d, which no attempt dropped", carrier, k / SECTIONS,
+                       k % SECTIONS));
+      wrong++;
+    end
+    if (wrong > 1) fail($sformatf("fh%0d: %0d sections in all differ from the dropped ones", carrier, wrong));
+    if (counts0 != search_counts[carrier][0] || counts1 != search_counts[carrier][1])
+      fail($sformatf("carrier %0d dropped sections after the search ended", carrier));
+    if (discards[15:0] != 16'(search_uneven[carrier]))
+      fail($sformatf("JOIN_DISCARDS[%0d] is %0d after %0d unequal drops", carrier, discards[15:0],
+                     search_uneven[carrier]));
+  endtask
+
+  task automatic run_realign();
+    int symbol;
+    int start;
+    int missing;
     int drops0;
     int drops1;
-    int missing;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
     watchdog_cycles = 60000;
     power_up(16, 8);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 6; p++) begin
       table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
       load_bank(p, TABLE_B, 1'b0);
       set_next(p, TABLE_B, state_b);
     end
     strobe(symbol);
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < 3; c++) begin
       clear_expectations(c);
       void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
       void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
     end
 
-    // carrier 0 with one cycle of skew, carrier 1 aligned
-    register_read(32'h60, before0);
-    register_read(32'h64, before1);
+    // carrier 0 with polarization 0 one cycle late, carrier 1 aligned, carrier 2 with polarization 1 late
+    for (int c = 0; c < 3; c += 2) begin
+      register_read(register_address(32'h60, 2 * c), search_counts[c][0]);
+      register_read(register_address(32'h60, 2 * c + 1), search_counts[c][1]);
+    end
     start = cycle + 40;
-    for (int s = 0; s < 4; s++) begin
-      queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start + (s == 0 ? 1 : 0), 8, 1'b1);
+    for (int s = 0; s < 6; s++) begin
+      queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start + (s == 0 ? 1 : 0) + (s == 5 ? 6 : 0), 8,
+                1'b1);
       queue_job(s, meta[7 + 2 * s], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
     end
     fork
@@ -1321,61 +1440,17 @@ module beamspace_combiner_tb;
         strobe(symbol);
       end
     join_none
-
-    // search the stall length at which the two halves drop differently
-    low = 384 - 28 * L - 30;
-    high = 384 - 28 * L + 90;
-    uneven = 0;
-    dropping_attempts = 0;
-    for (int attempt = 0; attempt < 10 && uneven == 0; attempt++) begin
-      wait_section(0, attempt / 5, 3 * (attempt % 5), 3000, start);
-      if (start < 0) begin
-        fail($sformatf("fh0 section %0d of sequence %0d never started", 3 * (attempt % 5), attempt / 5));
-        break;
-      end
-      stall = (low + high) / 2;
-      if (cycle >= start + 20) begin
-        fail("a stall attempt starts late");
-        continue;
-      end
-      stall_from[0] = start + 20;
-      stall_until[0] = start + 20 + stall;
-      wait_until(start + 20 + stall + 700);
-      register_read(32'h60, counts0);
-      register_read(32'h64, counts1);
-      register_read(32'h80, discards);
-      drops0 = int'(16'(counts0[15:0] - before0[15:0]));
-      drops1 = int'(16'(counts1[15:0] - before1[15:0]));
-      $display("realign: attempt %0d stall %0d cycles, drops %0d and %0d", attempt, stall, drops0, drops1);
-      if (drops0 > 1 || drops1 > 1) fail("an attempt dropped more than one section");
-      if (drops0 != 0 || drops1 != 0) dropping_attempts++;
-      if (drops0 != drops1) begin
-        uneven = 1;
-      end else begin
-        if (discards[15:0] != 16'd0) fail("JOIN_DISCARDS[0] rose after equal drops");
-        if (drops0 == 0) low = stall;
-        else high = stall;
-      end
-      before0 = counts0;
-      before1 = counts1;
-      if (high - low <= 1) break;
-    end
-    if (uneven == 0) fail("no stall length made the two halves of carrier 0 drop differently");
+    fork
+      stall_search(0);
+      stall_search(2);
+    join
+    if (search_alone[0] == search_alone[2])
+      fail($sformatf("polarization %0d dropped alone in both searches, the other side of the join is untested",
+                     search_alone[0]));
     wait_streams_idle(2 * SYMBOL_BEATS + 500);
     wait_cycles(1500);
-
-    // carrier 0: every attempt that dropped costs one section, the uneven one a single discard run
-    missing = 2 * SECTIONS - delivered_count[0];
-    register_read(32'h60, counts0);
-    register_read(32'h64, counts1);
-    register_read(32'h80, discards);
-    $display("realign: carrier 0 misses %0d sections, COUNTS %h %h, JOIN_DISCARDS %h", missing, counts0, counts1,
-             discards);
-    if (missing != dropping_attempts)
-      fail($sformatf("fh0 misses %0d sections after %0d dropping attempts", missing, dropping_attempts));
-    if (counts0 != before0 || counts1 != before1) fail("carrier 0 dropped sections after the search ended");
-    if (discards[15:0] != 16'(uneven)) fail($sformatf("JOIN_DISCARDS[0] is %0d after %0d unequal drops",
-                                                      discards[15:0], uneven));
+    check_search(0);
+    check_search(2);
 
     // carrier 1: the long stall
     register_read(32'h68, counts0);
@@ -1391,8 +1466,7 @@ module beamspace_combiner_tb;
       fail("fh1 missing sections disagree with COUNTS");
     if (discards[15:0] == 0 && !(drops0 == drops1 && missing == drops0))
       fail("unequal drops on carrier 1 without a join discard");
-    for (int c = 2; c < CARRIERS; c++)
-      register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d]", c));
+    register_expect(register_address(32'h80, 3), 32'h0, "JOIN_DISCARDS[3]");
   endtask
 
   // an idle carrier across several strobes while the others swap banks

@@ -4,6 +4,8 @@
 // reader takes a full half, fetches four banks at one address per cycle and
 // undoes the rotation on the way into the read register. A read that the
 // compressor cannot take is fetched again, since the macro output holds nothing.
+// A run of dropped sections is remembered with the half of the section kept
+// before it and leaves as one marker word (beam 15) right after that section.
 module beam_buffer
   import beam_partition_pkg::*;
 (
@@ -168,6 +170,41 @@ module beam_buffer
     end
   end
 
+  // drop marker of each half
+
+  // A section is dropped only while the other half is full or being read, so
+  // the last kept section still waits in its half. The run of drops is kept
+  // with that half and leaves right after it, which puts the marker in order
+  // even when the reader has not started that section yet.
+
+  logic       half_marker [2];
+  logic [4:0] half_marker_section [2];
+  logic [6:0] half_marker_symbol [2];
+  logic       reader_done;
+  logic       reader_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_marker[0] <= 1'b0;
+      half_marker[1] <= 1'b0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (section_drop && last_full_half == 1'(half)) begin
+          half_marker[half] <= 1'b1;
+        end else if (reader_done && reader_half == 1'(half)) begin
+          half_marker[half] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (section_drop) begin
+      half_marker_section[last_full_half] <= pair_section;
+      half_marker_symbol[last_full_half] <= lane_symbol;
+    end
+  end
+
   // pair register, rotated by bank and shifted one group per cycle
 
   logic [GROUPS-1:0]           write_group_valid;
@@ -239,8 +276,8 @@ module beam_buffer
   // reader
 
   logic        reader_active;
-  logic        reader_half;
   logic        reader_pending;
+  logic        marker_pending;
   logic        next_half;
   logic [7:0]  next_address;
   logic [7:0]  beam_base;
@@ -258,6 +295,7 @@ module beam_buffer
   logic [1:0]  fetched_phase;
   logic        fetched_beam_end;
   logic        fetched_section_end;
+  logic        fetched_marker;
   logic [4:0]  fetched_section;
   logic [6:0]  fetched_symbol;
 
@@ -266,21 +304,23 @@ module beam_buffer
   logic        capture;
   logic        issue_new;
   logic        read_issue;
-  logic        reader_done;
   logic        beam_end;
   logic        section_end;
+  logic        marker_due;
   logic        read_half;
   logic [7:0]  read_address;
   logic [4:0]  start_last_word;
 
-  assign reader_start = ~reader_active & (half_state[next_half] == FULL);
+  // A marker fetch that must be repeated holds off the next section.
+  assign reader_start = ~reader_active & ~retry & (half_state[next_half] == FULL);
   assign retry = fetched & read_valid & ~read_ready;
   assign capture = fetched & ~retry;
-  assign issue_new = ~retry & (reader_start | reader_pending);
+  assign issue_new = ~retry & (reader_start | reader_pending | marker_pending);
   assign read_issue = retry | issue_new;
   assign reader_done = capture & fetched_section_end;
   assign beam_end = next_word == reader_last_word;
   assign section_end = beam_end & (next_beam == 4'(BEAMS - 1));
+  assign marker_due = half_marker[read_half];
   assign read_half = reader_active ? reader_half : next_half;
   assign read_address = retry ? fetched_address : next_address;
 
@@ -298,6 +338,7 @@ module beam_buffer
       reader_active <= 1'b0;
       reader_half <= 1'b0;
       reader_pending <= 1'b0;
+      marker_pending <= 1'b0;
       next_half <= 1'b0;
       next_address <= '0;
       beam_base <= '0;
@@ -320,9 +361,16 @@ module beam_buffer
       end
 
       // next word
+      // The marker is issued in the cycle that captures the last word of its
+      // section, a cycle that is otherwise empty, so the next section starts
+      // no later. Its fetch is a harmless read at address 0 that never reaches
+      // read_data, so the macro enables need no marker term.
       if (issue_new) begin
-        if (section_end) begin
+        if (marker_pending) begin
+          marker_pending <= 1'b0;
+        end else if (section_end) begin
           reader_pending <= 1'b0;
+          marker_pending <= marker_due;
           next_address <= '0;
           beam_base <= '0;
           next_beam <= '0;
@@ -356,12 +404,22 @@ module beam_buffer
     if (issue_new) begin
       fetched_address <= next_address;
       fetched_half <= read_half;
-      fetched_beam <= next_beam;
-      fetched_phase <= next_phase;
-      fetched_beam_end <= beam_end;
-      fetched_section_end <= section_end;
-      fetched_section <= reader_start ? half_section[next_half] : reader_section;
-      fetched_symbol <= reader_start ? half_symbol[next_half] : reader_symbol;
+      fetched_marker <= marker_pending;
+      if (marker_pending) begin
+        fetched_beam <= 4'd15;
+        fetched_phase <= 2'd2;
+        fetched_beam_end <= 1'b1;
+        fetched_section_end <= 1'b0;
+        fetched_section <= half_marker_section[reader_half];
+        fetched_symbol <= half_marker_symbol[reader_half];
+      end else begin
+        fetched_beam <= next_beam;
+        fetched_phase <= next_phase;
+        fetched_beam_end <= beam_end;
+        fetched_section_end <= section_end;
+        fetched_section <= reader_start ? half_section[next_half] : reader_section;
+        fetched_symbol <= reader_start ? half_symbol[next_half] : reader_symbol;
+      end
     end
   end
 
@@ -436,8 +494,13 @@ module beam_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (capture && !fetched_marker) begin
       read_data <= fetched_pairs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
       read_phase <= fetched_phase;
       read_last <= fetched_beam_end;
       read_beam <= fetched_beam;

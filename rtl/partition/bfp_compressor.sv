@@ -3,6 +3,7 @@
 // found from failure flags of each candidate exponent, the mantissas are rounded
 // to nearest even, and a packer cuts the 28-byte blocks of each beam into
 // 16-byte beats, padding the last one. Every stage holds when the next is full.
+// A drop marker (beam 15) travels as a block of its own and leaves as one zero beat.
 module bfp_compressor
   import beam_partition_pkg::*;
 (
@@ -206,6 +207,7 @@ module bfp_compressor
   logic             beat_available;
   logic             current_done;
   logic             beat_fire;
+  logic             mantissa_marker;
 
   assign current_words = {4'd0, current_block};
   assign next_words = {4'd0, mantissa_block};
@@ -215,6 +217,7 @@ module bfp_compressor
   assign beat_fire = beat_load & beat_available;
   assign mantissa_take = mantissa_valid & (~current_valid | (beat_fire & current_done));
   assign mantissa_ready = ~mantissa_valid | ~current_valid | (beat_fire & current_done);
+  assign mantissa_marker = mantissa_user[3:0] == 4'd15;
 
   // A block word is taken only while some block register is free, so read_ready
   // comes from flops alone and stays off the macro address path of the buffer.
@@ -245,7 +248,11 @@ module bfp_compressor
       end else if (beat_fire && current_done) begin
         current_valid <= 1'b0;
       end
-      if (beat_fire) begin
+      // A marker starts at offset 7, where it is done at once and no word of
+      // the packer matches, so its single beat is zero without a data gate.
+      if (mantissa_take && mantissa_marker) begin
+        offset <= 3'd7;
+      end else if (beat_fire) begin
         if (!current_done) begin
           offset <= offset + 3'd4;
         end else if (current_last) begin

@@ -1,13 +1,11 @@
 // Join of one carrier's two polarization streams into its fronthaul stream.
-// Both halves come straight from the east partition's port registers, so the
-// readies back to it are combinational but end in its port registers. A beat
-// moves when both halves are valid, carry the same user field, are not drop
-// markers and the output slice has room. Otherwise, with both halves valid,
-// the head of the older half is discarded, one beat a cycle whatever the
-// framer's ready is, and two equal markers are discarded together. A head
-// with nothing opposite waits. Each run of discarded data beats between two
-// joined beats counts once, and a discarded marker neither counts nor ends
-// a run.
+// A beat moves when both halves are valid with the same user field, neither
+// is a drop marker and the output slice has room. With both halves valid and
+// different keys, the older head is discarded one beat a cycle whatever the
+// framer's ready is, two equal markers leave together, and a head with
+// nothing opposite waits. Both halves come straight from the east partition's
+// port registers, so the readies back to it are combinational but end in its
+// port registers.
 module stream_join (
   input  logic         clk_core,
   input  logic         core_reset_n,
@@ -61,9 +59,9 @@ module stream_join (
 
   // Symbols compare modulo 128. Half 0 is older when its symbol trails by a
   // difference of 64 or more, and within a symbol the lower section and beam
-  // is older. A marker carries beam 15, so it follows every beat of its own
-  // section. A symbol difference of exactly 64 makes both halves older, and
-  // the tie discards half 0.
+  // is older. A marker carries beam 15, so it comes after every beat of its
+  // own section. At a symbol difference of exactly 64 each half trails the
+  // other, and the tie discards half 0.
   always_comb begin
     if (symbol_difference == 7'd0) begin
       half0_older = key0[8:0] < key1[8:0];
@@ -107,6 +105,8 @@ module stream_join (
   assign fh_user = out_word[272:257];
 
   // discard runs
+  // A run of discarded data beats ends at the next joined beat. Markers are
+  // not counted and leave a run open.
   assign data_discard = (discard0 & ~marker0) | (discard1 & ~marker1);
 
   always_ff @(posedge clk_core) begin

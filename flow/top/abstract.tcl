@@ -1,0 +1,44 @@
+source flow/common.tcl
+set corner $::env(CORNER)
+set abstract $out/abstract
+file mkdir $abstract
+read_db $out/7_detail_place.odb
+
+# physical view
+if {$corner eq "LEF"} {
+  write_abstract_lef -bloat_occupied_layers $abstract/$design.lef
+  puts "abstract: $abstract/$design.lef"
+  exit
+}
+
+# one corner in this session
+# The kit ships two releases of the fast SIMPLE library; the stock flow reads
+# the older one.
+foreach vt $vt_list {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib]] 0]
+  }
+}
+foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
+  read_liberty $file
+}
+setup_tools
+
+# The model would count the clock port's driving cell into every arc, so
+# the clock port keeps an ideal edge.
+rename set_driving_cell set_driving_cell_on_every_port
+proc set_driving_cell {args} {
+  global clock_port
+  set kept {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ne $clock_port} {
+      lappend kept $port
+    }
+  }
+  set_driving_cell_on_every_port {*}[lrange $args 0 end-1] $kept
+}
+read_constraints func
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $abstract/${design}_$corner.lib
+puts "abstract: $abstract/${design}_$corner.lib"

@@ -1,0 +1,221 @@
+import fnmatch
+import re
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+tcl("source flow/top/common.tcl")
+
+
+def setting(name):
+    return tcl(f"set ::{name}")
+
+
+def number(name):
+    return float(setting(name))
+
+
+def patterns(name):
+    return setting(name).split()
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+# netlist
+tcl("read_db $out/1_synth.odb")
+tcl("read_timing")
+tcl("setup_tools")
+
+block = design.getBlock()
+unit = block.getDbUnitsPerMicron()
+
+
+def microns(value):
+    return value / unit
+
+
+def units(value):
+    return round(value * unit)
+
+
+# partitions by master, their row and column from the name
+partition_master = setting("partition")
+partitions = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName() != partition_master:
+        continue
+    match = re.fullmatch(r"u_part_c(\d)_p(\d)", inst.getName())
+    if not match:
+        raise SystemExit(f"floorplan: partition {inst.getName()} has no carrier and polarization in its name")
+    partitions[(int(match.group(1)), int(match.group(2)))] = inst
+expected = {(carrier, polarization) for carrier in range(4) for polarization in range(2)}
+if set(partitions) != expected:
+    raise SystemExit(f"floorplan: expected partitions {sorted(expected)}, found {sorted(partitions)}")
+master = partitions[(0, 0)].getMaster()
+partition_width = microns(master.getWidth())
+partition_height = microns(master.getHeight())
+
+# channels
+# Partition corners sit on 0.432 um in x (sites and M5 tracks) and on 2.16 um
+# in y (rows and M4 tracks), so the partitions' pins land on the top's tracks.
+channels = {name: number(f"{name}_channel") for name in ("west", "middle", "east", "south", "row", "north")}
+for name, width in channels.items():
+    step = 0.432 if name in ("west", "middle", "east") else 2.16
+    if width > number("max_channel") or abs(width / step - round(width / step)) > 1e-6:
+        raise SystemExit(f"floorplan: the {name} channel of {width} um is over {setting('max_channel')} um "
+                         f"or off the {step} um grid")
+die_width = channels["west"] + 2 * partition_width + channels["middle"] + channels["east"]
+die_height = channels["south"] + 4 * partition_height + 3 * channels["row"] + channels["north"]
+print(f"floorplan: partitions {partition_width:.3f} x {partition_height:.3f} um, "
+      f"die {die_width:.3f} x {die_height:.3f} um, aspect ratio {die_width / die_height:.2f}")
+print("floorplan: channels " + ", ".join(f"{name} {width:.2f} um" for name, width in channels.items()))
+margin = number("core_margin")
+tcl(f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+    f"-core_area {{{margin:.3f} {margin:.3f} {die_width - margin:.3f} {die_height - margin:.3f}}}")
+tcl("source $kit/openRoad/make_tracks.tcl")
+tcl("set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer")
+
+# two columns of four rows, carrier c in row c from the south, no mirroring
+for (carrier, polarization), inst in sorted(partitions.items()):
+    left = channels["west"] + polarization * (partition_width + channels["middle"])
+    bottom = channels["south"] + carrier * (partition_height + channels["row"])
+    inst.setOrient("R0")
+    inst.setLocation(units(left), units(bottom))
+    inst.setPlacementStatus("FIRM")
+    print(f"partition {inst.getName()} R0 at {left:.3f} {bottom:.3f}")
+tcl("check_macros")
+
+
+# pins
+tcl("suppress_message PPL 70")
+ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
+placed = {}
+
+
+def chosen(pattern_list):
+    return sorted((n for n in ports if any(fnmatch.fnmatchcase(n, p) for p in pattern_list)), key=natural_key)
+
+
+def place(name, layer, x, y):
+    size = "0.2 0.024" if layer == "M4" else "0.024 0.2"
+    tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+        f"-pin_size {{{size}}} -force_to_die_boundary")
+    placed[name] = (layer, round(x, 3), round(y, 3))
+
+
+def pin_centre(inst, pin):
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        raise SystemExit(f"floorplan: {inst.getName()} has no pin {pin}")
+    box = iterm.getBBox()
+    return microns(box.xCenter()), microns(box.yCenter())
+
+
+# Samples enter at the height of the partition pin that their port register
+# drives: stream 2c into in_* of u_part_c{c}_p0 and stream 2c + 1 into its
+# pass_in_*, so each bit runs straight east on M4.
+rx = chosen(patterns("rx_pins"))
+for name in rx:
+    stream, field = re.fullmatch(r"rx(\d)_(.*)", name).groups()
+    carrier, polarization = divmod(int(stream), 2)
+    target = ("in_" if polarization == 0 else "pass_in_") + field
+    place(name, "M4", 0.0, pin_centre(partitions[(carrier, 0)], target)[1])
+
+# The fronthaul stream of carrier c leaves at the height of the east
+# partition's pins that feed its join: bits 127..0 and the sideband from
+# relay_out_*, bits 255..128 from out_*.
+fh = chosen(patterns("fh_pins"))
+for name in fh:
+    carrier, field = re.fullmatch(r"fh(\d)_(.*)", name).groups()
+    data = re.fullmatch(r"data\[(\d+)\]", field)
+    if data and int(data.group(1)) >= 128:
+        target = f"out_data[{int(data.group(1)) - 128}]"
+    else:
+        target = "relay_out_" + field
+    place(name, "M4", die_width, pin_centre(partitions[(int(carrier), 1)], target)[1])
+
+# AXI4-Lite and the control phase along the north channel's west half,
+# then the symbol strobe
+north = chosen(patterns("north_west_pins")) + chosen(patterns("north_pins"))
+north_pitch = 0.480
+x = channels["west"] + 0.012
+for name in north:
+    place(name, "M5", x, die_height)
+    x += north_pitch
+if x > die_width / 2:
+    raise SystemExit(f"floorplan: the north pins reach {x:.1f} um, past the west half")
+
+# clock at the southwest corner, then reset and test mode
+x = 0.972
+for name in [setting("clock_port")] + chosen(patterns("south_corner_pins")):
+    place(name, "M5", x, 0.0)
+    x += 0.960
+
+# A partition's scan pair leaves the die below its own pins, each row a few
+# tracks apart, and the rows above reach it on M7 over the partitions.
+partition_scan = set()
+for (carrier, polarization), inst in sorted(partitions.items()):
+    offset = carrier * 0.192
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm().getName()
+        match = re.fullmatch(r"(scan_in|scan_out)\[(\d+)\]", mterm)
+        if not match:
+            continue
+        net = iterm.getNet()
+        terms = [b.getName() for b in net.getBTerms()] if net else []
+        if len(terms) != 1:
+            raise SystemExit(f"floorplan: {inst.getName()}/{mterm} reaches no single top scan port")
+        place(terms[0], "M5", pin_centre(inst, mterm)[0] + offset, 0.0)
+        partition_scan.add(terms[0])
+
+# The top's own chains start and end in the middle and east channels.
+own_scan = [n for n in chosen(["scan_in*", "scan_out*"]) if n not in partition_scan]
+own_in = [n for n in own_scan if n.startswith("scan_in")]
+own_out = [n for n in own_scan if n.startswith("scan_out")]
+half = len(own_in) // 2
+for group, start in ((range(0, half), channels["west"] + partition_width),
+                     (range(half, len(own_in)), die_width - channels["east"])):
+    x = start + 0.492
+    for index in group:
+        place(own_in[index], "M5", x, 0.0)
+        place(own_out[index], "M5", x + 0.480, 0.0)
+        x += 0.960
+
+left_over = [name for name in ports if name not in placed]
+if left_over:
+    raise SystemExit(f"floorplan: no edge for ports {left_over}")
+spots = {}
+for name, spot in placed.items():
+    if spot in spots:
+        raise SystemExit(f"floorplan: ports {spots[spot]} and {name} share {spot}")
+    spots[spot] = name
+
+# Soft blockages keep the top's logic out of the row channels, the north
+# channel's east half and the south channel east of the clocking corner, so
+# that it stays beside its interface.
+corner_width = channels["west"] + 40.0
+keep_out = []
+for carrier in range(3):
+    bottom = channels["south"] + (carrier + 1) * partition_height + carrier * channels["row"]
+    keep_out.append((channels["west"], bottom, die_width - channels["east"], bottom + channels["row"]))
+keep_out.append((die_width / 2, die_height - channels["north"], die_width - channels["east"], die_height))
+keep_out.append((corner_width, 0.0, die_width - channels["east"], channels["south"]))
+for x0, y0, x1, y1 in keep_out:
+    blockage = odb.dbBlockage_create(block, units(x0), units(y0), units(x1), units(y1))
+    blockage.setSoft()
+    print(f"soft blockage {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}")
+
+# taps
+tcl("tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L "
+    "-halo_width_x $partition_halo -halo_width_y $partition_halo")
+
+# checks and timing
+tcl("connect_supplies")
+tcl("check_macros")
+tcl("read_constraints func")
+tcl("finish_stage 2_floorplan")
