@@ -56,7 +56,7 @@ detailed routing, which no run has reached yet.
      - Partition placement at 943 ps
    * - ready budgets 400 / 700 ps
      - partition
-     - bc3a3c9
+     - 7ec8f1f with the budgets of bc3a3c9
      - detailed placement
      - -21.3
      - -54.3
@@ -65,3 +65,36 @@ detailed routing, which no run has reached yet.
      - not run
      - 49,998
      - Partition placement at 943 ps
+   * - drop markers, floorplan at 53% with halos
+     - partition
+     - c20128f
+     - detailed placement
+     - +21.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,420
+     - Partition placement at 943 ps
+   * - first top placement
+     - top
+     - 028169a
+     - detailed placement
+     - -212.8
+     - -5,509
+     - not run
+     - not run
+     - not run
+     - 22,321
+     - Top placement at 943 ps
+   * - top on the partition of c20128f
+     - top
+     - c20128f
+     - detailed placement
+     - -194.6
+     - -4,253
+     - not run
+     - not run
+     - not run
+     - 22,337
+     - Top placement at 943 ps
