@@ -33,7 +33,7 @@ estimate.
 | SLVT share | at most 25% per level | 7.7% partition, 2.2% top (placed) | flow reports |
 | scan chains | at most 400 flops, 24 per partition, 16 top | 299 per partition chain, 306 per top chain (planned, not stitched) | `flow/check_targets.py`, top flow |
 | design review findings R1 to R9 | covered | R1 to R5, R8, R9 by bench runs; R6, R7 timing open | doc/design_review.rst |
-| mutants and coverage | the sign-off bars | partition passes both | `signoff --only mutants,coverage` |
+| mutants and coverage | the sign-off bars | both levels pass both (survivors listed below) | `signoff --only mutants,coverage`, CI run of c20128f |
 | insertion delay, skew, IR drop, hold, routing, DRC, LVS | see the specification | not run | open |
 
 ## Open items
@@ -47,6 +47,24 @@ estimate.
   26,000, even at the smallest beam lane count. The locked limit plans
   52,000 per partition and 28,000 for the top, twice the specification's
   estimates.
+- Mutants pass their bars at both levels, but these survivors still need
+  better tests (CI run of c20128f): in the partition, `beam_buffer`'s
+  `next_half` inverted (probably equivalent, since the halves are
+  symmetric), the drop marker flag never set on a half (line 193) and
+  `beam_select`'s `offset_q` load stuck on; at the top, a compressor rounding
+  mask bit, `sample_pass`'s reset of `east_valid_q`, the reset value of
+  `beam_buffer`'s `marker_pending` and a `beam_select` entry bit.
+- A run of drops before the first kept section after a reset sends no drop
+  marker, so the join can still wait in that case. The benches do not reach
+  it.
+- The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
+  and valid inputs) reach their flops through the load enable of a register
+  slice, since a full-rate valid/ready stream needs it. Every other port goes
+  straight to or from a flop.
+- The four-state simulation of the top needs `rst_n` high for two cycles
+  before it is asserted, because the divider's re-phase acts on the
+  assertion edge; with `rst_n` low from time zero the control clock stays
+  unknown in Icarus.
 - Known weaknesses of the RTL and benches are listed in doc/design_review.rst
   and in the run records.
 
