@@ -43,6 +43,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stall +seed=2",
+      "+test=long_stall +seed=8",
       "+test=framing +seed=3",
       "+test=tables +seed=4",
       "+test=config +seed=5",

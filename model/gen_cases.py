@@ -8,9 +8,9 @@ import sys
 from pathlib import Path
 
 from model import partition as p
-from model.partition import Configuration
-from model.stimulus import (CHECK_ALL, MODE_EXTREME, MODE_STORED, ProgramBuilder, READY_HIGH, READY_LOW,
-                            READY_RANDOM)
+from model.partition import Configuration, ModelError
+from model.stimulus import (CHECK_ALL, CHECK_DROPS, MODE_EXTREME, MODE_STORED, TABLE_SPACING, ProgramBuilder,
+                            READY_HIGH, READY_LOW, READY_RANDOM)
 
 BANK_A = 0
 BANK_B = 1
@@ -184,6 +184,45 @@ def run_stall(beams):
     return builder
 
 
+def run_long_stall(beams):
+    """One framer stall across three sections: the waiting section leaves intact and the two after it drop."""
+    generator = random.Random(18)
+    builder = ProgramBuilder(beams, 0x4B1D0C5A, 0x7E57AB1E)
+    start(builder)
+    load_steering(builder, BANK_B, random_steering(generator, beams))
+    builder.table(1, ALIAS, 40, random_alias(generator, 0.9))
+    builder.strobe(BANK_B, 40, 70)
+    builder.idle(30)
+
+    # Cycle 0 is the last beat of section 0, which half A holds and starts to read. The framer stalls from
+    # cycle 100 to 1,000. Section 1 fills half B by cycle 384. Section 2 is due at 384 and section 3 at 768,
+    # and both find their half busy.
+    zero = SECTION_BEATS - 1
+
+    def ready(mode):
+        return lambda builder: builder.set_ready(mode)
+
+    events = {
+        zero + 100: ready(READY_LOW),
+        zero + 900: lambda builder: builder.check(CHECK_DROPS),
+        zero + 1000: ready(READY_HIGH),
+    }
+    builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
+    builder.idle(300)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+
+    # the case itself, as the model decides it
+    dropped = [record.section for record, timing in zip(builder.model.sections, builder.timing[0][1])
+               if timing.dropped]
+    markers = [(builder.model.sections[m.key].section, builder.model.sections[m.after].section)
+               for m in builder.timing[0][2]]
+    if dropped != [2, 3] or markers != [(3, 1)]:
+        raise ModelError(f"long stall drops sections {dropped} with markers {markers}, not 2 and 3 after 1")
+    return builder
+
+
 def run_framing(beams):
     """Framing errors of every kind, with gaps, and the sections around them."""
     generator = random.Random(13)
@@ -221,6 +260,18 @@ def run_framing(beams):
     builder.idle(17)
     builder.beats(3, gap=gaps)
     builder.idle(400)
+    builder.check(CHECK_ALL)
+
+    # in_first straight after the first subcarrier of a PRB whose entries straddle two steering words,
+    # inside section 0 and inside section 1, each followed by a whole section. The new symbol waits after its
+    # first subcarrier until the half before it is read, since the specification leaves open whether an
+    # abandoned section counts as the last kept one.
+    for section in (0, 1):
+        first_prb = 16 * section + 1
+        prb = next((r for r in range(first_prb, first_prb + 15) if (r * beams) % 16 + beams > 16), first_prb)
+        builder.subcarriers(prb * p.PRB_SUBCARRIERS + 1, first=True)
+        builder.subcarriers(192, first=True, gap=lambda index: 250 if index == 2 else 0)
+        builder.idle(250)
     builder.check(CHECK_ALL)
 
     # a symbol after the error run, cut at its end by an idle stretch
@@ -422,6 +473,50 @@ def run_reset(beams):
     builder.table(0, BANK_B, 250)
     builder.table(0, BANK_B, 4)
     builder.idle(45)
+    builder.check(CHECK_ALL)
+
+    # A reset in each cycle of a table access, from the request on. The access is either answered and done
+    # or neither, and a read in the first cycle after the reset, or as soon as the spacing allows, shows which.
+    known = {(BANK_B, 240): 0x0123456789ABCDEF, (ALIAS, 122): 0x89ABCDEF01234567}
+    for (select, address), word in known.items():
+        builder.table(1, select, address, word)
+    accesses = [(1, BANK_B, 240), (0, BANK_B, 240), (1, ALIAS, 122), (0, ALIAS, 122), (1, BANK_A, 3)]
+    for offset in range(6):
+        for write, select, address in accesses:
+            access = (write, select, address, generator.getrandbits(64) if write else 0)
+            if offset == 0:
+                builder.step(reset=True, table=access)
+                builder.reset(7)
+            else:
+                builder.step(table=access)
+                builder.idle(offset - 1)
+                builder.reset(8)
+            builder.idle(max(0, 1 + TABLE_SPACING - offset - 9))
+            builder.step(table=(0, select, address, 0))
+            builder.idle(TABLE_SPACING)
+            if write and select != BANK_A:
+                builder.table(1, select, address, known[(select, address)])
+    builder.idle(45)
+    builder.check(CHECK_ALL)
+
+    # Beats, a strobe and a table write in the reset cycles are ignored, the first beat among them in the last
+    # one. The beats after it belong to no symbol and count as one framing error, and a strobe in the first
+    # cycle after the reset is taken.
+    builder.table(1, ALIAS, 121, 0x0F1E2D3C4B5A6978)
+    builder.strobe(BANK_B, 9, 93)
+    builder.idle(30)
+    builder.beats(2 * 100 + 1, first=True)
+    builder.reset(5)
+    builder.step(reset=True, valid=True, first=True, table=(1, ALIAS, 121, 0xFFFF0000FFFF0000))
+    builder.step(reset=True, valid=True, strobe=Configuration(BANK_A, 8, 94))
+    builder.step(reset=True, valid=True, first=True)
+    builder.step(valid=True, strobe=Configuration(BANK_B, 9, 95))
+    builder.beats(6)
+    builder.idle(50)
+    builder.check(CHECK_ALL)
+    builder.table(0, ALIAS, 121)
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
     builder.final_check(CHECK_ALL)
     builder.finish(drain=3000)
     return builder
@@ -501,6 +596,7 @@ def run_crossbar(beams):
 RUNS = {
     "workload": run_workload,
     "stall": run_stall,
+    "long_stall": run_long_stall,
     "framing": run_framing,
     "tables": run_tables,
     "config": run_config,

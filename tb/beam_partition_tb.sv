@@ -6,6 +6,7 @@ module beam_partition_tb;
   localparam int TABLE_WORDS = 8192;
   localparam int BEAT_WORDS = 32768;
   localparam int LATENCY_LIMIT = 36;
+  localparam int PIPELINE_LATENCY = (BEAMS > 8) ? 22 : 21;
   localparam int ACK_LIMIT = 8;
   localparam int RESET_SETTLE = 3;
   localparam int ERROR_LIMIT = 10;
@@ -189,6 +190,11 @@ module beam_partition_tb;
   logic table_outstanding = 1'b0;
   longint table_request_cycle = 0;
   int table_answer = 0;
+  logic table_request_write = 1'b0;
+  logic cut_waiting = 1'b0;
+  logic cut_landed = 1'b1;
+  logic [63:0] cut_old = '0;
+  int cuts_seen = 0;
 
   longint section_end_cycle [65536];
   int section_ends = 0;
@@ -211,6 +217,7 @@ module beam_partition_tb;
   longint previous_beat_cycle = 0;
   longint last_out_cycle = 0;
   int max_latency = -1;
+  int min_latency = 1 << 30;
   int sections_seen = 0;
   int markers_seen = 0;
   int group_choice [256];
@@ -219,8 +226,7 @@ module beam_partition_tb;
   logic held_last;
   logic [15:0] held_user;
 
-  logic [193:0] pass_history [2];
-  logic [3:0] pass_reset_history = '1;
+  logic [194:0] pass_history [2];
   logic [31:0] pass_state = 32'h1;
 
   logic [144:0] relay_queue [$];
@@ -434,8 +440,15 @@ module beam_partition_tb;
     end else if (header[113]) begin
       latency = int'(section_first_cycle - section_end_cycle[header[95:80]]);
       if (latency > max_latency) max_latency = latency;
+      if (latency < min_latency) min_latency = latency;
       if (latency > LATENCY_LIMIT) begin
         fail($sformatf("section user %h latency %0d cycles, bound %0d", section_user, latency, LATENCY_LIMIT));
+      end
+
+      // An unobstructed section leaves after exactly the pipeline's stages, so a late reader start shows.
+      if (latency != PIPELINE_LATENCY) begin
+        fail($sformatf("section user %h latency %0d cycles, the pipeline gives %0d", section_user, latency,
+                       PIPELINE_LATENCY));
       end
     end
     expect_pointer = candidate[candidates - 1] + record_words(candidate[candidates - 1]);
@@ -451,7 +464,7 @@ module beam_partition_tb;
 
   task automatic check_table_answer();
     logic [127:0] answer;
-    if (!table_outstanding) begin
+    if (!table_outstanding && !cut_waiting) begin
       fail("tbl_ack without a request");
       return;
     end
@@ -464,9 +477,40 @@ module beam_partition_tb;
     if (!answer[66] && tbl_err != answer[64]) begin
       fail($sformatf("table access %0d answered tbl_err %b, expected %b", table_answer, tbl_err, answer[64]));
     end
-    if (answer[67] && tbl_rdata != answer[63:0]) begin
+    if (answer[69] && !cut_landed) begin
+      if (tbl_rdata != cut_old) begin
+        fail($sformatf("table access %0d read %h, expected %h, since the write cut by the reset had no answer",
+                       table_answer, tbl_rdata, cut_old));
+      end
+    end else if (answer[67] && tbl_rdata != answer[63:0]) begin
       fail($sformatf("table access %0d read %h, expected %h", table_answer, tbl_rdata, answer[63:0]));
     end
+    if (answer[68] && table_request_write) begin
+      cut_landed = 1'b1;
+    end
+    cut_waiting = 1'b0;
+    table_answer++;
+  endtask
+
+  // A reset may cut an access before its answer. It then must have had no effect, which a later read shows.
+  task automatic cut_table_access();
+    logic [127:0] answer;
+    answer = table_memory[table_answer];
+    if (!answer[68]) begin
+      fail($sformatf("a reset cut table access %0d, which the vectors expect answered", table_answer));
+      table_answer++;
+      return;
+    end
+    cut_waiting = 1'b1;
+  endtask
+
+  task automatic cut_expired();
+    cut_waiting = 1'b0;
+    if (table_request_write) begin
+      cut_landed = 1'b0;
+      cut_old = table_memory[table_answer][63:0];
+    end
+    cuts_seen++;
     table_answer++;
   endtask
 
@@ -542,8 +586,9 @@ module beam_partition_tb;
     tbl_req <= 1'b0;
   endtask
 
-  task automatic request_table(input logic [127:0] word);
-    if (table_outstanding) begin
+  // A request in a reset cycle must be ignored: no answer and no effect.
+  task automatic request_table(input logic [127:0] word, input logic in_reset);
+    if (table_outstanding || cut_waiting) begin
       fail("a table request while another is outstanding (vectors)");
     end
     tbl_req <= 1'b1;
@@ -551,8 +596,9 @@ module beam_partition_tb;
     tbl_sel <= word[83:82];
     tbl_addr <= word[81:74];
     tbl_wdata <= word[63:0];
-    table_outstanding = 1'b1;
+    table_outstanding = !in_reset;
     table_request_cycle = cycle;
+    table_request_write = word[84];
   endtask
 
   task automatic drive_cycle(input logic first_cycle);
@@ -575,7 +621,7 @@ module beam_partition_tb;
     end
     tbl_req <= 1'b0;
     if (first_cycle && instruction[85]) begin
-      request_table(instruction);
+      request_table(instruction, steady_reset);
     end
     out_ready <= next_ready(ready_mode);
     if (remaining == 1 && mark_end) begin
@@ -585,6 +631,7 @@ module beam_partition_tb;
     if (steady_reset) begin
       if (reset_run == 0) begin
         skip_to_reset();
+        if (table_outstanding) cut_table_access();
         table_outstanding = 1'b0;
       end
       reset_run++;
@@ -651,7 +698,7 @@ module beam_partition_tb;
           steady_relay = 1'b0;
           reset_run = 0;
           out_ready <= 1'b1;
-          request_table(word);
+          request_table(word, 1'b0);
           waiting_table = 1'b1;
           return;
         end
@@ -699,8 +746,9 @@ module beam_partition_tb;
       if (rate < 530.0) fail($sformatf("subcarrier rate %0.1f M/s below 530", rate));
       if (max_latency < 0) fail("no section latency was measured");
     end
-    $display("%0d sections and %0d drop markers checked, %0d table answers, %0d relay items, largest latency %0d",
-             sections_seen, markers_seen, table_answer, relay_items, max_latency);
+    $display("%0d sections and %0d drop markers checked, %0d table answers (%0d cut by a reset), %0d relay items",
+             sections_seen, markers_seen, table_answer, cuts_seen, relay_items);
+    $display("section latency %0d to %0d cycles", min_latency, max_latency);
     finish_run();
   endtask
 
@@ -718,12 +766,19 @@ module beam_partition_tb;
     pass_in_first <= pass_state[7:5] == 3'd0;
   endtask
 
+  // A beat given in a reset cycle is not taken, so it never leaves, while data and first follow regardless.
   task automatic check_pass();
-    logic [193:0] sent;
+    logic [194:0] sent;
+    logic valid_due;
+    if (cycle < 3) return;
     sent = pass_history[1];
-    if (pass_reset_history == '0 && rst_n && {pass_out_valid, pass_out_first, pass_out_data} != sent) begin
-      fail($sformatf("pass_out valid %b first %b differs from the input two cycles before (valid %b first %b)",
-                     pass_out_valid, pass_out_first, sent[193], sent[192]));
+    valid_due = sent[193] && !sent[194];
+    if (pass_out_valid != valid_due) begin
+      fail($sformatf("pass_out_valid %b, expected %b from the input two cycles before (valid %b, in reset %b)",
+                     pass_out_valid, valid_due, sent[193], sent[194]));
+    end else if (valid_due && {pass_out_first, pass_out_data} != sent[192:0]) begin
+      fail($sformatf("pass_out first %b or data differs from the input two cycles before (first %b)",
+                     pass_out_first, sent[192]));
     end
   endtask
 
@@ -826,7 +881,13 @@ module beam_partition_tb;
       held_user = out_user;
 
       // table answers and configuration pulses
-      if (!in_reset) begin
+      if (cut_waiting) begin
+        if (tbl_ack) begin
+          check_table_answer();
+        end else if (cycle - table_request_cycle > longint'(ACK_LIMIT)) begin
+          cut_expired();
+        end
+      end else if (!in_reset) begin
         if (tbl_ack) begin
           check_table_answer();
         end else if (table_outstanding && cycle - table_request_cycle > longint'(ACK_LIMIT)) begin
@@ -853,8 +914,7 @@ module beam_partition_tb;
       drive_pass();
       drive_relay();
       pass_history[1] = pass_history[0];
-      pass_history[0] = {pass_in_valid, pass_in_first, pass_in_data};
-      pass_reset_history = {pass_reset_history[2:0], !rst_n};
+      pass_history[0] = {!rst_n, pass_in_valid, pass_in_first, pass_in_data};
       cycle++;
     end
   end
