@@ -67,7 +67,8 @@
       "+test=control_reset +seed=2",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=registers"
+      "+test=registers",
+      "+test=phase_reset +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,8 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - The keep or drop decision is made when a section's first pair is due,
        against its own half. A dropped section is never written and is
        counted.
-     - ``partition:stall`` (stall longer than the 160-cycle slack)
+     - ``partition:stall`` (stall longer than the 160-cycle slack),
+       ``partition:long_stall``
    * - R3
      - serious
      - The two partitions of a carrier drop on their own. With one cycle of
@@ -63,9 +64,10 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        with ``rst_n`` stops ``clk_ctrl`` during a core-only reset, and a
        control-clock strobe crossing to the core is seen twice.
      - ``ctrl_phase`` output. The divider never stops and is re-phased only
-       when ``rst_n`` is asserted. Control-to-core transfers become one-cycle
-       core pulses made with the phase.
-     - ``combiner:core_reset``, ``combiner:reset_sweep``
+       while both resets are asserted (see R11). Control-to-core transfers
+       become one-cycle core pulses made with the phase.
+     - ``combiner:core_reset``, ``combiner:reset_sweep``,
+       ``combiner:phase_reset``
    * - R6
      - serious
      - Top registers tapping the trunk near the southwest root see about
@@ -83,8 +85,8 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        column positions a path between levels ran 300 um inside the
        partition.
      - A stage near each edge, a register slice where the stream has ready.
-     - ``partition:feedthrough`` for function. Open: flat timing of the top
-       at both column positions.
+     - Every partition run checks the pass and relay streams. Flat timing of
+       the top at both column positions: see the run records.
    * - R8
      - moderate
      - Beam lanes read as hardware lanes serving a fixed 8 beams, so that
@@ -106,3 +108,32 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        half's copies of the dropped sections as soon as they reach the head,
        then the marker, and never shows a marker to the framer.
      - ``combiner:realign``, ``partition:stall``
+   * - R10
+     - serious
+     - Found by a second reading of the plan. Section 0 is being read from
+       half A and the framer stalls for 900 cycles. Section 1 fills half B
+       and waits, section 2 is dropped at A, and a rule that drops only at a
+       half being read would write section 3 over the unread section 1.
+     - Already in the design before the case was raised. After a drop the
+       next section tries the same half again, and a half counts as busy
+       from its first write until its last read, so section 3 is dropped at
+       A and section 1 leaves intact.
+     - ``partition:long_stall`` (stall from cycle 100 to 1,000). A weakness
+       stays listed: no run reaches a half that is full but unread at a
+       section's first pair, so a narrower busy rule also passes the bench.
+   * - R11
+     - serious
+     - Found by a second reading of the plan. AXI traffic runs and only
+       ``rst_n`` is asserted. The re-phase pulse holds the divider low for
+       one core edge, so the control edge that ``ctrl_phase`` announced does
+       not come. The master ends its transfer on that edge, the slave samples
+       one edge later, finds no request and never answers, although
+       ``axi_aresetn`` was never asserted. Only one of the two divider phases
+       shows it.
+     - The divider is re-phased once, in the first core cycle in which both
+       resets are asserted, so a reset of either domain alone leaves
+       ``clk_ctrl`` and ``ctrl_phase`` undisturbed. The control reset reaches
+       the core domain through its own control-clock register.
+     - ``combiner:phase_reset`` (a core reset alone in every cycle of a table
+       write, both phases; failed on the design before the fix with "clk_ctrl
+       has no edge where ctrl_phase announced one"), ``combiner:reset_sweep``

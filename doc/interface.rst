@@ -71,7 +71,9 @@ Table port
 
 The top issues at most one access to a partition at a time. ``tbl_write``,
 ``tbl_sel``, ``tbl_addr`` and ``tbl_wdata`` are valid in the cycle of
-``tbl_req``. The partition answers with ``tbl_ack`` within eight cycles. An
+``tbl_req``, and ``cfg_bank``, ``cfg_state`` and ``cfg_symbol`` in the cycle of
+``cfg_strobe``. The partition reads them only in that cycle, so the top may
+change them in any other. The partition answers with ``tbl_ack`` within eight cycles. An
 access is refused (``tbl_err`` = 1, nothing read or written, ``tbl_rdata`` = 0)
 when:
 
@@ -128,6 +130,11 @@ port                             dir   width edge          description
 ``axi_rready``                   in    1     north
 ================================ ===== ===== ============= ===========================================
 
+``clk_ctrl`` and ``ctrl_phase`` keep their phase through a reset of either
+domain alone. While both resets are asserted, one control cycle may last three
+core cycles, and ``ctrl_phase`` shows it. Nothing else moves the control
+clock's phase (Beamspace combiner specification, Clocks).
+
 Port budgets in ``func``:
 
 ================= ============ ================================
@@ -159,18 +166,29 @@ Register map
 Addresses below 0x80000 hold registers. Reads of write-only fields and of
 unused bits return 0.
 
-============ ====================== ===== ==========================================================
+``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` read a
+copy of the core status that the top takes once in every control cycle. A read
+returns the values that the status sources held in the core cycle that starts
+with the control edge before the read's address handshake (the core cycle with
+``ctrl_phase`` = 1 that ends one core cycle before the handshake edge). The
+sources are the partitions' ``status_*`` outputs, the symbol counter, the join
+counters and the registers' own copy of the core reset. A read whose AR
+handshake is at core edge e therefore shows the core in reset exactly when
+``rst_n`` was sampled low at edge e - 3. The table window judges the core's
+reset from the same copy, at its AW or AR handshake.
+
+============ ====================== ====== ==========================================================
 address      name                   access fields
-============ ====================== ===== ==========================================================
-0x00000      ``ID``                 RO    0x42534301
-0x00004      ``STATUS``             RO    bit 0: core in reset, as the control domain sees it
-0x00008      ``SYMBOL``             RO    bits 6:0: the top's next symbol number
-0x0000C      ``APPLIED``            W1C   bit p: partition p applied a configuration
-0x00010+4p   ``NEXT_CFG[p]``        RW    bits 6:0 steering state, bit 8 bank; reset 0
-0x00040+4p   ``CURRENT[p]``         RO    bits 6:0 state, bit 8 bank, bit 9 armed
-0x00060+4p   ``COUNTS[p]``          RO    bits 15:0 dropped sections, 31:16 framing errors
-0x00080+4c   ``JOIN_DISCARDS[c]``   RO    bits 15:0 discard events of carrier c, wraps
-============ ====================== ===== ==========================================================
+============ ====================== ====== ==========================================================
+0x00000      ``ID``                 RO     0x42534301
+0x00004      ``STATUS``             RO     bit 0: core in reset, at the status sample point
+0x00008      ``SYMBOL``             RO     bits 6:0: the top's next symbol number
+0x0000C      ``APPLIED``            W1C    bit p: partition p applied a configuration
+0x00010+4p   ``NEXT_CFG[p]``        RW     bits 6:0 steering state, bit 8 bank; reset 0
+0x00040+4p   ``CURRENT[p]``         RO     bits 6:0 state, bit 8 bank, bit 9 armed
+0x00060+4p   ``COUNTS[p]``          RO     bits 15:0 dropped sections, 31:16 framing errors
+0x00080+4c   ``JOIN_DISCARDS[c]``   RO     bits 15:0 discard events of carrier c, wraps
+============ ====================== ====== ==========================================================
 
 Partition p is instance ``u_part_c{p div 2}_p{p mod 2}``.
 

@@ -17,12 +17,12 @@ interface document (Beamspace combiner interface).
 Levels
 ------
 
-========= ===================== ====== ==========================================
-level     module                copies planned cells
-========= ===================== ====== ==========================================
-partition ``beam_partition``    8      26,000 each
-top       ``beamspace_combiner`` 1     14,000 of its own
-========= ===================== ====== ==========================================
+========= ====================== ====== ==========================================
+level     module                 copies planned cells
+========= ====================== ====== ==========================================
+partition ``beam_partition``     8      26,000 each
+top       ``beamspace_combiner`` 1      14,000 of its own
+========= ====================== ====== ==========================================
 
 The partition is hardened once and placed eight times. Its only parameter is
 the beam lane count ``BEAMS`` (L in this document), fixed in
@@ -361,13 +361,72 @@ keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
 marker, then the marker, which is older than polarization 0's section 6, and
 joins section 6 of both halves.
 
+Each half enters the join through a full-rate register slice of its own
+(``join_register_slice``), and the keys are compared at the slices' outputs.
+The readies that go back to the east partition's ``out_ready`` and
+``relay_out_ready`` therefore leave from the slices' flops, and the compare,
+which decides those readies, never has to reach into the partition in the same
+cycle. With the framer ready, an input slice holds each beat for one cycle,
+so a section leaves ``fh{c}`` 26 cycles after its last beat at the ``rx`` ports:
+one cycle in the input pipeline, two in the west partition's pass path, 21 in
+the east partition and two in the join (input slice and output slice). The
+top testbench prints the largest value of a workload as
+``top_section_latency_cycles``.
+
 ``symbol_timing`` detects a strobe as a rising edge of ``sym_strobe`` (a
 cycle with 1 after a cycle with 0) and sends the configuration of every
-partition in the next cycle.
+partition in the next cycle. ``cfg_strobe`` and ``cfg_symbol`` come from a
+register set of each partition, so that no single register drives all eight
+partitions across the die. ``cfg_symbol`` is only read with ``cfg_strobe`` and
+follows the symbol counter in the other cycles.
 
 ``control_registers`` holds the AXI4-Lite slave and the registers on the
 control clock, and passes table accesses to the partitions through their table
 ports. The register and table map is in the interface document.
+
+Table transfers
+~~~~~~~~~~~~~~~
+
+The control side holds one access (partition, table, address, write data) from
+its start to its answer and raises a request for one control cycle. The core
+side samples the request at the core edge in the middle of that control
+cycle and sends one ``tbl_req`` pulse to the addressed partition at that edge.
+Every partition has its own set of request registers (``tbl_req``,
+``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``) and its own answer
+capture registers (``tbl_ack``, ``tbl_err``, ``tbl_rdata``), placed next to
+its north edge. The request fields follow the held access on every edge,
+because a partition reads them only with ``tbl_req``. The answers are
+captured one edge after the partition gives them and merged into the result
+one edge later, so the path from a partition to the result register never
+crosses the die in the same cycle as the merge. The answer then waits for the
+next core edge in the middle of a control cycle and is shown to the control
+side for one control cycle.
+
+These registers of partition p are:
+
+================================================== ======================
+register                                           port of partition p
+================================================== ======================
+``u_table_transfer.g_link[p].request_pulse_q``     ``tbl_req``
+``u_table_transfer.g_link[p].request_write_q``     ``tbl_write``
+``u_table_transfer.g_link[p].request_select_q``    ``tbl_sel``
+``u_table_transfer.g_link[p].request_address_q``   ``tbl_addr``
+``u_table_transfer.g_link[p].request_data_q``      ``tbl_wdata``
+``u_table_transfer.g_link[p].answer_ack_q``        ``tbl_ack``, captured
+``u_table_transfer.g_link[p].answer_error_q``      ``tbl_err``, captured
+``u_table_transfer.g_link[p].answer_data_q``       ``tbl_rdata``, captured
+``u_symbol_timing.g_link[p].strobe_q``             ``cfg_strobe``
+``u_symbol_timing.g_link[p].symbol_q``             ``cfg_symbol``
+================================================== ======================
+
+``u_table_transfer`` lies inside ``u_control_registers``, and partition p is
+``u_part_c{p div 2}_p{p mod 2}``.
+
+A core reset reaches the partition's logic one edge after the region
+registers, so a partition can still set ``tbl_ack`` at the first edge after
+its region register goes low. That acknowledge is captured at the second edge
+and taken as the access's outcome at the third. A pending access that has no
+acknowledge by then is given up at the fourth edge and answered SLVERR.
 
 Clocks
 ------
@@ -385,10 +444,30 @@ clk_ctrl   clk_core divided by two in            1,887 ps AXI slave and register
 The two clocks are synchronous, and paths between them are timed as ordinary
 paths. Nothing is asynchronous. The divider is a toggle register behind the
 ``clock_mux`` wrapper, which selects ``clk_core`` itself in scan shift
-(``test_mode`` = 1). The divider never stops. A one-cycle pulse, made when
-``rst_n`` is first sampled low, sets it to a known phase, and it otherwise runs
-free. The re-phase can stretch one low phase of ``clk_ctrl`` by one core
-cycle, never shorten it.
+(``test_mode`` = 1). The divider never stops and runs free, except that it is
+re-phased once while both resets are asserted. ``clock_control`` keeps a core
+copy of the control reset register. When that copy and the core reset's
+boundary register are both low in a core cycle after one in which they were
+not, a one-cycle pulse sets the divider to a known phase. The re-phase can
+stretch one low phase of ``clk_ctrl`` by one core cycle, never shorten it, and
+``ctrl_phase`` follows it. A reset of one domain alone leaves ``clk_ctrl`` and
+``ctrl_phase`` undisturbed, so AXI transfers during a core reset keep the edges
+that ``ctrl_phase`` announced.
+
+The core copy of the control reset is taken from a register on ``clk_ctrl``,
+because ``axi_aresetn`` arrives 945 ps after a control edge and no core flop
+may capture it at the next core edge. In a four-state simulation that register
+stays unknown until ``clk_ctrl`` toggles, and ``clk_ctrl`` stays unknown until
+the divider is re-phased. The copy and the previous-cycle flag are therefore
+written so that a simulator treats an unknown copy as asserted and an unknown
+previous cycle as not in reset. With both resets asserted from time zero and
+``test_mode`` at 0, the divider is then re-phased at the second core edge and
+``clk_ctrl`` first rises at the third. In silicon both registers start at 0
+or 1. The re-phase then comes once both resets are seen asserted after a cycle
+in which they were not, and a reset held from power-up may bring none if the
+registers start as if both resets had already been seen. The divider then
+keeps the phase it started with, which is definite and shown on
+``ctrl_phase``.
 
 ``ctrl_phase`` is a ``clk_core`` output that is 1 during each core cycle that
 starts with a rising edge of ``clk_ctrl``. An AXI master on the core clock
@@ -406,6 +485,13 @@ Resets
 are active low, synchronous and registered at each level's boundary. The
 tables keep their contents through either reset.
 
+At the top, ``rst_n`` is registered once at the southwest corner, where it
+serves the divider, and then once more for each region: each partition's
+``rst_n`` pin, the input pipeline, each join, symbol timing and the core side
+of the registers. Each region's reset therefore starts from a flop of its own
+and has a whole core cycle to cross the die. ``axi_aresetn`` is registered once
+on ``clk_ctrl``.
+
 =============== ============ ================================================
 reset           minimum      what it clears
 =============== ============ ================================================
@@ -417,27 +503,35 @@ reset           minimum      what it clears
                              table transfers
 =============== ============ ================================================
 
-The minimum lengths cover the boundary registers of both levels (three core
-cycles from the port to the partition logic), the divider's re-phase and one
-whole control cycle in which the control domain sees the core in reset.
+The minimum lengths cover the reset registers of both levels (four core
+cycles from the port to the partition logic, through the boundary register,
+the region's register and the partition's own), the four cycles that a table
+transfer waits before it gives up a pending access, the divider's re-phase and
+one whole control cycle in which the control domain sees the core in reset.
 
 A core reset alone drops every section in flight and every beat held by the
 joins. While it lasts no port accepts a transfer: ``in_valid``, ``rx*_valid``
 and ``sym_strobe`` are ignored, ``fh*_valid`` and ``out_valid`` are 0, and
 every AXI table access is answered SLVERR without effect. A table transfer in
 flight when the core enters reset is answered SLVERR. Register accesses go on
-normally. The control clock keeps running.
+normally, and ``clk_ctrl`` and ``ctrl_phase`` keep their phase.
 
 A control reset alone ends the AXI transaction in progress without a
 response, and the AXI ready outputs are 0 while it lasts. The core goes on with
 its current configuration, and from the next strobe on each partition is armed
 with ``NEXT_CFG`` = 0 (bank A, state 0). A table write whose request had
-already reached the core domain lands exactly once.
+already reached the core domain lands exactly once. ``clk_ctrl`` and
+``ctrl_phase`` keep their phase.
 
-Any access after a reset ends behaves as in normal operation. A table access
-that starts within four core cycles of ``rst_n`` rising may still see the core
-in reset and get SLVERR. Every AXI write lands exactly once if it is answered
-OKAY, and not at all if it is answered SLVERR.
+After a reset ends, the ports behave as in normal operation once the reset
+registers have passed the release on. Take edge r as the first ``clk_core``
+edge that samples ``rst_n`` high. Beats on ``rx*`` and a rising edge of
+``sym_strobe`` count from the first one sampled at edge r + 2, and those
+sampled at r and r + 1 are ignored. A table access whose address handshake
+comes at edge r + 3 or later sees the core out of reset, and one that comes
+earlier gets SLVERR, as the status sample point gives (Beamspace combiner
+interface, Register map). Every AXI write lands exactly once if it is answered OKAY, and not at
+all if it is answered SLVERR.
 
 Modes
 -----
@@ -512,3 +606,145 @@ exception. A ready input loads every register of an output slice, so it gets
 leaves straight from a flop and is given 700 ps of outside delay, which keeps
 243 ps for the path from flop to pin and leaves 157 ps for the channel. In
 ``shift`` every budget is 6 ns of the 10 ns period.
+
+Partition test plan
+-------------------
+
+The partition testbench (``beam_partition_tb``) drives the ports from stimulus
+programs and compares every output word, table answer and status value with
+the reference model in ``model/``. The vectors and their format are described
+in the test vectors document of ``tests/cases`` (Test vectors). Each run is
+named after its ``+test=`` argument.
+
+=========== ==================================================================
+run         what it shows
+=========== ==================================================================
+workload    three symbols back to back at full rate, no section dropped, the
+            subcarrier rate and the largest section latency
+stall       framer stalls shorter and longer than the slack, drops of one,
+            two and five sections with one drop marker each
+long_stall  the stall of 900 cycles that holds half A while sections 1 to 3
+            arrive: section 1 leaves intact, sections 2 and 3 are dropped
+            and counted, and one marker with the key of section 3 follows
+            section 1
+framing     every framing error, gaps, and ``in_first`` right after a PRB
+            whose steering entries span two words
+tables      ownership, refusals, read-back and the alias collision
+config      the three rules of applying a configuration
+reset       the core reset at its minimum length, in mid-traffic, from a
+            random start state and in each cycle of a table access
+crossbar    every bin, lane and quarter turn, and full-scale inputs
+=========== ==================================================================
+
+A section that nothing holds up must leave after exactly the total of the
+latency table (21 cycles, 22 at L = 9 and 10), not merely within the bound of
+36 cycles. A reader that starts a full half one cycle late would otherwise go
+unnoticed.
+
+The reset run holds the partition to these rules at its ports. Beats, strobes
+and table requests in a reset cycle are ignored, and a pass-through beat given
+in a reset cycle never leaves. An access that a reset cuts is either answered
+and done, or gets no ``tbl_ack`` and has no effect. The testbench reads the
+word back right after the reset to tell the two apart. A beat, a strobe, a
+table read and a table write in the first cycle after a reset are taken as in
+normal operation.
+
+Some cases are not reached. A section is dropped at a half that is full but
+not yet read only when a drop marker holds the reader through a stall. Which
+sections are dropped then depends on when a half that is being read counts as
+free, which this document leaves open, so no run covers it. The saturation of
+-32768 in the crossbar cannot be reached from samples, because no bin of the
+scaled DFT leaves about +-20,700.
+
+Top test plan
+-------------
+
+The top testbench (``beamspace_combiner_tb``) drives all eight sample
+streams, the four framer ports, the symbol strobe and AXI4-Lite, and checks
+every joined beat against the reference model's sections (vectors in
+``tests/cases/combiner``). It also keeps its own model of the configuration,
+the bank ownership and a set of scratch table words, so that every AXI answer
+is checked. A write answered OKAY must have landed exactly once, and one
+answered SLVERR must have left the word as it was.
+
+Its AXI master sees only what the ports show, like a real one. It launches on
+the core edge after each core cycle with ``ctrl_phase`` at 0, and takes each
+handshake and response from the values before that edge. On every core cycle
+the testbench checks that ``ctrl_phase`` alternates, that the AXI outputs
+change only in cycles with ``ctrl_phase`` at 1, and that a control cycle takes
+three core cycles only within eight cycles of both resets being asserted
+together. A core reset alone that moves the control clock's phase therefore
+fails on the next edge that ``ctrl_phase`` announced, and usually also leaves
+a transfer without its response.
+
+=============== ==============================================================
+run             what it shows
+=============== ==============================================================
+workload        two symbols back to back at full rate on every stream, the
+                idle bank rewritten during traffic, every section and
+                ``COUNTS`` checked, the subcarrier rate and the largest
+                section latency at the top. It is the power workload.
+realign         on every carrier and in each of two symbols, a framer stall
+                whose length is searched until the two polarizations drop
+                different sections, with the input skew on the other
+                polarization in the second symbol, so that each of the eight
+                partitions once drops a section alone. Carriers 0 to 2 run at
+                full rate (a section every 384 cycles) and carrier 3 takes
+                two beats in three cycles (a section every 576 cycles,
+                353 M/s). After each uneven drop the carrier loses no further
+                section and ``JOIN_DISCARDS`` rises by one. A core reset
+                follows, and the next symbol reaches the framer whole on
+                every carrier but carrier 1, whose framer stalls for 1,000
+                cycles and loses at least two sections on each side.
+idle_carrier    carrier 3 without input across six strobes while the others
+                swap banks, every steering access answered by ownership
+core_reset      the core reset alone during AXI traffic and streams, 8 to 16
+                and 120 cycles long, a table write meeting it, register and
+                table accesses and a strobe during it, an access right after
+control_reset   the control reset alone in mid-traffic, a table write cut by
+                it, ``NEXT_CFG`` back to 0 from the next strobe on
+reset_sweep     each reset at its minimum length, alone and together, at
+                random points of the traffic and in every core cycle (core
+                reset) or control cycle (control and both) of a table write,
+                run twice, once from a random start state
+registers       the register map, write strobes, unmapped addresses, the
+                table window's decode, and sweeps of a table write against
+                the strobe that arms its bank and of an alias write against
+                the symbol-start read
+phase_reset     the core reset alone in every core cycle of a table write,
+                so on both phases of the divider, with register accesses
+                across it. Stray beats sampled at r and r + 1 are ignored and
+                a symbol from r + 2 is taken, and a strobe rising at r + 1 is
+                ignored while one rising at r + 2 counts. Both resets
+                overlapping, each order once.
+=============== ==============================================================
+
+Every table window access whose address handshake comes at core edge e is
+checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
+``phase_reset`` an alias write whose handshake comes three or more edges
+after the last reset edge, and no reset edge until its response, must be
+answered OKAY.
+
+A four-state simulation (``tests/four_state.py``, Icarus) holds
+``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low
+for 16, and releases both together. Up to core cycle 1,500 it checks on every
+cycle that no control output is unknown: ``ctrl_phase``, the AXI ready, valid
+and response outputs, ``fh{c}_valid``, ``fh{c}_last`` and ``fh{c}_user``, and
+at every partition the stream valids and readies, ``tbl_ack``,
+``cfg_applied`` and the status outputs. Data (``fh{c}_data``, ``axi_rdata``,
+``out_*``, ``relay_out_*``, ``pass_out_*``, ``tbl_err`` and ``tbl_rdata``) is
+checked where its valid is 1. The steering and alias tables start with random words loaded directly into
+the macro models, because a real SRAM starts with unknown but definite
+contents. The beam buffer starts unknown, so a read of a word that was never
+written would show. The run sends a symbol start and two sections on every
+stream and about 50 AXI accesses. ``scan_out`` is not checked in ``func``.
+
+Some mutants cannot be told apart from the design at the top's ports. The
+compressor's rounding mask has no bit above 7 set, because the exponent never
+exceeds 8, and the beam selector's entry counter never passes 1,578 at L = 6,
+so a stuck-at-0 fault in bit 10 of the one or bit 11 of the other changes
+nothing. ``sample_pass`` clears ``east_valid_q`` in reset, but at the top the
+east partition is itself in reset whenever that register would pass a beat,
+so only a core reset shorter than about three cycles, far below the minimum
+of eight, would show the difference. The partition testbench checks that
+register at its own ports.

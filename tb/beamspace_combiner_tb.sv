@@ -219,6 +219,7 @@ module beamspace_combiner_tb;
 
   localparam int MODE_UNIFORM = 0;
   localparam int MODE_ZERO = 3;
+  localparam int GAP_TWO_IN_THREE = 9;
   localparam int JOB_SLOTS = 4;
 
   job_t job_queue [PARTITIONS][JOB_SLOTS];
@@ -234,6 +235,8 @@ module beamspace_combiner_tb;
   int first_beat_cycle = -1;
   int last_beat_cycle = -1;
 
+  int strobe_from = -10;
+
   // framer ready
   int ready_mode [CARRIERS];
   int stall_from [CARRIERS];
@@ -242,6 +245,8 @@ module beamspace_combiner_tb;
   // reset bookkeeping
   int core_reset_edges = 0;
   int core_reset_fall_cycle = -100;
+  int both_resets_cycle = -100;
+  bit reset_low_at [1024];
   int control_reset_edges = 0;
 
   function automatic logic [223:0] draw_beat(logic [31:0] state, int mode);
@@ -288,6 +293,8 @@ module beamspace_combiner_tb;
     end
 
     // reset counters as sampled at this edge
+    if (!rst_n && !axi_aresetn) both_resets_cycle = cycle;
+    reset_low_at[cycle % 1024] = !rst_n;
     if (!rst_n) begin
       if (core_reset_edges == 0) core_reset_fall_cycle = cycle;
       core_reset_edges++;
@@ -314,7 +321,8 @@ module beamspace_combiner_tb;
         job_state[s] = job_now[s].seed;
       end
       if (job_busy[s] && cycle >= job_now[s].start) begin
-        if (job_now[s].gap >= 8 || int'(random32() & 7) < job_now[s].gap) begin
+        if ((job_now[s].gap == GAP_TWO_IN_THREE) ? (cycle % 3 != 0)
+            : (job_now[s].gap >= 8 || int'(random32() & 7) < job_now[s].gap)) begin
           drive_valid = 1'b1;
           drive_first = job_now[s].first && job_sent[s] == 0;
           if (job_now[s].mode == MODE_ZERO) begin
@@ -339,6 +347,9 @@ module beamspace_combiner_tb;
       rx_first[s] <= drive_first;
       rx_data[s] <= drive_beat;
     end
+
+    if (cycle == strobe_from) sym_strobe <= 1'b1;
+    if (cycle == strobe_from + 2) sym_strobe <= 1'b0;
 
     // framer ready
     for (int c = 0; c < CARRIERS; c++) begin
@@ -564,6 +575,7 @@ module beamspace_combiner_tb;
   int phase_zero_run = 0;
   logic [40:0] axi_outputs_seen;
   logic [40:0] axi_outputs_before;
+  logic n_phase = 1'b1;
   logic n_awready;
   logic n_wready;
   logic n_bvalid;
@@ -575,6 +587,7 @@ module beamspace_combiner_tb;
   logic aresetn_before = 1'b0;
 
   always @(negedge clk_core) begin
+    n_phase = ctrl_phase;
     n_awready = s_awready;
     n_wready = s_wready;
     n_bvalid = s_bvalid;
@@ -598,8 +611,9 @@ module beamspace_combiner_tb;
       end else begin
         phase_zero_run++;
         if (phase_zero_run > 2) fail("ctrl_phase stays 0 for more than two core cycles");
-        else if (phase_zero_run == 2 && cycle - core_reset_fall_cycle > 8)
-          fail("the control clock stretches without a core reset");
+        else if (phase_zero_run == 2 && cycle - both_resets_cycle > 8)
+          fail($sformatf("clk_ctrl has no edge where ctrl_phase announced one (core reset %0s)",
+                         (cycle - core_reset_fall_cycle <= 8) ? "alone" : "not asserted"));
       end
       if (axi_outputs_seen !== axi_outputs_before && ctrl_phase !== 1'b1)
         fail($sformatf("AXI outputs change in a core cycle that starts no control cycle (%h to %h)",
@@ -642,13 +656,32 @@ module beamspace_combiner_tb;
     end while (ctrl_phase !== 1'b1);
   endtask
 
+  // The master's edges: a real master knows only what ctrl_phase has shown so
+  // far, so it takes the edge after each core cycle with ctrl_phase at 0.
+  task automatic master_edge();
+    do begin
+      @(posedge clk_core);
+      #1;
+    end while (n_phase !== 1'b0);
+  endtask
+
   task automatic launch_edge();
-    if (control_edge_time != $time) control_edge();
+    if (control_edge_time != $time) master_edge();
     control_edge_time = $time;
   endtask
 
   time control_edge_time = 0;
   int response_delay_max = 0;
+  int handshake_cycle = -1;
+
+  // The table window takes the core's reset state from the status copy, which shows rst_n as sampled
+  // three core edges before the address handshake.
+  task automatic check_window(logic [19:0] address, int response);
+    if (!address[19] || response == NO_RESPONSE || handshake_cycle < 4) return;
+    if (reset_low_at[(handshake_cycle - 3) % 1024] && response != SLVERR)
+      fail($sformatf("table window access %h with its handshake 3 cycles after rst_n low answered %0d", address,
+                     response));
+  endtask
 
   task automatic axi_write(logic [19:0] address, logic [31:0] data, logic [3:0] strobes, output int response,
                            input int guard = -1);
@@ -660,7 +693,7 @@ module beamspace_combiner_tb;
     logic [1:0] held_response;
     launch_edge();
     while (!axi_aresetn) begin
-      control_edge();
+      master_edge();
       control_edge_time = $time;
     end
 
@@ -682,7 +715,7 @@ module beamspace_combiner_tb;
     held = 1'b0;
     delay = 0;
     forever begin
-      control_edge();
+      master_edge();
       control_edge_time = $time;
       waited++;
 
@@ -691,6 +724,7 @@ module beamspace_combiner_tb;
         response = int'(n_bresp);
         m_bready = 1'b0;
         if (held && n_bresp != held_response) fail("write response changed while the master held it off");
+        check_window(address, response);
         return;
       end
       if (held && !n_bvalid) fail($sformatf("write response of %h withdrawn before it was taken", address));
@@ -705,7 +739,10 @@ module beamspace_combiner_tb;
         delay--;
         if (delay <= 0) m_bready = 1'b1;
       end
-      if (m_awvalid && n_awready) address_taken = 1'b1;
+      if (m_awvalid && n_awready) begin
+        address_taken = 1'b1;
+        handshake_cycle = cycle;
+      end
       if (m_wvalid && n_wready) data_taken = 1'b1;
       if (address_taken != data_taken && m_awvalid && m_wvalid)
         fail($sformatf("write address and data of %h accepted in different cycles", address));
@@ -738,7 +775,7 @@ module beamspace_combiner_tb;
     logic [33:0] held_value;
     launch_edge();
     while (!axi_aresetn) begin
-      control_edge();
+      master_edge();
       control_edge_time = $time;
     end
     m_araddr = address;
@@ -751,7 +788,7 @@ module beamspace_combiner_tb;
     held = 1'b0;
     delay = 0;
     forever begin
-      control_edge();
+      master_edge();
       control_edge_time = $time;
       waited++;
       if (m_rready && n_rvalid) begin
@@ -759,6 +796,7 @@ module beamspace_combiner_tb;
         data = n_rdata;
         m_rready = 1'b0;
         if (held && {n_rresp, n_rdata} != held_value) fail("read data changed while the master held it off");
+        check_window(address, response);
         return;
       end
       if (held && !n_rvalid) fail($sformatf("read data of %h withdrawn before it was taken", address));
@@ -773,7 +811,10 @@ module beamspace_combiner_tb;
         delay--;
         if (delay <= 0) m_rready = 1'b1;
       end
-      if (m_arvalid && n_arready) address_taken = 1'b1;
+      if (m_arvalid && n_arready) begin
+        address_taken = 1'b1;
+        handshake_cycle = cycle;
+      end
       if (n_rvalid && !address_taken) fail($sformatf("read data for %h before its address was accepted", address));
       if (address_taken) m_arvalid = 1'b0;
       if (!axi_aresetn) begin
@@ -819,7 +860,7 @@ module beamspace_combiner_tb;
     read_data = '0;
     waited = 0;
     while (!(write_done && read_done) && waited < 400) begin
-      control_edge();
+      master_edge();
       control_edge_time = $time;
       waited++;
       if (m_bready && n_bvalid) begin
@@ -1269,26 +1310,25 @@ module beamspace_combiner_tb;
 
   task automatic long_stall_carrier1();
     int start;
-    wait_section(1, 0, 4, 4000, start);
+    wait_section(1, 0, 1, 4000, start);
     if (start < 0) begin
-      fail("fh1 section 4 never started");
+      fail("fh1 section 1 never started");
       return;
     end
     stall_from[1] = start + 20;
     stall_until[1] = start + 1020;
-    wait_section(1, 1, 1, 8000, start);
+    wait_until(start + 1020);
     ready_mode[1] = 7;
-    wait_section(1, 1, 12, 6000, start);
-    ready_mode[1] = 8;
   endtask
 
-  // Carriers 0 and 2 search the stall length at which their two halves drop different sections, with
-  // opposite input skew so that each polarization once drops alone. Their register reads take turns.
+  // Every carrier searches, in each of its two symbols, the stall length at which its two halves drop
+  // different sections. The input skew changes sides between the symbols, so that each polarization of
+  // every carrier once drops a section alone. The searches' register reads take turns.
 
   bit register_lock = 1'b0;
   int search_uneven [CARRIERS];
   int search_dropping [CARRIERS];
-  int search_alone [CARRIERS];
+  int search_alone [CARRIERS][2];
   bit search_missing [CARRIERS][2 * SECTIONS];
   logic [31:0] search_counts [CARRIERS][2];
 
@@ -1299,72 +1339,79 @@ module beamspace_combiner_tb;
     register_lock = 1'b0;
   endtask
 
-  task automatic stall_search(int carrier);
+  task automatic stall_search(int carrier, int section_cycles);
     int start;
     int stall;
     int low;
     int high;
     int section;
-    int sequence_index;
     int drops0;
     int drops1;
+    bit found;
     logic [31:0] counts0;
     logic [31:0] counts1;
     logic [31:0] discards;
-    low = 384 - 28 * L - 30;
-    high = 384 - 28 * L + 90;
+    low = section_cycles - 28 * L - 30;
+    high = section_cycles - 28 * L + 90;
     search_uneven[carrier] = 0;
     search_dropping[carrier] = 0;
-    search_alone[carrier] = -1;
     for (int k = 0; k < 2 * SECTIONS; k++) search_missing[carrier][k] = 1'b0;
-    for (int attempt = 0; attempt < 10 && search_uneven[carrier] == 0; attempt++) begin
-      sequence_index = attempt / 5;
-      section = 3 * (attempt % 5);
-      wait_section(carrier, sequence_index, section, 3000, start);
-      if (start < 0) begin
-        fail($sformatf("fh%0d section %0d of sequence %0d never started", carrier, section, sequence_index));
-        break;
-      end
-      stall = (low + high) / 2;
-      if (cycle >= start + 20) begin
-        fail($sformatf("fh%0d: a stall attempt starts late", carrier));
-        continue;
-      end
-      stall_from[carrier] = start + 20;
-      stall_until[carrier] = start + 20 + stall;
-      wait_until(start + 20 + stall + 700);
-      shared_read(register_address(32'h60, 2 * carrier), counts0);
-      shared_read(register_address(32'h60, 2 * carrier + 1), counts1);
-      shared_read(register_address(32'h80, carrier), discards);
-      drops0 = int'(16'(counts0[15:0] - search_counts[carrier][0][15:0]));
-      drops1 = int'(16'(counts1[15:0] - search_counts[carrier][1][15:0]));
-      $display("realign: fh%0d attempt %0d stall %0d cycles, drops %0d and %0d", carrier, attempt, stall, drops0,
-               drops1);
-      if (drops0 > 1 || drops1 > 1) fail($sformatf("fh%0d: an attempt dropped more than one section", carrier));
+    for (int sequence_index = 0; sequence_index < 2; sequence_index++) begin
+      search_alone[carrier][sequence_index] = -1;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 5 && !found; attempt++) begin
+        section = 3 * attempt;
+        wait_section(carrier, sequence_index, section, 12000, start);
+        if (start < 0) begin
+          fail($sformatf("fh%0d section %0d of sequence %0d never started", carrier, section, sequence_index));
+          break;
+        end
+        stall = (low + high) / 2;
+        if (cycle >= start + 20) begin
+          fail($sformatf("fh%0d: a stall attempt starts late", carrier));
+          continue;
+        end
+        stall_from[carrier] = start + 20;
+        stall_until[carrier] = start + 20 + stall;
+        wait_until(start + 20 + stall + 700);
+        shared_read(register_address(32'h60, 2 * carrier), counts0);
+        shared_read(register_address(32'h60, 2 * carrier + 1), counts1);
+        shared_read(register_address(32'h80, carrier), discards);
+        drops0 = int'(16'(counts0[15:0] - search_counts[carrier][0][15:0]));
+        drops1 = int'(16'(counts1[15:0] - search_counts[carrier][1][15:0]));
+        $display("realign: fh%0d sequence %0d attempt %0d stall %0d cycles, drops %0d and %0d", carrier,
+                 sequence_index, attempt, stall, drops0, drops1);
+        if (drops0 > 1 || drops1 > 1) fail($sformatf("fh%0d: an attempt dropped more than one section", carrier));
 
-      // the stall holds section n in its half, so section n + 2 finds that half busy
-      if (drops0 != 0 || drops1 != 0) begin
-        search_dropping[carrier]++;
-        search_missing[carrier][sequence_index * SECTIONS + section + 2] = 1'b1;
+        // the stall holds section n in its half, so section n + 2 finds that half busy
+        if (drops0 != 0 || drops1 != 0) begin
+          search_dropping[carrier]++;
+          search_missing[carrier][sequence_index * SECTIONS + section + 2] = 1'b1;
+        end
+        if (drops0 != drops1) begin
+          found = 1'b1;
+          search_uneven[carrier]++;
+          search_alone[carrier][sequence_index] = drops1;
+        end else begin
+          if (discards[15:0] != 16'(search_uneven[carrier]))
+            fail($sformatf("JOIN_DISCARDS[%0d] rose after equal drops", carrier));
+          if (drops0 == 0) low = stall;
+          else high = stall;
+        end
+        search_counts[carrier][0] = counts0;
+        search_counts[carrier][1] = counts1;
+        if (high - low <= 1) break;
       end
-      if (drops0 != drops1) begin
-        search_uneven[carrier] = 1;
-        search_alone[carrier] = drops1;
-      end else begin
-        if (discards[15:0] != 16'd0)
-          fail($sformatf("JOIN_DISCARDS[%0d] rose after equal drops", carrier));
-        if (drops0 == 0) low = stall;
-        else high = stall;
-      end
-      search_counts[carrier][0] = counts0;
-      search_counts[carrier][1] = counts1;
-      if (high - low <= 1) break;
+      if (!found)
+        fail($sformatf("no stall length made the two halves of carrier %0d drop differently in sequence %0d",
+                       carrier, sequence_index));
     end
-    if (search_uneven[carrier] == 0)
-      fail($sformatf("no stall length made the two halves of carrier %0d drop differently", carrier));
+    if (search_alone[carrier][0] == search_alone[carrier][1])
+      fail($sformatf("polarization %0d of carrier %0d dropped alone in both symbols, the other is untested",
+                     search_alone[carrier][0], carrier));
   endtask
 
-  // after one uneven drop a carrier loses only the sections that were dropped, and counts one discard run
+  // after each uneven drop a carrier loses only the sections that were dropped, and counts one discard run
   task automatic check_search(int carrier);
     int missing;
     int wrong;
@@ -1375,8 +1422,8 @@ module beamspace_combiner_tb;
     register_read(register_address(32'h60, 2 * carrier), counts0);
     register_read(register_address(32'h60, 2 * carrier + 1), counts1);
     register_read(register_address(32'h80, carrier), discards);
-    $display("realign: carrier %0d misses %0d sections, polarization %0d dropped alone, COUNTS %h %h, JOIN_DISCARDS %h",
-             carrier, missing, search_alone[carrier], counts0, counts1, discards);
+    $display("realign: carrier %0d misses %0d sections, polarizations %0d and %0d dropped alone, COUNTS %h %h, JOIN_DISCARDS %h",
+             carrier, missing, search_alone[carrier][0], search_alone[carrier][1], counts0, counts1, discards);
     if (missing != search_dropping[carrier])
       fail($sformatf("fh%0d misses %0d sections after %0d dropping attempts", carrier, missing,
                      search_dropping[carrier]));
@@ -1399,58 +1446,98 @@ module beamspace_combiner_tb;
                      search_uneven[carrier]));
   endtask
 
+  // input skew of each stream in the two symbols, in cycles
+  int first_late [PARTITIONS] = '{1, 0, 0, 3, 0, 6, 0, 4};
+  int second_late [PARTITIONS] = '{0, 2, 3, 0, 4, 0, 4, 0};
+
   task automatic run_realign();
     int symbol;
     int start;
+    int second;
     int missing;
     int drops0;
     int drops1;
     logic [31:0] counts0;
     logic [31:0] counts1;
     logic [31:0] discards;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     power_up(16, 8);
     for (int p = 0; p < 6; p++) begin
       table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
       load_bank(p, TABLE_B, 1'b0);
       set_next(p, TABLE_B, state_b);
     end
+    for (int p = 6; p < PARTITIONS; p++) table_load(p, TABLE_ALIAS, 0, 64'd0);
     strobe(symbol);
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
-      void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-      void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
-    end
-
-    // carrier 0 with polarization 0 one cycle late, carrier 1 aligned, carrier 2 with polarization 1 late
-    for (int c = 0; c < 3; c += 2) begin
+      if (c < 3) begin
+        void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+        void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+      end else begin
+        void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        void'(expect_symbol_for(c, symbol + 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      end
       register_read(register_address(32'h60, 2 * c), search_counts[c][0]);
       register_read(register_address(32'h60, 2 * c + 1), search_counts[c][1]);
     end
+
+    // Carriers 0 to 2 run at full rate, a section every 384 cycles. Carrier 3 takes two beats in three
+    // cycles, a section every 576 cycles (353 M/s). One polarization starts a few cycles late, and the
+    // other one in the second symbol.
     start = cycle + 40;
-    for (int s = 0; s < 6; s++) begin
-      queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start + (s == 0 ? 1 : 0) + (s == 5 ? 6 : 0), 8,
-                1'b1);
-      queue_job(s, meta[7 + 2 * s], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
+    for (int s = 0; s < PARTITIONS; s++) begin
+      second = start + ((s < 6) ? SYMBOL_BEATS : 3 * SYMBOL_BEATS / 2) + 8;
+      queue_job(s, (s < 6) ? meta[6 + 2 * s] : 32'h3a5c_0001 + s, (s < 6) ? int'(meta[22]) : MODE_UNIFORM,
+                SYMBOL_BEATS, start + first_late[s], (s < 6) ? 8 : GAP_TWO_IN_THREE, 1'b1);
+      queue_job(s, (s < 6) ? meta[7 + 2 * s] : 32'h3a5c_1001 + s, (s < 6) ? int'(meta[23]) : MODE_UNIFORM,
+                SYMBOL_BEATS, second + second_late[s], (s < 6) ? 8 : GAP_TWO_IN_THREE, 1'b1);
     end
     fork
-      long_stall_carrier1();
       begin
         wait_until(start + 3000);
         strobe(symbol);
       end
     join_none
     fork
-      stall_search(0);
-      stall_search(2);
+      stall_search(0, 384);
+      stall_search(1, 384);
+      stall_search(2, 384);
+      stall_search(3, 576);
     join
-    if (search_alone[0] == search_alone[2])
-      fail($sformatf("polarization %0d dropped alone in both searches, the other side of the join is untested",
-                     search_alone[0]));
-    wait_streams_idle(2 * SYMBOL_BEATS + 500);
+    wait_streams_idle(3 * SYMBOL_BEATS + 500);
     wait_cycles(1500);
-    check_search(0);
-    check_search(2);
+    for (int c = 0; c < CARRIERS; c++) check_search(c);
+
+    // A core reset leaves the partitions' drop records of the searches in place. The next symbol must reach
+    // the framer whole, with no marker left over from before the reset, except on carrier 1, whose framer
+    // stalls for 1,000 cycles.
+    core_reset(8);
+    model_core_reset();
+    wait_cycles(4);
+    strobe(symbol);
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      strict_order[c] = c != 1;
+      if (c < 3) void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      else void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+    end
+    start = cycle + 30;
+    for (int s = 0; s < PARTITIONS; s++)
+      queue_job(s, meta[6 + 2 * s], int'(meta[22]), 8 * 2 * 192, start, 8, 1'b1);
+    fork
+      long_stall_carrier1();
+    join_none
+    wait_until(start + 60);
+    for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
+    wait_streams_idle(4000);
+    wait_cycles(600);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (c == 1) continue;
+      wait_delivered(c, 8, 1000);
+      check_sections(c, 0, 0, 7);
+      register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d] after the core reset", c));
+    end
 
     // carrier 1: the long stall
     register_read(32'h68, counts0);
@@ -1458,7 +1545,7 @@ module beamspace_combiner_tb;
     register_read(32'h84, discards);
     drops0 = int'(counts0[15:0]);
     drops1 = int'(counts1[15:0]);
-    missing = 2 * SECTIONS - delivered_count[1];
+    missing = 8 - delivered_count[1];
     $display("realign: long stall dropped %0d and %0d sections, fh1 misses %0d, join discards %0d", drops0, drops1,
              missing, discards[15:0]);
     if (drops0 < 2 || drops1 < 2) fail("the long stall dropped fewer than two sections");
@@ -1466,7 +1553,9 @@ module beamspace_combiner_tb;
       fail("fh1 missing sections disagree with COUNTS");
     if (discards[15:0] == 0 && !(drops0 == drops1 && missing == drops0))
       fail("unequal drops on carrier 1 without a join discard");
-    register_expect(register_address(32'h80, 3), 32'h0, "JOIN_DISCARDS[3]");
+    check_sections(1, 0, 0, 0);
+    check_sections(1, 0, 7, 7);
+    check_current_all();
   endtask
 
   // an idle carrier across several strobes while the others swap banks
@@ -1862,6 +1951,186 @@ module beamspace_combiner_tb;
     stop_streams();
   endtask
 
+  // core reset alone at both divider phases and in every cycle of a table write, the master launching on the
+  // edges that ctrl_phase announces
+
+  // Edge r is the first to sample rst_n high. Streams 0 and 1 send two stray beats at r and r + 1, which
+  // must be ignored, and a symbol from r + 2 on.
+  task automatic core_reset_first_beat(int length, int beats);
+    int release_cycle;
+    @(posedge clk_core);
+    #2;
+    rst_n = 1'b0;
+    release_cycle = cycle + length;
+    for (int s = 0; s < 2; s++) begin
+      queue_job(s, 32'h5a5a_0101 + s, MODE_UNIFORM, 2, release_cycle, 8, 1'b0);
+      queue_job(s, 32'h0f1e_2d3c + s, MODE_UNIFORM, beats, release_cycle + 2, 8, 1'b1);
+    end
+    repeat (length) @(posedge clk_core);
+    #2;
+    rst_n = 1'b1;
+  endtask
+
+  // a strobe whose rising edge is sampled at edge r + delay, driven with the samples
+  task automatic core_reset_strobe(int delay);
+    @(posedge clk_core);
+    #2;
+    rst_n = 1'b0;
+    strobe_from = cycle + 8 + delay;
+    repeat (8) @(posedge clk_core);
+    #2;
+    rst_n = 1'b1;
+    model_core_reset();
+    wait_until(strobe_from + 3);
+  endtask
+
+  // both resets overlapping, the core's first (order 0) or the control's first (order 1)
+  task automatic overlapping_resets(int order);
+    control_edge();
+    control_edge_time = $time;
+    #1;
+    if (order == 0) rst_n = 1'b0;
+    else axi_aresetn = 1'b0;
+    control_reset_count++;
+    control_edge();
+    #1;
+    if (order == 0) axi_aresetn = 1'b0;
+    else rst_n = 1'b0;
+    repeat (4) control_edge();
+    control_edge_time = $time;
+    #1;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    staging_known = 1'b0;
+  endtask
+
+  task automatic run_phase_reset();
+    int response;
+    int duration;
+    int launch;
+    int k;
+    int symbol;
+    int sequence_index;
+    int length;
+    int next_value;
+    bit clean;
+    string trace;
+    logic [31:0] data;
+    logic [63:0] new_value;
+    watchdog_cycles = 30000;
+    power_up(8, 4);
+    scratch_setup();
+    for (int c = 0; c < CARRIERS; c++) expect_all_zero(c);
+    for (int n = 0; n < SCRATCH; n++) if (scratch_table[n] == TABLE_ALIAS) scratch_write(n, response);
+    restart_zero_streams();
+
+    // how long a table write takes
+    new_value = scratch_new();
+    axi_write(table_address(scratch_partition[0], TABLE_ALIAS, scratch_word[0], 0), new_value[31:0], 4'hf,
+              response);
+    expect_response(response, OKAY, "low half of the timed write");
+    launch_edge();
+    launch = cycle;
+    axi_write(table_address(scratch_partition[0], TABLE_ALIAS, scratch_word[0], 1), new_value[63:32], 4'hf,
+              response);
+    expect_response(response, OKAY, "timed table write");
+    scratch_written(0, new_value, response);
+    duration = cycle - launch;
+
+    // The reset lands on every core cycle of a table write, so on both divider phases, while the other
+    // accesses keep the AXI port busy across it.
+    trace = "";
+    for (int offset = 0; offset <= duration + 3; offset++) begin
+      k = offset % 12;
+      keep_streams_going();
+      new_value = scratch_new();
+      axi_write(table_address(scratch_partition[k], TABLE_ALIAS, scratch_word[k], 0), new_value[31:0], 4'hf,
+                response);
+      expect_response(response, OKAY, "low half before the core reset");
+      staging_known = 1'b0;
+      length = (offset % 3 == 0) ? 8 : random_range(8, 14);
+      fork
+        begin
+          launch_edge();
+          axi_write(table_address(scratch_partition[k], TABLE_ALIAS, scratch_word[k], 1), new_value[63:32], 4'hf,
+                    response);
+          if (response != OKAY && response != SLVERR)
+            fail($sformatf("table write with a core reset %0d cycles in answered %0d", offset, response));
+          clean = 1'b1;
+          for (int n = handshake_cycle - 3; n <= cycle; n++) if (reset_low_at[n % 1024]) clean = 1'b0;
+          if (clean && response != OKAY)
+            fail($sformatf("alias write outside the core reset answered %0d (offset %0d)", response, offset));
+          scratch_written(k, new_value, response);
+          trace = {trace, (response == OKAY) ? "O" : (response == SLVERR) ? "S" : "-"};
+          for (int n = 0; n < 3; n++) begin
+            next_value = random_range(0, 511) & 32'h17f;
+            set_next(n + 1, next_value >> 8, next_value & 127);
+            register_expect(register_address(32'h10, n + 1), 32'(next_value), "NEXT_CFG across a core reset");
+            register_expect(32'h0, ID_VALUE, "ID across a core reset");
+          end
+        end
+        begin
+          wait_cycles(offset);
+          core_reset(length);
+        end
+      join
+      model_core_reset();
+      restart_zero_streams();
+      wait_cycles(8);
+      scratch_check(k, 1'b1);
+    end
+    $display("phase_reset: core reset swept across a table write of %0d cycles, answers %s", duration, trace);
+
+    // the first beat that counts after a core reset, with nothing armed: symbol 1, zero beams
+    for (int round = 0; round < 2; round++) begin
+      stop_streams();
+      wait_cycles(400);
+      clear_expectations(0);
+      loose_order[0] = 1'b0;
+      strict_order[0] = 1'b1;
+      sequence_index = expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
+      control_edge();
+      if (round == 1) @(posedge clk_core);
+      core_reset_first_beat(8, 2 * 2 * 192);
+      model_core_reset();
+      wait_streams_idle(1200);
+      wait_delivered(0, 2, 1200);
+      check_sections(0, sequence_index, 0, 1);
+      register_expect(32'h60, 32'h0, "COUNTS[0] after beats straight after the core reset");
+      register_expect(32'h64, 32'h0, "COUNTS[1] after beats straight after the core reset");
+    end
+
+    // a strobe rising at r + 1 is ignored, one rising at r + 2 counts
+    expect_all_zero(0);
+    set_next(0, 1, 21);
+    core_reset_strobe(1);
+    wait_cycles(8);
+    register_expect(32'h8, 32'h0, "SYMBOL after a strobe rising at r + 1");
+    check_current_all();
+    core_reset_strobe(2);
+    symbol = top_symbol;
+    top_symbol = (top_symbol + 1) % 128;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      armed_valid[p] = 1'b1;
+      armed_bank[p] = (next_cfg[p] >> 8) & 1;
+      armed_state[p] = next_cfg[p] & 127;
+    end
+    wait_cycles(8);
+    register_expect(32'h8, 32'h1, "SYMBOL after a strobe rising at r + 2");
+    check_current_all();
+
+    // both resets overlapping in either order, then traffic on the announced edges
+    for (int order = 0; order < 2; order++) begin
+      restart_zero_streams();
+      scratch_traffic(cycle + random_range(50, 200));
+      overlapping_resets(order);
+      for (int p = 0; p < PARTITIONS; p++) next_cfg[p] = 0;
+      model_core_reset();
+      after_reset_checks(1);
+    end
+    stop_streams();
+  endtask
+
   // register map
   task automatic run_registers();
     int symbol;
@@ -2195,6 +2464,7 @@ module beamspace_combiner_tb;
       "control_reset": run_control_reset();
       "reset_sweep": run_reset_sweep();
       "registers": run_registers();
+      "phase_reset": run_phase_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

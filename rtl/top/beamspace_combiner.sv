@@ -80,7 +80,15 @@ module beamspace_combiner (
   localparam int PARTITIONS = 8;
   localparam int CARRIERS = 4;
 
-  logic                        core_reset_n_q;
+  logic                        core_reset_n;
+  logic [PARTITIONS-1:0]       partition_reset_n;
+  (* keep *)
+  logic                        input_reset_n_q;
+  logic [CARRIERS-1:0]         join_reset_n;
+  (* keep *)
+  logic                        symbol_reset_n_q;
+  (* keep *)
+  logic                        register_reset_n_q;
   logic                        control_reset_n_q;
   logic                        clk_ctrl;
   logic                        core_phase;
@@ -118,18 +126,18 @@ module beamspace_combiner (
   logic [CARRIERS-1:0][15:0]   join_discards;
 
   logic [PARTITIONS-1:0]       tbl_req;
-  logic                        tbl_write;
-  logic [1:0]                  tbl_sel;
-  logic [7:0]                  tbl_addr;
-  logic [63:0]                 tbl_wdata;
+  logic [PARTITIONS-1:0]       tbl_write;
+  logic [PARTITIONS-1:0][1:0]  tbl_sel;
+  logic [PARTITIONS-1:0][7:0]  tbl_addr;
+  logic [PARTITIONS-1:0][63:0] tbl_wdata;
   logic [PARTITIONS-1:0]       tbl_ack;
   logic [PARTITIONS-1:0]       tbl_err;
   logic [PARTITIONS-1:0][63:0] tbl_rdata;
 
-  logic                        cfg_strobe;
+  logic [PARTITIONS-1:0]       cfg_strobe;
   logic [PARTITIONS-1:0]       cfg_bank;
   logic [PARTITIONS-1:0][6:0]  cfg_state;
-  logic [6:0]                  cfg_symbol;
+  logic [PARTITIONS-1:0][6:0]  cfg_symbol;
   logic [PARTITIONS-1:0]       cfg_applied;
   logic [PARTITIONS-1:0]       next_bank;
   logic [PARTITIONS-1:0][6:0]  next_state;
@@ -151,24 +159,66 @@ module beamspace_combiner (
   logic [CARRIERS-1:0]         unused_relay_ready;
   logic                        unused_inputs;
 
-  // boundary reset registers
-  always_ff @(posedge clk_core) begin
-    core_reset_n_q <= rst_n;
-  end
-
+  // control reset boundary register
   always_ff @(posedge clk_ctrl) begin
     control_reset_n_q <= axi_aresetn;
   end
 
-  // clocks
+  // clocks and the core reset's boundary register
   clock_control u_clock_control (
-    .clk_core     (clk_core),
-    .core_reset_n (core_reset_n_q),
-    .test_mode    (test_mode),
-    .clk_ctrl     (clk_ctrl),
-    .ctrl_phase   (ctrl_phase),
-    .core_phase   (core_phase)
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .control_reset_n (control_reset_n_q),
+    .test_mode       (test_mode),
+    .clk_ctrl        (clk_ctrl),
+    .ctrl_phase      (ctrl_phase),
+    .core_phase      (core_phase),
+    .core_reset_n    (core_reset_n)
   );
+
+  // core reset, one register for each region
+  // Each region gets a flop of its own behind the boundary register, so that
+  // no reset net spans the die within one cycle. The replicas are equal, so
+  // the keep attribute on each process stops synthesis from merging them, and
+  // the one on each variable keeps its name in the netlist.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition_reset
+    (* keep *)
+    logic reset_n_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      reset_n_q <= core_reset_n;
+    end
+
+    assign partition_reset_n[p] = reset_n_q;
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_join_reset
+    (* keep *)
+    logic reset_n_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      reset_n_q <= core_reset_n;
+    end
+
+    assign join_reset_n[c] = reset_n_q;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    input_reset_n_q <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    symbol_reset_n_q <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    register_reset_n_q <= core_reset_n;
+  end
 
   // sample ports
   assign rx_data = {rx7_data, rx6_data, rx5_data, rx4_data, rx3_data, rx2_data, rx1_data, rx0_data};
@@ -176,7 +226,7 @@ module beamspace_combiner (
   assign rx_first = {rx7_first, rx6_first, rx5_first, rx4_first, rx3_first, rx2_first, rx1_first, rx0_first};
   input_pipeline u_input_pipeline (
     .clk_core     (clk_core),
-    .core_reset_n (core_reset_n_q),
+    .core_reset_n (input_reset_n_q),
     .rx_data      (rx_data),
     .rx_valid     (rx_valid),
     .rx_first     (rx_first),
@@ -188,7 +238,7 @@ module beamspace_combiner (
   // symbol timing
   symbol_timing u_symbol_timing (
     .clk_core     (clk_core),
-    .core_reset_n (core_reset_n_q),
+    .core_reset_n (symbol_reset_n_q),
     .sym_strobe   (sym_strobe),
     .next_bank    (next_bank),
     .next_state   (next_state),
@@ -204,7 +254,7 @@ module beamspace_combiner (
     .clk_ctrl            (clk_ctrl),
     .control_reset_n     (control_reset_n_q),
     .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n_q),
+    .core_reset_n        (register_reset_n_q),
     .core_phase          (core_phase),
     .axi_awaddr          (axi_awaddr),
     .axi_awvalid         (axi_awvalid),
@@ -246,7 +296,7 @@ module beamspace_combiner (
   // row 0
   beam_partition u_part_c0_p0 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:0]),
@@ -276,17 +326,17 @@ module beamspace_combiner (
     .relay_out_user      (unused_relay_user[0]),
     .relay_out_ready     (1'b1),
     .tbl_req             (tbl_req[0]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[0]),
+    .tbl_sel             (tbl_sel[0]),
+    .tbl_addr            (tbl_addr[0]),
+    .tbl_wdata           (tbl_wdata[0]),
     .tbl_ack             (tbl_ack[0]),
     .tbl_err             (tbl_err[0]),
     .tbl_rdata           (tbl_rdata[0]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[0]),
     .cfg_bank            (cfg_bank[0]),
     .cfg_state           (cfg_state[0]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[0]),
     .cfg_applied         (cfg_applied[0]),
     .status_bank         (status_bank[0]),
     .status_state        (status_state[0]),
@@ -297,7 +347,7 @@ module beamspace_combiner (
 
   beam_partition u_part_c0_p1 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[47:24]),
@@ -327,17 +377,17 @@ module beamspace_combiner (
     .relay_out_user      (relay_user[0]),
     .relay_out_ready     (relay_ready[0]),
     .tbl_req             (tbl_req[1]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[1]),
+    .tbl_sel             (tbl_sel[1]),
+    .tbl_addr            (tbl_addr[1]),
+    .tbl_wdata           (tbl_wdata[1]),
     .tbl_ack             (tbl_ack[1]),
     .tbl_err             (tbl_err[1]),
     .tbl_rdata           (tbl_rdata[1]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[1]),
     .cfg_bank            (cfg_bank[1]),
     .cfg_state           (cfg_state[1]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[1]),
     .cfg_applied         (cfg_applied[1]),
     .status_bank         (status_bank[1]),
     .status_state        (status_state[1]),
@@ -348,7 +398,7 @@ module beamspace_combiner (
 
   stream_join u_join_c0 (
     .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n_q),
+    .core_reset_n        (join_reset_n[0]),
     .polarization0_data  (relay_data[0]),
     .polarization0_valid (relay_valid[0]),
     .polarization0_last  (relay_last[0]),
@@ -370,7 +420,7 @@ module beamspace_combiner (
   // row 1
   beam_partition u_part_c1_p0 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[71:48]),
@@ -400,17 +450,17 @@ module beamspace_combiner (
     .relay_out_user      (unused_relay_user[1]),
     .relay_out_ready     (1'b1),
     .tbl_req             (tbl_req[2]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[2]),
+    .tbl_sel             (tbl_sel[2]),
+    .tbl_addr            (tbl_addr[2]),
+    .tbl_wdata           (tbl_wdata[2]),
     .tbl_ack             (tbl_ack[2]),
     .tbl_err             (tbl_err[2]),
     .tbl_rdata           (tbl_rdata[2]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[2]),
     .cfg_bank            (cfg_bank[2]),
     .cfg_state           (cfg_state[2]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[2]),
     .cfg_applied         (cfg_applied[2]),
     .status_bank         (status_bank[2]),
     .status_state        (status_state[2]),
@@ -421,7 +471,7 @@ module beamspace_combiner (
 
   beam_partition u_part_c1_p1 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[95:72]),
@@ -451,17 +501,17 @@ module beamspace_combiner (
     .relay_out_user      (relay_user[1]),
     .relay_out_ready     (relay_ready[1]),
     .tbl_req             (tbl_req[3]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[3]),
+    .tbl_sel             (tbl_sel[3]),
+    .tbl_addr            (tbl_addr[3]),
+    .tbl_wdata           (tbl_wdata[3]),
     .tbl_ack             (tbl_ack[3]),
     .tbl_err             (tbl_err[3]),
     .tbl_rdata           (tbl_rdata[3]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[3]),
     .cfg_bank            (cfg_bank[3]),
     .cfg_state           (cfg_state[3]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[3]),
     .cfg_applied         (cfg_applied[3]),
     .status_bank         (status_bank[3]),
     .status_state        (status_state[3]),
@@ -472,7 +522,7 @@ module beamspace_combiner (
 
   stream_join u_join_c1 (
     .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n_q),
+    .core_reset_n        (join_reset_n[1]),
     .polarization0_data  (relay_data[1]),
     .polarization0_valid (relay_valid[1]),
     .polarization0_last  (relay_last[1]),
@@ -494,7 +544,7 @@ module beamspace_combiner (
   // row 2
   beam_partition u_part_c2_p0 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[4]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[119:96]),
@@ -524,17 +574,17 @@ module beamspace_combiner (
     .relay_out_user      (unused_relay_user[2]),
     .relay_out_ready     (1'b1),
     .tbl_req             (tbl_req[4]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[4]),
+    .tbl_sel             (tbl_sel[4]),
+    .tbl_addr            (tbl_addr[4]),
+    .tbl_wdata           (tbl_wdata[4]),
     .tbl_ack             (tbl_ack[4]),
     .tbl_err             (tbl_err[4]),
     .tbl_rdata           (tbl_rdata[4]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[4]),
     .cfg_bank            (cfg_bank[4]),
     .cfg_state           (cfg_state[4]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[4]),
     .cfg_applied         (cfg_applied[4]),
     .status_bank         (status_bank[4]),
     .status_state        (status_state[4]),
@@ -545,7 +595,7 @@ module beamspace_combiner (
 
   beam_partition u_part_c2_p1 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[5]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[143:120]),
@@ -575,17 +625,17 @@ module beamspace_combiner (
     .relay_out_user      (relay_user[2]),
     .relay_out_ready     (relay_ready[2]),
     .tbl_req             (tbl_req[5]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[5]),
+    .tbl_sel             (tbl_sel[5]),
+    .tbl_addr            (tbl_addr[5]),
+    .tbl_wdata           (tbl_wdata[5]),
     .tbl_ack             (tbl_ack[5]),
     .tbl_err             (tbl_err[5]),
     .tbl_rdata           (tbl_rdata[5]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[5]),
     .cfg_bank            (cfg_bank[5]),
     .cfg_state           (cfg_state[5]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[5]),
     .cfg_applied         (cfg_applied[5]),
     .status_bank         (status_bank[5]),
     .status_state        (status_state[5]),
@@ -596,7 +646,7 @@ module beamspace_combiner (
 
   stream_join u_join_c2 (
     .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n_q),
+    .core_reset_n        (join_reset_n[2]),
     .polarization0_data  (relay_data[2]),
     .polarization0_valid (relay_valid[2]),
     .polarization0_last  (relay_last[2]),
@@ -618,7 +668,7 @@ module beamspace_combiner (
   // row 3
   beam_partition u_part_c3_p0 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[6]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[167:144]),
@@ -648,17 +698,17 @@ module beamspace_combiner (
     .relay_out_user      (unused_relay_user[3]),
     .relay_out_ready     (1'b1),
     .tbl_req             (tbl_req[6]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[6]),
+    .tbl_sel             (tbl_sel[6]),
+    .tbl_addr            (tbl_addr[6]),
+    .tbl_wdata           (tbl_wdata[6]),
     .tbl_ack             (tbl_ack[6]),
     .tbl_err             (tbl_err[6]),
     .tbl_rdata           (tbl_rdata[6]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[6]),
     .cfg_bank            (cfg_bank[6]),
     .cfg_state           (cfg_state[6]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[6]),
     .cfg_applied         (cfg_applied[6]),
     .status_bank         (status_bank[6]),
     .status_state        (status_state[6]),
@@ -669,7 +719,7 @@ module beamspace_combiner (
 
   beam_partition u_part_c3_p1 (
     .clk_core            (clk_core),
-    .rst_n               (core_reset_n_q),
+    .rst_n               (partition_reset_n[7]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[191:168]),
@@ -699,17 +749,17 @@ module beamspace_combiner (
     .relay_out_user      (relay_user[3]),
     .relay_out_ready     (relay_ready[3]),
     .tbl_req             (tbl_req[7]),
-    .tbl_write           (tbl_write),
-    .tbl_sel             (tbl_sel),
-    .tbl_addr            (tbl_addr),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_write           (tbl_write[7]),
+    .tbl_sel             (tbl_sel[7]),
+    .tbl_addr            (tbl_addr[7]),
+    .tbl_wdata           (tbl_wdata[7]),
     .tbl_ack             (tbl_ack[7]),
     .tbl_err             (tbl_err[7]),
     .tbl_rdata           (tbl_rdata[7]),
-    .cfg_strobe          (cfg_strobe),
+    .cfg_strobe          (cfg_strobe[7]),
     .cfg_bank            (cfg_bank[7]),
     .cfg_state           (cfg_state[7]),
-    .cfg_symbol          (cfg_symbol),
+    .cfg_symbol          (cfg_symbol[7]),
     .cfg_applied         (cfg_applied[7]),
     .status_bank         (status_bank[7]),
     .status_state        (status_state[7]),
@@ -720,7 +770,7 @@ module beamspace_combiner (
 
   stream_join u_join_c3 (
     .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n_q),
+    .core_reset_n        (join_reset_n[3]),
     .polarization0_data  (relay_data[3]),
     .polarization0_valid (relay_valid[3]),
     .polarization0_last  (relay_last[3]),

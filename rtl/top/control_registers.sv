@@ -1,8 +1,9 @@
 // Control and status registers and the table window on the control clock.
 // The AXI front end hands over one access at a time. Register accesses are
-// answered in the next control cycle, table words go through table_transfer,
-// and core status is read from registers that change only between control
-// edges. While the core is seen in reset, every table window access fails.
+// answered in the next control cycle, and table words go through
+// table_transfer. Core status is copied into control registers on every
+// control edge, and reads and the table window use only that copy. While
+// the copy shows the core in reset, every table window access fails.
 module control_registers #(
   parameter int PARTITIONS = 8,
   parameter int CARRIERS = 4
@@ -40,10 +41,10 @@ module control_registers #(
   input  logic [CARRIERS-1:0][15:0]   join_discards,
   input  logic [6:0]                  symbol_count,
   output logic [PARTITIONS-1:0]       tbl_req,
-  output logic                        tbl_write,
-  output logic [1:0]                  tbl_sel,
-  output logic [7:0]                  tbl_addr,
-  output logic [63:0]                 tbl_wdata,
+  output logic [PARTITIONS-1:0]       tbl_write,
+  output logic [PARTITIONS-1:0][1:0]  tbl_sel,
+  output logic [PARTITIONS-1:0][7:0]  tbl_addr,
+  output logic [PARTITIONS-1:0][63:0] tbl_wdata,
   input  logic [PARTITIONS-1:0]       tbl_ack,
   input  logic [PARTITIONS-1:0]       tbl_err,
   input  logic [PARTITIONS-1:0][63:0] tbl_rdata
@@ -66,6 +67,11 @@ module control_registers #(
   logic [CARRIERS-1:0][15:0]   discards;
   logic [6:0]                  symbol;
   logic [PARTITIONS-1:0]       applied_events;
+  logic                        core_in_reset_snapshot_q;
+  logic [PARTITIONS-1:0][8:0]  current_snapshot_q;
+  logic [PARTITIONS-1:0][31:0] counts_snapshot_q;
+  logic [CARRIERS-1:0][15:0]   discards_snapshot_q;
+  logic [6:0]                  symbol_snapshot_q;
 
   logic                        in_table;
   logic [2:0]                  table_partition;
@@ -153,6 +159,18 @@ module control_registers #(
     .applied             (applied_events)
   );
 
+  // status snapshot
+  // The copy is taken on every control edge, so that the read mux and the
+  // table window decode start from a control register and get a whole
+  // control cycle.
+  always_ff @(posedge clk_ctrl) begin
+    core_in_reset_snapshot_q <= core_in_reset;
+    current_snapshot_q <= current;
+    counts_snapshot_q <= counts;
+    discards_snapshot_q <= discards;
+    symbol_snapshot_q <= symbol;
+  end
+
   // address decode
   assign in_table = access_address[19];
   assign table_partition = access_address[18:16];
@@ -174,16 +192,16 @@ module control_registers #(
   assign next_cfg_index = register_index[2:0] ^ 3'b100;
 
   // register read
-  assign current_entry = current[register_index[2:0]];
+  assign current_entry = current_snapshot_q[register_index[2:0]];
 
   always_comb begin
     register_value = '0;
     if (register_index == 6'd0) begin
       register_value = IDENTIFIER;
     end else if (register_index == 6'd1) begin
-      register_value = {31'd0, core_in_reset};
+      register_value = {31'd0, core_in_reset_snapshot_q};
     end else if (register_index == 6'd2) begin
-      register_value = {25'd0, symbol};
+      register_value = {25'd0, symbol_snapshot_q};
     end else if (register_index == 6'd3) begin
       register_value = {{(32 - PARTITIONS){1'b0}}, applied_q};
     end else if (register_index >= 6'd4 && register_index <= 6'd11) begin
@@ -192,16 +210,16 @@ module control_registers #(
     end else if (register_index >= 6'd16 && register_index <= 6'd23) begin
       register_value = {22'd0, current_entry[8:7], 1'b0, current_entry[6:0]};
     end else if (register_index >= 6'd24 && register_index <= 6'd31) begin
-      register_value = counts[register_index[2:0]];
+      register_value = counts_snapshot_q[register_index[2:0]];
     end else if (register_index >= 6'd32 && register_index <= 6'd35) begin
-      register_value = {16'd0, discards[register_index[1:0]]};
+      register_value = {16'd0, discards_snapshot_q[register_index[1:0]]};
     end
   end
 
   // table window
-  assign table_write_word = in_table && table_mapped && !core_in_reset
+  assign table_write_word = in_table && table_mapped && !core_in_reset_snapshot_q
                             && access_write && strobe_full && table_high;
-  assign table_read_word = in_table && table_mapped && !core_in_reset
+  assign table_read_word = in_table && table_mapped && !core_in_reset_snapshot_q
                            && !access_write && !table_high;
   assign transfer_start = access_start && (table_write_word || table_read_word);
 
@@ -255,13 +273,13 @@ module control_registers #(
       if (access_write && !strobe_full) begin
         error_q <= 1'b1;
       end else if (in_table) begin
-        error_q <= !table_mapped || core_in_reset;
+        error_q <= !table_mapped || core_in_reset_snapshot_q;
       end else begin
         error_q <= !register_mapped;
       end
       if (!in_table && register_mapped) begin
         read_data_q <= register_value;
-      end else if (in_table && table_mapped && !core_in_reset && table_high) begin
+      end else if (in_table && table_mapped && !core_in_reset_snapshot_q && table_high) begin
         read_data_q <= kept_high_q;
       end else begin
         read_data_q <= '0;
@@ -291,7 +309,7 @@ module control_registers #(
         next_state_q[next_cfg_index] <= access_write_data[6:0];
       end
       if (access_start && access_write && strobe_full && in_table && table_mapped
-          && !core_in_reset && !table_high) begin
+          && !core_in_reset_snapshot_q && !table_high) begin
         staging_q <= access_write_data;
       end
       if (waiting_q && transfer_done && !access_write && !transfer_error) begin

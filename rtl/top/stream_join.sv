@@ -3,9 +3,9 @@
 // is a drop marker and the output slice has room. With both halves valid and
 // different keys, the older head is discarded one beat a cycle whatever the
 // framer's ready is, two equal markers leave together, and a head with
-// nothing opposite waits. Both halves come straight from the east partition's
-// port registers, so the readies back to it are combinational but end in its
-// port registers.
+// nothing opposite waits. Each half enters through a register slice of its
+// own, so the readies back to the east partition leave from flops and the
+// key compare starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
   input  logic         core_reset_n,
@@ -27,8 +27,20 @@ module stream_join (
   output logic [15:0]  discard_count
 );
 
+  localparam int IN_WIDTH = 145;
   localparam int OUT_WIDTH = 273;
 
+  logic [IN_WIDTH-1:0]   half0_in;
+  logic [IN_WIDTH-1:0]   half1_in;
+  logic [IN_WIDTH-1:0]   half0_word;
+  logic [IN_WIDTH-1:0]   half1_word;
+  logic                  half0_valid;
+  logic                  half1_valid;
+  logic                  half0_ready;
+  logic                  half1_ready;
+  logic [127:0]          half0_data;
+  logic [127:0]          half1_data;
+  logic                  half0_last;
   logic [15:0]           key0;
   logic [15:0]           key1;
   logic [6:0]            symbol_difference;
@@ -49,9 +61,48 @@ module stream_join (
   logic [15:0]           discard_count_q;
   logic                  unused_last;
 
+  // input slices
+  // The user and last fields are cleared in reset, so that the key compare
+  // sees known values before the first beat.
+  assign half0_in = {polarization0_user, polarization0_last, polarization0_data};
+  assign half1_in = {polarization1_user, polarization1_last, polarization1_data};
+
+  join_register_slice #(
+    .WIDTH   (IN_WIDTH),
+    .CLEARED (17)
+  ) u_slice_in0 (
+    .clk_core     (clk_core),
+    .core_reset_n (core_reset_n),
+    .in_valid     (polarization0_valid),
+    .in_data      (half0_in),
+    .in_ready     (polarization0_ready),
+    .out_valid    (half0_valid),
+    .out_data     (half0_word),
+    .out_ready    (half0_ready)
+  );
+
+  join_register_slice #(
+    .WIDTH   (IN_WIDTH),
+    .CLEARED (17)
+  ) u_slice_in1 (
+    .clk_core     (clk_core),
+    .core_reset_n (core_reset_n),
+    .in_valid     (polarization1_valid),
+    .in_data      (half1_in),
+    .in_ready     (polarization1_ready),
+    .out_valid    (half1_valid),
+    .out_data     (half1_word),
+    .out_ready    (half1_ready)
+  );
+
+  assign half0_data = half0_word[127:0];
+  assign half0_last = half0_word[128];
+  assign key0 = half0_word[144:129];
+  assign half1_data = half1_word[127:0];
+  assign unused_last = half1_word[128];
+  assign key1 = half1_word[144:129];
+
   // key comparison
-  assign key0 = polarization0_user;
-  assign key1 = polarization1_user;
   assign keys_equal = key0 == key1;
   assign marker0 = key0[3:0] == 4'd15;
   assign marker1 = key1[3:0] == 4'd15;
@@ -73,18 +124,18 @@ module stream_join (
   // decision
   // Equal keys with a marker on one side mean a marker on both, so the marker
   // test of half 0 alone separates joins from discards of two markers.
-  assign both_valid = polarization0_valid & polarization1_valid;
+  assign both_valid = half0_valid & half1_valid;
   assign markers_equal = keys_equal & marker0;
   assign push = both_valid & keys_equal & ~marker0 & join_ready;
   assign discard0 = both_valid & (markers_equal | (~keys_equal & half0_older));
   assign discard1 = both_valid & (markers_equal | (~keys_equal & ~half0_older));
-  assign polarization0_ready = push | discard0;
-  assign polarization1_ready = push | discard1;
+  assign half0_ready = push | discard0;
+  assign half1_ready = push | discard1;
 
   // output slice
   // Both halves end a beam's section on the same beat, so the last flag is
   // taken from polarization 0 alone.
-  assign joined = {key0, polarization0_last, polarization1_data, polarization0_data};
+  assign joined = {key0, half0_last, half1_data, half0_data};
 
   join_register_slice #(
     .WIDTH   (OUT_WIDTH),
@@ -126,6 +177,5 @@ module stream_join (
   end
 
   assign discard_count = discard_count_q;
-  assign unused_last = polarization1_last;
 
 endmodule

@@ -2,7 +2,8 @@
 // A strobe is a cycle with sym_strobe at 1 after a cycle at 0. In the next
 // cycle every partition gets a one-cycle cfg_strobe with its NEXT_CFG bank and
 // state and the symbol counter, which then advances. NEXT_CFG is held in the
-// control domain and read here as an ordinary synchronous path.
+// control domain and read here as an ordinary synchronous path. Each
+// partition's configuration comes from registers of its own.
 module symbol_timing #(
   parameter int PARTITIONS = 8
 ) (
@@ -11,20 +12,18 @@ module symbol_timing #(
   input  logic                       sym_strobe,
   input  logic [PARTITIONS-1:0]      next_bank,
   input  logic [PARTITIONS-1:0][6:0] next_state,
-  output logic                       cfg_strobe,
+  output logic [PARTITIONS-1:0]      cfg_strobe,
   output logic [PARTITIONS-1:0]      cfg_bank,
   output logic [PARTITIONS-1:0][6:0] cfg_state,
-  output logic [6:0]                 cfg_symbol,
+  output logic [PARTITIONS-1:0][6:0] cfg_symbol,
   output logic [6:0]                 symbol_count
 );
 
   logic                       strobe_port_q;
   logic                       strobe_previous_q;
   logic                       strobe_edge;
-  logic                       cfg_strobe_q;
   logic [PARTITIONS-1:0]      cfg_bank_q;
   logic [PARTITIONS-1:0][6:0] cfg_state_q;
-  logic [6:0]                 cfg_symbol_q;
   logic [6:0]                 symbol_count_q;
 
   // port register
@@ -45,31 +44,53 @@ module symbol_timing #(
 
   assign strobe_edge = strobe_port_q & ~strobe_previous_q;
 
-  // configuration broadcast
+  // symbol counter
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
-      cfg_strobe_q <= 1'b0;
       symbol_count_q <= '0;
-    end else begin
-      cfg_strobe_q <= strobe_edge;
-      if (strobe_edge) begin
-        symbol_count_q <= symbol_count_q + 7'd1;
-      end
+    end else if (strobe_edge) begin
+      symbol_count_q <= symbol_count_q + 7'd1;
     end
   end
 
+  // configuration broadcast
   always_ff @(posedge clk_core) begin
     if (strobe_edge) begin
       cfg_bank_q <= next_bank;
       cfg_state_q <= next_state;
-      cfg_symbol_q <= symbol_count_q;
     end
   end
 
-  assign cfg_strobe = cfg_strobe_q;
+  // The strobe and the symbol number would otherwise leave one register each
+  // for all eight partitions. Every partition gets its own copy, and the keep
+  // attributes stop synthesis from merging the copies. A partition reads
+  // cfg_symbol only with cfg_strobe, so the symbol copy loads on every edge.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
+    (* keep *)
+    logic       strobe_q;
+    (* keep *)
+    logic [6:0] symbol_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        strobe_q <= 1'b0;
+      end else begin
+        strobe_q <= strobe_edge;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      symbol_q <= symbol_count_q;
+    end
+
+    assign cfg_strobe[p] = strobe_q;
+    assign cfg_symbol[p] = symbol_q;
+  end
+
   assign cfg_bank = cfg_bank_q;
   assign cfg_state = cfg_state_q;
-  assign cfg_symbol = cfg_symbol_q;
   assign symbol_count = symbol_count_q;
 
 endmodule

@@ -5,6 +5,8 @@
 // every request: with the partition's outcome, with an error when the core is
 // in reset, or with an error when a core reset has outlasted the partition's
 // chance to acknowledge. The answer is shown for exactly one control cycle.
+// Every partition has its own request and answer registers next to its
+// north edge, and the answers are merged one cycle after their capture.
 module table_transfer #(
   parameter int PARTITIONS = 8
 ) (
@@ -23,10 +25,10 @@ module table_transfer #(
   input  logic                        core_reset_n,
   input  logic                        core_phase,
   output logic [PARTITIONS-1:0]       tbl_req,
-  output logic                        tbl_write,
-  output logic [1:0]                  tbl_sel,
-  output logic [7:0]                  tbl_addr,
-  output logic [63:0]                 tbl_wdata,
+  output logic [PARTITIONS-1:0]       tbl_write,
+  output logic [PARTITIONS-1:0][1:0]  tbl_sel,
+  output logic [PARTITIONS-1:0][7:0]  tbl_addr,
+  output logic [PARTITIONS-1:0][63:0] tbl_wdata,
   input  logic [PARTITIONS-1:0]       tbl_ack,
   input  logic [PARTITIONS-1:0]       tbl_err,
   input  logic [PARTITIONS-1:0][63:0] tbl_rdata
@@ -54,6 +56,9 @@ module table_transfer #(
   logic                  refuse;
   logic [2:0]            reset_history_q;
   logic                  reset_settled;
+  logic [PARTITIONS-1:0] answer_ack;
+  logic [PARTITIONS-1:0] answer_error;
+  logic [63:0]           answer_data [PARTITIONS];
   logic                  ack_any;
   logic                  ack_error;
   logic [63:0]           ack_data;
@@ -69,11 +74,6 @@ module table_transfer #(
   logic                  busy_q;
   logic                  result_error_q;
   logic [63:0]           result_data_q;
-  logic [PARTITIONS-1:0] tbl_req_q;
-  logic                  tbl_write_q;
-  logic [1:0]            tbl_sel_q;
-  logic [7:0]            tbl_addr_q;
-  logic [63:0]           tbl_wdata_q;
 
   // control side
   always_ff @(posedge clk_ctrl) begin
@@ -135,48 +135,80 @@ module table_transfer #(
   assign deliver = capture & core_reset_n;
   assign refuse = capture & ~core_reset_n;
 
-  // A partition registers rst_n before its logic, so it may still acknowledge
-  // for a few cycles after the core reset starts here. A pending access is
-  // given up only once the reset has lasted four cycles.
+  // A partition registers rst_n before its logic, and its answer is captured
+  // here a cycle later, so an acknowledge can still arrive three cycles after
+  // the core reset starts here. A pending access is given up only once the
+  // reset has lasted four cycles.
   always_ff @(posedge clk_core) begin
     reset_history_q <= {reset_history_q[1:0], core_reset_n};
   end
 
   assign reset_settled = ~core_reset_n & ~reset_history_q[2];
 
-  // table port requests
-  always_ff @(posedge clk_core) begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      tbl_req_q[p] <= deliver && partition_q == 3'(p);
+  // partition links
+  // The request fields only count in the cycle of tbl_req, and the control
+  // side holds them from the start of an access to its end, so the copies
+  // load on every edge and need no enable. The copies are equal, so the keep
+  // attributes stop synthesis from merging them, and each partition gets a
+  // set that can be placed at its own north edge.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
+    (* keep *)
+    logic        request_pulse_q;
+    (* keep *)
+    logic        request_write_q;
+    (* keep *)
+    logic [1:0]  request_select_q;
+    (* keep *)
+    logic [7:0]  request_address_q;
+    (* keep *)
+    logic [63:0] request_data_q;
+    (* keep *)
+    logic        answer_ack_q;
+    (* keep *)
+    logic        answer_error_q;
+    (* keep *)
+    logic [63:0] answer_data_q;
+
+    // request
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      request_pulse_q <= deliver && partition_q == 3'(p);
+      request_write_q <= write_q;
+      request_select_q <= table_select_q;
+      request_address_q <= address_q;
+      request_data_q <= write_data_q;
     end
+
+    assign tbl_req[p] = request_pulse_q;
+    assign tbl_write[p] = request_write_q;
+    assign tbl_sel[p] = request_select_q;
+    assign tbl_addr[p] = request_address_q;
+    assign tbl_wdata[p] = request_data_q;
+
+    // answer capture
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      answer_ack_q <= tbl_ack[p];
+      answer_error_q <= tbl_err[p];
+      answer_data_q <= tbl_rdata[p];
+    end
+
+    assign answer_ack[p] = answer_ack_q;
+    assign answer_error[p] = answer_error_q;
+    assign answer_data[p] = answer_data_q;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (deliver) begin
-      tbl_write_q <= write_q;
-      tbl_sel_q <= table_select_q;
-      tbl_addr_q <= address_q;
-      tbl_wdata_q <= write_data_q;
-    end
-  end
-
-  assign tbl_req = tbl_req_q;
-  assign tbl_write = tbl_write_q;
-  assign tbl_sel = tbl_sel_q;
-  assign tbl_addr = tbl_addr_q;
-  assign tbl_wdata = tbl_wdata_q;
-
-  // acknowledge merge
+  // answer merge
   always_comb begin
     ack_error = 1'b0;
     ack_data = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      ack_error = ack_error | (tbl_ack[p] & tbl_err[p]);
-      ack_data = ack_data | (tbl_rdata[p] & {64{tbl_ack[p]}});
+      ack_error = ack_error | (answer_ack[p] & answer_error[p]);
+      ack_data = ack_data | (answer_data[p] & {64{answer_ack[p]}});
     end
   end
 
-  assign ack_any = |tbl_ack;
+  assign ack_any = |answer_ack;
   assign take_ack = pending_q & ack_any;
   assign abort = pending_q & ~ack_any & reset_settled;
   assign answer = take_ack | abort | refuse;
