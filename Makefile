@@ -12,7 +12,7 @@ export KIT
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 STAMP := flow/stamp.sh
-COMMON := flow/common.tcl $(KIT).done
+COMMON := flow/common.tcl flow/scan_chains.py $(KIT).done
 
 .PHONY: kit FORCE
 FORCE:
@@ -38,7 +38,7 @@ $(2)/$(3).odb: $(2)/stamps/$(3).hash
 	cat $(2)/reports/$(3).txt
 
 $(2)/stamps/$(3).hash: $(2)/$(4).odb FORCE
-	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/sdc/$(1).*.sdc)
+	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/sdc/$(1).*.sdc) $(6)
 endef
 
 # partition
@@ -48,7 +48,8 @@ PARTITION_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv))
 PARTITION_SDC := $(wildcard flow/sdc/$(PARTITION).*.sdc)
 
 .PHONY: partition-synth partition-floorplan partition-power partition-scan \
-  partition-global-place partition-repair partition-place partition-image partition-withdrawn
+  partition-global-place partition-repair partition-place partition-image partition-withdrawn \
+  partition-clock-tree partition-timing partition-global-route partition-route partition-eco partition-final
 partition-synth: $(P)/1_synth.odb
 partition-floorplan: $(P)/2_floorplan.odb
 partition-power: $(P)/3_power.odb
@@ -56,6 +57,12 @@ partition-scan: $(P)/4_scan.odb
 partition-global-place: $(P)/5_global_place.odb
 partition-repair: $(P)/6_repair.odb
 partition-place: $(P)/7_detail_place.odb
+partition-clock-tree: $(P)/8_clock_tree.odb
+partition-timing: $(P)/9_timing.odb
+partition-global-route: $(P)/10_global_route.odb
+partition-route: $(P)/11_detail_route.odb
+partition-eco: $(P)/12_eco.odb
+partition-final: $(P)/13_final.gds
 partition-image: $(P)/reports/5_global_place.png $(P)/reports/7_detail_place.png
 partition-withdrawn:
 	flow/check_withdrawn.py rtl/lib rtl/partition $(P)
@@ -90,11 +97,48 @@ $(P)/stamps/1_synth.hash: $(P)/1_synth.v FORCE
 $(eval $(call stage,$(PARTITION),$(P),2_floorplan,1_synth,floorplan.py))
 $(eval $(call stage,$(PARTITION),$(P),3_power,2_floorplan,power.tcl))
 $(eval $(call stage,$(PARTITION),$(P),4_scan,3_power,scan.py))
-$(eval $(call stage,$(PARTITION),$(P),5_global_place,4_scan,global_place.tcl))
+$(eval $(call stage,$(PARTITION),$(P),5_global_place,4_scan,global_place.py))
 $(eval $(call stage,$(PARTITION),$(P),6_repair,5_global_place,repair.tcl))
 $(eval $(call stage,$(PARTITION),$(P),7_detail_place,6_repair,detail_place.tcl))
+$(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.tcl))
+$(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py))
+$(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
+$(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
+$(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl))
+$(eval $(call stage,$(PARTITION),$(P),13_final,12_eco,final.tcl))
+
+# layout stream: the routed DEF with the kit's cell layouts; the SRAMs have
+# no layout in the kit and stay empty cells
+$(P)/13_final.gds: $(P)/13_final.odb flow/stream.sh
+	flow/stream.sh $(PARTITION) $(P)/13_final.def $@ $(P)/logs/13_final.gds.log
+
+# partition views for the top
+ABSTRACT_DIR := $(P)/abstract
+ABSTRACT := $(ABSTRACT_DIR)/$(PARTITION).lef $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
+ABSTRACT_SOURCE ?= 7_detail_place
+
+.PHONY: top-abstract
+top-abstract: $(ABSTRACT)
+
+# partition views, one corner a session
+$(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/stamps/abstract.hash
+	mkdir -p $(ABSTRACT_DIR)/logs
+	LEVEL=$(PARTITION) OUT=$(P) CORNER=LEF SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) flow/abstract.tcl > $(ABSTRACT_DIR)/logs/lef.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_DIR)/logs/lef.log; exit 1; }
+	tail -1 $(ABSTRACT_DIR)/logs/lef.log
+
+$(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(ABSTRACT_DIR)/stamps/abstract.hash
+	mkdir -p $(ABSTRACT_DIR)/logs
+	LEVEL=$(PARTITION) OUT=$(P) CORNER=$* SOURCE=$(ABSTRACT_SOURCE) /usr/bin/time -f 'abstract $* took %e s' \
+	  $(OPENROAD) flow/abstract.tcl > $(ABSTRACT_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(ABSTRACT_DIR)/logs/$*.log; exit 1; }
+	tail -2 $(ABSTRACT_DIR)/logs/$*.log
+
+$(ABSTRACT_DIR)/stamps/abstract.hash: $(P)/$(ABSTRACT_SOURCE).odb FORCE
+	$(STAMP) $@ $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(COMMON) flow/settings/$(PARTITION).tcl $(PARTITION_SDC)
 
 -include flow/top.mk
+-include flow/checks.mk
 
 # continuous integration, as .ci/run calls it
 .PHONY: test

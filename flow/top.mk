@@ -1,14 +1,18 @@
 # top level
 TOP := beamspace_combiner
 T := build/$(TOP)
-ABSTRACT_DIR := $(P)/abstract
-ABSTRACT := $(ABSTRACT_DIR)/$(PARTITION).lef $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC := $(wildcard flow/sdc/$(TOP).*.sdc)
-TOP_INPUTS := flow/top/common.tcl $(COMMON) flow/settings/$(TOP).tcl $(TOP_SDC) $(ABSTRACT)
+TOP_LEF := $(T)/partition/$(PARTITION).lef
+TOP_INPUTS := flow/top/common.tcl $(COMMON) flow/settings/$(TOP).tcl $(TOP_SDC) $(ABSTRACT) $(TOP_LEF)
 
-.PHONY: top-abstract top-synth top-floorplan top-power top-scan top-global-place top-repair top-place top-image
-top-abstract: $(ABSTRACT)
+# partition LEF with its supply straps in pieces of half the M7 strap pitch
+$(TOP_LEF): $(ABSTRACT_DIR)/$(PARTITION).lef flow/top/supply_pins.py
+	mkdir -p $(@D)
+	python3 flow/top/supply_pins.py $< $@ 2.7 VDD VSS
+
+.PHONY: top-synth top-floorplan top-power top-scan top-global-place top-repair top-place top-image \
+  top-cts top-timing top-global-route top-route top-final top-gds top-views top-ir
 top-synth: $(T)/1_synth.odb
 top-floorplan: $(T)/2_floorplan.odb
 top-power: $(T)/3_power.odb
@@ -17,23 +21,12 @@ top-global-place: $(T)/5_global_place.odb
 top-repair: $(T)/6_repair.odb
 top-place: $(T)/7_detail_place.odb
 top-image: $(T)/reports/7_detail_place.png
-
-# partition abstract from its placed database, one corner a session
-$(ABSTRACT_DIR)/$(PARTITION).lef: $(ABSTRACT_DIR)/stamps/abstract.hash
-	mkdir -p $(ABSTRACT_DIR)/logs
-	LEVEL=$(PARTITION) OUT=$(P) CORNER=LEF $(OPENROAD) flow/top/abstract.tcl > $(ABSTRACT_DIR)/logs/lef.log 2>&1 \
-	  || { tail -20 $(ABSTRACT_DIR)/logs/lef.log; exit 1; }
-	tail -1 $(ABSTRACT_DIR)/logs/lef.log
-
-$(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(ABSTRACT_DIR)/stamps/abstract.hash
-	mkdir -p $(ABSTRACT_DIR)/logs
-	LEVEL=$(PARTITION) OUT=$(P) CORNER=$* /usr/bin/time -f 'abstract $* took %e s' \
-	  $(OPENROAD) flow/top/abstract.tcl > $(ABSTRACT_DIR)/logs/$*.log 2>&1 \
-	  || { tail -20 $(ABSTRACT_DIR)/logs/$*.log; exit 1; }
-	tail -2 $(ABSTRACT_DIR)/logs/$*.log
-
-$(ABSTRACT_DIR)/stamps/abstract.hash: $(P)/7_detail_place.odb FORCE
-	$(STAMP) $@ $(P)/7_detail_place.odb flow/top/abstract.tcl $(COMMON) flow/settings/$(PARTITION).tcl $(PARTITION_SDC)
+top-cts: $(T)/9_clock_balance.odb
+top-timing: $(T)/11_hold.odb
+top-global-route: $(T)/12_global_route.odb
+top-route: $(T)/13_detail_route.odb
+top-final: $(T)/14_final.odb
+top-gds: $(T)/6_final.gds
 
 # synthesis with the partition as a black box
 $(T)/1_synth.v: $(T)/stamps/1_synth.v.hash
@@ -56,7 +49,7 @@ $(T)/1_synth.odb: $(T)/stamps/1_synth.hash
 	tail -1 $(T)/logs/1_synth.log
 	cat $(T)/reports/1_synth.txt
 
-$(T)/stamps/1_synth.hash: $(T)/1_synth.v $(ABSTRACT) FORCE
+$(T)/stamps/1_synth.hash: $(T)/1_synth.v $(ABSTRACT) $(TOP_LEF) FORCE
 	$(STAMP) $@ $(T)/1_synth.v flow/top/synth_check.tcl $(TOP_INPUTS)
 
 # one top stage: stage, previous stage, script
@@ -69,16 +62,69 @@ $(T)/$(1).odb: $(T)/stamps/$(1).hash
 	tail -1 $(T)/logs/$(1).log
 	cat $(T)/reports/$(1).txt $(T)/reports/$(1).interfaces.txt
 
-$(T)/stamps/$(1).hash: $(T)/$(2).odb $$(ABSTRACT) FORCE
+$(T)/stamps/$(1).hash: $(T)/$(2).odb $$(ABSTRACT) $$(TOP_LEF) FORCE
 	$$(STAMP) $$@ $(T)/$(2).odb flow/top/$(3) $$(TOP_INPUTS)
 endef
 
 $(eval $(call top_stage,2_floorplan,1_synth,floorplan.py))
 $(eval $(call top_stage,3_power,2_floorplan,power.tcl))
 $(eval $(call top_stage,4_scan,3_power,scan.py))
-$(eval $(call top_stage,5_global_place,4_scan,global_place.tcl))
+$(eval $(call top_stage,5_global_place,4_scan,global_place.py))
 $(eval $(call top_stage,6_repair,5_global_place,repair.tcl))
 $(eval $(call top_stage,7_detail_place,6_repair,detail_place.tcl))
+$(eval $(call top_stage,8_clock_tree,7_detail_place,clock_tree.tcl))
+$(eval $(call top_stage,9_clock_balance,8_clock_tree,clock_balance.tcl))
+$(eval $(call top_stage,10_timing,9_clock_balance,timing.tcl))
+$(eval $(call top_stage,11_hold,10_timing,hold.tcl))
+$(eval $(call top_stage,12_global_route,11_hold,global_route.tcl))
+$(eval $(call top_stage,13_detail_route,12_global_route,detail_route.tcl))
+$(eval $(call top_stage,14_final,13_detail_route,final.tcl))
+
+# the final stage writes its DEF, netlist and 6_final.odb beside its database
+$(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;
+
+# GDS: the top's DEF with the kit's cells and the partition's own GDS
+PARTITION_GDS := $(P)/13_final.gds
+$(T)/6_final.gds: $(T)/14_final.odb $(PARTITION_GDS) flow/stream.sh
+	EXTRA_LEF="$(TOP_LEF)" EXTRA_GDS="$(PARTITION_GDS)" \
+	  flow/stream.sh $(TOP) $(T)/14_final.def $@ $(T)/logs/6_final.gds.log
+
+# hand-off views of the routed top, one corner a session
+TOP_VIEWS := $(T)/views
+top-views: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef \
+  $(foreach corner,SS FF TT,$(TOP_VIEWS)/$(TOP)_$(corner).lib) $(T)/14_final.v $(T)/6_final.gds
+
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef: $(TOP_VIEWS)/%: $(T)/14_final.odb flow/top/views.tcl
+	mkdir -p $(TOP_VIEWS)/logs
+	LEVEL=$(TOP) OUT=$(T) VIEW=$(if $(filter %.lef,$@),LEF,SPEF) $(OPENROAD) flow/top/views.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/logs/$*.log; exit 1; }
+	tail -1 $(TOP_VIEWS)/logs/$*.log
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(T)/14_final.odb $(TOP_VIEWS)/$(TOP).spef flow/top/views.tcl $(TOP_SDC) $(ABSTRACT)
+	mkdir -p $(TOP_VIEWS)/logs
+	LEVEL=$(TOP) OUT=$(T) VIEW=$* /usr/bin/time -f 'view $* took %e s' \
+	  $(OPENROAD) flow/top/views.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/logs/$*.log; exit 1; }
+	tail -2 $(TOP_VIEWS)/logs/$*.log
+
+# static drop of a stage's grid at its bump sites, by OpenROAD's solver
+IR_STAGE ?= 14_final
+top-ir: $(T)/$(IR_STAGE).odb
+	LEVEL=$(TOP) OUT=$(T) STAGE=$(IR_STAGE) /usr/bin/time -f 'drop analysis took %e s' \
+	  $(OPENROAD) flow/top/ir.tcl > $(T)/logs/$(IR_STAGE).ir.log 2>&1 \
+	  || { tail -20 $(T)/logs/$(IR_STAGE).ir.log; exit 1; }
+	cat $(T)/reports/$(IR_STAGE).ir.txt
+
+# bump sites: the sign-off configuration's power sources against the grid
+.PHONY: top-bump-sites
+top-bump-sites: $(T)/3_power.odb
+	python3 flow/top/bump_sites.py --write $(T)/reports/bump_sites.tsv signoff/$(TOP).toml
+
+$(T)/reports/bump_sites.checked: $(T)/3_power.odb signoff/$(TOP).toml flow/top/bump_sites.py
+	python3 flow/top/bump_sites.py $(T)/reports/bump_sites.tsv signoff/$(TOP).toml
+	touch $@
+
+$(T)/stamps/4_scan.hash: $(T)/reports/bump_sites.checked
 
 # layout picture
 $(T)/reports/7_detail_place.png: $(T)/7_detail_place.odb flow/top/image.tcl

@@ -3,8 +3,15 @@ design = "designs/beam_partition.json"
 
 [files]
 synth = "build/beam_partition/1_synth.v"
-odb = "build/beam_partition/6_final.odb"
-gds = "build/beam_partition/6_final.gds"
+odb = "build/beam_partition/13_final.odb"
+gds = "build/beam_partition/13_final.gds"
+
+# The RTL ties the scan outputs low; the chains are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,12 @@
 source flow/common.tcl
 
 # partition abstract
-set abstract_lef $abstract_dir/$partition.lef
+# The drop solver feeds a block's supply current in at one node of each pin
+# shape, the one nearest the instance's centre, so the top reads a copy of
+# the partition's LEF whose supply straps are cut into pieces
+# (flow/top/supply_pins.py). The current then enters along the straps, as
+# the partition's cells draw it.
+set abstract_lef $out/partition/$partition.lef
 set abstract_liberty $abstract_dir/${partition}_SS.lib
 foreach file [list $abstract_lef $abstract_liberty] {
   if {![file exists $file]} {
@@ -24,11 +29,12 @@ proc read_timing {} {
 }
 
 # M8 and M9 carry no resistance in the kit, which stops the grid analysis.
+# They take the extraction rules' figures.
 rename setup_tools setup_kit_tools
 proc setup_tools {} {
   setup_kit_tools
-  set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
-  set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
 }
 
 # constraints, with one allowance
@@ -149,8 +155,76 @@ proc report_interfaces {name} {
   puts [exec cat $reports/$name.interfaces.txt]
 }
 
+# partition clocks before the tree
+# The partition's views carry its insertion delay in their arcs, so while
+# the clocks are ideal its clock pins are taken that much early. All sinks
+# of both levels then start at one latency, as the tree will build them.
+rename read_constraints read_level_constraints
+proc read_constraints {mode} {
+  global partition partition_clock_latency
+  read_level_constraints $mode
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $partition" *] -filter "name == clk_core"]
+  if {![llength $pins]} {
+    return
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $pins
+  } else {
+    set_clock_latency [expr {-$partition_clock_latency}] $pins
+  }
+}
+
 rename finish_stage finish_kit_stage
 proc finish_stage {name} {
   report_interfaces $name
   finish_kit_stage $name
+}
+
+# slow and fast corners in one session, each with its partition view
+source flow/corners.tcl
+rename read_timing_corners read_kit_timing_corners
+proc read_timing_corners {} {
+  global abstract_dir partition
+  read_kit_timing_corners
+  foreach {corner tag} {slow SS fast FF} {
+    set file $abstract_dir/${partition}_$tag.lib
+    if {![file exists $file]} {
+      error "the partition view $file is missing"
+    }
+    read_liberty -corner $corner $file
+  }
+}
+
+# one corner alone, with its partition view
+# A divided clock takes the slow corner's delays at the fast one when both
+# corners share a session, so hold is repaired one corner at a time.
+proc load_stage_corner {name tag} {
+  global out kit vt_list abstract_dir partition min_layer max_layer
+  read_db $out/$name.odb
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib]] 0]
+    }
+  }
+  foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
+    read_liberty $file
+  }
+  read_liberty $abstract_dir/${partition}_$tag.lib
+  setup_tools
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set ::clock_tree_built 1
+  read_constraints func
+  set_propagated_clock [all_clocks]
+}
+
+# worst setup and hold slack of the loaded corner, for the stage report
+proc report_corner_slacks {name tag} {
+  global reports
+  set stream [open $reports/$name.slacks.txt w]
+  puts $stream [format "%s setup_wns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $tag \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $stream
+  puts [exec cat $reports/$name.slacks.txt]
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/$name.hold_paths.txt
 }

@@ -173,14 +173,16 @@ for (carrier, polarization), inst in sorted(partitions.items()):
         place(terms[0], "M5", pin_centre(inst, mterm)[0] + offset, 0.0)
         partition_scan.add(terms[0])
 
-# The top's own chains start and end in the middle and east channels.
+# The top's own chains start and end at the south end of the west and east
+# channels, where the stitcher's western and eastern strips of flops end.
 own_scan = [n for n in chosen(["scan_in*", "scan_out*"]) if n not in partition_scan]
 own_in = [n for n in own_scan if n.startswith("scan_in")]
 own_out = [n for n in own_scan if n.startswith("scan_out")]
 half = len(own_in) // 2
-for group, start in ((range(0, half), channels["west"] + partition_width),
-                     (range(half, len(own_in)), die_width - channels["east"])):
-    x = start + 0.492
+corner_end = max(spot[1] for name, spot in placed.items() if spot[2] == 0.0 and name not in partition_scan)
+for group, start in ((range(0, half), corner_end + 0.480),
+                     (range(half, len(own_in)), die_width - channels["east"] + 0.492)):
+    x = start
     for index in group:
         place(own_in[index], "M5", x, 0.0)
         place(own_out[index], "M5", x + 0.480, 0.0)

@@ -2,7 +2,7 @@ source flow/common.tcl
 set corner $::env(CORNER)
 set abstract $out/abstract
 file mkdir $abstract
-read_db $out/7_detail_place.odb
+read_db $out/$::env(SOURCE).odb
 
 # physical view
 if {$corner eq "LEF"} {
@@ -37,8 +37,27 @@ proc set_driving_cell {args} {
   }
   set_driving_cell_on_every_port {*}[lrange $args 0 end-1] $kept
 }
+# After the tree, the clock is propagated and the port budgets count from
+# its mean arrival, so the arcs carry the partition's insertion delay.
+set routed [expr {[file exists $out/$::env(SOURCE).def] && [string match *final $::env(SOURCE)]}]
+set ::clock_tree_built $routed
 read_constraints func
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+
+  # The model's arcs count only an ideal clock's latency; a propagated
+  # tree's goes into the clock-tree-path attributes, which path timing at the
+  # top ignores. So the clock becomes ideal with the registers' mean insertion
+  # delay of this corner, the figure the top's trunk balances against.
+  set insertion [mean_clock_arrival clk_core]
+  unset_propagated_clock [all_clocks]
+  set_clock_latency $insertion [get_clocks clk_core]
+  puts [format "abstract: clk_core insertion %.1f ps at %s" $insertion $corner]
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $abstract/${design}_$corner.lib
 puts "abstract: $abstract/${design}_$corner.lib"

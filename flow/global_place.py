@@ -1,0 +1,49 @@
+import os
+import sys
+
+import odb
+import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_chains
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+tcl("source flow/common.tcl")
+tcl("load_stage 4_scan")
+
+# timing- and routability-driven global placement
+# The first global route overflowed where the eight banks' read data meet
+# the read register below the middle of the macro row (x 140 to 200 um), so
+# the placer spreads the cells where the router's estimate is crowded. It reads
+# the same layer adjustments as the router.
+tcl("set_global_routing_layer_adjustment M2 0.50")
+tcl("set_global_routing_layer_adjustment M3 0.30")
+tcl("set_global_routing_layer_adjustment M4-$max_layer 0.20")
+
+# The read side of the buffer, below the gap between the two bank halves,
+# keeps at most 40% cells, so the read mux spreads along the band and the
+# eight banks' read data reach it over more tracks.
+block = design.getBlock()
+banks = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock() and "beam_buffer" in inst.getName()),
+               key=lambda inst: inst.getBBox().xMin())
+west_half, east_half = banks[:4], banks[4:]
+gap_west = max(inst.getBBox().xMax() for inst in west_half)
+gap_east = min(inst.getBBox().xMin() for inst in east_half)
+micron = block.getDbUnitsPerMicron()
+reach = 40 * micron
+band_top = min(inst.getBBox().yMin() for inst in banks)
+core = block.getCoreArea()
+blockage = odb.dbBlockage.create(block, gap_west - reach, core.yMin(), gap_east + reach, band_top)
+blockage.setMaxDensity(40.0)
+print(f"read side: at most 40% cells from x {(gap_west - reach) / micron:.1f} to {(gap_east + reach) / micron:.1f} um")
+
+tcl("global_placement -timing_driven -routability_driven -density $place_density")
+
+# chains by location, now that the flops have their places
+scan_chains.stitch(design.getBlock(), int(tcl("set scan_chains")), int(tcl("set scan_max_length")),
+                   tcl("set reports") + "/scan_chains.tsv")
+
+tcl("estimate_parasitics -placement")
+tcl("finish_stage 5_global_place")

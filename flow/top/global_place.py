@@ -1,0 +1,70 @@
+import os
+import sys
+
+import openroad
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import scan_chains
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+tcl("source flow/top/common.tcl")
+tcl("load_stage 4_scan")
+block = design.getBlock()
+unit = block.getDbUnitsPerMicron()
+
+# timing-driven global placement
+tcl("global_placement -timing_driven -density $place_density")
+
+# clocking at the southwest corner
+# The divider and its bypass mux are moved beside the clock port, so that
+# the control clock starts where the core clock enters. Detailed placement
+# legalizes them there. Fixing them before global placement instead crashes
+# its timing-driven rebuffering.
+# The gates between them, which synthesis names apart (the inverter after
+# the divider's QN, the re-phase logic), follow: a cell whose every signal
+# net is small and reaches a clocking cell joins them.
+clocking = [inst for inst in block.getInsts() if inst.getName().startswith("u_clock_control.")]
+if not clocking:
+    raise SystemExit("no clocking cell to move to the southwest corner")
+moved = set(inst.getName() for inst in clocking)
+
+
+def joins(inst):
+    nets = 0
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() in ("POWER", "GROUND") or net.getSigType() == "CLOCK":
+            continue
+        others = {other.getInst().getName() for other in net.getITerms()} - {inst.getName()}
+        if net.getITermCount() > 8 or not others & moved:
+            return False
+        nets += 1
+    return nets > 0
+
+
+for _ in range(3):
+    joined = [inst for inst in block.getInsts()
+              if inst.getName() not in moved and not inst.getMaster().isBlock() and joins(inst)]
+    if not joined:
+        break
+    clocking += joined
+    moved |= {inst.getName() for inst in joined}
+
+x = round(float(tcl("set clocking_x")) * unit)
+y = round(float(tcl("set clocking_y")) * unit)
+for inst in clocking:
+    inst.setLocation(x, y)
+    x += inst.getMaster().getWidth()
+print(f"clocking: {len(clocking)} cells moved to the southwest corner")
+
+# the top's own chains by location, after the partitions' scan ports
+# The boundary reset registers are synchronizer first stages, fed straight
+# from their ports, which the stitcher already keeps off a chain's end.
+scan_chains.stitch(block, int(tcl("set scan_chains")), int(tcl("set scan_max_length")),
+                   tcl("set reports") + "/scan_chains.tsv", first_chain=int(tcl("set scan_first_chain")),
+                   keep_off_end=tcl("set scan_keep_off_end").split())
+
+tcl("estimate_parasitics -placement")
+tcl("finish_stage 5_global_place")
