@@ -117,7 +117,9 @@ the most significant digit first.
 The testbench draws the input samples itself with the xorshift32 generator of
 the partition vectors, in uniform mode for data symbol 0 and extreme mode for
 data symbol 1, from the seeds in ``meta.hex``. Only the tables and the expected
-outputs are stored.
+outputs are stored. Streams whose beams are all zero (a zero alias word, or no
+configuration applied since a core reset) take seeds of the testbench's own and
+need no vectors.
 
 ================================ ==============================================
 file                             contents
