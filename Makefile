@@ -68,8 +68,9 @@ partition-withdrawn:
 	flow/check_withdrawn.py rtl/lib rtl/partition $(P)
 
 $(P)/reports/%.png: $(P)/%.odb flow/image.tcl
-	LEVEL=$(PARTITION) OUT=$(P) STAGE=$* xvfb-run -a -s '-screen 0 1920x1080x24' \
-	  openroad -gui -no_splash flow/image.tcl > $(P)/logs/$*.image.log 2>&1
+	LEVEL=$(PARTITION) OUT=$(P) STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/image.tcl > $(P)/logs/$*.image.log 2>&1 || { tail -20 $(P)/logs/$*.image.log; exit 1; }
+	tail -1 $(P)/logs/$*.image.log
 
 $(P)/1_synth.v: $(P)/stamps/1_synth.v.hash
 	mkdir -p $(P)/reports $(P)/logs

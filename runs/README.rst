@@ -3,9 +3,11 @@ Runs
 
 One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% OCV, 10% on the typical-only SRAMs, 30 ps setup uncertainty,
-scan flops and clock gates in, and ideal clocks, so every slack here is an
-estimate before clock tree synthesis. Overflow and DRC counts need global and
-detailed routing, which no run has reached yet.
+scan flops and clock gates in. Up to detailed placement the clocks are ideal;
+after the tree they are propagated and hold is read at FF. Every slack in the
+flow's own rows rests on wires estimated from placement or global routing and
+on the typical-only SRAM model, so it is an estimate. Overflow is the global
+router's total, DRC the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,47 @@ detailed routing, which no run has reached yet.
      - not run
      - 22,337
      - Top placement at 943 ps
+   * - clock tree, LVT buffers, HB1 to HB4 for hold
+     - partition
+     - 209aac1 (scripts as they stood then)
+     - timing repair
+     - -70.2
+     - -470.1
+     - -18.3 (FF)
+     - not run
+     - not run
+     - 48,021
+     - Partition from scan to routing
+   * - SLVT tree and clock gates, chains by clock leaf
+     - partition
+     - 209aac1 (scripts as they stood then)
+     - timing repair
+     - -19.8
+     - -28.6
+     - -2.1 (FF)
+     - 2 after 30 rounds (no repair saved)
+     - not run
+     - 45,679
+     - Partition from scan to routing
+   * - read-side density cap, port buffers, buffered scan enable
+     - partition
+     - 209aac1
+     - global route
+     - -192.6
+     - 
+     - -60.8 (FF)
+     - 462
+     - see record
+     - 47,152
+     - Partition from scan to routing
+   * - top grid, scan and trunk, RTL before the join slices
+     - top
+     - dd7d104 (RTL of its first half)
+     - clock tree
+     - -140.4 (placed)
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - Top power grid, scan and clock trunk

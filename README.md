@@ -10,63 +10,99 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 
 ![placed top level](runs/beamspace_combiner_small.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-943 ps from the committed files. Clock trees, routing, GDS and a full
-`signoff run` have not been run yet, so no sign-off figure exists. The figures
-below come from commit c20128f unless a row names another run, and every
-slack rests on ideal clocks and the typical-only SRAM model, so it is an
-estimate.
+The design is **not signed off**, and no level has been through a full
+`signoff run`. The partition has been taken through scan stitching, its clock
+tree, timing repair at SS and FF and global routing, and its detailed routing
+was started; the top has its power grid, scan and clock trunk stages but was
+not routed, and its RTL does not yet fit its scan chains. Figures come from
+commit 209aac1 (flow) on the RTL of dd7d104 unless a row names another run.
+Every slack and drop figure rests on wires estimated before extraction and on
+the typical-only SRAM model, so it is an estimate.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s | `signoff --only bench`, partition and top workload |
-| section latency at the partition ports | at most 36 cycles | 21 cycles | `signoff --only bench`, partition workload |
-| withdrawn 256x128 shape | none at any level | none in RTL, netlists or databases | `flow/check_withdrawn.py` |
-| partition cells | about 26,000 (lock plans 52,000) | 43,553 at synthesis, 49,420 placed | partition flow; open, see below |
-| top cells of its own | about 14,000 | 14,944 at synthesis, 22,337 placed | top flow |
-| partition placed setup slack at SS | within about 5% of 943 ps | +21.2 ps, TNS 0 | partition flow, `7_detail_place` |
-| top placed setup slack at SS | met | -194.6 ps, TNS -4,253 ps | top flow, `7_detail_place`; open |
-| partition utilization | 53% | 53.0% of the core that macros leave free | `flow/check_targets.py` |
-| top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), channels 4.3 to 11.7 um | top floorplan log |
-| SLVT share | at most 25% per level | 7.7% partition, 2.2% top (placed) | flow reports |
-| scan chains | at most 400 flops, 24 per partition, 16 top | 299 per partition chain, 306 per top chain (planned, not stitched) | `flow/check_targets.py`, top flow |
-| design review findings R1 to R9 | covered | R1 to R5, R8, R9 by bench runs; R6, R7 timing open | doc/design_review.rst |
-| mutants and coverage | the sign-off bars | both levels pass both (survivors listed below) | `signoff --only mutants,coverage`, CI run of c20128f |
-| insertion delay, skew, IR drop, hold, routing, DRC, LVS | see the specification | not run | open |
+| section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21) | `signoff --only bench`, partition runs; the netlist check (gatesim) has not run |
+| withdrawn 256x128 shape | none at any level | none in RTL, netlists or databases; no GDS exists yet | `flow/check_withdrawn.py`, `make check-withdrawn` |
+| partition cells | about 26,000 (lock plans 52,000) | 43,553 at synthesis, 47,152 after tree and hold repair | partition flow, `9_timing`; open |
+| top cells of its own | about 14,000 (lock plans 28,000) | 24,623 at synthesis | top synthesis of dd7d104; open |
+| partition setup at SS | met | -73.9 ps placed with the tree, -192.6 ps at global route | partition flow, `9_timing` and `10_global_route`; open |
+| partition hold at FF | met | -2.2 ps placed with the tree, -60.8 ps at global route | same; open |
+| top setup at SS | met | -2,133 ps placed (-140.4 ps before the join slices) | top flow, `7_detail_place`; open |
+| core insertion delay | at most 595 ps | partition 246 to 333 ps inside; top about 783 ps worst | partition `9_timing`; top `9_clock_balance`; open |
+| control insertion delay | at most 420 ps | about 742 ps | top `9_clock_balance`; open |
+| core skew, both levels | within 100 ps | 87 ps inside the partition alone; 126 ps at the top | same; open |
+| static IR drop | 1.0% partition, 2.0% top | top 6.0% VDD, 6.2% VSS (OpenROAD, default activity); partition not run | `flow/top/ir.tcl` on the placed top; open |
+| partition utilization | 53% | 53.0% at the floorplan (the target check), 55.5% with port buffers at detailed placement, 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
+| top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top |
+| SLVT share | at most 25% per level | partition 10.0% (`9_timing`), top 5.6% (synthesis) | flow reports |
+| scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 298 and 299, stitched, shift simulation passes (placed netlist); top needs 548 a chain | `flow/scan_chains.py`, `flow/checks/scan_shift.py`; top open |
+| routing layers | partition to M6, top to M7 | partition M2 to M6 in settings and database | `flow/check_targets.py` |
+| design review findings R1 to R11 | covered | all by bench runs; R6 and R7 (timing) open | doc/design_review.rst |
+| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.5% and 99.1% (top RTL before its last change) | `signoff --only coverage` |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 (on dd7d104) | `signoff --only mutants` |
+| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` |
 
 ## Open items
 
-- Clock tree synthesis, scan stitching, routing, GDS, views and the full
-  sign-off run of both levels have not been done.
-- The top misses setup by 194.6 ps after placement. The core reset leaves one
-  boundary register for the whole die, and the status reads reach the control
-  clock's read-data register in one core cycle. Both need RTL changes.
-- The partition is 43,553 cells against the specification's estimate of
-  26,000, even at the smallest beam lane count. The locked limit plans
-  52,000 per partition and 28,000 for the top, twice the specification's
-  estimates.
-- Mutants pass their bars at both levels, but these survivors still need
-  better tests (CI run of c20128f): in the partition, `beam_buffer`'s
-  `next_half` inverted (probably equivalent, since the halves are
-  symmetric), the drop marker flag never set on a half (line 193) and
-  `beam_select`'s `offset_q` load stuck on; at the top, a compressor rounding
-  mask bit, `sample_pass`'s reset of `east_valid_q`, the reset value of
-  `beam_buffer`'s `marker_pending` and a `beam_select` entry bit.
-- A run of drops before the first kept section after a reset sends no drop
-  marker, so the join can still wait in that case. The benches do not reach
-  it.
+- **Partition routing.** The detailed router was started on the run of
+  209aac1; it reported 22,699 violations after its first pass, at the one
+  crowded spot below the bank row's read gap. No final database, ECO, GDS,
+  view or `signoff run` exists yet, and `signoff/pending` lists the items.
+- **Partition clock.** Register insertion spreads over 87 ps inside the
+  partition and the input port registers arrive up to 50 ps after the mean,
+  which puts the flat skew budget and sign-off's port register window at risk.
+- **Top RTL is not frozen.** The last changes (table links per partition,
+  join input slices) fixed paths between levels that flat timing showed, but
+  raised the top's own flops to 8,753, which need 548 per chain on the 16 top
+  chains against 400. The top needs fewer flops or the specification more
+  chains.
+- **Top clock and power.** The designed trunk reaches the north-east
+  partition in about 390 ps, and the partition adds about 300 ps, so the
+  595 ps insertion target cannot be met with this trunk and this tree. The
+  control clock reaches 742 ps. The top's drop is 6% against 2%.
+- **Top timing.** -2,133 ps placed on the current RTL (join input slice to
+  `fh2_user`); the top has not been placed again since its last fixes.
+- **Sizes.** The partition is 43,553 cells at synthesis against the
+  specification's estimate of 26,000, and the top 24,623 against 14,000. The
+  locked limits plan 52,000 and 28,000, twice the specification's estimates.
+- **Mutant survivors**, each studied and believed unreachable from valid
+  stimulus: the drop marker flag never set on a half (the reader's order rules
+  out the case), `beam_select`'s `offset_q` load stuck on (only an abandoned
+  section is affected), a compressor rounding mask bit (the exponent never
+  exceeds 8), `beam_select`'s `entry_q` bit 11 (the entry never exceeds 1,578
+  at L = 6) and `sample_pass`'s reset of `east_valid_q` at the top (only a
+  reset shorter than the minimum shows it).
+- **Weaknesses of the benches.** No run reaches a half that is full but
+  unread when a section's first pair is due, so a narrower busy rule of the
+  beam buffer would also pass. A run of drops before the first kept section
+  after a reset sends no drop marker. The crossbar's saturation at -32768 is
+  unreachable from samples.
+- **Four-state start-up.** The top's four-state simulation resolves the
+  control clock only because Icarus takes the else branch of an `if` whose
+  condition is unknown; a gate-level four-state simulation would show
+  `clk_ctrl` unknown, since the control reset reaches the core only through a
+  `clk_ctrl` register. Real flops start at 0 or 1, so the silicon is not
+  affected.
+- **Own checks.** Flat timing, insertion and skew over both levels, and the
+  scan simulation through the top's 208 chains ran only on placed databases
+  with estimated wires; they need the `signoff run` outputs of both levels.
+  Flat shift-mode timing leaves 145 registers a partition copy untimed: the
+  unused relay slice sits behind a clock gate whose enable is tied low, and
+  OpenSTA holds that gated clock at 0 although the test enable opens it.
 - The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
   and valid inputs) reach their flops through the load enable of a register
   slice, since a full-rate valid/ready stream needs it. Every other port goes
   straight to or from a flop.
-- The four-state simulation of the top needs `rst_n` high for two cycles
-  before it is asserted, because the divider's re-phase acts on the
-  assertion edge; with `rst_n` low from time zero the control clock stays
-  unknown in Icarus.
-- Known weaknesses of the RTL and benches are listed in doc/design_review.rst
-  and in the run records.
+
+## RTL freeze
+
+The partition RTL is frozen at dd7d104 (unchanged since c20128f). Later
+changes to it need a reason from a report, a review or a failing test, named
+in the commit. The top RTL is not frozen: its flop count does not fit the
+specification's scan chains.
 
 ## Layout
 
@@ -75,9 +111,10 @@ rtl/partition   partition units          rtl/top    top-level units
 rtl/lib         SRAM, clock gate and clock mux wrappers
 sim             simulation models of the macros and kit cells (never synthesized)
 model           bit-exact Python model and vector generators
-tb              self-checking benches of both levels
-tests/cases     vectors written by the generators in model/
-flow            Yosys and OpenROAD stages, settings and constraints (flow/sdc)
+tb              self-checking benches of both levels and the four-state bench
+tests           CI driver, vectors (tests/cases), four-state driver
+flow            Yosys and OpenROAD stages, settings, constraints (flow/sdc),
+                the top's stages (flow/top) and the own sign-off scripts (flow/checks)
 signoff         sign-off configurations, locked limits and pending items
 doc             specification, interface and design review
 runs            run table, run records, layout pictures
@@ -86,22 +123,24 @@ runs            run table, run records, layout pictures
 ## Building
 
 The tools needed are Yosys (with read_slang), OpenROAD, Verilator, Icarus,
-Python 3 with NumPy, the ASAP7 platform of OpenROAD-flow-scripts in
+KLayout, Python 3 with NumPy, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and the machine's `signoff` command, which is
 the project's sign-off. `build/` holds every result and may be a link to a
-cache folder.
+cache folder. Stages are redone when the content of their inputs changes.
 
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
-make partition-place      # partition: synthesis to detailed placement
-make top-place            # partition abstract, then the top to detailed placement
-make partition-image top-image
+make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
+make partition-final      # ECO on extracted parasitics, final database and GDS
+make top-abstract ABSTRACT_SOURCE=13_final   # partition views, one corner a session
+make top-place top-cts    # the top to its clock trunk
+make check-all            # own scripts on the signoff run folders of both levels
 make test                 # the continuous-integration checks (.ci/run calls this)
 ```
 
 `make test` runs the model's self-test, the vector freshness check, the
-withdrawn-shape check and its own bad-input test, `signoff run --only
-lock,design,bench` and `--only mutants` on both levels, the partition flow to
-detailed placement with its floorplan and scan target check, and `signoff run
---early` on the placed partition and on the synthesized top. It ends with a
-`N passed, N failed` line.
+withdrawn-shape check and its own bad-input test, the four-state simulation,
+`signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`
+on both levels, the partition flow to detailed placement with its floorplan
+and scan target check, and `signoff run --early` on the placed partition and
+on the synthesized top. It ends with a `N passed, N failed` line.
