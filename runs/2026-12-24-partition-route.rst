@@ -9,6 +9,11 @@ router). Timing is the flow's own OpenSTA view: SS and FF libraries, 5% OCV,
 wires from placement or global routing, so every slack here is an estimate
 until the routed database is extracted.
 
+.. image:: beam_partition_clock_tree.png
+
+The partition after the tree and hold repair (``9_timing``): the macro row
+along the north edge, the logic band below it, M5 and M6 straps.
+
 Scan
 ----
 
@@ -90,3 +95,16 @@ that stage; the ECO stage repairs on extracted parasitics instead.
 The scan enable was a constant in both modes' case analysis, so repair left
 its 7,196 loads on the port. It is now buffered like any other net, and every
 port gets a buffer (460 inputs, 619 outputs).
+
+Detailed routing and what did not run
+-------------------------------------
+
+The detailed router (eight threads) started on this database with 462 units
+of global overflow at the read gap. After its first pass it reported
+22,699 violations and after the second about 17,300. The ECO stage
+(``flow/eco.tcl``: extraction, hold and setup repair with the delay cells,
+incremental routing of the touched nets) is written but has not run, so the
+final database is taken from the detailed route until it has. No GDS of the
+routed partition, no views from it and no ``signoff run`` beyond the early one
+exist. ``signoff run --early`` on ``9_timing.odb`` passed lock, placement,
+exceptions, constrained and sdc (31,564 timed endpoints).
