@@ -96,15 +96,57 @@ The scan enable was a constant in both modes' case analysis, so repair left
 its 7,196 loads on the port. It is now buffered like any other net, and every
 port gets a buffer (460 inputs, 619 outputs).
 
-Detailed routing and what did not run
--------------------------------------
+Detailed routing
+----------------
 
-The detailed router (eight threads) started on this database with 462 units
-of global overflow at the read gap. After its first pass it reported
-22,699 violations and after the second about 17,300. The ECO stage
-(``flow/eco.tcl``: extraction, hold and setup repair with the delay cells,
-incremental routing of the touched nets) is written but has not run, so the
-final database is taken from the detailed route until it has. No GDS of the
-routed partition, no views from it and no ``signoff run`` beyond the early one
-exist. ``signoff run --early`` on ``9_timing.odb`` passed lock, placement,
-exceptions, constrained and sdc (31,564 timed endpoints).
+The detailed router (eight threads) started with 462 units of global
+overflow at the read gap and finished clean in 70 minutes (run of 818b129):
+
+====================== ======= ===== ===== ==== === === ===
+pass                   0       1     2     3    4   5-6 7
+====================== ======= ===== ===== ==== === === ===
+router violations      22,699  4,468 3,772 153  2   1   0
+====================== ======= ===== ===== ==== === === ===
+
+The routed partition has 526,815 um of signal wire and 598,193 vias, on M2 to
+M6. The stage report counts 85,855 cells because decap and fill are in.
+
+.. image:: beam_partition_routed.png
+
+Sign-off by groups
+------------------
+
+The routed partition was streamed to GDS (``flow/stream.sh``, the SRAMs stay
+empty cells since the kit has no layout for them) and judged by ``signoff
+run --only`` in six groups side by side (run of 818b129):
+
+================================================ ======== ===========================================
+checks                                           verdict  figures and first failure
+================================================ ======== ===========================================
+placement, macros, grid, routing (antenna N/A)   pass     0 router violations, 526,815 um, 598,193 vias
+lvs                                              pass     7 of 7
+gatesim                                          pass     16 of 16 (bench on both netlists)
+equiv, crossings                                 pass     compared with scan_en = 0
+structure                                        pass     after test_mode was listed as unread
+power, ir                                        pass     92.0 mW, 0.95% drop (limit 1.0%)
+corners, parasitics                              pass
+slack                                            fail     setup -194.8 ps SS, hold -54.9 ps FF
+electrical                                       fail     260 slew pins at SS, 24 scan outputs bare
+rtl                                              fail     1,081 of 7,157 registers differ
+drc, clocks                                      open     not ended when this record was written
+================================================ ======== ===========================================
+
+The scan outputs lost their port buffers in the reordering by clock leaf,
+which joins ``scan_out`` straight to the chain's last flop. The slack and slew
+misses are the global-route estimate's, which no repair has addressed yet.
+The comparison with the RTL is not diagnosed: equivalence with the
+synthesized netlist and gate simulation of every bench run pass.
+
+What did not run
+----------------
+
+The ECO stage (``flow/eco.tcl``: extraction, hold and setup repair with the
+delay cells, incremental routing of the touched nets) is written but has not
+run, so the final database comes from the detailed route and carries the
+global-route estimate's misses until it does. ``signoff run --early`` on ``9_timing.odb`` passed lock,
+placement, exceptions, constrained and sdc (31,564 timed endpoints).

@@ -144,3 +144,14 @@ router's total, DRC the detailed router's count.
      - not run
      - 
      - Top power grid, scan and clock trunk
+   * - routed partition, sign-off by groups
+     - partition
+     - 818b129
+     - detailed route, GDS
+     - -194.8 (extracted)
+     - 
+     - -54.9 (FF, extracted)
+     - 462
+     - 0
+     - 47,152
+     - Partition from scan to routing

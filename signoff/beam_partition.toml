@@ -6,6 +6,14 @@ synth = "build/beam_partition/1_synth.v"
 odb = "build/beam_partition/13_final.odb"
 gds = "build/beam_partition/13_final.gds"
 
+# The plan gives every partition the test-mode input, but the partition has no
+# clock mux or bypass of its own (its clock gates open on scan_en), so nothing
+# reads it inside.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the test-mode input of the plan's partition interface has no reader inside the partition"
+
 # The RTL ties the scan outputs low; the chains are stitched after placement.
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,49 +8,56 @@ compressor) sit in two columns of four under the top level
 (`beamspace_combiner`: AXI4-Lite control, symbol timing, input pipeline and
 four 256-bit fronthaul streams). The beam lane count is L = 6.
 
-![placed top level](runs/beamspace_combiner_small.png)
+![routed partition](runs/beam_partition_routed.png)
 
-The design is **not signed off**, and no level has been through a full
-`signoff run`. The partition has been taken through scan stitching, its clock
-tree, timing repair at SS and FF and global routing, and its detailed routing
-was started; the top has its power grid, scan and clock trunk stages but was
-not routed, and its RTL does not yet fit its scan chains. Figures come from
-commit 209aac1 (flow) on the RTL of dd7d104 unless a row names another run.
-Every slack and drop figure rests on wires estimated before extraction and on
-the typical-only SRAM model, so it is an estimate.
+The design is **not signed off**, and no level has been through one full
+`signoff run`. The partition is routed clean (0 router violations), streamed
+to GDS and judged by every group of sign-off checks run side by side: lock
+to gatesim, equivalence, LVS, routing, grid, power and IR drop pass; slack,
+slew and the comparison with the RTL fail, and its ECO stage has not run. The
+top has its power grid, scan and clock trunk stages but was not routed, and
+its RTL does not yet fit its scan chains. Flow figures come from commit
+818b129 on the RTL of dd7d104 unless a row names another run. Figures that
+rest on the typical-only SRAM model or on wires estimated before extraction
+are estimates.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s | `signoff --only bench`, partition and top workload |
-| section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21) | `signoff --only bench`, partition runs; the netlist check (gatesim) has not run |
-| withdrawn 256x128 shape | none at any level | none in RTL, netlists or databases; no GDS exists yet | `flow/check_withdrawn.py`, `make check-withdrawn` |
+| section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21), on RTL and on the synthesized and final netlists | `signoff --only bench` and `--only gatesim` (16 of 16), partition |
+| withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases or the partition GDS (byte search) | `flow/check_withdrawn.py`, grep of `13_final.gds` |
 | partition cells | about 26,000 (lock plans 52,000) | 43,553 at synthesis, 47,152 after tree and hold repair | partition flow, `9_timing`; open |
 | top cells of its own | about 14,000 (lock plans 28,000) | 24,623 at synthesis | top synthesis of dd7d104; open |
-| partition setup at SS | met | -73.9 ps placed with the tree, -192.6 ps at global route | partition flow, `9_timing` and `10_global_route`; open |
-| partition hold at FF | met | -2.2 ps placed with the tree, -60.8 ps at global route | same; open |
+| partition setup at SS | met | -194.8 ps routed and extracted (417 endpoints); -73.9 ps placed with the tree | `signoff --only slack`; open |
+| partition hold at FF | met | -54.9 ps routed and extracted (330 endpoints); -2.2 ps placed with the tree | same; open |
 | top setup at SS | met | -2,133 ps placed (-140.4 ps before the join slices) | top flow, `7_detail_place`; open |
-| core insertion delay | at most 595 ps | partition 246 to 333 ps inside; top about 783 ps worst | partition `9_timing`; top `9_clock_balance`; open |
+| core insertion delay | at most 595 ps | partition mean 165 ps at SS after extraction (246 to 333 ps on placement estimates); top about 783 ps worst | partition views, `9_timing`; top `9_clock_balance`; open |
 | control insertion delay | at most 420 ps | about 742 ps | top `9_clock_balance`; open |
 | core skew, both levels | within 100 ps | 87 ps inside the partition alone; 126 ps at the top | same; open |
-| static IR drop | 1.0% partition, 2.0% top | top 6.0% VDD, 6.2% VSS (OpenROAD, default activity); partition not run | `flow/top/ir.tcl` on the placed top; open |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, estimate); top 6.0% VDD, 6.2% VSS (OpenROAD, default activity, placed) | `signoff --only power,ir` on the routed partition; `flow/top/ir.tcl`; top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 55.5% with port buffers at detailed placement, 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
 | top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top |
 | SLVT share | at most 25% per level | partition 10.0% (`9_timing`), top 5.6% (synthesis) | flow reports |
 | scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 298 and 299, stitched, shift simulation passes (placed netlist); top needs 548 a chain | `flow/scan_chains.py`, `flow/checks/scan_shift.py`; top open |
-| routing layers | partition to M6, top to M7 | partition M2 to M6 in settings and database | `flow/check_targets.py` |
+| routing | partition to M6, top to M7, clean | partition routed on M2 to M6: 0 router violations, 526,815 um, LVS passes; top not routed | `signoff --only routing,lvs`; top open |
 | design review findings R1 to R11 | covered | all by bench runs; R6 and R7 (timing) open | doc/design_review.rst |
-| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.5% and 99.1% (top RTL before its last change) | `signoff --only coverage` |
+| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.5% and 99.1% | `signoff --only coverage` |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 (on dd7d104) | `signoff --only mutants` |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` |
 
 ## Open items
 
-- **Partition routing.** The detailed router was started on the run of
-  209aac1; it reported 22,699 violations after its first pass, at the one
-  crowded spot below the bank row's read gap. No final database, ECO, GDS,
-  view or `signoff run` exists yet, and `signoff/pending` lists the items.
+- **Partition timing and sign-off.** Routed and extracted, the partition
+  misses setup by 194.8 ps at SS (input ports into the relay and pass stages)
+  and hold by 54.9 ps at FF, 260 pins break the slew limit, and 24 scan
+  outputs lost their port buffers when the chains were reordered. The ECO
+  stage (`make partition-eco`) is written but has not run. Sign-off's
+  comparison with the RTL reports 1,081 registers differing while equivalence
+  with the synthesized netlist and gate simulation pass; this is not yet
+  diagnosed. DRC and the clocks check had not ended when this was written.
+  `signoff/pending` lists every item.
 - **Partition clock.** Register insertion spreads over 87 ps inside the
   partition and the input port registers arrive up to 50 ps after the mean,
   which puts the flat skew budget and sign-off's port register window at risk.
@@ -132,7 +139,7 @@ cache folder. Stages are redone when the content of their inputs changes.
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
 make partition-final      # ECO on extracted parasitics, final database and GDS
-make top-abstract ABSTRACT_SOURCE=13_final   # partition views, one corner a session
+make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-place top-cts    # the top to its clock trunk
 make check-all            # own scripts on the signoff run folders of both levels
 make test                 # the continuous-integration checks (.ci/run calls this)
