@@ -124,6 +124,7 @@ run --only`` in six groups side by side (run of 818b129):
 checks                                           verdict  figures and first failure
 ================================================ ======== ===========================================
 placement, macros, grid, routing (antenna N/A)   pass     0 router violations, 526,815 um, 598,193 vias
+sdc, constrained, exceptions                     pass
 lvs                                              pass     7 of 7
 gatesim                                          pass     16 of 16 (bench on both netlists)
 equiv, crossings                                 pass     compared with scan_en = 0
@@ -133,7 +134,8 @@ corners, parasitics                              pass
 slack                                            fail     setup -194.8 ps SS, hold -54.9 ps FF
 electrical                                       fail     260 slew pins at SS, 24 scan outputs bare
 rtl                                              fail     1,081 of 7,157 registers differ
-drc, clocks                                      open     not ended when this record was written
+drc                                              pass     3 of 3 (1,648 s)
+clocks                                           fail     port registers 82.5 ps from the mean (47.2)
 ================================================ ======== ===========================================
 
 The scan outputs lost their port buffers in the reordering by clock leaf,
@@ -150,3 +152,8 @@ delay cells, incremental routing of the touched nets) is written but has not
 run, so the final database comes from the detailed route and carries the
 global-route estimate's misses until it does. ``signoff run --early`` on ``9_timing.odb`` passed lock,
 placement, exceptions, constrained and sdc (31,564 timed endpoints).
+
+The views' step printed a mean insertion of 165.2 ps at SS, where sign-off's
+clocks check reads 298.8 ps on the same database; the step measures before
+the SPEF-level delays settle and must be checked before the top balances
+against it.

@@ -13,8 +13,8 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 The design is **not signed off**, and no level has been through one full
 `signoff run`. The partition is routed clean (0 router violations), streamed
 to GDS and judged by every group of sign-off checks run side by side: lock
-to gatesim, equivalence, LVS, routing, grid, power and IR drop pass; slack,
-slew and the comparison with the RTL fail, and its ECO stage has not run. The
+to gatesim, equivalence, DRC, LVS, routing, grid, power and IR drop pass;
+slack, port register skew, slew and the comparison with the RTL fail, and its ECO stage has not run. The
 top has its power grid, scan and clock trunk stages but was not routed, and
 its RTL does not yet fit its scan chains. Flow figures come from commit
 818b129 on the RTL of dd7d104 unless a row names another run. Figures that
@@ -33,9 +33,9 @@ are estimates.
 | partition setup at SS | met | -194.8 ps routed and extracted (417 endpoints); -73.9 ps placed with the tree | `signoff --only slack`; open |
 | partition hold at FF | met | -54.9 ps routed and extracted (330 endpoints); -2.2 ps placed with the tree | same; open |
 | top setup at SS | met | -2,133 ps placed (-140.4 ps before the join slices) | top flow, `7_detail_place`; open |
-| core insertion delay | at most 595 ps | partition mean 165 ps at SS after extraction (246 to 333 ps on placement estimates); top about 783 ps worst | partition views, `9_timing`; top `9_clock_balance`; open |
+| core insertion delay | at most 595 ps | partition mean 298.8 ps at SS, routed and extracted; top about 783 ps worst | `signoff --only clocks`; top `9_clock_balance`; open |
 | control insertion delay | at most 420 ps | about 742 ps | top `9_clock_balance`; open |
-| core skew, both levels | within 100 ps | 87 ps inside the partition alone; 126 ps at the top | same; open |
+| core skew, both levels | within 100 ps | partition port registers up to 82.5 ps from the mean (87 ps spread on placement estimates); 126 ps at the top | same; open |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, estimate); top 6.0% VDD, 6.2% VSS (OpenROAD, default activity, placed) | `signoff --only power,ir` on the routed partition; `flow/top/ir.tcl`; top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 55.5% with port buffers at detailed placement, 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
 | top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top |
@@ -51,12 +51,13 @@ are estimates.
 
 - **Partition timing and sign-off.** Routed and extracted, the partition
   misses setup by 194.8 ps at SS (input ports into the relay and pass stages)
-  and hold by 54.9 ps at FF, 260 pins break the slew limit, and 24 scan
+  and hold by 54.9 ps at FF, port registers sit up to 82.5 ps from the mean
+  clock arrival against 47 ps, 260 pins break the slew limit, and 24 scan
   outputs lost their port buffers when the chains were reordered. The ECO
   stage (`make partition-eco`) is written but has not run. Sign-off's
   comparison with the RTL reports 1,081 registers differing while equivalence
   with the synthesized netlist and gate simulation pass; this is not yet
-  diagnosed. DRC and the clocks check had not ended when this was written.
+  diagnosed. DRC passes.
   `signoff/pending` lists every item.
 - **Partition clock.** Register insertion spreads over 87 ps inside the
   partition and the input port registers arrive up to 50 ps after the mean,
