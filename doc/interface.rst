@@ -167,15 +167,16 @@ Addresses below 0x80000 hold registers. Reads of write-only fields and of
 unused bits return 0.
 
 ``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` read a
-copy of the core status that the top takes once in every control cycle. A read
-returns the values that the status sources held in the core cycle that starts
-with the control edge before the read's address handshake (the core cycle with
-``ctrl_phase`` = 1 that ends one core cycle before the handshake edge). The
-sources are the partitions' ``status_*`` outputs, the symbol counter, the join
-counters and the registers' own copy of the core reset. A read whose AR
-handshake is at core edge e therefore shows the core in reset exactly when
-``rst_n`` was sampled low at edge e - 3. The table window judges the core's
-reset from the same copy, at its AW or AR handshake.
+copy of the core status that the top takes on every rising edge of
+``clk_ctrl``. ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` return
+the values that their sources held in the core cycle that ends at the read's
+address handshake edge (the core cycle with ``ctrl_phase`` = 0). The sources
+are the partitions' ``status_*`` outputs, the symbol counter and the join
+counters. ``STATUS`` bit 0 comes from the registers' own copy of the core
+reset, which is taken one core cycle earlier, so a read whose AR handshake is
+at core edge e shows the core in reset exactly when ``rst_n`` was sampled low
+at edge e - 3. The table window judges the core's reset from the same copy,
+at its AW or AR handshake.
 
 ============ ====================== ====== ==========================================================
 address      name                   access fields

@@ -366,19 +366,33 @@ Each half enters the join through a full-rate register slice of its own
 The readies that go back to the east partition's ``out_ready`` and
 ``relay_out_ready`` therefore leave from the slices' flops, and the compare,
 which decides those readies, never has to reach into the partition in the same
-cycle. With the framer ready, an input slice holds each beat for one cycle,
-so a section leaves ``fh{c}`` 26 cycles after its last beat at the ``rx`` ports:
+cycle.
+
+A joined beat goes to one output register, which drives the ``fh{c}`` ports
+and loads when it is empty or when the framer takes its beat. ``fh{c}_ready``
+therefore reaches the load enables of both input slices and of the output
+register in the same cycle. The port has 425 ps of outside delay, which leaves
+about 450 ps of the period after uncertainty and setup for a few gates and
+the enable fan-out, and the joins sit in the east channel next to the ``fh``
+ports, so the wire is short. A two-entry output slice would register that
+ready too, but it costs 273 flops a join that the scan chains cannot hold
+(see Flop budget of the top level).
+
+With the framer ready, an input slice holds each beat for one cycle, so a
+section leaves ``fh{c}`` 26 cycles after its last beat at the ``rx`` ports:
 one cycle in the input pipeline, two in the west partition's pass path, 21 in
-the east partition and two in the join (input slice and output slice). The
+the east partition and two in the join (input slice and output register). The
 top testbench prints the largest value of a workload as
 ``top_section_latency_cycles``.
 
 ``symbol_timing`` detects a strobe as a rising edge of ``sym_strobe`` (a
 cycle with 1 after a cycle with 0) and sends the configuration of every
-partition in the next cycle. ``cfg_strobe`` and ``cfg_symbol`` come from a
-register set of each partition, so that no single register drives all eight
-partitions across the die. ``cfg_symbol`` is only read with ``cfg_strobe`` and
-follows the symbol counter in the other cycles.
+partition in the next cycle. ``cfg_bank`` and ``cfg_state`` come from
+registers of each partition. ``cfg_strobe`` and ``cfg_symbol`` are the same
+for all partitions and come from one register set for each column of four, so
+that no single register drives all eight partitions across the die.
+``cfg_symbol`` is only read with ``cfg_strobe`` and follows the symbol counter
+in the other cycles.
 
 ``control_registers`` holds the AXI4-Lite slave and the registers on the
 control clock, and passes table accesses to the partitions through their table
@@ -387,36 +401,56 @@ ports. The register and table map is in the interface document.
 Table transfers
 ~~~~~~~~~~~~~~~
 
-The control side holds one access (partition, table, address, write data) from
-its start to its answer and raises a request for one control cycle. The core
-side samples the request at the core edge in the middle of that control
-cycle and sends one ``tbl_req`` pulse to the addressed partition at that edge.
-Every partition has its own set of request registers (``tbl_req``,
-``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``) and its own answer
-capture registers (``tbl_ack``, ``tbl_err``, ``tbl_rdata``), placed next to
-its north edge. The request fields follow the held access on every edge,
-because a partition reads them only with ``tbl_req``. The answers are
-captured one edge after the partition gives them and merged into the result
-one edge later, so the path from a partition to the result register never
-crosses the die in the same cycle as the merge. The answer then waits for the
+The AXI slave holds one access (partition, table, address, write data) from
+its start to its answer, and the control side raises a request for one
+control cycle. The core side samples the request at the core edge in the
+middle of that control cycle and sends one ``tbl_req`` pulse to the addressed
+partition at that edge. Every partition has its own ``tbl_req`` register.
+The request fields (``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``)
+are the same for every partition, so each column of four partitions shares
+one set of them. They follow the held access on every edge, because a
+partition reads them only with ``tbl_req``.
+
+Each partition's ``tbl_ack`` and ``tbl_err`` are captured in registers of its
+own one edge after the partition gives them, and merged into the result one
+edge later, so the path from a partition never crosses the die in the same
+cycle as the merge. A partition drives ``tbl_rdata`` to zero unless it answers
+a read, so the four words of a column are ORed ahead of one capture register
+for the column. That register loads while an access is pending and no
+acknowledge has been captured yet, so it takes the answer at the same edge as
+the acknowledge and then holds it until the next access. The two column
+registers, ORed, are the read data that the control side takes. An access
+that fails returns zero, whatever they hold. The answer then waits for the
 next core edge in the middle of a control cycle and is shown to the control
 side for one control cycle.
 
-These registers of partition p are:
+The table and configuration pins sit on each partition's north edge over its
+steering banks, so the pins of a column line up north-south, about 220 um
+from row 0 to row 3. A column's request nets and its OR run there on M7 over
+the partitions. Each path between levels still runs from one flop to one
+flop, with no more than the OR of four on it, and the longer wire is covered
+by the 566 ps that the partition's port budget leaves outside (see Port
+budgets of the partition). A register set for each row of two would save 278
+fewer flops and would need an east-west run of about 300 um along the row
+channel, because the two pin groups of a row lie at the west ends of
+partitions about 300 um apart.
+
+These registers serve partition p, in column k = p mod 2:
 
 ================================================== ======================
 register                                           port of partition p
 ================================================== ======================
-``u_table_transfer.g_link[p].request_pulse_q``     ``tbl_req``
-``u_table_transfer.g_link[p].request_write_q``     ``tbl_write``
-``u_table_transfer.g_link[p].request_select_q``    ``tbl_sel``
-``u_table_transfer.g_link[p].request_address_q``   ``tbl_addr``
-``u_table_transfer.g_link[p].request_data_q``      ``tbl_wdata``
-``u_table_transfer.g_link[p].answer_ack_q``        ``tbl_ack``, captured
-``u_table_transfer.g_link[p].answer_error_q``      ``tbl_err``, captured
-``u_table_transfer.g_link[p].answer_data_q``       ``tbl_rdata``, captured
-``u_symbol_timing.g_link[p].strobe_q``             ``cfg_strobe``
-``u_symbol_timing.g_link[p].symbol_q``             ``cfg_symbol``
+``u_table_transfer.g_pulse[p].request_pulse_q``    ``tbl_req``
+``u_table_transfer.g_column[k].request_write_q``   ``tbl_write``
+``u_table_transfer.g_column[k].request_select_q``  ``tbl_sel``
+``u_table_transfer.g_column[k].request_address_q`` ``tbl_addr``
+``u_table_transfer.g_column[k].request_data_q``    ``tbl_wdata``
+``u_table_transfer.g_answer[p].answer_ack_q``      ``tbl_ack``, captured
+``u_table_transfer.g_answer[p].answer_error_q``    ``tbl_err``, captured
+``u_table_transfer.g_column[k].answer_data_q``     ``tbl_rdata``, ORed and
+                                                   captured
+``u_symbol_timing.g_column[k].strobe_q``           ``cfg_strobe``
+``u_symbol_timing.g_column[k].symbol_q``           ``cfg_symbol``
 ================================================== ======================
 
 ``u_table_transfer`` lies inside ``u_control_registers``, and partition p is
@@ -427,6 +461,45 @@ registers, so a partition can still set ``tbl_ack`` at the first edge after
 its region register goes low. That acknowledge is captured at the second edge
 and taken as the access's outcome at the third. A pending access that has no
 acknowledge by then is given up at the fourth edge and answered SLVERR.
+
+Flop budget of the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic is scanned on 16 chains of at most 400 flops, so it may
+hold 6,400 flops. We keep it at or below 6,200, so that a later fix still
+fits. Synthesis of the top gives:
+
+============================================ ======= ==============================
+unit                                         flops   made up of
+============================================ ======= ==============================
+input pipeline                               1,552   8 x (192 + 2)
+joins                                        3,500   4 x (two input slices of 291
+                                                     and 293, output register
+                                                     274, discard count 17)
+status snapshot and core reset copy          417     400 control-clock bits, reset
+                                                     copy and applied pulses 17
+table transfer                               315     column sets 2 x 139, ``tbl_req``,
+                                                     ``tbl_ack`` and ``tbl_err``
+                                                     24, control 13
+AXI slave, access result, control registers  238
+symbol timing                                89
+clocking and reset registers                 22
+total                                        6,133   384 for each chain
+============================================ ======= ==============================
+
+The input pipeline and the joins' input slices are set by the port budgets,
+so the count was taken out elsewhere, and every function stays. The join has
+one output register instead of a slice (see Top level). The status sources are
+sampled straight into control-clock registers, with no core-clock copy in
+between, which is an ordinary core-to-control path with no logic on it, and
+the read mux still starts from a control-clock register. Only the core reset
+copy and the applied pulses keep their core-side registers, so that they keep
+the timing given in the interface document. The table request fields, the
+read data capture, ``cfg_strobe`` and ``cfg_symbol`` have one set for each
+column (see Table transfers). The table transfer takes the access fields from
+the AXI slave, which holds them for the whole access, and the AXI slave reads
+its data from the control registers' result register, instead of keeping
+copies of their own.
 
 Clocks
 ------

@@ -3,6 +3,8 @@
 // cycle, a read starts on AR, and a write goes first when both could start.
 // Ready rises in the cycle after valid is seen, so every output comes from a
 // register. The register block answers, and the answer is held until taken.
+// Read data comes straight from the register block's result register, which
+// holds from the answer until the next access starts.
 module axi_lite_slave (
   input  logic        clk_ctrl,
   input  logic        control_reset_n,
@@ -53,7 +55,6 @@ module axi_lite_slave (
   logic [1:0]   bresp_q;
   logic         rvalid_q;
   logic [1:0]   rresp_q;
-  logic [31:0]  rdata_q;
   logic         start_q;
   logic         write_q;
   logic [19:0]  address_q;
@@ -144,11 +145,9 @@ module axi_lite_slave (
     if (!control_reset_n) begin
       bresp_q <= OKAY;
       rresp_q <= OKAY;
-      rdata_q <= '0;
     end else if (slave_state_q == EXECUTE && access_done) begin
       bresp_q <= access_error ? SLVERR : OKAY;
       rresp_q <= access_error ? SLVERR : OKAY;
-      rdata_q <= access_read_data;
     end
   end
 
@@ -159,7 +158,7 @@ module axi_lite_slave (
   assign axi_bresp = bresp_q;
   assign axi_rvalid = rvalid_q;
   assign axi_rresp = rresp_q;
-  assign axi_rdata = rdata_q;
+  assign axi_rdata = access_read_data;
   assign access_start = start_q;
   assign access_write = write_q;
   assign access_address = address_q;

@@ -1,9 +1,10 @@
 // Control and status registers and the table window on the control clock.
-// The AXI front end hands over one access at a time. Register accesses are
-// answered in the next control cycle, and table words go through
-// table_transfer. Core status is copied into control registers on every
-// control edge, and reads and the table window use only that copy. While
-// the copy shows the core in reset, every table window access fails.
+// The AXI front end hands over one access at a time and holds it until it is
+// answered. Register accesses are answered in the next control cycle, and
+// table words go through table_transfer. Core status is sampled into control
+// registers on every control edge, and reads and the table window use only
+// that copy. While the copy shows the core in reset, every table window
+// access fails.
 module control_registers #(
   parameter int PARTITIONS = 8,
   parameter int CARRIERS = 4
@@ -62,10 +63,6 @@ module control_registers #(
   logic [31:0]                 access_read_data;
 
   logic                        core_in_reset;
-  logic [PARTITIONS-1:0][8:0]  current;
-  logic [PARTITIONS-1:0][31:0] counts;
-  logic [CARRIERS-1:0][15:0]   discards;
-  logic [6:0]                  symbol;
   logic [PARTITIONS-1:0]       applied_events;
   logic                        core_in_reset_snapshot_q;
   logic [PARTITIONS-1:0][8:0]  current_snapshot_q;
@@ -96,6 +93,7 @@ module control_registers #(
   logic                        done_q;
   logic                        error_q;
   logic [31:0]                 read_data_q;
+  logic [31:0]                 transfer_word;
   logic [PARTITIONS-1:0]       next_bank_q;
   logic [PARTITIONS-1:0][6:0]  next_state_q;
   logic [PARTITIONS-1:0]       applied_q;
@@ -135,40 +133,32 @@ module control_registers #(
     .access_read_data  (access_read_data)
   );
 
-  // core status
+  // core reset and applied pulses
   status_capture #(
-    .PARTITIONS (PARTITIONS),
-    .CARRIERS   (CARRIERS)
+    .PARTITIONS (PARTITIONS)
   ) u_status_capture (
-    .clk_core            (clk_core),
-    .core_reset_n        (core_reset_n),
-    .core_phase          (core_phase),
-    .status_bank         (status_bank),
-    .status_state        (status_state),
-    .status_armed        (status_armed),
-    .status_drops        (status_drops),
-    .status_frame_errors (status_frame_errors),
-    .cfg_applied         (cfg_applied),
-    .join_discards       (join_discards),
-    .symbol_count        (symbol_count),
-    .core_in_reset       (core_in_reset),
-    .current             (current),
-    .counts              (counts),
-    .discards            (discards),
-    .symbol              (symbol),
-    .applied             (applied_events)
+    .clk_core      (clk_core),
+    .core_reset_n  (core_reset_n),
+    .core_phase    (core_phase),
+    .cfg_applied   (cfg_applied),
+    .core_in_reset (core_in_reset),
+    .applied       (applied_events)
   );
 
   // status snapshot
   // The copy is taken on every control edge, so that the read mux and the
   // table window decode start from a control register and get a whole
-  // control cycle.
+  // control cycle. The counters and the partitions' status come straight
+  // from their core registers, an ordinary core to control path with no
+  // logic on it.
   always_ff @(posedge clk_ctrl) begin
     core_in_reset_snapshot_q <= core_in_reset;
-    current_snapshot_q <= current;
-    counts_snapshot_q <= counts;
-    discards_snapshot_q <= discards;
-    symbol_snapshot_q <= symbol;
+    symbol_snapshot_q <= symbol_count;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      current_snapshot_q[p] <= {status_armed[p], status_bank[p], status_state[p]};
+      counts_snapshot_q[p] <= {status_frame_errors[p], status_drops[p]};
+    end
+    discards_snapshot_q <= join_discards;
   end
 
   // address decode
@@ -251,6 +241,10 @@ module control_registers #(
   );
 
   // access outcome
+  // An access that fails returns zero, whatever the table transfer's read
+  // data holds.
+  assign transfer_word = transfer_error ? '0 : transfer_data[31:0];
+
   always_ff @(posedge clk_ctrl) begin
     if (!control_reset_n) begin
       waiting_q <= 1'b0;
@@ -286,7 +280,7 @@ module control_registers #(
       end
     end else if (waiting_q && transfer_done) begin
       error_q <= transfer_error;
-      read_data_q <= transfer_data[31:0];
+      read_data_q <= transfer_word;
     end
   end
 

@@ -1,11 +1,11 @@
 // Join of one carrier's two polarization streams into its fronthaul stream.
 // A beat moves when both halves are valid with the same user field, neither
-// is a drop marker and the output slice has room. With both halves valid and
-// different keys, the older head is discarded one beat a cycle whatever the
-// framer's ready is, two equal markers leave together, and a head with
-// nothing opposite waits. Each half enters through a register slice of its
-// own, so the readies back to the east partition leave from flops and the
-// key compare starts from the slices' registers.
+// is a drop marker and the output register is empty or being taken. With both
+// halves valid and different keys, the older head is discarded one beat a
+// cycle whatever the framer's ready is, two equal markers leave together, and
+// a head with nothing opposite waits. Each half enters through a register
+// slice of its own, so the readies back to the east partition leave from
+// flops and the key compare starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
   input  logic         core_reset_n,
@@ -28,7 +28,6 @@ module stream_join (
 );
 
   localparam int IN_WIDTH = 145;
-  localparam int OUT_WIDTH = 273;
 
   logic [IN_WIDTH-1:0]   half0_in;
   logic [IN_WIDTH-1:0]   half1_in;
@@ -50,12 +49,15 @@ module stream_join (
   logic                  marker0;
   logic                  marker1;
   logic                  markers_equal;
+  logic                  match;
   logic                  push;
   logic                  discard0;
   logic                  discard1;
   logic                  join_ready;
-  logic [OUT_WIDTH-1:0]  joined;
-  logic [OUT_WIDTH-1:0]  out_word;
+  logic                  fh_valid_q;
+  logic                  fh_last_q;
+  logic [15:0]           fh_user_q;
+  logic [255:0]          fh_data_q;
   logic                  data_discard;
   logic                  discarding_q;
   logic [15:0]           discard_count_q;
@@ -126,34 +128,48 @@ module stream_join (
   // test of half 0 alone separates joins from discards of two markers.
   assign both_valid = half0_valid & half1_valid;
   assign markers_equal = keys_equal & marker0;
-  assign push = both_valid & keys_equal & ~marker0 & join_ready;
+  assign match = both_valid & keys_equal & ~marker0;
+  assign push = match & join_ready;
   assign discard0 = both_valid & (markers_equal | (~keys_equal & half0_older));
   assign discard1 = both_valid & (markers_equal | (~keys_equal & ~half0_older));
   assign half0_ready = push | discard0;
   assign half1_ready = push | discard1;
 
-  // output slice
-  // Both halves end a beam's section on the same beat, so the last flag is
-  // taken from polarization 0 alone.
-  assign joined = {key0, half0_last, half1_data, half0_data};
+  // output register
+  // One register with a load enable, so fh_ready reaches the input slices'
+  // load enables in the same cycle. The joins sit next to the fh ports, which
+  // leaves that path about 450 ps after the port's outside delay. Both halves
+  // end a beam's section on the same beat, so the last flag is taken from
+  // polarization 0 alone. User and last are cleared in reset, so that they
+  // are known while valid is low.
+  assign join_ready = fh_ready | ~fh_valid_q;
 
-  join_register_slice #(
-    .WIDTH   (OUT_WIDTH),
-    .CLEARED (17)
-  ) u_slice_out (
-    .clk_core     (clk_core),
-    .core_reset_n (core_reset_n),
-    .in_valid     (push),
-    .in_data      (joined),
-    .in_ready     (join_ready),
-    .out_valid    (fh_valid),
-    .out_data     (out_word),
-    .out_ready    (fh_ready)
-  );
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      fh_valid_q <= 1'b0;
+      fh_last_q <= 1'b0;
+      fh_user_q <= '0;
+    end else begin
+      if (join_ready) begin
+        fh_valid_q <= match;
+      end
+      if (push) begin
+        fh_last_q <= half0_last;
+        fh_user_q <= key0;
+      end
+    end
+  end
 
-  assign fh_data = out_word[255:0];
-  assign fh_last = out_word[256];
-  assign fh_user = out_word[272:257];
+  always_ff @(posedge clk_core) begin
+    if (push) begin
+      fh_data_q <= {half1_data, half0_data};
+    end
+  end
+
+  assign fh_valid = fh_valid_q;
+  assign fh_last = fh_last_q;
+  assign fh_user = fh_user_q;
+  assign fh_data = fh_data_q;
 
   // discard runs
   // A run of discarded data beats ends at the next joined beat. Markers are

@@ -3,9 +3,11 @@
 // cycle every partition gets a one-cycle cfg_strobe with its NEXT_CFG bank and
 // state and the symbol counter, which then advances. NEXT_CFG is held in the
 // control domain and read here as an ordinary synchronous path. Each
-// partition's configuration comes from registers of its own.
+// partition's bank and state come from registers of its own, and each column
+// of partitions shares one strobe and symbol register set.
 module symbol_timing #(
-  parameter int PARTITIONS = 8
+  parameter int PARTITIONS = 8,
+  parameter int COLUMNS = 2
 ) (
   input  logic                       clk_core,
   input  logic                       core_reset_n,
@@ -18,6 +20,8 @@ module symbol_timing #(
   output logic [PARTITIONS-1:0][6:0] cfg_symbol,
   output logic [6:0]                 symbol_count
 );
+
+  localparam int ROWS = PARTITIONS / COLUMNS;
 
   logic                       strobe_port_q;
   logic                       strobe_previous_q;
@@ -62,10 +66,11 @@ module symbol_timing #(
   end
 
   // The strobe and the symbol number would otherwise leave one register each
-  // for all eight partitions. Every partition gets its own copy, and the keep
-  // attributes stop synthesis from merging the copies. A partition reads
-  // cfg_symbol only with cfg_strobe, so the symbol copy loads on every edge.
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
+  // for all eight partitions. Every column gets its own copy, run north-south
+  // over its four partitions, and the keep attributes stop synthesis from
+  // merging the copies. A partition reads cfg_symbol only with cfg_strobe, so
+  // the symbol copy loads on every edge.
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_column
     (* keep *)
     logic       strobe_q;
     (* keep *)
@@ -85,8 +90,10 @@ module symbol_timing #(
       symbol_q <= symbol_count_q;
     end
 
-    assign cfg_strobe[p] = strobe_q;
-    assign cfg_symbol[p] = symbol_q;
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign cfg_strobe[COLUMNS * r + k] = strobe_q;
+      assign cfg_symbol[COLUMNS * r + k] = symbol_q;
+    end
   end
 
   assign cfg_bank = cfg_bank_q;

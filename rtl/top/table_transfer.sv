@@ -1,14 +1,16 @@
 // Table accesses from the control domain to the partitions' table ports.
-// The control side holds one request, waits until the core side is free and
-// raises it for one control cycle. The core side samples it in the middle of
-// that control cycle, so it sends exactly one tbl_req pulse, and it answers
-// every request: with the partition's outcome, with an error when the core is
-// in reset, or with an error when a core reset has outlasted the partition's
-// chance to acknowledge. The answer is shown for exactly one control cycle.
-// Every partition has its own request and answer registers next to its
-// north edge, and the answers are merged one cycle after their capture.
+// The control side waits until the core side is free and raises the request
+// for one control cycle, while the caller holds the access from start to
+// done. The core side samples the request in the middle of that control
+// cycle, so it sends exactly one tbl_req pulse, and it answers every request:
+// with the partition's outcome, with an error when the core is in reset, or
+// with an error when a core reset has outlasted the partition's chance to
+// acknowledge. The answer is shown for exactly one control cycle. Each column
+// of partitions shares one set of request fields and one read data capture,
+// and each partition has its own tbl_req, tbl_ack and tbl_err registers.
 module table_transfer #(
-  parameter int PARTITIONS = 8
+  parameter int PARTITIONS = 8,
+  parameter int COLUMNS = 2
 ) (
   input  logic                        clk_ctrl,
   input  logic                        control_reset_n,
@@ -40,16 +42,11 @@ module table_transfer #(
     WAIT_RESULT
   } control_state_t;
 
+  localparam int ROWS = PARTITIONS / COLUMNS;
+
   control_state_t control_state_q;
   logic           request_q;
-  logic           write_q;
-  logic [2:0]     partition_q;
-  logic [1:0]     table_select_q;
-  logic [7:0]     address_q;
-  logic [63:0]    write_data_q;
   logic           done_q;
-  logic           error_q;
-  logic [63:0]    read_data_q;
 
   logic                  capture;
   logic                  deliver;
@@ -58,10 +55,10 @@ module table_transfer #(
   logic                  reset_settled;
   logic [PARTITIONS-1:0] answer_ack;
   logic [PARTITIONS-1:0] answer_error;
-  logic [63:0]           answer_data [PARTITIONS];
+  logic [63:0]           column_answer [COLUMNS];
+  logic                  answer_load;
   logic                  ack_any;
   logic                  ack_error;
-  logic [63:0]           ack_data;
   logic                  take_ack;
   logic                  abort;
   logic                  answer;
@@ -73,7 +70,7 @@ module table_transfer #(
   logic                  shown_next;
   logic                  busy_q;
   logic                  result_error_q;
-  logic [63:0]           result_data_q;
+  logic [63:0]           result_data;
 
   // control side
   always_ff @(posedge clk_ctrl) begin
@@ -109,26 +106,9 @@ module table_transfer #(
     end
   end
 
-  always_ff @(posedge clk_ctrl) begin
-    if (control_state_q == IDLE && start) begin
-      write_q <= write;
-      partition_q <= partition;
-      table_select_q <= table_select;
-      address_q <= address;
-      write_data_q <= write_data;
-    end
-  end
-
-  always_ff @(posedge clk_ctrl) begin
-    if (control_state_q == WAIT_RESULT && shown_q) begin
-      error_q <= result_error_q;
-      read_data_q <= result_data_q;
-    end
-  end
-
   assign done = done_q;
-  assign error = error_q;
-  assign read_data = read_data_q;
+  assign error = result_error_q;
+  assign read_data = result_data;
 
   // core side sampling
   assign capture = core_phase & request_q;
@@ -145,15 +125,25 @@ module table_transfer #(
 
   assign reset_settled = ~core_reset_n & ~reset_history_q[2];
 
-  // partition links
-  // The request fields only count in the cycle of tbl_req, and the control
-  // side holds them from the start of an access to its end, so the copies
-  // load on every edge and need no enable. The copies are equal, so the keep
-  // attributes stop synthesis from merging them, and each partition gets a
-  // set that can be placed at its own north edge.
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_link
+  // request pulses
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_pulse
     (* keep *)
-    logic        request_pulse_q;
+    logic request_pulse_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      request_pulse_q <= deliver && partition == 3'(p);
+    end
+
+    assign tbl_req[p] = request_pulse_q;
+  end
+
+  // request fields and read data, one set for each column
+  // A partition reads the request fields only with tbl_req, and the caller
+  // holds them for the whole access, so the column copies load on every edge
+  // and need no enable. The keep attributes stop synthesis from merging the
+  // copies, so that each set can be placed by its own column.
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_column
     (* keep *)
     logic        request_write_q;
     (* keep *)
@@ -163,64 +153,86 @@ module table_transfer #(
     (* keep *)
     logic [63:0] request_data_q;
     (* keep *)
-    logic        answer_ack_q;
-    (* keep *)
-    logic        answer_error_q;
-    (* keep *)
     logic [63:0] answer_data_q;
+    logic [63:0] rdata_any;
 
-    // request
     (* keep *)
     always_ff @(posedge clk_core) begin
-      request_pulse_q <= deliver && partition_q == 3'(p);
-      request_write_q <= write_q;
-      request_select_q <= table_select_q;
-      request_address_q <= address_q;
-      request_data_q <= write_data_q;
+      request_write_q <= write;
+      request_select_q <= table_select;
+      request_address_q <= address;
+      request_data_q <= write_data;
     end
 
-    assign tbl_req[p] = request_pulse_q;
-    assign tbl_write[p] = request_write_q;
-    assign tbl_sel[p] = request_select_q;
-    assign tbl_addr[p] = request_address_q;
-    assign tbl_wdata[p] = request_data_q;
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      assign tbl_write[COLUMNS * r + k] = request_write_q;
+      assign tbl_sel[COLUMNS * r + k] = request_select_q;
+      assign tbl_addr[COLUMNS * r + k] = request_address_q;
+      assign tbl_wdata[COLUMNS * r + k] = request_data_q;
+    end
 
-    // answer capture
+    // read data capture
+    // A partition drives tbl_rdata to zero unless it answers a read, so the
+    // column's words are ORed ahead of the register. The register loads
+    // while an access is pending and holds from the cycle after the answer
+    // until the next access, so it serves as the result.
+    always_comb begin
+      rdata_any = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        rdata_any = rdata_any | tbl_rdata[COLUMNS * r + k];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      if (answer_load) begin
+        answer_data_q <= rdata_any;
+      end
+    end
+
+    assign column_answer[k] = answer_data_q;
+  end
+
+  // acknowledge capture
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_answer
+    (* keep *)
+    logic answer_ack_q;
+    (* keep *)
+    logic answer_error_q;
+
     (* keep *)
     always_ff @(posedge clk_core) begin
       answer_ack_q <= tbl_ack[p];
       answer_error_q <= tbl_err[p];
-      answer_data_q <= tbl_rdata[p];
     end
 
     assign answer_ack[p] = answer_ack_q;
     assign answer_error[p] = answer_error_q;
-    assign answer_data[p] = answer_data_q;
   end
 
   // answer merge
-  always_comb begin
-    ack_error = 1'b0;
-    ack_data = '0;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      ack_error = ack_error | (answer_ack[p] & answer_error[p]);
-      ack_data = ack_data | (answer_data[p] & {64{answer_ack[p]}});
-    end
-  end
-
   assign ack_any = |answer_ack;
+  assign ack_error = |(answer_ack & answer_error);
   assign take_ack = pending_q & ack_any;
   assign abort = pending_q & ~ack_any & reset_settled;
   assign answer = take_ack | abort | refuse;
+  assign answer_load = pending_q & ~ack_any;
 
-  // result
+  always_comb begin
+    result_data = '0;
+    for (int k = 0; k < COLUMNS; k++) begin
+      result_data = result_data | column_answer[k];
+    end
+  end
+
+  // result error
+  // The read data of an aborted or refused access is whatever the captures
+  // hold, and the caller returns zero with the error.
   always_ff @(posedge clk_core) begin
     if (take_ack) begin
       result_error_q <= ack_error;
-      result_data_q <= ack_data;
     end else if (abort || refuse) begin
       result_error_q <= 1'b1;
-      result_data_q <= '0;
     end
   end
 
