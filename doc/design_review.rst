@@ -137,3 +137,27 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - ``combiner:phase_reset`` (a core reset alone in every cycle of a table
        write, both phases; failed on the design before the fix with "clk_ctrl
        has no edge where ctrl_phase announced one"), ``combiner:reset_sweep``
+   * - R12
+     - serious
+     - Found in a review of the change that brought the top's own flops from
+       8,753 to 6,133 for the 16 scan chains of 400. With one output register
+       in each join, ``fh{c}_ready`` reached the discard run flag, which the
+       placer had pulled 700 um west towards the status snapshot, and the
+       clock-gate enables of the join's registers, whose gate clock arrives
+       about 190 ps before the mean. The placed top missed the path by 92 ps,
+       and by 630 ps once the tree was built.
+     - A discard run ends at a matched pair rather than at a pushed one, which
+       gives the same count, since matched heads stay until they are pushed.
+       Synthesis gives the join's flops their enables back as multiplexers
+       before clock gating, so the ready reaches only the join's own loads in
+       the east channel.
+     - Bench runs on the changed RTL; the top's placed and routed timing of
+       the ``fh`` inputs (see runs).
+   * - R13
+     - moderate
+     - Same review. The table request fields are shared by the four
+       partitions of a column, so one buffer drove about 220 um of wire to
+       four pins (1,413 ps slew, -152.6 ps at the placed top).
+     - The column nets are buffered by the top's repair like any other net;
+       the slew and slack limits of sign-off hold them.
+     - Sign-off's electrical and slack checks of the top.

@@ -374,7 +374,11 @@ therefore reaches the load enables of both input slices and of the output
 register in the same cycle. The port has 425 ps of outside delay, which leaves
 about 450 ps of the period after uncertainty and setup for a few gates and
 the enable fan-out, and the joins sit in the east channel next to the ``fh``
-ports, so the wire is short. A two-entry output slice would register that
+ports, so the wire is short. This holds only because the join's registers take
+no clock gate: a gate's clock arrives about 190 ps before the mean and has its
+own setup, which left the enables about 150 ps in the first placed run. The
+ready reaches nothing outside the join, since a discard run ends at a matched
+pair whether or not it is pushed. A two-entry output slice would register that
 ready too, but it costs 273 flops a join that the scan chains cannot hold
 (see Flop budget of the top level).
 
@@ -790,6 +794,14 @@ phase_reset     the core reset alone in every core cycle of a table write,
                 a symbol from r + 2 is taken, and a strobe rising at r + 1 is
                 ignored while one rising at r + 2 counts. Both resets
                 overlapping, each order once.
+status_sample   the status sample point of ``SYMBOL`` and ``COUNTS``, read
+                with the AR handshake from four core edges before to four
+                after the change. On carrier 1, with polarization 1 100
+                cycles late, a stall makes polarization 0 alone drop a
+                section, and a second stall from the last beat before the
+                drop holds the first matched pair after the discard run
+                behind a full output register. ``JOIN_DISCARDS`` rises by
+                one and the pair leaves in the cycle after the stall.
 =============== ==============================================================
 
 Every table window access whose address handshake comes at core edge e is
@@ -797,6 +809,16 @@ checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 ``phase_reset`` an alias write whose handshake comes three or more edges
 after the last reset edge, and no reset edge until its response, must be
 answered OKAY.
+
+The other status registers are checked at their sample point in
+``status_sample``. The symbol counter steps at the end of the cycle in which
+a strobe is detected, so a ``SYMBOL`` read whose AR handshake is at core edge
+e shows the new number exactly when ``sym_strobe`` was first sampled high at
+e - 2 or earlier. A first beat that breaks an incomplete symbol on stream 0
+passes the input pipeline register and the partition's port register before
+it is counted, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the beat
+at e - 3 or earlier. A status copy taken one core cycle earlier or later
+fails both sweeps.
 
 A four-state simulation (``tests/four_state.py``, Icarus) holds
 ``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low

@@ -43,6 +43,11 @@ synth -top $design -run fine: -noabc
 opt -purge
 
 # clock gates on enable registers
+# The joins' load enables follow fh_ready in the same cycle. A gate's clock
+# arrives before the mean and the gate has a setup of its own, which left
+# those enables about 150 ps, so the joins' flops (found by the nets they
+# drive) take their enables back as multiplexers and stay off the gates.
+dffunmap -ce-only w:u_join_c* w:fh* %u {%ci1:+[Q]} t:*DFF* %i
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 
 # register names from their nets

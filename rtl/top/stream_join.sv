@@ -137,8 +137,10 @@ module stream_join (
 
   // output register
   // One register with a load enable, so fh_ready reaches the input slices'
-  // load enables in the same cycle. The joins sit next to the fh ports, which
-  // leaves that path about 450 ps after the port's outside delay. Both halves
+  // load enables in the same cycle. The joins sit next to the fh ports and
+  // their registers take no clock gate, whose early clock and setup would
+  // leave the enables about 150 ps, so the path has about 450 ps after the
+  // port's outside delay. Both halves
   // end a beam's section on the same beat, so the last flag is taken from
   // polarization 0 alone. User and last are cleared in reset, so that they
   // are known while valid is low.
@@ -181,9 +183,12 @@ module stream_join (
       discarding_q <= 1'b0;
       discard_count_q <= '0;
     end else begin
+      // A matched pair ends the run even while the output is held, since
+      // the heads stay until they are pushed and nothing is discarded in
+      // between. The framer's ready then reaches only the join's own loads.
       if (data_discard) begin
         discarding_q <= 1'b1;
-      end else if (push) begin
+      end else if (match) begin
         discarding_q <= 1'b0;
       end
       if (data_discard && !discarding_q) begin
