@@ -102,13 +102,12 @@ $(eval $(call stage,$(PARTITION),$(P),5_global_place,4_scan,global_place.py))
 $(eval $(call stage,$(PARTITION),$(P),6_repair,5_global_place,repair.tcl))
 $(eval $(call stage,$(PARTITION),$(P),7_detail_place,6_repair,detail_place.tcl))
 $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.tcl))
-$(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py))
+$(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
-# The ECO on extracted parasitics is a stage of its own; until it has run
-# clean, the final database comes from the detailed route.
+# the ECO on extracted parasitics, a stage of its own on the routed database
 $(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl))
-$(eval $(call stage,$(PARTITION),$(P),13_final,11_detail_route,final.tcl))
+$(eval $(call stage,$(PARTITION),$(P),13_final,12_eco,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have
 # no layout in the kit and stay empty cells
@@ -118,7 +117,7 @@ $(P)/13_final.gds: $(P)/13_final.odb flow/stream.sh
 # partition views for the top
 ABSTRACT_DIR := $(P)/abstract
 ABSTRACT := $(ABSTRACT_DIR)/$(PARTITION).lef $(foreach corner,SS FF TT,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)
-ABSTRACT_SOURCE ?= 7_detail_place
+ABSTRACT_SOURCE ?= 13_final
 
 .PHONY: top-abstract
 top-abstract: $(ABSTRACT)
@@ -142,6 +141,18 @@ $(ABSTRACT_DIR)/stamps/abstract.hash: $(P)/$(ABSTRACT_SOURCE).odb FORCE
 
 -include flow/top.mk
 -include flow/checks.mk
+
+# every level from its sources to GDS and views, then sign-off and the
+# project's own scripts; a failure of one still runs the others
+.PHONY: signoff
+signoff:
+	$(MAKE) partition-final
+	$(MAKE) top-abstract top-gds top-views
+	status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) check-all || status=1; \
+	exit $$status
 
 # continuous integration, as .ci/run calls it
 .PHONY: test

@@ -47,6 +47,13 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 
+  # The extraction stays in the database until the timer reads it back; the
+  # first routed views, written without this, carried 165 ps of insertion
+  # where sign-off measured 299 ps.
+  set spef [file join $abstract $corner.spef]
+  write_spef $spef
+  read_spef $spef
+
   # The model's arcs count only an ideal clock's latency; a propagated
   # tree's goes into the clock-tree-path attributes, which path timing at the
   # top ignores. So the clock becomes ideal with the registers' mean insertion

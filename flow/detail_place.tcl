@@ -8,7 +8,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # legal rows
-detailed_placement
+# The west end, where the samples enter, and the table port's corner are the
+# densest parts of the band; some of their cells find a free site only beyond
+# the default reach of 27 um, such as the slots between the macros,
+# which end at the band 40 um below the macro row top.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

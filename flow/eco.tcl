@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# hold first, with the delay cells as at placement, then setup
+# slew and capacitance first, then hold with the delay cells as at
+# placement, then setup
+# The routed clock and data nets of the first route broke the 320 ps slew
+# limit on 260 pins, where wires ran longer than the placement estimate.
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -verbose

@@ -91,7 +91,20 @@ def order_by_clock(block, chains, report, in_name="scan_in[{}]", out_name="scan_
         before += leaf_changes(flops)
         after += leaf_changes(ordered)
 
-        # SI straight from the previous QN; buffers left without loads go
+        # the scan output keeps its port buffers, which move to the new last flop
+        port_buffer = None
+        scan_out = block.findBTerm(entry["scan_out"])
+        if scan_out.getNet() is not last:
+            for iterm in last.getITerms():
+                inst = iterm.getInst()
+                if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                    output = inst.findITerm("Y").getNet()
+                    if output is not None and scan_out.getNet() in (output, *downstream(output)):
+                        port_buffer = iterm
+
+        # SI straight from the previous QN; buffers left without loads go,
+        # except the scan input's port buffer, which feeds the new first flop
+        first = flops[0].findITerm("SI").getNet()
         for flop in ordered:
             iterm = flop.findITerm("SI")
             net = iterm.getNet()
@@ -99,17 +112,20 @@ def order_by_clock(block, chains, report, in_name="scan_in[{}]", out_name="scan_
             source = driver(net) if net is not None else None
             if source is not None and not loads(net):
                 dead.add(source.getInst().getName())
-        previous = block.findBTerm(entry["scan_in"]).getNet()
+        previous = first
         for flop in ordered:
             flop.findITerm("SI").connect(previous)
             previous = flop.findITerm("QN").getNet()
-        scan_out = block.findBTerm(entry["scan_out"])
-        old = scan_out.getNet()
-        scan_out.disconnect()
-        scan_out.connect(previous)
-        source = driver(old) if old is not None else None
-        if source is not None and not loads(old):
-            dead.add(source.getInst().getName())
+        if port_buffer is not None:
+            port_buffer.disconnect()
+            port_buffer.connect(previous)
+        else:
+            old = scan_out.getNet()
+            scan_out.disconnect()
+            scan_out.connect(previous)
+            source = driver(old) if old is not None else None
+            if source is not None and not loads(old):
+                dead.add(source.getInst().getName())
         rows.append((int(entry["chain"]), entry["scan_in"], entry["scan_out"], len(ordered), len(ordered) % 2,
                      " ".join(flop.getName() for flop in ordered)))
 

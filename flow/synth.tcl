@@ -33,6 +33,15 @@ read_slang --top $design {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Unpacked arrays become plain registers before the memory passes can widen
+# their words or pull flops into read ports.
+memory_collect
+memory_map
+
+# Equal registers are not merged, so that each RTL register keeps a flop of
+# its own name for the comparison with the RTL.
+setattr -set keep 1 {t:$dff}
+
 # coarse
 synth -flatten -top $design -run :fine -noabc
 opt_clean -purge
@@ -40,6 +49,7 @@ opt_clean -purge
 # fine, no adder map
 synth -top $design -run fine: -noabc
 opt -purge
+setattr -unset keep t:*DFF*
 
 # clock gates on enable registers
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops

@@ -4,6 +4,8 @@ import sys
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import clock_balance
+import port_registers
 import scan_order
 
 tech = openroad.Tech()
@@ -12,6 +14,28 @@ tcl = design.evalTclString
 tcl("source flow/common.tcl")
 tcl("source flow/corners.tcl")
 tcl("load_stage_corners 8_clock_tree")
+
+# clock sinks
+# The tree builder left some registers on a leaf up to 100 um away, whose
+# clock slew then broke the limit after routing. The port registers' arrival
+# sets the port budgets, and sign-off holds each within 5% of the period of
+# their mean, which the tree builder alone missed by 35 ps.
+block = design.getBlock()
+tcl("set_wire_rc -clock -layer M5")
+clock_balance.reattach_strays(block)
+registers = port_registers.find(block)
+balance_rows = clock_balance.Balancer(design, tcl).balance(list(registers))
+
+# registers that only drive an output far from it, such as the relay's ready
+# (700 ps outside, 88 ps short from 140 um away), go next to their pin with
+# their port buffers; legalization and repair follow below
+tcl("estimate_parasitics -placement")
+port_registers.move_to_output_pins(
+    block, registers, lambda port: float(tcl(f"get_property [get_ports {{{port}}}] slack_max")))
+with open(tcl("set reports") + "/9_timing.port_clock.txt", "w") as stream:
+    stream.write("round\tmean_ps\tfurthest_ps\toutside_20ps\n")
+    for row in balance_rows:
+        stream.write("%d\t%.1f\t%.1f\t%d\n" % row)
 
 # chains in clock-leaf order, before hold repair sees them
 scan_order.order_by_clock(design.getBlock(), int(tcl("set scan_chains")), tcl("set reports") + "/scan_chains.tsv")

@@ -42,12 +42,12 @@ model = ["sim/fakeram7_128x64.sv"]
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = "relay_out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = "relay_in_ready"
@@ -57,7 +57,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.566]
+input_ns = [0.030, 0.566]
 output_ns = [0.0, 0.566]
 
 [[timing.port]]

@@ -36,31 +36,38 @@ set east_inputs [get_ports {out_ready relay_out_ready}]
 set north_inputs [get_ports {tbl_req tbl_write tbl_sel* tbl_addr* tbl_wdata* cfg_strobe cfg_bank cfg_state* cfg_symbol*}]
 set south_inputs [get_ports {rst_n scan_in*}]
 
+# The driving side of every input is a flop behind its port buffer, at least
+# 30 ps from the clock's mean arrival even at the fast corner, and each output
+# keeps its data that long in turn (a minimum output delay of -30 ps). With a
+# minimum of 0, hold repair put a delay cell on all 680 west inputs, and the
+# west end could no longer be legalized.
+set hold_outside 30
+
 # samples and streams, west
 set_input_delay {*}$outside -max 566 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min $hold_outside $west_inputs
 # A ready output leaves straight from a flop, so it needs far less than 377 ps
 # inside and gives the receiving side's ready input the rest (see east).
 set_output_delay {*}$outside -max 700 [get_ports relay_in_ready]
-set_output_delay {*}$outside -min 0 [get_ports relay_in_ready]
+set_output_delay {*}$outside -min -$hold_outside [get_ports relay_in_ready]
 
 # samples and streams, east
 # The ready inputs load every register of an output slice, so they get 543 ps
 # inside. Their driver is a flop at most 243 ps from its pin (700 ps output
 # delay above), which leaves 157 ps for the channel.
 set_input_delay {*}$outside -max 400 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
+set_input_delay {*}$outside -min $hold_outside $east_inputs
 set_output_delay {*}$outside -max 566 [get_ports {out_data* out_valid out_last out_user* pass_out_* relay_out_data* relay_out_valid relay_out_last relay_out_user*}]
-set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid out_last out_user* pass_out_* relay_out_data* relay_out_valid relay_out_last relay_out_user*}]
+set_output_delay {*}$outside -min -$hold_outside [get_ports {out_data* out_valid out_last out_user* pass_out_* relay_out_data* relay_out_valid relay_out_last relay_out_user*}]
 
 # tables, configuration and status, north
 set_input_delay {*}$outside -max 566 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
+set_input_delay {*}$outside -min $hold_outside $north_inputs
 set_output_delay {*}$outside -max 566 [get_ports {tbl_ack tbl_err tbl_rdata* cfg_applied status_*}]
-set_output_delay {*}$outside -min 0 [get_ports {tbl_ack tbl_err tbl_rdata* cfg_applied status_*}]
+set_output_delay {*}$outside -min -$hold_outside [get_ports {tbl_ack tbl_err tbl_rdata* cfg_applied status_*}]
 
 # reset and scan, south
 set_input_delay {*}$outside -max 566 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
+set_input_delay {*}$outside -min $hold_outside $south_inputs
 set_output_delay {*}$outside -max 566 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -$hold_outside [get_ports scan_out*]

@@ -1,0 +1,123 @@
+"""Registers on port paths."""
+
+DEPTH = 4
+
+
+def is_register(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and master.findMTerm("CLK") is not None and not master.getName().startswith("ICG")
+
+
+def is_logic(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and master.findMTerm("CLK") is None
+
+
+def signal_ports(net, direction):
+    return [bterm for bterm in net.getBTerms() if bterm.getIoType() == direction and bterm.getSigType() == "SIGNAL"]
+
+
+def fan_in_ports(net, depth=DEPTH):
+    """Input ports that reach a net through logic only."""
+    found, frontier, seen = set(), [net], set()
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net is None or net.getName() in seen or net.getSigType() != "SIGNAL":
+                continue
+            seen.add(net.getName())
+            found.update(bterm.getName() for bterm in signal_ports(net, "INPUT"))
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal() and is_logic(iterm.getInst()):
+                    following += [other.getNet() for other in iterm.getInst().getITerms() if other.isInputSignal()]
+        frontier = following
+    return found
+
+
+def fan_out_ports(net, depth=DEPTH):
+    """Output ports that a net reaches through logic only."""
+    found, frontier, seen = set(), [net], set()
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net is None or net.getName() in seen or net.getSigType() != "SIGNAL":
+                continue
+            seen.add(net.getName())
+            found.update(bterm.getName() for bterm in signal_ports(net, "OUTPUT"))
+            for iterm in net.getITerms():
+                if iterm.isInputSignal() and is_logic(iterm.getInst()):
+                    following += [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+        frontier = following
+    return found
+
+
+def find(block):
+    """Each register on a port path, with the ports that it meets."""
+    registers = {}
+    for inst in block.getInsts():
+        if not is_register(inst):
+            continue
+        ports = set()
+        data = inst.findITerm("D")
+        if data is not None and data.getNet() is not None:
+            ports |= fan_in_ports(data.getNet())
+        for name in ("Q", "QN"):
+            output = inst.findITerm(name)
+            if output is not None and output.getNet() is not None:
+                ports |= fan_out_ports(output.getNet())
+        if ports:
+            registers[inst] = ports
+    return registers
+
+
+def output_chain(register, port):
+    """Buffers and inverters from a register's output to one output port."""
+    for name in ("QN", "Q"):
+        iterm = register.findITerm(name)
+        if iterm is None or iterm.getNet() is None:
+            continue
+        cells, net = [], iterm.getNet()
+        for _ in range(DEPTH + 4):
+            if any(bterm.getName() == port for bterm in net.getBTerms()):
+                return cells
+            following = [load for load in net.getITerms() if load.isInputSignal()
+                         and load.getInst().getMaster().getName().startswith(("BUF", "INV"))
+                         and port in fan_out_ports(next(other.getNet() for other in load.getInst().getITerms()
+                                                        if other.isOutputSignal()))]
+            if len(following) != 1:
+                break
+            cell = following[0].getInst()
+            cells.append(cell)
+            net = next(other.getNet() for other in cell.getITerms() if other.isOutputSignal())
+    return None
+
+
+def move_to_output_pins(block, registers, slack, limit_um=30.0):
+    """Moves a register that drives a failing output port through buffers
+    alone, and those buffers, next to the port's pin when the placer left it
+    far inside."""
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    moved = []
+    for register, ports in registers.items():
+        outputs = [port for port in ports if block.findBTerm(port).getIoType() == "OUTPUT"]
+        if len(outputs) != 1:
+            continue
+        port = outputs[0]
+        bterm = block.findBTerm(port)
+        if slack(port) >= 0:
+            continue
+        chain = output_chain(register, port)
+        if chain is None:
+            continue
+        box = bterm.getBBox()
+        x = min(max((box.xMin() + box.xMax()) // 2, core.xMin() + 2 * micron), core.xMax() - 4 * micron)
+        y = min(max((box.yMin() + box.yMax()) // 2, core.yMin() + 2 * micron), core.yMax() - 2 * micron)
+        rx, ry = register.getLocation()
+        if abs(rx - x) + abs(ry - y) <= limit_um * micron:
+            continue
+        for inst in [register] + chain:
+            inst.setLocation(x, y)
+        moved.append(port)
+    print(f"port registers: {len(moved)} moved to their output pins: {' '.join(sorted(moved))}")
+    return moved
