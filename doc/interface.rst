@@ -167,10 +167,10 @@ Addresses below 0x80000 hold registers. Reads of write-only fields and of
 unused bits return 0.
 
 ``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` read a
-copy of the core status that the top takes on every rising edge of
-``clk_ctrl``. ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` return
-the values that their sources held in the core cycle that ends at the read's
-address handshake edge (the core cycle with ``ctrl_phase`` = 0). The sources
+copy of the core status. ``SYMBOL``, ``CURRENT``, ``COUNTS`` and
+``JOIN_DISCARDS`` are copied at the core edge in the middle of each control
+cycle, and return the values that their sources held in the core cycle that
+ends one core edge after the read's address handshake edge. The sources
 are the partitions' ``status_*`` outputs, the symbol counter and the join
 counters. ``STATUS`` bit 0 comes from the registers' own copy of the core
 reset, which is taken one core cycle earlier, so a read whose AR handshake is

@@ -146,19 +146,26 @@ module control_registers #(
   );
 
   // status snapshot
-  // The copy is taken on every control edge, so that the read mux and the
-  // table window decode start from a control register and get a whole
-  // control cycle. The counters and the partitions' status come straight
-  // from their core registers, an ordinary core to control path with no
-  // logic on it.
+  // The reset copy is taken on every control edge, so that the table window
+  // decode starts from a control register. The counters and the partitions'
+  // status are copied on the core clock at the edge in the middle of each
+  // control cycle, so the copy holds still across every control edge and the
+  // read mux has half a control cycle. A control-clock copy of these core
+  // registers raced with them in simulation, where clk_ctrl rises after the
+  // core registers of the same edge have changed.
   always_ff @(posedge clk_ctrl) begin
     core_in_reset_snapshot_q <= core_in_reset;
-    symbol_snapshot_q <= symbol_count;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      current_snapshot_q[p] <= {status_armed[p], status_bank[p], status_state[p]};
-      counts_snapshot_q[p] <= {status_frame_errors[p], status_drops[p]};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_phase) begin
+      symbol_snapshot_q <= symbol_count;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        current_snapshot_q[p] <= {status_armed[p], status_bank[p], status_state[p]};
+        counts_snapshot_q[p] <= {status_frame_errors[p], status_drops[p]};
+      end
+      discards_snapshot_q <= join_discards;
     end
-    discards_snapshot_q <= join_discards;
   end
 
   // address decode
