@@ -39,7 +39,7 @@ proc set_driving_cell {args} {
 }
 # After the tree, the clock is propagated and the port budgets count from
 # its mean arrival, so the arcs carry the partition's insertion delay.
-set routed [expr {[file exists $out/$::env(SOURCE).def] && [string match *final $::env(SOURCE)]}]
+set routed [expr {[file exists $out/$::env(SOURCE).def] && [string match *final* $::env(SOURCE)]}]
 set ::clock_tree_built $routed
 read_constraints func
 if {$routed} {

@@ -22,7 +22,7 @@ top-repair: $(T)/6_repair.odb
 top-place: $(T)/7_detail_place.odb
 top-image: $(T)/reports/7_detail_place.png
 top-cts: $(T)/9_clock_balance.odb
-top-timing: $(T)/11_hold.odb
+top-timing: $(T)/11_scan_hold.odb
 top-global-route: $(T)/12_global_route.odb
 top-route: $(T)/13_detail_route.odb
 top-final: $(T)/14_final.odb
@@ -76,7 +76,8 @@ $(eval $(call top_stage,8_clock_tree,7_detail_place,clock_tree.tcl))
 $(eval $(call top_stage,9_clock_balance,8_clock_tree,clock_balance.tcl))
 $(eval $(call top_stage,10_timing,9_clock_balance,timing.tcl))
 $(eval $(call top_stage,11_hold,10_timing,hold.tcl))
-$(eval $(call top_stage,12_global_route,11_hold,global_route.tcl))
+$(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl))
+$(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,13_detail_route,12_global_route,detail_route.tcl))
 $(eval $(call top_stage,14_final,13_detail_route,final.tcl))
 
@@ -84,7 +85,7 @@ $(eval $(call top_stage,14_final,13_detail_route,final.tcl))
 $(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;
 
 # GDS: the top's DEF with the kit's cells and the partition's own GDS
-PARTITION_GDS := $(P)/13_final.gds
+PARTITION_GDS := $(P)/$(ABSTRACT_SOURCE).gds
 $(T)/6_final.gds: $(T)/14_final.odb $(PARTITION_GDS) flow/stream.sh
 	EXTRA_LEF="$(TOP_LEF)" EXTRA_GDS="$(PARTITION_GDS)" \
 	  flow/stream.sh $(TOP) $(T)/14_final.def $@ $(T)/logs/6_final.gds.log

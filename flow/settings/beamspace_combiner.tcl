@@ -39,19 +39,27 @@ set min_layer M2
 set max_layer M7
 
 # power grid
-# M7 straps join the partitions' M6 pins and the channels' M2 rails. Each
-# rail has an M9 strap every bump pitch, centred on its bump column, and an
-# M8 strap every m8_pitch. M9 is 10 um wide because its sheet resistance
-# (0.4 ohm) sets most of the drop, and M8 stays at the layer's 2 um limit.
+# M7 straps join the partitions' M6 pins and the channels' M2 rails, one of
+# each rail every 2.7 um, because the channels' cells reach them only along
+# their M1 and M2 rails and through single-cut stacks. M8 and
+# M9 form a dense mesh of 1.6 um straps, VDD and VSS alternating 1 um apart,
+# under 16 um bump pads 50 um apart for each rail. The deck caps M8 and M9 at
+# 2 um wide and wants 1 um between wide straps, and with the layers' sheet
+# resistance of about 0.4 ohm the mesh's share of the metal sets most of the
+# drop. A pad feeds every strap of its rail that lies under it, at
+# bump_points points along each.
 set partition_pin_layer M6
-set strap_pitch_m7 5.4
-set strap_width_m7 0.544
-set m8_width 2.0
-set m8_pitch 10.0
+set strap_pitch_m7 2.7
+set strap_width_m7 0.288
+set m8_width 1.6
+set m8_pitch 5.2
 set m8_first 3.0
-set m9_width 10.0
+set m9_width 1.6
+set m9_pitch 5.2
 set bump_pitch 50.0
 set bump_offset 12.5
+set bump_pad 16.0
+set bump_points 4
 
 # drop analysis at the typical corner (0.7 V)
 # A partition draws its SRAMs at the specification's estimates and its logic
@@ -77,29 +85,43 @@ set clocking_x 12.0
 set clocking_y 2.0
 
 # clock trees
-# Trunk repeaters stand at most trunk_step um apart. Every core sink of both
-# levels is padded to one latency, core_latency_target or the latest natural
-# arrival if that is later. A partition's registers sit
-# partition_clock_latency behind its clock pin, and that must be the
-# insertion delay that its views carry in their arcs, so that the top's
-# timing agrees with flat timing. Views written with an ideal clock carry
-# none, hence 0 here. Register groups are taken by channel, with
-# group_margin um of slack at the channel's edge.
+# Trunk repeaters stand at most trunk_step um apart. The trunk, the feeds
+# and the upper levels of the trees route on M6 and M7 (the global router
+# keeps non-leaf clock nets to the clock layers) and are estimated as M7.
+# Every core sink of both levels is padded to the partitions' register
+# latency, their latest pin arrival plus partition_clock_latency, or to
+# core_latency_target if that is later. partition_clock_latency is the
+# partition's mean register insertion delay at SS, and must be the figure
+# that its views carry in their arcs, so that the top's timing agrees with
+# flat timing. Sign-off measured 298.8 ps on the routed and extracted
+# partition. Register
+# groups are taken by channel, group_span um of it at a time.
 set ctrl_clock_pin {u_clock_control.u_clock_mux.u_and_or/Y}
+set ctrl_mux_cell AO22x2_ASAP7_75t_R
+set clock_layers M6-M7
+set clock_wire_layer M7
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set pin_buffer BUFx24_ASAP7_75t_SL
 set pad_buffer BUFx2_ASAP7_75t_L
 set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set leaf_cluster_size 20
 set leaf_cluster_diameter 40
-set trunk_step 100.0
-set group_margin 2.0
+set group_span 100.0
+set trunk_step 150.0
 set core_latency_target 550.0
 set ctrl_latency_target 400.0
 set latency_tolerance 8.0
-set partition_clock_latency 0.0
+set partition_clock_latency 300.0
 
 # timing repair after the tree
 # The margins cover the step from placement parasitics to the routed ones.
+# Setup repair works on the worst path alone (repair_tns_percent 0) while
+# the top is far from closure: over its 4,000 failing endpoints it took
+# about a second each and did not move the worst slack after the first 400.
 set setup_margin 10.0
 set hold_margin 15.0
+set repair_tns_percent 0
+set hold_buffer_percent 40
+
+# global route
+# Each extra round against overflow took about three minutes on the top.
+set route_congestion_iterations 5

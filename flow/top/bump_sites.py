@@ -8,7 +8,7 @@ import sys
 import tomllib
 
 HEADER = "[power.sources]"
-COMMENT = "# Bump sites on the M9 straps, one a rail every 50 um (flow/top/bump_sites.py --write)"
+COMMENT = "# Source points on the M9 straps under each bump pad (flow/top/bump_sites.py --write)"
 
 
 def built_sites(path):

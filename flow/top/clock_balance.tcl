@@ -2,7 +2,7 @@ source flow/top/common.tcl
 load_stage 8_clock_tree
 set ::clock_tree_built 1
 read_constraints func
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -213,9 +213,14 @@ proc clock_of {name} {
   return $name
 }
 
-# Every core group and partition is padded up to the latest of them, or to
-# the core target if that is later, and the control group to its own target.
-# The first round finds the padding buffer's delay.
+# Every core group is padded up to the partitions' latest register arrival,
+# their pin arrival plus their own insertion delay, or to the core target if
+# that is later, and the control groups to their own target. A top group
+# that comes later than the partitions is left as it is and reported. The
+# first round finds the padding buffer's delay.
+proc is_control {name} {
+  return [string match control* [clock_of $name]]
+}
 set step_ps 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
@@ -225,15 +230,17 @@ for {set round 1} {$round <= 4} {incr round} {
       puts [format "clock tree: %s natural %.1f ps (%.1f to %.1f)" $name {*}[lrange $figure 0 2]]
     }
   }
-  set core_target $core_latency_target
-  dict for {name figure} $figures {
-    if {[clock_of $name] ne "control"} {
-      set core_target [expr {max($core_target, [lindex $figure 0])}]
+  # The target is set once from the natural arrivals, since a padded
+  # partition can overshoot by half a padding step and would raise it.
+  if {$round == 1} {
+    set core_target $core_latency_target
+    dict for {name iterm} $partition_pins {
+      set core_target [expr {max($core_target, [lindex [dict get $figures $name] 0])}]
     }
   }
   set changed 0
   dict for {name figure} $figures {
-    set target [expr {[clock_of $name] eq "control" ? $ctrl_latency_target : $core_target}]
+    set target [expr {[is_control $name] ? $ctrl_latency_target : $core_target}]
     set deficit [expr {$target - [lindex $figure 0]}]
     if {$deficit < $latency_tolerance} continue
     set count [expr {$step_ps > 0 ? max(1, round($deficit / $step_ps)) : 1}]
@@ -295,7 +302,7 @@ set core_max -1e9
 dict for {name figure} $figures {
   lassign $figure mean low high count
   puts $stream [format "%-16s %8.1f %8.1f %8.1f %6d" $name $mean $low $high $count]
-  if {[clock_of $name] ne "control"} {
+  if {![is_control $name]} {
     set core_min [expr {min($core_min, $low)}]
     set core_max [expr {max($core_max, $high)}]
   }
@@ -304,11 +311,19 @@ puts $stream [format "core_insertion_max_ps %.1f" $core_max]
 puts $stream [format "core_skew_ps %.1f" [expr {$core_max - $core_min}]]
 set control_max 0
 dict for {name figure} $figures {
-  if {[clock_of $name] eq "control"} {
+  if {[is_control $name]} {
     set control_max [expr {max($control_max, [lindex $figure 2])}]
   }
 }
 puts $stream [format "control_insertion_max_ps %.1f" $control_max]
+set late {}
+dict for {name figure} $figures {
+  set target [expr {[is_control $name] ? $ctrl_latency_target : $core_target}]
+  if {[lindex $figure 0] > $target + $latency_tolerance} {
+    lappend late $name
+  }
+}
+puts $stream "groups_later_than_target [llength $late] [lrange $late 0 19]"
 puts $stream [format "partition_internal_latency_ps %.1f" $partition_clock_latency]
 puts $stream "padding_buffers $pads"
 close $stream

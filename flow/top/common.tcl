@@ -195,11 +195,11 @@ proc read_timing_corners {} {
   }
 }
 
-# one corner alone, with its partition view
+# one corner alone, with its partition view, in one mode
 # A divided clock takes the slow corner's delays at the fast one when both
 # corners share a session, so hold is repaired one corner at a time.
-proc load_stage_corner {name tag} {
-  global out kit vt_list abstract_dir partition min_layer max_layer
+proc load_stage_corner {name tag {mode func}} {
+  global out kit vt_list abstract_dir partition min_layer max_layer clock_layers
   read_db $out/$name.odb
   foreach vt $vt_list {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -211,10 +211,47 @@ proc load_stage_corner {name tag} {
   }
   read_liberty $abstract_dir/${partition}_$tag.lib
   setup_tools
-  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
   set ::clock_tree_built 1
-  read_constraints func
+  read_constraints $mode
   set_propagated_clock [all_clocks]
+}
+
+# hold repair up to the buffer limit
+# Reaching the limit leaves the stage's database and reports as they are and
+# is recorded, so that a far-off design still reaches routing, where the
+# remaining misses show in the stage reports.
+proc repair_hold {name} {
+  global hold_margin hold_buffer_percent reports
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    set stream [open $reports/$name.hold_limit.txt w]
+    puts $stream "hold repair stopped at the buffer limit of $hold_buffer_percent%"
+    close $stream
+    puts "hold repair stopped at the buffer limit of $hold_buffer_percent%"
+  }
+}
+
+# overflowing gcells of a global route, from its congestion report
+proc count_overflow {name file} {
+  global reports
+  set count 0
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[regexp -nocase {^\s*violation type} $line]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  set stream [open $reports/$name.overflow.txt w]
+  puts $stream "overflow_gcells $count"
+  close $stream
+  puts "global route: $count overflowing gcells"
+  return $count
 }
 
 # worst setup and hold slack of the loaded corner, for the stage report

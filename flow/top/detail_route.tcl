@@ -1,5 +1,13 @@
 source flow/top/common.tcl
 load_stage_corner 12_global_route SS
+
+# only on a global route without overflow
+set stream [open $reports/12_global_route.overflow.txt]
+set overflow [lindex [read $stream] 1]
+close $stream
+if {$overflow != 0} {
+  error "detailed route: the global route left $overflow overflowing gcells"
+}
 read_guides $out/12_global_route.guide
 
 # decap in the gaps before routing, fill after

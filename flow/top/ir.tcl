@@ -33,7 +33,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # each net fed at its bump sites
-# A bump is a square as wide as its strap, centred on its site. The grid's
+# Each site feeds its strap over its share of the pad's length. The grid's
 # own M9 pins would feed the whole strap, so they become plain wires.
 set unit [$block getDbUnitsPerMicron]
 set sites {}
@@ -59,13 +59,14 @@ foreach net_name {VDD VSS} {
   }
   set port [lindex [$net getBTerms] 0]
   set pin [odb::dbBPin_create $port]
-  set half [expr {round($m9_width * $unit / 2)}]
+  set half_width [expr {round($m9_width * $unit / 2)}]
+  set half_length [expr {round($bump_pad / $bump_points * $unit / 2)}]
   foreach site [dict get $sites $net_name] {
     lassign $site layer x y
     set x [expr {round($x * $unit)}]
     set y [expr {round($y * $unit)}]
-    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x - $half}] [expr {$y - $half}] \
-      [expr {$x + $half}] [expr {$y + $half}]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x - $half_width}] [expr {$y - $half_length}] \
+      [expr {$x + $half_width}] [expr {$y + $half_length}]
   }
   $pin setPlacementStatus FIRM
   analyze_power_grid -net $net_name -voltage_file $reports/$stage.ir.$net_name.csv
@@ -94,7 +95,7 @@ foreach net_name {VDD VSS} {
     error "analyze_power_grid wrote no voltages for $net_name"
   }
   close $csv
-  puts $report [format "%s worst_drop_mv %.2f drop_pct %.2f at %s (%d bump sites, %.1f mW a partition)" $net_name \
+  puts $report [format "%s worst_drop_mv %.2f drop_pct %.2f at %s (%d source points, %.1f mW a partition)" $net_name \
     [expr {1000 * $worst}] [expr {100 * $worst / $supply}] $where [llength [dict get $sites $net_name]] $partition_mw]
 }
 close $report

@@ -6,8 +6,8 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # channels: M1 and M2 rails, M7 straps, M8 and M9 mesh
-# Offsets count from the core's corner to a strap's centre line, so each M9
-# strap is centred on its rail's bump column.
+# Offsets count from the core's corner to a strap's centre line, so the
+# first VDD strap on M9 is centred on the first VDD bump column.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,8 +23,8 @@ add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing [expr {$strap
   -pitch $strap_pitch_m7 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_pitch - $m9_width}] \
-  -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
@@ -43,32 +43,49 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # bump sites on M9
-# Each rail has a bump every bump_pitch along each of its M9 straps, VDD from
-# bump_offset and VSS half a pitch later in both directions, so the two
-# rails' bumps are staggered. The list is written for flow/top/bump_sites.py,
-# which holds the sign-off configuration's power.sources to it.
+# Each rail has a 16 um pad every bump_pitch in both directions, VDD from
+# bump_offset and VSS half a pitch later, so the two rails' pads are
+# staggered. A pad feeds each M9 strap of its rail that lies wholly under
+# it, at bump_points points spread along the strap. The list is written for
+# flow/top/bump_sites.py, which holds the sign-off configuration's
+# power.sources to it.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($unit)}]
+set die_height [expr {[$die yMax] / double($unit)}]
+set pad_half [expr {$bump_pad / 2}]
+set point_step [expr {$bump_pad / $bump_points}]
 set sites_file $reports/bump_sites.tsv
 set stream [open $sites_file w]
 puts $stream "net\tlayer\tx_um\ty_um"
 foreach net_name {VDD VSS} start [list $bump_offset [expr {$bump_offset + $half_pitch}]] {
-  set count 0
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
-      for {set y $start} {($y + $m9_width / 2) * $unit <= [$box yMax]} {set y [expr {$y + $bump_pitch}]} {
-        if {($y - $m9_width / 2) * $unit >= [$box yMin]} {
-          puts $stream [format "%s\tM9\t%.3f\t%.3f" $net_name $x $y]
-          incr count
-        }
-      }
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {[$box yMin] / double($unit)}] \
+        [expr {[$box yMax] / double($unit)}] [expr {[$box getDX] / double($unit)}]]
     }
   }
-  if {!$count} {
-    close $stream
-    error "no M9 strap of $net_name carries a bump site"
+  set pads 0
+  for {set x $start} {$x + $pad_half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start} {$y + $pad_half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      set fed 0
+      foreach strap $straps {
+        lassign $strap strap_x low high width
+        if {abs($strap_x - $x) + $width / 2 > $pad_half || $low > $y - $pad_half || $high < $y + $pad_half} continue
+        for {set point 0} {$point < $bump_points} {incr point} {
+          puts $stream [format "%s\tM9\t%.3f\t%.3f" $net_name $strap_x [expr {$y - $pad_half + ($point + 0.5) * $point_step}]]
+        }
+        incr fed
+      }
+      if {!$fed} {
+        close $stream
+        error "the $net_name pad at $x $y lies over no M9 strap of its rail"
+      }
+      incr pads
+    }
   }
-  puts "bump sites: $count on $net_name"
+  puts "bump sites: $pads pads on $net_name"
 }
 close $stream
 

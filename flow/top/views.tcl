@@ -15,6 +15,7 @@ if {$view eq "LEF"} {
 if {$view eq "SPEF"} {
   read_timing
   setup_tools
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $views/$design.spef
   puts "view: $views/$design.spef"
