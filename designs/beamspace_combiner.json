@@ -68,7 +68,8 @@
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=registers",
-      "+test=phase_reset +seed=3"
+      "+test=phase_reset +seed=3",
+      "+test=status_sample"
     ]
   },
   "spec": "doc/specification.rst",

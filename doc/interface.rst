@@ -173,7 +173,7 @@ cycle, and return the values that their sources held in the core cycle that
 ends one core edge after the read's address handshake edge. The sources
 are the partitions' ``status_*`` outputs, the symbol counter and the join
 counters. ``STATUS`` bit 0 comes from the registers' own copy of the core
-reset, which is taken one core cycle earlier, so a read whose AR handshake is
+reset, which is taken two core cycles earlier, so a read whose AR handshake is
 at core edge e shows the core in reset exactly when ``rst_n`` was sampled low
 at edge e - 3. The table window judges the core's reset from the same copy,
 at its AW or AR handshake.

@@ -480,8 +480,9 @@ input pipeline                               1,552   8 x (192 + 2)
 joins                                        3,500   4 x (two input slices of 291
                                                      and 293, output register
                                                      274, discard count 17)
-status snapshot and core reset copy          417     400 control-clock bits, reset
-                                                     copy and applied pulses 17
+status snapshot and core reset copy          417     400 bits copied at the middle
+                                                     core edge, reset copy and
+                                                     applied pulses 17
 table transfer                               315     column sets 2 x 139, ``tbl_req``,
                                                      ``tbl_ack`` and ``tbl_err``
                                                      24, control 13
@@ -494,11 +495,13 @@ total                                        6,133   384 for each chain
 The input pipeline and the joins' input slices are set by the port budgets,
 so the count was taken out elsewhere, and every function stays. The join has
 one output register instead of a slice (see Top level). The status sources are
-sampled straight into control-clock registers, with no core-clock copy in
-between, which is an ordinary core-to-control path with no logic on it, and
-the read mux still starts from a control-clock register. Only the core reset
-copy and the applied pulses keep their core-side registers, so that they keep
-the timing given in the interface document. The table request fields, the
+copied once, on the core clock at the edge in the middle of each control
+cycle, so the copy holds still across every control edge and the read mux
+starts from it with half a control cycle (943 ps). A control-clock copy of the
+same core registers would have saved nothing and raced with them in RTL
+simulation, where ``clk_ctrl`` rises after the core registers of its edge have
+changed. The core reset copy and the applied pulses keep their own registers,
+so that they keep the timing given in the interface document. The table request fields, the
 read data capture, ``cfg_strobe`` and ``cfg_symbol`` have one set for each
 column (see Table transfers). The table transfer takes the access fields from
 the AXI slave, which holds them for the whole access, and the AXI slave reads
@@ -794,14 +797,16 @@ phase_reset     the core reset alone in every core cycle of a table write,
                 a symbol from r + 2 is taken, and a strobe rising at r + 1 is
                 ignored while one rising at r + 2 counts. Both resets
                 overlapping, each order once.
-status_sample   the status sample point of ``SYMBOL`` and ``COUNTS``, read
-                with the AR handshake from four core edges before to four
-                after the change. On carrier 1, with polarization 1 100
-                cycles late, a stall makes polarization 0 alone drop a
-                section, and a second stall from the last beat before the
-                drop holds the first matched pair after the discard run
-                behind a full output register. ``JOIN_DISCARDS`` rises by
-                one and the pair leaves in the cycle after the stall.
+status_sample   the status sample point of ``SYMBOL``, ``COUNTS`` and
+                ``STATUS``, read with the AR handshake from four core edges
+                before to four after the edge that samples the strobe, the
+                beat, or ``rst_n`` going low or high around a core reset of 8
+                cycles. On carrier 1, with polarization 1 100 cycles late, a
+                stall makes polarization 0 alone drop a section, and a second
+                stall from the last beat before the drop holds the first
+                matched pair after the discard run behind a full output
+                register. ``JOIN_DISCARDS`` rises by one and the pair leaves
+                in the cycle after the stall.
 =============== ==============================================================
 
 Every table window access whose address handshake comes at core edge e is
@@ -810,15 +815,20 @@ checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 after the last reset edge, and no reset edge until its response, must be
 answered OKAY.
 
-The other status registers are checked at their sample point in
-``status_sample``. The symbol counter steps at the end of the cycle in which
-a strobe is detected, so a ``SYMBOL`` read whose AR handshake is at core edge
-e shows the new number exactly when ``sym_strobe`` was first sampled high at
-e - 2 or earlier. A first beat that breaks an incomplete symbol on stream 0
-passes the input pipeline register and the partition's port register before
-it is counted, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the beat
-at e - 3 or earlier. A status copy taken one core cycle earlier or later
-fails both sweeps.
+``SYMBOL``, ``COUNTS`` and ``STATUS`` are checked at their sample point in
+``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
+sampled low at e - 3, on both sides of the reset. For the others, a read whose
+AR handshake is at core edge e returns what the sources held between edges e
+and e + 1, so it shows every change made at edge e or earlier. The symbol
+counter steps at the end of the cycle in which a strobe is detected, one edge
+after ``sym_strobe`` is first sampled high, so ``SYMBOL`` shows the new number
+exactly when ``sym_strobe`` was first sampled high at e - 1 or earlier. A
+first beat that breaks an incomplete symbol on stream 0 passes the input
+pipeline register and the partition's port register before the counter steps
+two edges later, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the
+beat at e - 2 or earlier. A status copy taken one core edge earlier or later
+fails both of these sweeps, and a reset copy taken one core edge earlier or
+later fails the ``STATUS`` sweep.
 
 A four-state simulation (``tests/four_state.py``, Icarus) holds
 ``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low

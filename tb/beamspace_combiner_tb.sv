@@ -242,6 +242,11 @@ module beamspace_combiner_tb;
   int stall_from [CARRIERS];
   int stall_until [CARRIERS];
 
+  // a framer stall that starts after one given beat, so that the beat behind it stays in the output register
+  int hold_user [CARRIERS];
+  int hold_beat [CARRIERS];
+  int hold_until [CARRIERS];
+
   // reset bookkeeping
   int core_reset_edges = 0;
   int core_reset_fall_cycle = -100;
@@ -642,6 +647,12 @@ module beamspace_combiner_tb;
           held_user[c] = fh_user[c];
           held_last[c] = fh_last[c];
           if (fh_valid[c] && fh_ready[c]) monitor_beat_in(c);
+          if (fh_valid[c] && fh_ready[c] && hold_user[c] >= 0 && int'(fh_user[c]) == hold_user[c]
+              && monitor_in_beam[c] && monitor_beat[c] == hold_beat[c]) begin
+            stall_from[c] = cycle + 1;
+            stall_until[c] = hold_until[c];
+            hold_user[c] = -1;
+          end
         end
       end
     end
@@ -988,13 +999,7 @@ module beamspace_combiner_tb;
     top_symbol = 0;
   endtask
 
-  // a rising edge of sym_strobe; returns the symbol number that it sends
-  task automatic strobe(output int symbol);
-    @(posedge clk_core);
-    sym_strobe <= 1'b1;
-    repeat (2) @(posedge clk_core);
-    sym_strobe <= 1'b0;
-    @(posedge clk_core);
+  task automatic model_strobe(output int symbol);
     symbol = top_symbol;
     top_symbol = (top_symbol + 1) % 128;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1003,6 +1008,16 @@ module beamspace_combiner_tb;
       armed_bank[p] = (next_cfg[p] >> 8) & 1;
       armed_state[p] = next_cfg[p] & 127;
     end
+  endtask
+
+  // a rising edge of sym_strobe; returns the symbol number that it sends
+  task automatic strobe(output int symbol);
+    @(posedge clk_core);
+    sym_strobe <= 1'b1;
+    repeat (2) @(posedge clk_core);
+    sym_strobe <= 1'b0;
+    @(posedge clk_core);
+    model_strobe(symbol);
   endtask
 
   task automatic check_current_all();
@@ -2395,6 +2410,236 @@ module beamspace_combiner_tb;
     register_expect(32'h64, 32'((new_seen + old_seen - 1) << 16), "COUNTS[1] at the end");
   endtask
 
+  // status sample point and a discard run that ends at a held pair
+
+  // Carrier 1 with polarization 1 100 cycles late. Polarization 0 then reads each section at its neighbour's
+  // pace and has about 100 cycles less slack, so a stall of 145 cycles in section 2 drops section 4 on
+  // polarization 0 alone. The framer stalls again from the last beat of section 3 until after section 5 of
+  // both halves has reached the join, so the discard run over polarization 1's section 4 ends at a matched
+  // pair that waits behind a full output register.
+  task automatic held_pair_discard();
+    int sequence_index;
+    int start;
+    int section_start;
+    int late;
+    int release_cycle;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    late = 100;
+    clear_expectations(1);
+    strict_order[1] = 1'b0;
+    sequence_index = expect_symbol_for(1, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
+    start = cycle + 30;
+    queue_job(2, 32'h7e57_0002, MODE_UNIFORM, 8 * 2 * 192, start, 8, 1'b1);
+    queue_job(3, 32'h7e57_0003, MODE_UNIFORM, 8 * 2 * 192, start + late, 8, 1'b1);
+
+    // section 5 of polarization 1 reaches the join about 26 cycles after its last beat at rx3
+    release_cycle = start + late + 2 * section_end_subcarrier[5] + 26 + 30;
+    hold_user[1] = (1 << 9) | (3 << 4) | (L - 1);
+    hold_beat[1] = section_beats[3] - 2;
+    hold_until[1] = release_cycle;
+
+    wait_section(1, sequence_index, 2, 4000, section_start);
+    if (section_start < 0) begin
+      fail("fh1 section 2 never started");
+      return;
+    end
+    stall_from[1] = section_start + 20;
+    stall_until[1] = section_start + 20 + 145;
+    wait_until(release_cycle + 10);
+    if (hold_user[1] >= 0) fail("the framer stall after section 3 never started");
+    wait_streams_idle(2000);
+    wait_delivered(1, 7, 2000);
+    check_sections(1, sequence_index, 0, 3);
+    check_sections(1, sequence_index, 5, 7);
+    if (delivered[1][sequence_index * SECTIONS + 4]) fail("fh1 delivered section 4, which a half dropped");
+
+    // section 5 leaves in the cycle after the release, so both of its halves were waiting at the join
+    if (section_start_cycle[1][sequence_index * SECTIONS + 5] > release_cycle + 2)
+      fail($sformatf("fh1 section 5 starts %0d cycles after the release, it was not held at the join",
+                     section_start_cycle[1][sequence_index * SECTIONS + 5] - release_cycle));
+    register_read(register_address(32'h60, 2), counts0);
+    register_read(register_address(32'h60, 3), counts1);
+    register_read(register_address(32'h80, 1), discards);
+    $display("status_sample: held pair, COUNTS %h %h, JOIN_DISCARDS %h, section 5 %0d cycles after the release",
+             counts0, counts1, discards, section_start_cycle[1][sequence_index * SECTIONS + 5] - release_cycle);
+    if (counts0 != 32'h1 || counts1 != 32'h0)
+      fail($sformatf("COUNTS[2] %h and COUNTS[3] %h, expected one drop of polarization 0 alone", counts0, counts1));
+    if (discards != 32'h1) fail($sformatf("JOIN_DISCARDS[1] is %h after one discard run", discards));
+  endtask
+
+  // Each trial launches a read on a control edge and makes the status change around its address handshake,
+  // one core edge later in each trial. The trace gives the handshake edge minus the sampling edge of the
+  // event, and o or n for the old or new value read.
+  task automatic counts_sample_sweep();
+    int base;
+    int sampled;
+    int distance;
+    int response;
+    int broken;
+    int expected;
+    bit reached [9];
+    logic [31:0] data;
+    string trace;
+
+    // a first beat opens a symbol on stream 0, and every later first beat breaks it
+    queue_job(0, 32'h5a17_0000, MODE_UNIFORM, 1, cycle + 2, 8, 1'b1);
+    wait_cycles(20);
+    broken = 0;
+    trace = "";
+    for (int n = 0; n < 9; n++) reached[n] = 1'b0;
+    for (int offset = 1; offset <= 9; offset++) begin
+      wait_cycles(12);
+      control_edge();
+      control_edge_time = $time;
+      base = cycle;
+      queue_job(0, 32'h5a17_0000 + offset, MODE_UNIFORM, 1, base + offset, 8, 1'b1);
+      control_edge();
+      control_edge_time = $time;
+      axi_read(register_address(32'h60, 0), data, response);
+      expect_response(response, OKAY, "COUNTS[0] read");
+      sampled = base + offset + 1;
+      distance = handshake_cycle - sampled;
+      expected = broken + ((distance >= 2) ? 1 : 0);
+      broken++;
+      if (data !== 32'(expected << 16))
+        fail($sformatf("COUNTS[0] reads %h with the handshake %0d edges after rx0 sampled a framing error, expected %h",
+                       data, distance, 32'(expected << 16)));
+      if (distance >= -4 && distance <= 4) reached[distance + 4] = 1'b1;
+      trace = {trace, $sformatf(" %0d%s", distance, (data[31:16] == 16'(broken)) ? "n" : "o")};
+    end
+    $display("status_sample: COUNTS[0] against a framing error,%s", trace);
+    for (int n = -1; n <= 4; n++)
+      if (!reached[n + 4]) fail($sformatf("the COUNTS sweep has no handshake %0d edges after the framing error", n));
+    wait_cycles(12);
+    register_expect(register_address(32'h60, 0), 32'(broken << 16), "COUNTS[0] after the sweep");
+  endtask
+
+  task automatic symbol_sample_sweep();
+    int base;
+    int sampled;
+    int distance;
+    int response;
+    int symbol;
+    int old_symbol;
+    int expected;
+    bit reached [9];
+    logic [31:0] data;
+    string trace;
+    trace = "";
+    for (int n = 0; n < 9; n++) reached[n] = 1'b0;
+    for (int offset = 1; offset <= 9; offset++) begin
+      wait_cycles(12);
+      control_edge();
+      control_edge_time = $time;
+      base = cycle;
+      strobe_from = base + offset;
+      control_edge();
+      control_edge_time = $time;
+      old_symbol = top_symbol;
+      axi_read(20'h8, data, response);
+      expect_response(response, OKAY, "SYMBOL read");
+      model_strobe(symbol);
+      sampled = strobe_from + 1;
+      distance = handshake_cycle - sampled;
+      expected = (distance >= 1) ? top_symbol : old_symbol;
+      if (data !== 32'(expected))
+        fail($sformatf("SYMBOL reads %h with the handshake %0d edges after sym_strobe was first sampled high, expected %h",
+                       data, distance, expected));
+      if (distance >= -4 && distance <= 4) reached[distance + 4] = 1'b1;
+      trace = {trace, $sformatf(" %0d%s", distance, (data == 32'(top_symbol)) ? "n" : "o")};
+    end
+    $display("status_sample: SYMBOL against a strobe,%s", trace);
+    for (int n = -1; n <= 4; n++)
+      if (!reached[n + 4]) fail($sformatf("the SYMBOL sweep has no handshake %0d edges after the strobe", n));
+    wait_cycles(12);
+    register_expect(32'h8, 32'(top_symbol), "SYMBOL after the sweep");
+    check_current_all();
+  endtask
+
+  // The same sweep for STATUS bit 0, once across the first edge that samples rst_n low and once across the
+  // first that samples it high again, with the core reset at its minimum length of 8 cycles.
+  task automatic reset_sample_sweep();
+    int base;
+    int sampled;
+    int distance;
+    int response;
+    bit expected;
+    bit reached [9];
+    logic [31:0] data;
+    string trace;
+    string level;
+    for (int release_side = 0; release_side < 2; release_side++) begin
+      level = release_side ? "high" : "low";
+      trace = "";
+      for (int n = 0; n < 9; n++) reached[n] = 1'b0;
+      for (int offset = 1; offset <= 9; offset++) begin
+        wait_cycles(12);
+        if (release_side) begin
+          @(posedge clk_core);
+          #2;
+          rst_n = 1'b0;
+          wait_cycles(8);
+        end
+        control_edge();
+        control_edge_time = $time;
+        base = cycle;
+        fork
+          begin
+            repeat (offset) @(posedge clk_core);
+            #2;
+            rst_n = release_side ? 1'b1 : 1'b0;
+            if (!release_side) begin
+              repeat (8) @(posedge clk_core);
+              #2;
+              rst_n = 1'b1;
+            end
+          end
+          begin
+            control_edge();
+            control_edge_time = $time;
+            axi_read(20'h4, data, response);
+          end
+        join
+        expect_response(response, OKAY, "STATUS read");
+        model_core_reset();
+        sampled = base + 1;
+        while (sampled < cycle && reset_low_at[sampled % 1024] == release_side) sampled++;
+        if (sampled != base + offset + 1) fail($sformatf("bench: rst_n changed at edge %0d instead of %0d", sampled,
+                                                         base + offset + 1));
+        distance = handshake_cycle - sampled;
+        expected = reset_low_at[(handshake_cycle - 3) % 1024];
+        if (data !== 32'(expected))
+          fail($sformatf("STATUS reads %h with the handshake %0d edges after rst_n was first sampled %s, expected %h",
+                         data, distance, level, 32'(expected)));
+        if (distance >= -4 && distance <= 4) reached[distance + 4] = 1'b1;
+        trace = {trace, $sformatf(" %0d%s", distance, (data[0] != release_side) ? "n" : "o")};
+      end
+      $display("status_sample: STATUS against rst_n going %s,%s", level, trace);
+      for (int n = -1; n <= 4; n++)
+        if (!reached[n + 4])
+          fail($sformatf("the STATUS sweep has no handshake %0d edges after rst_n went %s", n, level));
+    end
+    wait_cycles(12);
+    register_expect(32'h4, 32'h0, "STATUS after the sweep");
+    register_expect(32'h8, 32'h0, "SYMBOL after the sweep");
+    check_current_all();
+  endtask
+
+  task automatic run_status_sample();
+    watchdog_cycles = 20000;
+    power_up(16, 8);
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      strict_order[c] = 1'b0;
+    end
+    held_pair_discard();
+    counts_sample_sweep();
+    symbol_sample_sweep();
+    reset_sample_sweep();
+  endtask
+
   // main
   initial begin
     for (int s = 0; s < PARTITIONS; s++) begin
@@ -2412,6 +2657,7 @@ module beamspace_combiner_tb;
       ready_mode[c] = 8;
       stall_from[c] = 0;
       stall_until[c] = 0;
+      hold_user[c] = -1;
       monitor_in_beam[c] = 1'b0;
       monitor_hold[c] = 1'b0;
       loose_order[c] = 1'b0;
@@ -2465,6 +2711,7 @@ module beamspace_combiner_tb;
       "reset_sweep": run_reset_sweep();
       "registers": run_registers();
       "phase_reset": run_phase_reset();
+      "status_sample": run_status_sample();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

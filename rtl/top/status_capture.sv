@@ -2,8 +2,8 @@
 // The reset copy loads only at the core edge in the middle of a control cycle
 // (core_phase high in the cycle before), so it is stable across each rising
 // edge of clk_ctrl. Applied pulses are collected in between and shown for
-// exactly one control cycle. The other status sources are sampled straight
-// by the control registers.
+// exactly one control cycle. The other status sources are copied by the
+// control registers at the same edge.
 module status_capture #(
   parameter int PARTITIONS = 8
 ) (
