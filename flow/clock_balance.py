@@ -56,6 +56,40 @@ def leaves(block):
     return found
 
 
+def relocate_tree_buffers(block, limit_um=30.0):
+    """Moves each buffer of the tree to the middle of its loads when it sits
+    far from them, below the macro row if that middle falls on a macro. The
+    tree builder placed branch buffers at points of its own, and the
+    legalizer then pushed some into the narrow channels between the banks,
+    such as one 115 um from its loads whose wire took 161 ps after global
+    routing."""
+    micron = block.getDbUnitsPerMicron()
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    moved = 0
+    for inst in block.getInsts():
+        if not is_buffer(inst):
+            continue
+        output = inst.findITerm("Y")
+        net = output.getNet() if output is not None else None
+        if net is None or net.getSigType() != "CLOCK":
+            continue
+        places = [iterm.getAvgXY()[1:] for iterm in net.getITerms() if iterm.isInputSignal()]
+        places = [place for place in places if place]
+        if not places:
+            continue
+        x = (min(p[0] for p in places) + max(p[0] for p in places)) // 2
+        y = (min(p[1] for p in places) + max(p[1] for p in places)) // 2
+        if distance(center(inst), (x, y)) <= limit_um * micron:
+            continue
+        for box in macros:
+            if box.xMin() - micron <= x <= box.xMax() + micron and y >= box.yMin() - micron:
+                y = min(y, box.yMin() - 2 * micron)
+        inst.setLocation(x - inst.getMaster().getWidth() // 2, y)
+        moved += 1
+    print(f"clock tree: {moved} buffers moved to the middle of their loads")
+    return moved
+
+
 def reattach_strays(block, limit_um=40.0, fanout=24):
     """Moves each register that the tree builder clustered far from its leaf
     buffer onto the nearest leaf of the same branch."""

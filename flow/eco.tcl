@@ -24,6 +24,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# A register that drives a failing output from far inside goes next to the
+# pin with its port buffers, as the relay's ready, whose flop the placer left
+# 140 um from its pin against a 700 ps outside delay.
+proc output_chain {port} {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    lappend cells $driver
+    set master [[$driver getMaster] getName]
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $cells
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  if {[get_property $port slack_max] >= 0} continue
+  set cells [output_chain $name]
+  if {$cells eq ""} continue
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $micron), [$core xMax] - 4 * $micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+  lassign [[lindex $cells end] getLocation] rx ry
+  if {abs($rx - $x) + abs($ry - $y) <= 30 * $micron} continue
+  foreach inst $cells {
+    $inst setLocation $x $y
+  }
+  puts "eco: [[lindex $cells end] getName] and [expr {[llength $cells] - 1}] buffers moved to $name"
+}
+
 # slew and capacitance first, then hold with the delay cells as at
 # placement, then setup
 # The routed clock and data nets of the first route broke the 320 ps slew

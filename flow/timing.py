@@ -22,6 +22,7 @@ tcl("load_stage_corners 8_clock_tree")
 # their mean, which the tree builder alone missed by 35 ps.
 block = design.getBlock()
 tcl("set_wire_rc -clock -layer M5")
+clock_balance.relocate_tree_buffers(block)
 clock_balance.reattach_strays(block)
 registers = port_registers.find(block)
 balance_rows = clock_balance.Balancer(design, tcl).balance(list(registers))

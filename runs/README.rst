@@ -155,3 +155,25 @@ router's total, DRC the detailed router's count.
      - 0
      - 47,152
      - Partition from scan to routing
+   * - new synthesis, port clock balance, tree buffers moved
+     - partition
+     - d74388a
+     - global route
+     - -301.3 (-138.2 placed)
+     - 
+     - -88.3 (FF)
+     - 438
+     - not run
+     - 47,651
+     - Partition, second pass to routing
+   * - own flops cut to 6,133, joins off the clock gates
+     - top
+     - e79d0eb
+     - global route (stopped)
+     - -1,584.4 (placed, after hold repair)
+     - -3,237,753
+     - -42.2 (FF, before the shift stage)
+     - 1,807,211
+     - not run
+     - 49,127
+     - Top, scan capacity and second pass to global routing

@@ -66,8 +66,3 @@ set_input_delay {*}$core_outside -max 472 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rst_n scan_in*}]
 set_output_delay {*}$core_outside -max 472 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-# Scan enable is held low in this mode, so no chain shifts and nothing that
-# the scan ports carry is captured. Their setup is timed in the shift mode,
-# and their hold stays timed here.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]

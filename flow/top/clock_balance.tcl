@@ -167,8 +167,10 @@ proc measure {} {
     set inst [lindex $tap 0]
     set output [expr {[lindex $tap 1] eq "CLK" ? "GCLK" : "Y"}]
     set times [lmap pin [registers_below [[$inst findITerm $output] getNet]] {arrival $pin}]
+    # A length of channel whose sinks are only clock gates without registers
+    # of their own has nothing to balance.
     if {![llength $times]} {
-      error "clock tree: group $name reaches no register"
+      continue
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set figures $name [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
