@@ -11,71 +11,69 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 ![routed partition](runs/beam_partition_routed.png)
 
 The design is **not signed off**, and no level has been through one full
-`signoff run`. The partition is routed clean (0 router violations), streamed
-to GDS and judged by every group of sign-off checks run side by side: lock
-to gatesim, equivalence, DRC, LVS, routing, grid, power and IR drop pass;
-slack, port register skew, slew and the comparison with the RTL fail, and its ECO stage has not run. The
-top has its power grid, scan and clock trunk stages but was not routed, and
-its RTL does not yet fit its scan chains. Flow figures come from commit
-818b129 on the RTL of dd7d104 unless a row names another run. Figures that
-rest on the typical-only SRAM model or on wires estimated before extraction
-are estimates.
+`signoff run`. The best routed partition is still the first pass (commit
+818b129): routed clean, streamed to GDS and judged by every group of sign-off
+checks side by side, where slack, port register skew, clock slew, the scan
+outputs' port buffers and the comparison with the RTL failed. A second pass
+(commit 80ba59f) fixes the synthesis behind the RTL comparison, the port
+registers' clock, the stray clock sinks and the scan port buffers, and is in
+detailed routing at the time of writing. The top's RTL now fits its scan
+chains and is frozen, but the placed top misses timing by 1.6 ns and its
+global route needs 105% of the routing resources, so it was not routed.
+Figures come from the runs named in each row. Figures that rest on the
+typical-only SRAM model, on the partition's views or on wires estimated
+before extraction are estimates.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| subcarrier rate per partition | at least 530 M/s | 530.2 M/s | `signoff --only bench`, partition and top workload |
-| section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21), on RTL and on the synthesized and final netlists | `signoff --only bench` and `--only gatesim` (16 of 16), partition |
-| withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases or the partition GDS (byte search) | `flow/check_withdrawn.py`, grep of `13_final.gds` |
-| partition cells | about 26,000 (lock plans 52,000) | 43,553 at synthesis, 47,152 after tree and hold repair | partition flow, `9_timing`; open |
-| top cells of its own | about 14,000 (lock plans 28,000) | 24,623 at synthesis | top synthesis of dd7d104; open |
-| partition setup at SS | met | -194.8 ps routed and extracted (417 endpoints); -73.9 ps placed with the tree | `signoff --only slack`; open |
-| partition hold at FF | met | -54.9 ps routed and extracted (330 endpoints); -2.2 ps placed with the tree | same; open |
-| top setup at SS | met | -2,133 ps placed (-140.4 ps before the join slices) | top flow, `7_detail_place`; open |
-| core insertion delay | at most 595 ps | partition mean 298.8 ps at SS, routed and extracted; top about 783 ps worst | `signoff --only clocks`; top `9_clock_balance`; open |
-| control insertion delay | at most 420 ps | about 742 ps | top `9_clock_balance`; open |
-| core skew, both levels | within 100 ps | partition port registers up to 82.5 ps from the mean (87 ps spread on placement estimates); 126 ps at the top | same; open |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, estimate); top 6.0% VDD, 6.2% VSS (OpenROAD, default activity, placed) | `signoff --only power,ir` on the routed partition; `flow/top/ir.tcl`; top open |
-| partition utilization | 53% | 53.0% at the floorplan (the target check), 55.5% with port buffers at detailed placement, 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
-| top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top |
-| SLVT share | at most 25% per level | partition 10.0% (`9_timing`), top 5.6% (synthesis) | flow reports |
-| scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 298 and 299, stitched, shift simulation passes (placed netlist); top needs 548 a chain | `flow/scan_chains.py`, `flow/checks/scan_shift.py`; top open |
-| routing | partition to M6, top to M7, clean | partition routed on M2 to M6: 0 router violations, 526,815 um, LVS passes; top not routed | `signoff --only routing,lvs`; top open |
-| design review findings R1 to R11 | covered | all by bench runs; R6 and R7 (timing) open | doc/design_review.rst |
-| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.5% and 99.1% | `signoff --only coverage` |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 (on dd7d104) | `signoff --only mutants` |
-| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` |
+| subcarrier rate per partition | at least 530 M/s | 530.2 M/s | `signoff --only bench`, partition (c20128f) and top (e79d0eb) workload |
+| section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21), on RTL and on the synthesized and final netlists | `signoff --only bench` and `--only gatesim` (16 of 16), partition, 818b129 |
+| withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases or the partition GDS (byte search) | `flow/check_withdrawn.py`, grep of the partition GDS of 818b129 |
+| partition cells | about 26,000 (lock plans 52,000) | 44,434 at synthesis, 47,665 after tree and hold repair | partition flow of d74388a, `9_timing`; open |
+| top cells of its own | about 14,000 (lock plans 28,000) | 17,694 at synthesis, 49,127 after repair and hold repair | top flow of e79d0eb; open |
+| partition setup at SS | met | -194.8 ps routed and extracted (818b129); second pass -138.2 ps at placement, -301.3 ps at global route (estimates) | `signoff --only slack`; flow reports; open |
+| partition hold at FF | met | -54.9 ps routed and extracted (818b129); second pass +6.8 ps at placement, -88.3 ps at global route | same; open |
+| top setup at SS | met | -1,584 ps placed after hold repair (fh_ready into the joins) | top flow of e79d0eb, `11_hold`; open |
+| core insertion delay | at most 595 ps | partition 298.8 ps mean at its port registers (818b129, extracted); top 636.2 ps at most (placement estimate) | `signoff --only clocks`; top `9_clock_balance`; open |
+| control insertion delay | at most 420 ps | 541.1 ps | top `9_clock_balance`; open |
+| core skew, both levels | within 100 ps | top 55.7 ps after its clock balance (estimate); partition port registers 82.5 ps from their mean (818b129), 18.6 ps in the second pass at placement | same; flat timing not run |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate); top 3.27% VDD, 2.93% VSS (OpenROAD, default activity, placed) | `signoff --only power,ir`; `flow/top/ir.tcl`; top open |
+| partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
+| top outline | near 2:1, channels at most 12 um | 602.2 x 308.9 um (1.95:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top of e79d0eb |
+| SLVT share | at most 25% per level | partition 9.6% (`9_timing`), top 11.6% (`11_scan_hold`) | flow reports |
+| scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 299 or 300; top 16 chains of 383 or 384 | `flow/scan_chains.py` reports; shift simulation only on the first pass's placed netlist |
+| routing | partition to M6, top to M7, clean | partition routed on M2 to M6 with 0 router violations (818b129); top not routed | `signoff --only routing,lvs`; open |
+| design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | doc/design_review.rst |
+| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage` (top on e79d0eb) |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants` (top on e79d0eb) |
+| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on e79d0eb |
 
 ## Open items
 
-- **Partition timing and sign-off.** Routed and extracted, the partition
-  misses setup by 194.8 ps at SS (input ports into the relay and pass stages)
-  and hold by 54.9 ps at FF, port registers sit up to 82.5 ps from the mean
-  clock arrival against 47 ps, 260 pins break the slew limit, and 24 scan
-  outputs lost their port buffers when the chains were reordered. The ECO
-  stage (`make partition-eco`) is written but has not run. Sign-off's
-  comparison with the RTL reports 1,081 registers differing while equivalence
-  with the synthesized netlist and gate simulation pass; this is not yet
-  diagnosed. DRC passes.
-  `signoff/pending` lists every item.
-- **Partition clock.** Register insertion spreads over 87 ps inside the
-  partition and the input port registers arrive up to 50 ps after the mean,
-  which puts the flat skew budget and sign-off's port register window at risk.
-- **Top RTL is not frozen.** The last changes (table links per partition,
-  join input slices) fixed paths between levels that flat timing showed, but
-  raised the top's own flops to 8,753, which need 548 per chain on the 16 top
-  chains against 400. The top needs fewer flops or the specification more
-  chains.
-- **Top clock and power.** The designed trunk reaches the north-east
-  partition in about 390 ps, and the partition adds about 300 ps, so the
-  595 ps insertion target cannot be met with this trunk and this tree. The
-  control clock reaches 742 ps. The top's drop is 6% against 2%.
-- **Top timing.** -2,133 ps placed on the current RTL (join input slice to
-  `fh2_user`); the top has not been placed again since its last fixes.
-- **Sizes.** The partition is 43,553 cells at synthesis against the
-  specification's estimate of 26,000, and the top 24,623 against 14,000. The
-  locked limits plan 52,000 and 28,000, twice the specification's estimates.
+- **Top timing and routing.** The joins' 3,500 flops do not fit the 11.7 um
+  east channel, so the placer spreads them over the die and `fh{c}_ready`
+  crosses it (-1,584 ps after hold repair). The table column nets miss by
+  435 ps out and 719 ps in. The top's 49,127 cells in channels of at most
+  12 um ask 105% of the routing resources at global routing (M2 237%). Fencing
+  the join flops into the east channel made placement far worse. The top
+  needs a floorplan or RTL change before it can be routed; detailed routing,
+  the final database, GDS, views and the top's `signoff run` did not run.
+- **Partition second pass.** Global routing read -301.3 ps setup at SS (the
+  relay's ready output, whose flop sits 140 um from its pin, then the pass
+  and relay input ports) and -88.3 ps hold at FF (a leaf of the beam
+  buffer's reader registers). The ECO stage, which moves such an output
+  register to its pin and repairs slew, hold and setup on extracted
+  parasitics, has not run on it yet.
+- **Clocks.** Top insertion reaches 636 ps against 595 and the control clock
+  541 ps against 420 (estimates). Flat timing across both levels and the
+  skew over all registers of both levels have not run on routed data.
+- **IR drop at the top**: 3.3% against 2.0% on the placed top.
+- **Sizes.** The partition is 44,434 cells at synthesis against the
+  specification's estimate of 26,000, and the top 17,694 against 14,000.
+  The locked limits plan 52,000 and 28,000, twice the specification's
+  estimates.
 - **Mutant survivors**, each studied and believed unreachable from valid
   stimulus: the drop marker flag never set on a half (the reader's order rules
   out the case), `beam_select`'s `offset_q` load stuck on (only an abandoned
@@ -87,7 +85,8 @@ are estimates.
   unread when a section's first pair is due, so a narrower busy rule of the
   beam buffer would also pass. A run of drops before the first kept section
   after a reset sends no drop marker. The crossbar's saturation at -32768 is
-  unreachable from samples.
+  unreachable from samples. The sample points of `CURRENT` and
+  `JOIN_DISCARDS` are not swept.
 - **Four-state start-up.** The top's four-state simulation resolves the
   control clock only because Icarus takes the else branch of an `if` whose
   condition is unknown; a gate-level four-state simulation would show
@@ -96,21 +95,21 @@ are estimates.
   affected.
 - **Own checks.** Flat timing, insertion and skew over both levels, and the
   scan simulation through the top's 208 chains ran only on placed databases
-  with estimated wires; they need the `signoff run` outputs of both levels.
-  Flat shift-mode timing leaves 145 registers a partition copy untimed: the
-  unused relay slice sits behind a clock gate whose enable is tied low, and
-  OpenSTA holds that gated clock at 0 although the test enable opens it.
+  of earlier RTL; they need the `signoff run` outputs of both levels.
 - The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
   and valid inputs) reach their flops through the load enable of a register
-  slice, since a full-rate valid/ready stream needs it. Every other port goes
-  straight to or from a flop.
+  slice or the join's output register, since a full-rate valid/ready stream
+  needs it. Every other port goes straight to or from a flop.
 
 ## RTL freeze
 
-The partition RTL is frozen at dd7d104 (unchanged since c20128f). Later
-changes to it need a reason from a report, a review or a failing test, named
-in the commit. The top RTL is not frozen: its flop count does not fit the
-specification's scan chains.
+The RTL of both levels is frozen at e79d0eb. The partition RTL is unchanged
+since c20128f. The top's last changes fitted its own flops to the 16 scan
+chains (8,753 to 6,133), took the join's flops off the clock gates after an
+independent review (design review R12 and R13), and moved the status copy to
+the core clock after a bench run found a race in simulation. Later changes
+to the RTL need a reason from a report, a review or a failing test, named in
+the commit. The top's placed timing (see Open items) will need one.
 
 ## Layout
 
@@ -141,7 +140,8 @@ make kit                  # run-time copy of the ASAP7 platform without the 256x
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
 make partition-final      # ECO on extracted parasitics, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
-make top-place top-cts    # the top to its clock trunk
+make top-timing           # the top to its tree and hold repair
+make signoff              # both levels to GDS and views, sign-off and the own scripts
 make check-all            # own scripts on the signoff run folders of both levels
 make test                 # the continuous-integration checks (.ci/run calls this)
 ```
@@ -151,4 +151,5 @@ withdrawn-shape check and its own bad-input test, the four-state simulation,
 `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`
 on both levels, the partition flow to detailed placement with its floorplan
 and scan target check, and `signoff run --early` on the placed partition and
-on the synthesized top. It ends with a `N passed, N failed` line.
+on the synthesized top, in four lanes side by side. It ends with a
+`N passed, N failed` line. CI has not been run since the lanes were added.
