@@ -111,7 +111,9 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 global_route -end_incremental
 set_thread_count 8
-detailed_route -output_drc $reports/12_eco.drc.rpt -verbose 1
+# bounded, so that a few stubborn spots cannot hold the stage for an hour;
+# what is left shows in sign-off's routing and drc checks
+detailed_route -output_drc $reports/12_eco.drc.rpt -droute_end_iter 10 -verbose 1
 set_thread_count 4
 
 read_routed_parasitics 12_eco
