@@ -10,14 +10,13 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 
 ![routed partition](runs/beam_partition_routed.png)
 
-The design is **not signed off**, and no level has been through one full
-`signoff run`. The best routed partition is still the first pass (commit
-818b129): routed clean, streamed to GDS and judged by every group of sign-off
-checks side by side, where slack, port register skew, clock slew, the scan
-outputs' port buffers and the comparison with the RTL failed. A second pass
-(commit 80ba59f) fixes the synthesis behind the RTL comparison, the port
-registers' clock, the stray clock sinks and the scan port buffers, and is in
-detailed routing at the time of writing. The top's RTL now fits its scan
+The design is **not signed off**. The partition's second pass (commit
+2f1f5f4 builds it) went through one full `signoff run`: SIGNOFF OPEN, 24
+checks pass (among them rtl, equiv, gatesim 16 of 16, drc, lvs, ir 0.71%,
+power 91.4 mW) and four stay open in signoff/pending: slack (setup -328.7 ps,
+hold -85.5 ps), clocks (port registers 121.7 ps from their mean), electrical
+(135 slew pins) and routing (2 M2 spacing violations). Its ECO stage did not
+finish, so the final database comes from the detailed route. The top's RTL now fits its scan
 chains and is frozen, but the placed top misses timing by 1.6 ns and its
 global route needs 105% of the routing resources, so it was not routed.
 Figures come from the runs named in each row. Figures that rest on the
