@@ -11,7 +11,7 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 ![routed partition](runs/beam_partition_routed.png)
 
 The design is **not signed off**. The partition's second pass (commit
-2f1f5f4 builds it) went through one full `signoff run`: SIGNOFF OPEN, 24
+66c4cdd builds it) went through one full `signoff run`: SIGNOFF OPEN, 24
 checks pass (among them rtl, equiv, gatesim 16 of 16, drc, lvs, ir 0.71%,
 power 91.4 mW) and four stay open in signoff/pending: slack (setup -328.7 ps,
 hold -85.5 ps), clocks (port registers 121.7 ps from their mean), electrical
