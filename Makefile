@@ -105,9 +105,11 @@ $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.tcl
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
-# The ECO on extracted parasitics is a stage of its own. Its incremental
-# global route of 10,476 nets did not finish in 18 minutes, so until it runs
-# through, the final database comes from the detailed route.
+# The ECO on extracted parasitics is a stage of its own. Its repair and
+# incremental global route now take about 10 minutes (2,890 nets touched),
+# but its detailed route diverged in the first round (784,605 violations at
+# 30%, on nets it did not touch), so until it runs through, the final
+# database comes from the detailed route.
 $(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,11_detail_route,final.tcl))
 

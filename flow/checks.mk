@@ -80,7 +80,7 @@ check-scan:
 # no withdrawn SRAM shape at any level
 # check_withdrawn.py skips GDS files, so the final GDS of each level is searched here as bytes:
 # GDS keeps cell names as plain ASCII in its structure records.
-WITHDRAWN_GDS ?= build/$(CHECK_PARTITION)/6_final.gds build/$(CHECK_TOP)/6_final.gds
+WITHDRAWN_GDS ?= build/$(CHECK_PARTITION)/13_final.gds build/$(CHECK_TOP)/6_final.gds
 
 check-withdrawn:
 	mkdir -p $(CHECKS)
