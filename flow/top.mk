@@ -52,7 +52,7 @@ $(T)/1_synth.odb: $(T)/stamps/1_synth.hash
 $(T)/stamps/1_synth.hash: $(T)/1_synth.v $(ABSTRACT) $(TOP_LEF) FORCE
 	$(STAMP) $@ $(T)/1_synth.v flow/top/synth_check.tcl $(TOP_INPUTS)
 
-# one top stage: stage, previous stage, script
+# one top stage: stage, previous stage, script, further inputs
 define top_stage
 $(T)/$(1).odb: $(T)/stamps/$(1).hash
 	mkdir -p $(T)/logs
@@ -63,13 +63,13 @@ $(T)/$(1).odb: $(T)/stamps/$(1).hash
 	cat $(T)/reports/$(1).txt $(T)/reports/$(1).interfaces.txt
 
 $(T)/stamps/$(1).hash: $(T)/$(2).odb $$(ABSTRACT) $$(TOP_LEF) FORCE
-	$$(STAMP) $$@ $(T)/$(2).odb flow/top/$(3) $$(TOP_INPUTS)
+	$$(STAMP) $$@ $(T)/$(2).odb flow/top/$(3) $(4) $$(TOP_INPUTS)
 endef
 
 $(eval $(call top_stage,2_floorplan,1_synth,floorplan.py))
 $(eval $(call top_stage,3_power,2_floorplan,power.tcl))
 $(eval $(call top_stage,4_scan,3_power,scan.py))
-$(eval $(call top_stage,5_global_place,4_scan,global_place.py))
+$(eval $(call top_stage,5_global_place,4_scan,global_place.py,flow/top/fences.py))
 $(eval $(call top_stage,6_repair,5_global_place,repair.tcl))
 $(eval $(call top_stage,7_detail_place,6_repair,detail_place.tcl))
 $(eval $(call top_stage,8_clock_tree,7_detail_place,clock_tree.tcl))

@@ -80,7 +80,18 @@ set scan_first_chain 192
 set scan_keep_off_end {reset_n_q}
 
 # placement
-set place_density 0.60
+# The channels hold about 16% of cells at global placement; a low target
+# leaves room beside the control registers for the hold buffers of the
+# crossings from the control clock (at 0.60 the north channel's west end
+# reached 100% and legalization failed, DPL-0036).
+set place_density 0.45
+# Global placement blocks the channels that carry no unit of the top's
+# logic (flow/top/fences.py). The joins take the east channel and, east of
+# join_spill_x, the east ends of the channels above and below their row: a
+# join's 620 um2 fills 78% of its 11.7 um stretch of the east channel alone.
+set join_spill_x 430.0
+# The south channel's clocking corner, east from the west channel's edge
+set corner_keep_x 40.0
 set clocking_x 12.0
 set clocking_y 2.0
 
@@ -93,8 +104,8 @@ set clocking_y 2.0
 # core_latency_target if that is later. partition_clock_latency is the
 # partition's mean register insertion delay at SS, and must be the figure
 # that its views carry in their arcs, so that the top's timing agrees with
-# flat timing. Sign-off measured 298.8 ps on the routed and extracted
-# partition. Register
+# flat timing. The views of the second pass's routed and extracted
+# partition (13_final) carry 316.5 ps at SS (flow/abstract.tcl). Register
 # groups are taken by channel, group_span um of it at a time.
 set ctrl_clock_pin {u_clock_control.u_clock_mux.u_and_or/Y}
 set ctrl_mux_cell AO22x2_ASAP7_75t_R
@@ -110,7 +121,7 @@ set trunk_step 150.0
 set core_latency_target 550.0
 set ctrl_latency_target 400.0
 set latency_tolerance 8.0
-set partition_clock_latency 300.0
+set partition_clock_latency 316.5
 
 # timing repair after the tree
 # The margins cover the step from placement parasitics to the routed ones.

@@ -292,6 +292,23 @@ puts [format "clock tree: bypass padded by %d buffers for %.1f ps" $bypass_pads 
 # legal rows again around the new buffers
 detailed_placement
 check_placement -verbose
+
+# The trees stand locked from here. Legalization after timing and hold
+# repair otherwise spreads the padding chains of small buffers in crowded
+# channels, and their wires then add delay: one chain to the configuration
+# registers grew from 500 to 760 ps between the balance and 10_timing.
+set locked 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+}
+puts "clock tree: $locked tree cells locked"
 estimate_parasitics -placement
 
 # latency of each group and partition, and the skew across them

@@ -35,6 +35,13 @@ proc setup_tools {} {
   setup_kit_tools
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
+  # Placement estimates take signal wires as M6. The kit's default of
+  # 32 ohm/um fits a block's local wiring, but the top's long nets can cross
+  # a partition only on M7 (12.5 ohm/um) and run along the channels on M4 to
+  # M6, while its short nets stay inside a channel, where the resistance
+  # matters little. At the default, a net from the north channel to a
+  # partition's pins two rows down read 920 ps of wire after repair.
+  set_wire_rc -signal -layer M6
 }
 
 # constraints, with one allowance

@@ -1,4 +1,5 @@
 source flow/top/common.tcl
+source flow/fill.tcl
 load_stage_corner 12_global_route SS
 
 # only on a global route without overflow
@@ -10,14 +11,19 @@ if {$overflow != 0} {
 }
 read_guides $out/12_global_route.guide
 
-# decap in the gaps before routing, fill after
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+# decap in the gaps before routing, fillers in what is left
+# each threshold voltage has its own implant, so each gets its own fill
+filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/13_detail_route.drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1
+# eight threads, pinned, so the route repeats exactly; bounded at 20 rounds,
+# so that a few stubborn spots cannot hold the stage for hours: what is left
+# shows in sign-off's routing and drc checks
+set_thread_count 8
+detailed_route -output_drc $reports/13_detail_route.drc.rpt -bottom_routing_layer $min_layer \
+  -top_routing_layer $max_layer -droute_end_iter 20 -verbose 1
+set_thread_count 4
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
 check_placement -verbose
 finish_stage 13_detail_route

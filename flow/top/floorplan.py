@@ -197,16 +197,18 @@ for name, spot in placed.items():
         raise SystemExit(f"floorplan: ports {spots[spot]} and {name} share {spot}")
     spots[spot] = name
 
-# Soft blockages keep the top's logic out of the row channels, the north
-# channel's east half and the south channel east of the clocking corner, so
-# that it stays beside its interface.
-corner_width = channels["west"] + 40.0
+# Soft blockages keep the top's logic out of the row channels and the south
+# channel east of the clocking corner, so that it stays beside its
+# interface. East of join_spill_x those channels, and the north channel's
+# east half, are left to the joins and the east column's table registers,
+# which global placement fences there (flow/top/fences.py).
+corner_width = channels["west"] + number("corner_keep_x")
+spill = number("join_spill_x")
 keep_out = []
 for carrier in range(3):
     bottom = channels["south"] + (carrier + 1) * partition_height + carrier * channels["row"]
-    keep_out.append((channels["west"], bottom, die_width - channels["east"], bottom + channels["row"]))
-keep_out.append((die_width / 2, die_height - channels["north"], die_width - channels["east"], die_height))
-keep_out.append((corner_width, 0.0, die_width - channels["east"], channels["south"]))
+    keep_out.append((channels["west"], bottom, spill, bottom + channels["row"]))
+keep_out.append((corner_width, 0.0, spill, channels["south"]))
 for x0, y0, x1, y1 in keep_out:
     blockage = odb.dbBlockage_create(block, units(x0), units(y0), units(x1), units(y1))
     blockage.setSoft()

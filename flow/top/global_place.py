@@ -6,6 +6,9 @@ import openroad
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 import scan_chains
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fences
+
 tech = openroad.Tech()
 design = openroad.Design(tech)
 tcl = design.evalTclString
@@ -14,8 +17,11 @@ tcl("load_stage 4_scan")
 block = design.getBlock()
 unit = block.getDbUnitsPerMicron()
 
-# timing-driven global placement
-tcl("global_placement -timing_driven -density $place_density")
+# timing-driven global placement with the channels that carry no unit
+# blocked, then each unit's strays into its channel (flow/top/fences.py)
+settings = {name: float(tcl(f"set ::{name}"))
+            for name in ("core_margin", "partition_halo", "join_spill_x", "corner_keep_x")}
+fences.place(block, settings, tcl, "global_placement -timing_driven -density $place_density")
 
 # clocking at the southwest corner
 # The divider and its bypass mux are moved beside the clock port, so that
@@ -29,6 +35,12 @@ clocking = [inst for inst in block.getInsts() if inst.getName().startswith("u_cl
 if not clocking:
     raise SystemExit("no clocking cell to move to the southwest corner")
 moved = set(inst.getName() for inst in clocking)
+# the gates of the re-phase logic, which synthesis names apart, by their
+# registers (flow/top/fences.py)
+for inst, owner in fences.assign(block).values():
+    if owner == "clocking" and inst.getName() not in moved and not inst.getMaster().isSequential():
+        clocking.append(inst)
+        moved.add(inst.getName())
 
 
 def joins(inst):
