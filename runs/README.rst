@@ -177,3 +177,14 @@ router's total, DRC the detailed router's count.
      - not run
      - 49,127
      - Top, scan capacity and second pass to global routing
+   * - units placed by channel, ties at their pins, M6 estimate
+     - top
+     - 75e5c65
+     - global route (detailed route not started)
+     - -174.0 (placed, after timing repair)
+     - -50,397
+     - -87.5 (FF, after hold repair)
+     - 245,109
+     - not run
+     - 43,032
+     - Top, placement by channel and global routing
