@@ -139,8 +139,14 @@ horizontal layers for the joins' nets in the east column. M7 carries 13% to
 17% of its resources. The joins do not fit their stretch of the east
 channel and spill into the row channels, from where their nets reach the
 east-edge pins only round the partitions; the table and status nets of the
-west column leave their pins along row channels of 4.3 um. Not tried: a
-join with one skid register per half (the partition's output register as
+west column leave their pins along row channels of 4.3 um. Two more trial routes
+of the committed placement: with M7 at its full capacity (no adjustment)
+the overflow was 219,216 (from 222,026) while M7 carried 11.9%, and with
+12 rounds in place of 3 it was 172,342 (M7 unchanged). The router does not
+lack M7 over the partitions; a net that leaves a partition's north or
+south pin (M5) has to climb to M7 through M6 within a row channel of
+4.3 um, and the router takes M3 and M5 over the partition instead. Not
+tried: a join with one skid register per half (the partition's output register as
 the other), wider row channels within the 12 um bound, and routing
 adjustments that steer vertical crossings to M7.
 
