@@ -142,7 +142,7 @@ east-edge pins only round the partitions; the table and status nets of the
 west column leave their pins along row channels of 4.3 um. Two more trial routes
 of the committed placement: with M7 at its full capacity (no adjustment)
 the overflow was 219,216 (from 222,026) while M7 carried 11.9%, and with
-12 rounds in place of 3 it was 172,342 (M7 unchanged). The router does not
+12 rounds in place of 3 it was 172,342 (M7 16.2%). The router does not
 lack M7 over the partitions; a net that leaves a partition's north or
 south pin (M5) has to climb to M7 through M6 within a row channel of
 4.3 um, and the router takes M3 and M5 over the partition instead. Not
