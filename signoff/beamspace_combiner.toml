@@ -82,6 +82,10 @@ VDD = [
   ["M9", 12.500, 260.500],
   ["M9", 12.500, 264.500],
   ["M9", 12.500, 268.500],
+  ["M9", 12.500, 306.500],
+  ["M9", 12.500, 310.500],
+  ["M9", 12.500, 314.500],
+  ["M9", 12.500, 318.500],
   ["M9", 17.700, 6.500],
   ["M9", 17.700, 10.500],
   ["M9", 17.700, 14.500],
@@ -106,6 +110,10 @@ VDD = [
   ["M9", 17.700, 260.500],
   ["M9", 17.700, 264.500],
   ["M9", 17.700, 268.500],
+  ["M9", 17.700, 306.500],
+  ["M9", 17.700, 310.500],
+  ["M9", 17.700, 314.500],
+  ["M9", 17.700, 318.500],
   ["M9", 59.300, 6.500],
   ["M9", 59.300, 10.500],
   ["M9", 59.300, 14.500],
@@ -130,6 +138,10 @@ VDD = [
   ["M9", 59.300, 260.500],
   ["M9", 59.300, 264.500],
   ["M9", 59.300, 268.500],
+  ["M9", 59.300, 306.500],
+  ["M9", 59.300, 310.500],
+  ["M9", 59.300, 314.500],
+  ["M9", 59.300, 318.500],
   ["M9", 64.500, 6.500],
   ["M9", 64.500, 10.500],
   ["M9", 64.500, 14.500],
@@ -154,6 +166,10 @@ VDD = [
   ["M9", 64.500, 260.500],
   ["M9", 64.500, 264.500],
   ["M9", 64.500, 268.500],
+  ["M9", 64.500, 306.500],
+  ["M9", 64.500, 310.500],
+  ["M9", 64.500, 314.500],
+  ["M9", 64.500, 318.500],
   ["M9", 106.100, 6.500],
   ["M9", 106.100, 10.500],
   ["M9", 106.100, 14.500],
@@ -178,6 +194,10 @@ VDD = [
   ["M9", 106.100, 260.500],
   ["M9", 106.100, 264.500],
   ["M9", 106.100, 268.500],
+  ["M9", 106.100, 306.500],
+  ["M9", 106.100, 310.500],
+  ["M9", 106.100, 314.500],
+  ["M9", 106.100, 318.500],
   ["M9", 111.300, 6.500],
   ["M9", 111.300, 10.500],
   ["M9", 111.300, 14.500],
@@ -202,6 +222,10 @@ VDD = [
   ["M9", 111.300, 260.500],
   ["M9", 111.300, 264.500],
   ["M9", 111.300, 268.500],
+  ["M9", 111.300, 306.500],
+  ["M9", 111.300, 310.500],
+  ["M9", 111.300, 314.500],
+  ["M9", 111.300, 318.500],
   ["M9", 116.500, 6.500],
   ["M9", 116.500, 10.500],
   ["M9", 116.500, 14.500],
@@ -226,6 +250,10 @@ VDD = [
   ["M9", 116.500, 260.500],
   ["M9", 116.500, 264.500],
   ["M9", 116.500, 268.500],
+  ["M9", 116.500, 306.500],
+  ["M9", 116.500, 310.500],
+  ["M9", 116.500, 314.500],
+  ["M9", 116.500, 318.500],
   ["M9", 158.100, 6.500],
   ["M9", 158.100, 10.500],
   ["M9", 158.100, 14.500],
@@ -250,6 +278,10 @@ VDD = [
   ["M9", 158.100, 260.500],
   ["M9", 158.100, 264.500],
   ["M9", 158.100, 268.500],
+  ["M9", 158.100, 306.500],
+  ["M9", 158.100, 310.500],
+  ["M9", 158.100, 314.500],
+  ["M9", 158.100, 318.500],
   ["M9", 163.300, 6.500],
   ["M9", 163.300, 10.500],
   ["M9", 163.300, 14.500],
@@ -274,6 +306,10 @@ VDD = [
   ["M9", 163.300, 260.500],
   ["M9", 163.300, 264.500],
   ["M9", 163.300, 268.500],
+  ["M9", 163.300, 306.500],
+  ["M9", 163.300, 310.500],
+  ["M9", 163.300, 314.500],
+  ["M9", 163.300, 318.500],
   ["M9", 168.500, 6.500],
   ["M9", 168.500, 10.500],
   ["M9", 168.500, 14.500],
@@ -298,6 +334,10 @@ VDD = [
   ["M9", 168.500, 260.500],
   ["M9", 168.500, 264.500],
   ["M9", 168.500, 268.500],
+  ["M9", 168.500, 306.500],
+  ["M9", 168.500, 310.500],
+  ["M9", 168.500, 314.500],
+  ["M9", 168.500, 318.500],
   ["M9", 210.100, 6.500],
   ["M9", 210.100, 10.500],
   ["M9", 210.100, 14.500],
@@ -322,6 +362,10 @@ VDD = [
   ["M9", 210.100, 260.500],
   ["M9", 210.100, 264.500],
   ["M9", 210.100, 268.500],
+  ["M9", 210.100, 306.500],
+  ["M9", 210.100, 310.500],
+  ["M9", 210.100, 314.500],
+  ["M9", 210.100, 318.500],
   ["M9", 215.300, 6.500],
   ["M9", 215.300, 10.500],
   ["M9", 215.300, 14.500],
@@ -346,6 +390,10 @@ VDD = [
   ["M9", 215.300, 260.500],
   ["M9", 215.300, 264.500],
   ["M9", 215.300, 268.500],
+  ["M9", 215.300, 306.500],
+  ["M9", 215.300, 310.500],
+  ["M9", 215.300, 314.500],
+  ["M9", 215.300, 318.500],
   ["M9", 256.900, 6.500],
   ["M9", 256.900, 10.500],
   ["M9", 256.900, 14.500],
@@ -370,6 +418,10 @@ VDD = [
   ["M9", 256.900, 260.500],
   ["M9", 256.900, 264.500],
   ["M9", 256.900, 268.500],
+  ["M9", 256.900, 306.500],
+  ["M9", 256.900, 310.500],
+  ["M9", 256.900, 314.500],
+  ["M9", 256.900, 318.500],
   ["M9", 262.100, 6.500],
   ["M9", 262.100, 10.500],
   ["M9", 262.100, 14.500],
@@ -394,6 +446,10 @@ VDD = [
   ["M9", 262.100, 260.500],
   ["M9", 262.100, 264.500],
   ["M9", 262.100, 268.500],
+  ["M9", 262.100, 306.500],
+  ["M9", 262.100, 310.500],
+  ["M9", 262.100, 314.500],
+  ["M9", 262.100, 318.500],
   ["M9", 267.300, 6.500],
   ["M9", 267.300, 10.500],
   ["M9", 267.300, 14.500],
@@ -418,6 +474,10 @@ VDD = [
   ["M9", 267.300, 260.500],
   ["M9", 267.300, 264.500],
   ["M9", 267.300, 268.500],
+  ["M9", 267.300, 306.500],
+  ["M9", 267.300, 310.500],
+  ["M9", 267.300, 314.500],
+  ["M9", 267.300, 318.500],
   ["M9", 308.900, 6.500],
   ["M9", 308.900, 10.500],
   ["M9", 308.900, 14.500],
@@ -442,6 +502,10 @@ VDD = [
   ["M9", 308.900, 260.500],
   ["M9", 308.900, 264.500],
   ["M9", 308.900, 268.500],
+  ["M9", 308.900, 306.500],
+  ["M9", 308.900, 310.500],
+  ["M9", 308.900, 314.500],
+  ["M9", 308.900, 318.500],
   ["M9", 314.100, 6.500],
   ["M9", 314.100, 10.500],
   ["M9", 314.100, 14.500],
@@ -466,6 +530,10 @@ VDD = [
   ["M9", 314.100, 260.500],
   ["M9", 314.100, 264.500],
   ["M9", 314.100, 268.500],
+  ["M9", 314.100, 306.500],
+  ["M9", 314.100, 310.500],
+  ["M9", 314.100, 314.500],
+  ["M9", 314.100, 318.500],
   ["M9", 319.300, 6.500],
   ["M9", 319.300, 10.500],
   ["M9", 319.300, 14.500],
@@ -490,6 +558,10 @@ VDD = [
   ["M9", 319.300, 260.500],
   ["M9", 319.300, 264.500],
   ["M9", 319.300, 268.500],
+  ["M9", 319.300, 306.500],
+  ["M9", 319.300, 310.500],
+  ["M9", 319.300, 314.500],
+  ["M9", 319.300, 318.500],
   ["M9", 355.700, 6.500],
   ["M9", 355.700, 10.500],
   ["M9", 355.700, 14.500],
@@ -514,6 +586,10 @@ VDD = [
   ["M9", 355.700, 260.500],
   ["M9", 355.700, 264.500],
   ["M9", 355.700, 268.500],
+  ["M9", 355.700, 306.500],
+  ["M9", 355.700, 310.500],
+  ["M9", 355.700, 314.500],
+  ["M9", 355.700, 318.500],
   ["M9", 360.900, 6.500],
   ["M9", 360.900, 10.500],
   ["M9", 360.900, 14.500],
@@ -538,6 +614,10 @@ VDD = [
   ["M9", 360.900, 260.500],
   ["M9", 360.900, 264.500],
   ["M9", 360.900, 268.500],
+  ["M9", 360.900, 306.500],
+  ["M9", 360.900, 310.500],
+  ["M9", 360.900, 314.500],
+  ["M9", 360.900, 318.500],
   ["M9", 366.100, 6.500],
   ["M9", 366.100, 10.500],
   ["M9", 366.100, 14.500],
@@ -562,6 +642,10 @@ VDD = [
   ["M9", 366.100, 260.500],
   ["M9", 366.100, 264.500],
   ["M9", 366.100, 268.500],
+  ["M9", 366.100, 306.500],
+  ["M9", 366.100, 310.500],
+  ["M9", 366.100, 314.500],
+  ["M9", 366.100, 318.500],
   ["M9", 407.700, 6.500],
   ["M9", 407.700, 10.500],
   ["M9", 407.700, 14.500],
@@ -586,6 +670,10 @@ VDD = [
   ["M9", 407.700, 260.500],
   ["M9", 407.700, 264.500],
   ["M9", 407.700, 268.500],
+  ["M9", 407.700, 306.500],
+  ["M9", 407.700, 310.500],
+  ["M9", 407.700, 314.500],
+  ["M9", 407.700, 318.500],
   ["M9", 412.900, 6.500],
   ["M9", 412.900, 10.500],
   ["M9", 412.900, 14.500],
@@ -610,6 +698,10 @@ VDD = [
   ["M9", 412.900, 260.500],
   ["M9", 412.900, 264.500],
   ["M9", 412.900, 268.500],
+  ["M9", 412.900, 306.500],
+  ["M9", 412.900, 310.500],
+  ["M9", 412.900, 314.500],
+  ["M9", 412.900, 318.500],
   ["M9", 418.100, 6.500],
   ["M9", 418.100, 10.500],
   ["M9", 418.100, 14.500],
@@ -634,6 +726,10 @@ VDD = [
   ["M9", 418.100, 260.500],
   ["M9", 418.100, 264.500],
   ["M9", 418.100, 268.500],
+  ["M9", 418.100, 306.500],
+  ["M9", 418.100, 310.500],
+  ["M9", 418.100, 314.500],
+  ["M9", 418.100, 318.500],
   ["M9", 459.700, 6.500],
   ["M9", 459.700, 10.500],
   ["M9", 459.700, 14.500],
@@ -658,6 +754,10 @@ VDD = [
   ["M9", 459.700, 260.500],
   ["M9", 459.700, 264.500],
   ["M9", 459.700, 268.500],
+  ["M9", 459.700, 306.500],
+  ["M9", 459.700, 310.500],
+  ["M9", 459.700, 314.500],
+  ["M9", 459.700, 318.500],
   ["M9", 464.900, 6.500],
   ["M9", 464.900, 10.500],
   ["M9", 464.900, 14.500],
@@ -682,6 +782,10 @@ VDD = [
   ["M9", 464.900, 260.500],
   ["M9", 464.900, 264.500],
   ["M9", 464.900, 268.500],
+  ["M9", 464.900, 306.500],
+  ["M9", 464.900, 310.500],
+  ["M9", 464.900, 314.500],
+  ["M9", 464.900, 318.500],
   ["M9", 506.500, 6.500],
   ["M9", 506.500, 10.500],
   ["M9", 506.500, 14.500],
@@ -706,6 +810,10 @@ VDD = [
   ["M9", 506.500, 260.500],
   ["M9", 506.500, 264.500],
   ["M9", 506.500, 268.500],
+  ["M9", 506.500, 306.500],
+  ["M9", 506.500, 310.500],
+  ["M9", 506.500, 314.500],
+  ["M9", 506.500, 318.500],
   ["M9", 511.700, 6.500],
   ["M9", 511.700, 10.500],
   ["M9", 511.700, 14.500],
@@ -730,6 +838,10 @@ VDD = [
   ["M9", 511.700, 260.500],
   ["M9", 511.700, 264.500],
   ["M9", 511.700, 268.500],
+  ["M9", 511.700, 306.500],
+  ["M9", 511.700, 310.500],
+  ["M9", 511.700, 314.500],
+  ["M9", 511.700, 318.500],
   ["M9", 516.900, 6.500],
   ["M9", 516.900, 10.500],
   ["M9", 516.900, 14.500],
@@ -754,6 +866,10 @@ VDD = [
   ["M9", 516.900, 260.500],
   ["M9", 516.900, 264.500],
   ["M9", 516.900, 268.500],
+  ["M9", 516.900, 306.500],
+  ["M9", 516.900, 310.500],
+  ["M9", 516.900, 314.500],
+  ["M9", 516.900, 318.500],
   ["M9", 558.500, 6.500],
   ["M9", 558.500, 10.500],
   ["M9", 558.500, 14.500],
@@ -778,6 +894,10 @@ VDD = [
   ["M9", 558.500, 260.500],
   ["M9", 558.500, 264.500],
   ["M9", 558.500, 268.500],
+  ["M9", 558.500, 306.500],
+  ["M9", 558.500, 310.500],
+  ["M9", 558.500, 314.500],
+  ["M9", 558.500, 318.500],
   ["M9", 563.700, 6.500],
   ["M9", 563.700, 10.500],
   ["M9", 563.700, 14.500],
@@ -802,6 +922,10 @@ VDD = [
   ["M9", 563.700, 260.500],
   ["M9", 563.700, 264.500],
   ["M9", 563.700, 268.500],
+  ["M9", 563.700, 306.500],
+  ["M9", 563.700, 310.500],
+  ["M9", 563.700, 314.500],
+  ["M9", 563.700, 318.500],
   ["M9", 568.900, 6.500],
   ["M9", 568.900, 10.500],
   ["M9", 568.900, 14.500],
@@ -826,6 +950,10 @@ VDD = [
   ["M9", 568.900, 260.500],
   ["M9", 568.900, 264.500],
   ["M9", 568.900, 268.500],
+  ["M9", 568.900, 306.500],
+  ["M9", 568.900, 310.500],
+  ["M9", 568.900, 314.500],
+  ["M9", 568.900, 318.500],
 ]
 VSS = [
   ["M9", 30.700, 31.500],

@@ -17,13 +17,18 @@ set planned_cells 14000
 # Two columns of four partitions, row c for carrier c from the south, with
 # polarization 0 in the west column. Channel widths in um, each at most the
 # specification's 12 um. The row channels carry no logic of their own, only
-# the partitions' north and south pins and the rails between rows.
-set west_channel 10.8
-set middle_channel 8.64
+# the partitions' north and south pins and the rails between rows. They are
+# wide because every net that leaves a partition's north or south pin runs
+# east-west in them until it can climb to M7: at 4.32 um the global route
+# overflowed along them and spilled over the partitions. The north channel
+# and the middle channel's north end carry the control registers' wiring
+# between the columns, and both are as wide as their grids allow.
+set west_channel 11.664
+set middle_channel 11.664
 set east_channel 11.664
 set south_channel 8.64
-set row_channel 4.32
-set north_channel 10.8
+set row_channel 10.8
+set north_channel 11.88
 set max_channel 12.0
 # Rails on the die's edge lose their vias, so the rows stop two rows short.
 set core_margin 0.54
@@ -134,5 +139,5 @@ set repair_tns_percent 0
 set hold_buffer_percent 40
 
 # global route
-# Each extra round against overflow took about three minutes on the top.
-set route_congestion_iterations 5
+# Each extra round against overflow takes about half a minute on the top.
+set route_congestion_iterations 15

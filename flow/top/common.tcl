@@ -242,10 +242,12 @@ proc repair_hold {name} {
 }
 
 # overflowing gcells of a global route, from its congestion report
-proc count_overflow {name file} {
+proc count_overflow {name file route_log} {
   global reports
-  set count 0
+  # The router writes its congestion report only when gcells overflow, so
+  # a missing report needs the router's own total of zero in its log.
   if {[file exists $file]} {
+    set count 0
     set stream [open $file]
     foreach line [split [read $stream] \n] {
       if {[regexp -nocase {^\s*violation type} $line]} {
@@ -253,6 +255,10 @@ proc count_overflow {name file} {
       }
     }
     close $stream
+  } elseif {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total]} {
+    set count $total
+  } else {
+    error "global route: neither a congestion report nor the router's overflow total was found"
   }
   set stream [open $reports/$name.overflow.txt w]
   puts $stream "overflow_gcells $count"

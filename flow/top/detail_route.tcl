@@ -21,8 +21,7 @@ check_placement -verbose
 # so that a few stubborn spots cannot hold the stage for hours: what is left
 # shows in sign-off's routing and drc checks
 set_thread_count 8
-detailed_route -output_drc $reports/13_detail_route.drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/13_detail_route.drc.rpt -droute_end_iter 20 -verbose 1
 set_thread_count 4
 
 check_placement -verbose

@@ -63,9 +63,10 @@ partition_height = microns(master.getHeight())
 # channels
 # Partition corners sit on 0.432 um in x (sites and M5 tracks) and on 2.16 um
 # in y (rows and M4 tracks), so the partitions' pins land on the top's tracks.
+# The north channel lies above every partition and needs whole rows only.
 channels = {name: number(f"{name}_channel") for name in ("west", "middle", "east", "south", "row", "north")}
 for name, width in channels.items():
-    step = 0.432 if name in ("west", "middle", "east") else 2.16
+    step = 0.432 if name in ("west", "middle", "east") else 0.27 if name == "north" else 2.16
     if width > number("max_channel") or abs(width / step - round(width / step)) > 1e-6:
         raise SystemExit(f"floorplan: the {name} channel of {width} um is over {setting('max_channel')} um "
                          f"or off the {step} um grid")
@@ -197,15 +198,16 @@ for name, spot in placed.items():
         raise SystemExit(f"floorplan: ports {spots[spot]} and {name} share {spot}")
     spots[spot] = name
 
-# Soft blockages keep the top's logic out of the row channels and the south
-# channel east of the clocking corner, so that it stays beside its
+# Soft blockages keep the top's logic out of the two lower row channels and
+# the south channel east of the clocking corner, so that it stays beside its
 # interface. East of join_spill_x those channels, and the north channel's
 # east half, are left to the joins and the east column's table registers,
-# which global placement fences there (flow/top/fences.py).
+# and the west half of the row channel below the north row to the control
+# registers, which global placement fences there (flow/top/fences.py).
 corner_width = channels["west"] + number("corner_keep_x")
 spill = number("join_spill_x")
 keep_out = []
-for carrier in range(3):
+for carrier in range(2):
     bottom = channels["south"] + (carrier + 1) * partition_height + carrier * channels["row"]
     keep_out.append((channels["west"], bottom, spill, bottom + channels["row"]))
 keep_out.append((corner_width, 0.0, spill, channels["south"]))

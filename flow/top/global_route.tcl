@@ -2,9 +2,13 @@ source flow/top/common.tcl
 load_stage_corner 11_scan_hold SS
 
 # signals on M2 to M7, M8 and M9 for the grid alone
+# At 0.20 on M4 to M7 the last 490 overflow (after 15 rounds) lay on the
+# horizontal layers of the control registers' stretch of the row channel
+# below the north row, up to a fifth over capacity, while the top as a whole
+# used 15% of its resources.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_layer 0.20
+set_global_routing_layer_adjustment M4-$max_layer 0.10
 # The tree builder gives the root nets a double-spacing rule, which the
 # router drops net by net under congestion, each time starting its extra
 # rounds again, so the clock nets are routed at normal spacing.
@@ -14,20 +18,29 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The global router takes a BLOCK instance as an obstruction on every
+# routing layer, M7 included, although the partition's abstract blocks only
+# M1 to M6: with the partitions as BLOCKs it put no signal on M7 over them
+# and overflowed 245,109 times on M3 and M5 there. As CORE cells their
+# obstructions count layer by layer, so the router sees M7 open over them.
+# The type is restored once the routing grid is built.
+set partition_master [[ord::get_db] findMaster $partition]
+$partition_master setType CORE
+
 # Overflow left after the extra rounds is counted in the stage report, and
 # the detailed route refuses to start on it.
+file delete $reports/12_global_route.congestion.rpt
+utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $reports/12_global_route.congestion.rpt -verbose
+$partition_master setType BLOCK
 
-# setup repair on the routed estimate at the slow corner
-estimate_parasitics -global_routing
-read_constraints func
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -repair_tns $repair_tns_percent -skip_last_gasp -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/12_global_route.incremental.rpt
-count_overflow 12_global_route $reports/12_global_route.incremental.rpt
+# No repair follows on the routed estimate: with the router's incremental
+# mode, repair_design rerouted the grid for every repeater that it tried,
+# and after 20 minutes it had not finished its first net (the third pass
+# and this one). What timing is left shows in the final stage's reports
+# and in sign-off.
+count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
 
 estimate_parasitics -global_routing
 write_guides $out/12_global_route.guide

@@ -15,6 +15,47 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# divided clock's source path
+# The divider register sits at the tree's root, and the nets from it to the
+# clock mux also feed registers at the core latency (the phase registers,
+# the divider's own input and the next scan flop), whose hold needs about
+# 550 ps of delay. Hold repair put 25 buffers on the shared net and so made
+# the control clock 700 ps late. Those loads move behind a buffer of their
+# own, and the path to the mux is left as it is.
+set path_pins {}
+set path_nets {}
+# The divided clock enters the mux wrapper's and-or cell on A1 (clk0).
+set pin [get_pins -of_objects [get_cells -of_objects [get_pins $ctrl_clock_pin]] -filter "name==A1"]
+while {1} {
+  lappend path_pins [get_full_name $pin]
+  set net [get_nets -of_objects $pin]
+  lappend path_nets $net
+  set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  if {[llength [get_pins -of_objects $cell -filter "name==CLK"]]} {
+    break
+  }
+  set pin [get_pins -of_objects $cell -filter "direction==input"]
+  if {[llength $pin] != 1} {
+    error "divided clock: [get_full_name $cell] on the way to the clock mux has [llength $pin] inputs"
+  }
+}
+set split 0
+foreach net $path_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_full_name $pin] ni $path_pins} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads]} {
+    insert_buffer -buffer_cell $pad_buffer -net $net -load_pins $loads \
+      -buffer_name divided_clock_split_$split -net_name divided_clock_data_$split
+    incr split
+  }
+  set_dont_touch $net
+  puts "divided clock: [get_full_name $net] kept, [llength $loads] loads split off"
+}
+
 # setup and hold at the slow corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp -verbose
