@@ -188,3 +188,14 @@ router's total, DRC the detailed router's count.
      - not run
      - 43,032
      - Top, placement by channel and global routing
+   * - channels widened, partitions plain cells for the router, divided clock kept clear
+     - top
+     - 46e9693
+     - global route (detailed route started)
+     - -42.7 (placed, after timing repair); -455.6 (global route)
+     - -18,311
+     - +12.3 (FF, after hold repair)
+     - 0
+     - not finished
+     - 40,426
+     - Top, global route without overflow

@@ -17,15 +17,19 @@ power 91.4 mW) and four stay open in signoff/pending: slack (setup -328.7 ps,
 hold -85.5 ps), clocks (port registers 121.7 ps from their mean), electrical
 (135 slew pins) and routing (2 M2 spacing violations). Its ECO stage did not
 finish, so the final database comes from the detailed route. The top's RTL
-fits its scan chains and is frozen. The top's third pass places each unit
-of its logic in the channel that the plan gives it: after hold repair its
-placement estimate reads -174.0 ps at SS (from -2,041 ps), but its global
-route still overflows (39.2% of the resources, 245,109 overflow, from 105%
-and 1,807,211), mostly over the partitions where the top has only M7, so
-the top was not routed and has no GDS, views or `signoff run`. Top figures
-come from commit 75e5c65 (the flow of the third pass, on the partition views
-of the second pass). Figures that rest on the typical-only SRAM model, on the
-partition's views or on wires estimated before extraction are estimates.
+fits its scan chains and is frozen. The top's fourth pass (commit 46e9693)
+routes globally without overflow: 13.2% of the routing resources and
+719,347 um of wire, from 245,109 overflow on the third pass. The global
+router had taken the partitions as obstructions on M7 too, so the flow now
+types them as plain cells while it builds the routing grid, and the row
+channels are 10.8 um wide in place of 4.3. Its detailed route was started
+on that result and had not finished at this commit, so the top still has no
+routed database, GDS, views or full `signoff run`; its RTL-level checks
+(bench 13 of 13, coverage, mutants) pass in `signoff run --only` on this
+commit. Top figures come from the flow of commit 46e9693 on the partition
+views of the second pass. Figures that rest on the typical-only SRAM model,
+on the partition's views or on wires estimated before extraction are
+estimates.
 
 ![placed top](runs/beamspace_combiner_placed.png)
 
@@ -37,44 +41,41 @@ partition's views or on wires estimated before extraction are estimates.
 | section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21), on RTL and on the synthesized and final netlists | `signoff --only bench` and `--only gatesim` (16 of 16), partition, 818b129 |
 | withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases or the partition's final GDS (byte search); the top has no GDS | `flow/check_withdrawn.py`, grep of the partition GDS (second pass) |
 | partition cells | about 26,000 (lock plans 52,000) | 44,434 at synthesis, 47,665 after tree and hold repair | partition flow of d74388a, `9_timing`; open |
-| top cells of its own | about 14,000 (lock plans 28,000) | 17,694 at synthesis, 24,702 placed, 43,032 after the tree, timing and hold repair | top flow, third pass, `11_scan_hold`; open |
+| top cells of its own | about 14,000 (lock plans 28,000) | 23,177 at synthesis, 23,965 placed, 40,426 after the tree, timing and hold repair | top flow of 46e9693, `1_synth` and `11_scan_hold`; open |
 | partition setup at SS | met | -194.8 ps routed and extracted (818b129); second pass -138.2 ps at placement, -301.3 ps at global route (estimates) | `signoff --only slack`; flow reports; open |
 | partition hold at FF | met | -54.9 ps routed and extracted (818b129); second pass +6.8 ps at placement, -88.3 ps at global route | same; open |
-| top setup at SS | met | -174.0 ps after timing repair (the clock control's reset into the divider); after hold repair the interfaces read +137 ps or more at FF (placement estimates) | top flow, third pass, `10_timing` and `11_hold`; open |
-| core insertion delay | at most 595 ps | partition 298.8 ps mean at its port registers (818b129, extracted), its second pass's views 316.5 ps at SS; top 669.6 ps at most (placement estimate) | `signoff --only clocks`; top `9_clock_balance`; open |
-| control insertion delay | at most 420 ps | 540.3 ps (placement estimate) | top `9_clock_balance`; open |
-| core skew, both levels | within 100 ps | top 64.5 ps after its clock balance (estimate); partition port registers 82.5 ps from their mean (818b129) | same; flat timing ran only with ideal clocks on placed databases |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate); top, OpenROAD's analysis of one placement: 7.36% VDD, 7.05% VSS at `7_detail_place` and 0.61% and 0.65% at `11_scan_hold` (a difference not explained) | `signoff --only power,ir`; `flow/top/ir.tcl`; top open |
+| top setup at SS | met | -42.7 ps after timing repair (placement estimate); -455.6 ps on the global route's wires (`fh2_ready` into the join's output register load); flat across both placed levels with ideal clocks -318.2 ps | top flow of 46e9693, `10_timing` and `12_global_route`; `make check-flat-estimate`; open |
+| core insertion delay | at most 595 ps | partition 298.8 ps mean at its port registers (818b129, extracted), its second pass's views 316.5 ps at SS; top 648.6 ps at most (placement estimate) | `signoff --only clocks`; top `9_clock_balance` (46e9693); open |
+| control insertion delay | at most 420 ps | 585.9 ps (placement estimate) | top `9_clock_balance` (46e9693); open |
+| core skew, both levels | within 100 ps | top 36.8 ps after its clock balance (estimate); partition port registers 82.5 ps from their mean (818b129) | same; flat timing ran only with ideal clocks on placed databases |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate); top, OpenROAD's analysis of the third pass's placement: 7.36% VDD, 7.05% VSS at `7_detail_place` and 0.61% and 0.65% at `11_scan_hold` (a difference not explained) | `signoff --only power,ir`; `flow/top/ir.tcl`; top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
-| top outline | near 2:1, channels at most 12 um | 607.4 x 308.9 um (1.97:1), widest channel 11.66 um | `flow/checks/outline.py` on the placed top of the third pass |
-| SLVT share | at most 25% per level | partition 9.6% (final netlist of the signoff run, `flow/checks/slvt_share.py`), top 11.9% (`11_scan_hold`) | own script; flow report |
+| top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on `11_scan_hold` of 46e9693 |
+| SLVT share | at most 25% per level | partition 9.6% (final netlist of the signoff run, `flow/checks/slvt_share.py`), top 11.6% (`11_scan_hold`, 46e9693) | own script; flow report |
 | scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 299 or 300, each shifting its pattern through the final netlist of the signoff run (7,183 flops); top 16 chains of 383 or 384, not simulated on this pass | `flow/checks/scan_shift.py` on the partition; `flow/scan_chains.py` reports |
-| routing | partition to M6, top to M7, clean | partition routed on M2 to M6, 2 M2 spacing violations (second pass); top global route 39.2%, 245,109 overflow, not routed | `signoff run` of the partition; top `12_global_route`; open |
+| routing | partition to M6, top to M7, clean | partition routed on M2 to M6, 2 M2 spacing violations (second pass); top global route 13.2%, overflow 0, detailed route not finished | `signoff run` of the partition; top `12_global_route` (46e9693); open |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | doc/design_review.rst |
-| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage` (top on e79d0eb) |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants` (top on e79d0eb) |
+| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage` (top on 46e9693, RTL of e79d0eb) |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants` (top on 46e9693, RTL of e79d0eb) |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on e79d0eb |
 
 ## Open items
 
-- **Top routing.** The third pass's global route (5 rounds) needs 39.2% of
-  the routing resources but leaves 245,109 overflow (M3 144,125, M5 64,513),
-  almost all in gcells over the partitions, where the top has M7 alone: the
-  column nets of the tables (`tbl_rdata`), the partitions' scan pins and the
-  joins' nets detour over partitions when the row channels (4.3 um) and the
-  east channel (11.7 um) are full. The detailed route is not started on
-  overflow, so the top has no routed database, GDS, views or `signoff run`.
-  The joins (620 um2 each) fill 78% of their stretch of the east channel and
-  spill into the row channels; a join that keeps only one skid register per
-  half (the partition's output register being the other), or wider row
-  channels, are the next changes to weigh (runs/2026-12-24-top-third-pass.rst).
-- **Top timing** (placement estimates): -174.0 ps at SS after timing repair,
-  on the clock control's reset into the divider, whose clock is taken at the
-  tree's root; the worst interfaces after hold repair read +137 ps or more
-  at FF. Flat timing across both placed levels with ideal clocks read
-  -504.8 ps setup at SS and -13.3 ps hold at FF (`make check-flat-estimate`;
-  1,160 registers of the tied-off relay slices have constant clocks and are
-  untimed there, which the script counts as a failure).
+- **Top routing.** The fourth pass's global route has no overflow
+  (runs/2026-12-24-top-fourth-pass.rst). Its detailed route (8 threads, at
+  most 20 rounds) was still in its first round at this commit, with 12,737
+  violations at 80% of it, so the top has no routed database, GDS, views,
+  full `signoff run`, scan shift simulation or flat timing on extracted
+  data yet.
+- **Top timing** (estimates): -42.7 ps at SS after timing repair, and
+  -455.6 ps on the global route's wires, where `fh2_ready` reaches the load
+  enable of a join's 256-bit output register through a buffer with 94 loads
+  within its 425 ps budget. No repair runs on the routed estimate (it
+  stalled in the router's incremental mode). Flat timing across both placed
+  levels with ideal clocks read -318.2 ps setup at SS and -13.3 ps hold at
+  FF (`make check-flat-estimate`; 1,160 registers of the tied-off relay
+  slices have constant clocks and are untimed there, which the script
+  counts as a failure).
 - **Partition second pass.** Routed and extracted: setup -328.7 ps (the
   relay's ready output) and -182 ps on the pass and relay inputs, hold
   -85.5 ps at FF. The reworked ECO stage repairs these in estimate (setup
@@ -83,16 +84,17 @@ partition's views or on wires estimated before extraction are estimates.
   buffers about 70 um from their parent (the SRAMs clocked 108 ps after the
   write-data registers at FF) and the reader leaf 90 um from its parent;
   both need a new tree and route of the partition.
-- **Clocks.** Top insertion reaches 669.6 ps against 595 and the control
-  clock 540.3 ps against 420 (estimates, partition insertion 316.5 ps from
-  its views). Skew over all registers of both levels has not run on routed
-  data.
-- **IR drop at the top**: OpenROAD's analysis of one placement reads 7.36%
+- **Clocks.** Top insertion reaches 648.6 ps against 595 and the control
+  clock 585.9 ps against 420 (estimates, partition insertion 316.5 ps from
+  its views); the control registers in the row channel below the north row
+  are fed up the middle channel. Skew over all registers of both levels has
+  not run on routed data.
+- **IR drop at the top**: OpenROAD's analysis of the third pass's placement reads 7.36%
   at `7_detail_place` and 0.61% at `11_scan_hold`, against 2.0%; the
   difference between the two stages is not explained, and sign-off's `ir`
   has not run on the top.
 - **Sizes.** The partition is 44,434 cells at synthesis against the
-  specification's estimate of 26,000, and the top 17,694 against 14,000.
+  specification's estimate of 26,000, and the top 23,177 against 14,000.
   The locked limits plan 52,000 and 28,000, twice the specification's
   estimates.
 - **Mutant survivors**, each studied and believed unreachable from valid
@@ -176,4 +178,4 @@ withdrawn-shape check and its own bad-input test, the four-state simulation,
 on both levels, the partition flow to detailed placement with its floorplan
 and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in four lanes side by side. It ends with a
-`N passed, N failed` line. Its last run, on commit 42a6b6e, passed in 1,458 s.
+`N passed, N failed` line. Its last run, on commit c920f4d, passed in 1,515 s.
