@@ -18,15 +18,14 @@ Probes on the third pass's placed database (``11_scan_hold``), one global
 route each at 4 threads, with the segments written out by
 ``grt::write_segments`` and summed over the partitions' area:
 
-=========================================== ========== ===================== ==========
-probe                                         overflow   wire over partitions  M7 demand
-=========================================== ========== ===================== ==========
-stage settings, 3 rounds                       251,053   M3 76,756 um,            70,952
-                                                         M5 38,340, M7 204
-every special wire removed (1 round)           225,852   same pattern             71,323
-signal and clock layers both M2 to M7          261,247   same pattern             67,868
-partition master typed CORE (1 round)           33,770   M7                      335,402
-=========================================== ========== ===================== ==========
+===================================== ======== =============================== =========
+probe                                 overflow            wire over partitions M7 demand
+===================================== ======== =============================== =========
+stage settings, 3 rounds               251,053 M3 76,756 um, M5 38,340, M7 204    70,952
+every special wire removed (1 round)   225,852                    same pattern    71,323
+signal and clock layers both M2 to M7  261,247                    same pattern    67,868
+partition master typed CORE (1 round)   33,770                              M7   335,402
+===================================== ======== =============================== =========
 
 The congestion report gave every vertical gcell edge over a partition a
 capacity of 0, although the abstract blocks only M1 to M6. With the
@@ -74,16 +73,15 @@ Runs
 
 Flow of commit 46e9693 from synthesis at 4 threads, except where noted.
 
-====================================================== ========== ========== ======== ========== ==========
-run                                                     10_timing   overflow  GR usage  wire (um)   cells
-                                                        WNS (ps)                                    after hold
-====================================================== ========== ========== ======== ========== ==========
-third pass (75e5c65)                                       -174.0    245,109    39.2%    869,340     43,032
-wide channels, CORE typing, 5 rounds (probe)                          20,212    17.1%
-same, divider nets kept clear, 15 rounds                   -342.9      8,280    17.7%    867,996     41,292
-control out of the west channel, middle 11.664 um           -42.7        490    15.3%                40,426
-same, adjustment 0.10 on M4 to M7                                          0    13.2%    719,347     40,426
-====================================================== ========== ========== ======== ========== ==========
+================================================= ================== ======== ======== ========= ================
+run                                               10_timing WNS (ps) overflow GR usage wire (um) cells after hold
+================================================= ================== ======== ======== ========= ================
+third pass (75e5c65)                                          -174.0  245,109    39.2%   869,340           43,032
+wide channels, CORE typing, 5 rounds (probe)                           20,212    17.1%
+same, divider nets kept clear, 15 rounds                      -342.9    8,280    17.7%   867,996           41,292
+control out of the west channel, middle 11.664 um              -42.7      490    15.3%                     40,426
+same, adjustment 0.10 on M4 to M7                                           0    13.2%   719,347           40,426
+================================================= ================== ======== ======== ========= ================
 
 The 490 that were left after 15 rounds all lay on horizontal layers in the
 control registers' stretch of the row channel below the north row (x 50 to
@@ -97,3 +95,35 @@ On the routed estimate the slow corner reads -455.6 ps (setup) and
 425 ps of input budget. The hold buffers at the port and the clock's
 arrival at the join's registers (630 ps against 748 ps at the port
 registers' mean) take the rest.
+
+Detailed route
+--------------
+
+``13_detail_route`` started on the zero-overflow result at 8 threads. Its
+first round took 1 h 34 min (12 h of CPU, 19 GB, 22 GB at its peak) and
+left 20,014 violations, the second round ran at about 10% in 8 minutes:
+
+=========== ===== ===== === ===== === === === ===== === ==
+round 0        M2    M3  V3    M4  V4  M5  V5    M6  V6 M7
+=========== ===== ===== === ===== === === === ===== === ==
+spacing       205 1,517       334     422     1,903     43
+short         574   446  45   638  65 342  56   647  24 84
+end of line 2,210   699     2,340     530       655      4
+cut spacing             817       216     233       141
+=========== ===== ===== === ===== === === === ===== === ==
+
+(end of line counts the router's EOL and eolKeepOut rows together; 4,795
+rechecks, 10 on M1 and 19 shorts on V2 make up the total.) Wire after round 0:
+649,877 um, 201,027 um of it on M7, and 501,369 vias. The route had not
+ended when this record was written, so the top has no routed database yet.
+
+``signoff run --early`` on the placed top (``11_scan_hold``) passed
+placement, sdc, constrained and exceptions (34,970 timed endpoints, 4
+exceptions). ``signoff run --only`` with the RTL groups on this commit
+passed bench (13 of 13, 530.2 M/s), coverage (99.48% of lines, 99.16% of
+branches) and mutants (27 of 30, control 20 of 20); equiv, rtl, structure
+and crossings need the final database and did not run.
+
+Not run on this pass: the detailed route's end, the final database, GDS,
+views, the full ``signoff run`` of the top, its scan shift simulation and
+flat timing on extracted data.
