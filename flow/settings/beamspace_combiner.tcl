@@ -139,5 +139,5 @@ set repair_tns_percent 0
 set hold_buffer_percent 40
 
 # global route
-# Each extra round against overflow takes about half a minute on the top.
+# Each extra round against overflow takes about a minute on the top.
 set route_congestion_iterations 15
