@@ -71,7 +71,9 @@ What changed
 Runs
 ----
 
-Flow of commit 46e9693 from synthesis at 4 threads, except where noted.
+Flow of commit 46e9693 from synthesis at 4 threads, except where noted. The
+flow of 788c278 (a comment changed) repeated every stage's report and the
+global route's database byte for byte.
 
 ================================================= ================== ======== ======== ========= ================
 run                                               10_timing WNS (ps) overflow GR usage wire (um) cells after hold
@@ -101,7 +103,8 @@ Detailed route
 
 ``13_detail_route`` started on the zero-overflow result at 8 threads. Its
 first round took 1 h 34 min (12 h of CPU, 19 GB, 22 GB at its peak) and
-left 20,014 violations, the second round ran at about 10% in 8 minutes:
+left 20,014 violations. The second round stood at 12,206 violations halfway
+through, 55 minutes in:
 
 =========== ===== ===== === ===== === === === ===== === ==
 round 0        M2    M3  V3    M4  V4  M5  V5    M6  V6 M7

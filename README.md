@@ -27,7 +27,8 @@ on that result and had not finished at this commit, so the top still has no
 routed database, GDS, views or full `signoff run`; its RTL-level checks
 (bench 13 of 13, coverage, mutants) pass in `signoff run --only` on this
 commit. Top figures come from the flow of commit 46e9693 on the partition
-views of the second pass. Figures that rest on the typical-only SRAM model,
+views of the second pass; the flow of 788c278, which changes only a comment,
+repeated them exactly up to the global route. Figures that rest on the typical-only SRAM model,
 on the partition's views or on wires estimated before extraction are
 estimates.
 
@@ -63,8 +64,9 @@ estimates.
 
 - **Top routing.** The fourth pass's global route has no overflow
   (runs/2026-12-24-top-fourth-pass.rst). Its detailed route (8 threads, at
-  most 20 rounds) was still in its first round at this commit, with 12,737
-  violations at 80% of it, so the top has no routed database, GDS, views,
+  most 20 rounds) took 1 h 34 min for its first round, which left 20,014
+  violations, and was halfway through its second (12,206) at this commit,
+  so the top has no routed database, GDS, views,
   full `signoff run`, scan shift simulation or flat timing on extracted
   data yet.
 - **Top timing** (estimates): -42.7 ps at SS after timing repair, and
