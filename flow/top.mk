@@ -132,3 +132,11 @@ $(T)/reports/7_detail_place.png: $(T)/7_detail_place.odb flow/top/image.tcl
 	LEVEL=$(TOP) OUT=$(T) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/image.tcl > $(T)/logs/image.log 2>&1 \
 	  || { tail -20 $(T)/logs/image.log; exit 1; }
 	tail -1 $(T)/logs/image.log
+
+# routed picture: signal and clock wiring on M2 to M7
+.PHONY: top-image-routed
+top-image-routed: $(T)/reports/14_final.png
+$(T)/reports/14_final.png: $(T)/14_final.odb flow/top/image.tcl
+	LEVEL=$(TOP) OUT=$(T) STAGE=14_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/top/image.tcl > $(T)/logs/image_routed.log 2>&1 \
+	  || { tail -20 $(T)/logs/image_routed.log; exit 1; }
+	tail -1 $(T)/logs/image_routed.log

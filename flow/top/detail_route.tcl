@@ -17,11 +17,15 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 check_placement -verbose
 
-# eight threads, pinned, so the route repeats exactly; bounded at 20 rounds,
-# so that a few stubborn spots cannot hold the stage for hours: what is left
-# shows in sign-off's routing and drc checks
-set_thread_count 8
-detailed_route -output_drc $reports/13_detail_route.drc.rpt -droute_end_iter 20 -verbose 1
+# twelve threads, pinned, so the route repeats exactly: at eight, the fourth
+# pass's first round took 1 h 34 min, and the top's route has the machine to
+# itself. Bounded at 20 rounds, so that a few stubborn spots cannot hold the
+# stage for hours: what is left shows in sign-off's routing and drc checks.
+# Each round writes its violations (13_detail_route.drc.rpt-N), so a route
+# that is stopped still leaves them to read.
+set_thread_count 12
+detailed_route -output_drc $reports/13_detail_route.drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 20 -verbose 1
 set_thread_count 4
 
 check_placement -verbose

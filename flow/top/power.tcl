@@ -1,6 +1,101 @@
 source flow/top/common.tcl
 load_stage 2_floorplan
 
+# Removes the M2-to-M7 stacks of the channel rails, except those on every
+# keep-th M7 strap of the rail's net. A stack is the set of vias whose
+# centre lies on one crossing of a rail and a strap, the VIA23 on the rail
+# included, with pdngen's minimum-area pads on M3, M5 and M6 (eight shapes
+# in all); the M6-to-M7 vias on the partitions' pins are not stacks, and the
+# M1-to-M2 arrays along the rails stay.
+proc thin_rail_stacks {keep} {
+  set block [ord::get_db_block]
+  set stack_vias {VIA23 VIA34 VIA45 via5_6 via6_7}
+  set removed 0
+  set kept 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set strap_x {}
+    set rails {}
+    array unset stack
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set name [[$box getTechVia] getName]
+          } else {
+            set name [$via getName]
+          }
+          set prefix [lindex [split $name _] 0]
+          if {$prefix eq "via6" && [$box getDY] > [$box getDX] / 2} continue
+          if {$prefix eq "via5" || $prefix eq "via6"} {
+            set prefix [join [lrange [split $name _] 0 1] _]
+          }
+          if {$prefix ni $stack_vias} continue
+          lappend stack($cx,$cy) $box
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {[$box getWireShapeType] eq "DRCFILL" && $layer in {M3 M4 M5 M6}} {
+          lappend stack($cx,$cy) $box
+        } elseif {$layer eq "M7"} {
+          lappend strap_x $cx
+        } elseif {$layer eq "M2"} {
+          lappend rails [list $cy [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set strap_x [lsort -integer -unique $strap_x]
+    set column_index [dict create]
+    set index 0
+    foreach x $strap_x {
+      dict set column_index $x $index
+      incr index
+    }
+    foreach rail $rails {
+      lassign $rail y low high
+      set crossings {}
+      foreach x $strap_x {
+        if {$x > $low && $x < $high && [info exists stack($x,$y)]} {
+          lappend crossings $x
+        }
+      }
+      if {![llength $crossings]} continue
+      set keep_x {}
+      foreach x $crossings {
+        if {[dict get $column_index $x] % $keep == 0} {
+          lappend keep_x $x
+        }
+      }
+      if {![llength $keep_x]} {
+        set keep_x [list [lindex $crossings [expr {[llength $crossings] / 2}]]]
+      }
+      foreach x $crossings {
+        if {$x in $keep_x} {
+          incr kept
+          continue
+        }
+        foreach box $stack($x,$y) {
+          odb::dbSBox_destroy $box
+        }
+        unset stack($x,$y)
+        incr removed
+      }
+    }
+    foreach key [array names stack] {
+      if {[llength $stack($key)] != 8} {
+        error "thin_rail_stacks: the $net_name stack at $key has [llength $stack($key)] shapes, not 8"
+      }
+    }
+  }
+  if {!$kept || !$removed} {
+    error "thin_rail_stacks: kept $kept and removed $removed stacks"
+  }
+  puts "rail stacks: kept $kept, removed $removed"
+}
+
 # supplies
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -37,6 +132,20 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers [list $partition_pin_layer M7] -cut_pitch 0.078
 
 pdngen
+
+# Thin the channels' M2-to-M7 stacks. pdngen joins each rail to every M7
+# strap of its net that crosses it, one stack every 2.7 um along each rail.
+# Each stack's pads on M3 to M6 are 0.25 to 0.28 um wide, so the stacks fenced
+# off the M3 and M5 tracks under every strap in the channels and broke the
+# M4 and M6 tracks along every rail, and the detailed route of the fourth
+# pass left 20,014 violations after its first round, most of them spacing,
+# end-of-line and cut spacing on M2 to M6 (13_detail_route.log). The drop on
+# the full set was 0.61% against 2.0%. Each rail now keeps the stacks on
+# every stack_keep-th strap of its net, the strap columns being counted
+# across the die so that the kept stacks line up and the columns between
+# them are free, and a rail that would keep none keeps its middle stack.
+set stack_keep 4
+thin_rail_stacks $stack_keep
 
 # checks
 check_power_grid -net VDD
