@@ -109,3 +109,87 @@ router found no other access there in 18 rounds; the abstract needs openings aro
 pins, or the access kept to M4. An M3 spacing violation between
 ``scan_en`` and a VSS rail at the west edge went in the last rounds.
 
+
+The ``13_detail_route`` stage report reads -23.8 ps at SS, but that stage
+estimates no parasitics, so it times pin loads alone and is not a routed
+figure.
+
+Final stage, GDS and sign-off
+-----------------------------
+
+The first ``signoff run`` on the routed top stopped in equiv: Yosys would
+not read the netlist, because the clock stages had named 823 output nets
+after their cells, which Verilog does not allow in one module.
+``final.tcl`` now renames them (suffix ``_net``); only ``14_final`` and the
+GDS were rebuilt. The GDS is the top's DEF with the kit's cells and the
+partition's second-pass GDS (146 MB).
+
+Sign-off ran in two runs side by side on 280fee6: every check but drc
+(``--only``, out ``build/signoff_top_main``) and drc alone (out
+``build/signoff_top_drc``); both modes, func and shift, in each.
+
+========== ======================================================
+verdict    SIGNOFF FAIL (main run); drc PASS in its own run
+pass       lock, size, placement, design, parasitics, grid, corners,
+           crossings, macros, bench 13/13, coverage 99.48% lines and
+           99.16% branches, gatesim 20/20, lvs (traced to the cells'
+           and the partitions' pins), mutants 90% and 100%, sdc,
+           constrained, exceptions, goals
+drc        PASS: 0 judged violations on 410 of the die's 2,046 windows
+           (656,435 markers in 17 rules that stock blocks also break,
+           not judged), 4,355 s
+fail       slack, electrical (7,286 slew pins at SS, 236 ports without
+           buffer), routing (18 shorts), clocks (port registers 55.3 ps
+           at TT and 73.0 ps at FF from their mean, against 47.2 ps),
+           structure, equiv, rtl
+error      power and ir (the locked SRAM powers name macros that are
+           inside the partitions), record (no row for the top)
+open       levels (the partition's run is OPEN)
+n/a        frozen, antenna, rebuilt, faults
+========== ======================================================
+
+structure, equiv and rtl failed on configuration: the AXI bits that are
+constant or unread by design were not under [[allow]], and the scan chains
+had no [[inserted]] entry, so every register compared unequal. Both are in
+the configuration now and have not run. Signoff's clock figures: mean core
+arrival 657.9 ps at SS (595 ps allowed), control clock 553.9 ps (420 ps),
+skew over all registers 663.3 ps as signoff reads it.
+
+Own checks on the same netlist and parasitics: ``make check-flat`` FAIL
+(func SS setup -335.4 ps, FF hold -84.9 ps; between levels -184.8 ps setup
+and -62.1 ps hold; 1,160 tied-off relay slice registers untimed), SLVT
+11.6% PASS, withdrawn shape PASS, outline PASS. The top's scan shift
+simulation did not run.
+
+Slack (routed and extracted, partitions by their views, not flat):
+
+========== ============ ============ ============
+mode/check SS           TT           FF
+========== ============ ============ ============
+func setup -353.7 ps    -223.8 ps    -158.8 ps
+func hold  -11.7 ps     -24.6 ps     -40.5 ps
+shift hold -11.7 ps     -24.6 ps     -40.5 ps
+========== ============ ============ ============
+
+The worst setup path is the one that the global route showed: ``fh2_ready``
+through two hold buffers (124 ps), an OA21 and a BUFx10 with 94 loads
+(288 ps), into the load enable of the join's output register; the port's
+external budget of 425 ps leaves 518 ps inside, before uncertainty and
+setup. The hold misses are in the joins (stream input
+slices into the output register) and a scan output. The slew misses are
+6,150 SE pins on ``scan_en``: the top's repair stages keep the case
+analysis on ``scan_en``, so repair_design never buffers that net (the
+partition's stages lift it around repair), and 236 input ports meet logic
+with no buffer between.
+
+What the next pass needs, from these runs
+-----------------------------------------
+
+* Rail stacks with an end guard (the experiment above: 17,969 stacks,
+  1.34% and 1.62%), and more stacks beside the large clock buffers, where
+  the guarded grid drops most.
+* ``scan_en`` and the input ports buffered in the top's repair stages.
+* Openings in the partition abstract's obstruction around its pins, or the
+  access to them kept to M4, for the 18 shorts.
+* Repair after routing (an ECO stage on the extracted top) for
+  ``fh2_ready``'s fan-out and the joins' hold misses.

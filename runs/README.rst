@@ -199,3 +199,14 @@ router's total, DRC the detailed router's count.
      - not finished
      - 40,426
      - Top, global route without overflow
+   * - channel power stacks thinned, route at 12 threads, nets apart from cell names
+     - top
+     - c067453, 280fee6
+     - GDS and sign-off (every check but drc in one run, drc in another)
+     - -353.7 (routed and extracted, signoff)
+     - -435,300
+     - -40.5 (FF, signoff)
+     - 0
+     - 18
+     - 40,426
+     - Top, thinner channel power stacks and the detailed route

@@ -7,6 +7,28 @@ synth = "build/beamspace_combiner/1_synth.v"
 odb = "build/beamspace_combiner/6_final.odb"
 gds = "build/beamspace_combiner/6_final.gds"
 
+# The register map decodes whole 32-bit words, so the byte offset within a
+# word is never read, and the slave answers only OKAY (2'b00) or SLVERR
+# (2'b10), so bit 0 of each response is constant 0 (AXI4-Lite has no
+# EXOKAY).
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register map decodes 32-bit words; the byte offset within a word has no reader"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose bit 0 is 0"
+
+# The RTL ties the top's scan outputs low; the partitions' chains and the
+# top's own 16 are stitched after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/beamspace_combiner.func.sdc"]

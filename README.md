@@ -17,20 +17,31 @@ power 91.4 mW) and four stay open in signoff/pending: slack (setup -328.7 ps,
 hold -85.5 ps), clocks (port registers 121.7 ps from their mean), electrical
 (135 slew pins) and routing (2 M2 spacing violations). Its ECO stage did not
 finish, so the final database comes from the detailed route. The top's RTL
-fits its scan chains and is frozen. The top's fourth pass (commit 46e9693)
-routes globally without overflow: 13.2% of the routing resources and
-719,347 um of wire, from 245,109 overflow on the third pass. The global
-router had taken the partitions as obstructions on M7 too, so the flow now
-types them as plain cells while it builds the routing grid, and the row
-channels are 10.8 um wide in place of 4.3. Its detailed route was started
-on that result and had not finished at this commit, so the top still has no
-routed database, GDS, views or full `signoff run`; its RTL-level checks
-(bench 13 of 13, coverage, mutants) pass in `signoff run --only` on this
-commit. Top figures come from the flow of commit 46e9693 on the partition
-views of the second pass; the flow of 788c278, which changes only a comment,
-repeated them exactly up to the global route. Figures that rest on the typical-only SRAM model,
-on the partition's views or on wires estimated before extraction are
-estimates.
+fits its scan chains and is frozen. The top's fifth pass (flow of commit
+c067453, with the final stage of 280fee6) is routed, streamed to GDS and
+through `signoff run` in both modes, in two runs: every check but drc in
+one (`--only`, out `build/signoff_top_main`) and drc in another
+(`build/signoff_top_drc`), since drc alone takes about an hour on the top.
+The first run ends SIGNOFF FAIL: 18 checks pass (among them bench 13 of 13,
+gatesim 20 of 20, lvs, sdc, constrained, exceptions, placement, grid,
+coverage and mutants), drc passes in its own run (410 of 2,046 windows,
+0 judged violations), and equiv, rtl, structure, routing, power, ir, slack,
+clocks, electrical and record fail, with levels open. equiv, rtl and
+structure failed on configuration that the run lacked (the scan entry and
+the AXI bits that are constant or unread by design), now added for the next
+run; the others are in signoff/pending with their figures.
+The fifth pass thins the channels' power via stacks to every fourth M7
+strap, which halved the first round of the detailed route (10,681
+violations against 20,014) and let the route finish in 2 h 51 min at 12
+threads, with 18 shorts left at six partition pins; it also raised
+OpenROAD's static drop from 0.61% to 2.27% (VDD) and 2.51% (VSS) against
+2.0%, and an experiment with an end guard on each rail read 1.34% and
+1.62% (runs/2026-12-25-top-route.rst). Top figures come from this pass on
+the partition views of the second pass. Figures that rest on the
+typical-only SRAM model, on the partition's views or on wires estimated
+before extraction are estimates.
+
+![routed top](runs/beamspace_combiner_routed.png)
 
 ![placed top](runs/beamspace_combiner_placed.png)
 
@@ -40,21 +51,22 @@ estimates.
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s | `signoff --only bench`, partition (c20128f) and top (e79d0eb) workload |
 | section latency at the partition ports | at most 36 cycles | 21 cycles (every section checked for exactly 21), on RTL and on the synthesized and final netlists | `signoff --only bench` and `--only gatesim` (16 of 16), partition, 818b129 |
-| withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases or the partition's final GDS (byte search); the top has no GDS | `flow/check_withdrawn.py`, grep of the partition GDS (second pass) |
+| withdrawn 256x128 shape | none at any level | none in RTL, netlists, databases, the partition's final GDS or the top's GDS (byte search) | `make check-withdrawn` on the fifth pass (280fee6) |
 | partition cells | about 26,000 (lock plans 52,000) | 44,434 at synthesis, 47,665 after tree and hold repair | partition flow of d74388a, `9_timing`; open |
 | top cells of its own | about 14,000 (lock plans 28,000) | 23,177 at synthesis, 23,965 placed, 40,426 after the tree, timing and hold repair | top flow of 46e9693, `1_synth` and `11_scan_hold`; open |
 | partition setup at SS | met | -194.8 ps routed and extracted (818b129); second pass -138.2 ps at placement, -301.3 ps at global route (estimates) | `signoff --only slack`; flow reports; open |
 | partition hold at FF | met | -54.9 ps routed and extracted (818b129); second pass +6.8 ps at placement, -88.3 ps at global route | same; open |
-| top setup at SS | met | -42.7 ps after timing repair (placement estimate); -455.6 ps on the global route's wires (`fh2_ready` into the join's output register load); flat across both placed levels with ideal clocks -318.2 ps | top flow of 46e9693, `10_timing` and `12_global_route`; `make check-flat-estimate`; open |
-| core insertion delay | at most 595 ps | partition 298.8 ps mean at its port registers (818b129, extracted), its second pass's views 316.5 ps at SS; top 648.6 ps at most (placement estimate) | `signoff --only clocks`; top `9_clock_balance` (46e9693); open |
-| control insertion delay | at most 420 ps | 585.9 ps (placement estimate) | top `9_clock_balance` (46e9693); open |
-| core skew, both levels | within 100 ps | top 36.8 ps after its clock balance (estimate); partition port registers 82.5 ps from their mean (818b129) | same; flat timing ran only with ideal clocks on placed databases |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate); top, OpenROAD's analysis of the third pass's placement: 7.36% VDD, 7.05% VSS at `7_detail_place` and 0.61% and 0.65% at `11_scan_hold` (a difference not explained) | `signoff --only power,ir`; `flow/top/ir.tcl`; top open |
+| top setup at SS | met | -353.7 ps routed and extracted (`fh2_ready` into `fh2_data`, 3,405 of 16,142 endpoints), -223.8 ps at TT, -158.8 ps at FF; output setup -65.4 ps (a scan output) | `signoff --only`, all but drc, fifth pass (280fee6); open |
+| top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode | same; open |
+| core insertion delay | at most 595 ps | top 657.9 ps mean core arrival at SS, routed and extracted, with the partition's registers by its views (316.5 ps inside); partition 298.8 ps mean at its port registers (818b129) | `signoff --only clocks`, top fifth pass (280fee6); open |
+| control insertion delay | at most 420 ps | 553.9 ps mean at SS, routed and extracted | same; open |
+| core skew, both levels | within 100 ps | port registers of the top 73.0 ps from their mean at FF (47.2 ps allowed); flat, all registers of both levels: see `make check-flat` (flow/checks/flat_timing.py reports latency per register); partition port registers 82.5 ps (818b129) | same; open |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment) | `signoff --only power,ir`; `flow/top/ir.tcl` on the fifth pass; top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
-| top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on `11_scan_hold` of 46e9693 |
-| SLVT share | at most 25% per level | partition 9.6% (final netlist of the signoff run, `flow/checks/slvt_share.py`), top 11.6% (`11_scan_hold`, 46e9693) | own script; flow report |
+| top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on the fifth pass's `6_final.odb` |
+| SLVT share | at most 25% per level | partition 9.6%, top 11.6% (final netlists of the signoff runs) | `make check-slvt` (partition second pass, top fifth pass) |
 | scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 299 or 300, each shifting its pattern through the final netlist of the signoff run (7,183 flops); top 16 chains of 383 or 384, not simulated on this pass | `flow/checks/scan_shift.py` on the partition; `flow/scan_chains.py` reports |
-| routing | partition to M6, top to M7, clean | partition routed on M2 to M6, 2 M2 spacing violations (second pass); top global route 13.2%, overflow 0, detailed route not finished | `signoff run` of the partition; top `12_global_route` (46e9693); open |
+| routing | partition to M6, top to M7, clean | partition routed on M2 to M6, 2 M2 spacing violations (second pass); top routed on M2 to M7, the detailed router left 18 shorts at six partition pins; sign-off routing fails on those 18 | `signoff run` of the partition; top `13_detail_route` and `signoff --only` (fifth pass); open |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | doc/design_review.rst |
 | coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage` (top on 46e9693, RTL of e79d0eb) |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants` (top on 46e9693, RTL of e79d0eb) |
@@ -62,22 +74,32 @@ estimates.
 
 ## Open items
 
-- **Top routing.** The fourth pass's global route has no overflow
-  (runs/2026-12-24-top-fourth-pass.rst). Its detailed route (8 threads, at
-  most 20 rounds) took 1 h 34 min for its first round, which left 20,014
-  violations, and was halfway through its second (12,206) at this commit,
-  so the top has no routed database, GDS, views,
-  full `signoff run`, scan shift simulation or flat timing on extracted
-  data yet.
-- **Top timing** (estimates): -42.7 ps at SS after timing repair, and
-  -455.6 ps on the global route's wires, where `fh2_ready` reaches the load
-  enable of a join's 256-bit output register through a buffer with 94 loads
-  within its 425 ps budget. No repair runs on the routed estimate (it
-  stalled in the router's incremental mode). Flat timing across both placed
-  levels with ideal clocks read -318.2 ps setup at SS and -13.3 ps hold at
-  FF (`make check-flat-estimate`; 1,160 registers of the tied-off relay
-  slices have constant clocks and are untimed there, which the script
-  counts as a failure).
+- **Top sign-off** (fifth pass, 280fee6): SIGNOFF FAIL, with drc in a run
+  of its own (PASS on 410 windows). Open: slack, electrical, routing,
+  clocks (port registers 73.0 ps from their mean at FF against 47.2 ps),
+  power and ir (tool), levels (the partition is OPEN) and record (no row in
+  runs/signoff.csv yet). equiv, rtl and structure wanted configuration
+  that is now in signoff/beamspace_combiner.toml, not yet run.
+- **Top routing.** 18 shorts at six partition pins, where the joins' stream
+  inputs are reached through an access stack that enters the partition's
+  obstruction (it covers the whole block on M1 to M6, pins included). The
+  abstract needs openings around its pins, or the access kept to M4.
+- **Top timing** (routed and extracted, sign-off, partitions by their
+  views): setup -353.7 ps at SS, where `fh2_ready` reaches the load enable
+  of a join's 256-bit output register through two hold buffers and a
+  buffer with 94 loads within its 425 ps budget; hold -40.5 ps at FF in the
+  joins. The top has no repair after routing yet. 6,150 SE pins on
+  `scan_en` break the slew limit, since the top's repair stages keep
+  `scan_en` under case analysis and never buffer it, and 236 input ports
+  meet logic with no buffer.
+- **Top IR drop and power.** Sign-off's power and ir stop before any
+  analysis: the locked top limits give SRAM powers, and signoff wants each
+  SRAM to be a macro of the top's layout, while here they sit inside the
+  partitions (pending, tool). The stand-in, OpenROAD's static analysis at
+  the bump sites, reads 2.27% (VDD) and 2.51% (VSS) at `11_scan_hold`
+  against 2.0%, since the fifth pass keeps only every fourth rail stack in
+  the channels; an experiment with an end guard on each rail read 1.34%
+  and 1.62%.
 - **Partition second pass.** Routed and extracted: setup -328.7 ps (the
   relay's ready output) and -182 ps on the pass and relay inputs, hold
   -85.5 ps at FF. The reworked ECO stage repairs these in estimate (setup
@@ -91,10 +113,6 @@ estimates.
   its views); the control registers in the row channel below the north row
   are fed up the middle channel. Skew over all registers of both levels has
   not run on routed data.
-- **IR drop at the top**: OpenROAD's analysis of the third pass's placement reads 7.36%
-  at `7_detail_place` and 0.61% at `11_scan_hold`, against 2.0%; the
-  difference between the two stages is not explained, and sign-off's `ir`
-  has not run on the top.
 - **Sizes.** The partition is 44,434 cells at synthesis against the
   specification's estimate of 26,000, and the top 23,177 against 14,000.
   The locked limits plan 52,000 and 28,000, twice the specification's
@@ -118,12 +136,15 @@ estimates.
   `clk_ctrl` unknown, since the control reset reaches the core only through a
   `clk_ctrl` register. Real flops start at 0 or 1, so the silicon is not
   affected.
-- **Own checks.** On the partition's signoff run outputs: scan shift (24
-  chains, PASS), SLVT share (9.6%, PASS), withdrawn shape (PASS, GDS
-  included). Flat timing ran only on placed databases with ideal clocks
-  (FAIL, see above); the top's scan shift, flat timing on extracted data and
-  insertion and skew over both levels need the top's `signoff run` outputs,
-  which do not exist.
+- **Own checks.** Partition (second pass): scan shift (24 chains, PASS),
+  SLVT share (9.6%, PASS), withdrawn shape (PASS, GDS included). Top (fifth
+  pass, on the sign-off run's netlist and parasitics): SLVT 11.6% PASS,
+  withdrawn shape PASS on both GDS, outline PASS; flat timing across both
+  levels (`make check-flat`) FAIL: func SS setup -335.4 ps, FF hold
+  -84.9 ps, between levels -184.8 ps setup (tables into a partition) and
+  -62.1 ps hold (a partition reset), and 1,160 tied-off relay slice
+  registers with constant clocks, untimed, which the script counts as a
+  failure. The top's scan shift simulation did not run this pass.
 - The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
   and valid inputs) reach their flops through the load enable of a register
   slice or the join's output register, since a full-rate valid/ready stream
