@@ -13,3 +13,16 @@ beam_partition,setup_slack_ns,-0.328731
 beam_partition,synth_cells,44423
 beam_partition,timed_endpoints,31674
 beam_partition,wire_length_um,510066
+beamspace_combiner,bench_subcarrier_rate_msps,530.2
+beamspace_combiner,bench_top_section_latency_cycles,26
+beamspace_combiner,cell_area_um2,5148.84
+beamspace_combiner,core_area_um2,200341
+beamspace_combiner,die_area_um2,201356
+beamspace_combiner,excepted_endpoints,0
+beamspace_combiner,exceptions,4
+beamspace_combiner,hold_slack_ns,-0.040532
+beamspace_combiner,period_ns,0.943
+beamspace_combiner,setup_slack_ns,-0.353667
+beamspace_combiner,synth_cells,23177
+beamspace_combiner,timed_endpoints,34970
+beamspace_combiner,wire_length_um,641377
