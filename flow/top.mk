@@ -12,7 +12,7 @@ $(TOP_LEF): $(ABSTRACT_DIR)/$(PARTITION).lef flow/top/supply_pins.py
 	python3 flow/top/supply_pins.py $< $@ 2.7 VDD VSS
 
 .PHONY: top-synth top-floorplan top-power top-scan top-global-place top-repair top-place top-image \
-  top-cts top-timing top-global-route top-route top-final top-gds top-views top-ir
+  top-cts top-timing top-global-route top-route-hold top-route top-eco top-final top-gds top-views top-ir
 top-synth: $(T)/1_synth.odb
 top-floorplan: $(T)/2_floorplan.odb
 top-power: $(T)/3_power.odb
@@ -24,7 +24,9 @@ top-image: $(T)/reports/7_detail_place.png
 top-cts: $(T)/9_clock_balance.odb
 top-timing: $(T)/11_scan_hold.odb
 top-global-route: $(T)/12_global_route.odb
+top-route-hold: $(T)/12_route_hold.odb
 top-route: $(T)/13_detail_route.odb
+top-eco: $(T)/13_eco_route.odb
 top-final: $(T)/14_final.odb
 top-gds: $(T)/6_final.gds
 
@@ -78,8 +80,22 @@ $(eval $(call top_stage,10_timing,9_clock_balance,timing.tcl))
 $(eval $(call top_stage,11_hold,10_timing,hold.tcl))
 $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl))
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
-$(eval $(call top_stage,13_detail_route,12_global_route,detail_route.tcl))
+$(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
+$(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl))
 $(eval $(call top_stage,14_final,13_detail_route,final.tcl))
+
+# Repair after the detailed route, on extracted parasitics: hold at FF and
+# TT in the functional mode and at FF in the shift mode, then slew and setup
+# at SS, and an incremental route of every net they touch. It stays out of
+# the chain to the final stage: on the fifth pass its repair touched 9,917
+# nets, and the incremental detailed route of those nets did not converge
+# (runs/2026-12-25-top-repair.rst). It is meant for the few misses left
+# after routing.
+ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
+$(eval $(call top_stage,13_eco_hold_ff,13_detail_route,eco_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP)))
+$(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP)))
+$(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP)))
+$(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP)))
 
 # the final stage writes its DEF, netlist and 6_final.odb beside its database
 $(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;

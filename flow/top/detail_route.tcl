@@ -1,15 +1,15 @@
 source flow/top/common.tcl
 source flow/fill.tcl
-load_stage_corner 12_global_route SS
+load_stage_corner 12_route_hold SS
 
 # only on a global route without overflow
-set stream [open $reports/12_global_route.overflow.txt]
+set stream [open $reports/12_route_hold.overflow.txt]
 set overflow [lindex [read $stream] 1]
 close $stream
 if {$overflow != 0} {
   error "detailed route: the global route left $overflow overflowing gcells"
 }
-read_guides $out/12_global_route.guide
+read_guides $out/12_route_hold.guide
 
 # decap in the gaps before routing, fillers in what is left
 # each threshold voltage has its own implant, so each gets its own fill

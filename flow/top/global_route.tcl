@@ -34,12 +34,35 @@ utl::teeStringBegin
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $reports/12_global_route.congestion.rpt -verbose
 $partition_master setType BLOCK
+count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
+estimate_parasitics -global_routing
+report_corner_slacks 12_global_route.unrepaired SS
 
-# No repair follows on the routed estimate: with the router's incremental
-# mode, repair_design rerouted the grid for every repeater that it tried,
-# and after 20 minutes it had not finished its first net (the third pass
-# and this one). What timing is left shows in the final stage's reports
-# and in sign-off.
+# repair on the global route's wires
+# The placement estimate takes signal wires as M6, while the routed nets
+# ran mostly on M2 to M5: the fifth pass read -42.7 ps at 10_timing and
+# -353.7 ps in sign-off. Under the router's incremental mode each changed
+# net is routed again, so the repair sees the global route's parasitics.
+# Setup is repaired on the worst tenth of the failing endpoints: on the
+# worst one alone, as after the tree, a trial on this pass's global route
+# went from -383.2 to -145.3 ps in 4 minutes and left the next path. No
+# repair_design runs here, since under the incremental mode it routes again
+# after each repeater: it had done 17,000 of 49,000 nets in 12 minutes.
+set route_repair_tns_percent 10
+$partition_master setType CORE
+global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+$partition_master setType BLOCK
+repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns_percent -skip_last_gasp \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+detailed_placement
+check_placement -verbose
+
+file delete $reports/12_global_route.congestion.rpt
+utl::teeStringBegin
+$partition_master setType CORE
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $reports/12_global_route.congestion.rpt -verbose
+$partition_master setType BLOCK
 count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
 
 estimate_parasitics -global_routing

@@ -7,8 +7,15 @@ load_stage 2_floorplan
 # included, with pdngen's minimum-area pads on M3, M5 and M6 (eight shapes
 # in all); the M6-to-M7 vias on the partitions' pins are not stacks, and the
 # M1-to-M2 arrays along the rails stay.
-proc thin_rail_stacks {keep} {
+# An end guard also keeps the stack nearest each end of a rail wherever the
+# rail runs on further than reach_um beyond the outermost kept stack: the
+# thinned grid of the fifth pass dropped 2.27% (VDD) and 2.51% (VSS) in
+# OpenROAD's analysis at the bump sites, worst at the rails' free ends, and
+# an experiment with a 5.4 um reach (two M7 strap pitches) read 1.34% and
+# 1.62% (flow/top/ir.tcl at 11_scan_hold).
+proc thin_rail_stacks {keep reach_um} {
   set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
   set stack_vias {VIA23 VIA34 VIA45 via5_6 via6_7}
   set removed 0
   set kept 0
@@ -71,6 +78,13 @@ proc thin_rail_stacks {keep} {
       }
       if {![llength $keep_x]} {
         set keep_x [list [lindex $crossings [expr {[llength $crossings] / 2}]]]
+      }
+      set keep_x [lsort -integer $keep_x]
+      if {[lindex $keep_x 0] - $low > $reach} {
+        lappend keep_x [lindex $crossings 0]
+      }
+      if {$high - [lindex $keep_x end] > $reach} {
+        lappend keep_x [lindex $crossings end]
       }
       foreach x $crossings {
         if {$x in $keep_x} {
@@ -144,8 +158,9 @@ pdngen
 # every stack_keep-th strap of its net, the strap columns being counted
 # across the die so that the kept stacks line up and the columns between
 # them are free, and a rail that would keep none keeps its middle stack.
+# Rails that run on past their outermost kept stack keep the end guard.
 set stack_keep 4
-thin_rail_stacks $stack_keep
+thin_rail_stacks $stack_keep 5.4
 
 # checks
 check_power_grid -net VDD

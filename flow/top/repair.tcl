@@ -56,8 +56,22 @@ foreach inst [$block getInsts] {
 puts "ties: $moved tie cells moved beside their partition pins"
 estimate_parasitics -placement
 
+# The scan enable and the test mode are constants in both modes' case
+# analysis, so buffer_ports would skip them and repair would leave the scan
+# enable's 6,150 SE pins of the top's own registers on the port: sign-off
+# read 701 ns of slew there on the fifth pass. They are buffered here like
+# any other net, as in the partition's repair stage.
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
+
+# a buffer at every port, so the outside sees one known pin; the fifth pass
+# had none, and 236 inputs met logic directly
+buffer_ports -inputs -outputs
+
 # slew, capacitance and fanout
 repair_design -verbose
+
+set_case_analysis 0 $held_ports
 
 estimate_parasitics -placement
 finish_stage 6_repair

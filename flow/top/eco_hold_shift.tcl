@@ -1,0 +1,6 @@
+# hold repair of the routed top at the FF corner in the shift mode (flow/top/eco_hold.tcl)
+set eco_stage 13_eco_hold_shift
+set eco_source 13_eco_hold_tt
+set eco_corner FF
+set eco_mode shift
+source flow/top/eco_hold.tcl

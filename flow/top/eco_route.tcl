@@ -1,0 +1,105 @@
+# Slew and setup repair of the routed top at the slow corner, then the route
+# of everything that the repair stages touched. The fifth pass's sign-off
+# read setup at -353.7 ps on fh2_ready's fan-out and 18 shorts left by the
+# detailed route.
+source flow/top/common.tcl
+source flow/top/eco_common.tcl
+set eco_stage 13_eco_route
+load_stage_corner 13_eco_hold_shift SS
+file delete $reports/$eco_stage.eco.txt
+
+# Nets of the detailed route's last violations lose their wires, so that
+# the router takes them again from the start instead of patching around the
+# old ones. Its report names each violation's nets.
+proc unroute_violating_nets {file} {
+  set block [ord::get_db_block]
+  if {![file exists $file]} {
+    error "eco: the detailed route's report $file is missing"
+  }
+  set stream [open $file]
+  set names {}
+  foreach line [split [read $stream] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $stream
+  set unrouted 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      # renamed apart from an instance by the first repair stage
+      set net [$block findNet ${name}_net]
+    }
+    if {$net eq "NULL"} {
+      error "eco: the detailed route's report names $name, which is no net of the design"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets of the detailed route's last violations lose their wires"
+}
+
+remove_fill
+read_routed_parasitics $eco_stage.before
+read_constraints func
+eco_report $eco_stage before SS
+eco_snapshot
+
+# The global route of the whole top is built again for the incremental
+# route, with the settings of the global route stage: its layer adjustments,
+# clock nets at normal spacing, and the partitions taken as CORE cells while
+# the routing grid is built, so that M7 stays open over them.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_layer 0.10
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set partition_master [[ord::get_db] findMaster $partition]
+$partition_master setType CORE
+global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+$partition_master setType BLOCK
+
+# slew and capacitance with the test ports live, as in the repair stage,
+# then setup on the worst path
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
+repair_design -max_wire_length 100 -verbose
+set_case_analysis 0 $held_ports
+# Buffer removal under the incremental route stopped with GRT-0703 in the
+# partition's repair stage, and clones are kept out with it.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+eco_report $eco_stage repaired SS
+
+eco_legalize
+set touched [eco_unroute_touched]
+unroute_violating_nets $reports/13_detail_route.drc.rpt
+
+# decap and fillers back in the gaps, then route what changed
+filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
+global_connect
+$partition_master setType CORE
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -verbose
+$partition_master setType BLOCK
+check_placement -verbose
+
+# twelve threads pinned as in the detailed route stage; bounded, and what is
+# left shows in sign-off's routing and drc checks
+set_thread_count 12
+detailed_route -output_drc $reports/$eco_stage.drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 20 -verbose 1
+set_thread_count 4
+
+read_routed_parasitics $eco_stage.after
+read_constraints func
+eco_report $eco_stage routed SS
+report_corner_slacks $eco_stage SS
+finish_stage $eco_stage

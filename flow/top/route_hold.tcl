@@ -1,0 +1,43 @@
+source flow/top/common.tcl
+load_stage_corner 12_global_route FF
+
+# hold at the fast corner on the global route's wires, in a session of its
+# own since a divided clock takes the slow corner's delays at the fast one
+# when both share a session
+# The placement stages repair hold on estimated wires, and the fifth pass's
+# routed top missed hold by 40.5 ps at FF (454 endpoints, in the joins). The
+# grid is routed again here with the global route stage's settings, so that
+# the repair sees the routed estimate and each new buffer is routed.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_layer 0.10
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set partition_master [[ord::get_db] findMaster $partition]
+$partition_master setType CORE
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
+$partition_master setType BLOCK
+estimate_parasitics -global_routing
+read_constraints func
+report_corner_slacks 12_route_hold.unrepaired FF
+
+repair_hold 12_route_hold
+detailed_placement
+check_placement -verbose
+
+file delete $reports/12_route_hold.congestion.rpt
+utl::teeStringBegin
+$partition_master setType CORE
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $reports/12_route_hold.congestion.rpt -verbose
+$partition_master setType BLOCK
+count_overflow 12_route_hold $reports/12_route_hold.congestion.rpt [utl::teeStringEnd]
+
+estimate_parasitics -global_routing
+write_guides $out/12_route_hold.guide
+report_corner_slacks 12_route_hold FF
+finish_stage 12_route_hold
