@@ -210,3 +210,36 @@ router's total, DRC the detailed router's count.
      - 18
      - 40,426
      - Top, thinner channel power stacks and the detailed route
+   * - whole sign-off run with --record, scan shift of every chain
+     - top
+     - 1b0ad24 (record 4c1667a)
+     - sign-off, every check, both modes
+     - -353.7 (routed and extracted, signoff)
+     - -435,300
+     - -40.5 (FF, signoff)
+     - 0
+     - 18
+     - 40,426
+     - Top, whole sign-off run, scan shift and repair on routed wires
+   * - repair on extracted routed wires, incremental detailed route (by hand)
+     - top
+     - b18a67a (stages of top-eco; the second variant by hand)
+     - repair done, detailed route stopped (did not converge)
+     - -28.0 (SS, repaired, new nets estimated)
+     - -17,712
+     - +2.6 (FF, extracted)
+     - not judged
+     - 202,010 at 10% of the first round
+     - 42,653 after the FF hold repair
+     - Top, whole sign-off run, scan shift and repair on routed wires
+   * - ports buffered, rail end guard, repair on the global route's wires
+     - top
+     - b18a67a
+     - global route and its hold stage (detailed route not started)
+     - -318.9 (global route, after its repair)
+     - -293,774
+     - +14.5 (FF, global route, after 12_route_hold; -49.0 before)
+     - 0, then 43 after 12_route_hold
+     - not run
+     - 44,960
+     - Top, whole sign-off run, scan shift and repair on routed wires

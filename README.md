@@ -15,31 +15,32 @@ The design is **not signed off**. The partition's second pass (commit
 checks pass (among them rtl, equiv, gatesim 16 of 16, drc, lvs, ir 0.71%,
 power 91.4 mW) and four stay open in signoff/pending: slack (setup -328.7 ps,
 hold -85.5 ps), clocks (port registers 121.7 ps from their mean), electrical
-(135 slew pins) and routing (2 M2 spacing violations). Its ECO stage did not
-finish, so the final database comes from the detailed route. The top's RTL
-fits its scan chains and is frozen. The top's fifth pass (flow of commit
-c067453, with the final stage of 280fee6) is routed, streamed to GDS and
-through `signoff run` in both modes, in two runs: every check but drc in
-one (`--only`, out `build/signoff_top_main`) and drc in another
-(`build/signoff_top_drc`), since drc alone takes about an hour on the top.
-The first run ends SIGNOFF FAIL: 18 checks pass (among them bench 13 of 13,
-gatesim 20 of 20, lvs, sdc, constrained, exceptions, placement, grid,
-coverage and mutants), drc passes in its own run (410 of 2,046 windows,
-0 judged violations), and equiv, rtl, structure, routing, power, ir, slack,
-clocks, electrical and record fail, with levels open. equiv, rtl and
-structure failed on configuration that the run lacked (the scan entry and
-the AXI bits that are constant or unread by design), now added for the next
-run; the others are in signoff/pending with their figures.
-The fifth pass thins the channels' power via stacks to every fourth M7
-strap, which halved the first round of the detailed route (10,681
-violations against 20,014) and let the route finish in 2 h 51 min at 12
-threads, with 18 shorts left at six partition pins; it also raised
-OpenROAD's static drop from 0.61% to 2.27% (VDD) and 2.51% (VSS) against
-2.0%, and an experiment with an end guard on each rail read 1.34% and
-1.62% (runs/2026-12-25-top-route.rst). Top figures come from this pass on
-the partition views of the second pass. Figures that rest on the
-typical-only SRAM model, on the partition's views or on wires estimated
-before extraction are estimates.
+(135 slew pins) and routing (2 M2 spacing violations). The top's RTL fits
+its scan chains and is frozen.
+
+The top's fifth pass (flow of commit c067453, with the final stage of
+280fee6) is routed, streamed to GDS and through one whole `signoff run`
+in both modes with `--record`, on the configuration of 1b0ad24 (figures in
+runs/signoff.csv since 4c1667a). The verdict is SIGNOFF FAIL. 19 checks
+pass, drc among them (0 judged violations on 410 of 2,046 windows), with
+lvs, bench 13 of 13, gatesim 20 of 20, coverage, mutants, sdc, constrained
+and exceptions. equiv, rtl, structure and record failed only on pending
+rows that the run no longer needed, and those rows are gone. routing,
+power and ir (tool), slack, clocks, electrical and levels stay open in
+signoff/pending. The top's scan shift simulation passes on the same
+netlists: 208 chains, 63,597 flops.
+
+Repair on the routed top's extracted wires brought its setup from -350.8
+to -28.0 ps and its hold to +2.6 ps (estimates), but the detailed route of
+that repair did not converge, so the flow of this commit repairs on the
+global route's wires instead. It also buffers every port and `scan_en`, and
+guards the rail stacks (OpenROAD's drop 1.32% and 1.79%). That flow ran
+to the global route and its hold stage, and was not routed, since setup
+stood at -318.9 ps there and the hold stage's route overflows
+(runs/2026-12-25-top-repair.rst). Top figures in
+the table come from the fifth pass unless the row says otherwise. Figures
+that rest on the typical-only SRAM model, on the partition's views or on
+wires estimated before extraction are estimates.
 
 ![routed top](runs/beamspace_combiner_routed.png)
 
@@ -56,16 +57,16 @@ before extraction are estimates.
 | top cells of its own | about 14,000 (lock plans 28,000) | 23,177 at synthesis, 23,965 placed, 40,426 after the tree, timing and hold repair | top flow of 46e9693, `1_synth` and `11_scan_hold`; open |
 | partition setup at SS | met | -194.8 ps routed and extracted (818b129); second pass -138.2 ps at placement, -301.3 ps at global route (estimates) | `signoff --only slack`; flow reports; open |
 | partition hold at FF | met | -54.9 ps routed and extracted (818b129); second pass +6.8 ps at placement, -88.3 ps at global route | same; open |
-| top setup at SS | met | -353.7 ps routed and extracted (`fh2_ready` into `fh2_data`, 3,405 of 16,142 endpoints), -223.8 ps at TT, -158.8 ps at FF; output setup -65.4 ps (a scan output) | `signoff --only`, all but drc, fifth pass (280fee6); open |
-| top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode | same; open |
+| top setup at SS | met | -353.7 ps routed and extracted (`fh2_ready` into `fh2_data`, 3,405 of 16,142 endpoints), -223.8 ps at TT, -158.8 ps at FF; output setup -65.4 ps (a scan output); this commit's flow at global route -318.9 ps after its repair there (estimate) | `signoff run --record` on the fifth pass (1b0ad24); `12_global_route` of this commit's flow; open |
+| top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode; this commit's flow on the global route's wires at FF: -49.0 ps (1,295 endpoints) before its hold stage, +14.5 ps after it (estimates; that stage's route leaves 43 gcells over capacity) | same; `12_route_hold` of this commit's flow; open |
 | core insertion delay | at most 595 ps | top 657.9 ps mean core arrival at SS, routed and extracted, with the partition's registers by its views (316.5 ps inside); partition 298.8 ps mean at its port registers (818b129) | `signoff --only clocks`, top fifth pass (280fee6); open |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS, routed and extracted | same; open |
 | core skew, both levels | within 100 ps | port registers of the top 73.0 ps from their mean at FF (47.2 ps allowed); flat, all registers of both levels: see `make check-flat` (flow/checks/flat_timing.py reports latency per register); partition port registers 82.5 ps (818b129) | same; open |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment) | `signoff --only power,ir`; `flow/top/ir.tcl` on the fifth pass; top open |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment); this commit's flow, which keeps the end guard, 1.32% VDD and 1.79% VSS at `11_scan_hold` | `signoff run --record` (power and ir stop as before with signoff 1.6d); `flow/top/ir.tcl` on the fifth pass and on this commit's flow; top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
 | top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on the fifth pass's `6_final.odb` |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% (final netlists of the signoff runs) | `make check-slvt` (partition second pass, top fifth pass) |
-| scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 299 or 300, each shifting its pattern through the final netlist of the signoff run (7,183 flops); top 16 chains of 383 or 384, not simulated on this pass | `flow/checks/scan_shift.py` on the partition; `flow/scan_chains.py` reports |
+| scan chains | at most 400 flops, 24 per partition, 16 top | partition 24 chains of 299 or 300, each shifting its pattern through the final netlist of the signoff run (7,183 flops); top 16 chains of 383 or 384; with the partitions' 192, all 208 chains shift their pattern through the top's final netlist (63,597 flops) | `flow/checks/scan_shift.py` on the signoff runs' final netlists (partition second pass, top fifth pass); `flow/scan_chains.py` reports |
 | routing | partition to M6, top to M7, clean | partition routed on M2 to M6, 2 M2 spacing violations (second pass); top routed on M2 to M7, the detailed router left 18 shorts at six partition pins; sign-off routing fails on those 18 | `signoff run` of the partition; top `13_detail_route` and `signoff --only` (fifth pass); open |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | doc/design_review.rst |
 | coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage` (top on 46e9693, RTL of e79d0eb) |
@@ -74,12 +75,12 @@ before extraction are estimates.
 
 ## Open items
 
-- **Top sign-off** (fifth pass, 280fee6): SIGNOFF FAIL, with drc in a run
-  of its own (PASS on 410 windows). Open: slack, electrical, routing,
+- **Top sign-off** (fifth pass, whole run with `--record` on 1b0ad24):
+  SIGNOFF FAIL. Open in signoff/pending: slack, electrical, routing,
   clocks (port registers 73.0 ps from their mean at FF against 47.2 ps),
-  power and ir (tool), levels (the partition is OPEN) and record (no row in
-  runs/signoff.csv yet). equiv, rtl and structure wanted configuration
-  that is now in signoff/beamspace_combiner.toml, not yet run.
+  power and ir (tool) and levels (the partition is OPEN). equiv, rtl,
+  structure and record failed only on rows that the run made unnecessary,
+  now removed.
 - **Top routing.** 18 shorts at six partition pins, where the joins' stream
   inputs are reached through an access stack that enters the partition's
   obstruction (it covers the whole block on M1 to M6, pins included). The
@@ -88,18 +89,26 @@ before extraction are estimates.
   views): setup -353.7 ps at SS, where `fh2_ready` reaches the load enable
   of a join's 256-bit output register through two hold buffers and a
   buffer with 94 loads within its 425 ps budget; hold -40.5 ps at FF in the
-  joins. The top has no repair after routing yet. 6,150 SE pins on
-  `scan_en` break the slew limit, since the top's repair stages keep
-  `scan_en` under case analysis and never buffer it, and 236 input ports
-  meet logic with no buffer.
+  joins. 6,150 SE pins on `scan_en` break the slew limit and 236 input
+  ports meet logic with no buffer; this commit's flow buffers both. A repair
+  after the detailed route (tried by hand, not in the flow) reached -28.0 ps
+  setup and +2.6 ps hold on estimates, but the incremental detailed route
+  of its 9,917 nets did not converge, whether every net or only those nets
+  had guides. The flow now repairs setup and hold on the global route's
+  wires; at global route it reads -318.9 ps (a scan output in the
+  functional mode, 430 um from its chain's last flop), -194.4 ps on
+  `fh2_ready` and -86.8 ps on the tables, and its hold stage brings FF
+  hold from -49.0 to +14.5 ps but leaves 43 gcells over capacity, so it
+  was not routed. The scan outputs in the functional mode have no budget
+  in the specification.
 - **Top IR drop and power.** Sign-off's power and ir stop before any
   analysis: the locked top limits give SRAM powers, and signoff wants each
   SRAM to be a macro of the top's layout, while here they sit inside the
-  partitions (pending, tool). The stand-in, OpenROAD's static analysis at
-  the bump sites, reads 2.27% (VDD) and 2.51% (VSS) at `11_scan_hold`
-  against 2.0%, since the fifth pass keeps only every fourth rail stack in
-  the channels; an experiment with an end guard on each rail read 1.34%
-  and 1.62%.
+  partitions (pending, tool; seen again with signoff 1.6d). The stand-in,
+  OpenROAD's static analysis at the bump sites, reads 2.27% (VDD) and 2.51%
+  (VSS) at `11_scan_hold` of the fifth pass against 2.0%, since that pass
+  keeps only every fourth rail stack in the channels. This commit's flow
+  adds an end guard on each rail and reads 1.32% and 1.79%.
 - **Partition second pass.** Routed and extracted: setup -328.7 ps (the
   relay's ready output) and -182 ps on the pass and relay inputs, hold
   -85.5 ps at FF. The reworked ECO stage repairs these in estimate (setup
@@ -144,7 +153,8 @@ before extraction are estimates.
   -84.9 ps, between levels -184.8 ps setup (tables into a partition) and
   -62.1 ps hold (a partition reset), and 1,160 tied-off relay slice
   registers with constant clocks, untimed, which the script counts as a
-  failure. The top's scan shift simulation did not run this pass.
+  failure. The top's scan shift simulation passes: 208 chains, the
+  partitions' included, 63,597 flops.
 - The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
   and valid inputs) reach their flops through the load enable of a register
   slice or the join's output register, since a full-rate valid/ready stream
