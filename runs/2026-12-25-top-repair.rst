@@ -51,6 +51,13 @@ run's final netlists of both levels, in Icarus, about 15 minutes:
 
 The 208 chains are the top's 16 and the 24 of each partition.
 
+Hand-off views
+--------------
+
+``make top-views`` on the fifth pass wrote the top's LEF, SPEF and a Liberty
+view at each of SS, TT and FF, one corner a session (about 100 s each),
+beside the final netlist and GDS. They were not read back by any tool.
+
 Repair after the detailed route (tried, not in the flow)
 --------------------------------------------------------
 
@@ -130,6 +137,16 @@ under the incremental mode. Its incremental global route then left 43
 gcells over capacity, 42 of them on M6, so the detailed route stage would
 refuse to start on it. Its FF setup is -237.1 ps.
 
+A second version of the hold stage routed the grid again in full after
+the repair, so that every net takes part in the rip-up (53 minutes). The
+router's layer table then showed no overflow, but 42 gcells at the west
+partitions' west pins stayed over capacity on its two-dimensional grid,
+and hold on the new route's wires read -53.9 ps at FF (TNS -9,792 ps),
+worse than before the repair. The global route's clock and data wires
+change from one route to the next by more than the hold margin, so hold
+repaired on one global route does not carry over to another. That version
+is not kept.
+
 The setup repair took 13 minutes and left the worst slack on
 ``scan_out[199]`` in the functional mode: the last flop of a top chain sits
 in the row channel at x = 345 um and its scan output at the die's
@@ -146,8 +163,8 @@ What is left
   its pin, or a written reason to time them in the shift mode alone.
 * ``fh*_ready``: the fan-out into 256 load enables along the east edge
   still costs more than its 425 ps budget leaves.
-* The hold stage's 43 overflowing gcells, and its run time: the hold
-  buffers should go in with placement estimates that carry the global
-  route's layer mix, rather than under the incremental mode.
+* The hold stage's 43 overflowing gcells and its run time, and hold
+  that moves with each global route: the clock nets' routes have to be
+  settled before hold is repaired on any estimate.
 * The post-route repair stays untried at a small size; after the global
   route's repair, the misses left after routing should be few.

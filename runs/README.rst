@@ -243,3 +243,14 @@ router's total, DRC the detailed router's count.
      - not run
      - 44,960
      - Top, whole sign-off run, scan shift and repair on routed wires
+   * - pass and relay registers held at their edge (trials, not kept)
+     - partition
+     - 4c1667a with uncommitted placement changes
+     - global route (repair stopped)
+     - -195.8 and -418.2 (global route, two trials)
+     - 
+     - -93.9 and -69.1 (FF, global route)
+     - 489 and 3,013
+     - not run
+     - 48,395 and 50,506
+     - Partition, third-pass trials at global route

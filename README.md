@@ -28,7 +28,8 @@ and exceptions. equiv, rtl, structure and record failed only on pending
 rows that the run no longer needed, and those rows are gone. routing,
 power and ir (tool), slack, clocks, electrical and levels stay open in
 signoff/pending. The top's scan shift simulation passes on the same
-netlists: 208 chains, 63,597 flops.
+netlists (208 chains, 63,597 flops), and `make top-views` wrote its
+hand-off views.
 
 Repair on the routed top's extracted wires brought its setup from -350.8
 to -28.0 ps and its hold to +2.6 ps (estimates), but the detailed route of
@@ -99,7 +100,9 @@ wires estimated before extraction are estimates.
   functional mode, 430 um from its chain's last flop), -194.4 ps on
   `fh2_ready` and -86.8 ps on the tables, and its hold stage brings FF
   hold from -49.0 to +14.5 ps but leaves 43 gcells over capacity, so it
-  was not routed. The scan outputs in the functional mode have no budget
+  was not routed. Routed again in full after that repair, the same
+  database read -53.9 ps: hold on the global route's wires moves from one
+  route to the next by more than the margin. The scan outputs in the functional mode have no budget
   in the specification.
 - **Top IR drop and power.** Sign-off's power and ir stop before any
   analysis: the locked top limits give SRAM powers, and signoff wants each
@@ -116,7 +119,10 @@ wires estimated before extraction are estimates.
   diverged in the first round. Hold misses come mostly from two SRAM clock
   buffers about 70 um from their parent (the SRAMs clocked 108 ps after the
   write-data registers at FF) and the reader leaf 90 um from its parent;
-  both need a new tree and route of the partition.
+  both need a new tree and route of the partition. Trials at the global
+  route found the pass and relay registers placed up to 290 um from their
+  pins and the east clock branch 120 to 135 ps later on routed wires than
+  at placement (runs/2026-12-25-partition-third-trial.rst).
 - **Clocks.** Top insertion reaches 648.6 ps against 595 and the control
   clock 585.9 ps against 420 (estimates, partition insertion 316.5 ps from
   its views); the control registers in the row channel below the north row
