@@ -33,7 +33,7 @@ hand-off views.
 
 Repair on the routed top's extracted wires brought its setup from -350.8
 to -28.0 ps and its hold to +2.6 ps (estimates), but the detailed route of
-that repair did not converge, so the flow of this commit repairs on the
+that repair did not converge, so the flow (b18a67a, current) repairs on the
 global route's wires instead. It also buffers every port and `scan_en`, and
 guards the rail stacks (OpenROAD's drop 1.32% and 1.79%). That flow ran
 to the global route and its hold stage, and was not routed, since setup
@@ -58,12 +58,12 @@ wires estimated before extraction are estimates.
 | top cells of its own | about 14,000 (lock plans 28,000) | 23,177 at synthesis, 23,965 placed, 40,426 after the tree, timing and hold repair | top flow of 46e9693, `1_synth` and `11_scan_hold`; open |
 | partition setup at SS | met | -194.8 ps routed and extracted (818b129); second pass -138.2 ps at placement, -301.3 ps at global route (estimates) | `signoff --only slack`; flow reports; open |
 | partition hold at FF | met | -54.9 ps routed and extracted (818b129); second pass +6.8 ps at placement, -88.3 ps at global route | same; open |
-| top setup at SS | met | -353.7 ps routed and extracted (`fh2_ready` into `fh2_data`, 3,405 of 16,142 endpoints), -223.8 ps at TT, -158.8 ps at FF; output setup -65.4 ps (a scan output); this commit's flow at global route -318.9 ps after its repair there (estimate) | `signoff run --record` on the fifth pass (1b0ad24); `12_global_route` of this commit's flow; open |
-| top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode; this commit's flow on the global route's wires at FF: -49.0 ps (1,295 endpoints) before its hold stage, +14.5 ps after it (estimates; that stage's route leaves 43 gcells over capacity) | same; `12_route_hold` of this commit's flow; open |
+| top setup at SS | met | -353.7 ps routed and extracted (`fh2_ready` into `fh2_data`, 3,405 of 16,142 endpoints), -223.8 ps at TT, -158.8 ps at FF; output setup -65.4 ps (a scan output); the flow of b18a67a (current) at global route -318.9 ps after its repair there (estimate) | `signoff run --record` on the fifth pass (1b0ad24); `12_global_route` of the flow of b18a67a (current); open |
+| top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode; the flow of b18a67a (current) on the global route's wires at FF: -49.0 ps (1,295 endpoints) before its hold stage, +14.5 ps after it (estimates; that stage's route leaves 43 gcells over capacity) | same; `12_route_hold` of the flow of b18a67a (current); open |
 | core insertion delay | at most 595 ps | top 657.9 ps mean core arrival at SS, routed and extracted, with the partition's registers by its views (316.5 ps inside); partition 298.8 ps mean at its port registers (818b129) | `signoff --only clocks`, top fifth pass (280fee6); open |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS, routed and extracted | same; open |
 | core skew, both levels | within 100 ps | port registers of the top 73.0 ps from their mean at FF (47.2 ps allowed); flat, all registers of both levels: see `make check-flat` (flow/checks/flat_timing.py reports latency per register); partition port registers 82.5 ps (818b129) | same; open |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment); this commit's flow, which keeps the end guard, 1.32% VDD and 1.79% VSS at `11_scan_hold` | `signoff run --record` (power and ir stop as before with signoff 1.6d); `flow/top/ir.tcl` on the fifth pass and on this commit's flow; top open |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment); the flow of b18a67a (current), which keeps the end guard, 1.32% VDD and 1.79% VSS at `11_scan_hold` | `signoff run --record` (power and ir stop as before with signoff 1.6d); `flow/top/ir.tcl` on the fifth pass and on the flow of b18a67a (current); top open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
 | top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on the fifth pass's `6_final.odb` |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% (final netlists of the signoff runs) | `make check-slvt` (partition second pass, top fifth pass) |
@@ -91,7 +91,7 @@ wires estimated before extraction are estimates.
   of a join's 256-bit output register through two hold buffers and a
   buffer with 94 loads within its 425 ps budget; hold -40.5 ps at FF in the
   joins. 6,150 SE pins on `scan_en` break the slew limit and 236 input
-  ports meet logic with no buffer; this commit's flow buffers both. A repair
+  ports meet logic with no buffer; the flow of b18a67a (current) buffers both. A repair
   after the detailed route (tried by hand, not in the flow) reached -28.0 ps
   setup and +2.6 ps hold on estimates, but the incremental detailed route
   of its 9,917 nets did not converge, whether every net or only those nets
