@@ -32,3 +32,7 @@ min = 530
 [[goal]]
 figure = "bench_section_latency_cycles"
 max = 36
+
+[[goal]]
+figure = "die_area_um2"
+max = 20100

@@ -9,10 +9,6 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeram_256x64 = 2.5
-fakeram7_128x64 = 1.5
-
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
@@ -56,3 +52,7 @@ input_ns = [0.0, 0.330]
 [[goal]]
 figure = "bench_subcarrier_rate_msps"
 min = 530
+
+[[goal]]
+figure = "die_area_um2"
+max = 206000
