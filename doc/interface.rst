@@ -145,9 +145,18 @@ ports             clock        budget
 ``axi_*``         clk_ctrl     945 ps input and output delay
 ``sym_strobe``    clk_core     330 ps input delay
 ``ctrl_phase``    clk_core     425 ps output delay
-``rst_n``,        clk_core     472 ps input delay, and 472 ps output delay on
-``scan_*``                     ``scan_out``
+``rst_n``         clk_core     472 ps input delay
+``scan_in``       clk_core     472 ps input delay
+``scan_out``      clk_core     472 ps output delay
+``scan_en``                    held at 0 (case analysis)
+``test_mode``                  held at 0 (case analysis)
 ================= ============ ================================
+
+Budgets count from the mean arrival of the clock at the top's registers, and
+every minimum delay is 0. In ``shift`` ``scan_en`` and ``test_mode`` are held
+at 1, and every other port takes 6 ns of the 10 ns period. The specification
+gives the reasons for the reset and test ports' budgets (Port budgets of the
+top level).
 
 AXI4-Lite slave
 ---------------

@@ -20,8 +20,8 @@ Levels
 ========= ====================== ====== ==========================================
 level     module                 copies planned cells
 ========= ====================== ====== ==========================================
-partition ``beam_partition``     8      26,000 each
-top       ``beamspace_combiner`` 1      14,000 of its own
+partition ``beam_partition``     8      44,500 each
+top       ``beamspace_combiner`` 1      23,000 of its own
 ========= ====================== ====== ==========================================
 
 The partition is hardened once and placed eight times. Its only parameter is
@@ -29,9 +29,19 @@ the beam lane count ``BEAMS`` (L in this document), fixed in
 ``beam_partition_pkg`` and never overridden at instantiation. L is the number of
 beams that one partition forms, with one crossbar lane for each. It may lie
 between 6 and 10 at the same subcarrier rate, and every unit works for any L
-in that range. After the first synthesis we set L = 6, the count that comes
-nearest the planned cells (run record First synthesis and the beam lane
-count).
+in that range.
+
+The requirements estimate 26,000 cells for each partition and 14,000 for the
+top. The first synthesis of the full RTL gave 43,151 cells at L = 6 and
+47,762 at L = 10, about 1,200 cells a lane (run record First synthesis and the
+beam lane count). We therefore set L = 6, the end of the range nearest the
+estimate, and the planned cells above are what synthesis gives there. The
+estimates stay as information. The partition's size is set by its data path
+at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
+and the beam buffer's write side about 7,200, and every flop maps onto a
+DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
+About half of the top's own cells are its 6,133 flops (see Flop budget of the
+top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
 -------------------------
@@ -558,6 +568,17 @@ made with the divider's phase, so that each control-cycle request is seen
 exactly once. Core results are held for at least one whole control cycle. The
 partitions see only core-clock signals.
 
+The chip balances the combiner's clocks against its neighbours, so the
+insertion delay at SS on extracted wires is at most 595 ps on ``clk_core`` and
+420 ps on ``clk_ctrl``, and the core skew over every register of both levels,
+timed flat, stays within 100 ps. The core trunk runs from the southwest corner
+along the south channel to the middle channel, up it and along the row
+channels to each partition's clock pin. Every core sink of both levels lands
+at one latency of about 550 ps, so the top's register groups hang on branches
+padded to match the partitions' own tree. The control clock runs from the
+divider at the corner to the control registers, which stand in the west halves
+of the north channel and of the row channel below it.
+
 Resets
 ------
 
@@ -652,8 +673,9 @@ flow. Its core is sized so that the standard cells, each flop counted as its
 scan twin, fill 53% of the core area that the macros leave free, with the
 height fixed first in whole groups of eight rows. At L = 6 the cells take
 about 6,200 um2 and the eleven macros 7,384 um2, which gives a core of
-285.1 x 67.0 um inside a die of 287.3 x 69.1 um, and 71% of the core covered
-by cells and macros together.
+286.0 x 67.0 um inside a die of 288.1 x 69.1 um (19,917 um2), and 71% of the
+core covered by cells and macros together. The outline's goal is therefore at
+most 20,100 um2, which leaves about 1% for the cell count to move.
 
 The macros form one row along the north edge, 42 um deep, which leaves a
 logic band of about 25 um along the south. The steering banks and the alias
@@ -686,6 +708,85 @@ exception. A ready input loads every register of an output slice, so it gets
 leaves straight from a flop and is given 700 ps of outside delay, which keeps
 243 ps for the path from flop to pin and leaves 157 ps for the channel. In
 ``shift`` every budget is 6 ns of the 10 ns period.
+
+Top floorplan
+-------------
+
+Top signals may use M7 over the partitions, and M7 runs north-south, so no
+top net crosses a partition east-west. The die is therefore two columns of
+four partitions, row c holding carrier c from the south and polarization 0 in
+the west column. The top's own logic stands in the channels between them: the
+input pipeline in the west channel, the joins in the east channel and the
+east ends of the channels above and below their row, the control registers
+and symbol timing in the west halves of the north channel and of the row
+channel below it, and the clocking at the southwest corner.
+
+A channel is at most 12 um wide and stands on its track grid (0.432 um for
+the west, middle and east channels, 0.27 um for the north channel and 2.16 um
+for the others). We use 11.664 um west, in the middle and east, 8.64 um
+south, 10.8 um between rows and 11.88 um north. With the partition at
+288.1 x 69.1 um that gives a die of 611.3 x 329.4 um, 1.86:1. With every
+channel at 12 um the die would be 612.3 x 336.5 um, about 206,000 um2, so
+the top's outline goal is at most 206,000 um2.
+
+The pins follow the data flow. ``rx*`` enters on the west edge (M4) at the
+height of the partition pin that its port register drives, and ``fh*``
+leaves on the east edge (M4) at the height of the east partition's pins that
+feed its join. The AXI ports and ``ctrl_phase`` lie along the north edge's
+west half (M5), followed by ``sym_strobe``. ``clk_core`` enters at the
+southwest corner with ``rst_n``, ``test_mode`` and ``scan_en`` beside it
+(M5). Each partition's scan pins leave the south edge below that partition's
+own, and the top's 16 chains start and end at the south ends of the west and
+east channels, so every test port is on the south edge.
+
+Signals route on M2 to M7, and M8 and M9 carry only power. The channels have
+M1 and M2 rails, and M7 straps (0.288 um wide, 2.7 um apart) join the rails
+and the partitions' M6 supply pins. M8 and M9 form a mesh of 1.6 um straps,
+VDD and VSS alternating 2.6 um apart. Each rail has a 16 um bump pad on M9
+every 50 um in both directions, the first VDD pad centred 12.5 um from the
+southwest corner in x and y and the first VSS pad half a pitch further, so
+the two rails' pads are staggered.
+
+Static IR drop stays within 3% per rail in all. The drops of the two levels
+add, so the budget is shared out as 1.0% inside a partition and 2.0% at the
+top. The partition counts its SRAMs at the requirements' estimates, 2.5 mW per
+256x64 and 1.5 mW per 128x64, which its sign-off limits give. The top counts
+each hardened partition at the power of the partition's own run, which
+already includes those SRAM powers, so the top's limits name no SRAM.
+
+Port budgets of the top level
+-----------------------------
+
+The requirements give the budgets of the sample, fronthaul, AXI4-Lite and
+symbol strobe ports, and ``ctrl_phase`` takes the fronthaul's 425 ps (see
+Clocks). The interface document lists them. The reset and test ports have no
+budget from the requirements, so these are the project's own. Every budget
+counts from the mean arrival of ``clk_core`` at the top's registers, and
+every minimum (hold) delay is 0.
+
+=============== ======================== ================= ================
+port            func                     shift             edge
+=============== ======================== ================= ================
+``rst_n``       472 ps input             6 ns input        southwest corner
+``scan_in``     472 ps input             6 ns input        south
+``scan_out``    472 ps output            6 ns output       south
+``scan_en``     held at 0                held at 1         southwest corner
+``test_mode``   held at 0                held at 1         southwest corner
+=============== ======================== ================= ================
+
+``rst_n`` goes to one boundary register beside its pin at the corner (see
+Resets), so it needs little of the cycle inside, and we give the chip's reset
+source half the period (472 ps) in the absence of a figure from the chip.
+``scan_in`` and ``scan_out`` carry nothing in ``func``, but they meet the
+first and last flops of the chains, which ``func`` clocks, so they take the
+same half period rather than stay unconstrained. ``scan_en`` and
+``test_mode`` set the mode and are held for all of it by case analysis, so no
+path from them is timed. ``test_mode`` also selects ``clk_ctrl`` through a
+plain AND-OR clock mux, so it must change only while ``clk_core`` is stopped,
+to avoid a glitch on ``clk_ctrl``. In ``shift`` every other port of the top
+takes 6 ns of the 10 ns period, the same 60% split as at the partition. At
+the partition these ports take the partition's own budgets (see Port budgets
+of the partition).
 
 Partition test plan
 -------------------
