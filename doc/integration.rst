@@ -10,10 +10,9 @@ The behaviour at the ports is given in the specification and the interface
 document (Beamspace combiner specification, Beamspace combiner interface).
 
 The block is not signed off, and the project overview lists what is open
-(Chinaberry-BSC beamspace combiner, Open items). Every measured
-figure below names its run, and figures that rest on the typical-only SRAM
-model, on the partition's views or on wires estimated before extraction are
-estimates.
+(Chinaberry-BSC beamspace combiner, Open items). Every measured figure below
+names its run, and figures that rest on the typical-only SRAM model, on the
+partition's views or on wires estimated before extraction are estimates.
 
 Edges and port budgets
 ----------------------

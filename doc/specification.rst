@@ -748,7 +748,7 @@ southwest corner in x and y and the first VSS pad half a pitch further, so
 the two rails' pads are staggered.
 
 Static IR drop stays within 3% per rail in all. The drops of the two levels
-add, so the budget is shared out as 1.0% inside a partition and 2.0% at the
+add, so the budget is divided as 1.0% inside a partition and 2.0% at the
 top. The partition counts its SRAMs at the requirements' estimates, 2.5 mW per
 256x64 and 1.5 mW per 128x64, which its sign-off limits give. The top counts
 each hardened partition at the power of the partition's own run, which

@@ -9,6 +9,13 @@ flow's own rows rests on wires estimated from placement or global routing and
 on the typical-only SRAM model, so it is an estimate. Overflow is the global
 router's total, DRC the detailed router's count.
 
+Area gives sign-off's cell area (``cell_area_um2`` in runs/signoff.csv,
+standard cells without macros) and the die outline, where sign-off or a run
+record gives them. The first synthesis's area includes the eleven macros. The
+flow's stage reports also print ``cell_area_um2``, but no run record quotes
+them. A blank cell, in this column or another, means that no record gives the
+figure, not that it is zero.
+
 .. list-table::
    :header-rows: 1
 
@@ -22,6 +29,7 @@ router's total, DRC the detailed router's count.
      - overflow
      - DRC
      - cells
+     - area
      - record
    * - first synthesis, L = 6 to 10
      - partition
@@ -33,6 +41,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 43,151 to 47,762
+     - 12,817 to 13,338 um2 of cells and macros
      - First synthesis and the beam lane count
    * - first placement, L = 8
      - partition
@@ -44,6 +53,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 51,168
+     - 
      - Partition placement at 943 ps
    * - L = 6, slice select from its skid flag
      - partition
@@ -55,6 +65,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 49,995
+     - 
      - Partition placement at 943 ps
    * - ready budgets 400 / 700 ps
      - partition
@@ -66,6 +77,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 49,998
+     - 
      - Partition placement at 943 ps
    * - drop markers, floorplan at 53% with halos
      - partition
@@ -77,6 +89,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 49,420
+     - 
      - Partition placement at 943 ps
    * - first top placement
      - top
@@ -88,6 +101,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 22,321
+     - 
      - Top placement at 943 ps
    * - top on the partition of c20128f
      - top
@@ -99,6 +113,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 22,337
+     - die 602.2 x 308.9 um
      - Top placement at 943 ps
    * - clock tree, LVT buffers, HB1 to HB4 for hold
      - partition
@@ -110,6 +125,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - 48,021
+     - 
      - Partition from scan to routing
    * - SLVT tree and clock gates, chains by clock leaf
      - partition
@@ -121,6 +137,7 @@ router's total, DRC the detailed router's count.
      - 2 after 30 rounds (no repair saved)
      - not run
      - 45,679
+     - 
      - Partition from scan to routing
    * - read-side density cap, port buffers, buffered scan enable
      - partition
@@ -132,6 +149,7 @@ router's total, DRC the detailed router's count.
      - 462
      - see record
      - 47,152
+     - 
      - Partition from scan to routing
    * - top grid, scan and trunk, RTL before the join slices
      - top
@@ -142,6 +160,7 @@ router's total, DRC the detailed router's count.
      - not run
      - not run
      - not run
+     - 
      - 
      - Top power grid, scan and clock trunk
    * - routed partition, sign-off by groups
@@ -154,6 +173,7 @@ router's total, DRC the detailed router's count.
      - 462
      - 0
      - 47,152
+     - 
      - Partition from scan to routing
    * - new synthesis, port clock balance, tree buffers moved
      - partition
@@ -165,7 +185,20 @@ router's total, DRC the detailed router's count.
      - 438
      - not run
      - 47,651
+     - die 288.1 x 69.1 um
      - Partition, second pass to routing
+   * - second pass routed, full sign-off run
+     - partition
+     - 66c4cdd (record 213d1fd)
+     - detailed route, GDS, sign-off (SIGNOFF OPEN)
+     - -328.7 (routed and extracted, signoff)
+     - 
+     - -85.5 (FF, signoff)
+     - 438
+     - 2
+     - 
+     - cells 6,814.8 um2, die 19,916.5 um2 (288.1 x 69.1 um)
+     - Status of both levels after the top's fifth pass
    * - own flops cut to 6,133, joins off the clock gates
      - top
      - e79d0eb
@@ -176,6 +209,7 @@ router's total, DRC the detailed router's count.
      - 1,807,211
      - not run
      - 49,127
+     - 
      - Top, scan capacity and second pass to global routing
    * - units placed by channel, ties at their pins, M6 estimate
      - top
@@ -187,6 +221,7 @@ router's total, DRC the detailed router's count.
      - 245,109
      - not run
      - 43,032
+     - die 607.4 x 308.9 um
      - Top, placement by channel and global routing
    * - channels widened, partitions plain cells for the router, divided clock kept clear
      - top
@@ -198,6 +233,7 @@ router's total, DRC the detailed router's count.
      - 0
      - not finished
      - 40,426
+     - die 611.3 x 329.4 um
      - Top, global route without overflow
    * - channel power stacks thinned, route at 12 threads, nets apart from cell names
      - top
@@ -209,6 +245,7 @@ router's total, DRC the detailed router's count.
      - 0
      - 18
      - 40,426
+     - die 611.3 x 329.4 um
      - Top, thinner channel power stacks and the detailed route
    * - whole sign-off run with --record, scan shift of every chain
      - top
@@ -220,6 +257,7 @@ router's total, DRC the detailed router's count.
      - 0
      - 18
      - 40,426
+     - cells 5,148.8 um2, die 201,356 um2 (611.3 x 329.4 um)
      - Top, whole sign-off run, scan shift and repair on routed wires
    * - repair on extracted routed wires, incremental detailed route (by hand)
      - top
@@ -231,6 +269,7 @@ router's total, DRC the detailed router's count.
      - not judged
      - 202,010 at 10% of the first round
      - 42,653 after the FF hold repair
+     - die 611.3 x 329.4 um
      - Top, whole sign-off run, scan shift and repair on routed wires
    * - ports buffered, rail end guard, repair on the global route's wires
      - top
@@ -242,6 +281,7 @@ router's total, DRC the detailed router's count.
      - 0, then 43 after 12_route_hold
      - not run
      - 44,960
+     - die 611.3 x 329.4 um
      - Top, whole sign-off run, scan shift and repair on routed wires
    * - pass and relay registers held at their edge (trials, not kept)
      - partition
@@ -253,4 +293,5 @@ router's total, DRC the detailed router's count.
      - 489 and 3,013
      - not run
      - 48,395 and 50,506
+     - die 288.1 x 69.1 um
      - Partition, third-pass trials at global route
