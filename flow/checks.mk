@@ -13,6 +13,7 @@ PARTITION_ODB ?= build/$(CHECK_PARTITION)/13_final.odb
 TOP_ODB ?= build/$(CHECK_TOP)/6_final.odb
 PARTITION_CHAINS ?= build/$(CHECK_PARTITION)/reports/scan_chains.tsv
 TOP_CHAINS ?= build/$(CHECK_TOP)/reports/scan_chains.tsv
+STOPPED_REGISTERS ?= flow/checks/stopped_registers.tsv
 
 .PHONY: check-all check-flat check-slvt check-utilization check-scan check-withdrawn \
   check-flat-estimate check-selftest
@@ -27,8 +28,8 @@ check-flat:
 	  --top-spef $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef \
 	  --partition-netlist $(PARTITION_SIGNOFF)/layout/final.v \
 	  --partition-spef $(PARTITION_SIGNOFF)/parasitics/SS.spef $(PARTITION_SIGNOFF)/parasitics/FF.spef \
-	  --sdc-pattern 'flow/sdc/$(CHECK_TOP).{mode}.sdc' --kit $(CHECK_KIT) --out $(CHECKS)/flat \
-	  | tee $(CHECKS)/flat.txt
+	  --sdc-pattern 'flow/sdc/$(CHECK_TOP).{mode}.sdc' --kit $(CHECK_KIT) --stopped $(STOPPED_REGISTERS) \
+	  --out $(CHECKS)/flat | tee $(CHECKS)/flat.txt
 
 # Before routing: placed databases, wires estimated from placement and ideal clocks.
 # The top joins in when its placed database exists.
@@ -48,7 +49,7 @@ check-flat-estimate:
 	    --sdc-pattern 'flow/sdc/$(CHECK_TOP).{mode}.sdc',--sdc-pattern 'flow/sdc/$(CHECK_PARTITION).{mode}.sdc') \
 	  --partition-netlist $(CHECKS)/placed/$(CHECK_PARTITION)/final.v \
 	  --partition-spef $(CHECKS)/placed/$(CHECK_PARTITION)/SS.spef $(CHECKS)/placed/$(CHECK_PARTITION)/FF.spef \
-	  --kit $(CHECK_KIT) --out $(CHECKS)/flat_estimate | tee $(CHECKS)/flat_estimate.txt
+	  --kit $(CHECK_KIT) --stopped $(STOPPED_REGISTERS) --out $(CHECKS)/flat_estimate | tee $(CHECKS)/flat_estimate.txt
 
 # SLVT share of each level
 check-slvt:

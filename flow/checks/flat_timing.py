@@ -91,10 +91,12 @@ def session(arguments, mode, corner):
         raise CannotRun(f"{mode} {corner}: sta exit {result.returncode}, see {log}\n      "
                         + "\n      ".join(faults[:5] or text.splitlines()[-5:]))
 
-    figures, latencies, unannotated = {}, [], []
+    figures, latencies, unannotated, copies = {}, [], [], []
     for line in text.splitlines():
         fields = line.split()
-        if line.startswith("figure "):
+        if line.startswith("copy "):
+            copies.append(fields[1])
+        elif line.startswith("figure "):
             figures[fields[1]] = " ".join(fields[2:])
         elif line.startswith("unannotated "):
             unannotated.append(fields[1])
@@ -104,7 +106,38 @@ def session(arguments, mode, corner):
             latencies.append((fields[1], fields[2], fields[3], float(fields[4]), float(fields[5]), fields[7], fields[6]))
 
     figures["unannotated_names"] = " ".join(unannotated[:5])
+    figures["copy_names"] = copies
     return figures, latencies
+
+
+def stopped_rules(path):
+    """The registers listed as stopped: mode, copy ('-' for the design itself), a regular expression over
+    the clock pin's name inside the copy, the number of clock pins it must match, and the reason."""
+    file = pathlib.Path(path)
+    if not file.is_file():
+        raise CannotRun(f"list of stopped registers {path} does not exist")
+    rules = []
+    for line_number, line in enumerate(file.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[:4] == ["mode", "copy", "registers", "count"]:
+            continue
+        where = f"{path} line {line_number}"
+        if len(fields) != 5 or not fields[4].strip():
+            raise CannotRun(f"{where}: needs mode, copy, registers, count and reason, separated by tabs")
+        mode, copy, pattern, count, reason = fields
+        try:
+            expression = re.compile((f"{re.escape(copy)}/" if copy != "-" else "") + pattern)
+        except re.error as error:
+            raise CannotRun(f"{where}: {error}")
+        if not count.isdigit() or not int(count):
+            raise CannotRun(f"{where}: count {count} is not a positive number")
+        rules.append({"mode": mode, "copy": copy, "pattern": pattern, "expression": expression,
+                      "count": int(count), "reason": reason, "where": where})
+    if not rules:
+        raise CannotRun(f"{path} lists no registers")
+    return rules
 
 
 def number(figures, key, where):
@@ -132,6 +165,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--estimate-without-spef", action="store_true", help="read no SPEF; figures are estimates")
     parser.add_argument("--ideal-clocks", action="store_true", help="before the clock tree; figures are estimates")
+    parser.add_argument("--stopped", help="list of registers whose clocks are stopped by design, with reasons")
     arguments = parser.parse_args()
 
     failures = []
@@ -164,6 +198,7 @@ def main():
         if missing:
             raise CannotRun(f"missing: {' '.join(missing)}")
 
+        rules = stopped_rules(arguments.stopped) if arguments.stopped else []
         arguments.liberty = {corner: liberty(arguments, corner) for corner in arguments.corners}
         runs = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
         with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
@@ -190,6 +225,7 @@ def main():
                 fail(f"{where}: {figures['unannotated_drivers']} loaded drivers without parasitics, "
                      f"such as {figures['unannotated_names']}")
             slack = {key: number(figures, key, where) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
+            opened = int(number(figures, "opened_gates", where))
             between = {}
             for check in ("setup", "hold"):
                 sides = [number(figures, f"{check}_{side}_wns", where) for side in ("into", "out_of")
@@ -201,20 +237,39 @@ def main():
         shown = {key: f"{value:.1f}" if value is not None else "n/a" for key, value in between.items()}
         print(f"{mode:6} {corner:6} {slack['setup_wns']:10.1f} {slack['setup_tns']:10.1f} {slack['hold_wns']:10.1f} "
               f"{slack['hold_tns']:10.1f} {shown['setup']:>21} {shown['hold']:>8}")
+        if opened:
+            print(f"       {opened} clock gates with ENA at 0 held open by SE at 1, timed with ENA set to 1")
         # A register whose clock pin is held by a constant has no clock in this configuration (a clock
-        # gate with its enable tied). In shift every register must shift, so it fails there.
-        unclocked = [entry for entry in results[(mode, corner)][1]
-                     if not math.isfinite(entry[3]) or not math.isfinite(entry[4])]
-        held = [entry[5] for entry in unclocked if entry[6] != "X"]
-        lost = [entry[5] for entry in unclocked if entry[6] == "X"]
+        # gate with its enable tied). Only the registers of the list may be stopped, each rule must match
+        # exactly its count of held clock pins, and any other held register fails.
+        entries = {entry[5]: entry for entry in results[(mode, corner)][1]}
+        unclocked = [name for name, entry in entries.items() if not math.isfinite(entry[3]) or not math.isfinite(entry[4])]
+        held = [name for name in unclocked if entries[name][6] != "X"]
+        lost = [name for name in unclocked if entries[name][6] == "X"]
         if lost and not arguments.ideal_clocks:
             fail(f"{where}: {len(lost)} register clock pins get no clock arrival, so their paths are untimed, "
                  f"such as {' '.join(lost[:3])}")
-        if held and mode == "func":
-            print(f"       {len(held)} register clock pins held constant by tied logic, untimed, such as {held[0]}")
-        elif held:
-            fail(f"{where}: {len(held)} register clock pins held constant by tied logic, so their shift paths are "
-                 f"untimed, such as {' '.join(held[:3])}")
+        excused = set()
+        for rule in rules:
+            if rule["mode"] != mode:
+                continue
+            if rule["copy"] != "-" and rule["copy"] not in figures["copy_names"]:
+                if arguments.top:
+                    fail(f"{where}: {rule['where']} names {rule['copy']}, which is not a copy of {arguments.partition}")
+                continue
+            matched = [name for name in entries if rule["expression"].fullmatch(name)]
+            stopped = [name for name in matched if name in held]
+            if len(stopped) != rule["count"] or len(matched) != len(stopped):
+                fail(f"{where}: {rule['where']} ({rule['copy']} {rule['pattern']}) lists {rule['count']} stopped "
+                     f"clock pins, but matches {len(matched)}, of which {len(stopped)} are held")
+            excused.update(stopped)
+        if excused:
+            print(f"       {len(excused)} register clock pins held constant and listed as stopped "
+                  f"({arguments.stopped}), untimed")
+        unlisted = [name for name in held if name not in excused]
+        if unlisted:
+            fail(f"{where}: {len(unlisted)} register clock pins held constant and not listed as stopped, so their "
+                 f"paths are untimed, such as {' '.join(unlisted[:3])}")
         for check in ("setup", "hold"):
             if slack[f"{check}_wns"] < 0:
                 fail(f"{where}: {check} WNS {slack[check + '_wns']:.1f} ps, TNS {slack[check + '_tns']:.1f} ps")

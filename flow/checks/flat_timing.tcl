@@ -22,6 +22,9 @@ if {$env(TOP_NETLIST) ne ""} {
 set copies [get_cells -quiet -filter "ref_name == $partition" *]
 set copy_names [lmap copy $copies {get_full_name $copy}]
 puts "figure copies [llength $copies]"
+foreach name $copy_names {
+  puts "copy $name"
+}
 puts "figure cells [llength [get_cells -hierarchical *]]"
 
 # parasitics, the partition's for each copy
@@ -74,6 +77,25 @@ read_sdc $env(SDC)
 if {$env(IDEAL_CLOCKS) eq "0"} {
   set_propagated_clock [all_clocks]
 }
+
+# clock gates held open by their test input
+# A gate passes its clock while SE is 1, whatever ENA is, but OpenSTA's
+# constant propagation reads ENA alone. Where ENA is 0 and SE is 1 (scan_en
+# in shift, with the enable tied), ENA is set to 1, so that the registers
+# behind the gate are timed as they run.
+set opened {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set test [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[sta::pin_sim_logic_value $test] eq "1" && [sta::pin_sim_logic_value $enable] eq "0"} {
+    lappend opened $enable
+  }
+}
+if {[llength $opened]} {
+  set_case_analysis 1 $opened
+}
+puts "figure opened_gates [llength $opened]"
+
 # The SDC's set_load on the ports is timed wrongly until the SPEF is read again.
 if {$env(PARTITION_SPEF) ne ""} {
   read_parasitics

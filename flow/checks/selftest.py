@@ -245,6 +245,38 @@ def main():
                 "--estimate-without-spef", "--modes", "func", "--corners", "SS", "--kit", arguments.kit,
                 "--sdc-pattern", str(out / f"timing_{sdc}.{{mode}}.sdc"), "--out", str(out / folder)]
 
+    # Chain 2's gate has its enable tied low. With test_mode at 0 its five flops are stopped and must be
+    # listed; with test_mode at 1 the gate is open and they are timed.
+    (out / "timing_held.func.sdc").write_text(TIMING_SDC.format(period=943).replace(
+        "set_case_analysis 1 [get_ports test_mode]", "set_case_analysis 0 [get_ports test_mode]"))
+    injected = out / "timing_injected.v"
+    injected.write_text(SCAN_NETLIST.replace("{c1_f2_si}", "n11b").replace(
+        " INVx1_ASAP7_75t_SL out2", " SDFHx1_ASAP7_75t_R c2_f5 (.CLK(gated), .D(data), .SE(scan_en), .SI(n24), .QN());\n"
+        " INVx1_ASAP7_75t_SL out2"))
+    stopped_header = "mode\tcopy\tregisters\tcount\treason\n"
+    for name, count in (("good", 5), ("stale", 6)):
+        (out / f"stopped_{name}.tsv").write_text(
+            stopped_header + f"func\t-\tc2_f[0-4]/CLK\t{count}\tgate enable tied low in the fixture\n")
+
+    def held(netlist, stopped, folder):
+        return timing(netlist, "held", folder) + (["--stopped", str(out / stopped)] if stopped else [])
+
+    cases += [
+        ("flat timing, five flops behind a tied gate, listed",
+         "PASS: 5 register clock pins held constant and listed as stopped", held(good, "stopped_good.tsv", "held_good")),
+        ("flat timing, a sixth flop behind the tied gate, not listed",
+         "1 register clock pins held constant and not listed as stopped, so their paths are untimed, such as c2_f5/CLK",
+         held(injected, "stopped_good.tsv", "held_injected")),
+        ("flat timing, five flops behind a tied gate, no list",
+         "5 register clock pins held constant and not listed as stopped", held(good, None, "held_unlisted")),
+        ("flat timing, a rule whose count is one too many", "lists 6 stopped clock pins, but matches 5, of which 5 are held",
+         held(good, "stopped_stale.tsv", "held_stale")),
+        ("flat timing, missing list of stopped registers", "no_such.tsv does not exist",
+         held(good, "no_such.tsv", "held_no_list")),
+        ("flat timing, the tied gate held open by its test input, no list",
+         "PASS: 1 clock gates with ENA at 0 held open by SE at 1", timing(good, "good", "held_open")),
+    ]
+
     cases += [
         ("flat timing, fixture at 943 ps", "PASS", timing(good, "good", "timing_good")),
         ("flat timing, fixture at 20 ps", "FAIL func SS: setup WNS", timing(good, "short", "timing_short")),
@@ -264,16 +296,18 @@ def main():
         "scan_fixture", "--partition-spef", str(out / "no_such_SS.spef"), str(out / "no_such_FF.spef"),
         "--sdc-pattern", str(out / "no_such.{mode}.sdc"), "--out", str(out / "flat_missing")]))
 
-    # a good input must pass; a bad one must fail, for the reason given
+    # a good input must pass, with the text after "PASS: " if given; a bad one must fail, for the reason given
     failures = 0
     for text, expected, command in cases:
         code, lines = run(command)
         output = "\n".join(lines)
-        right = code == 0 if expected == "PASS" else code != 0 and expected in output
+        passing = expected.startswith("PASS")
+        needed = expected.partition("PASS: ")[2] if passing else expected
+        right = (code == 0) == passing and needed in output
         failures += not right
         shown = next((line for line in lines if line.startswith("FAIL")), lines[-1] if lines else "no output")
         print(f"{'ok  ' if right else 'FAIL'} {text}: exit {code}, "
-              f"expected {'0' if expected == 'PASS' else 'non-zero with: ' + expected}")
+              f"expected {'0' if passing else 'non-zero'}{' with: ' + needed if needed else ''}")
         print(f"     {shown[:160]}")
     print(f"selftest: {len(cases) - failures} of {len(cases)} verdicts right")
     return 1 if failures else 0
