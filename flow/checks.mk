@@ -15,10 +15,10 @@ PARTITION_CHAINS ?= build/$(CHECK_PARTITION)/reports/scan_chains.tsv
 TOP_CHAINS ?= build/$(CHECK_TOP)/reports/scan_chains.tsv
 STOPPED_REGISTERS ?= flow/checks/stopped_registers.tsv
 
-.PHONY: check-all check-flat check-slvt check-utilization check-scan check-withdrawn \
+.PHONY: check-all check-flat check-slvt check-utilization check-scan check-withdrawn check-ir \
   check-flat-estimate check-selftest
 
-check-all: check-flat check-slvt check-utilization check-scan check-withdrawn
+check-all: check-flat check-slvt check-utilization check-scan check-withdrawn check-ir
 
 # flat setup and hold of both levels, clock insertion delay and skew
 check-flat:
@@ -94,6 +94,12 @@ check-withdrawn:
 	    else echo "check_withdrawn: $$gds, no reference to fakeram_256x128"; fi; \
 	  done; \
 	  exit $$status; } | tee $(CHECKS)/withdrawn.txt
+
+# static IR drop of both levels added per rail, from each level's sign-off report
+check-ir:
+	mkdir -p $(CHECKS)
+	python3 flow/checks/ir_sum.py --level $(CHECK_PARTITION) $(PARTITION_SIGNOFF)/report.json \
+	  --level $(CHECK_TOP) $(TOP_SIGNOFF)/report.json | tee $(CHECKS)/ir.txt
 
 # each script against good and bad inputs of its own
 check-selftest:

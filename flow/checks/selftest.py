@@ -2,6 +2,7 @@
 """Good and bad inputs for each script of flow/checks, written here, and the verdict that each must give."""
 
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -281,6 +282,42 @@ def main():
         ("flat timing, fixture at 943 ps", "PASS", timing(good, "good", "timing_good")),
         ("flat timing, fixture at 20 ps", "FAIL func SS: setup WNS", timing(good, "short", "timing_short")),
         ("flat timing, a cell that no library holds", "BUFx2_NO_SUCH", timing(unknown, "good", "timing_unknown")),
+    ]
+
+    # IR drop over both levels, from report.json files in sign-off's form; the partition's figures are
+    # those of its second-pass run
+    def ir_report(name, rails, text="{pct} % (at most {limit}), {mv} mV at cell (1.0, 2.0)", error=None):
+        items = [{"name": f"drop/{rail}", "status": "pass",
+                  "text": text.format(pct=pct, limit=1 if name == "partition" else 2, mv=round(pct * 7, 2))}
+                 for rail, pct in rails.items()]
+        if error:
+            items = [{"name": "run", "status": "error", "text": error}]
+        report = {"version": "fixture", "name": name, "verdict": "OPEN",
+                  "checks": {"ir": {"status": "open" if error else "pass", "items": items}}}
+        path = out / f"ir_{name}.json"
+        path.write_text(json.dumps(report))
+        return str(path)
+
+    ir_partition = ir_report("partition", {"VDD": 0.70743, "VSS": 0.71029})
+    ir_reports = {
+        "top": ir_report("top", {"VDD": 1.9, "VSS": 2.0}),
+        "top_over": ir_report("top_over", {"VDD": 1.9, "VSS": 2.3}),
+        "top_no_vss": ir_report("top_no_vss", {"VDD": 1.9}),
+        "top_error": ir_report("top_error", {}, error="power.macro_mw: fakeram_256x64 must be a macro of the layout"),
+        "top_unparsed": ir_report("top_unparsed", {"VDD": 1.9, "VSS": 2.0}, text="{pct} percent"),
+    }
+
+    def ir_sum(top):
+        return [python, str(HERE / "ir_sum.py"), "--level", "beam_partition", ir_partition,
+                "--level", "beamspace_combiner", ir_reports.get(top, str(out / f"{top}.json"))]
+
+    cases += [
+        ("IR sum, 2.607% and 2.710%", "PASS: 14.00 mV   2.710%  3.0%", ir_sum("top")),
+        ("IR sum, VSS 0.710% + 2.3%", "VSS: 3.010% over both levels, over 3.0%", ir_sum("top_over")),
+        ("IR sum, top without VSS", "beamspace_combiner: no drop for VSS", ir_sum("top_no_vss")),
+        ("IR sum, top ir check stopped", "gives no drop: power.macro_mw", ir_sum("top_error")),
+        ("IR sum, unparsed drop", "unparsed item drop/VDD", ir_sum("top_unparsed")),
+        ("IR sum, missing report", "no_such_report.json does not exist", ir_sum("no_such_report")),
     ]
 
     # the make target's GDS search: structure names are ASCII in a GDS stream
