@@ -254,3 +254,14 @@ router's total, DRC the detailed router's count.
      - not run
      - 48,395 and 50,506
      - Partition, third-pass trials at global route
+   * - power and ir at the partitions' own power, flat timing with stopped registers listed
+     - top
+     - fifth pass; configuration 5dcd1e0, scripts cdbf9c0 and 2464851
+     - sign-off power and ir; own flat timing and IR sum
+     - -335.4 (flat, SS)
+     - -408,442 (flat, SS)
+     - -84.9 (FF, flat)
+     - 0
+     - 18
+     - 40,426
+     - Top power and IR at the partitions' own power, flat timing

@@ -26,10 +26,14 @@ pass, drc among them (0 judged violations on 410 of 2,046 windows), with
 lvs, bench 13 of 13, gatesim 20 of 20, coverage, mutants, sdc, constrained
 and exceptions. equiv, rtl, structure and record failed only on pending
 rows that the run no longer needed, and those rows are gone. routing,
-power and ir (tool), slack, clocks, electrical and levels stay open in
-signoff/pending. The top's scan shift simulation passes on the same
-netlists (208 chains, 63,597 flops), and `make top-views` wrote its
-hand-off views.
+slack, clocks, electrical and levels stay open in signoff/pending, with
+power and ir, which stopped then at the SRAM powers of the locked limits.
+With the limits of 5dcd1e0, which count each partition at its own run's
+power, `signoff run --only power,ir` on the same database gives 756.6 mW
+at TT (power PASS) and a drop of 1.657% on VDD and 2.451% on VSS against
+2.0% (ir open), estimates on the typical-only SRAM model. The top's scan
+shift simulation passes on the same netlists (208 chains, 63,597 flops),
+and `make top-views` wrote its hand-off views.
 
 Repair on the routed top's extracted wires brought its setup from -350.8
 to -28.0 ps and its hold to +2.6 ps (estimates), but the detailed route of
@@ -62,8 +66,8 @@ wires estimated before extraction are estimates.
 | top hold | met | -11.7 ps at SS, -24.6 ps at TT, -40.5 ps at FF (454 endpoints, the joins' registers), output hold -8.0 ps at FF, the same in shift mode; the flow of b18a67a (current) on the global route's wires at FF: -49.0 ps (1,295 endpoints) before its hold stage, +14.5 ps after it (estimates; that stage's route leaves 43 gcells over capacity) | same; `12_route_hold` of the flow of b18a67a (current); open |
 | core insertion delay | at most 595 ps | top 657.9 ps mean core arrival at SS, routed and extracted, with the partition's registers by its views (316.5 ps inside); partition 298.8 ps mean at its port registers (818b129) | `signoff --only clocks`, top fifth pass (280fee6); open |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS, routed and extracted | same; open |
-| core skew, both levels | within 100 ps | port registers of the top 73.0 ps from their mean at FF (47.2 ps allowed); flat, all registers of both levels: see `make check-flat` (flow/checks/flat_timing.py reports latency per register); partition port registers 82.5 ps (818b129) | same; open |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top: sign-off's power and ir stop at the locked SRAM powers, since the SRAMs are inside the partitions (pending, tool); OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment); the flow of b18a67a (current), which keeps the end guard, 1.32% VDD and 1.79% VSS at `11_scan_hold` | `signoff run --record` (power and ir stop as before with signoff 1.6d); `flow/top/ir.tcl` on the fifth pass and on the flow of b18a67a (current); top open |
+| core skew, both levels | within 100 ps | port registers of the top 73.0 ps from their mean at FF (47.2 ps allowed); flat, all registers of both levels 788.5 ps at SS and 610.6 ps at FF (`make check-flat`, cdbf9c0, fifth pass); partition port registers 82.5 ps (818b129) | same; open |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.95% (6.7 mV at 92.0 mW, 818b129, estimate), sign-off 0.71%; top sign-off 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS; OpenROAD's analysis at `11_scan_hold` 2.27% VDD and 2.51% VSS with the thinned stacks (0.61% and 0.65% with all of them; 1.34% and 1.62% with the end guard, an experiment); the flow of b18a67a (current), which keeps the end guard, 1.32% VDD and 1.79% VSS at `11_scan_hold` | `signoff run --only power,ir` on the fifth pass (configuration of 5dcd1e0); `make check-ir` (2464851); `flow/top/ir.tcl` on the fifth pass and on the flow of b18a67a (current); top and both levels open |
 | partition utilization | 53% | 53.0% at the floorplan (the target check), 58.8% after tree and hold repair | `flow/check_targets.py`, flow reports |
 | top outline | near 2:1, channels at most 12 um | 611.3 x 329.4 um (1.86:1), widest channel 11.88 um | `flow/checks/outline.py` on the fifth pass's `6_final.odb` |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% (final netlists of the signoff runs) | `make check-slvt` (partition second pass, top fifth pass) |
@@ -79,9 +83,10 @@ wires estimated before extraction are estimates.
 - **Top sign-off** (fifth pass, whole run with `--record` on 1b0ad24):
   SIGNOFF FAIL. Open in signoff/pending: slack, electrical, routing,
   clocks (port registers 73.0 ps from their mean at FF against 47.2 ps),
-  power and ir (tool) and levels (the partition is OPEN). equiv, rtl,
-  structure and record failed only on rows that the run made unnecessary,
-  now removed.
+  ir and levels (the partition is OPEN). equiv, rtl, structure and record
+  failed only on rows that the run made unnecessary, now removed. Power,
+  then stopped at the locked SRAM powers, passes in a later
+  `--only power,ir` run (756.6 mW).
 - **Top routing.** 18 shorts at six partition pins, where the joins' stream
   inputs are reached through an access stack that enters the partition's
   obstruction (it covers the whole block on M1 to M6, pins included). The
@@ -104,14 +109,15 @@ wires estimated before extraction are estimates.
   database read -53.9 ps: hold on the global route's wires moves from one
   route to the next by more than the margin. The scan outputs in the functional mode have no budget
   in the specification.
-- **Top IR drop and power.** Sign-off's power and ir stop before any
-  analysis: the locked top limits give SRAM powers, and signoff wants each
-  SRAM to be a macro of the top's layout, while here they sit inside the
-  partitions (pending, tool; seen again with signoff 1.6d). The stand-in,
-  OpenROAD's static analysis at the bump sites, reads 2.27% (VDD) and 2.51%
-  (VSS) at `11_scan_hold` of the fifth pass against 2.0%, since that pass
-  keeps only every fourth rail stack in the channels. This commit's flow
-  adds an end guard on each rail and reads 1.32% and 1.79%.
+- **Top IR drop and power.** Sign-off counts each partition at its own
+  run's 91.44 mW and gives 756.6 mW for the top at TT, and a drop of
+  1.657% (VDD) and 2.451% (VSS) on the fifth pass against 2.0%, worst in
+  the west channel, since that pass keeps only every fourth rail stack in
+  the channels (runs/2026-12-25-top-power-ir.rst). Added to the
+  partition's 0.707% and 0.710%, VSS reaches 3.161% against the
+  specification's 3% over both levels (`make check-ir`). The flow of
+  b18a67a adds an end guard on each rail and reads 1.32% and 1.79% in
+  OpenROAD's analysis at `11_scan_hold`, not yet routed.
 - **Partition second pass.** Routed and extracted: setup -328.7 ps (the
   relay's ready output) and -182 ps on the pass and relay inputs, hold
   -85.5 ps at FF. The reworked ECO stage repairs these in estimate (setup
@@ -155,12 +161,16 @@ wires estimated before extraction are estimates.
   SLVT share (9.6%, PASS), withdrawn shape (PASS, GDS included). Top (fifth
   pass, on the sign-off run's netlist and parasitics): SLVT 11.6% PASS,
   withdrawn shape PASS on both GDS, outline PASS; flat timing across both
-  levels (`make check-flat`) FAIL: func SS setup -335.4 ps, FF hold
-  -84.9 ps, between levels -184.8 ps setup (tables into a partition) and
-  -62.1 ps hold (a partition reset), and 1,160 tied-off relay slice
-  registers with constant clocks, untimed, which the script counts as a
-  failure. The top's scan shift simulation passes: 208 chains, the
-  partitions' included, 63,597 flops.
+  levels (`make check-flat`, cdbf9c0) FAIL: func SS setup -335.4 ps, FF
+  hold -84.9 ps, between levels -184.8 ps setup (tables into a partition)
+  and -62.1 ps hold (a partition reset), clk_core insertion 832.3 ps and
+  skew 788.5 ps over all registers at SS. The 1,160 relay skid registers
+  of the west copies, whose relay the top ties off, are stopped and listed
+  in flow/checks/stopped_registers.tsv; any other held clock pin fails. In
+  shift, where scan_en opens their clock gates, they are timed. IR drop
+  over both levels (`make check-ir`) FAIL: VSS 3.161%, VDD 2.365%. The
+  top's scan shift simulation passes: 208 chains, the partitions'
+  included, 63,597 flops.
 - The ready inputs (`out_ready`, `relay_out_ready`, `fh{c}_ready`, AXI ready
   and valid inputs) reach their flops through the load enable of a register
   slice or the join's output register, since a full-rate valid/ready stream
