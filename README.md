@@ -38,8 +38,8 @@ levels stand.
 | core insertion delay | at most 595 ps | 657.9 ps mean at SS, 316.5 ps of it inside the partition | `signoff run --record`, 1b0ad24 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF, partition 121.7 ps at SS | same; `signoff run`, 66c4cdd |
-| core skew, both levels flat | within 100 ps | not run on routed data | `make check-flat` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.71%; top no sign-off figure, 1.32% (VDD) and 1.79% (VSS) in OpenROAD's analysis | `signoff run`, 66c4cdd; `flow/top/ir.tcl`, b18a67a |
+| core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.71%; top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run`, 66c4cdd; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
@@ -71,14 +71,18 @@ The sign-off misses stand in signoff/pending with their figures.
   from its pin.
 - Top routing: 18 shorts where the partition's abstract obstructs its own
   pins on M1 to M6.
-- Top power and IR drop: sign-off's checks stopped on the fifth pass (tool),
-  and OpenROAD's analysis stands in.
+- Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161%
+  over both levels against 3% (`make check-ir`). Top power passes at
+  756.6 mW.
 - Clock insertion over target on both clocks, port register spread at both
   levels, and flat skew not yet run on routed data.
 - Partition: setup, hold, 135 slew pins and 2 M2 spacing violations after
   routing. Its ECO stage's detailed route diverges, and the east clock branch
   needs rebuilding.
-- Flat timing across both levels (`make check-flat`) fails.
+- Flat timing across both levels (`make check-flat`) fails. The 1,160
+  relay skid registers of the west copies, whose relay the top ties off,
+  are stopped in the functional mode and listed by name; any other held
+  clock pin fails.
 - Five surviving mutants and four bench weaknesses, each listed with its
   reason in the status record.
 - Every slack inside the partition and every power and drop figure rest on
