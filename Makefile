@@ -38,7 +38,7 @@ $(2)/$(3).odb: $(2)/stamps/$(3).hash
 	cat $(2)/reports/$(3).txt
 
 $(2)/stamps/$(3).hash: $(2)/$(4).odb FORCE
-	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/sdc/$(1).*.sdc) $(6)
+	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/settings/$(1).wire_rc.tcl) $(wildcard flow/sdc/$(1).*.sdc) $(6)
 endef
 
 # partition
@@ -98,10 +98,10 @@ $(P)/stamps/1_synth.hash: $(P)/1_synth.v FORCE
 $(eval $(call stage,$(PARTITION),$(P),2_floorplan,1_synth,floorplan.py))
 $(eval $(call stage,$(PARTITION),$(P),3_power,2_floorplan,power.tcl))
 $(eval $(call stage,$(PARTITION),$(P),4_scan,3_power,scan.py))
-$(eval $(call stage,$(PARTITION),$(P),5_global_place,4_scan,global_place.py))
+$(eval $(call stage,$(PARTITION),$(P),5_global_place,4_scan,global_place.py,flow/port_registers.py))
 $(eval $(call stage,$(PARTITION),$(P),6_repair,5_global_place,repair.tcl))
 $(eval $(call stage,$(PARTITION),$(P),7_detail_place,6_repair,detail_place.tcl))
-$(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.tcl))
+$(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.py))
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
@@ -162,3 +162,12 @@ signoff:
 .PHONY: test
 test:
 	python3 tests/ci.py
+
+# The partition's wire resistance and capacitance per layer, fitted to the
+# extraction of its last sign-off run. Not part of the chain, since it needs
+# a routed partition; the result is committed.
+.PHONY: partition-wire-rc
+partition-wire-rc:
+	python3 flow/rc_fit.py --def build/signoff/$(PARTITION)/layout/final.def \
+	  --spef build/signoff/$(PARTITION)/parasitics/SS.spef --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  --note "$(NOTE)" --out flow/settings/$(PARTITION).wire_rc.tcl

@@ -38,8 +38,12 @@ proc load_stage {name} {
 }
 
 proc setup_tools {} {
-  global kit
+  global kit design
   source $kit/setRC.tcl
+  # wire resistance and capacitance fitted to this level's own extraction
+  if {[file exists flow/settings/$design.wire_rc.tcl]} {
+    source flow/settings/$design.wire_rc.tcl
+  }
   # kit rules, DFFHQx4 (no scan twin), scan flops and clock gates
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 }

@@ -4,7 +4,9 @@ load_stage 6_repair
 # The read side's density cap guides global placement only. The legalizer
 # cannot honour a partial blockage and stops, so it goes first.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 # legal rows

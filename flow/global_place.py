@@ -5,6 +5,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import port_registers
 import scan_chains
 
 tech = openroad.Tech()
@@ -39,7 +40,25 @@ blockage = odb.dbBlockage.create(block, gap_west - reach, core.yMin(), gap_east 
 blockage.setMaxDensity(40.0)
 print(f"read side: at most 40% cells from x {(gap_west - reach) / micron:.1f} to {(gap_east + reach) / micron:.1f} um")
 
+# Nothing in the read gap itself. The eight banks' read data come down the
+# pin channels into the band, and a read register in the gap drew all of it
+# up again: the second pass overflowed 400 gcells on M3 and M5 at its foot.
+gap_blockage = odb.dbBlockage.create(block, gap_west, band_top, gap_east, core.yMax())
+print(f"read gap: no cells from x {gap_west / micron:.1f} to {gap_east / micron:.1f} um above the band")
+
+# The pass and relay registers hold still at their own edge while the rest is
+# placed. A register on a feedthrough can slide along it without changing the
+# wirelength, and the second pass left them up to 290 um from their pins.
+held = port_registers.hold_at_edges(block, tcl("set feedthrough_west").split(), tcl("set feedthrough_east").split())
+
 tcl("global_placement -timing_driven -routability_driven -density $place_density")
+
+for inst in held:
+    inst.setPlacementStatus("PLACED")
+
+# The legalizer takes the gap's row ends, which hold tap cells, as rows under
+# a blockage and fails its checks, so the gap stays empty by placement alone.
+odb.dbBlockage.destroy(gap_blockage)
 
 # chains by location, now that the flops have their places
 scan_chains.stitch(design.getBlock(), int(tcl("set scan_chains")), int(tcl("set scan_max_length")),

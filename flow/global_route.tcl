@@ -22,9 +22,22 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.congestion.rpt -verbose
 
-# No repair here: repair_design on the routed estimate made no progress in
-# five minutes at this size. Timing was repaired at placement with margin,
-# and what routing costs is mended by the ECO stage on the routed database.
+estimate_parasitics -global_routing
+report_slacks 10_global_route.placed_repair
+
+# setup, then hold, on the global route's wires
+# The tree is final by now, so hold is repaired on the clock arrivals that
+# routing gives; the margins cover the step to extracted wires. Slew was
+# repaired after the tree (repair_design on the routed estimate made no
+# progress in five minutes at this size).
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/10_global_route.incremental.rpt
+
 estimate_parasitics -global_routing
 write_guides $out/10_global_route.guide
 report_slacks 10_global_route

@@ -121,3 +121,53 @@ def move_to_output_pins(block, registers, slack, limit_um=30.0):
         moved.append(port)
     print(f"port registers: {len(moved)} moved to their output pins: {' '.join(sorted(moved))}")
     return moved
+
+
+def hold_at_edges(block, west_patterns, east_patterns, columns=4):
+    """Places each register that meets only feedthrough ports at the edge of
+    those ports, level with their pins, and fixes it there. A register that
+    meets both edges goes to the edge of the output that it drives."""
+    import fnmatch
+
+    def side(port):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in west_patterns):
+            return "west"
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in east_patterns):
+            return "east"
+        return None
+
+    micron = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    row = block.getRows()[0]
+    row_height = row.getSite().getHeight()
+    chosen = {"west": [], "east": []}
+    for inst, ports in find(block).items():
+        sides = {side(port) for port in ports}
+        if None in sides:
+            continue
+        if len(sides) == 2:
+            outputs = [port for port in ports if block.findBTerm(port).getIoType() == "OUTPUT"]
+            sides = {side(port) for port in outputs}
+            ports = outputs
+            if len(sides) != 1:
+                continue
+        edge = sides.pop()
+        pins = [block.findBTerm(port).getBBox() for port in ports if side(port) == edge]
+        y = sum((box.yMin() + box.yMax()) // 2 for box in pins) // len(pins)
+        chosen[edge].append((y, inst))
+    held = []
+    for edge, entries in chosen.items():
+        entries.sort(key=lambda entry: (entry[0], entry[1].getName()))
+        for index, (y, inst) in enumerate(entries):
+            width = inst.getMaster().getWidth()
+            step = 2 * micron
+            if edge == "west":
+                x = core.xMin() + micron + (index % columns) * step
+            else:
+                x = core.xMax() - micron - width - (index % columns) * step
+            y = core.yMin() + max(0, min(y - core.yMin(), core.dy() - row_height)) // row_height * row_height
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("FIRM")
+            held.append(inst)
+    print(f"feedthrough registers: {len(chosen['west'])} held at the west edge, {len(chosen['east'])} at the east edge")
+    return held

@@ -49,6 +49,9 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# slew and capacitance on the tree's final loads
+repair_design -verbose
+
 # setup at the slow corner, then hold at both
 # The margins cover the difference between this estimate and the routed
 # parasitics, and the few picoseconds that flat timing reads worse than the

@@ -13,6 +13,17 @@ set vt_list {L R SL}
 set abc_delay_target 943
 set clock_gate_min_flops 4
 
+# clock tree
+# registers for each leaf buffer or copy of a clock gate, and the H-tree's
+# levels above them: four halvings give taps 18 um apart along the core
+set clock_group 20
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set clock_leaf_master BUFx8_ASAP7_75t_SL
+set clock_tree_master BUFx12_ASAP7_75t_SL
+set clock_tree_levels 4
+set clock_tap_leaves 12
+set clock_leaf_window 8
+
 # floorplan
 # Standard cells fill 53% of the core area that macros leave free. The aspect
 # ratio follows the top's two columns and four rows, about 300 x 72 um.
@@ -44,3 +55,6 @@ set scan_max_length 400
 
 # placement
 set place_density 0.65
+# registers of the feedthroughs, held at their own edge
+set feedthrough_west {pass_in_* relay_in_*}
+set feedthrough_east {pass_out_* relay_out_*}
