@@ -13,11 +13,12 @@ PARTITION_ODB ?= build/$(CHECK_PARTITION)/13_final.odb
 TOP_ODB ?= build/$(CHECK_TOP)/6_final.odb
 PARTITION_CHAINS ?= build/$(CHECK_PARTITION)/reports/scan_chains.tsv
 TOP_CHAINS ?= build/$(CHECK_TOP)/reports/scan_chains.tsv
+PARTITION_LEF ?= build/$(CHECK_PARTITION)/abstract/$(CHECK_PARTITION).lef build/$(CHECK_TOP)/partition/$(CHECK_PARTITION).lef
 
 .PHONY: check-all check-flat check-slvt check-utilization check-scan check-withdrawn \
-  check-flat-estimate check-selftest
+  check-flat-estimate check-selftest check-pin-access
 
-check-all: check-flat check-slvt check-utilization check-scan check-withdrawn
+check-all: check-flat check-slvt check-utilization check-scan check-withdrawn check-pin-access
 
 # flat setup and hold of both levels, clock insertion delay and skew
 check-flat:
@@ -93,6 +94,12 @@ check-withdrawn:
 	    else echo "check_withdrawn: $$gds, no reference to fakeram_256x128"; fi; \
 	  done; \
 	  exit $$status; } | tee $(CHECKS)/withdrawn.txt
+
+# pins of the partition's abstract and of the top's copy of it, open to the top's router
+check-pin-access:
+	mkdir -p $(CHECKS)
+	python3 flow/checks/pin_access.py $(PARTITION_LEF) --tech $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+	  | tee $(CHECKS)/pin_access.txt
 
 # each script against good and bad inputs of its own
 check-selftest:

@@ -95,6 +95,87 @@ foreach row {0 1 2 3} {
 write_db $::env(DATABASE)
 """
 
+# a block in the style of write_abstract_lef -bloat_occupied_layers: pins at three edges, a supply strap inside,
+# every used layer covered whole
+ABSTRACT_LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO pin_fixture
+  FOREIGN pin_fixture 0 0 ;
+  CLASS BLOCK ;
+  SIZE 10 BY 5 ;
+  PIN in_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 1.104 0.2 1.128 ;
+    END
+  END in_data[0]
+  PIN in_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 1.2 0.2 1.224 ;
+    END
+  END in_data[1]
+  PIN out_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  9.8 2.016 10 2.04 ;
+    END
+  END out_valid
+  PIN cfg_bank
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  3 4.8 3.024 5 ;
+    END
+  END cfg_bank
+  PIN clk_core
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  5.016 0 5.04 0.2 ;
+    END
+  END clk_core
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  0.5 2.5 9.5 2.788 ;
+    END
+  END VDD
+  OBS
+    LAYER LVTN ;
+     RECT  0 0 10 5 ;
+    LAYER M1 ;
+     RECT  0 0 10 5 ;
+    LAYER M2 ;
+     RECT  0 0 10 5 ;
+    LAYER M3 ;
+     RECT  0 0 10 5 ;
+    LAYER M4 ;
+     RECT  0 0 10 5 ;
+    LAYER M5 ;
+     RECT  0 0 10 5 ;
+    LAYER M6 ;
+     RECT  0 0 10 5 ;
+  END
+END pin_fixture
+END LIBRARY
+"""
+
 
 def stitch(text, chains, bypass=None):
     """A netlist whose SDFH flops are chained in the order written, with clock gates open in shift, and its chain list.
@@ -232,6 +313,33 @@ def main():
         ("outline, 605.7 x 308.8 um, channels 4.3 to 11.7 um", "PASS", outline_command + [str(out / "outline_good.odb")]),
         ("outline, east column 8 um further east", "FAIL channels: widest 16.64 um", outline_command + [str(out / "outline_wide.odb")]),
         ("outline, missing database", "does not exist", outline_command + [str(out / "no_such.odb")]),
+    ]
+
+    # pin access: the old style, the openings that the abstract's stage writes, and four faults
+    covered = out / "pin_covered.lef"
+    covered.write_text(ABSTRACT_LEF)
+    opened = out / "pin_opened.lef"
+    code, lines = run([python, str(HERE.parent / "pin_openings.py"), str(covered), str(opened),
+                       "--rule", "M4", "0.024", "0.024", "--rule", "M5", "0.024", "0.024", "--rule", "M6", "0.032", "0.032"])
+    if code or not opened.is_file():
+        print(f"FAIL could not open the pin fixture: {' | '.join(lines[-3:])}")
+        return 1
+    text = opened.read_text()
+    (out / "pin_wide.lef").write_text(re.sub(r" DESIGNRULEWIDTH [\d.]+", "", text))
+    (out / "pin_gap.lef").write_text(text.replace("    LAYER M3 ;\n     RECT  0 0 10 5 ;\n", ""))
+    (out / "pin_roofed.lef").write_text(text.replace("  END\nEND pin_fixture", "    LAYER M7 ;\n     RECT  0 0 10 5 ;\n  END\nEND pin_fixture"))
+    pin_command = [python, str(HERE / "pin_access.py"), "--tech", f"{arguments.kit}/lef/asap7_tech_1x_201209.lef"]
+    cases += [
+        ("pin access, every layer covered whole, pins included", "pin in_data[0] (0 1.104 0.2 1.128) on M4 lies inside an obstruction",
+         pin_command + [str(covered)]),
+        ("pin access, openings around the pins", "PASS", pin_command + [str(opened)]),
+        ("pin access, openings with the obstruction taken as wide metal", "on M5 has no corridor of 0.072 um",
+         pin_command + [str(out / "pin_wide.lef")]),
+        ("pin access, M3 uncovered", "M3: 50.000 um2 of the block open outside the pin openings",
+         pin_command + [str(out / "pin_gap.lef")]),
+        ("pin access, M7 covered over the supply strap", "pin VDD (0.5 2.5 9.5 2.788) on M6 lies inside the block and is covered on M7",
+         pin_command + [str(out / "pin_roofed.lef")]),
+        ("pin access, missing abstract", "does not exist", pin_command + [str(out / "no_such.lef")]),
     ]
 
     # flat timing on the scan fixture alone, without parasitics

@@ -85,7 +85,9 @@ wires estimated before extraction are estimates.
 - **Top routing.** 18 shorts at six partition pins, where the joins' stream
   inputs are reached through an access stack that enters the partition's
   obstruction (it covers the whole block on M1 to M6, pins included). The
-  abstract needs openings around its pins, or the access kept to M4.
+  abstract now opens each pin's layer around the pin
+  (`flow/pin_openings.py`, checked by `make check-pin-access`); the top has
+  not been routed with it yet.
 - **Top timing** (routed and extracted, sign-off, partitions by their
   views): setup -353.7 ps at SS, where `fh2_ready` reaches the load enable
   of a join's 256-bit output register through two hold buffers and a
