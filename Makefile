@@ -147,12 +147,60 @@ $(ABSTRACT_DIR)/stamps/abstract.hash: $(P)/$(ABSTRACT_SOURCE).odb FORCE
 -include flow/top.mk
 -include flow/checks.mk
 
-# every level from its sources to GDS and views, then sign-off and the
-# project's own scripts; a failure of one still runs the others
+# hand-off views of both levels, from their final databases: GDS, LEF,
+# Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode
+HANDOFF := build/handoff
+HANDOFF_FILES :=
+PARTITION_SPEF := $(P)/13_final.spef
+
+$(P)/13_final.def $(P)/13_final.v: $(P)/13_final.odb ;
+
+$(PARTITION_SPEF): $(P)/13_final.odb flow/spef.tcl
+	mkdir -p $(P)/logs
+	LEVEL=$(PARTITION) OUT=$(P) STAGE=13_final SPEF=$@ /usr/bin/time -f 'parasitics took %e s' \
+	  $(OPENROAD) flow/spef.tcl > $(P)/logs/13_final.spef.log 2>&1 || { tail -20 $(P)/logs/13_final.spef.log; exit 1; }
+	tail -2 $(P)/logs/13_final.spef.log
+
+# one hand-off file: level, name, source
+define handoff_file
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(2)
+$(HANDOFF)/$(1)/$(2): $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_file,$(PARTITION),$(PARTITION).gds,$(P)/13_final.gds))
+$(eval $(call handoff_file,$(PARTITION),$(PARTITION).lef,$(ABSTRACT_DIR)/$(PARTITION).lef))
+$(eval $(call handoff_file,$(PARTITION),$(PARTITION).v,$(P)/13_final.v))
+$(eval $(call handoff_file,$(PARTITION),$(PARTITION).spef,$(PARTITION_SPEF)))
+$(foreach corner,SS TT FF,$(eval $(call handoff_file,$(PARTITION),$(PARTITION)_$(corner).lib,$(ABSTRACT_DIR)/$(PARTITION)_$(corner).lib)))
+$(foreach sdc,$(PARTITION_SDC),$(eval $(call handoff_file,$(PARTITION),$(notdir $(sdc)),$(sdc))))
+
+$(eval $(call handoff_file,$(TOP),$(TOP).gds,$(T)/6_final.gds))
+$(eval $(call handoff_file,$(TOP),$(TOP).lef,$(TOP_VIEWS)/$(TOP).lef))
+$(eval $(call handoff_file,$(TOP),$(TOP).v,$(T)/14_final.v))
+$(eval $(call handoff_file,$(TOP),$(TOP).spef,$(TOP_VIEWS)/$(TOP).spef))
+$(foreach corner,SS TT FF,$(eval $(call handoff_file,$(TOP),$(TOP)_$(corner).lib,$(TOP_VIEWS)/$(TOP)_$(corner).lib)))
+$(foreach sdc,$(TOP_SDC),$(eval $(call handoff_file,$(TOP),$(notdir $(sdc)),$(sdc))))
+
+# The partition's views must come from its final database.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_SOURCE),13_final)
+$(error the hand-off takes the partition's views from 13_final, not $(ABSTRACT_SOURCE))
+endif
+endif
+
+.PHONY: handoff
+handoff: partition-final top-abstract top-gds top-views $(HANDOFF_FILES)
+	ls -l $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
+
+# every level from its sources to GDS and hand-off views, then sign-off and
+# the project's own scripts; a failure of one still runs the others
 .PHONY: signoff
 signoff:
 	$(MAKE) partition-final
 	$(MAKE) top-abstract top-gds top-views
+	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/$(PARTITION).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \

@@ -208,6 +208,7 @@ make partition-route      # partition: synthesis, floorplan, grid, scan, placeme
 make partition-final      # ECO on extracted parasitics, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
+make handoff              # GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in build/handoff
 make signoff              # both levels to GDS and views, sign-off and the own scripts
 make check-all            # own scripts on the signoff run folders of both levels
 make test                 # the continuous-integration checks (.ci/run calls this)
