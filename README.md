@@ -69,8 +69,10 @@ The sign-off misses stand in signoff/pending with their figures.
 - A top scan output misses the specification's 472 ps in the functional mode
   by 318.9 ps at the global route (estimate), since its chain ends 430 um
   from its pin.
-- Top routing: 18 shorts where the partition's abstract obstructs its own
-  pins on M1 to M6.
+- Top routing: 18 shorts where the partition's abstract obstructed its own
+  pins on M1 to M6. The abstract now opens each pin's layer around the pin
+  (`make check-pin-access` passes on it and fails on the old one), but the
+  top has not been routed with it yet.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161%
   over both levels against 3% (`make check-ir`). Top power passes at
   756.6 mW.
