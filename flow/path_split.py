@@ -60,8 +60,11 @@ def split(stage, parasitics, out, count=2000):
     with open(out, "w") as stream:
         stream.write("endpoint\tslack_ps\tlaunch_ps\tcell_ps\twire_ps\trequired_ps\n")
         for index, (endpoint, slack, points) in enumerate(rows):
+            # an input port launches at its outside delay
             launch = float(tcl(f"set pin [lindex $::launch_pins {index}]; "
                                "expr {$pin eq {} ? 0 : [get_property $pin arrival_max_rise]}"))
+            if "/" not in points[0][0]:
+                launch = float(points[0][1])
             cell = float(points[0][1]) - launch
             wire = 0.0
             for previous, point in zip(points, points[1:]):
