@@ -17,10 +17,14 @@ FLOW = "partition flow through global to detailed placement, and combiner synthe
 # lane that names a step starts once that step has ended, and its steps fail
 # unrun if that step failed.
 #
+# The flow is the longest lane, about 20 minutes to the placed partition at
+# 4 threads and then the views and both early runs, so it starts at once.
+#
 # The combiner's bench, coverage and mutant models differ, so each is built
 # once, in its own lane from the start. Each build compiles the bench's class
-# on one core for about 8 minutes. The mutant runs after it get 11 cores, the
-# ones free once the bench and coverage lanes end, with 4 left for the flow.
+# on one core for about 8 minutes. The mutant runs after it get 8 cores, which
+# with the flow's 4 and the other two builds' last minutes fill the machine's
+# 15. The early runs come last, when the rest has ended, and get 6 each.
 #
 # One make copies the kit once and builds both synthesized netlists and the
 # placed partition, which the later flow steps read.
@@ -33,13 +37,13 @@ LANES = [
          "python3 flow/check_withdrawn.py build/beam_partition"),
         ("partition floorplan and scan targets", "python3 flow/check_targets.py beam_partition"),
         ("partition early sign-off",
-         f"signoff run {PARTITION} -j 2 --early build/beam_partition/7_detail_place.odb --out build/ci/partition_early"),
+         f"signoff run {PARTITION} -j 6 --early build/beam_partition/7_detail_place.odb --out build/ci/partition_early"),
     ]),
     (FLOW, [
         ("combiner synthesis check on the placed partition's views",
          "make -j 4 top-synth ABSTRACT_SOURCE=7_detail_place"),
         ("combiner early sign-off",
-         f"signoff run {COMBINER} -j 4 --early build/beamspace_combiner/1_synth.v --out build/ci/combiner_early"),
+         f"signoff run {COMBINER} -j 6 --early build/beamspace_combiner/1_synth.v --out build/ci/combiner_early"),
     ]),
     (None, [
         ("combiner lock, design, bench",
@@ -49,7 +53,7 @@ LANES = [
         ("combiner coverage", f"signoff run {COMBINER} -j 4 --only coverage --out build/ci/combiner_coverage"),
     ]),
     (None, [
-        ("combiner mutants", f"signoff run {COMBINER} -j 11 --only mutants --out build/ci/combiner_mutants"),
+        ("combiner mutants", f"signoff run {COMBINER} -j 8 --only mutants --out build/ci/combiner_mutants"),
     ]),
     (None, [
         ("model self-test", "python3 -m model.selftest"),
