@@ -110,8 +110,16 @@ withdrawn-shape check and its own bad-input test, the four-state simulation,
 `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`
 on both levels, the partition flow to detailed placement with its floorplan
 and scan target check, and `signoff run --early` on the placed partition and
-on the synthesized top, in four lanes side by side. It ends with a
-`N passed, N failed` line. Its last run, on commit c920f4d, passed in 1,515 s.
+on the synthesized top, in seven lanes side by side. The flow starts at once
+and the steps that read the placed partition follow it in two lanes, while the
+combiner's bench, coverage and mutants each build their model in a separate
+lane. It ends with a `N passed, N failed` line. Its last complete run
+took 1,487 s with the lanes of 166e1f6, on a checkout from before the locked
+limits changed, so it failed on lock alone, and other work held the load
+average between 5 and 19 on the 15 cores. The run on de5870f passed lock and
+the combiner's bench, coverage and mutants (1,202 s), but its global placement
+was terminated from outside after 616 s, so the steps after the flow did not
+run.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
