@@ -141,7 +141,7 @@ $(ABSTRACT_DIR)/$(PARTITION)_%.lib: $(ABSTRACT_DIR)/stamps/abstract.hash
 	tail -2 $(ABSTRACT_DIR)/logs/$*.log
 
 $(ABSTRACT_DIR)/stamps/abstract.hash: $(P)/$(ABSTRACT_SOURCE).odb FORCE
-	$(STAMP) $@ $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/pin_openings.py $(COMMON) flow/settings/$(PARTITION).tcl \
+	$(STAMP) $@ $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/open_abstract.tcl flow/pin_openings.py $(COMMON) flow/settings/$(PARTITION).tcl \
 	  $(PARTITION_SDC)
 
 -include flow/top.mk

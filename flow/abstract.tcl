@@ -5,23 +5,9 @@ file mkdir $abstract
 read_db $out/$::env(SOURCE).odb
 
 # physical view
-# write_abstract_lef covers each layer that the block uses, its pins too, and
-# the top's router then reached six pins through that cover (18 shorts). So
-# each pin's layer is opened around the pin by the layer's spacing, and the
-# rest stays covered (flow/pin_openings.py).
 if {$corner eq "LEF"} {
-  set covered $abstract/$design.covered.lef
-  write_abstract_lef -bloat_occupied_layers $covered
-  set tech [ord::get_db_tech]
-  set unit [$tech getDbUnitsPerMicron]
-  set rules {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend rules --rule [$layer getName] [expr {double([$layer getWidth]) / $unit}] \
-        [expr {double([$layer getSpacing]) / $unit}]
-    }
-  }
-  puts [exec python3 flow/pin_openings.py $covered $abstract/$design.lef {*}$rules]
+  source flow/open_abstract.tcl
+  write_open_abstract $abstract/$design.covered.lef $abstract/$design.lef
   puts "abstract: $abstract/$design.lef"
   exit
 }

@@ -14,7 +14,8 @@ TOP_ODB ?= build/$(CHECK_TOP)/6_final.odb
 PARTITION_CHAINS ?= build/$(CHECK_PARTITION)/reports/scan_chains.tsv
 TOP_CHAINS ?= build/$(CHECK_TOP)/reports/scan_chains.tsv
 STOPPED_REGISTERS ?= flow/checks/stopped_registers.tsv
-PARTITION_LEF ?= build/$(CHECK_PARTITION)/abstract/$(CHECK_PARTITION).lef build/$(CHECK_TOP)/partition/$(CHECK_PARTITION).lef
+PARTITION_LEF ?= build/$(CHECK_PARTITION)/abstract/$(CHECK_PARTITION).lef build/$(CHECK_TOP)/partition/$(CHECK_PARTITION).lef \
+  build/$(CHECK_TOP)/views/$(CHECK_TOP).lef
 
 .PHONY: check-all check-flat check-slvt check-utilization check-scan check-withdrawn check-ir \
   check-flat-estimate check-selftest check-pin-access

@@ -111,7 +111,7 @@ TOP_VIEWS := $(T)/views
 top-views: $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef \
   $(foreach corner,SS FF TT,$(TOP_VIEWS)/$(TOP)_$(corner).lib) $(T)/14_final.v $(T)/6_final.gds
 
-$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef: $(TOP_VIEWS)/%: $(T)/14_final.odb flow/top/views.tcl
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef: $(TOP_VIEWS)/%: $(T)/14_final.odb flow/top/views.tcl flow/open_abstract.tcl flow/pin_openings.py
 	mkdir -p $(TOP_VIEWS)/logs
 	LEVEL=$(TOP) OUT=$(T) VIEW=$(if $(filter %.lef,$@),LEF,SPEF) $(OPENROAD) flow/top/views.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/logs/$*.log; exit 1; }

@@ -6,7 +6,8 @@ read_db $out/14_final.odb
 
 # physical view
 if {$view eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  source flow/open_abstract.tcl
+  write_open_abstract $views/$design.covered.lef $views/$design.lef
   puts "view: $views/$design.lef"
   exit
 }
