@@ -24,7 +24,12 @@ def split(stage, parasitics, out, count=2000):
     if parasitics == "placement":
         tcl("estimate_parasitics -placement")
     elif parasitics == "global":
-        tcl("global_route -allow_congestion")
+        # as the flow's global route stage, before its repair
+        tcl("set_global_routing_layer_adjustment M2 0.25")
+        tcl("set_global_routing_layer_adjustment M3 0.20")
+        tcl("set_global_routing_layer_adjustment M4-$max_layer 0.15")
+        tcl("foreach net [[ord::get_db_block] getNets] {$net setNonDefaultRule NULL}")
+        tcl("global_route -congestion_iterations 12 -allow_congestion")
         tcl("estimate_parasitics -global_routing")
     else:
         tcl(f"read_spef -corner slow {parasitics}")
