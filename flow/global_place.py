@@ -48,8 +48,12 @@ print(f"read gap: no cells from x {gap_west / micron:.1f} to {gap_east / micron:
 
 # The pass and relay registers hold still at their own edge while the rest is
 # placed. A register on a feedthrough can slide along it without changing the
-# wirelength, and the second pass left them up to 290 um from their pins.
-held = port_registers.hold_at_edges(block, tcl("set feedthrough_west").split(), tcl("set feedthrough_east").split())
+# wirelength, and the second pass left them up to 290 um from their pins. The
+# skid registers of each relay slice join them, or the slice's output mux,
+# pulled between a far source and its register, sat 100 um inside with the
+# ready's load enable behind it (-195.7 ps at the global route).
+held = port_registers.hold_at_edges(block, tcl("set feedthrough_west").split(), tcl("set feedthrough_east").split(),
+                                    tcl("set feedthrough_west_cells").split(), tcl("set feedthrough_east_cells").split())
 
 tcl("global_placement -timing_driven -routability_driven -density $place_density")
 

@@ -25,6 +25,30 @@ global_route -congestion_iterations 12 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_slacks 10_global_route.placed_repair
 
+# the tree on the global route's wires, before hold repair
+proc report_clock_arrivals {file} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach value $arrivals {
+    set sum [expr {$sum + $value}]
+  }
+  set stream [open $file w]
+  puts $stream [format "clock sinks %d, arrival at SS from %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {$sum / [llength $arrivals]}]]
+  close $stream
+  puts [exec cat $file]
+}
+report_clock_arrivals $reports/10_global_route.clock.txt
+
 # setup, then hold, on the global route's wires
 # The tree is final by now, so hold is repaired on the clock arrivals that
 # routing gives; the margins cover the step to extracted wires. Slew was
@@ -36,7 +60,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/10_global_route.incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.incremental.rpt
 
 estimate_parasitics -global_routing
 write_guides $out/10_global_route.guide

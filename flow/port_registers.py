@@ -123,10 +123,33 @@ def move_to_output_pins(block, registers, slack, limit_um=30.0):
     return moved
 
 
-def hold_at_edges(block, west_patterns, east_patterns, columns=4):
+def fan_out_registers(net, depth=DEPTH):
+    """Registers whose data input a net reaches through logic only."""
+    found, frontier, seen = set(), [net], set()
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            if net is None or net.getName() in seen or net.getSigType() != "SIGNAL":
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if is_register(inst):
+                    found.add(inst)
+                elif is_logic(inst):
+                    following += [other.getNet() for other in inst.getITerms() if other.isOutputSignal()]
+        frontier = following
+    return found
+
+
+def hold_at_edges(block, west_patterns, east_patterns, west_cells=(), east_cells=(), columns=4):
     """Places each register that meets only feedthrough ports at the edge of
     those ports, level with their pins, and fixes it there. A register that
-    meets both edges goes to the edge of the output that it drives."""
+    meets both edges goes to the edge of the output that it drives. Registers
+    named by the cell patterns go to their edge too, level with the held
+    registers that they feed."""
     import fnmatch
 
     def side(port):
@@ -155,6 +178,21 @@ def hold_at_edges(block, west_patterns, east_patterns, columns=4):
         pins = [block.findBTerm(port).getBBox() for port in ports if side(port) == edge]
         y = sum((box.yMin() + box.yMax()) // 2 for box in pins) // len(pins)
         chosen[edge].append((y, inst))
+    level = {inst.getName(): y for entries in chosen.values() for y, inst in entries}
+    for edge, patterns in (("west", west_cells), ("east", east_cells)):
+        for inst in block.getInsts():
+            if inst.getName() in level or not is_register(inst):
+                continue
+            if not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in patterns):
+                continue
+            fed = []
+            for name in ("Q", "QN"):
+                output = inst.findITerm(name)
+                if output is not None and output.getNet() is not None:
+                    fed += [level[other.getName()] for other in fan_out_registers(output.getNet())
+                            if other.getName() in level]
+            if fed:
+                chosen[edge].append((sum(fed) // len(fed), inst))
     held = []
     for edge, entries in chosen.items():
         entries.sort(key=lambda entry: (entry[0], entry[1].getName()))

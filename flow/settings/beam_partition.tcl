@@ -58,3 +58,5 @@ set place_density 0.65
 # registers of the feedthroughs, held at their own edge
 set feedthrough_west {pass_in_* relay_in_*}
 set feedthrough_east {pass_out_* relay_out_*}
+set feedthrough_west_cells {u_stream_relay.u_west_slice.*}
+set feedthrough_east_cells {u_stream_relay.u_east_slice.*}
