@@ -44,6 +44,7 @@
       "+test=workload",
       "+test=stall +seed=2",
       "+test=long_stall +seed=8",
+      "+test=full_half +seed=9",
       "+test=framing +seed=3",
       "+test=tables +seed=4",
       "+test=config +seed=5",

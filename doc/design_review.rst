@@ -118,9 +118,12 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        next section tries the same half again, and a half counts as busy
        from its first write until its last read, so section 3 is dropped at
        A and section 1 leaves intact.
-     - ``partition:long_stall`` (stall from cycle 100 to 1,000). A weakness
-       stays listed: no run reaches a half that is full but unread at a
-       section's first pair, so a narrower busy rule also passes the bench.
+     - ``partition:long_stall`` (stall from cycle 100 to 1,000) and
+       ``partition:full_half``, in which a drop marker holds the reader so
+       that a section is due at a half that is full and not yet read. A busy
+       rule narrowed to a half being read passes every other run and fails
+       ``full_half`` ("output user 8e50 where user 8e30 was due": section 5
+       written over the unread section 3).
    * - R11
      - serious
      - Found by a second reading of the plan. AXI traffic runs and only

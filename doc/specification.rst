@@ -808,6 +808,10 @@ long_stall  the stall of 900 cycles that holds half A while sections 1 to 3
             arrive: section 1 leaves intact, sections 2 and 3 are dropped
             and counted, and one marker with the key of section 3 follows
             section 1
+full_half   a drop marker held behind the last word of its section by a
+            second stall, so that the reader cannot start the next full
+            half, and a section due at that half, full and not yet read:
+            it is dropped, and the unread section leaves intact (twice)
 framing     every framing error, gaps, and ``in_first`` right after a PRB
             whose steering entries span two words
 tables      ownership, refusals, read-back and the alias collision
@@ -830,12 +834,34 @@ word back right after the reset to tell the two apart. A beat, a strobe, a
 table read and a table write in the first cycle after a reset are taken as in
 normal operation.
 
-Some cases are not reached. A section is dropped at a half that is full but
-not yet read only when a drop marker holds the reader through a stall. Which
-sections are dropped then depends on when a half that is being read counts as
-free, which this document leaves open, so no run covers it. The saturation of
--32768 in the crossbar cannot be reached from samples, because no bin of the
-scaled DFT leaves about +-20,700.
+A section is dropped at a half that is full but not yet read only when a
+drop marker holds the reader through a stall, and the tail of the section
+before the marker then still waits at the output. Whether the half of that
+section counts as free when the next section is due is left open by this
+document, so ``full_half`` accepts both outcomes: that next section may be
+kept or dropped, and the marker of the run follows it or the section before
+it. The section due at the full half is dropped either way, and a busy rule
+narrowed to a half that is being read fails the run (section 5 is written
+over the unread section 3). The stalls that hold the marker are placed for
+this RTL at L = 6, in the two cycles in which they catch it, so a change of
+the output pipeline's depth needs new offsets in the generator.
+
+Some cases are not reached. The saturation of -32768 in the crossbar cannot
+be reached from samples, because no bin of the scaled DFT leaves about
++-20,700. Two mutants of the partition cannot be told apart from the design
+at its ports:
+
+* ``beam_select`` loading ``offset_q`` in every cycle changes the selects only
+  when two PRB starts come two cycles apart, which needs ``in_first`` right
+  after the first subcarrier of a PRB (``framing`` does this). The wrong
+  selects then serve that one abandoned subcarrier, whose lane words reach
+  only the buffer's even-subcarrier register, and subcarrier 0 of the new
+  symbol overwrites them before any pair is written.
+* ``beam_buffer`` setting a half's drop marker flag but clearing it in the
+  same cycle differs only when a drop of the section after a half meets the
+  end of that half's read. A drop needs the other half full or being read,
+  and halves are filled and read in turn, so the half of the last completed
+  section is never the one that finishes a read while the other is busy.
 
 Top test plan
 -------------

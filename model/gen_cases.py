@@ -18,6 +18,10 @@ ALIAS = 2
 NONE = 3
 SECTION_BEATS = 2 * 16 * p.PRB_SUBCARRIERS
 
+# Second stalls of run_full_half against the last output beat of the section before, the two cycles in
+# which the RTL at L = 6 leaves a drop marker's fetch waiting behind that beat
+FULL_HALF_HOLDS = (-10, -9)
+
 
 # Table contents
 
@@ -220,6 +224,70 @@ def run_long_stall(beams):
                for m in builder.timing[0][2]]
     if dropped != [2, 3] or markers != [(3, 1)]:
         raise ModelError(f"long stall drops sections {dropped} with markers {markers}, not 2 and 3 after 1")
+    return builder
+
+
+def full_half_events(beams, hold_offsets):
+    """Return the ready events of run_full_half, one pair of stalls from sections 0 and 8 for each hold offset."""
+    pipeline = 22 if beams > 8 else 21
+    read = p.section_read_cycles(0, beams)
+
+    def ready(mode):
+        return lambda builder: builder.set_ready(mode)
+
+    events = {}
+    for number, hold_offset in enumerate(hold_offsets):
+        zero = SECTION_BEATS * (8 * number + 1) - 1
+
+        # the first section leaves from zero + pipeline, the second straight after it
+        first_stall = (zero + 100, zero + 500)
+        sent = first_stall[0] - (zero + pipeline)
+        second_last = first_stall[1] + (read - sent) + read - 1
+        second_stall = (second_last + hold_offset, zero + 4 * p.section_arrival_cycles(0, beams) + 40)
+        events[first_stall[0]] = ready(READY_LOW)
+        events[first_stall[1]] = ready(READY_HIGH)
+        events[second_stall[0]] = ready(READY_LOW)
+        events[second_stall[1]] = ready(READY_HIGH)
+    return events
+
+
+def run_full_half(beams, hold_offsets=FULL_HALF_HOLDS):
+    """A drop marker holds the reader through a stall, so that a section finds its half full and not yet read."""
+    generator = random.Random(19)
+    builder = ProgramBuilder(beams, 0x5F3759DF, 0x1B873593)
+    start(builder)
+    load_steering(builder, BANK_B, random_steering(generator, beams))
+    builder.table(1, ALIAS, 41, random_alias(generator, 0.9))
+    builder.strobe(BANK_B, 41, 71)
+    builder.idle(30)
+
+    # Cycle 0 is the last beat of section 0. A first stall drops section 2 at half A and gives section 1 in
+    # half B a marker. A second stall catches that marker behind the last word of section 1, so the reader
+    # cannot start section 3 when half A fills. Section 4 is due at half B while the tail of section 1 still
+    # waits at the output, and section 5 is due at half A, full and not yet read. Sections 8 to 13 repeat
+    # this with the second stall one cycle later.
+    builder.beats(2 * p.SUBCARRIERS, first=True, events=full_half_events(beams, hold_offsets))
+    builder.idle(300)
+    builder.check(CHECK_ALL & ~CHECK_DROPS)
+    builder.final_check(CHECK_ALL & ~CHECK_DROPS)
+    builder.finish(drain=3000, open_drops=True)
+
+    # Whether section 4 finds half B free depends on when a half being read counts as free, which the
+    # specification leaves open. It is kept when the half is free once its last word is read, and dropped
+    # when the half stays busy until its last beat has left. Section 5 is dropped either way.
+    sections = builder.model.sections
+    for first in range(0, 8 * len(hold_offsets), 8):
+        outcomes = set()
+        for _, timings, markers in builder.timing:
+            dropped = tuple(r.section - first for r, t in zip(sections, timings)
+                            if t.dropped and first <= r.section < first + 8)
+            after = tuple((sections[m.key].section - first, sections[m.after].section - first) for m in markers
+                          if first <= sections[m.key].section < first + 8)
+            outcomes.add((dropped, after))
+        allowed = {((2, 5), ((2, 1), (5, 4))), ((2, 4, 5), ((2, 1), (5, 3)))}
+        if outcomes != allowed:
+            raise ModelError(f"full half run from section {first} gives drops and markers {sorted(outcomes)}, "
+                             f"not {sorted(allowed)}")
     return builder
 
 
@@ -597,6 +665,7 @@ RUNS = {
     "workload": run_workload,
     "stall": run_stall,
     "long_stall": run_long_stall,
+    "full_half": run_full_half,
     "framing": run_framing,
     "tables": run_tables,
     "config": run_config,

@@ -316,14 +316,17 @@ class ProgramBuilder:
 
     # results
 
-    def finish(self, drain=4000, figures=False):
-        """Decide drops and build the program, expected sections and table answers."""
+    def finish(self, drain=4000, figures=False, open_drops=False):
+        """Decide drops and build the program, expected sections and table answers.
+
+        With open_drops, a section that some latency sets drop is optional, and each drop marker stands after
+        the latest section that it follows under any of them.
+        """
         ready = self.ready_trace + [1] * drain
         sections = self.model.sections
         resets = self.model.resets
-        results = timing.decide(sections, resets, ready, self.beams)
+        results = timing.decide(sections, resets, ready, self.beams, open_drops=open_drops)
         self.timing = results
-        reference = results[0][1]
 
         # checks get their drop counts
         for item in self.final_checks:
@@ -331,7 +334,9 @@ class ProgramBuilder:
         for item in self.items + self.final_checks:
             if item.kind == "check":
                 since = max([end + 1 for start, end in resets if end < item.check.cycle], default=0)
-                item.check.drops = timing.drops_before(results, item.check.cycle, since)
+                item.check.drops = 0
+                if item.check.mask & CHECK_DROPS:
+                    item.check.drops = timing.drops_before(results, item.check.cycle, since)
 
         # drop markers after the section that they follow, or first in their epoch
         following = {}
@@ -341,12 +346,15 @@ class ProgramBuilder:
                 reset_start = resets[marker.epoch][0]
                 if not all(m[number].beat is not None and m[number].beat < reset_start - 1 for _, _, m in results):
                     flags |= FLAG_OPTIONAL
-            prompt = marker.after is not None and all(
-                m[number].beat is not None and t[marker.after].last_beat is not None
-                and m[number].beat - t[marker.after].last_beat <= MARKER_PROMPT for _, t, m in results)
+            prompt = all(
+                m[number].after is not None and m[number].beat is not None
+                and t[m[number].after].last_beat is not None
+                and m[number].beat - t[m[number].after].last_beat <= MARKER_PROMPT for _, t, m in results)
             if prompt and not flags & FLAG_OPTIONAL:
                 flags |= FLAG_LATENCY
-            following.setdefault((marker.epoch, marker.after), []).append(("marker", sections[marker.key], flags))
+            afters = [m[number].after for _, _, m in results if m[number].after is not None]
+            after = max(afters) if afters else None
+            following.setdefault((marker.epoch, after), []).append(("marker", sections[marker.key], flags))
 
         # expected sections by epoch, with a reset word for each reset
         expected = following.get((0, None), [])[:]
@@ -356,9 +364,11 @@ class ProgramBuilder:
                 expected.append(("reset", epoch))
                 epoch += 1
                 expected += following.get((epoch, None), [])
-            if record.end_cycle is None or reference[index].dropped:
+            if record.end_cycle is None or all(t[index].dropped for _, t, _ in results):
                 continue
             flags = 0
+            if any(t[index].dropped for _, t, _ in results):
+                flags |= FLAG_OPTIONAL
             if record.epoch < len(resets):
                 reset_start = resets[record.epoch][0]
                 done = all(t[index].last_beat is not None and t[index].last_beat < reset_start - 1

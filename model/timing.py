@@ -170,10 +170,11 @@ LATENCY_GRID = [
 ]
 
 
-def decide(sections, resets, ready, beams, abandon_readings=(False, True), grid=None):
+def decide(sections, resets, ready, beams, abandon_readings=(False, True), grid=None, open_drops=False):
     """Return (latencies, section timings, markers) under every latency set.
 
-    Raises ModelError when the drop outcomes or the drop markers differ between latency sets.
+    Raises ModelError when the drop outcomes or the drop markers differ between latency sets. With open_drops,
+    drops may differ, and markers need only carry the same keys.
     """
     grid = grid or LATENCY_GRID
     results = []
@@ -185,6 +186,12 @@ def decide(sections, resets, ready, beams, abandon_readings=(False, True), grid=
             results.append((variant, simulate(sections, resets, ready, beams, variant, markers), markers))
     reference = [t.dropped for t in results[0][1]]
     reference_markers = [(m.key, m.after, m.epoch) for m in results[0][2]]
+    if open_drops:
+        reference_markers = [(m.key, m.epoch) for m in results[0][2]]
+        for variant, _, markers in results[1:]:
+            if [(m.key, m.epoch) for m in markers] != reference_markers:
+                raise ModelError(f"drop marker keys depend on {variant}")
+        return results
     for variant, timing, markers in results[1:]:
         outcome = [t.dropped for t in timing]
         if outcome != reference:
