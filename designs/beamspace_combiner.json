@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=realign",
+      "+test=reset_drop",
       "+test=idle_carrier",
       "+test=core_reset +seed=1",
       "+test=control_reset +seed=2",

@@ -107,7 +107,8 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        (beam number 15) in its stream, in order. The join discards the other
        half's copies of the dropped sections as soon as they reach the head,
        then the marker, and never shows a marker to the framer.
-     - ``combiner:realign``, ``partition:stall``
+     - ``combiner:realign``, ``combiner:reset_drop`` (the earliest drop after
+       a core reset, one polarization alone), ``partition:stall``
    * - R10
      - serious
      - Found by a second reading of the plan. Section 0 is being read from

@@ -903,6 +903,15 @@ realign         on every carrier and in each of two symbols, a framer stall
                 follows, and the next symbol reaches the framer whole on
                 every carrier but carrier 1, whose framer stalls for 1,000
                 cycles and loses at least two sections on each side.
+reset_drop      drops right after a core reset. Both halves of a buffer are
+                free after a reset, so a partition keeps its first two
+                sections and section 2 is the first that it can drop, with
+                its marker after section 1. On carrier 0, with one
+                polarization 6 cycles ahead, the framer stalls from the reset
+                on, and the stall length is searched, with a new reset in
+                each attempt, until the halves drop section 2 differently.
+                The join must deliver sections 0, 1, 3 and 4 and count one
+                discard run. Each polarization is ahead once.
 idle_carrier    carrier 3 without input across six strobes while the others
                 swap banks, every steering access answered by ownership
 core_reset      the core reset alone during AXI traffic and streams, 8 to 16
@@ -924,11 +933,13 @@ phase_reset     the core reset alone in every core cycle of a table write,
                 a symbol from r + 2 is taken, and a strobe rising at r + 1 is
                 ignored while one rising at r + 2 counts. Both resets
                 overlapping, each order once.
-status_sample   the status sample point of ``SYMBOL``, ``COUNTS`` and
-                ``STATUS``, read with the AR handshake from four core edges
-                before to four after the edge that samples the strobe, the
-                beat, or ``rst_n`` going low or high around a core reset of 8
-                cycles. On carrier 1, with polarization 1 100 cycles late, a
+status_sample   the status sample point of every status register, read
+                with the AR handshake from four core edges before to four
+                after the one at which the change shows: ``SYMBOL`` and
+                ``CURRENT`` against a strobe, ``COUNTS`` against a framing
+                error, ``JOIN_DISCARDS`` against a discard run on carrier 3,
+                and ``STATUS`` against ``rst_n`` going low or high around a
+                core reset of 8 cycles. On carrier 1, with polarization 1 100 cycles late, a
                 stall makes polarization 0 alone drop a section, and a second
                 stall from the last beat before the drop holds the first
                 matched pair after the discard run behind a full output
@@ -942,8 +953,8 @@ checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 after the last reset edge, and no reset edge until its response, must be
 answered OKAY.
 
-``SYMBOL``, ``COUNTS`` and ``STATUS`` are checked at their sample point in
-``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
+``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` are
+checked at their sample point in ``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
 sampled low at e - 3, on both sides of the reset. For the others, a read whose
 AR handshake is at core edge e returns what the sources held between edges e
 and e + 1, so it shows every change made at edge e or earlier. The symbol
@@ -953,9 +964,18 @@ exactly when ``sym_strobe`` was first sampled high at e - 1 or earlier. A
 first beat that breaks an incomplete symbol on stream 0 passes the input
 pipeline register and the partition's port register before the counter steps
 two edges later, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the
-beat at e - 2 or earlier. A status copy taken one core edge earlier or later
-fails both of these sweeps, and a reset copy taken one core edge earlier or
-later fails the ``STATUS`` sweep.
+beat at e - 2 or earlier. ``cfg_strobe`` leaves its register at the edge at
+which the symbol counter steps and passes the partition's port register and
+status register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was
+first sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half's
+section waits at the join and the other half sends a section of a newer
+symbol. Its first beat reaches the join's input slice 24 edges after ``rx``
+samples its last beat, and the count steps at the next edge, the one at which
+a matched first beat would load the output register (the 26 cycles of the
+top's latency), so ``JOIN_DISCARDS`` shows the run exactly when the newer
+section's last beat was sampled at e - 25 or earlier. A status copy taken one
+core edge earlier or later fails each of these sweeps, and a reset copy taken
+one core edge earlier or later fails the ``STATUS`` sweep.
 
 A four-state simulation (``tests/four_state.py``, Icarus) holds
 ``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low

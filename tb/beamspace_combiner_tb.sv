@@ -220,6 +220,10 @@ module beamspace_combiner_tb;
   localparam int MODE_UNIFORM = 0;
   localparam int MODE_ZERO = 3;
   localparam int GAP_TWO_IN_THREE = 9;
+
+  // framer stall bracket of run_reset_drop, from the first rx beat after the reset
+  localparam int RESET_DROP_LOW = 566;
+  localparam int RESET_DROP_HIGH = 686;
   localparam int JOB_SLOTS = 4;
 
   job_t job_queue [PARTITIONS][JOB_SLOTS];
@@ -1573,6 +1577,73 @@ module beamspace_combiner_tb;
     check_current_all();
   endtask
 
+  // Drops right after a core reset. Both halves of a partition's buffer are free after a reset, so it keeps
+  // its first two sections, and the earliest section that it can drop is section 2, while sections 0 and 1
+  // wait behind a framer stall that starts with the reset. On carrier 0, one polarization starts 6 cycles
+  // after the other, and the stall length is searched, after a new reset in each attempt, until the halves
+  // drop section 2 differently. The join must then lose only that section and count one discard run. Each
+  // polarization is ahead once.
+  task automatic run_reset_drop();
+    int start;
+    int stall;
+    int low;
+    int high;
+    int drops0;
+    int drops1;
+    bit found;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      low = RESET_DROP_LOW;
+      high = RESET_DROP_HIGH;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 8 && !found && high - low > 1; attempt++) begin
+        stall = (low + high) / 2;
+        @(posedge clk_core);
+        stall_from[0] = cycle;
+        stall_until[0] = cycle + 100000;
+        core_reset(8);
+        model_core_reset();
+        clear_expectations(0);
+        strict_order[0] = 1'b0;
+        void'(expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        start = cycle + 10;
+        stall_until[0] = start + stall;
+        queue_job(ahead, 32'h4e5e_7000 + attempt, MODE_UNIFORM, 5 * 2 * 192, start, 8, 1'b1);
+        queue_job(1 - ahead, 32'h4e5e_7100 + attempt, MODE_UNIFORM, 5 * 2 * 192, start + 6, 8, 1'b1);
+        wait_streams_idle(2500);
+        wait_cycles(600);
+        register_read(register_address(32'h60, 0), counts0);
+        register_read(register_address(32'h60, 1), counts1);
+        register_read(register_address(32'h80, 0), discards);
+        drops0 = int'(counts0[15:0]);
+        drops1 = int'(counts1[15:0]);
+        $display("reset_drop: polarization %0d ahead, attempt %0d, stall %0d cycles from the reset, drops %0d and %0d, JOIN_DISCARDS %0d, %0d sections delivered",
+                 ahead, attempt, stall, drops0, drops1, discards[15:0], delivered_count[0]);
+        if (drops0 > 1 || drops1 > 1) fail("reset_drop: an attempt dropped more than one section");
+        if (drops0 == drops1) begin
+          if (discards != 32'h0) fail($sformatf("JOIN_DISCARDS[0] is %0d after equal drops", discards[15:0]));
+          if (delivered_count[0] != 5 - drops0)
+            fail($sformatf("fh0 delivered %0d sections after %0d drops on each side", delivered_count[0], drops0));
+          if (drops0 == 0) low = stall;
+          else high = stall;
+          continue;
+        end
+        found = 1'b1;
+        check_sections(0, 0, 0, 1);
+        check_sections(0, 0, 3, 4);
+        if (delivered[0][2]) fail("fh0 delivered section 2, which one half dropped");
+        if (discards != 32'h1) fail($sformatf("JOIN_DISCARDS[0] is %0d after one uneven drop", discards[15:0]));
+      end
+      if (!found) fail($sformatf("reset_drop: no stall length made the halves drop differently with polarization %0d ahead",
+                                 ahead));
+    end
+    stall_until[0] = 0;
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -2558,6 +2629,135 @@ module beamspace_combiner_tb;
     check_current_all();
   endtask
 
+  // CURRENT against a strobe. NEXT_CFG changes before every trial, so each strobe changes the current or the
+  // armed configuration of every partition. The strobe is detected one edge after sym_strobe is sampled,
+  // cfg_strobe leaves its register at that edge, and the partition's port register and status register take
+  // it at the next two, so CURRENT shows the strobe exactly when sym_strobe was first sampled high at e - 3 or
+  // earlier.
+  task automatic current_sample_sweep();
+    int base;
+    int sampled;
+    int distance;
+    int response;
+    int symbol;
+    int partition;
+    bit reached [9];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    string trace;
+    trace = "";
+    for (int n = 0; n < 9; n++) reached[n] = 1'b0;
+    for (int offset = 1; offset <= 9; offset++) begin
+      partition = (offset - 1) % PARTITIONS;
+      for (int p = 0; p < PARTITIONS; p++) set_next(p, offset % 2, (17 * offset + p) & 127);
+      wait_cycles(12);
+      control_edge();
+      control_edge_time = $time;
+      base = cycle;
+      strobe_from = base + offset;
+      control_edge();
+      control_edge_time = $time;
+      old_value = current_word(partition);
+      axi_read(register_address(32'h40, partition), data, response);
+      expect_response(response, OKAY, "CURRENT read");
+      model_strobe(symbol);
+      new_value = current_word(partition);
+      if (old_value == new_value) fail($sformatf("bench: the strobe leaves CURRENT[%0d] at %h", partition, old_value));
+      sampled = strobe_from + 1;
+      distance = handshake_cycle - sampled;
+      if (data !== ((distance >= 3) ? new_value : old_value))
+        fail($sformatf("CURRENT[%0d] reads %h with the handshake %0d edges after sym_strobe was first sampled high, expected %h",
+                       partition, data, distance, (distance >= 3) ? new_value : old_value));
+      if (distance >= -2 && distance <= 6) reached[distance + 2] = 1'b1;
+      trace = {trace, $sformatf(" %0d%s", distance, (data == new_value) ? "n" : "o")};
+    end
+    $display("status_sample: CURRENT against a strobe,%s", trace);
+    for (int n = 2; n <= 4; n++)
+      if (!reached[n + 2]) fail($sformatf("the CURRENT sweep has no handshake %0d edges after the strobe", n));
+    wait_cycles(12);
+    check_current_all();
+  endtask
+
+  // JOIN_DISCARDS against a discard run on carrier 3. In each trial one half sends section 0 of a symbol,
+  // which waits at the join, and the other half then sends section 0 of the next symbol, so the waiting one
+  // is discarded. The first half follows with the newer symbol too, whose joined beats end the run. The newer
+  // section reaches the join's input slice 24 edges after rx samples its last beat, and the counter steps at
+  // the next edge, the one that would load a matched first beat into the output register (the 26 cycles of
+  // the top's latency). JOIN_DISCARDS therefore shows the run exactly when rx sampled that last beat at
+  // e - 25 or earlier.
+  task automatic discards_sample_sweep();
+    int base;
+    int start;
+    int sampled;
+    int distance;
+    int response;
+    int expected;
+    int newer;
+    int older;
+    int symbol;
+    int symbols [2];
+    bit reached [9];
+    logic [31:0] data;
+    string trace;
+    clear_expectations(3);
+    strict_order[3] = 1'b0;
+    symbols[0] = 0;
+    symbols[1] = 0;
+    register_expect(register_address(32'h80, 3), 32'h0, "JOIN_DISCARDS[3] before the sweep");
+    trace = "";
+    for (int n = 0; n < 9; n++) reached[n] = 1'b0;
+    for (int offset = 1; offset <= 9; offset++) begin
+      newer = offset % 2;
+      older = 1 - newer;
+      symbol = ((symbols[0] > symbols[1]) ? symbols[0] : symbols[1]) + 1;
+      void'(expect_symbol_for(3, symbol + 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      control_edge();
+      control_edge_time = $time;
+      base = cycle + 440;
+      start = base + offset - 2 * 192 - 24;
+
+      // Each first subcarrier alone skips a symbol number. The older half's section of symbol n waits, the
+      // newer half's of symbol n + 1 discards it, and the older half's of symbol n + 1 joins.
+      while (symbols[older] + 1 < symbol) begin
+        queue_job(6 + older, 32'h5d15_0000 + offset, MODE_UNIFORM, 2, start - 150, 8, 1'b1);
+        symbols[older]++;
+      end
+      queue_job(6 + older, 32'h5d15_0100 + offset, MODE_UNIFORM, 2 * 192, start - 120, 8, 1'b1);
+      queue_job(6 + older, 32'h5d15_0200 + offset, MODE_UNIFORM, 2 * 192, start + 280, 8, 1'b1);
+      symbols[older] = symbol + 1;
+      while (symbols[newer] + 1 < symbol + 1) begin
+        queue_job(6 + newer, 32'h5d15_0300 + offset, MODE_UNIFORM, 2, start - 20, 8, 1'b1);
+        symbols[newer]++;
+      end
+      queue_job(6 + newer, 32'h5d15_0400 + offset, MODE_UNIFORM, 2 * 192, start, 8, 1'b1);
+      symbols[newer] = symbol + 1;
+
+      do control_edge(); while (cycle < base);
+      control_edge_time = $time;
+      if (cycle != base) fail($sformatf("bench: discard trial %0d reached its base at cycle %0d, not %0d", offset, cycle,
+                                        base));
+      control_edge();
+      control_edge_time = $time;
+      axi_read(register_address(32'h80, 3), data, response);
+      expect_response(response, OKAY, "JOIN_DISCARDS read");
+      sampled = start + 2 * 192;
+      distance = handshake_cycle - sampled;
+      expected = offset - 1 + ((distance >= 25) ? 1 : 0);
+      if (data !== 32'(expected))
+        fail($sformatf("JOIN_DISCARDS[3] reads %h with the handshake %0d edges after rx%0d sampled the last beat of the newer section, expected %h",
+                       data, distance, 6 + newer, 32'(expected)));
+      if (distance >= 21 && distance <= 29) reached[distance - 21] = 1'b1;
+      trace = {trace, $sformatf(" %0d%s", distance, (data == 32'(offset)) ? "n" : "o")};
+      wait_streams_idle(1000);
+      wait_delivered(3, offset, 1000);
+    end
+    $display("status_sample: JOIN_DISCARDS against a discard run,%s", trace);
+    for (int n = 24; n <= 29; n++)
+      if (!reached[n - 21]) fail($sformatf("the JOIN_DISCARDS sweep has no handshake %0d edges after the last beat", n));
+    register_expect(register_address(32'h80, 3), 32'h9, "JOIN_DISCARDS[3] after the sweep");
+  endtask
+
   // The same sweep for STATUS bit 0, once across the first edge that samples rst_n low and once across the
   // first that samples it high again, with the core reset at its minimum length of 8 cycles.
   task automatic reset_sample_sweep();
@@ -2636,6 +2836,8 @@ module beamspace_combiner_tb;
     end
     held_pair_discard();
     counts_sample_sweep();
+    discards_sample_sweep();
+    current_sample_sweep();
     symbol_sample_sweep();
     reset_sample_sweep();
   endtask
@@ -2705,6 +2907,7 @@ module beamspace_combiner_tb;
     case (test_name)
       "workload": run_workload();
       "realign": run_realign();
+      "reset_drop": run_reset_drop();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
