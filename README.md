@@ -47,7 +47,7 @@ levels stand.
 | routing | partition to M6, top to M7, clean | partition 2 M2 spacing violations; top 18 shorts at six partition pins | `signoff run`, 66c4cdd and 1b0ad24 |
 | DRC and LVS | clean | both pass at both levels | same |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
-| coverage | 90% of lines and branches | partition 99.8% and 99.7%; top 99.48% and 99.16% | `signoff --only coverage`, partition RTL of c20128f, top 46e9693 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, e79d0eb |
 
@@ -85,8 +85,17 @@ The sign-off misses stand in signoff/pending with their figures.
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
   clock pin fails.
-- Five surviving mutants and four bench weaknesses, each listed with its
-  reason in the status record.
+- Five mutants survive, each unreachable from valid stimulus for the reason
+  that the specification's test plans give: at the partition the drop marker
+  flag cleared in the cycle that sets it and `beam_select` loading
+  `offset_q` in every cycle, at the top a compressor rounding mask bit,
+  `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
+  `east_valid_q`.
+- Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
+  samples. `partition:full_half` places the stalls that hold a drop marker
+  for this RTL's output pipeline at L = 6, so a change of that pipeline's
+  depth needs new offsets in its generator, and it does not compare
+  `status_drops`, which the specification leaves at 2 or 3 per case.
 - Every slack inside the partition and every power and drop figure rest on
   the typical-only SRAM model.
 - No complete hand-off set has been built and read back.
