@@ -808,6 +808,10 @@ long_stall  the stall of 900 cycles that holds half A while sections 1 to 3
             arrive: section 1 leaves intact, sections 2 and 3 are dropped
             and counted, and one marker with the key of section 3 follows
             section 1
+full_half   a drop marker held behind the last word of its section by a
+            second stall, so that the reader cannot start the next full
+            half, and a section due at that half, full and not yet read:
+            it is dropped, and the unread section leaves intact (twice)
 framing     every framing error, gaps, and ``in_first`` right after a PRB
             whose steering entries span two words
 tables      ownership, refusals, read-back and the alias collision
@@ -830,12 +834,34 @@ word back right after the reset to tell the two apart. A beat, a strobe, a
 table read and a table write in the first cycle after a reset are taken as in
 normal operation.
 
-Some cases are not reached. A section is dropped at a half that is full but
-not yet read only when a drop marker holds the reader through a stall. Which
-sections are dropped then depends on when a half that is being read counts as
-free, which this document leaves open, so no run covers it. The saturation of
--32768 in the crossbar cannot be reached from samples, because no bin of the
-scaled DFT leaves about +-20,700.
+A section is dropped at a half that is full but not yet read only when a
+drop marker holds the reader through a stall, and the tail of the section
+before the marker then still waits at the output. Whether the half of that
+section counts as free when the next section is due is left open by this
+document, so ``full_half`` accepts both outcomes: that next section may be
+kept or dropped, and the marker of the run follows it or the section before
+it. The section due at the full half is dropped either way, and a busy rule
+narrowed to a half that is being read fails the run (section 5 is written
+over the unread section 3). The stalls that hold the marker are placed for
+this RTL at L = 6, in the two cycles in which they catch it, so a change of
+the output pipeline's depth needs new offsets in the generator.
+
+Some cases are not reached. The saturation of -32768 in the crossbar cannot
+be reached from samples, because no bin of the scaled DFT leaves about
++-20,700. Two mutants of the partition cannot be told apart from the design
+at its ports:
+
+* ``beam_select`` loading ``offset_q`` in every cycle changes the selects only
+  when two PRB starts come two cycles apart, which needs ``in_first`` right
+  after the first subcarrier of a PRB (``framing`` does this). The wrong
+  selects then serve that one abandoned subcarrier, whose lane words reach
+  only the buffer's even-subcarrier register, and subcarrier 0 of the new
+  symbol overwrites them before any pair is written.
+* ``beam_buffer`` setting a half's drop marker flag but clearing it in the
+  same cycle differs only when a drop of the section after a half meets the
+  end of that half's read. A drop needs the other half full or being read,
+  and halves are filled and read in turn, so the half of the last completed
+  section is never the one that finishes a read while the other is busy.
 
 Top test plan
 -------------
@@ -877,6 +903,15 @@ realign         on every carrier and in each of two symbols, a framer stall
                 follows, and the next symbol reaches the framer whole on
                 every carrier but carrier 1, whose framer stalls for 1,000
                 cycles and loses at least two sections on each side.
+reset_drop      drops right after a core reset. Both halves of a buffer are
+                free after a reset, so a partition keeps its first two
+                sections and section 2 is the first that it can drop, with
+                its marker after section 1. On carrier 0, with one
+                polarization 6 cycles ahead, the framer stalls from the reset
+                on, and the stall length is searched, with a new reset in
+                each attempt, until the halves drop section 2 differently.
+                The join must deliver sections 0, 1, 3 and 4 and count one
+                discard run. Each polarization is ahead once.
 idle_carrier    carrier 3 without input across six strobes while the others
                 swap banks, every steering access answered by ownership
 core_reset      the core reset alone during AXI traffic and streams, 8 to 16
@@ -898,11 +933,13 @@ phase_reset     the core reset alone in every core cycle of a table write,
                 a symbol from r + 2 is taken, and a strobe rising at r + 1 is
                 ignored while one rising at r + 2 counts. Both resets
                 overlapping, each order once.
-status_sample   the status sample point of ``SYMBOL``, ``COUNTS`` and
-                ``STATUS``, read with the AR handshake from four core edges
-                before to four after the edge that samples the strobe, the
-                beat, or ``rst_n`` going low or high around a core reset of 8
-                cycles. On carrier 1, with polarization 1 100 cycles late, a
+status_sample   the status sample point of every status register, read
+                with the AR handshake from four core edges before to four
+                after the one at which the change shows: ``SYMBOL`` and
+                ``CURRENT`` against a strobe, ``COUNTS`` against a framing
+                error, ``JOIN_DISCARDS`` against a discard run on carrier 3,
+                and ``STATUS`` against ``rst_n`` going low or high around a
+                core reset of 8 cycles. On carrier 1, with polarization 1 100 cycles late, a
                 stall makes polarization 0 alone drop a section, and a second
                 stall from the last beat before the drop holds the first
                 matched pair after the discard run behind a full output
@@ -916,8 +953,8 @@ checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 after the last reset edge, and no reset edge until its response, must be
 answered OKAY.
 
-``SYMBOL``, ``COUNTS`` and ``STATUS`` are checked at their sample point in
-``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
+``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` are
+checked at their sample point in ``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
 sampled low at e - 3, on both sides of the reset. For the others, a read whose
 AR handshake is at core edge e returns what the sources held between edges e
 and e + 1, so it shows every change made at edge e or earlier. The symbol
@@ -927,9 +964,18 @@ exactly when ``sym_strobe`` was first sampled high at e - 1 or earlier. A
 first beat that breaks an incomplete symbol on stream 0 passes the input
 pipeline register and the partition's port register before the counter steps
 two edges later, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the
-beat at e - 2 or earlier. A status copy taken one core edge earlier or later
-fails both of these sweeps, and a reset copy taken one core edge earlier or
-later fails the ``STATUS`` sweep.
+beat at e - 2 or earlier. ``cfg_strobe`` leaves its register at the edge at
+which the symbol counter steps and passes the partition's port register and
+status register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was
+first sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half's
+section waits at the join and the other half sends a section of a newer
+symbol. Its first beat reaches the join's input slice 24 edges after ``rx``
+samples its last beat, and the count steps at the next edge, the one at which
+a matched first beat would load the output register (the 26 cycles of the
+top's latency), so ``JOIN_DISCARDS`` shows the run exactly when the newer
+section's last beat was sampled at e - 25 or earlier. A status copy taken one
+core edge earlier or later fails each of these sweeps, and a reset copy taken
+one core edge earlier or later fails the ``STATUS`` sweep.
 
 A four-state simulation (``tests/four_state.py``, Icarus) holds
 ``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low
