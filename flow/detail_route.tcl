@@ -9,8 +9,8 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 check_placement -verbose
 
-# eight threads, pinned, so the route repeats exactly
-set_thread_count 8
+# ten threads, pinned, so the route repeats exactly
+set_thread_count 10
 detailed_route -output_drc $reports/11_detail_route.drc.rpt -verbose 1
 set_thread_count 4
 

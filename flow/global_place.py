@@ -14,14 +14,13 @@ tcl = design.evalTclString
 tcl("source flow/common.tcl")
 tcl("load_stage 4_scan")
 
-# timing- and routability-driven global placement
-# The first global route overflowed where the eight banks' read data meet
-# the read register below the middle of the macro row (x 140 to 200 um), so
-# the placer spreads the cells where the router's estimate is crowded. It reads
-# the same layer adjustments as the router.
-tcl("set_global_routing_layer_adjustment M2 0.50")
-tcl("set_global_routing_layer_adjustment M3 0.30")
-tcl("set_global_routing_layer_adjustment M4-$max_layer 0.20")
+# timing-driven global placement
+# Routability-driven placement read the router's estimate as crowded
+# (congestion 1.24), inflated the cells and raised its own target density
+# to 0.90, so the west half of the band came out 80 to 100% full and the
+# repair stages' legalization pushed cells 20 um and more, whose rerouted
+# nets then lost up to 350 ps. The one real hot spot, the read gap, is
+# handled below.
 
 # The read side of the buffer, below the gap between the two bank halves,
 # keeps at most 40% cells, so the read mux spreads along the band and the
@@ -55,7 +54,7 @@ print(f"read gap: no cells from x {gap_west / micron:.1f} to {gap_east / micron:
 held = port_registers.hold_at_edges(block, tcl("set feedthrough_west").split(), tcl("set feedthrough_east").split(),
                                     tcl("set feedthrough_west_cells").split(), tcl("set feedthrough_east_cells").split())
 
-tcl("global_placement -timing_driven -routability_driven -density $place_density")
+tcl("global_placement -timing_driven -density $place_density")
 
 for inst in held:
     inst.setPlacementStatus("PLACED")

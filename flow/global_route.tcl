@@ -54,13 +54,20 @@ report_clock_arrivals $reports/10_global_route.clock.txt
 # routing gives; the margins cover the step to extracted wires. Slew was
 # repaired after the tree (repair_design on the routed estimate made no
 # progress in five minutes at this size).
-global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+# The incremental route after the first round reroutes the repaired nets and
+# the cells that legalization moved, which took setup from +10.1 to -87.6 ps
+# on the spatial DFT's adder paths, so a second round follows.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.incremental.rpt
+foreach round {1 2} {
+  global_route -start_incremental -allow_congestion
+  repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.round$round.rpt
+  estimate_parasitics -global_routing
+  report_slacks 10_global_route.round$round
+}
 
 estimate_parasitics -global_routing
 write_guides $out/10_global_route.guide

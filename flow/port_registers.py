@@ -144,7 +144,7 @@ def fan_out_registers(net, depth=DEPTH):
     return found
 
 
-def hold_at_edges(block, west_patterns, east_patterns, west_cells=(), east_cells=(), columns=4):
+def hold_at_edges(block, west_patterns, east_patterns, west_cells=(), east_cells=(), columns=8):
     """Places each register that meets only feedthrough ports at the edge of
     those ports, level with their pins, and fixes it there. A register that
     meets both edges goes to the edge of the output that it drives. Registers
