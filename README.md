@@ -17,8 +17,10 @@ The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
 `signoff run --record` on commit 1b0ad24), and the partition's from its
 second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another commit. The current top flow, commit b18a67a, has run to its global
-route. The RTL of both levels is frozen at e79d0eb. Figures that rest on the
+another commit. The partition's third pass (flow of 4916615) meets setup and
+hold on the global route's wires and is in detailed routing; its figures are
+estimates until it is extracted (runs/2026-12-25-partition-third-pass.rst).
+The current top flow, commit b18a67a, has run to its global route. The RTL of both levels is frozen at e79d0eb. Figures that rest on the
 typical-only SRAM model, on the partition's views or on wires estimated before
 extraction are estimates. The run records in runs/ give the detail, and the
 record Status of both levels after the top's fifth pass gathers where both
@@ -31,11 +33,11 @@ levels stand.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -328.7 ps, routed and extracted | `signoff run`, 66c4cdd |
-| partition hold at FF | met | -85.5 ps | same |
+| partition setup at SS | met | -328.7 ps, routed and extracted; third pass +10.3 ps on the global route's wires after repair there (estimate) | `signoff run`, 66c4cdd; `10_global_route`, 4916615 |
+| partition hold at FF | met | -85.5 ps; third pass +15.0 ps on the global route's wires (estimate) | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -318.9 ps at the current flow's global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, b18a67a |
 | top hold at FF | met | -40.5 ps; +14.5 ps after the current flow's hold stage on the global route (estimate) | same; `12_route_hold`, b18a67a |
-| core insertion delay | at most 595 ps | 657.9 ps mean at SS, 316.5 ps of it inside the partition | `signoff run --record`, 1b0ad24 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; third pass inside the partition 251.0 ps mean at placement (239 to 280 ps) and 285.6 ps mean on the global route's wires (268 to 352 ps), estimates | `signoff run --record`, 1b0ad24; `8_clock_tree` and `10_global_route`, 4916615 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF, partition 121.7 ps at SS | same; `signoff run`, 66c4cdd |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
@@ -78,9 +80,13 @@ The sign-off misses stand in signoff/pending with their figures.
   756.6 mW.
 - Clock insertion over target on both clocks, port register spread at both
   levels, and flat skew not yet run on routed data.
-- Partition: setup, hold, 135 slew pins and 2 M2 spacing violations after
-  routing. Its ECO stage's detailed route diverges, and the east clock branch
-  needs rebuilding.
+- Partition: the second pass's sign-off misses (setup, hold, 135 slew pins,
+  2 M2 spacing violations, port register spread) stand until the third pass
+  is routed and signed off. The third pass fits its wire estimate to the
+  second pass's extraction, holds the feedthrough registers at their edges,
+  builds its own clock tree (an H-tree over split clock gates) and repairs
+  setup and hold on the global route's wires; it meets both there, with the
+  tree's insertion still over the plan's 240 ps.
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
