@@ -306,3 +306,39 @@ figure, not that it is zero.
      - 18
      - 40,426
      - Top power and IR at the partitions' own power, flat timing
+   * - third pass, first try: fitted wires, feedthrough registers held, H-tree
+     - partition
+     - b0d00a1
+     - global route (incremental route stopped, GRT-0232)
+     - -195.7 (global route), -155.4 after its setup repair
+     - -2,637 (during repair)
+     - -15.4 (FF, global route)
+     - 0
+     - not run
+     - 46,093 (placement)
+     - cells 6,690.8 um2 (placement)
+     - Partition, third pass
+   * - relay slices' skid registers held too
+     - partition
+     - ab7285c
+     - global route, two repair rounds
+     - -122.5 before repair, -87.6 and -353.9 after rounds 1 and 2
+     - -1,301 (round 1)
+     - +2.1 and +14.6 (FF, after rounds 1 and 2)
+     - 0
+     - not run
+     - 47,061
+     - cells 6,764.7 um2
+     - Partition, third pass
+   * - timing-driven placement only, eight register columns
+     - partition
+     - 4916615
+     - global route, two repair rounds; detailed route started
+     - +10.6 placed, -75.5 before repair, +10.3 after
+     - 0.0
+     - +15.0 (FF, global route)
+     - 3 before repair
+     - 
+     - 47,080
+     - cells 6,766.2 um2, die 288.1 x 69.1 um
+     - Partition, third pass
