@@ -175,3 +175,56 @@ A copy of the same run with the placement density at 0.58 instead of 0.65
 gave the same figures to the last digit at every stage: timing-driven
 global placement stops on its own overflow target here, so the setting is
 left alone.
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route of this database ended with no violations after 47
+minutes on ten threads (21,749 after the first pass, 4,641 and 4,078 after
+the next two, 0 at the end), against 2 left after 64 rounds and 2.9 hours on
+the second pass. The two M2 spacing violations of the second pass sat at the
+read gap's edges; the gap now holds no cells and none came back.
+
+``signoff run --only parasitics,corners,slack,clocks,electrical,routing,antenna,placement``
+on ``13_final`` of this flow (not a whole run):
+
+=========================== =============================== ===============================
+check                       second pass (whole run)          third pass (``--only``)
+=========================== =============================== ===============================
+setup, func, SS             -328.7 ps                        -25.7 ps, 5 endpoints, -76.5 ps in all
+hold, func, FF              -85.5 ps                         met at every corner
+hold, shift, FF             (in the above)                   -10.1 ps, 21 endpoints
+port registers              121.7 ps from their mean         within 47.2 ps
+clock slew at TT            21 pins over 60 ps               184 pins over, worst 137.6 ps
+signal slew at SS           135 pins over 320 ps             220 pins over, worst 674 ps
+routing                     2 violations                     passes
+=========================== =============================== ===============================
+
+The remaining setup miss runs from the relay's ``middle_tag`` registers
+through their own load enable. The shift-mode hold misses are input ports
+into their first registers (``in_data``, ``tbl_wdata``), which the flow's hold
+repair sees only in the functional mode's budgets. The clock slew misses are
+leaves whose driver the tree's sizing step took down a size to slow an early
+group: the sizing needs a floor that keeps the slew under 60 ps at TT. The
+signal slew misses come from the hold and setup repair on the global route's
+wires, which ran no slew repair after it.
+
+The 100 worst endpoints after extraction, as for the second pass (means,
+ps). The placement and global-route rows are read before the global route's
+repair, so part of the change from there to extraction is the repair's:
+
+=============================== ======= ======= ======= ======= ========
+third pass                      slack   launch  cell    wire    required
+=============================== ======= ======= ======= ======= ========
+placement (``9_timing``)          54.0   358.3   686.6    18.1   1117.0
+global route, before repair        1.4   293.8   793.9    54.3   1143.4
+extracted (sign-off's SPEF)       16.0   306.3   746.9    76.9   1146.0
+=============================== ======= ======= ======= ======= ========
+
+Wire delay now moves 23 ps from the global route to extraction, against 43 ps
+on the second pass, and 36 ps from placement to the global route against
+70 ps.
+
+Not run: drc, lvs, gatesim, equiv, rtl, power, ir and the other checks of a
+whole run, the partition's views, and the top on them. The figures of
+``8_clock_tree`` and ``10_global_route`` above are the flow's own estimates.
