@@ -228,3 +228,5 @@ on the second pass, and 36 ps from placement to the global route against
 Not run: drc, lvs, gatesim, equiv, rtl, power, ir and the other checks of a
 whole run, the partition's views, and the top on them. The figures of
 ``8_clock_tree`` and ``10_global_route`` above are the flow's own estimates.
+
+runs/beam_partition_third_routed.png shows this pass's ``13_final``.

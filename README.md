@@ -17,9 +17,10 @@ The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
 `signoff run --record` on commit 1b0ad24), and the partition's from its
 second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another commit. The partition's third pass (flow of 4916615) meets setup and
-hold on the global route's wires and is in detailed routing; its figures are
-estimates until it is extracted (runs/2026-12-25-partition-third-pass.rst).
+another commit. The partition's third pass (flow of 4916615) is routed with no
+violations and was judged by `signoff run --only` on its timing, clock,
+electrical and routing checks, not by a whole run
+(runs/2026-12-25-partition-third-pass.rst).
 The current top flow, commit b18a67a, has run to its global route. The RTL of both levels is frozen at e79d0eb. Figures that rest on the
 typical-only SRAM model, on the partition's views or on wires estimated before
 extraction are estimates. The run records in runs/ give the detail, and the
@@ -33,20 +34,20 @@ levels stand.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -328.7 ps, routed and extracted; third pass +10.3 ps on the global route's wires after repair there (estimate) | `signoff run`, 66c4cdd; `10_global_route`, 4916615 |
-| partition hold at FF | met | -85.5 ps; third pass +15.0 ps on the global route's wires (estimate) | same |
+| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps (5 endpoints), routed and extracted | `signoff run`, 66c4cdd; `signoff run --only` on the flow of 4916615 |
+| partition hold at FF | met | second pass -85.5 ps; third pass met in the functional mode, -10.1 ps in shift (21 input ports) | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -318.9 ps at the current flow's global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, b18a67a |
 | top hold at FF | met | -40.5 ps; +14.5 ps after the current flow's hold stage on the global route (estimate) | same; `12_route_hold`, b18a67a |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; third pass inside the partition 251.0 ps mean at placement (239 to 280 ps) and 285.6 ps mean on the global route's wires (268 to 352 ps), estimates | `signoff run --record`, 1b0ad24; `8_clock_tree` and `10_global_route`, 4916615 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF, partition 121.7 ps at SS | same; `signoff run`, 66c4cdd |
+| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, within the window on the third | same; `signoff run`, 66c4cdd; `signoff run --only`, flow of 4916615 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
 | static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.71%; top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run`, 66c4cdd; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition 2 M2 spacing violations; top 18 shorts at six partition pins | `signoff run`, 66c4cdd and 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean on the third pass (2 M2 spacing violations on the second); top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass at both levels | same |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
