@@ -135,13 +135,9 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last complete run
-took 1,487 s with the lanes of 166e1f6, on a checkout from before the locked
-limits changed, so it failed on lock alone, and other work held the load
-average between 5 and 19 on the 15 cores. The run on de5870f passed lock and
-the combiner's bench, coverage and mutants (1,202 s), but its global placement
-was terminated from outside after 616 s, so the steps after the flow did not
-run.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit e3089f5 from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,024 s, with other work holding
+the load average between 5 and 8 on the 15 cores.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
