@@ -86,8 +86,8 @@ H-tree with taps and leaf sizing           239.2       272.9      249.5
 third pass, ``8_clock_tree``               239.2       279.6      251.0
 ========================================== =========== ========== ==========
 
-The first four rows are trials on the second pass's placement; the last is
-this pass. The port registers came within 15.6 ps of their mean without any
+The first row is the second pass itself, the next three are trials on its
+placement, and the last is this pass. The port registers came within 15.6 ps of their mean without any
 balancing step (sign-off allows 47.2 ps).
 
 Feedthrough registers and the relay slices
@@ -183,7 +183,9 @@ The detailed route of this database ended with no violations after 47
 minutes on ten threads (21,749 after the first pass, 4,641 and 4,078 after
 the next two, 0 at the end), against 2 left after 64 rounds and 2.9 hours on
 the second pass. The two M2 spacing violations of the second pass sat at the
-read gap's edges; the gap now holds no cells and none came back.
+read gap's edges. Global placement now keeps the gap empty, and the later
+stages put only 95 buffers, inverters and hold cells into it (with fill and
+taps), against the read register's logic before; no violation came back.
 
 ``signoff run --only parasitics,corners,slack,clocks,electrical,routing,antenna,placement``
 on ``13_final`` of this flow (not a whole run):

@@ -342,3 +342,15 @@ figure, not that it is zero.
      - 47,080
      - cells 6,766.2 um2, die 288.1 x 69.1 um
      - Partition, third pass
+   * - third pass routed and extracted
+     - partition
+     - 4916615
+     - detailed route; sign-off --only (parasitics, corners, slack, clocks, electrical, routing, antenna, placement)
+     - -25.7 (func, SS, extracted)
+     - -76.5 (5 endpoints)
+     - met in func; -10.1 (FF, shift, 21 endpoints)
+     - 
+     - 0 (detailed router); routing check passes
+     - 
+     - cells 6,661.4 um2, die 19,917 um2
+     - Partition, third pass
