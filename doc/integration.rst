@@ -162,7 +162,8 @@ scan port bits           chains                              flops a chain
 ======================== =================================== =============
 
 The chains are stitched by location after placement, so their order is not in
-the RTL. Each level's flow writes it to ``reports/scan_chains.tsv`` in its
+the RTL, and the top's own scan pins stand on the south edge below their
+chains' ends, so their places are given by the top's LEF and DEF. Each level's flow writes it to ``reports/scan_chains.tsv`` in its
 build folder. The project's scan shift simulation on the fifth pass's final
 netlists shifted a pattern through all 208 chains (63,597 flops) in 448 cycles
 and passed.

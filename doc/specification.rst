@@ -736,8 +736,15 @@ feed its join. The AXI ports and ``ctrl_phase`` lie along the north edge's
 west half (M5), followed by ``sym_strobe``. ``clk_core`` enters at the
 southwest corner with ``rst_n``, ``test_mode`` and ``scan_en`` beside it
 (M5). Each partition's scan pins leave the south edge below that partition's
-own, and the top's 16 chains start and end at the south ends of the west and
-east channels, so every test port is on the south edge.
+own. The top's 16 chains are cut from west to east into strips of equal
+count once the flops are placed, and each chain runs up one half of its strip
+and down the other. Its ``scan_in`` and ``scan_out`` then stand on the south
+edge straight below its first and last flop, so every test port is on the
+south edge and the wire from a chain's end to its pin runs north-south on M7
+over the partitions. A chain of the control registers ends about 240 um
+from its pin. A chain never ends on a reset register's first stage or on
+the clock divider, whose early clock would need its scan output padded for
+hold.
 
 Signals route on M2 to M7, and M8 and M9 carry only power. The channels have
 M1 and M2 rails, and M7 straps (0.288 um wide, 2.7 um apart) join the rails

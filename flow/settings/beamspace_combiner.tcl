@@ -82,7 +82,10 @@ set partition_logic_mw 60.8
 set scan_chains 16
 set scan_max_length 400
 set scan_first_chain 192
-set scan_keep_off_end {reset_n_q}
+# No chain ends on a reset register's first stage, a synchronizer, or on
+# the clock divider, which takes the clock at the corner, about 500 ps
+# before the mean, so that its scan output needed 34 hold buffers.
+set scan_keep_off_end {reset_n_q divider_q}
 
 # placement
 # The channels hold about 16% of cells at global placement; a low target

@@ -174,20 +174,22 @@ for (carrier, polarization), inst in sorted(partitions.items()):
         place(terms[0], "M5", pin_centre(inst, mterm)[0] + offset, 0.0)
         partition_scan.add(terms[0])
 
-# The top's own chains start and end at the south end of the west and east
-# channels, where the stitcher's western and eastern strips of flops end.
+# The top's own chains are cut into strips from west to east once the flops
+# are placed, and the stitcher then moves each chain's pair below its two
+# ends (flow/top/chains.py). Until then the pairs stand in chain order along
+# the south edge, clear of the partitions' scan pins.
 own_scan = [n for n in chosen(["scan_in*", "scan_out*"]) if n not in partition_scan]
 own_in = [n for n in own_scan if n.startswith("scan_in")]
 own_out = [n for n in own_scan if n.startswith("scan_out")]
-half = len(own_in) // 2
-corner_end = max(spot[1] for name, spot in placed.items() if spot[2] == 0.0 and name not in partition_scan)
-for group, start in ((range(0, half), corner_end + 0.480),
-                     (range(half, len(own_in)), die_width - channels["east"] + 0.492)):
-    x = start
-    for index in group:
-        place(own_in[index], "M5", x, 0.0)
-        place(own_out[index], "M5", x + 0.480, 0.0)
-        x += 0.960
+south = [spot[1] for spot in placed.values() if spot[2] == 0.0]
+step = (die_width - 2 * channels["west"]) / len(own_in)
+for index, (name_in, name_out) in enumerate(zip(own_in, own_out)):
+    x = channels["west"] + (index + 0.5) * step
+    while any(abs(x - other) < 0.480 or abs(x + 0.480 - other) < 0.480 for other in south):
+        x += 0.240
+    place(name_in, "M5", x, 0.0)
+    place(name_out, "M5", x + 0.480, 0.0)
+    south += [x, x + 0.480]
 
 left_over = [name for name in ports if name not in placed]
 if left_over:

@@ -3,10 +3,8 @@ import sys
 
 import openroad
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-import scan_chains
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import chains
 import fences
 
 tech = openroad.Tech()
@@ -71,12 +69,12 @@ for inst in clocking:
     x += inst.getMaster().getWidth()
 print(f"clocking: {len(clocking)} cells moved to the southwest corner")
 
-# the top's own chains by location, after the partitions' scan ports
-# The boundary reset registers are synchronizer first stages, fed straight
-# from their ports, which the stitcher already keeps off a chain's end.
-scan_chains.stitch(block, int(tcl("set scan_chains")), int(tcl("set scan_max_length")),
-                   tcl("set reports") + "/scan_chains.tsv", first_chain=int(tcl("set scan_first_chain")),
-                   keep_off_end=tcl("set scan_keep_off_end").split())
+# the top's own chains by location, after the partitions' scan ports, each
+# with its ports below its ends (flow/top/chains.py); scan_keep_off_end
+# names the flops that may not end a chain
+chains.stitch(block, tcl, int(tcl("set scan_chains")), int(tcl("set scan_max_length")),
+              tcl("set reports") + "/scan_chains.tsv", int(tcl("set scan_first_chain")),
+              keep_off_end=tcl("set scan_keep_off_end").split())
 
 tcl("estimate_parasitics -placement")
 tcl("finish_stage 5_global_place")
