@@ -392,6 +392,15 @@ pair whether or not it is pushed. A two-entry output slice would register that
 ready too, but it costs 273 flops a join that the scan chains cannot hold
 (see Flop budget of the top level).
 
+The layout serves this path directly. The gates that form the enables stand
+beside the ``fh{c}_ready`` pin, the output register stands in the east
+channel in the order of its ``fh{c}`` pins, and each of the six enable nets
+of a join (144 to 529 loads) is driven through a planned tree, one root
+buffer and a leaf buffer for every 24 loads or fewer. Hold repair never adds
+delay inside a tree. The join's registers take their clock later than the
+mean at FF, so the paths from the port need some hold delay there, and it
+goes once at the port, ahead of the gates, rather than at each register.
+
 With the framer ready, an input slice holds each beat for one cycle, so a
 section leaves ``fh{c}`` 26 cycles after its last beat at the ``rx`` ports:
 one cycle in the input pipeline, two in the west partition's pass path, 21 in

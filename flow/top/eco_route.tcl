@@ -74,9 +74,10 @@ unset_case_analysis $held_ports
 repair_design -max_wire_length 100 -verbose
 set_case_analysis 0 $held_ports
 # Buffer removal under the incremental route stopped with GRT-0703 in the
-# partition's repair stage, and clones are kept out with it.
+# partition's repair stage, and clones are kept out with it. Pin swap stops
+# on the joins' dont_touch enable trees (ODB-0372, see timing.tcl).
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp \
-  -skip_buffer_removal -skip_gate_cloning -verbose
+  -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 eco_report $eco_stage repaired SS
 
 eco_legalize

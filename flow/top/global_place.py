@@ -6,6 +6,7 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import chains
 import fences
+import join_enables
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
@@ -68,6 +69,11 @@ for inst in clocking:
     inst.setLocation(x, y)
     x += inst.getMaster().getWidth()
 print(f"clocking: {len(clocking)} cells moved to the southwest corner")
+
+# joins at their fronthaul pins, with planned enable trees
+# (flow/top/join_enables.py)
+masters = {master.getName(): master for lib in design.getDb().getLibs() for master in lib.getMasters()}
+join_enables.plan(block, masters, fences.boxes(block, settings), fences.assign(block))
 
 # the top's own chains by location, after the partitions' scan ports, each
 # with its ports below its ends (flow/top/chains.py); scan_keep_off_end

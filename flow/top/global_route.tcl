@@ -52,8 +52,10 @@ set route_repair_tns_percent 10
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 $partition_master setType BLOCK
+# No pin swap either, which stops on the joins' dont_touch enable trees
+# (ODB-0372, see timing.tcl).
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns_percent -skip_last_gasp \
-  -skip_buffer_removal -skip_gate_cloning -verbose
+  -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 detailed_placement
 check_placement -verbose
 

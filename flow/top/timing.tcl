@@ -57,8 +57,12 @@ foreach net $path_nets {
 }
 
 # setup and hold at the slow corner
+# The joins' enable trees are dont_touch (flow/top/join_enables.py), and the
+# resizer's pin swap and gate cloning disconnect pins of such a net without
+# checking (ODB-0372 stopped this stage), so both moves are left out.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp \
+  -skip_pin_swap -skip_gate_cloning -verbose
 repair_hold 10_timing
 
 detailed_placement

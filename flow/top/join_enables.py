@@ -1,0 +1,334 @@
+"""Each join's output register at its fronthaul pins, and planned trees for
+the load enables that its fh{c}_ready drives.
+
+fh{c}_ready reaches the load enables of both input slices and of the output
+register in the same cycle, about 860 registers behind six nets of 144 to
+529 loads. Global placement left the gates that form the enables in a row
+channel 65 um from the port, and the buffers of synthesis and of timing
+driven placement made trees of up to 84 loads across 100 um. Here the
+output register, with the gates that only it reads and its inverters to the
+ports, is laid out in the join's stretch of the east channel in the order of
+its pins, the gates between the port and the enables go beside the
+port, and each enable gets a root buffer and one leaf buffer for every
+LEAF_LOADS loads nearby. The input slices stay where global placement put
+them, each with its own gates brought to it: packed into the channel as
+well, their wires from the partition's pins overflowed the channel (122
+gcells in a trial global route). The nets of the trees are
+marked dont_touch, so that no later repair puts hold buffers into them.
+The port's own net stays open: the delay that the short paths from the port
+need at the fast corner then goes once at the port, ahead of the trees,
+where in a trial with the port's net held too, hold repair put about 1,300
+buffers on the registers' own gates.
+"""
+
+import collections
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from scan_chains import driver, loads
+
+LEAF_LOADS = 24
+ROOT_BUFFER = "BUFx16f_ASAP7_75t_SL"
+LEAF_BUFFER = "BUFx6f_ASAP7_75t_SL"
+FAN_IN_DEPTH = 8
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("BUF")
+
+
+def combinational(inst):
+    master = inst.getMaster()
+    return not master.isSequential() and not master.isBlock()
+
+
+def cone(net):
+    """Gates and registers that a net reaches through gates, and the nets between."""
+    gates, registers, nets = set(), set(), []
+    stack, seen = [net], set()
+    while stack:
+        net = stack.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        nets.append(net)
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().isSequential():
+                registers.add(inst)
+            elif combinational(inst) and inst not in gates:
+                gates.add(inst)
+                stack.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal() and o.getNet())
+    return gates, registers, nets
+
+
+def collapse(block, gates):
+    """Buffers inside the cone removed, their loads joined to their input net."""
+    removed = 0
+    for inst in sorted((g for g in gates if is_buffer(g)), key=lambda g: g.getName()):
+        source = inst.findITerm("A").getNet()
+        sink = inst.findITerm("Y").getNet()
+        if source is None or sink is None or sink.getBTerms() or sink.isDoNotTouch():
+            continue
+        for iterm in list(sink.getITerms()):
+            if iterm.getInst() != inst:
+                iterm.disconnect()
+                iterm.connect(source)
+        odb.dbInst.destroy(inst)
+        odb.dbNet.destroy(sink)
+        removed += 1
+    return removed
+
+
+def private_gates(register):
+    """Gates whose output only this register's data input reads, through one another."""
+    found = []
+    stack = [register.findITerm("D")]
+    while stack:
+        net = stack.pop().getNet()
+        if net is None or net.getBTerms() or len(loads(net)) != 1:
+            continue
+        source = driver(net)
+        if source is None or not combinational(source.getInst()) or source.getInst() in found:
+            continue
+        found.append(source.getInst())
+        stack.extend(i for i in source.getInst().getITerms() if i.isInputSignal())
+    return found
+
+
+def output_gates(register):
+    """Inverters and buffers that this register drives, two deep, each
+    with at most two loads or a port."""
+    found = []
+    nets = [register.findITerm("QN").getNet()]
+    for _ in range(2):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or not re.match(r"(INV|BUF)x", inst.getMaster().getName()):
+                    continue
+                output = inst.findITerm("Y").getNet()
+                if output is not None and (output.getBTerms() or len(loads(output)) <= 2):
+                    found.append(inst)
+                    following.append(output)
+        nets = following
+    return found
+
+
+def pin_height(register, gates):
+    """Mean height of the ports and partition pins next to a register: those
+    that its inverters reach, and those that its own gates read."""
+    heights = []
+    nets = [register.findITerm("D").getNet()] + [iterm.getNet() for gate in gates for iterm in gate.getITerms()]
+    for net in nets:
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        heights += [(b.getBBox().yMin() + b.getBBox().yMax()) / 2 for b in net.getBTerms()]
+        heights += [(i.getBBox().yMin() + i.getBBox().yMax()) / 2 for i in net.getITerms()
+                    if i.getInst().getMaster().isBlock()]
+    return sum(heights) / len(heights) if heights else None
+
+
+def fan_in(gates, members):
+    """Gates of the join that feed the given gates, through gates."""
+    found = set()
+    stack = list(gates)
+    for _ in range(FAN_IN_DEPTH):
+        following = []
+        for gate in stack:
+            for iterm in gate.getITerms():
+                if not iterm.isInputSignal() or iterm.getNet() is None:
+                    continue
+                source = driver(iterm.getNet())
+                if source is None:
+                    continue
+                inst = source.getInst()
+                if combinational(inst) and inst.getId() in members and inst not in found:
+                    found.add(inst)
+                    following.append(inst)
+        stack = following
+    return found
+
+
+def bisect(pins, groups):
+    """pins cut into groups of near equal count, each cut at the longer side."""
+    if groups <= 1:
+        return [pins]
+    points = [pin_point(pin) for pin in pins]
+    xs, ys = [p[0] for p in points], [p[1] for p in points]
+    axis = 0 if max(xs) - min(xs) > max(ys) - min(ys) else 1
+    ordered = [pin for _, pin in sorted(zip(points, pins), key=lambda entry: (entry[0][axis], entry[0][1 - axis]))]
+    half = groups // 2
+    cut = round(len(ordered) * half / groups)
+    return bisect(ordered[:cut], half) + bisect(ordered[cut:], groups - half)
+
+
+def pin_point(iterm):
+    x, y = iterm.getInst().getLocation()
+    return (x, y)
+
+
+def centroid(points):
+    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+
+def new_buffer(block, master, name, location, input_net):
+    inst = odb.dbInst.create(block, master, name)
+    net = odb.dbNet.create(block, name)
+    inst.findITerm("A").connect(input_net)
+    inst.findITerm("Y").connect(net)
+    inst.setLocation(*location)
+    inst.setPlacementStatus("PLACED")
+    return inst, net
+
+
+def rows_in(block, box):
+    """(y, x0, x1) of each row inside box, in dbu."""
+    found = []
+    for row in block.getRows():
+        bounds = row.getBBox()
+        if bounds.yMin() < box[1] or bounds.yMax() > box[3]:
+            continue
+        x0, x1 = max(bounds.xMin(), box[0]), min(bounds.xMax(), box[2])
+        if x1 > x0:
+            found.append((bounds.yMin(), x0, x1))
+    return sorted(found)
+
+
+def lay_out(block, bundles, box, moving):
+    """(height, cells) bundles in order over the box's rows, each row taking
+    a share in proportion to the room that the cells already there leave.
+
+    Bundles packed into the rows nearest their pins instead (at 85% of a
+    row) overflowed 194 gcells along the partitions' east edge in a trial
+    global route, so they spread over the whole stretch.
+    """
+    rows = rows_in(block, box)
+    if not rows:
+        raise SystemExit(f"joins: no rows inside {box}")
+    taken = collections.Counter()
+    height = block.getRows()[0].getSite().getHeight()
+    row_of = {y: index for index, (y, _, _) in enumerate(rows)}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or inst.getId() in moving:
+            continue
+        x, y = inst.getLocation()
+        y -= (y - rows[0][0]) % height
+        if y in row_of and box[0] <= x < box[2]:
+            taken[row_of[y]] += inst.getMaster().getWidth()
+    room = [max(0, x1 - x0 - taken[index]) for index, (_, x0, x1) in enumerate(rows)]
+    widths = [sum(cell.getMaster().getWidth() for cell in cells) for _, cells in bundles]
+    share = sum(widths) / max(1, sum(room))
+    capacity = sum(x1 - x0 for _, x0, x1 in rows)
+
+    index = 0
+    goal = 0.0
+    for row, (y, x0, x1) in enumerate(rows):
+        goal += room[row] * share
+        chosen = []
+        used = 0
+        while index < len(bundles) and (used < goal or row == len(rows) - 1):
+            chosen.append(bundles[index][1])
+            used += widths[index]
+            index += 1
+        goal -= used
+        if not chosen:
+            continue
+        gap = max(0, (x1 - x0 - used) // (len(chosen) + 1))
+        x = x0 + gap
+        for cells in chosen:
+            for cell in cells:
+                cell.setLocation(min(x, x1 - cell.getMaster().getWidth()), y)
+                x += cell.getMaster().getWidth()
+            x += gap
+    return (sum(widths) + sum(taken.values())) / capacity
+
+
+def plan(block, masters, fences_of, units):
+    """Every join: registers and their own gates into its stretch of the east
+    channel, the enable logic beside fh{c}_ready, and a tree on each enable."""
+    unit = block.getDbUnitsPerMicron()
+    root_master, leaf_master = masters[ROOT_BUFFER], masters[LEAF_BUFFER]
+    for carrier in range(4):
+        port = block.findBTerm(f"fh{carrier}_ready")
+        if port is None or port.getNet() is None:
+            raise SystemExit(f"joins: no net on fh{carrier}_ready")
+        gates, _, _ = cone(port.getNet())
+        removed = collapse(block, gates)
+        gates, registers, nets = cone(port.getNet())
+
+        # Each register with the gates that only it reads serves one bit of
+        # an enable. The output register, with its inverters to the fh
+        # ports, moves to the pins in their order; the input slices stay
+        # where global placement put them, next to the partition's pins.
+        bundles = []
+        bundled = set()
+        per_bit = set()
+        for register in registers:
+            own = [gate for gate in private_gates(register) if gate.getId() not in per_bit]
+            per_bit |= {register.getId()} | {gate.getId() for gate in own}
+            out = output_gates(register)
+            if not any(gate.findITerm("Y").getNet().getBTerms() for gate in out):
+                # a slice register keeps its place, its own gates come to it
+                for gate in own:
+                    gate.setLocation(*register.getLocation())
+                continue
+            own += [gate for gate in out if gate.getId() not in per_bit]
+            bundles.append((pin_height(register, own), register.getName(), [register] + own))
+            bundled |= {register.getId()} | {gate.getId() for gate in own}
+        bundles = [(height, bundle) for height, _, bundle in sorted(bundles)]
+        logic = [gate for gate in gates if gate.getId() not in per_bit]
+        members = {inst.getId() for inst, owner in units.values() if owner == f"join{carrier}"}
+        logic += [gate for gate in fan_in(logic, members) if gate.getId() not in per_bit | bundled]
+
+        # the join's stretch of the east channel, its first fence box
+        x0, y0, x1, y1 = (round(value * unit) for value in fences_of[f"join{carrier}"][0])
+        moving = bundled | {gate.getId() for gate in logic}
+        fill = lay_out(block, bundles, (x0, y0, x1, y1), moving)
+
+        # the enable logic beside the port, legalization spreads it
+        pin = port.getBBox()
+        pin_y = (pin.yMin() + pin.yMax()) // 2
+        for gate in logic:
+            gate.setLocation(x1 - gate.getMaster().getWidth() - round(unit), pin_y)
+
+        # A root and leaves on each enable, the enable logic's own loads kept
+        # on the net. A net of fewer registers' gates still takes them behind
+        # one leaf, so that the logic after it sees a light load.
+        trees = 0
+        leaves = 0
+        for number, net in enumerate(sorted(nets, key=lambda n: n.getName())):
+            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() in per_bit]
+            rest = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() not in per_bit]
+            if len(sinks) <= LEAF_LOADS and (len(sinks) < 3 or not rest):
+                continue
+            groups = bisect(sinks, -(-len(sinks) // LEAF_LOADS))
+            spots = [centroid([pin_point(pin) for pin in group]) for group in groups]
+            name = f"join{carrier}_enable_{number}"
+            source = net
+            if len(groups) > 1:
+                _, source = new_buffer(block, root_master, f"{name}_root", centroid(spots), net)
+            tree = [net, source]
+            for index, (group, spot) in enumerate(zip(groups, spots)):
+                _, leaf_net = new_buffer(block, leaf_master, f"{name}_leaf_{index}", spot, source)
+                for iterm in group:
+                    iterm.disconnect()
+                    iterm.connect(leaf_net)
+                tree.append(leaf_net)
+            for member in tree:
+                member.setDoNotTouch(True)
+            trees += 1
+            leaves += len(groups)
+        print(f"joins: join {carrier}, {removed} buffers removed, {len(bundles)} output registers of "
+              f"{len(registers)} enabled and {len(bundled) - len(bundles)} of their gates laid out at "
+              f"{100 * fill:.0f}% of the channel's rows, {len(logic)} enable gates beside fh{carrier}_ready, "
+              f"{trees} enable trees with {leaves} leaves")
