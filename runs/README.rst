@@ -306,3 +306,15 @@ figure, not that it is zero.
      - 18
      - 40,426
      - Top power and IR at the partitions' own power, flat timing
+   * - scan ports below their chains' ends, joins' output register at the fh pins with planned enable trees
+     - top
+     - 19c819a (scan 6ca5ac9)
+     - global route (hold stage and detailed route not run)
+     - -124.9 (global route, after its repair)
+     - -61,554
+     - +15.0 (FF, 11_scan_hold)
+     - 2, and 268 in the router's layer table
+     - not run
+     - 42,805
+     - die 611.3 x 329.4 um
+     - Top, scan ports at their chains and the joins' ready fan-out

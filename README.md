@@ -17,7 +17,7 @@ The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
 `signoff run --record` on commit 1b0ad24), and the partition's from its
 second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another commit. The current top flow, commit b18a67a, has run to its global
+another commit. The current top flow, commit 19c819a, has run to its global
 route. The RTL of both levels is frozen at e79d0eb. Figures that rest on the
 typical-only SRAM model, on the partition's views or on wires estimated before
 extraction are estimates. The run records in runs/ give the detail, and the
@@ -33,8 +33,8 @@ levels stand.
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | -328.7 ps, routed and extracted | `signoff run`, 66c4cdd |
 | partition hold at FF | met | -85.5 ps | same |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -318.9 ps at the current flow's global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, b18a67a |
-| top hold at FF | met | -40.5 ps; +14.5 ps after the current flow's hold stage on the global route (estimate) | same; `12_route_hold`, b18a67a |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -124.9 ps at the current flow's global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 19c819a |
+| top hold at FF | met | -40.5 ps; +14.5 ps after the hold stage on the global route of b18a67a (estimate) | same; `12_route_hold`, b18a67a |
 | core insertion delay | at most 595 ps | 657.9 ps mean at SS, 316.5 ps of it inside the partition | `signoff run --record`, 1b0ad24 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF, partition 121.7 ps at SS | same; `signoff run`, 66c4cdd |
@@ -64,11 +64,11 @@ estimate.
 The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. The current flow repairs on the global route's wires, but its hold
-  stage leaves 43 gcells over capacity, so it has not been routed.
-- A top scan output misses the specification's 472 ps in the functional mode
-  by 318.9 ps at the global route (estimate), since its chain ends 430 um
-  from its pin.
+  joins. The current flow (19c819a) reads -124.9 ps at its global route,
+  still on a join's ready, and its global route leaves 2 gcells over
+  capacity (268 in the router's layer table), so it has not been routed;
+  its hold stage on the global route has not run since b18a67a, which left
+  43 gcells over capacity.
 - Top routing: 18 shorts where the partition's abstract obstructs its own
   pins on M1 to M6.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161%
