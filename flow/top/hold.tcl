@@ -9,6 +9,12 @@ read_constraints func
 
 # hold at the fast corner, in a session of its own
 # Setup was closed at the slow corner, where these buffers cost little.
+# hold delay cells
+# Each crossing from the control clock took a chain of up to 12 BUFx2,
+# over 1,100 of them in the west 100 um of the control registers' row
+# channel, where the global route overflowed. An HB4xp67 gives 2.6 times
+# the delay of a BUFx2 for 1.4 times its area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_hold 11_hold
 
 detailed_placement

@@ -11,6 +11,12 @@ read_constraints shift
 # The scan enable is constant in the functional mode, so its tree is built
 # here, where it is live.
 repair_design
+# hold delay cells
+# Each crossing from the control clock took a chain of up to 12 BUFx2,
+# over 1,100 of them in the west 100 um of the control registers' row
+# channel, where the global route overflowed. An HB4xp67 gives 2.6 times
+# the delay of a BUFx2 for 1.4 times its area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_hold 11_scan_hold
 
 detailed_placement

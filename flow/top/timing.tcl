@@ -63,6 +63,12 @@ foreach net $path_nets {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp \
   -skip_pin_swap -skip_gate_cloning -verbose
+# hold delay cells
+# Each crossing from the control clock took a chain of up to 12 BUFx2,
+# over 1,100 of them in the west 100 um of the control registers' row
+# channel, where the global route overflowed. An HB4xp67 gives 2.6 times
+# the delay of a BUFx2 for 1.4 times its area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_hold 10_timing
 
 detailed_placement
