@@ -183,15 +183,57 @@ proc measure {} {
 }
 
 # padding ahead of a tap or a partition's last buffer
+# The router keeps every clock net that reaches no register to M6 and M7.
+# Stacked at their tap, up to 20 padding buffers put their short nets into
+# one gcell of 9 M7 tracks and overflowed M6 and M7 (250 on M7 in 135
+# gcells), so a chain runs in a line along its channel, one buffer every
+# pad_spacing um.
+set pad_spacing 1.0
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+proc in_partition {x y} {
+  global partition_boxes
+  foreach box $partition_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# step of a chain from its tap: along a channel between partitions' sides
+# north-south, otherwise east-west, towards the die's centre
+proc pad_step {x y} {
+  global block unit pad_spacing
+  set die [$block getDieArea]
+  set side [expr {round(6.0 * $unit)}]
+  set step [expr {round($pad_spacing * $unit)}]
+  if {[in_partition [expr {$x + $side}] $y] || [in_partition [expr {$x - $side}] $y]} {
+    return [list 0 [expr {$y < ([$die yMax] / 2) ? $step : -$step}]]
+  }
+  return [list [expr {$x < ([$die xMax] / 2) ? $step : -$step}] 0]
+}
+
 set pads 0
+set chain_length {}
 proc pad {inst count {pin A}} {
-  global pad_master pads unit
+  global pad_master pads unit chain_length
   set input [$inst findITerm $pin]
   set net [$input getNet]
   $input disconnect
   lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set net [tree_buffer clock_pad_$pads $pad_master [expr {$x / double($unit)}] [expr {$y / double($unit)}] $net]
+  lassign [pad_step $x $y] dx dy
+  set key [$inst getName]
+  set first [expr {[dict exists $chain_length $key] ? [dict get $chain_length $key] : 0}]
+  dict set chain_length $key [expr {$first + $count}]
+  # each round's buffers go ahead of the last round's, further out
+  for {set index [expr {$first + $count}]} {$index > $first} {incr index -1} {
+    set net [tree_buffer clock_pad_$pads $pad_master [expr {($x + $index * $dx) / double($unit)}] \
+      [expr {($y + $index * $dy) / double($unit)}] $net]
     incr pads
   }
   $input connect $net
@@ -223,8 +265,9 @@ proc clock_of {name} {
 proc is_control {name} {
   return [string match control* [clock_of $name]]
 }
+# Chains in a line took five rounds to settle.
 set step_ps 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set figures [measure]
   if {$round == 1} {
