@@ -10,10 +10,11 @@ output register, with the gates that only it reads and its inverters to the
 ports, is laid out in the join's stretch of the east channel in the order of
 its pins, the gates between the port and the enables go beside the
 port, and each enable gets a root buffer and one leaf buffer for every
-LEAF_LOADS loads nearby. The input slices stay where global placement put
-them, each with its own gates brought to it: packed into the channel as
-well, their wires from the partition's pins overflowed the channel (122
-gcells in a trial global route). The nets of the trees are
+LEAF_LOADS loads within LEAF_SPAN um. The nets that the two halves' valid
+inputs reach get trees the same way. The input slices stay where global
+placement put them, each with its own gates brought to it: packed into the
+channel as well, their wires from the partition's pins overflowed the
+channel (122 gcells in a trial global route). The nets of the trees are
 marked dont_touch, so that no later repair puts hold buffers into them.
 The port's own net stays open: the delay that the short paths from the port
 need at the fast corner then goes once at the port, ahead of the trees,
@@ -31,10 +32,15 @@ import odb
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 from scan_chains import driver, loads
 
-LEAF_LOADS = 24
+# A leaf of 24 loads spread over the slices took 132 ps of wire.
+LEAF_LOADS = 12
+LEAF_SPAN = 25.0
 ROOT_BUFFER = "BUFx16f_ASAP7_75t_SL"
 LEAF_BUFFER = "BUFx6f_ASAP7_75t_SL"
 FAN_IN_DEPTH = 8
+
+# buffers of the trees, leaves ahead of roots
+trees_made = []
 
 
 def is_buffer(inst):
@@ -74,7 +80,7 @@ def collapse(block, gates):
     for inst in sorted((g for g in gates if is_buffer(g)), key=lambda g: g.getName()):
         source = inst.findITerm("A").getNet()
         sink = inst.findITerm("Y").getNet()
-        if source is None or sink is None or sink.getBTerms() or sink.isDoNotTouch():
+        if source is None or sink is None or sink.getBTerms() or sink.isDoNotTouch() or source.isDoNotTouch():
             continue
         for iterm in list(sink.getITerms()):
             if iterm.getInst() != inst:
@@ -172,6 +178,19 @@ def bisect(pins, groups):
     return bisect(ordered[:cut], half) + bisect(ordered[cut:], groups - half)
 
 
+def cluster(pins, span):
+    """pins cut into groups of at most LEAF_LOADS within span dbu (half
+    perimeter), halving the wider groups."""
+    points = [pin_point(pin) for pin in pins]
+    xs, ys = [p[0] for p in points], [p[1] for p in points]
+    if len(pins) == 1 or (len(pins) <= LEAF_LOADS and max(xs) - min(xs) + max(ys) - min(ys) <= span):
+        return [pins]
+    found = []
+    for group in bisect(pins, max(2, -(-len(pins) // LEAF_LOADS))):
+        found += cluster(group, span)
+    return found
+
+
 def pin_point(iterm):
     x, y = iterm.getInst().getLocation()
     return (x, y)
@@ -253,6 +272,60 @@ def lay_out(block, bundles, box, moving):
     return (sum(widths) + sum(taken.values())) / capacity
 
 
+def build_trees(block, nets, per_bit, root_master, leaf_master, prefix):
+    """A root buffer and a leaf for every LEAF_LOADS registers' gates nearby on
+    each net, the nets of each tree marked dont_touch."""
+    trees = 0
+    leaves = 0
+    for number, net in enumerate(sorted(nets, key=lambda n: n.getName())):
+        if net.isDoNotTouch():
+            continue
+        sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() in per_bit]
+        rest = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() not in per_bit]
+        if len(sinks) <= LEAF_LOADS and (len(sinks) < 3 or not rest):
+            continue
+        groups = cluster(sinks, round(LEAF_SPAN * block.getDbUnitsPerMicron()))
+        spots = [centroid([pin_point(pin) for pin in group]) for group in groups]
+        name = f"{prefix}_{number}"
+        source = net
+        if len(groups) > 1:
+            root, source = new_buffer(block, root_master, f"{name}_root", centroid(spots), net)
+            trees_made.append(root)
+        tree = [net, source]
+        for index, (group, spot) in enumerate(zip(groups, spots)):
+            leaf, leaf_net = new_buffer(block, leaf_master, f"{name}_leaf_{index}", spot, source)
+            trees_made.insert(0, leaf)
+            for iterm in group:
+                iterm.disconnect()
+                iterm.connect(leaf_net)
+            tree.append(leaf_net)
+        for member in tree:
+            member.setDoNotTouch(True)
+        trees += 1
+        leaves += len(groups)
+    return trees, leaves
+
+
+def plan_valid(block, carrier, root_master, leaf_master):
+    """Trees on the nets that a join's two valid inputs reach."""
+    part = block.findInst(f"u_part_c{carrier}_p1")
+    removed = 0
+    trees = 0
+    for pin_name in ("out_valid", "relay_out_valid"):
+        iterm = part.findITerm(pin_name)
+        if iterm is None or iterm.getNet() is None:
+            raise SystemExit(f"joins: no net on {part.getName()}/{pin_name}")
+        gates, _, _ = cone(iterm.getNet())
+        removed += collapse(block, gates)
+        gates, registers, nets = cone(iterm.getNet())
+        selected = set()
+        for register in registers:
+            selected |= {register.getId()} | {gate.getId() for gate in private_gates(register)}
+        count, _ = build_trees(block, nets, selected, root_master, leaf_master, f"join{carrier}_{pin_name}")
+        trees += count
+    return removed, trees
+
+
 def plan(block, masters, fences_of, units):
     """Every join: registers and their own gates into its stretch of the east
     channel, the enable logic beside fh{c}_ready, and a tree on each enable."""
@@ -304,31 +377,25 @@ def plan(block, masters, fences_of, units):
         # A root and leaves on each enable, the enable logic's own loads kept
         # on the net. A net of fewer registers' gates still takes them behind
         # one leaf, so that the logic after it sees a light load.
-        trees = 0
-        leaves = 0
-        for number, net in enumerate(sorted(nets, key=lambda n: n.getName())):
-            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() in per_bit]
-            rest = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() not in per_bit]
-            if len(sinks) <= LEAF_LOADS and (len(sinks) < 3 or not rest):
-                continue
-            groups = bisect(sinks, -(-len(sinks) // LEAF_LOADS))
-            spots = [centroid([pin_point(pin) for pin in group]) for group in groups]
-            name = f"join{carrier}_enable_{number}"
-            source = net
-            if len(groups) > 1:
-                _, source = new_buffer(block, root_master, f"{name}_root", centroid(spots), net)
-            tree = [net, source]
-            for index, (group, spot) in enumerate(zip(groups, spots)):
-                _, leaf_net = new_buffer(block, leaf_master, f"{name}_leaf_{index}", spot, source)
-                for iterm in group:
-                    iterm.disconnect()
-                    iterm.connect(leaf_net)
-                tree.append(leaf_net)
-            for member in tree:
-                member.setDoNotTouch(True)
-            trees += 1
-            leaves += len(groups)
+        trees, leaves = build_trees(block, nets, per_bit, root_master, leaf_master, f"join{carrier}_enable")
+
+        # Each half's valid selects the slice registers in the same cycle,
+        # through synthesis's inverter and placement buffers of up to 71
+        # loads, so its nets get trees like the ready's.
+        valid_removed, valid_trees = plan_valid(block, carrier, root_master, leaf_master)
+        removed += valid_removed
+
+        # Every leaf to the middle of its loads and every root to the middle
+        # of its leaves, once nothing else moves. Without this, the leaf on
+        # the ready's worst path stood 100 um from its loads (206 ps).
+        for buffer in trees_made:
+            output = buffer.findITerm("Y").getNet()
+            spots = [pin_point(iterm) for iterm in output.getITerms() if iterm.isInputSignal()]
+            if spots:
+                buffer.setLocation(*centroid(spots))
+        trees_made.clear()
+
         print(f"joins: join {carrier}, {removed} buffers removed, {len(bundles)} output registers of "
               f"{len(registers)} enabled and {len(bundled) - len(bundles)} of their gates laid out at "
               f"{100 * fill:.0f}% of the channel's rows, {len(logic)} enable gates beside fh{carrier}_ready, "
-              f"{trees} enable trees with {leaves} leaves")
+              f"{trees} enable trees with {leaves} leaves, {valid_trees} valid trees")
