@@ -36,6 +36,10 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 $partition_master setType BLOCK
 count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
 estimate_parasitics -global_routing
+
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again on the routed wires, as sign-off reads it on extracted ones.
+read_constraints func
 report_corner_slacks 12_global_route.unrepaired SS
 
 # repair on the global route's wires
@@ -68,6 +72,25 @@ $partition_master setType BLOCK
 count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
 
 estimate_parasitics -global_routing
+read_constraints func
 write_guides $out/12_global_route.guide
+
+# late clock arrival of each unit's registers, beside the mean (midway
+# between early and late) that the port budgets count from
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival < -1e20} continue
+  regsub {[.\[].*$} [get_full_name [get_cells -of_objects $pin]] {} group
+  dict lappend arrivals $group $arrival
+}
+set stream [open $reports/12_global_route.latency.txt w]
+puts $stream [format "mean clk_core %.1f ps, clk_ctrl %.1f ps" [mean_clock_arrival clk_core] [mean_clock_arrival clk_ctrl]]
+dict for {group times} $arrivals {
+  if {[llength $times] < 4} continue
+  puts $stream [format "%-24s %5d %7.1f %7.1f %7.1f" $group [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $stream
 report_corner_slacks 12_global_route SS
 finish_stage 12_global_route
