@@ -366,3 +366,27 @@ figure, not that it is zero.
      - 42,805
      - die 611.3 x 329.4 um
      - Top, scan ports at their chains and the joins' ready fan-out
+   * - padding nets as signal nets, SDC read again at the global route, valid trees, leaves of 12 loads (run A)
+     - top
+     - uncommitted, on 07e56a1
+     - global route
+     - -163.9 (global route, after its repair)
+     - -46,961
+     - +16.7 (SS, global route)
+     - 8, and 198 in the router's layer table
+     - not run
+     - 43,199
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
+   * - HB hold cells, padding chains in a line, join trees' leaves at their loads within 25 um (run D)
+     - top
+     - 8047e71
+     - global route (detailed route not run)
+     - -185.6 (global route, after its repair)
+     - -15,392
+     - -56.6 (SS, global route); +15.0 (FF, 12_route_hold)
+     - 0, and 0 in the router's layer table
+     - not run
+     - 35,311
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
