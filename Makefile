@@ -61,7 +61,7 @@ partition-clock-tree: $(P)/8_clock_tree.odb
 partition-timing: $(P)/9_timing.odb
 partition-global-route: $(P)/10_global_route.odb
 partition-route: $(P)/11_detail_route.odb
-partition-eco: $(P)/12_eco.odb
+partition-eco: $(P)/12_eco_route.odb
 partition-final: $(P)/13_final.gds
 partition-image: $(P)/reports/5_global_place.png $(P)/reports/7_detail_place.png
 partition-withdrawn:
@@ -105,13 +105,11 @@ $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.py)
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
-# The ECO on extracted parasitics is a stage of its own. Its repair and
-# incremental global route now take about 10 minutes (2,890 nets touched),
-# but its detailed route diverged in the first round (784,605 violations at
-# 30%, on nets it did not touch), so until it runs through, the final
-# database comes from the detailed route.
+# The last misses are mended on the routed database's own extraction, as a
+# stage of its own (flow/eco.tcl), and the final database comes from it.
 $(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl))
-$(eval $(call stage,$(PARTITION),$(P),13_final,11_detail_route,final.tcl))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_route,12_eco,eco_route.tcl,flow/fill.tcl))
+$(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_route,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have
 # no layout in the kit and stay empty cells

@@ -1,7 +1,31 @@
+# The last misses of the routed partition, mended on its own extracted wires:
+# clock leaves over the slew limit, signal slew, the shift mode's input hold
+# and the few setup endpoints that the global route's repair left. Only the
+# nets whose pins changed or whose cells moved or took another footprint are
+# routed again.
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
-load_stage_corners 11_detail_route
+
+# slow and fast corners for the repair, and the typical one for sign-off's
+# clock slew limit, which holds at TT
+read_db $out/11_detail_route.odb
+define_corners slow typ fast
+foreach {corner tag} {slow SS typ TT fast FF} {
+  foreach vt $vt_list {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib]] 0]
+    }
+  }
+  foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
+    read_liberty -corner $corner $file
+  }
+}
+setup_tools
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # parasitics of the routed wires, one rule set for both corners
@@ -10,14 +34,51 @@ proc read_routed_parasitics {name} {
   global kit out
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$name.spef
-  foreach corner {slow fast} {
+  foreach corner {slow typ fast} {
     read_spef -corner $corner $out/$name.spef
   }
 }
 
+# clock pins of registers and SRAMs over a slew limit at TT
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    # the slew at SS is never below that at TT
+    if {[get_property $pin slew_max] <= $limit} continue
+    sta::redirect_string_begin
+    report_slews -corner typ $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "eco: cannot read the slew of [get_full_name $pin] from '$text'"
+    }
+    if {max($rise, $fall) > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# five picoseconds below sign-off's 60 ps, for the change of extraction
+set clock_slew_limit 55
+
+proc report_eco {name} {
+  global reports clock_slew_limit
+  report_slacks $name
+  set stream [open $reports/$name.eco.txt w]
+  puts $stream "clock pins over $clock_slew_limit ps at TT: [llength [slow_clock_pins $clock_slew_limit]]"
+  close $stream
+  puts [exec cat $reports/$name.eco.txt]
+  report_check_types -max_slew -max_capacitance -violators > $reports/$name.electrical.txt
+  set stream [open $reports/$name.electrical.txt]
+  set text [read $stream]
+  close $stream
+  puts "signal and clock pins over the slew or capacitance limit: [regexp -all {VIOLATED} $text]"
+}
+
 remove_fillers
 read_routed_parasitics 12_eco.before
-report_slacks 12_eco.before
+report_eco 12_eco.before
 
 # cells and connections as they stand, to find what the repair touches
 proc footprint {master} {
@@ -37,6 +98,7 @@ proc net_pins {net} {
 }
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]]]
@@ -47,153 +109,174 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# A register that drives a failing output from far inside goes next to the
-# pin with its port buffers, as the relay's ready, whose flop the placer left
-# 245 um from its pin against a 700 ps outside delay.
-proc output_chain {port} {
-  set cells {}
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    lappend cells $driver
-    set master [[$driver getMaster] getName]
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return $cells
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return {}
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return {}
-}
-
-# net at the top of a clock net's buffer chain: the clock port or a gate
-proc clock_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match {*BUF*} [[$driver getMaster] getName]] && ![string match {*INV*} [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# leaf of the same clock root whose driver is nearest to a point
-proc nearest_leaf {root x y} {
-  set best ""
-  set best_distance 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
-      }
-    }
-    if {$driver eq "" || !$flops || [clock_root $net] ne $root} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# The moved register also takes its clock from the leaf nearest the pin.
-# Left on its old leaf, its clock wire would run the same distance back and
-# arrive late, which costs the output path and the port register skew.
-set micron [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set moved {}
-foreach port [get_ports -filter "direction == output"] {
-  set name [get_full_name $port]
-  if {[get_property $port slack_max] >= 0} continue
-  set cells [output_chain $name]
-  if {$cells eq ""} continue
-  set box [[$block findBTerm $name] getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $micron), [$core xMax] - 4 * $micron)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
-  set register [lindex $cells end]
-  lassign [$register getLocation] rx ry
-  if {abs($rx - $x) + abs($ry - $y) <= 30 * $micron} continue
-  foreach inst $cells {
-    $inst setLocation $x $y
-  }
-  set clock_pin [$register findITerm CLK]
-  set old_leaf [$clock_pin getNet]
-  set leaf [nearest_leaf [clock_root $old_leaf] $x $y]
-  $clock_pin disconnect
-  $clock_pin connect $leaf
-  lappend moved {*}$cells
-  foreach iterm [$old_leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend moved [$iterm getInst]
-      break
-    }
-  }
-  puts "eco: [$register getName] and [expr {[llength $cells] - 1}] buffers moved to $name, clocked by [$leaf getName]"
-}
-
-# Placement estimates go under the extracted wires, so that every net the
-# repair changes or moves is estimated again. Without them the resizer falls
-# back to wire loads (EST-0027), and moved cells keep the parasitics of their
-# old wires. The fillers go before the estimate, and the SPEF is read on both
-# sides of it: estimated with no SPEF read, or with fillers removed after it,
-# every later repair stopped with EST-0104.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/12_eco.before.spef
-}
-
-# Every edit from here on marks its nets for the incremental global route.
-# The router takes the adjustments of its own stage, and -allow_congestion
-# with 12 rounds as there. Without them, 10,476 rerouted nets had not
-# finished in 18 minutes.
+# Every edit from here on marks its nets for the incremental global route,
+# with the adjustments of the global route's own stage. A net made before
+# this point got no guide and was left unrouted (clknet_clkleaf_70_half).
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$max_layer 0.15
 global_route -start_incremental -allow_congestion -congestion_iterations 12
 
-# The moves and the clock pins above go before the estimate, since a clock
-# pin connected after it stopped the next repair with EST-0104. Each moved
-# cell and one cell on each old leaf is then shifted by a site and back,
-# which marks its nets for the incremental global route and a new estimate.
+# Clock leaves. The tree's sizing step took early leaves down a size to meet
+# one arrival, and on routed wires 184 clock pins then read over 60 ps at TT,
+# 162 of them in the beam buffer. Each driver whose pins are over the limit
+# goes up a size in its own family, until none is or the family ends.
+set clock_families {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+set clock_resized [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [dict create]
+  foreach pin [slow_clock_pins $clock_slew_limit] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set resized 0
+  set stuck {}
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_ASAP7_75t_([A-Z]+)$} $master -> family size vt]} {
+      lappend stuck "$name ($master)"
+      continue
+    }
+    set sizes [dict get $clock_families $family]
+    set position [lsearch -exact $sizes $family$size]
+    if {$position < 0 || $position + 1 >= [llength $sizes]} {
+      lappend stuck "$name ($master)"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]_ASAP7_75t_$vt]
+    dict set clock_resized $name $inst
+    incr resized
+  }
+  puts "eco: clock round $round, [dict size $drivers] drivers over $clock_slew_limit ps at TT, $resized resized"
+  if {[llength $stuck]} {
+    puts "eco: clock drivers that cannot grow: [join $stuck {, }]"
+  }
+  if {!$resized} break
+}
+
+puts "eco: [dict size $clock_resized] clock drivers resized"
+
+# A gate that cannot grow far enough spans too wide a leaf: its 19 or 20
+# registers were left whole by the tree, though they spread over 40 to 50 um,
+# and at ICGx8DC the slew at TT still read 58 to 106 ps on routed wires. Such
+# a leaf is halved across its larger extent, and each half gets its own copy
+# of the driver at its centre.
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+set clock_split {}
+foreach pin [slow_clock_pins $clock_slew_limit] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[lsearch -exact $clock_split $net] < 0} {
+    lappend clock_split $net
+  }
+}
+foreach net $clock_split {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+  }
+  set xs [lsort -integer -index 0 $sinks]
+  set ys [lsort -integer -index 1 $sinks]
+  set axis [expr {[lindex $xs end 0] - [lindex $xs 0 0] >= [lindex $ys end 1] - [lindex $ys 0 1] ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $ordered 0 [expr {$half - 1}]] { lappend first [lindex $entry 2] }
+  foreach entry [lrange $ordered $half end] { lappend second [lindex $entry 2] }
+
+  set original [$driver getInst]
+  set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_half]
+  set copy_net [odb::dbNet_create $block [$net getName]_half]
+  $copy_net setSigType CLOCK
+  foreach iterm [$original getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {$iterm eq $driver} {
+      [$copy findITerm $name] connect $copy_net
+    } else {
+      [$copy findITerm $name] connect [$iterm getNet]
+    }
+  }
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $original setLocation {*}[centre $first]
+  $copy setLocation {*}[centre $second]
+  $copy setPlacementStatus PLACED
+  dict set clock_resized [$original getName] $original
+  dict set clock_resized [$copy getName] $copy
+  puts "eco: leaf [$net getName] of [$original getName] halved, [llength $first] and [llength $second] pins"
+}
+
+# Placement estimates go under the extracted wires, so that every net the
+# repair changes is estimated again. Without them the resizer falls back to
+# wire loads (EST-0027). The SPEF is read on both sides of the estimate:
+# estimated with no SPEF read, every later repair stopped with EST-0104.
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/12_eco.before.spef
+}
+
+# Each changed clock driver is shifted by a site and back, so that its nets
+# are routed again for certain.
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-foreach inst $moved {
+dict for {name inst} $clock_resized {
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + $site}] $y
   $inst setLocation $x $y
 }
 
-# slew and capacitance first, then hold with the delay cells as at
-# placement, then setup
-# The routed clock and data nets of the first route broke the 320 ps slew
-# limit on 260 pins, where wires ran longer than the placement estimate.
-repair_design -verbose
+# Signal slew and capacitance on the routed wires. The global route's repair
+# rounds ran no slew repair, and the routed wires of the split clock gates'
+# scan enables, some scan links and the relay's middle registers came out
+# longer than their estimate (220 pins over 320 ps at SS). Without a length
+# bound and margins, a first try left 47 pins over, on nets that the router
+# took around the bank row on M2 and M3 (the enable of two banks' chip
+# selects ran 250 um for 91 um between its pins).
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10 -verbose
+
+# Hold in both modes at once. Sign-off gives the inputs a minimum delay of 0
+# in the shift mode (30 ps in the functional one), and 21 inputs missed hold
+# there by up to 10.1 ps at FF, since their first register's leaf arrives
+# after the clock's mean. The repair sees the shift mode's minimum on every
+# input, which its functional budget only relaxes.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -min 0 [get_ports {in_* pass_in_* relay_in_data* relay_in_valid relay_in_last relay_in_user* out_ready relay_out_ready tbl_req tbl_write tbl_sel* tbl_addr* tbl_wdata* cfg_strobe cfg_bank cfg_state* cfg_symbol* rst_n scan_in*}]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-# Buffer removal under the incremental route stopped with GRT-0703, and
-# clones are kept out with it.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
+read_constraints func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Setup. The relay's middle_tag registers hold their value through a load
+# enable whose loop runs from QN over the slice and back (-25.7 ps at SS);
+# the scan flop may take a larger drive here. Buffer removal under the
+# incremental route stopped with GRT-0703, and clones are kept out with it.
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so that only nets near a change are routed again.
@@ -206,8 +289,8 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 if {[catch {detailed_placement} message]} {
-  # Some hold buffers find no free site between locked cells (DPL-0036),
-  # so unchanged cells near a changed one are freed for a second try.
+  # A new cell that finds no free site between locked cells (DPL-0036)
+  # frees the unchanged cells near any changed one for a second try.
   set reach [expr {5 * $micron}]
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -237,46 +320,61 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires go from every net whose pins changed, and from every net of a cell
-# that moved or took another footprint. A swap of threshold voltage keeps
-# the pin shapes, so its wires stay.
-set touched [dict create]
+# what the repair changed, for the record
+set touched 0
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  incr changed_cells
 }
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  dict set touched $name $net
+  incr touched
 }
-dict for {name net} $touched {
+puts "eco: $changed_cells cells new, moved or resized, $touched nets with new pins"
+
+# decap and fillers back in the gaps
+# each threshold voltage has its own implant, so each gets its own fill
+filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
+global_connect
+global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
+
+# The detailed router is run on every net again, on the incremental global
+# route's guides. Routing only the changed nets diverged twice (2,267,211
+# violations in the first round, on nets the repair did not touch, and a
+# crash in its connectivity check), while the whole route of this block
+# converges in under an hour.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-
-# decap and fillers back in the gaps, then route what changed
-# each threshold voltage has its own implant, so each gets its own fill
-filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
-global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
-set_thread_count 8
-# bounded, so that a few stubborn spots cannot hold the stage for an hour;
-# what is left shows in sign-off's routing and drc checks
-detailed_route -output_drc $reports/12_eco.drc.rpt -droute_end_iter 10 -verbose 1
+# Bounded: a third try reached one violation in its 41st round and then
+# spent over half an hour on it in round 49. What is left goes to the next
+# stage.
+set_thread_count 10
+detailed_route -output_drc $reports/12_eco.drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count 4
 
+# every net with two or more pins must have come out routed
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
+}
+
 read_routed_parasitics 12_eco
-report_slacks 12_eco
+report_eco 12_eco
 set_case_analysis 0 [get_ports scan_en]
 finish_stage 12_eco

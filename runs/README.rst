@@ -390,3 +390,27 @@ figure, not that it is zero.
      - 35,311
      - die 611.3 x 329.4 um
      - Top, overflow and the joins at the global route
+   * - ECO on the routed third pass, second try: clock leaves sized and halved, slew, both modes' hold, setup, whole block routed again
+     - partition
+     - uncommitted, on 07e56a1
+     - ECO stage and detailed route; sign-off --only (parasitics, corners, slack, clocks, electrical)
+     - -10.5 (func, SS, extracted)
+     - -12.5 (2 endpoints)
+     - -1.2 (FF, both modes, 1 endpoint)
+     - 
+     - 0 (detailed router); one new leaf net unrouted
+     - 87,230 with fill
+     - die 19,917 um2
+     - Partition, ECO on the routed third pass
+   * - ECO, third try: margins, wires bounded at 80 um
+     - partition
+     - uncommitted, on 74f86c7
+     - ECO stage, detailed route stopped in round 49 at 1 violation
+     - +20.9 (repair's own view, before the route)
+     - 
+     - +10.0 (repair's own view)
+     - 
+     - 1, not cleared in 27 rounds
+     - 
+     - 
+     - Partition, ECO on the routed third pass

@@ -17,16 +17,17 @@ The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
 `signoff run --record` on commit 1b0ad24), and the partition's from its
 second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another commit. The partition's third pass (flow of 4916615) is routed with no
-violations and was judged by `signoff run --only` on its timing, clock,
-electrical and routing checks, not by a whole run
-(runs/2026-12-25-partition-third-pass.rst).
-The current top flow, commit 19c819a, has run to its global
-route. The RTL of both levels is frozen at e79d0eb. Figures that rest on the
-typical-only SRAM model, on the partition's views or on wires estimated before
-extraction are estimates. The run records in runs/ give the detail, and the
-record Status of both levels after the top's fifth pass gathers where both
-levels stand.
+another run. The partition's third pass (flow of 4916615) routed with no
+violations, and an ECO stage on its routed database then mended most of
+what `signoff run --only` found there; its second try is the latest routed
+partition judged by sign-off (runs/2026-12-25-partition-eco.rst). The ECO
+stage as committed here had not finished a run when these figures were
+written. The current top flow (74f86c7) has run to its global route on the
+second pass's partition views, with no overflow
+(runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
+e79d0eb. Figures that rest on the typical-only SRAM model, on the
+partition's views or on wires estimated before extraction are estimates.
+The run records in runs/ give the detail.
 
 ## Targets and results
 
@@ -35,20 +36,20 @@ levels stand.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps (5 endpoints), routed and extracted | `signoff run`, 66c4cdd; `signoff run --only` on the flow of 4916615 |
-| partition hold at FF | met | second pass -85.5 ps; third pass met in the functional mode, -10.1 ps in shift (21 input ports) | same |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -124.9 ps at the current flow's global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 19c819a |
-| top hold at FF | met | -40.5 ps; +14.5 ps after the hold stage on the global route of b18a67a (estimate) | same; `12_route_hold`, b18a67a |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; third pass inside the partition 251.0 ps mean at placement (239 to 280 ps) and 285.6 ps mean on the global route's wires (268 to 352 ps), estimates | `signoff run --record`, 1b0ad24; `8_clock_tree` and `10_global_route`, 4916615 |
+| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; after its ECO (second try) -10.5 ps on 2 endpoints, routed and extracted | `signoff run`, 66c4cdd; `signoff run --only` on the third pass and on its ECO's second try |
+| partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift (21 input ports); after its ECO -1.2 ps on one scan link | same |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -185.6 ps at the current flow's global route (a join's slice valid, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 8047e71 |
+| top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, -56.6 ps at SS there (estimates) | same; `12_route_hold`, 8047e71 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, within the window on the third | same; `signoff run`, 66c4cdd; `signoff run --only`, flow of 4916615 |
+| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, 14.4 ps after the ECO | same; `signoff run`, 66c4cdd; `signoff run --only`, ECO second try |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
 | static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.71%; top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run`, 66c4cdd; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean on the third pass (2 M2 spacing violations on the second); top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean on the third pass, and no violation from the router after the ECO's second try, which left one new leaf net unrouted; top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass at both levels | same |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
@@ -68,11 +69,11 @@ estimate.
 The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. The current flow (19c819a) reads -124.9 ps at its global route,
-  still on a join's ready, and its global route leaves 2 gcells over
-  capacity (268 in the router's layer table), so it has not been routed;
-  its hold stage on the global route has not run since b18a67a, which left
-  43 gcells over capacity.
+  joins. The current flow reads -185.6 ps at its global route (a join's
+  slice valid into 145 registers through placement buffers of up to 118
+  loads) and -56.6 ps of hold at SS, with no overflow, so it has not been
+  routed. Its control clock still arrives 470 to 580 ps after the port,
+  against 420 ps.
 - Top routing: 18 shorts where the partition's abstract obstructed its own
   pins on M1 to M6. The abstract now opens each pin's layer around the pin
   (`make check-pin-access` passes on it and fails on the old one), but the
@@ -80,15 +81,19 @@ The sign-off misses stand in signoff/pending with their figures.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161%
   over both levels against 3% (`make check-ir`). Top power passes at
   756.6 mW.
-- Clock insertion over target on both clocks, port register spread at both
-  levels, and flat skew not yet run on routed data.
-- Partition: the second pass's sign-off misses (setup, hold, 135 slew pins,
-  2 M2 spacing violations, port register spread) stand until the third pass
-  is routed and signed off. The third pass fits its wire estimate to the
-  second pass's extraction, holds the feedthrough registers at their edges,
-  builds its own clock tree (an H-tree over split clock gates) and repairs
-  setup and hold on the global route's wires; it meets both there, with the
-  tree's insertion still over the plan's 240 ps.
+- Clock insertion over target on both clocks, port register spread at the
+  top, and flat skew not yet run on the current routed data. Inside the
+  partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
+  misses both at SS (264.9 ps mean, 43.1 ps spread).
+- Partition: after the ECO's second try, setup misses by 10.5 ps at SS
+  (2 endpoints), hold by 1.2 ps at FF (one scan link), 47 pins are over the
+  slew limit at SS on nets that the router took around the bank row, and
+  one new clock leaf net was left unrouted. The committed ECO stage repairs
+  with margins, bounds wires at 80 um, starts its incremental route before
+  any edit and checks every net; its third try held one routing violation
+  for 27 rounds and was stopped, and its bounded fourth try had not ended
+  when this was written. The tree's sizing floor and the split of wide clock
+  gate leaves are done in the ECO, not yet in `flow/clock_tree.py`.
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
@@ -119,7 +124,7 @@ cache folder. Stages are redone when the content of their inputs changes.
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
-make partition-final      # final database and GDS from the detailed route
+make partition-final      # ECO on the routed database, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
