@@ -11,9 +11,9 @@ ports, is laid out in the join's stretch of the east channel in the order of
 its pins, the gates between the port and the enables go beside the
 port, and each enable gets a root buffer and one leaf buffer for every
 LEAF_LOADS loads within LEAF_SPAN um. The nets that the two halves' valid
-inputs reach get trees the same way. The input slices stay where global
-placement put them, each with its own gates brought to it: packed into the
-channel as well, their wires from the partition's pins overflowed the
+inputs and the slices' skid_valid_q reach get trees the same way. The input
+slices stay where global placement put them, each with its own gates
+brought to it: packed into the channel as well, their wires from the partition's pins overflowed the
 channel (122 gcells in a trial global route). The nets of the trees are
 marked dont_touch, so that no later repair puts hold buffers into them.
 The port's own net stays open: the delay that the short paths from the port
@@ -36,11 +36,17 @@ from scan_chains import driver, loads
 LEAF_LOADS = 12
 LEAF_SPAN = 25.0
 ROOT_BUFFER = "BUFx16f_ASAP7_75t_SL"
+BRANCH_BUFFER = "BUFx12f_ASAP7_75t_SL"
 LEAF_BUFFER = "BUFx6f_ASAP7_75t_SL"
 FAN_IN_DEPTH = 8
 
-# buffers of the trees, leaves ahead of roots
-trees_made = []
+# Leaves further apart than this from every leaf of the root's own cluster
+# hang on a branch buffer of their own. The ready's root drove 15 leaves,
+# three of them in the row channel 130 um away (165 ps to the farthest).
+BRANCH_GAP = 30.0
+
+# buffers of the trees: leaves, branches, roots
+trees_made = {"leaf": [], "branch": [], "root": []}
 
 
 def is_buffer(inst):
@@ -178,6 +184,28 @@ def bisect(pins, groups):
     return bisect(ordered[:cut], half) + bisect(ordered[cut:], groups - half)
 
 
+def regions(points, gap):
+    """Indices of points in clusters whose members lie within gap dbu
+    (Manhattan) of another member."""
+    owner = list(range(len(points)))
+
+    def find(index):
+        while owner[index] != index:
+            owner[index] = owner[owner[index]]
+            index = owner[index]
+        return index
+
+    for first in range(len(points)):
+        for second in range(first + 1, len(points)):
+            distance = abs(points[first][0] - points[second][0]) + abs(points[first][1] - points[second][1])
+            if distance <= gap:
+                owner[find(first)] = find(second)
+    found = collections.defaultdict(list)
+    for index in range(len(points)):
+        found[find(index)].append(index)
+    return sorted(found.values(), key=len, reverse=True)
+
+
 def cluster(pins, span):
     """pins cut into groups of at most LEAF_LOADS within span dbu (half
     perimeter), halving the wider groups."""
@@ -272,11 +300,15 @@ def lay_out(block, bundles, box, moving):
     return (sum(widths) + sum(taken.values())) / capacity
 
 
-def build_trees(block, nets, per_bit, root_master, leaf_master, prefix):
+def build_trees(block, nets, per_bit, masters, prefix):
     """A root buffer and a leaf for every LEAF_LOADS registers' gates nearby on
-    each net, the nets of each tree marked dont_touch."""
+    each net, far clusters of leaves behind a branch buffer, the nets of
+    each tree marked dont_touch."""
+    root_master, branch_master, leaf_master = masters
+    unit = block.getDbUnitsPerMicron()
     trees = 0
     leaves = 0
+    branches = 0
     for number, net in enumerate(sorted(nets, key=lambda n: n.getName())):
         if net.isDoNotTouch():
             continue
@@ -284,17 +316,33 @@ def build_trees(block, nets, per_bit, root_master, leaf_master, prefix):
         rest = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getId() not in per_bit]
         if len(sinks) <= LEAF_LOADS and (len(sinks) < 3 or not rest):
             continue
-        groups = cluster(sinks, round(LEAF_SPAN * block.getDbUnitsPerMicron()))
+        groups = cluster(sinks, round(LEAF_SPAN * unit))
         spots = [centroid([pin_point(pin) for pin in group]) for group in groups]
         name = f"{prefix}_{number}"
         source = net
+        # A register's own net stays open for the scan chains' stitching.
+        origin = driver(net)
+        tree = [] if origin is not None and origin.getInst().getMaster().isSequential() else [net]
+        parents = [net] * len(groups)
         if len(groups) > 1:
             root, source = new_buffer(block, root_master, f"{name}_root", centroid(spots), net)
-            trees_made.append(root)
-        tree = [net, source]
-        for index, (group, spot) in enumerate(zip(groups, spots)):
-            leaf, leaf_net = new_buffer(block, leaf_master, f"{name}_leaf_{index}", spot, source)
-            trees_made.insert(0, leaf)
+            trees_made["root"].append(root)
+            tree.append(source)
+            parents = [source] * len(groups)
+            found = regions(spots, round(BRANCH_GAP * unit))
+            for index, region in enumerate(found[1:]):
+                if len(region) < 2:
+                    continue
+                branch, branch_net = new_buffer(block, branch_master, f"{name}_branch_{index}",
+                                                centroid([spots[member] for member in region]), source)
+                trees_made["branch"].append(branch)
+                tree.append(branch_net)
+                for member in region:
+                    parents[member] = branch_net
+                branches += 1
+        for index, (group, spot, parent) in enumerate(zip(groups, spots, parents)):
+            leaf, leaf_net = new_buffer(block, leaf_master, f"{name}_leaf_{index}", spot, parent)
+            trees_made["leaf"].append(leaf)
             for iterm in group:
                 iterm.disconnect()
                 iterm.connect(leaf_net)
@@ -303,25 +351,35 @@ def build_trees(block, nets, per_bit, root_master, leaf_master, prefix):
             member.setDoNotTouch(True)
         trees += 1
         leaves += len(groups)
-    return trees, leaves
+    return trees, leaves, branches
 
 
-def plan_valid(block, carrier, root_master, leaf_master):
-    """Trees on the nets that a join's two valid inputs reach."""
+def plan_selects(block, carrier, tree_masters):
+    """Trees on the nets that a join's two valid inputs and its slices'
+    skid_valid_q reach."""
     part = block.findInst(f"u_part_c{carrier}_p1")
-    removed = 0
-    trees = 0
+    starts = []
     for pin_name in ("out_valid", "relay_out_valid"):
         iterm = part.findITerm(pin_name)
         if iterm is None or iterm.getNet() is None:
             raise SystemExit(f"joins: no net on {part.getName()}/{pin_name}")
+        starts.append((pin_name, iterm))
+    for half in range(2):
+        prefix = f"u_join_c{carrier}.u_slice_in{half}.skid_valid_q"
+        found = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
+        if len(found) != 1 or found[0].findITerm("QN") is None or found[0].findITerm("QN").getNet() is None:
+            raise SystemExit(f"joins: no single register {prefix} with a net on QN")
+        starts.append((f"skid{half}", found[0].findITerm("QN")))
+    removed = 0
+    trees = 0
+    for label, iterm in starts:
         gates, _, _ = cone(iterm.getNet())
         removed += collapse(block, gates)
         gates, registers, nets = cone(iterm.getNet())
         selected = set()
         for register in registers:
             selected |= {register.getId()} | {gate.getId() for gate in private_gates(register)}
-        count, _ = build_trees(block, nets, selected, root_master, leaf_master, f"join{carrier}_{pin_name}")
+        count, _, _ = build_trees(block, nets, selected, tree_masters, f"join{carrier}_{label}")
         trees += count
     return removed, trees
 
@@ -330,7 +388,7 @@ def plan(block, masters, fences_of, units):
     """Every join: registers and their own gates into its stretch of the east
     channel, the enable logic beside fh{c}_ready, and a tree on each enable."""
     unit = block.getDbUnitsPerMicron()
-    root_master, leaf_master = masters[ROOT_BUFFER], masters[LEAF_BUFFER]
+    tree_masters = (masters[ROOT_BUFFER], masters[BRANCH_BUFFER], masters[LEAF_BUFFER])
     for carrier in range(4):
         port = block.findBTerm(f"fh{carrier}_ready")
         if port is None or port.getNet() is None:
@@ -377,25 +435,29 @@ def plan(block, masters, fences_of, units):
         # A root and leaves on each enable, the enable logic's own loads kept
         # on the net. A net of fewer registers' gates still takes them behind
         # one leaf, so that the logic after it sees a light load.
-        trees, leaves = build_trees(block, nets, per_bit, root_master, leaf_master, f"join{carrier}_enable")
+        trees, leaves, branches = build_trees(block, nets, per_bit, tree_masters, f"join{carrier}_enable")
 
-        # Each half's valid selects the slice registers in the same cycle,
-        # through synthesis's inverter and placement buffers of up to 71
-        # loads, so its nets get trees like the ready's.
-        valid_removed, valid_trees = plan_valid(block, carrier, root_master, leaf_master)
-        removed += valid_removed
+        # Each half's valid, and each slice's skid_valid_q, selects the
+        # slice registers in the same cycle. Through synthesis's inverter and
+        # placement buffers the skid select ran over buffers of 63, 110 and
+        # 118 loads in a chain (390 ps on one), so these nets get trees
+        # like the ready's.
+        select_removed, select_trees = plan_selects(block, carrier, tree_masters)
+        removed += select_removed
 
-        # Every leaf to the middle of its loads and every root to the middle
-        # of its leaves, once nothing else moves. Without this, the leaf on
-        # the ready's worst path stood 100 um from its loads (206 ps).
-        for buffer in trees_made:
-            output = buffer.findITerm("Y").getNet()
-            spots = [pin_point(iterm) for iterm in output.getITerms() if iterm.isInputSignal()]
-            if spots:
-                buffer.setLocation(*centroid(spots))
-        trees_made.clear()
+        # Every leaf to the middle of its loads, then every branch and root
+        # to the middle of theirs, once nothing else moves. Without this,
+        # the leaf on the ready's worst path stood 100 um from its loads
+        # (206 ps).
+        for level in ("leaf", "branch", "root"):
+            for buffer in trees_made[level]:
+                output = buffer.findITerm("Y").getNet()
+                spots = [pin_point(iterm) for iterm in output.getITerms() if iterm.isInputSignal()]
+                if spots:
+                    buffer.setLocation(*centroid(spots))
+            trees_made[level].clear()
 
         print(f"joins: join {carrier}, {removed} buffers removed, {len(bundles)} output registers of "
               f"{len(registers)} enabled and {len(bundled) - len(bundles)} of their gates laid out at "
               f"{100 * fill:.0f}% of the channel's rows, {len(logic)} enable gates beside fh{carrier}_ready, "
-              f"{trees} enable trees with {leaves} leaves, {valid_trees} valid trees")
+              f"{trees} enable trees with {leaves} leaves and {branches} branches, {select_trees} select trees")
