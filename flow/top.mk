@@ -71,7 +71,7 @@ endef
 $(eval $(call top_stage,2_floorplan,1_synth,floorplan.py))
 $(eval $(call top_stage,3_power,2_floorplan,power.tcl))
 $(eval $(call top_stage,4_scan,3_power,scan.py))
-$(eval $(call top_stage,5_global_place,4_scan,global_place.py,flow/top/fences.py flow/top/chains.py flow/top/join_enables.py))
+$(eval $(call top_stage,5_global_place,4_scan,global_place.py,flow/top/fences.py flow/top/chains.py flow/top/join_enables.py flow/top/table_chains.py))
 $(eval $(call top_stage,6_repair,5_global_place,repair.tcl))
 $(eval $(call top_stage,7_detail_place,6_repair,detail_place.tcl))
 $(eval $(call top_stage,8_clock_tree,7_detail_place,clock_tree.tcl))

@@ -7,6 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import chains
 import fences
 import join_enables
+import table_chains
 
 tech = openroad.Tech()
 design = openroad.Design(tech)
@@ -74,6 +75,9 @@ print(f"clocking: {len(clocking)} cells moved to the southwest corner")
 # (flow/top/join_enables.py)
 masters = {master.getName(): master for lib in design.getDb().getLibs() for master in lib.getMasters()}
 join_enables.plan(block, masters, fences.boxes(block, settings), fences.assign(block))
+
+# table requests chained down each column (flow/top/table_chains.py)
+table_chains.plan(block, masters, settings["partition_halo"])
 
 # the top's own chains by location, after the partitions' scan ports, each
 # with its ports below its ends (flow/top/chains.py); scan_keep_off_end
