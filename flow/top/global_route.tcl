@@ -60,6 +60,12 @@ $partition_master setType BLOCK
 # (ODB-0372, see timing.tcl).
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns_percent -skip_last_gasp \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# hold at SS after the setup repair
+# The setup repair sizes up hold cells on the crossings from the control
+# clock, which took hold at SS from +2.3 to -56.6 ps in the previous flow.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_hold 12_global_route
 detailed_placement
 check_placement -verbose
 
