@@ -56,10 +56,24 @@ set route_repair_tns_percent 10
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 $partition_master setType BLOCK
+# The join trees' nets are dont_touch against hold repair, but a root net
+# that reaches a far branch carried 125 ps of wire on the worst path, so
+# the setup repair may buffer the root nets. They are held again after it.
+set root_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [string match join*_root [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend root_nets $net
+  }
+}
 # No pin swap either, which stops on the joins' dont_touch enable trees
 # (ODB-0372, see timing.tcl).
 repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns_percent -skip_last_gasp \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+foreach net $root_nets {
+  $net setDoNotTouch 1
+}
+puts "global route: [llength $root_nets] join tree root nets open to the setup repair"
 
 # hold at SS after the setup repair
 # The setup repair sizes up hold cells on the crossings from the control
