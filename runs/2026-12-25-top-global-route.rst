@@ -151,3 +151,156 @@ What is left
   mode on the global route's wires, and hold at SS after ``12_route_hold``.
   Runs B and C were stopped in their setup repair, and run A's padding
   change had no effect and is not kept.
+
+Second round: the joins' selects, the table requests and hold at SS
+===================================================================
+
+We took run D's remaining items in order of size and ran the top with
+``make top-route-hold THREADS=4 -o build/beam_partition/13_final.odb`` from
+global placement (run F), on the same partition views. The RTL is
+unchanged. Every slack here rests on global route wires, the partition's
+views and the typical-only SRAM model, so it is an estimate.
+
+Skid select
+-----------
+
+The worst path of run D started at a slice's ``skid_valid_q``, which selects
+the skid register for all 145 main register bits. Timing-driven placement had
+buffered its net as a chain, each buffer feeding its loads and the next::
+
+   63   80.9   21.2   26.8  916.1 v place3462/Y (BUFx6f_ASAP7_75t_SL)
+  110  103.3  113.8  390.0 1306.1 v place3461/Y (BUFx10_ASAP7_75t_SL)
+  118  109.0   90.0  154.9 1461.0 v place3460/Y (BUFx10_ASAP7_75t_SL)
+
+``flow/top/join_enables.py`` now gives the nets that each slice's
+``skid_valid_q`` reaches a planned tree, as it does for the two valid
+inputs. A register's own net stays open, because the scan chains are
+stitched onto it later in the same stage (our first try marked it dont_touch
+and stopped with ODB-0373). None of these paths is in the worst list of
+run F.
+
+Ready trees
+-----------
+
+The ready's root drove 15 leaves, three of them 130 um away in the row
+channel, where global placement puts part of each slice. Leaves that lie more
+than 30 um from every leaf of the root's own cluster now hang on a branch
+buffer (BUFx12f) in the middle of their cluster. In run F the far path reads::
+
+  13   59.6   24.5   38.4 1389.8 v join1_enable_853_root/Y (BUFx16f_ASAP7_75t_SL)
+   3    7.9   24.8  125.3 1515.1 v join1_enable_853_branch_0/Y (BUFx12f_ASAP7_75t_SL)
+  12    9.2   13.7   23.6 1538.7 v join1_enable_853_leaf_0/Y (BUFx12f_ASAP7_75t_SL)
+
+so the long wire moved from the leaf's input to the branch's, and its delay
+stayed. The ready path read -93.7 ps, against -71.9 ps in run D, where the
+setup repair had also put a BUFx6f in place of the HB4xp67 at the port. The
+root nets are dont_touch, so the repair could not buffer that wire. Run H
+(from run F's ``11_scan_hold``) opens the 36 root nets to the setup repair
+at the global route and holds them again after it. The repair then split
+the root's loads (13 to 8, 59.6 to 42.7 fF) but put no repeater on the
+wire, and the branch still took 103.9 ps. WNS rose to -74.0 ps and TNS fell
+to -14,374 ps.
+
+Table requests
+--------------
+
+The table registers of each column drive the same ``tbl_*`` pins of its four
+partitions. Timing-driven placement had buffered these nets while the
+registers stood further west, and the fence step then moved each register
+to the control registers' stretch of the north channel without its buffers.
+Run D's worst table path ran from the register at x = 308 um west to a
+buffer at x = 104 um, back east to x = 308 um, and only then south::
+
+   net3529 loads 1 <- place3529 BUFx3_ASAP7_75t_L 104.382 318.06
+   net3528 loads 1 <- place3528 BUFx3_ASAP7_75t_L 235.602 318.06
+   u_..._request_data_q[31] loads 2 <- _24126_ INVx4_ASAP7_75t_R 308.448 317.79
+
+``flow/top/table_chains.py`` runs after the join trees. For each of the 150
+request nets that all four rows share, it removes the buffers between the
+register and the pins, moves the register and its inverter to the north
+channel straight above the north row's pin, and puts one BUFx4f in the
+channel above each lower row, above its pin, driving that pin and the next
+buffer down. The wire between them crosses a partition on M7. The long wire
+moves to the register's input, a crossing from the control clock that needs
+hold delay anyway. ``tables out`` went from -59.4 to +174.4 ps. Our first
+version left the registers where they were, and the stale buffers ahead of
+the chain kept the path at -214.1 ps at detailed placement.
+
+Hold at SS
+----------
+
+The global route stage now repairs hold at SS after its setup repair, with
+the HB cells allowed. In run F the setup repair did not swap the crossings'
+hold cells, and the repair found nothing to do (``RSZ-0033``): hold at SS
+read +15.5 ps. It stays as a guard against run D's -56.6 ps.
+
+Runs
+----
+
+==== ================================================= ========== ========== ========== =========== ========
+run  change                                            overflow   WNS before WNS (ps)   TNS (ps)    cells
+                                                                  repair (ps)
+==== ================================================= ========== ========== ========== =========== ========
+D    previous round (8047e71)                          0          -213.8     -185.6     -15,392     35,311
+E    skid trees and branches, no table chains          1\*        -266.6     stopped\*\*
+F    E and the table chains (977c659)                  0          -240.2     -93.7      -10,824     35,827
+G    F with the routed mix of wire RC at placement     stopped\*\*\*
+H    F, root nets open to the setup repair (9e1da79)   0          -240.2     -74.0      -14,374     35,917
+==== ================================================= ========== ========== ========== =========== ========
+
+\* At the first global route, one gcell at the partition's east edge.
+\*\* Its repair stood at -124.5 ps after 16 minutes and was stopped. We read
+its ``11_scan_hold`` database at SS on a fresh global route instead: the
+ready's worst path carried an HB4xp67 at the port (113.2 ps at SS) and the
+skid data enable's branch 164.2 ps of wire.
+\*\*\* Signal wires at placement as the layer mix of run F's global route
+(21.9 ohm/um, 0.168 fF/um, weighted by the router's demand per layer) in
+place of M6. ``10_timing`` read -22.9 ps against -35.7 ps with nearly the
+same cells (32,915 against 32,857). It was stopped for run H.
+
+Hold repair after the global route
+----------------------------------
+
+``12_route_hold`` of run F found the fh ready ports' output registers short
+at FF (-14.0 ps at ``fh2_user[13]``, -16.6 ps worst, TNS -645.6 ps) and
+inserted 271 hold cells: hold at FF +15.0 ps, overflow 0, 36,098 cells. The
+stage reads FF alone, so we read its database at SS on a fresh global route
+in a separate OpenROAD run, with no repair. Setup there is -262.8 ps, TNS
+-208,859 ps, because the repair put one HB4xp67 at each ``fh{c}_ready`` port,
+ahead of every slice register::
+
+   1    1.5   46.7  116.5 1246.8 v hold14255/Y (HB4xp67_ASAP7_75t_R)
+  26   85.8   30.5   48.3 1525.1 v join1_enable_1195_root/Y (BUFx24_ASAP7_75t_SL)
+   3    9.7   31.1  175.3 1700.3 v join1_enable_1195_branch_0/Y (BUFx12f_ASAP7_75t_SL)
+
+The same read gives hold at SS +15.1 ps and no other interface below
++58 ps. Run H2 (run H's global route) holds the ready ports' logic during the
+hold repair, so that the output registers' delay goes on their own gates. Its
+walk stops at any net that reaches a register, so it held only the first
+21 nets behind the ports. The repair found 668 endpoints inside the 15 ps
+margin and inserted 842 hold cells (271 in run F): hold at FF +15.0 ps, and no
+hold cell at any ``fh{c}_ready`` port, where run F had one at each.
+
+What is left
+------------
+
+* Setup at SS at the global route is -74.0 ps (run H), all of it on the
+  ready paths into the slice registers that global placement put in the row
+  channel west of each join. On the worst path the port's budget leaves
+  362 ps, of which the six gates of enable logic take 183 ps and the root's
+  wire to the far branch 104 ps, and the 5% derate on about 650 ps of
+  insertion costs 87 ps between the reference and the capture clock. The
+  next step is a repeater on that wire planned in the trees (the setup
+  repair split the root's loads but put none there), or the slices kept out
+  of the row channel, and a lower insertion delay (T2).
+* The hold delay that the output registers need at FF makes the same paths
+  worse at SS. Held at the port it costs 116.5 ps there; spread over the
+  registers' own gates (run H2) it costs 571 more cells.
+* ``axi_rdata`` reads -16.1 ps at the global route (a snapshot register to
+  the read data register on the control clock).
+* The control clock's insertion (T2) was not changed.
+* Not run: the detailed route, extraction and sign-off, and hold in the
+  shift mode on the global route's wires. Run G's wire estimate was not
+  carried to the global route, and run H2's setup at SS was not read before
+  this record was written.
+

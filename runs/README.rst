@@ -390,3 +390,27 @@ figure, not that it is zero.
      - 35,311
      - die 611.3 x 329.4 um
      - Top, overflow and the joins at the global route
+   * - skid select trees, branch buffers on the join trees, table requests chained down their columns, hold at SS after the route's setup repair (run F)
+     - top
+     - 977c659
+     - global route and its hold repair (detailed route not run)
+     - -93.7 (global route, after its repair)
+     - -10,824
+     - +15.5 (SS, global route); +15.0 (FF, 12_route_hold), where setup at SS reads -262.8
+     - 0, and 0 in the router's layer table
+     - not run
+     - 35,827
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
+   * - join tree root nets open to the route's setup repair (run H, from run F's 11_scan_hold)
+     - top
+     - 9e1da79
+     - global route (detailed route not run)
+     - -74.0 (global route, after its repair)
+     - -14,374
+     - +15.5 (SS, global route)
+     - 0, and 0 in the router's layer table
+     - not run
+     - 35,917
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
