@@ -279,7 +279,10 @@ hold repair, so that the output registers' delay goes on their own gates. Its
 walk stops at any net that reaches a register, so it held only the first
 21 nets behind the ports. The repair found 668 endpoints inside the 15 ps
 margin and inserted 842 hold cells (271 in run F): hold at FF +15.0 ps, and no
-hold cell at any ``fh{c}_ready`` port, where run F had one at each.
+hold cell at any ``fh{c}_ready`` port, where run F had one at each. Read at
+SS the same way, setup is -161.1 ps (TNS -68,955 ps) against run F's
+-262.8 ps, now at ``fh2_ready`` into the join's ``half0_valid``, and hold at
+SS +7.9 ps.
 
 What is left
 ------------
@@ -301,6 +304,5 @@ What is left
 * The control clock's insertion (T2) was not changed.
 * Not run: the detailed route, extraction and sign-off, and hold in the
   shift mode on the global route's wires. Run G's wire estimate was not
-  carried to the global route, and run H2's setup at SS was not read before
-  this record was written.
+  carried to the global route.
 

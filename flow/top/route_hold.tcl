@@ -31,7 +31,52 @@ report_corner_slacks 12_route_hold.unrepaired FF
 # channel, where the global route overflowed. An HB4xp67 gives 2.6 times
 # the delay of a BUFx2 for 1.4 times its area.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# The fh ready ports' logic up to the join trees is held during the repair,
+# so that the delay which the output registers need at FF goes on their own
+# gates. At the port it went ahead of every slice register as well: an
+# HB4xp67 there cost the ready path 116.5 ps at SS. A net that reaches a
+# register stays open.
+set ready_nets {}
+set front {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[string match fh*_ready [$port getName]]} {
+    lappend front [$port getNet]
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set gates {}
+    set to_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set to_register 1
+      } else {
+        lappend gates [$iterm getInst]
+      }
+    }
+    if {$to_register} continue
+    $net setDoNotTouch 1
+    lappend ready_nets $net
+    foreach gate $gates {
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+puts "route hold: [llength $ready_nets] nets of the fh ready logic held"
 repair_hold 12_route_hold
+foreach net $ready_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 
