@@ -22,7 +22,7 @@ violations, and an ECO stage on its routed database then mended most of
 what `signoff run --only` found there; its second try is the latest routed
 partition judged by sign-off (runs/2026-12-25-partition-eco.rst). The ECO
 stage as committed here had not finished a run when these figures were
-written. The current top flow (74f86c7) has run to its global route on the
+written. The current top flow (f55b03e) has run to its global route on the
 second pass's partition views, with no overflow
 (runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the
@@ -38,8 +38,8 @@ The run records in runs/ give the detail.
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; after its ECO (second try) -10.5 ps on 2 endpoints, routed and extracted | `signoff run`, 66c4cdd; `signoff run --only` on the third pass and on its ECO's second try |
 | partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift (21 input ports); after its ECO -1.2 ps on one scan link | same |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -185.6 ps at the current flow's global route (a join's slice valid, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 8047e71 |
-| top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, -56.6 ps at SS there (estimates) | same; `12_route_hold`, 8047e71 |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route (ready paths into the joins, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 9e1da79 |
+| top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, 14.4 ps after the ECO | same; `signoff run`, 66c4cdd; `signoff run --only`, ECO second try |
@@ -69,11 +69,14 @@ estimate.
 The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. The current flow reads -185.6 ps at its global route (a join's
-  slice valid into 145 registers through placement buffers of up to 118
-  loads) and -56.6 ps of hold at SS, with no overflow, so it has not been
+  joins. The current flow reads -74.0 ps at SS at its global route, on the
+  ready paths into the joins (enable logic, a long wire to the slice
+  registers in the row channel and the 5% derate on about 650 ps of
+  insertion), with no overflow and hold met at FF and SS. Its hold repair
+  at FF then costs setup at SS (-161.1 ps after it), so it has not been
   routed. Its control clock still arrives 470 to 580 ps after the port,
-  against 420 ps.
+  against 420 ps. No single run has gone through the committed top flow end
+  to end (runs/2026-12-25-top-global-route.rst).
 - Top routing: 18 shorts where the partition's abstract obstructed its own
   pins on M1 to M6. The abstract now opens each pin's layer around the pin
   (`make check-pin-access` passes on it and fails on the old one), but the
