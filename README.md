@@ -144,9 +144,9 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit e3089f5 from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,024 s, with other work holding
-the load average between 5 and 8 on the 15 cores.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit 90aaaf9 from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,065 s, beside a 10-thread
+detailed route of the partition.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
