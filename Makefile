@@ -61,7 +61,7 @@ partition-clock-tree: $(P)/8_clock_tree.odb
 partition-timing: $(P)/9_timing.odb
 partition-global-route: $(P)/10_global_route.odb
 partition-route: $(P)/11_detail_route.odb
-partition-eco: $(P)/12_eco_route.odb
+partition-eco: $(P)/12_eco_check.odb
 partition-final: $(P)/13_final.gds
 partition-image: $(P)/reports/5_global_place.png $(P)/reports/7_detail_place.png
 partition-withdrawn:
@@ -108,8 +108,8 @@ $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_rou
 # The last misses are mended on the routed database's own extraction, as a
 # stage of its own (flow/eco.tcl), and the final database comes from it.
 $(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl))
-$(eval $(call stage,$(PARTITION),$(P),12_eco_route,12_eco,eco_route.tcl,flow/fill.tcl))
-$(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_route,final.tcl))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl))
+$(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have
 # no layout in the kit and stay empty cells

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage 12_eco_route
+load_stage 12_eco_check
 
 # database, DEF and netlist, written before any extraction
 global_connect

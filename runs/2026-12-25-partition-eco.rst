@@ -106,13 +106,44 @@ hour without ending, so we stopped it at 02:03 with nothing written. The
 router's report of that violation was never written, so its place is not
 known.
 
-The fourth try is the committed stage: the third try's repair, a detailed
-route bounded at 30 rounds, and a stage of its own (``12_eco_route``,
-``flow/eco_route.tcl``) that routes again, with every other wire kept, each
-net that the router's report names at a violation left over.
+The fourth try is the committed stage: the third try's repair and a
+detailed route bounded at 30 rounds. It first had a stage of its own that
+routed again, with every other wire kept, each net that the router's report
+named at a violation left over. Its route
+repeated the third try's rounds exactly and ended at round 30 with the same
+single violation, a metal spacing on M2 between ``net7986`` and the edge of
+bank 0 of the second half. Its own extraction (the stage's report, not
+sign-off's) read worse than the second try:
 
-The check for unrouted nets was run once on a bad input: ``flow/eco_route.tcl``
+=========================== ================= =================
+stage's own figures         second try        fourth try
+=========================== ================= =================
+setup, SS                   -10.5 ps          -19.3 ps
+hold, FF                    -1.2 ps           -44.5 ps
+clock pins over 55 ps, TT   4                 40
+pins over slew or cap       48                83
+=========================== ================= =================
+
+The hold miss is a clock fault of the ECO itself. The halved leaf of
+``_77445__split8`` (the wdata registers of bank 2 in the first half) was cut
+at its median, and its first half kept the two registers that lie 40 and
+25 um from the others. Its gate ended 8 um below the column of registers it
+drives, and that leaf's net reads 58 ps of wire and 175 ps of slew at FF, so
+the registers are clocked 90 ps after the ones that feed them. The margins
+and the 80 um wire bound added 710 buffers, and the whole route moved
+setup and slew back by more than the margins. So the committed stage makes
+the partition worse than its second try did. A leaf should be cut around its
+outliers, with the gate copy placed on a legal site among its registers,
+and the repair kept to the second try's size. The route-fix stage, given the one net ``net7986`` and no global route at
+all, diverged exactly like the ECO's first try (1,976,835 violations at 80%
+of its first round), so the cause of that divergence is the detailed
+router's incremental mode on this database, not the incremental global
+route. We stopped it. The stage after the ECO (``12_eco_check``,
+``flow/eco_check.tcl``) now only lists the nets at the router's remaining
+violations and stops the flow on an unrouted net.
+
+The check for unrouted nets was run once on a bad input: ``flow/eco_check.tcl``
 on the second try's ``12_eco`` database stopped with::
 
-   eco route: 0 violations, 0 nets to route again
-   Error: eco_route.tcl, 58 eco route: 1 nets are not routed: clknet_clkleaf_70_half
+   eco check: 0 violations, 0 nets at them
+   Error: eco_check.tcl, 45 eco check: 1 nets are not routed: clknet_clkleaf_70_half

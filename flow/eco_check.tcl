@@ -1,8 +1,8 @@
-# The ECO's whole route can end with a violation or two that its last rounds
-# do not clear. Each net named at one is routed again on its own guide, with
-# every other wire kept.
+# What the ECO's bounded route leaves: the nets at its remaining violations
+# are listed, and any unrouted net stops the flow. Routing those nets again
+# with every other wire kept diverged here like the ECO's own incremental
+# route (1,976,835 violations in the first round for one net).
 source flow/common.tcl
-source flow/fill.tcl
 load_stage 12_eco
 
 set block [ord::get_db_block]
@@ -19,29 +19,16 @@ foreach line [split $report \n] {
     set name [string map {\\ {}} $name]
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco route: net $name of the router's report is not in the database"
+      error "eco check: net $name of the router's report is not in the database"
     }
     dict set nets $name $net
   }
 }
 set violations [regexp -all {violation type:} $report]
-puts "eco route: $violations violations, [dict size $nets] nets to route again"
+puts "eco check: $violations violations, [dict size $nets] nets at them"
 
 if {$violations} {
-  if {![dict size $nets]} {
-    error "eco route: $violations violations name no net"
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set_thread_count 10
-  detailed_route -output_drc $reports/12_eco_route.drc.rpt -droute_end_iter 10 -verbose 1
-  set_thread_count 4
-} else {
-  close [open $reports/12_eco_route.drc.rpt w]
+  puts "eco check: nets at the router's remaining violations: [dict keys $nets]"
 }
 
 # every net with two pins or more is routed
@@ -54,7 +41,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unrouted]} {
-  error "eco route: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
+  error "eco check: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
 }
 
-finish_stage 12_eco_route
+finish_stage 12_eco_check

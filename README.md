@@ -21,8 +21,8 @@ another run. The partition's third pass (flow of 4916615) routed with no
 violations, and an ECO stage on its routed database then mended most of
 what `signoff run --only` found there; its second try is the latest routed
 partition judged by sign-off (runs/2026-12-25-partition-eco.rst). The ECO
-stage as committed here had not finished a run when these figures were
-written. The current top flow (f55b03e) has run to its global route on the
+stage as committed here (its fourth try) does worse than that second try,
+and its whole sign-off run is recorded in the same record. The current top flow (f55b03e) has run to its global route on the
 second pass's partition views, with no overflow
 (runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the
@@ -91,12 +91,13 @@ The sign-off misses stand in signoff/pending with their figures.
 - Partition: after the ECO's second try, setup misses by 10.5 ps at SS
   (2 endpoints), hold by 1.2 ps at FF (one scan link), 47 pins are over the
   slew limit at SS on nets that the router took around the bank row, and
-  one new clock leaf net was left unrouted. The committed ECO stage repairs
-  with margins, bounds wires at 80 um, starts its incremental route before
-  any edit and checks every net; its third try held one routing violation
-  for 27 rounds and was stopped, and its bounded fourth try had not ended
-  when this was written. The tree's sizing floor and the split of wide clock
-  gate leaves are done in the ECO, not yet in `flow/clock_tree.py`.
+  one new clock leaf net was left unrouted. The committed ECO stage (its
+  fourth try) reads worse in its own extraction: -19.3 ps setup, -44.5 ps
+  hold at FF on a badly halved clock leaf, and one M2 spacing violation at a
+  bank edge. The detailed router's incremental mode diverges on this
+  database, so every ECO routes the whole block again (about 75 minutes).
+  The tree's sizing floor and the split of wide clock gate leaves are done
+  in the ECO, not yet in `flow/clock_tree.py`.
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
