@@ -24,7 +24,7 @@ top-image: $(T)/reports/7_detail_place.png
 top-cts: $(T)/9_clock_balance.odb
 top-timing: $(T)/11_scan_hold.odb
 top-global-route: $(T)/12_global_route.odb
-top-route-hold: $(T)/12_route_hold.odb
+top-route-hold: $(T)/12_route_hold.odb $(T)/reports/12_route_hold.ss.slacks.txt
 top-route: $(T)/13_detail_route.odb
 top-eco: $(T)/13_eco_route.odb
 top-final: $(T)/14_final.odb
@@ -83,6 +83,13 @@ $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
 $(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl))
 $(eval $(call top_stage,14_final,13_detail_route,final.tcl))
+
+# The route stage's hold repair sees FF alone, so its database is read again
+# at SS for setup.
+$(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_check.tcl
+	LEVEL=$(TOP) OUT=$(T) $(OPENROAD) flow/top/route_check.tcl > $(T)/logs/12_route_hold.ss.log 2>&1 \
+	  || { tail -20 $(T)/logs/12_route_hold.ss.log; exit 1; }
+	cat $@ $(T)/reports/12_route_hold.ss.interfaces.txt
 
 # Repair after the detailed route, on extracted parasitics: hold at FF and
 # TT in the functional mode and at FF in the shift mode, then slew and setup

@@ -32,50 +32,83 @@ report_corner_slacks 12_route_hold.unrepaired FF
 # the delay of a BUFx2 for 1.4 times its area.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# The fh ready ports' logic up to the join trees is held during the repair,
-# so that the delay which the output registers need at FF goes on their own
-# gates. At the port it went ahead of every slice register as well: an
-# HB4xp67 there cost the ready path 116.5 ps at SS. A net that reaches a
-# register stays open.
-set ready_nets {}
-set front {}
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[string match fh*_ready [$port getName]]} {
-    lappend front [$port getNet]
+# The fh ready ports reach the slice registers, which are short of setup
+# at SS, and the output registers, which are short of hold at FF. FF alone
+# shows no setup, so every net of the ready logic and its trees that reaches
+# any register but the output registers (fh*) is held during the repair, as
+# is every net that reaches more than a leaf's 12 registers: an open root net
+# took one BUFx2 for 44 leaves, 236.8 ps at SS. The nets into registers alone
+# stay open, for their own hold. Held to the first register only, the repair
+# put an HB4xp67 ahead of a slice register's enable, and setup at SS fell
+# from -74.0 to -161.1 ps.
+proc ready_reach {net} {
+  global reach cone_nets
+  set id [$net getId]
+  if {[dict exists $reach $id]} {
+    return [dict get $reach $id]
   }
-}
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    set gates {}
-    set to_register 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        set to_register 1
-      } else {
-        lappend gates [$iterm getInst]
+  dict set reach $id {0 0}
+  dict set cone_nets $id $net
+  set other 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set other 1
+    } elseif {[$master isSequential]} {
+      incr registers
+      if {![string match fh* [$inst getName]]} {
+        set other 1
       }
-    }
-    if {$to_register} continue
-    $net setDoNotTouch 1
-    lappend ready_nets $net
-    foreach gate $gates {
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [ready_reach [$output getNet]] next_other next_registers
+          set other [expr {$other || $next_other}]
+          incr registers $next_registers
         }
       }
     }
   }
-  set front $next
+  dict set reach $id [list $other $registers]
+  return [list $other $registers]
 }
-puts "route hold: [llength $ready_nets] nets of the fh ready logic held"
+
+set reach {}
+set cone_nets {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[string match fh*_ready [$port getName]] && [$port getNet] ne "NULL"} {
+    ready_reach [$port getNet]
+  }
+}
+set changed {}
+set held 0
+set opened 0
+dict for {id net} $cone_nets {
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      incr gates
+    }
+  }
+  lassign [dict get $reach $id] other registers
+  set hold [expr {$gates > 0 && ($other || $registers > 12)}]
+  if {[$net isDoNotTouch] != $hold} {
+    lappend changed $net
+    $net setDoNotTouch $hold
+  }
+  if {$hold} {
+    incr held
+  } else {
+    incr opened
+  }
+}
+puts "route hold: of the fh ready logic, $held nets held, $opened open"
 repair_hold 12_route_hold
-foreach net $ready_nets {
-  $net setDoNotTouch 0
+foreach net $changed {
+  $net setDoNotTouch [expr {![$net isDoNotTouch]}]
 }
 detailed_placement
 check_placement -verbose
