@@ -306,3 +306,135 @@ What is left
   shift mode on the global route's wires. Run G's wire estimate was not
   carried to the global route.
 
+
+Third round: the far branch and the route's hold repair
+=======================================================
+
+Two items of the second round were taken up: the root's wire to a far
+branch on the ready path (103.9 ps in run H), and the setup at SS that the
+route's hold repair at FF gives away (-74.0 to -161.1 ps in run H2). The
+RTL and the partition views are unchanged. Every slack here rests on global
+route wires, the partition's views and the typical-only SRAM model, so it is
+an estimate.
+
+The route stage's session loads FF alone, so its report never shows SS
+setup. ``make top-route-hold`` now also runs ``flow/top/route_check.tcl``,
+which reads ``12_route_hold`` at SS on a fresh global route, without repair,
+into ``reports/12_route_hold.ss.*``. It is the read that runs H2 and F were
+judged by, now part of the flow.
+
+Branch halfway along the root's wire (run I)
+--------------------------------------------
+
+In run H the far branch of ``join1_enable_853`` stood at the middle of its
+leaves, at (517, 162) um in the row channel above carrier 1, and the root at
+(600, 112) um in the east channel, so the whole 130 um wire round the
+partition's corner hung on the root's net. We moved each branch halfway along
+the path from the root, on the side of the corner that lies outside the
+partitions, and ran ``make top-route-hold THREADS=4 -o
+build/beam_partition/13_final.odb`` from ``5_global_place``. The branch then
+stood at (581, 162) um. At the global route, setup read worse::
+
+   SS setup_wns_ps -253.8 hold_wns_ps 14.5 hold_tns_ps 0.0     (before the repair)
+   SS setup_wns_ps -103.4 hold_wns_ps 15.3 hold_tns_ps 0.0     (after it)
+
+The worst path no longer runs through a branch. It goes through
+``join1_enable_847``, a tree without one, whose root the placement puts in
+the row channel at (572, 158) um, 58 um from the enable gate beside the
+port. The gate is an AOI21x1 and drives that wire alone::
+
+     1   29.3  235.1   64.9 1366.9 v _20477_/Y (AOI21x1_ASAP7_75t_SL)
+     3    7.7   30.4  116.5 1483.4 v join1_enable_847_root/Y (BUFx16f_ASAP7_75t_SL)
+
+Both cells stand in the same place in run H, so the change did not cause
+this. The repair of run I spent its effort elsewhere, as it did in run H
+(its WNS stayed at -135.4 ps for most of its 23 minutes, on
+``u_part_c2_p1/scan_in[3]``). With no gain shown, we did not keep the
+change, and the run was stopped at the start of ``12_route_hold``.
+
+Hold repair on the output registers alone (runs J and J2)
+---------------------------------------------------------
+
+The hold misses at FF before the repair are the joins' output registers,
+reached from the ``fh`` ready ports (-20.9 ps at ``fh2_user[13]``, TNS
+-1,197 ps). The port's budget counts from the mean arrival, and at FF these
+registers' clock comes 92 ps after the reference once early and late
+derates are applied::
+
+   396.0  396.0   clock network delay (propagated)      (launch, reference)
+   488.7  488.7   clock network delay (propagated)      (capture, fh2_user[13])
+
+The same ports reach the slice registers and the ``half*_valid`` registers,
+which are short of setup at SS. In run H2 the walk held the nets only up to
+the first one that reached a register, so the repair still put an HB4xp67 on
+an enable shared with ``half0_valid``, 135.5 ps at SS.
+
+``flow/top/route_hold.tcl`` now walks the whole cone of each ready port,
+through gates and the trees' buffers, and holds every net that reaches a
+register other than the output registers (``fh*``), or, in run J2, more than
+a leaf's 12 registers. The nets into registers alone stay open. On run H's
+global route this holds 2,840 of 7,556 nets.
+
+Run J held only the nets to other registers. The repair inserted 312 hold
+cells (842 in run H2) and hold at FF reads +15.0 ps. At SS setup reads
+-135.2 ps against run H2's -161.1 ps, but the worst path is now an output
+register's: the repair had put one BUFx2 on the open root net of
+``join2_enable_824``, ahead of all 44 of its leaves::
+
+     1    1.0   10.6   25.9 1223.0 ^ join2_enable_824_root/Y (BUFx16f_ASAP7_75t_SL)
+    44   69.6  548.7  236.8 1459.7 ^ hold14196/Y (BUFx2_ASAP7_75t_R)
+    12    9.9   42.2   84.8 1544.6 ^ join2_enable_824_leaf_43/Y (BUFx6f_ASAP7_75t_SL)
+
+Run J2 also holds every net that reaches more than 12 registers, so that
+hold delay goes on a leaf or on a register's own gates.
+
+Runs
+----
+
+Runs J and J2 start from run H's ``12_global_route`` (the committed global
+route stage, from run F's ``11_scan_hold``) and run ``12_route_hold`` and
+the SS check with the same commands as make.
+
+==== ======================================= ========== ========== ========== ========== ======== ========
+run  change                                  SS setup   SS TNS     FF hold    SS hold    hold     overflow
+                                             (ps)       (ps)       (ps)       (ps)       cells
+==== ======================================= ========== ========== ========== ========== ======== ========
+H    global route (9e1da79)                  -74.0      -14,374               +15.5               0
+I    branches halfway, global route          -103.4     -25,754               +15.3               0
+H2   route hold, held to the first register  -161.1     -68,955    +15.0      +7.9       842      0
+J    route hold, held where other registers  -135.2     -47,104    +15.0      +20.1      312      0
+     are reached
+J2   J, and held above 12 registers          -166.7     -45,231    +15.0      +15.1      384      0
+==== ======================================= ========== ========== ========== ========== ======== ========
+
+Cells: run I 35,874 at the global route; run J 36,229 and run J2 36,301
+after the route's hold repair (run H2 36,759).
+
+What is left
+------------
+
+* Run J2 (the committed rule) reads -166.7 ps at SS, worse than run J's
+  -135.2 ps, with a lower TNS (-45,231 against -47,104 ps). Held above the
+  leaves, the repair put an HB4xp67 on a leaf net of 11 loads (206.1 ps at
+  SS) and another at the register's input (85.9 ps)::
+
+      11   11.8  205.1  206.1 1502.3 v hold14391/Y (HB4xp67_ASAP7_75t_R)
+       1    1.1   41.4   85.9 1681.7 ^ hold14392/Y (HB4xp67_ASAP7_75t_R)
+
+  The output registers need about 36 ps at FF, which costs them 90 to
+  290 ps at SS wherever it goes. The cause is their clock, 92 ps after the
+  reference at FF with derates: the next step is to clock the output
+  registers at the mean arrival, so that they need no hold delay, rather
+  than to place it.
+* Setup at SS at the global route stays at run H's -74.0 ps. Run I showed a
+  second cause on the ready paths, a weak enable gate driving a 58 um wire
+  to its root in the row channel (181.4 ps for the two cells), besides the
+  far branch's wire. Neither was fixed in this round.
+* ``axi_rdata`` reads -13.5 ps at SS after run J's hold repair (-16.1 ps in
+  run H): the snapshot registers at x = 345 to 420 um drive the read mux at
+  x = 60 to 90 um through BUFx2 placement buffers, which the route's setup
+  repair does not reach within its worst tenth of endpoints.
+* Hold at SS is met (+15.1 ps in run J2) and hold at FF reads +15.0 ps, with
+  no overflow, but setup at SS is far from the -15 ps that the detailed route
+  needs, so it was not started. Not run: extraction, sign-off and hold in the
+  shift mode.

@@ -414,6 +414,54 @@ figure, not that it is zero.
      - 35,917
      - die 611.3 x 329.4 um
      - Top, overflow and the joins at the global route
+   * - ready logic held up to the first register during the route's FF hold repair (run H2, from run H's global route)
+     - top
+     - f55b03e
+     - global route and its hold repair (detailed route not run)
+     - -161.1 (SS, after 12_route_hold, fresh global route)
+     - -68,955
+     - +15.0 (FF, 12_route_hold); +7.9 (SS)
+     - 0
+     - not run
+     - 36,759
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
+   * - join tree branches halfway along the root's wire (run I, from 5_global_place)
+     - top
+     - uncommitted, on f55b03e
+     - global route (stopped at the start of 12_route_hold)
+     - -103.4 (global route, after its repair)
+     - -25,754
+     - +15.3 (SS, global route)
+     - 0
+     - not run
+     - 35,874
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
+   * - ready logic held wherever it reaches other than output registers during the route's FF hold repair (run J, from run H's global route)
+     - top
+     - uncommitted, on f55b03e
+     - global route and its hold repair (detailed route not run)
+     - -135.2 (SS, after 12_route_hold, fresh global route)
+     - -47,104
+     - +15.0 (FF, 12_route_hold); +20.1 (SS)
+     - 0
+     - not run
+     - 36,229
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
+   * - J, and nets above 12 registers held too (run J2, from run H's global route)
+     - top
+     - 91aa0ca
+     - global route and its hold repair (detailed route not run)
+     - -166.7 (SS, after 12_route_hold, fresh global route)
+     - -45,231
+     - +15.0 (FF, 12_route_hold); +15.1 (SS)
+     - 0
+     - not run
+     - 36,301
+     - die 611.3 x 329.4 um
+     - Top, overflow and the joins at the global route
    * - ECO on the routed third pass, second try: clock leaves sized and halved, slew, both modes' hold, setup, whole block routed again
      - partition
      - uncommitted, on 07e56a1
