@@ -147,3 +147,29 @@ on the second try's ``12_eco`` database stopped with::
 
    eco check: 0 violations, 0 nets at them
    Error: eco_check.tcl, 45 eco check: 1 nets are not routed: clknet_clkleaf_70_half
+
+Whole sign-off run
+------------------
+
+One whole ``signoff run`` (``-j 10``) on ``13_final`` of the committed flow
+(the fourth try) gave SIGNOFF FAIL: 21 checks passed, routing, drc, lvs,
+clocks and record failed, and slack and electrical stayed open::
+
+   fail setup/func/SS: -0.019949 ns, in_data[112] to u_sample_input.in_data_q[112]$_DFF_P_/D; 13 of 15478 endpoints miss
+   fail hold/func/FF: -0.044513 ns, u_beam_buffer.write_word[411]$_SDFF_PP0_/QN to u_beam_buffer.gen_half[0].gen_bank[2].u_sram.wdata[27]$_DFF_P_/D; 22 of 15478 endpoints miss
+   fail slew/func/TT: 177.16 ps (at most 60), u_beam_buffer.write_word[349]$_SDFF_PP0_/CLK; 23 of 7183 pins over
+   fail rules/Corner_Spacing/M3: 4689 in .../routing/violations.txt
+   fail rule/V1.M2.EN.2: 14139 of 'enclosure of V1 by M2 on one side : 5nm'
+   fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+
+Power (89.7 mW at TT, an estimate on the typical-only SRAM model), ir
+(0.71%), gatesim, equiv, rtl, bench, coverage, mutants, crossings, sdc and
+the goals (die 19,917 um2) passed. Sign-off's routing check counts 7,858
+rule violations in the ECO's route, mostly corner spacing on M2 to M5,
+where the third pass's own route had none and the ECO's detailed router
+counted one. The ECO routes from the same database, tracks and rules as
+the stage ``11_detail_route``. We did not find what differs before the
+session ended. So the ECO as it stands makes the partition worse at
+sign-off, and the third pass's ``11_detail_route`` remains the best routed
+partition (setup -25.7 ps, shift hold -10.1 ps, 220 slew pins, 184 clock
+slew pins, routing clean). The run was not recorded in runs/signoff.csv.

@@ -486,3 +486,15 @@ figure, not that it is zero.
      - 
      - 
      - Partition, ECO on the routed third pass
+   * - ECO, fourth try (committed stage), whole sign-off run
+     - partition
+     - 99a8a9a
+     - ECO stage with whole-block route (30 rounds); signoff run, SIGNOFF FAIL
+     - -19.9 (func, SS, extracted)
+     - 
+     - -44.5 (FF, 22 endpoints)
+     - 
+     - 1 (detailed router); 7,858 in sign-off's routing check
+     - 
+     - cells 6,793.3 um2, die 19,917 um2
+     - Partition, ECO on the routed third pass

@@ -17,12 +17,13 @@ The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
 `signoff run --record` on commit 1b0ad24), and the partition's from its
 second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another run. The partition's third pass (flow of 4916615) routed with no
-violations, and an ECO stage on its routed database then mended most of
-what `signoff run --only` found there; its second try is the latest routed
-partition judged by sign-off (runs/2026-12-25-partition-eco.rst). The ECO
-stage as committed here (its fourth try) does worse than that second try,
-and its whole sign-off run is recorded in the same record. The current top flow (f55b03e) has run to its global route on the
+another run. The partition's third pass (flow of 4916615) routed
+with no violations and is the best routed partition. An ECO stage on its
+routed database came close on its second try (by `signoff run --only`), but
+the committed stage, its fourth try, fails a whole `signoff run` (routing,
+drc, lvs, clocks, with slack and electrical open) because its whole-block
+route breaks thousands of spacing rules that the third pass's route did not
+(runs/2026-12-25-partition-eco.rst). The current top flow (91aa0ca) has run to its global route on the
 second pass's partition views, with no overflow
 (runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the
@@ -36,9 +37,9 @@ The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; after its ECO (second try) -10.5 ps on 2 endpoints, routed and extracted | `signoff run`, 66c4cdd; `signoff run --only` on the third pass and on its ECO's second try |
-| partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift (21 input ports); after its ECO -1.2 ps on one scan link | same |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route (ready paths into the joins, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 9e1da79 |
+| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; ECO second try -10.5 ps; ECO as committed -19.9 ps | `signoff run`, 66c4cdd; `signoff run --only` on the third pass and the ECO's second try; `signoff run`, 99a8a9a |
+| partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift; ECO second try -1.2 ps; ECO as committed -44.5 ps (a badly halved clock leaf) | same |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
@@ -49,8 +50,8 @@ The run records in runs/ give the detail.
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean on the third pass, and no violation from the router after the ECO's second try, which left one new leaf net unrouted; top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 1b0ad24 |
-| DRC and LVS | clean | both pass at both levels | same |
+| routing | partition to M6, top to M7, clean | partition clean on the third pass; 7,858 rule violations in the committed ECO's route; top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 99a8a9a; `signoff run`, 1b0ad24 |
+| DRC and LVS | clean | both pass on the partition's second pass and the top's fifth; the committed ECO's partition fails both (spacing and via enclosure, 9 wires missing from the GDS) | `signoff run`, 66c4cdd and 1b0ad24; `signoff run`, 99a8a9a |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
@@ -70,13 +71,12 @@ The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
   joins. The current flow reads -74.0 ps at SS at its global route, on the
-  ready paths into the joins (enable logic, a long wire to the slice
-  registers in the row channel and the 5% derate on about 650 ps of
-  insertion), with no overflow and hold met at FF and SS. Its hold repair
-  at FF then costs setup at SS (-161.1 ps after it), so it has not been
-  routed. Its control clock still arrives 470 to 580 ps after the port,
-  against 420 ps. No single run has gone through the committed top flow end
-  to end (runs/2026-12-25-top-global-route.rst).
+  ready paths into the joins, with no overflow and hold met at FF and SS.
+  Its hold repair at FF then costs those paths 90 to 290 ps at SS, since
+  the fronthaul output registers are clocked 92 ps after the port budget's
+  reference, so it has not been routed. Its control clock still arrives 470
+  to 580 ps after the port, against 420 ps. No single run has gone through
+  the committed top flow end to end (runs/2026-12-25-top-global-route.rst).
 - Top routing: 18 shorts where the partition's abstract obstructed its own
   pins on M1 to M6. The abstract now opens each pin's layer around the pin
   (`make check-pin-access` passes on it and fails on the old one), but the
@@ -88,16 +88,16 @@ The sign-off misses stand in signoff/pending with their figures.
   top, and flat skew not yet run on the current routed data. Inside the
   partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
   misses both at SS (264.9 ps mean, 43.1 ps spread).
-- Partition: after the ECO's second try, setup misses by 10.5 ps at SS
-  (2 endpoints), hold by 1.2 ps at FF (one scan link), 47 pins are over the
-  slew limit at SS on nets that the router took around the bank row, and
-  one new clock leaf net was left unrouted. The committed ECO stage (its
-  fourth try) reads worse in its own extraction: -19.3 ps setup, -44.5 ps
-  hold at FF on a badly halved clock leaf, and one M2 spacing violation at a
-  bank edge. The detailed router's incremental mode diverges on this
-  database, so every ECO routes the whole block again (about 75 minutes).
-  The tree's sizing floor and the split of wide clock gate leaves are done
-  in the ECO, not yet in `flow/clock_tree.py`.
+- Partition: the committed flow's final database (ECO fourth try) fails
+  sign-off on routing (7,858 rule violations that the ECO's own router did
+  not report), DRC, LVS (9 wires missing from the GDS) and clock slew (23
+  pins), with setup at -19.9 ps and hold at -44.5 ps at FF on a clock leaf
+  that the ECO halved across outlying registers. The third pass before the
+  ECO stays the best routed partition (setup -25.7 ps, shift hold -10.1 ps,
+  220 slew pins, 184 clock slew pins, routing clean). The detailed router's
+  incremental mode diverges on this database, so an ECO routes the whole
+  block again. The tree's sizing floor and the split of wide clock gate
+  leaves are not yet in `flow/clock_tree.py`.
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
