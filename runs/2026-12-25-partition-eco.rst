@@ -173,3 +173,6 @@ session ended. So the ECO as it stands makes the partition worse at
 sign-off, and the third pass's ``11_detail_route`` remains the best routed
 partition (setup -25.7 ps, shift hold -10.1 ps, 220 slew pins, 184 clock
 slew pins, routing clean). The run was not recorded in runs/signoff.csv.
+
+The layout picture of this database (``13_final`` of the fourth try, drawn
+by ``flow/image.tcl`` and scaled down) is runs/beam_partition_eco_routed.png.
