@@ -176,3 +176,9 @@ slew pins, routing clean). The run was not recorded in runs/signoff.csv.
 
 The layout picture of this database (``13_final`` of the fourth try, drawn
 by ``flow/image.tcl`` and scaled down) is runs/beam_partition_eco_routed.png.
+
+After that run the unrouted-net check was taken out of ``flow/eco.tcl``,
+since ``flow/eco_check.tcl`` runs the same check on the same database as the
+next stage. The change alters no cell or wire, but the stage's stamp
+changes, so the next ``make`` runs ``12_eco`` again; the figures above come
+from the stage as it stood at 99a8a9a.
