@@ -37,13 +37,13 @@ The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; ECO second try -10.5 ps; ECO as committed -19.9 ps | `signoff run`, 66c4cdd; `signoff run --only` on the third pass and the ECO's second try; `signoff run`, 99a8a9a |
+| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; ECO second try -10.5 ps; ECO as committed -19.9 ps | `signoff run`, 66c4cdd; `signoff run --only` on the third pass (4916615) and the ECO's second try (uncommitted, on 07e56a1); `signoff run`, 99a8a9a |
 | partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift; ECO second try -1.2 ps; ECO as committed -44.5 ps (a badly halved clock leaf) | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try (uncommitted, on 07e56a1) |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, 14.4 ps after the ECO | same; `signoff run`, 66c4cdd; `signoff run --only`, ECO second try |
+| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, 14.4 ps after the ECO | same; `signoff run`, 66c4cdd; `signoff run --only`, ECO second try (uncommitted, on 07e56a1) |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
 | static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.71%; top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run`, 66c4cdd; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
