@@ -28,15 +28,24 @@ read_constraints func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# parasitics of the routed wires, one rule set for both corners
+# parasitics of the routed wires, one rule set for every corner
+# The extraction rewrites the routed wires that it reads: a database written
+# after it fails the router's own rule check (65,657 markers in a 20 um strip
+# of the third pass's route, against 49 before), and a detailed route that
+# starts from such wires diverges. So the repair reads the SPEF that a
+# session of its own extracted from the routed database (flow/spef.tcl),
+# and this stage extracts only after its database is written.
 define_process_corner -ext_model_index 0 X
+proc read_parasitics {file} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner $file
+  }
+}
 proc read_routed_parasitics {name} {
   global kit out
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$name.spef
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner $out/$name.spef
-  }
+  read_parasitics $out/$name.spef
 }
 
 # clock pins of registers and SRAMs over a slew limit at TT
@@ -77,7 +86,7 @@ proc report_eco {name} {
 }
 
 remove_fillers
-read_routed_parasitics 12_eco.before
+read_parasitics $out/11_detail_route.spef
 report_eco 12_eco.before
 
 # cells and connections as they stand, to find what the repair touches
@@ -166,8 +175,8 @@ puts "eco: [dict size $clock_resized] clock drivers resized"
 # A gate that cannot grow far enough spans too wide a leaf: its 19 or 20
 # registers were left whole by the tree, though they spread over 40 to 50 um,
 # and at ICGx8DC the slew at TT still read 58 to 106 ps on routed wires. Such
-# a leaf is halved across its larger extent, and each half gets its own copy
-# of the driver at its centre.
+# a leaf is cut in two across its larger extent, and each part gets its own
+# copy of the driver at its centre.
 proc centre {iterms} {
   set x 0
   set y 0
@@ -199,7 +208,19 @@ foreach net $clock_split {
   set ys [lsort -integer -index 1 $sinks]
   set axis [expr {[lindex $xs end 0] - [lindex $xs 0 0] >= [lindex $ys end 1] - [lindex $ys 0 1] ? 0 : 1}]
   set ordered [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $ordered] / 2}]
+  # cut at the widest gap between neighbouring sinks along that extent, so
+  # that outlying registers get the copy and the rest keep their driver; a
+  # cut at the median left bank 2's write-data registers on a driver placed
+  # between two far groups, 90 ps late at FF (hold -44.5 ps)
+  set half 1
+  set widest -1
+  for {set i 1} {$i < [llength $ordered]} {incr i} {
+    set gap [expr {[lindex $ordered $i $axis] - [lindex $ordered [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set half $i
+    }
+  }
   set first {}
   set second {}
   foreach entry [lrange $ordered 0 [expr {$half - 1}]] { lappend first [lindex $entry 2] }
@@ -235,9 +256,7 @@ foreach net $clock_split {
 # wire loads (EST-0027). The SPEF is read on both sides of the estimate:
 # estimated with no SPEF read, every later repair stopped with EST-0104.
 estimate_parasitics -placement
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $out/12_eco.before.spef
-}
+read_parasitics $out/11_detail_route.spef
 
 # Each changed clock driver is shifted by a site and back, so that its nets
 # are routed again for certain.
@@ -361,7 +380,10 @@ set_thread_count 10
 detailed_route -output_drc $reports/12_eco.drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count 4
 
-read_routed_parasitics 12_eco
-report_eco 12_eco
+# the database first, then the extraction for the stage's report
 set_case_analysis 0 [get_ports scan_en]
 finish_stage 12_eco
+unset_case_analysis [get_ports scan_en]
+read_routed_parasitics 12_eco
+report_stage 12_eco
+report_eco 12_eco
