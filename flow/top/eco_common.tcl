@@ -47,7 +47,18 @@ proc remove_fill {} {
 # over it, so that the repair re-estimates only what it touches; estimated
 # after the SPEF, or with cells removed after it, the resizer stopped with
 # EST-0104 in the partition's repair stage.
-proc read_routed_parasitics {name} {
+# The routed nets' SPEF comes from a session of its own (flow/spef.tcl, by
+# make), since OpenROAD's extraction rewrites the routed wires that it reads:
+# a database written after it fails the router's rule check, and a detailed
+# route that starts from such wires diverges (found on the partition's ECO).
+proc read_routed_parasitics {stage} {
+  global out
+  estimate_parasitics -placement
+  read_spef $out/$stage.spef
+}
+
+# extraction of the stage's own route, only once its database is written
+proc extract_routed_parasitics {name} {
   global kit out
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules

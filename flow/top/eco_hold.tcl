@@ -17,7 +17,7 @@ file delete $reports/$eco_stage.eco.txt
 separate_net_names
 
 remove_fill
-read_routed_parasitics $eco_stage.before
+read_routed_parasitics $eco_source
 # Port budgets count from the registers' mean clock arrival, so the SDC is
 # read again once the tree has its extracted wires.
 read_constraints $eco_mode

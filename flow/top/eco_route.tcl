@@ -45,7 +45,7 @@ proc unroute_violating_nets {file} {
 }
 
 remove_fill
-read_routed_parasitics $eco_stage.before
+read_routed_parasitics 13_eco_hold_shift
 read_constraints func
 eco_report $eco_stage before SS
 eco_snapshot
@@ -99,8 +99,8 @@ detailed_route -output_drc $reports/$eco_stage.drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 20 -verbose 1
 set_thread_count 4
 
-read_routed_parasitics $eco_stage.after
+finish_stage $eco_stage
+extract_routed_parasitics $eco_stage.after
 read_constraints func
 eco_report $eco_stage routed SS
 report_corner_slacks $eco_stage SS
-finish_stage $eco_stage
