@@ -107,12 +107,15 @@ $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
 # The last misses are mended on the routed database's own extraction, as a
 # stage of its own (flow/eco.tcl), and the final database comes from it.
-$(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/fill.tcl $(P)/11_detail_route.spef))
+# Two steps, the clock leaves first and then the signal repair on the
+# extracted wires of the clock step's route.
+$(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/11_detail_route.spef))
+$(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
 # the routed wires' parasitics, extracted in a session that writes no database
-$(P)/11_detail_route.spef: $(P)/11_detail_route.odb flow/spef.tcl
-	LEVEL=$(PARTITION) OUT=$(P) STAGE=11_detail_route SPEF=$@ $(OPENROAD) flow/spef.tcl > $(P)/logs/11_detail_route.spef.log 2>&1 \
-	  || { tail -20 $(P)/logs/11_detail_route.spef.log; exit 1; }
-	tail -1 $(P)/logs/11_detail_route.spef.log
+$(P)/11_detail_route.spef $(P)/12_eco_clock.spef: $(P)/%.spef: $(P)/%.odb flow/spef.tcl
+	LEVEL=$(PARTITION) OUT=$(P) STAGE=$* SPEF=$@ $(OPENROAD) flow/spef.tcl > $(P)/logs/$*.spef.log 2>&1 \
+	  || { tail -20 $(P)/logs/$*.spef.log; exit 1; }
+	tail -1 $(P)/logs/$*.spef.log
 $(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 

@@ -1,15 +1,22 @@
-# The last misses of the routed partition, mended on its own extracted wires:
-# clock leaves over the slew limit, signal slew, the shift mode's input hold
-# and the few setup endpoints that the global route's repair left. Only the
-# nets whose pins changed or whose cells moved or took another footprint are
-# routed again.
+# The last misses of the routed partition, mended on its own extracted wires
+# in two steps, each a stage of its own that sets eco_step, eco_source and
+# eco_stage and sources this script:
+# - clock (flow/eco_clock.tcl, 12_eco_clock): clock leaves over the slew
+#   limit go up a size or are cut in two;
+# - repair (flow/eco_repair.tcl, 12_eco): signal slew, the shift mode's
+#   input hold and the setup endpoints that the global route's repair left,
+#   on the extracted wires of the tree as the clock step left it.
+# On the ECO's first runs both steps shared one route, and the clock changes
+# moved the SRAMs' clock arrival by up to 49 ps at FF after the hold repair
+# had balanced them (hold -37.2 ps). Only the nets whose pins changed or
+# whose cells moved or took another footprint are routed again.
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
 
 # slow and fast corners for the repair, and the typical one for sign-off's
 # clock slew limit, which holds at TT
-read_db $out/11_detail_route.odb
+read_db $out/$eco_source.odb
 define_corners slow typ fast
 foreach {corner tag} {slow SS typ TT fast FF} {
   foreach vt $vt_list {
@@ -86,8 +93,8 @@ proc report_eco {name} {
 }
 
 remove_fillers
-read_parasitics $out/11_detail_route.spef
-report_eco 12_eco.before
+read_parasitics $out/$eco_source.spef
+report_eco $eco_stage.before
 
 # cells and connections as they stand, to find what the repair touches
 proc footprint {master} {
@@ -126,6 +133,7 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$max_layer 0.15
 global_route -start_incremental -allow_congestion -congestion_iterations 12
 
+if {$eco_step eq "clock"} {
 # Clock leaves. The tree's sizing step took early leaves down a size to meet
 # one arrival, and on routed wires 184 clock pins then read over 60 ps at TT,
 # 162 of them in the beam buffer. Each driver whose pins are over the limit
@@ -251,13 +259,16 @@ foreach net $clock_split {
   puts "eco: leaf [$net getName] of [$original getName] halved, [llength $first] and [llength $second] pins"
 }
 
+}
+
 # Placement estimates go under the extracted wires, so that every net the
 # repair changes is estimated again. Without them the resizer falls back to
 # wire loads (EST-0027). The SPEF is read on both sides of the estimate:
 # estimated with no SPEF read, every later repair stopped with EST-0104.
 estimate_parasitics -placement
-read_parasitics $out/11_detail_route.spef
+read_parasitics $out/$eco_source.spef
 
+if {$eco_step eq "clock"} {
 # Each changed clock driver is shifted by a site and back, so that its nets
 # are routed again for certain.
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -267,6 +278,9 @@ dict for {name inst} $clock_resized {
   $inst setLocation $x $y
 }
 
+}
+
+if {$eco_step eq "repair"} {
 # Signal slew and capacitance on the routed wires. The global route's repair
 # rounds ran no slew repair, and the routed wires of the split clock gates'
 # scan enables, some scan links and the relay's middle registers came out
@@ -297,6 +311,17 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -verbose
 
+}
+
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so that only nets near a change are routed again.
 set locked {}
@@ -319,6 +344,8 @@ if {[catch {detailed_placement} message]} {
   }
   set freed 0
   foreach inst $locked {
+    # the tree stays as the clock step left it
+    if {$eco_step eq "repair" && [is_clock_cell $inst]} continue
     lassign [$inst getLocation] x y
     set column [expr {$x / $reach}]
     set row [expr {$y / $reach}]
@@ -339,21 +366,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# what the repair changed, for the record
-set touched 0
-set changed_cells 0
+# what the repair changed: cells new, moved or given another footprint, and
+# the nets on them or with new pins, which alone are routed again
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]]]} continue
-  incr changed_cells
+  dict set changed_cells $name 1
 }
+set reroute {}
+set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  incr touched
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  incr touched $changed
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    lappend reroute $net
+  }
 }
-puts "eco: $changed_cells cells new, moved or resized, $touched nets with new pins"
+puts "eco: [dict size $changed_cells] cells new, moved or resized, $touched nets with new pins, [llength $reroute] nets to route again"
 
 # decap and fillers back in the gaps
 # each threshold voltage has its own implant, so each gets its own fill
@@ -361,29 +397,29 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
 
-# The detailed router is run on every net again, on the incremental global
-# route's guides. Routing only the changed nets diverged twice (2,267,211
-# violations in the first round, on nets the repair did not touch, and a
-# crash in its connectivity check), while the whole route of this block
-# converges in under an hour.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+# Only the changed nets lose their wires; every other net keeps the third
+# pass's route, and the detailed router routes the changed ones on the
+# incremental global route's guides and repairs what they meet. Started
+# from wires that an extraction in the same session had rewritten, this
+# diverged (2,267,211 violations in the first round); on the routed
+# database as written, with the wires of nine nets taken away, its first
+# round ended with one violation.
+foreach net $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-# Bounded: a third try reached one violation in its 41st round and then
-# spent over half an hour on it in round 49. What is left goes to the next
-# stage.
+# Bounded: what is left goes to the next stage, which lists it. Ten
+# threads, pinned, so that the route repeats exactly.
 set_thread_count 10
-detailed_route -output_drc $reports/12_eco.drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count 4
 
 # the database first, then the extraction for the stage's report
 set_case_analysis 0 [get_ports scan_en]
-finish_stage 12_eco
+finish_stage $eco_stage
 unset_case_analysis [get_ports scan_en]
-read_routed_parasitics 12_eco
-report_stage 12_eco
-report_eco 12_eco
+read_routed_parasitics $eco_stage
+report_stage $eco_stage
+report_eco $eco_stage
