@@ -1,8 +1,12 @@
 # What the ECO's bounded route leaves: the nets at its remaining violations
-# lose their wires and are routed again with every other wire kept, and any
-# unrouted net then stops the flow. This diverged (1,976,835 violations in
-# the first round for one net) while the ECO wrote its database after an
-# extraction, which rewrites the routed wires; it no longer does.
+# are listed, and any unrouted net stops the flow. Routing those nets again
+# with every other wire kept diverged here while the ECO wrote its database
+# after an extraction (1,976,835 violations in the first round for one net).
+# Without that fault, a new router session on the ECO's routed database
+# stopped in its first round with DRT-1231 (the scan enable pin of a
+# register that the ECO had not moved found no access point), whether the
+# nets at the violations lost their wires or not; the cause was not found,
+# so nothing is routed here.
 source flow/common.tcl
 load_stage 12_eco
 
@@ -30,21 +34,6 @@ puts "eco check: $violations violations, [dict size $nets] nets at them"
 
 if {$violations} {
   puts "eco check: nets at the router's remaining violations: [dict keys $nets]"
-  dict for {name net} $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  # pinned as in the ECO's route, and bounded
-  set_thread_count 10
-  detailed_route -output_drc $reports/12_eco_check.drc.rpt -droute_end_iter 20 -verbose 1
-  set_thread_count 4
-  set stream [open $reports/12_eco_check.drc.rpt]
-  set left [regexp -all {violation type:} [read $stream]]
-  close $stream
-  puts "eco check: $left violations after routing those nets again"
 }
 
 # every net with two pins or more is routed
