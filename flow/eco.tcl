@@ -410,6 +410,33 @@ foreach net $reroute {
     odb::dbWire_destroy $wire
   }
 }
+# On a database that an ECO's route wrote, the pin access that the earlier
+# router sessions stored goes, so that this session computes every pin's
+# access afresh: the repair step's route stopped in its third round with
+# DRT-1231 (the scan enable pin of an unmoved register without an access
+# point) on the clock step's routed database, which held the stored access
+# of four sessions, and so did a router session on run B's. The clock
+# step's source, the full route, served three ECO routes as it stands.
+if {$eco_step eq "repair"} {
+  set access_indices [dict create]
+  foreach inst [$block getInsts] {
+    dict set access_indices [$inst getPinAccessIdx] 1
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach index [dict keys $access_indices] {
+        if {$index >= 0} {
+          $master clearPinAccess $index
+        }
+      }
+    }
+  }
+  puts "eco: stored pin access cleared ([dict size $access_indices] indices)"
+}
+
 # Bounded: what is left goes to the next stage, which lists it. Ten
 # threads, pinned, so that the route repeats exactly.
 set_thread_count 10
