@@ -49,7 +49,7 @@ PARTITION_SDC := $(wildcard flow/sdc/$(PARTITION).*.sdc)
 
 .PHONY: partition-synth partition-floorplan partition-power partition-scan \
   partition-global-place partition-repair partition-place partition-image partition-withdrawn \
-  partition-clock-tree partition-timing partition-global-route partition-route partition-eco partition-final
+  partition-clock-tree partition-timing partition-global-route partition-route partition-eco partition-eco-repair partition-final
 partition-synth: $(P)/1_synth.odb
 partition-floorplan: $(P)/2_floorplan.odb
 partition-power: $(P)/3_power.odb
@@ -62,6 +62,7 @@ partition-timing: $(P)/9_timing.odb
 partition-global-route: $(P)/10_global_route.odb
 partition-route: $(P)/11_detail_route.odb
 partition-eco: $(P)/12_eco_check.odb
+partition-eco-repair: $(P)/12_eco.odb
 partition-final: $(P)/13_final.gds
 partition-image: $(P)/reports/5_global_place.png $(P)/reports/7_detail_place.png
 partition-withdrawn:
@@ -108,7 +109,11 @@ $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_rou
 # The last misses are mended on the routed database's own extraction, as a
 # stage of its own (flow/eco.tcl), and the final database comes from it.
 # Two steps, the clock leaves first and then the signal repair on the
-# extracted wires of the clock step's route.
+# extracted wires of the clock step's route. The repair step (12_eco,
+# make partition-eco-repair) stays out of the chain to the final stage: its
+# route stopped twice with DRT-1231, a scan enable pin without an access
+# point, on the clock step's routed database
+# (runs/2026-12-26-partition-eco-route.rst).
 $(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/11_detail_route.spef))
 $(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
 # the routed wires' parasitics, extracted in a session that writes no database
@@ -116,7 +121,7 @@ $(P)/11_detail_route.spef $(P)/12_eco_clock.spef: $(P)/%.spef: $(P)/%.odb flow/s
 	LEVEL=$(PARTITION) OUT=$(P) STAGE=$* SPEF=$@ $(OPENROAD) flow/spef.tcl > $(P)/logs/$*.spef.log 2>&1 \
 	  || { tail -20 $(P)/logs/$*.spef.log; exit 1; }
 	tail -1 $(P)/logs/$*.spef.log
-$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco_clock,eco_check.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have

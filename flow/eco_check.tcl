@@ -8,10 +8,10 @@
 # nets at the violations lost their wires or not; the cause was not found,
 # so nothing is routed here.
 source flow/common.tcl
-load_stage 12_eco
+load_stage 12_eco_clock
 
 set block [ord::get_db_block]
-set stream [open $reports/12_eco.drc.rpt]
+set stream [open $reports/12_eco_clock.drc.rpt]
 set report [read $stream]
 close $stream
 
