@@ -498,3 +498,63 @@ figure, not that it is zero.
      - 
      - cells 6,793.3 um2, die 19,917 um2
      - Partition, ECO on the routed third pass
+   * - clock leaf span of 25 um and a size floor for 45 ps of clock slew (trial, not kept)
+     - partition
+     - uncommitted, on 8bb3d1d
+     - global route (stages 8 to 10 again)
+     - -131.2 (pass_out paths through HB3 hold cells)
+     - -391.0
+     - -1.3 (FF)
+     - 24
+     - not run
+     - 47,486
+     - 
+     - Partition, the ECO's route
+   * - ECO run A: extraction fault removed, whole block routed again
+     - partition
+     - 5e5c8e2
+     - ECO stage, detailed route of 30 rounds; database lost
+     - -35.2 (SS, own extraction)
+     - -172.4
+     - -29.0 (FF, TNS -692.9)
+     - 
+     - 6 (detailed router)
+     - 
+     - 
+     - Partition, the ECO's route
+   * - ECO run B: only the changed nets routed again
+     - partition
+     - uncommitted, on 5e5c8e2
+     - ECO stage, detailed route of 30 rounds
+     - -42.3 (SS, own extraction)
+     - -375.1
+     - -37.2 (FF, TNS -1,198.6)
+     - 
+     - 4 (detailed router)
+     - 
+     - 
+     - Partition, the ECO's route
+   * - ECO clock step, then repair step (stopped)
+     - partition
+     - 59a68bd and 4241878
+     - clock step routed (148 nets, 0 violations); repair step stopped in its route with DRT-1231, twice
+     - -25.7 (SS, clock step's own extraction)
+     - -76.5
+     - -10.7 (FF, TNS -30.7)
+     - 
+     - 0 (detailed router, clock step)
+     - 
+     - 
+     - Partition, the ECO's route
+   * - ECO clock step on the third pass, whole sign-off run
+     - partition
+     - c9456fa (chain of 540f470)
+     - final database and GDS; signoff run --record, SIGNOFF OPEN (slack, electrical)
+     - -25.7 (func, SS, extracted)
+     - 
+     - -10.7 (FF)
+     - 
+     - 0 (sign-off's routing check)
+     - 
+     - cells 6,667 um2, die 19,917 um2
+     - Partition, the ECO's route

@@ -15,15 +15,17 @@ four and the top's own logic in the channels between them.
 
 The design is **not signed off**. The top's figures come from its fifth pass
 (flow of commit c067453 with the final stage of 280fee6, judged by one whole
-`signoff run --record` on commit 1b0ad24), and the partition's from its
-second pass (commit 66c4cdd, one full `signoff run`), unless a row names
-another run. The partition's third pass (flow of 4916615) routed
-with no violations and is the best routed partition. An ECO stage on its
-routed database came close on its second try (by `signoff run --only`), but
-the committed stage, its fourth try, fails a whole `signoff run` (routing,
-drc, lvs, clocks, with slack and electrical open) because its whole-block
-route breaks thousands of spacing rules that the third pass's route did not
-(runs/2026-12-25-partition-eco.rst). The current top flow (91aa0ca) has run to its global route on the
+`signoff run --record` on commit 1b0ad24). The partition's come from one
+whole `signoff run --record` on commit c9456fa, whose final database is the
+third pass's route (flow of 4916615) after the ECO's clock step (flow of
+59a68bd, chain of 540f470), unless a row names another run. It passes
+routing, DRC, LVS and the clock checks and misses slack (setup -25.7 ps,
+hold -10.7 ps at FF) and slew (247 pins). The ECO's earlier routes broke
+thousands of spacing rules because OpenROAD's extraction rewrites the
+routed wires it reads and the ECO wrote its database after extracting; that
+is removed. The ECO's repair step, meant for the last slack and slew
+misses, stops in its route with DRT-1231 and stays out of the chain
+(runs/2026-12-26-partition-eco-route.rst). The current top flow (91aa0ca) has run to its global route on the
 second pass's partition views, with no overflow
 (runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the
@@ -37,21 +39,21 @@ The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | second pass -328.7 ps; third pass -25.7 ps; ECO second try -10.5 ps; ECO as committed -19.9 ps | `signoff run`, 66c4cdd; `signoff run --only` on the third pass (4916615) and the ECO's second try (uncommitted, on 07e56a1); `signoff run`, 99a8a9a |
-| partition hold at FF | met | second pass -85.5 ps; third pass -10.1 ps in shift; ECO second try -1.2 ps; ECO as committed -44.5 ps (a badly halved clock leaf) | same |
+| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted |
+| partition hold at FF | met | -10.7 ps (bank 2's write data into its SRAM; 7 endpoints in the functional mode, 29 in the shift mode); second pass -85.5 ps; ECO runs A and B -29.0 and -37.2 ps | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition after its ECO 264.9 ps mean at SS (245.9 to 289.0 ps), 205.3 ps at TT, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --only`, ECO second try (uncommitted, on 07e56a1) |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition now 266.0 ps mean at SS (247.4 to 290.1 ps), 206.3 ps at TT (189.5 to 227.0 ps), 174.4 ps at FF, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 121.7 ps at SS on the second pass, 14.4 ps after the ECO | same; `signoff run`, 66c4cdd; `signoff run --only`, ECO second try (uncommitted, on 07e56a1) |
+| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 12.4 ps | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
-| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.71%; top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run`, 66c4cdd; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.711% VSS and 0.625% VDD at 89.5 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run --record`, c9456fa; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean on the third pass; 7,858 rule violations in the committed ECO's route; top 18 shorts at six partition pins | `signoff run --only`, flow of 4916615; `signoff run`, 99a8a9a; `signoff run`, 1b0ad24 |
-| DRC and LVS | clean | both pass on the partition's second pass and the top's fifth; the committed ECO's partition fails both (spacing and via enclosure, 9 wires missing from the GDS) | `signoff run`, 66c4cdd and 1b0ad24; `signoff run`, 99a8a9a |
+| routing | partition to M6, top to M7, clean | partition clean (the ECO's clock step on the third pass); top 18 shorts at six partition pins | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
+| DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
 | design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
@@ -87,17 +89,16 @@ The sign-off misses stand in signoff/pending with their figures.
 - Clock insertion over target on both clocks, port register spread at the
   top, and flat skew not yet run on the current routed data. Inside the
   partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
-  misses both at SS (264.9 ps mean, 43.1 ps spread).
-- Partition: the committed flow's final database (ECO fourth try) fails
-  sign-off on routing (7,858 rule violations that the ECO's own router did
-  not report), DRC, LVS (9 wires missing from the GDS) and clock slew (23
-  pins), with setup at -19.9 ps and hold at -44.5 ps at FF on a clock leaf
-  that the ECO halved across outlying registers. The third pass before the
-  ECO stays the best routed partition (setup -25.7 ps, shift hold -10.1 ps,
-  220 slew pins, 184 clock slew pins, routing clean). The detailed router's
-  incremental mode diverges on this database, so an ECO routes the whole
-  block again. The tree's sizing floor and the split of wide clock gate
-  leaves are not yet in `flow/clock_tree.py`.
+  misses both at SS (266.0 ps mean, 42.7 ps spread).
+- Partition: the final database (the ECO's clock step on the third pass's
+  route) passes routing, DRC, LVS and the clock checks, and misses setup
+  by 25.7 ps, hold at FF by 10.7 ps and the slew limit at 247 pins. The
+  ECO's repair step (`make partition-eco-repair`), which is meant for
+  those, stops in its route with DRT-1231 (a scan enable pin without an
+  access point) on the clock step's routed database, also with the stored
+  pin access cleared; the cause is not found. The ECO's clock changes sit
+  in the ECO, not in `flow/clock_tree.py`; a trial of them in the tree
+  stage cost setup at the global route (runs/2026-12-26-partition-eco-route.rst).
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
@@ -128,7 +129,8 @@ cache folder. Stages are redone when the content of their inputs changes.
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
-make partition-final      # ECO on the routed database, final database and GDS
+make partition-final      # ECO clock step on the routed database, final database and GDS
+make partition-eco-repair # ECO repair step (out of the chain: its route stops with DRT-1231)
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
@@ -145,8 +147,8 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit c4fb574 from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,151 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit 4241878 from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,321 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
