@@ -186,11 +186,12 @@ top.
 ================= ============================== ===============================
 figure            measured (estimate)            run
 ================= ============================== ===============================
-partition power   91.4 mW at TT with the         ``signoff run``, partition
-                  workload's activity, its SRAMs second pass
-                  at 2.5 mW per 256x64 and
-                  1.5 mW per 128x64
-partition drop    0.71% against 1.0%             same
+partition power   89.5 mW at TT with the         ``signoff run --record``,
+                  workload's activity, its SRAMs partition, c9456fa (the
+                  at 2.5 mW per 256x64 and       ECO's clock step on the
+                  1.5 mW per 128x64              third pass)
+partition drop    0.711% (VSS) and 0.625% (VDD)  same
+                  against 1.0%
 top power         no sign-off figure; 0.749 W at ``signoff run`` and
                   TT in OpenROAD's analysis      ``flow/top/ir.tcl``, fifth pass
 top drop          1.32% (VDD) and 1.79% (VSS)    ``flow/top/ir.tcl`` at
