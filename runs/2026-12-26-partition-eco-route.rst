@@ -238,6 +238,14 @@ whole ``signoff run --record`` on c9456fa (SIGNOFF OPEN, 26 checks passed,
 Its figures went into runs/signoff.csv. Every slack, power and drop figure
 rests on the typical-only SRAM model and is an estimate.
 
+A third try of the repair step, uncommitted on 52887e6 in a build folder of
+its own, computed every instance's pin access with ``pin_access`` after
+clearing the stored access and ran ``detailed_route -no_pin_access``. It
+stopped in the same round at the same pin (``u_beam_buffer.even_data[157]``,
+an SDFHx1 at (136.6, 21.1) um in a row of wire buffers, on a scan enable net
+of 66 pins, not moved by the ECO), so the router's own pin access step is
+not what fails.
+
 What is left
 ------------
 
