@@ -558,3 +558,15 @@ figure, not that it is zero.
      - 
      - cells 6,667 um2, die 19,917 um2
      - Partition, the ECO's route
+   * - ECO repair step, every pin's access computed first (trial)
+     - partition
+     - uncommitted, on 52887e6
+     - repair step's route stopped in round 3 with DRT-1231 at the same pin
+     - 
+     - 
+     - 
+     - 
+     - 1,783 in round 2
+     - 
+     - 
+     - Partition, the ECO's route
