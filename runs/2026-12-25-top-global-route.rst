@@ -438,3 +438,14 @@ What is left
   no overflow, but setup at SS is far from the -15 ps that the detailed route
   needs, so it was not started. Not run: extraction, sign-off and hold in the
   shift mode.
+
+On the partition's newest views (2026-12-26)
+---------------------------------------------
+
+The partition's views were written again from its final database of
+c9456fa (``make top-abstract``, one corner a session), and the top flow of
+52887e6 ran from synthesis on them. Its global route stage was stopped by
+hand after 792 s, in its repair rounds, to land the session. Before any
+repair its first global route read 64 overflow on 2 gcells, setup
+-274.5 ps at SS and hold -6.3 ps (TNS -26.3 ps), estimates on the global
+route's wires. No figure of this run stands in the README.
