@@ -41,6 +41,17 @@ $(2)/stamps/$(3).hash: $(2)/$(4).odb FORCE
 	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/settings/$(1).wire_rc.tcl) $(wildcard flow/sdc/$(1).*.sdc) $(6)
 endef
 
+# parasitics of routed stages, each extracted in a session that writes no
+# database (OpenROAD's extraction rewrites the routed wires that it reads):
+# level, output directory, stages
+define extract
+$(foreach stage,$(3),$(2)/$(stage).spef): $(2)/%.spef: $(2)/%.odb flow/spef.tcl
+	mkdir -p $(2)/logs
+	LEVEL=$(1) OUT=$(2) STAGE=$$* SPEF=$$@ /usr/bin/time -f '$$* parasitics took %e s' \
+	  $(OPENROAD) flow/spef.tcl > $(2)/logs/$$*.spef.log 2>&1 || { tail -20 $(2)/logs/$$*.spef.log; exit 1; }
+	tail -2 $(2)/logs/$$*.spef.log
+endef
+
 # partition
 PARTITION := beam_partition
 P := build/$(PARTITION)
@@ -106,9 +117,8 @@ $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.py)
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
-# The last misses are mended on the routed database's own extraction, as a
-# stage of its own (flow/eco.tcl), and the final database comes from it.
-# Two steps, the clock leaves first and then the signal repair on the
+# The last misses are mended on the routed database's own extraction
+# (flow/eco.tcl), in two steps, the clock leaves first and then the signal repair on the
 # extracted wires of the clock step's route. The repair step (12_eco,
 # make partition-eco-repair) stays out of the chain to the final stage: its
 # route stopped twice with DRT-1231, a scan enable pin without an access
@@ -116,11 +126,7 @@ $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_rou
 # (runs/2026-12-26-partition-eco-route.rst).
 $(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/11_detail_route.spef))
 $(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
-# the routed wires' parasitics, extracted in a session that writes no database
-$(P)/11_detail_route.spef $(P)/12_eco_clock.spef: $(P)/%.spef: $(P)/%.odb flow/spef.tcl
-	LEVEL=$(PARTITION) OUT=$(P) STAGE=$* SPEF=$@ $(OPENROAD) flow/spef.tcl > $(P)/logs/$*.spef.log 2>&1 \
-	  || { tail -20 $(P)/logs/$*.spef.log; exit 1; }
-	tail -1 $(P)/logs/$*.spef.log
+$(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco_clock 13_final))
 $(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco_clock,eco_check.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
@@ -166,11 +172,6 @@ PARTITION_SPEF := $(P)/13_final.spef
 
 $(P)/13_final.def $(P)/13_final.v: $(P)/13_final.odb ;
 
-$(PARTITION_SPEF): $(P)/13_final.odb flow/spef.tcl
-	mkdir -p $(P)/logs
-	LEVEL=$(PARTITION) OUT=$(P) STAGE=13_final SPEF=$@ /usr/bin/time -f 'parasitics took %e s' \
-	  $(OPENROAD) flow/spef.tcl > $(P)/logs/13_final.spef.log 2>&1 || { tail -20 $(P)/logs/13_final.spef.log; exit 1; }
-	tail -2 $(P)/logs/13_final.spef.log
 
 # one hand-off file: level, name, source
 define handoff_file

@@ -7,7 +7,7 @@
 #   input hold and the setup endpoints that the global route's repair left,
 #   on the extracted wires of the tree as the clock step left it.
 # On the ECO's first runs both steps shared one route, and the clock changes
-# moved the SRAMs' clock arrival by up to 49 ps at FF after the hold repair
+# moved the SRAMs' clock arrival by up to 48 ps at FF after the hold repair
 # had balanced them (hold -37.2 ps). Only the nets whose pins changed or
 # whose cells moved or took another footprint are routed again.
 source flow/common.tcl
@@ -397,8 +397,8 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
 
-# Only the changed nets lose their wires; every other net keeps the third
-# pass's route, and the detailed router routes the changed ones on the
+# Only the changed nets lose their wires; every other net keeps the source
+# stage's route, and the detailed router routes the changed ones on the
 # incremental global route's guides and repairs what they meet. Started
 # from wires that an extraction in the same session had rewritten, this
 # diverged (2,267,211 violations in the first round); on the routed
@@ -410,32 +410,12 @@ foreach net $reroute {
     odb::dbWire_destroy $wire
   }
 }
-# On a database that an ECO's route wrote, the pin access that the earlier
-# router sessions stored goes, so that this session computes every pin's
-# access afresh: the repair step's route stopped in its third round with
-# DRT-1231 (the scan enable pin of an unmoved register without an access
-# point) on the clock step's routed database, which held the stored access
-# of four sessions, and so did a router session on run B's. The clock
-# step's source, the full route, served three ECO routes as it stands.
-if {$eco_step eq "repair"} {
-  set access_indices [dict create]
-  foreach inst [$block getInsts] {
-    dict set access_indices [$inst getPinAccessIdx] 1
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      foreach index [dict keys $access_indices] {
-        if {$index >= 0} {
-          $master clearPinAccess $index
-        }
-      }
-    }
-  }
-  puts "eco: stored pin access cleared ([dict size $access_indices] indices)"
-}
+# The repair step's route stops in its third round with DRT-1231 (the scan
+# enable pin of an unmoved register without an access point) on the clock
+# step's routed database. Clearing the pin access that earlier router
+# sessions stored, or computing every pin's access first (pin_access, then
+# -no_pin_access), stopped it at the same pin in the same round, so neither
+# is done here; the step stays out of the chain to the final stage.
 
 # Bounded: what is left goes to the next stage, which lists it. Ten
 # threads, pinned, so that the route repeats exactly.

@@ -104,12 +104,8 @@ $(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/e
 $(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_eco_hold_tt.spef))
 $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP) $(T)/13_eco_hold_shift.spef))
 
-# each ECO stage's source parasitics, extracted in a session that writes no
-# database
-$(T)/13_detail_route.spef $(T)/13_eco_hold_ff.spef $(T)/13_eco_hold_tt.spef $(T)/13_eco_hold_shift.spef: $(T)/%.spef: $(T)/%.odb flow/spef.tcl
-	LEVEL=$(TOP) OUT=$(T) STAGE=$* SPEF=$@ $(OPENROAD) flow/spef.tcl > $(T)/logs/$*.spef.log 2>&1 \
-	  || { tail -20 $(T)/logs/$*.spef.log; exit 1; }
-	tail -1 $(T)/logs/$*.spef.log
+# each ECO stage's source parasitics
+$(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift))
 
 # the final stage writes its DEF, netlist and 6_final.odb beside its database
 $(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;
