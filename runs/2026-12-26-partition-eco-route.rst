@@ -194,8 +194,8 @@ A router session on run B's routed database had stopped the same way, at
 nets at the remaining violations lost their wires or none did; that
 register had not moved. The clock step's database held stored pin access
 under four indices. With the stored access cleared before the route
-(4241878), the repair step stopped again at the same pin, in the same
-round. The cause was not found. So the repair step stays out of the chain
+(4241878, removed again in 775565b since it did not help), the repair step
+stopped again at the same pin, in the same round. The cause was not found. So the repair step stays out of the chain
 (``make partition-eco-repair``), and ``12_eco_check`` and ``13_final`` now
 come from the clock step (540f470). ``12_eco_check`` routes nothing (an
 earlier version routed the nets at the remaining violations again and met
@@ -235,7 +235,13 @@ whole ``signoff run --record`` on c9456fa (SIGNOFF OPEN, 26 checks passed,
   drop/VDD 0.62529 % (at most 1); drop/VSS 0.71143 % (at most 1)
   figures: synth_cells=44423 die_area_um2=19917 cell_area_um2=6667 wire_length_um=4.9717e+05 power_mw=89.475
 
-Its figures went into runs/signoff.csv. Every slack, power and drop figure
+Its figures went into runs/signoff.csv. The layout picture of this final
+database is runs/beam_partition_eco_clock_routed.png, written by
+``flow/image.tcl`` (cells, macros and routing, no tracks) from ``13_final``
+and scaled to 40% with ImageMagick (``convert -resize 40%``).
+
+.. image:: beam_partition_eco_clock_routed.png
+   :width: 720 Every slack, power and drop figure
 rests on the typical-only SRAM model and is an estimate.
 
 A third try of the repair step, uncommitted on 52887e6 in a build folder of

@@ -570,3 +570,15 @@ figure, not that it is zero.
      - 
      - 
      - Partition, the ECO's route
+   * - top from synthesis on the partition's views of c9456fa (stopped)
+     - top
+     - 52887e6
+     - global route stage, stopped by hand after 792 s in its repair rounds to land
+     - -274.5 (SS, first global route, before repair)
+     - 
+     - -6.3 (TNS -26.3)
+     - 64 (2 gcells)
+     - not run
+     - 
+     - 
+     - Top, overflow and the joins at the global route
