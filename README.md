@@ -25,7 +25,10 @@ thousands of spacing rules because OpenROAD's extraction rewrites the
 routed wires it reads and the ECO wrote its database after extracting; that
 is removed. The ECO's repair step, meant for the last slack and slew
 misses, stops in its route with DRT-1231 and stays out of the chain
-(runs/2026-12-26-partition-eco-route.rst). The current top flow (91aa0ca) has run to its global route on the
+(runs/2026-12-26-partition-eco-route.rst). Since 775565b the ECO script
+no longer holds the repair step's pin-access clearing, which did not help;
+the clock step's code is unchanged, but its stage is redone from that
+commit on, and that run has not been made. The current top flow (91aa0ca) has run to its global route on the
 second pass's partition views, with no overflow
 (runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the
@@ -39,12 +42,12 @@ The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted |
+| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted on 5e5c8e2 |
 | partition hold at FF | met | -10.7 ps (bank 2's write data into its SRAM; 7 endpoints in the functional mode, 29 in the shift mode); second pass -85.5 ps; ECO runs A and B -29.0 and -37.2 ps | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition now 266.0 ps mean at SS (247.4 to 290.1 ps), 206.3 ps at TT (189.5 to 227.0 ps), 174.4 ps at FF, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
-| control insertion delay | at most 420 ps | 553.9 ps mean at SS | same |
+| control insertion delay | at most 420 ps | 553.9 ps mean at SS | `signoff run --record`, 1b0ad24 |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 12.4 ps | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
 | static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.711% VSS and 0.625% VDD at 89.5 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run --record`, c9456fa; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
