@@ -150,8 +150,8 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit 52887e6 from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,066 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit 51b385f from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,283 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
