@@ -13,21 +13,12 @@
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
+source flow/clock_slew.tcl
 
 # slow and fast corners for the repair, and the typical one for sign-off's
 # clock slew limit, which holds at TT
 read_db $out/$eco_source.odb
-define_corners slow typ fast
-foreach {corner tag} {slow SS typ TT fast FF} {
-  foreach vt $vt_list {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib]] 0]
-    }
-  }
-  foreach file [lsort [glob $kit/lib/NLDM/fakeram*.lib]] {
-    read_liberty -corner $corner $file
-  }
-}
+read_timing_corners {slow SS typ TT fast FF}
 setup_tools
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set ::clock_tree_built 1
@@ -53,26 +44,6 @@ proc read_routed_parasitics {name} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $out/$name.spef
   read_parasitics $out/$name.spef
-}
-
-# clock pins of registers and SRAMs over a slew limit at TT
-proc slow_clock_pins {limit} {
-  set pins {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    # the slew at SS is never below that at TT
-    if {[get_property $pin slew_max] <= $limit} continue
-    sta::redirect_string_begin
-    report_slews -corner typ $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-      error "eco: cannot read the slew of [get_full_name $pin] from '$text'"
-    }
-    if {max($rise, $fall) > $limit} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # five picoseconds below sign-off's 60 ps, for the change of extraction
@@ -134,131 +105,10 @@ set_global_routing_layer_adjustment M4-$max_layer 0.15
 global_route -start_incremental -allow_congestion -congestion_iterations 12
 
 if {$eco_step eq "clock"} {
-# Clock leaves. The tree's sizing step took early leaves down a size to meet
-# one arrival, and on routed wires 184 clock pins then read over 60 ps at TT,
-# 162 of them in the beam buffer. Each driver whose pins are over the limit
-# goes up a size in its own family, until none is or the family ends.
-set clock_families {
-  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
-}
-set clock_resized [dict create]
-for {set round 1} {$round <= 4} {incr round} {
-  set drivers [dict create]
-  foreach pin [slow_clock_pins $clock_slew_limit] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  set resized 0
-  set stuck {}
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|ICG)(x[0-9a-zA-Z]+)_ASAP7_75t_([A-Z]+)$} $master -> family size vt]} {
-      lappend stuck "$name ($master)"
-      continue
-    }
-    set sizes [dict get $clock_families $family]
-    set position [lsearch -exact $sizes $family$size]
-    if {$position < 0 || $position + 1 >= [llength $sizes]} {
-      lappend stuck "$name ($master)"
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$position + 1}]]_ASAP7_75t_$vt]
-    dict set clock_resized $name $inst
-    incr resized
-  }
-  puts "eco: clock round $round, [dict size $drivers] drivers over $clock_slew_limit ps at TT, $resized resized"
-  if {[llength $stuck]} {
-    puts "eco: clock drivers that cannot grow: [join $stuck {, }]"
-  }
-  if {!$resized} break
-}
-
-puts "eco: [dict size $clock_resized] clock drivers resized"
-
-# A gate that cannot grow far enough spans too wide a leaf: its 19 or 20
-# registers were left whole by the tree, though they spread over 40 to 50 um,
-# and at ICGx8DC the slew at TT still read 58 to 106 ps on routed wires. Such
-# a leaf is cut in two across its larger extent, and each part gets its own
-# copy of the driver at its centre.
-proc centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-set clock_split {}
-foreach pin [slow_clock_pins $clock_slew_limit] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {[lsearch -exact $clock_split $net] < 0} {
-    lappend clock_split $net
-  }
-}
-foreach net $clock_split {
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] $iterm]
-    }
-  }
-  set xs [lsort -integer -index 0 $sinks]
-  set ys [lsort -integer -index 1 $sinks]
-  set axis [expr {[lindex $xs end 0] - [lindex $xs 0 0] >= [lindex $ys end 1] - [lindex $ys 0 1] ? 0 : 1}]
-  set ordered [lsort -integer -index $axis $sinks]
-  # cut at the widest gap between neighbouring sinks along that extent, so
-  # that outlying registers get the copy and the rest keep their driver; a
-  # cut at the median left bank 2's write-data registers on a driver placed
-  # between two far groups, 90 ps late at FF (hold -44.5 ps)
-  set half 1
-  set widest -1
-  for {set i 1} {$i < [llength $ordered]} {incr i} {
-    set gap [expr {[lindex $ordered $i $axis] - [lindex $ordered [expr {$i - 1}] $axis]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set half $i
-    }
-  }
-  set first {}
-  set second {}
-  foreach entry [lrange $ordered 0 [expr {$half - 1}]] { lappend first [lindex $entry 2] }
-  foreach entry [lrange $ordered $half end] { lappend second [lindex $entry 2] }
-
-  set original [$driver getInst]
-  set copy [odb::dbInst_create $block [$original getMaster] [$original getName]_half]
-  set copy_net [odb::dbNet_create $block [$net getName]_half]
-  $copy_net setSigType CLOCK
-  foreach iterm [$original getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {$iterm eq $driver} {
-      [$copy findITerm $name] connect $copy_net
-    } else {
-      [$copy findITerm $name] connect [$iterm getNet]
-    }
-  }
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $original setLocation {*}[centre $first]
-  $copy setLocation {*}[centre $second]
-  $copy setPlacementStatus PLACED
-  dict set clock_resized [$original getName] $original
-  dict set clock_resized [$copy getName] $copy
-  puts "eco: leaf [$net getName] of [$original getName] halved, [llength $first] and [llength $second] pins"
-}
-
+# clock drivers up a size, then the leaves that are still over cut in two
+# (flow/clock_slew.tcl)
+set clock_resized [resize_clock_drivers $clock_slew_limit eco]
+set clock_resized [dict merge $clock_resized [cut_wide_leaves $clock_slew_limit eco]]
 }
 
 # Placement estimates go under the extracted wires, so that every net the
@@ -290,19 +140,9 @@ if {$eco_step eq "repair"} {
 # selects ran 250 um for 91 um between its pins).
 repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10 -verbose
 
-# Hold in both modes at once. Sign-off gives the inputs a minimum delay of 0
-# in the shift mode (30 ps in the functional one), and 21 inputs missed hold
-# there by up to 10.1 ps at FF, since their first register's leaf arrives
-# after the clock's mean. The repair sees the shift mode's minimum on every
-# input, which its functional budget only relaxes.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -min 0 [get_ports {in_* pass_in_* relay_in_data* relay_in_valid relay_in_last relay_in_user* out_ready relay_out_ready tbl_req tbl_write tbl_sel* tbl_addr* tbl_wdata* cfg_strobe cfg_bank cfg_state* cfg_symbol* rst_n scan_in*}]
+# Hold in both modes at once (flow/corners.tcl).
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
-read_constraints func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+repair_hold_both_modes -hold_margin 10 -max_buffer_percent 2 -verbose
 
 # Setup. The relay's middle_tag registers hold their value through a load
 # enable whose loop runs from QN over the slice and back (-25.7 ps at SS);

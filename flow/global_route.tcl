@@ -1,6 +1,8 @@
 source flow/common.tcl
 source flow/corners.tcl
-load_stage_corners 9_timing
+source flow/clock_slew.tcl
+# the typical corner too, for sign-off's clock slew limit at TT
+load_stage_corners 9_timing {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 
 # The placer saw more room kept back (0.50, 0.30 and 0.20 from M2 up), so it
@@ -47,26 +49,52 @@ proc report_clock_arrivals {file} {
   close $stream
   puts [exec cat $file]
 }
+# Clock leaves over the slew limit on the global route's wires, before any
+# hold repair. On the third pass these were left to the ECO after routing:
+# its clock step moved the SRAMs' and some scan links' clock after the hold
+# repair had balanced them (hold -10.7 ps at FF, -3.2 ps at TT). The global
+# route's estimate reads more pins over than the routed wires (504 against
+# 361 over 55 ps at TT), so the ECO's limit serves here too.
+set clock_slew_limit 55
+puts "clock pins over $clock_slew_limit ps at TT on the global route: [llength [slow_clock_pins $clock_slew_limit]]"
+global_route -start_incremental -allow_congestion
+set clock_changed [resize_clock_drivers $clock_slew_limit tree]
+set clock_changed [dict merge $clock_changed [cut_wide_leaves $clock_slew_limit tree]]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.clock.rpt
+estimate_parasitics -global_routing
+puts "clock pins over $clock_slew_limit ps at TT after the leaves: [llength [slow_clock_pins $clock_slew_limit]]"
 report_clock_arrivals $reports/10_global_route.clock.txt
 
-# setup, then hold, on the global route's wires
+# slew, setup, then hold, on the global route's wires
 # The tree is final by now, so hold is repaired on the clock arrivals that
-# routing gives; the margins cover the step to extracted wires. Slew was
-# repaired after the tree (repair_design on the routed estimate made no
-# progress in five minutes at this size).
+# routing gives, at FF and TT and in both modes; the margins cover the step
+# to extracted wires.
+# Slew: on the third pass the rounds repaired none, and 73 pins read over
+# 320 ps at SS on these wires (220 after routing), among them the scan
+# enables of the split clock gates and the enable of two banks' chip selects
+# (681 ps); repair_design took under a minute here.
+# Setup: the relay's middle_tag registers hold their value through a load
+# enable whose loop runs from the west edge to the east slice's inverter and
+# back; it read +10.3 ps here and -25.7 ps at SS after routing, so the
+# margin covers that step.
 # The incremental route after the first round reroutes the repaired nets and
 # the cells that legalization moved, which took setup from +10.1 to -87.6 ps
 # on the spatial DFT's adder paths, so a second round follows.
+set setup_margin 40
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
 foreach round {1 2} {
   global_route -start_incremental -allow_congestion
-  repair_timing -setup -setup_margin 10 -repair_tns 20 -verbose
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -verbose
+  repair_hold_both_modes -hold_margin 15 -max_buffer_percent 10 -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.round$round.rpt
   estimate_parasitics -global_routing
   report_slacks 10_global_route.round$round
+  puts "pins over the slew limit: [sta::max_slew_violation_count]"
 }
 
 estimate_parasitics -global_routing
