@@ -115,7 +115,8 @@ $(eval $(call stage,$(PARTITION),$(P),6_repair,5_global_place,repair.tcl))
 $(eval $(call stage,$(PARTITION),$(P),7_detail_place,6_repair,detail_place.tcl))
 $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.py))
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
-$(eval $(call stage,$(PARTITION),$(P),10_global_route,9_timing,global_route.tcl,flow/corners.tcl flow/clock_slew.tcl))
+$(eval $(call stage,$(PARTITION),$(P),10_clock_leaves,9_timing,clock_leaves.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl))
+$(eval $(call stage,$(PARTITION),$(P),10_global_route,10_clock_leaves,global_route.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
 # The last misses are mended on the routed database's own extraction
 # (flow/eco.tcl), in two steps, the clock leaves first and then the signal repair on the
@@ -124,8 +125,8 @@ $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_rou
 # route stopped twice with DRT-1231, a scan enable pin without an access
 # point, on the clock step's routed database
 # (runs/2026-12-26-partition-eco-route.rst).
-$(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/fill.tcl $(P)/11_detail_route.spef))
-$(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/11_detail_route.spef))
+$(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
 $(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco_clock 13_final))
 $(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco_clock,eco_check.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))

@@ -14,6 +14,7 @@ source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
 source flow/clock_slew.tcl
+source flow/route_layers.tcl
 
 # slow and fast corners for the repair, and the typical one for sign-off's
 # clock slew limit, which holds at TT
@@ -99,9 +100,7 @@ foreach net [$block getNets] {
 # Every edit from here on marks its nets for the incremental global route,
 # with the adjustments of the global route's own stage. A net made before
 # this point got no guide and was left unrouted (clknet_clkleaf_70_half).
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-$max_layer 0.15
+set_route_adjustments
 global_route -start_incremental -allow_congestion -congestion_iterations 12
 
 if {$eco_step eq "clock"} {

@@ -1,27 +1,13 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_slew.tcl
+source flow/route_layers.tcl
 # the typical corner too, for sign-off's clock slew limit at TT
-load_stage_corners 9_timing {slow SS typ TT fast FF}
+load_stage_corners 10_clock_leaves {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 
-# The placer saw more room kept back (0.50, 0.30 and 0.20 from M2 up), so it
-# spread the cells with margin. The router gets the platform's 0.25 on M2 and
-# less above, since the one crowded spot, below the read gap of the bank row
-# where the eight banks' read data meet the pass and relay feedthroughs,
-# overflowed on M3 to M6 with 50% of the tracks unused overall. The detailed
-# router counts real tracks and resolves what is left there.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-$max_layer 0.15
-# The tree's nets carry a double-spacing rule. At the crowded spot the
-# router dropped it net by net, each time starting its overflow rounds again
-# (over 40 minutes), so the clock nets are routed at normal spacing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+set_route_adjustments
+clear_clock_rules
 global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -49,22 +35,9 @@ proc report_clock_arrivals {file} {
   close $stream
   puts [exec cat $file]
 }
-# Clock leaves over the slew limit on the global route's wires, before any
-# hold repair. On the third pass these were left to the ECO after routing:
-# its clock step moved the SRAMs' and some scan links' clock after the hold
-# repair had balanced them (hold -10.7 ps at FF, -3.2 ps at TT). The global
-# route's estimate reads more pins over than the routed wires (504 against
-# 361 over 55 ps at TT), so the ECO's limit serves here too.
+# the tree's leaves as the previous stage left them
 set clock_slew_limit 55
 puts "clock pins over $clock_slew_limit ps at TT on the global route: [llength [slow_clock_pins $clock_slew_limit]]"
-global_route -start_incremental -allow_congestion
-set clock_changed [resize_clock_drivers $clock_slew_limit tree]
-set clock_changed [dict merge $clock_changed [cut_wide_leaves $clock_slew_limit tree]]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.clock.rpt
-estimate_parasitics -global_routing
-puts "clock pins over $clock_slew_limit ps at TT after the leaves: [llength [slow_clock_pins $clock_slew_limit]]"
 report_clock_arrivals $reports/10_global_route.clock.txt
 
 # slew, setup, then hold, on the global route's wires
