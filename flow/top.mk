@@ -4,7 +4,7 @@ T := build/$(TOP)
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC := $(wildcard flow/sdc/$(TOP).*.sdc)
 TOP_LEF := $(T)/partition/$(PARTITION).lef
-TOP_INPUTS := flow/top/common.tcl $(COMMON) flow/settings/$(TOP).tcl $(TOP_SDC) $(ABSTRACT) $(TOP_LEF)
+TOP_INPUTS := flow/top/common.tcl flow/corners.tcl $(COMMON) flow/settings/$(TOP).tcl $(TOP_SDC) $(ABSTRACT) $(TOP_LEF)
 
 # partition LEF with its supply straps in pieces of half the M7 strap pitch
 $(TOP_LEF): $(ABSTRACT_DIR)/$(PARTITION).lef flow/top/supply_pins.py
