@@ -57,11 +57,26 @@ report_clock_arrivals $reports/10_global_route.clock.txt
 # on the spatial DFT's adder paths, so a second round follows.
 set setup_margin 40
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
+
+# Each round after the first, and the guides at the end, start from a fresh
+# global route. After two incremental rounds the relay's input paths read
+# -87.0 ps at SS, and a fresh route of the same database read +8.9 ps on
+# them and -30.2 ps at worst: the incremental route had taken some short nets
+# of the new cells round the crowded band (a BUFx3 hold cell drove 26.5 fF).
+# Hold is repaired in the functional mode with its margin, and then for the
+# shift mode's zero input delay with none, since a margin on the inputs padded
+# the relay's inputs with HB3 cells that cost their setup.
 foreach round {1 2} {
+  if {$round > 1} {
+    global_route -congestion_iterations 12 -allow_congestion
+    estimate_parasitics -global_routing
+    report_slacks 10_global_route.fresh$round
+  }
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -verbose
-  repair_hold_both_modes -hold_margin 15 -max_buffer_percent 10 -verbose
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+  repair_hold_both_modes -hold_margin 0 -max_buffer_percent 1 -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/10_global_route.round$round.rpt
@@ -70,9 +85,11 @@ foreach round {1 2} {
   puts "pins over the slew limit: [sta::max_slew_violation_count]"
 }
 
+global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.final.rpt -verbose
 estimate_parasitics -global_routing
 write_guides $out/10_global_route.guide
 report_slacks 10_global_route
+puts "pins over the slew limit: [sta::max_slew_violation_count]"
 
 # the functional mode again for the stage's checks
 set_case_analysis 0 [get_ports scan_en]
