@@ -8,8 +8,9 @@
 #   on the extracted wires of the tree as the clock step left it.
 # On the ECO's first runs both steps shared one route, and the clock changes
 # moved the SRAMs' clock arrival by up to 48 ps at FF after the hold repair
-# had balanced them (hold -37.2 ps). Only the nets whose pins changed or
-# whose cells moved or took another footprint are routed again.
+# had balanced them (hold -37.2 ps). The clock step routes again only the
+# nets whose pins changed or whose cells moved or took another footprint; the
+# repair step routes the whole block again.
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
@@ -236,6 +237,7 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
 
+if {$eco_step eq "clock"} {
 # Only the changed nets lose their wires; every other net keeps the source
 # stage's route, and the detailed router routes the changed ones on the
 # incremental global route's guides and repairs what they meet. Started
@@ -249,18 +251,33 @@ foreach net $reroute {
     odb::dbWire_destroy $wire
   }
 }
-# The repair step's route stops in its third round with DRT-1231 (the scan
-# enable pin of an unmoved register without an access point) on the clock
-# step's routed database. Clearing the pin access that earlier router
-# sessions stored, or computing every pin's access first (pin_access, then
-# -no_pin_access), stopped it at the same pin in the same round, so neither
-# is done here; the step stays out of the chain to the final stage.
 
 # Bounded: what is left goes to the next stage, which lists it. Ten
 # threads, pinned, so that the route repeats exactly.
 set_thread_count 10
 detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count 4
+}
+
+if {$eco_step eq "repair"} {
+# The repair step routes the whole block again from a fresh global route.
+# Its incremental route, with the unchanged nets' wires kept, stopped in its
+# third round with DRT-1231 (the scan enable pin of an unmoved register
+# without an access point) on the clock step's routed database, also with
+# the stored pin access cleared or every pin's access computed first.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+clear_clock_rules
+global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/$eco_stage.congestion.rpt -verbose
+set_thread_count 10
+detailed_route -output_drc $reports/$eco_stage.drc.rpt -verbose 1
+set_thread_count 4
+}
 
 # the database first, then the extraction for the stage's report
 set_case_analysis 0 [get_ports scan_en]
