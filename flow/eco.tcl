@@ -253,10 +253,16 @@ foreach net $reroute {
 }
 
 # Bounded: what is left goes to the next stage, which lists it. Ten
-# threads, pinned, so that the route repeats exactly.
-set_thread_count 10
-detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
-set_thread_count 4
+# threads, pinned, so that the route repeats exactly. With no clock change
+# the source stage's route stands, and so does its router's report.
+if {[llength $reroute]} {
+  set_thread_count 10
+  detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
+  set_thread_count 4
+} else {
+  puts "eco: no clock change, the route of $eco_source stands"
+  file copy -force $reports/$eco_source.drc.rpt $reports/$eco_stage.drc.rpt
+}
 }
 
 if {$eco_step eq "repair"} {
