@@ -117,7 +117,8 @@ $(eval $(call stage,$(PARTITION),$(P),8_clock_tree,7_detail_place,clock_tree.py)
 $(eval $(call stage,$(PARTITION),$(P),9_timing,8_clock_tree,timing.py,flow/corners.tcl flow/scan_order.py flow/port_registers.py flow/clock_balance.py))
 $(eval $(call stage,$(PARTITION),$(P),10_clock_leaves,9_timing,clock_leaves.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl))
 $(eval $(call stage,$(PARTITION),$(P),10_global_route,10_clock_leaves,global_route.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl))
-$(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_global_route,detail_route.tcl,flow/fill.tcl))
+$(eval $(call stage,$(PARTITION),$(P),10_route_repair,10_global_route,route_repair.tcl,flow/corners.tcl flow/route_layers.tcl))
+$(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_route_repair,detail_route.tcl,flow/fill.tcl))
 # The last misses are mended on the routed database's own extraction
 # (flow/eco.tcl), in two steps, the clock leaves first and then the signal repair on the
 # extracted wires of the clock step's route. The repair step (12_eco,

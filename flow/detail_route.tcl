@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/fill.tcl
-load_stage 10_global_route
-read_guides $out/10_global_route.guide
+load_stage 10_route_repair
+read_guides $out/10_route_repair.guide
 
 # decap in the gaps before routing, fillers in what is left
 # each threshold voltage has its own implant, so each gets its own fill
