@@ -40,7 +40,19 @@ proc set_driving_cell {args} {
 }
 # After the tree, the clock is propagated and the port budgets count from
 # its mean arrival, so the arcs carry the partition's insertion delay.
-set routed [expr {[file exists $out/$::env(SOURCE).def] && [string match *final* $::env(SOURCE)]}]
+# A routed source is known by its wires, not by a DEF beside it: a copy of
+# the final database without its DEF once gave an SS view on placement
+# estimates and an ideal clock.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[string match *final* $::env(SOURCE)] && !$routed} {
+  error "abstract: $::env(SOURCE) holds no routed wires"
+}
 set ::clock_tree_built $routed
 read_constraints func
 if {$routed} {
