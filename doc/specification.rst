@@ -858,21 +858,26 @@ document, so ``full_half`` accepts both outcomes: that next section may be
 kept or dropped, and the marker of the run follows it or the section before
 it. The section due at the full half is dropped either way, and a busy rule
 narrowed to a half that is being read fails the run (section 5 is written
-over the unread section 3). The stalls that hold the marker are placed for
-this RTL at L = 6, in the two cycles in which they catch it, so a change of
-the output pipeline's depth needs new offsets in the generator.
+over the unread section 3). A rule narrowed to a full half fails ``stall``,
+``long_stall`` and ``full_half``. The stalls that hold the marker are placed
+for this RTL at L = 6, in the two cycles in which they catch it, so a change
+of the output pipeline's depth needs new offsets in the generator.
 
 Some cases are not reached. The saturation of -32768 in the crossbar cannot
 be reached from samples, because no bin of the scaled DFT leaves about
 +-20,700. Two mutants of the partition cannot be told apart from the design
 at its ports:
 
-* ``beam_select`` loading ``offset_q`` in every cycle changes the selects only
-  when two PRB starts come two cycles apart, which needs ``in_first`` right
-  after the first subcarrier of a PRB (``framing`` does this). The wrong
-  selects then serve that one abandoned subcarrier, whose lane words reach
-  only the buffer's even-subcarrier register, and subcarrier 0 of the new
-  symbol overwrites them before any pair is written.
+* ``beam_select`` loading ``offset_q`` in every cycle, rather than two cycles
+  after each PRB start, differs only when a second PRB start follows two
+  cycles after the first. It then gives wrong bins to the lanes whose
+  steering entries lie in the second of two words. Starts come that close
+  only when ``in_first`` follows straight after the first subcarrier of a PRB
+  (``framing`` does this), so the wrong bins serve that one abandoned
+  subcarrier. Its index is a multiple of 12, so its lane words reach only the
+  buffer's even-subcarrier register, and subcarrier 0 of the new symbol, two
+  cycles behind it, overwrites that register before any odd subcarrier is
+  paired with it. Nothing of it is written into the buffer.
 * ``beam_buffer`` setting a half's drop marker flag but clearing it in the
   same cycle differs only when a drop of the section after a half meets the
   end of that half's read. A drop needs the other half full or being read,
