@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=realign",
       "+test=reset_drop",
+      "+test=reset_skew",
       "+test=idle_carrier",
       "+test=core_reset +seed=1",
       "+test=control_reset +seed=2",

@@ -932,7 +932,20 @@ reset_drop      drops right after a core reset. Both halves of a buffer are
                 on, and the stall length is searched, with a new reset in
                 each attempt, until the halves drop section 2 differently.
                 The join must deliver sections 0, 1, 3 and 4 and count one
-                discard run. Each polarization is ahead once.
+                discard run. Each polarization is ahead once. No partition
+                drops a section before it has kept one, so every run of
+                drops has a kept section to carry its marker.
+reset_skew      a core reset that ends between the first beats of a symbol
+                on carrier 0, with polarization 0 four cycles ahead.
+                Polarization 0 loses the symbol as one framing error, with
+                no drop and no marker, and polarization 1 takes it. In the
+                first case a strobe sampled at r + 2 arms polarization 1
+                before its first beat. In the second the symbol's strobe
+                came before the reset, so polarization 1 takes the symbol
+                with nothing armed, as number 1 with every beam zero, while
+                the strobes number the next symbols 0, 1 and 2. The framer
+                may receive only halves of one data symbol, and symbol 2
+                whole.
 idle_carrier    carrier 3 without input across six strobes while the others
                 swap banks, every steering access answered by ownership
 core_reset      the core reset alone during AXI traffic and streams, 8 to 16

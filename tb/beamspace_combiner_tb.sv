@@ -226,6 +226,9 @@ module beamspace_combiner_tb;
   localparam int RESET_DROP_HIGH = 686;
   localparam int JOB_SLOTS = 4;
 
+  // input skew of run_reset_skew, polarization 0 ahead
+  localparam int RESET_SKEW = 4;
+
   job_t job_queue [PARTITIONS][JOB_SLOTS];
   int job_head [PARTITIONS];
   int job_count [PARTITIONS];
@@ -1644,6 +1647,96 @@ module beamspace_combiner_tb;
     stall_until[0] = 0;
   endtask
 
+  // A core reset that ends between the two polarizations' first beats of a symbol on carrier 0, with
+  // polarization 0 RESET_SKEW cycles ahead. Its first beat is sampled at r + 1 and ignored, so it loses that
+  // symbol as one framing error, with no drop and no drop marker, while polarization 1 takes it. With
+  // strobe_first a strobe sampled at r + 2 arms polarization 1 before its first beat, so the symbol is
+  // number 0 there. Without it, the strobe of that symbol came before the reset, and polarization 1 takes
+  // the symbol with nothing armed, as number 1 with every beam zero. The following symbols are numbered by
+  // their strobes, which come 3,000 cycles into the symbol before. The framer may receive only halves of
+  // one data symbol, nothing of the symbol that polarization 0 lost, and the last symbol whole.
+  task automatic reset_skew_case(bit strobe_first);
+    int symbol;
+    int start;
+    int lead;
+    int symbols;
+    int counted [3];
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    strobe(symbol);
+
+    // the symbol before, cut by the reset
+    start = cycle + 40;
+    queue_job(0, 32'h5e7e_0000, MODE_UNIFORM, 360, start, 8, 1'b1);
+    queue_job(1, 32'h5e7e_0001, MODE_UNIFORM, 360 - RESET_SKEW, start + RESET_SKEW, 8, 1'b1);
+    wait_until(start + 350);
+    core_reset(8);
+    model_core_reset();
+
+    // beats driven at edge r, the next one, are sampled at r + 1
+    lead = cycle + 1;
+    symbols = strobe_first ? 2 : 3;
+    queue_job(0, 32'h5e7e_0010, MODE_UNIFORM, SYMBOL_BEATS, lead, 8, 1'b1);
+    if (strobe_first) queue_job(1, meta[8], int'(meta[22]), SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    else queue_job(1, 32'h5e7e_0011, MODE_UNIFORM, SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    for (int n = 0; n < symbols; n++) begin
+      int data;
+      data = (n + int'(strobe_first)) % 2;
+      queue_job(0, meta[6 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead, 8, 1'b1);
+      queue_job(1, meta[8 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    end
+    clear_expectations(0);
+    for (int n = 0; n < 3; n++) void'(expect_symbol_for(0, n, KIND_FILE, n % 2, 1, KIND_FILE, n % 2, 1));
+    $display("reset_skew: rst_n sampled high from cycle %0d, first beats sampled at %0d and %0d, strobe first %0d",
+             lead, lead + 1, lead + 1 + RESET_SKEW, strobe_first);
+    if (strobe_first) begin
+      strobe_from = lead + 1;
+      wait_until(lead + 4);
+      model_strobe(symbol);
+      wait_until(lead + RESET_SKEW + 40);
+      model_first_beat(1);
+    end
+    for (int n = 0; n < symbols; n++) begin
+      wait_until(lead + n * SYMBOL_BEATS + 3000);
+      strobe(symbol);
+      wait_until(lead + (n + 1) * SYMBOL_BEATS + RESET_SKEW + 40);
+      model_first_beat(0);
+      model_first_beat(1);
+    end
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(1500);
+
+    register_read(register_address(32'h60, 0), counts0);
+    register_read(register_address(32'h60, 1), counts1);
+    register_read(register_address(32'h80, 0), discards);
+    for (int n = 0; n < 3; n++) begin
+      counted[n] = 0;
+      for (int k = 0; k < SECTIONS; k++) counted[n] += int'(delivered[0][n * SECTIONS + k]);
+    end
+    $display("reset_skew: COUNTS %h %h, JOIN_DISCARDS %0d, sections of symbols 0, 1 and 2 delivered: %0d, %0d, %0d",
+             counts0, counts1, discards[15:0], counted[0], counted[1], counted[2]);
+    if (counts0[31:16] != 16'd1 || counts1[31:16] != 16'd0)
+      fail($sformatf("reset_skew: framing errors %0d and %0d, the reset did not end between the first beats",
+                     counts0[31:16], counts1[31:16]));
+    if (strobe_first && counted[0] != 0) fail("reset_skew: fh0 delivered the symbol that polarization 0 lost");
+    if (discards[15:0] == 16'd0) fail("reset_skew: JOIN_DISCARDS[0] stayed 0");
+    check_sections(0, 2, 0, SECTIONS - 1);
+    check_current_all();
+  endtask
+
+  task automatic run_reset_skew();
+    watchdog_cycles = 80000;
+    power_up(16, 8);
+    for (int p = 0; p < 2; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+      load_bank(p, TABLE_B, 1'b0);
+      set_next(p, TABLE_B, state_b);
+    end
+    reset_skew_case(1'b1);
+    reset_skew_case(1'b0);
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -2908,6 +3001,7 @@ module beamspace_combiner_tb;
       "workload": run_workload();
       "realign": run_realign();
       "reset_drop": run_reset_drop();
+      "reset_skew": run_reset_skew();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
