@@ -165,3 +165,22 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - The column nets are buffered by the top's repair like any other net;
        the slew and slack limits of sign-off hold them.
      - Sign-off's electrical and slack checks of the top.
+   * - R14
+     - serious
+     - Found by the top-level bench. Polarization 0 of a carrier runs four
+       cycles ahead of polarization 1, and a core reset ends between their
+       first beats of symbol S, whose strobe came before the reset.
+       Polarization 0 loses S as a framing error and sends nothing for it.
+       Polarization 1 takes S with nothing armed and numbers it 1, with every
+       beam zero. The strobes after the reset number S + 1 as 0 and S + 2 as
+       1, so polarization 1's S waits at the head of the join, and its
+       partition drops every section from section 2 of S to section 1 of
+       S + 2. When polarization 0's S + 2 arrives with the same keys, the
+       join passes sections 0 and 1 of symbol 1 to the framer with
+       polarization 0 from S + 2 and polarization 1 from S.
+     - Open. The RTL is frozen and has not been changed. The halves disagree
+       because a partition numbers a symbol that it takes with nothing armed
+       by itself, from 0 after the reset, while the top numbers symbols by
+       strobe. When a strobe arms polarization 1 before its first beat, the
+       numbers agree and the join realigns.
+     - ``combiner:reset_skew``, which fails on this design

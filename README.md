@@ -57,7 +57,7 @@ The run records in runs/ give the detail.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean (the ECO's clock step on the third pass); top 18 shorts at six partition pins | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
-| design review findings R1 to R13 | covered | all by bench runs; R6, R7, R12 and R13 (timing) open | bench, e79d0eb |
+| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 open, its run `combiner:reset_skew` fails | bench, e79d0eb; `combiner:reset_skew` on the RTL of e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, e79d0eb |
@@ -112,6 +112,15 @@ The sign-off misses stand in signoff/pending with their figures.
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
   `east_valid_q`.
+- The top's bench run `reset_skew` fails (design review R14). A core reset
+  ends between the two polarizations' first beats of a symbol whose strobe
+  came before the reset. Polarization 1 takes that symbol with nothing armed
+  and numbers it 1, the strobes then number the next symbols from 0, and at
+  cycle 40,961 of the run the join passes section 0 of symbol 1 (`fh0_user`
+  0x0200) with `fh0_data[255:128]` zero, polarization 1's lone symbol paired
+  with polarization 0's symbol two later, and section 1 likewise. The top's
+  mutants and gatesim checks need every run to pass, so they cannot pass
+  until R14 is fixed.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6, so a change of that pipeline's
