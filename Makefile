@@ -120,16 +120,14 @@ $(eval $(call stage,$(PARTITION),$(P),10_global_route,10_clock_leaves,global_rou
 $(eval $(call stage,$(PARTITION),$(P),10_route_repair,10_global_route,route_repair.tcl,flow/corners.tcl flow/route_layers.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_route_repair,detail_route.tcl,flow/fill.tcl))
 # The last misses are mended on the routed database's own extraction
-# (flow/eco.tcl), in two steps, the clock leaves first and then the signal repair on the
-# extracted wires of the clock step's route. The repair step (12_eco,
-# make partition-eco-repair) stays out of the chain to the final stage: its
-# route stopped twice with DRT-1231, a scan enable pin without an access
-# point, on the clock step's routed database
-# (runs/2026-12-26-partition-eco-route.rst).
+# (flow/eco.tcl), in two steps: the clock leaves first, with only their nets
+# routed again, and then the signal repair on the extracted wires of the
+# clock step's route, with the whole block routed again (its incremental
+# route stopped with DRT-1231, runs/2026-12-26-partition-eco-route.rst).
 $(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/11_detail_route.spef))
 $(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
 $(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco_clock 13_final))
-$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco_clock,eco_check.tcl))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have

@@ -1,17 +1,10 @@
-# What the ECO's bounded route leaves: the nets at its remaining violations
-# are listed, and any unrouted net stops the flow. Routing those nets again
-# with every other wire kept diverged here while the ECO wrote its database
-# after an extraction (1,976,835 violations in the first round for one net).
-# Without that fault, a new router session on the ECO's routed database
-# stopped in its first round with DRT-1231 (the scan enable pin of a
-# register that the ECO had not moved found no access point), whether the
-# nets at the violations lost their wires or not; the cause was not found,
-# so nothing is routed here.
+# What the ECO's repair route leaves: the nets at its remaining violations
+# are listed, and any unrouted net stops the flow.
 source flow/common.tcl
-load_stage 12_eco_clock
+load_stage 12_eco
 
 set block [ord::get_db_block]
-set stream [open $reports/12_eco_clock.drc.rpt]
+set stream [open $reports/12_eco.drc.rpt]
 set report [read $stream]
 close $stream
 
