@@ -582,3 +582,39 @@ figure, not that it is zero.
      - 
      - 
      - Top, overflow and the joins at the global route
+   * - global route with slew, 40 ps setup margin and both modes' hold, incremental rounds (stopped)
+     - partition
+     - 2ff651e
+     - global route; its detailed route stopped by hand after the estimate
+     - -87.0 (SS, global route; -30.2 on a fresh route of the same database)
+     - 
+     - +15.0 (FF)
+     - 
+     - not run
+     - 
+     - 
+     - Partition, repair before and after the route
+   * - clock leaves stage, rounds from fresh routes, route repair stage, detailed route
+     - partition
+     - 870e048
+     - detailed route, 0 violations
+     - -85.3 (SS, global route); -40.7 (SS, own extraction)
+     - 
+     - +13.8 (FF, global route); -7.5 (FF, own extraction, TNS -16.9)
+     - 0
+     - 0 (detailed router)
+     - 
+     - 
+     - Partition, repair before and after the route
+   * - top from synthesis on a stale SS view (not valid)
+     - top
+     - 101dc2e
+     - global route
+     - -285.9 (SS, the partitions' scan inputs on a view built from placement estimates)
+     - -283,311.9
+     - +8.7 (SS)
+     - 7 gcells
+     - not run
+     - 
+     - 
+     - Partition, repair before and after the route
