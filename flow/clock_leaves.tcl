@@ -16,7 +16,7 @@ unset_case_analysis [get_ports scan_en]
 # (inconsistent parasitics state), and the global route stage routes again.
 set_route_adjustments
 clear_clock_rules
-global_route -congestion_iterations 12 -allow_congestion -verbose
+global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_clock_leaves.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 set clock_slew_limit 55

@@ -235,7 +235,7 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized, $touched nets
 # each threshold voltage has its own implant, so each gets its own fill
 filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
 global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 12 -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 12 -congestion_report_file $reports/$eco_stage.incremental.rpt -verbose
 
 if {$eco_step eq "clock"} {
 # Only the changed nets lose their wires; every other net keeps the source

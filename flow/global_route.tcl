@@ -68,7 +68,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 # the relay's inputs with HB3 cells that cost their setup.
 foreach round {1 2} {
   if {$round > 1} {
-    global_route -congestion_iterations 12 -allow_congestion
+    global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.fresh$round.rpt
     estimate_parasitics -global_routing
     report_slacks 10_global_route.fresh$round
   }

@@ -88,7 +88,7 @@ unroute_violating_nets $reports/13_detail_route.drc.rpt
 filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
 global_connect
 $partition_master setType CORE
-global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/13_eco_route.incremental.rpt -verbose
 $partition_master setType BLOCK
 check_placement -verbose
 

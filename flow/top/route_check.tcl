@@ -13,7 +13,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set partition_master [[ord::get_db] findMaster $partition]
 $partition_master setType CORE
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $reports/route_check.congestion.rpt
 $partition_master setType BLOCK
 estimate_parasitics -global_routing
 read_constraints func

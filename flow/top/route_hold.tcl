@@ -18,7 +18,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set partition_master [[ord::get_db] findMaster $partition]
 $partition_master setType CORE
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $reports/12_route_hold.congestion.rpt
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 $partition_master setType BLOCK
 estimate_parasitics -global_routing
