@@ -138,6 +138,11 @@ After the route
      - -0.3 ps
      - 6
      - 35
+   * - this pass, ECO repair step, whole block routed again (5,769 s, 2 violations)
+     - -90.6 ps
+     - +1.5 ps
+     - 4
+     - 133
 
 The clock step resized four drivers and cut three leaves. Its placement
 found no site for one new cell among the locked ones (DPL-0036) and freed
@@ -161,3 +166,53 @@ The run's figures are not used. Its other worst interfaces were the
 fronthaul ready inputs (-212.5 ps, an HB4 hold cell of 111.8 ps at the
 port and the join's registers clocked 100 ps before the port budget's
 reference) and the configuration outputs (-48.9 ps).
+
+The repair step, routed in full
+-------------------------------
+
+The repair step ran in the chain on the clock step's extraction (flow of
+43cbedf). ``repair_design`` put 560 buffers on 569 nets, the hold repair 40
+hold cells (it stopped at +8.2 ps against its 10 ps margin), and the setup
+repair reached +20.9 ps by resizing 18 cells. Placement found no site for
+a new cell among the locked ones and freed 36,408 cells. The fresh global
+route of the whole block ended with 173 overflow (3 horizontal and 5
+vertical at most in one gcell), and the detailed route ran its 64 rounds
+and stopped at two M2 spacing violations at macro edges::
+
+   violation type: Metal Spacing
+     srcs: inst:u_table_port.u_steering_b.u_macro net:net10095
+     bbox = (46.7510, 38.2500) - (46.7640, 38.2680) on Layer M2
+
+and the same at bank 0 of half 1 (199.89, 33.16 um). So the router no
+longer stops with DRT-1231, but the new route undoes the repair: on its own
+extraction setup reads -90.6 ps at SS. The worst path is bank 0's chip
+select, from ``half_state[1][0]`` through two HB3 hold cells (88.5 and
+102.4 ps) and a NAND2x1 whose routed output wire to the macro took 251.6 ps.
+The hold cells are the earlier repair's answer to the SRAM's hold at FF,
+and the new route of the last net is the step's own.
+
+A whole sign-off run of this pass was started and stopped by its process
+id after the repair step's figures were read, to land within the session.
+So the last whole sign-off run of the partition stays the third pass's
+(c9456fa, SIGNOFF OPEN on slack and electrical).
+
+What this pass leaves
+---------------------
+
+* The changes before the route did what they were for: the routed clock
+  pins over 55 ps at TT went from 361 to 18 and the slew pins from 220 to
+  94. Setup did not follow, because each new global or detailed route of
+  the block moves the worst setup path by tens of picoseconds, and any
+  repair is judged on wires that the next route replaces.
+* A repair after routing has to keep the wires that it was judged on. The
+  incremental route that does so works for the clock step (74 nets, no
+  violations) and stopped with DRT-1231 for the repair step's 1,925 nets;
+  routing everything again avoids DRT-1231 and loses the repair. Next:
+  a repair step small enough for the incremental route (slew by resizing
+  and hold cells only where the extraction asks, no wire-length buffering,
+  no 36,000 freed cells), and the global route's variance at its cause,
+  the crowded band below the banks' read gap.
+* Two M2 spacing violations at macro edges came back in the full reroute,
+  after the placement freed cells near the macros.
+* Not run: a whole sign-off run of this pass, the partition's views from
+  it, and the top on them.

@@ -618,3 +618,15 @@ figure, not that it is zero.
      - 
      - 
      - Partition, repair before and after the route
+   * - ECO clock step, then repair step with the whole block routed again
+     - partition
+     - 43cbedf
+     - final database and GDS; whole sign-off run started and stopped
+     - -99.1 after the clock step, -90.6 after the repair step (SS, own extraction)
+     - 
+     - -0.3, then +1.5 (FF)
+     - 173 (the repair step's fresh global route)
+     - 0 after the clock step, 2 after the repair step (detailed router)
+     - 
+     - 
+     - Partition, repair before and after the route
