@@ -188,8 +188,8 @@ longer stops with DRT-1231, but the new route undoes the repair: on its own
 extraction setup reads -90.6 ps at SS. The worst path is bank 0's chip
 select, from ``half_state[1][0]`` through two HB3 hold cells (88.5 and
 102.4 ps) and a NAND2x1 whose routed output wire to the macro took 251.6 ps.
-The hold cells are the earlier repair's answer to the SRAM's hold at FF,
-and the new route of the last net is the step's own.
+The hold cells serve the SRAM's hold at FF, and the long wire into the
+macro is the new route's.
 
 A whole sign-off run of this pass was started and stopped by its process
 id after the repair step's figures were read, to land within the session.

@@ -20,20 +20,24 @@ whole `signoff run --record` on commit c9456fa, whose final database is the
 third pass's route (flow of 4916615) after the ECO's clock step (flow of
 59a68bd, chain of 540f470), unless a row names another run. It passes
 routing, DRC, LVS and the clock checks and misses slack (setup -25.7 ps,
-hold -10.7 ps at FF) and slew (247 pins). The ECO's earlier routes broke
-thousands of spacing rules because OpenROAD's extraction rewrites the
-routed wires it reads and the ECO wrote its database after extracting; that
-is removed. The ECO's repair step, meant for the last slack and slew
-misses, stops in its route with DRT-1231 and stays out of the chain
-(runs/2026-12-26-partition-eco-route.rst). Since 775565b the ECO script
-no longer holds the repair step's pin-access clearing, which did not help;
-the clock step's code is unchanged, but its stage is redone from that
-commit on, and that run has not been made. The current top flow (91aa0ca) has run to its global route on the
-second pass's partition views, with no overflow
-(runs/2026-12-25-top-global-route.rst). The RTL of both levels is frozen at
-e79d0eb. Figures that rest on the typical-only SRAM model, on the
-partition's views or on wires estimated before extraction are estimates.
-The run records in runs/ give the detail.
+hold -10.7 ps at FF) and slew (247 pins).
+
+The partition's flow has changed since (runs/2026-12-26-partition-route-repair.rst).
+Clock leaves, signal slew and both modes' hold are now repaired on the
+global route's wires, and the ECO's repair step routes the whole block
+again. A run of the chain of 43cbedf on the third pass's placement took the
+routed clock pins over 55 ps at TT from 361 to 18 and the slew pins from 220
+to 94, but its final database reads -90.6 ps of setup at SS on its own
+extraction and keeps two M2 spacing violations at macro edges. Each new
+route of the block moves the worst setup path by tens of picoseconds, so
+that run was not judged by sign-off and the c9456fa figures stand. The top
+has not been rebuilt on a newer partition database; the current top flow
+(91aa0ca) has run to its global route on the second pass's partition
+views, with no overflow (runs/2026-12-25-top-global-route.rst). The RTL of
+both levels is frozen at e79d0eb. The top's new bench run `reset_skew`
+fails on it (design review R14). Figures that rest on the typical-only SRAM
+model, on the partition's views or on wires estimated before extraction are
+estimates. The run records in runs/ give the detail.
 
 ## Targets and results
 
@@ -42,8 +46,8 @@ The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted on 5e5c8e2 |
-| partition hold at FF | met | -10.7 ps (bank 2's write data into its SRAM; 7 endpoints in the functional mode, 29 in the shift mode); second pass -85.5 ps; ECO runs A and B -29.0 and -37.2 ps | same |
+| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps; the chain of 43cbedf -90.6 ps on its own extraction | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted on 5e5c8e2; `12_eco`, 43cbedf |
+| partition hold at FF | met | -10.7 ps (bank 2's write data into its SRAM; 7 endpoints in the functional mode, 29 in the shift mode); second pass -85.5 ps; ECO runs A and B -29.0 and -37.2 ps; the chain of 43cbedf +1.5 ps on its own extraction | same |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition now 266.0 ps mean at SS (247.4 to 290.1 ps), 206.3 ps at TT (189.5 to 227.0 ps), 174.4 ps at FF, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
@@ -93,15 +97,17 @@ The sign-off misses stand in signoff/pending with their figures.
   top, and flat skew not yet run on the current routed data. Inside the
   partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
   misses both at SS (266.0 ps mean, 42.7 ps spread).
-- Partition: the final database (the ECO's clock step on the third pass's
-  route) passes routing, DRC, LVS and the clock checks, and misses setup
-  by 25.7 ps, hold at FF by 10.7 ps and the slew limit at 247 pins. The
-  ECO's repair step (`make partition-eco-repair`), which is meant for
-  those, stops in its route with DRT-1231 (a scan enable pin without an
-  access point) on the clock step's routed database, also with the stored
-  pin access cleared; the cause is not found. The ECO's clock changes sit
-  in the ECO, not in `flow/clock_tree.py`; a trial of them in the tree
-  stage cost setup at the global route (runs/2026-12-26-partition-eco-route.rst).
+- Partition: the last whole sign-off run (c9456fa) passes routing, DRC,
+  LVS and the clock checks, and misses setup by 25.7 ps, hold at FF by
+  10.7 ps and the slew limit at 247 pins. The current chain (43cbedf) fixes
+  most slew and clock leaves before routing, but its final database reads
+  -90.6 ps setup at SS on its own extraction (bank 0's chip select, through
+  two HB3 hold cells and a 251.6 ps routed wire into the macro) and two M2
+  spacing violations at macro edges. The ECO's repair step now routes the
+  whole block again, which avoids DRT-1231 but replaces the wires that its
+  repair was judged on; its incremental route, which keeps them, still
+  stops with DRT-1231 on 1,925 nets. The global route's setup estimate
+  moves by up to 100 ps between routes of nearly the same placement.
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
@@ -140,9 +146,8 @@ cache folder. Stages are redone when the content of their inputs changes.
 
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
-make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, repair, routing
-make partition-final      # ECO clock step on the routed database, final database and GDS
-make partition-eco-repair # ECO repair step (out of the chain: its route stops with DRT-1231)
+make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, clock leaves, repair, routing
+make partition-final      # ECO clock step and repair step (whole block routed again), final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
@@ -159,8 +164,10 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit 51b385f from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,283 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit 462b6db from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,310 s; the top's failing
+bench run `reset_skew` and the coverage and mutants checks that it stops are
+on the pending list, so those steps end SIGNOFF PARTIAL or OPEN.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
