@@ -14,9 +14,7 @@ unset_case_analysis [get_ports scan_en]
 # The edits go into a database of their own: after them, in the same session,
 # every repair on the global route's parasitics stopped with EST-0104
 # (inconsistent parasitics state), and the global route stage routes again.
-set_route_adjustments
-clear_clock_rules
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_clock_leaves.congestion.rpt -verbose
+route_fresh $reports/10_clock_leaves.congestion.rpt
 estimate_parasitics -global_routing
 
 set clock_slew_limit 55

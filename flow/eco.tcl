@@ -278,8 +278,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-clear_clock_rules
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/$eco_stage.congestion.rpt -verbose
+route_fresh $reports/$eco_stage.congestion.rpt
 set_thread_count 10
 detailed_route -output_drc $reports/$eco_stage.drc.rpt -verbose 1
 set_thread_count 4

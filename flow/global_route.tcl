@@ -6,9 +6,7 @@ source flow/route_layers.tcl
 load_stage_corners 10_clock_leaves {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 
-set_route_adjustments
-clear_clock_rules
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.congestion.rpt -verbose
+route_fresh $reports/10_global_route.congestion.rpt
 
 estimate_parasitics -global_routing
 report_slacks 10_global_route.placed_repair
@@ -58,8 +56,7 @@ report_clock_arrivals $reports/10_global_route.clock.txt
 set setup_margin 40
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
 
-# Each round after the first, and the guides at the end, start from a fresh
-# global route. After two incremental rounds the relay's input paths read
+# Each round after the first starts from a fresh global route. After two incremental rounds the relay's input paths read
 # -87.0 ps at SS, and a fresh route of the same database read +8.9 ps on
 # them and -30.2 ps at worst: the incremental route had taken some short nets
 # of the new cells round the crowded band (a BUFx3 hold cell drove 26.5 fF).
@@ -68,7 +65,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3
 # the relay's inputs with HB3 cells that cost their setup.
 foreach round {1 2} {
   if {$round > 1} {
-    global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.fresh$round.rpt
+    route_fresh $reports/10_global_route.fresh$round.rpt
     estimate_parasitics -global_routing
     report_slacks 10_global_route.fresh$round
   }
@@ -85,9 +82,6 @@ foreach round {1 2} {
   puts "pins over the slew limit: [sta::max_slew_violation_count]"
 }
 
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_global_route.final.rpt -verbose
-estimate_parasitics -global_routing
-write_guides $out/10_global_route.guide
 report_slacks 10_global_route
 puts "pins over the slew limit: [sta::max_slew_violation_count]"
 

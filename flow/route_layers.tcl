@@ -21,3 +21,10 @@ proc clear_clock_rules {} {
     }
   }
 }
+
+# a global route of the whole block, from nothing
+proc route_fresh {report} {
+  set_route_adjustments
+  clear_clock_rules
+  global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $report -verbose
+}

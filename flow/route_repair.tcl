@@ -4,15 +4,13 @@ source flow/route_layers.tcl
 load_stage_corners 10_global_route {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 
-# The global route stage ends on a fresh route that no repair has seen: its
-# last one read +0.9 ps at SS and -3.0 ps at FF, the hold misses being
-# clock skew of up to 50 ps that the fresh route gave two neighbouring
-# leaves. The same route is made again here (the router repeats exactly at
-# a fixed thread count), and only the nets that the last repair changes are
-# routed again, so the guides keep the rest of it.
-set_route_adjustments
-clear_clock_rules
-global_route -congestion_iterations 12 -allow_congestion -congestion_report_file $reports/10_route_repair.congestion.rpt -verbose
+# The detailed route takes its guides from a fresh global route of the block
+# with one more repair, and only the nets that the repair changes are routed
+# again, so the guides keep the rest of that route. On the third pass's
+# placement a fresh route after the global route stage's rounds read between
+# -103.0 and +0.9 ps at SS, and hold misses of up to 50 ps of clock skew
+# between neighbouring leaves at FF.
+route_fresh $reports/10_route_repair.congestion.rpt
 estimate_parasitics -global_routing
 report_slacks 10_route_repair.before
 
