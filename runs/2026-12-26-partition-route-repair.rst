@@ -216,3 +216,8 @@ What this pass leaves
   after the placement freed cells near the macros.
 * Not run: a whole sign-off run of this pass, the partition's views from
   it, and the top on them.
+
+The layout of this pass's final database (after the repair step's full
+reroute) is runs/beam_partition_route_repair_routed.png, written by
+``flow/image.tcl`` from ``13_final`` of the chain of 43cbedf and scaled to
+40% with ImageMagick's ``convert -resize 40%``.
