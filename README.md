@@ -30,7 +30,10 @@ routed clock pins over 55 ps at TT from 361 to 18 and the slew pins from 220
 to 94, but its final database reads -90.6 ps of setup at SS on its own
 extraction and keeps two M2 spacing violations at macro edges. Each new
 route of the block moves the worst setup path by tens of picoseconds, so
-that run was not judged by sign-off and the c9456fa figures stand. The top
+that run was not judged by sign-off and the c9456fa figures stand. Since
+that run the flow has changed only in report names (38aa3e3) and in the
+global route stage, which no longer ends on a fresh route that the route
+repair stage makes again (8912e22); neither change has been run. The top
 has not been rebuilt on a newer partition database; the current top flow
 (91aa0ca) has run to its global route on the second pass's partition
 views, with no overflow (runs/2026-12-25-top-global-route.rst). The RTL of
