@@ -37,19 +37,26 @@ $(2)/$(3).odb: $(2)/stamps/$(3).hash
 	tail -1 $(2)/logs/$(3).log
 	cat $(2)/reports/$(3).txt
 
-$(2)/stamps/$(3).hash: $(2)/$(4).odb FORCE
+$(2)/stamps/$(3).hash: $(2)/$(4).odb $(6) FORCE
 	$(STAMP) $$@ $(2)/$(4).odb flow/$(5) $(COMMON) flow/settings/$(1).tcl $(wildcard flow/settings/$(1).wire_rc.tcl) $(wildcard flow/sdc/$(1).*.sdc) $(6)
 endef
 
 # parasitics of routed stages, each extracted in a session that writes no
 # database (OpenROAD's extraction rewrites the routed wires that it reads):
-# level, output directory, stages
+# level, output directory, stages. Each is redone when the content of its
+# database or script changes; the extra files of a stage (its sixth
+# argument) are prerequisites of its stamp, so a stage that reads a SPEF
+# has it extracted from the database as it stands (an ECO step once read
+# the SPEF of an earlier route of its source stage).
 define extract
-$(foreach stage,$(3),$(2)/$(stage).spef): $(2)/%.spef: $(2)/%.odb flow/spef.tcl
+$(foreach stage,$(3),$(2)/$(stage).spef): $(2)/%.spef: $(2)/stamps/%.spef.hash
 	mkdir -p $(2)/logs
 	LEVEL=$(1) OUT=$(2) STAGE=$$* SPEF=$$@ /usr/bin/time -f '$$* parasitics took %e s' \
 	  $(OPENROAD) flow/spef.tcl > $(2)/logs/$$*.spef.log 2>&1 || { tail -20 $(2)/logs/$$*.spef.log; exit 1; }
 	tail -2 $(2)/logs/$$*.spef.log
+
+$(foreach stage,$(3),$(2)/stamps/$(stage).spef.hash): $(2)/stamps/%.spef.hash: $(2)/%.odb FORCE
+	$(STAMP) $$@ $(2)/$$*.odb flow/spef.tcl $(COMMON) flow/settings/$(1).tcl
 endef
 
 # partition
@@ -60,7 +67,7 @@ PARTITION_SDC := $(wildcard flow/sdc/$(PARTITION).*.sdc)
 
 .PHONY: partition-synth partition-floorplan partition-power partition-scan \
   partition-global-place partition-repair partition-place partition-image partition-withdrawn \
-  partition-clock-tree partition-timing partition-global-route partition-route partition-eco partition-eco-repair partition-final
+  partition-clock-tree partition-timing partition-global-route partition-route partition-eco partition-final
 partition-synth: $(P)/1_synth.odb
 partition-floorplan: $(P)/2_floorplan.odb
 partition-power: $(P)/3_power.odb
@@ -73,7 +80,6 @@ partition-timing: $(P)/9_timing.odb
 partition-global-route: $(P)/10_global_route.odb
 partition-route: $(P)/11_detail_route.odb
 partition-eco: $(P)/12_eco_check.odb
-partition-eco-repair: $(P)/12_eco.odb
 partition-final: $(P)/13_final.gds
 partition-image: $(P)/reports/5_global_place.png $(P)/reports/7_detail_place.png
 partition-withdrawn:
@@ -120,14 +126,11 @@ $(eval $(call stage,$(PARTITION),$(P),10_global_route,10_clock_leaves,global_rou
 $(eval $(call stage,$(PARTITION),$(P),10_route_repair,10_global_route,route_repair.tcl,flow/corners.tcl flow/route_layers.tcl))
 $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_route_repair,detail_route.tcl,flow/fill.tcl))
 # The last misses are mended on the routed database's own extraction
-# (flow/eco.tcl), in two steps: the clock leaves first, with only their nets
-# routed again, and then the signal repair on the extracted wires of the
-# clock step's route, with the whole block routed again (its incremental
-# route stopped with DRT-1231, runs/2026-12-26-partition-eco-route.rst).
-$(eval $(call stage,$(PARTITION),$(P),12_eco_clock,11_detail_route,eco_clock.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/11_detail_route.spef))
-$(eval $(call stage,$(PARTITION),$(P),12_eco,12_eco_clock,eco_repair.tcl,flow/eco.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/12_eco_clock.spef))
-$(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco_clock 13_final))
-$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl))
+# (flow/eco.tcl), in one step that sizes, buffers a few nets and adds hold
+# cells, with only the nets that it touches routed again.
+$(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/11_detail_route.spef))
+$(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco 13_final))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl,flow/corners.tcl flow/route_layers.tcl flow/vt_swap.tcl $(P)/12_eco.spef))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have

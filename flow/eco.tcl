@@ -1,24 +1,30 @@
-# The last misses of the routed partition, mended on its own extracted wires
-# in two steps, each a stage of its own that sets eco_step, eco_source and
-# eco_stage and sources this script:
-# - clock (flow/eco_clock.tcl, 12_eco_clock): clock leaves over the slew
-#   limit go up a size or are cut in two;
-# - repair (flow/eco_repair.tcl, 12_eco): signal slew, the shift mode's
-#   input hold and the setup endpoints that the global route's repair left,
-#   on the extracted wires of the tree as the clock step left it.
-# On the ECO's first runs both steps shared one route, and the clock changes
-# moved the SRAMs' clock arrival by up to 48 ps at FF after the hold repair
-# had balanced them (hold -37.2 ps). The clock step routes again only the
-# nets whose pins changed or whose cells moved or took another footprint; the
-# repair step routes the whole block again.
+# The last misses of the routed partition, mended in one step on its own
+# extracted wires (12_eco, from 11_detail_route): clock drivers over the
+# clock slew target go up a size, signal slew and capacitance, setup by
+# sizing alone, then hold in both modes. Only the nets that the step touches
+# lose their wires; every other net keeps the detailed route's.
+#
+# History (runs/2026-12-26-partition-eco-route.rst and
+# runs/2026-12-26-partition-small-eco.rst): a repair that buffered every
+# wire longer than 80 um and locked the unchanged cells changed about 1,000
+# cells; its placement found no site among the locked cells, freed
+# thousands, and the incremental route of about 2,000 nets stopped with
+# DRT-1231, while a route of the whole block replaced the wires that the
+# repair had been judged on. On the routed database of the chain the
+# misses were 12 setup endpoints (a launch register driving a long wire
+# into a ripple of MAJ cells), slew on a handful of nets, and a few clock
+# pins, which sizing, a few buffers and hold cells mend.
 source flow/common.tcl
 source flow/fill.tcl
 source flow/corners.tcl
 source flow/clock_slew.tcl
 source flow/route_layers.tcl
 
-# slow and fast corners for the repair, and the typical one for sign-off's
-# clock slew limit, which holds at TT
+set eco_source 11_detail_route
+set eco_stage 12_eco
+
+# slow and fast corners for the repair, and the typical one for the clock
+# slew target
 read_db $out/$eco_source.odb
 read_timing_corners {slow SS typ TT fast FF}
 setup_tools
@@ -28,13 +34,13 @@ read_constraints func
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# parasitics of the routed wires, one rule set for every corner
-# The extraction rewrites the routed wires that it reads: a database written
-# after it fails the router's own rule check (65,657 markers in a 20 um strip
-# of the third pass's route, against 49 before), and a detailed route that
+# Parasitics of the routed wires, one rule set for every corner. The
+# extraction rewrites the routed wires that it reads: a database written
+# after it fails the router's own rule check, and a detailed route that
 # starts from such wires diverges. So the repair reads the SPEF that a
-# session of its own extracted from the routed database (flow/spef.tcl),
-# and this stage extracts only after its database is written.
+# session of its own extracted from the routed database (flow/spef.tcl,
+# made by make from the source stage's database), and this stage extracts
+# only after its database is written.
 define_process_corner -ext_model_index 0 X
 proc read_parasitics {file} {
   foreach corner {slow typ fast} {
@@ -44,18 +50,24 @@ proc read_parasitics {file} {
 proc read_routed_parasitics {name} {
   global kit out
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  write_spef $out/$name.spef
-  read_parasitics $out/$name.spef
+  write_spef $out/$name.eco.spef
+  read_parasitics $out/$name.eco.spef
 }
 
-# five picoseconds below sign-off's 60 ps, for the change of extraction
-set clock_slew_limit 55
+# Sign-off's clock slew limit at TT. The tree's stages aim 5 ps below it
+# for the change from estimated to extracted wires; here the wires are the
+# routed ones, and on the third pass this extraction gave sign-off's own
+# figures. A first try of this step that took two clock drivers up a size
+# for pins between 55 and 60 ps left 11 clock pins over 60 ps after their
+# nets' new route, from none.
+set clock_slew_limit 60
 
 proc report_eco {name} {
   global reports clock_slew_limit
   report_slacks $name
   set stream [open $reports/$name.eco.txt w]
-  puts $stream "clock pins over $clock_slew_limit ps at TT: [llength [slow_clock_pins $clock_slew_limit]]"
+  puts $stream "clock pins over 55 ps at TT: [llength [slow_clock_pins 55]]"
+  puts $stream "clock pins over sign-off's $clock_slew_limit ps at TT: [llength [slow_clock_pins $clock_slew_limit]]"
   close $stream
   puts [exec cat $reports/$name.eco.txt]
   report_check_types -max_slew -max_capacitance -violators > $reports/$name.electrical.txt
@@ -69,7 +81,10 @@ remove_fillers
 read_parasitics $out/$eco_source.spef
 report_eco $eco_stage.before
 
-# cells and connections as they stand, to find what the repair touches
+# Cells and connections as they stand, to find what the repair touches.
+# The kit draws each cell alike in every threshold voltage, pins included
+# (only the implant layer differs), so a threshold-voltage swap keeps the
+# routed wires valid and is not routed again.
 proc footprint {master} {
   regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
   return $name
@@ -87,10 +102,9 @@ proc net_pins {net} {
 }
 
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [footprint [$inst getMaster]]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -100,16 +114,15 @@ foreach net [$block getNets] {
 
 # Every edit from here on marks its nets for the incremental global route,
 # with the adjustments of the global route's own stage. A net made before
-# this point got no guide and was left unrouted (clknet_clkleaf_70_half).
+# this point gets no guide and is left unrouted.
 set_route_adjustments
 global_route -start_incremental -allow_congestion -congestion_iterations 12
 
-if {$eco_step eq "clock"} {
-# clock drivers up a size, then the leaves that are still over cut in two
-# (flow/clock_slew.tcl)
+# Clock drivers over the limit go up a size in their family, with no
+# leaf cut: a cut makes new clock nets, which the hold repair would judge
+# on placement estimates (an earlier ECO moved the SRAMs' clock by up to
+# 48 ps at FF after its hold repair that way).
 set clock_resized [resize_clock_drivers $clock_slew_limit eco]
-set clock_resized [dict merge $clock_resized [cut_wide_leaves $clock_slew_limit eco]]
-}
 
 # Placement estimates go under the extracted wires, so that every net the
 # repair changes is estimated again. Without them the resizer falls back to
@@ -118,100 +131,56 @@ set clock_resized [dict merge $clock_resized [cut_wide_leaves $clock_slew_limit 
 estimate_parasitics -placement
 read_parasitics $out/$eco_source.spef
 
-if {$eco_step eq "clock"} {
-# Each changed clock driver is shifted by a site and back, so that its nets
-# are routed again for certain.
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-dict for {name inst} $clock_resized {
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + $site}] $y
-  $inst setLocation $x $y
-}
+# Signal slew and capacitance, with no bound on wire length: on the chain's
+# routed database 35 pins on a few nets were over, which a handful of
+# buffers and one resize mend; the bound of 80 um that an earlier ECO used
+# put 560 buffers on 569 nets.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-}
-
-if {$eco_step eq "repair"} {
-# Signal slew and capacitance on the routed wires. The global route's repair
-# rounds ran no slew repair, and the routed wires of the split clock gates'
-# scan enables, some scan links and the relay's middle registers came out
-# longer than their estimate (220 pins over 320 ps at SS). Without a length
-# bound and margins, a first try left 47 pins over, on nets that the router
-# took around the bank row on M2 and M3 (the enable of two banks' chip
-# selects ran 250 um for 91 um between its pins).
-repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 10 -verbose
-
-# Hold in both modes at once (flow/corners.tcl).
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
-repair_hold_both_modes -hold_margin 10 -max_buffer_percent 2 -verbose
-
-# Setup. The relay's middle_tag registers hold their value through a load
-# enable whose loop runs from QN over the slice and back (-25.7 ps at SS);
-# the scan flop may take a larger drive here. Buffer removal under the
-# incremental route stopped with GRT-0703, and clones are kept out with it.
+# Setup. A threshold-voltage swap first, with a margin, since it changes
+# no wire and its figure holds after the route. Then sizing and pin swaps
+# for what is left, with no net split; each of these routes its nets again,
+# judged here on placement estimates. On the chain's routed database a
+# first try that sized first (21 cells up) read +20.9 ps before its route
+# and -129.2 ps after it: the nets of the larger cells in the spatial DFT's
+# adder came back from the incremental route up to 2.5 times longer (3.9 to
+# 9.8 fF). The scan flop may take a larger drive here.
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -verbose
+set no_split {-skip_buffer_removal -skip_gate_cloning}
+repair_timing -setup -setup_margin 40 -sequence vt_swap {*}$no_split -verbose
+repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup,swap {*}$no_split -verbose
 
-}
+# Hold in both modes at once (flow/corners.tcl), a few hold cells. On the
+# chain's routed database one endpoint was below zero (-2.0 ps) and 19
+# below 8 ps; a margin of 8 ps put 24 hold cells in, and one of them, an
+# HB3 on a relay input, drove 8.1 fF after its route and cost that input
+# 43.4 ps of setup.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}]
+repair_hold_both_modes -hold_margin 3 -max_buffer_percent 1 -verbose
 
-proc is_clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
+# the hold cells take a little setup back
+repair_timing -setup -setup_margin 30 -sequence vt_swap {*}$no_split -verbose
+report_eco $eco_stage.repaired
 
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that only nets near a change are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [$inst getLocation] [footprint [$inst getMaster]]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-if {[catch {detailed_placement} message]} {
-  # A new cell that finds no free site between locked cells (DPL-0036)
-  # frees the unchanged cells near any changed one for a second try.
-  set reach [expr {5 * $micron}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    dict set bins [expr {$x / $reach}],[expr {$y / $reach}] 1
-  }
-  set freed 0
-  foreach inst $locked {
-    # the tree stays as the clock step left it
-    if {$eco_step eq "repair" && [is_clock_cell $inst]} continue
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $reach}]
-    set row [expr {$y / $reach}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        if {[dict exists $bins [expr {$column + $dx}],[expr {$row + $dy}]] && [$inst getPlacementStatus] eq "LOCKED"} {
-          $inst setPlacementStatus PLACED
-          incr freed
-        }
-      }
-    }
-  }
-  puts "eco: $message, $freed locked cells freed around the changed ones"
-  detailed_placement
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# New and resized cells are legalized; every cell already on a legal site
+# stays where it is (-incremental), so only nets near a change move.
+detailed_placement -incremental
 check_placement -verbose
 
-# what the repair changed: cells new, moved or given another footprint, and
-# the nets on them or with new pins, which alone are routed again
+# what the step changed: cells new, moved or given another master, and the
+# nets on them or with new pins, which alone are routed again
 set changed_cells [dict create]
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [footprint [$inst getMaster]]]} continue
+  set now [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[lrange $was 0 1] ne [lrange $now 0 1]} {
+      incr moved
+    }
+  }
   dict set changed_cells $name 1
 }
 set reroute {}
@@ -229,7 +198,7 @@ foreach net [$block getNets] {
     lappend reroute $net
   }
 }
-puts "eco: [dict size $changed_cells] cells new, moved or resized, $touched nets with new pins, [llength $reroute] nets to route again"
+puts "eco: [dict size $changed_cells] cells new, moved or changed ($moved of the old ones moved), $touched nets with new pins, [llength $reroute] nets to route again"
 
 # decap and fillers back in the gaps
 # each threshold voltage has its own implant, so each gets its own fill
@@ -237,7 +206,6 @@ filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FI
 global_connect
 global_route -end_incremental -allow_congestion -congestion_iterations 12 -congestion_report_file $reports/$eco_stage.incremental.rpt -verbose
 
-if {$eco_step eq "clock"} {
 # Only the changed nets lose their wires; every other net keeps the source
 # stage's route, and the detailed router routes the changed ones on the
 # incremental global route's guides and repairs what they meet. Started
@@ -253,41 +221,15 @@ foreach net $reroute {
 }
 
 # Bounded: what is left goes to the next stage, which lists it. Ten
-# threads, pinned, so that the route repeats exactly. With no clock change
-# the source stage's route stands, and so does its router's report.
-if {[llength $reroute]} {
-  set_thread_count 10
-  detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
-  set_thread_count 4
-} else {
-  puts "eco: no clock change, the route of $eco_source stands"
-  file copy -force $reports/$eco_source.drc.rpt $reports/$eco_stage.drc.rpt
-}
-}
-
-if {$eco_step eq "repair"} {
-# The repair step routes the whole block again from a fresh global route.
-# Its incremental route, with the unchanged nets' wires kept, stopped in its
-# third round with DRT-1231 (the scan enable pin of an unmoved register
-# without an access point) on the clock step's routed database, also with
-# the stored pin access cleared or every pin's access computed first.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-route_fresh $reports/$eco_stage.congestion.rpt
+# threads, pinned, so that the route repeats exactly.
 set_thread_count 10
-detailed_route -output_drc $reports/$eco_stage.drc.rpt -verbose 1
+detailed_route -output_drc $reports/$eco_stage.drc.rpt -droute_end_iter 30 -verbose 1
 set_thread_count 4
-}
+check_placement -verbose
 
 # the database first, then the extraction for the stage's report
 set_case_analysis 0 [get_ports scan_en]
 finish_stage $eco_stage
 unset_case_analysis [get_ports scan_en]
 read_routed_parasitics $eco_stage
-report_stage $eco_stage
 report_eco $eco_stage

@@ -1,9 +1,93 @@
-# What the ECO's repair route leaves: the nets at its remaining violations
-# are listed, and any unrouted net stops the flow.
+# The ECO's last step, on the routed wires as they stand: setup by
+# threshold-voltage swap alone (flow/vt_swap.tcl), judged on the SPEF that a
+# session of its own extracted from the ECO's database (flow/spef.tcl). The
+# swap changes no wire, so its figure is the routed one; the step stops if
+# any cell moved, took another footprint or was added, or any net lost its
+# wires. Then what the ECO's route left: the
+# nets at its remaining violations are listed, and any unrouted net stops
+# the flow.
 source flow/common.tcl
-load_stage 12_eco
+source flow/corners.tcl
+source flow/route_layers.tcl
+source flow/vt_swap.tcl
+
+read_db $out/12_eco.odb
+read_timing_corners {slow SS typ TT fast FF}
+setup_tools
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+define_process_corner -ext_model_index 0 X
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/12_eco.spef
+}
+report_slacks 12_eco_check.before
 
 set block [ord::get_db_block]
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
+  return $name
+}
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
+  }
+  return $state
+}
+set before [cell_state]
+
+# Worst hold at each corner over both modes, and the endpoints below zero
+# (sign-off reads hold at SS, TT and FF in each mode): the
+# shift mode's zero input delay on the inputs that repair_hold_both_modes
+# names (flow/corners.tcl, which the route stages' stamps cover, so the
+# list is repeated here rather than moved).
+proc report_hold_both_modes {name} {
+  global reports
+  source /opt/signoff/sdc.tcl
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -min 0 [get_ports {in_* pass_in_* relay_in_data* relay_in_valid relay_in_last relay_in_user* out_ready relay_out_ready tbl_req tbl_write tbl_sel* tbl_addr* tbl_wdata* cfg_strobe cfg_bank cfg_state* cfg_symbol* rst_n scan_in*}]
+  set stream [open $reports/$name.txt w]
+  foreach corner {slow typ fast} {
+    puts $stream [format "%s hold_wns_ps %.1f (both modes)" $corner [sta::worst_slack -corner $corner -min]]
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      puts $stream [format "%7.1f %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    }
+  }
+  close $stream
+  puts [exec cat $reports/$name.txt]
+  read_constraints func
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The margin covers the change from this extraction to sign-off's; on the
+# third pass the two gave the same slack to 0.1 ps. A swap marks its nets
+# for the global router, which has to be started for them (without it the
+# first swap stopped with a segmentation fault in GlobalRouter::addDirtyNet);
+# its incremental route is never ended, so no wire or guide changes.
+set_route_adjustments
+global_route -start_incremental -allow_congestion -congestion_iterations 12
+swap_for_setup 10 400
+
+set after [cell_state]
+if {[dict size $before] != [dict size $after]} {
+  error "eco check: the swap changed the number of cells ([dict size $before] to [dict size $after])"
+}
+set swapped 0
+dict for {name state} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $state} {
+    error "eco check: $name moved or took another footprint in the swap: $state to [expr {[dict exists $after $name] ? [dict get $after $name] : {nothing}}]"
+  }
+}
+report_slacks 12_eco_check.swapped
+check_vt
+
+# hold in the shift mode as well, on the same wires
+report_hold_both_modes 12_eco_check.hold
+
 set stream [open $reports/12_eco.drc.rpt]
 set report [read $stream]
 close $stream
@@ -42,4 +126,5 @@ if {[llength $unrouted]} {
   error "eco check: [llength $unrouted] nets are not routed: [lrange $unrouted 0 19]"
 }
 
+set_case_analysis 0 [get_ports scan_en]
 finish_stage 12_eco_check
