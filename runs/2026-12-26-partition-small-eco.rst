@@ -154,3 +154,72 @@ extraction again as above):
      - +15.5 ps
      - +15.1, +9.7, +3.0 ps at SS, TT, FF
      - one swap, 0 violations, every net routed
+
+Sign-off
+--------
+
+Two whole ``signoff run --record`` runs on ``13_final`` of this chain
+(``-j 10``, build folder of the checkout):
+
+* on 03212bd: SIGNOFF FAIL, 26 passed; slack and electrical failed only
+  on their pending rows, which had nothing left to hold
+  (``fail pending/*: nothing fails under the pending row
+  beam_partition:slack: remove the row``, and the same for electrical);
+* on 7ed2598, with those rows removed and nothing else changed:
+
+::
+
+  SIGNOFF PASS beam_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  setup/func/SS pass 0.015472 ns (at least 0), u_sample_input.in_data_q[84]$_DFF_P_/QN to u_spatial_dft.difference02_imag_q[3][11]$_DFF_P_/D
+  hold/func/FF pass 0.003041 ns (at least 0), u_table_port.u_alias.wdata[54]$_DFF_P_/QN to u_table_port.u_alias.u_macro/wd_in[54]
+  hold/shift/SS pass 0.01541 ns (at least 0), relay_in_user[8] to u_stream_relay.u_west_slice.skid_tag[8]$_DFF_P_/D
+  slew/func/SS pass 0 pins over; worst u_sample_input.beat0_q[43]$_DFF_P_/SE 0.2965 ns (at most 0.32)
+  slew/func/TT pass 57.512 ps (at most 60), u_beam_buffer.beam_base[0]$_SDFFE_PN0P_/CLK; 0 of 7183 pins over
+  port_skew/func/FF/clk_core pass 0.030184 ns (at most 0.04715); 0 of 1414 port registers over
+  drop/VDD pass 0.57343 % (at most 1); drop/VSS pass 0.71157 % (at most 1)
+  power total pass 90.09 mW on the run test=workload, mode func, corner TT
+  routing rules pass 0 violations; drc deck pass ran 258 rules
+  figures: synth_cells=44423 die_area_um2=19917 core_area_um2=19149 cell_area_um2=6794 wire_length_um=5.0818e+05 power_mw=90.093 setup_slack_ns=0.015472 hold_slack_ns=0.003041
+
+Both runs' figures went into runs/signoff.csv (the second overwrote the
+first with the same values). The slacks, power and drop rest on the
+typical-only SRAM model and are estimates.
+
+Sign-off's sink arrivals over the 7,183 register and SRAM clock pins
+(``sink`` lines of its timing tables): 243.4 to 292.0 ps at SS (mean
+263.4 ps), 187.0 to 233.7 ps at TT (mean 204.4 ps), 156.7 to 203.3 ps at FF
+(mean 172.8 ps). The plan's 240 ps insertion is missed at SS and its 40 ps
+spread at every corner; the row stays pending.
+
+The project's own partition scripts, run by hand on this run's folder and
+database: ``flow/check_targets.py`` (PASS, 0 failures),
+``flow/checks/slvt_share.py`` (10.7% SLVT, PASS), ``flow/checks/scan_shift.py``
+(24 of 24 chains, 7,183 flops, PASS), ``flow/check_withdrawn.py`` and the GDS
+search (no reference to fakeram_256x128) and ``flow/checks/pin_access.py`` on
+the abstract and the top's copy of it (PASS). ``make check-all`` as a whole
+was not run, since its top half reads the top's sign-off folder, which is
+still the fifth pass's.
+
+The partition's views for the top (LEF, Liberty at SS, FF and TT, each in a
+session of its own) were made from this ``13_final`` by
+``make top-abstract`` (111 to 122 s a corner).
+
+The layout picture runs/beam_partition_signed_off.png was written by
+``flow/image.tcl`` from this ``13_final`` and scaled to 40% with
+ImageMagick's ``convert -resize 40%``.
+
+.. image:: beam_partition_signed_off.png
+   :width: 720
+
+What is left
+------------
+
+* The plan's tree targets (above).
+* Hold at FF passes by 3.0 ps, the thinnest margin of the run; the ECO's
+  hold margin (3 ps) covered the change from its own extraction exactly.
+* The chain's detailed route still starts far below the flow's gate on the
+  global route's wires (-85.3 ps against -15 ps) because the global route's
+  estimate moves by tens of picoseconds between routes; the ECO on the
+  routed wires is what closes it, so a change before the route can move the
+  routed result by as much.
+* Not run: the release run, ``make signoff`` from a clean checkout.

@@ -598,9 +598,9 @@ figure, not that it is zero.
      - partition
      - 870e048
      - detailed route, 0 violations
-     - -85.3 (SS, global route); -40.7 (SS, own extraction)
+     - -85.3 (SS, global route); -99.2 (SS, own extraction; the -40.7 first given here was read on the SPEF of an earlier route)
      - 
-     - +13.8 (FF, global route); -7.5 (FF, own extraction, TNS -16.9)
+     - +13.8 (FF, global route); +3.0 (FF, own extraction; the -7.5 first given was read on the same stale SPEF)
      - 0
      - 0 (detailed router)
      - 
@@ -630,3 +630,63 @@ figure, not that it is zero.
      - 
      - 
      - Partition, repair before and after the route
+   * - small ECO, trial 1: sizing first, clock drivers over 55 ps
+     - partition
+     - uncommitted, on e001d68
+     - ECO stage on a copy of the chain's detailed route, 153 nets routed again, 0 violations
+     - -129.2 (SS, own extraction)
+     - 
+     - +3.2 (FF)
+     - 
+     - 0 (detailed router)
+     - 
+     - 
+     - Partition, a small ECO on the routed wires
+   * - small ECO, trial 2: threshold-voltage swap first
+     - partition
+     - uncommitted, on e001d68
+     - ECO stage, 128 nets routed again, 0 violations
+     - -43.4 (SS, separate extraction)
+     - 
+     - +3.2 (FF)
+     - 
+     - 0 (detailed router)
+     - 
+     - 
+     - Partition, a small ECO on the routed wires
+   * - small ECO, trial 3: hold margin 3 ps, no clock change
+     - partition
+     - uncommitted, on e001d68 (the ECO of 03212bd)
+     - ECO stage, 81 nets routed again, 0 violations; check stage by hand
+     - +3.8, then +15.5 after the check stage's swap (SS, own extraction)
+     - 0.0
+     - +3.0 (FF, both modes)
+     - 
+     - 0 (detailed router)
+     - 
+     - 
+     - Partition, a small ECO on the routed wires
+   * - chain of 03212bd, whole sign-off run
+     - partition
+     - 03212bd
+     - final database and GDS; signoff run --record, SIGNOFF FAIL on two stale pending rows only
+     - +15.5 (func, SS, extracted)
+     - 0.0
+     - +3.0 (FF)
+     - 
+     - 0 (sign-off's routing check)
+     - 44,423 at synthesis
+     - cells 6,794 um2, die 19,917 um2
+     - Partition, a small ECO on the routed wires
+   * - the same database, rows removed, whole sign-off run
+     - partition
+     - 7ed2598 (flow of 03212bd)
+     - final database and GDS; signoff run --record, SIGNOFF PASS (28 checks)
+     - +15.5 (func, SS, extracted)
+     - 0.0
+     - +3.0 (FF)
+     - 
+     - 0 (sign-off's routing check)
+     - 44,423 at synthesis
+     - cells 6,794 um2, die 19,917 um2
+     - Partition, a small ECO on the routed wires

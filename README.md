@@ -13,34 +13,24 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 The routed top of the fifth pass, with the eight partitions in two columns of
 four and the top's own logic in the channels between them.
 
-The design is **not signed off**. The top's figures come from its fifth pass
-(flow of commit c067453 with the final stage of 280fee6, judged by one whole
-`signoff run --record` on commit 1b0ad24). The partition's come from one
-whole `signoff run --record` on commit c9456fa, whose final database is the
-third pass's route (flow of 4916615) after the ECO's clock step (flow of
-59a68bd, chain of 540f470), unless a row names another run. It passes
-routing, DRC, LVS and the clock checks and misses slack (setup -25.7 ps,
-hold -10.7 ps at FF) and slew (247 pins).
+The partition is **signed off**: one whole `signoff run --record` on commit
+7ed2598 (flow of 03212bd) gives SIGNOFF PASS, 28 checks passed, on its final
+database: setup +15.5 ps at SS, hold +3.0 ps at FF, no pin over the slew or
+capacitance limits, routing, DRC, LVS, clocks, power and IR passing, and the
+project's own partition scripts (targets, SLVT share, scan shift, withdrawn
+shape, pin access) pass on it. The run record is
+runs/2026-12-26-partition-small-eco.rst. The plan's own tree figures (240 ps
+insertion, 40 ps spread) are still missed and listed as pending.
 
-The partition's flow has changed since (runs/2026-12-26-partition-route-repair.rst).
-Clock leaves, signal slew and both modes' hold are now repaired on the
-global route's wires, and the ECO's repair step routes the whole block
-again. A run of the chain of 43cbedf on the third pass's placement took the
-routed clock pins over 55 ps at TT from 361 to 18 and the slew pins from 220
-to 94, but its final database reads -90.6 ps of setup at SS on its own
-extraction and keeps two M2 spacing violations at macro edges. Each new
-route of the block moves the worst setup path by tens of picoseconds, so
-that run was not judged by sign-off and the c9456fa figures stand. Since
-that run the flow has changed only in report names (38aa3e3) and in the
-global route stage, which no longer ends on a fresh route that the route
-repair stage makes again (8912e22); neither change has been run. The top
-has not been rebuilt on a newer partition database; the current top flow
-(91aa0ca) has run to its global route on the second pass's partition
-views, with no overflow (runs/2026-12-25-top-global-route.rst). The RTL of
-both levels is frozen at e79d0eb. The top's new bench run `reset_skew`
-fails on it (design review R14). Figures that rest on the typical-only SRAM
-model, on the partition's views or on wires estimated before extraction are
-estimates. The run records in runs/ give the detail.
+The design as a whole is **not signed off**. The top's figures come from its
+fifth pass (flow of commit c067453 with the final stage of 280fee6, judged by
+one whole `signoff run --record` on commit 1b0ad24), built on views of an
+older partition database. The top is being rebuilt on views of the signed-off
+partition; until it has been routed and judged again, its rows below stand
+from the fifth pass. The RTL of both levels is frozen at e79d0eb. The top's
+bench run `reset_skew` fails on it (design review R14). Figures that rest on
+the typical-only SRAM model, on the partition's views or on wires estimated
+before extraction are estimates. The run records in runs/ give the detail.
 
 ## Targets and results
 
@@ -49,21 +39,21 @@ estimates. The run records in runs/ give the detail.
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -25.7 ps (the relay's `middle_tag` load-enable loop, 7 endpoints); second pass -328.7 ps; ECO runs A and B on their own extraction -35.2 and -42.3 ps; the chain of 43cbedf -90.6 ps on its own extraction | `signoff run --record`, c9456fa; `signoff run`, 66c4cdd; `12_eco`, 5e5c8e2 and uncommitted on 5e5c8e2; `12_eco`, 43cbedf |
-| partition hold at FF | met | -10.7 ps (bank 2's write data into its SRAM; 7 endpoints in the functional mode, 29 in the shift mode); second pass -85.5 ps; ECO runs A and B -29.0 and -37.2 ps; the chain of 43cbedf +1.5 ps on its own extraction | same |
+| partition setup at SS | met | +15.5 ps (the spatial DFT's adder from `in_data_q[84]`); before: -25.7 ps (c9456fa), -328.7 ps (second pass) | `signoff run --record`, 7ed2598; c9456fa; 66c4cdd |
+| partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition; inside the partition now 266.0 ps mean at SS (247.4 to 290.1 ps), 206.3 ps at TT (189.5 to 227.0 ps), 174.4 ps at FF, routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | `signoff run --record`, 1b0ad24 |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 12.4 ps | `signoff run --record`, 1b0ad24; `signoff run --record`, c9456fa |
+| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 30.2 ps at FF | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
-| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.711% VSS and 0.625% VDD at 89.5 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS | `signoff run --record`, c9456fa; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.712% VSS and 0.573% VDD at 90.1 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record`, 7ed2598; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
-| SLVT share | at most 25% per level | partition 9.6%, top 11.6% | `make check-slvt`, 66c4cdd and 1b0ad24 |
-| scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all 208 shift their pattern through the final netlists | `flow/checks/scan_shift.py`, 66c4cdd and 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean (the ECO's clock step on the third pass); top 18 shorts at six partition pins | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
-| DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, c9456fa; `signoff run`, 1b0ad24 |
+| SLVT share | at most 25% per level | partition 10.7%, top 11.6% | `flow/checks/slvt_share.py` on the sign-off netlist of 7ed2598; `make check-slvt`, 1b0ad24 |
+| scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
+| DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 open, its run `combiner:reset_skew` fails | bench, e79d0eb; `combiner:reset_skew` on the RTL of e79d0eb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
@@ -100,17 +90,14 @@ The sign-off misses stand in signoff/pending with their figures.
   top, and flat skew not yet run on the current routed data. Inside the
   partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
   misses both at SS (266.0 ps mean, 42.7 ps spread).
-- Partition: the last whole sign-off run (c9456fa) passes routing, DRC,
-  LVS and the clock checks, and misses setup by 25.7 ps, hold at FF by
-  10.7 ps and the slew limit at 247 pins. The current chain (43cbedf) fixes
-  most slew and clock leaves before routing, but its final database reads
-  -90.6 ps setup at SS on its own extraction (bank 0's chip select, through
-  two HB3 hold cells and a 251.6 ps routed wire into the macro) and two M2
-  spacing violations at macro edges. The ECO's repair step now routes the
-  whole block again, which avoids DRT-1231 but replaces the wires that its
-  repair was judged on; its incremental route, which keeps them, still
-  stops with DRT-1231 on 1,925 nets. The global route's setup estimate
-  moves by up to 100 ps between routes of nearly the same placement.
+- Partition: signed off on 7ed2598. The plan's tree targets stay open
+  (pending): 263.4 ps mean insertion at SS against 240 ps, and a spread of
+  46.6 to 48.6 ps at every corner against 40 ps. Hold at FF passes by
+  3.0 ps, the thinnest margin of the run. The global route's setup estimate
+  still moves by up to 100 ps between routes of nearly the same placement,
+  so the chain's detailed route started at -85.3 ps on the global route's
+  wires against the flow's -15 ps gate and came out at -99.2 ps; the ECO
+  on the routed wires closed it (runs/2026-12-26-partition-small-eco.rst).
 - Flat timing across both levels (`make check-flat`) fails. The 1,160
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
@@ -150,7 +137,7 @@ cache folder. Stages are redone when the content of their inputs changes.
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, clock leaves, repair, routing
-make partition-final      # ECO clock step and repair step (whole block routed again), final database and GDS
+make partition-final      # ECO on the routed wires, threshold-voltage swap on the final wires, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
