@@ -186,11 +186,11 @@ top.
 ================= ============================== ===============================
 figure            measured (estimate)            run
 ================= ============================== ===============================
-partition power   89.5 mW at TT with the         ``signoff run --record``,
-                  workload's activity, its SRAMs partition, c9456fa (the
-                  at 2.5 mW per 256x64 and       ECO's clock step on the
-                  1.5 mW per 128x64              third pass)
-partition drop    0.711% (VSS) and 0.625% (VDD)  same
+partition power   90.1 mW at TT with the         ``signoff run --record``,
+                  workload's activity, its SRAMs partition, 7ed2598 (flow
+                  at 2.5 mW per 256x64 and       of 03212bd, SIGNOFF PASS)
+                  1.5 mW per 128x64
+partition drop    0.712% (VSS) and 0.573% (VDD)  same
                   against 1.0%
 top power         no sign-off figure; 0.749 W at ``signoff run`` and
                   TT in OpenROAD's analysis      ``flow/top/ir.tcl``, fifth pass
@@ -230,11 +230,15 @@ SDC           ``func``, ``shift``
 ============= ================================ ===================================
 
 A partition's Liberty view makes its clock ideal with the mean register
-insertion of its corner (316.5 ps at SS, 256.3 ps at TT and 223.4 ps at FF on
-the second pass), since the top's path timing would otherwise ignore the
-partition's own tree. The partition's abstract obstructs the whole block on M1
-to M6, its pins included, which left 18 shorts at six partition pins in the
-top's fifth-pass route.
+insertion of its corner, since the top's path timing would otherwise ignore
+the partition's own tree: 245.0 ps at SS, 193.4 ps at TT and 165.3 ps at FF in
+the views written by ``make top-abstract`` from the signed-off partition
+(flow of 03212bd), against 316.5, 256.3 and 223.4 ps on the second pass, whose
+views the fifth pass of the top used. On the fifth pass the partition's
+abstract obstructed the whole block on M1 to M6, its pins included, which left
+18 shorts at six partition pins in the top's route; the abstract now opens
+each pin's layer around the pin (``flow/checks/pin_access.py`` passes on the
+views of 03212bd), and no top route has used it yet.
 
 No complete hand-off set has been built and read back yet. On the fifth pass
 ``make top-views`` wrote the top's LEF, SPEF and a Liberty view at each of SS,

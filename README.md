@@ -154,8 +154,8 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit 462b6db from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,310 s; the top's failing
+lane. It ends with a `N passed, N failed` line. Its last run, on commit a3eb63d from an empty build
+folder and an empty HOME, passed 17 of 17 in 1,004 s; the top's failing
 bench run `reset_skew` and the coverage and mutants checks that it stops are
 on the pending list, so those steps end SIGNOFF PARTIAL or OPEN.
 
