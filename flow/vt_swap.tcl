@@ -48,13 +48,19 @@ proc slvt_room {} {
 
 # The worst path at SS as cells and stage delays (the delay on each output
 # pin's line, its input wire included), with its slack; a line of the path
-# that is not understood stops the step.
+# that is not understood stops the step, and so does a report whose first
+# path is not the worst slack at SS (the report gives one path a group,
+# sorted by slack).
 proc worst_path_stages {} {
   sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -group_path_count 1 -digits 3
+  report_checks -path_delay max -corner slow -group_path_count 1 -sort_by_slack -digits 3
   set text [sta::redirect_string_end]
   if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
     error "vt swap: no slack in the path report: $text"
+  }
+  set worst [sta::worst_slack -corner slow -max]
+  if {abs($slack - $worst) > 0.01} {
+    error "vt swap: the path report's first slack ($slack ps) is not the worst at SS ($worst ps)"
   }
   set stages {}
   set in_path 0
