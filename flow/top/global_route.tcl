@@ -59,11 +59,27 @@ $partition_master setType BLOCK
 # The join trees' nets are dont_touch against hold repair, but a root net
 # that reaches a far branch carried 125 ps of wire on the worst path, so
 # the setup repair may buffer the root nets. They are held again after it.
+# The net that drives each root buffer is held as well (join_enables.py
+# marks the tree's source net, unless a register drives it), and the root
+# buffer sits at the centre of its leaves, away from the enable logic: on
+# the views of the signed-off partition the worst path (-129.6 ps) had an
+# AOI21x1 driving 31.2 fF at 237.9 ps of slew into join1_enable_847_root,
+# which the repair could not size. Those source nets are opened too.
 set root_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch] && [string match join*_root [$net getName]]} {
     $net setDoNotTouch 0
     lappend root_nets $net
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match join*_root [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend root_nets $net
+    }
   }
 }
 # No pin swap either, which stops on the joins' dont_touch enable trees
@@ -73,7 +89,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $route_repair_tns_p
 foreach net $root_nets {
   $net setDoNotTouch 1
 }
-puts "global route: [llength $root_nets] join tree root nets open to the setup repair"
+puts "global route: [llength $root_nets] join tree root nets and their source nets open to the setup repair"
 
 # hold at SS after the setup repair
 # The setup repair sizes up hold cells on the crossings from the control

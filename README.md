@@ -25,9 +25,10 @@ insertion, 40 ps spread) are still missed and listed as pending.
 The design as a whole is **not signed off**. The top's figures come from its
 fifth pass (flow of commit c067453 with the final stage of 280fee6, judged by
 one whole `signoff run --record` on commit 1b0ad24), built on views of an
-older partition database. The top is being rebuilt on views of the signed-off
-partition; until it has been routed and judged again, its rows below stand
-from the fifth pass. The RTL of both levels is frozen at e79d0eb. The top's
+older partition database. On views of the signed-off partition the top has
+been rebuilt to its global route only, where it reads -117.9 ps of setup at
+SS (estimate, runs/2026-12-26-top-on-signed-off-views.rst); until it has been
+routed and judged again, its sign-off rows below stand from the fifth pass. The RTL of both levels is frozen at e79d0eb. The top's
 bench run `reset_skew` fails on it (design review R14). Figures that rest on
 the typical-only SRAM model, on the partition's views or on wires estimated
 before extraction are estimates. The run records in runs/ give the detail.
@@ -41,7 +42,7 @@ before extraction are estimates. The run records in runs/ give the detail.
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +15.5 ps (the spatial DFT's adder from `in_data_q[84]`); before: -25.7 ps (c9456fa), -328.7 ps (second pass) | `signoff run --record`, 7ed2598; c9456fa; 66c4cdd |
 | partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join); -74.0 ps at the current flow's global route and -135.2 to -166.7 ps after its hold repair at FF (ready paths into the joins, estimates) | `signoff run --record`, 1b0ad24; `12_global_route` and `12_route_hold`, 9e1da79 and 91aa0ca |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -117.9 ps at the global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, flow of this README's commit |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | `signoff run --record`, 1b0ad24 |
@@ -72,13 +73,16 @@ estimate.
 The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. The current flow reads -74.0 ps at SS at its global route, on the
-  ready paths into the joins, with no overflow and hold met at FF and SS.
-  Its hold repair at FF then costs those paths 90 to 290 ps at SS, since
-  the fronthaul output registers are clocked 92 ps after the port budget's
-  reference, so it has not been routed. Its control clock still arrives 470
-  to 580 ps after the port, against 420 ps. No single run has gone through
-  the committed top flow end to end (runs/2026-12-25-top-global-route.rst).
+  joins. Rebuilt to its global route on the signed-off partition's views,
+  the top reads -117.9 ps at SS there, with every interface class but the
+  fronthaul ready inputs met. On the worst path an AOI21x1 (the kit's
+  largest AOI21) drives a join enable tree's root buffer, which sits at the
+  centre of its leaves 28.5 fF away, and the join's register is clocked
+  83.2 ps before the port budget's reference. The root buffer's place is
+  set in `flow/top/join_enables.py` at global placement; that fix has not
+  been run. Its control clock still arrives late (551.0 ps mean at the
+  global route against 420 ps). The top has not been routed on these
+  views (runs/2026-12-26-top-on-signed-off-views.rst).
 - Top routing: 18 shorts where the partition's abstract obstructed its own
   pins on M1 to M6. The abstract now opens each pin's layer around the pin
   (`make check-pin-access` passes on it and fails on the old one), but the
