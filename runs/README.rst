@@ -690,3 +690,27 @@ figure, not that it is zero.
      - 44,423 at synthesis
      - cells 6,794 um2, die 19,917 um2
      - Partition, a small ECO on the routed wires
+   * - top from synthesis on the signed-off partition's views
+     - top
+     - 7ed2598
+     - global route stage; its hold stage at FF started and stopped by hand when the stage changed
+     - -332.2 before repair, -129.6 after (SS, global route)
+     - -45,785.7
+     - +8.3 (SS)
+     - 9 gcells
+     - not run
+     - 
+     - 
+     - Top, global route on the signed-off partition's views
+   * - the same, root buffers' source nets open to the setup repair
+     - top
+     - 450f0c9
+     - global route stage
+     - -117.9 (SS, global route)
+     - -38,638.0
+     - +9.0 (SS)
+     - 8 gcells
+     - not run
+     - 
+     - 
+     - Top, global route on the signed-off partition's views
