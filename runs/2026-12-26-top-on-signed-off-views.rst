@@ -99,8 +99,8 @@ AOI21x1 is the largest AOI21 of the kit, so no sizing can mend it, and the
 repair did not buffer the net. The cause is the root buffer's place; the
 fix belongs in ``join_enables.py`` (a root, or a first buffer, at the
 enable logic's output), which means running the top again from its global
-placement (about 80 minutes to this stage), and was not done in this
-session. The join's register is still clocked 83.2 ps before the port
+placement (about 80 minutes to this stage), and was not run.
+The join's register is still clocked 83.2 ps before the port
 budget's reference.
 
 Against the fifth pass's top flow on the second pass's views (-74.0 ps at
@@ -108,5 +108,5 @@ the same stage, runs/2026-12-25-top-global-route.rst), this reads worse on
 the same class. Not run: the top's hold stage at FF on the global route
 (``12_route_hold``; started on the first run and stopped by its process
 id when the global route stage was changed), the detailed route (about
-2.8 h, which did not fit the session), sign-off, and flat timing on the new
+2.8 h, not started), sign-off, and flat timing on the new
 partition.
