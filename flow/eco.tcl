@@ -1,8 +1,10 @@
 # The last misses of the routed partition, mended in one step on its own
-# extracted wires (12_eco, from 11_detail_route): clock drivers over the
-# clock slew target go up a size, signal slew and capacitance, setup by
-# sizing alone, then hold in both modes. Only the nets that the step touches
-# lose their wires; every other net keeps the detailed route's.
+# extracted wires (12_eco, from 11_detail_route): clock drivers over
+# sign-off's clock slew limit go up a size, then signal slew and
+# capacitance, setup by threshold-voltage swap and then sizing with no net
+# split, and hold in both modes. Only the nets that the step touches lose
+# their wires; every other net keeps the detailed route's. The last setup
+# is mended by swap alone on the final wires (flow/eco_check.tcl).
 #
 # History (runs/2026-12-26-partition-eco-route.rst and
 # runs/2026-12-26-partition-small-eco.rst): a repair that buffered every
@@ -23,8 +25,8 @@ source flow/route_layers.tcl
 set eco_source 11_detail_route
 set eco_stage 12_eco
 
-# slow and fast corners for the repair, and the typical one for the clock
-# slew target
+# slow and fast corners for the repair, and the typical one for sign-off's
+# clock slew limit
 read_db $out/$eco_source.odb
 read_timing_corners {slow SS typ TT fast FF}
 setup_tools
