@@ -223,3 +223,13 @@ What is left
   routed wires is what closes it, so a change before the route can move the
   routed result by as much.
 * Not run: the release run, ``make signoff`` from a clean checkout.
+
+Repeatability
+-------------
+
+After two later changes to the stages' scripts (the swap's guards, 848a7ad,
+and the ECO's header comment, 76c5777), make ran ``12_eco_check`` and then
+``12_eco`` again (1,711 s). Each time the database that it wrote was byte
+for byte the one that sign-off passed (MD5 a46056b4... for
+``12_eco_check.odb``), so nothing after it was made again and the signed-off
+``13_final`` is what the flow of 76c5777 builds.
