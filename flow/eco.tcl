@@ -21,19 +21,14 @@ source flow/fill.tcl
 source flow/corners.tcl
 source flow/clock_slew.tcl
 source flow/route_layers.tcl
+source flow/vt_swap.tcl
 
 set eco_source 11_detail_route
 set eco_stage 12_eco
 
 # slow and fast corners for the repair, and the typical one for sign-off's
 # clock slew limit
-read_db $out/$eco_source.odb
-read_timing_corners {slow SS typ TT fast FF}
-setup_tools
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
+load_stage_corners $eco_source {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 
 # Parasitics of the routed wires, one rule set for every corner. The
@@ -84,13 +79,11 @@ read_parasitics $out/$eco_source.spef
 report_eco $eco_stage.before
 
 # Cells and connections as they stand, to find what the repair touches.
-# The kit draws each cell alike in every threshold voltage, pins included
-# (only the implant layer differs), so a threshold-voltage swap keeps the
-# routed wires valid and is not routed again.
-proc footprint {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
-  return $name
-}
+# A cell compares by its drawing (footprint, flow/vt_swap.tcl), so a
+# threshold-voltage swap does not put its nets on the list to route again.
+# The resizer's swap does mark them for the global router, though, and its
+# incremental route may take their wires anyway (flow/vt_swap.tcl); the
+# count below is of the nets that this step itself takes the wires off.
 
 proc net_pins {net} {
   set pins {}

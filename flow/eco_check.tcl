@@ -11,13 +11,7 @@ source flow/corners.tcl
 source flow/route_layers.tcl
 source flow/vt_swap.tcl
 
-read_db $out/12_eco.odb
-read_timing_corners {slow SS typ TT fast FF}
-setup_tools
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
+load_stage_corners 12_eco {slow SS typ TT fast FF}
 unset_case_analysis [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 foreach corner {slow typ fast} {
@@ -26,10 +20,6 @@ foreach corner {slow typ fast} {
 report_slacks 12_eco_check.before
 
 set block [ord::get_db_block]
-proc footprint {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
-  return $name
-}
 proc cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -76,7 +66,6 @@ set after [cell_state]
 if {[dict size $before] != [dict size $after]} {
   error "eco check: the swap changed the number of cells ([dict size $before] to [dict size $after])"
 }
-set swapped 0
 dict for {name state} $before {
   if {![dict exists $after $name] || [dict get $after $name] ne $state} {
     error "eco check: $name moved or took another footprint in the swap: $state to [expr {[dict exists $after $name] ? [dict get $after $name] : {nothing}}]"

@@ -13,6 +13,12 @@
 # specification's 25% of cells. The swap goes through the timer
 # (replace_cell), so the next round sees it.
 
+# a cell's drawing: its master's name without the threshold voltage
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} name
+  return $name
+}
+
 # the next faster threshold voltage of a kit cell, or "" if none
 proc faster_master {name} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base vt]} {
