@@ -43,7 +43,7 @@ before extraction are estimates. The run records in runs/ give the detail.
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +15.5 ps (the spatial DFT's adder from `in_data_q[84]`); before: -25.7 ps (c9456fa), -328.7 ps (second pass) | `signoff run --record`, 7ed2598; c9456fa; 66c4cdd |
 | partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -117.9 ps at the global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, flow of this README's commit |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -117.9 ps at the global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 450f0c9 |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS | `signoff run --record`, 1b0ad24 |
