@@ -227,9 +227,11 @@ What is left
 Repeatability
 -------------
 
-After two later changes to the stages' scripts (the swap's guards, 848a7ad,
-and the ECO's header comment, 76c5777), make ran ``12_eco_check`` and then
-``12_eco`` again (1,711 s). Each time the database that it wrote was byte
-for byte the one that sign-off passed (MD5 a46056b4... for
-``12_eco_check.odb``), so nothing after it was made again and the signed-off
-``13_final`` is what the flow of 76c5777 builds.
+After later changes to the stages' scripts (the swap's guards, 848a7ad;
+the ECO's header comment, 76c5777; both ECO stages loading their session
+with ``load_stage_corners`` and sharing one ``footprint`` proc, 30a3282),
+make ran ``12_eco`` (1,711 s on 76c5777) and ``12_eco_check`` again. Each
+time the database that they wrote was byte for byte the one that sign-off
+passed (MD5 a46056b4... for ``12_eco_check.odb``), so nothing after it was
+made again and the signed-off ``13_final`` is what the flow of 30a3282
+builds.

@@ -19,7 +19,7 @@ database: setup +15.5 ps at SS, hold +3.0 ps at FF, no pin over the slew or
 capacitance limits, routing, DRC, LVS, clocks, power and IR passing, and the
 project's own partition scripts (targets, SLVT share, scan shift, withdrawn
 shape, pin access) pass on it. The run record is
-runs/2026-12-26-partition-small-eco.rst; the flow of 76c5777 rebuilds that
+runs/2026-12-26-partition-small-eco.rst; the flow of 30a3282 rebuilds that
 database byte for byte. The plan's own tree figures (240 ps
 insertion, 40 ps spread) are still missed and listed as pending.
 
