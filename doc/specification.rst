@@ -969,11 +969,14 @@ phase_reset     the core reset alone in every core cycle of a table write,
                 overlapping, each order once.
 status_sample   the status sample point of every status register, read
                 with the AR handshake from four core edges before to four
-                after the one at which the change shows: ``SYMBOL`` and
+                after the edge that samples the event: ``SYMBOL`` and
                 ``CURRENT`` against a strobe, ``COUNTS`` against a framing
-                error, ``JOIN_DISCARDS`` against a discard run on carrier 3,
-                and ``STATUS`` against ``rst_n`` going low or high around a
-                core reset of 8 cycles. On carrier 1, with polarization 1 100 cycles late, a
+                error and ``STATUS`` against ``rst_n`` going low or high
+                around a core reset of 8 cycles. ``JOIN_DISCARDS`` is read
+                against a discard run on carrier 3, from four edges before
+                to four after the edge at which the run shows, 25 edges
+                after the newer section's last beat. On carrier 1, with
+                polarization 1 100 cycles late, a
                 stall makes polarization 0 alone drop a section, and a second
                 stall from the last beat before the drop holds the first
                 matched pair after the discard run behind a full output

@@ -2762,12 +2762,12 @@ module beamspace_combiner_tb;
       if (data !== ((distance >= 3) ? new_value : old_value))
         fail($sformatf("CURRENT[%0d] reads %h with the handshake %0d edges after sym_strobe was first sampled high, expected %h",
                        partition, data, distance, (distance >= 3) ? new_value : old_value));
-      if (distance >= -2 && distance <= 6) reached[distance + 2] = 1'b1;
+      if (distance >= -4 && distance <= 4) reached[distance + 4] = 1'b1;
       trace = {trace, $sformatf(" %0d%s", distance, (data == new_value) ? "n" : "o")};
     end
     $display("status_sample: CURRENT against a strobe,%s", trace);
-    for (int n = 2; n <= 4; n++)
-      if (!reached[n + 2]) fail($sformatf("the CURRENT sweep has no handshake %0d edges after the strobe", n));
+    for (int n = -1; n <= 4; n++)
+      if (!reached[n + 4]) fail($sformatf("the CURRENT sweep has no handshake %0d edges after the strobe", n));
     wait_cycles(12);
     check_current_all();
   endtask
