@@ -110,10 +110,12 @@ set clocking_y 2.0
 # Every core sink of both levels is padded to the partitions' register
 # latency, their latest pin arrival plus partition_clock_latency, or to
 # core_latency_target if that is later. partition_clock_latency is the
-# partition's mean register insertion delay at SS, and must be the figure
-# that its views carry in their arcs, so that the top's timing agrees with
-# flat timing. The views of the second pass's routed and extracted
-# partition (13_final) carry 316.5 ps at SS (flow/abstract.tcl). Register
+# partition's mean register insertion delay at SS, the figure that its SS
+# view carries in its arcs, so that the top's timing agrees with flat
+# timing; flow/top/common.tcl reads it from the log of the session that
+# wrote the view (flow/abstract.tcl). A figure written here by hand stayed
+# at the second pass's 316.5 ps while the signed-off partition's view
+# carries 245.0 ps, and padded every top sink about 70 ps late. Register
 # groups are taken by channel, group_span um of it at a time.
 set ctrl_clock_pin {u_clock_control.u_clock_mux.u_and_or/Y}
 set ctrl_mux_cell AO22x2_ASAP7_75t_R
@@ -129,7 +131,6 @@ set trunk_step 150.0
 set core_latency_target 550.0
 set ctrl_latency_target 400.0
 set latency_tolerance 8.0
-set partition_clock_latency 316.5
 
 # timing repair after the tree
 # The margins cover the step from placement parasitics to the routed ones.

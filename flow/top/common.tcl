@@ -14,6 +14,24 @@ foreach file [list $abstract_lef $abstract_liberty] {
   }
 }
 
+# The partition's insertion delay at SS, as its SS view carries it
+# (flow/abstract.tcl prints it in the session that writes the view).
+proc view_insertion {corner} {
+  global abstract_dir
+  set log $abstract_dir/logs/$corner.log
+  if {![file exists $log]} {
+    error "the partition view's log $log is missing"
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  if {![regexp "abstract: clk_core insertion (\[0-9.\]+) ps at $corner" $text -> figure]} {
+    error "no insertion delay in $log"
+  }
+  return $figure
+}
+set partition_clock_latency [view_insertion SS]
+
 rename read_physical read_kit_physical
 proc read_physical {} {
   global abstract_lef
