@@ -404,9 +404,28 @@ foreach iterm $ctrl_sinks {
 # the feeds' first buffers quickly, so it takes the next drive strength.
 $mux swapMaster [[ord::get_db] findMaster $ctrl_mux_cell]
 lassign [centre [$mux findITerm Y]] mux_x mux_y
+
+# The divider's QN starts the control clock. As an SDFHx1 of the low
+# threshold voltage it took 91 ps into 5.4 fF at the global route, and
+# 144 ps at 176 ps of slew on the placement estimate.
+$divider swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+
+# One buffer at the mux drives the feeds. The mux alone drove five feed
+# buffers in 81 ps at 99 ps of slew. A row channel's control registers west
+# of the centre line are fed up the west channel, the plan's control spine:
+# fed up the middle channel like the core's row groups, the feed to
+# control_row2_0 at x = 78 um ran 765 um through seven buffers.
+set ctrl_root [tree_buffer clock_control_root $trunk_master $mux_x $mux_y $ctrl_net]
 dict for {name iterms} [channel_groups $ctrl_sinks] {
   lassign [mean_centre $iterms] x y
-  group_tap control_$name $ctrl_net [corner_path [regsub {_\d+$} $name ""] $x $y [list $mux_x $mux_y]] $iterms
+  set region [regsub {_\d+$} $name ""]
+  if {[string match row* $region] && $x < $centre_x} {
+    set channel_y [dict get $row_y [expr {[string range $region 3 end] + 1}]]
+    set points [list [list $mux_x $mux_y] [list $corner_x $south_y] [list $corner_x $channel_y] [list $x $channel_y]]
+  } else {
+    set points [corner_path $region $x $y [list $mux_x $mux_y]]
+  }
+  group_tap control_$name $ctrl_root $points $iterms
 }
 puts "clock tree: $copies clock gate copies for gates that span channels"
 
