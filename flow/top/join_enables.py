@@ -224,6 +224,14 @@ def pin_point(iterm):
     return (x, y)
 
 
+def driver_point(iterm):
+    """A driving pin's place: a partition's pin itself, a cell's origin."""
+    if iterm.getInst().getMaster().isBlock():
+        box = iterm.getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    return pin_point(iterm)
+
+
 def centroid(points):
     return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
@@ -445,12 +453,20 @@ def plan(block, masters, fences_of, units):
         select_removed, select_trees = plan_selects(block, carrier, tree_masters)
         removed += select_removed
 
-        # Every leaf to the middle of its loads, then every branch and root
-        # to the middle of theirs, once nothing else moves. Without this,
-        # the leaf on the ready's worst path stood 100 um from its loads
-        # (206 ps).
+        # Every leaf to the middle of its loads, then every branch to the
+        # middle of its own, once nothing else moves. Without this, the leaf
+        # on the ready's worst path stood 100 um from its loads (206 ps).
+        # Each root goes beside the gate or register that drives it, so that
+        # the strong root, not the enable logic, drives the wire to the
+        # leaves: a root at the middle of its leaves, 28.5 fF of wire from
+        # an AOI21x1 (the kit's largest AOI21), took 124 ps at 220 ps of input
+        # slew on the ready's worst path at the global route.
         for level in ("leaf", "branch", "root"):
             for buffer in trees_made[level]:
+                source = driver(buffer.findITerm("A").getNet()) if level == "root" else None
+                if source is not None:
+                    buffer.setLocation(*driver_point(source))
+                    continue
                 output = buffer.findITerm("Y").getNet()
                 spots = [pin_point(iterm) for iterm in output.getITerms() if iterm.isInputSignal()]
                 if spots:
