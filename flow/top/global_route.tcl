@@ -47,12 +47,14 @@ report_corner_slacks 12_global_route.unrepaired SS
 # ran mostly on M2 to M5: the fifth pass read -42.7 ps at 10_timing and
 # -353.7 ps in sign-off. Under the router's incremental mode each changed
 # net is routed again, so the repair sees the global route's parasitics.
-# Setup is repaired on the worst tenth of the failing endpoints: on the
-# worst one alone, as after the tree, a trial on this pass's global route
-# went from -383.2 to -145.3 ps in 4 minutes and left the next path. No
-# repair_design runs here, since under the incremental mode it routes again
-# after each repeater: it had done 17,000 of 49,000 nets in 12 minutes.
-set route_repair_tns_percent 10
+# Setup is repaired on every failing endpoint. On the worst tenth alone the
+# repair spent most of its passes on one endpoint that it could not move
+# and left -51.6 ps and -7,879 ps of TNS; on all of them the same database
+# reached -47.1 ps and -525 ps, in 10.8 minutes for the whole stage against
+# 9.8. No repair_design runs here, since under the incremental mode it
+# routes again after each repeater: it had done 17,000 of 49,000 nets in
+# 12 minutes.
+set route_repair_tns_percent 100
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 $partition_master setType BLOCK
