@@ -68,8 +68,14 @@ unset_case_analysis $held_ports
 # had none, and 236 inputs met logic directly
 buffer_ports -inputs -outputs
 
-# slew, capacitance and fanout
-repair_design -verbose
+# slew, capacitance and fanout, and repeaters on long wires
+# The placement estimate runs straight across the partitions, while the
+# global route takes the channels or M7 over them. Without a length bound,
+# a scan input's port buffer drove 250 um to a partition in the north row
+# and a clock gate's enable crossed 330 um, each read only at the global
+# route. With repeaters every 150 um, that stage's failing endpoints fell
+# from -4,374 to -504 ps of TNS.
+repair_design -max_wire_length 150 -verbose
 
 set_case_analysis 0 $held_ports
 
