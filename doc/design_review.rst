@@ -178,9 +178,16 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        S + 2. When polarization 0's S + 2 arrives with the same keys, the
        join passes sections 0 and 1 of symbol 1 to the framer with
        polarization 0 from S + 2 and polarization 1 from S.
-     - Open. The RTL is frozen and has not been changed. The halves disagree
-       because a partition numbers a symbol that it takes with nothing armed
-       by itself, from 0 after the reset, while the top numbers symbols by
-       strobe. When a strobe arms polarization 1 before its first beat, the
-       numbers agree and the join realigns.
-     - ``combiner:reset_skew``, which fails on this design
+     - The halves disagree because a partition numbers a symbol that it takes
+       with nothing armed by itself, from 0 after the reset, while the top
+       numbers symbols by strobe, also from 0. The numbers stay as they are,
+       and the join keeps the two runs apart. Each half counts its partition's
+       first beats before the first strobe after the reset, and a head whose
+       symbol lies within that count is older than any other head and never
+       matches one, so the symbol that one polarization alone took is
+       discarded. The partition is unchanged.
+     - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
+       0x0200 and a zero polarization 1 half at cycle 40,961),
+       ``combiner:reset_skew_sweep`` (other skews and offsets, either
+       polarization ahead, and no strobe for the next symbol; run by coverage
+       and mutants)

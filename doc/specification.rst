@@ -40,7 +40,7 @@ estimates stay as information. The partition's size is set by its data path
 at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
 and the beam buffer's write side about 7,200, and every flop maps onto a
 DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
-About half of the top's own cells are its 6,133 flops (see Flop budget of the
+About half of the top's own cells are its 6,198 flops (see Flop budget of the
 top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
@@ -195,6 +195,14 @@ ownership stays correct while the other carriers run.
 After a core reset the current bank is A, the steering state 0, the symbol
 number 0, nothing is armed and the alias word register is zero, so every beam
 is zero until the first configuration is applied.
+
+The top's symbol counter is 0 after a core reset as well. A partition
+therefore numbers the symbols that it takes before the first strobe reaches
+it 1, 2 and so on by rule 3, while the strobes number the symbols after them
+from 0, and the same number can stand for one symbol of each kind. When both
+polarizations of a carrier take the same symbols, both carry the same numbers.
+A reset that ends between their first beats of one symbol leaves that symbol
+with one polarization only, and the join discards it (see Top level).
 
 Selector and crossbar
 ---------------------
@@ -371,12 +379,52 @@ keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
 marker, then the marker, which is older than polarization 0's section 6, and
 joins section 6 of both halves.
 
+After a core reset the join also keeps apart the two runs of symbol numbers
+(see Configuration and symbol timing). For each half it counts the first beats
+at its partition's sample port while ``strobe_seen`` is 0. That flag of
+``symbol_timing`` rises at the edge after the first ``cfg_strobe`` since the
+reset, and the partition registers both its sample ports and ``cfg_strobe``,
+so each of these first beats finds nothing armed. With a count of n, the
+partition numbered those symbols 1 to n, and a head belongs to that run while
+its symbol lies between 1 and n. The count stops at 63, because symbols only
+have an order within 64 of each other. The first head outside that range ends
+the run until the next reset. A head of the run never matches a head outside it
+and counts as older, whatever the keys, so the join discards it. When both
+polarizations took the same symbols, their heads are in the run together or
+outside it together, and the keys decide as before.
+
+For example, polarization 0 of carrier 0 runs four cycles ahead, the strobe of
+symbol S came before a core reset, and the reset ends between the two first
+beats of S. Polarization 0 loses S as a framing error. Polarization 1 takes S
+with nothing armed, numbers it 1 with every beam zero, and its count is 1. The
+strobes then number S + 1 as 0 and S + 2 as 1. Polarization 1 keeps sections
+0 and 1 of S, which wait for the join, and drops the sections after them until
+the join frees its buffer. When section 0 of S + 1 reaches the join from
+polarization 0, the join discards polarization 1's S, although symbol 1 would
+be the newer by its key, and realigns on polarization 1's drop marker. The
+framer receives nothing of S and every section of S + 1 after the dropped
+ones. Without the run, the join would have discarded polarization 0's S + 1
+and joined polarization 0's S + 2 with polarization 1's S.
+
+The range comes from first beats, not from symbols seen at the output, because
+a symbol broken by the next first beat before its first section is complete
+leaves no beat at all. A run can therefore hold numbers that never reach the
+join. If the strobe-numbered symbols that follow it show only numbers within
+the range before one outside it (the first of them, symbol 0, left nothing at
+that half, or a second strobe came before the partition's next first beat),
+those heads count as part of the run and are discarded, so sections are
+lost. If the other half still holds a symbol of its own run with the same
+number at that time, the two are joined instead.
+
 Each half enters the join through a full-rate register slice of its own
 (``join_register_slice``), and the keys are compared at the slices' outputs.
 The readies that go back to the east partition's ``out_ready`` and
 ``relay_out_ready`` therefore leave from the slices' flops, and the compare,
 which decides those readies, never has to reach into the partition in the same
-cycle.
+cycle. Whether a beat belongs to the run of a half is judged as it enters the
+slice and travels with it as one more bit, so the range compare stays off the
+slices' load enables. A beat's symbol starts before the beat arrives, so the
+count already includes it, and a count cleared since then cancels the bit.
 
 A joined beat goes to one output register, which drives the ``fh{c}`` ports
 and loads when it is empty or when the framer takes its beat. ``fh{c}_ready``
@@ -496,9 +544,10 @@ fits. Synthesis of the top gives:
 unit                                         flops   made up of
 ============================================ ======= ==============================
 input pipeline                               1,552   8 x (192 + 2)
-joins                                        3,500   4 x (two input slices of 291
-                                                     and 293, output register
-                                                     274, discard count 17)
+joins                                        3,564   4 x (two input slices of 293
+                                                     and 295, output register
+                                                     274, discard count 17,
+                                                     run counts 12)
 status snapshot and core reset copy          417     400 bits copied at the middle
                                                      core edge, reset copy and
                                                      applied pulses 17
@@ -506,9 +555,9 @@ table transfer                               315     column sets 2 x 139, ``tbl_
                                                      ``tbl_ack`` and ``tbl_err``
                                                      24, control 13
 AXI slave, access result, control registers  238
-symbol timing                                89
+symbol timing                                90
 clocking and reset registers                 22
-total                                        6,133   384 for each chain
+total                                        6,198   387 or 388 for each chain
 ============================================ ======= ==============================
 
 The input pipeline and the joins' input slices are set by the port budgets,
@@ -642,6 +691,14 @@ comes at edge r + 3 or later sees the core out of reset, and one that comes
 earlier gets SLVERR, as the status sample point gives (Beamspace combiner
 interface, Register map). Every AXI write lands exactly once if it is answered OKAY, and not at
 all if it is answered SLVERR.
+
+The two polarizations of a carrier may run skewed, so the release can fall
+between their first beats of one symbol. The polarization whose first beat
+came at r + 1 or earlier loses that symbol as one framing error. The other
+takes it, with nothing armed unless a strobe sampled from r + 2 on came before
+its first beat. The join discards the symbol that only one polarization took
+and counts one discard run (see Top level), so the framer receives nothing of
+it.
 
 Modes
 -----
@@ -945,7 +1002,8 @@ reset_skew      a core reset that ends between the first beats of a symbol
                 with nothing armed, as number 1 with every beam zero, while
                 the strobes number the next symbols 0, 1 and 2. The framer
                 may receive only halves of one data symbol, and symbol 2
-                whole.
+                whole. In both cases the join discards the lone symbol and
+                counts a discard run.
 idle_carrier    carrier 3 without input across six strobes while the others
                 swap banks, every steering access answered by ownership
 core_reset      the core reset alone during AXI traffic and streams, 8 to 16
@@ -980,6 +1038,17 @@ status_sample   the status sample point of every status register, read
                 register. ``JOIN_DISCARDS`` rises by one and the pair leaves
                 in the cycle after the stall.
 =============== ==============================================================
+
+One more run, ``reset_skew_sweep``, is an extra bench of sign-off's coverage
+and mutant checks, because the bench already holds the twelve runs that
+sign-off allows. It repeats ``reset_skew``'s second case on symbols of three
+sections, with the reset ending between the first beats at other offsets and
+skews (r + 1 and r + 2, r + 1 and r + 5, r - 3 and r + 37, r and r + 150) and
+with either polarization ahead. Two more cases send no strobe for the symbol
+after the lone one, so both polarizations take it with nothing armed, and the
+join may pair the two zero symbols numbered 1 but must discard the other
+polarization's symbol 2 before the strobes' symbol 0. Every case must count a
+discard run and deliver the strobes' next symbol without a wrong half.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -29,6 +29,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# The reset_skew run's neighbours: other skews and offsets, either
+# polarization ahead, and no strobe for the next symbol. The bench already has
+# the twelve runs that sign-off allows, so this one counts for coverage and
+# mutants only.
+[[extra_bench]]
+top = "beamspace_combiner_tb"
+files = ["tb/beamspace_combiner_tb.sv"]
+plusargs = ["+test=reset_skew_sweep"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/beamspace_combiner.func.sdc"]

@@ -1737,6 +1737,87 @@ module beamspace_combiner_tb;
     reset_skew_case(1'b0);
   endtask
 
+  // Neighbours of reset_skew on carrier 0, with symbols of three sections. The strobe of symbol S comes before a
+  // core reset, and the reset ends between the two polarizations' first beats of S, at other skews and offsets
+  // and with either polarization ahead. The one ahead loses S, the other takes it with nothing armed as symbol
+  // 1, and the join must discard it, so symbol 1 of the strobes (S + 2) reaches the framer whole. With
+  // strobe_next at 0 no strobe comes for S + 1 either, so both take S + 1 with nothing armed, as 1 ahead and 2
+  // behind. The two zero symbols numbered 1 may be joined, polarization behind's symbol 2 must never be, and
+  // the last section of S + 2, the strobes' symbol 0, must arrive.
+  task automatic reset_skew_neighbour(int ahead, int lead_offset, int skew, bit strobe_next);
+    localparam int BEATS = 3 * 2 * 192;
+    int symbol;
+    int called;
+    int lead;
+    int start;
+    int index;
+    logic [31:0] discards;
+    strobe(symbol);
+    wait_cycles(20);
+
+    // the first beat ahead is sampled at r + lead_offset, r being core_reset's call plus 11 cycles
+    called = cycle;
+    if (lead_offset < 2) queue_job(ahead, 32'h5e7e_1000 + called, MODE_UNIFORM, BEATS, called + 10 + lead_offset, 8,
+                                   1'b1);
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+    if (lead != called + 11) fail($sformatf("reset_skew_sweep: rst_n sampled high at %0d, not %0d", lead, called + 11));
+    if (lead_offset >= 2) queue_job(ahead, 32'h5e7e_1000 + called, MODE_UNIFORM, BEATS, lead + lead_offset - 1, 8, 1'b1);
+    queue_job(1 - ahead, 32'h5e7e_2000 + called, MODE_UNIFORM, BEATS, lead + lead_offset + skew - 1, 8, 1'b1);
+
+    // S + 1 and S + 2, each with its strobe in the symbol before
+    start = lead + lead_offset + BEATS + 60;
+    clear_expectations(0);
+    if (strobe_next) begin
+      for (int p = 0; p < 2; p++) begin
+        queue_job(p, meta[6 + 2 * p], int'(meta[22]), BEATS, start + ((p == ahead) ? 0 : skew), 8, 1'b1);
+        queue_job(p, meta[7 + 2 * p], int'(meta[23]), BEATS, start + BEATS + 60 + ((p == ahead) ? 0 : skew), 8,
+                  1'b1);
+      end
+      void'(expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      index = expect_symbol_for(0, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
+      wait_until(start - 600);
+      strobe(symbol);
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        queue_job(p, 32'h5e7e_3000 + called + p, MODE_UNIFORM, BEATS, start + ((p == ahead) ? 0 : skew), 8, 1'b1);
+        queue_job(p, meta[6 + 2 * p], int'(meta[22]), BEATS, start + BEATS + 60 + ((p == ahead) ? 0 : skew), 8,
+                  1'b1);
+      end
+      void'(expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      index = expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1);
+    end
+    wait_until(start + BEATS - 600);
+    strobe(symbol);
+    wait_streams_idle(2 * BEATS + 500);
+    wait_cycles(1000);
+
+    register_read(register_address(32'h80, 0), discards);
+    $display("reset_skew_sweep: polarization %0d ahead, first beats at r + %0d and r + %0d, strobe for S + 1 %0d, JOIN_DISCARDS %0d, %0d sections delivered",
+             ahead, lead_offset, lead_offset + skew, strobe_next, discards[15:0], delivered_count[0]);
+    if (discards[15:0] == 16'd0) fail("reset_skew_sweep: JOIN_DISCARDS[0] stayed 0");
+    if (strobe_next) check_sections(0, index, 0, 2);
+    else check_sections(0, index, 2, 2);
+  endtask
+
+  task automatic run_reset_skew_sweep();
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    for (int p = 0; p < 2; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+      load_bank(p, TABLE_B, 1'b0);
+      set_next(p, TABLE_B, state_b);
+    end
+    strict_order[0] = 1'b0;
+    reset_skew_neighbour(0, 1, 1, 1'b1);
+    reset_skew_neighbour(1, 1, 4, 1'b1);
+    reset_skew_neighbour(1, -3, 40, 1'b1);
+    reset_skew_neighbour(0, 0, 150, 1'b1);
+    reset_skew_neighbour(0, 1, 4, 1'b0);
+    reset_skew_neighbour(1, -2, 9, 1'b0);
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3002,6 +3083,7 @@ module beamspace_combiner_tb;
       "realign": run_realign();
       "reset_drop": run_reset_drop();
       "reset_skew": run_reset_skew();
+      "reset_skew_sweep": run_reset_skew_sweep();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();

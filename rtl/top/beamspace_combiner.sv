@@ -124,6 +124,8 @@ module beamspace_combiner (
   logic [CARRIERS-1:0][15:0]   fh_user;
   logic [CARRIERS-1:0]         fh_ready;
   logic [CARRIERS-1:0][15:0]   join_discards;
+  logic [PARTITIONS-1:0]       first_beat;
+  logic                        strobe_seen;
 
   logic [PARTITIONS-1:0]       tbl_req;
   logic [PARTITIONS-1:0]       tbl_write;
@@ -235,6 +237,12 @@ module beamspace_combiner (
     .sample_first (sample_first)
   );
 
+  // first beats at the partitions' sample ports
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_first_beat
+    assign first_beat[2 * c] = sample_valid[2 * c] & sample_first[2 * c];
+    assign first_beat[2 * c + 1] = pass_valid[c] & pass_first[c];
+  end
+
   // symbol timing
   symbol_timing u_symbol_timing (
     .clk_core     (clk_core),
@@ -246,7 +254,8 @@ module beamspace_combiner (
     .cfg_bank     (cfg_bank),
     .cfg_state    (cfg_state),
     .cfg_symbol   (cfg_symbol),
-    .symbol_count (symbol_count)
+    .symbol_count (symbol_count),
+    .strobe_seen  (strobe_seen)
   );
 
   // registers and table access
@@ -414,6 +423,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[0]),
     .fh_user             (fh_user[0]),
     .fh_ready            (fh_ready[0]),
+    .polarization0_start (first_beat[0]),
+    .polarization1_start (first_beat[1]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[0])
   );
 
@@ -538,6 +550,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[1]),
     .fh_user             (fh_user[1]),
     .fh_ready            (fh_ready[1]),
+    .polarization0_start (first_beat[2]),
+    .polarization1_start (first_beat[3]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[1])
   );
 
@@ -662,6 +677,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[2]),
     .fh_user             (fh_user[2]),
     .fh_ready            (fh_ready[2]),
+    .polarization0_start (first_beat[4]),
+    .polarization1_start (first_beat[5]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[2])
   );
 
@@ -786,6 +804,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[3]),
     .fh_user             (fh_user[3]),
     .fh_ready            (fh_ready[3]),
+    .polarization0_start (first_beat[6]),
+    .polarization1_start (first_beat[7]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[3])
   );
 

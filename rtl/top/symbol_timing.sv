@@ -18,7 +18,8 @@ module symbol_timing #(
   output logic [PARTITIONS-1:0]      cfg_bank,
   output logic [PARTITIONS-1:0][6:0] cfg_state,
   output logic [PARTITIONS-1:0][6:0] cfg_symbol,
-  output logic [6:0]                 symbol_count
+  output logic [6:0]                 symbol_count,
+  output logic                       strobe_seen
 );
 
   localparam int ROWS = PARTITIONS / COLUMNS;
@@ -29,6 +30,7 @@ module symbol_timing #(
   logic [PARTITIONS-1:0]      cfg_bank_q;
   logic [PARTITIONS-1:0][6:0] cfg_state_q;
   logic [6:0]                 symbol_count_q;
+  logic                       strobe_seen_q;
 
   // port register
   always_ff @(posedge clk_core) begin
@@ -96,8 +98,20 @@ module symbol_timing #(
     end
   end
 
+  // configuration sent since the core reset
+  // A partition registers both cfg_strobe and its sample ports, so a first
+  // beat at its port in a cycle with this flag low finds nothing armed there.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      strobe_seen_q <= 1'b0;
+    end else if (cfg_strobe[0]) begin
+      strobe_seen_q <= 1'b1;
+    end
+  end
+
   assign cfg_bank = cfg_bank_q;
   assign cfg_state = cfg_state_q;
   assign symbol_count = symbol_count_q;
+  assign strobe_seen = strobe_seen_q;
 
 endmodule

@@ -29,8 +29,10 @@ one whole `signoff run --record` on commit 1b0ad24), built on views of an
 older partition database. On views of the signed-off partition the top has
 been rebuilt to its global route only, where it reads -117.9 ps of setup at
 SS (estimate, runs/2026-12-26-top-on-signed-off-views.rst); until it has been
-routed and judged again, its sign-off rows below stand from the fifth pass. The RTL of both levels is frozen at e79d0eb. The top's
-bench run `reset_skew` fails on it (design review R14). Figures that rest on
+routed and judged again, its sign-off rows below stand from the fifth pass. The partition's RTL is frozen at e79d0eb. The top's RTL
+has changed since for design review R14 (the joins keep apart the symbols that
+partitions number by themselves after a core reset), and the top has been
+synthesized on it but not rebuilt further. Figures that rest on
 the typical-only SRAM model, on the partition's views or on wires estimated
 before extraction are estimates. The run records in runs/ give the detail.
 
@@ -113,15 +115,10 @@ The sign-off misses stand in signoff/pending with their figures.
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
   `east_valid_q`.
-- The top's bench run `reset_skew` fails (design review R14). A core reset
-  ends between the two polarizations' first beats of a symbol whose strobe
-  came before the reset. Polarization 1 takes that symbol with nothing armed
-  and numbers it 1, the strobes then number the next symbols from 0, and at
-  cycle 40,961 of the run the join passes section 0 of symbol 1 (`fh0_user`
-  0x0200) with `fh0_data[255:128]` zero, polarization 1's lone symbol paired
-  with polarization 0's symbol two later, and section 1 likewise. The top's
-  mutants and gatesim checks need every run to pass, so they cannot pass
-  until R14 is fixed.
+- The top's layout, timing and power figures come from RTL before the fix
+  of design review R14, which adds 65 flops (run counts in the joins); the
+  top has been synthesized with it, 6,198 flops and 23,834 own cells, but
+  not placed or routed, and its netlist simulations have not run on it.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6, so a change of that pipeline's
@@ -160,9 +157,10 @@ on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
 lane. It ends with a `N passed, N failed` line. Its last run, on commit a3eb63d from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,004 s; the top's failing
-bench run `reset_skew` and the coverage and mutants checks that it stops are
-on the pending list, so those steps end SIGNOFF PARTIAL or OPEN.
+folder and an empty HOME, passed 17 of 17 in 1,004 s. At that commit the
+top's bench run `reset_skew` failed (design review R14) and stopped the
+coverage and mutants checks, which stood on the pending list, so those steps
+ended SIGNOFF PARTIAL or OPEN.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
