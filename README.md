@@ -58,10 +58,10 @@ before extraction are estimates. The run records in runs/ give the detail.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 open, its run `combiner:reset_skew` fails | bench, e79d0eb; `combiner:reset_skew` on the RTL of e79d0eb |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.48% and 99.16% | `signoff --only coverage`, benches of 9d46d84, RTL of e79d0eb |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | `signoff --only mutants`, same |
-| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, e79d0eb |
+| design review findings R1 to R14 | covered | R1 to R14 by bench runs; R6, R7, R12 and R13 (timing) open | bench, 758f9e8 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | `signoff --only mutants`, same |
+| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
 estimate.
@@ -109,12 +109,15 @@ The sign-off misses stand in signoff/pending with their figures.
   relay skid registers of the west copies, whose relay the top ties off,
   are stopped in the functional mode and listed by name; any other held
   clock pin fails.
-- Five mutants survive, each unreachable from valid stimulus for the reason
-  that the specification's test plans give: at the partition the drop marker
-  flag cleared in the cycle that sets it and `beam_select` loading
+- Six mutants survive. Five are unreachable from valid stimulus for the
+  reason that the specification's test plans give: at the partition the drop
+  marker flag cleared in the cycle that sets it and `beam_select` loading
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
-  `east_valid_q`.
+  `east_valid_q`. The sixth is reachable: `runs_differ` stuck at 0 in the
+  join of carrier 3, since only carrier 0 meets a symbol that one
+  polarization alone took after a reset in `reset_skew` and
+  `reset_skew_sweep`.
 - The top's layout, timing and power figures come from RTL before the fix
   of design review R14, which adds 65 flops (run counts in the joins); the
   top has been synthesized with it, 6,198 flops and 23,834 own cells, but
