@@ -11,9 +11,10 @@ router's total, DRC the detailed router's count.
 
 Area gives sign-off's cell area (``cell_area_um2`` in runs/signoff.csv,
 standard cells without macros) and the die outline, where sign-off or a run
-record gives them. The first synthesis's area includes the eleven macros. The
-flow's stage reports also print ``cell_area_um2``, but no run record quotes
-them. A blank cell, in this column or another, means that no record gives the
+record gives them. The first synthesis's area includes the eleven macros.
+Rows of the top's own global route give the stage report's
+``cell_area_um2``, the top's own standard cells without the partitions. A
+blank cell, in this column or another, means that no record gives the
 figure, not that it is zero.
 
 .. list-table::
@@ -714,3 +715,63 @@ figure, not that it is zero.
      - 
      - 
      - Top, global route on the signed-off partition's views
+   * - insertion from the view, roots at their drivers, control buffer and spine
+     - top
+     - a8b5d7f with the clock spine of 19c8834 and the roots of 106fe98
+     - global route stage
+     - -223.1 before repair, -54.6 after (SS, global route)
+     - -7,898.7
+     - +17.3 (SS)
+     - 0 gcells
+     - not run
+     - 34,692 at the global route
+     - cells 5,281.1 um2
+     - Top, clocks and joins at the global route
+   * - the same, repair on every failing endpoint (trial)
+     - top
+     - 3e77a7c without the SDFHx4 divider
+     - global route stage
+     - -47.1 (SS, global route)
+     - -525.0
+     - +17.3 (SS)
+     - 0 gcells
+     - not run
+     - 34,723 at the global route
+     - cells 5,285.5 um2
+     - Top, clocks and joins at the global route
+   * - drive buffers at the enable trees' drivers, roots at their leaves
+     - top
+     - uncommitted, on 3e77a7c
+     - global route stage
+     - -244.7 before repair, -78.4 after (SS, global route)
+     - -13,622.1
+     - +17.4 (SS)
+     - 0 gcells
+     - not run
+     - 34,750 at the global route
+     - cells 5,309.3 um2
+     - Top, clocks and joins at the global route
+   * - SDFHx4 divider
+     - top
+     - 3e77a7c
+     - global route stage
+     - -236.2 before repair, -49.7 after (SS, global route)
+     - -4,373.9
+     - +23.6 (SS)
+     - 1 gcell
+     - not run
+     - 34,917 at the global route
+     - cells 5,306.2 um2
+     - Top, clocks and joins at the global route
+   * - repeaters on wires over 150 um (trial)
+     - top
+     - 1a8bb10
+     - global route stage
+     - -247.8 before repair, -51.2 after (SS, global route)
+     - -504.1
+     - +21.5 (SS)
+     - 0 gcells
+     - not run
+     - 35,519 at the global route
+     - cells 5,480.0 um2
+     - Top, clocks and joins at the global route
