@@ -306,6 +306,7 @@ figure, not that it is zero.
      - 0
      - 18
      - 40,426
+     - die 611.3 x 329.4 um
      - Top power and IR at the partitions' own power, flat timing
    * - third pass, first try: fitted wires, feedthrough registers held, H-tree
      - partition
