@@ -1050,6 +1050,12 @@ join may pair the two zero symbols numbered 1 but must discard the other
 polarization's symbol 2 before the strobes' symbol 0. Every case must count a
 discard run and deliver the strobes' next symbol without a wrong half.
 
+A second extra run, ``reset_skew_long``, follows ``reset_skew``'s lone symbol
+on polarization 1 with more symbols of one section before the first strobe,
+so that polarization 1 numbers 64 symbols by itself (``+run_symbols=N`` gives
+another count). The strobes then number three symbols 0, 1 and 2, and symbol
+2 must arrive whole, with no wrong half in any symbol.
+
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 ``phase_reset`` an alias write whose handshake comes three or more edges

@@ -1818,6 +1818,75 @@ module beamspace_combiner_tb;
     reset_skew_neighbour(1, -2, 9, 1'b0);
   endtask
 
+  // reset_skew's lone symbol followed by a long run without strobes, on carrier 0 with symbols of one section.
+  // Polarization 0 is four cycles ahead and loses S, and polarization 1 takes S. Both then take run_symbols - 1
+  // more symbols with nothing armed, so polarization 1 numbers its run 1 to run_symbols and polarization 0 to
+  // run_symbols - 1. The strobes then number the next three symbols 0, 1 and 2 on both. The join must discard
+  // the lone symbol and realign, so symbol 2 of the strobes arrives whole and no symbol carries a wrong half.
+  task automatic run_reset_skew_long();
+    localparam int BEATS = 2 * 192;
+    localparam int PERIOD = BEATS + 60;
+    int run_symbols;
+    int symbol;
+    int called;
+    int lead;
+    int start;
+    int last;
+    logic [31:0] discards;
+    run_symbols = 64;
+    void'($value$plusargs("run_symbols=%d", run_symbols));
+    watchdog_cycles = (run_symbols + 8) * PERIOD + 20000;
+    power_up(16, 8);
+    for (int p = 0; p < 2; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+      load_bank(p, TABLE_B, 1'b0);
+      set_next(p, TABLE_B, state_b);
+    end
+    strict_order[0] = 1'b0;
+    expect_all_zero(0);
+    strobe(symbol);
+    wait_cycles(20);
+
+    // the reset ends between the first beats of S, sampled at r + 1 and r + 5
+    called = cycle;
+    queue_job(0, 32'h5e7e_4000, MODE_UNIFORM, BEATS, called + 11, 8, 1'b1);
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+    queue_job(1, 32'h5e7e_4001, MODE_UNIFORM, BEATS, lead + 4, 8, 1'b1);
+
+    // the run without strobes
+    for (int n = 1; n < run_symbols; n++) begin
+      start = lead + 1 + n * PERIOD;
+      wait_until(start - 100);
+      for (int p = 0; p < 2; p++)
+        queue_job(p, 32'h5e7e_4100 + 2 * n + p, MODE_UNIFORM, BEATS, start + 4 * p, 8, 1'b1);
+    end
+
+    // the strobes' symbols 0, 1 and 2, each with its strobe 300 cycles ahead
+    start = lead + 1 + run_symbols * PERIOD + 400;
+    wait_until(start - 300);
+    strobe(symbol);
+    for (int n = 0; n < 3; n++)
+      for (int p = 0; p < 2; p++)
+        queue_job(p, meta[6 + n % 2 + 2 * p], int'(meta[22 + n % 2]), BEATS, start + n * PERIOD + 4 * p, 8, 1'b1);
+    wait_until(start + 200);
+    clear_expectations(0);
+    loose_order[0] = 1'b0;
+    for (int n = 0; n < 3; n++) last = expect_symbol_for(0, n, KIND_FILE, n % 2, 1, KIND_FILE, n % 2, 1);
+    for (int n = 1; n < 3; n++) begin
+      wait_until(start + n * PERIOD - 300);
+      strobe(symbol);
+    end
+    wait_streams_idle(3 * PERIOD + 500);
+    wait_cycles(1000);
+
+    register_read(register_address(32'h80, 0), discards);
+    $display("reset_skew_long: %0d symbols numbered by polarization 1 before the first strobe, JOIN_DISCARDS %0d, %0d sections of the strobes' symbols delivered",
+             run_symbols, discards[15:0], delivered_count[0]);
+    check_sections(0, last, 0, 0);
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3084,6 +3153,7 @@ module beamspace_combiner_tb;
       "reset_drop": run_reset_drop();
       "reset_skew": run_reset_skew();
       "reset_skew_sweep": run_reset_skew_sweep();
+      "reset_skew_long": run_reset_skew_long();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
