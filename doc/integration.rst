@@ -34,8 +34,12 @@ AXI4-Lite outputs           out   north (M5),  clk_ctrl   945 ps output
                                   corner (M5)
 ``rst_n``                   in    southwest    clk_core   472 ps input
                                   corner (M5)
-``scan_in[207:0]``          in    south (M5)   clk_core   472 ps input
-``scan_out[207:0]``         out   south (M5)   clk_core   472 ps output
+``scan_in[207:0]``          in    south (M5),  clk_core   472 ps input
+                                  north row's
+                                  north (M5)
+``scan_out[207:0]``         out   south (M5),  clk_core   472 ps output
+                                  north row's
+                                  north (M5)
 ``scan_en``, ``test_mode``  in    southwest               held at 0
                                   corner (M5)
 =========================== ===== ============ ========== ======================
@@ -106,7 +110,10 @@ flat core skew          within 100 ps over every not measured on routed data
 
 The measured figures are sign-off's on the routed and extracted top, with the
 partitions' registers taken from their views (316.5 ps of insertion inside at
-SS), so they are estimates.
+SS), so they are estimates. On the views of the signed-off partition, which
+carry 245.0 ps inside at SS, the top has been built to its global route only.
+There the mean arrivals read 585.7 ps on the core clock and 438.7 ps on the
+control clock (estimates on the global route's wires, flow of 1a8bb10).
 
 Resets
 ------

@@ -98,8 +98,8 @@ port                             dir   width edge          description
 ``rst_n``                        in    1     south         core reset, active low, synchronous
 ``test_mode``                    in    1     south         0 in ``func``
 ``scan_en``                      in    1     south
-``scan_in``                      in    208   south         24 chains per partition, 16 of the top
-``scan_out``                     out   208   south         (0 in RTL)
+``scan_in``                      in    208   south, north  24 chains per partition, 16 of the top; the north row's partitions' on the north edge
+``scan_out``                     out   208   south, north  (0 in RTL)
 ``rx{s}_data``, s = 0..7         in    192   west          samples of stream s = 2c + p
 ``rx{s}_valid``                  in    1     west
 ``rx{s}_first``                  in    1     west

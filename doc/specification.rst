@@ -802,12 +802,15 @@ feed its join. The AXI ports and ``ctrl_phase`` lie along the north edge's
 west half (M5), followed by ``sym_strobe``. ``clk_core`` enters at the
 southwest corner with ``rst_n``, ``test_mode`` and ``scan_en`` beside it
 (M5). Each partition's scan pins leave the south edge below that partition's
-own. The top's 16 chains are cut from west to east into strips of equal
-count once the flops are placed, and each chain runs up one half of its strip
-and down the other. Its ``scan_in`` and ``scan_out`` then stand on the south
-edge straight below its first and last flop, so every test port is on the
-south edge and the wire from a chain's end to its pin runs north-south on M7
-over the partitions. A chain of the control registers ends about 240 um
+own, except those of the north row, which leave the north edge above them
+(M5), between the AXI pins where they meet. From the south edge a scan input
+of the north row crosses three partitions, about 250 um, which its 472 ps
+budget in ``func`` does not leave room for. The top's 16 chains are cut from
+west to east into strips of equal count once the flops are placed, and each
+chain runs up one half of its strip and down the other. Its ``scan_in`` and
+``scan_out`` then stand on the south edge straight below its first and last
+flop, so the wire from a chain's end to its pin runs north-south on M7 over
+the partitions. A chain of the control registers ends about 240 um
 from its pin. A chain never ends on a reset register's first stage or on
 the clock divider, whose early clock would need its scan output padded for
 hold.
@@ -841,8 +844,8 @@ every minimum (hold) delay is 0.
 port            func                     shift             edge
 =============== ======================== ================= ================
 ``rst_n``       472 ps input             6 ns input        southwest corner
-``scan_in``     472 ps input             6 ns input        south
-``scan_out``    472 ps output            6 ns output       south
+``scan_in``     472 ps input             6 ns input        south, north row's north
+``scan_out``    472 ps output            6 ns output       south, north row's north
 ``scan_en``     held at 0                held at 1         southwest corner
 ``test_mode``   held at 0                held at 1         southwest corner
 =============== ======================== ================= ================

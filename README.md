@@ -14,27 +14,26 @@ The routed top of the fifth pass, with the eight partitions in two columns of
 four and the top's own logic in the channels between them.
 
 The partition is **signed off**: one whole `signoff run --record` on commit
-7ed2598 (flow of 03212bd) gives SIGNOFF PASS, 28 checks passed, on its final
-database: setup +15.5 ps at SS, hold +3.0 ps at FF, no pin over the slew or
-capacitance limits, routing, DRC, LVS, clocks, power and IR passing, and the
-project's own partition scripts (targets, SLVT share, scan shift, withdrawn
-shape, pin access) pass on it. The run record is
-runs/2026-12-26-partition-small-eco.rst; the flow of 30a3282 rebuilds that
-database byte for byte. The plan's own tree figures (240 ps
-insertion, 40 ps spread) are still missed and listed as pending.
+7ed2598 (flow of 03212bd) gives SIGNOFF PASS on its final database, and the
+project's own partition scripts pass on it
+(runs/2026-12-26-partition-small-eco.rst). The flow of 30a3282 rebuilds that
+database byte for byte. The plan's own tree figures (240 ps insertion, 40 ps
+spread) are still missed and listed as pending.
 
-The design as a whole is **not signed off**. The top's figures come from its
-fifth pass (flow of commit c067453 with the final stage of 280fee6, judged by
-one whole `signoff run --record` on commit 1b0ad24), built on views of an
-older partition database. On views of the signed-off partition the top has
-been rebuilt to its global route only, where it reads -117.9 ps of setup at
-SS (estimate, runs/2026-12-26-top-on-signed-off-views.rst); until it has been
-routed and judged again, its sign-off rows below stand from the fifth pass. The partition's RTL is frozen at e79d0eb. The top's RTL
-has changed since for design review R14 (the joins keep apart the symbols that
-partitions number by themselves after a core reset), and the top has been
-synthesized on it but not rebuilt further. Figures that rest on
-the typical-only SRAM model, on the partition's views or on wires estimated
-before extraction are estimates. The run records in runs/ give the detail.
+The design as a whole is **not signed off**. The top's last routed and judged
+pass is the fifth (sign-off on commit 1b0ad24), built on views of an older
+partition. On the views of the signed-off partition the top has been built to
+its global route only, and the flow's gate for the detailed route (-15 ps at
+SS) is not yet met. The best figure there is -51.2 ps with -504 ps of TNS
+(flow of 1a8bb10 on the RTL before the fix of design review R14, estimate,
+runs/2026-12-27-top-global-route.rst), with the mean core arrival at 585.7 ps
+against 595 ps and the control clock at 438.7 ps against 420 ps. The top's
+RTL has changed since for design review R14 (the joins keep apart the symbols
+that partitions number by themselves after a core reset); the review of that
+fix found a case it gets wrong, whose bench run `reset_skew_long` fails, so the
+top's coverage and mutants checks fail. The partition's RTL is frozen at
+e79d0eb. Figures that rest on the typical-only SRAM model, on the partition's
+views or on wires estimated before extraction are estimates.
 
 ## Targets and results
 
@@ -45,10 +44,10 @@ before extraction are estimates. The run records in runs/ give the detail.
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +15.5 ps (the spatial DFT's adder from `in_data_q[84]`); before: -25.7 ps (c9456fa), -328.7 ps (second pass) | `signoff run --record`, 7ed2598; c9456fa; 66c4cdd |
 | partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -117.9 ps at the global route (`fh1_ready` into a join, estimate) | `signoff run --record`, 1b0ad24; `12_global_route`, 450f0c9 |
+| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -51.2 ps at the global route (a scan input into the north row, estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
-| control insertion delay | at most 420 ps | 553.9 ps mean at SS | `signoff run --record`, 1b0ad24 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); 585.7 ps at the global route on the signed-off partition's views, 245.0 ps of it inside (estimate, 1a8bb10); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
+| control insertion delay | at most 420 ps | 553.9 ps mean at SS (fifth pass); 438.7 ps at the global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 30.2 ps at FF | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
 | static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.712% VSS and 0.573% VDD at 90.1 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record`, 7ed2598; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
@@ -58,9 +57,9 @@ before extraction are estimates. The run records in runs/ give the detail.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| design review findings R1 to R14 | covered | R1 to R14 by bench runs; R6, R7, R12 and R13 (timing) open | bench, 758f9e8 |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | `signoff --only mutants`, same |
+| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8, but the fix's review found a case it gets wrong (`reset_skew_long` fails) | bench, 758f9e8; `reset_skew_long` on 5c6e8c0 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% before `reset_skew_long` was added, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 before `reset_skew_long` | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -69,59 +68,58 @@ estimate.
 | level | estimate | planned | measured | what sets it | run and commit |
 |---|---|---|---|---|---|
 | partition | 26,000 | 44,500 | 44,434 at synthesis, 47,665 after tree and hold repair | the full-rate DFT, the compressor and the buffer's write side (about 15,700, 8,700 and 7,200 cells), and one inverter per QN flop | flow of d74388a |
-| top, its own | 14,000 | 23,000 | 23,177 at synthesis, 40,426 after tree, timing and hold repair | 6,133 flops and their inverters, about half | flow of 46e9693 |
+| top, its own | 14,000 | 23,000 | 23,834 at synthesis (6,198 flops) with the fix of R14, 23,177 before; 40,426 after tree, timing and hold repair on the fifth pass | the flops and their inverters, about half | synthesis of 61e9a62; flow of 46e9693 |
 
 ## Open items
 
 The sign-off misses stand in signoff/pending with their figures.
 
 - Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. Rebuilt to its global route on the signed-off partition's views,
-  the top reads -117.9 ps at SS there, with every interface class but the
-  fronthaul ready inputs met. On the worst path an AOI21x1 (the kit's
-  largest AOI21) drives a join enable tree's root buffer, which sits at the
-  centre of its leaves 28.5 fF away, and the join's register is clocked
-  83.2 ps before the port budget's reference. The root buffer's place is
-  set in `flow/top/join_enables.py` at global placement; that fix has not
-  been run. Its control clock still arrives late (551.0 ps mean at the
-  global route against 420 ps). The top has not been routed on these
-  views (runs/2026-12-26-top-on-signed-off-views.rst).
-- Top routing: 18 shorts where the partition's abstract obstructed its own
-  pins on M1 to M6. The abstract now opens each pin's layer around the pin
-  (`make check-pin-access` passes on it and fails on the old one), but the
-  top has not been routed with it yet.
-- Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161%
-  over both levels against 3% (`make check-ir`). Top power passes at
-  756.6 mW.
-- Clock insertion over target on both clocks, port register spread at the
-  top, and flat skew not yet run on the current routed data. Inside the
-  partition the tree meets the plan's 240 ps and 40 ps at TT and FF and
-  misses both at SS (266.0 ps mean, 42.7 ps spread).
+  joins. On the signed-off partition's views the top has reached its global
+  route only, at -51.2 ps (flow of 1a8bb10, RTL before the fix of R14). What
+  is left there: scan inputs into the north row in the functional mode (179 ps
+  of wire against 128 ps left of the 472 ps budget; the flow now takes the
+  north row's scan ports to the north edge), and the fronthaul ready inputs
+  into the joins' slices (132 ps of M2 and M3 wire from an enable tree's
+  root to a branch). The join logic of the R14 fix put an AOI211x1 on a lone
+  enable leaf 27.9 fF away (-89.6 ps at the tree stage); the flow now gives
+  such a leaf a drive buffer. Hold at FF on the global route, the detailed
+  route, sign-off and flat timing have not been run on these views
+  (runs/2026-12-27-top-global-route.rst).
+- Design review R14: the fix in the joins (758f9e8) passes `reset_skew` and
+  `reset_skew_sweep`, but its review found that the run count stops at 63
+  where symbol order breaks at 64 (`reset_skew_long` fails, so the top's
+  coverage and mutants checks fail), that the first-beat and `strobe_seen`
+  nets cross the die to the joins with no register where they arrive, and
+  that the specification states the rule in three places and not exactly
+  (doc/design_review.rst, R14).
+- Clock insertion: the control clock reads 438.7 ps at the global route
+  against 420 ps; the core clock's 585.7 ps meets 595 ps there. The port
+  register spread and flat skew have not been measured on these views.
+- Top routing: 18 shorts at six partition pins on the fifth pass. The
+  abstract now opens each pin's layer around the pin (`make
+  check-pin-access` passes on it and fails on the old one); the top has not
+  been routed with it.
+- Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161% over
+  both levels against 3% (`make check-ir`). Top power passes at 756.6 mW.
 - Partition: signed off on 7ed2598. The plan's tree targets stay open
-  (pending): 263.4 ps mean insertion at SS against 240 ps, and a spread of
-  46.6 to 48.6 ps at every corner against 40 ps. Hold at FF passes by
-  3.0 ps, the thinnest margin of the run. The global route's setup estimate
-  still moves by up to 100 ps between routes of nearly the same placement,
-  so the chain's detailed route started at -85.3 ps on the global route's
-  wires against the flow's -15 ps gate and came out at -99.2 ps; the ECO
-  on the routed wires closed it (runs/2026-12-26-partition-small-eco.rst).
-- Flat timing across both levels (`make check-flat`) fails. The 1,160
-  relay skid registers of the west copies, whose relay the top ties off,
-  are stopped in the functional mode and listed by name; any other held
-  clock pin fails.
+  (263.4 ps mean insertion at SS against 240 ps, spread 46.6 to 48.6 ps
+  against 40 ps). Hold at FF passes by 3.0 ps. The global route's setup
+  estimate moves by up to 100 ps between routes of nearly the same
+  placement; the ECO on the routed wires closed the last miss
+  (runs/2026-12-26-partition-small-eco.rst).
+- Flat timing across both levels (`make check-flat`) fails on the fifth
+  pass. The 1,160 relay skid registers of the west copies, whose relay the
+  top ties off, are stopped in the functional mode and listed by name.
 - Six mutants survive. Five are unreachable from valid stimulus for the
   reason that the specification's test plans give: at the partition the drop
   marker flag cleared in the cycle that sets it and `beam_select` loading
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
-  `east_valid_q`. The sixth is reachable: `runs_differ` stuck at 0 in the
-  join of carrier 3, since only carrier 0 meets a symbol that one
-  polarization alone took after a reset in `reset_skew` and
-  `reset_skew_sweep`.
-- The top's layout, timing and power figures come from RTL before the fix
-  of design review R14, which adds 65 flops (run counts in the joins); the
-  top has been synthesized with it, 6,198 flops and 23,834 own cells, but
-  not placed or routed, and its netlist simulations have not run on it.
+  `east_valid_q`. The sixth, `runs_differ` stuck at 0 in the key match of
+  carrier 3's join, is reachable and needs a better test: a head of the
+  lone run must meet a head outside it with an equal key, which needs the
+  strobes' symbol 0 to leave nothing at the polarization ahead.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6, so a change of that pipeline's
@@ -129,7 +127,8 @@ The sign-off misses stand in signoff/pending with their figures.
   `status_drops`, which the specification leaves at 2 or 3 per case.
 - Every slack inside the partition and every power and drop figure rest on
   the typical-only SRAM model.
-- No complete hand-off set has been built and read back.
+- No complete hand-off set has been built and read back, and `make signoff`
+  has not been run from a clean checkout.
 
 ## Building
 
