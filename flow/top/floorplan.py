@@ -158,7 +158,13 @@ for name in [setting("clock_port")] + chosen(patterns("south_corner_pins")):
     x += 0.960
 
 # A partition's scan pair leaves the die below its own pins, each row a few
-# tracks apart, and the rows above reach it on M7 over the partitions.
+# tracks apart, and the rows above reach it on M7 over the partitions. The
+# north row's pairs leave the north edge above its pins instead, clear of
+# the pins already there: from the south edge a scan input crossed three
+# partitions to the north row, 250 um in 179 ps, and missed its 472 ps
+# budget by 51 ps at the global route.
+north_row = max(carrier for carrier, _ in partitions)
+north_taken = [spot[1] for spot in placed.values() if spot[2] == round(die_height, 3)]
 partition_scan = set()
 for (carrier, polarization), inst in sorted(partitions.items()):
     offset = carrier * 0.192
@@ -171,7 +177,14 @@ for (carrier, polarization), inst in sorted(partitions.items()):
         terms = [b.getName() for b in net.getBTerms()] if net else []
         if len(terms) != 1:
             raise SystemExit(f"floorplan: {inst.getName()}/{mterm} reaches no single top scan port")
-        place(terms[0], "M5", pin_centre(inst, mterm)[0] + offset, 0.0)
+        x = pin_centre(inst, mterm)[0] + offset
+        if carrier == north_row:
+            while any(abs(x - other) < 0.480 for other in north_taken):
+                x += 0.240
+            place(terms[0], "M5", x, die_height)
+            north_taken.append(round(x, 3))
+        else:
+            place(terms[0], "M5", x, 0.0)
         partition_scan.add(terms[0])
 
 # The top's own chains are cut into strips from west to east once the flops
