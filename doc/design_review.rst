@@ -185,9 +185,16 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        first beats before the first strobe after the reset, and a head whose
        symbol lies within that count is older than any other head and never
        matches one, so the symbol that one polarization alone took is
-       discarded. The partition is unchanged.
+       discarded. The partition is unchanged. The count first stopped at 63,
+       so a run of 64 symbols broke it. It now reaches 127, the most that 7-bit
+       numbers allow without repeating the strobes' 0, and two run heads
+       compare as plain numbers. A 128th symbol stops the carrier's join until
+       the next reset, so no run half is joined to a strobed one. The run rule,
+       its bound and the cases in which it loses data are given once in the
+       specification (Runs of unarmed symbols).
      - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
        0x0200 and a zero polarization 1 half at cycle 40,961),
        ``combiner:reset_skew_sweep`` (other skews and offsets, either
-       polarization ahead, and no strobe for the next symbol; run by coverage
-       and mutants)
+       polarization ahead, and no strobe for the next symbol) and
+       ``combiner:reset_skew_long`` (a run of 64 symbols, which failed with
+       the count stopping at 63), both run by coverage and mutants

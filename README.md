@@ -31,8 +31,10 @@ been rebuilt to its global route only, where it reads -117.9 ps of setup at
 SS (estimate, runs/2026-12-26-top-on-signed-off-views.rst); until it has been
 routed and judged again, its sign-off rows below stand from the fifth pass. The partition's RTL is frozen at e79d0eb. The top's RTL
 has changed since for design review R14 (the joins keep apart the symbols that
-partitions number by themselves after a core reset), and the top has been
-synthesized on it but not rebuilt further. Figures that rest on
+partitions number by themselves after a core reset). The first version of
+that change was synthesized by the flow, and its revision, which bounds the
+joins' run counts and registers their inputs, has not been; neither has been
+rebuilt further. Figures that rest on
 the typical-only SRAM model, on the partition's views or on wires estimated
 before extraction are estimates. The run records in runs/ give the detail.
 
@@ -119,9 +121,13 @@ The sign-off misses stand in signoff/pending with their figures.
   polarization alone took after a reset in `reset_skew` and
   `reset_skew_sweep`.
 - The top's layout, timing and power figures come from RTL before the fix
-  of design review R14, which adds 65 flops (run counts in the joins); the
-  top has been synthesized with it, 6,198 flops and 23,834 own cells, but
-  not placed or routed, and its netlist simulations have not run on it.
+  of design review R14. Its first version (run counts in the joins) was
+  synthesized at 6,198 flops and 23,834 own cells. The revision widens the
+  counts to 127 symbols and registers the joins' run inputs at both ends,
+  41 flops more (6,239 by a generic Yosys synthesis without kit cells, over
+  the old budget of 6,200 and within the new one of 6,250). It has not been
+  synthesized by the flow, placed or routed, and its netlist simulations have
+  not run on it.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6, so a change of that pipeline's
