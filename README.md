@@ -29,9 +29,12 @@ SS) is not yet met. The best figure there is -51.2 ps with -504 ps of TNS
 runs/2026-12-27-top-global-route.rst), with the mean core arrival at 585.7 ps
 against 595 ps and the control clock at 438.7 ps against 420 ps. The top's
 RTL has changed since for design review R14 (the joins keep apart the symbols
-that partitions number by themselves after a core reset); the review of that
-fix found a case it gets wrong, whose bench run `reset_skew_long` fails, so the
-top's coverage and mutants checks fail. The partition's RTL is frozen at
+that partitions number by themselves after a core reset). The review of that
+fix (758f9e8) found a case it got wrong (`reset_skew_long`) and unregistered
+nets across the die; its revision (8455c91) bounds the joins' run counts and
+registers their inputs, passes the bench and `reset_skew_long`, and is under
+a review of its own, with its coverage and mutants not yet run to a verdict.
+The partition's RTL is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the partition's
 views or on wires estimated before extraction are estimates.
 
@@ -87,11 +90,17 @@ The sign-off misses stand in signoff/pending with their figures.
   route, sign-off and flat timing have not been run on these views
   (runs/2026-12-27-top-global-route.rst).
 - Design review R14: the fix in the joins (758f9e8) passes `reset_skew` and
-  `reset_skew_sweep`, but its review found that the run count stops at 63
-  where symbol order breaks at 64 (`reset_skew_long` fails, so the top's
-  coverage and mutants checks fail), that the first-beat and `strobe_seen`
-  nets cross the die to the joins with no register where they arrive, and
-  that the specification states the rule in three places and not exactly
+  `reset_skew_sweep`, but its review found that the run count stopped at 63
+  where symbol order breaks at 64 (`reset_skew_long` failed), that the
+  first-beat and `strobe_seen` nets crossed the die to the joins with no
+  register where they arrive, and that the specification stated the rule in
+  three places and not exactly. The revision (8455c91) counts to 127, stops
+  a join past that bound until the next reset, registers the nets at both
+  ends (6,239 flops by a generic Yosys synthesis without kit cells, against a
+  budget raised to 6,250) and states the rule once; some cases that realigned
+  before now lose symbols, as the specification lists. The top's coverage
+  and mutants have not been run to a verdict on it, the flow has not
+  synthesized or placed it, and its own review is open
   (doc/design_review.rst, R14).
 - Clock insertion: the control clock reads 438.7 ps at the global route
   against 420 ps; the core clock's 585.7 ps meets 595 ps there. The port
