@@ -189,5 +189,5 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
        0x0200 and a zero polarization 1 half at cycle 40,961),
        ``combiner:reset_skew_sweep`` (other skews and offsets, either
-       polarization ahead, and no strobe for the next symbol; run by coverage
-       and mutants)
+       polarization ahead, no strobe for the next symbol, and the same on
+       all four carriers at once; run by coverage and mutants)

@@ -1053,6 +1053,17 @@ join may pair the two zero symbols numbered 1 but must discard the other
 polarization's symbol 2 before the strobes' symbol 0. Every case must count a
 discard run and deliver the strobes' next symbol without a wrong half.
 
+These cases run on carrier 0 alone, and every join has its own copy of the
+run logic. Two last cases therefore repeat the case with a strobe for each
+symbol on all four carriers at once, from one reset. Polarization 1 is ahead
+on carriers 0 and 2 and polarization 0 on carriers 1 and 3, then the other way
+round. The first beats, the one ahead first, come at r + 1 and r + 4, r and r + 2, r - 1 and r + 5, r + 1 and r + 2 in the
+first case, and at r and r + 5, r + 1 and r + 2, r + 1 and r + 4, r - 2 and
+r + 7 in the second. Before the next symbol starts, the polarization ahead
+must show one framing error in ``COUNTS`` and the other none. Carriers 1 to 3
+load bank B only as far as these symbols and the PRB after them read
+(19 words at L = 6).
+
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
 ``phase_reset`` an alias write whose handshake comes three or more edges

@@ -30,9 +30,9 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # The reset_skew run's neighbours: other skews and offsets, either
-# polarization ahead, and no strobe for the next symbol. The bench already has
-# the twelve runs that sign-off allows, so this one counts for coverage and
-# mutants only.
+# polarization ahead, no strobe for the next symbol, and the same on all four
+# carriers at once. The bench already has the twelve runs that sign-off
+# allows, so this one counts for coverage and mutants only.
 [[extra_bench]]
 top = "beamspace_combiner_tb"
 files = ["tb/beamspace_combiner_tb.sv"]

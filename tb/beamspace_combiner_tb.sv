@@ -1816,6 +1816,106 @@ module beamspace_combiner_tb;
     reset_skew_neighbour(0, 0, 150, 1'b1);
     reset_skew_neighbour(0, 1, 4, 1'b0);
     reset_skew_neighbour(1, -2, 9, 1'b0);
+    reset_skew_carriers(0);
+    reset_skew_carriers(1);
+  endtask
+
+  // The same situation on every carrier at once, so that each join meets a symbol that one polarization alone
+  // took after the reset. The reset ends between the first beats of S on all four carriers, with polarization
+  // 1 ahead on carriers 0 and 2 and polarization 0 ahead on carriers 1 and 3, and the other way round when
+  // flip is 1. Each carrier's first beats come at offsets and skews of its own. Before S + 1 the polarization
+  // ahead must have counted one framing error and the other none. The join must count a discard run, and
+  // S + 2, the strobes' symbol 1, must reach the framer whole with both halves as the vectors give them. A join
+  // that pairs the zero symbol 1 of the polarization behind with the other's S + 2 fails the data check.
+  int skew_carrier_offset [2 * CARRIERS] = '{1, 0, -1, 1, 0, 1, 1, -2};
+  int skew_carrier_skew [2 * CARRIERS] = '{3, 2, 6, 1, 5, 1, 3, 9};
+
+  task automatic reset_skew_carriers(int flip);
+    localparam int BEATS = 3 * 2 * 192;
+    localparam int STEER_LOADED = (49 * L + 15) / 16;
+    int ahead [CARRIERS];
+    int lead_offset [CARRIERS];
+    int skew [CARRIERS];
+    int index [CARRIERS];
+    int symbol;
+    int called;
+    int lead;
+    int start;
+    int stream;
+    logic [31:0] counts_ahead;
+    logic [31:0] counts_behind;
+    logic [31:0] discards;
+
+    // bank B and state B on carriers 1 to 3, as far as three sections and the PRB after them read
+    if (flip == 0) begin
+      for (int p = 2; p < PARTITIONS; p++) begin
+        table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+        for (int w = 0; w < STEER_LOADED; w++) table_load(p, TABLE_B, w, steer_b[256 * p + w]);
+        set_next(p, TABLE_B, state_b);
+      end
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      ahead[c] = (c + 1 + flip) % 2;
+      lead_offset[c] = skew_carrier_offset[CARRIERS * flip + c];
+      skew[c] = skew_carrier_skew[CARRIERS * flip + c];
+    end
+    strobe(symbol);
+    wait_cycles(20);
+
+    // symbol S, cut by the reset on the polarization ahead
+    called = cycle;
+    for (int c = 0; c < CARRIERS; c++)
+      queue_job(2 * c + ahead[c], 32'h5e7e_4000 + called + c, MODE_UNIFORM, BEATS, called + 10 + lead_offset[c], 8,
+                1'b1);
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+    if (lead != called + 11) fail($sformatf("reset_skew_sweep: rst_n sampled high at %0d, not %0d", lead, called + 11));
+    for (int c = 0; c < CARRIERS; c++)
+      queue_job(2 * c + 1 - ahead[c], 32'h5e7e_5000 + called + c, MODE_UNIFORM, BEATS,
+                lead + lead_offset[c] + skew[c] - 1, 8, 1'b1);
+
+    // S + 1 and S + 2, each with its strobe in the symbol before, after a gap for the framing counts
+    start = lead + BEATS + 161;
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      strict_order[c] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        stream = 2 * c + p;
+        queue_job(stream, meta[6 + 2 * stream], int'(meta[22]), BEATS, start + ((p == ahead[c]) ? 0 : skew[c]), 8,
+                  1'b1);
+        queue_job(stream, meta[7 + 2 * stream], int'(meta[23]), BEATS,
+                  start + BEATS + 60 + ((p == ahead[c]) ? 0 : skew[c]), 8, 1'b1);
+      end
+      void'(expect_symbol_for(c, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      index[c] = expect_symbol_for(c, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
+    end
+    wait_until(start - 600);
+    strobe(symbol);
+
+    // S is complete at the polarization behind and discarded at the one ahead
+    wait_until(lead + BEATS + 20);
+    for (int c = 0; c < CARRIERS; c++) begin
+      register_read(register_address(32'h60, 2 * c + ahead[c]), counts_ahead);
+      register_read(register_address(32'h60, 2 * c + 1 - ahead[c]), counts_behind);
+      if (counts_ahead[31:16] != 16'd1 || counts_behind[31:16] != 16'd0)
+        fail($sformatf("reset_skew_sweep: carrier %0d counts framing errors %0d and %0d, the reset did not end between the first beats",
+                       c, counts_ahead[31:16], counts_behind[31:16]));
+    end
+    if (cycle >= start) fail("reset_skew_sweep: the framing counts were read after S + 1 began");
+    wait_until(start + BEATS - 600);
+    strobe(symbol);
+    wait_streams_idle(2 * BEATS + 500);
+    wait_cycles(1000);
+
+    // every carrier
+    for (int c = 0; c < CARRIERS; c++) begin
+      register_read(register_address(32'h80, c), discards);
+      $display("reset_skew_sweep: carrier %0d, polarization %0d ahead, first beats at r + %0d and r + %0d, JOIN_DISCARDS %0d, %0d sections delivered",
+               c, ahead[c], lead_offset[c], lead_offset[c] + skew[c], discards[15:0], delivered_count[c]);
+      if (discards[15:0] == 16'd0) fail($sformatf("reset_skew_sweep: JOIN_DISCARDS[%0d] stayed 0", c));
+      check_sections(c, index[c], 0, 2);
+    end
   endtask
 
   // an idle carrier across several strobes while the others swap banks

@@ -115,9 +115,13 @@ The sign-off misses stand in signoff/pending with their figures.
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
   `east_valid_q`. The sixth is reachable: `runs_differ` stuck at 0 in the
-  join of carrier 3, since only carrier 0 meets a symbol that one
-  polarization alone took after a reset in `reset_skew` and
-  `reset_skew_sweep`.
+  key match (`keys_equal`) of the join of carrier 3. `reset_skew_sweep` now
+  gives every carrier a symbol that one polarization alone took after a
+  reset, but in every case the other half's next head is the strobes'
+  symbol 0, whose key differs, so a head of the run never meets an equal
+  key outside it. Killing it needs a case in which the strobes' symbol 0
+  leaves nothing at the other half, so that its symbol 1 meets the lone
+  symbol's equal key.
 - The top's layout, timing and power figures come from RTL before the fix
   of design review R14, which adds 65 flops (run counts in the joins); the
   top has been synthesized with it, 6,198 flops and 23,834 own cells, but
