@@ -192,9 +192,22 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        the next reset, so no run half is joined to a strobed one. The run rule,
        its bound and the cases in which it loses data are given once in the
        specification (Runs of unarmed symbols).
+
+       A review of the first fix (758f9e8) against the requirements and the
+       specification accepted it with five findings: the count's bound
+       (``combiner:reset_skew_long`` failed at 64 symbols and joined a zero
+       half at 128), cases that realigned before and now lose symbols, a rule
+       stated in three places and not exactly, tests on carrier 0 alone, and
+       the first-beat and ``strobe_seen`` nets crossing the die with no
+       register where they arrive. The revision (8455c91) answers the bound,
+       the statement and the registers (two stages on every path, 41 flops);
+       the cases that lose symbols are listed in the specification, not
+       fixed. ``reset_skew_sweep`` now covers all four carriers. The
+       revision's own review is open.
      - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
        0x0200 and a zero polarization 1 half at cycle 40,961),
        ``combiner:reset_skew_sweep`` (other skews and offsets, either
-       polarization ahead, and no strobe for the next symbol) and
-       ``combiner:reset_skew_long`` (a run of 64 symbols, which failed with
-       the count stopping at 63), both run by coverage and mutants
+       polarization ahead, no strobe for the next symbol, and the same on
+       all four carriers at once) and ``combiner:reset_skew_long`` (a run of
+       64 symbols, which failed with the count stopping at 63), both run by
+       coverage and mutants

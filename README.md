@@ -125,10 +125,14 @@ The sign-off misses stand in signoff/pending with their figures.
   marker flag cleared in the cycle that sets it and `beam_select` loading
   `offset_q` in every cycle, at the top a compressor rounding mask bit,
   `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
-  `east_valid_q`. The sixth, `runs_differ` stuck at 0 in the key match of
-  carrier 3's join, is reachable and needs a better test: a head of the
-  lone run must meet a head outside it with an equal key, which needs the
-  strobes' symbol 0 to leave nothing at the polarization ahead.
+  `east_valid_q`. The sixth is reachable: `runs_differ` stuck at 0 in the
+  key match (`keys_equal`) of the join of carrier 3. `reset_skew_sweep` now
+  gives every carrier a symbol that one polarization alone took after a
+  reset, but in every case the other half's next head is the strobes'
+  symbol 0, whose key differs, so a head of the run never meets an equal
+  key outside it. Killing it needs a case in which the strobes' symbol 0
+  leaves nothing at the other half, so that its symbol 1 meets the lone
+  symbol's equal key.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6, so a change of that pipeline's
