@@ -60,9 +60,9 @@ views or on wires estimated before extraction are estimates.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8, but the fix's review found a case it gets wrong (`reset_skew_long` fails) | bench, 758f9e8; `reset_skew_long` on 5c6e8c0 |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% before `reset_skew_long` was added, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 before `reset_skew_long` | `signoff --only mutants`, same |
+| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8 and revised in 8455c91 after its review found a case it got wrong (`reset_skew_long`); the bench passes and `reset_skew_long` passes on the revision, whose own review is open | bench, 758f9e8 and 8455c91 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the first R14 fix with the four-carrier cases, not run to a verdict on its revision | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the first R14 fix, not run to a verdict on its revision | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
