@@ -40,6 +40,13 @@ BRANCH_BUFFER = "BUFx12f_ASAP7_75t_SL"
 LEAF_BUFFER = "BUFx6f_ASAP7_75t_SL"
 FAN_IN_DEPTH = 8
 
+# A tree of one leaf hangs on its source net with no root. When the leaf
+# stands further than this from the gate that drives the net, a drive buffer
+# goes beside the gate: on the top with the joins' run counts, an AOI211x1
+# (the kit's only AOI211 size) drove a lone leaf and three gates, 27.9 fF,
+# at 420 ps of slew in 178 ps.
+DRIVE_GAP = 20.0
+
 # Leaves further apart than this from every leaf of the root's own cluster
 # hang on a branch buffer of their own. The ready's root drove 15 leaves,
 # three of them in the row channel 130 um away (165 ps to the farthest).
@@ -47,6 +54,9 @@ BRANCH_GAP = 30.0
 
 # buffers of the trees: leaves, branches, roots
 trees_made = {"leaf": [], "branch": [], "root": []}
+
+# leaves of the trees of one leaf
+lone_leaves = []
 
 
 def is_buffer(inst):
@@ -355,11 +365,39 @@ def build_trees(block, nets, per_bit, masters, prefix):
                 iterm.disconnect()
                 iterm.connect(leaf_net)
             tree.append(leaf_net)
+        if len(groups) == 1:
+            lone_leaves.append(leaf)
         for member in tree:
             member.setDoNotTouch(True)
         trees += 1
         leaves += len(groups)
     return trees, leaves, branches
+
+
+def add_drives(block, master):
+    """A drive buffer beside the gate that drives each lone leaf from more
+    than DRIVE_GAP um away."""
+    gap = round(DRIVE_GAP * block.getDbUnitsPerMicron())
+    added = 0
+    for leaf in lone_leaves:
+        net = leaf.findITerm("A").getNet()
+        source = driver(net)
+        if source is None or not combinational(source.getInst()):
+            continue
+        x, y = driver_point(source)
+        leaf_x, leaf_y = leaf.getLocation()
+        if abs(x - leaf_x) + abs(y - leaf_y) <= gap:
+            continue
+        held = net.isDoNotTouch()
+        net.setDoNotTouch(False)
+        leaf.findITerm("A").disconnect()
+        _, output = new_buffer(block, master, f"{leaf.getName()}_drive", (x, y), net)
+        leaf.findITerm("A").connect(output)
+        net.setDoNotTouch(held)
+        output.setDoNotTouch(True)
+        added += 1
+    lone_leaves.clear()
+    return added
 
 
 def plan_selects(block, carrier, tree_masters):
@@ -472,8 +510,10 @@ def plan(block, masters, fences_of, units):
                 if spots:
                     buffer.setLocation(*centroid(spots))
             trees_made[level].clear()
+        drives = add_drives(block, masters[BRANCH_BUFFER])
 
         print(f"joins: join {carrier}, {removed} buffers removed, {len(bundles)} output registers of "
               f"{len(registers)} enabled and {len(bundled) - len(bundles)} of their gates laid out at "
               f"{100 * fill:.0f}% of the channel's rows, {len(logic)} enable gates beside fh{carrier}_ready, "
-              f"{trees} enable trees with {leaves} leaves and {branches} branches, {select_trees} select trees")
+              f"{trees} enable trees with {leaves} leaves and {branches} branches, {select_trees} select trees, "
+              f"{drives} drive buffers")
