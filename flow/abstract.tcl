@@ -76,7 +76,10 @@ if {$routed} {
   set_clock_latency $insertion [get_clocks clk_core]
   puts [format "abstract: clk_core insertion %.1f ps at %s" $insertion $corner]
 } else {
+  # The clock stays ideal with no latency, so the arcs carry no insertion
+  # delay, and the top reads that figure here.
   estimate_parasitics -placement
+  puts "abstract: clk_core insertion 0.0 ps at $corner, an ideal clock on placement estimates"
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $abstract/${design}_$corner.lib
