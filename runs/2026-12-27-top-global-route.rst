@@ -152,5 +152,62 @@ branch 110 um west, routed on M2 and M3. The join's slice register is
 clocked 538.2 ps (early) against the port reference's 623.0 ps (late);
 most of the 85 ps is the 5% derate on each side of a 580 ps tree.
 
+With the joins' run counts of the R14 fix
+-----------------------------------------
+
+The first fix of design review R14 (758f9e8) adds run counts and a range bit
+to the joins. The top was synthesized on it (23,834 own cells, 6,198 flops)
+and built again with the north row's scan ports on the north edge (d238362):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree stage (``10_timing``)
+     - global route, before repair
+     - global route, after repair
+   * - D: repeaters every 50 um from each enable root to its far leaves
+     - -115.8 ps, TNS -48,796.3 ps
+     - -381.4 ps
+     - stopped at -229.7 ps after 450 passes
+   * - E: no repeaters
+     - -89.6 ps, TNS -47,730.6 ps
+     - -374.8 ps
+     - stopped at -223.9 ps after 50 passes
+   * - trial 4: a drive buffer at each lone leaf's gate (ca7e586)
+     - -36.5 ps, TNS -5,546.6 ps
+     - -289.1 ps
+     - -114.8 ps, TNS -29,235.5 ps, hold +23.2 ps at SS, 10 overflowing
+       gcells, mean arrivals 582.4 / 426.5 ps, 2,561 s
+
+D and E were stopped by their process ids once the repair stood still. Both
+had the same worst path at the tree stage: an AOI211x1 in the fronthaul ready
+logic of join 3 drove a lone enable leaf and three gates, 27.9 fF at 420 ps of
+slew, in 178 ps, on a net that the trees hold dont_touch. A tree of one leaf
+has no root, so the roots' placement did not help it. Trial 4 puts a BUFx12f
+beside the gate when the leaf stands more than 20 um away (two or three a
+join). Its tree stage figures are those of the checkout's own build of the
+same flow, which was stopped after that stage when the RTL changed again.
+No scan port path is among the worst at the tree stage in D, E or trial 4,
+nor at trial 4's global route.
+
+Trial 4's worst path at the global route is inside join 0, from a slice
+register to the output register's load enable:
+
+::
+
+  u_join_c0.u_slice_in1.g_cleared.main_cleared_q[15]/QN   31.6 fF  407.3 ps slew  211.1 ps  (SDFHx1)
+  place3704/Y                                             33.0 fF  224.0 ps slew  171.4 ps  (BUFx2)
+  ... key compare, eight gates ...
+  join0_enable_836_root/Y  34.9 ps, rebuffer14440/Y (BUFx3) 81.3 ps, leaf 23.9 ps
+  slack -114.8 ps
+
+The scan flops are kept from the resizer (trial 1 above changed none), so a
+slice register that drives its key compare across the channel stays an
+SDFHx1, and the setup repair put a BUFx3 and a BUFx2 on the opened root net.
+The fronthaul ready class reads -42.5 ps. These are the next work, on the
+revised RTL.
+
 Not run: the hold stage at FF on the global route (``12_route_hold``), the
-detailed route, sign-off, and flat timing.
+detailed route, sign-off, and flat timing. The revision of the R14 fix
+(8455c91) has not been synthesized by the flow.

@@ -776,3 +776,15 @@ figure, not that it is zero.
      - 35,519 at the global route
      - cells 5,480.0 um2
      - Top, clocks and joins at the global route
+   * - R14 fix's RTL, drive buffers at lone enable leaves (trial)
+     - top
+     - ca7e586 on the RTL of 758f9e8
+     - global route stage
+     - -289.1 before repair, -114.8 after (SS, global route)
+     - -29,235.5
+     - +23.2 (SS)
+     - 10 gcells
+     - not run
+     - 36,579 at the global route
+     - cells 5,565.8 um2
+     - Top, clocks and joins at the global route

@@ -84,10 +84,14 @@ The sign-off misses stand in signoff/pending with their figures.
   of wire against 128 ps left of the 472 ps budget; the flow now takes the
   north row's scan ports to the north edge), and the fronthaul ready inputs
   into the joins' slices (132 ps of M2 and M3 wire from an enable tree's
-  root to a branch). The join logic of the R14 fix put an AOI211x1 on a lone
-  enable leaf 27.9 fF away (-89.6 ps at the tree stage); the flow now gives
-  such a leaf a drive buffer. Hold at FF on the global route, the detailed
-  route, sign-off and flat timing have not been run on these views
+  root to a branch). On the RTL of the first R14 fix the global route reads
+  -114.8 ps with 10 overflowing gcells (trial on the flow of ca7e586): a
+  join's slice register, an SDFHx1 that the resizer may not size, drives its
+  key compare 31.6 fF away at 407 ps of slew. The same RTL had put an
+  AOI211x1 on a lone enable leaf 27.9 fF away (-89.6 ps at the tree stage),
+  which the flow now mends with a drive buffer. The revised R14 RTL has not
+  been built. Hold at FF on the global route, the detailed route, sign-off
+  and flat timing have not been run on these views
   (runs/2026-12-27-top-global-route.rst).
 - Design review R14: the fix in the joins (758f9e8) passes `reset_skew` and
   `reset_skew_sweep`, but its review found that the run count stopped at 63
