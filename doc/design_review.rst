@@ -185,29 +185,29 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        first beats before the first strobe after the reset, and a head whose
        symbol lies within that count is older than any other head and never
        matches one, so the symbol that one polarization alone took is
-       discarded. The partition is unchanged. The count first stopped at 63,
-       so a run of 64 symbols broke it. It now reaches 127, the most that 7-bit
-       numbers allow without repeating the strobes' 0, and two run heads
-       compare as plain numbers. A 128th symbol stops the carrier's join until
-       the next reset, so no run half is joined to a strobed one. The run rule,
-       its bound and the cases in which it loses data are given once in the
-       specification (Runs of unarmed symbols).
+       discarded. The partition is unchanged.
 
-       A review of the first fix (758f9e8) against the requirements and the
-       specification accepted it with five findings: the count's bound
-       (``combiner:reset_skew_long`` failed at 64 symbols and joined a zero
-       half at 128), cases that realigned before and now lose symbols, a rule
-       stated in three places and not exactly, tests on carrier 0 alone, and
-       the first-beat and ``strobe_seen`` nets crossing the die with no
-       register where they arrive. The revision (8455c91) answers the bound,
-       the statement and the registers (two stages on every path, 41 flops);
-       the cases that lose symbols are listed in the specification, not
-       fixed. ``reset_skew_sweep`` now covers all four carriers. The
-       revision's own review is open.
+       A review of this fix (758f9e8) against the requirements and the
+       specification accepted it with five findings: the count stops at 63
+       where symbol order breaks at a distance of 64
+       (``combiner:reset_skew_long`` fails at 64 symbols and joins a zero half
+       at 128), cases that realigned before now lose symbols, the rule is
+       stated in three places and not exactly, the tests used carrier 0
+       alone, and the first-beat and ``strobe_seen`` nets cross the die with
+       no register where they arrive. A revision (8455c91) counted to 127,
+       stopped a carrier's join past that bound until the next reset,
+       registered the nets at both ends and stated the rule once. A second
+       review rejected it: the stop also fires when both polarizations took
+       the same symbols, so 128 symbols with no strobe after a core reset
+       (about 1.1 ms) silence every carrier until the next reset, with no
+       status bit, and the stop could cut a section short. The revision was
+       taken back out, so this fix stands with the first review's findings
+       open; the bound, the registering and the exact statement are the next
+       work, with the stop only where the two halves' counts differ.
      - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
        0x0200 and a zero polarization 1 half at cycle 40,961),
        ``combiner:reset_skew_sweep`` (other skews and offsets, either
        polarization ahead, no strobe for the next symbol, and the same on
-       all four carriers at once) and ``combiner:reset_skew_long`` (a run of
-       64 symbols, which failed with the count stopping at 63), both run by
-       coverage and mutants
+       all four carriers at once), both passing, and
+       ``combiner:reset_skew_long`` (a run of 64 symbols), which fails; all
+       three run by coverage and mutants

@@ -40,7 +40,7 @@ estimates stay as information. The partition's size is set by its data path
 at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
 and the beam buffer's write side about 7,200, and every flop maps onto a
 DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
-About half of the top's own cells are its 6,239 flops (see Flop budget of the
+About half of the top's own cells are its 6,198 flops (see Flop budget of the
 top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
@@ -196,10 +196,13 @@ After a core reset the current bank is A, the steering state 0, the symbol
 number 0, nothing is armed and the alias word register is zero, so every beam
 is zero until the first configuration is applied.
 
-The top's symbol counter is 0 after a core reset as well, so a symbol that a
-partition takes before the first strobe and a strobed symbol after it can
-carry the same number. The joins keep the two apart (see Runs of unarmed
-symbols).
+The top's symbol counter is 0 after a core reset as well. A partition
+therefore numbers the symbols that it takes before the first strobe reaches
+it 1, 2 and so on by rule 3, while the strobes number the symbols after them
+from 0, and the same number can stand for one symbol of each kind. When both
+polarizations of a carrier take the same symbols, both carry the same numbers.
+A reset that ends between their first beats of one symbol leaves that symbol
+with one polarization only, and the join discards it (see Top level).
 
 Selector and crossbar
 ---------------------
@@ -376,9 +379,42 @@ keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
 marker, then the marker, which is older than polarization 0's section 6, and
 joins section 6 of both halves.
 
-After a core reset the join also keeps apart the symbols that a partition
-numbered by itself from those that the strobes numbered, by the run rule (see
-Runs of unarmed symbols).
+After a core reset the join also keeps apart the two runs of symbol numbers
+(see Configuration and symbol timing). For each half it counts the first beats
+at its partition's sample port while ``strobe_seen`` is 0. That flag of
+``symbol_timing`` rises at the edge after the first ``cfg_strobe`` since the
+reset, and the partition registers both its sample ports and ``cfg_strobe``,
+so each of these first beats finds nothing armed. With a count of n, the
+partition numbered those symbols 1 to n, and a head belongs to that run while
+its symbol lies between 1 and n. The count stops at 63, because symbols only
+have an order within 64 of each other. The first head outside that range ends
+the run until the next reset. A head of the run never matches a head outside it
+and counts as older, whatever the keys, so the join discards it. When both
+polarizations took the same symbols, their heads are in the run together or
+outside it together, and the keys decide as before.
+
+For example, polarization 0 of carrier 0 runs four cycles ahead, the strobe of
+symbol S came before a core reset, and the reset ends between the two first
+beats of S. Polarization 0 loses S as a framing error. Polarization 1 takes S
+with nothing armed, numbers it 1 with every beam zero, and its count is 1. The
+strobes then number S + 1 as 0 and S + 2 as 1. Polarization 1 keeps sections
+0 and 1 of S, which wait for the join, and drops the sections after them until
+the join frees its buffer. When section 0 of S + 1 reaches the join from
+polarization 0, the join discards polarization 1's S, although symbol 1 would
+be the newer by its key, and realigns on polarization 1's drop marker. The
+framer receives nothing of S and every section of S + 1 after the dropped
+ones. Without the run, the join would have discarded polarization 0's S + 1
+and joined polarization 0's S + 2 with polarization 1's S.
+
+The range comes from first beats, not from symbols seen at the output, because
+a symbol broken by the next first beat before its first section is complete
+leaves no beat at all. A run can therefore hold numbers that never reach the
+join. If the strobe-numbered symbols that follow it show only numbers within
+the range before one outside it (the first of them, symbol 0, left nothing at
+that half, or a second strobe came before the partition's next first beat),
+those heads count as part of the run and are discarded, so sections are
+lost. If the other half still holds a symbol of its own run with the same
+number at that time, the two are joined instead.
 
 Each half enters the join through a full-rate register slice of its own
 (``join_register_slice``), and the keys are compared at the slices' outputs.
@@ -387,7 +423,8 @@ The readies that go back to the east partition's ``out_ready`` and
 which decides those readies, never has to reach into the partition in the same
 cycle. Whether a beat belongs to the run of a half is judged as it enters the
 slice and travels with it as one more bit, so the range compare stays off the
-slices' load enables.
+slices' load enables. A beat's symbol starts before the beat arrives, so the
+count already includes it, and a count cleared since then cancels the bit.
 
 A joined beat goes to one output register, which drives the ``fh{c}`` ports
 and loads when it is empty or when the framer takes its beat. ``fh{c}_ready``
@@ -431,108 +468,6 @@ in the other cycles.
 ``control_registers`` holds the AXI4-Lite slave and the registers on the
 control clock, and passes table accesses to the partitions through their table
 ports. The register and table map is in the interface document.
-
-Runs of unarmed symbols
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's symbol counter and every partition's symbol number are 0 after a
-core reset. A partition numbers the symbols that it takes before the first
-strobe reaches it 1, 2 and so on by the third rule of applying a
-configuration (see Configuration and symbol timing), and the strobes number the symbols after them from 0. When both
-polarizations take the same symbols, both carry the same numbers, and the keys
-decide as usual. A reset that ends between the two first beats of one symbol
-leaves that symbol with one polarization, whose numbers then run one ahead of
-the other's. Each join therefore keeps a run of each half apart by this rule:
-
-1. The run count n of a half is 0 after a core reset. It rises by one for
-   each first beat (``in_valid`` and ``in_first``) at that half's partition
-   sample port in a cycle where ``strobe_seen`` is 0, and stops at 127.
-   ``strobe_seen`` rises at the edge after the first ``cfg_strobe`` since the
-   reset. The partition registers both its sample ports and ``cfg_strobe``,
-   so exactly these first beats find nothing armed, and the partition numbered
-   their symbols 1 to n.
-2. A beat is marked as it enters the join's input slice when its symbol k
-   satisfies 1 <= k <= n in that cycle. A head is a run head while it is
-   marked and n is not 0.
-3. The first head of a half that is not a run head sets its n to 0, and the
-   clear wins over a first beat counted in the same cycle. Once
-   ``strobe_seen`` is 1 nothing counts until the next reset, so the run of a
-   half ends only once. Below the bound of rule 5 a head outside the run
-   cannot arrive while ``strobe_seen`` is 0.
-4. A run head never matches a head that is not one, and it is the older, so
-   the join discards it whatever the keys. Two run heads compare their keys as
-   plain numbers, since run numbers go from 1 to at most 127 and never wrap.
-   Two other heads compare as before, symbols modulo 128.
-5. A half may take at most 127 symbols with nothing armed after a core reset.
-   A 128th would carry number 0 again, the same as the strobes' first symbol,
-   and no count can tell the two apart. When either half of a carrier counts a
-   first beat with its n at 127, the join stops: from the next cycle until the
-   next core reset it discards every head of both halves as it arrives,
-   whatever the other half holds, joins nothing, and ``JOIN_DISCARDS`` counts
-   one run. The carrier's stream is lost until the reset, and no half of a
-   run symbol is ever joined to a strobed one.
-
-The join takes the first beats and ``strobe_seen`` two cycles late. Each
-leaves its region from a flop and arrives at the join in a flop of its own:
-a polarization 0 first beat from a flop beside the input pipeline,
-polarization 1's from a flop fed by the input pipeline's ``pass_in`` drivers
-and delayed to match the two pass registers of the west partition, and
-``strobe_seen`` from a copy in ``symbol_timing`` for the joins' column. Every
-path has the same two stages, so first beats and ``strobe_seen`` meet as they
-do at the partitions' ports. A data beat of a symbol reaches the join at
-least 21 cycles after the symbol's first beat at the port (the latency
-table), and a drop marker at least 16, since its key is taken after the
-input, DFT and crossbar stages and it then passes the compressor and output
-stages. The count therefore holds a symbol before any beat of it is marked.
-The core reset lasts at least eight cycles, longer than these stages, so they
-take no reset.
-
-For example, polarization 0 of carrier 0 runs four cycles ahead, the strobe of
-symbol S came before a core reset, and the reset ends between the two first
-beats of S. Polarization 0 loses S as a framing error. Polarization 1 takes S
-with nothing armed, numbers it 1 with every beam zero, and its n is 1. The
-strobes then number S + 1 as 0 and S + 2 as 1. Polarization 1 keeps sections
-0 and 1 of S, which wait for the join, and drops the sections after them until
-the join frees its buffer. When section 0 of S + 1 reaches the join from
-polarization 0, the join discards polarization 1's S, although symbol 1 would
-be the newer by its key, and realigns on polarization 1's drop marker. The
-framer receives nothing of S and every section of S + 1 after the dropped
-ones. Without the rule, the join would have discarded polarization 0's S + 1
-and joined polarization 0's S + 2 with polarization 1's S. If both
-polarizations then take more symbols with nothing armed, their run heads pair
-by number, one symbol apart, and every beam of them is zero.
-
-The rule counts first beats rather than symbols seen at the join, because a
-symbol broken by the next first beat before its first section is complete
-leaves no beat at all. It loses data in these cases:
-
-- A half whose first head after its run carries a number from 1 to its n
-  keeps that head and the heads after it in the run, and they are discarded
-  until a head outside 1 to n arrives. This happens when the strobes' symbol 0
-  leaves no head at that half: it was broken before its first section was
-  complete, a second strobe came before the partition's next first beat, or
-  every section of it was dropped by a drop run that reaches into symbol 1, so
-  that the run's one marker carries symbol 1's key. When both polarizations
-  took the same symbols, the framer then loses every strobed symbol numbered
-  1 to n whose heads reach that half before its first head outside the range.
-  The join without runs delivered these symbols whole. For example,
-  both polarizations take S with nothing armed after a reset (n = 1 each), and
-  a framer stall that ends inside the skew between them makes the leading half
-  drop all of S + 1 and the start of S + 2. That half's marker and sections of
-  S + 2 carry symbol 1 and are run heads, so the framer receives nothing of
-  S + 2 either.
-- If a run symbol numbered k left no beat at one half (it was broken before
-  its first section was complete) but did at the other, and the first half's
-  strobed symbol k is then taken into its run as above, the two heads
-  numbered k are joined, a zero half beside the strobed symbol's data.
-- Past the bound of rule 5 the carrier's stream is lost until the next core
-  reset.
-
-The rule places no bound on the skew between polarizations, and a reset may
-end anywhere between their first beats. It assumes that every strobe reaches
-both partitions of a carrier before both first beats of one symbol or after
-both. A strobe between them arms the two polarizations for different symbols,
-which this rule does not cover.
 
 Table transfers
 ~~~~~~~~~~~~~~~
@@ -602,24 +537,17 @@ Flop budget of the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own logic is scanned on 16 chains of at most 400 flops, so it may
-hold 6,400 flops. We keep it at or below 6,250, so that a later fix still
-fits. The budget was 6,200 until the run inputs of the joins were registered
-at both ends (see Runs of unarmed symbols), which took the count past it by
-41 flops. The flow's synthesis of the top before that change gave 6,198
-flops. The table adds the 41 of the change, the same number by which Yosys's
-generic synthesis without kit cells grows from 6,198 to 6,239:
+hold 6,400 flops. We keep it at or below 6,200, so that a later fix still
+fits. Synthesis of the top gives:
 
 ============================================ ======= ==============================
 unit                                         flops   made up of
 ============================================ ======= ==============================
-input pipeline                               1,568   8 x (192 + 2), first beats
-                                                     leaving for the joins
-                                                     4 x (1 + 3)
-joins                                        3,588   4 x (two input slices of 293
+input pipeline                               1,552   8 x (192 + 2)
+joins                                        3,564   4 x (two input slices of 293
                                                      and 295, output register
                                                      274, discard count 17,
-                                                     run counts 14, arrival
-                                                     registers 3, stop 1)
+                                                     run counts 12)
 status snapshot and core reset copy          417     400 bits copied at the middle
                                                      core edge, reset copy and
                                                      applied pulses 17
@@ -627,9 +555,9 @@ table transfer                               315     column sets 2 x 139, ``tbl_
                                                      ``tbl_ack`` and ``tbl_err``
                                                      24, control 13
 AXI slave, access result, control registers  238
-symbol timing                                91
+symbol timing                                90
 clocking and reset registers                 22
-total                                        6,239   389 or 390 for each chain
+total                                        6,198   387 or 388 for each chain
 ============================================ ======= ==============================
 
 The input pipeline and the joins' input slices are set by the port budgets,
@@ -768,8 +696,9 @@ The two polarizations of a carrier may run skewed, so the release can fall
 between their first beats of one symbol. The polarization whose first beat
 came at r + 1 or earlier loses that symbol as one framing error. The other
 takes it, with nothing armed unless a strobe sampled from r + 2 on came before
-its first beat. What the join then does with it is given by the run rule (see
-Runs of unarmed symbols).
+its first beat. The join discards the symbol that only one polarization took
+and counts one discard run (see Top level), so the framer receives nothing of
+it.
 
 Modes
 -----
@@ -1142,9 +1071,7 @@ A second extra run, ``reset_skew_long``, follows ``reset_skew``'s lone symbol
 on polarization 1 with more symbols of one section before the first strobe,
 so that polarization 1 numbers 64 symbols by itself (``+run_symbols=N`` gives
 another count). The strobes then number three symbols 0, 1 and 2, and symbol
-2 must arrive whole, with no wrong half in any symbol. Counts from 128 on are
-past the bound of the run rule, so the join stops and the run fails on a
-section that is not delivered.
+2 must arrive whole, with no wrong half in any symbol.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -124,11 +124,8 @@ module beamspace_combiner (
   logic [CARRIERS-1:0][15:0]   fh_user;
   logic [CARRIERS-1:0]         fh_ready;
   logic [CARRIERS-1:0][15:0]   join_discards;
-  logic [CARRIERS-1:0]         sample_start_q;
-  logic [CARRIERS-1:0]         sample_pass_start_q;
-  logic [CARRIERS-1:0]         sample_pass_delay_q;
-  logic [CARRIERS-1:0]         sample_east_start_q;
-  logic                        join_strobe_seen;
+  logic [PARTITIONS-1:0]       first_beat;
+  logic                        strobe_seen;
 
   logic [PARTITIONS-1:0]       tbl_req;
   logic [PARTITIONS-1:0]       tbl_write;
@@ -240,33 +237,25 @@ module beamspace_combiner (
     .sample_first (sample_first)
   );
 
-  // first beats at the partitions' sample ports, one cycle late
-  // The east partition sees its samples two cycles after the input pipeline,
-  // through the west partition's pass registers, so its first beats are taken
-  // from the pipeline and delayed here instead of loading the pass_out pins.
-  // The core reset lasts longer than these stages, so they need no reset.
-  always_ff @(posedge clk_core) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      sample_start_q[c] <= sample_valid[2 * c] & sample_first[2 * c];
-      sample_pass_start_q[c] <= sample_valid[2 * c + 1] & sample_first[2 * c + 1];
-    end
-    sample_pass_delay_q <= sample_pass_start_q;
-    sample_east_start_q <= sample_pass_delay_q;
+  // first beats at the partitions' sample ports
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_first_beat
+    assign first_beat[2 * c] = sample_valid[2 * c] & sample_first[2 * c];
+    assign first_beat[2 * c + 1] = pass_valid[c] & pass_first[c];
   end
 
   // symbol timing
   symbol_timing u_symbol_timing (
-    .clk_core         (clk_core),
-    .core_reset_n     (symbol_reset_n_q),
-    .sym_strobe       (sym_strobe),
-    .next_bank        (next_bank),
-    .next_state       (next_state),
-    .cfg_strobe       (cfg_strobe),
-    .cfg_bank         (cfg_bank),
-    .cfg_state        (cfg_state),
-    .cfg_symbol       (cfg_symbol),
-    .symbol_count     (symbol_count),
-    .join_strobe_seen (join_strobe_seen)
+    .clk_core     (clk_core),
+    .core_reset_n (symbol_reset_n_q),
+    .sym_strobe   (sym_strobe),
+    .next_bank    (next_bank),
+    .next_state   (next_state),
+    .cfg_strobe   (cfg_strobe),
+    .cfg_bank     (cfg_bank),
+    .cfg_state    (cfg_state),
+    .cfg_symbol   (cfg_symbol),
+    .symbol_count (symbol_count),
+    .strobe_seen  (strobe_seen)
   );
 
   // registers and table access
@@ -434,9 +423,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[0]),
     .fh_user             (fh_user[0]),
     .fh_ready            (fh_ready[0]),
-    .polarization0_start (sample_start_q[0]),
-    .polarization1_start (sample_east_start_q[0]),
-    .strobe_seen         (join_strobe_seen),
+    .polarization0_start (first_beat[0]),
+    .polarization1_start (first_beat[1]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[0])
   );
 
@@ -561,9 +550,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[1]),
     .fh_user             (fh_user[1]),
     .fh_ready            (fh_ready[1]),
-    .polarization0_start (sample_start_q[1]),
-    .polarization1_start (sample_east_start_q[1]),
-    .strobe_seen         (join_strobe_seen),
+    .polarization0_start (first_beat[2]),
+    .polarization1_start (first_beat[3]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[1])
   );
 
@@ -688,9 +677,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[2]),
     .fh_user             (fh_user[2]),
     .fh_ready            (fh_ready[2]),
-    .polarization0_start (sample_start_q[2]),
-    .polarization1_start (sample_east_start_q[2]),
-    .strobe_seen         (join_strobe_seen),
+    .polarization0_start (first_beat[4]),
+    .polarization1_start (first_beat[5]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[2])
   );
 
@@ -815,9 +804,9 @@ module beamspace_combiner (
     .fh_last             (fh_last[3]),
     .fh_user             (fh_user[3]),
     .fh_ready            (fh_ready[3]),
-    .polarization0_start (sample_start_q[3]),
-    .polarization1_start (sample_east_start_q[3]),
-    .strobe_seen         (join_strobe_seen),
+    .polarization0_start (first_beat[6]),
+    .polarization1_start (first_beat[7]),
+    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[3])
   );
 

@@ -5,8 +5,7 @@
 // cycle whatever the framer's ready is, two equal markers leave together, and
 // a head with nothing opposite waits. After a core reset a head of a symbol
 // that its partition took with nothing armed counts as older than any head
-// numbered by a strobe, and a run too long to tell apart stops the join until
-// the next reset. Each half enters through a register slice of its own,
+// numbered by a strobe. Each half enters through a register slice of its own,
 // so the readies back to the east partition leave from flops and the key
 // compare starts from the slices' registers.
 module stream_join (
@@ -50,21 +49,13 @@ module stream_join (
   logic [15:0]           key1;
   logic [6:0]            symbol_difference;
   logic                  half0_older;
-  logic                  start0_q;
-  logic                  start1_q;
-  (* keep *)
-  logic                  strobe_seen_q;
-  logic                  count0;
-  logic                  count1;
-  logic [6:0]            unarmed0_q;
-  logic [6:0]            unarmed1_q;
-  logic                  overflow_q;
+  logic [5:0]            unarmed0_q;
+  logic [5:0]            unarmed1_q;
   logic                  in0_unarmed;
   logic                  in1_unarmed;
   logic                  head0_unarmed;
   logic                  head1_unarmed;
   logic                  runs_differ;
-  logic                  runs_both;
   logic                  both_valid;
   logic                  keys_equal;
   logic                  marker0;
@@ -125,65 +116,36 @@ module stream_join (
   assign unused_last = half1_word[128];
   assign key1 = half1_word[144:129];
 
-  // arrival registers of the run inputs
-  // The first beats and strobe_seen come two cycles late, on equal stages, so
-  // they still meet as they did at the partitions' ports. A beat of a symbol
-  // reaches the join at least 16 cycles after the symbol's first beat.
-  always_ff @(posedge clk_core) begin
-    start0_q <= polarization0_start;
-    start1_q <= polarization1_start;
-  end
-
-  // The four joins' copies are equal, so the keep attribute stops synthesis
-  // from merging them into one register far from three of the joins.
-  (* keep *)
-  always_ff @(posedge clk_core) begin
-    strobe_seen_q <= strobe_seen;
-  end
-
   // symbols taken with nothing armed
   // After a core reset a partition numbers these 1, 2 and so on by itself,
   // while the strobes number later symbols from 0, so one number can stand
   // for two symbols. A head is in the run while its symbol lies between 1 and
   // the count of such first beats, and the first head outside ends the run.
-  // The range is judged as a beat enters its slice, to keep it off the load
+  // The count stops at 63, since symbols have no order further apart. The
+  // range is judged as a beat enters its slice, to keep it off the load
   // enables, and a count cleared since then cancels the flag.
-  assign in0_unarmed = (polarization0_user[15:9] != 7'd0) & (polarization0_user[15:9] <= unarmed0_q);
-  assign in1_unarmed = (polarization1_user[15:9] != 7'd0) & (polarization1_user[15:9] <= unarmed1_q);
-  assign head0_unarmed = half0_word[145] & (unarmed0_q != 7'd0);
-  assign head1_unarmed = half1_word[145] & (unarmed1_q != 7'd0);
-  assign count0 = start0_q & ~strobe_seen_q;
-  assign count1 = start1_q & ~strobe_seen_q;
+  assign in0_unarmed = (polarization0_user[15:9] != 7'd0) & (polarization0_user[15:9] <= {1'b0, unarmed0_q});
+  assign in1_unarmed = (polarization1_user[15:9] != 7'd0) & (polarization1_user[15:9] <= {1'b0, unarmed1_q});
+  assign head0_unarmed = half0_word[145] & (unarmed0_q != 6'd0);
+  assign head1_unarmed = half1_word[145] & (unarmed1_q != 6'd0);
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       unarmed0_q <= '0;
+    end else if (polarization0_start && !strobe_seen && unarmed0_q != 6'd63) begin
+      unarmed0_q <= unarmed0_q + 6'd1;
     end else if (half0_valid && !head0_unarmed) begin
       unarmed0_q <= '0;
-    end else if (count0 && unarmed0_q != 7'd127) begin
-      unarmed0_q <= unarmed0_q + 7'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       unarmed1_q <= '0;
+    end else if (polarization1_start && !strobe_seen && unarmed1_q != 6'd63) begin
+      unarmed1_q <= unarmed1_q + 6'd1;
     end else if (half1_valid && !head1_unarmed) begin
       unarmed1_q <= '0;
-    end else if (count1 && unarmed1_q != 7'd127) begin
-      unarmed1_q <= unarmed1_q + 7'd1;
-    end
-  end
-
-  // run past the bound
-  // A 128th symbol in a run repeats a number of the strobes, and no count
-  // can tell the two apart. The join then discards both halves until the next
-  // core reset, so no run half is ever joined to a strobed one.
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      overflow_q <= 1'b0;
-    end else if ((count0 && unarmed0_q == 7'd127) || (count1 && unarmed1_q == 7'd127)) begin
-      overflow_q <= 1'b1;
     end
   end
 
@@ -191,7 +153,6 @@ module stream_join (
   // A head in the run never matches one outside it and is the older, so a
   // symbol that one polarization alone took after a reset is discarded.
   assign runs_differ = head0_unarmed ^ head1_unarmed;
-  assign runs_both = head0_unarmed & head1_unarmed;
   assign keys_equal = (key0 == key1) & ~runs_differ;
   assign marker0 = key0[3:0] == 4'd15;
   assign marker1 = key1[3:0] == 4'd15;
@@ -201,13 +162,10 @@ module stream_join (
   // difference of 64 or more, and within a symbol the lower section and beam
   // is older. A marker carries beam 15, so it comes after every beat of its
   // own section. At a symbol difference of exactly 64 each half trails the
-  // other, and the tie discards half 0. Run numbers go from 1 to at most 127
-  // and never wrap, so two run heads compare as plain numbers.
+  // other, and the tie discards half 0.
   always_comb begin
     if (runs_differ) begin
       half0_older = head0_unarmed;
-    end else if (runs_both) begin
-      half0_older = key0 < key1;
     end else if (symbol_difference == 7'd0) begin
       half0_older = key0[8:0] < key1[8:0];
     end else begin
@@ -220,10 +178,10 @@ module stream_join (
   // test of half 0 alone separates joins from discards of two markers.
   assign both_valid = half0_valid & half1_valid;
   assign markers_equal = keys_equal & marker0;
-  assign match = both_valid & keys_equal & ~marker0 & ~overflow_q;
+  assign match = both_valid & keys_equal & ~marker0;
   assign push = match & join_ready;
-  assign discard0 = (both_valid & (markers_equal | (~keys_equal & half0_older))) | (half0_valid & overflow_q);
-  assign discard1 = (both_valid & (markers_equal | (~keys_equal & ~half0_older))) | (half1_valid & overflow_q);
+  assign discard0 = both_valid & (markers_equal | (~keys_equal & half0_older));
+  assign discard1 = both_valid & (markers_equal | (~keys_equal & ~half0_older));
   assign half0_ready = push | discard0;
   assign half1_ready = push | discard1;
 

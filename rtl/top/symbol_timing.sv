@@ -19,7 +19,7 @@ module symbol_timing #(
   output logic [PARTITIONS-1:0][6:0] cfg_state,
   output logic [PARTITIONS-1:0][6:0] cfg_symbol,
   output logic [6:0]                 symbol_count,
-  output logic                       join_strobe_seen
+  output logic                       strobe_seen
 );
 
   localparam int ROWS = PARTITIONS / COLUMNS;
@@ -31,7 +31,6 @@ module symbol_timing #(
   logic [PARTITIONS-1:0][6:0] cfg_state_q;
   logic [6:0]                 symbol_count_q;
   logic                       strobe_seen_q;
-  logic                       join_strobe_seen_q;
 
   // port register
   always_ff @(posedge clk_core) begin
@@ -110,16 +109,9 @@ module symbol_timing #(
     end
   end
 
-  // the joins' copy
-  // The joins' column gets a flop of its own, one cycle later, because the
-  // joins take the first beats two cycles late as well.
-  always_ff @(posedge clk_core) begin
-    join_strobe_seen_q <= strobe_seen_q;
-  end
-
   assign cfg_bank = cfg_bank_q;
   assign cfg_state = cfg_state_q;
   assign symbol_count = symbol_count_q;
-  assign join_strobe_seen = join_strobe_seen_q;
+  assign strobe_seen = strobe_seen_q;
 
 endmodule

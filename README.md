@@ -29,12 +29,9 @@ SS) is not yet met. The best figure there is -51.2 ps with -504 ps of TNS
 runs/2026-12-27-top-global-route.rst), with the mean core arrival at 585.7 ps
 against 595 ps and the control clock at 438.7 ps against 420 ps. The top's
 RTL has changed since for design review R14 (the joins keep apart the symbols
-that partitions number by themselves after a core reset). The review of that
-fix (758f9e8) found a case it got wrong (`reset_skew_long`) and unregistered
-nets across the die; its revision (8455c91) bounds the joins' run counts and
-registers their inputs, passes the bench and `reset_skew_long`, and is under
-a review of its own, with its coverage and mutants not yet run to a verdict.
-The partition's RTL is frozen at
+that partitions number by themselves after a core reset); the review of that
+fix found a case it gets wrong, whose bench run `reset_skew_long` fails, so the
+top's coverage and mutants checks fail. The partition's RTL is frozen at
 e79d0eb. Figures that rest on the typical-only SRAM model, on the partition's
 views or on wires estimated before extraction are estimates.
 
@@ -60,9 +57,9 @@ views or on wires estimated before extraction are estimates.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8 and revised in 8455c91 after its review found a case it got wrong (`reset_skew_long`); the bench passes and `reset_skew_long` passes on the revision, whose own review is open | bench, 758f9e8 and 8455c91 |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the first R14 fix with the four-carrier cases, not run to a verdict on its revision | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the first R14 fix, not run to a verdict on its revision | `signoff --only mutants`, same |
+| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8, whose review found a case it gets wrong (`reset_skew_long` fails); a revision was rejected by its own review and taken out | bench, 758f9e8; `reset_skew_long` on 5c6e8c0 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the R14 fix with the four-carrier cases, before `reset_skew_long`, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the R14 fix, before `reset_skew_long` | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -94,18 +91,15 @@ The sign-off misses stand in signoff/pending with their figures.
   and flat timing have not been run on these views
   (runs/2026-12-27-top-global-route.rst).
 - Design review R14: the fix in the joins (758f9e8) passes `reset_skew` and
-  `reset_skew_sweep`, but its review found that the run count stopped at 63
-  where symbol order breaks at 64 (`reset_skew_long` failed), that the
-  first-beat and `strobe_seen` nets crossed the die to the joins with no
-  register where they arrive, and that the specification stated the rule in
-  three places and not exactly. The revision (8455c91) counts to 127, stops
-  a join past that bound until the next reset, registers the nets at both
-  ends (6,239 flops by a generic Yosys synthesis without kit cells, against a
-  budget raised to 6,250) and states the rule once; some cases that realigned
-  before now lose symbols, as the specification lists. The top's coverage
-  and mutants have not been run to a verdict on it, the flow has not
-  synthesized or placed it, and its own review is open
-  (doc/design_review.rst, R14).
+  `reset_skew_sweep`, but its review found that the run count stops at 63
+  where symbol order breaks at 64 (`reset_skew_long` fails, so the top's
+  coverage and mutants checks fail), that the first-beat and `strobe_seen`
+  nets cross the die to the joins with no register where they arrive, and
+  that the specification states the rule in three places and not exactly.
+  A revision (8455c91) that counted to 127 and stopped a join past that
+  bound was rejected by its own review, since the stop also silences every
+  carrier when both polarizations took the same 128 symbols with no strobe
+  after a reset, and was taken back out (doc/design_review.rst, R14).
 - Clock insertion: the control clock reads 438.7 ps at the global route
   against 420 ps; the core clock's 585.7 ps meets 595 ps there. The port
   register spread and flat skew have not been measured on these views.
