@@ -169,11 +169,12 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit a3eb63d from an empty build
-folder and an empty HOME, passed 17 of 17 in 1,004 s. At that commit the
-top's bench run `reset_skew` failed (design review R14) and stopped the
-coverage and mutants checks, which stood on the pending list, so those steps
-ended SIGNOFF PARTIAL or OPEN.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit c3530ed from
+an empty build folder and an empty HOME, passed 17 of 17 in 2,310 s, against
+an aim of about 20 minutes: the combiner's coverage lane alone took 2,309 s,
+most of it building the bench's model, while other runs shared the machine.
+The top's coverage and mutants steps end SIGNOFF PARTIAL with their checks
+open, since `reset_skew_long` fails and both stand on the pending list.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
