@@ -421,7 +421,8 @@ dict for {name iterms} [channel_groups $ctrl_sinks] {
   set region [regsub {_\d+$} $name ""]
   if {[string match row* $region] && $x < $centre_x} {
     set channel_y [dict get $row_y [expr {[string range $region 3 end] + 1}]]
-    set points [list [list $mux_x $mux_y] [list $corner_x $south_y] [list $corner_x $channel_y] [list $x $channel_y]]
+    set points [corner_path west $x $channel_y [list $mux_x $mux_y]]
+    lappend points [list $x $channel_y]
   } else {
     set points [corner_path $region $x $y [list $mux_x $mux_y]]
   }

@@ -49,11 +49,11 @@ report_corner_slacks 12_global_route.unrepaired SS
 # net is routed again, so the repair sees the global route's parasitics.
 # Setup is repaired on every failing endpoint. On the worst tenth alone the
 # repair spent most of its passes on one endpoint that it could not move
-# and left -51.6 ps and -7,879 ps of TNS; on all of them the same database
-# reached -47.1 ps and -525 ps, in 10.8 minutes for the whole stage against
-# 9.8. No repair_design runs here, since under the incremental mode it
-# routes again after each repeater: it had done 17,000 of 49,000 nets in
-# 12 minutes.
+# and left -54.6 ps and -7,899 ps of TNS; on all of them the same database
+# reached -47.1 ps and -525 ps, in 647 s for the whole stage against 599 s.
+# No repair_design runs here, since under the incremental mode it routes
+# again after each repeater: it had done 17,000 of 49,000 nets in 12
+# minutes.
 set route_repair_tns_percent 100
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
@@ -62,11 +62,10 @@ $partition_master setType BLOCK
 # that reaches a far branch carried 125 ps of wire on the worst path, so
 # the setup repair may buffer the root nets. They are held again after it.
 # The net that drives each root buffer is held as well (join_enables.py
-# marks the tree's source net, unless a register drives it), and the root
-# buffer sits at the centre of its leaves, away from the enable logic: on
-# the views of the signed-off partition the worst path (-129.6 ps) had an
-# AOI21x1 driving 31.2 fF at 237.9 ps of slew into join1_enable_847_root,
-# which the repair could not size. Those source nets are opened too.
+# marks the tree's source net, unless a register drives it), and is opened
+# too. It was opened while the root stood at the centre of its leaves, where
+# an AOI21x1 drove it 31.2 fF away; the root now stands beside its driver,
+# and no run has judged the stage with this net held again.
 set root_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isDoNotTouch] && [string match join*_root [$net getName]]} {
