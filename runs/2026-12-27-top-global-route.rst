@@ -208,6 +208,15 @@ SDFHx1, and the setup repair put a BUFx3 and a BUFx2 on the opened root net.
 The fronthaul ready class reads -42.5 ps. These are the next work, on the
 revised RTL.
 
+.. image:: beamspace_combiner_trial4_placed.png
+   :width: 720
+
+Trial 4's placed top (``7_detail_place``, drawn by ``flow/top/image.tcl``):
+the input pipeline in the west channel, the control registers in the west
+half of the row channel below the north row, and the joins in the east
+channel and the east ends of the row channels beside it, where their slices
+meet the east partitions' stream pins.
+
 Not run: the hold stage at FF on the global route (``12_route_hold``), the
 detailed route, sign-off, and flat timing. The revision of the R14 fix
 (8455c91) has not been synthesized by the flow.

@@ -46,7 +46,7 @@ views or on wires estimated before extraction are estimates.
 | partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
 | top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -51.2 ps at the global route (a scan input into the north row, estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
 | top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); 585.7 ps at the global route on the signed-off partition's views, 245.0 ps of it inside (estimate, 1a8bb10); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); 585.7 ps at the global route on the signed-off partition's views, 245.0 ps of it inside (estimate, 1a8bb10); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10; `signoff run --record`, 7ed2598 |
 | control insertion delay | at most 420 ps | 553.9 ps mean at SS (fifth pass); 438.7 ps at the global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
 | port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 30.2 ps at FF | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
@@ -58,7 +58,7 @@ views or on wires estimated before extraction are estimates.
 | routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
 | design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8, whose review found a case it gets wrong (`reset_skew_long` fails); a revision was rejected by its own review and taken out | bench, 758f9e8; `reset_skew_long` on 5c6e8c0 |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the R14 fix with the four-carrier cases, before `reset_skew_long`, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on 758f9e8 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the R14 fix with the four-carrier cases, before `reset_skew_long`, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on the benches of ab23846 and RTL of 758f9e8 |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the R14 fix, before `reset_skew_long` | `signoff --only mutants`, same |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
 
