@@ -56,3 +56,7 @@ min = 530
 [[goal]]
 figure = "die_area_um2"
 max = 206000
+
+[[goal]]
+figure = "bench_top_section_latency_cycles"
+max = 36
