@@ -57,7 +57,8 @@ port                             dir   width edge    description
 ``cfg_strobe``                   in    1     north   symbol strobe, a pulse
 ``cfg_bank``                     in    1     north   steering bank to arm (0 A, 1 B)
 ``cfg_state``                    in    7     north   steering state to arm
-``cfg_symbol``                   in    7     north   symbol number to arm
+``cfg_symbol``                   in    7     north   number of the symbol whose first beat
+                                                       was at ``in_first`` one cycle before
 ``cfg_applied``                  out   1     north   armed configuration applied, a pulse
 ``status_bank``                  out   1     north   current steering bank
 ``status_state``                 out   7     north   current steering state
@@ -71,9 +72,9 @@ Table port
 
 The top issues at most one access to a partition at a time. ``tbl_write``,
 ``tbl_sel``, ``tbl_addr`` and ``tbl_wdata`` are valid in the cycle of
-``tbl_req``, and ``cfg_bank``, ``cfg_state`` and ``cfg_symbol`` in the cycle of
-``cfg_strobe``. The partition reads them only in that cycle, so the top may
-change them in any other. The partition answers with ``tbl_ack`` within eight cycles. An
+``tbl_req``, ``cfg_bank`` and ``cfg_state`` in the cycle of ``cfg_strobe``, and
+``cfg_symbol`` in the cycle after a first beat at ``in_first``. The partition
+reads them only in those cycles, so the top may change them in any other. The partition answers with ``tbl_ack`` within eight cycles. An
 access is refused (``tbl_err`` = 1, nothing read or written, ``tbl_rdata`` = 0)
 when:
 
@@ -87,6 +88,9 @@ application of the other bank sees its own bank already free.
 
 An alias access that meets the symbol-start read of the alias table waits one
 cycle. The symbol-start read returns the word as it was before the access.
+A PRB's second steering read stays on the bank of its first, so after an
+application between the two reads a steering access to the bank that was
+current waits one cycle for it.
 
 Top-level ports
 ---------------
@@ -108,7 +112,9 @@ port                             dir   width edge          description
 ``fh{c}_last``                   out   1     east
 ``fh{c}_user``                   out   16    east          as ``out_user``
 ``fh{c}_ready``                  in    1     east
-``sym_strobe``                   in    1     north         symbol strobe, rising edge
+``sym_strobe``                   in    1     north         symbol strobe, rising edge, first
+                                                             sampled at least two edges before a
+                                                             symbol's first beat on either ``rx``
 ``ctrl_phase``                   out   1     north         1 in core cycles that start a control cycle
 ``axi_aresetn``                  in    1     north         control reset, active low, synchronous
 ``axi_awaddr``                   in    20    north
@@ -180,8 +186,8 @@ copy of the core status. ``SYMBOL``, ``CURRENT``, ``COUNTS`` and
 ``JOIN_DISCARDS`` are copied at the core edge in the middle of each control
 cycle, and return the values that their sources held in the core cycle that
 ends one core edge after the read's address handshake edge. The sources
-are the partitions' ``status_*`` outputs, the symbol counter and the join
-counters. ``STATUS`` bit 0 comes from the registers' own copy of the core
+are the partitions' ``status_*`` outputs, the carriers' next symbol numbers
+and the join counters. ``STATUS`` bit 0 comes from the registers' own copy of the core
 reset, which is taken two core cycles earlier, so a read whose AR handshake is
 at core edge e shows the core in reset exactly when ``rst_n`` was sampled low
 at edge e - 3. The table window judges the core's reset from the same copy,
@@ -192,7 +198,7 @@ address      name                   access fields
 ============ ====================== ====== ==========================================================
 0x00000      ``ID``                 RO     0x42534301
 0x00004      ``STATUS``             RO     bit 0: core in reset, at the status sample point
-0x00008      ``SYMBOL``             RO     bits 6:0: the top's next symbol number
+0x00008      ``SYMBOL``             RO     bits 8c+6:8c: carrier c's next symbol number
 0x0000C      ``APPLIED``            W1C    bit p: partition p applied a configuration
 0x00010+4p   ``NEXT_CFG[p]``        RW     bits 6:0 steering state, bit 8 bank; reset 0
 0x00040+4p   ``CURRENT[p]``         RO     bits 6:0 state, bit 8 bank, bit 9 armed

@@ -83,6 +83,9 @@ arrives no faster than the one before it can leave:
 ===== ============= ======================== ===============================
 L     section PRBs  read time of predecessor spare cycles at full rate
 ===== ============= ======================== ===============================
+6     16 after 16   168                      216
+6     12 after 16   168                      120
+6     12 after 12   126                      162
 8     16 after 16   224                      160
 8     12 after 16   224                      64
 8     12 after 12   168                      120
@@ -94,8 +97,8 @@ A single short section of 8 PRBs, as in a cut of 16 x 16 + 8, would arrive in
 192 cycles while its 16-PRB predecessor still needs 224 to leave, which breaks
 both the latency bound and the buffer.
 
-The 160 spare cycles at L = 8 are what the framer may hold ``out_ready`` low
-during a 16-PRB section without losing data.
+The spare cycles are what the framer may hold ``out_ready`` low ahead of a
+section without losing data, at least 120 cycles at L = 6.
 
 Spatial DFT
 -----------
@@ -168,11 +171,14 @@ table accepts accesses at any time.
 Configuration and symbol timing
 -------------------------------
 
-On each symbol strobe the top sends every partition a configuration:
-steering bank, steering state and symbol number (``cfg_strobe``,
-``cfg_bank``, ``cfg_state``, ``cfg_symbol``). The bank and state come from the
-partition's ``NEXT_CFG`` register, and the symbol number is the top's 7-bit
-symbol counter, which then advances by one.
+On each symbol strobe the top sends every partition a configuration, a
+steering bank and a steering state (``cfg_strobe``, ``cfg_bank``,
+``cfg_state``), both taken from the partition's ``NEXT_CFG`` register.
+``sym_strobe`` must be first sampled high at least two core edges before the
+edge that samples a symbol's first beat on either polarization's ``rx`` port.
+A strobe nearer a first beat, or one between the first beats of one symbol on
+a carrier's two polarizations, is not allowed, because the two partitions of
+the carrier could then apply it at different symbols.
 
 A partition holds one armed configuration. It applies it at the next first
 beat (``in_first``), or at the next strobe if no first beat came in between,
@@ -182,35 +188,71 @@ this order:
 1. A first beat with a configuration armed before this cycle applies it.
 2. A strobe applies a configuration that is still armed from an earlier strobe
    (no first beat came), then arms its own.
-3. A first beat that finds nothing armed keeps the current bank and state and
-   advances the symbol number by one.
+3. A first beat that finds nothing armed before this cycle keeps the current
+   bank and state. A strobe in the same cycle stays armed.
 
-Applying a configuration makes its bank current, clears the armed one, sets the
-symbol number and reads the alias word of its steering state once into a
-register. The per-PRB path reads only the current steering bank.
+Applying a configuration makes its bank current, clears the armed one and
+reads the alias word of its steering state once into a register. The per-PRB
+path reads only the current steering bank, and every PRB takes all its
+entries and its alias fields from one configuration. A configuration applied
+during a symbol by rule 2 takes effect from PRB r + 1, where r is the PRB of
+the last subcarrier whose beat 1 reached the sample port two or more cycles
+before ``cfg_strobe`` did. PRB r and the PRBs before it keep the previous bank
+and alias word.
 
 A carrier with no input still follows the strobes, so its banks swap and its
 ownership stays correct while the other carriers run.
 
-After a core reset the current bank is A, the steering state 0, the symbol
-number 0, nothing is armed and the alias word register is zero, so every beam
-is zero until the first configuration is applied.
+After a core reset the current bank is A, the steering state 0, nothing is
+armed and the alias word register is zero, so every beam is zero until the
+first configuration is applied.
 
-The top's symbol counter is 0 after a core reset as well. A partition
-therefore numbers the symbols that it takes before the first strobe reaches
-it 1, 2 and so on by rule 3, while the strobes number the symbols after them
-from 0, and the same number can stand for one symbol of each kind. When both
-polarizations of a carrier take the same symbols, both carry the same numbers.
-A reset that ends between their first beats of one symbol leaves that symbol
-with one polarization only, and the join discards it (see Top level).
+Symbol numbers
+~~~~~~~~~~~~~~
+
+The top numbers the symbols of each carrier, and the two halves of one symbol
+carry the same number. ``symbol_timing`` watches the first beats of both
+polarizations of a carrier at the input pipeline's registers. A first beat
+takes the carrier's next number, which then advances by one, modulo 128, and
+waits up to 127 cycles for a partner. The first beat of the other
+polarization within that time takes the same number and ends the wait. A
+later first beat of the same polarization takes a new number and waits in its
+place. First beats of both polarizations in the same cycle take one new number
+together. After a core reset every carrier's next number is 0. The partition takes the number of each first beat from
+``cfg_symbol`` in the cycle after the first beat at its sample port.
+
+A number therefore stands for one symbol of a carrier and for no other within
+the 64 symbols around it, whatever the strobes do, and a first beat that only
+one polarization has gets a number of its own. This holds for these inputs,
+which the radio must keep to:
+
+* the two polarizations of a carrier reach the ``rx`` ports at most 127 cycles
+  apart,
+* first beats of one polarization come at least 128 cycles apart, and
+* a first beat on one polarization alone, such as a stray ``in_first``, comes
+  at least 128 cycles away from every first beat of the other polarization.
+
+A first beat that a partition ignores, because it came during a reset,
+still takes a number at the top, and that number is never used.
+
+For example, polarization 1 of carrier 0 arrives 100 cycles after
+polarization 0. Symbol A takes number n on both. Symbol B has no strobe, and
+both take it as n + 1 with A's configuration. A strobe during B is applied at
+C's first beat, and C takes n + 2. A stray ``in_first`` on polarization 1
+alone during C starts a symbol numbered n + 3 there, and the next symbol takes
+n + 4 on both polarizations.
 
 Selector and crossbar
 ---------------------
 
-``beam_select`` reads the steering entries of the next PRB from the current
-bank, one or two words, while the DFT still works on the PRB before. It
-registers the L bin indices and the alias fields of the chosen bins and
-replicates the selects for the crossbar lanes.
+``beam_select`` reads the steering entries of the next PRB, one or two words,
+while the DFT still works on the PRB before. Both words come from the bank that
+is current at the first read. Two cycles after that read it takes the alias
+word register, which by then holds the word of the same configuration, and it
+registers the L bin indices and the alias fields of all 16 bins for the PRB and
+replicates the selects for the crossbar lanes. A table access to the bank of
+a PRB's second read, which can only follow an application between the two
+reads, waits one cycle.
 
 ``beam_crossbar`` forms lane b from the bin that beam b selects, for each
 subcarrier:
@@ -373,58 +415,41 @@ register. A run ends at the next joined beat, and markers are never counted
 and end no run. ``fh{c}_user`` and ``fh{c}_last``
 are those of the joined halves, so the framer never sees a marker.
 
+The join holds the earlier half of each section until the later one arrives,
+so the skew between the polarizations uses up that much of the spare cycles
+of Sections. At the top the framer may hold ``fh{c}_ready`` low for the spare
+cycles less the skew between the polarizations. The skew may be at most 127
+cycles (see Symbol numbers).
+
 For example, polarization 1 drops section 5 of symbol 3 and polarization 0
 keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
 4. The join discards polarization 0's section 5, which is older than the
 marker, then the marker, which is older than polarization 0's section 6, and
 joins section 6 of both halves.
 
-After a core reset the join also keeps apart the two runs of symbol numbers
-(see Configuration and symbol timing). For each half it counts the first beats
-at its partition's sample port while ``strobe_seen`` is 0. That flag of
-``symbol_timing`` rises at the edge after the first ``cfg_strobe`` since the
-reset, and the partition registers both its sample ports and ``cfg_strobe``,
-so each of these first beats finds nothing armed. With a count of n, the
-partition numbered those symbols 1 to n, and a head belongs to that run while
-its symbol lies between 1 and n. The count stops at 63, because symbols only
-have an order within 64 of each other. The first head outside that range ends
-the run until the next reset. A head of the run never matches a head outside it
-and counts as older, whatever the keys, so the join discards it. When both
-polarizations took the same symbols, their heads are in the run together or
-outside it together, and the keys decide as before.
+Because both halves of a symbol carry one number and a number stands for one
+symbol of the carrier (see Symbol numbers), equal keys always belong to one
+symbol. A symbol that only one polarization took, after a stray ``in_first``
+or a core reset that ended between its two first beats, has a number that the
+other half never shows. Its sections are older than the other half's next
+symbol, so the join discards them and counts one discard run.
 
-For example, polarization 0 of carrier 0 runs four cycles ahead, the strobe of
-symbol S came before a core reset, and the reset ends between the two first
-beats of S. Polarization 0 loses S as a framing error. Polarization 1 takes S
-with nothing armed, numbers it 1 with every beam zero, and its count is 1. The
-strobes then number S + 1 as 0 and S + 2 as 1. Polarization 1 keeps sections
-0 and 1 of S, which wait for the join, and drops the sections after them until
-the join frees its buffer. When section 0 of S + 1 reaches the join from
-polarization 0, the join discards polarization 1's S, although symbol 1 would
-be the newer by its key, and realigns on polarization 1's drop marker. The
-framer receives nothing of S and every section of S + 1 after the dropped
-ones. Without the run, the join would have discarded polarization 0's S + 1
-and joined polarization 0's S + 2 with polarization 1's S.
-
-The range comes from first beats, not from symbols seen at the output, because
-a symbol broken by the next first beat before its first section is complete
-leaves no beat at all. A run can therefore hold numbers that never reach the
-join. If the strobe-numbered symbols that follow it show only numbers within
-the range before one outside it (the first of them, symbol 0, left nothing at
-that half, or a second strobe came before the partition's next first beat),
-those heads count as part of the run and are discarded, so sections are
-lost. If the other half still holds a symbol of its own run with the same
-number at that time, the two are joined instead.
+For example, polarization 0 of carrier 0 runs four cycles ahead and a core
+reset ends between the two first beats of symbol S. Polarization 0 loses S
+as a framing error, and polarization 1 takes it as number n, which finds no
+partner. Both take S + 1 as n + 1. Polarization 1 keeps sections 0 and 1 of S,
+which wait for the join, and drops the sections after them until the join
+frees its buffer. When section 0 of S + 1 reaches the join from polarization
+0, the join discards polarization 1's S and realigns on polarization 1's drop
+marker. The framer receives nothing of S and every section of S + 1 after the
+dropped ones.
 
 Each half enters the join through a full-rate register slice of its own
 (``join_register_slice``), and the keys are compared at the slices' outputs.
 The readies that go back to the east partition's ``out_ready`` and
 ``relay_out_ready`` therefore leave from the slices' flops, and the compare,
 which decides those readies, never has to reach into the partition in the same
-cycle. Whether a beat belongs to the run of a half is judged as it enters the
-slice and travels with it as one more bit, so the range compare stays off the
-slices' load enables. A beat's symbol starts before the beat arrives, so the
-count already includes it, and a count cleared since then cancels the bit.
+cycle.
 
 A joined beat goes to one output register, which drives the ``fh{c}`` ports
 and loads when it is empty or when the framer takes its beat. ``fh{c}_ready``
@@ -459,11 +484,16 @@ top testbench prints the largest value of a workload as
 ``symbol_timing`` detects a strobe as a rising edge of ``sym_strobe`` (a
 cycle with 1 after a cycle with 0) and sends the configuration of every
 partition in the next cycle. ``cfg_bank`` and ``cfg_state`` come from
-registers of each partition. ``cfg_strobe`` and ``cfg_symbol`` are the same
-for all partitions and come from one register set for each column of four, so
-that no single register drives all eight partitions across the die.
-``cfg_symbol`` is only read with ``cfg_strobe`` and follows the symbol counter
-in the other cycles.
+registers of each partition. ``cfg_strobe`` is the same for all partitions and
+comes from one register for each column of four, so that no single register
+drives all eight partitions across the die.
+
+``symbol_timing`` also numbers each carrier's symbols (see Symbol numbers).
+It reads the first beats from the input pipeline's registers, which drive the
+west partition's sample port directly, and loads the west partition's
+``cfg_symbol`` register with the number at that edge. The east partition gets
+its samples two cycles later through the pass path, so its number passes two
+more registers. ``cfg_symbol`` holds the last number between first beats.
 
 ``control_registers`` holds the AXI4-Lite slave and the registers on the
 control clock, and passes table accesses to the partitions through their table
@@ -508,21 +538,21 @@ partitions about 300 um apart.
 
 These registers serve partition p, in column k = p mod 2:
 
-================================================== ======================
-register                                           port of partition p
-================================================== ======================
-``u_table_transfer.g_pulse[p].request_pulse_q``    ``tbl_req``
-``u_table_transfer.g_column[k].request_write_q``   ``tbl_write``
-``u_table_transfer.g_column[k].request_select_q``  ``tbl_sel``
-``u_table_transfer.g_column[k].request_address_q`` ``tbl_addr``
-``u_table_transfer.g_column[k].request_data_q``    ``tbl_wdata``
-``u_table_transfer.g_answer[p].answer_ack_q``      ``tbl_ack``, captured
-``u_table_transfer.g_answer[p].answer_error_q``    ``tbl_err``, captured
-``u_table_transfer.g_column[k].answer_data_q``     ``tbl_rdata``, ORed and
-                                                   captured
-``u_symbol_timing.g_column[k].strobe_q``           ``cfg_strobe``
-``u_symbol_timing.g_column[k].symbol_q``           ``cfg_symbol``
-================================================== ======================
+========================================================== ======================
+register                                                   port of partition p
+========================================================== ======================
+``u_table_transfer.g_pulse[p].request_pulse_q``            ``tbl_req``
+``u_table_transfer.g_column[k].request_write_q``           ``tbl_write``
+``u_table_transfer.g_column[k].request_select_q``          ``tbl_sel``
+``u_table_transfer.g_column[k].request_address_q``         ``tbl_addr``
+``u_table_transfer.g_column[k].request_data_q``            ``tbl_wdata``
+``u_table_transfer.g_answer[p].answer_ack_q``              ``tbl_ack``, captured
+``u_table_transfer.g_answer[p].answer_error_q``            ``tbl_err``, captured
+``u_table_transfer.g_column[k].answer_data_q``             ``tbl_rdata``, ORed
+                                                           and captured
+``u_symbol_timing.g_column[k].strobe_q``                   ``cfg_strobe``
+``u_symbol_timing.g_carrier[p div 2].symbol_q[p mod 2]``   ``cfg_symbol``
+========================================================== ======================
 
 ``u_table_transfer`` lies inside ``u_control_registers``, and partition p is
 ``u_part_c{p div 2}_p{p mod 2}``.

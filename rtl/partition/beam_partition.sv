@@ -80,6 +80,7 @@ module beam_partition
   logic [255:0]        bins_data;
 
   logic                steer_read;
+  logic                steer_second;
   logic [7:0]          steer_address;
   logic [63:0]         steer_rdata;
   logic [63:0]         alias_word;
@@ -153,6 +154,7 @@ module beam_partition
     .subcarrier_valid (subcarrier_valid),
     .subcarrier_first (subcarrier_first),
     .steer_read       (steer_read),
+    .steer_second     (steer_second),
     .steer_address    (steer_address),
     .steer_rdata      (steer_rdata),
     .alias_word       (alias_word),
@@ -202,6 +204,7 @@ module beam_partition
     .section_dropped (section_dropped),
     .symbol_number   (symbol_number),
     .steer_read      (steer_read),
+    .steer_second    (steer_second),
     .steer_address   (steer_address),
     .steer_rdata     (steer_rdata),
     .alias_word      (alias_word)

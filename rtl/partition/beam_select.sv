@@ -2,9 +2,10 @@
 // selector reads that PRB's steering entries from the current bank and has
 // the bins in place when the subcarrier leaves the DFT. The L entries of a PRB
 // start at entry r L and may straddle two words, and each lane takes its
-// nibble from whichever word holds it. The alias fields of all 16 bins are taken
-// from the symbol's alias word with the selects of PRB 0, so that they change
-// exactly where the symbol's data starts.
+// nibble from whichever word holds it. Both reads of a PRB go to the bank of
+// its first, and the alias fields of all 16 bins are taken for every PRB from
+// the alias word register two cycles after that read, when it holds the word
+// of the same configuration.
 module beam_select
   import beam_partition_pkg::*;
 (
@@ -15,6 +16,7 @@ module beam_select
   input  logic                  subcarrier_first,
 
   output logic                  steer_read,
+  output logic                  steer_second,
   output logic [7:0]            steer_address,
   input  logic [63:0]           steer_rdata,
   input  logic [63:0]           alias_word,
@@ -42,14 +44,15 @@ module beam_select
   logic              read_q;
   logic [7:0]        address_q;
   logic              second_due_q;
+  logic              second_q;
   logic [STAGES:1]   stage_q;
-  logic [STAGES:1]   stage_first_q;
   logic [OFFSET_BITS-1:0] start_offset_q;
   logic [OFFSET_BITS-1:0] offset_q;
   logic [3:0]        offset;
 
   logic [3:0]        next_bin_q [BEAMS];
   logic [3:0]        bin_q [BEAMS];
+  logic [47:0]       next_alias_q;
   logic [47:0]       alias_fields_q;
 
   // PRB tracking at the DFT input
@@ -95,21 +98,23 @@ module beam_select
       read_q <= 1'b0;
       address_q <= '0;
       second_due_q <= 1'b0;
+      second_q <= 1'b0;
       stage_q <= '0;
-      stage_first_q <= '0;
     end else begin
       stage_q <= {stage_q[STAGES-1:1], prb_start};
-      stage_first_q <= {stage_first_q[STAGES-1:1], subcarrier_valid & subcarrier_first};
       if (launch_q) begin
         read_q <= 1'b1;
         address_q <= launch_address_q;
         second_due_q <= launch_second_q;
+        second_q <= 1'b0;
       end else if (second_due_q) begin
         read_q <= 1'b1;
         address_q <= address_q + 8'd1;
         second_due_q <= 1'b0;
+        second_q <= 1'b1;
       end else begin
         read_q <= 1'b0;
+        second_q <= 1'b0;
       end
     end
   end
@@ -151,19 +156,29 @@ module beam_select
     end
   end
 
-  // alias fields of the symbol, the spare bits left out
+  // alias fields of the PRB's configuration, the spare bits left out
+  // An application lands in the alias word register two cycles after the
+  // bank switch that the first read sees, so the word taken at stage 4
+  // belongs to the same configuration as the entries.
+  always_ff @(posedge clk) begin
+    if (stage_q[4]) begin
+      for (int bin = 0; bin < 16; bin++) begin
+        next_alias_q[3*bin +: 3] <= alias_word[4*bin +: 3];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alias_fields_q <= '0;
-    end else if (stage_first_q[STAGES]) begin
-      for (int bin = 0; bin < 16; bin++) begin
-        alias_fields_q[3*bin +: 3] <= alias_word[4*bin +: 3];
-      end
+    end else if (stage_q[STAGES]) begin
+      alias_fields_q <= next_alias_q;
     end
   end
 
   assign alias_fields = alias_fields_q;
   assign steer_read = read_q;
+  assign steer_second = second_q;
   assign steer_address = address_q;
 
   for (genvar beam = 0; beam < BEAMS; beam++) begin : g_out

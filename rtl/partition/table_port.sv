@@ -2,9 +2,12 @@
 // Strobes and first beats change the armed and current configuration by the
 // specification's ordered rules, and a table access in the same cycle is
 // judged against the result. Accepted accesses run one cycle later, when the
-// steering bank that the selector reads is already the new current one, so the
-// two never meet on a macro. The symbol-start read of the alias table runs in
-// the cycle after an apply and delays an alias access that falls on it.
+// steering bank that the selector reads is already the new current one. A
+// PRB's second steering read stays on the bank of its first, and an access to
+// that bank waits for it, so the two never meet on a macro. The symbol-start
+// read of the alias table runs in the cycle after an apply and delays an alias
+// access that falls on it. The symbol number of each first beat comes from
+// cfg_symbol one cycle later.
 module table_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +37,7 @@ module table_port (
   output logic [6:0]  symbol_number,
 
   input  logic        steer_read,
+  input  logic        steer_second,
   input  logic [7:0]  steer_address,
   output logic [63:0] steer_rdata,
   output logic [63:0] alias_word
@@ -57,13 +61,12 @@ module table_port (
   logic        current_bank_q;
   logic [6:0]  current_state_q;
   logic [6:0]  symbol_q;
+  logic        first_beat_q;
   logic        armed_q;
   logic        armed_bank_q;
   logic [6:0]  armed_state_q;
-  logic [6:0]  armed_symbol_q;
   logic [63:0] alias_word_q;
   logic        apply;
-  logic        advance;
   logic        next_bank;
   logic        next_armed;
   logic        next_armed_bank;
@@ -87,7 +90,8 @@ module table_port (
   logic        answer_read_q;
   logic        answer_alias_q;
   logic        answer_bank_q;
-  logic        steer_bank_q;
+  logic        read_bank;
+  logic        read_bank_q;
 
   // macros and outputs
   logic        bank_ce [2];
@@ -123,9 +127,8 @@ module table_port (
   // Rule 1: a first beat applies what was armed before this cycle. Rule 2: a
   // strobe applies a configuration still armed from an earlier strobe, then
   // arms its own. Rule 3: a first beat with nothing armed before this cycle
-  // advances the symbol number.
+  // keeps the configuration.
   assign apply = armed_q & (first_beat | cfg_strobe_q);
-  assign advance = first_beat & ~armed_q;
   assign next_bank = apply ? armed_bank_q : current_bank_q;
   assign next_armed = cfg_strobe_q | (armed_q & ~apply);
   assign next_armed_bank = cfg_strobe_q ? cfg_bank_q : armed_bank_q;
@@ -134,11 +137,9 @@ module table_port (
     if (!rst_n) begin
       current_bank_q <= 1'b0;
       current_state_q <= '0;
-      symbol_q <= '0;
       armed_q <= 1'b0;
       armed_bank_q <= 1'b0;
       armed_state_q <= '0;
-      armed_symbol_q <= '0;
       alias_start_q <= 1'b0;
       alias_load_q <= 1'b0;
     end else begin
@@ -148,14 +149,25 @@ module table_port (
       if (apply) begin
         current_bank_q <= armed_bank_q;
         current_state_q <= armed_state_q;
-        symbol_q <= armed_symbol_q;
-      end else if (advance) begin
-        symbol_q <= symbol_q + 7'd1;
       end
       if (cfg_strobe_q) begin
         armed_bank_q <= cfg_bank_q;
         armed_state_q <= cfg_state_q;
-        armed_symbol_q <= cfg_symbol_q;
+      end
+    end
+  end
+
+  // symbol number, taken from cfg_symbol in the cycle after the first beat
+  // Subcarrier 0 can complete in that cycle, so it takes the port register
+  // directly.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_beat_q <= 1'b0;
+      symbol_q <= '0;
+    end else begin
+      first_beat_q <= first_beat;
+      if (first_beat_q) begin
+        symbol_q <= cfg_symbol_q;
       end
     end
   end
@@ -184,10 +196,15 @@ module table_port (
     end
   end
 
-  // accepted access, held while the symbol-start read has the alias table
+  // steering bank of each read, the first read's for a PRB's second
+  assign read_bank = steer_second ? read_bank_q : current_bank_q;
+
+  // accepted access, held while the symbol-start read has the alias table or
+  // a PRB's second read has its bank
   // An access never starts in a reset cycle, so a write either lands with its
   // answer or not at all.
-  assign execute = pending_q & rst_n & ~(alias_q & alias_start_q);
+  assign execute = pending_q & rst_n & ~(alias_q & alias_start_q)
+                 & ~(~alias_q & steer_read & (read_bank == bank_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,13 +230,14 @@ module table_port (
     end
   end
 
-  // The selector always owns the current bank and table accesses the other.
+  // The selector reads the current bank, or for a PRB's second read the bank
+  // of its first, and table accesses use a bank only when it does not.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic selector_owns;
-    assign selector_owns = (current_bank_q == 1'(bank));
-    assign bank_ce[bank] = selector_owns ? steer_read : (execute & ~alias_q & (bank_q == 1'(bank)));
-    assign bank_we[bank] = ~selector_owns & write_q;
-    assign bank_addr[bank] = selector_owns ? steer_address : address_q;
+    logic selector_reads;
+    assign selector_reads = steer_read & (read_bank == 1'(bank));
+    assign bank_ce[bank] = selector_reads | (execute & ~alias_q & (bank_q == 1'(bank)));
+    assign bank_we[bank] = ~selector_reads & write_q;
+    assign bank_addr[bank] = selector_reads ? steer_address : address_q;
   end
 
   assign alias_ce = alias_start_q | (execute & alias_q);
@@ -255,10 +273,10 @@ module table_port (
 
   // read data, one cycle after the access
   always_ff @(posedge clk) begin
-    steer_bank_q <= current_bank_q;
+    read_bank_q <= read_bank;
   end
 
-  assign steer_rdata = steer_bank_q ? bank_rdata[1] : bank_rdata[0];
+  assign steer_rdata = read_bank_q ? bank_rdata[1] : bank_rdata[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,7 +342,7 @@ module table_port (
   assign status_state = status_state_q;
   assign status_armed = status_armed_q;
   assign status_drops = status_drops_q;
-  assign symbol_number = symbol_q;
+  assign symbol_number = first_beat_q ? cfg_symbol_q : symbol_q;
   assign alias_word = alias_word_q;
 
 endmodule

@@ -125,7 +125,6 @@ module beamspace_combiner (
   logic [CARRIERS-1:0]         fh_ready;
   logic [CARRIERS-1:0][15:0]   join_discards;
   logic [PARTITIONS-1:0]       first_beat;
-  logic                        strobe_seen;
 
   logic [PARTITIONS-1:0]       tbl_req;
   logic [PARTITIONS-1:0]       tbl_write;
@@ -143,7 +142,7 @@ module beamspace_combiner (
   logic [PARTITIONS-1:0]       cfg_applied;
   logic [PARTITIONS-1:0]       next_bank;
   logic [PARTITIONS-1:0][6:0]  next_state;
-  logic [6:0]                  symbol_count;
+  logic [CARRIERS-1:0][6:0]    next_symbol;
 
   logic [PARTITIONS-1:0]       status_bank;
   logic [PARTITIONS-1:0][6:0]  status_state;
@@ -237,11 +236,8 @@ module beamspace_combiner (
     .sample_first (sample_first)
   );
 
-  // first beats at the partitions' sample ports
-  for (genvar c = 0; c < CARRIERS; c++) begin : g_first_beat
-    assign first_beat[2 * c] = sample_valid[2 * c] & sample_first[2 * c];
-    assign first_beat[2 * c + 1] = pass_valid[c] & pass_first[c];
-  end
+  // first beats at the input pipeline's registers
+  assign first_beat = sample_valid & sample_first;
 
   // symbol timing
   symbol_timing u_symbol_timing (
@@ -250,12 +246,12 @@ module beamspace_combiner (
     .sym_strobe   (sym_strobe),
     .next_bank    (next_bank),
     .next_state   (next_state),
+    .first_beat   (first_beat),
     .cfg_strobe   (cfg_strobe),
     .cfg_bank     (cfg_bank),
     .cfg_state    (cfg_state),
     .cfg_symbol   (cfg_symbol),
-    .symbol_count (symbol_count),
-    .strobe_seen  (strobe_seen)
+    .next_symbol  (next_symbol)
   );
 
   // registers and table access
@@ -291,7 +287,7 @@ module beamspace_combiner (
     .status_frame_errors (status_frame_errors),
     .cfg_applied         (cfg_applied),
     .join_discards       (join_discards),
-    .symbol_count        (symbol_count),
+    .next_symbol         (next_symbol),
     .tbl_req             (tbl_req),
     .tbl_write           (tbl_write),
     .tbl_sel             (tbl_sel),
@@ -423,9 +419,6 @@ module beamspace_combiner (
     .fh_last             (fh_last[0]),
     .fh_user             (fh_user[0]),
     .fh_ready            (fh_ready[0]),
-    .polarization0_start (first_beat[0]),
-    .polarization1_start (first_beat[1]),
-    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[0])
   );
 
@@ -550,9 +543,6 @@ module beamspace_combiner (
     .fh_last             (fh_last[1]),
     .fh_user             (fh_user[1]),
     .fh_ready            (fh_ready[1]),
-    .polarization0_start (first_beat[2]),
-    .polarization1_start (first_beat[3]),
-    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[1])
   );
 
@@ -677,9 +667,6 @@ module beamspace_combiner (
     .fh_last             (fh_last[2]),
     .fh_user             (fh_user[2]),
     .fh_ready            (fh_ready[2]),
-    .polarization0_start (first_beat[4]),
-    .polarization1_start (first_beat[5]),
-    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[2])
   );
 
@@ -804,9 +791,6 @@ module beamspace_combiner (
     .fh_last             (fh_last[3]),
     .fh_user             (fh_user[3]),
     .fh_ready            (fh_ready[3]),
-    .polarization0_start (first_beat[6]),
-    .polarization1_start (first_beat[7]),
-    .strobe_seen         (strobe_seen),
     .discard_count       (join_discards[3])
   );
 

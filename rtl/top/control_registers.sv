@@ -40,7 +40,7 @@ module control_registers #(
   input  logic [PARTITIONS-1:0][15:0] status_frame_errors,
   input  logic [PARTITIONS-1:0]       cfg_applied,
   input  logic [CARRIERS-1:0][15:0]   join_discards,
-  input  logic [6:0]                  symbol_count,
+  input  logic [CARRIERS-1:0][6:0]    next_symbol,
   output logic [PARTITIONS-1:0]       tbl_req,
   output logic [PARTITIONS-1:0]       tbl_write,
   output logic [PARTITIONS-1:0][1:0]  tbl_sel,
@@ -68,7 +68,7 @@ module control_registers #(
   logic [PARTITIONS-1:0][8:0]  current_snapshot_q;
   logic [PARTITIONS-1:0][31:0] counts_snapshot_q;
   logic [CARRIERS-1:0][15:0]   discards_snapshot_q;
-  logic [6:0]                  symbol_snapshot_q;
+  logic [CARRIERS-1:0][6:0]    symbol_snapshot_q;
 
   logic                        in_table;
   logic [2:0]                  table_partition;
@@ -159,7 +159,7 @@ module control_registers #(
 
   always_ff @(posedge clk_core) begin
     if (core_phase) begin
-      symbol_snapshot_q <= symbol_count;
+      symbol_snapshot_q <= next_symbol;
       for (int p = 0; p < PARTITIONS; p++) begin
         current_snapshot_q[p] <= {status_armed[p], status_bank[p], status_state[p]};
         counts_snapshot_q[p] <= {status_frame_errors[p], status_drops[p]};
@@ -198,7 +198,9 @@ module control_registers #(
     end else if (register_index == 6'd1) begin
       register_value = {31'd0, core_in_reset_snapshot_q};
     end else if (register_index == 6'd2) begin
-      register_value = {25'd0, symbol_snapshot_q};
+      for (int c = 0; c < CARRIERS; c++) begin
+        register_value[8 * c +: 7] = symbol_snapshot_q[c];
+      end
     end else if (register_index == 6'd3) begin
       register_value = {{(32 - PARTITIONS){1'b0}}, applied_q};
     end else if (register_index >= 6'd4 && register_index <= 6'd11) begin

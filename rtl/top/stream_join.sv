@@ -3,11 +3,9 @@
 // is a drop marker and the output register is empty or being taken. With both
 // halves valid and different keys, the older head is discarded one beat a
 // cycle whatever the framer's ready is, two equal markers leave together, and
-// a head with nothing opposite waits. After a core reset a head of a symbol
-// that its partition took with nothing armed counts as older than any head
-// numbered by a strobe. Each half enters through a register slice of its own,
-// so the readies back to the east partition leave from flops and the key
-// compare starts from the slices' registers.
+// a head with nothing opposite waits. Each half enters through a register
+// slice of its own, so the readies back to the east partition leave from flops
+// and the key compare starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
   input  logic         core_reset_n,
@@ -26,13 +24,10 @@ module stream_join (
   output logic         fh_last,
   output logic [15:0]  fh_user,
   input  logic         fh_ready,
-  input  logic         polarization0_start,
-  input  logic         polarization1_start,
-  input  logic         strobe_seen,
   output logic [15:0]  discard_count
 );
 
-  localparam int IN_WIDTH = 146;
+  localparam int IN_WIDTH = 145;
 
   logic [IN_WIDTH-1:0]   half0_in;
   logic [IN_WIDTH-1:0]   half1_in;
@@ -49,13 +44,6 @@ module stream_join (
   logic [15:0]           key1;
   logic [6:0]            symbol_difference;
   logic                  half0_older;
-  logic [5:0]            unarmed0_q;
-  logic [5:0]            unarmed1_q;
-  logic                  in0_unarmed;
-  logic                  in1_unarmed;
-  logic                  head0_unarmed;
-  logic                  head1_unarmed;
-  logic                  runs_differ;
   logic                  both_valid;
   logic                  keys_equal;
   logic                  marker0;
@@ -76,14 +64,14 @@ module stream_join (
   logic                  unused_last;
 
   // input slices
-  // The run flag, user and last fields are cleared in reset, so that the key
-  // compare sees known values before the first beat.
-  assign half0_in = {in0_unarmed, polarization0_user, polarization0_last, polarization0_data};
-  assign half1_in = {in1_unarmed, polarization1_user, polarization1_last, polarization1_data};
+  // The user and last fields are cleared in reset, so that the key compare
+  // sees known values before the first beat.
+  assign half0_in = {polarization0_user, polarization0_last, polarization0_data};
+  assign half1_in = {polarization1_user, polarization1_last, polarization1_data};
 
   join_register_slice #(
     .WIDTH   (IN_WIDTH),
-    .CLEARED (18)
+    .CLEARED (17)
   ) u_slice_in0 (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
@@ -97,7 +85,7 @@ module stream_join (
 
   join_register_slice #(
     .WIDTH   (IN_WIDTH),
-    .CLEARED (18)
+    .CLEARED (17)
   ) u_slice_in1 (
     .clk_core     (clk_core),
     .core_reset_n (core_reset_n),
@@ -116,44 +104,8 @@ module stream_join (
   assign unused_last = half1_word[128];
   assign key1 = half1_word[144:129];
 
-  // symbols taken with nothing armed
-  // After a core reset a partition numbers these 1, 2 and so on by itself,
-  // while the strobes number later symbols from 0, so one number can stand
-  // for two symbols. A head is in the run while its symbol lies between 1 and
-  // the count of such first beats, and the first head outside ends the run.
-  // The count stops at 63, since symbols have no order further apart. The
-  // range is judged as a beat enters its slice, to keep it off the load
-  // enables, and a count cleared since then cancels the flag.
-  assign in0_unarmed = (polarization0_user[15:9] != 7'd0) & (polarization0_user[15:9] <= {1'b0, unarmed0_q});
-  assign in1_unarmed = (polarization1_user[15:9] != 7'd0) & (polarization1_user[15:9] <= {1'b0, unarmed1_q});
-  assign head0_unarmed = half0_word[145] & (unarmed0_q != 6'd0);
-  assign head1_unarmed = half1_word[145] & (unarmed1_q != 6'd0);
-
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      unarmed0_q <= '0;
-    end else if (polarization0_start && !strobe_seen && unarmed0_q != 6'd63) begin
-      unarmed0_q <= unarmed0_q + 6'd1;
-    end else if (half0_valid && !head0_unarmed) begin
-      unarmed0_q <= '0;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      unarmed1_q <= '0;
-    end else if (polarization1_start && !strobe_seen && unarmed1_q != 6'd63) begin
-      unarmed1_q <= unarmed1_q + 6'd1;
-    end else if (half1_valid && !head1_unarmed) begin
-      unarmed1_q <= '0;
-    end
-  end
-
   // key comparison
-  // A head in the run never matches one outside it and is the older, so a
-  // symbol that one polarization alone took after a reset is discarded.
-  assign runs_differ = head0_unarmed ^ head1_unarmed;
-  assign keys_equal = (key0 == key1) & ~runs_differ;
+  assign keys_equal = key0 == key1;
   assign marker0 = key0[3:0] == 4'd15;
   assign marker1 = key1[3:0] == 4'd15;
   assign symbol_difference = key0[15:9] - key1[15:9];
@@ -164,9 +116,7 @@ module stream_join (
   // own section. At a symbol difference of exactly 64 each half trails the
   // other, and the tie discards half 0.
   always_comb begin
-    if (runs_differ) begin
-      half0_older = head0_unarmed;
-    end else if (symbol_difference == 7'd0) begin
+    if (symbol_difference == 7'd0) begin
       half0_older = key0[8:0] < key1[8:0];
     end else begin
       half0_older = symbol_difference[6];

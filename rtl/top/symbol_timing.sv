@@ -1,10 +1,10 @@
-// Symbol strobe detection and configuration broadcast.
-// A strobe is a cycle with sym_strobe at 1 after a cycle at 0. In the next
+// Symbol strobe detection, configuration broadcast and symbol numbers.
+// A strobe is a cycle with sym_strobe at 1 after a cycle at 0, and in the next
 // cycle every partition gets a one-cycle cfg_strobe with its NEXT_CFG bank and
-// state and the symbol counter, which then advances. NEXT_CFG is held in the
-// control domain and read here as an ordinary synchronous path. Each
-// partition's bank and state come from registers of its own, and each column
-// of partitions shares one strobe and symbol register set.
+// state. Each carrier's first beats are numbered at the input pipeline's
+// registers: a first beat takes the next number and waits up to 127 cycles for
+// the other polarization's, which takes the same number, so both halves of a
+// symbol carry one number and a number never stands for two symbols.
 module symbol_timing #(
   parameter int PARTITIONS = 8,
   parameter int COLUMNS = 2
@@ -14,23 +14,22 @@ module symbol_timing #(
   input  logic                       sym_strobe,
   input  logic [PARTITIONS-1:0]      next_bank,
   input  logic [PARTITIONS-1:0][6:0] next_state,
+  input  logic [PARTITIONS-1:0]      first_beat,
   output logic [PARTITIONS-1:0]      cfg_strobe,
   output logic [PARTITIONS-1:0]      cfg_bank,
   output logic [PARTITIONS-1:0][6:0] cfg_state,
   output logic [PARTITIONS-1:0][6:0] cfg_symbol,
-  output logic [6:0]                 symbol_count,
-  output logic                       strobe_seen
+  output logic [PARTITIONS/2-1:0][6:0] next_symbol
 );
 
   localparam int ROWS = PARTITIONS / COLUMNS;
+  localparam int CARRIERS = PARTITIONS / 2;
 
   logic                       strobe_port_q;
   logic                       strobe_previous_q;
   logic                       strobe_edge;
   logic [PARTITIONS-1:0]      cfg_bank_q;
   logic [PARTITIONS-1:0][6:0] cfg_state_q;
-  logic [6:0]                 symbol_count_q;
-  logic                       strobe_seen_q;
 
   // port register
   always_ff @(posedge clk_core) begin
@@ -50,15 +49,6 @@ module symbol_timing #(
 
   assign strobe_edge = strobe_port_q & ~strobe_previous_q;
 
-  // symbol counter
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      symbol_count_q <= '0;
-    end else if (strobe_edge) begin
-      symbol_count_q <= symbol_count_q + 7'd1;
-    end
-  end
-
   // configuration broadcast
   always_ff @(posedge clk_core) begin
     if (strobe_edge) begin
@@ -67,16 +57,12 @@ module symbol_timing #(
     end
   end
 
-  // The strobe and the symbol number would otherwise leave one register each
-  // for all eight partitions. Every column gets its own copy, run north-south
-  // over its four partitions, and the keep attributes stop synthesis from
-  // merging the copies. A partition reads cfg_symbol only with cfg_strobe, so
-  // the symbol copy loads on every edge.
+  // The strobe would otherwise leave one register for all eight partitions.
+  // Every column gets its own copy, run north-south over its four
+  // partitions, and the keep attribute stops synthesis from merging them.
   for (genvar k = 0; k < COLUMNS; k++) begin : g_column
     (* keep *)
-    logic       strobe_q;
-    (* keep *)
-    logic [6:0] symbol_q;
+    logic strobe_q;
 
     (* keep *)
     always_ff @(posedge clk_core) begin
@@ -87,31 +73,83 @@ module symbol_timing #(
       end
     end
 
-    (* keep *)
-    always_ff @(posedge clk_core) begin
-      symbol_q <= symbol_count_q;
-    end
-
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       assign cfg_strobe[COLUMNS * r + k] = strobe_q;
-      assign cfg_symbol[COLUMNS * r + k] = symbol_q;
     end
   end
 
-  // configuration sent since the core reset
-  // A partition registers both cfg_strobe and its sample ports, so a first
-  // beat at its port in a cycle with this flag low finds nothing armed there.
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_n) begin
-      strobe_seen_q <= 1'b0;
-    end else if (cfg_strobe[0]) begin
-      strobe_seen_q <= 1'b1;
+  // symbol numbers of each carrier
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+    logic       first0;
+    logic       first1;
+    logic       match0;
+    logic       match1;
+    logic       advance;
+    logic [6:0] number0;
+    logic [6:0] number1;
+    logic [6:0] next_q;
+    logic       waiting_q;
+    logic       waiting_polarization_q;
+    logic [6:0] wait_age_q;
+    logic [1:0][6:0] symbol_q;
+    logic [1:0][6:0] east_delay_q;
+
+    assign first0 = first_beat[2 * c];
+    assign first1 = first_beat[2 * c + 1];
+
+    // A first beat alone takes the number of the other polarization's
+    // waiting one, else the next number. Both in one cycle share a new one.
+    assign match0 = first0 & ~first1 & waiting_q & waiting_polarization_q;
+    assign match1 = first1 & ~first0 & waiting_q & ~waiting_polarization_q;
+    assign number0 = match0 ? next_q - 7'd1 : next_q;
+    assign number1 = match1 ? next_q - 7'd1 : next_q;
+    assign advance = (first0 & ~match0) | (first1 & ~match1);
+
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        next_q <= '0;
+        waiting_q <= 1'b0;
+        waiting_polarization_q <= 1'b0;
+        wait_age_q <= '0;
+      end else begin
+        if (advance) begin
+          next_q <= next_q + 7'd1;
+        end
+        if ((first0 && first1) || match0 || match1) begin
+          waiting_q <= 1'b0;
+        end else if (first0 || first1) begin
+          waiting_q <= 1'b1;
+          waiting_polarization_q <= first1;
+          wait_age_q <= '0;
+        end else if (waiting_q) begin
+          if (wait_age_q == 7'd126) begin
+            waiting_q <= 1'b0;
+          end
+          wait_age_q <= wait_age_q + 7'd1;
+        end
+      end
     end
+
+    // The west partition's first beat is at its sample port in the cycle that
+    // the input pipeline shows it, and the east partition's two cycles later
+    // behind the pass path, so its number waits two more registers.
+    always_ff @(posedge clk_core) begin
+      if (first0) begin
+        symbol_q[0] <= number0;
+      end
+      if (first1) begin
+        east_delay_q[0] <= number1;
+      end
+      east_delay_q[1] <= east_delay_q[0];
+      symbol_q[1] <= east_delay_q[1];
+    end
+
+    assign cfg_symbol[2 * c] = symbol_q[0];
+    assign cfg_symbol[2 * c + 1] = symbol_q[1];
+    assign next_symbol[c] = next_q;
   end
 
   assign cfg_bank = cfg_bank_q;
   assign cfg_state = cfg_state_q;
-  assign symbol_count = symbol_count_q;
-  assign strobe_seen = strobe_seen_q;
 
 endmodule
