@@ -93,6 +93,17 @@ asserted, when one control cycle may last three core cycles, and
 ``ctrl_phase`` shows it. A reset held from power-up need not re-phase it, so
 the master follows ``ctrl_phase`` from the start rather than assume a phase.
 
+The divider (``u_clock_control.divider_q``), the control reset register
+(``control_reset_n_q``), its core copy and the previous-cycle flag
+(``u_clock_control.control_reset_seen_n_q`` and ``both_in_reset_previous_q``)
+have no reset. The RTL writes the copy and the flag so that a four-state
+simulator resolves them (specification, Clocks), but in the netlist they are
+plain flops, and a four-state simulation of it keeps ``clk_ctrl``,
+``ctrl_phase`` and every AXI output unknown from time zero, whatever the resets
+do. A gate-level simulation must therefore give these four registers and the
+core reset's boundary register (``u_clock_control.core_reset_n_q``) a value, 0
+or 1, at time zero.
+
 Timing is checked at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
 with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty. The chip balances
 its neighbours against these insertion delays:
@@ -113,7 +124,18 @@ partitions' registers taken from their views (316.5 ps of insertion inside at
 SS), so they are estimates. On the views of the signed-off partition, which
 carry 245.0 ps inside at SS, the top has been built to its global route only.
 There the mean arrivals read 585.7 ps on the core clock and 438.7 ps on the
-control clock (estimates on the global route's wires, flow of 1a8bb10).
+control clock (estimates on the global route's wires with the flow of 1a8bb10,
+from the run record Top, clocks and joins at the global route, section Runs).
+
+In the current layout ``clk_ctrl`` therefore reaches the top's registers about
+147 ps before ``clk_core`` (an estimate from that global route, against tree
+targets of 400 ps and 550 ps), and the AXI4-Lite budgets count from
+``clk_ctrl``'s mean arrival. A master whose clock the chip balances with
+``clk_core`` would sample the AXI outputs that much after they may change,
+since their minimum output delay is 0, and its inputs would get that much less
+than 945 ps. The master's AXI registers should therefore take their clock at
+``clk_ctrl``'s mean arrival, which keeps 945 ps each way. Otherwise the chip
+must budget the offset on both sides.
 
 Resets
 ------
@@ -128,8 +150,11 @@ reset           timed on         minimum length     clears
                                                     joins, symbol timing, core
                                                     side of table transfers
 ``axi_aresetn`` clk_ctrl, 945 ps 4 control cycles   AXI slave, control registers
-                                                    (``NEXT_CFG`` to 0), control
-                                                    side of table transfers
+                                                    (``NEXT_CFG``, ``APPLIED``,
+                                                    the staging register and
+                                                    the kept high half to 0),
+                                                    control side of table
+                                                    transfers
 =============== ================ ================== =============================
 
 The tables keep their contents through either reset. While the core is in

@@ -163,17 +163,20 @@ AXI4-Lite slave
 
 The slave handles one transaction at a time. A write starts when both
 ``axi_awvalid`` and ``axi_wvalid`` are asserted, and both are accepted in the
-same cycle. A read starts on ``axi_arvalid``. When a write and a read can start
-in the same cycle the write goes first. The response is held until the master
-takes it. A write whose ``axi_wstrb`` is not 4'b1111 is answered SLVERR and
-changes nothing. An address that maps to nothing is answered SLVERR, and a read
-of it returns 0.
+same cycle. A read starts on ``axi_arvalid``. The slave chooses at a control
+edge among the requests valid before it, the write first when both are, and
+accepts the chosen one in the next control cycle. A read chosen there is taken
+even if ``axi_awvalid`` and ``axi_wvalid`` have become valid since. The
+response is held until the master takes it. A write whose ``axi_wstrb`` is
+not 4'b1111 is answered SLVERR and changes nothing. An address that maps to
+nothing is answered SLVERR, and a read of it returns 0.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses below 0x80000 hold registers. Reads of write-only fields and of
-unused bits return 0.
+Addresses below 0x80000 hold registers, and address bits 1:0 are ignored.
+Reads of write-only fields and of unused bits return 0. A write to an RO
+register is answered OKAY and changes nothing.
 
 ``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` read a
 copy of the core status. ``SYMBOL``, ``CURRENT``, ``COUNTS`` and
@@ -220,12 +223,14 @@ bits      meaning
 ========= ========================================================
 
 A write of the low half only fills a 32-bit staging register and is answered
-OKAY. A write of the high half writes the staging register and the new high
-half as one 64-bit word, and is answered with the partition's outcome. A read
-of the low half reads the word, returns its low half with the partition's
-outcome, and keeps its high half. A read of the high half returns the kept high
-half with OKAY and accesses no table. While the core is in reset every access
-to the table window is answered SLVERR and changes nothing.
+OKAY. A low-half write that the decode refuses is answered SLVERR and leaves
+the staging register as it was. A write of the high half writes the staging
+register and the new high half as one 64-bit word, and is answered with the
+partition's outcome. A read of the low half reads the word, returns its low
+half with the partition's outcome, and keeps its high half. A refused low-half
+read leaves the kept high half as it was. A read of the high half returns the
+kept high half with OKAY and accesses no table. While the core is in reset
+every access to the table window is answered SLVERR and changes nothing.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,7 +246,11 @@ alias write against the symbol-start read    the read goes first and returns the
 read-back of an idle bank                    returns the word as last written
 write of ``NEXT_CFG`` in the control cycle   the order is free: the strobe uses either the
 of a strobe                                  old or the new value, never a mix
-AXI write and read starting together         the write goes first
+AXI write and read valid before the same     the write goes first
+control edge
+write of 1 to an ``APPLIED`` bit taking      the bit stays set
+effect at the control edge at which an
+application sets that bit
 table access during a core reset             SLVERR, no effect
 any access during a control reset            not accepted (ready outputs 0)
 ============================================ ===============================================

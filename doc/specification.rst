@@ -637,6 +637,11 @@ padded to match the partitions' own tree. The control clock runs from the
 divider at the corner to the control registers, which stand in the west halves
 of the north channel and of the row channel below it.
 
+Synthesis inserts the clock gates itself as the kit's ICGx1 cells. The
+``clock_gate`` wrapper holds the same cell, and its ``gated_clk`` follows
+``clk`` in each high phase after a low phase in which ``enable`` or
+``test_enable`` was 1. No module instantiates the wrapper.
+
 Resets
 ------
 
@@ -657,9 +662,10 @@ reset           minimum      what it clears
 ``rst_n``       8 core       partitions (pipelines, buffer states, counters,
                 cycles       configuration), input pipeline, joins, symbol
                              timing, the core side of table transfers
-``axi_aresetn`` 4 control    AXI slave, control registers (``NEXT_CFG`` to
-                cycles       0, staging registers), the control side of
-                             table transfers
+``axi_aresetn`` 4 control    AXI slave, control registers (``NEXT_CFG``,
+                cycles       ``APPLIED``, the staging register and the kept
+                             high half to 0), the control side of table
+                             transfers
 =============== ============ ================================================
 
 The minimum lengths cover the reset registers of both levels (four core
@@ -672,8 +678,11 @@ A core reset alone drops every section in flight and every beat held by the
 joins. While it lasts no port accepts a transfer: ``in_valid``, ``rx*_valid``
 and ``sym_strobe`` are ignored, ``fh*_valid`` and ``out_valid`` are 0, and
 every AXI table access is answered SLVERR without effect. A table transfer in
-flight when the core enters reset is answered SLVERR. Register accesses go on
-normally, and ``clk_ctrl`` and ``ctrl_phase`` keep their phase.
+flight when the core enters reset is answered with the partition's outcome if
+its acknowledge is captured in time (see Table transfers), and SLVERR
+otherwise. A write among them is answered OKAY exactly when it landed.
+Register accesses go on normally, and ``clk_ctrl`` and ``ctrl_phase`` keep
+their phase.
 
 A control reset alone ends the AXI transaction in progress without a
 response, and the AXI ready outputs are 0 while it lasts. The core goes on with
@@ -1090,9 +1099,17 @@ exactly when ``sym_strobe`` was first sampled high at e - 1 or earlier. A
 first beat that breaks an incomplete symbol on stream 0 passes the input
 pipeline register and the partition's port register before the counter steps
 two edges later, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the
-beat at e - 2 or earlier. ``cfg_strobe`` leaves its register at the edge at
-which the symbol counter steps and passes the partition's port register and
-status register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was
+beat at e - 2 or earlier. A first beat on stream 0 that applies a
+configuration changes the partition's status registers at the same edge, so
+``CURRENT[0]`` shows the application exactly when ``rx0`` sampled the beat at
+e - 2 or earlier. A polarization 1 partition gets its samples through the west
+partition's two pass registers, so its ``COUNTS`` and ``CURRENT`` step two
+edges later than those of a polarization 0 partition and show such a beat
+exactly when its ``rx`` port sampled it at e - 4 or earlier. ``status_sample``
+sweeps neither of these two points. ``cfg_strobe`` leaves its register at the
+edge at which the symbol counter steps and passes the partition's port
+register and status register, so ``CURRENT`` shows a strobe exactly when
+``sym_strobe`` was
 first sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half's
 section waits at the join and the other half sends a section of a newer
 symbol. Its first beat reaches the join's input slice 24 edges after ``rx``
