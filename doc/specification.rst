@@ -40,7 +40,7 @@ estimates stay as information. The partition's size is set by its data path
 at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
 and the beam buffer's write side about 7,200, and every flop maps onto a
 DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
-About half of the top's own cells are its 6,198 flops (see Flop budget of the
+About half of the top's own cells are its 6,309 flops (see Flop budget of the
 top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
@@ -567,27 +567,28 @@ Flop budget of the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own logic is scanned on 16 chains of at most 400 flops, so it may
-hold 6,400 flops. We keep it at or below 6,200, so that a later fix still
-fits. Synthesis of the top gives:
+hold 6,400 flops. The count below is taken from the RTL before synthesis
+removes a few constant bits (6,319 with them), and it leaves 91 flops for a
+later fix:
 
 ============================================ ======= ==============================
 unit                                         flops   made up of
 ============================================ ======= ==============================
 input pipeline                               1,552   8 x (192 + 2)
-joins                                        3,564   4 x (two input slices of 293
-                                                     and 295, output register
-                                                     274, discard count 17,
-                                                     run counts 12)
-status snapshot and core reset copy          417     400 bits copied at the middle
+joins                                        3,500   4 x (two input slices of 291
+                                                     and 293, output register
+                                                     274, discard count 17)
+status snapshot and core reset copy          438     421 bits copied at the middle
                                                      core edge, reset copy and
                                                      applied pulses 17
 table transfer                               315     column sets 2 x 139, ``tbl_req``,
                                                      ``tbl_ack`` and ``tbl_err``
                                                      24, control 13
 AXI slave, access result, control registers  238
-symbol timing                                90
+symbol timing                                244     strobe and configuration 68,
+                                                     numbers 4 x 44
 clocking and reset registers                 22
-total                                        6,198   387 or 388 for each chain
+total                                        6,309   394 or 395 for each chain
 ============================================ ======= ==============================
 
 The input pipeline and the joins' input slices are set by the port budgets,
@@ -600,8 +601,9 @@ same core registers would have saved nothing and raced with them in RTL
 simulation, where ``clk_ctrl`` rises after the core registers of its edge have
 changed. The core reset copy and the applied pulses keep their own registers,
 so that they keep the timing given in the interface document. The table request fields, the
-read data capture, ``cfg_strobe`` and ``cfg_symbol`` have one set for each
-column (see Table transfers). The table transfer takes the access fields from
+read data capture and ``cfg_strobe`` have one set for each column (see Table
+transfers), and ``cfg_symbol`` one register for each partition, because the
+carriers number their symbols apart. The table transfer takes the access fields from
 the AXI slave, which holds them for the whole access, and the AXI slave reads
 its data from the control registers' result register, instead of keeping
 copies of their own.
