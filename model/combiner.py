@@ -166,7 +166,7 @@ class RegisterModel:
         configurations = []
         for partition in range(PARTITIONS):
             word = self.next_cfg[partition]
-            configurations.append(Configuration((word >> 8) & 1, word & 127, symbol))
+            configurations.append(Configuration((word >> 8) & 1, word & 127))
         return configurations
 
     def note_applied(self, partition):

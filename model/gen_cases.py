@@ -107,8 +107,9 @@ def run_workload(beams):
         word = p.alias_word([(generator.randrange(4), 1) for _ in range(16)])
         builder.table(1, ALIAS, state, word)
     builder.idle(20)
-    builder.strobe(BANK_B, states[0], 20)
+    builder.strobe(BANK_B, states[0])
     builder.idle(30)
+    builder.number = 20
     stored = user_signal(beams, 3, generator)
     per_symbol = 2 * p.SUBCARRIERS
     banks = (BANK_B, BANK_A, BANK_B)
@@ -126,7 +127,7 @@ def run_workload(beams):
                 builder.queue_table(0, bank, 3)
                 builder.queue_table(0, 1 - bank, 3)
             events[200] = queue
-            events[5000] = {"strobe": Configuration(banks[number + 1], states[number + 1], 21 + number)}
+            events[5000] = {"strobe": Configuration(banks[number + 1], states[number + 1])}
         builder.beats(per_symbol, first=True, mode=MODE_STORED, data=data, events=events)
     builder.idle(200)
     builder.check(CHECK_ALL)
@@ -142,8 +143,9 @@ def run_stall(beams):
     start(builder)
     load_steering(builder, BANK_B, random_steering(generator, beams))
     builder.table(1, ALIAS, 33, random_alias(generator, 0.95))
-    builder.strobe(BANK_B, 33, 100)
+    builder.strobe(BANK_B, 33)
     builder.idle(30)
+    builder.number = 100
 
     def ready(mode):
         return lambda builder: builder.set_ready(mode)
@@ -195,8 +197,9 @@ def run_long_stall(beams):
     start(builder)
     load_steering(builder, BANK_B, random_steering(generator, beams))
     builder.table(1, ALIAS, 40, random_alias(generator, 0.9))
-    builder.strobe(BANK_B, 40, 70)
+    builder.strobe(BANK_B, 40)
     builder.idle(30)
+    builder.number = 70
 
     # Cycle 0 is the last beat of section 0, which half A holds and starts to read. The framer stalls from
     # cycle 100 to 1,000. Section 1 fills half B by cycle 384. Section 2 is due at 384 and section 3 at 768,
@@ -258,8 +261,9 @@ def run_full_half(beams, hold_offsets=FULL_HALF_HOLDS):
     start(builder)
     load_steering(builder, BANK_B, random_steering(generator, beams))
     builder.table(1, ALIAS, 41, random_alias(generator, 0.9))
-    builder.strobe(BANK_B, 41, 71)
+    builder.strobe(BANK_B, 41)
     builder.idle(30)
+    builder.number = 71
 
     # Cycle 0 is the last beat of section 0. A first stall drops section 2 at half A and gives section 1 in
     # half B a marker. A second stall catches that marker behind the last word of section 1, so the reader
@@ -299,7 +303,8 @@ def run_framing(beams):
     builder.check(CHECK_ALL)
     load_steering(builder, BANK_B, random_steering(generator, beams))
     builder.table(1, ALIAS, 3, random_alias(generator))
-    builder.strobe(BANK_B, 3, 40)
+    builder.strobe(BANK_B, 3)
+    builder.number = 40
 
     def gaps(index):
         return generator.choice((0, 0, 0, 1, 2, 5)) if index % 3 == 0 else 0
@@ -378,13 +383,13 @@ def run_tables(beams):
     builder.check(CHECK_ALL)
 
     # a strobe arming bank B refuses an access in the same cycle
-    builder.step(strobe=Configuration(BANK_B, 1, 50), table=(0, BANK_B, 0, 0))
+    builder.step(strobe=Configuration(BANK_B, 1), table=(0, BANK_B, 0, 0))
     builder.idle(20)
     builder.table(0, BANK_B, 1)
     builder.table(0, BANK_A, 1)
 
     # a strobe applying bank B frees bank A in the same cycle
-    builder.step(strobe=Configuration(BANK_B, 2, 51), table=(1, BANK_A, 7, 0x0F0F0F0F0F0F0F0F))
+    builder.step(strobe=Configuration(BANK_B, 2), table=(1, BANK_A, 7, 0x0F0F0F0F0F0F0F0F))
     builder.idle(20)
     builder.table(0, BANK_A, 7)
     builder.table(0, BANK_B, 7)
@@ -392,6 +397,7 @@ def run_tables(beams):
     builder.check(CHECK_ALL)
 
     # traffic with background accesses, bank A loaded meanwhile
+    builder.number = 51
     bins_a = random_steering(generator, beams)
     words_a = p.steering_image(bins_a, beams)
 
@@ -409,19 +415,19 @@ def run_tables(beams):
     builder.check(CHECK_ALL)
 
     # the symbol-start read of state 3 meets a write of state 3
-    builder.strobe(BANK_A, 3, 52)
+    builder.strobe(BANK_A, 3)
     builder.idle(30)
     builder.beats(2 * 192, first=True, events={0: {"table": (1, ALIAS, 3, random_alias(generator))}})
     builder.idle(40)
 
     # the next symbol of state 3 uses the new word
-    builder.strobe(BANK_B, 3, 53)
+    builder.strobe(BANK_B, 3)
     builder.idle(30)
     builder.subcarriers(192, first=True)
     builder.idle(40)
 
     # a first beat applying bank A meets an access of bank B; the order at the ports is open
-    builder.strobe(BANK_A, 2, 54)
+    builder.strobe(BANK_A, 2)
     builder.idle(30)
     builder.beats(2 * 192, first=True, events={
         0: {"table": (0, BANK_B, 5, 0), "ambiguous": True},
@@ -451,27 +457,29 @@ def run_config(beams):
     builder.check(CHECK_ALL)
 
     # arm, then a second strobe applies the first when no first beat came
-    builder.strobe(BANK_B, 4, 60)
+    builder.strobe(BANK_B, 4)
     builder.idle(45)
     builder.check(CHECK_ALL)
-    builder.strobe(BANK_B, 6, 61)
+    builder.strobe(BANK_B, 6)
     builder.idle(45)
     builder.check(CHECK_ALL)
     load_steering(builder, BANK_A, random_steering(generator, beams))
     builder.idle(45)
 
-    # the first beat applies the armed configuration
+    # the first beat applies the armed configuration, numbered as if other symbols came since
+    builder.number = 61
     builder.subcarriers(192, first=True)
     builder.idle(60)
     builder.check(CHECK_ALL)
 
-    # a first beat with nothing armed keeps bank and state and counts the symbol on
+    # a first beat with nothing armed keeps bank and state
     builder.subcarriers(192, first=True, gap=lambda index: index % 7 == 3)
     builder.idle(60)
     builder.check(CHECK_ALL)
 
     # a strobe inside a symbol arms the next one
-    builder.subcarriers(192 + 40, first=True, events={100: {"strobe": Configuration(BANK_A, 5, 127)}})
+    builder.number = 126
+    builder.subcarriers(192 + 40, first=True, events={100: {"strobe": Configuration(BANK_A, 5)}})
     builder.idle(300)
     builder.check(CHECK_ALL)
     builder.subcarriers(192, first=True)
@@ -484,11 +492,11 @@ def run_config(beams):
     builder.check(CHECK_ALL)
 
     # three strobes without a first beat apply twice
-    builder.strobe(BANK_B, 100, 10)
+    builder.strobe(BANK_B, 100)
     builder.idle(20)
-    builder.strobe(BANK_A, 4, 11)
+    builder.strobe(BANK_A, 4)
     builder.idle(20)
-    builder.strobe(BANK_B, 5, 12)
+    builder.strobe(BANK_B, 5)
     builder.idle(45)
     builder.check(CHECK_ALL)
     builder.subcarriers(192, first=True)
@@ -506,10 +514,12 @@ def run_reset(beams):
     words_b = load_steering(builder, BANK_B, random_steering(generator, beams))
     builder.table(1, ALIAS, 8, random_alias(generator))
     builder.table(1, ALIAS, 9, random_alias(generator))
-    builder.strobe(BANK_B, 8, 90)
+    builder.strobe(BANK_B, 8)
     builder.idle(30)
+    builder.number = 90
 
-    # reset while section 3 arrives and section 2 leaves
+    # Reset while section 3 arrives and section 2 leaves. The top numbers from 0 again after each reset, so
+    # the numbers 0 and 1 repeat in this run.
     builder.subcarriers(3 * 192 + 50, first=True)
     builder.reset(8)
 
@@ -517,7 +527,7 @@ def run_reset(beams):
     builder.beats(2 * 192, first=True, events={0: {"table": (0, BANK_B, 4, 0)}})
     builder.idle(60)
     builder.check(CHECK_ALL)
-    builder.strobe(BANK_B, 9, 91)
+    builder.strobe(BANK_B, 9)
     builder.idle(30)
     builder.subcarriers(2 * 192, first=True)
 
@@ -531,7 +541,7 @@ def run_reset(beams):
     builder.check(CHECK_ALL)
 
     # traffic after the second reset, then a reset in an idle stretch and a table write straight after
-    builder.strobe(BANK_B, 8, 92)
+    builder.strobe(BANK_B, 8)
     builder.idle(30)
     builder.subcarriers(2 * 192, first=True)
     builder.idle(300)
@@ -571,14 +581,14 @@ def run_reset(beams):
     # one. The beats after it belong to no symbol and count as one framing error, and a strobe in the first
     # cycle after the reset is taken.
     builder.table(1, ALIAS, 121, 0x0F1E2D3C4B5A6978)
-    builder.strobe(BANK_B, 9, 93)
+    builder.strobe(BANK_B, 9)
     builder.idle(30)
     builder.beats(2 * 100 + 1, first=True)
     builder.reset(5)
     builder.step(reset=True, valid=True, first=True, table=(1, ALIAS, 121, 0xFFFF0000FFFF0000))
-    builder.step(reset=True, valid=True, strobe=Configuration(BANK_A, 8, 94))
+    builder.step(reset=True, valid=True, strobe=Configuration(BANK_A, 8))
     builder.step(reset=True, valid=True, first=True)
-    builder.step(valid=True, strobe=Configuration(BANK_B, 9, 95))
+    builder.step(valid=True, strobe=Configuration(BANK_B, 9))
     builder.beats(6)
     builder.idle(50)
     builder.check(CHECK_ALL)
@@ -631,27 +641,28 @@ def run_crossbar(beams):
     builder.table(1, ALIAS, 11, p.alias_word([((n // 2) % 4, n % 2, (n // 4) % 2) for n in range(16)]))
     builder.table(1, ALIAS, 12, p.alias_word([(3, int(n == 0), 1) for n in range(16)]))
     builder.table(1, ALIAS, 13, p.alias_word([(n % 4, 1, 0) for n in range(16)]))
-    builder.strobe(BANK_B, 10, 1)
+    builder.strobe(BANK_B, 10)
     builder.idle(30)
+    builder.number = 1
 
     # extreme samples, then patterns
     builder.subcarriers(2 * 192, first=True, mode=MODE_EXTREME)
     builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))
     builder.subcarriers(192, mode=MODE_EXTREME, gap=lambda index: index % 5 == 0)
     builder.idle(40)
-    builder.strobe(BANK_B, 11, 2)
+    builder.strobe(BANK_B, 11)
     builder.idle(30)
     builder.subcarriers(2 * 192, first=True, mode=MODE_EXTREME)
     builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))
     builder.idle(40)
-    builder.strobe(BANK_B, 12, 3)
+    builder.strobe(BANK_B, 12)
     builder.idle(30)
     builder.subcarriers(192, first=True)
     builder.idle(40)
 
     # steering bank A, loaded while B is current, with the bins reversed
     load_steering(builder, BANK_A, [[15 - b for b in row] for row in bins])
-    builder.strobe(BANK_A, 13, 4)
+    builder.strobe(BANK_A, 13)
     builder.idle(30)
     builder.subcarriers(192, first=True, mode=MODE_EXTREME)
     builder.beats(2 * 192, mode=MODE_STORED, data=pattern_beats(beams))

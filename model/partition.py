@@ -415,7 +415,6 @@ class Configuration:
     """One armed or current configuration."""
     bank: int
     state: int
-    symbol: int
 
 
 @dataclass
@@ -452,15 +451,27 @@ class Status:
 
 
 @dataclass
-class _Symbol:
+class _Setting:
+    """The configuration that a symbol's PRBs take from first_prb on."""
+    first_prb: int
     bank: int
+    steering: list
     alias: int
-    number: int
+
+
+@dataclass
+class _Symbol:
+    settings: list
+    number: int = None
     subcarrier: int = 0
+    beat1_cycle: int = None
     beat0: list = None
     samples: list = field(default_factory=list)
     section: SectionRecord = None
-    stale: bool = False
+
+    def setting(self, prb):
+        """Return the setting that a PRB takes."""
+        return [s for s in self.settings if s.first_prb <= prb][-1]
 
 
 class PartitionModel:
@@ -488,13 +499,15 @@ class PartitionModel:
 
     def reset_state(self):
         """Clear everything that a core reset clears, keeping the tables."""
-        self.current = Configuration(0, 0, 0)
+        self.current = Configuration(0, 0)
         self.armed = None
         self.alias_register = 0
         self.frame_errors = 0
         self.symbol = None
         self.discarding = False
         self.complete = True
+        self.number_due = False
+        self.switch_from = None
 
     def status(self):
         """Return the status ports as they stand after the last cycle."""
@@ -513,20 +526,33 @@ class PartitionModel:
         self.alias_register = self._read_alias(configuration.state)
         self.applied_total += 1
 
-    def _configure(self, first, strobe):
+    def _configure(self, first, strobe, cycle):
         if first and self.armed is not None:
             self._apply(self.armed)
-            first_applied = True
-        else:
-            first_applied = False
         if strobe is not None:
             if self.armed is not None:
-                if self.symbol is not None and not self.complete:
-                    self.symbol.stale = True
                 self._apply(self.armed)
+                if self.symbol is not None and not self.complete:
+                    self.switch_from = self._switch_prb(cycle)
             self.armed = strobe
-        if first and not first_applied:
-            self.current = Configuration(self.current.bank, self.current.state, (self.current.symbol + 1) & 127)
+
+    def _switch_prb(self, cycle):
+        """Return the first PRB of the running symbol that a strobe in this cycle switches.
+
+        PRB r of the last subcarrier whose beat 1 came two or more cycles before the strobe keeps the old
+        configuration, and so do the PRBs before it.
+        """
+        symbol = self.symbol
+        settled = symbol.subcarrier
+        if symbol.beat1_cycle is not None and symbol.beat1_cycle > cycle - 2:
+            settled -= 1
+        if settled == 0:
+            return 0
+        return (settled - 1) // PRB_SUBCARRIERS + 1
+
+    def _setting(self, first_prb):
+        bank = self.current.bank
+        return _Setting(first_prb, bank, list(self.steering[bank]), self.alias_register)
 
     def _table(self, write, select, address, wdata):
         if select == TABLE_NONE or (select == TABLE_ALIAS and address >> 7):
@@ -560,7 +586,8 @@ class PartitionModel:
             if incomplete:
                 self.frame_errors += 1
                 self._abandon(cycle)
-            self.symbol = _Symbol(self.current.bank, self.alias_register, self.current.symbol)
+            self.symbol = _Symbol([self._setting(0)])
+            self.number_due = True
             self.complete = False
             self.discarding = False
         elif self.discarding:
@@ -570,8 +597,6 @@ class PartitionModel:
             self.discarding = True
             return
         symbol = self.symbol
-        if symbol.stale:
-            raise ModelError("beats continue a symbol after a strobe applied a new configuration")
 
         # beat 0 waits for beat 1
         if symbol.beat0 is None:
@@ -584,6 +609,7 @@ class PartitionModel:
         symbol.samples.append(symbol.beat0 + unpack_beat(data))
         symbol.beat0 = None
         symbol.subcarrier += 1
+        symbol.beat1_cycle = cycle
         record = symbol.section
         section_start = section_first_subcarrier(record.section, self.beams)
         if symbol.subcarrier - section_start == 2:
@@ -597,7 +623,18 @@ class PartitionModel:
         symbol = self.symbol
         first = section_first_subcarrier(record.section, self.beams)
         prbs = [(first + n) // PRB_SUBCARRIERS for n in range(len(symbol.samples))]
-        lanes = lanes_of_subcarriers(symbol.samples, prbs, self.steering[symbol.bank], symbol.alias, self.beams)
+
+        # each run of PRBs with one setting
+        lanes = []
+        start = 0
+        while start < len(prbs):
+            setting = symbol.setting(prbs[start])
+            end = start
+            while end < len(prbs) and symbol.setting(prbs[end]) is setting:
+                end += 1
+            lanes += lanes_of_subcarriers(symbol.samples[start:end], prbs[start:end], setting.steering,
+                                          setting.alias, self.beams)
+            start = end
         record.beams = section_beams(lanes, self.beams)
         record.end_cycle = cycle
         record.ordinal = self.section_ordinal
@@ -606,8 +643,11 @@ class PartitionModel:
         symbol.section = None
 
     def step(self, reset=False, in_valid=False, in_first=False, in_data=0, strobe=None,
-             table=None):
-        """Apply one port cycle and return (TableAnswer or None, whether a section completed)."""
+             table=None, symbol=None):
+        """Apply one port cycle and return (TableAnswer or None, whether a section completed).
+
+        symbol is cfg_symbol, which is read only in the cycle after a first beat.
+        """
         cycle = self.cycle
         self.cycle += 1
         if reset:
@@ -622,9 +662,18 @@ class PartitionModel:
         first = bool(in_valid and in_first)
         completed = self.section_ordinal
 
+        # the number of the symbol that started in the cycle before
+        if self.number_due:
+            if symbol is None:
+                raise ModelError("no cfg_symbol in the cycle after a first beat")
+            self.symbol.number = symbol & 127
+            if self.symbol.section is not None:
+                self.symbol.section.symbol = self.symbol.number
+            self.number_due = False
+
         # configuration first, then the table access judged after it
         applied = self.applied_total
-        self._configure(first, strobe)
+        self._configure(first, strobe, cycle)
         answer = None
         if table is not None:
             answer = self._table(*table)
@@ -634,6 +683,9 @@ class PartitionModel:
                         and address == self.current.state and not answer.error)
             if collided and self.alias_collision == "new":
                 self.alias_register = self._read_alias(self.current.state)
+        if self.switch_from is not None:
+            self.symbol.settings.append(self._setting(self.switch_from))
+            self.switch_from = None
         if in_valid:
             self._beat(first, in_data, cycle)
         return answer, self.section_ordinal != completed

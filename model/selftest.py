@@ -161,21 +161,44 @@ def test_model_symbol():
     bins = [[beam for beam in range(8)] for prb in range(264)]
     model.steering[1] = p.steering_image(bins, 8)
     model.alias[3] = p.alias_word([(n % 4, 1) for n in range(16)])
-    model.step(strobe=p.Configuration(1, 3, 9))
+    model.step(strobe=p.Configuration(1, 3))
     answer, _ = model.step(table=(1, 1, 0, 0))
     expect(answer.error == 1, "armed bank refused")
     state = 7
     for beat in range(2 * p.SUBCARRIERS):
         data, state = stimulus.draw_beat(state, stimulus.MODE_UNIFORM)
-        model.step(in_valid=True, in_first=beat == 0, in_data=data)
+        model.step(in_valid=True, in_first=beat == 0, in_data=data, symbol=9 if beat == 1 else 50)
     sections = [s for s in model.sections if s.end_cycle is not None]
     expect(len(sections) == 17, f"{len(sections)} sections")
-    expect(sections[0].symbol == 9 and model.status().bank == 1, "configuration applied at the first beat")
+    expect(all(s.symbol == 9 for s in sections) and model.status().bank == 1,
+           "number from the cycle after the first beat, configuration applied at the first beat")
     expect(all(len(b) == 28 for b in sections[0].beams), "28 beats a beam")
     answer, _ = model.step(table=(1, 0, 0, 5))
     expect(answer.error == 0, "bank A free after the swap")
     model.step(in_valid=True, in_data=0)
     expect(model.frame_errors == 1, "beat after a complete symbol")
+
+
+def test_midsymbol_switch():
+    """A strobe that applies during a symbol switches from the PRB after that of the last beat 1 two cycles before."""
+    bins_a = [[(prb + beam) % 16 for beam in range(6)] for prb in range(264)]
+    bins_b = [[(prb + beam + 5) % 16 for beam in range(6)] for prb in range(264)]
+    for offset, switch in ((2, 18), (3, 19), (4, 19), (25, 19), (26, 19), (27, 20)):
+        model = p.PartitionModel(6)
+        model.steering = [p.steering_image(bins_a, 6), p.steering_image(bins_b, 6)]
+        model.alias[1] = p.alias_word([(0, 1)] * 16)
+        model.alias[2] = p.alias_word([(2, 1)] * 16)
+        model.step(strobe=p.Configuration(1, 1))
+        model.step()
+        for beat in range(2 * 24 * 12):
+            strobe = None
+            if beat == 100:
+                strobe = p.Configuration(0, 2)
+            if beat == 24 * 18 + offset:
+                strobe = p.Configuration(0, 2)
+            model.step(in_valid=True, in_first=beat == 0, in_data=0, strobe=strobe, symbol=3)
+        firsts = [(s.first_prb, s.bank, s.alias & 15) for s in model.symbol.settings]
+        expect(firsts == [(0, 1, 4), (switch, 0, 6)], f"strobe {offset} cycles into PRB 18 gives {firsts}")
 
 
 def test_drop_marker():
@@ -201,7 +224,7 @@ def test_drop_marker():
     with tempfile.TemporaryDirectory() as directory:
         _, words, _ = builder.write(directory, "drop marker selftest")
     header = next(word for word in words if word >> 120 == stimulus.MARK_SECTION and (word >> 112) & 8)
-    expect((header >> 32) & 0xFFFF == p.out_user(1, 4, 15), f"marker user {(header >> 32) & 0xFFFF:04x}")
+    expect((header >> 32) & 0xFFFF == p.out_user(0, 4, 15), f"marker user {(header >> 32) & 0xFFFF:04x}")
     expect((header >> 48) & 0xFFFFFFFF == 0x10001, "marker record holds one beat of one beam")
     expect(words[words.index(header) + 1] == 0, "marker data word is zero")
 
@@ -262,7 +285,7 @@ def test_table_window():
     expect(registers.read(combiner.ADDRESS_ID) == (combiner.OKAY, combiner.ID_VALUE), "ID register")
     registers.write(combiner.ADDRESS_NEXT_CFG + 8, combiner.next_cfg_word(1, 42))
     configurations = registers.strobe()
-    expect(configurations[2] == p.Configuration(1, 42, 0) and registers.timing.symbol == 1, "strobe contents")
+    expect(configurations[2] == p.Configuration(1, 42) and registers.timing.symbol == 1, "strobe contents")
 
 
 def main():

@@ -1,5 +1,6 @@
 """Stimulus programs and expected-result files of the partition testbench."""
 
+import random
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -99,6 +100,7 @@ class Cycle:
     passing: bool = False
     relay: bool = False
     data: int = 0
+    symbol: int = 0
 
 
 @dataclass
@@ -147,12 +149,43 @@ class ProgramBuilder:
         self.after_cut = set()
         self.uncertain = None
 
+        # Symbol numbers as the top gives them: 0 after a reset, one more for each first beat. The
+        # number of a first beat is on cfg_symbol only in the cycle after it, and other cycles carry
+        # decoys that differ from the numbers next to them.
+        self.number = 0
+        self.taken = None
+        self.number_due = None
+        self.decoys = random.Random(sample_seed ^ ready_seed)
+        self.decoy = self._new_decoy(())
+
     # cycles
 
     @property
     def cycle_count(self):
         """Return the number of model cycles so far."""
         return self.model.cycle
+
+    def _new_decoy(self, numbers):
+        """Return a cfg_symbol value for the cycles that carry no number, unlike every value in numbers."""
+        while True:
+            value = self.decoys.randrange(128)
+            if value not in numbers:
+                return value
+
+    def _symbol_value(self, reset, first):
+        """Return the cfg_symbol value of the next cycle and advance the numbering."""
+        due = self.number_due
+        self.number_due = None
+        if first:
+            self.taken = self.number
+            self.number = (self.number + 1) & 127
+            if not reset:
+                self.number_due = self.taken
+            if due is None:
+                self.decoy = self._new_decoy((self.taken,))
+        elif due is not None:
+            self.decoy = self._new_decoy((due,))
+        return self.decoy if due is None else due
 
     def step(self, valid=False, first=False, mode=MODE_UNIFORM, reset=False, strobe=None, table=None,
              data=None, ambiguous=False):
@@ -178,10 +211,14 @@ class ProgramBuilder:
         self.ready_trace.append(ready)
         if reset:
             self._cut_by_reset()
+            self.number = 0
+        if strobe is not None or table is not None:
+            self.decoy = self._new_decoy((self.number, self.taken))
+        symbol = self._symbol_value(reset, valid and first)
         old = self._table_word(table) if table is not None and not reset else None
         ended = set()
         for model in self.models.values():
-            answer, end = model.step(reset, valid, first, data, strobe, table)
+            answer, end = model.step(reset, valid, first, data, strobe, table, symbol)
             ended.add(end)
         if len(ended) != 1:
             raise ModelError("alias variants disagree on section ends")
@@ -192,7 +229,7 @@ class ProgramBuilder:
         if reset or strobe is not None or (valid and first) or table is not None:
             self.last_event = self.cycle_count
         cycle = Cycle(reset, valid, first and valid, mode, ended.pop(), strobe, table, self.ready_mode,
-                      self.passing, self.relay, data)
+                      self.passing, self.relay, data, symbol)
         self.items.append(Item("cycle", cycle=cycle))
 
     def idle(self, count):
@@ -223,9 +260,9 @@ class ProgramBuilder:
         """Send count subcarriers as two beats each."""
         self.beats(2 * count, first=first, **arguments)
 
-    def strobe(self, bank, state, symbol):
+    def strobe(self, bank, state):
         """Drive one idle cycle with a configuration strobe."""
-        self.step(strobe=Configuration(bank, state, symbol))
+        self.step(strobe=Configuration(bank, state))
 
     def queue_table(self, write, select, address, wdata=0, ambiguous=False):
         """Queue a table access that the following cycles carry when the spacing allows."""
@@ -241,6 +278,8 @@ class ProgramBuilder:
         """Make one blocking table access, for set-up phases."""
         if self.pending_tables:
             raise ModelError("a blocking access behind queued ones")
+        if self.number_due is not None:
+            raise ModelError("a blocking access in the cycle that carries a symbol number")
         answer = None
         table = (int(write), select, address, wdata)
         old = self._table_word(table)
@@ -322,6 +361,8 @@ class ProgramBuilder:
         With open_drops, a section that some latency sets drop is optional, and each drop marker stands after
         the latest section that it follows under any of them.
         """
+        if self.number_due is not None:
+            raise ModelError("the program ends in the cycle that carries a symbol number")
         ready = self.ready_trace + [1] * drain
         sections = self.model.sections
         resets = self.model.resets
@@ -477,7 +518,7 @@ def drive_word(cycle, count):
         (124, 4, OP_DRIVE), (108, 16, count), (107, 1, int(cycle.reset)), (106, 1, int(cycle.valid)),
         (105, 1, int(cycle.first)), (103, 2, cycle.mode), (102, 1, int(cycle.end)),
         (101, 1, int(strobe is not None)), (100, 1, strobe.bank if strobe else 0),
-        (93, 7, strobe.state if strobe else 0), (86, 7, strobe.symbol if strobe else 0),
+        (93, 7, strobe.state if strobe else 0), (86, 7, cycle.symbol),
         (85, 1, int(table is not None)), (84, 1, table[0] if table else 0), (82, 2, table[1] if table else 0),
         (74, 8, table[2] if table else 0), (72, 2, cycle.ready), (71, 1, int(cycle.passing)),
         (70, 1, int(cycle.relay)), (0, 64, table[3] if table else 0)])
@@ -523,7 +564,7 @@ def compress(items):
             continue
         cycle = item.cycle
         one_shot = cycle.first or cycle.strobe is not None or cycle.table is not None
-        steady = (cycle.reset, cycle.valid, cycle.mode, cycle.ready, cycle.passing, cycle.relay)
+        steady = (cycle.reset, cycle.valid, cycle.mode, cycle.ready, cycle.passing, cycle.relay, cycle.symbol)
         if run is not None and not one_shot and steady == run_steady and count < 0xFFFF:
             count += 1
             run.end = cycle.end

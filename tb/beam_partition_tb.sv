@@ -10,6 +10,7 @@ module beam_partition_tb;
   localparam int ACK_LIMIT = 8;
   localparam int RESET_SETTLE = 3;
   localparam int ERROR_LIMIT = 10;
+  localparam int NUMBER_REPORTS = 3;
   localparam int RELAY_DEPTH = 4;
   localparam logic [127:0] EMPTY = '1;
 
@@ -162,6 +163,7 @@ module beam_partition_tb;
   // Bench state
 
   int errors = 0;
+  int number_errors = 0;
   longint cycle = 0;
   longint watchdog_cycles = 0;
   logic finished = 1'b0;
@@ -213,6 +215,7 @@ module beam_partition_tb;
   int section_beats = 0;
   int section_lanes = 0;
   logic [15:0] section_user = '0;
+  logic [6:0] section_number = '0;
   longint section_first_cycle = 0;
   longint previous_beat_cycle = 0;
   longint last_out_cycle = 0;
@@ -246,12 +249,22 @@ module beam_partition_tb;
     end
   endtask
 
+  // A wrong symbol number is counted apart, so that the data of the section is still compared.
+  task automatic wrong_number(input logic [15:0] user_due);
+    number_errors++;
+    if (number_errors <= NUMBER_REPORTS) begin
+      $display("ERROR cycle %0d: output user %h where user %h was due (symbol number %0d, expected %0d)",
+               cycle, out_user, user_due, out_user[15:9], user_due[15:9]);
+    end
+  endtask
+
   task automatic finish_run();
     finished = 1'b1;
-    if (errors == 0) begin
+    if (errors == 0 && number_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors in run %s)", errors, run_name);
+      $display("BENCH FAIL (%0d errors and %0d sections with a wrong symbol number in run %s)", errors,
+               number_errors, run_name);
     end
     $finish;
   endtask
@@ -352,6 +365,10 @@ module beam_partition_tb;
       if (header[47:32] == out_user) begin
         break;
       end
+      if (header[40:32] == out_user[8:0] && !header[112]) begin
+        wrong_number(header[47:32]);
+        break;
+      end
       if (!header[112]) begin
         fail($sformatf("output user %h where user %h was due (missing or out of order)",
                        out_user, header[47:32]));
@@ -378,6 +395,7 @@ module beam_partition_tb;
     section_beats = int'(header[79:64]);
     section_lanes = int'(header[63:48]);
     section_user = header[47:32];
+    section_number = out_user[15:9];
     previous_beat_cycle = last_out_cycle;
     section_first_cycle = cycle - 1;
   endtask
@@ -391,8 +409,11 @@ module beam_partition_tb;
       if (!in_section) return;
     end
     user_due = section_user | 16'(section_beam);
-    if (out_user != user_due) begin
+    if (out_user[8:0] != user_due[8:0]) begin
       fail($sformatf("out_user %h where %h was due", out_user, user_due));
+    end
+    if (out_user[15:9] != section_number) begin
+      fail($sformatf("out_user %h changes the symbol number %0d within the section", out_user, section_number));
     end
     if (out_last != (section_beat == section_beats - 1)) begin
       fail($sformatf("out_last %b at beat %0d of %0d, user %h", out_last, section_beat, section_beats, user_due));
@@ -617,8 +638,8 @@ module beam_partition_tb;
     if (first_cycle && instruction[101]) begin
       cfg_bank <= instruction[100];
       cfg_state <= instruction[99:93];
-      cfg_symbol <= instruction[92:86];
     end
+    cfg_symbol <= instruction[92:86];
     tbl_req <= 1'b0;
     if (first_cycle && instruction[85]) begin
       request_table(instruction, steady_reset);
