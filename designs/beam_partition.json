@@ -49,7 +49,9 @@
       "+test=tables +seed=4",
       "+test=config +seed=5",
       "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=crossbar +seed=7"
+      "+test=crossbar +seed=7",
+      "+test=midsymbol_alias +seed=10",
+      "+test=bank_switch +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -903,29 +903,39 @@ the reference model in ``model/``. The vectors and their format are described
 in the test vectors document of ``tests/cases`` (Test vectors). Each run is
 named after its ``+test=`` argument.
 
-=========== ==================================================================
-run         what it shows
-=========== ==================================================================
-workload    three symbols back to back at full rate, no section dropped, the
-            subcarrier rate and the largest section latency
-stall       framer stalls shorter and longer than the slack, drops of one,
-            two and five sections with one drop marker each
-long_stall  the stall of 900 cycles that holds half A while sections 1 to 3
-            arrive: section 1 leaves intact, sections 2 and 3 are dropped
-            and counted, and one marker with the key of section 3 follows
-            section 1
-full_half   a drop marker held behind the last word of its section by a
-            second stall, so that the reader cannot start the next full
-            half, and a section due at that half, full and not yet read:
-            it is dropped, and the unread section leaves intact (twice)
-framing     every framing error, gaps, and ``in_first`` right after a PRB
-            whose steering entries span two words
-tables      ownership, refusals, read-back and the alias collision
-config      the three rules of applying a configuration
-reset       the core reset at its minimum length, in mid-traffic, from a
-            random start state and in each cycle of a table access
-crossbar    every bin, lane and quarter turn, and full-scale inputs
-=========== ==================================================================
+=============== ==============================================================
+run             what it shows
+=============== ==============================================================
+workload        three symbols back to back at full rate, no section dropped,
+                the subcarrier rate and the largest section latency
+stall           framer stalls shorter and longer than the slack, drops of one,
+                two and five sections with one drop marker each
+long_stall      the stall of 900 cycles that holds half A while sections 1 to
+                3 arrive: section 1 leaves intact, sections 2 and 3 are
+                dropped and counted, and one marker with the key of section 3
+                follows section 1
+full_half       a drop marker held behind the last word of its section by a
+                second stall, so that the reader cannot start the next full
+                half, and a section due at that half, full and not yet read:
+                it is dropped, and the unread section leaves intact (twice)
+framing         every framing error, gaps, and ``in_first`` right after a PRB
+                whose steering entries span two words
+tables          ownership, refusals, read-back and the alias collision
+config          the three rules of applying a configuration
+reset           the core reset at its minimum length, in mid-traffic, from a
+                random start state and in each cycle of a table access
+crossbar        every bin, lane and quarter turn, and full-scale inputs
+midsymbol_alias a configuration applied by rule 2 five cycles into PRB 97,
+                with alias words that keep every bin (state 111) and turn
+                every bin by j^2 (state 112), so that PRB 98 and every PRB
+                after it carry bank A's bins turned by j^2, then the same
+                application in each of the 24 cycles of one PRB
+bank_switch     a bank switch by rule 2 at full rate in each of the 24 cycles
+                of PRB 18 and of PRB 21, whose entries lie in two steering
+                words that differ between the banks, so that every PRB takes
+                all its beams from one bank, and a read or write of bank B at
+                each switch, answered within eight cycles
+=============== ==============================================================
 
 A section that nothing holds up must leave after exactly the total of the
 latency table (21 cycles, 22 at L = 9 and 10), not merely within the bound of

@@ -47,6 +47,43 @@ def load_steering(builder, bank, bins, blocking=True):
     return words
 
 
+def differing_steering(generator, bins):
+    """Return bins[prb][beam] that differ from the given ones in every entry."""
+    return [[(b + 1 + generator.randrange(15)) % 16 for b in row] for row in bins]
+
+
+def differing_word(generator, word):
+    """Return a steering word that differs from the given one in every entry."""
+    value = 0
+    for n in range(16):
+        value |= (((word >> (4 * n)) + 1 + generator.randrange(15)) % 16) << (4 * n)
+    return value
+
+
+def straddling_prbs(beams, first, last):
+    """Return the PRBs from first to last whose steering entries lie in two words."""
+    return [prb for prb in range(first, last + 1) if (prb * beams) % 16 + beams > 16]
+
+
+def switch_symbol(builder, old, new, prb, offset, prbs, access=None):
+    """Send a symbol at full rate whose first beat applies old, cut after prbs PRBs.
+
+    new is armed 100 cycles after the first beat and applied by rule 2 offset cycles into a PRB, where
+    cycle 0 of a PRB carries beat 0 of its first subcarrier. An access given meets that strobe, and a
+    write is read back 12 cycles later. After the cut a strobe applies new once more and arms old.
+    """
+    switch = 2 * p.PRB_SUBCARRIERS * prb + offset
+    events = {100: {"strobe": new}, switch: {"strobe": new}}
+    if access is not None:
+        events[switch]["table"] = access
+        if access[0]:
+            events[switch + TABLE_SPACING + 2] = {"table": (0, access[1], access[2], 0)}
+    builder.beats(2 * p.PRB_SUBCARRIERS * prbs, first=True, events=events)
+    builder.idle(10)
+    builder.step(strobe=old)
+    builder.idle(20)
+
+
 def start(builder, reset=10):
     """Reset the partition and wait a little."""
     builder.reset(reset)
@@ -672,6 +709,98 @@ def run_crossbar(beams):
     return builder
 
 
+def run_midsymbol_alias(beams):
+    """A configuration applied by rule 2 in mid-symbol: every PRB takes bank and alias word from one of them."""
+    generator = random.Random(20)
+    builder = ProgramBuilder(beams, 0x0A11A5ED, 0x6D2B79F5)
+    start(builder)
+    bins_b = random_steering(generator, beams)
+    load_steering(builder, BANK_B, bins_b)
+    builder.table(1, ALIAS, 111, 0x4444444444444444)
+    builder.table(1, ALIAS, 112, 0x6666666666666666)
+    builder.table(1, ALIAS, 113, random_alias(generator, 0.9))
+
+    # bank B current, so that bank A can be loaded, and (B, 111) armed for the first beat
+    builder.strobe(BANK_B, 111)
+    builder.idle(20)
+    builder.strobe(BANK_B, 111)
+    builder.idle(20)
+    load_steering(builder, BANK_A, differing_steering(generator, bins_b))
+    builder.idle(20)
+
+    # Strobe 2 arms (A, 112) 500 cycles into the symbol. Strobe 3 comes 5 cycles into PRB 97, applies
+    # (A, 112) from PRB 98 on and arms (A, 113). Alias word 111 leaves every bin as it is, 112 turns every
+    # bin by j^2, so a PRB with bank A's entries and the alias fields of 111 shows negated samples.
+    builder.number = 120
+    switch = 2 * p.PRB_SUBCARRIERS * 97 + 5
+    events = {500: {"strobe": Configuration(BANK_A, 112)}, switch: {"strobe": Configuration(BANK_A, 113)}}
+    builder.beats(2 * p.SUBCARRIERS, first=True, events=events)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # the next first beat applies (A, 113)
+    builder.subcarriers(192, first=True)
+    builder.idle(60)
+    builder.check(CHECK_ALL)
+
+    # Every placement of the application in a PRB, with bank and alias word changing together. Each
+    # symbol is cut after section 0, so each new first beat counts a framing error.
+    builder.strobe(BANK_B, 111)
+    builder.idle(20)
+    prb = (straddling_prbs(beams, 8, 15) or [10])[0]
+    for offset in range(2 * p.PRB_SUBCARRIERS):
+        switch_symbol(builder, Configuration(BANK_B, 111), Configuration(BANK_A, 112), prb, offset,
+                      p.section_prbs(0, beams))
+    builder.idle(40)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
+def run_bank_switch(beams):
+    """A bank switch by rule 2 in every cycle of two PRBs whose entries span two words, with a table access."""
+    generator = random.Random(21)
+    builder = ProgramBuilder(beams, 0x2F6B1C3D, 0x4E5A6978)
+    start(builder)
+    bins_b = random_steering(generator, beams)
+    words_b = load_steering(builder, BANK_B, bins_b)
+
+    # Both states hold one alias word, so that only the bank tells the two configurations apart.
+    word = random_alias(generator, 0.9)
+    builder.table(1, ALIAS, 21, word)
+    builder.table(1, ALIAS, 22, word)
+    builder.strobe(BANK_B, 21)
+    builder.idle(20)
+    builder.strobe(BANK_B, 21)
+    builder.idle(20)
+    words_a = load_steering(builder, BANK_A, differing_steering(generator, bins_b))
+    builder.idle(20)
+
+    # The first two PRBs of section 1 whose entries lie in two words (18 and 21 at L = 6). In each symbol
+    # (B, 21) is applied at the first beat and (A, 22) in one cycle of one of them. The strobe that
+    # applies it meets an access to bank B, which the PRB's second read may still hold: a write of the
+    # PRB's second word, read back later, or a read of it. A write keeps the banks different everywhere.
+    builder.number = 100
+    old = Configuration(BANK_B, 21)
+    new = Configuration(BANK_A, 22)
+    prbs = (straddling_prbs(beams, 16, 31) + [18, 21])[:2]
+    for turn, prb in enumerate(prbs):
+        address = (prb * beams + beams - 1) // 16
+        for offset in range(2 * p.PRB_SUBCARRIERS):
+            if (offset + turn) % 2 == 0:
+                words_b[address] = differing_word(generator, words_a[address])
+                access = (1, BANK_B, address, words_b[address])
+            else:
+                access = (0, BANK_B, address, 0)
+            switch_symbol(builder, old, new, prb, offset, 2 * p.section_prbs(0, beams), access)
+    builder.idle(40)
+    builder.check(CHECK_ALL)
+    builder.final_check(CHECK_ALL)
+    builder.finish(drain=3000)
+    return builder
+
+
 RUNS = {
     "workload": run_workload,
     "stall": run_stall,
@@ -682,6 +811,8 @@ RUNS = {
     "config": run_config,
     "reset": run_reset,
     "crossbar": run_crossbar,
+    "midsymbol_alias": run_midsymbol_alias,
+    "bank_switch": run_bank_switch,
 }
 
 
