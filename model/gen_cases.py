@@ -780,19 +780,22 @@ def run_bank_switch(beams):
     # The first two PRBs of section 1 whose entries lie in two words (18 and 21 at L = 6). In each symbol
     # (B, 21) is applied at the first beat and (A, 22) in one cycle of one of them. The strobe that
     # applies it meets an access to bank B, which the PRB's second read may still hold: a write of the
-    # PRB's second word, read back later, or a read of it. A write keeps the banks different everywhere.
+    # word of that read, read back later, or a read of the PRB's first word, which an access that took
+    # the macro along with the selector would answer with the second. A write keeps the banks different
+    # in every entry.
     builder.number = 100
     old = Configuration(BANK_B, 21)
     new = Configuration(BANK_A, 22)
     prbs = (straddling_prbs(beams, 16, 31) + [18, 21])[:2]
     for turn, prb in enumerate(prbs):
-        address = (prb * beams + beams - 1) // 16
+        first_word = prb * beams // 16
+        second_word = (prb * beams + beams - 1) // 16
         for offset in range(2 * p.PRB_SUBCARRIERS):
             if (offset + turn) % 2 == 0:
-                words_b[address] = differing_word(generator, words_a[address])
-                access = (1, BANK_B, address, words_b[address])
+                words_b[second_word] = differing_word(generator, words_a[second_word])
+                access = (1, BANK_B, second_word, words_b[second_word])
             else:
-                access = (0, BANK_B, address, 0)
+                access = (0, BANK_B, first_word, 0)
             switch_symbol(builder, old, new, prb, offset, 2 * p.section_prbs(0, beams), access)
     builder.idle(40)
     builder.check(CHECK_ALL)

@@ -231,6 +231,7 @@ module beam_partition_tb;
 
   logic [194:0] pass_history [2];
   logic [31:0] pass_state = 32'h1;
+  logic [31:0] config_state = 32'h1;
 
   logic [144:0] relay_queue [$];
   logic [31:0] relay_state = 32'h1;
@@ -285,7 +286,9 @@ module beam_partition_tb;
     $readmemh({directory, "beats.hex"}, beat_memory);
     pass_state = 32'h9E3779B9 ^ side_seed;
     relay_state = 32'h85EBCA6B ^ (side_seed * 32'd2654435761);
+    config_state = 32'hC2B2AE35 ^ (side_seed * 32'd668265263);
     if (pass_state == 0) pass_state = 1;
+    if (config_state == 0) config_state = 1;
     if (relay_state == 0) relay_state = 1;
     $display("run %s, BEAMS %0d, side seed %0d", run_name, BEAMS, side_seed);
 
@@ -638,6 +641,10 @@ module beam_partition_tb;
     if (first_cycle && instruction[101]) begin
       cfg_bank <= instruction[100];
       cfg_state <= instruction[99:93];
+    end else begin
+      config_state = xorshift32(config_state);
+      cfg_bank <= config_state[7];
+      cfg_state <= config_state[6:0];
     end
     cfg_symbol <= instruction[92:86];
     tbl_req <= 1'b0;
