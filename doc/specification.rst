@@ -197,8 +197,9 @@ path reads only the current steering bank, and every PRB takes all its
 entries and its alias fields from one configuration. A configuration applied
 during a symbol by rule 2 takes effect from PRB r + 1, where r is the PRB of
 the last subcarrier whose beat 1 reached the sample port two or more cycles
-before ``cfg_strobe`` did. PRB r and the PRBs before it keep the previous bank
-and alias word.
+before ``cfg_strobe`` did, or from PRB 0 when no subcarrier of the symbol came
+that early. PRB r and the PRBs before it keep the previous bank and alias
+word.
 
 A carrier with no input still follows the strobes, so its banks swap and its
 ownership stays correct while the other carriers run.
