@@ -112,26 +112,61 @@ def join_sections(half0, half1):
 
 
 class SymbolTiming:
-    """Rising-edge strobe detection and the 7-bit symbol counter."""
+    """Rising-edge strobe detection and the symbol numbers of each carrier."""
+
+    WAIT_CYCLES = 127
 
     def __init__(self):
         """Start as after a core reset."""
         self.reset()
 
     def reset(self):
-        """Clear the counter and the edge detector."""
-        self.symbol = 0
+        """Clear the edge detector and every carrier's numbering."""
         self.previous = 1
+        self.next_number = [0] * CARRIERS
+        self.waiting = [None] * CARRIERS
 
     def sample(self, strobe):
-        """Return the symbol number to send when this cycle's sym_strobe is a rising edge, else None."""
-        rising = strobe and not self.previous
+        """Return whether this cycle's sym_strobe is a rising edge."""
+        rising = bool(strobe and not self.previous)
         self.previous = strobe
-        if not rising:
-            return None
-        symbol = self.symbol
-        self.symbol = (self.symbol + 1) & 127
-        return symbol
+        return rising
+
+    def first_beats(self, carrier, first0, first1):
+        """Number one cycle's first beats of a carrier at the input pipeline.
+
+        Returns the numbers of polarization 0 and 1 (None without a first
+        beat). The waiting entry is (polarization, number, age in cycles).
+        Call once per cycle, with or without first beats, so that a wait
+        expires after 127 cycles.
+        """
+        numbers = [None, None]
+        waiting = self.waiting[carrier]
+        if first0 and first1:
+            numbers = [self.next_number[carrier]] * 2
+            self.next_number[carrier] = (self.next_number[carrier] + 1) & 127
+            waiting = None
+        elif first0 or first1:
+            polarization = 0 if first0 else 1
+            if waiting is not None and waiting[0] != polarization:
+                numbers[polarization] = waiting[1]
+                waiting = None
+            else:
+                numbers[polarization] = self.next_number[carrier]
+                waiting = (polarization, self.next_number[carrier], 0)
+                self.next_number[carrier] = (self.next_number[carrier] + 1) & 127
+        elif waiting is not None:
+            age = waiting[2] + 1
+            waiting = None if age >= self.WAIT_CYCLES else (waiting[0], waiting[1], age)
+        self.waiting[carrier] = waiting
+        return numbers
+
+    def symbol_word(self):
+        """Return SYMBOL: carrier c's next number in bits 8c+6 to 8c."""
+        word = 0
+        for carrier in range(CARRIERS):
+            word |= self.next_number[carrier] << 8 * carrier
+        return word
 
 
 class RegisterModel:
@@ -160,9 +195,7 @@ class RegisterModel:
         self.join_discards = [0] * CARRIERS
 
     def strobe(self):
-        """Send every partition its configuration for a strobe and advance the symbol counter."""
-        symbol = self.timing.symbol
-        self.timing.symbol = (symbol + 1) & 127
+        """Send every partition its configuration for a strobe."""
         configurations = []
         for partition in range(PARTITIONS):
             word = self.next_cfg[partition]
@@ -228,7 +261,7 @@ class RegisterModel:
         if address == ADDRESS_STATUS:
             return OKAY, int(self.core_in_reset)
         if address == ADDRESS_SYMBOL:
-            return OKAY, self.timing.symbol
+            return OKAY, self.timing.symbol_word()
         if address == ADDRESS_APPLIED:
             return OKAY, self.applied
         if ADDRESS_NEXT_CFG <= address < ADDRESS_NEXT_CFG + 4 * PARTITIONS:

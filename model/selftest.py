@@ -285,7 +285,40 @@ def test_table_window():
     expect(registers.read(combiner.ADDRESS_ID) == (combiner.OKAY, combiner.ID_VALUE), "ID register")
     registers.write(combiner.ADDRESS_NEXT_CFG + 8, combiner.next_cfg_word(1, 42))
     configurations = registers.strobe()
-    expect(configurations[2] == p.Configuration(1, 42) and registers.timing.symbol == 1, "strobe contents")
+    expect(configurations[2] == p.Configuration(1, 42), "strobe contents")
+
+
+def test_symbol_numbers():
+    """First beats of a carrier's two polarizations pair within 127 cycles."""
+    timing = combiner.SymbolTiming()
+
+    def run(cycles, carrier=0):
+        numbers = []
+        for first0, first1 in cycles:
+            numbers.append(timing.first_beats(carrier, first0, first1))
+        return numbers
+
+    # polarization 1 100 cycles late takes polarization 0's number
+    numbers = run([(1, 0)] + [(0, 0)] * 99 + [(0, 1)])
+    expect(numbers[0] == [0, None] and numbers[100] == [None, 0], "pair at 100 cycles")
+    # 127 cycles apart still pair, 128 do not
+    numbers = run([(0, 1)] + [(0, 0)] * 126 + [(1, 0)])
+    expect(numbers[0] == [None, 1] and numbers[127] == [1, None], "pair at 127 cycles")
+    numbers = run([(1, 0)] + [(0, 0)] * 127 + [(0, 1)])
+    expect(numbers[0] == [2, None] and numbers[128] == [None, 3], "no pair at 128 cycles")
+    run([(0, 0)] * 128)
+    # a second first beat of the same polarization waits in place of the first
+    numbers = run([(1, 0), (0, 0), (1, 0), (0, 0), (0, 1)])
+    expect(numbers[0] == [4, None] and numbers[2] == [5, None] and numbers[4] == [None, 5],
+           "later first beat waits in place")
+    # both in one cycle share one new number
+    numbers = run([(1, 1)])
+    expect(numbers[0] == [6, 6], "same cycle")
+    expect(timing.symbol_word() == 7, "SYMBOL of carrier 0")
+    run([(1, 1)] * 3, carrier=2)
+    expect(timing.symbol_word() == 7 | 3 << 16, "SYMBOL of carrier 2")
+    timing.reset()
+    expect(timing.symbol_word() == 0, "numbers cleared by a core reset")
 
 
 def main():
