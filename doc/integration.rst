@@ -66,7 +66,7 @@ is two beats, with gaps allowed anywhere, and the block takes one subcarrier
 every two cycles (530.2 M/s measured by the top's workload run). A section
 leaves ``fh{c}`` 26 cycles after its last beat at ``rx`` when the framer is
 ready. The two polarizations of a carrier may reach the ``rx`` ports at most
-127 cycles apart, and their first beats must keep to the rules of the
+120 cycles apart, and their first beats must keep to the rules of the
 specification (Configuration and symbol timing, Symbol numbers). The join
 holds the earlier half of each section until the later one arrives, so the
 skew uses up that much of the spare cycles that the section cut leaves

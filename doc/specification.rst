@@ -40,7 +40,7 @@ estimates stay as information. The partition's size is set by its data path
 at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
 and the beam buffer's write side about 7,200, and every flop maps onto a
 DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
-About half of the top's own cells are its 6,309 flops (see Flop budget of the
+About half of the top's own cells are its 6,341 flops (see Flop budget of the
 top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
@@ -227,8 +227,9 @@ the 64 symbols around it, whatever the strobes do, and a first beat that only
 one polarization has gets a number of its own. This holds for these inputs,
 which the radio must keep to:
 
-* the two polarizations of a carrier reach the ``rx`` ports at most 127 cycles
-  apart,
+* the two polarizations of a carrier reach the ``rx`` ports at most 120 cycles
+  apart, the smallest number of spare cycles at L = 6 (see Sections), so that
+  a skew alone never drops a section,
 * first beats of one polarization come at least 128 cycles apart, and
 * a first beat on one polarization alone, such as a stray ``in_first``, comes
   at least 128 cycles away from every first beat of the other polarization.
@@ -419,8 +420,8 @@ are those of the joined halves, so the framer never sees a marker.
 The join holds the earlier half of each section until the later one arrives,
 so the skew between the polarizations uses up that much of the spare cycles
 of Sections. At the top the framer may hold ``fh{c}_ready`` low for the spare
-cycles less the skew between the polarizations. The skew may be at most 127
-cycles (see Symbol numbers).
+cycles less the skew between the polarizations, whose bound Symbol numbers
+gives.
 
 For example, polarization 1 drops section 5 of symbol 3 and polarization 0
 keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
@@ -428,12 +429,18 @@ keeps it. Polarization 1 sends the marker (3, 5, 15) right after its section
 marker, then the marker, which is older than polarization 0's section 6, and
 joins section 6 of both halves.
 
-Because both halves of a symbol carry one number and a number stands for one
-symbol of the carrier (see Symbol numbers), equal keys always belong to one
-symbol. A symbol that only one polarization took, after a stray ``in_first``
-or a core reset that ended between its two first beats, has a number that the
-other half never shows. Its sections are older than the other half's next
-symbol, so the join discards them and counts one discard run.
+Both halves of a symbol carry one number, and a number stands for one symbol
+of the carrier among the 64 around it (see Symbol numbers). A head waits for
+its partner no longer than the skew, so a half that has shown a beat for 255
+cycles with nothing opposite is lone: the join discards its heads, one a
+cycle, until the other half shows a beat, and counts them as one discard run.
+Equal keys therefore belong to one symbol. Without the limit, a head of a
+polarization that ran alone for 64 symbols or more would wait for the other
+half's number 128 symbols later. A symbol that only one polarization took,
+after a stray ``in_first`` or a core reset that ended between its two first
+beats, has a number that the other half never shows. Its sections are older
+than the other half's next symbol, or lone, so the join discards them and
+counts one discard run.
 
 For example, polarization 0 of carrier 0 runs four cycles ahead and a core
 reset ends between the two first beats of symbol S. Polarization 0 loses S
@@ -569,16 +576,17 @@ Flop budget of the top level
 
 The top's own logic is scanned on 16 chains of at most 400 flops, so it may
 hold 6,400 flops. The count below is taken from the RTL before synthesis
-removes a few constant bits (6,319 with them), and it leaves 91 flops for a
+removes a few constant bits (6,351 with them), and it leaves 59 flops for a
 later fix:
 
 ============================================ ======= ==============================
 unit                                         flops   made up of
 ============================================ ======= ==============================
 input pipeline                               1,552   8 x (192 + 2)
-joins                                        3,500   4 x (two input slices of 291
+joins                                        3,532   4 x (two input slices of 291
                                                      and 293, output register
-                                                     274, discard count 17)
+                                                     274, discard count 17,
+                                                     lone age 8)
 status snapshot and core reset copy          438     421 bits copied at the middle
                                                      core edge, reset copy and
                                                      applied pulses 17
@@ -589,7 +597,7 @@ AXI slave, access result, control registers  238
 symbol timing                                244     strobe and configuration 68,
                                                      numbers 4 x 44
 clocking and reset registers                 22
-total                                        6,309   394 or 395 for each chain
+total                                        6,341   396 or 397 for each chain
 ============================================ ======= ==============================
 
 The input pipeline and the joins' input slices are set by the port budgets,

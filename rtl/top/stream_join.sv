@@ -3,8 +3,9 @@
 // is a drop marker and the output register is empty or being taken. With both
 // halves valid and different keys, the older head is discarded one beat a
 // cycle whatever the framer's ready is, two equal markers leave together, and
-// a head with nothing opposite waits. Each half enters through a register
-// slice of its own, so the readies back to the east partition leave from flops
+// a head with nothing opposite waits, for 255 cycles at most, after which
+// that half's heads are discarded until the other half shows a beat. Each
+// half enters through a register slice of its own, so the readies back to the east partition leave from flops
 // and the key compare starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
@@ -45,6 +46,9 @@ module stream_join (
   logic [6:0]            symbol_difference;
   logic                  half0_older;
   logic                  both_valid;
+  logic                  one_valid;
+  logic [7:0]            lone_age_q;
+  logic                  lone;
   logic                  keys_equal;
   logic                  marker0;
   logic                  marker1;
@@ -127,13 +131,31 @@ module stream_join (
   // Equal keys with a marker on one side mean a marker on both, so the marker
   // test of half 0 alone separates joins from discards of two markers.
   assign both_valid = half0_valid & half1_valid;
+  assign one_valid = half0_valid ^ half1_valid;
   assign markers_equal = keys_equal & marker0;
   assign match = both_valid & keys_equal & ~marker0;
   assign push = match & join_ready;
-  assign discard0 = both_valid & (markers_equal | (~keys_equal & half0_older));
-  assign discard1 = both_valid & (markers_equal | (~keys_equal & ~half0_older));
+  assign discard0 = (both_valid & (markers_equal | (~keys_equal & half0_older))) | (lone & half0_valid);
+  assign discard1 = (both_valid & (markers_equal | (~keys_equal & ~half0_older))) | (lone & half1_valid);
   assign half0_ready = push | discard0;
   assign half1_ready = push | discard1;
+
+  // lone half
+  // A head waits for its partner no longer than the skew between the
+  // polarizations. One that has had nothing opposite for 255 cycles belongs
+  // to symbols that the other polarization never took, and a head kept
+  // longer could meet a number of the other half 128 symbols later.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      lone_age_q <= '0;
+    end else if (!one_valid) begin
+      lone_age_q <= '0;
+    end else if (!lone) begin
+      lone_age_q <= lone_age_q + 8'd1;
+    end
+  end
+
+  assign lone = lone_age_q == 8'd255;
 
   // output register
   // One register with a load enable, so fh_ready reaches the input slices'
