@@ -3,9 +3,8 @@
 // is a drop marker and the output register is empty or being taken. With both
 // halves valid and different keys, the older head is discarded one beat a
 // cycle whatever the framer's ready is, two equal markers leave together, and
-// a head with nothing opposite waits, for 255 cycles at most, after which
-// that half's heads are discarded until the other half shows a beat. Each
-// half enters through a register slice of its own, so the readies back to the east partition leave from flops
+// a head with nothing opposite waits, for 160 cycles at most. Each half
+// enters through a register slice of its own, so the readies back to the east partition leave from flops
 // and the key compare starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
@@ -47,6 +46,8 @@ module stream_join (
   logic                  half0_older;
   logic                  both_valid;
   logic                  one_valid;
+  logic [6:0]            head_section;
+  logic [6:0]            lone_section_q;
   logic [7:0]            lone_age_q;
   logic                  lone;
   logic                  keys_equal;
@@ -140,22 +141,30 @@ module stream_join (
   assign half0_ready = push | discard0;
   assign half1_ready = push | discard1;
 
-  // lone half
+  // lone head
   // A head waits for its partner no longer than the skew between the
-  // polarizations. One that has had nothing opposite for 255 cycles belongs
-  // to symbols that the other polarization never took, and a head kept
-  // longer could meet a number of the other half 128 symbols later.
+  // polarizations, and a marker no longer than the other half's next section.
+  // One that has had nothing opposite for 160 cycles is discarded, with the
+  // rest of its section while the other half stays empty, since a head kept
+  // longer could meet a number of the other half 128 symbols later. The wait
+  // restarts at each new section, known by its half, section and symbol bit 0.
+  assign head_section = half0_valid ? {1'b0, key0[8:4], key0[9]} : {1'b1, key1[8:4], key1[9]};
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       lone_age_q <= '0;
+      lone_section_q <= '0;
     end else if (!one_valid) begin
       lone_age_q <= '0;
-    end else if (!lone) begin
+    end else if (lone_age_q == 8'd0 || head_section != lone_section_q) begin
+      lone_age_q <= 8'd1;
+      lone_section_q <= head_section;
+    end else if (lone_age_q != 8'd160) begin
       lone_age_q <= lone_age_q + 8'd1;
     end
   end
 
-  assign lone = lone_age_q == 8'd255;
+  assign lone = one_valid & (lone_age_q == 8'd160) & (head_section == lone_section_q);
 
   // output register
   // One register with a load enable, so fh_ready reaches the input slices'
