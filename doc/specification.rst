@@ -985,6 +985,33 @@ the bank ownership and a set of scratch table words, so that every AXI answer
 is checked. A write answered OKAY must have landed exactly once, and one
 answered SLVERR must have left the word as it was.
 
+The testbench numbers each carrier's symbols as the top does (see Symbol
+numbers), from the first beats that it drives on ``rx`` and the core reset
+that it drives, and gives each number what it must carry on each
+polarization: a data symbol of the vectors, zero beams, or nothing. A beat
+whose number was given nothing fails, and so does a half whose data differs
+from its own polarization's reference, so a beat joined from two symbols
+fails even when its user field is right. Where symbols follow each other,
+their data alternates between the two data symbols of the vectors, and a
+symbol that one polarization takes alone carries samples of the testbench's
+own, which match no reference.
+
+Every section that leaves ``fh{c}`` is timed from the edge at which ``rx``
+sampled its last beat on the later polarization to the edge that takes its
+first beat, and a section later than the bound of 36 cycles (see Latency)
+fails the run. A section is timed when ``fh{c}_ready`` was high at every edge
+in between and the section that both polarizations completed before it had
+already left, so that no drop, discard or earlier section holds it up. The
+workload times all 136 of its sections, and every run prints how many it timed
+and the largest latency.
+
+A symbol that one polarization takes alone can hold the other partition's
+buffer until the join discards it, so the next symbols may lose sections to
+drops. Where that is the case, the testbench reads ``COUNTS`` between the
+last drop decision of the lone symbol and the first of the next symbol, and
+again at the end. The later symbols must then miss at least as many sections
+as either partition dropped in between and no more than both together.
+
 Its AXI master sees only what the ports show, like a real one. It launches on
 the core edge after each core cycle with ``ctrl_phase`` at 0, and takes each
 handshake and response from the values before that edge. On every core cycle
@@ -1026,17 +1053,18 @@ reset_drop      drops right after a core reset. Both halves of a buffer are
                 drops a section before it has kept one, so every run of
                 drops has a kept section to carry its marker.
 reset_skew      a core reset that ends between the first beats of a symbol
-                on carrier 0, with polarization 0 four cycles ahead.
-                Polarization 0 loses the symbol as one framing error, with
-                no drop and no marker, and polarization 1 takes it. In the
-                first case a strobe sampled at r + 2 arms polarization 1
-                before its first beat. In the second the symbol's strobe
-                came before the reset, so polarization 1 takes the symbol
-                with nothing armed, as number 1 with every beam zero, while
-                the strobes number the next symbols 0, 1 and 2. The framer
-                may receive only halves of one data symbol, and symbol 2
-                whole. In both cases the join discards the lone symbol and
-                counts a discard run.
+                S on carrier 0, with polarization 0 four cycles ahead.
+                Polarization 0 loses S as one framing error, with no drop
+                and no marker, and polarization 1 takes it alone as number
+                0. In the first case a strobe sampled at r + 2 arms
+                polarization 1 before its first beat. In the second S's
+                strobe came before the reset, so polarization 1 takes S
+                with nothing armed and every beam zero. Both polarizations
+                take the next symbols as 1, 2 (and 3), each armed by a
+                strobe in the symbol before. The framer must receive nothing
+                of S, the later symbols with halves of one symbol and
+                missing only sections dropped after S, and the last one
+                whole. The join counts a discard run.
 idle_carrier    carrier 3 without input across six strobes while the others
                 swap banks, every steering access answered by ownership
 core_reset      the core reset alone during AXI traffic and streams, 8 to 16
@@ -1049,21 +1077,22 @@ reset_sweep     each reset at its minimum length, alone and together, at
                 reset) or control cycle (control and both) of a table write,
                 run twice, once from a random start state
 registers       the register map, write strobes, unmapped addresses, the
-                table window's decode, and sweeps of a table write against
-                the strobe that arms its bank and of an alias write against
-                the symbol-start read
+                table window's decode, the numbering rules as ``SYMBOL``
+                shows them, and sweeps of a table write against the strobe
+                that arms its bank and of an alias write against the
+                symbol-start read
 phase_reset     the core reset alone in every core cycle of a table write,
                 so on both phases of the divider, with register accesses
                 across it. Stray beats sampled at r and r + 1 are ignored and
-                a symbol from r + 2 is taken, and a strobe rising at r + 1 is
-                ignored while one rising at r + 2 counts. Both resets
-                overlapping, each order once.
+                a symbol from r + 2 is taken as number 0, and a strobe
+                rising at r + 1 is ignored while one rising at r + 2 arms
+                every partition. Both resets overlapping, each order once.
 status_sample   the status sample point of every status register, read
                 with the AR handshake from four core edges before to four
-                after the edge that samples the event: ``SYMBOL`` and
-                ``CURRENT`` against a strobe, ``COUNTS`` against a framing
-                error and ``STATUS`` against ``rst_n`` going low or high
-                around a core reset of 8 cycles. ``JOIN_DISCARDS`` is read
+                after the edge that samples the event: ``SYMBOL`` against a
+                first beat, ``CURRENT`` against a strobe, ``COUNTS`` against
+                a framing error and ``STATUS`` against ``rst_n`` going low or
+                high around a core reset of 8 cycles. ``JOIN_DISCARDS`` is read
                 against a discard run on carrier 3, from four edges before
                 to four after the edge at which the run shows, 25 edges
                 after the newer section's last beat. On carrier 1, with
@@ -1075,33 +1104,43 @@ status_sample   the status sample point of every status register, read
                 in the cycle after the stall.
 =============== ==============================================================
 
-One more run, ``reset_skew_sweep``, is an extra bench of sign-off's coverage
-and mutant checks, because the bench already holds the twelve runs that
-sign-off allows. It repeats ``reset_skew``'s second case on symbols of three
+In ``registers`` the numbering rules are tried with single first beats on
+carriers 2 and 3. A first beat of the other polarization 127 cycles after
+one shares its number and one 128 cycles after takes a new one. First beats
+of both polarizations in one cycle take one number. A second first beat of
+the same polarization 5 cycles after the first takes a new number, and a
+partner 125 cycles after it (130 after the first) shares that one. Then 130
+first beats move carrier 3's number on by 2, modulo 128.
+
+Two more runs are extra benches of sign-off's coverage and mutant checks,
+because the bench already holds the twelve runs that sign-off allows.
+
+``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
 sections, with the reset ending between the first beats at other offsets and
-skews (r + 1 and r + 2, r + 1 and r + 5, r - 3 and r + 37, r and r + 150) and
-with either polarization ahead. Two more cases send no strobe for the symbol
-after the lone one, so both polarizations take it with nothing armed, and the
-join may pair the two zero symbols numbered 1 but must discard the other
-polarization's symbol 2 before the strobes' symbol 0. Every case must count a
-discard run and deliver the strobes' next symbol without a wrong half.
+skews (r + 1 and r + 2, r + 1 and r + 5, r - 3 and r + 37, r and r + 127, the
+largest skew allowed) and with either polarization ahead. Two more cases send
+no strobe for S + 1, so both polarizations take it with nothing armed, every
+beam zero. In every case the join counts a discard run, and S + 1 and S + 2,
+numbered 1 and 2, reach the framer with halves of one symbol, missing only
+sections dropped after S, and S + 2 whole.
 
-These cases run on carrier 0 alone, and every join has its own copy of the
-run logic. Two last cases therefore repeat the case with a strobe for each
-symbol on all four carriers at once, from one reset. Polarization 1 is ahead
-on carriers 0 and 2 and polarization 0 on carriers 1 and 3, then the other way
-round. The first beats, the one ahead first, come at r + 1 and r + 4, r and r + 2, r - 1 and r + 5, r + 1 and r + 2 in the
-first case, and at r and r + 5, r + 1 and r + 2, r + 1 and r + 4, r - 2 and
-r + 7 in the second. Before the next symbol starts, the polarization ahead
-must show one framing error in ``COUNTS`` and the other none. Carriers 1 to 3
-load bank B only as far as these symbols and the PRB after them read
-(19 words at L = 6).
+These cases run on carrier 0 alone. Two last cases therefore repeat the case
+with a strobe for each symbol on all four carriers at once, from one reset,
+so that every join meets a lone symbol. Polarization 1 is ahead on carriers 0
+and 2 and polarization 0 on carriers 1 and 3, then the other way round. The
+first beats, the one ahead first, come at r + 1 and r + 4, r and r + 2, r - 1
+and r + 5, r + 1 and r + 2 in the first case, and at r and r + 5, r + 1 and
+r + 2, r + 1 and r + 4, r - 2 and r + 7 in the second. Before the next symbol
+starts, the polarization ahead must show one framing error in ``COUNTS`` and
+the other none. Carriers 1 to 3 load bank B only as far as these symbols and
+the PRB after them read (19 words at L = 6).
 
-A second extra run, ``reset_skew_long``, follows ``reset_skew``'s lone symbol
-on polarization 1 with more symbols of one section before the first strobe,
-so that polarization 1 numbers 64 symbols by itself (``+run_symbols=N`` gives
-another count). The strobes then number three symbols 0, 1 and 2, and symbol
-2 must arrive whole, with no wrong half in any symbol.
+``reset_skew_long`` follows ``reset_skew``'s lone symbol on polarization 1,
+with S's strobe before the reset, with 63 symbols of one section on both
+polarizations before the first strobe (``+run_symbols=N`` gives another
+count), and then three symbols with a strobe each. Each of the 66 later
+symbols must reach the framer with halves of one symbol, missing only
+sections dropped after S, and the last one whole.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In
@@ -1110,28 +1149,30 @@ after the last reset edge, and no reset edge until its response, must be
 answered OKAY.
 
 ``STATUS``, ``SYMBOL``, ``CURRENT``, ``COUNTS`` and ``JOIN_DISCARDS`` are
-checked at their sample point in ``status_sample``. ``STATUS`` bit 0 must read 1 exactly when ``rst_n`` was
-sampled low at e - 3, on both sides of the reset. For the others, a read whose
-AR handshake is at core edge e returns what the sources held between edges e
-and e + 1, so it shows every change made at edge e or earlier. The symbol
-counter steps at the end of the cycle in which a strobe is detected, one edge
-after ``sym_strobe`` is first sampled high, so ``SYMBOL`` shows the new number
-exactly when ``sym_strobe`` was first sampled high at e - 1 or earlier. A
-first beat that breaks an incomplete symbol on stream 0 passes the input
-pipeline register and the partition's port register before the counter steps
-two edges later, so ``COUNTS[0]`` shows it exactly when ``rx0`` sampled the
-beat at e - 2 or earlier. ``cfg_strobe`` leaves its register at the edge at
-which the symbol counter steps and passes the partition's port register and
-status register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was
-first sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half's
-section waits at the join and the other half sends a section of a newer
-symbol. Its first beat reaches the join's input slice 24 edges after ``rx``
-samples its last beat, and the count steps at the next edge, the one at which
-a matched first beat would load the output register (the 26 cycles of the
-top's latency), so ``JOIN_DISCARDS`` shows the run exactly when the newer
-section's last beat was sampled at e - 25 or earlier. A status copy taken one
-core edge earlier or later fails each of these sweeps, and a reset copy taken
-one core edge earlier or later fails the ``STATUS`` sweep.
+checked at their sample point in ``status_sample``. ``STATUS`` bit 0 must read
+1 exactly when ``rst_n`` was sampled low at e - 3, on both sides of the reset.
+For the others, a read whose AR handshake is at core edge e returns what the
+sources held between edges e and e + 1, so it shows every change made at edge
+e or earlier. The input pipeline registers a first beat at the edge that
+samples it at ``rx``, and symbol timing moves the carrier's next number on at
+the edge after, so ``SYMBOL`` shows the new number exactly when ``rx`` sampled
+the first beat at e - 1 or earlier. A first beat that breaks an incomplete
+symbol on stream 0 passes the input pipeline register and the partition's port
+register before the framing error counter steps two edges later, so
+``COUNTS[0]`` shows it exactly when ``rx0`` sampled the beat at e - 2 or
+earlier. ``cfg_strobe`` leaves its register one edge after ``sym_strobe`` is
+first sampled high and passes the partition's port register and status
+register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was first
+sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half sends a
+section of a symbol that the other half never has, which waits at the join,
+and the other half then sends a section of the next symbol. Its first beat
+reaches the join's input slice 24 edges after ``rx`` samples its last beat,
+and the count steps at the next edge, the one at which a matched first beat
+would load the output register (the 26 cycles of the top's latency), so
+``JOIN_DISCARDS`` shows the run exactly when the newer section's last beat was
+sampled at e - 25 or earlier. A status copy taken one core edge earlier or
+later fails each of these sweeps, and a reset copy taken one core edge earlier
+or later fails the ``STATUS`` sweep.
 
 A four-state simulation (``tests/four_state.py``, Icarus) holds
 ``axi_aresetn`` low from the start and ``rst_n`` high for two cycles, then low

@@ -9,7 +9,7 @@ module beamspace_combiner_tb;
   localparam int SECTIONS = 17;
   localparam int SYMBOL_BEATS = 6336;
   localparam int EXPECT_MAX = 4630;
-  localparam int SEQUENCES = 32;
+  localparam int SEQUENCES = 128;
   localparam string CASES = "tests/cases/combiner/";
 
   localparam int OKAY = 0;
@@ -143,7 +143,6 @@ module beamspace_combiner_tb;
   bit armed_valid [PARTITIONS];
   int armed_bank [PARTITIONS];
   int armed_state [PARTITIONS];
-  int top_symbol = 0;
   bit staging_known = 1'b0;
   logic [31:0] staging_value;
   int control_reset_count = 0;
@@ -224,7 +223,7 @@ module beamspace_combiner_tb;
   // framer stall bracket of run_reset_drop, from the first rx beat after the reset
   localparam int RESET_DROP_LOW = 566;
   localparam int RESET_DROP_HIGH = 686;
-  localparam int JOB_SLOTS = 4;
+  localparam int JOB_SLOTS = 8;
 
   // input skew of run_reset_skew, polarization 0 ahead
   localparam int RESET_SKEW = 4;
@@ -237,8 +236,7 @@ module beamspace_combiner_tb;
   int job_sent [PARTITIONS];
   logic [31:0] job_state [PARTITIONS];
   bit stream_stop [PARTITIONS];
-  bit latency_tracking = 1'b0;
-  int section_end_queue [PARTITIONS][$];
+  bit rate_tracking = 1'b0;
   int first_beat_cycle = -1;
   int last_beat_cycle = -1;
 
@@ -260,6 +258,29 @@ module beamspace_combiner_tb;
   int both_resets_cycle = -100;
   bit reset_low_at [1024];
   int control_reset_edges = 0;
+
+  // symbol numbers, as the top gives them to each carrier's first beats
+  localparam int PARTNER_CYCLES = 127;
+  int number_next [CARRIERS];
+  bit number_waiting [CARRIERS];
+  int number_waiting_polarization [CARRIERS];
+  int number_waiting_cycle [CARRIERS];
+  int number_of_first [PARTITIONS];
+
+  // Sections as the partitions take them from rx, keyed by symbol number and section, for the latency check:
+  // the edge that sampled a section's last beat and the section that each stream completed before it.
+  localparam int KEYS = 128 * SECTIONS;
+  localparam int LATENCY_BOUND = 36;
+  int input_number [PARTITIONS];
+  int input_subcarrier [PARTITIONS];
+  bit input_second_beat [PARTITIONS];
+  int input_last_key [PARTITIONS];
+  int input_end_edge [PARTITIONS][KEYS];
+  int input_previous [PARTITIONS][KEYS];
+  int output_end_edge [CARRIERS][KEYS];
+  int ready_low_edge [CARRIERS];
+  int latency_max = 0;
+  int latency_count = 0;
 
   function automatic logic [223:0] draw_beat(logic [31:0] state, int mode);
     logic [191:0] beat;
@@ -292,6 +313,95 @@ module beamspace_combiner_tb;
     return 1'b1;
   endfunction
 
+  // model of the top's symbol numbers and of the sections that the partitions take
+
+  function automatic bit reset_at(int sampled);
+    if (sampled < 1) return 1'b1;
+    return reset_low_at[sampled % 1024];
+  endfunction
+
+  function automatic void forget_number(int carrier, int number);
+    for (int k = number * SECTIONS; k < (number + 1) * SECTIONS; k++) begin
+      input_end_edge[2 * carrier][k] = -1;
+      input_end_edge[2 * carrier + 1][k] = -1;
+      output_end_edge[carrier][k] = -1;
+    end
+  endfunction
+
+  function automatic void forget_inputs();
+    for (int s = 0; s < PARTITIONS; s++) begin
+      input_number[s] = -1;
+      input_last_key[s] = -1;
+      for (int k = 0; k < KEYS; k++) input_end_edge[s][k] = -1;
+    end
+    for (int c = 0; c < CARRIERS; c++) for (int k = 0; k < KEYS; k++) output_end_edge[c][k] = -1;
+  endfunction
+
+  // A first beat alone takes the number of the other polarization's first beat of the last 127 cycles, if
+  // that one still waits, and otherwise the next number. Both in one cycle share the next number.
+  function automatic void number_first_beats(int carrier, bit first0, bit first1);
+    int polarization;
+    if (first0 && first1) begin
+      number_of_first[2 * carrier] = number_next[carrier];
+      number_of_first[2 * carrier + 1] = number_next[carrier];
+      forget_number(carrier, number_next[carrier]);
+      number_next[carrier] = (number_next[carrier] + 1) % 128;
+      number_waiting[carrier] = 1'b0;
+    end else if (first0 || first1) begin
+      polarization = first1 ? 1 : 0;
+      if (number_waiting[carrier] && number_waiting_polarization[carrier] != polarization
+          && cycle - number_waiting_cycle[carrier] <= PARTNER_CYCLES) begin
+        number_of_first[2 * carrier + polarization] = (number_next[carrier] + 127) % 128;
+        number_waiting[carrier] = 1'b0;
+      end else begin
+        number_of_first[2 * carrier + polarization] = number_next[carrier];
+        forget_number(carrier, number_next[carrier]);
+        number_next[carrier] = (number_next[carrier] + 1) % 128;
+        number_waiting[carrier] = 1'b1;
+        number_waiting_polarization[carrier] = polarization;
+        number_waiting_cycle[carrier] = cycle;
+      end
+    end
+  endfunction
+
+  // one beat at a partition, framed as sample_input frames it
+  function automatic void take_beat(int stream, bit first);
+    int key;
+    if (first) begin
+      input_number[stream] = number_of_first[stream];
+      input_subcarrier[stream] = 0;
+      input_second_beat[stream] = 1'b1;
+      return;
+    end
+    if (input_number[stream] < 0) return;
+    if (!input_second_beat[stream]) begin
+      input_second_beat[stream] = 1'b1;
+      return;
+    end
+    input_second_beat[stream] = 1'b0;
+    input_subcarrier[stream]++;
+    for (int k = 0; k < SECTIONS; k++) begin
+      if (input_subcarrier[stream] == section_end_subcarrier[k]) begin
+        key = input_number[stream] * SECTIONS + k;
+        input_end_edge[stream][key] = cycle;
+        input_previous[stream][key] = input_last_key[stream];
+        input_last_key[stream] = key;
+      end
+    end
+    if (input_subcarrier[stream] == section_end_subcarrier[SECTIONS - 1]) input_number[stream] = -1;
+  endfunction
+
+  function automatic int number_ahead(int carrier, int offset);
+    return (number_next[carrier] + offset) % 128;
+  endfunction
+
+  function automatic logic [31:0] symbol_word();
+    logic [31:0] word;
+    word = '0;
+    for (int c = 0; c < CARRIERS; c++) word[8 * c +: 7] = 7'(number_next[c]);
+    return word;
+  endfunction
+
   logic [191:0] drive_beat;
   logic [223:0] drawn;
   bit drive_valid;
@@ -313,6 +423,22 @@ module beamspace_combiner_tb;
     end else begin
       core_reset_edges = 0;
     end
+
+    // What rx showed at this edge, behind the input pipeline's reset register (two edges) for the numbers
+    // and behind the partitions' for the sections. Symbol timing clears its numbers one edge after the input
+    // pipeline ignores beats, so its reset shows at edge - 1 here, where it numbers the beats of this edge.
+    if (core_reset_edges == 1) forget_inputs();
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (reset_at(cycle - 1)) begin
+        number_next[c] = 0;
+        number_waiting[c] = 1'b0;
+      end else if (!reset_at(cycle - 2)) begin
+        number_first_beats(c, rx_valid[2 * c] && rx_first[2 * c], rx_valid[2 * c + 1] && rx_first[2 * c + 1]);
+      end
+    end
+    if (!reset_at(cycle) && !reset_at(cycle - 1) && !reset_at(cycle - 2))
+      for (int s = 0; s < PARTITIONS; s++) if (rx_valid[s]) take_beat(s, rx_first[s]);
+    for (int c = 0; c < CARRIERS; c++) if (!fh_ready[c]) ready_low_edge[c] = cycle;
 
     // samples
     for (int s = 0; s < PARTITIONS; s++) begin
@@ -345,12 +471,9 @@ module beamspace_combiner_tb;
             job_state[s] = drawn[223:192];
           end
           job_sent[s]++;
-          if (latency_tracking) begin
+          if (rate_tracking) begin
             if (first_beat_cycle < 0) first_beat_cycle = cycle;
             last_beat_cycle = cycle;
-            for (int k = 0; k < SECTIONS; k++)
-              if (job_now[s].first && job_sent[s] == 2 * section_end_subcarrier[k])
-                section_end_queue[s].push_back(cycle);
           end
           if (job_sent[s] == job_now[s].beats) job_busy[s] = 1'b0;
         end
@@ -387,8 +510,6 @@ module beamspace_combiner_tb;
   int delivered_count [CARRIERS];
   int section_start_cycle [CARRIERS][SEQUENCES * SECTIONS];
   int either_outcome [CARRIERS][SEQUENCES * SECTIONS];
-  int latency_max = 0;
-  int latency_count = 0;
 
   task automatic clear_expectations(int carrier);
     for (int n = 0; n < 128; n++) begin
@@ -482,6 +603,34 @@ module beamspace_combiner_tb;
     fail($sformatf("fh%0d half %0d carries symbol %0d, which is not expected", carrier, half, symbol));
   endtask
 
+  // Latency from the edge that sampled a section's last beat on the later polarization to the edge that takes
+  // its first beat at fh. It is timed when the framer was ready all along and the section that both streams
+  // completed before it had left, so that no drop, discard or earlier section stands in its way.
+  task automatic check_latency(int carrier, int symbol, int section);
+    int key;
+    int ends;
+    int previous;
+    int latency;
+    key = symbol * SECTIONS + section;
+    if (input_end_edge[2 * carrier][key] < 0 || input_end_edge[2 * carrier + 1][key] < 0) begin
+      fail($sformatf("fh%0d symbol %0d section %0d leaves, which the partitions did not both take", carrier, symbol,
+                     section));
+      return;
+    end
+    ends = input_end_edge[2 * carrier][key];
+    if (input_end_edge[2 * carrier + 1][key] > ends) ends = input_end_edge[2 * carrier + 1][key];
+    previous = input_previous[2 * carrier][key];
+    if (previous != input_previous[2 * carrier + 1][key]) return;
+    if (previous >= 0 && (output_end_edge[carrier][previous] < 0 || output_end_edge[carrier][previous] > ends)) return;
+    if (ready_low_edge[carrier] >= ends) return;
+    latency = cycle + 1 - ends;
+    latency_count++;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("fh%0d symbol %0d section %0d leaves %0d cycles after its last beat, over the bound of %0d",
+                     carrier, symbol, section, latency, LATENCY_BOUND));
+  endtask
+
   task automatic monitor_beat_in(int carrier);
     int symbol;
     int section;
@@ -535,18 +684,7 @@ module beamspace_combiner_tb;
         monitor_key[carrier] = key;
         either_zero[carrier] = 1'b1;
         either_file[carrier] = 1'b1;
-        if (latency_tracking) begin
-          int ends;
-          if (section_end_queue[2 * carrier].size() == 0 || section_end_queue[2 * carrier + 1].size() == 0) begin
-            fail($sformatf("fh%0d section %0d leaves before its input ended", carrier, section));
-          end else begin
-            ends = section_end_queue[2 * carrier].pop_front();
-            ends = (section_end_queue[2 * carrier + 1][0] > ends) ? section_end_queue[2 * carrier + 1][0] : ends;
-            void'(section_end_queue[2 * carrier + 1].pop_front());
-            if (cycle - ends > latency_max) latency_max = cycle - ends;
-            latency_count++;
-          end
-        end
+        check_latency(carrier, symbol, section);
       end else if (!monitor_section_open[carrier] || monitor_key[carrier] != key
                    || beam != monitor_beam[carrier] + 1) begin
         fail($sformatf("fh%0d beam %0d of symbol %0d section %0d out of order", carrier, beam, symbol, section));
@@ -561,6 +699,7 @@ module beamspace_combiner_tb;
     if (beat == beats - 1) begin
       monitor_in_beam[carrier] = 1'b0;
       if (beam == L - 1) begin
+        output_end_edge[carrier][symbol * SECTIONS + section] = cycle + 1;
         monitor_section_open[carrier] = 1'b0;
         delivered_count[carrier]++;
         if (!loose_order[carrier]) begin
@@ -1003,12 +1142,9 @@ module beamspace_combiner_tb;
       current_state[p] = 0;
       armed_valid[p] = 1'b0;
     end
-    top_symbol = 0;
   endtask
 
-  task automatic model_strobe(output int symbol);
-    symbol = top_symbol;
-    top_symbol = (top_symbol + 1) % 128;
+  task automatic model_strobe();
     for (int p = 0; p < PARTITIONS; p++) begin
       if (armed_valid[p]) model_apply(p);
       armed_valid[p] = 1'b1;
@@ -1017,14 +1153,14 @@ module beamspace_combiner_tb;
     end
   endtask
 
-  // a rising edge of sym_strobe; returns the symbol number that it sends
-  task automatic strobe(output int symbol);
+  // a rising edge of sym_strobe
+  task automatic strobe();
     @(posedge clk_core);
     sym_strobe <= 1'b1;
     repeat (2) @(posedge clk_core);
     sym_strobe <= 1'b0;
     @(posedge clk_core);
-    model_strobe(symbol);
+    model_strobe();
   endtask
 
   task automatic check_current_all();
@@ -1245,7 +1381,6 @@ module beamspace_combiner_tb;
   // tests
 
   task automatic run_workload();
-    int symbol;
     int start;
     int rewrite_count;
     real rate;
@@ -1258,24 +1393,24 @@ module beamspace_combiner_tb;
     // bank B with decoys, then bank A behind an armed B
     for (int p = 0; p < PARTITIONS; p++) load_bank(p, TABLE_B, 1'b1);
     for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
-    strobe(symbol);
+    strobe();
     wait_cycles(20);
-    strobe(symbol);
+    strobe();
     wait_cycles(20);
     for (int p = 0; p < PARTITIONS; p++) load_bank(p, TABLE_A, 1'b0);
     for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_A, state_a);
-    strobe(symbol);
+    strobe();
     check_current_all();
     for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
       strict_order[c] = 1'b1;
-      void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 0, KIND_FILE, 0, 0));
-      void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+      void'(expect_symbol_for(c, number_ahead(c, 0), KIND_FILE, 0, 0, KIND_FILE, 0, 0));
+      void'(expect_symbol_for(c, number_ahead(c, 1), KIND_FILE, 1, 1, KIND_FILE, 1, 1));
     end
 
     // two symbols back to back on every stream
     start = cycle + 40;
-    latency_tracking = 1'b1;
+    rate_tracking = 1'b1;
     for (int s = 0; s < PARTITIONS; s++) begin
       queue_job(s, meta[6 + 2 * s], int'(meta[22]), SYMBOL_BEATS, start, 8, 1'b1);
       queue_job(s, meta[7 + 2 * s], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
@@ -1294,12 +1429,12 @@ module beamspace_combiner_tb;
     if (cycle > start + 5200) fail($sformatf("bank B rewrite ended at cycle %0d, too late", cycle - start));
     for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
     wait_until(start + 5600);
-    strobe(symbol);
+    strobe();
     check_current_all();
     wait_until(start + SYMBOL_BEATS + 60);
     for (int p = 0; p < PARTITIONS; p++) model_first_beat(p);
     wait_streams_idle(SYMBOL_BEATS + 200);
-    latency_tracking = 1'b0;
+    rate_tracking = 1'b0;
     for (int c = 0; c < CARRIERS; c++) wait_delivered(c, 2 * SECTIONS, 3000);
 
     // a short run of beats without in_first after a complete symbol
@@ -1311,13 +1446,15 @@ module beamspace_combiner_tb;
     for (int c = 0; c < CARRIERS; c++)
       register_expect(register_address(32'h80, c), 32'h0, $sformatf("JOIN_DISCARDS[%0d]", c));
     check_current_all();
-    register_expect(32'h8, 32'(top_symbol), "SYMBOL");
+    register_expect(32'h8, symbol_word(), "SYMBOL");
     register_expect(32'hc, 32'hff, "APPLIED");
     for (int c = 0; c < CARRIERS; c++) begin
       check_sections(c, 0, 0, SECTIONS - 1);
       check_sections(c, 1, 0, SECTIONS - 1);
     end
     $display("workload: %0d rewrites of the idle bank, %0d sections timed", rewrite_count, latency_count);
+    if (latency_count != 2 * SECTIONS * CARRIERS)
+      fail($sformatf("workload: %0d sections timed, expected %0d", latency_count, 2 * SECTIONS * CARRIERS));
 
     // figures over the input span, every section delivered whole
     rate = 2.0 * SYMBOL_BEATS / 2.0 / ((last_beat_cycle - first_beat_cycle + 1) * period_ns) * 1000.0;
@@ -1473,7 +1610,6 @@ module beamspace_combiner_tb;
   int second_late [PARTITIONS] = '{0, 2, 3, 0, 4, 0, 4, 0};
 
   task automatic run_realign();
-    int symbol;
     int start;
     int second;
     int missing;
@@ -1490,15 +1626,15 @@ module beamspace_combiner_tb;
       set_next(p, TABLE_B, state_b);
     end
     for (int p = 6; p < PARTITIONS; p++) table_load(p, TABLE_ALIAS, 0, 64'd0);
-    strobe(symbol);
+    strobe();
     for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
       if (c < 3) begin
-        void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-        void'(expect_symbol_for(c, symbol + 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+        void'(expect_symbol_for(c, number_ahead(c, 0), KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+        void'(expect_symbol_for(c, number_ahead(c, 1), KIND_FILE, 1, 1, KIND_FILE, 1, 1));
       end else begin
-        void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
-        void'(expect_symbol_for(c, symbol + 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        void'(expect_symbol_for(c, number_ahead(c, 1), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
       end
       register_read(register_address(32'h60, 2 * c), search_counts[c][0]);
       register_read(register_address(32'h60, 2 * c + 1), search_counts[c][1]);
@@ -1518,7 +1654,7 @@ module beamspace_combiner_tb;
     fork
       begin
         wait_until(start + 3000);
-        strobe(symbol);
+        strobe();
       end
     join_none
     fork
@@ -1537,12 +1673,12 @@ module beamspace_combiner_tb;
     core_reset(8);
     model_core_reset();
     wait_cycles(4);
-    strobe(symbol);
+    strobe();
     for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
       strict_order[c] = c != 1;
-      if (c < 3) void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-      else void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      if (c < 3) void'(expect_symbol_for(c, number_ahead(c, 0), KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      else void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
     end
     start = cycle + 30;
     for (int s = 0; s < PARTITIONS; s++)
@@ -1612,7 +1748,7 @@ module beamspace_combiner_tb;
         model_core_reset();
         clear_expectations(0);
         strict_order[0] = 1'b0;
-        void'(expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        void'(expect_symbol_for(0, number_ahead(0, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
         start = cycle + 10;
         stall_until[0] = start + stall;
         queue_job(ahead, 32'h4e5e_7000 + attempt, MODE_UNIFORM, 5 * 2 * 192, start, 8, 1'b1);
@@ -1647,24 +1783,50 @@ module beamspace_combiner_tb;
     stall_until[0] = 0;
   endtask
 
+  // COUNTS of both partitions of a carrier
+  task automatic read_counts(int carrier, output logic [31:0] counts0, output logic [31:0] counts1);
+    register_read(register_address(32'h60, 2 * carrier), counts0);
+    register_read(register_address(32'h60, 2 * carrier + 1), counts1);
+  endtask
+
+  // Sequences first to last of a carrier, which both halves took, may miss only sections that a partition
+  // dropped. Each drop counted after the split removes a section of them, and each missing one was dropped by
+  // one half or both, so the missing sections number from the larger count of drops to the sum of both.
+  task automatic check_missing(string run, int carrier, int first, int last, int sections, logic [31:0] before0,
+                               logic [31:0] before1, logic [31:0] after0, logic [31:0] after1);
+    int missing;
+    int drops0;
+    int drops1;
+    missing = 0;
+    for (int n = first; n <= last; n++)
+      for (int k = 0; k < sections; k++) missing += int'(!delivered[carrier][n * SECTIONS + k]);
+    drops0 = int'(16'(after0[15:0] - before0[15:0]));
+    drops1 = int'(16'(after1[15:0] - before1[15:0]));
+    $display("%s: fh%0d misses %0d sections of the symbols that both halves took, after drops of %0d and %0d", run,
+             carrier, missing, drops0, drops1);
+    if (missing < drops0 || missing < drops1 || missing > drops0 + drops1)
+      fail($sformatf("%s: fh%0d misses %0d sections after %0d and %0d drops", run, carrier, missing, drops0, drops1));
+  endtask
+
   // A core reset that ends between the two polarizations' first beats of a symbol on carrier 0, with
   // polarization 0 RESET_SKEW cycles ahead. Its first beat is sampled at r + 1 and ignored, so it loses that
-  // symbol as one framing error, with no drop and no drop marker, while polarization 1 takes it. With
-  // strobe_first a strobe sampled at r + 2 arms polarization 1 before its first beat, so the symbol is
-  // number 0 there. Without it, the strobe of that symbol came before the reset, and polarization 1 takes
-  // the symbol with nothing armed, as number 1 with every beam zero. The following symbols are numbered by
-  // their strobes, which come 3,000 cycles into the symbol before. The framer may receive only halves of
-  // one data symbol, nothing of the symbol that polarization 0 lost, and the last symbol whole.
+  // symbol S as one framing error, with no drop and no drop marker, while polarization 1 takes it as number 0,
+  // which finds no partner. With strobe_first a strobe sampled at r + 2 arms polarization 1 before its first
+  // beat. Without it, the strobe of S came before the reset, and polarization 1 takes S with nothing armed,
+  // every beam zero. Both polarizations take the next symbols as 1, 2 and so on, each armed by a strobe 3,000
+  // cycles into the symbol before. The framer must receive nothing of S, each later symbol with both halves of
+  // one symbol and missing only sections that a partition dropped after S, and the last symbol whole.
   task automatic reset_skew_case(bit strobe_first);
-    int symbol;
     int start;
     int lead;
     int symbols;
     int counted [3];
+    logic [31:0] split0;
+    logic [31:0] split1;
     logic [31:0] counts0;
     logic [31:0] counts1;
     logic [31:0] discards;
-    strobe(symbol);
+    strobe();
 
     // the symbol before, cut by the reset
     start = cycle + 40;
@@ -1680,26 +1842,34 @@ module beamspace_combiner_tb;
     queue_job(0, 32'h5e7e_0010, MODE_UNIFORM, SYMBOL_BEATS, lead, 8, 1'b1);
     if (strobe_first) queue_job(1, meta[8], int'(meta[22]), SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
     else queue_job(1, 32'h5e7e_0011, MODE_UNIFORM, SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    clear_expectations(0);
     for (int n = 0; n < symbols; n++) begin
       int data;
       data = (n + int'(strobe_first)) % 2;
       queue_job(0, meta[6 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead, 8, 1'b1);
       queue_job(1, meta[8 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+      void'(expect_symbol_for(0, n + 1, KIND_FILE, data, 1, KIND_FILE, data, 1));
     end
-    clear_expectations(0);
-    for (int n = 0; n < 3; n++) void'(expect_symbol_for(0, n, KIND_FILE, n % 2, 1, KIND_FILE, n % 2, 1));
     $display("reset_skew: rst_n sampled high from cycle %0d, first beats sampled at %0d and %0d, strobe first %0d",
              lead, lead + 1, lead + 1 + RESET_SKEW, strobe_first);
     if (strobe_first) begin
       strobe_from = lead + 1;
       wait_until(lead + 4);
-      model_strobe(symbol);
+      model_strobe();
       wait_until(lead + RESET_SKEW + 40);
       model_first_beat(1);
     end
+
+    // Drops of S are decided by its last section's first pair, about 290 cycles before the first beats of
+    // S + 1, and drops of later symbols after those first beats.
     for (int n = 0; n < symbols; n++) begin
       wait_until(lead + n * SYMBOL_BEATS + 3000);
-      strobe(symbol);
+      strobe();
+      if (n == 0) begin
+        wait_until(lead + SYMBOL_BEATS - 150);
+        read_counts(0, split0, split1);
+        if (handshake_cycle >= lead + SYMBOL_BEATS) fail("reset_skew: COUNTS read after S + 1 began");
+      end
       wait_until(lead + (n + 1) * SYMBOL_BEATS + RESET_SKEW + 40);
       model_first_beat(0);
       model_first_beat(1);
@@ -1707,21 +1877,20 @@ module beamspace_combiner_tb;
     wait_streams_idle(SYMBOL_BEATS + 500);
     wait_cycles(1500);
 
-    register_read(register_address(32'h60, 0), counts0);
-    register_read(register_address(32'h60, 1), counts1);
+    read_counts(0, counts0, counts1);
     register_read(register_address(32'h80, 0), discards);
     for (int n = 0; n < 3; n++) begin
       counted[n] = 0;
       for (int k = 0; k < SECTIONS; k++) counted[n] += int'(delivered[0][n * SECTIONS + k]);
     end
-    $display("reset_skew: COUNTS %h %h, JOIN_DISCARDS %0d, sections of symbols 0, 1 and 2 delivered: %0d, %0d, %0d",
-             counts0, counts1, discards[15:0], counted[0], counted[1], counted[2]);
+    $display("reset_skew: COUNTS %h %h (%h %h before S + 1), JOIN_DISCARDS %0d, sections of symbols 1, 2 and 3 delivered: %0d, %0d, %0d",
+             counts0, counts1, split0, split1, discards[15:0], counted[0], counted[1], counted[2]);
     if (counts0[31:16] != 16'd1 || counts1[31:16] != 16'd0)
       fail($sformatf("reset_skew: framing errors %0d and %0d, the reset did not end between the first beats",
                      counts0[31:16], counts1[31:16]));
-    if (strobe_first && counted[0] != 0) fail("reset_skew: fh0 delivered the symbol that polarization 0 lost");
     if (discards[15:0] == 16'd0) fail("reset_skew: JOIN_DISCARDS[0] stayed 0");
-    check_sections(0, 2, 0, SECTIONS - 1);
+    check_missing("reset_skew", 0, 0, symbols - 1, SECTIONS, split0, split1, counts0, counts1);
+    check_sections(0, symbols - 1, 0, SECTIONS - 1);
     check_current_all();
   endtask
 
@@ -1739,20 +1908,23 @@ module beamspace_combiner_tb;
 
   // Neighbours of reset_skew on carrier 0, with symbols of three sections. The strobe of symbol S comes before a
   // core reset, and the reset ends between the two polarizations' first beats of S, at other skews and offsets
-  // and with either polarization ahead. The one ahead loses S, the other takes it with nothing armed as symbol
-  // 1, and the join must discard it, so symbol 1 of the strobes (S + 2) reaches the framer whole. With
-  // strobe_next at 0 no strobe comes for S + 1 either, so both take S + 1 with nothing armed, as 1 ahead and 2
-  // behind. The two zero symbols numbered 1 may be joined, polarization behind's symbol 2 must never be, and
-  // the last section of S + 2, the strobes' symbol 0, must arrive.
+  // and with either polarization ahead. The one ahead loses S, the other takes it with nothing armed as number
+  // 0, and the join must discard it. Both take S + 1 and S + 2 as 1 and 2, with a strobe for each in the
+  // symbol before, or with strobe_next at 0 none for S + 1, which both then take with nothing armed, every
+  // beam zero. Both must reach the framer with halves of one symbol, missing only sections dropped after S,
+  // and S + 2 whole.
   task automatic reset_skew_neighbour(int ahead, int lead_offset, int skew, bit strobe_next);
     localparam int BEATS = 3 * 2 * 192;
-    int symbol;
     int called;
     int lead;
     int start;
     int index;
+    logic [31:0] split0;
+    logic [31:0] split1;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
     logic [31:0] discards;
-    strobe(symbol);
+    strobe();
     wait_cycles(20);
 
     // the first beat ahead is sampled at r + lead_offset, r being core_reset's call plus 11 cycles
@@ -1766,19 +1938,20 @@ module beamspace_combiner_tb;
     if (lead_offset >= 2) queue_job(ahead, 32'h5e7e_1000 + called, MODE_UNIFORM, BEATS, lead + lead_offset - 1, 8, 1'b1);
     queue_job(1 - ahead, 32'h5e7e_2000 + called, MODE_UNIFORM, BEATS, lead + lead_offset + skew - 1, 8, 1'b1);
 
-    // S + 1 and S + 2, each with its strobe in the symbol before
+    // S + 1 and S + 2
     start = lead + lead_offset + BEATS + 60;
     clear_expectations(0);
+    strict_order[0] = 1'b0;
     if (strobe_next) begin
       for (int p = 0; p < 2; p++) begin
         queue_job(p, meta[6 + 2 * p], int'(meta[22]), BEATS, start + ((p == ahead) ? 0 : skew), 8, 1'b1);
         queue_job(p, meta[7 + 2 * p], int'(meta[23]), BEATS, start + BEATS + 60 + ((p == ahead) ? 0 : skew), 8,
                   1'b1);
       end
-      void'(expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-      index = expect_symbol_for(0, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
+      void'(expect_symbol_for(0, 1, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      index = expect_symbol_for(0, 2, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
       wait_until(start - 600);
-      strobe(symbol);
+      strobe();
     end else begin
       for (int p = 0; p < 2; p++) begin
         queue_job(p, 32'h5e7e_3000 + called + p, MODE_UNIFORM, BEATS, start + ((p == ahead) ? 0 : skew), 8, 1'b1);
@@ -1786,19 +1959,24 @@ module beamspace_combiner_tb;
                   1'b1);
       end
       void'(expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
-      index = expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1);
+      index = expect_symbol_for(0, 2, KIND_FILE, 0, 1, KIND_FILE, 0, 1);
     end
+
+    // the drops of S are decided before S + 1 begins
+    wait_until(start - 150);
+    read_counts(0, split0, split1);
     wait_until(start + BEATS - 600);
-    strobe(symbol);
+    strobe();
     wait_streams_idle(2 * BEATS + 500);
     wait_cycles(1000);
 
+    read_counts(0, counts0, counts1);
     register_read(register_address(32'h80, 0), discards);
     $display("reset_skew_sweep: polarization %0d ahead, first beats at r + %0d and r + %0d, strobe for S + 1 %0d, JOIN_DISCARDS %0d, %0d sections delivered",
              ahead, lead_offset, lead_offset + skew, strobe_next, discards[15:0], delivered_count[0]);
     if (discards[15:0] == 16'd0) fail("reset_skew_sweep: JOIN_DISCARDS[0] stayed 0");
-    if (strobe_next) check_sections(0, index, 0, 2);
-    else check_sections(0, index, 2, 2);
+    check_missing("reset_skew_sweep", 0, 0, 1, 3, split0, split1, counts0, counts1);
+    check_sections(0, index, 0, 2);
   endtask
 
   task automatic run_reset_skew_sweep();
@@ -1813,7 +1991,7 @@ module beamspace_combiner_tb;
     reset_skew_neighbour(0, 1, 1, 1'b1);
     reset_skew_neighbour(1, 1, 4, 1'b1);
     reset_skew_neighbour(1, -3, 40, 1'b1);
-    reset_skew_neighbour(0, 0, 150, 1'b1);
+    reset_skew_neighbour(0, 0, PARTNER_CYCLES, 1'b1);
     reset_skew_neighbour(0, 1, 4, 1'b0);
     reset_skew_neighbour(1, -2, 9, 1'b0);
     reset_skew_carriers(0);
@@ -1824,9 +2002,10 @@ module beamspace_combiner_tb;
   // took after the reset. The reset ends between the first beats of S on all four carriers, with polarization
   // 1 ahead on carriers 0 and 2 and polarization 0 ahead on carriers 1 and 3, and the other way round when
   // flip is 1. Each carrier's first beats come at offsets and skews of its own. Before S + 1 the polarization
-  // ahead must have counted one framing error and the other none. The join must count a discard run, and
-  // S + 2, the strobes' symbol 1, must reach the framer whole with both halves as the vectors give them. A join
-  // that pairs the zero symbol 1 of the polarization behind with the other's S + 2 fails the data check.
+  // ahead must have counted one framing error and the other none. The join must count a discard run, S + 1
+  // and S + 2 (numbers 1 and 2) must miss only sections dropped after S, and S + 2 must reach the framer whole
+  // with both halves as the vectors give them. A join that pairs the zero symbol 0 of the polarization behind
+  // with the other's S + 1 fails the data check.
   int skew_carrier_offset [2 * CARRIERS] = '{1, 0, -1, 1, 0, 1, 1, -2};
   int skew_carrier_skew [2 * CARRIERS] = '{3, 2, 6, 1, 5, 1, 3, 9};
 
@@ -1837,13 +2016,15 @@ module beamspace_combiner_tb;
     int lead_offset [CARRIERS];
     int skew [CARRIERS];
     int index [CARRIERS];
-    int symbol;
     int called;
     int lead;
     int start;
     int stream;
     logic [31:0] counts_ahead;
     logic [31:0] counts_behind;
+    logic [31:0] split [PARTITIONS];
+    logic [31:0] counts0;
+    logic [31:0] counts1;
     logic [31:0] discards;
 
     // bank B and state B on carriers 1 to 3, as far as three sections and the PRB after them read
@@ -1859,7 +2040,7 @@ module beamspace_combiner_tb;
       lead_offset[c] = skew_carrier_offset[CARRIERS * flip + c];
       skew[c] = skew_carrier_skew[CARRIERS * flip + c];
     end
-    strobe(symbol);
+    strobe();
     wait_cycles(20);
 
     // symbol S, cut by the reset on the polarization ahead
@@ -1887,24 +2068,26 @@ module beamspace_combiner_tb;
         queue_job(stream, meta[7 + 2 * stream], int'(meta[23]), BEATS,
                   start + BEATS + 60 + ((p == ahead[c]) ? 0 : skew[c]), 8, 1'b1);
       end
-      void'(expect_symbol_for(c, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-      index[c] = expect_symbol_for(c, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
+      void'(expect_symbol_for(c, 1, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      index[c] = expect_symbol_for(c, 2, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
     end
     wait_until(start - 600);
-    strobe(symbol);
+    strobe();
 
     // S is complete at the polarization behind and discarded at the one ahead
     wait_until(lead + BEATS + 20);
     for (int c = 0; c < CARRIERS; c++) begin
       register_read(register_address(32'h60, 2 * c + ahead[c]), counts_ahead);
+      split[2 * c + ahead[c]] = counts_ahead;
       register_read(register_address(32'h60, 2 * c + 1 - ahead[c]), counts_behind);
+      split[2 * c + 1 - ahead[c]] = counts_behind;
       if (counts_ahead[31:16] != 16'd1 || counts_behind[31:16] != 16'd0)
         fail($sformatf("reset_skew_sweep: carrier %0d counts framing errors %0d and %0d, the reset did not end between the first beats",
                        c, counts_ahead[31:16], counts_behind[31:16]));
     end
     if (cycle >= start) fail("reset_skew_sweep: the framing counts were read after S + 1 began");
     wait_until(start + BEATS - 600);
-    strobe(symbol);
+    strobe();
     wait_streams_idle(2 * BEATS + 500);
     wait_cycles(1000);
 
@@ -1914,27 +2097,33 @@ module beamspace_combiner_tb;
       $display("reset_skew_sweep: carrier %0d, polarization %0d ahead, first beats at r + %0d and r + %0d, JOIN_DISCARDS %0d, %0d sections delivered",
                c, ahead[c], lead_offset[c], lead_offset[c] + skew[c], discards[15:0], delivered_count[c]);
       if (discards[15:0] == 16'd0) fail($sformatf("reset_skew_sweep: JOIN_DISCARDS[%0d] stayed 0", c));
+      read_counts(c, counts0, counts1);
+      check_missing("reset_skew_sweep", c, 0, 1, 3, split[2 * c], split[2 * c + 1], counts0, counts1);
       check_sections(c, index[c], 0, 2);
     end
   endtask
 
   // reset_skew's lone symbol followed by a long run without strobes, on carrier 0 with symbols of one section.
-  // Polarization 0 is four cycles ahead and loses S, and polarization 1 takes S. Both then take run_symbols - 1
-  // more symbols with nothing armed, so polarization 1 numbers its run 1 to run_symbols and polarization 0 to
-  // run_symbols - 1. The strobes then number the next three symbols 0, 1 and 2 on both. The join must discard
-  // the lone symbol and realign, so symbol 2 of the strobes arrives whole and no symbol carries a wrong half.
+  // Polarization 0 is four cycles ahead and loses S, and polarization 1 takes S as number 0. Both then take
+  // run_symbols - 1 more symbols with nothing armed, numbers 1 to run_symbols - 1, and three symbols with a
+  // strobe each. The join must discard the lone symbol and realign, so that every later symbol arrives with
+  // halves of one symbol and misses only sections dropped after S, and the last one arrives whole.
   task automatic run_reset_skew_long();
     localparam int BEATS = 2 * 192;
     localparam int PERIOD = BEATS + 60;
     int run_symbols;
-    int symbol;
     int called;
     int lead;
     int start;
     int last;
+    logic [31:0] split0;
+    logic [31:0] split1;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
     logic [31:0] discards;
     run_symbols = 64;
     void'($value$plusargs("run_symbols=%d", run_symbols));
+    if (run_symbols < 1 || run_symbols > 124) fail("reset_skew_long: run_symbols must lie between 1 and 124");
     watchdog_cycles = (run_symbols + 8) * PERIOD + 20000;
     power_up(16, 8);
     for (int p = 0; p < 2; p++) begin
@@ -1942,9 +2131,12 @@ module beamspace_combiner_tb;
       load_bank(p, TABLE_B, 1'b0);
       set_next(p, TABLE_B, state_b);
     end
+    clear_expectations(0);
     strict_order[0] = 1'b0;
-    expect_all_zero(0);
-    strobe(symbol);
+    for (int n = 1; n < run_symbols; n++) void'(expect_symbol_for(0, n, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+    for (int n = 0; n < 3; n++)
+      last = expect_symbol_for(0, run_symbols + n, KIND_FILE, n % 2, 1, KIND_FILE, n % 2, 1);
+    strobe();
     wait_cycles(20);
 
     // the reset ends between the first beats of S, sampled at r + 1 and r + 5
@@ -1955,6 +2147,10 @@ module beamspace_combiner_tb;
     lead = cycle + 1;
     queue_job(1, 32'h5e7e_4001, MODE_UNIFORM, BEATS, lead + 4, 8, 1'b1);
 
+    // S's one section is kept or dropped about 400 cycles before the next symbol starts
+    wait_until(lead + 150);
+    read_counts(0, split0, split1);
+
     // the run without strobes
     for (int n = 1; n < run_symbols; n++) begin
       start = lead + 1 + n * PERIOD;
@@ -1963,27 +2159,25 @@ module beamspace_combiner_tb;
         queue_job(p, 32'h5e7e_4100 + 2 * n + p, MODE_UNIFORM, BEATS, start + 4 * p, 8, 1'b1);
     end
 
-    // the strobes' symbols 0, 1 and 2, each with its strobe 300 cycles ahead
+    // three symbols, each with its strobe 300 cycles ahead
     start = lead + 1 + run_symbols * PERIOD + 400;
-    wait_until(start - 300);
-    strobe(symbol);
-    for (int n = 0; n < 3; n++)
-      for (int p = 0; p < 2; p++)
-        queue_job(p, meta[6 + n % 2 + 2 * p], int'(meta[22 + n % 2]), BEATS, start + n * PERIOD + 4 * p, 8, 1'b1);
-    wait_until(start + 200);
-    clear_expectations(0);
-    loose_order[0] = 1'b0;
-    for (int n = 0; n < 3; n++) last = expect_symbol_for(0, n, KIND_FILE, n % 2, 1, KIND_FILE, n % 2, 1);
-    for (int n = 1; n < 3; n++) begin
+    for (int n = 0; n < 3; n++) begin
       wait_until(start + n * PERIOD - 300);
-      strobe(symbol);
+      strobe();
+      if (n == 0)
+        for (int k = 0; k < 3; k++)
+          for (int p = 0; p < 2; p++)
+            queue_job(p, meta[6 + k % 2 + 2 * p], int'(meta[22 + k % 2]), BEATS, start + k * PERIOD + 4 * p, 8, 1'b1);
     end
     wait_streams_idle(3 * PERIOD + 500);
     wait_cycles(1000);
 
+    read_counts(0, counts0, counts1);
     register_read(register_address(32'h80, 0), discards);
-    $display("reset_skew_long: %0d symbols numbered by polarization 1 before the first strobe, JOIN_DISCARDS %0d, %0d sections of the strobes' symbols delivered",
-             run_symbols, discards[15:0], delivered_count[0]);
+    $display("reset_skew_long: %0d symbols after the reset before the first strobe, COUNTS %h %h, JOIN_DISCARDS %0d, %0d sections delivered",
+             run_symbols, counts0, counts1, discards[15:0], delivered_count[0]);
+    if (discards[15:0] == 16'd0) fail("reset_skew_long: JOIN_DISCARDS[0] stayed 0");
+    check_missing("reset_skew_long", 0, 0, last, 1, split0, split1, counts0, counts1);
     check_sections(0, last, 0, 0);
   endtask
 
@@ -2006,7 +2200,6 @@ module beamspace_combiner_tb;
   endtask
 
   task automatic run_idle_carrier();
-    int symbol;
     int start;
     int bank;
     watchdog_cycles = 40000;
@@ -2030,8 +2223,8 @@ module beamspace_combiner_tb;
         endcase
         set_next(p, bank, (round % 2 == 1) ? 34 : 17);
       end
-      strobe(symbol);
-      for (int c = 0; c < 3; c++) void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      strobe();
+      for (int c = 0; c < 3; c++) void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
       wait_cycles(30);
       probe_ownership($sformatf("round %0d after strobe", round));
       start = cycle + 30;
@@ -2054,7 +2247,6 @@ module beamspace_combiner_tb;
 
   // core reset alone during AXI traffic
   task automatic run_core_reset();
-    int symbol;
     int start;
     int response;
     int length;
@@ -2072,13 +2264,13 @@ module beamspace_combiner_tb;
     for (int round = 0; round < 3; round++) begin
       for (int c = 0; c < CARRIERS; c++) clear_expectations(c);
       if (round != 1) begin
-        strobe(symbol);
-        void'(expect_symbol_for(0, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+        strobe();
+        void'(expect_symbol_for(0, number_ahead(0, 0), KIND_FILE, 0, 1, KIND_FILE, 0, 1));
       end else begin
-        symbol = 1;
-        void'(expect_symbol_for(0, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+        void'(expect_symbol_for(0, number_ahead(0, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
       end
-      for (int c = 1; c < CARRIERS; c++) void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      for (int c = 1; c < CARRIERS; c++)
+        void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
       start = cycle + 30;
       for (int s = 0; s < PARTITIONS; s++)
         queue_job(s, meta[6 + 2 * s], int'(meta[22]), (round == 2) ? 2 * 576 : SYMBOL_BEATS, start,
@@ -2135,7 +2327,8 @@ module beamspace_combiner_tb;
       stop_streams();
       wait_cycles(20);
       register_expect(32'h4, 32'h0, "STATUS after the core reset");
-      register_expect(32'h8, 32'h0, "SYMBOL after the core reset");
+      register_expect(32'h8, symbol_word(), "SYMBOL after the core reset");
+      if (symbol_word() != 32'h0) fail("core_reset: a first beat came after the core reset");
       check_current_all();
       for (int k = 0; k < SCRATCH; k++) scratch_check(k, 1'b1);
     end
@@ -2145,7 +2338,6 @@ module beamspace_combiner_tb;
 
   // control reset alone in mid-traffic
   task automatic run_control_reset();
-    int symbol;
     int start;
     int response;
     int target;
@@ -2160,11 +2352,11 @@ module beamspace_combiner_tb;
     for (int p = 0; p < 2; p++) load_bank(p, TABLE_B, 1'b0);
     for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_b);
     for (int k = 0; k < SCRATCH; k++) if (scratch_table[k] == TABLE_ALIAS) scratch_write(k, response);
-    strobe(symbol);
+    strobe();
     for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
-      if (c == 0) void'(expect_symbol_for(c, symbol, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
-      else void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      if (c == 0) void'(expect_symbol_for(c, number_ahead(c, 0), KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      else void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
     end
     start = cycle + 30;
     for (int s = 0; s < PARTITIONS; s++) queue_job(s, meta[6 + 2 * s], int'(meta[22]), 2 * 5 * 192, start, 8, 1'b1);
@@ -2214,10 +2406,10 @@ module beamspace_combiner_tb;
       wait_delivered(c, 5, 2000);
       check_sections(c, 0, 0, 4);
     end
-    strobe(symbol);
+    strobe();
     check_current_all();
     for (int c = 0; c < CARRIERS; c++)
-      void'(expect_symbol_for(c, symbol, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      void'(expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
     start = cycle + 30;
     for (int s = 0; s < PARTITIONS; s++) queue_job(s, meta[7 + 2 * s], int'(meta[23]), 2 * 2 * 192, start, 8, 1'b1);
     wait_until(start + 60);
@@ -2438,7 +2630,6 @@ module beamspace_combiner_tb;
     int duration;
     int launch;
     int k;
-    int symbol;
     int sequence_index;
     int length;
     int next_value;
@@ -2510,14 +2701,14 @@ module beamspace_combiner_tb;
     end
     $display("phase_reset: core reset swept across a table write of %0d cycles, answers %s", duration, trace);
 
-    // the first beat that counts after a core reset, with nothing armed: symbol 1, zero beams
+    // the first beat that counts after a core reset, with nothing armed: number 0, zero beams
     for (int round = 0; round < 2; round++) begin
       stop_streams();
       wait_cycles(400);
       clear_expectations(0);
       loose_order[0] = 1'b0;
       strict_order[0] = 1'b1;
-      sequence_index = expect_symbol_for(0, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
+      sequence_index = expect_symbol_for(0, 0, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
       control_edge();
       if (round == 1) @(posedge clk_core);
       core_reset_first_beat(8, 2 * 2 * 192);
@@ -2527,6 +2718,7 @@ module beamspace_combiner_tb;
       check_sections(0, sequence_index, 0, 1);
       register_expect(32'h60, 32'h0, "COUNTS[0] after beats straight after the core reset");
       register_expect(32'h64, 32'h0, "COUNTS[1] after beats straight after the core reset");
+      register_expect(32'h8, 32'h1, "SYMBOL after the first symbol after the core reset");
     end
 
     // a strobe rising at r + 1 is ignored, one rising at r + 2 counts
@@ -2537,15 +2729,13 @@ module beamspace_combiner_tb;
     register_expect(32'h8, 32'h0, "SYMBOL after a strobe rising at r + 1");
     check_current_all();
     core_reset_strobe(2);
-    symbol = top_symbol;
-    top_symbol = (top_symbol + 1) % 128;
     for (int p = 0; p < PARTITIONS; p++) begin
       armed_valid[p] = 1'b1;
       armed_bank[p] = (next_cfg[p] >> 8) & 1;
       armed_state[p] = next_cfg[p] & 127;
     end
     wait_cycles(8);
-    register_expect(32'h8, 32'h1, "SYMBOL after a strobe rising at r + 2");
+    register_expect(32'h8, 32'h0, "SYMBOL after a strobe rising at r + 2");
     check_current_all();
 
     // both resets overlapping in either order, then traffic on the announced edges
@@ -2560,9 +2750,45 @@ module beamspace_combiner_tb;
     stop_streams();
   endtask
 
+  // The numbering rules seen in SYMBOL, with single first beats. A first beat alone takes a new number, and one
+  // of the other polarization up to 127 cycles later shares it. A later first beat of the same polarization
+  // takes a new number and waits in its place, and first beats of both in one cycle share one. The numbers
+  // count modulo 128.
+  task automatic first_beat_at(int stream, int sampled);
+    queue_job(stream, 32'h6b0b_0000 + sampled, MODE_UNIFORM, 1, sampled - 1, 8, 1'b1);
+  endtask
+
+  task automatic number_rules();
+    int base2;
+    int base3;
+    int start;
+    logic [31:0] word;
+    logic [31:0] expected;
+    register_read(32'h8, word);
+    base2 = int'(word[22:16]);
+    base3 = int'(word[30:24]);
+    start = cycle + 20;
+    first_beat_at(4, start);
+    first_beat_at(5, start + PARTNER_CYCLES);
+    first_beat_at(5, start + 400);
+    first_beat_at(4, start + 400 + PARTNER_CYCLES + 1);
+    first_beat_at(4, start + 800);
+    first_beat_at(5, start + 800);
+    first_beat_at(4, start + 1200);
+    first_beat_at(4, start + 1205);
+    first_beat_at(5, start + 1330);
+    for (int n = 0; n < 130; n++) begin
+      first_beat_at(6, cycle + 3);
+      wait_cycles(3);
+    end
+    wait_until(start + 1500);
+    expected = {1'b0, 7'((base3 + 130) % 128), 1'b0, 7'((base2 + 6) % 128), word[15:0]};
+    register_expect(32'h8, expected, "SYMBOL after the numbering rules on carriers 2 and 3");
+    if (symbol_word() != expected) fail($sformatf("bench: the numbering model gives SYMBOL %h", symbol_word()));
+  endtask
+
   // register map
   task automatic run_registers();
-    int symbol;
     int sequence_index;
     int response;
     int write_response;
@@ -2624,11 +2850,11 @@ module beamspace_combiner_tb;
     expect_response(read_response, OKAY, "read launched with a write");
     if (data !== 32'h122) fail($sformatf("read launched with a write returns %h, the write goes first", data));
     set_next(1, 1, 10);
-    strobe(symbol);
-    register_expect(32'h8, 32'h1, "SYMBOL after one strobe");
+    strobe();
+    register_expect(32'h8, 32'h0000_0003, "SYMBOL after three first beats on rx0 and a strobe");
     register_expect(32'hc, 32'h0, "APPLIED after arming");
     check_current_all();
-    strobe(symbol);
+    strobe();
     register_expect(32'hc, 32'hff, "APPLIED after the second strobe");
     check_current_all();
     register_write(32'hc, 32'h0000_0005);
@@ -2649,15 +2875,15 @@ module beamspace_combiner_tb;
       expect_response(response, SLVERR, $sformatf("write of unmapped %h", address));
     end
 
-    // symbol counter wraps at 128
+    // bank A current and armed everywhere again, then the numbering rules on carriers 2 and 3
     for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, p);
-    for (int n = 0; n < 127; n++) begin
-      strobe(symbol);
+    for (int n = 0; n < 2; n++) begin
+      strobe();
       wait_cycles(2);
     end
-    register_expect(32'h8, 32'(top_symbol), "SYMBOL after 129 strobes");
-    if (top_symbol != 1) fail("bench symbol count");
+    register_expect(32'h8, 32'h0000_0003, "SYMBOL after strobes");
     check_current_all();
+    number_rules();
 
     // table window: partition decode and read-back of the idle bank B
     response_delay_max = 3;
@@ -2729,9 +2955,9 @@ module beamspace_combiner_tb;
     duration = cycle - launch;
     for (int offset = -duration - 4; offset <= 8; offset += 2) begin
       for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
-      strobe(symbol);
+      strobe();
       wait_cycles(4);
-      strobe(symbol);
+      strobe();
       wait_cycles(10);
       table_load(6, TABLE_B, 210, 64'h0);
       set_next(6, 1, 6);
@@ -2753,8 +2979,6 @@ module beamspace_combiner_tb;
         end
       join
       wait_cycles(4);
-      symbol = top_symbol;
-      top_symbol = (top_symbol + 1) % 128;
       for (int p = 0; p < PARTITIONS; p++) begin
         if (armed_valid[p]) model_apply(p);
         armed_valid[p] = 1'b1;
@@ -2762,8 +2986,8 @@ module beamspace_combiner_tb;
         armed_state[p] = next_cfg[p] & 127;
       end
       for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
-      strobe(symbol);
-      strobe(symbol);
+      strobe();
+      strobe();
       wait_cycles(10);
       table_read(6, TABLE_B, 210, expected, read_response);
       expect_response(read_response, OKAY, "read-back after the strobe sweep");
@@ -2779,8 +3003,8 @@ module beamspace_combiner_tb;
 
     // alias write against the symbol-start read (partition 0, carrier 0)
     for (int p = 0; p < PARTITIONS; p++) set_next(p, 0, 5);
-    strobe(symbol);
-    strobe(symbol);
+    strobe();
+    strobe();
     load_bank(0, TABLE_B, 1'b0);
     table_load(1, TABLE_ALIAS, state_b, 64'd0);
     set_next(0, 1, state_b);
@@ -2795,8 +3019,8 @@ module beamspace_combiner_tb;
       axi_write(table_address(0, TABLE_ALIAS, state_b, 0), expected[31:0], 4'hf, response);
       expect_response(response, OKAY, "alias low half");
       staging_known = 1'b0;
-      strobe(symbol);
-      sequence_index = expect_symbol_for(0, symbol, KIND_EITHER, 0, 1, KIND_ZERO, 0, 0);
+      strobe();
+      sequence_index = expect_symbol_for(0, number_ahead(0, 0), KIND_EITHER, 0, 1, KIND_ZERO, 0, 0);
       start = cycle + 30;
       queue_job(0, meta[6], int'(meta[22]), 2 * 192 + 2, start, 8, 1'b1);
       queue_job(1, meta[8], int'(meta[22]), 2 * 192 + 2, start, 8, 1'b1);
@@ -2832,6 +3056,7 @@ module beamspace_combiner_tb;
   // both halves has reached the join, so the discard run over polarization 1's section 4 ends at a matched
   // pair that waits behind a full output register.
   task automatic held_pair_discard();
+    int number;
     int sequence_index;
     int start;
     int section_start;
@@ -2843,14 +3068,15 @@ module beamspace_combiner_tb;
     late = 100;
     clear_expectations(1);
     strict_order[1] = 1'b0;
-    sequence_index = expect_symbol_for(1, 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
+    number = number_ahead(1, 0);
+    sequence_index = expect_symbol_for(1, number, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0);
     start = cycle + 30;
     queue_job(2, 32'h7e57_0002, MODE_UNIFORM, 8 * 2 * 192, start, 8, 1'b1);
     queue_job(3, 32'h7e57_0003, MODE_UNIFORM, 8 * 2 * 192, start + late, 8, 1'b1);
 
     // section 5 of polarization 1 reaches the join about 26 cycles after its last beat at rx3
     release_cycle = start + late + 2 * section_end_subcarrier[5] + 26 + 30;
-    hold_user[1] = (1 << 9) | (3 << 4) | (L - 1);
+    hold_user[1] = (number << 9) | (3 << 4) | (L - 1);
     hold_beat[1] = section_beats[3] - 2;
     hold_until[1] = release_cycle;
 
@@ -2930,46 +3156,54 @@ module beamspace_combiner_tb;
     register_expect(register_address(32'h60, 0), 32'(broken << 16), "COUNTS[0] after the sweep");
   endtask
 
+  // SYMBOL against a first beat. The input pipeline registers a first beat at the edge that samples it at rx,
+  // and symbol timing advances the carrier's next number at the edge after, so SYMBOL shows the new number
+  // exactly when rx sampled the first beat at e - 1 or earlier. The trials take turns on carrier 2's two
+  // polarizations, 300 cycles apart, so that every first beat takes a new number.
   task automatic symbol_sample_sweep();
     int base;
     int sampled;
     int distance;
     int response;
-    int symbol;
-    int old_symbol;
-    int expected;
+    int stream;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] expected;
     bit reached [9];
     logic [31:0] data;
     string trace;
     trace = "";
     for (int n = 0; n < 9; n++) reached[n] = 1'b0;
     for (int offset = 1; offset <= 9; offset++) begin
-      wait_cycles(12);
+      stream = 4 + offset % 2;
+      wait_cycles(300);
       control_edge();
       control_edge_time = $time;
       base = cycle;
-      strobe_from = base + offset;
+      old_word = symbol_word();
+      new_word = old_word;
+      new_word[22:16] = 7'(number_ahead(2, 1));
+      first_beat_at(stream, base + offset + 1);
       control_edge();
       control_edge_time = $time;
-      old_symbol = top_symbol;
       axi_read(20'h8, data, response);
       expect_response(response, OKAY, "SYMBOL read");
-      model_strobe(symbol);
-      sampled = strobe_from + 1;
+      sampled = base + offset + 1;
       distance = handshake_cycle - sampled;
-      expected = (distance >= 1) ? top_symbol : old_symbol;
-      if (data !== 32'(expected))
-        fail($sformatf("SYMBOL reads %h with the handshake %0d edges after sym_strobe was first sampled high, expected %h",
-                       data, distance, expected));
+      expected = (distance >= 1) ? new_word : old_word;
+      if (data !== expected)
+        fail($sformatf("SYMBOL reads %h with the handshake %0d edges after rx%0d sampled a first beat, expected %h",
+                       data, distance, stream, expected));
       if (distance >= -4 && distance <= 4) reached[distance + 4] = 1'b1;
-      trace = {trace, $sformatf(" %0d%s", distance, (data == 32'(top_symbol)) ? "n" : "o")};
+      trace = {trace, $sformatf(" %0d%s", distance, (data == new_word) ? "n" : "o")};
+      wait_cycles(12);
+      if (symbol_word() != new_word) fail("bench: the sweep's first beat took no new number");
     end
-    $display("status_sample: SYMBOL against a strobe,%s", trace);
+    $display("status_sample: SYMBOL against a first beat,%s", trace);
     for (int n = -1; n <= 4; n++)
-      if (!reached[n + 4]) fail($sformatf("the SYMBOL sweep has no handshake %0d edges after the strobe", n));
+      if (!reached[n + 4]) fail($sformatf("the SYMBOL sweep has no handshake %0d edges after the first beat", n));
     wait_cycles(12);
-    register_expect(32'h8, 32'(top_symbol), "SYMBOL after the sweep");
-    check_current_all();
+    register_expect(32'h8, symbol_word(), "SYMBOL after the sweep");
   endtask
 
   // CURRENT against a strobe. NEXT_CFG changes before every trial, so each strobe changes the current or the
@@ -2982,7 +3216,6 @@ module beamspace_combiner_tb;
     int sampled;
     int distance;
     int response;
-    int symbol;
     int partition;
     bit reached [9];
     logic [31:0] old_value;
@@ -3004,7 +3237,7 @@ module beamspace_combiner_tb;
       old_value = current_word(partition);
       axi_read(register_address(32'h40, partition), data, response);
       expect_response(response, OKAY, "CURRENT read");
-      model_strobe(symbol);
+      model_strobe();
       new_value = current_word(partition);
       if (old_value == new_value) fail($sformatf("bench: the strobe leaves CURRENT[%0d] at %h", partition, old_value));
       sampled = strobe_from + 1;
@@ -3022,13 +3255,13 @@ module beamspace_combiner_tb;
     check_current_all();
   endtask
 
-  // JOIN_DISCARDS against a discard run on carrier 3. In each trial one half sends section 0 of a symbol,
-  // which waits at the join, and the other half then sends section 0 of the next symbol, so the waiting one
-  // is discarded. The first half follows with the newer symbol too, whose joined beats end the run. The newer
-  // section reaches the join's input slice 24 edges after rx samples its last beat, and the counter steps at
-  // the next edge, the one that would load a matched first beat into the output register (the 26 cycles of
-  // the top's latency). JOIN_DISCARDS therefore shows the run exactly when rx sampled that last beat at
-  // e - 25 or earlier.
+  // JOIN_DISCARDS against a discard run on carrier 3. In each trial one half sends section 0 of a symbol that
+  // the other half never has, which waits at the join, and the other half then sends section 0 of the next
+  // symbol, so the waiting one is discarded. The first half follows with the newer symbol too, within the 127
+  // cycles that give it the same number, and its joined beats end the run. The newer section reaches the
+  // join's input slice 24 edges after rx samples its last beat, and the counter steps at the next edge, the one
+  // that would load a matched first beat into the output register (the 26 cycles of the top's latency).
+  // JOIN_DISCARDS therefore shows the run exactly when rx sampled that last beat at e - 25 or earlier.
   task automatic discards_sample_sweep();
     int base;
     int start;
@@ -3038,48 +3271,37 @@ module beamspace_combiner_tb;
     int expected;
     int newer;
     int older;
-    int symbol;
-    int symbols [2];
+    int number;
     bit reached [9];
     logic [31:0] data;
     string trace;
     clear_expectations(3);
     strict_order[3] = 1'b0;
-    symbols[0] = 0;
-    symbols[1] = 0;
     register_expect(register_address(32'h80, 3), 32'h0, "JOIN_DISCARDS[3] before the sweep");
     trace = "";
     for (int n = 0; n < 9; n++) reached[n] = 1'b0;
     for (int offset = 1; offset <= 9; offset++) begin
       newer = offset % 2;
       older = 1 - newer;
-      symbol = ((symbols[0] > symbols[1]) ? symbols[0] : symbols[1]) + 1;
-      void'(expect_symbol_for(3, symbol + 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
+      number = number_ahead(3, 0);
+      void'(expect_symbol_for(3, number + 1, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
       control_edge();
       control_edge_time = $time;
-      base = cycle + 440;
+      base = cycle + 740;
       start = base + offset - 2 * 192 - 24;
 
-      // Each first subcarrier alone skips a symbol number. The older half's section of symbol n waits, the
-      // newer half's of symbol n + 1 discards it, and the older half's of symbol n + 1 joins.
-      while (symbols[older] + 1 < symbol) begin
-        queue_job(6 + older, 32'h5d15_0000 + offset, MODE_UNIFORM, 2, start - 150, 8, 1'b1);
-        symbols[older]++;
-      end
-      queue_job(6 + older, 32'h5d15_0100 + offset, MODE_UNIFORM, 2 * 192, start - 120, 8, 1'b1);
-      queue_job(6 + older, 32'h5d15_0200 + offset, MODE_UNIFORM, 2 * 192, start + 280, 8, 1'b1);
-      symbols[older] = symbol + 1;
-      while (symbols[newer] + 1 < symbol + 1) begin
-        queue_job(6 + newer, 32'h5d15_0300 + offset, MODE_UNIFORM, 2, start - 20, 8, 1'b1);
-        symbols[newer]++;
-      end
+      // the older half's lone section (number n), 300 cycles ahead, then both halves' sections of n + 1
+      queue_job(6 + older, 32'h5d15_0100 + offset, MODE_UNIFORM, 2 * 192, start - 300, 8, 1'b1);
+      queue_job(6 + older, 32'h5d15_0200 + offset, MODE_UNIFORM, 2 * 192, start + 100, 8, 1'b1);
       queue_job(6 + newer, 32'h5d15_0400 + offset, MODE_UNIFORM, 2 * 192, start, 8, 1'b1);
-      symbols[newer] = symbol + 1;
 
       do control_edge(); while (cycle < base);
       control_edge_time = $time;
       if (cycle != base) fail($sformatf("bench: discard trial %0d reached its base at cycle %0d, not %0d", offset, cycle,
                                         base));
+      if (number_ahead(3, 0) != (number + 2) % 128)
+        fail($sformatf("bench: discard trial %0d numbered the sections %0d to %0d", offset, number,
+                       number_ahead(3, 0) - 1));
       control_edge();
       control_edge_time = $time;
       axi_read(register_address(32'h80, 3), data, response);
@@ -3166,12 +3388,12 @@ module beamspace_combiner_tb;
     end
     wait_cycles(12);
     register_expect(32'h4, 32'h0, "STATUS after the sweep");
-    register_expect(32'h8, 32'h0, "SYMBOL after the sweep");
+    register_expect(32'h8, symbol_word(), "SYMBOL after the sweep");
     check_current_all();
   endtask
 
   task automatic run_status_sample();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     power_up(16, 8);
     for (int c = 0; c < CARRIERS; c++) begin
       clear_expectations(c);
@@ -3210,6 +3432,12 @@ module beamspace_combiner_tb;
       clear_expectations(c);
     end
     model_core_reset();
+    forget_inputs();
+    for (int c = 0; c < CARRIERS; c++) begin
+      number_next[c] = 0;
+      number_waiting[c] = 1'b0;
+      ready_low_edge[c] = -1;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng_state = xorshift(32'h9e37_79b9 ^ seed) | 1;
@@ -3264,7 +3492,8 @@ module beamspace_combiner_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
-    $display("%s: %0d cycles, %0d errors", test_name, cycle, errors);
+    $display("%s: %0d cycles, %0d sections timed, the largest latency %0d cycles, %0d errors", test_name, cycle,
+             latency_count, latency_max, errors);
     finish_bench();
   end
 endmodule
