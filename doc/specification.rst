@@ -1112,7 +1112,7 @@ the same polarization 5 cycles after the first takes a new number, and a
 partner 125 cycles after it (130 after the first) shares that one. Then 130
 first beats move carrier 3's number on by 2, modulo 128.
 
-Two more runs are extra benches of sign-off's coverage and mutant checks,
+Five more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1141,6 +1141,36 @@ polarizations before the first strobe (``+run_symbols=N`` gives another
 count), and then three symbols with a strobe each. Each of the 66 later
 symbols must reach the framer with halves of one symbol, missing only
 sections dropped after S, and the last one whole.
+
+``repeat_number`` has polarization 1 of carriers 0 and 1 arrive 100 cycles
+after polarization 0. Symbol A has its strobe, B has none, a strobe during B
+is applied at C's first beat and D has its strobe, so both polarizations
+number the four n to n + 3. From the first beat of B's section 14 the framer
+holds ``fh0_ready`` low for 66 cycles and ``fh1_ready`` for 83. Polarization 0
+waits at the join for the later half and has that much less slack, so it
+alone drops B's section 16. Each carrier must miss only that section, and
+``COUNTS`` must show one drop on polarization 0 and none on polarization 1,
+as when B has its own strobe, and ``JOIN_DISCARDS`` one run.
+
+``stray_first`` sends a stray ``in_first`` on polarization 1 alone, on beat 0
+of subcarrier 996 (in section 5) of symbol n, and then symbol n + 1 with its
+strobe, on carrier 0 with polarization 1 four cycles late and on carrier 1
+with it 100 cycles late. Both polarizations number n as m. Polarization 1
+abandons its section 5 and takes the rest of n alone as m + 1, with two
+framing errors in all, and both take n + 1 as m + 2. The framer must receive
+sections 0 to 4 of m and no later section of it, nothing of m + 1, and m + 2
+with halves of one symbol, missing only sections dropped after n, and its
+last section. Polarization 1 holds two sections of m + 1 at the join until
+polarization 0's first section of m + 2 gets there, so it drops the first
+sections of m + 2.
+
+``reset_between`` ends a core reset between the first beats of symbol S on
+carrier 0, with polarization 0 four cycles ahead. Its first beat at r + 1 is
+ignored, one framing error, and polarization 1's at r + 5 is taken as number
+0. A strobe first sampled at r + 2 arms both partitions. S + 1 and S + 2 come
+without a strobe and S + 3 and S + 4 with one, numbered 1 to 4 on both. The
+framer must receive nothing of S, every later symbol with halves of one
+symbol, missing only sections dropped after S, and S + 4 whole.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -251,6 +251,7 @@ module beamspace_combiner_tb;
   int hold_user [CARRIERS];
   int hold_beat [CARRIERS];
   int hold_until [CARRIERS];
+  int hold_cycles [CARRIERS];
 
   // reset bookkeeping
   int core_reset_edges = 0;
@@ -796,7 +797,7 @@ module beamspace_combiner_tb;
           if (fh_valid[c] && fh_ready[c] && hold_user[c] >= 0 && int'(fh_user[c]) == hold_user[c]
               && monitor_in_beam[c] && monitor_beat[c] == hold_beat[c]) begin
             stall_from[c] = cycle + 1;
-            stall_until[c] = hold_until[c];
+            stall_until[c] = (hold_cycles[c] > 0) ? cycle + 1 + hold_cycles[c] : hold_until[c];
             hold_user[c] = -1;
           end
         end
@@ -2181,6 +2182,222 @@ module beamspace_combiner_tb;
     check_sections(0, last, 0, 0);
   endtask
 
+  // bank B and state B on the partitions of carriers 0 to carriers - 1, armed by the next strobe
+  task automatic load_config_b(int carriers);
+    for (int p = 0; p < 2 * carriers; p++) begin
+      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
+      load_bank(p, TABLE_B, 1'b0);
+      set_next(p, TABLE_B, state_b);
+    end
+  endtask
+
+  // Symbol numbers that the strobes do not follow. On carriers 0 and 1 polarization 1 arrives 100 cycles
+  // after polarization 0. Symbol A has its strobe, B has none, a strobe during B is applied at C's first beat
+  // and D has its strobe, so both polarizations number the four n to n + 3. The framer holds fh_ready low from
+  // the first beat of B's section 14, for 66 cycles on carrier 0 and 83 on carrier 1. Polarization 0 waits
+  // for the later half at the join, so it has 100 cycles less slack and alone drops B's section 16. Each
+  // carrier must miss exactly that section, as it would if B had a strobe of its own: one drop on
+  // polarization 0, none on polarization 1 and one discard run.
+  task automatic run_repeat_number();
+    localparam int LATE = 100;
+    int stall [2];
+    int number [2];
+    int start;
+    int data;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    watchdog_cycles = 60000;
+    stall[0] = 66;
+    stall[1] = 83;
+    power_up(16, 8);
+    load_config_b(2);
+    for (int c = 0; c < 2; c++) begin
+      clear_expectations(c);
+      number[c] = number_ahead(c, 0);
+      for (int k = 0; k < 4; k++)
+        void'(expect_symbol_for(c, number[c] + k, KIND_FILE, k % 2, 1, KIND_FILE, k % 2, 1));
+      hold_user[c] = (((number[c] + 1) % 128) << 9) | (14 << 4);
+      hold_beat[c] = 0;
+      hold_cycles[c] = stall[c];
+    end
+
+    // A's strobe, then A to D back to back, with strobes 3,000 cycles into B and C
+    strobe();
+    start = cycle + 40;
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 4; k++) begin
+        data = k % 2;
+        queue_job(s, meta[6 + data + 2 * s], int'(meta[22 + data]), SYMBOL_BEATS, start + (s % 2) * LATE, 8, 1'b1);
+      end
+    wait_until(start + LATE + 40);
+    for (int p = 0; p < 4; p++) model_first_beat(p);
+    for (int k = 1; k < 4; k++) begin
+      if (k >= 2) begin
+        wait_until(start + (k - 1) * SYMBOL_BEATS + 3000);
+        strobe();
+      end
+      wait_until(start + k * SYMBOL_BEATS + LATE + 40);
+      for (int p = 0; p < 4; p++) model_first_beat(p);
+    end
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(1000);
+
+    for (int c = 0; c < 2; c++) begin
+      read_counts(c, counts0, counts1);
+      register_read(register_address(32'h80, c), discards);
+      $display("repeat_number: carrier %0d, stall of %0d cycles, COUNTS %h %h, JOIN_DISCARDS %0d, %0d sections delivered",
+               c, stall[c], counts0, counts1, discards[15:0], delivered_count[c]);
+      if (hold_user[c] >= 0) fail($sformatf("repeat_number: the stall on fh%0d never started", c));
+      if (counts0 != 32'h1 || counts1 != 32'h0)
+        fail($sformatf("repeat_number: COUNTS[%0d] %h and COUNTS[%0d] %h, expected one drop of polarization 0 alone",
+                       2 * c, counts0, 2 * c + 1, counts1));
+      if (discards != 32'h1) fail($sformatf("repeat_number: JOIN_DISCARDS[%0d] is %h after one uneven drop", c, discards));
+      for (int k = 0; k < 4; k++) check_sections(c, k, 0, (k == 1) ? SECTIONS - 2 : SECTIONS - 1);
+      if (delivered[c][SECTIONS + SECTIONS - 1]) fail($sformatf("fh%0d delivered B's section 16, which a half dropped", c));
+    end
+    check_current_all();
+  endtask
+
+  // A stray in_first on polarization 1 alone, on beat 0 of subcarrier 996 (section 5) of symbol n, then
+  // symbol n + 1 with its strobe, on carrier 0 with polarization 1 four cycles late and on carrier 1 with it
+  // 100 cycles late. Both polarizations number n as m. Polarization 1 abandons section 5 of n and takes the
+  // rest of n as a symbol of its own, m + 1, which finds no partner, and both number n + 1 as m + 2. The
+  // framer must receive sections 0 to 4 of m, nothing of m's later sections, which polarization 1 never
+  // took, nothing of m + 1, and m + 2 with both halves of one symbol, missing only sections dropped after n.
+  // Polarization 1 keeps two sections of m + 1 waiting at the join until polarization 0's first section of
+  // m + 2 arrives there, so it drops the first sections of m + 2 meanwhile.
+  task automatic run_stray_first();
+    localparam int STRAY = 996;
+    int late [2];
+    int number [2];
+    int start;
+    logic [31:0] split [4];
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    watchdog_cycles = 50000;
+    late[0] = 4;
+    late[1] = 100;
+    power_up(16, 8);
+    load_config_b(2);
+    for (int c = 0; c < 2; c++) begin
+      clear_expectations(c);
+      number[c] = number_ahead(c, 0);
+      void'(expect_symbol_for(c, number[c], KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      void'(expect_symbol_for(c, number[c] + 2, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+    end
+
+    strobe();
+    start = cycle + 40;
+    for (int c = 0; c < 2; c++) begin
+      queue_job(2 * c, meta[6 + 4 * c], int'(meta[22]), SYMBOL_BEATS, start, 8, 1'b1);
+      queue_job(2 * c, meta[7 + 4 * c], int'(meta[23]), SYMBOL_BEATS, start, 8, 1'b1);
+      queue_job(2 * c + 1, meta[8 + 4 * c], int'(meta[22]), 2 * STRAY, start + late[c], 8, 1'b1);
+      queue_job(2 * c + 1, 32'h5f1a_0000 + c, MODE_UNIFORM, SYMBOL_BEATS - 2 * STRAY, start + late[c], 8, 1'b1);
+      queue_job(2 * c + 1, meta[9 + 4 * c], int'(meta[23]), SYMBOL_BEATS, start + late[c], 8, 1'b1);
+    end
+    wait_until(start + 140);
+    for (int p = 0; p < 4; p++) model_first_beat(p);
+
+    // the stray first beats find nothing armed; the strobe of n + 1 follows them
+    wait_until(start + 2 * STRAY + 140);
+    for (int c = 0; c < 2; c++) model_first_beat(2 * c + 1);
+    wait_until(start + 4000);
+    strobe();
+
+    // the drops of n and m + 1 are decided before n + 1 begins
+    wait_until(start + SYMBOL_BEATS - 150);
+    for (int c = 0; c < 2; c++) read_counts(c, split[2 * c], split[2 * c + 1]);
+    if (handshake_cycle >= start + SYMBOL_BEATS) fail("stray_first: COUNTS read after n + 1 began");
+    wait_until(start + SYMBOL_BEATS + 140);
+    for (int p = 0; p < 4; p++) model_first_beat(p);
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(1500);
+
+    for (int c = 0; c < 2; c++) begin
+      read_counts(c, counts0, counts1);
+      register_read(register_address(32'h80, c), discards);
+      $display("stray_first: carrier %0d, polarization 1 %0d cycles late, COUNTS %h %h, JOIN_DISCARDS %0d, %0d sections delivered",
+               c, late[c], counts0, counts1, discards[15:0], delivered_count[c]);
+      if (counts0[31:16] != 16'd0 || counts1[31:16] != 16'd2)
+        fail($sformatf("stray_first: carrier %0d counts framing errors %0d and %0d, expected 0 and 2", c,
+                       counts0[31:16], counts1[31:16]));
+      if (discards[15:0] == 16'd0) fail($sformatf("stray_first: JOIN_DISCARDS[%0d] stayed 0", c));
+      check_sections(c, 0, 0, 4);
+      for (int k = 5; k < SECTIONS; k++)
+        if (delivered[c][k]) fail($sformatf("fh%0d delivered section %0d of symbol %0d, which polarization 1 abandoned",
+                                            c, k, number[c]));
+      check_missing("stray_first", c, 1, 1, SECTIONS, split[2 * c], split[2 * c + 1], counts0, counts1);
+      check_sections(c, 1, SECTIONS - 1, SECTIONS - 1);
+    end
+  endtask
+
+  // A core reset whose release falls between the first beats of symbol S on carrier 0, polarization 0 four
+  // cycles ahead: its first beat at r + 1 is ignored, one framing error, and polarization 1's at r + 5 is
+  // taken as number 0. A strobe first sampled at r + 2 arms both partitions, so polarization 1 applies it at
+  // S and polarization 0 at S + 1. S + 1 and S + 2 come without a strobe and S + 3 and S + 4 with one, and
+  // both polarizations number them 1 to 4. The framer must receive nothing of S, and every later symbol with
+  // both halves of one symbol, missing only sections dropped after S, and S + 4 whole.
+  task automatic run_reset_between();
+    int lead;
+    int data;
+    logic [31:0] split0;
+    logic [31:0] split1;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    load_config_b(1);
+    clear_expectations(0);
+    for (int k = 1; k <= 4; k++) void'(expect_symbol_for(0, k, KIND_FILE, (k - 1) % 2, 1, KIND_FILE, (k - 1) % 2, 1));
+
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+    queue_job(0, 32'h5e7b_0000, MODE_UNIFORM, SYMBOL_BEATS, lead, 8, 1'b1);
+    queue_job(1, 32'h5e7b_0001, MODE_UNIFORM, SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    for (int k = 1; k <= 4; k++) begin
+      data = (k - 1) % 2;
+      queue_job(0, meta[6 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead, 8, 1'b1);
+      queue_job(1, meta[8 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead + RESET_SKEW, 8, 1'b1);
+    end
+    strobe_from = lead + 1;
+    wait_until(lead + 4);
+    model_strobe();
+    wait_until(lead + RESET_SKEW + 40);
+    model_first_beat(1);
+
+    // drops of S are decided about 290 cycles before S + 1 begins
+    wait_until(lead + SYMBOL_BEATS - 150);
+    read_counts(0, split0, split1);
+    if (handshake_cycle >= lead + SYMBOL_BEATS) fail("reset_between: COUNTS read after S + 1 began");
+    for (int k = 1; k <= 4; k++) begin
+      if (k >= 3) begin
+        wait_until(lead + (k - 1) * SYMBOL_BEATS + 3000);
+        strobe();
+      end
+      wait_until(lead + k * SYMBOL_BEATS + RESET_SKEW + 40);
+      model_first_beat(0);
+      model_first_beat(1);
+    end
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(1500);
+
+    read_counts(0, counts0, counts1);
+    register_read(register_address(32'h80, 0), discards);
+    $display("reset_between: COUNTS %h %h (%h %h before S + 1), JOIN_DISCARDS %0d, %0d sections delivered", counts0,
+             counts1, split0, split1, discards[15:0], delivered_count[0]);
+    if (counts0[31:16] != 16'd1 || counts1[31:16] != 16'd0)
+      fail($sformatf("reset_between: framing errors %0d and %0d, the reset did not end between the first beats",
+                     counts0[31:16], counts1[31:16]));
+    if (discards[15:0] == 16'd0) fail("reset_between: JOIN_DISCARDS[0] stayed 0");
+    check_missing("reset_between", 0, 0, 3, SECTIONS, split0, split1, counts0, counts1);
+    check_sections(0, 3, 0, SECTIONS - 1);
+    check_current_all();
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3425,6 +3642,7 @@ module beamspace_combiner_tb;
       stall_from[c] = 0;
       stall_until[c] = 0;
       hold_user[c] = -1;
+      hold_cycles[c] = 0;
       monitor_in_beam[c] = 1'b0;
       monitor_hold[c] = 1'b0;
       loose_order[c] = 1'b0;
@@ -3482,6 +3700,9 @@ module beamspace_combiner_tb;
       "reset_skew": run_reset_skew();
       "reset_skew_sweep": run_reset_skew_sweep();
       "reset_skew_long": run_reset_skew_long();
+      "repeat_number": run_repeat_number();
+      "stray_first": run_stray_first();
+      "reset_between": run_reset_between();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
