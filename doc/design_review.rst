@@ -178,36 +178,68 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        S + 2. When polarization 0's S + 2 arrives with the same keys, the
        join passes sections 0 and 1 of symbol 1 to the framer with
        polarization 0 from S + 2 and polarization 1 from S.
-     - The halves disagree because a partition numbers a symbol that it takes
-       with nothing armed by itself, from 0 after the reset, while the top
-       numbers symbols by strobe, also from 0. The numbers stay as they are,
-       and the join keeps the two runs apart. Each half counts its partition's
-       first beats before the first strobe after the reset, and a head whose
-       symbol lies within that count is older than any other head and never
-       matches one, so the symbol that one polarization alone took is
-       discarded. The partition is unchanged.
-
-       A review of this fix (758f9e8) against the requirements and the
-       specification accepted it with five findings: the count stops at 63
-       where symbol order breaks at a distance of 64
-       (``combiner:reset_skew_long`` fails at 64 symbols and joins a zero half
-       at 128), cases that realigned before now lose symbols, the rule is
-       stated in three places and not exactly, the tests used carrier 0
-       alone, and the first-beat and ``strobe_seen`` nets cross the die with
-       no register where they arrive. A revision (8455c91) counted to 127,
-       stopped a carrier's join past that bound until the next reset,
-       registered the nets at both ends and stated the rule once. A second
-       review rejected it: the stop also fires when both polarizations took
-       the same symbols, so 128 symbols with no strobe after a core reset
-       (about 1.1 ms) silence every carrier until the next reset, with no
-       status bit, and the stop could cut a section short. The revision was
-       taken back out, so this fix stands with the first review's findings
-       open; the bound, the registering and the exact statement are the next
-       work, with the stop only where the two halves' counts differ.
+     - The halves disagreed because a partition numbered a symbol that it took
+       with nothing armed by itself, while the top numbered symbols by strobe.
+       The top now numbers every symbol of a carrier and both halves take the
+       same number (R15), so the lone symbol has a number of its own and is
+       discarded. An earlier fix in the join, which counted each half's
+       symbols before the first strobe, stopped at 63 where symbol order
+       breaks at 64, and a bound on it silenced every carrier after 128
+       symbols without a strobe; both were taken out.
      - ``combiner:reset_skew`` (failed before the fix with ``fh0_user``
        0x0200 and a zero polarization 1 half at cycle 40,961),
        ``combiner:reset_skew_sweep`` (other skews and offsets, either
-       polarization ahead, no strobe for the next symbol, and the same on
-       all four carriers at once), both passing, and
-       ``combiner:reset_skew_long`` (a run of 64 symbols), which fails; all
-       three run by coverage and mutants
+       polarization ahead, no strobe for the next symbol, all four carriers
+       at once) and ``combiner:reset_skew_long`` (64 symbols before the first
+       strobe), all passing
+   * - R15
+     - serious
+     - The join pairs equal keys and orders them by number, but a number could stand for two symbols
+       and the halves of one symbol could carry two numbers: (a) polarization
+       1 100 cycles late, symbol B without a strobe, a strobe during B applied
+       at C's first beat so that C repeated B's number, and a framer stall
+       that made one partition drop B's section 16 lost 21 sections; (b) a
+       stray ``in_first`` on polarization 1 alone at subcarrier 996 joined
+       polarization 0's next symbol with polarization 1's broken one; (c) a
+       core reset between the first beats of a symbol, with a strobe at r + 2
+       and two symbols without strobes, joined S + 1 with S and S + 2 with
+       S + 1; (d) R14's case with 64 symbols before the first strobe lost
+       section 0 of the last symbol.
+     - The top numbers each carrier's symbols at the input pipeline. A first
+       beat takes the carrier's next number and waits up to 127 cycles for
+       the other polarization's, which takes the same number, and each
+       partition takes its first beat's number from ``cfg_symbol``. The
+       specification bounds the skew at 120 cycles. A fresh review of this
+       change rejected its first state: a polarization that ran alone for 64
+       symbols left a head waiting until the other half's number came round
+       128 symbols later, and a skew above 120 cycles dropped section 16 of
+       every symbol with the framer ready. The join then discarded a half
+       that had nothing opposite for 255 cycles. A second fresh review
+       rejected that too: the age belonged to the half, so after a drop
+       marker had waited for the other half's next section, the next
+       section's first beats were discarded at once and the halves were
+       paired two beats apart. The join now discards a head that has had
+       nothing opposite for 160 cycles, with the rest of its section while
+       the other half stays empty, and the wait restarts at each section.
+     - ``combiner:repeat_number`` (a), ``combiner:stray_first`` (b),
+       ``combiner:reset_between`` (c) and ``combiner:reset_skew_long`` (d),
+       each failing on the design before the change; ``combiner:registers``
+       (pairing at 127 and 128 cycles, same cycle, wrap);
+       ``combiner:alone_polarization`` and ``combiner:lone_marker`` for the
+       two reviews' cases; all extra runs of coverage and mutants
+   * - R16
+     - serious
+     - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest
+       of the symbol, since the selector took them only at the symbol's first
+       subcarrier, and a PRB whose two steering reads straddled the
+       application took one word from each bank.
+     - The selector keeps a PRB's second read on the bank of its first and
+       takes the alias fields for every PRB two cycles after its first read,
+       when the alias word register holds the same configuration's word. A
+       table access waits one cycle for a second read of its bank. The
+       specification states from which PRB an application takes effect.
+     - ``partition:midsymbol_alias`` (the old design formed PRBs 98 on with
+       bank A's bins and state 111's alias fields) and
+       ``partition:bank_switch`` (every offset in PRBs 18 and 21, with a
+       table access at each switch), both failing on the design before the
+       change
