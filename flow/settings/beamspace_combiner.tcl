@@ -100,6 +100,11 @@ set place_density 0.45
 set join_spill_x 430.0
 # The south channel's clocking corner, east from the west channel's edge
 set corner_keep_x 40.0
+# Each carrier's symbol numbering, east from the west edge of each column in
+# the channel above its row. All four carriers' 176 registers in the control
+# stretch of the row channel below the north row overflowed 29 gcells at the
+# west channel's corner (trial global route on the RTL of 15f5031).
+set numbering_x 48.0
 set clocking_x 12.0
 set clocking_y 2.0
 

@@ -35,8 +35,33 @@ UNIT_RULES = [
 ]
 
 
+def numbering_unit(name):
+    """Unit of a register of a carrier's symbol numbering, or None.
+
+    Synthesis names the cfg_symbol registers after the nets that they drive,
+    seven bits for each partition, so the west partition's number stays with
+    the numbering logic at the west end of the carrier's row channel and the
+    east partition's goes to the east partition's configuration pins, with
+    the second of its two delay registers.
+    """
+    match = re.match(r"^cfg_symbol\[(\d+)\]", name)
+    if match:
+        partition = int(match.group(1)) // 7
+        return f"carrier{partition // 2}" + ("_east" if partition % 2 else "")
+    match = re.match(r"^u_symbol_timing\.g_carrier\[(\d)\]\.east_delay_q\[(\d+)\]", name)
+    if match:
+        return f"carrier{match.group(1)}" + ("_east" if int(match.group(2)) >= 7 else "")
+    match = re.match(r"^u_symbol_timing\.g_carrier\[(\d)\]\.", name)
+    if match:
+        return f"carrier{match.group(1)}"
+    return None
+
+
 def unit_of(name):
     name = name.replace("\\", "")
+    unit = numbering_unit(name)
+    if unit is not None:
+        return unit
     for pattern, unit in UNIT_RULES:
         match = re.match(pattern, name)
         if match:
@@ -164,6 +189,15 @@ def boxes(block, settings):
         "control": [(core[0], north[0], xs[2], north[1]), (xs[0] + halo, ys[5] + halo, spill, ys[6] - halo)],
         "column1": [(xs[2], north[0], spill, north[1])],
     }
+    # a carrier's numbering at the west end of the channel above its row,
+    # between the input pipeline's registers of its two streams and the
+    # west partition's configuration pins, and the east partition's number
+    # at that partition's pins
+    width = settings["numbering_x"]
+    for carrier in range(4):
+        above = (ys[2 * carrier + 1] + halo, ys[2 * carrier + 2] - halo) if carrier < 3 else north
+        result[f"carrier{carrier}"] = [(xs[0] + halo, above[0], xs[0] + width, above[1])]
+        result[f"carrier{carrier}_east"] = [(xs[2] + halo, above[0], xs[2] + width, above[1])]
     for carrier in range(4):
         bottom, top = ys[2 * carrier], ys[2 * carrier + 1]
         below = core[1] if carrier == 0 else (ys[2 * carrier - 1] + bottom) / 2

@@ -20,7 +20,7 @@ unit = block.getDbUnitsPerMicron()
 # timing-driven global placement with the channels that carry no unit
 # blocked, then each unit's strays into its channel (flow/top/fences.py)
 settings = {name: float(tcl(f"set ::{name}"))
-            for name in ("core_margin", "partition_halo", "join_spill_x", "corner_keep_x")}
+            for name in ("core_margin", "partition_halo", "join_spill_x", "corner_keep_x", "numbering_x")}
 fences.place(block, settings, tcl, "global_placement -timing_driven -density $place_density")
 
 # clocking at the southwest corner

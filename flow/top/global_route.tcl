@@ -41,6 +41,8 @@ estimate_parasitics -global_routing
 # read again on the routed wires, as sign-off reads it on extracted ones.
 read_constraints func
 report_corner_slacks 12_global_route.unrepaired SS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {fanout cap slew} -digits 1 > $reports/12_global_route.unrepaired.paths.txt
 
 # repair on the global route's wires
 # The placement estimate takes signal wires as M6, while the routed nets
