@@ -13,27 +13,28 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 The routed top of the fifth pass, with the eight partitions in two columns of
 four and the top's own logic in the channels between them.
 
-The partition is **signed off**: one whole `signoff run --record` on commit
-7ed2598 (flow of 03212bd) gives SIGNOFF PASS on its final database, and the
-project's own partition scripts pass on it
-(runs/2026-12-26-partition-small-eco.rst). The flow of 30a3282 rebuilds that
-database byte for byte. The plan's own tree figures (240 ps insertion, 40 ps
-spread) are still missed and listed as pending.
+The design is **not signed off**, at either level, on its current RTL.
 
-The design as a whole is **not signed off**. The top's last routed and judged
-pass is the fifth (sign-off on commit 1b0ad24), built on views of an older
-partition. On the views of the signed-off partition the top has been built to
-its global route only, and the flow's gate for the detailed route (-15 ps at
-SS) is not yet met. The best figure there is -51.2 ps with -504 ps of TNS
-(flow of 1a8bb10 on the RTL before the fix of design review R14, estimate,
-runs/2026-12-27-top-global-route.rst), with the mean core arrival at 585.7 ps
-against 595 ps and the control clock at 438.7 ps against 420 ps. The top's
-RTL has changed since for design review R14 (the joins keep apart the symbols
-that partitions number by themselves after a core reset); the review of that
-fix found a case it gets wrong, whose bench run `reset_skew_long` fails, so the
-top's coverage and mutants checks fail. The partition's RTL is frozen at
-e79d0eb. Figures that rest on the typical-only SRAM model, on the partition's
-views or on wires estimated before extraction are estimates.
+The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
+top now numbers each carrier's symbols and both polarizations' halves of a
+symbol carry one number, the join discards a head that has waited alone for
+160 cycles, and each PRB of a partition takes its steering words and alias
+fields from one configuration. Two fresh reviews of the change rejected its
+first two states; the faults they showed are mended and each has a bench
+run. No review has judged the final state yet.
+
+The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst).
+`signoff run --record` on it gives SIGNOFF FAIL with 25 checks passed: setup
+misses by 18.4 ps at eight relay inputs, one clock leaf gives 77.4 ps of
+slew against 60 ps, and two nets give up to 358 ps of slew against 320 ps.
+Its previous RTL was signed off on 7ed2598 (SIGNOFF PASS, +15.5 ps); that
+database is not the design any more.
+
+The top has been built to its global route only, on the new partition's
+views; the flow's gate for the detailed route (-15 ps at SS) is not met
+(runs/2026-12-27-top-numbering.rst). Figures that rest on the typical-only
+SRAM model, on the partition's views or on wires estimated before extraction
+are estimates.
 
 ## Targets and results
 
