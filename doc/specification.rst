@@ -40,7 +40,7 @@ estimates stay as information. The partition's size is set by its data path
 at full rate: the DFT takes about 15,700 cells, the compressor about 8,700
 and the beam buffer's write side about 7,200, and every flop maps onto a
 DFFHQN cell that needs one inverter for its QN output (about 7,000 cells).
-About half of the top's own cells are its 6,369 flops (see Flop budget of the
+About half of the top's own cells are its 6,381 flops (see Flop budget of the
 top level) and their inverters. Nothing is padded or cut to meet an estimate.
 
 Sample format and framing
@@ -432,15 +432,17 @@ joins section 6 of both halves.
 Both halves of a symbol carry one number, and a number stands for one symbol
 of the carrier among the 64 around it (see Symbol numbers), so equal keys
 belong to one symbol as long as no head waits at the join for 64 symbols. A
-data head waits for its partner no longer than the skew, and a marker no
-longer than the other half's next section. A head that has had nothing
-opposite for 160 cycles is therefore lone: the join discards it, and every
-following head of the same half and section while the other half stays
-empty, and counts them as a discard run. The wait starts again at the next
-section. A symbol that only one polarization took, after a stray ``in_first``
-or a core reset that ended between its two first beats, has a number that the
-other half never shows, so its sections are discarded as lone or as older
-than the other half's next symbol.
+data head waits for its partner no longer than the skew. A marker waits for
+the other half's copies of its dropped sections, which can arrive up to a
+section and the skew later. A data head that has had nothing opposite for
+160 cycles, or a marker for 640, is therefore lone: the join discards it,
+and every following head of the same half, kind and section while the other
+half stays empty, and counts the data among them as a discard run. The wait
+starts again at the next section or marker. A symbol that only one
+polarization took, after a stray ``in_first`` or a core reset that ended
+between its two first beats, has a number that the other half never shows,
+so its sections are discarded as lone or as older than the other half's next
+symbol.
 
 For example, polarization 0 of carrier 0 runs four cycles ahead and a core
 reset ends between the two first beats of symbol S. Polarization 0 loses S
@@ -576,17 +578,17 @@ Flop budget of the top level
 
 The top's own logic is scanned on 16 chains of at most 400 flops, so it may
 hold 6,400 flops. Synthesis of the top gives the counts below, which leave
-31 flops for a later fix (the RTL holds 10 more, constant bits that synthesis
+19 flops for a later fix (the RTL holds 10 more, constant bits that synthesis
 removes):
 
 ============================================ ======= ==============================
 unit                                         flops   made up of
 ============================================ ======= ==============================
 input pipeline                               1,552   8 x (192 + 2)
-joins                                        3,560   4 x (two input slices of 291
+joins                                        3,572   4 x (two input slices of 291
                                                      and 293, output register
                                                      274, discard count 17,
-                                                     lone head 15)
+                                                     lone head 18)
 status snapshot and core reset copy          438     421 bits copied at the middle
                                                      core edge, reset copy and
                                                      applied pulses 17
@@ -597,7 +599,7 @@ AXI slave, access result, control registers  238
 symbol timing                                244     strobe and configuration 68,
                                                      numbers 4 x 44
 clocking and reset registers                 22
-total                                        6,369   398 or 399 for each chain
+total                                        6,381   398 or 399 for each chain
 ============================================ ======= ==============================
 
 The input pipeline and the joins' input slices are set by the port budgets,

@@ -3,7 +3,8 @@
 // is a drop marker and the output register is empty or being taken. With both
 // halves valid and different keys, the older head is discarded one beat a
 // cycle whatever the framer's ready is, two equal markers leave together, and
-// a head with nothing opposite waits, for 160 cycles at most. Each half
+// a head with nothing opposite waits, a data beat for 160 cycles at most and
+// a marker for 640. Each half
 // enters through a register slice of its own, so the readies back to the east partition leave from flops
 // and the key compare starts from the slices' registers.
 module stream_join (
@@ -46,9 +47,11 @@ module stream_join (
   logic                  half0_older;
   logic                  both_valid;
   logic                  one_valid;
-  logic [6:0]            head_section;
-  logic [6:0]            lone_section_q;
-  logic [7:0]            lone_age_q;
+  logic                  head_marker;
+  logic [7:0]            head_section;
+  logic [7:0]            lone_section_q;
+  logic [9:0]            lone_limit;
+  logic [9:0]            lone_age_q;
   logic                  lone;
   logic                  keys_equal;
   logic                  marker0;
@@ -142,13 +145,19 @@ module stream_join (
   assign half1_ready = push | discard1;
 
   // lone head
-  // A head waits for its partner no longer than the skew between the
-  // polarizations, and a marker no longer than the other half's next section.
-  // One that has had nothing opposite for 160 cycles is discarded, with the
-  // rest of its section while the other half stays empty, since a head kept
-  // longer could meet a number of the other half 128 symbols later. The wait
-  // restarts at each new section, known by its half, section and symbol bit 0.
-  assign head_section = half0_valid ? {1'b0, key0[8:4], key0[9]} : {1'b1, key1[8:4], key1[9]};
+  // A data head waits for its partner no longer than the skew between the
+  // polarizations, so one that has had nothing opposite for 160 cycles is
+  // discarded, with the rest of its section while the other half stays
+  // empty. A marker waits for the other half's copies of its dropped
+  // sections, which can still be arriving a section and the skew later, so
+  // its limit is 640 cycles. A head kept longer could meet a number of the
+  // other half 128 symbols later. The wait restarts at each section, known
+  // by its half, marker flag, section and symbol bit 0; without the flag, a
+  // marker of section 0 that went lone made the data of section 0 two
+  // symbols later lone at once.
+  assign head_marker = half0_valid ? marker0 : marker1;
+  assign head_section = half0_valid ? {1'b0, marker0, key0[8:4], key0[9]} : {1'b1, marker1, key1[8:4], key1[9]};
+  assign lone_limit = head_marker ? 10'd640 : 10'd160;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
@@ -156,15 +165,15 @@ module stream_join (
       lone_section_q <= '0;
     end else if (!one_valid) begin
       lone_age_q <= '0;
-    end else if (lone_age_q == 8'd0 || head_section != lone_section_q) begin
-      lone_age_q <= 8'd1;
+    end else if (lone_age_q == 10'd0 || head_section != lone_section_q) begin
+      lone_age_q <= 10'd1;
       lone_section_q <= head_section;
-    end else if (lone_age_q != 8'd160) begin
-      lone_age_q <= lone_age_q + 8'd1;
+    end else if (lone_age_q != lone_limit) begin
+      lone_age_q <= lone_age_q + 10'd1;
     end
   end
 
-  assign lone = one_valid & (lone_age_q == 8'd160) & (head_section == lone_section_q);
+  assign lone = one_valid & (lone_age_q == lone_limit) & (head_section == lone_section_q);
 
   // output register
   // One register with a load enable, so fh_ready reaches the input slices'
