@@ -218,9 +218,14 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        rejected that too: the age belonged to the half, so after a drop
        marker had waited for the other half's next section, the next
        section's first beats were discarded at once and the halves were
-       paired two beats apart. The join now discards a head that has had
-       nothing opposite for 160 cycles, with the rest of its section while
-       the other half stays empty, and the wait restarts at each section.
+       paired two beats apart. A third fresh review rejected the next state,
+       which discarded a head alone for 160 cycles with the rest of its
+       section: a lone marker of section 0 made the data of section 0 two
+       symbols later lone at once, since the wait's key (half, section,
+       symbol bit 0) did not tell them apart, and a marker can wait for the
+       other half's copy of its dropped section longer than 160 cycles. The
+       key now holds the marker flag, a data head is lone after 160 cycles
+       and a marker after 640. No review has judged this last state.
      - ``combiner:repeat_number`` (a), ``combiner:stray_first`` (b),
        ``combiner:reset_between`` (c) and ``combiner:reset_skew_long`` (d),
        each failing on the design before the change; ``combiner:registers``
