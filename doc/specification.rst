@@ -1126,8 +1126,8 @@ status_sample   the status sample point of every status register, read
                 a framing error and ``STATUS`` against ``rst_n`` going low or
                 high around a core reset of 8 cycles. ``JOIN_DISCARDS`` is read
                 against a discard run on carrier 3, from four edges before
-                to four after the edge at which the run shows, 25 edges
-                after the newer section's last beat. On carrier 1, with
+                to four after the edge at which the run shows, 185 edges
+                after the lone section's last beat. On carrier 1, with
                 polarization 1 100 cycles late, a
                 stall makes polarization 0 alone drop a section, and a second
                 stall from the last beat before the drop holds the first
@@ -1233,13 +1233,13 @@ these two points. ``cfg_strobe`` leaves its register one edge after ``sym_strobe
 first sampled high and passes the partition's port register and status
 register, so ``CURRENT`` shows a strobe exactly when ``sym_strobe`` was first
 sampled high at e - 3 or earlier. For ``JOIN_DISCARDS`` one half sends a
-section of a symbol that the other half never has, which waits at the join,
-and the other half then sends a section of the next symbol. Its first beat
-reaches the join's input slice 24 edges after ``rx`` samples its last beat,
-and the count steps at the next edge, the one at which a matched first beat
-would load the output register (the 26 cycles of the top's latency), so
-``JOIN_DISCARDS`` shows the run exactly when the newer section's last beat was
-sampled at e - 25 or earlier. A status copy taken one core edge earlier or
+section of a symbol that the other half never has, which waits at the join
+with nothing opposite and is discarded as lone. Its first beat reaches the
+join's input slice 24 edges after ``rx`` samples its last beat, its wait
+reaches 160 cycles at edge 184 after that sample, and the count steps at the
+next edge, so ``JOIN_DISCARDS`` shows the run exactly when the lone section's
+last beat was sampled at e - 185 or earlier. The other half's section of the
+next symbol comes later and its joined beats end the run. A status copy taken one core edge earlier or
 later fails each of these sweeps, and a reset copy taken one core edge earlier
 or later fails the ``STATUS`` sweep.
 

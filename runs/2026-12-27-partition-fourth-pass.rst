@@ -108,8 +108,16 @@ One ECO trial on a copy of the same routed database (uncommitted, a scratch
 build folder) doubled the slew margin of the ECO's repair (20% against 10%)
 and moved new hold cells far from their one load beside it. It moved no hold
 cell (none stood more than 20 um from its load when placed; the 10.8 fF came
-from the incremental route) and left the same six clock pins over 60 ps; its
-figures are in the section below once its route ended.
+from the incremental route). Its repair found 51 slew violations against 19
+and mended them on placement estimates, but after its route the flow's own
+extraction read 93 pins over the slew or capacitance limit, the same six
+clock pins over 60 ps at TT, and setup -21.6 ps (TNS -102.6 ps) after the
+check stage's swap, against -19.3 ps. The trial was not taken. A wider
+margin does not survive the incremental route, which lays the repaired nets
+out longer than the estimate, so the next work is at the causes: the relay
+inputs' hold need (the register's early clock and the shift mode's zero
+input delay), a clock leaf split rather than sized, and slew repair on the
+global route's wires before the detailed route.
 
 Not run on this database: the abstract and views for the top were written
 from it (``make top-abstract``) and the top was built to its global route on

@@ -3473,12 +3473,12 @@ module beamspace_combiner_tb;
   endtask
 
   // JOIN_DISCARDS against a discard run on carrier 3. In each trial one half sends section 0 of a symbol that
-  // the other half never has, which waits at the join, and the other half then sends section 0 of the next
-  // symbol, so the waiting one is discarded. The first half follows with the newer symbol too, within the 127
-  // cycles that give it the same number, and its joined beats end the run. The newer section reaches the
-  // join's input slice 24 edges after rx samples its last beat, and the counter steps at the next edge, the one
-  // that would load a matched first beat into the output register (the 26 cycles of the top's latency).
-  // JOIN_DISCARDS therefore shows the run exactly when rx sampled that last beat at e - 25 or earlier.
+  // the other half never has, which waits at the join with nothing opposite and is discarded as lone after 160
+  // cycles. The other half's section 0 of the next symbol comes later, the first half follows with it within
+  // the 127 cycles that give it the same number, and their joined beats end the run. The lone section's first
+  // beat reaches the join's input slice 24 edges after rx samples its last beat, its wait reaches 160 at edge
+  // 184 after that sample, and the counter steps at the next edge. JOIN_DISCARDS therefore shows the run
+  // exactly when rx sampled the lone section's last beat at e - 185 or earlier.
   task automatic discards_sample_sweep();
     int base;
     int start;
@@ -3505,7 +3505,7 @@ module beamspace_combiner_tb;
       control_edge();
       control_edge_time = $time;
       base = cycle + 740;
-      start = base + offset - 2 * 192 - 24;
+      start = base + offset - 185 + 300 - 2 * 192;
 
       // the older half's lone section (number n), 300 cycles ahead, then both halves' sections of n + 1
       queue_job(6 + older, 32'h5d15_0100 + offset, MODE_UNIFORM, 2 * 192, start - 300, 8, 1'b1);
@@ -3523,20 +3523,20 @@ module beamspace_combiner_tb;
       control_edge_time = $time;
       axi_read(register_address(32'h80, 3), data, response);
       expect_response(response, OKAY, "JOIN_DISCARDS read");
-      sampled = start + 2 * 192;
+      sampled = start - 300 + 2 * 192;
       distance = handshake_cycle - sampled;
-      expected = offset - 1 + ((distance >= 25) ? 1 : 0);
+      expected = offset - 1 + ((distance >= 185) ? 1 : 0);
       if (data !== 32'(expected))
-        fail($sformatf("JOIN_DISCARDS[3] reads %h with the handshake %0d edges after rx%0d sampled the last beat of the newer section, expected %h",
-                       data, distance, 6 + newer, 32'(expected)));
-      if (distance >= 21 && distance <= 29) reached[distance - 21] = 1'b1;
+        fail($sformatf("JOIN_DISCARDS[3] reads %h with the handshake %0d edges after rx%0d sampled the last beat of the lone section, expected %h",
+                       data, distance, 6 + older, 32'(expected)));
+      if (distance >= 181 && distance <= 189) reached[distance - 181] = 1'b1;
       trace = {trace, $sformatf(" %0d%s", distance, (data == 32'(offset)) ? "n" : "o")};
       wait_streams_idle(1000);
       wait_delivered(3, offset, 1000);
     end
     $display("status_sample: JOIN_DISCARDS against a discard run,%s", trace);
-    for (int n = 24; n <= 29; n++)
-      if (!reached[n - 21]) fail($sformatf("the JOIN_DISCARDS sweep has no handshake %0d edges after the last beat", n));
+    for (int n = 184; n <= 189; n++)
+      if (!reached[n - 181]) fail($sformatf("the JOIN_DISCARDS sweep has no handshake %0d edges after the last beat", n));
     register_expect(register_address(32'h80, 3), 32'h9, "JOIN_DISCARDS[3] after the sweep");
   endtask
 
