@@ -788,3 +788,63 @@ figure, not that it is zero.
      - 36,579 at the global route
      - cells 5,565.8 um2
      - Top, clocks and joins at the global route
+   * - fourth pass, RTL of the symbol numbers
+     - partition
+     - RTL of 6ff6e1d, flow of 30a3282
+     - sign-off
+     - -18.4 (SS, sign-off)
+     - -71.6
+     - +2.6 (FF, sign-off)
+     - 0 after the global route's rounds
+     - 0
+     - 44,352 at synthesis
+     - cells 6,796.7 um2, die 19,916.5 um2
+     - Partition, fourth pass on the RTL of the symbol numbers
+   * - ECO with a 20% slew margin (trial, not taken)
+     - partition
+     - uncommitted, on the fourth pass's route
+     - ECO check
+     - -21.6 (SS, own extraction)
+     - -102.6
+     - +3.7 (FF, both modes)
+     - not run
+     - 0
+     -
+     -
+     - Partition, fourth pass on the RTL of the symbol numbers
+   * - numbering in the control stretch (trial, stopped)
+     - top
+     - 15f5031, partition views from 9_timing
+     - global route stage, in its repair
+     - -275.9 before repair, -69.8 when stopped (SS, global route)
+     -
+     - -6.8 (SS)
+     - 41 gcells
+     - not run
+     - 23,327 at synthesis
+     -
+     - Top, global route on the RTL of the symbol numbers
+   * - numbering fenced beside its pins (trial, stopped)
+     - top
+     - b4587bf, partition views from 9_timing
+     - global route stage, before its repair
+     - -695.6 before repair (SS, global route)
+     -
+     - +21.5 (SS)
+     - 74 gcells
+     - not run
+     -
+     -
+     - Top, global route on the RTL of the symbol numbers
+   * - on the fourth pass's final views
+     - top
+     - b4587bf (RTL of 9af356e)
+     - global route stage
+     - -603.6 before repair (SS, global route)
+     -
+     - -84.0 (SS)
+     - 20 gcells
+     - not run
+     -
+     -
+     - Top, global route on the RTL of the symbol numbers
