@@ -84,6 +84,10 @@ insertion 250.2 ps). ``make top-global-route`` from synthesis:
      - 20 overflowing gcells, all at the east edge of the upper rows; hold
        -84.0 ps at SS (a partition's ``tbl_ack`` into its capture register)
 
+The repair on every failing endpoint (2,970) stood at -311.8 ps and
+-45,477 ps of TNS after 340 of them in 13 minutes, at about one endpoint in
+two seconds, and the run was stopped; its database was not written.
+
 The worst fronthaul ready path (-407.0 ps to
 ``u_join_c3.u_slice_in1.skid_data_q[144]``) shows three causes at once:
 two HB4xp67 hold cells at the port (114.1 and 117.8 ps), the enable tree's

@@ -836,11 +836,11 @@ figure, not that it is zero.
      -
      -
      - Top, global route on the RTL of the symbol numbers
-   * - on the fourth pass's final views
+   * - on the fourth pass's final views (stopped in the repair)
      - top
      - b4587bf (RTL of 9af356e)
-     - global route stage
-     - -603.6 before repair (SS, global route)
+     - global route stage, in its repair
+     - -603.6 before repair, -311.8 when stopped (SS, global route)
      -
      - -84.0 (SS)
      - 20 gcells
