@@ -40,103 +40,99 @@ are estimates.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload, partition c20128f, top e79d0eb |
-| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and netlists; 26 from `rx` to `fh` at the top | bench and gatesim, partition 818b129, top 1b0ad24 |
+| subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b4587bf (partition RTL of 6ff6e1d), top on 95b97cd |
+| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the fourth pass's netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b4587bf; top bench on 95b97cd |
 | withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | +15.5 ps (the spatial DFT's adder from `in_data_q[84]`); before: -25.7 ps (c9456fa), -328.7 ps (second pass) | `signoff run --record`, 7ed2598; c9456fa; 66c4cdd |
-| partition hold at FF | met | +3.0 ps (table write data into the alias SRAM), both modes; at SS +33.9 ps functional and +15.4 ps shift, at TT +21.7 and +10.1 ps; before: -10.7 ps (c9456fa) | `signoff run --record`, 7ed2598; c9456fa |
-| top setup at SS | met | -353.7 ps (`fh2_ready` into a join), fifth pass; on the signed-off partition's views -51.2 ps at the global route (a scan input into the north row, estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
-| top hold at FF | met | -40.5 ps; +15.0 ps after the hold stage on the global route, and +15.5 ps at SS on the global route (estimates) | same; `12_route_hold` and `12_global_route`, f55b03e and 9e1da79 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | 657.9 ps mean at SS, 316.5 ps of it inside the partition (fifth pass); 585.7 ps at the global route on the signed-off partition's views, 245.0 ps of it inside (estimate, 1a8bb10); inside the signed-off partition 263.4 ps mean at SS (243.4 to 292.0 ps), 204.4 ps at TT (187.0 to 233.7 ps), 172.8 ps at FF (156.7 to 203.3 ps), routed and extracted | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10; `signoff run --record`, 7ed2598 |
-| control insertion delay | at most 420 ps | 553.9 ps mean at SS (fifth pass); 438.7 ps at the global route (estimate) | `signoff run --record`, 1b0ad24; `12_global_route` trial, 1a8bb10 |
-| port registers | within 47.2 ps of their mean | top 73.0 ps at FF; partition 30.2 ps at FF | `signoff run --record`, 1b0ad24; `signoff run --record`, 7ed2598 |
+| partition setup at SS | met | -18.4 ps at eight relay inputs (a hold cell at the port drives 10.8 fF), fourth pass; +15.5 ps on the previous RTL (7ed2598) | `signoff run --record` on b4587bf |
+| partition hold at FF | met | +2.6 ps in both modes, fourth pass; +3.0 ps on the previous RTL | `signoff run --record` on b4587bf; 7ed2598 |
+| top setup at SS | met | -603.6 ps at the global route before repair on the fourth pass's views (the status read multiplexer into `axi_rdata`), `fh3_ready` -407.0 ps; the repair stood at -311.8 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (estimates but the last) | run 3 of runs/2026-12-27-top-numbering.rst, b4587bf; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | not run on these views; -84.0 ps at SS at the global route before repair (a partition's `tbl_ack` into its capture register); fifth pass -40.5 ps | run 3, b4587bf; 1b0ad24 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the fourth-pass partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 69.8 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b4587bf; 1b0ad24 |
+| control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
+| port registers | within 47.2 ps of their mean | partition 17.6 ps (fourth pass); top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b4587bf; 1b0ad24 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
-| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.712% VSS and 0.573% VDD at 90.1 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW, each partition at its own run's 91.44 mW (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record`, 7ed2598; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.554% at 90.31 mW (estimate, fourth pass); top 1.657% VDD and 2.451% VSS at 756.6 mW on the fifth pass (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record` on b4587bf; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
-| SLVT share | at most 25% per level | partition 10.7%, top 11.6% | `flow/checks/slvt_share.py` on the sign-off netlist of 7ed2598; `make check-slvt`, 1b0ad24 |
-| scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition, 16 of 383 or 384 at the top; all shift their pattern through the final netlists | `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean; top 18 shorts at six partition pins (fifth pass) | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| DRC and LVS | clean | both pass on the partition and on the top's fifth pass | `signoff run --record`, 7ed2598; `signoff run`, 1b0ad24 |
-| design review findings R1 to R14 | covered | R1 to R13 by bench runs, R6, R7, R12 and R13 (timing) open; R14 fixed in 758f9e8, whose review found a case it gets wrong (`reset_skew_long` fails); a revision was rejected by its own review and taken out | bench, 758f9e8; `reset_skew_long` on 5c6e8c0 |
-| coverage | 90% of lines and branches | partition 99.75% and 99.69%; top 99.49% and 99.18% on the R14 fix with the four-carrier cases, before `reset_skew_long`, which now fails | `signoff --only coverage`, partition on the benches of 9d46d84 and RTL of e79d0eb, top on the benches of ab23846 and RTL of 758f9e8 |
+| SLVT share | at most 25% per level | partition 9.9% (fourth pass, flow's count), top 11.6% (fifth pass) | `12_eco_check` report on b4587bf; `make check-slvt`, 1b0ad24 |
+| scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean (fourth pass); top: 20 overflowing gcells at the global route on these views, all at the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b4587bf; run 3; `signoff run`, 1b0ad24 |
+| DRC and LVS | clean | both pass on the fourth-pass partition; the top's fifth pass passed both | `signoff run --record` on b4587bf; `signoff run`, 1b0ad24 |
+| design review findings R1 to R16 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix (R15's last state has had no review), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb |
+| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b4587bf; top `signoff run --only coverage` on 95b97cd |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the R14 fix, before `reset_skew_long` | `signoff --only mutants`, same |
-| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py`, 758f9e8 |
+| four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
 estimate.
 
 | level | estimate | planned | measured | what sets it | run and commit |
 |---|---|---|---|---|---|
-| partition | 26,000 | 44,500 | 44,434 at synthesis, 47,665 after tree and hold repair | the full-rate DFT, the compressor and the buffer's write side (about 15,700, 8,700 and 7,200 cells), and one inverter per QN flop | flow of d74388a |
-| top, its own | 14,000 | 23,000 | 23,834 at synthesis (6,198 flops) with the fix of R14, 23,177 before; 40,426 after tree, timing and hold repair on the fifth pass | the flops and their inverters, about half | synthesis of 61e9a62; flow of 46e9693 |
+| partition | 26,000 | 44,500 | 44,352 at synthesis (sign-off's count), 48,061 after tree, timing and route repair | the full-rate DFT, the compressor and the buffer's write side (about 15,700, 8,700 and 7,200 cells), and one inverter per QN flop | fourth pass, runs/2026-12-27-partition-fourth-pass.rst |
+| top, its own | 14,000 | 23,000 | 23,327 at synthesis on the RTL of 9af356e (6,369 flops); 23,834 on the RTL of 758f9e8; 40,426 after tree, timing and hold repair on the fifth pass | the flops and their inverters, about half | run 3 of runs/2026-12-27-top-numbering.rst; 61e9a62; 46e9693 |
 
 ## Open items
 
 The sign-off misses stand in signoff/pending with their figures.
 
-- Top timing: the fifth pass misses setup at `fh2_ready` and hold in the
-  joins. On the signed-off partition's views the top has reached its global
-  route only, at -51.2 ps (flow of 1a8bb10, RTL before the fix of R14). What
-  is left there: scan inputs into the north row in the functional mode (179 ps
-  of wire against 128 ps left of the 472 ps budget; the flow now takes the
-  north row's scan ports to the north edge), and the fronthaul ready inputs
-  into the joins' slices (132 ps of M2 and M3 wire from an enable tree's
-  root to a branch). On the RTL of the first R14 fix the global route reads
-  -114.8 ps with 10 overflowing gcells (trial on the flow of ca7e586): a
-  join's slice register, an SDFHx1 that the resizer may not size, drives its
-  key compare 31.6 fF away at 407 ps of slew. The same RTL had put an
-  AOI211x1 on a lone enable leaf 27.9 fF away (-89.6 ps at the tree stage),
-  which the flow now mends with a drive buffer. The revised R14 RTL has not
-  been built. Hold at FF on the global route, the detailed route, sign-off
-  and flat timing have not been run on these views
-  (runs/2026-12-27-top-global-route.rst).
-- Design review R14: the fix in the joins (758f9e8) passes `reset_skew` and
-  `reset_skew_sweep`, but its review found that the run count stops at 63
-  where symbol order breaks at 64 (`reset_skew_long` fails, so the top's
-  coverage and mutants checks fail), that the first-beat and `strobe_seen`
-  nets cross the die to the joins with no register where they arrive, and
-  that the specification states the rule in three places and not exactly.
-  A revision (8455c91) that counted to 127 and stopped a join past that
-  bound was rejected by its own review, since the stop also silences every
-  carrier when both polarizations took the same 128 symbols with no strobe
-  after a reset, and was taken back out (doc/design_review.rst, R14).
-- Clock insertion: the control clock reads 438.7 ps at the global route
-  against 420 ps; the core clock's 585.7 ps meets 595 ps there. The port
-  register spread and flat skew have not been measured on these views.
-- Top routing: 18 shorts at six partition pins on the fifth pass. The
-  abstract now opens each pin's layer around the pin (`make
-  check-pin-access` passes on it and fails on the old one); the top has not
-  been routed with it.
+- Partition, fourth pass (runs/2026-12-27-partition-fourth-pass.rst):
+  setup misses by 18.4 ps at eight relay input registers, where a hold cell
+  that the ECO added for the shift mode's zero input delay drives 10.8 fF
+  after the ECO's incremental route and the register takes its clock 35 ps
+  before the mean; one clock leaf (BUFx12, 20 sinks) gives 77.4 ps of slew
+  at TT against 60 ps after four rounds of sizing; two nets give up to
+  358 ps of slew, one of them a scan-enable buffer that the ECO's own slew
+  repair added. An ECO trial with a wider slew margin came out worse after
+  its route and was not taken. The plan's tree targets stay open (267.3 ps
+  insertion and 69.8 ps skew at SS against 240 and 40 ps).
+- Top timing (runs/2026-12-27-top-numbering.rst): on the fourth pass's views
+  the global route reads -603.6 ps before repair, and the repair on its
+  2,970 failing endpoints stood at -311.8 ps when it was stopped. The
+  causes read from the paths: the status read multiplexer into `axi_rdata`
+  drives two nets of 58 and 73 fF with no repeater, and each fronthaul
+  ready input passes two hold cells at its port (232 ps) and 217 ps of wire
+  from its enable tree's root to a leaf into registers clocked 87 ps before
+  the mean arrival. Hold reads -84.0 ps at SS on a partition's `tbl_ack`.
+  20 gcells overflow at the east partitions' east edge, where the joins'
+  stream inputs reach their pins. The detailed route, sign-off, flat timing
+  and IR have not been run on these views; the fifth pass (older RTL and
+  views) is the last routed top.
+- Clocks at the top: the control clock reaches 424.0 ps at the clock
+  balance stage against 420 ps; the port register window and the flat skew
+  have not been measured on these views.
+- Design review R15: two fresh reviews rejected the first two states of the
+  lone-head rule and a third rejected the next; the faults they showed are
+  mended, the reviews' own benches pass on the final RTL, and no review has
+  judged that final state. The third review's two cases (a lone marker of
+  section 0 followed by section 0 two symbols later, and a marker gone lone
+  before the other half's copy) have no run in the project's bench yet.
+  The top's layout (run 3) was made on the state before the third review's
+  fix (9af356e), which adds 12 flops.
+- The top's mutants on the final bench and RTL are in the table as they
+  stand; `reset_skew_long` and every other extra run now pass.
+- Top routing: 18 shorts at six partition pins on the fifth pass; the top
+  has not been routed since.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161% over
-  both levels against 3% (`make check-ir`). Top power passes at 756.6 mW.
-- Partition: signed off on 7ed2598. The plan's tree targets stay open
-  (263.4 ps mean insertion at SS against 240 ps, spread 46.6 to 48.6 ps
-  against 40 ps). Hold at FF passes by 3.0 ps. The global route's setup
-  estimate moves by up to 100 ps between routes of nearly the same
-  placement; the ECO on the routed wires closed the last miss
-  (runs/2026-12-26-partition-small-eco.rst).
+  both levels against 3% (`make check-ir`).
 - Flat timing across both levels (`make check-flat`) fails on the fifth
   pass. The 1,160 relay skid registers of the west copies, whose relay the
   top ties off, are stopped in the functional mode and listed by name.
-- Six mutants survive. Five are unreachable from valid stimulus for the
-  reason that the specification's test plans give: at the partition the drop
-  marker flag cleared in the cycle that sets it and `beam_select` loading
-  `offset_q` in every cycle, at the top a compressor rounding mask bit,
-  `beam_select`'s `entry_q` bit 11 and `sample_pass`'s reset of
-  `east_valid_q`. The sixth is reachable: `runs_differ` stuck at 0 in the
-  key match (`keys_equal`) of the join of carrier 3. `reset_skew_sweep` now
-  gives every carrier a symbol that one polarization alone took after a
-  reset, but in every case the other half's next head is the strobes'
-  symbol 0, whose key differs, so a head of the run never meets an equal
-  key outside it. Killing it needs a case in which the strobes' symbol 0
-  leaves nothing at the other half, so that its symbol 1 meets the lone
-  symbol's equal key.
+- `clock_gate`, the kit's ICGx1 behind a wrapper, is instantiated by no
+  module: synthesis inserts the ICGx1 cells itself, so the clock gates do
+  not stand behind the wrapper.
+- Mutants that survive: at the partition the drop marker flag cleared in
+  the cycle that sets it and `beam_select` loading `offset_q` in every
+  cycle, both unreachable for the reasons that the specification's test
+  plan gives; at the top see the mutants row.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
-  for this RTL's output pipeline at L = 6, so a change of that pipeline's
-  depth needs new offsets in its generator, and it does not compare
-  `status_drops`, which the specification leaves at 2 or 3 per case.
+  for this RTL's output pipeline at L = 6. The top bench's data symbols
+  alternate between two, so a wrong pairing two symbols apart with the same
+  data and configuration would not show by data. The latency check times
+  only sections that no drop or discard touched (136 in the workload run).
+  The one-cycle wait of a table access behind a PRB's second read is reached
+  at two of the 48 placements of `partition:bank_switch`, and its length is
+  not checked, only the answer within eight cycles.
 - Every slack inside the partition and every power and drop figure rest on
   the typical-only SRAM model.
 - No complete hand-off set has been built and read back, and `make signoff`
