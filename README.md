@@ -60,7 +60,7 @@ are estimates.
 | DRC and LVS | clean | both pass on the fourth-pass partition; the top's fifth pass passed both | `signoff run --record` on b4587bf; `signoff run`, 1b0ad24 |
 | design review findings R1 to R16 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix (R15's last state has had no review), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b4587bf; top `signoff run --only coverage` on 95b97cd |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 27 of 30 and 19 of 20 on the R14 fix, before `reset_skew_long` | `signoff --only mutants`, same |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b4587bf; top `signoff run --only mutants` on 95b97cd |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -108,8 +108,13 @@ The sign-off misses stand in signoff/pending with their figures.
   before the other half's copy) have no run in the project's bench yet.
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
-- The top's mutants on the final bench and RTL are in the table as they
-  stand; `reset_skew_long` and every other extra run now pass.
+- Mutants that survive at the top (95b97cd): `head_section == lone_section_q`
+  stuck at 1 in carrier 0's lone wait, which the third review's first case
+  would kill and no project run reaches yet; the compressor's rounding mask
+  bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
+  `entry_q` bit 11, unreachable for the reasons that the specification's
+  test plans give; and the reset value of `beam_buffer`'s `marker_pending`
+  stuck at 0, not yet analysed.
 - Top routing: 18 shorts at six partition pins on the fifth pass; the top
   has not been routed since.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161% over
@@ -120,10 +125,10 @@ The sign-off misses stand in signoff/pending with their figures.
 - `clock_gate`, the kit's ICGx1 behind a wrapper, is instantiated by no
   module: synthesis inserts the ICGx1 cells itself, so the clock gates do
   not stand behind the wrapper.
-- Mutants that survive: at the partition the drop marker flag cleared in
+- Mutants that survive at the partition: the drop marker flag cleared in
   the cycle that sets it and `beam_select` loading `offset_q` in every
   cycle, both unreachable for the reasons that the specification's test
-  plan gives; at the top see the mutants row.
+  plan gives.
 - Bench weaknesses: the crossbar's saturation at -32768 is unreachable from
   samples. `partition:full_half` places the stalls that hold a drop marker
   for this RTL's output pipeline at L = 6. The top bench's data symbols
