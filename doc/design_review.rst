@@ -229,9 +229,14 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
      - ``combiner:repeat_number`` (a), ``combiner:stray_first`` (b),
        ``combiner:reset_between`` (c) and ``combiner:reset_skew_long`` (d),
        each failing on the design before the change; ``combiner:registers``
-       (pairing at 127 and 128 cycles, same cycle, wrap);
-       ``combiner:alone_polarization`` and ``combiner:lone_marker`` for the
-       two reviews' cases; all extra runs of coverage and mutants
+       (pairing at 127 and 128 cycles, same cycle, wrap), all passing on
+       the final RTL; ``combiner:status_sample`` reads ``JOIN_DISCARDS`` at
+       the lone discard. The three reviews' own cases ran on their scratch
+       benches and pass on the final RTL; the project's bench has no run
+       for them yet (a polarization alone for 64 symbols, a drop marker
+       waiting alone, a lone marker followed by the same section two
+       symbols later), and the lone wait's section compare stuck at 1
+       survives the mutant draw
    * - R16
      - serious
      - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest
