@@ -219,8 +219,9 @@ waits up to 127 cycles for a partner. The first beat of the other
 polarization within that time takes the same number and ends the wait. A
 later first beat of the same polarization takes a new number and waits in its
 place. First beats of both polarizations in the same cycle take one new number
-together. After a core reset every carrier's next number is 0. The partition takes the number of each first beat from
-``cfg_symbol`` in the cycle after the first beat at its sample port.
+together. After a core reset every carrier's next number is 0. The partition
+takes the number of each first beat from ``cfg_symbol`` in the cycle after the
+first beat at its sample port.
 
 A number therefore stands for one symbol of a carrier and for no other within
 the 64 symbols around it, whatever the strobes do, and a first beat that only
