@@ -19,9 +19,10 @@ The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
 symbol carry one number, the join discards a head that has waited alone for
 160 cycles, and each PRB of a partition takes its steering words and alias
-fields from one configuration. Two fresh reviews of the change rejected its
-first two states; the faults they showed are mended and each has a bench
-run. No review has judged the final state yet.
+fields from one configuration. Three fresh reviews of the change rejected
+its first three states; the faults they showed are mended and pass on the
+reviews' own benches, but the project's bench has no run for them yet, and
+no review has judged the final state.
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst).
 `signoff run --record` on it gives SIGNOFF FAIL with 25 checks passed: setup
