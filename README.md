@@ -172,12 +172,10 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit c3530ed from
-an empty build folder and an empty HOME, passed 17 of 17 in 2,310 s, against
-an aim of about 20 minutes: the combiner's coverage lane alone took 2,309 s,
-most of it building the bench's model, while other runs shared the machine.
-The top's coverage and mutants steps end SIGNOFF PARTIAL with their checks
-open, since `reset_skew_long` fails and both stand on the pending list.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit c3fd6bd from
+an empty build folder and an empty HOME, passed 17 of 17 in 1,287 s, near the
+aim of about 20 minutes; the partition flow lane was the longest (1,115 s),
+the combiner's mutants took 778 s and its coverage 447 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
