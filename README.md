@@ -164,6 +164,11 @@ make check-all            # own scripts on the signoff run folders of both level
 make test                 # the continuous-integration checks (.ci/run calls this)
 ```
 
+The ECO stages of both levels (`flow/eco.tcl` and `flow/eco_check.tcl` for
+the partition, `flow/top/eco_*.tcl` for the top) are stages of their chains
+and run in every build; no ECO script or patch of an earlier layout stands
+outside them.
+
 `make test` runs the model's self-test, the vector freshness check, the
 withdrawn-shape check and its own bad-input test, the four-state simulation,
 `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage`
