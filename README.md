@@ -18,7 +18,7 @@ The design is **not signed off**, at either level, on its current RTL.
 The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
 symbol carry one number, the join discards a head that has waited alone for
-160 cycles, and each PRB of a partition takes its steering words and alias
+160 cycles (a drop marker 640), and each PRB of a partition takes its steering words and alias
 fields from one configuration. Three fresh reviews of the change rejected
 its first three states; the faults they showed are mended and pass on the
 reviews' own benches, but the project's bench has no run for them yet, and
@@ -43,10 +43,10 @@ are estimates.
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b4587bf (partition RTL of 6ff6e1d), top on 95b97cd |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the fourth pass's netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b4587bf; top bench on 95b97cd |
-| withdrawn 256x128 shape | none at any level | none, the GDS of both levels included | `make check-withdrawn`, 280fee6 |
+| withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on c3fd6bd; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | -18.4 ps at eight relay inputs (a hold cell at the port drives 10.8 fF), fourth pass; +15.5 ps on the previous RTL (7ed2598) | `signoff run --record` on b4587bf |
 | partition hold at FF | met | +2.6 ps in both modes, fourth pass; +3.0 ps on the previous RTL | `signoff run --record` on b4587bf; 7ed2598 |
-| top setup at SS | met | -603.6 ps at the global route before repair on the fourth pass's views (the status read multiplexer into `axi_rdata`), `fh3_ready` -407.0 ps; the repair stood at -311.8 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (estimates but the last) | run 3 of runs/2026-12-27-top-numbering.rst, b4587bf; `signoff run --record`, 1b0ad24 |
+| top setup at SS | met | -603.6 ps at the global route before repair on the fourth pass's views (the status read multiplexer into `axi_rdata`), `fh3_ready` -407.0 ps; the repair stood at -311.8 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | run 3 of runs/2026-12-27-top-numbering.rst, b4587bf; `signoff run --record`, 1b0ad24 |
 | top hold at FF | met | not run on these views; -84.0 ps at SS at the global route before repair (a partition's `tbl_ack` into its capture register); fifth pass -40.5 ps | run 3, b4587bf; 1b0ad24 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the fourth-pass partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 69.8 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b4587bf; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
