@@ -1142,7 +1142,7 @@ the same polarization 5 cycles after the first takes a new number, and a
 partner 125 cycles after it (130 after the first) shares that one. Then 130
 first beats move carrier 3's number on by 2, modulo 128.
 
-Five more runs are extra benches of sign-off's coverage and mutant checks,
+Six more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1201,6 +1201,18 @@ ignored, one framing error, and polarization 1's at r + 5 is taken as number
 without a strobe and S + 3 and S + 4 with one, numbered 1 to 4 on both. The
 framer must receive nothing of S, every later symbol with halves of one
 symbol, missing only sections dropped after S, and S + 4 whole.
+
+``alone_polarization`` sends polarization 1 of carrier 0 alone after a core
+reset, 64 symbols of one section with a strobe before each, while
+polarization 0 sends nothing, so that they take the numbers 0 to 63. Both
+polarizations then take four symbols of one section with their strobes,
+polarization 0 50 cycles behind, numbered 64 to 67 (``+shared_symbols=N``
+gives another count). Polarization 0's first number is exactly 64 ahead of
+the first lone one, so a lone head that stayed at the join would make the
+shared sections of polarization 0 look older and have them discarded, until
+its number came round again 128 symbols later. The framer must receive
+nothing of the lone symbols and the shared ones with halves of one symbol,
+missing only sections dropped after the lone run, and the last one whole.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

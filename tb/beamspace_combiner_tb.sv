@@ -2398,6 +2398,83 @@ module beamspace_combiner_tb;
     check_current_all();
   endtask
 
+  // Polarization 1 of carrier 0 alone after a core reset, for ALONE symbols of one section that take the numbers
+  // 0 to ALONE - 1, each with its strobe, while polarization 0 sends nothing. Both polarizations then take
+  // shared_symbols symbols of one section, polarization 0 BEHIND cycles late, from number ALONE on. The first
+  // shared number is exactly 64 ahead of the first lone one, so a lone head kept at the join would make
+  // polarization 0's shared sections look older and have them discarded, until 128 symbols later it joined
+  // halves of two symbols. The framer must receive nothing of the lone symbols and the shared ones with halves
+  // of one symbol, missing only sections dropped after the lone run, and the last one whole.
+  task automatic run_alone_polarization();
+    localparam int BEATS = 2 * 192;
+    localparam int PERIOD = BEATS + 60;
+    localparam int ALONE = 64;
+    localparam int BEHIND = 50;
+    int shared;
+    int lead;
+    int start;
+    int data;
+    int last;
+    logic [31:0] split0;
+    logic [31:0] split1;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    shared = 4;
+    void'($value$plusargs("shared_symbols=%d", shared));
+    if (shared < 1 || shared > 100) fail("alone_polarization: shared_symbols must lie between 1 and 100");
+    watchdog_cycles = (ALONE + shared + 8) * PERIOD + 20000;
+    power_up(16, 8);
+    load_config_b(1);
+    clear_expectations(0);
+    strict_order[0] = 1'b0;
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+
+    // the lone symbols, with samples of the bench's own
+    for (int n = 0; n < ALONE; n++) begin
+      start = lead + 400 + n * PERIOD;
+      wait_until(start - 300);
+      strobe();
+      queue_job(1, 32'ha10e_0000 + n, MODE_UNIFORM, BEATS, start, 8, 1'b1);
+      wait_until(start + 20);
+      model_first_beat(1);
+    end
+
+    // the shared symbols; numbers past 127 take the place of lone ones
+    for (int k = 0; k < shared; k++) begin
+      start = lead + 400 + (ALONE + k) * PERIOD;
+      data = k % 2;
+      wait_until(start - 300);
+      strobe();
+      last = expect_symbol_for(0, ALONE + k, KIND_FILE, data, 1, KIND_FILE, data, 1);
+      queue_job(1, meta[8 + data], int'(meta[22 + data]), BEATS, start, 8, 1'b1);
+      queue_job(0, meta[6 + data], int'(meta[22 + data]), BEATS, start + BEHIND, 8, 1'b1);
+      if (k == 0) begin
+        read_counts(0, split0, split1);
+        if (handshake_cycle >= start) fail("alone_polarization: COUNTS read after the first shared symbol began");
+      end
+      wait_until(start + BEHIND + 20);
+      model_first_beat(0);
+      model_first_beat(1);
+    end
+    wait_streams_idle(PERIOD + 500);
+    wait_cycles(1000);
+
+    read_counts(0, counts0, counts1);
+    register_read(register_address(32'h80, 0), discards);
+    $display("alone_polarization: %0d lone symbols, %0d shared, COUNTS %h %h (%h %h before the shared ones), JOIN_DISCARDS %0d, %0d sections delivered",
+             ALONE, shared, counts0, counts1, split0, split1, discards[15:0], delivered_count[0]);
+    if (counts0[31:16] != 16'(shared - 1) || counts1[31:16] != 16'(ALONE + shared - 1))
+      fail($sformatf("alone_polarization: framing errors %0d and %0d, expected %0d and %0d", counts0[31:16],
+                     counts1[31:16], shared - 1, ALONE + shared - 1));
+    if (discards[15:0] == 16'd0) fail("alone_polarization: JOIN_DISCARDS[0] stayed 0");
+    check_missing("alone_polarization", 0, 0, last, 1, split0, split1, counts0, counts1);
+    check_sections(0, last, 0, 0);
+    check_current_all();
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3703,6 +3780,7 @@ module beamspace_combiner_tb;
       "repeat_number": run_repeat_number();
       "stray_first": run_stray_first();
       "reset_between": run_reset_between();
+      "alone_polarization": run_alone_polarization();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
