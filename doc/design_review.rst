@@ -231,10 +231,11 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        each failing on the design before the change; ``combiner:registers``
        (pairing at 127 and 128 cycles, same cycle, wrap), all passing on
        the final RTL; ``combiner:status_sample`` reads ``JOIN_DISCARDS`` at
-       the lone discard. The three reviews' own cases ran on their scratch
-       benches and pass on the final RTL; the project's bench has no run
-       for them yet (a polarization alone for 64 symbols, a drop marker
-       waiting alone, a lone marker followed by the same section two
+       the lone discard; ``combiner:alone_polarization`` (the first review's
+       case: polarization 1 alone for 64 symbols, then both). The second and
+       third reviews' cases ran on their scratch benches and pass on the
+       final RTL, but the project's bench has no run for them yet (a drop
+       marker waiting alone, a lone marker followed by the same section two
        symbols later), and the lone wait's section compare stuck at 1
        survives the mutant draw
    * - R16
