@@ -1145,7 +1145,7 @@ the same polarization 5 cycles after the first takes a new number, and a
 partner 125 cycles after it (130 after the first) shares that one. Then 130
 first beats move carrier 3's number on by 2, modulo 128.
 
-Six more runs are extra benches of sign-off's coverage and mutant checks,
+Seven more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1216,6 +1216,31 @@ shared sections of polarization 0 look older and have them discarded, until
 its number came round again 128 symbols later. The framer must receive
 nothing of the lone symbols and the shared ones with halves of one symbol,
 missing only sections dropped after the lone run, and the last one whole.
+
+``lone_marker`` sends two symbols back to back at full rate after a core reset
+and holds ``fh{c}_ready`` low once. In the first case, on carrier 0,
+polarization 1 is 30 cycles late and the stall of 300 cycles is first sampled
+5,623 edges after the edge that samples the earlier polarization's first beat.
+Polarization 0 alone drops section 16 of the first symbol, and its marker then
+waits at the join for polarization 1's next section, section 0 of the next
+symbol, until it is discarded as lone. In the second case polarization 1 is 90
+cycles late and a stall of 422 cycles starts at 5,820. Both polarizations drop
+section 16 and polarization 0 also the next symbol's section 0, so that
+polarization 0's marker and then polarization 1's section 0 wait alone until
+polarization 0's section 1 arrives. Carriers 1 to 3 meanwhile, and all four
+carriers after these two cases, sweep every pair of a skew of 30, 60, 90 or
+120 cycles, with either polarization late, and a stall of 300, 450, 600 or
+1,000 cycles from the same point (the first case is one of these 32).
+``COUNTS`` is read between the drop decisions of section 16 and of the next
+symbol's section 0, and again at the end. In every case each joined beat must
+carry the same beat of one section of one symbol on both halves, which the
+data check shows, ``fh{c}_last`` must mark each beam's last beat and no
+section may leave partial. Each symbol may miss only sections that a partition
+dropped in it, and a carrier whose partitions dropped different numbers of
+sections must count a discard run. The first case must show the one drop of
+polarization 0 and the second the three drops named above, each with one
+discard run and only those sections missing. The stalls are placed for this
+RTL at L = 6.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -2475,6 +2475,141 @@ module beamspace_combiner_tb;
     check_current_all();
   endtask
 
+  // Drop markers that wait alone at the join. Each carrier of a round takes two symbols back to back at full
+  // rate after a core reset, one polarization marker_late cycles behind the other (polarization 1 when it is
+  // positive), and its framer holds fh_ready low for marker_stall cycles from marker_stall_at cycles after the
+  // earlier polarization's first job starts. Every joined beat must carry the same beat of one section on both
+  // halves, which the data check shows, with fh_last on each beam's last beat and no section left partial, and
+  // each symbol may miss only sections that a partition dropped in it.
+  bit marker_active [CARRIERS];
+  int marker_late [CARRIERS];
+  int marker_stall_at [CARRIERS];
+  int marker_stall [CARRIERS];
+  logic [31:0] marker_split [PARTITIONS];
+  logic [31:0] marker_counts [PARTITIONS];
+  logic [31:0] marker_discards [CARRIERS];
+
+  task automatic marker_round();
+    int start;
+    int late0;
+    int late1;
+    int drops0;
+    int drops1;
+    core_reset(8);
+    model_core_reset();
+    wait_cycles(4);
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!marker_active[c]) continue;
+      clear_expectations(c);
+      strict_order[c] = 1'b0;
+      void'(expect_symbol_for(c, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+      void'(expect_symbol_for(c, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+    end
+    strobe();
+    start = cycle + 40;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!marker_active[c]) continue;
+      late0 = (marker_late[c] < 0) ? -marker_late[c] : 0;
+      late1 = (marker_late[c] > 0) ? marker_late[c] : 0;
+      for (int d = 0; d < 2; d++) begin
+        queue_job(2 * c, meta[6 + d + 4 * c], int'(meta[22 + d]), SYMBOL_BEATS, start + late0, 8, 1'b1);
+        queue_job(2 * c + 1, meta[8 + d + 4 * c], int'(meta[22 + d]), SYMBOL_BEATS, start + late1, 8, 1'b1);
+      end
+      stall_from[c] = start + marker_stall_at[c];
+      stall_until[c] = start + marker_stall_at[c] + marker_stall[c];
+    end
+    wait_until(start + 160);
+    for (int p = 0; p < PARTITIONS; p++) if (marker_active[p / 2]) model_first_beat(p);
+    wait_until(start + 3000);
+    strobe();
+
+    // Section 16 of the first symbol is kept or dropped from about 6,060 cycles after the earlier first beat on
+    // (120 cycles more on the later polarization), the next symbol's section 0 from about 6,350 on.
+    wait_until(start + SYMBOL_BEATS - 130);
+    for (int c = 0; c < CARRIERS; c++)
+      if (marker_active[c]) read_counts(c, marker_split[2 * c], marker_split[2 * c + 1]);
+    if (handshake_cycle >= start + SYMBOL_BEATS) fail("lone_marker: COUNTS read after the next symbol began");
+    wait_until(start + SYMBOL_BEATS + 160);
+    for (int p = 0; p < PARTITIONS; p++) if (marker_active[p / 2]) model_first_beat(p);
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(400);
+
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!marker_active[c]) continue;
+      read_counts(c, marker_counts[2 * c], marker_counts[2 * c + 1]);
+      register_read(register_address(32'h80, c), marker_discards[c]);
+      $display("lone_marker: fh%0d, polarization %0d %0d cycles late, stall of %0d cycles from %0d, COUNTS %h %h (%h %h before the next symbol), JOIN_DISCARDS %0d, %0d sections delivered",
+               c, (marker_late[c] > 0) ? 1 : 0, (marker_late[c] > 0) ? marker_late[c] : -marker_late[c],
+               marker_stall[c], marker_stall_at[c], marker_counts[2 * c], marker_counts[2 * c + 1],
+               marker_split[2 * c], marker_split[2 * c + 1], marker_discards[c][15:0], delivered_count[c]);
+      if (monitor_in_beam[c] || monitor_section_open[c])
+        fail($sformatf("lone_marker: fh%0d ends with a section left partial", c));
+      check_missing("lone_marker", c, 0, 0, SECTIONS, 32'h0, 32'h0, marker_split[2 * c], marker_split[2 * c + 1]);
+      check_missing("lone_marker", c, 1, 1, SECTIONS, marker_split[2 * c], marker_split[2 * c + 1],
+                    marker_counts[2 * c], marker_counts[2 * c + 1]);
+      drops0 = int'(marker_counts[2 * c][15:0]);
+      drops1 = int'(marker_counts[2 * c + 1][15:0]);
+      if (drops0 != drops1 && marker_discards[c][15:0] == 16'd0)
+        fail($sformatf("lone_marker: fh%0d counts no discard run after %0d and %0d drops", c, drops0, drops1));
+      marker_active[c] = 1'b0;
+      stall_until[c] = 0;
+    end
+  endtask
+
+  // The first round places a stall of 300 cycles on carrier 0, polarization 1 30 cycles late, so that
+  // polarization 0 alone drops section 16 of the first symbol, and its marker then waits at the join for
+  // polarization 1's next section, the next symbol's section 0. In the second, with polarization 1 90 cycles late
+  // and a stall of 422 cycles, both drop section 16 and polarization 0 also the next symbol's section 0, so that
+  // polarization 0's marker and then polarization 1's section 0 wait alone until polarization 0's section 1
+  // arrives. The other carriers, and every carrier after these two rounds, sweep skews of 30 to 120 cycles
+  // either way against stalls of 300 to 1,000 cycles from one point.
+  int marker_skews [8] = '{30, -30, 60, -60, 90, -90, 120, -120};
+  int marker_stalls [4] = '{300, 450, 600, 1000};
+
+  task automatic run_lone_marker();
+    localparam int STALL_AT = 5623;
+    localparam int SWEEP = 32;
+    int next_case;
+    watchdog_cycles = (2 + SWEEP / CARRIERS) * (2 * SYMBOL_BEATS + 1000) + 2 * PARTITIONS * steer_words * 40 + 20000;
+    power_up(16, 8);
+    load_config_b(CARRIERS);
+
+    // sweep case 0, a skew of 30 and a stall of 300 cycles, is the first round's own
+    next_case = 1;
+    for (int round = 0; round < 2 || next_case < SWEEP; round++) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (c == 0 && round < 2) begin
+          marker_active[0] = 1'b1;
+          marker_late[0] = (round == 0) ? 30 : 90;
+          marker_stall_at[0] = (round == 0) ? STALL_AT : 5820;
+          marker_stall[0] = (round == 0) ? 300 : 422;
+        end else if (next_case < SWEEP) begin
+          marker_active[c] = 1'b1;
+          marker_late[c] = marker_skews[next_case / 4];
+          marker_stall_at[c] = STALL_AT;
+          marker_stall[c] = marker_stalls[next_case % 4];
+          next_case++;
+        end
+      end
+      marker_round();
+      if (round == 0) begin
+        if (marker_split[0] != 32'h1 || marker_split[1] != 32'h0 || marker_counts[0] != 32'h1 || marker_counts[1] != 32'h0)
+          fail($sformatf("lone_marker: COUNTS[0] %h and COUNTS[1] %h (%h and %h before the next symbol), expected one drop of polarization 0 alone in the first symbol",
+                         marker_counts[0], marker_counts[1], marker_split[0], marker_split[1]));
+        check_sections(0, 0, 0, SECTIONS - 2);
+        check_sections(0, 1, 0, SECTIONS - 1);
+      end else if (round == 1) begin
+        if (marker_split[0] != 32'h1 || marker_split[1] != 32'h1 || marker_counts[0] != 32'h2 || marker_counts[1] != 32'h1)
+          fail($sformatf("lone_marker: COUNTS[0] %h and COUNTS[1] %h (%h and %h before the next symbol), expected a drop of both in the first symbol and one of polarization 0 in the next",
+                         marker_counts[0], marker_counts[1], marker_split[0], marker_split[1]));
+        check_sections(0, 0, 0, SECTIONS - 2);
+        check_sections(0, 1, 1, SECTIONS - 1);
+      end
+      if (round < 2 && marker_discards[0] != 32'h1)
+        fail($sformatf("lone_marker: JOIN_DISCARDS[0] is %h, expected one discard run", marker_discards[0]));
+    end
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3781,6 +3916,7 @@ module beamspace_combiner_tb;
       "stray_first": run_stray_first();
       "reset_between": run_reset_between();
       "alone_polarization": run_alone_polarization();
+      "lone_marker": run_lone_marker();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
