@@ -232,12 +232,14 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        (pairing at 127 and 128 cycles, same cycle, wrap), all passing on
        the final RTL; ``combiner:status_sample`` reads ``JOIN_DISCARDS`` at
        the lone discard; ``combiner:alone_polarization`` (the first review's
-       case: polarization 1 alone for 64 symbols, then both). The second and
-       third reviews' cases ran on their scratch benches and pass on the
-       final RTL, but the project's bench has no run for them yet (a drop
-       marker waiting alone, a lone marker followed by the same section two
-       symbols later), and the lone wait's section compare stuck at 1
-       survives the mutant draw
+       case: polarization 1 alone for 64 symbols, then both; fails on
+       6ff6e1d) and ``combiner:lone_marker`` (the second review's case: a
+       drop marker waiting alone, swept over skews of 30 to 120 cycles and
+       stalls of 300 to 1,000; fails on 15f5031). The third review's case (a
+       lone marker followed by the same section two symbols later) ran on
+       its scratch bench and passes on the final RTL, but the project's
+       bench has no run for it yet, and the lone wait's section compare
+       stuck at 1 survives the mutant draw
    * - R16
      - serious
      - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest

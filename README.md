@@ -21,8 +21,9 @@ symbol carry one number, the join discards a head that has waited alone for
 160 cycles (a drop marker 640), and each PRB of a partition takes its steering words and alias
 fields from one configuration. Three fresh reviews of the change rejected
 its first three states; the faults they showed are mended and pass on the
-reviews' own benches, the project's bench has a run for the first review's
-case only (`alone_polarization`), and no review has judged the final state.
+reviews' own benches, the project's bench has runs for the first two
+reviews' cases (`alone_polarization`, `lone_marker`) but not yet for the
+third's, and no review has judged the final state.
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst).
 `signoff run --record` on it gives SIGNOFF FAIL with 25 checks passed: setup
@@ -104,11 +105,10 @@ The sign-off misses stand in signoff/pending with their figures.
 - Design review R15: two fresh reviews rejected the first two states of the
   lone-head rule and a third rejected the next; the faults they showed are
   mended, the reviews' own benches pass on the final RTL, and no review has
-  judged that final state. The second and third reviews' cases (a drop
-  marker waiting alone, a lone marker of section 0 followed by section 0
-  two symbols later, and a marker gone lone before the other half's copy)
-  have no run in the project's bench yet; the first review's has
-  (`alone_polarization`).
+  judged that final state. The third review's cases (a lone marker of
+  section 0 followed by section 0 two symbols later, and a marker gone lone
+  before the other half's copy) have no run in the project's bench yet; the
+  first two reviews' have (`alone_polarization`, `lone_marker`).
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
 - Mutants that survive at the top (95b97cd): `head_section == lone_section_q`
