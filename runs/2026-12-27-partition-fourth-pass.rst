@@ -119,6 +119,13 @@ inputs' hold need (the register's early clock and the shift mode's zero
 input delay), a clock leaf split rather than sized, and slew repair on the
 global route's wires before the detailed route.
 
+.. image:: beam_partition_fourth_routed.png
+   :width: 720
+
+The routed fourth pass (``13_final``): the two steering banks, the alias
+table and the eight beam-buffer banks along the north edge, the data path
+below them.
+
 Not run on this database: the abstract and views for the top were written
 from it (``make top-abstract``) and the top was built to its global route on
 them (runs/2026-12-27-top-numbering.rst); ``make check-all`` was not run.

@@ -95,5 +95,11 @@ wire from its root to a leaf (217.2 ps on a BUFx6f with 11.6 fF), and the
 join's registers clocked 87 ps before the mean arrival from which the
 port's 425 ps count (552.9 against 640.0 ps).
 
+.. image:: beamspace_combiner_numbering_placed.png
+   :width: 720
+
+Run 3 placed (``7_detail_place``): each carrier's numbering at the west end
+of the channel above its row and beside the east partition's pins.
+
 Not run: hold at FF on the global route, the detailed route, sign-off and
 flat timing on these views.
