@@ -122,7 +122,8 @@ global route's wires before the detailed route.
 .. image:: beam_partition_fourth_routed.png
    :width: 720
 
-The routed fourth pass (``13_final``): the two steering banks, the alias
+The routed fourth pass (``13_final``, drawn by flow/image.tcl at 0.2 um a
+pixel instead of its 0.1): the two steering banks, the alias
 table and the eight beam-buffer banks along the north edge, the data path
 below them.
 
