@@ -1898,11 +1898,7 @@ module beamspace_combiner_tb;
   task automatic run_reset_skew();
     watchdog_cycles = 80000;
     power_up(16, 8);
-    for (int p = 0; p < 2; p++) begin
-      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
-      load_bank(p, TABLE_B, 1'b0);
-      set_next(p, TABLE_B, state_b);
-    end
+    load_config_b(1);
     reset_skew_case(1'b1);
     reset_skew_case(1'b0);
   endtask
@@ -1983,11 +1979,7 @@ module beamspace_combiner_tb;
   task automatic run_reset_skew_sweep();
     watchdog_cycles = 60000;
     power_up(16, 8);
-    for (int p = 0; p < 2; p++) begin
-      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
-      load_bank(p, TABLE_B, 1'b0);
-      set_next(p, TABLE_B, state_b);
-    end
+    load_config_b(1);
     strict_order[0] = 1'b0;
     reset_skew_neighbour(0, 1, 1, 1'b1);
     reset_skew_neighbour(1, 1, 4, 1'b1);
@@ -2127,11 +2119,7 @@ module beamspace_combiner_tb;
     if (run_symbols < 1 || run_symbols > 124) fail("reset_skew_long: run_symbols must lie between 1 and 124");
     watchdog_cycles = (run_symbols + 8) * PERIOD + 20000;
     power_up(16, 8);
-    for (int p = 0; p < 2; p++) begin
-      table_load(p, TABLE_ALIAS, state_b, alias_words[128 * p + state_b]);
-      load_bank(p, TABLE_B, 1'b0);
-      set_next(p, TABLE_B, state_b);
-    end
+    load_config_b(1);
     clear_expectations(0);
     strict_order[0] = 1'b0;
     for (int n = 1; n < run_symbols; n++) void'(expect_symbol_for(0, n, KIND_ZERO, 0, 0, KIND_ZERO, 0, 0));
