@@ -4,9 +4,9 @@
 // halves valid and different keys, the older head is discarded one beat a
 // cycle whatever the framer's ready is, two equal markers leave together, and
 // a head with nothing opposite waits, a data beat for 160 cycles at most and
-// a marker for 640. Each half
-// enters through a register slice of its own, so the readies back to the east partition leave from flops
-// and the key compare starts from the slices' registers.
+// a marker for 640. Each half enters through a register slice of its own, so
+// the readies back to the east partition leave from flops and the key compare
+// starts from the slices' registers.
 module stream_join (
   input  logic         clk_core,
   input  logic         core_reset_n,
@@ -47,7 +47,6 @@ module stream_join (
   logic                  half0_older;
   logic                  both_valid;
   logic                  one_valid;
-  logic                  head_marker;
   logic [7:0]            head_section;
   logic [7:0]            lone_section_q;
   logic [9:0]            lone_limit;
@@ -155,9 +154,8 @@ module stream_join (
   // by its half, marker flag, section and symbol bit 0; without the flag, a
   // marker of section 0 that went lone made the data of section 0 two
   // symbols later lone at once.
-  assign head_marker = half0_valid ? marker0 : marker1;
   assign head_section = half0_valid ? {1'b0, marker0, key0[8:4], key0[9]} : {1'b1, marker1, key1[8:4], key1[9]};
-  assign lone_limit = head_marker ? 10'd640 : 10'd160;
+  assign lone_limit = head_section[6] ? 10'd640 : 10'd160;
 
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
