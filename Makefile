@@ -129,8 +129,11 @@ $(eval $(call stage,$(PARTITION),$(P),11_detail_route,10_route_repair,detail_rou
 # (flow/eco.tcl), in one step that sizes, buffers a few nets and adds hold
 # cells, with only the nets that it touches routed again.
 $(eval $(call stage,$(PARTITION),$(P),12_eco,11_detail_route,eco.tcl,flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl flow/vt_swap.tcl $(P)/11_detail_route.spef))
-$(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco 13_final))
-$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco,eco_check.tcl,flow/corners.tcl flow/route_layers.tcl flow/vt_swap.tcl $(P)/12_eco.spef))
+# A second round (flow/eco_second.tcl) on the first round's own routed
+# wires cuts wide clock leaves and splits resistive signal nets.
+$(eval $(call stage,$(PARTITION),$(P),12_eco_second,12_eco,eco_second.tcl,flow/eco_route.tcl flow/corners.tcl flow/clock_slew.tcl flow/route_layers.tcl flow/fill.tcl $(P)/12_eco.spef))
+$(eval $(call extract,$(PARTITION),$(P),11_detail_route 12_eco 12_eco_second 13_final))
+$(eval $(call stage,$(PARTITION),$(P),12_eco_check,12_eco_second,eco_check.tcl,flow/corners.tcl flow/route_layers.tcl flow/vt_swap.tcl $(P)/12_eco_second.spef))
 $(eval $(call stage,$(PARTITION),$(P),13_final,12_eco_check,final.tcl))
 
 # layout stream: the routed DEF with the kit's cell layouts; the SRAMs have
