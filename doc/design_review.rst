@@ -233,13 +233,17 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        the final RTL; ``combiner:status_sample`` reads ``JOIN_DISCARDS`` at
        the lone discard; ``combiner:alone_polarization`` (the first review's
        case: polarization 1 alone for 64 symbols, then both; fails on
-       6ff6e1d) and ``combiner:lone_marker`` (the second review's case: a
-       drop marker waiting alone, swept over skews of 30 to 120 cycles and
-       stalls of 300 to 1,000; fails on 15f5031). The third review's case (a
-       lone marker followed by the same section two symbols later) ran on
-       its scratch bench and passes on the final RTL, but the project's
-       bench has no run for it yet, and the lone wait's section compare
-       stuck at 1 survives the mutant draw
+       6ff6e1d), ``combiner:lone_marker`` (the second review's case: a drop
+       marker waiting alone, swept over skews of 30 to 120 cycles and stalls
+       of 300 to 1,000; fails on 15f5031) and ``combiner:marker_key`` (the
+       third review's first case: a marker of symbol 1, section 0 alone at
+       the join with section 0 of symbol 3 behind it, discarded as older
+       and, after a pause in symbol 3, as lone; fails on e8afbc6, the state
+       before the change, which pairs beat 3 of polarization 0 with beat 0
+       of polarization 1). The third review's second case (a marker gone
+       lone before the other half's copy) has no project run yet, and the
+       lone wait's section compare stuck at 1 survives the mutant draw and
+       ``combiner:marker_key``
    * - R16
      - serious
      - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest

@@ -1145,7 +1145,7 @@ the same polarization 5 cycles after the first takes a new number, and a
 partner 125 cycles after it (130 after the first) shares that one. Then 130
 first beats move carrier 3's number on by 2, modulo 128.
 
-Seven more runs are extra benches of sign-off's coverage and mutant checks,
+Eight more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1241,6 +1241,47 @@ sections must count a discard run. The first case must show the one drop of
 polarization 0 and the second the three drops named above, each with one
 discard run and only those sections missing. The stalls are placed for this
 RTL at L = 6.
+
+``marker_key`` follows a drop marker whose section number and symbol bit 0
+come again in the next section of its half. On carrier 0 after a core reset,
+with polarization 1 120 cycles late, symbol 0 carries its first four
+sections, and first beats then start symbols 1, 2 and 3 128 cycles apart on
+each polarization, so that 1 and 2 end before their section 0 is complete.
+``fh0_ready`` is low from 600 to 1,490 cycles after polarization 0's first
+beat of symbol 0. Both partitions drop sections 2 and 3 of symbol 0, and
+polarization 0, which is still reading section 0 when symbol 1's section 0 is
+due, drops that section too. Its marker (1, 0) therefore follows section 1 to
+the join, and it finds nothing opposite, because polarization 1 keeps its
+sections 0 of symbols 1 and 2 and abandons them. Symbol 3 is a whole symbol.
+
+* In the first case ``fh0_ready`` is low again for 344 cycles from cycle
+  1,600, so that the marker reaches the head of the join about 100 cycles
+  before polarization 0's section 0 of symbol 3 and about 220 before
+  polarization 1's. The marker waits longer than a data head may, with the
+  data of its own section number and symbol bit 0 behind it, and is
+  discarded as older than polarization 1's section 0.
+* In the second case the samples of symbol 3 pause for 136 cycles after its
+  first subcarrier, so that polarization 0's section 0 arrives about 580
+  cycles after the marker and polarization 1's about 700. The marker is
+  discarded as lone, and polarization 0's section 0 follows it at the head as
+  a new section, which waits for its partner. With symbol 3 at full rate,
+  polarization 1's section 0 would arrive within 640 cycles of the marker,
+  which must first follow all of section 1, so the case needs the pause.
+
+In each case ``COUNTS`` is read before symbol 1 and between the two
+polarizations' drop decisions for symbol 1's section 0, and again at the end.
+Polarization 0 must have dropped that section alone, neither partition may
+drop a later one (but see below), and ``JOIN_DISCARDS`` must stay 0. The
+edges at which ``fh0`` took the last two beats before symbol 3 and at which
+section 0 of symbol 3 reached the join (24 edges after its last beat at
+``rx``, see below) must show the order above with 20 cycles to spare. Symbol
+0 may miss only its dropped sections, and symbol 3 must reach the framer
+whole with halves of one beat. In the first case section 0 of symbol 3 is due while section 1 of
+symbol 0 still fills polarization 0's other half. Whether the section
+abandoned before it counts as the last kept one, which would send it to that
+busy half, is left open by this document (see Beam buffer), so the first case
+accepts a drop there and then checks only what the framer receives. The
+stalls and the pause are placed for this RTL at L = 6.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

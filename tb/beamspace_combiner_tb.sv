@@ -293,6 +293,16 @@ module beamspace_combiner_tb;
     return {state, beat};
   endfunction
 
+  // generator state after some beats, for a job that goes on with a symbol
+  function automatic logic [31:0] state_after(logic [31:0] state, int beats);
+    logic [223:0] drawn_beat;
+    for (int k = 0; k < beats; k++) begin
+      drawn_beat = draw_beat(state, MODE_UNIFORM);
+      state = drawn_beat[223:192];
+    end
+    return state;
+  endfunction
+
   task automatic queue_job(int stream, logic [31:0] job_seed, int mode, int beats, int start, int gap, bit first);
     job_t job;
     if (job_count[stream] == JOB_SLOTS) begin
@@ -510,6 +520,8 @@ module beamspace_combiner_tb;
   bit delivered [CARRIERS][SEQUENCES * SECTIONS];
   int delivered_count [CARRIERS];
   int section_start_cycle [CARRIERS][SEQUENCES * SECTIONS];
+  int section_after_take [CARRIERS][SEQUENCES * SECTIONS];
+  int section_after_second [CARRIERS][SEQUENCES * SECTIONS];
   int either_outcome [CARRIERS][SEQUENCES * SECTIONS];
 
   task automatic clear_expectations(int carrier);
@@ -520,6 +532,8 @@ module beamspace_combiner_tb;
     for (int k = 0; k < SEQUENCES * SECTIONS; k++) begin
       delivered[carrier][k] = 1'b0;
       section_start_cycle[carrier][k] = -1;
+      section_after_take[carrier][k] = -1;
+      section_after_second[carrier][k] = -1;
       either_outcome[carrier][k] = 0;
     end
     sequence_count[carrier] = 0;
@@ -578,6 +592,10 @@ module beamspace_combiner_tb;
   bit either_file [CARRIERS];
   bit monitor_enable = 1'b0;
   int mismatch_reports = 0;
+
+  // edges at which the framer took the last two beats
+  int take_edge [CARRIERS];
+  int take_edge_before [CARRIERS];
 
   task automatic check_half(int carrier, int half, int symbol, int section, int beam, int beat,
                             logic [127:0] value);
@@ -680,6 +698,8 @@ module beamspace_combiner_tb;
                            section, monitor_last_key[carrier]));
           monitor_last_key[carrier] = key;
           section_start_cycle[carrier][key] = cycle;
+          section_after_take[carrier][key] = take_edge[carrier];
+          section_after_second[carrier][key] = take_edge_before[carrier];
         end
         monitor_section_open[carrier] = 1'b1;
         monitor_key[carrier] = key;
@@ -718,6 +738,8 @@ module beamspace_combiner_tb;
       monitor_beat[carrier] = beat;
       monitor_user[carrier] = fh_user[carrier];
     end
+    take_edge_before[carrier] = take_edge[carrier];
+    take_edge[carrier] = cycle + 1;
   endtask
 
   // control phase and AXI output monitor
@@ -2598,6 +2620,138 @@ module beamspace_combiner_tb;
     end
   endtask
 
+  // A drop marker that shares section 0 and bit 0 of its symbol number with the next section of its half. On
+  // carrier 0 after a core reset, with polarization 1 KEY_LATE cycles late, symbol 0 carries only its first
+  // four sections, and first beats then start symbols 1, 2 and 3 KEY_SHORT cycles apart, so that 1 and 2 end
+  // before their section 0 is complete. A framer stall holds section 0 of symbol 0 in both buffers, so that
+  // both partitions drop sections 2 and 3, and ends when polarization 0 is still reading section 0 as symbol
+  // 1's section 0 becomes due. Polarization 0 alone drops it, and its marker (1, 0) follows section 1 to the
+  // join with nothing opposite, because polarization 1 abandons its sections of symbols 1 and 2. In the first
+  // case a second stall holds section 1 back, so that polarization 0's section 0 of symbol 3 queues behind the
+  // marker within 160 cycles and polarization 1's arrives more than 160 cycles after the marker. The marker
+  // outwaits a data head and must be discarded as older than polarization 1's section 0. In the second case
+  // symbol 3 pauses after its first subcarrier, so that polarization 1's section 0 arrives more than 640 cycles
+  // after the marker while polarization 0's waits behind it. The marker is discarded as lone, and polarization
+  // 0's section 0 becomes a new head that must wait for its partner. Section 0 of symbol 3 must reach the
+  // framer whole, every beat with halves of one beat, and symbol 0 may miss only dropped sections.
+  localparam int KEY_LATE = 120;
+  localparam int KEY_SYMBOL0 = 1536;
+  localparam int KEY_SHORT = 128;
+  localparam int KEY_STALL_END = 1490;
+  localparam int KEY_SECOND_STALL = 1600;
+  localparam int KEY_JOIN = 24;
+  localparam int KEY_MARGIN = 20;
+
+  task automatic marker_key_case(int index, int second_length, int pause);
+    int start;
+    int symbol1_start;
+    int symbol3;
+    int limit;
+    int marker_head;
+    int marker_head_before;
+    int arrival0;
+    int arrival1;
+    logic [31:0] before0;
+    logic [31:0] split0;
+    logic [31:0] split1;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    string name;
+    name = $sformatf("marker_key case %0d", index);
+    limit = (index == 0) ? 160 : 640;
+    core_reset(8);
+    model_core_reset();
+    wait_cycles(4);
+    clear_expectations(0);
+    strict_order[0] = 1'b0;
+    void'(expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+    symbol3 = expect_symbol_for(0, 3, KIND_FILE, 1, 1, KIND_FILE, 1, 1);
+
+    // symbol 0, two short symbols, and symbol 3 in two jobs around its pause
+    strobe();
+    start = cycle + 40;
+    symbol1_start = start + KEY_SYMBOL0;
+    for (int h = 0; h < 2; h++) begin
+      queue_job(h, meta[6 + 2 * h], int'(meta[22]), KEY_SYMBOL0, start + KEY_LATE * h, 8, 1'b1);
+      queue_job(h, 32'h3a1e_0000 + h, MODE_UNIFORM, KEY_SHORT, start + KEY_LATE * h, 8, 1'b1);
+      queue_job(h, 32'h3a2e_0000 + h, MODE_UNIFORM, KEY_SHORT, start + KEY_LATE * h, 8, 1'b1);
+      queue_job(h, meta[7 + 2 * h], int'(meta[23]), 2, start + KEY_LATE * h, 8, 1'b1);
+      queue_job(h, state_after(meta[7 + 2 * h], 2), int'(meta[23]), SYMBOL_BEATS - 2,
+                symbol1_start + 2 * KEY_SHORT + 2 + pause + KEY_LATE * h, 8, 1'b0);
+    end
+    stall_from[0] = start + 600;
+    stall_until[0] = start + KEY_STALL_END;
+    wait_until(start + 160);
+    model_first_beat(0);
+    model_first_beat(1);
+
+    // drops up to symbol 0, then after polarization 0's section 0 of symbol 1 was due and before polarization 1's
+    wait_until(symbol1_start - 100);
+    register_read(register_address(32'h60, 0), before0);
+    if (handshake_cycle < symbol1_start - 150 || handshake_cycle > symbol1_start + 5)
+      fail($sformatf("%s: COUNTS[0] read at %0d, outside its window before symbol 1", name, handshake_cycle));
+    wait_until(symbol1_start + 40);
+    if (second_length > 0) begin
+      stall_from[0] = start + KEY_SECOND_STALL;
+      stall_until[0] = start + KEY_SECOND_STALL + second_length;
+    end
+    read_counts(0, split0, split1);
+    if (handshake_cycle > symbol1_start + 125)
+      fail($sformatf("%s: COUNTS read at %0d, after polarization 1's section 0 of symbol 1 was due", name,
+                     handshake_cycle));
+    wait_streams_idle(SYMBOL_BEATS + pause + 1000);
+    wait_cycles(400);
+
+    read_counts(0, counts0, counts1);
+    register_read(register_address(32'h80, 0), discards);
+    marker_head = section_after_take[0][symbol3 * SECTIONS];
+    marker_head_before = section_after_second[0][symbol3 * SECTIONS];
+    arrival0 = input_end_edge[0][3 * SECTIONS] + KEY_JOIN;
+    arrival1 = input_end_edge[1][3 * SECTIONS] + KEY_JOIN;
+    $display("%s: COUNTS %h %h (%h before symbol 1, %h %h after its section 0), JOIN_DISCARDS %0d, %0d sections delivered",
+             name, counts0, counts1, before0, split0, split1, discards[15:0], delivered_count[0]);
+    $display("%s: last beats before symbol 3 taken at %0d and %0d, its section 0 at the join at %0d and %0d", name,
+             marker_head_before, marker_head, arrival0, arrival1);
+    stall_until[0] = 0;
+
+    // what the framer must receive
+    if (monitor_in_beam[0] || monitor_section_open[0]) fail($sformatf("%s: fh0 ends with a section left partial", name));
+    check_missing(name, 0, 0, 0, 4, 32'h0, 32'h0, before0, split1);
+    check_missing(name, 0, symbol3, symbol3, SECTIONS, split0, split1, counts0, counts1);
+
+    // the condition that the case is built for
+    if (split0[15:0] != before0[15:0] + 16'd1)
+      fail($sformatf("%s: polarization 0 did not drop symbol 1's section 0 (drops %0d, then %0d)", name,
+                     before0[15:0], split0[15:0]));
+    if (counts0[15:0] != split0[15:0] || counts1[15:0] != split1[15:0]) begin
+      // Here symbol 3's section 0 is due while polarization 0 still holds section 1 of symbol 0. The
+      // specification does not say whether an abandoned section counts as the last kept one, which would
+      // send section 0 to that busy half, so the first case accepts a drop there.
+      if (index == 0) $display("%s: a partition dropped a section after symbol 1's section 0, so the case's condition was not reached", name);
+      else fail($sformatf("%s: a partition dropped a section after symbol 1's section 0", name));
+      return;
+    end
+    if (discards[15:0] != 16'd0)
+      fail($sformatf("%s: JOIN_DISCARDS[0] is %0d, but no data beat may be discarded", name, discards[15:0]));
+    if (marker_head < 0 || arrival0 - marker_head < KEY_MARGIN)
+      fail($sformatf("%s: the marker was not at the head before polarization 0's section 0 of symbol 3", name));
+    if (arrival0 - marker_head_before > limit - KEY_MARGIN)
+      fail($sformatf("%s: polarization 0's section 0 of symbol 3 arrived %0d cycles after the marker, %0d at most expected",
+                     name, arrival0 - marker_head_before, limit - KEY_MARGIN));
+    if (arrival1 - marker_head < limit + KEY_MARGIN)
+      fail($sformatf("%s: polarization 1's section 0 of symbol 3 arrived %0d cycles after the marker, %0d at least expected",
+                     name, arrival1 - marker_head, limit + KEY_MARGIN));
+  endtask
+
+  task automatic run_marker_key();
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    load_config_b(1);
+    marker_key_case(0, 344, 0);
+    marker_key_case(1, 0, 136);
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -3905,6 +4059,7 @@ module beamspace_combiner_tb;
       "reset_between": run_reset_between();
       "alone_polarization": run_alone_polarization();
       "lone_marker": run_lone_marker();
+      "marker_key": run_marker_key();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();

@@ -22,8 +22,9 @@ symbol carry one number, the join discards a head that has waited alone for
 fields from one configuration. Three fresh reviews of the change rejected
 its first three states; the faults they showed are mended and pass on the
 reviews' own benches, the project's bench has runs for the first two
-reviews' cases (`alone_polarization`, `lone_marker`) but not yet for the
-third's, and no review has judged the final state.
+reviews' cases (`alone_polarization`, `lone_marker`) and for the third's
+first case (`marker_key`) but not yet for its second, and no review has
+judged the final state.
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst).
 `signoff run --record` on it gives SIGNOFF FAIL with 25 checks passed: setup
@@ -105,16 +106,19 @@ The sign-off misses stand in signoff/pending with their figures.
 - Design review R15: two fresh reviews rejected the first two states of the
   lone-head rule and a third rejected the next; the faults they showed are
   mended, the reviews' own benches pass on the final RTL, and no review has
-  judged that final state. The third review's cases (a lone marker of
-  section 0 followed by section 0 two symbols later, and a marker gone lone
-  before the other half's copy) have no run in the project's bench yet; the
-  first two reviews' have (`alone_polarization`, `lone_marker`).
+  judged that final state. The third review's first case (a lone marker of
+  section 0 followed by section 0 two symbols later) has a run in the
+  project's bench (`marker_key`), and its second (a marker gone lone before
+  the other half's copy) has none yet; the first two reviews' have
+  (`alone_polarization`, `lone_marker`).
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
 - Mutants that survive at the top (95b97cd): `head_section == lone_section_q`
-  stuck at 1 in carrier 0's lone wait, which the third review's first case
-  would kill and no project run reaches yet; the compressor's rounding mask
-  bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
+  stuck at 1 in carrier 0's lone wait, which `marker_key` reaches but does
+  not kill, because the wait's limit follows the head's kind, so the compare
+  matters only when a head that went lone is followed at once by another of
+  its kind in the same half, and no run does that yet; the compressor's
+  rounding mask bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
   `entry_q` bit 11, unreachable for the reasons that the specification's
   test plans give; and the reset value of `beam_buffer`'s `marker_pending`
   stuck at 0, not yet analysed.
