@@ -127,10 +127,11 @@ proc split_net {net buffer_master} {
   foreach group $groups centre $centres {
     incr index
     if {$index == $nearest} continue
-    for {set n 1} {[$block findInst [$net getName]_split$n] ne "NULL" || [$block findNet [$net getName]_split$n] ne "NULL"} {incr n} {}
+    # a cell and a net never share a name in the netlist
+    for {set n 1} {[$block findInst [$net getName]_split$n] ne "NULL" || [$block findNet [$net getName]_split${n}_y] ne "NULL"} {incr n} {}
     set name [$net getName]_split$n
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set buffer_net [odb::dbNet_create $block $name]
+    set buffer_net [odb::dbNet_create $block ${name}_y]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffer_net
     foreach load $group {

@@ -1,18 +1,17 @@
 name,figure,value
 beam_partition,bench_section_latency_cycles,21
 beam_partition,bench_subcarrier_rate_msps,530.2
-beam_partition,cell_area_um2,6796.66
+beam_partition,cell_area_um2,6804.44
 beam_partition,core_area_um2,19149.5
 beam_partition,die_area_um2,19916.5
 beam_partition,excepted_endpoints,0
 beam_partition,exceptions,4
-beam_partition,hold_slack_ns,0.002615
+beam_partition,hold_slack_ns,0.00304
 beam_partition,period_ns,0.943
-beam_partition,power_mw,90.3097
-beam_partition,setup_slack_ns,-0.018366
+beam_partition,setup_slack_ns,0.012529
 beam_partition,synth_cells,44352
 beam_partition,timed_endpoints,32348
-beam_partition,wire_length_um,510461
+beam_partition,wire_length_um,511100
 beamspace_combiner,bench_subcarrier_rate_msps,530.2
 beamspace_combiner,bench_top_section_latency_cycles,26
 beamspace_combiner,cell_area_um2,5148.84
