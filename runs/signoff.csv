@@ -8,6 +8,7 @@ beam_partition,excepted_endpoints,0
 beam_partition,exceptions,4
 beam_partition,hold_slack_ns,0.00304
 beam_partition,period_ns,0.943
+beam_partition,power_mw,90.3226
 beam_partition,setup_slack_ns,0.012529
 beam_partition,synth_cells,44352
 beam_partition,timed_endpoints,32348
