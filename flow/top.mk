@@ -4,7 +4,8 @@ T := build/$(TOP)
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/partition/*.sv rtl/top/*.sv))
 TOP_SDC := $(wildcard flow/sdc/$(TOP).*.sdc)
 TOP_LEF := $(T)/partition/$(PARTITION).lef
-TOP_INPUTS := flow/top/common.tcl flow/corners.tcl $(COMMON) flow/settings/$(TOP).tcl $(TOP_SDC) $(ABSTRACT) $(TOP_LEF)
+TOP_INPUTS := flow/top/common.tcl flow/corners.tcl $(COMMON) flow/settings/$(TOP).tcl flow/settings/$(TOP).wire_rc.tcl \
+  $(TOP_SDC) $(ABSTRACT) $(TOP_LEF)
 
 # partition LEF with its supply straps in pieces of half the M7 strap pitch
 $(TOP_LEF): $(ABSTRACT_DIR)/$(PARTITION).lef flow/top/supply_pins.py
@@ -133,6 +134,17 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(T)/14_final.odb $(TOP_VIEWS)/$(TOP).spef flow/top/v
 	  $(OPENROAD) flow/top/views.tcl > $(TOP_VIEWS)/logs/$*.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/logs/$*.log; exit 1; }
 	tail -2 $(TOP_VIEWS)/logs/$*.log
+
+# The top's signal wire estimate for placement, fitted to a global route of
+# one of its own stages (WIRE_RC_STAGE, run again with the global route
+# stage's settings). Not part of the chain, since it needs a placed top; the
+# result is committed.
+WIRE_RC_STAGE ?= 11_scan_hold
+.PHONY: top-wire-rc
+top-wire-rc: $(T)/$(WIRE_RC_STAGE).odb
+	LEVEL=$(TOP) OUT=$(T) STAGE=$(WIRE_RC_STAGE) WIRE_RC=flow/settings/$(TOP).wire_rc.tcl \
+	  $(OPENROAD_PYTHON) flow/top/wire_rc_fit.py > $(T)/logs/wire_rc.log 2>&1 || { tail -20 $(T)/logs/wire_rc.log; exit 1; }
+	tail -1 $(T)/logs/wire_rc.log
 
 # static drop of a stage's grid at its bump sites, by OpenROAD's solver
 IR_STAGE ?= 14_final

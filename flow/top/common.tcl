@@ -50,16 +50,18 @@ proc read_timing {} {
 # They take the extraction rules' figures.
 rename setup_tools setup_kit_tools
 proc setup_tools {} {
+  global design
   setup_kit_tools
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
-  # Placement estimates take signal wires as M6. The kit's default of
-  # 32 ohm/um fits a block's local wiring, but the top's long nets can cross
-  # a partition only on M7 (12.5 ohm/um) and run along the channels on M4 to
-  # M6, while its short nets stay inside a channel, where the resistance
-  # matters little. At the default, a net from the north channel to a
-  # partition's pins two rows down read 920 ps of wire after repair.
-  set_wire_rc -signal -layer M6
+  # Placement estimates take signal wires as flow/settings/$design.wire_rc.tcl
+  # gives them, fitted to the top's own global route (flow/top/wire_rc_fit.py),
+  # which setup_kit_tools reads. Taken as M6 (11.9 ohm/um), they read
+  # -46.5 ps at 10_timing on run 3, and the global route put the same nets
+  # on M2 to M5, detours round the partitions included, at -603.6 ps.
+  if {![file exists flow/settings/$design.wire_rc.tcl]} {
+    error "the top's wire estimate flow/settings/$design.wire_rc.tcl is missing"
+  }
 }
 
 # constraints, with one allowance
