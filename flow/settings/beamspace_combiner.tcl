@@ -146,6 +146,10 @@ set setup_margin 10.0
 set hold_margin 15.0
 set repair_tns_percent 0
 set hold_buffer_percent 40
+# The hold stages at FF leave alone the shared nets whose setup slack at SS
+# is under setup_guard ps (flow/top/common.tcl). An HB4xp67 takes about
+# 115 ps at SS.
+set setup_guard 150.0
 
 # global route
 # Each extra round against overflow takes about a minute on the top.

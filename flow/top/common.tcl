@@ -261,6 +261,113 @@ proc repair_hold {name} {
   }
 }
 
+# nets that the hold repair at FF leaves alone
+# The hold stages see FF alone, so their repair cannot tell what a hold cell
+# costs at SS. On run 3 it put two HB4xp67 at each fh ready port, ahead of
+# about 600 slice registers, for output registers that were 15 ps short at
+# FF, and setup at SS on placement estimates fell from -46.5 ps
+# (10_timing) to -257.7 ps (11_scan_hold). So the SS session of 10_timing
+# lists every net that is within setup_guard of failing at SS, reaches more
+# than one endpoint, and drives no endpoint directly; the FF sessions hold
+# those nets during their repair. Hold delay then goes beside a register's
+# own input, where it delays nothing else, or where SS setup has room.
+proc endpoint_reach {net} {
+  global reach
+  set id [$net getId]
+  if {[dict exists $reach $id]} {
+    return [dict get $reach $id]
+  }
+  dict set reach $id 0
+  set count 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$count > 1} break
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [endpoint_reach [$output getNet]]
+      }
+    }
+  }
+  set count [expr {min($count, 2)}]
+  dict set reach $id $count
+  return $count
+}
+
+proc drives_endpoint {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc write_setup_guard {file} {
+  global setup_guard reach
+  set reach {}
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [drives_endpoint $net]} continue
+    set slack 1e30
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {$slack < $setup_guard && [endpoint_reach $net] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  set stream [open $file w]
+  puts $stream [join $names \n]
+  close $stream
+  puts "setup guard: [llength $names] nets within $setup_guard ps of failing at SS, written to $file"
+}
+
+proc hold_setup_guard {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set held {}
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  close $stream
+  puts "setup guard: [llength $held] nets held during the hold repair"
+  return $held
+}
+
+proc release_setup_guard {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # overflowing gcells of a global route, from its congestion report
 proc count_overflow {name file route_log} {
   global reports

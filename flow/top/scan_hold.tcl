@@ -17,7 +17,9 @@ repair_design
 # channel, where the global route overflowed. An HB4xp67 gives 2.6 times
 # the delay of a BUFx2 for 1.4 times its area.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set guarded [hold_setup_guard $out/10_timing.setup_guard.txt]
 repair_hold 11_scan_hold
+release_setup_guard $guarded
 
 detailed_placement
 check_placement -verbose

@@ -75,4 +75,5 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corner_slacks 10_timing SS
+write_setup_guard $out/10_timing.setup_guard.txt
 finish_stage 10_timing
