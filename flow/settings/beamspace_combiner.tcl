@@ -152,5 +152,7 @@ set hold_buffer_percent 40
 set setup_guard 150.0
 
 # global route
-# Each extra round against overflow takes about a minute on the top.
+# Each extra round against overflow takes about a minute on the top. The
+# first route only gives the design repair its wires, so it takes few.
 set route_congestion_iterations 15
+set route_first_iterations 3

@@ -394,6 +394,17 @@ proc count_overflow {name file route_log} {
   return $count
 }
 
+# pins over the slew, capacitance and fanout limits, for the stage report
+proc report_electrical {name} {
+  global reports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/$name.electrical.txt
+  set stream [open $reports/$name.electrical.txt a]
+  puts $stream [format "slew_violations %d capacitance_violations %d fanout_violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  close $stream
+  puts [exec tail -1 $reports/$name.electrical.txt]
+}
+
 # worst setup and hold slack of the loaded corner, for the stage report
 proc report_corner_slacks {name tag} {
   global reports

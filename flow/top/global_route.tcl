@@ -25,16 +25,16 @@ foreach net [[ord::get_db_block] getNets] {
 # obstructions count layer by layer, so the router sees M7 open over them.
 # The type is restored once the routing grid is built.
 set partition_master [[ord::get_db] findMaster $partition]
-$partition_master setType CORE
 
-# Overflow left after the extra rounds is counted in the stage report, and
-# the detailed route refuses to start on it.
-file delete $reports/12_global_route.congestion.rpt
-utl::teeStringBegin
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
-  -congestion_report_file $reports/12_global_route.congestion.rpt -verbose
+# first route, for the design repair
+# A few rounds against overflow give each net its layers and its way round
+# the partitions. repair_design then mends slew, capacitance and long wires
+# on those parasitics, outside the router's incremental mode, and the grid
+# is routed afresh below. On run 3's 11_scan_hold this found 692 pins over
+# the slew limit and left 93, with 344 buffers in 312 s.
+$partition_master setType CORE
+global_route -congestion_iterations $route_first_iterations -allow_congestion
 $partition_master setType BLOCK
-count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
 estimate_parasitics -global_routing
 
 # Port budgets count from the registers' mean clock arrival, so the SDC is
@@ -43,19 +43,46 @@ read_constraints func
 report_corner_slacks 12_global_route.unrepaired SS
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
   -fields {fanout cap slew} -digits 1 > $reports/12_global_route.unrepaired.paths.txt
+report_electrical 12_global_route.unrepaired
+
+# The scan enable and the test mode are lifted from their case analysis,
+# as in the repair stage, so that their nets are repaired too.
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
+repair_design -max_wire_length 150 -verbose
+set_case_analysis 0 $held_ports
+detailed_placement
+check_placement -verbose
+
+# Overflow left after the extra rounds is counted in the stage report, and
+# the detailed route refuses to start on it.
+$partition_master setType CORE
+file delete $reports/12_global_route.congestion.rpt
+utl::teeStringBegin
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $reports/12_global_route.congestion.rpt -verbose
+$partition_master setType BLOCK
+count_overflow 12_global_route $reports/12_global_route.congestion.rpt [utl::teeStringEnd]
+estimate_parasitics -global_routing
+read_constraints func
+report_corner_slacks 12_global_route.designed SS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
+  -fields {fanout cap slew} -digits 1 > $reports/12_global_route.designed.paths.txt
+report_electrical 12_global_route.designed
 
 # repair on the global route's wires
-# The placement estimate takes signal wires as M6, while the routed nets
-# ran mostly on M2 to M5: the fifth pass read -42.7 ps at 10_timing and
-# -353.7 ps in sign-off. Under the router's incremental mode each changed
-# net is routed again, so the repair sees the global route's parasitics.
+# The placement estimate gives every net the same wire per micron, while
+# the router picks each net's layers and way: the fifth pass read -42.7 ps
+# at 10_timing and -353.7 ps in sign-off. Under the router's incremental
+# mode each changed net is routed again, so the repair sees the global
+# route's parasitics.
 # Setup is repaired on every failing endpoint. On the worst tenth alone the
 # repair spent most of its passes on one endpoint that it could not move
 # and left -54.6 ps and -7,899 ps of TNS; on all of them the same database
 # reached -47.1 ps and -525 ps, in 647 s for the whole stage against 599 s.
-# No repair_design runs here, since under the incremental mode it routes
-# again after each repeater: it had done 17,000 of 49,000 nets in 12
-# minutes.
+# repair_design runs above, on the first route, since under the
+# incremental mode it routes again after each repeater: it had done 17,000
+# of 49,000 nets in 12 minutes.
 set route_repair_tns_percent 100
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
@@ -132,4 +159,5 @@ dict for {group times} $arrivals {
 }
 close $stream
 report_corner_slacks 12_global_route SS
+report_electrical 12_global_route
 finish_stage 12_global_route
