@@ -52,6 +52,17 @@ DRIVE_GAP = 20.0
 # three of them in the row channel 130 um away (165 ps to the farthest).
 BRANCH_GAP = 30.0
 
+# Once each root stands beside its driver, the loads that lie further than
+# ROOT_REACH from it hang on branch buffers, one for every LEAF_LOADS of
+# them within FAR_SPAN, so that the root's long wires each carry one pin.
+# The leaves of a tree in the east channel and the east end of a row
+# channel lie within BRANCH_GAP of one another, so they form one cluster and
+# got no branch: the root of join2_enable_835 beside the fh2_ready logic
+# drove 27 leaves up to 90 um away, 85.2 fF, and the farthest took 207.3 ps
+# at the global route of the first run with fitted wires.
+ROOT_REACH = 25.0
+FAR_SPAN = 40.0
+
 # buffers of the trees: leaves, branches, roots
 trees_made = {"leaf": [], "branch": [], "root": []}
 
@@ -374,6 +385,34 @@ def build_trees(block, nets, per_bit, masters, prefix):
     return trees, leaves, branches
 
 
+def add_far_branches(block, master, roots, branches):
+    """Branch buffers for each root's loads beyond ROOT_REACH um, in
+    groups of at most LEAF_LOADS within FAR_SPAN um."""
+    unit = block.getDbUnitsPerMicron()
+    reach = round(ROOT_REACH * unit)
+    added = 0
+    for root in roots:
+        output = root.findITerm("Y").getNet()
+        x, y = root.getLocation()
+        far = [iterm for iterm in output.getITerms() if iterm.isInputSignal()
+               and iterm.getInst().getName() not in branches
+               and abs(pin_point(iterm)[0] - x) + abs(pin_point(iterm)[1] - y) > reach]
+        if not far:
+            continue
+        held = output.isDoNotTouch()
+        output.setDoNotTouch(False)
+        for index, group in enumerate(cluster(far, round(FAR_SPAN * unit))):
+            branch, net = new_buffer(block, master, f"{root.getName()}_far_{index}",
+                                     centroid([pin_point(iterm) for iterm in group]), output)
+            for iterm in group:
+                iterm.disconnect()
+                iterm.connect(net)
+            net.setDoNotTouch(True)
+            added += 1
+        output.setDoNotTouch(held)
+    return added
+
+
 def add_drives(block, master):
     """A drive buffer beside the gate that drives each lone leaf from more
     than DRIVE_GAP um away."""
@@ -499,6 +538,8 @@ def plan(block, masters, fences_of, units):
         # leaves: a root at the middle of its leaves, 28.5 fF of wire from
         # an AOI21x1 (the kit's largest AOI21), took 124 ps at 220 ps of input
         # slew on the ready's worst path at the global route.
+        roots = list(trees_made["root"])
+        branches_made = {branch.getName() for branch in trees_made["branch"]}
         for level in ("leaf", "branch", "root"):
             for buffer in trees_made[level]:
                 source = driver(buffer.findITerm("A").getNet()) if level == "root" else None
@@ -511,9 +552,10 @@ def plan(block, masters, fences_of, units):
                     buffer.setLocation(*centroid(spots))
             trees_made[level].clear()
         drives = add_drives(block, masters[BRANCH_BUFFER])
+        far = add_far_branches(block, masters[BRANCH_BUFFER], roots, branches_made)
 
         print(f"joins: join {carrier}, {removed} buffers removed, {len(bundles)} output registers of "
               f"{len(registers)} enabled and {len(bundled) - len(bundles)} of their gates laid out at "
               f"{100 * fill:.0f}% of the channel's rows, {len(logic)} enable gates beside fh{carrier}_ready, "
               f"{trees} enable trees with {leaves} leaves and {branches} branches, {select_trees} select trees, "
-              f"{drives} drive buffers")
+              f"{drives} drive buffers, {far} far branches")
