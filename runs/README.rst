@@ -848,3 +848,39 @@ figure, not that it is zero.
      -
      -
      - Top, global route on the RTL of the symbol numbers
+   * - fitted wires, setup guard, design repair on a first route (stopped in the repair)
+     - top
+     - 34e2239 (RTL of ee55040)
+     - global route stage, in its repair
+     - -119.9 on the first route, -539.1 on the full route, -336.7 when stopped (SS, global route)
+     -
+     - -35.2 (SS)
+     - 321 gcells
+     - not run
+     - 39,332 at 11_scan_hold
+     - 5,966.5 um2 of the top's own cells
+     - Top, wire estimate, hold cells and congestion at the global route
+   * - far branches, two-tier hold cells, read-back fence (stopped after the full route)
+     - top
+     - a580a0d with the read-back fence
+     - global route stage, before its setup repair
+     - -88.3 on the first route, -1,168.5 on the full route (SS, global route)
+     -
+     - -172.3 (SS)
+     - 799 gcells
+     - not run
+     - 41,103 at 11_scan_hold
+     - 6,171.7 um2 of the top's own cells
+     - Top, wire estimate, hold cells and congestion at the global route
+   * - far branches and two-tier hold cells (stopped in the repair)
+     - top
+     - a580a0d (RTL of ee55040)
+     - global route stage, in its repair
+     - -79.9 on the first route, -612.4 on the full route, -358.4 when stopped (SS, global route)
+     - -13,950 when stopped
+     - -105.2 (SS)
+     - 195 gcells
+     - not run
+     - 40,303 at 11_scan_hold
+     - 5,887.2 um2 of the top's own cells
+     - Top, wire estimate, hold cells and congestion at the global route
