@@ -3,9 +3,9 @@ Top, wire estimate, hold cells and congestion at the global route
 
 Run 3 of runs/2026-12-27-top-numbering.rst read -46.5 ps at ``10_timing``
 and -603.6 ps at the global route before its repair, with hold -84.0 ps
-at SS, 20 overflowing gcells and a repair that crawled. We read its
-databases to find the causes, changed the top flow, and ran
-``make top-global-route THREADS=4`` three times on the RTL of ee55040 and
+at SS, 20 overflowing gcells and a repair that crawled. Its databases
+were read for the causes, the top flow was changed, and it ran
+(``make top-global-route THREADS=4``) three times on the RTL of ee55040 and
 the partition views of the fourth pass's ``13_final``. The first run
 started at synthesis, the other two at global placement. Every figure is
 OpenSTA's at SS on placement or global route estimates with the partition
@@ -49,18 +49,18 @@ east end formed one cluster, so no branch was made.
 Changes
 -------
 
-* 05238de: the placement estimate takes the fitted figures
+* 9e7873e: the placement estimate takes the fitted figures
   (``flow/settings/beamspace_combiner.wire_rc.tcl``, written by
   ``make top-wire-rc``).
-* 7a75824: ``10_timing`` lists the nets within 150 ps of failing at SS
+* 3b60953: ``10_timing`` lists the nets within 150 ps of failing at SS
   that reach more than one endpoint and drive none directly (1,221 on the
   first run, the fh ready ports among them); the FF stages hold them.
-* 34e2239: the global route stage routes once with three rounds, runs
+* 7fe2b4d: the global route stage routes once with three rounds, runs
   repair_design on those wires outside the incremental mode, and routes
   the grid afresh with every round.
-* d3f7c55: every load further than 25 um from a join tree's root hangs on
+* 194bdb5: every load further than 25 um from a join tree's root hangs on
   a branch buffer (106 branches on 37 roots).
-* a580a0d: HB4xp67 only lifts hold deficits over 25 ps to -25 ps, and
+* 3da6206: HB4xp67 only lifts hold deficits over 25 ps to -25 ps, and
   HB1xp67 does the rest (67 HB4xp67 and 3,957 HB1xp67 on the second run).
 
 The second run also fenced the status snapshots and the read multiplexer
@@ -77,9 +77,9 @@ Runs
 
    * - stage (SS)
      - run 3 (b4587bf)
-     - first (34e2239)
-     - second (a580a0d with the fence)
-     - third (a580a0d)
+     - first (7fe2b4d)
+     - second (3da6206 with the fence)
+     - third (3da6206)
    * - ``10_timing``
      - -46.5 ps, TNS -1,397.2 ps
      - -58.4 ps, TNS -10,663.3 ps

@@ -850,7 +850,7 @@ figure, not that it is zero.
      - Top, global route on the RTL of the symbol numbers
    * - fitted wires, setup guard, design repair on a first route (stopped in the repair)
      - top
-     - 34e2239 (RTL of ee55040)
+     - 7fe2b4d (RTL of ee55040)
      - global route stage, in its repair
      - -119.9 on the first route, -539.1 on the full route, -336.7 when stopped (SS, global route)
      -
@@ -862,7 +862,7 @@ figure, not that it is zero.
      - Top, wire estimate, hold cells and congestion at the global route
    * - far branches, two-tier hold cells, read-back fence (stopped after the full route)
      - top
-     - a580a0d with the read-back fence
+     - 3da6206 with the read-back fence
      - global route stage, before its setup repair
      - -88.3 on the first route, -1,168.5 on the full route (SS, global route)
      -
@@ -874,7 +874,7 @@ figure, not that it is zero.
      - Top, wire estimate, hold cells and congestion at the global route
    * - far branches and two-tier hold cells (stopped in the repair)
      - top
-     - a580a0d (RTL of ee55040)
+     - 3da6206 (RTL of ee55040)
      - global route stage, in its repair
      - -79.9 on the first route, -612.4 on the full route, -358.4 when stopped (SS, global route)
      - -13,950 when stopped
