@@ -13,7 +13,9 @@ four 256-bit fronthaul streams). The beam lane count is L = 6.
 The routed top of the fifth pass, with the eight partitions in two columns of
 four and the top's own logic in the channels between them.
 
-The design is **not signed off**, at either level, on its current RTL.
+The partition is **signed off** on its current RTL: `signoff run --record`
+on b0017fb gives SIGNOFF PASS. The top is **not signed off**: its flow reaches
+the global route only.
 
 The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
@@ -26,44 +28,49 @@ reviews' cases (`alone_polarization`, `lone_marker`) and for the third's
 first case (`marker_key`) but not yet for its second, and no review has
 judged the final state.
 
-The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst).
-`signoff run --record` on it gives SIGNOFF FAIL with 25 checks passed: setup
-misses by 18.4 ps at eight relay inputs, one clock leaf gives 77.4 ps of
-slew against 60 ps, and two nets give up to 358 ps of slew against 320 ps.
-Its previous RTL was signed off on 7ed2598 (SIGNOFF PASS, +15.5 ps); that
-database is not the design any more.
+The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst),
+and the ECO's first round on its routed wires left three sign-off checks
+failing. A second round on the first round's own wires
+(runs/2026-12-27-partition-eco-second.rst) cuts the one wide clock leaf,
+splits seven resistive nets behind buffers of their own, and the check
+stage's swap may take a hold cell a threshold voltage faster where hold
+stays: setup +12.5 ps at SS, hold +3.0 ps at FF, SIGNOFF PASS with 28
+checks passed.
 
-The top has been built to its global route only, on the new partition's
-views; the flow's gate for the detailed route (-15 ps at SS) is not met
-(runs/2026-12-27-top-numbering.rst). Figures that rest on the typical-only
-SRAM model, on the partition's views or on wires estimated before extraction
-are estimates.
+The top has been built to its global route only, on the RTL of ee55040 (the
+current top RTL) and the fourth pass's partition views before the ECO's
+second round (runs/2026-12-27-top-route-wires.rst). After the route's 15
+rounds against overflow it reads -612.4 ps at SS before repair, hold
+-105.2 ps, and 195 gcells overflow; the flow's gate for the detailed route
+(-15 ps at SS) is not met. Figures that rest on the typical-only SRAM model,
+on the partition's views or on wires estimated before extraction are
+estimates.
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b4587bf (partition RTL of 6ff6e1d), top on 95b97cd |
-| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the fourth pass's netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b4587bf; top bench on 95b97cd |
+| subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b0017fb (partition RTL of 6ff6e1d), top on 95b97cd |
+| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the signed-off netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b0017fb; top bench on 95b97cd |
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on c3fd6bd; `make check-withdrawn`, 280fee6 |
-| partition setup at SS | met | -18.4 ps at eight relay inputs (a hold cell at the port drives 10.8 fF), fourth pass; +15.5 ps on the previous RTL (7ed2598) | `signoff run --record` on b4587bf |
-| partition hold at FF | met | +2.6 ps in both modes, fourth pass; +3.0 ps on the previous RTL | `signoff run --record` on b4587bf; 7ed2598 |
-| top setup at SS | met | -603.6 ps at the global route before repair on the fourth pass's views (the status read multiplexer into `axi_rdata`), `fh3_ready` -407.0 ps; the repair stood at -311.8 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | run 3 of runs/2026-12-27-top-numbering.rst, b4587bf; `signoff run --record`, 1b0ad24 |
-| top hold at FF | met | not run on these views; -84.0 ps at SS at the global route before repair (a partition's `tbl_ack` into its capture register); fifth pass -40.5 ps | run 3, b4587bf; 1b0ad24 |
-| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the fourth-pass partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 69.8 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b4587bf; 1b0ad24 |
+| partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
+| partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
+| top setup at SS | met | -612.4 ps at the global route after its 15 rounds against overflow, before repair (read multiplexer into `axi_rdata`, launched about 220 ps late by the detoured clock), -79.9 ps after its first 3 rounds; the repair stood at -358.4 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | third run of runs/2026-12-27-top-route-wires.rst, 3da6206; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | +5.5 ps at FF on placement estimates (`11_hold`), not read on the global route's wires; -105.2 ps at SS at the global route before repair; fifth pass -40.5 ps | third run, 3da6206; 1b0ad24 |
+| core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
-| port registers | within 47.2 ps of their mean | partition 17.6 ps (fourth pass); top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b4587bf; 1b0ad24 |
+| port registers | within 47.2 ps of their mean | partition 15.1 ps; top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b0017fb; 1b0ad24 |
 | core skew, both levels flat | within 100 ps | 788.5 ps at SS and 610.6 ps at FF over all registers (fifth pass) | `make check-flat`, cdbf9c0 |
-| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.554% at 90.31 mW (estimate, fourth pass); top 1.657% VDD and 2.451% VSS at 756.6 mW on the fifth pass (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record` on b4587bf; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
+| static IR drop | 1.0% partition, 2.0% top, 3% both levels | partition 0.554% at 90.32 mW (estimate); top 1.657% VDD and 2.451% VSS at 756.6 mW on the fifth pass (estimate); both levels 2.365% VDD and 3.161% VSS (second-pass partition) | `signoff run --record` on b0017fb; `signoff run --only power,ir` on the fifth pass, configuration of 5dcd1e0; `make check-ir`, 2464851 |
 | partition outline | 53% utilization, at most 20,100 um2 | 53.0% at the floorplan, 288.1 x 69.1 um (19,917 um2) | `flow/check_targets.py` and `signoff run`, 66c4cdd |
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
-| SLVT share | at most 25% per level | partition 9.9% (fourth pass, flow's count), top 11.6% (fifth pass) | `12_eco_check` report on b4587bf; `make check-slvt`, 1b0ad24 |
+| SLVT share | at most 25% per level | partition 9.9% (the flow's count after the check stage's swap), top 11.6% (fifth pass) | `12_eco_check` report on 325aea4; `make check-slvt`, 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean (fourth pass); top: 20 overflowing gcells at the global route on these views, all at the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b4587bf; run 3; `signoff run`, 1b0ad24 |
-| DRC and LVS | clean | both pass on the fourth-pass partition; the top's fifth pass passed both | `signoff run --record` on b4587bf; `signoff run`, 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean; top: 195 overflowing gcells at the global route, all along the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; third run of runs/2026-12-27-top-route-wires.rst; `signoff run`, 1b0ad24 |
+| DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R16 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix (R15's last state has had no review), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb |
-| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b4587bf; top `signoff run --only coverage` on 95b97cd |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b4587bf; top `signoff run --only mutants` on 95b97cd |
+| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` on 95b97cd |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` on 95b97cd |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -78,28 +85,24 @@ estimate.
 
 The sign-off misses stand in signoff/pending with their figures.
 
-- Partition, fourth pass (runs/2026-12-27-partition-fourth-pass.rst):
-  setup misses by 18.4 ps at eight relay input registers, where a hold cell
-  that the ECO added for the shift mode's zero input delay drives 10.8 fF
-  after the ECO's incremental route and the register takes its clock 35 ps
-  before the mean; one clock leaf (BUFx12, 20 sinks) gives 77.4 ps of slew
-  at TT against 60 ps after four rounds of sizing; two nets give up to
-  358 ps of slew, one of them a scan-enable buffer that the ECO's own slew
-  repair added. An ECO trial with a wider slew margin came out worse after
-  its route and was not taken. The plan's tree targets stay open (267.3 ps
-  insertion and 69.8 ps skew at SS against 240 and 40 ps).
-- Top timing (runs/2026-12-27-top-numbering.rst): on the fourth pass's views
-  the global route reads -603.6 ps before repair, and the repair on its
-  2,970 failing endpoints stood at -311.8 ps when it was stopped. The
-  causes read from the paths: the status read multiplexer into `axi_rdata`
-  drives two nets of 58 and 73 fF with no repeater, and each fronthaul
-  ready input passes two hold cells at its port (232 ps) and 217 ps of wire
-  from its enable tree's root to a leaf into registers clocked 87 ps before
-  the mean arrival. Hold reads -84.0 ps at SS on a partition's `tbl_ack`.
-  20 gcells overflow at the east partitions' east edge, where the joins'
-  stream inputs reach their pins. The detailed route, sign-off, flat timing
-  and IR have not been run on these views; the fifth pass (older RTL and
-  views) is the last routed top.
+- The partition's tree misses the plan's figures (267.3 ps insertion and
+  70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
+  partition pass.
+- Top timing (runs/2026-12-27-top-route-wires.rst): the placement estimate
+  now uses wires fitted to the top's own global route, the FF hold stages
+  leave setup-critical shared nets alone (no hold cell stands at a
+  fronthaul ready port any more), each join tree's far loads hang on branch
+  buffers, and repair_design runs on a first global route of three rounds.
+  That route reads -79.9 ps at SS and hold -16.8 ps; after the full route's
+  15 rounds against overflow it reads -612.4 ps and -105.2 ps, because the
+  detours of the clock feeds in the control registers' stretch of the row
+  channel below the north row clock its core registers about 220 ps late,
+  which also gives the `tbl_ack` hold miss. 195 gcells overflow along the
+  east partitions' east edge, where the join nets fill the east channel's
+  vertical layers. The repair stood at -358.4 ps when stopped. These runs
+  used the fourth pass's partition views before the ECO's second round.
+  The detailed route, sign-off, flat timing and IR have not been run; the
+  fifth pass (older RTL and views) is the last routed top.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
@@ -161,7 +164,7 @@ cache folder. Stages are redone when the content of their inputs changes.
 ```
 make kit                  # run-time copy of the ASAP7 platform without the 256x128 shape
 make partition-route      # partition: synthesis, floorplan, grid, scan, placement, tree, clock leaves, repair, routing
-make partition-final      # ECO on the routed wires, threshold-voltage swap on the final wires, final database and GDS
+make partition-final      # ECO on the routed wires in two rounds, threshold-voltage swap on the final wires, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
@@ -170,8 +173,8 @@ make check-all            # own scripts on the signoff run folders of both level
 make test                 # the continuous-integration checks (.ci/run calls this)
 ```
 
-The ECO stages of both levels (`flow/eco.tcl` and `flow/eco_check.tcl` for
-the partition, `flow/top/eco_*.tcl` for the top) are stages of their chains
+The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
+`flow/eco_check.tcl` for the partition, `flow/top/eco_*.tcl` for the top) are stages of their chains
 and run in every build; no ECO script or patch of an earlier layout stands
 outside them.
 
