@@ -812,6 +812,42 @@ figure, not that it is zero.
      -
      -
      - Partition, fourth pass on the RTL of the symbol numbers
+   * - ECO's second round, first run (stopped)
+     - partition
+     - uncommitted, then 62407d8
+     - ``12_eco_second`` routed; the stage script was edited while it ran
+     - -48.8 (SS, own extraction, before the check's swap)
+     -
+     - +6.6 (FF)
+     -
+     - 0
+     -
+     -
+     - Partition, fourth pass: the ECO's second round
+   * - ECO's second round, whole sign-off run
+     - partition
+     - 62407d8
+     - sign-off, netlist checks stopped
+     - +12.5 (SS, sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     -
+     - 0
+     - 44,352 at synthesis
+     -
+     - Partition, fourth pass: the ECO's second round
+   * - ECO's second round, signed off
+     - partition
+     - 325aea4 (flow), b0017fb (sign-off)
+     - SIGNOFF PASS
+     - +12.5 (SS, sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0 after the global route's rounds
+     - 0
+     - 44,352 at synthesis
+     - cells 6,804.4 um2, die 19,916.5 um2
+     - Partition, fourth pass: the ECO's second round
    * - numbering in the control stretch (trial, stopped)
      - top
      - 15f5031, partition views from 9_timing
