@@ -96,3 +96,19 @@ Runs of this stage:
   no parasitics. A split buffer and its net had the same name; the net now
   takes the suffix ``_y`` (325aea4), and the third run gave the same figures
   as the second.
+
+The third run, judged by ``signoff run --record`` on b0017fb (after the
+three pending rows that no longer failed were removed): SIGNOFF PASS, 28
+checks passed. Setup +12.5 ps at SS and hold +3.0 ps at FF, both modes;
+clock slew 58.0 ps at TT on its worst pin against 60; no pin over the slew
+or capacitance limit; power 90.32 mW at TT on the workload and IR drop
+0.554% (estimates, on the typical-only SRAM model); clock latency 267.3 ps
+and skew 70.1 ps at SS, port registers within 15.1 ps; DRC and LVS pass;
+coverage 99.75% of lines and 99.70% of branches, mutants 29 of 30 and 19
+of 20.
+
+.. image:: beam_partition_eco_second_routed.png
+   :width: 720
+
+The signed-off partition (``13_final``, drawn by flow/image.tcl at 0.2 um a
+pixel instead of its 0.1).
