@@ -52,7 +52,7 @@ estimates.
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b0017fb (partition RTL of 6ff6e1d), top on 95b97cd |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the signed-off netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b0017fb; top bench on 95b97cd |
-| withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on c3fd6bd; `make check-withdrawn`, 280fee6 |
+| withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on 1d0f67c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
 | top setup at SS | met | -612.4 ps at the global route after its 15 rounds against overflow, before repair (read multiplexer into `axi_rdata`, launched about 220 ps late by the detoured clock), -79.9 ps after its first 3 rounds; the repair stood at -358.4 ps when stopped; fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | third run of runs/2026-12-27-top-route-wires.rst, 3da6206; `signoff run --record`, 1b0ad24 |
@@ -69,8 +69,8 @@ estimates.
 | routing | partition to M6, top to M7, clean | partition clean; top: 195 overflowing gcells at the global route, all along the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; third run of runs/2026-12-27-top-route-wires.rst; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R16 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix (R15's last state has had no review), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb |
-| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` on 95b97cd |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` on 95b97cd |
+| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on 1d0f67c |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on 1d0f67c |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -116,7 +116,7 @@ The sign-off misses stand in signoff/pending with their figures.
   (`alone_polarization`, `lone_marker`).
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
-- Mutants that survive at the top (95b97cd): `head_section == lone_section_q`
+- Mutants that survive at the top (CI on 1d0f67c): `head_section == lone_section_q`
   stuck at 1 in carrier 0's lone wait, which `marker_key` reaches but does
   not kill, because the wait's limit follows the head's kind, so the compare
   matters only when a head that went lone is followed at once by another of
@@ -186,10 +186,10 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit c3fd6bd from
-an empty build folder and an empty HOME, passed 17 of 17 in 1,287 s, near the
-aim of about 20 minutes; the partition flow lane was the longest (1,115 s),
-the combiner's mutants took 778 s and its coverage 447 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit 1d0f67c from
+an empty build folder and an empty HOME, passed 17 of 17 in 1,055 s; the
+partition flow lane was the longest (904 s), the combiner's mutants took
+767 s and its coverage 453 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
