@@ -65,15 +65,13 @@ The sample streams have no ready, because the radio cannot stall. A subcarrier
 is two beats, with gaps allowed anywhere, and the block takes one subcarrier
 every two cycles (530.2 M/s measured by the top's workload run). A section
 leaves ``fh{c}`` 26 cycles after its last beat at ``rx`` when the framer is
-ready. The two polarizations of a carrier may reach the ``rx`` ports at most
-120 cycles apart, and their first beats must keep to the rules of the
-specification (Configuration and symbol timing, Symbol numbers). The join
-holds the earlier half of each section until the later one arrives, so the
-skew uses up that much of the spare cycles that the section cut leaves
-(specification, Sections). At the top the framer may hold ``fh{c}_ready`` low
-for the spare cycles less the skew between the polarizations. A longer stall
-drops whole sections, which are counted, and the framer never sees a partial
-section or a drop marker.
+ready. The radio must keep the skew between a carrier's two polarizations and
+the spacing of their first beats to the rules of the specification (Symbol
+numbers), and ``sym_strobe`` to its timing against the first beats
+(specification, Configuration and symbol timing). How long the framer may hold
+``fh{c}_ready`` low without losing data is given in the specification (Top
+level). A longer stall drops whole sections, which are counted, and the framer
+never sees a partial section or a drop marker.
 
 On the fifth pass, routed and extracted (``signoff run`` with ``--record`` on
 1b0ad24), the ports do not yet meet all their budgets. The worst setup path

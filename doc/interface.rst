@@ -106,15 +106,14 @@ port                             dir   width edge          description
 ``scan_out``                     out   208   south, north  (0 in RTL)
 ``rx{s}_data``, s = 0..7         in    192   west          samples of stream s = 2c + p
 ``rx{s}_valid``                  in    1     west
-``rx{s}_first``                  in    1     west
+``rx{s}_first``                  in    1     west          beat 0 of subcarrier 0 of a symbol
 ``fh{c}_data``, c = 0..3         out   256   east          polarization 0 in 127:0, 1 in 255:128
 ``fh{c}_valid``                  out   1     east
 ``fh{c}_last``                   out   1     east
-``fh{c}_user``                   out   16    east          as ``out_user``
+``fh{c}_user``                   out   16    east          as ``out_user``, with the top's symbol
+                                                             numbers
 ``fh{c}_ready``                  in    1     east
-``sym_strobe``                   in    1     north         symbol strobe, rising edge, first
-                                                             sampled at least two edges before a
-                                                             symbol's first beat on either ``rx``
+``sym_strobe``                   in    1     north         symbol strobe, rising edge
 ``ctrl_phase``                   out   1     north         1 in core cycles that start a control cycle
 ``axi_aresetn``                  in    1     north         control reset, active low, synchronous
 ``axi_awaddr``                   in    20    north
@@ -135,6 +134,14 @@ port                             dir   width edge          description
 ``axi_rvalid``                   out   1     north
 ``axi_rready``                   in    1     north
 ================================ ===== ===== ============= ===========================================
+
+The ``rx`` first beats and the skew between a carrier's two polarizations
+must keep the input rules of the specification, and ``fh{c}_user`` carries
+the symbol numbers given there (Beamspace combiner specification, Symbol
+numbers). ``sym_strobe`` keeps the timing against first beats that
+Configuration and symbol timing gives. Which sections a join passes to
+``fh{c}``, which it discards, and which discards it counts in
+``JOIN_DISCARDS`` are given in Top level.
 
 ``clk_ctrl`` and ``ctrl_phase`` keep their phase through a reset of either
 domain alone. While both resets are asserted, one control cycle may last three
@@ -206,7 +213,7 @@ address      name                   access fields
 0x00010+4p   ``NEXT_CFG[p]``        RW     bits 6:0 steering state, bit 8 bank; reset 0
 0x00040+4p   ``CURRENT[p]``         RO     bits 6:0 state, bit 8 bank, bit 9 armed
 0x00060+4p   ``COUNTS[p]``          RO     bits 15:0 dropped sections, 31:16 framing errors
-0x00080+4c   ``JOIN_DISCARDS[c]``   RO     bits 15:0 discard events of carrier c, wraps
+0x00080+4c   ``JOIN_DISCARDS[c]``   RO     bits 15:0 discard runs of carrier c, wraps
 ============ ====================== ====== ==========================================================
 
 Partition p is instance ``u_part_c{p div 2}_p{p mod 2}``.

@@ -223,27 +223,45 @@ together. After a core reset every carrier's next number is 0. The partition
 takes the number of each first beat from ``cfg_symbol`` in the cycle after the
 first beat at its sample port.
 
-A number therefore stands for one symbol of a carrier and for no other within
-the 64 symbols around it, whatever the strobes do, and a first beat that only
-one polarization has gets a number of its own. This holds for these inputs,
-which the radio must keep to:
-
-* the two polarizations of a carrier reach the ``rx`` ports at most 120 cycles
-  apart, the smallest number of spare cycles at L = 6 (see Sections), so that
-  a skew alone never drops a section,
-* first beats of one polarization come at least 128 cycles apart, and
-* a first beat on one polarization alone, such as a stray ``in_first``, comes
-  at least 128 cycles away from every first beat of the other polarization.
-
-A first beat that a partition ignores, because it came during a reset,
-still takes a number at the top, and that number is never used.
-
 For example, polarization 1 of carrier 0 arrives 100 cycles after
 polarization 0. Symbol A takes number n on both. Symbol B has no strobe, and
 both take it as n + 1 with A's configuration. A strobe during B is applied at
 C's first beat, and C takes n + 2. A stray ``in_first`` on polarization 1
 alone during C starts a symbol numbered n + 3 there, and the next symbol takes
 n + 4 on both polarizations.
+
+A number stands for one symbol of a carrier and for no other within the 64
+symbols around it, whatever the strobes do, and a first beat that only
+one polarization has gets a number of its own. This holds for these inputs,
+which the radio must keep to:
+
+* the two polarizations of a carrier reach the ``rx`` ports at most 120 cycles
+  apart, the smallest number of spare cycles at L = 6 (see Sections), so that
+  a skew alone never drops a section,
+* first beats of one polarization come at least 248 cycles apart, and
+* a first beat on one polarization alone, such as a stray ``in_first``, comes
+  at least 128 cycles away from every first beat of the other polarization.
+
+The spacing of 248 cycles is set by a core reset that ends between the two
+first beats of one symbol. The polarization ahead then loses its first beat
+(see Resets), and the other polarization's first beat, up to 120 cycles
+later, takes a number alone and waits for a partner until 127 cycles after
+it. The next
+first beat of the polarization ahead comes at least 248 cycles after the lost
+one, which is at least 128 cycles after the waiting one and so after its
+wait, and takes a new number. With first beats only 128 cycles apart it could
+fall inside the wait and take the waiting number, and the next symbol, which
+both polarizations send, would then carry a different number on each half
+and be discarded at the join. A whole symbol takes 6,336 cycles at full
+rate, so the rule bears only on short or broken symbols.
+
+The top and every partition ignore the same first beats at the end of a core
+reset, so a first beat that a partition ignores there takes no number. At
+the start of a reset the top still numbers first beats sampled up to the
+first edge that samples ``rst_n`` low, while the east partition already
+ignores those sampled at that edge and the one before. The reset clears the
+carrier's numbers and its wait two edges after that edge, so these numbers
+are never used.
 
 Selector and crossbar
 ---------------------
@@ -435,25 +453,38 @@ of the carrier among the 64 around it (see Symbol numbers), so equal keys
 belong to one symbol as long as no head waits at the join for 64 symbols. A
 data head waits for its partner no longer than the skew. A marker waits for
 the other half's copies of its dropped sections, which can arrive up to a
-section and the skew later. A data head that has had nothing opposite for
-160 cycles, or a marker for 640, is therefore lone: the join discards it,
-and every following head of the same half, kind and section while the other
-half stays empty, and counts the data among them as a discard run. The wait
-starts again at the next section or marker. A symbol that only one
-polarization took, after a stray ``in_first`` or a core reset that ended
-between its two first beats, has a number that the other half never shows,
-so its sections are discarded as lone or as older than the other half's next
-symbol.
+section and the skew later. The join therefore limits the wait of a head
+that has nothing opposite.
+
+The join keeps one wait, whose key is the half, the marker flag, the section
+and bit 0 of the symbol number of a head. In every cycle in which exactly one
+half holds a beat, the wait counts one cycle more if that beat has the wait's
+key, and otherwise starts again at one cycle with the beat's key. A cycle in
+which neither half or both halves hold a beat sets the count to zero. When
+the count reaches 160 cycles for a data beat, or 640 for a marker, the head
+is lone and is discarded in the next cycle, and so is every following head
+with the same key, one a cycle, as long as exactly one half holds a beat. The
+data beats discarded this way count as a discard run.
+
+A symbol that only one polarization took, after a stray ``in_first`` or a
+core reset that ended between its two first beats, has a number of its own,
+which the other half never shows as long as the inputs keep the rules of
+Symbol numbers. Its sections are therefore discarded as lone or as older than
+the other half's next symbol.
 
 For example, polarization 0 of carrier 0 runs four cycles ahead and a core
-reset ends between the two first beats of symbol S. Polarization 0 loses S
-as a framing error, and polarization 1 takes it as number n, which finds no
-partner. Both take S + 1 as n + 1. Polarization 1 keeps sections 0 and 1 of S,
-which wait for the join, and drops the sections after them until the join
-frees its buffer. When section 0 of S + 1 reaches the join from polarization
-0, the join discards polarization 1's S and realigns on polarization 1's drop
-marker. The framer receives nothing of S and every section of S + 1 after the
-dropped ones.
+reset ends between the two first beats of symbol S, a whole symbol.
+Polarization 0 loses S as a framing error. Polarization 1 takes it alone as
+number 0, the first number after the reset, and both take S + 1 as 1. Each of
+polarization 1's sections of S waits 160 cycles at the join with nothing
+opposite and is then discarded as lone. Its buffer is held that much longer,
+so section 16 finds the half of section 14 still being read and is dropped,
+while sections 0 to 15 are kept. The drop marker of section 16 waits at the
+join until polarization 0's section 0 of S + 1 arrives there, and is
+discarded as older. The framer receives nothing of S and every section of
+S + 1 and of the symbols after it. ``COUNTS`` shows one framing error on
+polarization 0 and one drop on polarization 1, and ``JOIN_DISCARDS`` one
+run.
 
 Each half enters the join through a full-rate register slice of its own
 (``join_register_slice``), and the keys are compared at the slices' outputs.
@@ -749,9 +780,9 @@ The two polarizations of a carrier may run skewed, so the release can fall
 between their first beats of one symbol. The polarization whose first beat
 came at r + 1 or earlier loses that symbol as one framing error. The other
 takes it, with nothing armed unless a strobe sampled from r + 2 on came before
-its first beat. The join discards the symbol that only one polarization took
-and counts one discard run (see Top level), so the framer receives nothing of
-it.
+its first beat. The join discards every section of the symbol that only one
+polarization took, in one discard run if any section of it reaches the join
+(see Top level), so the framer receives nothing of it.
 
 Modes
 -----
