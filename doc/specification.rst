@@ -1176,13 +1176,30 @@ the same polarization 5 cycles after the first takes a new number, and a
 partner 125 cycles after it (130 after the first) shares that one. Then 130
 first beats move carrier 3's number on by 2, modulo 128.
 
-Eight more runs are extra benches of sign-off's coverage and mutant checks,
+Some runs send first beats of one polarization closer together than the 248
+cycles of Symbol numbers. ``registers`` does so in the numbering rules above
+(5 cycles apart on carrier 2, and the 130 first beats on carrier 3 come 2 or 3
+cycles apart) and in its framing errors on stream 0 (24 and 1 cycles apart),
+and ``status_sample`` in its ``COUNTS`` sweep, whose first beats on stream 0
+come 27 cycles apart and each break the symbol before. These symbols are
+single beats or much shorter than a section, so nothing of them reaches the
+join, and the runs check the numbering and the framing count, which the
+specification gives for any input. ``reset_sweep`` and ``phase_reset`` stop
+and restart their streams around each core reset without regard to the
+spacing, so a first beat can follow the one before it by fewer than 248
+cycles, mostly across a reset. Their symbols carry only zero beams, and these
+runs check that each section leaves whole, in beam order and zero, not which
+symbols the join pairs. ``marker_key`` is the last such run (see below).
+
+Nine more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
 sections, with the reset ending between the first beats at other offsets and
-skews (r + 1 and r + 2, r + 1 and r + 5, r - 3 and r + 37, r and r + 127, the
-largest skew allowed) and with either polarization ahead. Two more cases send
+skews (r + 1 and r + 2, r + 1 and r + 5, r - 3 and r + 37, r and r + 127)
+and with either polarization ahead. The skew of 127 cycles is 7 cycles more
+than the bound of Symbol numbers allows, and these sections of 16 PRBs still
+absorb it. Two more cases send
 no strobe for S + 1, so both polarizations take it with nothing armed, every
 beam zero. In every case the join counts a discard run, and S + 1 and S + 2,
 numbered 1 and 2, reach the framer with halves of one symbol, missing only
@@ -1278,6 +1295,10 @@ come again in the next section of its half. On carrier 0 after a core reset,
 with polarization 1 120 cycles late, symbol 0 carries its first four
 sections, and first beats then start symbols 1, 2 and 3 128 cycles apart on
 each polarization, so that 1 and 2 end before their section 0 is complete.
+That is closer than Symbol numbers allows, but no reset falls among them and
+each first beat of polarization 1 comes 120 cycles after its partner, so each
+symbol still takes one number on both polarizations, and the run checks what
+the join does with the marker.
 ``fh0_ready`` is low from 600 to 1,490 cycles after polarization 0's first
 beat of symbol 0. Both partitions drop sections 2 and 3 of symbol 0, and
 polarization 0, which is still reading section 0 when symbol 1's section 0 is
@@ -1313,6 +1334,33 @@ abandoned before it counts as the last kept one, which would send it to that
 busy half, is left open by this document (see Beam buffer), so the first case
 accepts a drop there and then checks only what the framer receives. The
 stalls and the pause are placed for this RTL at L = 6.
+
+``reset_release`` ends a core reset so that its release takes polarization
+0's first beat of a symbol S on carrier 0, sampled at r + 1, while
+polarization 1's comes later and takes number 0 alone. S + 1 to S + 3 follow
+S at once as whole symbols, with a strobe during each of S, S + 1 and S + 2,
+so the first beats of S + 1 follow those of S by the length of S.
+
+* In the first two cases S is 248 beats long, shorter than a section, and
+  polarization 0 is 4 and 120 cycles ahead. At 120 its first beat of S + 1
+  comes 128 cycles after polarization 1's first beat of S, in the first
+  cycle after that beat's wait. No section of S is complete, so
+  ``JOIN_DISCARDS`` must stay 0.
+* The third case reaches the lone wait's key. S is one section long and
+  polarization 0 is 56 cycles ahead. Polarization 1's section 0 of S reaches
+  the join 24 edges after its last beat at ``rx``, waits 160 cycles and is
+  discarded one beat a cycle, 168 beats at L = 6. Polarization 0's section 0
+  of S + 1 ends 328 edges later at ``rx`` and so reaches the join in the
+  cycle after the last of those discards, while the wait still stands at its
+  limit with the key of polarization 1's section. It must start a wait of
+  its own and be joined with its partner. ``JOIN_DISCARDS`` must show the
+  one run of the lone section, and the run checks that the two sections
+  ended 328 edges apart. The skew is placed for this RTL at L = 6.
+
+In every case both polarizations must number S + 1 to S + 3 as 1 to 3, and
+the framer must receive nothing of S and S + 1 to S + 3 whole, with halves of
+one symbol. ``COUNTS`` must show one framing error and no drop on each
+polarization.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -290,6 +290,8 @@ def test_table_window():
 
 def test_symbol_numbers():
     """First beats of a carrier's two polarizations pair within 127 cycles."""
+    # Some first beats of one polarization here are closer than the 248 cycles
+    # of the input rules. The numbering rules hold for any input.
     timing = combiner.SymbolTiming()
 
     def run(cycles, carrier=0):

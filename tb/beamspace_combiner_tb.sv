@@ -2752,6 +2752,105 @@ module beamspace_combiner_tb;
     marker_key_case(1, 0, 136);
   endtask
 
+  // A core reset whose release eats polarization 0's first beat of a symbol S on carrier 0. That beat is sampled
+  // at r + 1 and ignored, and polarization 1's, skew cycles later, takes number 0 alone and waits 127 cycles
+  // for a partner. The first beats of S + 1 follow those of S by symbol_beats cycles on each polarization, at
+  // least the 248 that the input rules ask for, so polarization 0's first beat of S + 1 comes after that wait.
+  // A strobe during S arms both partitions for S + 1, and S + 2 and S + 3 have one each. S + 1 to S + 3 must
+  // take the numbers 1 to 3 on both polarizations and reach the framer whole, with halves of one symbol,
+  // neither partition may drop a section, and each counts one framing error. An S shorter than a section
+  // leaves nothing at the join. An S of exactly one section leaves polarization 1's section 0, which the join
+  // discards as lone in one discard run.
+  localparam int RELEASE_SPACING = 248;
+  localparam int SECTION0_BEATS = 2 * 192;
+
+  // Polarization 1's lone section 0 of S reaches the join 24 edges after its last beat, waits 160 cycles and is
+  // discarded one beat a cycle. At this skew (56 at L = 6) polarization 0's section 0 of S + 1, whose last beat
+  // comes SECTION0_BEATS - skew cycles after that one, reaches the other input slice in the cycle after the last
+  // discard, while the wait still stands at its limit with another key. Placed for this RTL.
+  localparam int RELEASE_KEY_SKEW = SECTION0_BEATS - 160 - 28 * L;
+
+  task automatic reset_release_case(int skew, int symbol_beats);
+    int lead;
+    int data;
+    int discards_expected;
+    int lone_end;
+    int next_end;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    string name;
+    name = $sformatf("reset_release, skew %0d, S of %0d beats", skew, symbol_beats);
+    discards_expected = (symbol_beats >= SECTION0_BEATS) ? 1 : 0;
+    clear_expectations(0);
+    strict_order[0] = 1'b1;
+    for (int k = 1; k <= 3; k++) void'(expect_symbol_for(0, k, KIND_FILE, (k - 1) % 2, 1, KIND_FILE, (k - 1) % 2, 1));
+
+    // S, then S + 1 to S + 3 back to back
+    core_reset(8);
+    model_core_reset();
+    lead = cycle + 1;
+    queue_job(0, 32'h5e1e_0000 + skew, MODE_UNIFORM, symbol_beats, lead, 8, 1'b1);
+    queue_job(1, 32'h5e1e_1000 + skew, MODE_UNIFORM, symbol_beats, lead + skew, 8, 1'b1);
+    for (int k = 1; k <= 3; k++) begin
+      data = (k - 1) % 2;
+      queue_job(0, meta[6 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead, 8, 1'b1);
+      queue_job(1, meta[8 + data], int'(meta[22 + data]), SYMBOL_BEATS, lead + skew, 8, 1'b1);
+    end
+    $display("%s: rst_n sampled high from cycle %0d, first beats of S sampled at %0d and %0d, of S + 1 at %0d and %0d",
+             name, lead, lead + 1, lead + 1 + skew, lead + 1 + symbol_beats, lead + 1 + symbol_beats + skew);
+
+    // the strobe of S + 1 after polarization 1's first beat of S
+    strobe_from = lead + 180;
+    wait_until(strobe_from + 4);
+    model_strobe();
+    for (int k = 1; k <= 3; k++) begin
+      if (k >= 2) begin
+        wait_until(lead + symbol_beats + (k - 2) * SYMBOL_BEATS + 3000);
+        strobe();
+      end
+      wait_until(lead + symbol_beats + (k - 1) * SYMBOL_BEATS + skew + 40);
+      model_first_beat(0);
+      model_first_beat(1);
+    end
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(1500);
+
+    read_counts(0, counts0, counts1);
+    register_read(register_address(32'h80, 0), discards);
+    $display("%s: COUNTS %h %h, JOIN_DISCARDS %0d, %0d sections delivered", name, counts0, counts1, discards[15:0],
+             delivered_count[0]);
+    if (number_next[0] != 4) fail($sformatf("%s: the bench numbered %0d symbols, not 4", name, number_next[0]));
+    register_expect(32'h8, symbol_word(), "SYMBOL after S + 3");
+    if (counts0 != 32'h0001_0000 || counts1 != 32'h0001_0000)
+      fail($sformatf("%s: COUNTS[0] %h and COUNTS[1] %h, expected one framing error each and no drop", name, counts0,
+                     counts1));
+    if (discards[15:0] != 16'(discards_expected))
+      fail($sformatf("%s: JOIN_DISCARDS[0] is %0d, expected %0d", name, discards[15:0], discards_expected));
+    for (int n = 0; n < 3; n++) check_sections(0, n, 0, SECTIONS - 1);
+    if (delivered_count[0] != 3 * SECTIONS)
+      fail($sformatf("%s: fh0 delivered %0d sections, expected %0d", name, delivered_count[0], 3 * SECTIONS));
+    check_current_all();
+
+    // the edges that place the key case
+    if (skew == RELEASE_KEY_SKEW) begin
+      lone_end = input_end_edge[1][0];
+      next_end = input_end_edge[0][SECTIONS];
+      if (lone_end < 0 || next_end - lone_end != 160 + 28 * L)
+        fail($sformatf("%s: section 0 of S ended at %0d and of S + 1 at %0d, not %0d edges later", name, lone_end,
+                       next_end, 160 + 28 * L));
+    end
+  endtask
+
+  task automatic run_reset_release();
+    watchdog_cycles = 100000;
+    power_up(16, 8);
+    load_config_b(1);
+    reset_release_case(RESET_SKEW, RELEASE_SPACING);
+    reset_release_case(120, RELEASE_SPACING);
+    reset_release_case(RELEASE_KEY_SKEW, SECTION0_BEATS);
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -4060,6 +4159,7 @@ module beamspace_combiner_tb;
       "alone_polarization": run_alone_polarization();
       "lone_marker": run_lone_marker();
       "marker_key": run_marker_key();
+      "reset_release": run_reset_release();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();
