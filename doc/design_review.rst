@@ -225,7 +225,8 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        symbol bit 0) did not tell them apart, and a marker can wait for the
        other half's copy of its dropped section longer than 160 cycles. The
        key now holds the marker flag, a data head is lone after 160 cycles
-       and a marker after 640. No review has judged this last state.
+       and a marker after 640. A fourth fresh review judged this last state
+       (R17).
      - ``combiner:repeat_number`` (a), ``combiner:stray_first`` (b),
        ``combiner:reset_between`` (c) and ``combiner:reset_skew_long`` (d),
        each failing on the design before the change; ``combiner:registers``
@@ -241,9 +242,14 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        and, after a pause in symbol 3, as lone; fails on e8afbc6, the state
        before the change, which pairs beat 3 of polarization 0 with beat 0
        of polarization 1). The third review's second case (a marker gone
-       lone before the other half's copy) has no project run yet, and the
-       lone wait's section compare stuck at 1 survives the mutant draw and
-       ``combiner:marker_key``
+       lone before the other half's copy) has no project run yet. The wait's
+       key compare is covered by the third case of
+       ``combiner:reset_release``: polarization 0's section 0 of the next
+       symbol reaches the join in the cycle after the last beat of
+       polarization 1's lone section is discarded, while the wait stands at
+       its limit with that section's key. With the compare stuck at 1 the
+       run fails, because the first beat of polarization 0's section is
+       discarded and the halves are joined one beat apart
    * - R16
      - serious
      - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest
@@ -260,3 +266,34 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        ``partition:bank_switch`` (every offset in PRBs 18 and 21, with a
        table access at each switch), both failing on the design before the
        change
+   * - R17
+     - moderate (F1), minor (F2 to F5)
+     - Found by the fourth fresh review of R15's change. F1: polarization 0
+       runs four cycles ahead, and the release of a core reset takes its first
+       beat of a short symbol S (128 beats). Polarization 1's first beat of S
+       takes number 0 alone and waits 127 cycles for a partner. Polarization
+       0's first beat of S + 1, 128 cycles after its lost one, falls inside
+       that wait and takes 0 too, and polarization 1's takes 1. The join
+       discards all of S + 1, which both halves delivered, and the buffers held
+       meanwhile drop 16 sections, one on polarization 0 and 15 on polarization
+       1, which cost S + 2 its first three sections. F2: the specification's
+       example of a reset between first beats described the join before the
+       lone rule. F3: the skew bound, the framer's allowance and the strobe
+       lead were each stated in two documents, and the interface document did
+       not lead to the numbering and join rules. F4: the lone rule's wording
+       left out symbol bit 0 of the wait's key and the restart after a cycle
+       with neither half valid. F5: no run reached the wait's key compare.
+     - F1: no RTL change. The input rules ask for first beats of one
+       polarization at least 248 cycles apart, 120 cycles of skew plus the 128
+       after which a waiting first beat takes no partner, so the next first
+       beat of the polarization that lost one always comes after the wait. The
+       specification states which first beats the edges of a reset leave
+       without a number. F2: the example follows the current RTL. F3: each rule
+       stands in the specification once, and the interface and integration
+       documents refer to Symbol numbers, Configuration and symbol timing and
+       Top level. F4: the lone rule states the key and the restart as the RTL
+       has them. F5: a run that reaches the compare (R15).
+     - ``combiner:reset_release`` (F1 with polarization 0 4 and 120 cycles
+       ahead and S + 1 248 cycles after S, no drop and S + 1 to S + 3 whole; F5
+       in its third case), ``combiner:reset_between`` (the counts of the F2
+       example), all passing

@@ -22,11 +22,14 @@ top now numbers each carrier's symbols and both polarizations' halves of a
 symbol carry one number, the join discards a head that has waited alone for
 160 cycles (a drop marker 640), and each PRB of a partition takes its steering words and alias
 fields from one configuration. Three fresh reviews of the change rejected
-its first three states; the faults they showed are mended and pass on the
-reviews' own benches, the project's bench has runs for the first two
-reviews' cases (`alone_polarization`, `lone_marker`) and for the third's
-first case (`marker_key`) but not yet for its second, and no review has
-judged the final state.
+its first three states, and the faults they showed are mended. A fourth
+rejected the final state for an input that the input rules allowed at the
+time, a core reset ending between the first beats of a short symbol (R17).
+The specification asks for first beats of one polarization at least 248
+cycles apart, which closes that case without an RTL change. The project's
+bench has runs for the first two reviews' cases (`alone_polarization`,
+`lone_marker`), the third's first case (`marker_key`) and the fourth's
+(`reset_release`), but not yet for the third's second case.
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst),
 and the ECO's first round on its routed wires left three sign-off checks
@@ -68,7 +71,7 @@ estimates.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top: 195 overflowing gcells at the global route, all along the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; third run of runs/2026-12-27-top-route-wires.rst; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
-| design review findings R1 to R16 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix (R15's last state has had no review), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb |
+| design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, cd37731 (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on 1d0f67c |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on 1d0f67c |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
@@ -106,21 +109,14 @@ The sign-off misses stand in signoff/pending with their figures.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
-- Design review R15: two fresh reviews rejected the first two states of the
-  lone-head rule and a third rejected the next; the faults they showed are
-  mended, the reviews' own benches pass on the final RTL, and no review has
-  judged that final state. The third review's first case (a lone marker of
-  section 0 followed by section 0 two symbols later) has a run in the
-  project's bench (`marker_key`), and its second (a marker gone lone before
-  the other half's copy) has none yet; the first two reviews' have
-  (`alone_polarization`, `lone_marker`).
+- Design review R15: the third review's second case (a marker gone
+  lone before the other half's copy) has no run in the project's bench yet.
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
-- Mutants that survive at the top (CI on 1d0f67c): `head_section == lone_section_q`
-  stuck at 1 in carrier 0's lone wait, which `marker_key` reaches but does
-  not kill, because the wait's limit follows the head's kind, so the compare
-  matters only when a head that went lone is followed at once by another of
-  its kind in the same half, and no run does that yet; the compressor's
+- Mutants that survived at the top (CI on 1d0f67c, before `reset_release`):
+  `head_section == lone_section_q` stuck at 1 in carrier 0's lone wait,
+  which `reset_release` now reaches (the run fails with that compare held
+  at 1), while sign-off's mutant check has not been run again since; the compressor's
   rounding mask bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
   `entry_q` bit 11, unreachable for the reasons that the specification's
   test plans give; and the reset value of `beam_buffer`'s `marker_pending`
