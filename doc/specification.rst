@@ -239,15 +239,16 @@ which the radio must keep to:
   apart, the smallest number of spare cycles at L = 6 (see Sections), so that
   a skew alone never drops a section,
 * first beats of one polarization come at least 248 cycles apart, and
-* a first beat on one polarization alone, such as a stray ``in_first``, comes
-  at least 128 cycles away from every first beat of the other polarization.
+* a first beat that the radio sends on one polarization alone, such as a
+  stray ``in_first``, comes at least 128 cycles away from every first beat
+  of the other polarization (a first beat whose partner a core reset took
+  is not one: the radio sent both).
 
 The spacing of 248 cycles is set by a core reset that ends between the two
 first beats of one symbol. The polarization ahead then loses its first beat
 (see Resets), and the other polarization's first beat, up to 120 cycles
 later, takes a number alone and waits for a partner until 127 cycles after
-it. The next
-first beat of the polarization ahead comes at least 248 cycles after the lost
+it. The next first beat of the polarization ahead comes at least 248 cycles after the lost
 one, which is at least 128 cycles after the waiting one and so after its
 wait, and takes a new number. With first beats only 128 cycles apart it could
 fall inside the wait and take the waiting number, and the next symbol, which

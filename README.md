@@ -71,7 +71,7 @@ estimates.
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
 | routing | partition to M6, top to M7, clean | partition clean; top: 195 overflowing gcells at the global route, all along the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; third run of runs/2026-12-27-top-route-wires.rst; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
-| design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, cd37731 (RTL unchanged since ee55040) |
+| design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on 1d0f67c |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on 1d0f67c |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
