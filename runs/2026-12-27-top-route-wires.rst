@@ -156,3 +156,19 @@ What is left
   east channel's vertical layers, and the router steps sideways through
   the partitions' edge gcells, which have no horizontal capacity.
 * Hold at FF on the global route's wires was not read in any run.
+
+Router trials on the third run's ``11_scan_hold``
+-------------------------------------------------
+
+Two copies of the global route stage, up to the report after the full
+route and before its repair, ran on the third run's database (scratch
+copies of flow/top/global_route.tcl, uncommitted), each with one option of
+the router's on the full route:
+
+* ``-critical_nets_percentage 10``: -612.4 ps, hold -105.2 ps at SS, 776
+  pins over the slew limit and 195 overflowing gcells, the third run's
+  figures to the last digit, so the option changed nothing here.
+* ``-use_cugr``: 4,741 overflowing gcells, -2,791.9 ps and hold -185.5 ps
+  at SS, 1,310 pins over the slew limit.
+
+Neither was taken.
