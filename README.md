@@ -72,8 +72,8 @@ estimates.
 | routing | partition to M6, top to M7, clean | partition clean; top: 195 overflowing gcells at the global route, all along the east partitions' east edge, and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; third run of runs/2026-12-27-top-route-wires.rst; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
-| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on 1d0f67c |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on 1d0f67c |
+| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage,mutants` on ad61a45 |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 20 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage,mutants` on ad61a45 |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -113,10 +113,8 @@ The sign-off misses stand in signoff/pending with their figures.
   lone before the other half's copy) has no run in the project's bench yet.
   The top's layout (run 3) was made on the state before the third review's
   fix (9af356e), which adds 12 flops.
-- Mutants that survived at the top (CI on 1d0f67c, before `reset_release`):
-  `head_section == lone_section_q` stuck at 1 in carrier 0's lone wait,
-  which `reset_release` now reaches (the run fails with that compare held
-  at 1), while sign-off's mutant check has not been run again since; the compressor's
+- Mutants that survive at the top (`signoff run --only coverage,mutants` on
+  ad61a45): the compressor's
   rounding mask bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
   `entry_q` bit 11, unreachable for the reasons that the specification's
   test plans give; and the reset value of `beam_buffer`'s `marker_pending`
