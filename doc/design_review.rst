@@ -249,7 +249,8 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        polarization 1's lone section is discarded, while the wait stands at
        its limit with that section's key. With the compare stuck at 1 the
        run fails, because the first beat of polarization 0's section is
-       discarded and the halves are joined one beat apart
+       discarded and the halves are joined one beat apart, and sign-off's
+       mutant check on ad61a45 catches that mutant
    * - R16
      - serious
      - A configuration applied inside a symbol (rule 2) kept the previous state's alias fields for the rest
