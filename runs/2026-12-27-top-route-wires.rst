@@ -160,10 +160,9 @@ What is left
 Router trials on the third run's ``11_scan_hold``
 -------------------------------------------------
 
-Two copies of the global route stage, up to the report after the full
+Three copies of the global route stage, up to the report after the full
 route and before its repair, ran on the third run's database (scratch
-copies of flow/top/global_route.tcl, uncommitted), each with one option of
-the router's on the full route:
+copies of flow/top/global_route.tcl, uncommitted), each with one change:
 
 * ``-critical_nets_percentage 10``: -612.4 ps, hold -105.2 ps at SS, 776
   pins over the slew limit and 195 overflowing gcells, the third run's
@@ -171,4 +170,13 @@ the router's on the full route:
 * ``-use_cugr``: 4,741 overflowing gcells, -2,791.9 ps and hold -185.5 ps
   at SS, 1,310 pins over the slew limit.
 
-Neither was taken.
+* the clock nets on M4 to M7 instead of M6 and M7 (``set_routing_layers``
+  after the stage's load): -145.0 ps and hold -24.9 ps after the first
+  route, -600.3 ps and hold -60.0 ps after the full route, 197
+  overflowing gcells. The worst path was then a top register's
+  ``cfg_symbol`` output into a partition, whose net the rounds against
+  overflow had made 62.8 fF (833 ps of slew at the register) after the
+  first route's repair had left it short; the detours of the full route
+  lengthen data nets too, not only the clock feeds.
+
+None was taken.
