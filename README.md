@@ -111,8 +111,12 @@ The sign-off misses stand in signoff/pending with their figures.
   have not been measured on these views.
 - Design review R15: the third review's second case (a marker gone
   lone before the other half's copy) has no run in the project's bench yet.
-  The top's layout (run 3) was made on the state before the third review's
-  fix (9af356e), which adds 12 flops.
+  Whether a section that a framing error abandons counts as the last kept
+  one, which decides the half of the next section, is left open in the
+  specification (Beam buffer).
+- The partition's first ECO round (flow/eco.tcl) holds inline the steps
+  that flow/eco_route.tcl gives the second round; moving them would build
+  the first round again, which has not been done.
 - Mutants that survive at the top (`signoff run --only coverage,mutants` on
   ad61a45): the compressor's
   rounding mask bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
