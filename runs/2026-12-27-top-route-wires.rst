@@ -180,3 +180,47 @@ copies of flow/top/global_route.tcl, uncommitted), each with one change:
   lengthen data nets too, not only the clock feeds.
 
 None was taken.
+
+On the signed-off partition's views
+-----------------------------------
+
+``make top-global-route`` ran once more in the project's own build folder,
+from synthesis, on the flow of 6f01c10 (the third run's flow), the top RTL
+of ee55040 and the views of the signed-off partition
+(runs/2026-12-27-partition-eco-second.rst), at four threads. Figures at SS
+on estimates, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold (ps)
+     - other
+   * - ``10_timing``
+     - -2.3 (TNS -8.7)
+     - +15.1 at SS, +14.7 at FF
+     - 35,297 cells
+   * - ``11_hold``
+     -
+     - FF setup +122.4
+     -
+   * - first route (3 rounds), before repair_design
+     - -73.7
+     - -4.2
+     - 238 pins over the slew limit
+   * - full route (15 rounds), before repair
+     - -526.7
+     - -43.0
+     - 872 pins over the slew limit, 25 over capacitance, 157 overflowing
+       gcells
+
+The worst paths after the full route: the top's ``cfg_symbol`` registers
+drive nets of 58 to 66 fF into the partitions (QN slew 862 ps, -449.4 ps),
+and carrier 0's lone wait (``lone_age_q`` into the join's enable, through a
+NAND3 driving 49 fF at 385 ps of slew) reaches the join's half registers at
+-427.5 to -408 ps, launched 100 ps after their capture. Both nets were short
+on the first route; the rounds against overflow lengthened them. The
+stage's setup repair stood at -440.3 ps (``axi_rdata[14]``, 2,226 failing
+endpoints, TNS -31,202 ps) after 693 passes and 1,652 s of the stage, and
+was stopped by its process id.

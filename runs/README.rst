@@ -920,3 +920,15 @@ figure, not that it is zero.
      - 40,303 at 11_scan_hold
      - 5,887.2 um2 of the top's own cells
      - Top, wire estimate, hold cells and congestion at the global route
+   * - fitted wires on the signed-off partition's views (stopped in the repair)
+     - top
+     - 6f01c10 (RTL of ee55040)
+     - global route stage, in its repair
+     - -526.7 before repair, -440.3 when stopped (SS, global route); -2.3 at ``10_timing``
+     -
+     - -43.0 (SS)
+     - 157 gcells
+     - not run
+     - 35,297 at ``10_timing``
+     -
+     - Top, wire estimate, hold cells and congestion at the global route
