@@ -55,7 +55,7 @@ estimates.
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b0017fb (partition RTL of 6ff6e1d), top on 95b97cd |
 | section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the signed-off netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b0017fb; top bench on 95b97cd |
-| withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on 1d0f67c; `make check-withdrawn`, 280fee6 |
+| withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
 | top setup at SS | met | -526.7 ps at the global route after its 15 rounds against overflow, before repair (`cfg_symbol` registers into the partitions over 58 to 66 fF, carrier 0's lone wait into its join), -73.7 ps after its first 3 rounds, -2.3 ps at `10_timing`; fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | last section of runs/2026-12-27-top-route-wires.rst, flow of 6f01c10; `signoff run --record`, 1b0ad24 |
@@ -189,10 +189,10 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit 1d0f67c from
-an empty build folder and an empty HOME, passed 17 of 17 in 1,055 s; the
-partition flow lane was the longest (904 s), the combiner's mutants took
-767 s and its coverage 453 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit fcaff2c from
+an empty build folder and an empty HOME, passed 17 of 17 in 1,125 s; the
+partition flow lane was the longest (975 s), the combiner's mutants took
+716 s and its coverage 501 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
