@@ -920,6 +920,42 @@ figure, not that it is zero.
      - 40,303 at 11_scan_hold
      - 5,887.2 um2 of the top's own cells
      - Top, wire estimate, hold cells and congestion at the global route
+   * - router option -critical_nets_percentage 10 (trial, not taken)
+     - top
+     - uncommitted copy of the global route stage of 3da6206, on the third run's ``11_scan_hold``
+     - global route stage, before its repair
+     - -612.4 after the full route, before repair (SS, global route)
+     -
+     - -105.2 (SS)
+     - 195 gcells
+     - not run
+     -
+     -
+     - Top, wire estimate, hold cells and congestion at the global route
+   * - router option -use_cugr (trial, not taken)
+     - top
+     - uncommitted copy of the global route stage of 3da6206, on the third run's ``11_scan_hold``
+     - global route stage, before its repair
+     - -2,791.9 after the full route, before repair (SS, global route)
+     -
+     - -185.5 (SS)
+     - 4,741 gcells
+     - not run
+     -
+     -
+     - Top, wire estimate, hold cells and congestion at the global route
+   * - clock nets on M4 to M7 (trial, not taken)
+     - top
+     - uncommitted copy of the global route stage of 3da6206, on the third run's ``11_scan_hold``
+     - global route stage, before its repair
+     - -600.3 after the full route, before repair (SS, global route)
+     -
+     - -60.0 (SS)
+     - 197 gcells
+     - not run
+     -
+     -
+     - Top, wire estimate, hold cells and congestion at the global route
    * - fitted wires on the signed-off partition's views (stopped in the repair)
      - top
      - 6f01c10 (RTL of ee55040)

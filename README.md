@@ -120,8 +120,10 @@ The sign-off misses stand in signoff/pending with their figures.
   one, which decides the half of the next section, is left open in the
   specification (Beam buffer).
 - The partition's first ECO round (flow/eco.tcl) holds inline the steps
-  that flow/eco_route.tcl gives the second round; moving them would build
-  the first round again, which has not been done.
+  that flow/eco_route.tcl gives the second round, and the top's ECO
+  (flow/top/eco_common.tcl) has its own copies of the net-pin and cell
+  snapshot procedures; one shared file would build the signed-off
+  partition's ECO rounds again, which has not been done.
 - Mutants that survive at the top (`signoff run --only coverage,mutants` on
   ad61a45): the compressor's
   rounding mask bit, `sample_pass`'s reset of `east_valid_q` and `beam_select`'s
