@@ -224,3 +224,12 @@ on the first route; the rounds against overflow lengthened them. The
 stage's setup repair stood at -440.3 ps (``axi_rdata[14]``, 2,226 failing
 endpoints, TNS -31,202 ps) after 693 passes and 1,652 s of the stage, and
 was stopped by its process id.
+
+.. image:: beamspace_combiner_signed_views_placed.png
+   :width: 720
+
+The top on the signed-off partition's views at ``11_scan_hold`` (drawn by
+flow/top/image.tcl from the project's build after its hold stages were
+built again on 9d59d4f, byte for byte the databases of the run above): the
+eight partitions, the top's cells in the row channels, the east channel and
+the north channel, where the rounds against overflow detour the nets.
