@@ -231,5 +231,5 @@ was stopped by its process id.
 The top on the signed-off partition's views at ``11_scan_hold`` (drawn by
 flow/top/image.tcl from the project's build after its hold stages were
 built again on 9d59d4f, byte for byte the databases of the run above): the
-eight partitions, the top's cells in the row channels, the east channel and
-the north channel, where the rounds against overflow detour the nets.
+eight partitions and the top's own cells in the channels between and
+around them.
