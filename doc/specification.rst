@@ -177,8 +177,9 @@ steering bank and a steering state (``cfg_strobe``, ``cfg_bank``,
 ``sym_strobe`` must be first sampled high at least two core edges before the
 edge that samples a symbol's first beat on either polarization's ``rx`` port.
 A strobe nearer a first beat, or one between the first beats of one symbol on
-a carrier's two polarizations, is not allowed, because the two partitions of
-the carrier could then apply it at different symbols.
+a carrier's two polarizations, is not allowed (a first beat that the end of a
+core reset ignores does not count), because the two partitions of the carrier
+could then apply it at different symbols.
 
 A partition holds one armed configuration. It applies it at the next first
 beat (``in_first``), or at the next strobe if no first beat came in between,
@@ -1070,8 +1071,8 @@ already left, so that no drop, discard or earlier section holds it up. The
 workload times all 136 of its sections, and every run prints how many it timed
 and the largest latency.
 
-A symbol that one polarization takes alone can hold the other partition's
-buffer until the join discards it, so the next symbols may lose sections to
+A symbol that one polarization takes alone can hold the buffer of the
+partition that took it until the join discards it, so the next symbols may lose sections to
 drops. Where that is the case, the testbench reads ``COUNTS`` between the
 last drop decision of the lone symbol and the first of the next symbol, and
 again at the end. The later symbols must then miss at least as many sections
