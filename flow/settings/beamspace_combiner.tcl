@@ -105,6 +105,15 @@ set corner_keep_x 40.0
 # stretch of the row channel below the north row overflowed 29 gcells at the
 # west channel's corner (trial global route on the RTL of 15f5031).
 set numbering_x 48.0
+# Row channel r lies above row r. The control registers take the north
+# channel's west half and the west ends, up to join_spill_x, of the row
+# channels listed here. With the row channel below the north row alone, up
+# to 459 nets crossed one line across it (x = 90 um, counted from their
+# pins by flow/top/channel_demand.py) against 504 horizontal tracks, the
+# global route's rounds against overflow sent about 650 nets round a
+# partition, and the worst paths lost about 450 ps to those detours. With
+# the row channel below it as well, the most was 293.
+set control_rows {1 2}
 set clocking_x 12.0
 set clocking_y 2.0
 

@@ -368,30 +368,35 @@ proc release_setup_guard {held} {
   }
 }
 
-# overflowing gcells of a global route, from its congestion report
+# overflow after a global route
+# The gate for the detailed route is the router's final table, summed over
+# the layers after layer assignment, from which the guides are written. Its
+# congestion report counts edges of the two-dimensional grid and can list
+# some that no written guide crosses: on the first global route with the
+# fronthaul pins spread, 82 of its 114 gcells lay inside the partitions'
+# outlines, where no guide of the nets that it named ran, and the table's
+# total was 0. Both figures go into the stage's overflow report.
 proc count_overflow {name file route_log} {
   global reports
-  # The router writes its congestion report only when gcells overflow, so
-  # a missing report needs the router's own total of zero in its log.
+  if {![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total]} {
+    error "global route: the router's final congestion table was not found"
+  }
+  set gcells 0
   if {[file exists $file]} {
-    set count 0
     set stream [open $file]
     foreach line [split [read $stream] \n] {
       if {[regexp -nocase {^\s*violation type} $line]} {
-        incr count
+        incr gcells
       }
     }
     close $stream
-  } elseif {[regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total]} {
-    set count $total
-  } else {
-    error "global route: neither a congestion report nor the router's overflow total was found"
   }
   set stream [open $reports/$name.overflow.txt w]
-  puts $stream "overflow_gcells $count"
+  puts $stream "overflow $total"
+  puts $stream "report_gcells $gcells"
   close $stream
-  puts "global route: $count overflowing gcells"
-  return $count
+  puts "global route: overflow $total after layer assignment, $gcells gcells in the congestion report"
+  return $total
 }
 
 # pins over the slew, capacitance and fanout limits, for the stage report

@@ -183,10 +183,12 @@ def boxes(block, settings):
     result = {
         "input": [(core[0], core[1], xs[0] - halo, core[3])],
         "clocking": [(core[0], core[1], xs[0] + settings["corner_keep_x"], south[1])],
-        # the north channel's west half, and the west half of the row
-        # channel below the north row, beside the pins of the two rows that
-        # it serves (the west channel is the input pipeline's)
-        "control": [(core[0], north[0], xs[2], north[1]), (xs[0] + halo, ys[5] + halo, spill, ys[6] - halo)],
+        # the north channel's west half, and the west ends of the row
+        # channels in control_rows (row channel r lies above row r), beside
+        # the pins of the rows that they serve (the west channel is the
+        # input pipeline's)
+        "control": [(core[0], north[0], xs[2], north[1])]
+        + [(xs[0] + halo, ys[2 * row + 1] + halo, spill, ys[2 * row + 2] - halo) for row in settings["control_rows"]],
         "column1": [(xs[2], north[0], spill, north[1])],
     }
     # a carrier's numbering at the west end of the channel above its row,
@@ -219,9 +221,9 @@ def boxes(block, settings):
 def keep_out(block, settings):
     """Channels that carry no unit of the top's logic, in um.
 
-    The middle channel, the two lower row channels west of join_spill_x
-    and the south channel between the clocking corner and join_spill_x; the
-    rest of the channels hold the units' fences.
+    The middle channel, the row channels outside control_rows west of
+    join_spill_x and the south channel between the clocking corner and
+    join_spill_x; the rest of the channels hold the units' fences.
     """
     dbu = block.getDbUnitsPerMicron()
     xs, ys = set(), set()
@@ -235,8 +237,9 @@ def keep_out(block, settings):
     die_y = die.yMax() / dbu
     spill = settings["join_spill_x"]
     result = [(xs[1], 0.0, xs[2], die_y)]
-    for carrier in range(2):
-        result.append((xs[0], ys[2 * carrier + 1], spill, ys[2 * carrier + 2]))
+    for row in range(3):
+        if row not in settings["control_rows"]:
+            result.append((xs[0], ys[2 * row + 1], spill, ys[2 * row + 2]))
     result.append((xs[0] + settings["corner_keep_x"], 0.0, spill, ys[0]))
     return result
 

@@ -1,3 +1,4 @@
+import collections
 import fnmatch
 import re
 
@@ -127,10 +128,15 @@ for name in rx:
     target = ("in_" if polarization == 0 else "pass_in_") + field
     place(name, "M4", 0.0, pin_centre(partitions[(carrier, 0)], target)[1])
 
-# The fronthaul stream of carrier c leaves at the height of the east
-# partition's pins that feed its join: bits 127..0 and the sideband from
-# relay_out_*, bits 255..128 from out_*.
+# The fronthaul pins of carrier c keep the order of the east partition's
+# pins that feed its join (bits 127..0 and the sideband from relay_out_*,
+# bits 255..128 from out_*), spread over the carrier's whole stretch of the
+# east edge, from the middle of the channel below its row to the middle of
+# the channel above, on M4 tracks. At the heights of those pins the join's
+# inputs and outputs shared one band of the east channel, and the global
+# route stepped into the partition's edge there.
 fh = chosen(patterns("fh_pins"))
+fh_order = collections.defaultdict(list)
 for name in fh:
     carrier, field = re.fullmatch(r"fh(\d)_(.*)", name).groups()
     data = re.fullmatch(r"data\[(\d+)\]", field)
@@ -138,7 +144,16 @@ for name in fh:
         target = f"out_data[{int(data.group(1)) - 128}]"
     else:
         target = "relay_out_" + field
-    place(name, "M4", die_width, pin_centre(partitions[(int(carrier), 1)], target)[1])
+    fh_order[int(carrier)].append((pin_centre(partitions[(int(carrier), 1)], target)[1], name))
+north_row = max(carrier for carrier, _ in partitions)
+for carrier, order in fh_order.items():
+    bottom = channels["south"] + carrier * (partition_height + channels["row"])
+    low = bottom - channels["row"] / 2 if carrier > 0 else margin + 1.0
+    high = bottom + partition_height + (channels["row"] / 2 if carrier < north_row else channels["north"] - margin - 1.0)
+    step = (high - low) / len(order)
+    for index, (_, name) in enumerate(sorted(order)):
+        y = low + (index + 0.5) * step
+        place(name, "M4", die_width, 0.012 + round((y - 0.012) / 0.048) * 0.048)
 
 # AXI4-Lite and the control phase along the north channel's west half,
 # then the symbol strobe
@@ -163,7 +178,6 @@ for name in [setting("clock_port")] + chosen(patterns("south_corner_pins")):
 # the pins already there: from the south edge a scan input crossed three
 # partitions to the north row, 250 um in 179 ps, and missed its 472 ps
 # budget by 51 ps at the global route.
-north_row = max(carrier for carrier, _ in partitions)
 north_taken = [spot[1] for spot in placed.values() if spot[2] == round(die_height, 3)]
 partition_scan = set()
 for (carrier, polarization), inst in sorted(partitions.items()):
@@ -213,17 +227,21 @@ for name, spot in placed.items():
         raise SystemExit(f"floorplan: ports {spots[spot]} and {name} share {spot}")
     spots[spot] = name
 
-# Soft blockages keep the top's logic out of the two lower row channels and
-# the south channel east of the clocking corner, so that it stays beside its
-# interface. East of join_spill_x those channels, and the north channel's
-# east half, are left to the joins and the east column's table registers,
-# and the west half of the row channel below the north row to the control
-# registers, which global placement fences there (flow/top/fences.py).
+# Soft blockages keep the top's logic out of the row channels outside
+# control_rows and the south channel east of the clocking corner, so that it
+# stays beside its interface. East of join_spill_x those channels, and the
+# north channel's east half, are left to the joins and the east column's
+# table registers, and the west ends of the row channels in control_rows to
+# the control registers, which global placement fences there
+# (flow/top/fences.py).
 corner_width = channels["west"] + number("corner_keep_x")
 spill = number("join_spill_x")
+control_rows = [int(row) for row in patterns("control_rows")]
 keep_out = []
-for carrier in range(2):
-    bottom = channels["south"] + (carrier + 1) * partition_height + carrier * channels["row"]
+for row in range(3):
+    if row in control_rows:
+        continue
+    bottom = channels["south"] + (row + 1) * partition_height + row * channels["row"]
     keep_out.append((channels["west"], bottom, spill, bottom + channels["row"]))
 keep_out.append((corner_width, 0.0, spill, channels["south"]))
 for x0, y0, x1, y1 in keep_out:

@@ -21,6 +21,7 @@ unit = block.getDbUnitsPerMicron()
 # blocked, then each unit's strays into its channel (flow/top/fences.py)
 settings = {name: float(tcl(f"set ::{name}"))
             for name in ("core_margin", "partition_halo", "join_spill_x", "corner_keep_x", "numbering_x")}
+settings["control_rows"] = [int(row) for row in tcl("set ::control_rows").split()]
 fences.place(block, settings, tcl, "global_placement -timing_driven -density $place_density")
 
 # clocking at the southwest corner

@@ -1,0 +1,134 @@
+"""Demand along the top's channels, counted from pins.
+
+Over the partitions the top routes north-south on M7 alone, so every
+east-west wire runs in the south channel, a row channel or the north
+channel, on M2, M4 and M6. For each of those channels this counts, in steps
+of 10 um, the nets that have pins in the channel on both sides of the line
+(a lower bound on the wires that cross it there), and prints them beside
+the channel's horizontal tracks after the global router's layer
+adjustments. A count above the tracks means that some of those nets must
+leave the channel and come back round a partition. The west, middle and
+east channels are counted the same way north-south, against their tracks on
+M3, M5 and M7 (M7 continues over the partitions, so there the count is only
+a sign).
+
+Run on a placed stage: STAGE=5_global_place LEVEL=beamspace_combiner
+OUT=build/beamspace_combiner openroad -python -exit flow/top/channel_demand.py
+It writes reports/STAGE.channels.txt.
+"""
+
+import math
+import os
+
+import openroad
+
+STEP = 10.0
+# horizontal layers and the global route stage's adjustments
+# (flow/top/global_route.tcl)
+LAYERS = {"M2": 0.50, "M4": 0.10, "M6": 0.10}
+UPRIGHT = {"M3": 0.30, "M5": 0.10, "M7": 0.10}
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+tcl("source flow/top/common.tcl")
+stage = os.environ["STAGE"]
+tcl(f"read_db $out/{stage}.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+ys = sorted({v / dbu for inst in block.getInsts() if inst.getMaster().isBlock()
+             for v in (inst.getBBox().yMin(), inst.getBBox().yMax())})
+if len(ys) != 8:
+    raise SystemExit(f"channel_demand: expected four rows of partitions, found edges {ys}")
+die = block.getDieArea()
+die_x, die_y = die.xMax() / dbu, die.yMax() / dbu
+channels = {"south": (0.0, ys[0])}
+for row in range(3):
+    channels[f"row{row}"] = (ys[2 * row + 1], ys[2 * row + 2])
+channels["north"] = (ys[7], die_y)
+xs_edges = sorted({v / dbu for inst in block.getInsts() if inst.getMaster().isBlock()
+                   for v in (inst.getBBox().xMin(), inst.getBBox().xMax())})
+if len(xs_edges) != 4:
+    raise SystemExit(f"channel_demand: expected two columns of partitions, found edges {xs_edges}")
+columns = {"west": (0.0, xs_edges[0]), "middle": (xs_edges[1], xs_edges[2]), "east": (xs_edges[3], die_x)}
+
+pitch = {layer.getName(): layer.getPitch() / dbu for layer in design.getTech().getDB().getTech().getLayers()
+         if layer.getName() in LAYERS or layer.getName() in UPRIGHT}
+missing = (set(LAYERS) | set(UPRIGHT)) - set(pitch)
+if missing:
+    raise SystemExit(f"channel_demand: no pitch for {sorted(missing)}")
+
+
+def channel_of(y):
+    for name, (y0, y1) in channels.items():
+        if y0 - 0.6 <= y <= y1 + 0.6:
+            return name
+    return None
+
+
+def column_of(x):
+    for name, (x0, x1) in columns.items():
+        if x0 - 0.6 <= x <= x1 + 0.6:
+            return name
+    return None
+
+
+def crossed(values):
+    """Steps whose line x = step * STEP (or y) lies between the lowest and the highest value."""
+    return range(math.ceil(min(values) / STEP), math.floor(max(values) / STEP) + 1)
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+bins = int(die_x // STEP) + 1
+count = {name: [0] * bins for name in channels}
+upright_bins = int(die_y // STEP) + 1
+upright = {name: [0] * upright_bins for name in columns}
+nets = 0
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    points = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        points.append(centre(iterm.getBBox() if inst.getMaster().isBlock() else inst.getBBox()))
+    points += [centre(bterm.getBBox()) for bterm in net.getBTerms()]
+    if len(points) < 2:
+        continue
+    nets += 1
+    for name in channels:
+        xs = [x for x, y in points if channel_of(y) == name]
+        if len(xs) < 2:
+            continue
+        for step in crossed(xs):
+            count[name][step] += 1
+    for name in columns:
+        heights = [y for x, y in points if column_of(x) == name]
+        if len(heights) < 2:
+            continue
+        for step in crossed(heights):
+            upright[name][step] += 1
+
+path = os.path.join(tcl("set reports"), f"{stage}.channels.txt")
+with open(path, "w") as out:
+    out.write(f"# {stage}: nets with pins on both sides of each line {STEP:.0f} um apart across a channel, "
+              f"against its horizontal tracks ({', '.join(f'{k} less {v:.2f}' for k, v in LAYERS.items())})\n")
+    for name, (y0, y1) in channels.items():
+        tracks = sum((y1 - y0) / pitch[layer] * (1 - adjust) for layer, adjust in LAYERS.items())
+        worst = max(count[name])
+        over = [f"{step * STEP:.0f}" for step, value in enumerate(count[name]) if value > tracks]
+        out.write(f"{name:6s} {y1 - y0:6.2f} um  tracks {tracks:5.0f}  most {worst:4d} at x = "
+                  f"{count[name].index(worst) * STEP:.0f} um  over at {' '.join(over) if over else 'none'}\n")
+        out.write("       " + " ".join(f"{value:3d}" for value in count[name]) + "\n")
+    for name, (x0, x1) in columns.items():
+        tracks = sum((x1 - x0) / pitch[layer] * (1 - adjust) for layer, adjust in UPRIGHT.items())
+        worst = max(upright[name])
+        over = [f"{step * STEP:.0f}" for step, value in enumerate(upright[name]) if value > tracks]
+        out.write(f"{name:6s} {x1 - x0:6.2f} um  tracks {tracks:5.0f}  most {worst:4d} at y = "
+                  f"{upright[name].index(worst) * STEP:.0f} um  over at {' '.join(over) if over else 'none'}\n")
+        out.write("       " + " ".join(f"{value:3d}" for value in upright[name]) + "\n")
+print(open(path).read())
+print(f"channel_demand: {nets} nets counted")
