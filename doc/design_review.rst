@@ -242,8 +242,14 @@ bench run ``combiner:NAME``, after its ``+test=`` argument.
        and, after a pause in symbol 3, as lone; fails on e8afbc6, the state
        before the change, which pairs beat 3 of polarization 0 with beat 0
        of polarization 1). The third review's second case (a marker gone
-       lone before the other half's copy) has no project run yet. The wait's
-       key compare is covered by the third case of
+       lone before the other half's copy) is ``combiner:marker_late_copy``.
+       Polarization 0 alone drops section 14 of symbol 0, and polarization
+       1's copy reaches the join about 215 cycles after the marker, which
+       still waits and has the copy discarded as older, so only section 14
+       is missing. The run fails on e8afbc6, whose join lets a marker wait
+       only 160 cycles. There polarization 1 also drops section 16, which
+       is lost on both halves, and ``JOIN_DISCARDS`` counts two runs. The
+       wait's key compare is covered by the third case of
        ``combiner:reset_release``: polarization 0's section 0 of the next
        symbol reaches the join in the cycle after the last beat of
        polarization 1's lone section is discarded, while the wait stands at

@@ -1193,7 +1193,7 @@ cycles, mostly across a reset. Their symbols carry only zero beams, and these
 runs check that each section leaves whole, in beam order and zero, not which
 symbols the join pairs. ``marker_key`` is the last such run (see below).
 
-Nine more runs are extra benches of sign-off's coverage and mutant checks,
+Ten more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1363,6 +1363,27 @@ In every case both polarizations must number S + 1 to S + 3 as 1 to 3, and
 the framer must receive nothing of S and S + 1 to S + 3 whole, with halves of
 one symbol. ``COUNTS`` must show one framing error and no drop on each
 polarization.
+
+``marker_late_copy`` has a drop marker wait at the join for longer than a data
+head may. On carrier 0 after a core reset, two symbols follow each other at
+full rate with polarization 1 120 cycles late, and ``fh0_ready`` is low for
+150 cycles, first sampled 5,184 edges after the edge that samples polarization
+0's first beat. The stall still holds the half of section 12 when polarization
+0's section 14 is due, but no longer when polarization 1's is, so polarization
+0 alone drops section 14 of symbol 0. Its marker reaches the head of the join
+after section 13, and polarization 1's section 14 reaches the join about 215
+cycles later, nearly the 216 spare cycles of Sections. That is more than a
+data head's 160 cycles and less than a marker's 640, so the marker still waits
+there and the copy is discarded as older. ``COUNTS`` must show one drop on
+polarization 0 and none on polarization 1, ``JOIN_DISCARDS`` one run, and the
+framer must receive every section of both symbols but section 14 of symbol 0.
+The run also checks that the copy reached the join 180 to 620 cycles after the
+framer took the last beat of section 13. With a limit of 160 cycles for
+markers too, the marker would go lone before the copy arrived, the copy would
+then wait alone, and polarization 1's half would still be busy when its
+section 16 was due, so section 16 would be lost on both halves as well. The
+stall is placed for this RTL at L = 6, in the middle of the start points that
+give this outcome (5,084 to 5,285 edges).
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

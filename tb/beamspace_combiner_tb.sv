@@ -2851,6 +2851,92 @@ module beamspace_combiner_tb;
     reset_release_case(RELEASE_KEY_SKEW, SECTION0_BEATS);
   endtask
 
+  // A drop marker whose partner comes later than a data head may wait. On carrier 0 after a core reset, two
+  // symbols back to back at full rate with polarization 1 COPY_LATE cycles late, and one framer stall that
+  // still holds the half of section 12 when polarization 0's section 14 is due, but no longer when polarization
+  // 1's is. Polarization 0 alone drops section 14, and its marker reaches the head of the join after section 13,
+  // while polarization 1's section 14 gets there a section's spare cycles later (216 at L = 6), more than a data
+  // head's 160 and fewer than a marker's 640. The join must discard that copy as older than the marker, so only
+  // section 14 of symbol 0 is missing, with one drop on polarization 0, none on polarization 1 and one discard
+  // run. The stall is placed for this RTL at L = 6, in the middle of the start times that give this outcome
+  // (start + 5,084 to start + 5,285).
+  localparam int COPY_LATE = 120;
+  localparam int COPY_SECTION = 14;
+  localparam int COPY_STALL_AT = 5184;
+  localparam int COPY_STALL = 150;
+
+  task automatic run_marker_late_copy();
+    int start;
+    int marker_head;
+    int copy_arrival;
+    int next_arrival;
+    logic [31:0] counts0;
+    logic [31:0] counts1;
+    logic [31:0] discards;
+    watchdog_cycles = 60000;
+    power_up(16, 8);
+    load_config_b(1);
+    core_reset(8);
+    model_core_reset();
+    wait_cycles(4);
+    clear_expectations(0);
+    strict_order[0] = 1'b0;
+    void'(expect_symbol_for(0, 0, KIND_FILE, 0, 1, KIND_FILE, 0, 1));
+    void'(expect_symbol_for(0, 1, KIND_FILE, 1, 1, KIND_FILE, 1, 1));
+
+    // two symbols, the later polarization COPY_LATE cycles behind
+    strobe();
+    start = cycle + 40;
+    for (int d = 0; d < 2; d++) begin
+      queue_job(0, meta[6 + d], int'(meta[22 + d]), SYMBOL_BEATS, start, 8, 1'b1);
+      queue_job(1, meta[8 + d], int'(meta[22 + d]), SYMBOL_BEATS, start + COPY_LATE, 8, 1'b1);
+    end
+    stall_from[0] = start + COPY_STALL_AT;
+    stall_until[0] = start + COPY_STALL_AT + COPY_STALL;
+    wait_until(start + 160);
+    model_first_beat(0);
+    model_first_beat(1);
+    wait_until(start + 3000);
+    strobe();
+    wait_until(start + SYMBOL_BEATS + 160);
+    model_first_beat(0);
+    model_first_beat(1);
+    wait_streams_idle(SYMBOL_BEATS + 500);
+    wait_cycles(400);
+
+    read_counts(0, counts0, counts1);
+    register_read(register_address(32'h80, 0), discards);
+    marker_head = section_after_take[0][COPY_SECTION + 1];
+    copy_arrival = input_end_edge[1][COPY_SECTION] + KEY_JOIN;
+    next_arrival = input_end_edge[0][COPY_SECTION + 1] + KEY_JOIN;
+    stall_until[0] = 0;
+    $display("marker_late_copy: stall of %0d cycles from %0d, COUNTS %h %h, JOIN_DISCARDS %0d, %0d sections delivered",
+             COPY_STALL, COPY_STALL_AT, counts0, counts1, discards[15:0], delivered_count[0]);
+    $display("marker_late_copy: last beat of section 13 taken at %0d, polarization 1's section 14 at the join at %0d (%0d later), polarization 0's section 15 at %0d",
+             marker_head, copy_arrival, copy_arrival - marker_head, next_arrival);
+
+    // only section 14 of symbol 0 is missing
+    if (monitor_in_beam[0] || monitor_section_open[0]) fail("marker_late_copy: fh0 ends with a section left partial");
+    if (counts0 != 32'h1 || counts1 != 32'h0)
+      fail($sformatf("marker_late_copy: COUNTS[0] %h and COUNTS[1] %h, expected one drop of polarization 0 alone",
+                     counts0, counts1));
+    if (discards[15:0] != 16'd1)
+      fail($sformatf("marker_late_copy: JOIN_DISCARDS[0] is %0d, expected one discard run", discards[15:0]));
+    if (delivered[0][COPY_SECTION])
+      fail($sformatf("marker_late_copy: section %0d of symbol 0 was delivered", COPY_SECTION));
+    check_sections(0, 0, 0, COPY_SECTION - 1);
+    check_sections(0, 0, COPY_SECTION + 1, SECTIONS - 1);
+    check_sections(0, 1, 0, SECTIONS - 1);
+    if (delivered_count[0] != 2 * SECTIONS - 1)
+      fail($sformatf("marker_late_copy: fh0 delivered %0d sections, expected %0d", delivered_count[0],
+                     2 * SECTIONS - 1));
+
+    // the marker waits longer than a data head may and not as long as a marker may
+    if (marker_head < 0 || copy_arrival - marker_head < 160 + KEY_MARGIN || copy_arrival - marker_head > 640 - KEY_MARGIN)
+      fail($sformatf("marker_late_copy: polarization 1's section %0d reached the join %0d cycles after the marker, not within %0d to %0d",
+                     COPY_SECTION, copy_arrival - marker_head, 160 + KEY_MARGIN, 640 - KEY_MARGIN));
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -4160,6 +4246,7 @@ module beamspace_combiner_tb;
       "lone_marker": run_lone_marker();
       "marker_key": run_marker_key();
       "reset_release": run_reset_release();
+      "marker_late_copy": run_marker_late_copy();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();

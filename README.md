@@ -28,8 +28,8 @@ time, a core reset ending between the first beats of a short symbol (R17).
 The specification asks for first beats of one polarization at least 248
 cycles apart, which closes that case without an RTL change. The project's
 bench has runs for the first two reviews' cases (`alone_polarization`,
-`lone_marker`), the third's first case (`marker_key`) and the fourth's
-(`reset_release`), but not yet for the third's second case.
+`lone_marker`), the third's two cases (`marker_key`, `marker_late_copy`)
+and the fourth's (`reset_release`).
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst),
 and the ECO's first round on its routed wires left three sign-off checks
