@@ -1,5 +1,5 @@
 Top, congestion in the row channel below the north row and at the joins
-======================================================================
+=======================================================================
 
 The top's last global route (runs/2026-12-27-top-route-wires.rst, last
 section) read -526.7 ps at SS after its 15 rounds against overflow, against
@@ -47,3 +47,116 @@ overflow came from each carrier's join inputs and fronthaul outputs sharing
 one band of the east channel, 28.5 um high, at the heights of the east
 partition's stream pins, since the fronthaul pins stood at those heights
 too.
+
+Changes and trial builds
+------------------------
+
+Two changes were made, each aimed at one of the two places:
+
+* The control registers' fence takes the west end of the row channel below
+  row 2 as well as that below the north row (``control_rows``), and global
+  placement no longer blocks it. The control unit's 4,800 cells then spread
+  over two row channels joined by M7 over the partitions, the layer with the
+  most room at the top (9.5% used).
+* The fronthaul pins keep their order but spread over the carrier's whole
+  stretch of the east edge, from the middle of the channel below its row to
+  the middle of the channel above (flow/top/floorplan.py). The join's output
+  registers already lie over the whole stretch in the order of their pins
+  (flow/top/join_enables.py), so each now has its pin at its own height, and
+  the band at the partition's stream pins carries only the join's inputs.
+
+Three builds ran from synthesis to the global route stage
+(``make THREADS=4 top-global-route``), side by side in separate build
+folders, on the flow of this record's first commit with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - A
+     - B
+     - C
+   * - control rows
+     - 1, 2
+     - 1, 2
+     - 0, 1, 2
+   * - fronthaul pins
+     - at the stream pins' heights
+     - spread
+     - spread
+   * - ``join_spill_x``
+     - 430 um
+     - 430 um
+     - 500 um
+   * - ``10_timing``
+     - -23.5 ps
+     - 
+     - 
+   * - first route (3 rounds)
+     - -74.4 ps, hold -43.7 ps
+     - -113.8 ps, hold +7.3 ps
+     - -79.0 ps, hold +5.2 ps
+   * - full route (15 rounds)
+     - -214.3 ps, hold -8.7 ps
+     - -114.6 ps, hold +10.2 ps
+     - -121.8 ps, hold +4.8 ps
+   * - router's final table, total overflow
+     - 184
+     - 0
+     - 0
+   * - gcells in the congestion report
+     - 9
+     - 114
+     - 278
+   * - after the stage's repair
+     - -118.7 ps (TNS -20,796 ps), hold +15.4 ps
+     - -0.4 ps, hold +15.6 ps
+     - -32.9 ps, hold +17.0 ps
+   * - stage time
+     - 1,654 s
+     - 546 s
+     - 
+   * - the most nets across a line of the row channel below the north row
+     - 
+     - 293 (x = 70 um)
+     - 
+
+On A the worst paths after the full route were all join 0's lone wait into
+its enable (``lone_age_q`` driving 34.5 fF at 329 ps of slew, -214.3 ps);
+the control registers no longer showed. B, with the spread pins, read
+-0.4 ps after the repair, with every interface above zero. C, with the
+control registers in the third row channel as well and the joins held
+closer to the east edge, overflowed more and read -32.9 ps, so B was taken.
+
+The overflow gate
+-----------------
+
+On B the router's final table showed no overflow on any layer, but its
+congestion report listed 114 gcells, which the stage's gate counted, so the
+detailed route would not have started. Read against the guides that the
+stage wrote: 82 of the 114 lie inside a partition's outline, where no guide
+of any net that they name runs on any layer; 27 lie at the east end of the
+row channel below row 2, over by one track on the two-dimensional grid, with
+the named nets' guides there; the other 5 lie inside a partition's outline
+where a guide of a net that they name does run. The gate
+now takes the router's final table (``count_overflow`` in
+flow/top/common.tcl) and writes the report's gcells beside it.
+
+Two router settings were tried on B's ``11_scan_hold`` with scratch copies
+of the stage: 30 rounds instead of 15 changed nothing (the rounds stop once
+the table shows no overflow: 114 gcells, -0.4 ps), and no adjustment on M7
+left 104 gcells and -10.7 ps after the repair. Neither was taken.
+
+The project's own build then ran from synthesis on 1b1ac3f
+(``make THREADS=4 top-global-route``) and gave B's figures to the digit:
+-113.8 ps and hold +7.3 ps at SS after the first route, -114.6 ps after the
+full route, -0.4 ps and hold +15.6 ps after the repair, no overflow in the
+router's table, 114 gcells in its report, 624 s for the stage.
+
+.. image:: beamspace_combiner_control_rows_placed.png
+   :width: 720
+
+The top at ``7_detail_place`` on 1b1ac3f (flow/top/image.tcl): the control
+registers in the west halves of the row channels below rows 2 and 3 and of
+the north channel, the joins in the east channel and the row channels' east
+ends.

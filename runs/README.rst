@@ -968,3 +968,63 @@ figure, not that it is zero.
      - 35,297 at ``10_timing``
      -
      - Top, wire estimate, hold cells and congestion at the global route
+   * - three and fifteen rounds on the same placement (diagnosis, no repair)
+     - top
+     - uncommitted copy of the global route stage of 6f01c10, on the previous run's ``11_scan_hold``
+     - global route, without repair
+     - -73.7 after 3 rounds, -524.3 after 15 (SS, global route)
+     - -10,696 and -265,122
+     -
+     - 6,199 in the router's table after 3 rounds
+     - not run
+     -
+     -
+     - Top, congestion in the row channel below the north row and at the joins
+   * - A: control registers in two row channels (trial build)
+     - top
+     - 1b1ac3f's control rows, fronthaul pins at the stream pins' heights (RTL of ee55040)
+     - global route stage
+     - -118.7 after repair, -214.3 before it (SS, global route); -23.5 at ``10_timing``
+     - -20,796
+     - +15.4 (SS)
+     - 184 in the router's table, 10 gcells in its report
+     - not run
+     - 39,906
+     - 5,783.0 um2 of the top's own cells
+     - Top, congestion in the row channel below the north row and at the joins
+   * - B: A with the fronthaul pins spread (trial build, taken)
+     - top
+     - 1b1ac3f's settings (RTL of ee55040)
+     - global route stage
+     - -0.4 after repair, -114.6 before it (SS, global route)
+     -
+     - +15.6 (SS)
+     - 0 in the router's table, 114 gcells in its report
+     - not run
+     -
+     -
+     - Top, congestion in the row channel below the north row and at the joins
+   * - C: B with a third control row channel and ``join_spill_x`` 500 um (trial build)
+     - top
+     - 1b1ac3f with control rows 0 to 2 and ``join_spill_x`` 500 (RTL of ee55040)
+     - global route stage
+     - -32.9 after repair, -121.8 before it (SS, global route)
+     -
+     - +17.0 (SS)
+     - 0 in the router's table, 278 gcells in its report
+     - not run
+     -
+     -
+     - Top, congestion in the row channel below the north row and at the joins
+   * - B with 30 rounds, and B with no adjustment on M7 (trials, not taken)
+     - top
+     - uncommitted copies of the global route stage, on B's ``11_scan_hold``
+     - global route stage
+     - -0.4 and -10.7 after repair (SS, global route)
+     -
+     - +15.6 and +15.7 (SS)
+     - 0 in the router's table; 114 and 104 gcells in its report
+     - not run
+     -
+     -
+     - Top, congestion in the row channel below the north row and at the joins
