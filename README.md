@@ -73,8 +73,8 @@ partition's views or on wires estimated before extraction are estimates.
 | routing | partition to M6, top to M7, clean | partition clean; top: no overflow in the global router's final table (its two-dimensional congestion report lists 114 gcells, 82 of them inside partition outlines where no written guide runs), and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; runs/2026-12-28-top-congestion.rst, 1b1ac3f; `signoff run`, 1b0ad24 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
-| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage,mutants` on ad61a45 |
-| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 20 of 20 with every extra run | partition `signoff run --record` on b0017fb; top `signoff run --only coverage,mutants` on ad61a45 |
+| coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on cf6e0fb |
+| mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 20 of 20 with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on cf6e0fb |
 | four-state simulation | no control output unknown after reset | 0 unknown values in 1,500 cycles | `tests/four_state.py` on 34c302b |
 
 Cells are information, not targets. Nothing is padded or cut to meet an
@@ -108,9 +108,9 @@ The sign-off misses stand in signoff/pending with their figures.
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
 - Design review R15: the third review's second case has a bench run
-  (`marker_late_copy`), which was run on the RTL and on the join before the
-  change in a Verilator build of the bench, not yet through sign-off's
-  coverage and mutant checks. Whether a section that a framing error abandons counts as the last kept
+  (`marker_late_copy`), which passes on the RTL and fails on the join before
+  the change (a Verilator build of the bench), and sign-off's coverage and
+  mutant checks in CI on cf6e0fb ran it. Whether a section that a framing error abandons counts as the last kept
   one, which decides the half of the next section, is left open in the
   specification (Beam buffer).
 - The partition's first ECO round (flow/eco.tcl) holds inline the steps
@@ -185,10 +185,12 @@ and scan target check, and `signoff run --early` on the placed partition and
 on the synthesized top, in seven lanes side by side. The flow starts at once
 and the steps that read the placed partition follow it in two lanes, while the
 combiner's bench, coverage and mutants each build their model in a separate
-lane. It ends with a `N passed, N failed` line. Its last run, on commit fcaff2c from
-an empty build folder and an empty HOME, passed 17 of 17 in 1,125 s; the
-partition flow lane was the longest (975 s), the combiner's mutants took
-716 s and its coverage 501 s.
+lane. It ends with a `N passed, N failed` line. Its last run, on commit cf6e0fb from
+a fresh clone with an empty build folder and an empty HOME, passed 17 of 17 in
+2,468 s while held to three cores beside a detailed route (on fcaff2c, with the
+machine to itself, it took 1,125 s); the combiner's mutants (26 of 30 and
+20 of 20, `marker_late_copy` among the extra runs) took 2,102 s and its
+coverage (99.50% of lines, 99.21% of branches) 1,626 s.
 
 ```
 rtl/partition   partition units          rtl/top    top-level units
