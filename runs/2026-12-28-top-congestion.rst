@@ -160,3 +160,37 @@ The top at ``7_detail_place`` on 1b1ac3f (flow/top/image.tcl): the control
 registers in the west halves of the row channels below rows 2 and 3 and of
 the north channel, the joins in the east channel and the row channels' east
 ends.
+
+After the global route
+----------------------
+
+``12_route_hold`` (hold at FF on the global route's wires, 579 s on the
+trial build) lifted hold at FF from -16.6 to +14.9 ps, with setup at FF at
++142.8 ps. Read again at SS on a fresh global route (flow/top/route_check.tcl,
+run by hand beside the detailed route), the top then stood at -182.5 ps
+(TNS -2,806.5 ps, 56 endpoints), hold +4.9 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst (ps)
+   * - ``scan_in`` ports into the row 2 partitions' scan inputs
+     - 18
+     - -182.5
+   * - join 3's lone wait into its discard count
+     - 16
+     - -77.5
+   * - ``sample_first`` into the symbol numbering
+     - 6
+     - -70.7
+   * - ``core_phase``, ``fh2_ready``, the status snapshot into ``axi_rdata``
+       and six more
+     - 16
+     - -49.0
+
+The first are the FF stage's own work: an HB4xp67 at the port drives the
+170 um wire up to the partition (14.8 fF, 352 ps of slew, 245 ps at SS),
+because that stage sees FF alone. These misses are what the ECO stages
+after the detailed route are for.

@@ -1,27 +1,19 @@
-"""Demand along the top's channels, counted from pins.
-
-Over the partitions the top routes north-south on M7 alone, so every
-east-west wire runs in the south channel, a row channel or the north
-channel, on M2, M4 and M6. For each of those channels this counts, in steps
-of 10 um, the nets that have pins in the channel on both sides of the line
-(a lower bound on the wires that cross it there), and prints them beside
-the channel's horizontal tracks after the global router's layer
-adjustments. A count above the tracks means that some of those nets must
-leave the channel and come back round a partition. The west, middle and
-east channels are counted the same way north-south, against their tracks on
-M3, M5 and M7 (M7 continues over the partitions, so there the count is only
-a sign).
-
-Run on a placed stage: STAGE=5_global_place LEVEL=beamspace_combiner
-OUT=build/beamspace_combiner openroad -python -exit flow/top/channel_demand.py
-It writes reports/STAGE.channels.txt.
-"""
+"""Nets across each line of the top's channels, against the channel's tracks."""
 
 import math
 import os
 
 import openroad
 
+# STAGE=5_global_place KIT=build/kit/asap7 LEVEL=beamspace_combiner OUT=build/beamspace_combiner \
+#   openroad -python -exit flow/top/channel_demand.py   (writes reports/STAGE.channels.txt)
+
+# Over the partitions the top routes north-south on M7 alone, so east-west
+# wires run in the south, row and north channels on M2, M4 and M6. A net
+# counts at a line across a channel when it has pins in the channel on both
+# sides of it, a lower bound on the wires there. A count above the tracks
+# sends nets round a partition. The upright channels count the same way on
+# M3, M5 and M7, where M7 also runs over the partitions.
 STEP = 10.0
 # horizontal layers and the global route stage's adjustments
 # (flow/top/global_route.tcl)
