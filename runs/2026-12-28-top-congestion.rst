@@ -194,3 +194,54 @@ The first are the FF stage's own work: an HB4xp67 at the port drives the
 170 um wire up to the partition (14.8 fF, 352 ps of slew, 245 ps at SS),
 because that stage sees FF alone. These misses are what the ECO stages
 after the detailed route are for.
+
+Detailed route and a first sign-off reading
+-------------------------------------------
+
+``make THREADS=4 top-route`` then ran the detailed route (twelve threads,
+at most 20 rounds) in 8,518 s; ``make top-final top-gds`` followed in about
+two minutes. The violations by round::
+
+  11,711  1,978  1,620  221  83  33  32  32  27 (rounds 9 to 18)
+
+The 27 left are 25 shorts and 2 spacing errors. Seven of the joins' stream
+inputs at the east partitions' east pins (x = 599.3 um, one or two a
+carrier) are reached by a via stack M4-M5-M6 whose pads lie 0.06 um west of
+the pin, inside the partition's obstruction, three shorts a pin, and one
+more such stack, of another net, stands on an unused ``pass_out`` pin of
+``u_part_c3_p1`` (four shorts). The
+two spacing errors are M2 wires against the west edges of ``u_part_c1_p0``
+and ``u_part_c3_p1``. The fifth pass left the same kind of short at six
+pins, before the abstract's pins had openings on their own layer; the
+openings do not reach M5 and M6, where the partition has its straps.
+
+``signoff run --only parasitics,corners,slack,clocks,electrical,routing``
+on this ``6_final`` (flow of 1b1ac3f, the partitions as their views)
+gave the first routed and extracted figures of the top on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup, func, SS
+     - -227.5 ps (``scan_in[141]`` into ``u_part_c2_p1``), 301 endpoints,
+       TNS -6,987 ps
+   * - hold, func, FF
+     - -56.1 ps (a top scan chain from ``g_join_reset[3].reset_n_q`` in the
+       row channel below the north row to a table register in the north
+       channel, whose clock comes 117 ps later), 488 endpoints
+   * - hold, shift, FF
+     - -56.1 ps, 508 endpoints; output hold on ``axi_rdata[21]`` -36.1 ps
+   * - electrical
+     - 123 pins over the slew limit at SS (worst 824.5 ps on a table
+       register's scan input behind a hold cell), 2 over capacitance (hold
+       cells)
+   * - parasitics, corners
+     - pass
+
+The fifth pass, on older RTL and views, read -353.7 ps and -40.5 ps. The
+misses are those that the ECO stages after the detailed route
+(``13_eco_hold_ff`` to ``13_eco_route``) exist for: hold in both modes on
+the extracted wires, then slew and setup at SS, with an incremental route.
+They were not run, and neither were sign-off's drc, lvs, power and ir.

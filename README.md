@@ -14,8 +14,10 @@ The routed top of the fifth pass, with the eight partitions in two columns of
 four and the top's own logic in the channels between them.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
-on b0017fb gives SIGNOFF PASS. The top is **not signed off**: its flow reaches
-the global route only.
+on b0017fb gives SIGNOFF PASS. The top is **not signed off**: it is routed
+on the current RTL, with 27 routing violations left, and its first sign-off
+reading misses setup, hold and slew; the ECO stages after its detailed route
+have not been run.
 
 The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
@@ -40,15 +42,21 @@ stage's swap may take a hold cell a threshold voltage faster where hold
 stays: setup +12.5 ps at SS, hold +3.0 ps at FF, SIGNOFF PASS with 28
 checks passed.
 
-The top has been built to its global route on the RTL of ee55040 (the
-current top RTL) and the signed-off partition's views, with a floorplan that
-spreads the control registers over two row channels and the fronthaul pins
-over each carrier's stretch of the east edge
-(runs/2026-12-28-top-congestion.rst, flow of 1b1ac3f). The global route
-shows no overflow in the router's final table and reads -0.4 ps at SS after
-its repair, hold +15.6 ps at SS; the FF hold stage on those wires leaves
-+14.9 ps. Figures that rest on the typical-only SRAM model, on the
-partition's views or on wires estimated before extraction are estimates.
+The top was built on the RTL of ee55040 (the current top RTL) and the
+signed-off partition's views, with a floorplan that spreads the control
+registers over two row channels and the fronthaul pins over each carrier's
+stretch of the east edge (runs/2026-12-28-top-congestion.rst, flow of
+1b1ac3f). Its global route shows no overflow in the router's final table and
+reads -0.4 ps at SS after its repair. The FF hold stage before the detailed
+route, which sees FF alone, then put hold cells on the scan inputs of the
+row 2 partitions that cost about 180 ps at SS. The detailed route left 27
+violations (shorts of eight via stacks into a partition's obstruction at
+its east pins, seven of them at the joins' stream inputs, and two spacing
+errors), and sign-off's timing on
+the routed and extracted top reads setup -227.5 ps at SS and hold -56.1 ps
+at FF, with 123 pins over the slew limit. Figures that rest on the
+typical-only SRAM model, on the partition's views or on wires estimated
+before extraction are estimates.
 
 ## Targets and results
 
@@ -59,8 +67,8 @@ partition's views or on wires estimated before extraction are estimates.
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
-| top setup at SS | met | -0.4 ps at the global route after its repair, -114.6 ps before it (after its 15 rounds against overflow, against -526.7 ps on the previous floorplan); fifth pass, routed on older RTL and views: -353.7 ps (the only figure here from extracted wires) | runs/2026-12-28-top-congestion.rst, 1b1ac3f; `signoff run --record`, 1b0ad24 |
-| top hold at FF | met | +14.9 ps at FF after the hold stage on the global route's wires (`12_route_hold`), +15.6 ps at SS at the global route; fifth pass -40.5 ps | runs/2026-12-28-top-congestion.rst, 1b1ac3f; 1b0ad24 |
+| top setup at SS | met | -227.5 ps routed and extracted (`scan_in` into a row 2 partition behind the FF stage's hold cells, 301 endpoints); -0.4 ps at the global route after its repair, before the FF hold stage; fifth pass, older RTL and views: -353.7 ps | `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build, runs/2026-12-28-top-congestion.rst; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | -56.1 ps routed and extracted, in both modes (top scan chains across register groups, 488 endpoints in the functional mode); +14.9 ps at the global route after the FF hold stage; fifth pass -40.5 ps | the same sign-off run on 1b1ac3f's build; 1b0ad24 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
 | port registers | within 47.2 ps of their mean | partition 15.1 ps; top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b0017fb; 1b0ad24 |
@@ -70,7 +78,7 @@ partition's views or on wires estimated before extraction are estimates.
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.9% (the flow's count after the check stage's swap), top 11.6% (fifth pass) | `12_eco_check` report on 325aea4; `make check-slvt`, 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean; top: no overflow in the global router's final table (its two-dimensional congestion report lists 114 gcells, 82 of them inside partition outlines where no written guide runs), and 18 shorts at six partition pins on the fifth pass | `signoff run --record` on b0017fb; runs/2026-12-28-top-congestion.rst, 1b1ac3f; `signoff run`, 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean; top: 27 violations after the detailed route's 20 rounds (25 shorts of eight via stacks at the east partitions' pins, seven of them join stream inputs, and 2 M2 spacing errors at partition edges); its global route showed no overflow in the router's final table | `signoff run --record` on b0017fb; runs/2026-12-28-top-congestion.rst, 1b1ac3f |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on cf6e0fb |
@@ -92,18 +100,18 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top timing and routing (runs/2026-12-28-top-congestion.rst): the
-  global route's rounds against overflow had sent about 650 nets round a
-  partition, because the row channel below the north row carried the whole
-  control unit and each join's inputs and outputs shared one band of the
-  east channel. With the control registers in two row channels and the
-  fronthaul pins spread, the global route reads -0.4 ps after repair with no
-  overflow in the router's final table. The router's two-dimensional
-  congestion report still lists 114 gcells (27 of them one track over at
-  the east end of the row channel below row 2), and the detailed route now
-  gates on the final table instead. The detailed route, sign-off, flat
-  timing and IR have not been run on this floorplan; the fifth pass (older
-  RTL and views) is the last routed top.
+- Top timing and routing (runs/2026-12-28-top-congestion.rst): with the
+  control registers in two row channels and the fronthaul pins spread, the
+  global route needs no detours round the partitions and reads -0.4 ps
+  after repair. The open misses after the detailed route are: the FF hold
+  stage's hold cells on the scan inputs of the row 2 partitions (that stage
+  cannot see SS), hold on the top's scan chains between register groups
+  whose clocks differ by up to about 120 ps at FF, 123 pins over the slew
+  limit, and 27 routing violations, of which 25 are shorts of eight via
+  stacks that reach M5 and M6 inside a partition's obstruction at its east
+  pins, seven of them the joins' stream inputs. The ECO stages after the detailed route, sign-off's
+  drc, lvs, power and ir, flat timing and IR over both levels have not been
+  run on this layout.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
