@@ -245,3 +245,10 @@ misses are those that the ECO stages after the detailed route
 (``13_eco_hold_ff`` to ``13_eco_route``) exist for: hold in both modes on
 the extracted wires, then slew and setup at SS, with an incremental route.
 They were not run, and neither were sign-off's drc, lvs, power and ir.
+
+.. image:: beamspace_combiner_control_rows_routed.png
+   :width: 720
+
+The routed top (``14_final`` on 1b1ac3f, flow/top/image.tcl, M2 to M7): the
+control unit's north-south wires run on M7 over the west partitions, and the
+fronthaul pins stand along the whole east edge.

@@ -1028,3 +1028,15 @@ figure, not that it is zero.
      -
      -
      - Top, congestion in the row channel below the north row and at the joins
+   * - control registers in two row channels, fronthaul pins spread (project build)
+     - top
+     - 1b1ac3f (RTL of ee55040)
+     - detailed route, final and GDS; sign-off without drc, lvs, power and ir
+     - -227.5 (sign-off, SS); -0.4 at the global route after its repair
+     - -6,987 (sign-off)
+     - -56.1 (sign-off, FF)
+     - 0 in the router's table, 114 gcells in its report
+     - 27 (25 shorts, 2 spacing)
+     - 176,387 with decap and filler cells
+     - 39,463.0 um2 of the top's own cells with decap and filler
+     - Top, congestion in the row channel below the north row and at the joins

@@ -8,10 +8,11 @@ compressor) sit in two columns of four under the top level
 (`beamspace_combiner`: AXI4-Lite control, symbol timing, input pipeline and
 four 256-bit fronthaul streams). The beam lane count is L = 6.
 
-<img src="runs/beamspace_combiner_routed.png" width="480" alt="routed top, fifth pass">
+<img src="runs/beamspace_combiner_control_rows_routed.png" width="480" alt="routed top on 1b1ac3f">
 
-The routed top of the fifth pass, with the eight partitions in two columns of
-four and the top's own logic in the channels between them.
+The routed top on the flow of 1b1ac3f, with the eight partitions in two
+columns of four, the top's own logic in the channels between them, and its
+north-south wires on M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
 on b0017fb gives SIGNOFF PASS. The top is **not signed off**: it is routed
