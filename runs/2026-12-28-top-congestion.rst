@@ -237,6 +237,9 @@ gave the first routed and extracted figures of the top on the current RTL:
      - 123 pins over the slew limit at SS (worst 824.5 ps on a table
        register's scan input behind a hold cell), 2 over capacitance (hold
        cells)
+   * - routing
+     - the detailed route's 27: 25 shorts on M4 to M6 (one of them between
+       two nets, at the unused pin) and the 2 M2 spacing errors
    * - parasitics, corners
      - pass
 
