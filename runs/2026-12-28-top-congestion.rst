@@ -247,7 +247,9 @@ The fifth pass, on older RTL and views, read -353.7 ps and -40.5 ps. The
 misses are those that the ECO stages after the detailed route
 (``13_eco_hold_ff`` to ``13_eco_route``) exist for: hold in both modes on
 the extracted wires, then slew and setup at SS, with an incremental route.
-They were not run, and neither were sign-off's drc, lvs, power and ir.
+They were not run, and neither were sign-off's drc, lvs, power and ir. The
+clocks check had run for 40 minutes (its SS audit of both modes) when the
+run was stopped by its process id before landing, so it gave no figure.
 
 .. image:: beamspace_combiner_control_rows_routed.png
    :width: 720
