@@ -35,15 +35,19 @@ if len(ys) != 8:
     raise SystemExit(f"channel_demand: expected four rows of partitions, found edges {ys}")
 die = block.getDieArea()
 die_x, die_y = die.xMax() / dbu, die.yMax() / dbu
-channels = {"south": (0.0, ys[0])}
+xs = sorted({v / dbu for inst in block.getInsts() if inst.getMaster().isBlock()
+             for v in (inst.getBBox().xMin(), inst.getBBox().xMax())})
+if len(xs) != 4:
+    raise SystemExit(f"channel_demand: expected two columns of partitions, found edges {xs}")
+
+# channel -> (the axis that it runs along, its extent across, its layers)
+channels = {"south": ("x", (0.0, ys[0]), LAYERS)}
 for row in range(3):
-    channels[f"row{row}"] = (ys[2 * row + 1], ys[2 * row + 2])
-channels["north"] = (ys[7], die_y)
-xs_edges = sorted({v / dbu for inst in block.getInsts() if inst.getMaster().isBlock()
-                   for v in (inst.getBBox().xMin(), inst.getBBox().xMax())})
-if len(xs_edges) != 4:
-    raise SystemExit(f"channel_demand: expected two columns of partitions, found edges {xs_edges}")
-columns = {"west": (0.0, xs_edges[0]), "middle": (xs_edges[1], xs_edges[2]), "east": (xs_edges[3], die_x)}
+    channels[f"row{row}"] = ("x", (ys[2 * row + 1], ys[2 * row + 2]), LAYERS)
+channels["north"] = ("x", (ys[7], die_y), LAYERS)
+channels["west"] = ("y", (0.0, xs[0]), UPRIGHT)
+channels["middle"] = ("y", (xs[1], xs[2]), UPRIGHT)
+channels["east"] = ("y", (xs[3], die_x), UPRIGHT)
 
 pitch = {layer.getName(): layer.getPitch() / dbu for layer in design.getTech().getDB().getTech().getLayers()
          if layer.getName() in LAYERS or layer.getName() in UPRIGHT}
@@ -52,22 +56,8 @@ if missing:
     raise SystemExit(f"channel_demand: no pitch for {sorted(missing)}")
 
 
-def channel_of(y):
-    for name, (y0, y1) in channels.items():
-        if y0 - 0.6 <= y <= y1 + 0.6:
-            return name
-    return None
-
-
-def column_of(x):
-    for name, (x0, x1) in columns.items():
-        if x0 - 0.6 <= x <= x1 + 0.6:
-            return name
-    return None
-
-
 def crossed(values):
-    """Steps whose line x = step * STEP (or y) lies between the lowest and the highest value."""
+    """Steps whose line at step * STEP lies between the lowest and the highest value."""
     return range(math.ceil(min(values) / STEP), math.floor(max(values) / STEP) + 1)
 
 
@@ -75,10 +65,8 @@ def centre(box):
     return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
 
 
-bins = int(die_x // STEP) + 1
-count = {name: [0] * bins for name in channels}
-upright_bins = int(die_y // STEP) + 1
-upright = {name: [0] * upright_bins for name in columns}
+count = {name: [0] * (int((die_x if axis == "x" else die_y) // STEP) + 1)
+         for name, (axis, _, _) in channels.items()}
 nets = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
@@ -91,36 +79,24 @@ for net in block.getNets():
     if len(points) < 2:
         continue
     nets += 1
-    for name in channels:
-        xs = [x for x, y in points if channel_of(y) == name]
-        if len(xs) < 2:
+    for name, (axis, (low, high), _) in channels.items():
+        along = [x if axis == "x" else y for x, y in points if low - 0.6 <= (y if axis == "x" else x) <= high + 0.6]
+        if len(along) < 2:
             continue
-        for step in crossed(xs):
+        for step in crossed(along):
             count[name][step] += 1
-    for name in columns:
-        heights = [y for x, y in points if column_of(x) == name]
-        if len(heights) < 2:
-            continue
-        for step in crossed(heights):
-            upright[name][step] += 1
 
 path = os.path.join(tcl("set reports"), f"{stage}.channels.txt")
 with open(path, "w") as out:
     out.write(f"# {stage}: nets with pins on both sides of each line {STEP:.0f} um apart across a channel, "
-              f"against its horizontal tracks ({', '.join(f'{k} less {v:.2f}' for k, v in LAYERS.items())})\n")
-    for name, (y0, y1) in channels.items():
-        tracks = sum((y1 - y0) / pitch[layer] * (1 - adjust) for layer, adjust in LAYERS.items())
+              f"against its tracks along it (east-west {', '.join(f'{k} less {v:.2f}' for k, v in LAYERS.items())}; "
+              f"north-south {', '.join(f'{k} less {v:.2f}' for k, v in UPRIGHT.items())})\n")
+    for name, (axis, (low, high), layers) in channels.items():
+        tracks = sum((high - low) / pitch[layer] * (1 - adjust) for layer, adjust in layers.items())
         worst = max(count[name])
         over = [f"{step * STEP:.0f}" for step, value in enumerate(count[name]) if value > tracks]
-        out.write(f"{name:6s} {y1 - y0:6.2f} um  tracks {tracks:5.0f}  most {worst:4d} at x = "
+        out.write(f"{name:6s} {high - low:6.2f} um  tracks {tracks:5.0f}  most {worst:4d} at {axis} = "
                   f"{count[name].index(worst) * STEP:.0f} um  over at {' '.join(over) if over else 'none'}\n")
         out.write("       " + " ".join(f"{value:3d}" for value in count[name]) + "\n")
-    for name, (x0, x1) in columns.items():
-        tracks = sum((x1 - x0) / pitch[layer] * (1 - adjust) for layer, adjust in UPRIGHT.items())
-        worst = max(upright[name])
-        over = [f"{step * STEP:.0f}" for step, value in enumerate(upright[name]) if value > tracks]
-        out.write(f"{name:6s} {x1 - x0:6.2f} um  tracks {tracks:5.0f}  most {worst:4d} at y = "
-                  f"{upright[name].index(worst) * STEP:.0f} um  over at {' '.join(over) if over else 'none'}\n")
-        out.write("       " + " ".join(f"{value:3d}" for value in upright[name]) + "\n")
 print(open(path).read())
 print(f"channel_demand: {nets} nets counted")
