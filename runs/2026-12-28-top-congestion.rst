@@ -140,7 +140,16 @@ row channel below row 2, over by one track on the two-dimensional grid, with
 the named nets' guides there; the other 5 lie inside a partition's outline
 where a guide of a net that they name does run. The gate
 now takes the router's final table (``count_overflow`` in
-flow/top/common.tcl) and writes the report's gcells beside it.
+flow/top/common.tcl) and writes the report's gcells beside it. Fed a log
+with a total of 184 (build A's), the gate as first committed read 1, since
+Tcl takes a whole expression as non-greedy when its first quantifier is; a
+nonzero total still stopped the detailed route, and the zero of these builds
+was read right. The mended gate reads 184 there, 0 on a table of zeros, and
+stops with an error on a log without the table (scratch tests of the
+procedure). The mend changes flow/top/common.tcl, an input of every top
+stage, so ``make`` builds the top again from synthesis; the databases in
+this record come from the procedure before the mend, and no rebuild has been
+run.
 
 Two router settings were tried on B's ``11_scan_hold`` with scratch copies
 of the stage: 30 rounds instead of 15 changed nothing (the rounds stop once

@@ -378,7 +378,11 @@ proc release_setup_guard {held} {
 # total was 0. Both figures go into the stage's overflow report.
 proc count_overflow {name file route_log} {
   global reports
-  if {![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total]} {
+  # Tcl takes a whole expression as non-greedy when its first quantifier is,
+  # which read a total of 184 as 1, so the table is found first.
+  set table [string first "Final congestion report:" $route_log]
+  if {$table < 0 || ![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+      [string range $route_log $table end] -> total]} {
     error "global route: the router's final congestion table was not found"
   }
   set gcells 0
