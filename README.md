@@ -55,7 +55,10 @@ violations (shorts of eight via stacks into a partition's obstruction at
 its east pins, seven of them at the joins' stream inputs, and two spacing
 errors), and sign-off's timing on
 the routed and extracted top reads setup -227.5 ps at SS and hold -56.1 ps
-at FF, with 123 pins over the slew limit. Figures that rest on the
+at FF, with 123 pins over the slew limit. These figures come from the build
+of 1b1ac3f; a later mend of the overflow gate's reading (4c9694a) changes a
+file that every top stage reads, so `make` builds the top again, which has
+not been run. Figures that rest on the
 typical-only SRAM model, on the partition's views or on wires estimated
 before extraction are estimates.
 
