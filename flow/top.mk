@@ -82,7 +82,7 @@ $(eval $(call top_stage,11_hold,10_timing,hold.tcl,flow/top/hold_tiers.tcl))
 $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.tcl))
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
-$(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl))
+$(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/eco_common.tcl flow/fill.tcl))
 $(eval $(call top_stage,14_final,13_detail_route,final.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
@@ -100,10 +100,23 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 # (runs/2026-12-25-top-repair.rst). It is meant for the few misses left
 # after routing.
 ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
-$(eval $(call top_stage,13_eco_hold_ff,13_detail_route,eco_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_detail_route.spef))
-$(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_eco_hold_ff.spef))
-$(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_eco_hold_tt.spef))
+ECO_GUARD := $(T)/13_detail_route.setup_guard.txt
+$(ECO_GUARD): $(T)/stamps/13_detail_route.guard.hash
+	LEVEL=$(TOP) OUT=$(T) $(OPENROAD) flow/top/eco_guard.tcl > $(T)/logs/13_detail_route.guard.log 2>&1 \
+	  || { tail -20 $(T)/logs/13_detail_route.guard.log; exit 1; }
+	tail -1 $(T)/logs/13_detail_route.guard.log
+$(T)/stamps/13_detail_route.guard.hash: $(T)/13_detail_route.odb $(T)/13_detail_route.spef FORCE
+	$(STAMP) $@ $(T)/13_detail_route.odb $(T)/13_detail_route.spef flow/top/eco_guard.tcl $(ECO_TOP) $(TOP_INPUTS)
+$(eval $(call top_stage,13_eco_hold_ff,13_detail_route,eco_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_detail_route.spef))
+$(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_ff.spef))
+$(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_tt.spef))
 $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP) $(T)/13_eco_hold_shift.spef))
+
+# files of the further inputs that make builds first
+$(T)/stamps/13_eco_hold_ff.hash: $(ECO_GUARD) $(T)/13_detail_route.spef
+$(T)/stamps/13_eco_hold_tt.hash: $(ECO_GUARD) $(T)/13_eco_hold_ff.spef
+$(T)/stamps/13_eco_hold_shift.hash: $(ECO_GUARD) $(T)/13_eco_hold_tt.spef
+$(T)/stamps/13_eco_route.hash: $(T)/13_eco_hold_shift.spef
 
 # each ECO stage's source parasitics
 $(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift))

@@ -1,5 +1,6 @@
 source flow/top/common.tcl
 source flow/fill.tcl
+source flow/top/eco_common.tcl
 load_stage_corner 12_route_hold SS
 
 # only on a global route without overflow
@@ -27,6 +28,15 @@ set_thread_count 12
 detailed_route -output_drc $reports/13_detail_route.drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 20 -verbose 1
 set_thread_count 4
+
+# Nets that share their name with an instance take the suffix _net here,
+# once the guides (read by net name) have served, so that every extraction
+# of this database and of the stages after it names its nodes as the
+# netlist does: the ECO stages renamed them only after 13_detail_route.spef
+# had been written from this database, the SPEF reader then took the clock
+# and join tree nets' nodes for pins of their instances (STA-1652), and hold
+# at FF read -302.9 ps on a route that sign-off read at -56.1 ps.
+separate_net_names
 
 check_placement -verbose
 finish_stage 13_detail_route

@@ -68,16 +68,26 @@ global_route -start_incremental -allow_congestion -congestion_iterations $route_
 $partition_master setType BLOCK
 
 # slew and capacitance with the test ports live, as in the repair stage,
-# then setup on the worst path
+# then setup on every failing endpoint
+# No wire length limit here: at 100 um, on the route of 1b1ac3f's flow,
+# repair_design buffered 672 routed wires longer than that (709 buffers), each
+# one more net for the incremental route; the global route stage has
+# buffered long wires already. Setup is repaired on every failing endpoint,
+# as in the global route stage: on the worst one alone the repair left
+# 1,171 endpoints and -7,673 ps of total negative slack at SS.
 set held_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $held_ports
-repair_design -max_wire_length 100 -verbose
+repair_design -verbose
 set_case_analysis 0 $held_ports
 # Buffer removal under the incremental route stopped with GRT-0703 in the
 # partition's repair stage, and clones are kept out with it. Pin swap stops
 # on the joins' dont_touch enable trees (ODB-0372, see timing.tcl).
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_last_gasp \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
   -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+# Hold at SS as well: after the hold stages at FF and TT, the route of
+# 1b1ac3f's flow still read -29.9 ps at SS. This session sees setup at SS,
+# so the repair keeps it.
+repair_hold $eco_stage
 eco_report $eco_stage repaired SS
 
 eco_legalize

@@ -160,4 +160,7 @@ dict for {group times} $arrivals {
 close $stream
 report_corner_slacks 12_global_route SS
 report_electrical 12_global_route
+# The route stage's hold repair at FF leaves alone the shared nets that are
+# within setup_guard of failing at SS on these wires (flow/top/common.tcl).
+write_setup_guard $out/12_global_route.setup_guard.txt
 finish_stage 12_global_route
