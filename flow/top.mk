@@ -83,7 +83,7 @@ $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.t
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
 $(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/eco_common.tcl flow/fill.tcl))
-$(eval $(call top_stage,14_final,13_detail_route,final.tcl))
+$(eval $(call top_stage,14_final,13_eco_route,final.tcl,flow/top/eco_common.tcl flow/fill.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
 # at SS for setup.
@@ -93,12 +93,10 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 	cat $@ $(T)/reports/12_route_hold.ss.interfaces.txt
 
 # Repair after the detailed route, on extracted parasitics: hold at FF and
-# TT in the functional mode and at FF in the shift mode, then slew and setup
-# at SS, and an incremental route of every net they touch. It stays out of
-# the chain to the final stage: on the fifth pass its repair touched 9,917
-# nets, and the incremental detailed route of those nets did not converge
-# (runs/2026-12-25-top-repair.rst). It is meant for the few misses left
-# after routing.
+# TT in the functional mode and at FF in the shift mode, each under the
+# setup guard at SS (eco_guard.tcl), then slew, setup and hold at SS, and an
+# incremental route of every net they touch. The final stage takes its
+# result (runs/2026-12-28-top-route-eco.rst).
 ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
 ECO_GUARD := $(T)/13_detail_route.setup_guard.txt
 $(ECO_GUARD): $(T)/stamps/13_detail_route.guard.hash
