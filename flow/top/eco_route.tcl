@@ -175,9 +175,11 @@ global_route -end_incremental -allow_congestion -congestion_iterations $route_co
 $partition_master setType BLOCK
 check_placement -verbose
 
-# twelve threads pinned as in the detailed route stage; bounded, and what is
-# left shows in sign-off's routing and drc checks
-set_thread_count 12
+# fourteen threads, pinned, so that the route repeats exactly: the stage
+# has the machine to itself, and on the route of 1b1ac3f's flow the first
+# round of this route reached 70% after 36 minutes at twelve. Bounded at
+# 20 rounds; what is left shows in sign-off's routing and drc checks.
+set_thread_count 14
 detailed_route -output_drc $reports/$eco_stage.drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 20 -verbose 1
 set_thread_count 4
