@@ -1040,3 +1040,15 @@ figure, not that it is zero.
      - 176,387 with decap and filler cells
      - 39,463.0 um2 of the top's own cells with decap and filler
      - Top, congestion in the row channel below the north row and at the joins
+   * - route stage hold repair with HB1xp67 under a setup guard (project build)
+     - top
+     - b604840 (RTL of ee55040)
+     - detailed route; no ECO, final or sign-off
+     - -26.5 (SS, fresh global route after the route stage); -0.4 at the global route after its repair
+     - -28.4 (SS, same)
+     - -7.9 (FF, route stage)
+     - 0 in the router's table, 114 gcells in its report
+     - 22 (21 shorts, 1 spacing)
+     -
+     -
+     - Top, hold repair around the detailed route, and the ECO stages

@@ -1,0 +1,169 @@
+Top, hold repair around the detailed route, and the ECO stages
+==============================================================
+
+The previous build (flow of 1b1ac3f, runs/2026-12-28-top-congestion.rst)
+read -0.4 ps at SS after the global route's repair, but -182.5 ps at SS
+after the route stage's hold repair at FF, and sign-off on the routed top
+read setup -227.5 ps at SS and hold -56.1 ps at FF. This record gives the
+trials that found the causes, the flow that came of them (b604840) and the
+top built on it. The RTL (ee55040) and the partition (signed off on b0017fb)
+did not change. Every slack before extraction rests on global route or
+placement estimates, and every one rests on the partition's views and the
+typical-only SRAM model, so each is an estimate unless it is sign-off's.
+
+Trials on copies of the previous build
+--------------------------------------
+
+The trials ran the committed scripts of the time on copies of the previous
+build's databases, each in its own folder under /var/cache, at four
+threads. The rebuild from synthesis that the overflow gate's mend (4c9694a)
+asked for gave the same ``12_global_route`` as that build: the same slacks
+(-0.4 ps setup at SS, +15.6 ps hold), the same overflow report and the same
+setup guard list, byte for byte.
+
+Route stage hold repair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage (``12_route_hold``) repairs hold at FF on the global
+route's wires, in a session that loads FF alone, since a divided clock
+takes the slow corner's delays at the fast one when both share a session.
+``route_check.tcl`` then reads setup at SS on a fresh global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage
+     - hold at FF after it
+     - setup at SS after it
+   * - flow of 1b1ac3f (HB4xp67 and HB1xp67, no setup guard)
+     - +14.9 ps
+     - -182.5 ps, 56 endpoints: an HB4xp67 at each of 18 ``scan_in``
+       ports driving the 170 um wire to a row 2 partition (352 ps of
+       slew, 245 ps of delay)
+   * - trial 1: setup guard of the global route, cells moved beside their
+       loads
+     - +14.9 ps
+     - -102.9 ps, TNS -720.5 ps: three HB4xp67 on one path from
+       ``sample_first[2]`` into carrier 1's numbering (88 to 154 ps at SS
+       each), and HB4xp67 cells on ``core_phase``, ``fh2_ready`` and
+       ``scan_in[102]``
+   * - trial 2, taken: as trial 1 with HB1xp67 alone
+     - -7.9 ps (one scan input), 525 cells inserted, 26 moved
+     - -26.5 ps, TNS -28.4 ps: ``counts_snapshot_q[238]`` into
+       ``axi_rdata[14]`` (a control clock crossing with no hold cell on it)
+
+The setup guard is the one that the placement stages use
+(``write_setup_guard``, flow/top/common.tcl): the shared nets within 150 ps
+of failing at SS, which the FF repair leaves alone. The global route stage
+now writes it on its own wires (1,283 nets). A hold cell whose loads lie
+together more than 20 um away moves to their middle, so that the driver
+keeps the long wire that it was sized for.
+
+Repair after the detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stages (``13_eco_hold_ff``, ``13_eco_hold_tt``,
+``13_eco_hold_shift``, ``13_eco_route``) had never run at the top. On a
+copy of the previous build's ``13_detail_route``:
+
+- The first attempt read hold at FF at -302.9 ps. The hold stage renamed
+  the nets that share an instance's name (2,328, the clock tree's and the
+  join trees') after ``13_detail_route.spef`` had been written from the
+  database with the old names, so the SPEF reader took their nodes for
+  instance pins and dropped them (STA-1652). With the names separated
+  before the extraction, the stage read -56.1 ps and TNS -7,147.6 ps at FF,
+  sign-off's figure to the digit. The detailed route stage now separates
+  the names once its route is done.
+- Hold at FF, repaired with no setup guard: 2,043 BUFx2 cells, -56.1 to
+  -31.3 ps (two scan inputs of ``counts_snapshot_q`` left, RSZ-0064); TT
+  +3.8 to +16.7 ps; shift mode at FF +3.5 to +15.0 ps. Setup at SS read
+  afterwards (the new nets on placement estimates, the rest on the
+  detailed route's SPEF): -227.5 ps and TNS -28,690.7 ps.
+- The same hold stage holding a setup guard written at SS on the detailed
+  route's SPEF (``flow/top/eco_guard.tcl``, 1,356 nets): hold at FF
+  -31.3 ps, TNS -51.4 ps; setup at SS -227.5 ps and TNS -7,093.0 ps, about
+  what the route had before the repair (sign-off: -6,987 ps). Taken.
+- Both corners in one session (SS and FF, each with its SPEF): before the
+  repair slow setup -231.0 ps, fast hold -56.1 ps; after it setup TNS at SS
+  went from -9,404 to -21,791.5 ps. Loading SS did not keep the hold repair
+  from spending setup at SS. Not taken.
+- ``13_eco_route`` as it stood (on the unguarded chain): setup at SS
+  -219.4 ps and TNS -23,433.1 ps before, -59.2 ps and -7,673.0 ps after its
+  repair. ``repair_design -max_wire_length 100`` buffered 672 routed wires
+  (709 buffers), and the setup repair worked on the worst endpoint alone
+  (201 threshold voltage swaps, 1,171 endpoints failing). It touched
+  1,468 nets; the hold stages had touched 3,824 more, none of which still
+  had wires when the stage came to remove them. Its detailed route counted 11,197 violations at 70% of
+  its first round after 36 minutes and was stopped by its process id
+  when the build's own detailed route began. The stage now repairs
+  slew and capacitance without a wire length, setup on every failing
+  endpoint, and hold at SS, where the session sees setup.
+
+Build of b604840
+----------------
+
+``make top-route`` from synthesis, four threads (the detailed route
+twelve), on b604840.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - ``12_global_route``
+     - 558 s; -0.4 ps at SS, hold +15.6 ps; router's final table 0
+       overflow
+   * - ``12_route_hold``
+     - hold at FF -7.9 ps (one endpoint); setup at SS on a fresh global
+       route -26.5 ps, TNS -28.4 ps, hold at SS +13.5 ps
+   * - ``13_detail_route``
+     - 8,175 s for the stage (twelve threads), 20 rounds; the router's
+       counts 11,827, 2,001, 1,391, 87, 36, 36, then 22 to the end: 21
+       shorts and one M2 spacing error. The shorts are the same seven
+       join stream inputs at the east partitions' east pins as on the
+       previous build (three shorts each, M4 to M6), reached by the same
+       via stack from the M7 track at x = 599.312 um
+
+The ECO stages, the final stage (which now takes the ECO route stage's
+database), GDS and sign-off were not run on this build: the session ran
+out of time before them. The figures of sign-off on a routed top are still
+those of the previous build (runs/2026-12-28-top-congestion.rst).
+
+Clock balance on extracted wires (trial, not in the chain)
+----------------------------------------------------------
+
+The hold misses at FF after the detailed route are between register groups
+whose clocks differ. On the previous build's ``13_detail_route``, extracted,
+the scan chain path that missed by 56.1 ps at FF launches at 363 ps from
+the tap ``row2_4`` and captures at 480 ps under the tap ``north_3``; at SS
+the same pair comes at 526 and 700 ps, and the path misses hold at SS too
+(-54.5 ps). The clock balance stage pads every core group to one target on
+placement estimates; extracted at SS, the core taps' mean register arrivals
+spread from 557.9 ps (``west_1``) to 655.5 ps (``north_3``), and the
+partitions' registers come at 558.8 to 581.5 ps (pin arrival and the view's
+insertion of 250.2 ps). The late taps are the north channel's, ``east_0``,
+``east_1``, ``west_2``, ``west_0`` and ``row2_0``.
+
+``flow/top/eco_clock.tcl`` (new, not yet a stage of the chain) removes the
+padding buffers nearest to each core tap whose mean exceeds the
+partitions' latest arrival (581.5 ps) by more than the 8 ps tolerance, one
+for each 20.0 ps (a BUFx2 pad's mean delay at SS). On a copy of that
+route it removed 20 buffers, and the core taps then spread from 557.9 to
+589.7 ps (the changed nets on the old SPEF, which lacks the last micron to
+each tap). Setup at SS read -184.0 ps and TNS -8,131.0 ps, hold at SS
+-46.3 ps.
+
+The FF hold stage, with the setup guard of the detailed route, on that
+trial's database (its SPEF extracted afresh): hold at FF -54.9 ps and TNS
+-1,229.9 ps before the repair (against -56.1 ps and -7,147.6 ps without the
+clock balance), +15.0 ps and TNS 0 after it. Setup at SS after this repair
+was not read. The step goes into the chain ahead of the hold stages once a
+whole ECO chain has run with it; that has not been done.
+
+Not run
+-------
+
+On this build: the ECO stages, the final stage, GDS, every sign-off check,
+flat timing, IR over both levels, ``make signoff`` from a clean checkout and
+``make handoff``. The trials above ran on copies of the previous build, so
+their figures are of that route, not of this one.

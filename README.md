@@ -15,10 +15,11 @@ columns of four, the top's own logic in the channels between them, and its
 north-south wires on M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
-on b0017fb gives SIGNOFF PASS. The top is **not signed off**: it is routed
-on the current RTL, with 27 routing violations left, and its first sign-off
-reading misses setup, hold and slew; the ECO stages after its detailed route
-have not been run.
+on b0017fb gives SIGNOFF PASS. The top is **not signed off**: the build of
+b604840 is routed on the current RTL with 22 routing violations left, and
+its ECO stages, final stage and sign-off have not been run. The last
+sign-off reading of a routed top (flow of 1b1ac3f) misses setup, hold and
+slew.
 
 The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
@@ -46,19 +47,24 @@ checks passed.
 The top was built on the RTL of ee55040 (the current top RTL) and the
 signed-off partition's views, with a floorplan that spreads the control
 registers over two row channels and the fronthaul pins over each carrier's
-stretch of the east edge (runs/2026-12-28-top-congestion.rst, flow of
-1b1ac3f). Its global route shows no overflow in the router's final table and
-reads -0.4 ps at SS after its repair. The FF hold stage before the detailed
-route, which sees FF alone, then put hold cells on the scan inputs of the
-row 2 partitions that cost about 180 ps at SS. The detailed route left 27
-violations (shorts of eight via stacks into a partition's obstruction at
-its east pins, seven of them at the joins' stream inputs, and two spacing
-errors), and sign-off's timing on
-the routed and extracted top reads setup -227.5 ps at SS and hold -56.1 ps
-at FF, with 123 pins over the slew limit. These figures come from the build
-of 1b1ac3f; a later mend of the overflow gate's reading (4c9694a) changes a
-file that every top stage reads, so `make` builds the top again, which has
-not been run. Figures that rest on the
+stretch of the east edge (runs/2026-12-28-top-congestion.rst). On the build
+of 1b1ac3f's flow, sign-off's timing on the routed and extracted top read
+setup -227.5 ps at SS and hold -56.1 ps at FF, with 123 pins over the slew
+limit. The flow of b604840 to 6f48a9d (runs/2026-12-28-top-route-eco.rst)
+repairs hold at the route stage with HB1xp67 alone under a setup guard,
+which took setup at SS after that stage from -182.5 ps to -26.5 ps (a fresh
+global route, an estimate), separates net names before the routed database
+is written, holds a setup guard at SS during the ECO hold stages, and has
+the final stage take the ECO route stage's database. The detailed route of
+the build of b604840 left 22 violations, 21 of them shorts of seven via
+stacks at the joins' stream inputs on the east partitions' east pins; the
+ECO route stage now blocks M5 to M7 over such pins for its route. Trials on
+copies of the previous build's route showed the ECO hold stage with the
+setup guard taking hold at FF to -31.3 ps with setup TNS at SS about as before
+(-7,093 against -28,691 ps without the guard), and a
+clock balance on extracted wires (flow/top/eco_clock.tcl, not yet in the
+chain) narrowing the core taps' spread at SS from 97.6 to 31.8 ps, after
+which the hold stage reached +15.0 ps at FF. Figures that rest on the
 typical-only SRAM model, on the partition's views or on wires estimated
 before extraction are estimates.
 
@@ -71,7 +77,7 @@ before extraction are estimates.
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
-| top setup at SS | met | -227.5 ps routed and extracted (`scan_in` into a row 2 partition behind the FF stage's hold cells, 301 endpoints); -0.4 ps at the global route after its repair, before the FF hold stage; fifth pass, older RTL and views: -353.7 ps | `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build, runs/2026-12-28-top-congestion.rst; `signoff run --record`, 1b0ad24 |
+| top setup at SS | met | build of b604840: -26.5 ps on a fresh global route after the route stage (estimate), not yet extracted; build of 1b1ac3f: -227.5 ps routed and extracted (`scan_in` into a row 2 partition behind the FF stage's hold cells, 301 endpoints); -0.4 ps at the global route after its repair, before the FF hold stage; fifth pass, older RTL and views: -353.7 ps | runs/2026-12-28-top-route-eco.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build, runs/2026-12-28-top-congestion.rst; `signoff run --record`, 1b0ad24 |
 | top hold at FF | met | -56.1 ps routed and extracted, in both modes (top scan chains across register groups, 488 endpoints in the functional mode); +14.9 ps at the global route after the FF hold stage; fifth pass -40.5 ps | the same sign-off run on 1b1ac3f's build; 1b0ad24 |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
@@ -82,7 +88,7 @@ before extraction are estimates.
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.9% (the flow's count after the check stage's swap), top 11.6% (fifth pass) | `12_eco_check` report on 325aea4; `make check-slvt`, 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean; top: 27 violations after the detailed route's 20 rounds (25 shorts of eight via stacks at the east partitions' pins, seven of them join stream inputs, and 2 M2 spacing errors at partition edges); its global route showed no overflow in the router's final table | `signoff run --record` on b0017fb; runs/2026-12-28-top-congestion.rst, 1b1ac3f |
+| routing | partition to M6, top to M7, clean | partition clean; top: 22 violations after the detailed route's 20 rounds on the build of b604840 (21 shorts of seven via stacks at the east partitions' pins, all join stream inputs, and 1 M2 spacing error); its global route showed no overflow in the router's final table; the previous build left 27 | `signoff run --record` on b0017fb; runs/2026-12-28-top-route-eco.rst, b604840 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on cf6e0fb |
@@ -104,18 +110,18 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top timing and routing (runs/2026-12-28-top-congestion.rst): with the
-  control registers in two row channels and the fronthaul pins spread, the
-  global route needs no detours round the partitions and reads -0.4 ps
-  after repair. The open misses after the detailed route are: the FF hold
-  stage's hold cells on the scan inputs of the row 2 partitions (that stage
-  cannot see SS), hold on the top's scan chains between register groups
-  whose clocks differ by up to about 120 ps at FF, 123 pins over the slew
-  limit, and 27 routing violations, of which 25 are shorts of eight via
-  stacks that reach M5 and M6 inside a partition's obstruction at its east
-  pins, seven of them the joins' stream inputs. The ECO stages after the detailed route, sign-off's
-  drc, lvs, power and ir, flat timing and IR over both levels have not been
-  run on this layout.
+- Top timing and routing (runs/2026-12-28-top-route-eco.rst): the build
+  of b604840 is routed with 22 violations (seven join stream inputs reached
+  by via stacks inside an east partition's obstruction, one spacing
+  error); its ECO stages (hold at FF, TT and in the shift mode, then slew,
+  setup and hold at SS and an incremental route that blocks M5 to M7 over
+  those pins), final stage, GDS and every sign-off check have not been run.
+  The hold misses at FF after routing come from the top's clock taps, whose
+  registers' mean arrivals spread over 97.6 ps at SS on extracted wires
+  against the partitions' 22.7 ps; flow/top/eco_clock.tcl, which removes
+  padding buffers of the late taps, ran only as a trial and is not a stage
+  of the chain. Flat timing and IR over both levels have not been run on
+  this layout.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
@@ -136,8 +142,6 @@ The sign-off misses stand in signoff/pending with their figures.
   `entry_q` bit 11, unreachable for the reasons that the specification's
   test plans give; and the reset value of `beam_buffer`'s `marker_pending`
   stuck at 0, not yet analysed.
-- Top routing: 18 shorts at six partition pins on the fifth pass; the top
-  has not been routed since.
 - Top IR drop: 2.451% on VSS against 2.0% on the fifth pass, and 3.161% over
   both levels against 3% (`make check-ir`).
 - Flat timing across both levels (`make check-flat`) fails on the fifth
