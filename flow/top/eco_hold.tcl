@@ -14,7 +14,6 @@ source flow/top/eco_common.tcl
 # first (axi_aresetn in the shift mode's constraints).
 load_stage_corner $eco_source $eco_corner $eco_mode
 file delete $reports/$eco_stage.eco.txt
-separate_net_names
 
 remove_fill
 read_routed_parasitics $eco_source

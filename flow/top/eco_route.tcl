@@ -11,7 +11,9 @@ file delete $reports/$eco_stage.eco.txt
 # Nets of the detailed route's last violations lose their wires, so that
 # the router takes them again from the start instead of patching around the
 # old ones. Its report names each violation's nets.
-proc unroute_violating_nets {file} {
+# nets that the detailed route's report names, on the lines that match a
+# pattern (every line by default)
+proc report_nets {file {pattern *}} {
   set block [ord::get_db_block]
   if {![file exists $file]} {
     error "eco: the detailed route's report $file is missing"
@@ -19,21 +21,31 @@ proc unroute_violating_nets {file} {
   set stream [open $file]
   set names {}
   foreach line [split [read $stream] \n] {
+    if {![string match $pattern $line]} continue
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       lappend names $name
     }
   }
   close $stream
-  set unrouted 0
+  set nets {}
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      # renamed apart from an instance by the first repair stage
+      # renamed apart from an instance at the end of the detailed route
+      # stage, after the report was written
       set net [$block findNet ${name}_net]
     }
     if {$net eq "NULL"} {
       error "eco: the detailed route's report names $name, which is no net of the design"
     }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc unroute_violating_nets {file} {
+  set unrouted 0
+  foreach net [report_nets $file] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -63,26 +75,9 @@ proc block_pin_stacks {file} {
   set micron [$block getDbUnitsPerMicron]
   set depth [expr {round(0.4 * $micron)}]
   set side [expr {round(0.3 * $micron)}]
-  set stream [open $file]
-  set names {}
-  set lines [split [read $stream] \n]
-  close $stream
-  foreach line $lines {
-    if {![string match *inst:* $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
-    }
-  }
   set pin_blockages {}
   set boxes {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet ${name}_net]
-    }
-    if {$net eq "NULL"} {
-      error "eco: the detailed route's report names $name, which is no net of the design"
-    }
+  foreach net [report_nets $file *inst:*] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![[$inst getMaster] isBlock]} continue
