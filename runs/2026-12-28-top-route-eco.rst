@@ -124,6 +124,13 @@ twelve), on b604840.
        previous build (three shorts each, M4 to M6), reached by the same
        via stack from the M7 track at x = 599.312 um
 
+.. image:: beamspace_combiner_hb1_routed.png
+   :width: 720
+
+The detailed route of the build of b604840 (``13_detail_route``, written
+by ``STAGE=13_detail_route flow/top/image.tcl`` outside make, since the
+make target draws the final stage, which has not been built; M2 to M7).
+
 The ECO stages, the final stage (which now takes the ECO route stage's
 database), GDS and sign-off were not run on this build: the session ran
 out of time before them. The figures of sign-off on a routed top are still

@@ -8,11 +8,11 @@ compressor) sit in two columns of four under the top level
 (`beamspace_combiner`: AXI4-Lite control, symbol timing, input pipeline and
 four 256-bit fronthaul streams). The beam lane count is L = 6.
 
-<img src="runs/beamspace_combiner_control_rows_routed.png" width="480" alt="routed top on 1b1ac3f">
+<img src="runs/beamspace_combiner_hb1_routed.png" width="480" alt="detailed route of the top on b604840">
 
-The routed top on the flow of 1b1ac3f, with the eight partitions in two
-columns of four, the top's own logic in the channels between them, and its
-north-south wires on M7 over the partitions.
+The top after the detailed route of the build of b604840 (M2 to M7), with
+the eight partitions in two columns of four, the top's own logic in the
+channels between them, and its north-south wires on M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
 on b0017fb gives SIGNOFF PASS. The top is **not signed off**: the build of
@@ -189,9 +189,12 @@ make test                 # the continuous-integration checks (.ci/run calls thi
 ```
 
 The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
-`flow/eco_check.tcl` for the partition, `flow/top/eco_*.tcl` for the top) are stages of their chains
-and run in every build; no ECO script or patch of an earlier layout stands
-outside them.
+`flow/eco_check.tcl` for the partition; `flow/top/eco_guard.tcl`,
+`eco_hold_*.tcl` and `eco_route.tcl` for the top) are stages of their chains
+and run in every build. One script stands outside them: `flow/top/eco_clock.tcl`,
+a clock balance on extracted wires that has run only as a trial on a copy
+of the route of 1b1ac3f's flow (runs/2026-12-28-top-route-eco.rst). No patch
+of an earlier layout stands in the tree.
 
 `make test` runs the model's self-test, the vector freshness check, the
 withdrawn-shape check and its own bad-input test, the four-state simulation,
