@@ -92,32 +92,36 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 	  || { tail -20 $(T)/logs/12_route_hold.ss.log; exit 1; }
 	cat $@ $(T)/reports/12_route_hold.ss.interfaces.txt
 
-# Repair after the detailed route, on extracted parasitics: hold at FF and
-# TT in the functional mode and at FF in the shift mode, each under the
-# setup guard at SS (eco_guard.tcl), then slew, setup and hold at SS, and an
+# Repair after the detailed route, on extracted parasitics: the clock taps
+# that the extracted tree clocks late lose padding buffers (eco_clock.tcl);
+# then hold at FF and TT in the functional mode and at FF in the shift
+# mode, each under the setup guard at SS written on the clock stage's
+# result (eco_guard.tcl); then slew, setup and hold at SS, and an
 # incremental route of every net they touch. The final stage takes its
 # result (runs/2026-12-28-top-route-eco.rst).
 ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
-ECO_GUARD := $(T)/13_detail_route.setup_guard.txt
-$(ECO_GUARD): $(T)/stamps/13_detail_route.guard.hash
-	LEVEL=$(TOP) OUT=$(T) $(OPENROAD) flow/top/eco_guard.tcl > $(T)/logs/13_detail_route.guard.log 2>&1 \
-	  || { tail -20 $(T)/logs/13_detail_route.guard.log; exit 1; }
-	tail -1 $(T)/logs/13_detail_route.guard.log
-$(T)/stamps/13_detail_route.guard.hash: $(T)/13_detail_route.odb $(T)/13_detail_route.spef FORCE
-	$(STAMP) $@ $(T)/13_detail_route.odb $(T)/13_detail_route.spef flow/top/eco_guard.tcl $(ECO_TOP) $(TOP_INPUTS)
-$(eval $(call top_stage,13_eco_hold_ff,13_detail_route,eco_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_detail_route.spef))
+$(eval $(call top_stage,13_eco_clock,13_detail_route,eco_clock.tcl,$(ECO_TOP) $(T)/13_detail_route.spef))
+ECO_GUARD := $(T)/13_eco_clock.setup_guard.txt
+$(ECO_GUARD): $(T)/stamps/13_eco_clock.guard.hash
+	LEVEL=$(TOP) OUT=$(T) $(OPENROAD) flow/top/eco_guard.tcl > $(T)/logs/13_eco_clock.guard.log 2>&1 \
+	  || { tail -20 $(T)/logs/13_eco_clock.guard.log; exit 1; }
+	tail -1 $(T)/logs/13_eco_clock.guard.log
+$(T)/stamps/13_eco_clock.guard.hash: $(T)/13_eco_clock.odb $(T)/13_eco_clock.spef FORCE
+	$(STAMP) $@ $(T)/13_eco_clock.odb $(T)/13_eco_clock.spef flow/top/eco_guard.tcl $(ECO_TOP) $(TOP_INPUTS)
+$(eval $(call top_stage,13_eco_hold_ff,13_eco_clock,eco_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_clock.spef))
 $(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_ff.spef))
 $(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_tt.spef))
 $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP) $(T)/13_eco_hold_shift.spef))
 
 # files of the further inputs that make builds first
-$(T)/stamps/13_eco_hold_ff.hash: $(ECO_GUARD) $(T)/13_detail_route.spef
+$(T)/stamps/13_eco_clock.hash: $(T)/13_detail_route.spef
+$(T)/stamps/13_eco_hold_ff.hash: $(ECO_GUARD) $(T)/13_eco_clock.spef
 $(T)/stamps/13_eco_hold_tt.hash: $(ECO_GUARD) $(T)/13_eco_hold_ff.spef
 $(T)/stamps/13_eco_hold_shift.hash: $(ECO_GUARD) $(T)/13_eco_hold_tt.spef
 $(T)/stamps/13_eco_route.hash: $(T)/13_eco_hold_shift.spef
 
 # each ECO stage's source parasitics
-$(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift))
+$(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_clock 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift))
 
 # the final stage writes its DEF, netlist and 6_final.odb beside its database
 $(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;

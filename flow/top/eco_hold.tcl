@@ -23,9 +23,9 @@ read_constraints $eco_mode
 eco_report $eco_stage $eco_mode.before $eco_corner
 eco_snapshot
 
-# The shared nets near failing at SS on the detailed route's wires are
-# held (flow/top/eco_guard.tcl); a repair at FF alone cannot see them.
-set guarded [hold_setup_guard $out/13_detail_route.setup_guard.txt]
+# The shared nets near failing at SS on the routed and clock-balanced wires
+# are held (flow/top/eco_guard.tcl); a repair at FF alone cannot see them.
+set guarded [hold_setup_guard $out/13_eco_clock.setup_guard.txt]
 repair_hold $eco_stage
 release_setup_guard $guarded
 eco_report $eco_stage $eco_mode.after $eco_corner
