@@ -1,14 +1,18 @@
 # Clock balance of the routed top on extracted wires, ahead of the hold
-# stages: padding buffers come out of the chains ahead of the core taps
-# whose registers the extracted tree clocks later than the target.
+# stages: padding buffers come out of the chains ahead of the core taps and
+# clock gates whose registers the extracted tree clocks later than the
+# target.
 # The clock balance stage (clock_balance.tcl) pads every core group up to
 # the partitions' latest register arrival on placement estimates. On the
 # route of 1b1ac3f's flow, extracted at SS, the core taps' mean arrivals
 # spread from 557.9 to 655.5 ps while the partitions' registers came at
 # 558.8 to 581.5 ps, and the late taps (the north channel's, east_0,
 # east_1, west_2) set the hold misses at FF between register groups
-# (a top scan chain from row2_4 into north_3 missed by 56.1 ps). Each late
-# tap loses the padding buffers nearest to it, one for each step of a
+# (a top scan chain from row2_4 into north_3 missed by 56.1 ps). On the
+# build of b604840 the clock gates with padding of their own came as late
+# (up to 660.8 ps, the count snapshot's gate), and setup at SS from them
+# into axi_rdata, on the control clock, missed by up to 103.7 ps. Each late
+# group loses the padding buffers nearest to it, one for each step of a
 # buffer's delay by which its mean exceeds the target. Nothing is added, so
 # no cell moves; the nets of the removed buffers lose their wires for the
 # ECO route stage. The procedures registers_below and arrival are those of
@@ -66,23 +70,40 @@ proc driver_inst {net} {
   return ""
 }
 
-# each core tap: its registers' mean arrival and its padding chain, the
-# buffer nearest to the tap first
+# each core group, a tap or a clock gate with padding of its own (the
+# clock balance stage's groups): its registers' mean arrival and its
+# padding chain, the buffer nearest to the group first. The control
+# clock's groups, padded to their own target, are left alone: their chains
+# start on a feed of the control clock.
 proc core_taps {} {
   global block
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^clock_tap_(\w+)$} [$inst getName] -> name] || [string match control* $name]} continue
-    set times [lmap pin [registers_below [[$inst findITerm Y] getNet]] {arrival $pin}]
+    if {[regexp {^clock_tap_(\w+)$} [$inst getName] -> name]} {
+      if {[string match control* $name]} continue
+      set input A
+      set output Y
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set name [$inst getName]
+      set input CLK
+      set output GCLK
+    } else {
+      continue
+    }
+    set times [lmap pin [registers_below [[$inst findITerm $output] getNet]] {arrival $pin}]
     if {![llength $times]} continue
     set chain {}
-    set net [[$inst findITerm A] getNet]
+    set net [[$inst findITerm $input] getNet]
     while {1} {
       set pad [driver_inst $net]
       if {$pad eq "" || ![string match clock_pad_* [$pad getName]]} break
       lappend chain $pad
       set net [[$pad findITerm A] getNet]
     }
+    # a gate without padding of its own is part of a tap's group
+    if {$input eq "CLK" && ![llength $chain]} continue
+    set source [driver_inst $net]
+    if {$source ne "" && [string match *control* [$source getName]]} continue
     dict set taps $name [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times] $chain]
   }
   return $taps
@@ -94,7 +115,7 @@ proc report_taps {label taps target} {
   puts $stream [format "%s: target %.1f ps" $label $target]
   dict for {name figure} $taps {
     lassign $figure mean count chain
-    puts $stream [format "  %-12s %5d registers %7.1f ps %3d pads" $name $count $mean [llength $chain]]
+    puts $stream [format "  %-24s %5d registers %7.1f ps %3d pads" $name $count $mean [llength $chain]]
   }
   close $stream
 }
