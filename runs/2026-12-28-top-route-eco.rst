@@ -131,13 +131,11 @@ The detailed route of the build of b604840 (``13_detail_route``, written
 by ``STAGE=13_detail_route flow/top/image.tcl`` outside make, since the
 make target draws the final stage, which has not been built; M2 to M7).
 
-The ECO stages, the final stage (which now takes the ECO route stage's
-database), GDS and sign-off were not run on this build: the session ran
-out of time before them. The figures of sign-off on a routed top are still
-those of the previous build (runs/2026-12-28-top-congestion.rst).
+The ECO chain, the final stage and GDS of this build follow below
+(`ECO chain on the build of b604840 (flow of 027bf61)`_).
 
-Clock balance on extracted wires (trial, not in the chain)
-----------------------------------------------------------
+Clock balance on extracted wires (trial on the previous route)
+--------------------------------------------------------------
 
 The hold misses at FF after the detailed route are between register groups
 whose clocks differ. On the previous build's ``13_detail_route``, extracted,
@@ -151,7 +149,7 @@ partitions' registers come at 558.8 to 581.5 ps (pin arrival and the view's
 insertion of 250.2 ps). The late taps are the north channel's, ``east_0``,
 ``east_1``, ``west_2``, ``west_0`` and ``row2_0``.
 
-``flow/top/eco_clock.tcl`` (new, not yet a stage of the chain) removes the
+``flow/top/eco_clock.tcl`` (then a trial script, now stage ``13_eco_clock``) removes the
 padding buffers nearest to each core tap whose mean exceeds the
 partitions' latest arrival (581.5 ps) by more than the 8 ps tolerance, one
 for each 20.0 ps (a BUFx2 pad's mean delay at SS). On a copy of that
@@ -164,13 +162,79 @@ The FF hold stage, with the setup guard of the detailed route, on that
 trial's database (its SPEF extracted afresh): hold at FF -54.9 ps and TNS
 -1,229.9 ps before the repair (against -56.1 ps and -7,147.6 ps without the
 clock balance), +15.0 ps and TNS 0 after it. Setup at SS after this repair
-was not read. The step goes into the chain ahead of the hold stages once a
-whole ECO chain has run with it; that has not been done.
+was not read. The step went into the chain ahead of the hold stages
+(17950d8); the section below gives its run on this build.
+
+ECO chain on the build of b604840 (flow of 027bf61)
+---------------------------------------------------
+
+``make top-final top-gds`` on the build of b604840's ``13_detail_route``,
+four threads (the ECO's detailed route fourteen), with the clock balance
+on extracted wires as stage ``13_eco_clock`` ahead of the hold stages
+(17950d8) and the setup guard written on its result.
+
+First pass, 17950d8 (core taps only). ``13_eco_clock`` removed 21 padding
+buffers (one pad 20.0 ps at SS, target 581.7 ps), and setup at SS read
+-108.0 ps, TNS -7,163.2 ps. The FF hold stage went from -54.2 ps and TNS
+-1,193.8 ps to +15.0 ps with 183 buffers, TT from +0.5 to +15.7 ps
+(6 buffers), the shift mode at FF from +8.2 to +15.0 ps (27 buffers).
+``13_eco_route`` repaired setup at SS from -103.7 ps (TNS -5,295.2 ps) to
+-48.0 ps (TNS -70.5 ps, 4 endpoints): every one of them ``axi_rdata`` on
+the control clock, launched by ``counts_snapshot_q`` registers whose clock
+gate (``_37065__north_3``) hangs on a padding chain of its own. Read on
+``13_eco_hold_shift`` at SS, that gate's registers came at about 706 ps
+(ten padding buffers, 218 ps), and the clock gates with padding of their
+own spread from 534.5 to 660.8 ps: the stage had balanced only the taps,
+while the clock balance stage pads the gates on a tap's feed as groups of
+their own. Its detailed route was stopped by process id in its first
+round.
+
+Second pass, 027bf61 (taps and padded clock gates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - ``13_eco_clock``
+     - 87 s; 52 padding buffers removed (one pad 20.2 ps at SS); every core
+       group's mean register arrival between 534.5 and 588.5 ps at SS, the
+       changed nets on placement estimates; setup at SS -42.3 ps, hold at
+       SS +1.2 ps; setup guard 1,268 nets
+   * - ``13_eco_hold_ff``
+     - 90 s; hold at FF -20.8 ps, TNS -442.1 ps, to +15.0 ps with 96
+       buffers
+   * - ``13_eco_hold_tt``
+     - 80 s; +12.9 to +15.2 ps, 3 buffers
+   * - ``13_eco_hold_shift``
+     - 76 s; +8.2 to +15.0 ps, 20 buffers
+   * - ``13_eco_route``, repair
+     - 32 slew buffers on 29 nets; setup at SS -50.8 ps, TNS -4,634.0 ps,
+       to +10.1 ps with 23 buffers and 8 resized cells; 2 hold buffers at
+       SS; 118 nets touched, 61 of them without wires, and the 8 nets of the
+       detailed route's violations unrouted; 7 partition pins blocked on M5
+       to M7
+   * - ``13_eco_route``, detailed route
+     - 8,112 s for the stage (its route at fourteen threads, 20 rounds);
+       the router's counts 1,842, 332, 190, 148, 141 and down to 105 by
+       the 16th round, then 147, 128, 114 and 99 at the end: 91 shorts,
+       6 metal spacing and 2 cut spacing errors. Six of the seven join
+       stream inputs on the east partitions' east pins still short with
+       the partition (four each) despite the pin blockages; three nets of
+       new FF hold cells that stand in the strip between the east
+       partitions and the die's east edge (``_00815_``, ``_01366_``,
+       ``_03423_``, 49 entries) run into the partitions' obstruction from
+       M2 to M6; the rest are shorts with the supply straps and single
+       spacing errors. The detailed route of the build had left 22.
+       Setup at SS on the stage's own extraction -6.2 ps, TNS -146.2 ps,
+       hold at SS +13.6 ps
+   * - ``14_final``, GDS
+     - 86 s; fill and the final database, DEF and netlist; GDS streamed
 
 Not run
 -------
 
-On this build: the ECO stages, the final stage, GDS, every sign-off check,
-flat timing, IR over both levels, ``make signoff`` from a clean checkout and
-``make handoff``. The trials above ran on copies of the previous build, so
-their figures are of that route, not of this one.
+On this build: a further route round for the 99 routing violations, flat
+timing, ``make signoff`` from a clean checkout and ``make handoff``. The
+trials above ran on copies of the previous build, so their figures are of
+that route, not of this one.

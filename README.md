@@ -189,12 +189,10 @@ make test                 # the continuous-integration checks (.ci/run calls thi
 ```
 
 The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
-`flow/eco_check.tcl` for the partition; `flow/top/eco_guard.tcl`,
-`eco_hold_*.tcl` and `eco_route.tcl` for the top) are stages of their chains
-and run in every build. One script stands outside them: `flow/top/eco_clock.tcl`,
-a clock balance on extracted wires that has run only as a trial on a copy
-of the route of 1b1ac3f's flow (runs/2026-12-28-top-route-eco.rst). No patch
-of an earlier layout stands in the tree.
+`flow/eco_check.tcl` for the partition; `flow/top/eco_clock.tcl`,
+`eco_guard.tcl`, `eco_hold_*.tcl` and `eco_route.tcl` for the top) are
+stages of their chains and run in every build. No script or patch of an
+earlier layout stands in the tree.
 
 `make test` runs the model's self-test, the vector freshness check, the
 withdrawn-shape check and its own bad-input test, the four-state simulation,
