@@ -27,7 +27,7 @@ top-timing: $(T)/11_scan_hold.odb
 top-global-route: $(T)/12_global_route.odb
 top-route-hold: $(T)/12_route_hold.odb $(T)/reports/12_route_hold.ss.slacks.txt
 top-route: $(T)/13_detail_route.odb
-top-eco: $(T)/13_eco_route.odb
+top-eco: $(T)/13_eco_finish.odb
 top-final: $(T)/14_final.odb
 top-gds: $(T)/6_final.gds
 
@@ -83,7 +83,7 @@ $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.t
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
 $(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/eco_common.tcl flow/fill.tcl))
-$(eval $(call top_stage,14_final,13_eco_route,final.tcl,flow/top/eco_common.tcl flow/fill.tcl))
+$(eval $(call top_stage,14_final,13_eco_finish,final.tcl,flow/top/eco_common.tcl flow/fill.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
 # at SS for setup.
@@ -112,6 +112,9 @@ $(eval $(call top_stage,13_eco_hold_ff,13_eco_clock,eco_hold_ff.tcl,flow/top/eco
 $(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_ff.spef))
 $(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_tt.spef))
 $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP) $(T)/13_eco_hold_shift.spef))
+# every net that the stages above left without wires, and the nets of the
+# ECO route's last violations, routed once more (eco_finish.tcl)
+$(eval $(call top_stage,13_eco_finish,13_eco_route,eco_finish.tcl,$(T)/reports/13_eco_route.drc.rpt $(ECO_TOP)))
 
 # files of the further inputs that make builds first
 $(T)/stamps/13_eco_clock.hash: $(T)/13_detail_route.spef
