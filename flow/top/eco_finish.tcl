@@ -6,8 +6,8 @@
 # sessions of their own. The ECO route stage's incremental global route
 # gives new guides only to the nets that change in its own session, and
 # the detailed route left the others without wires. Here each such net is
-# taken off and put back on one of its pins after the incremental route has
-# started, which marks it for the router, so that it gets guides and wires.
+# made again after the incremental route has started, which marks it for
+# the router, so that it gets guides and wires.
 source flow/top/common.tcl
 source flow/top/eco_common.tcl
 set eco_stage 13_eco_finish
@@ -57,17 +57,35 @@ foreach net $violating {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# The router's incremental update takes a net again only when it is new
+# or its pins have moved, so each net without wires is destroyed and made
+# again under its own name, on the same pins.
 set marked 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} continue
   set iterms [$net getITerms]
-  if {[llength $iterms] + [$net getBTermCount] < 2 || ![llength $iterms]} continue
+  set bterms [$net getBTerms]
+  if {[llength $iterms] + [llength $bterms] < 2} continue
+  set name [$net getName]
+  set type [$net getSigType]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
   $net setDoNotTouch $held
   incr marked
 }
