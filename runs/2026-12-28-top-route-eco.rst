@@ -231,10 +231,79 @@ Second pass, 027bf61 (taps and padded clock gates):
    * - ``14_final``, GDS
      - 86 s; fill and the final database, DEF and netlist; GDS streamed
 
+.. image:: beamspace_combiner_eco_routed.png
+   :width: 720
+
+The final stage of ``13_eco_route`` (``make top-image-routed``; M2 to M7).
+
+Sign-off on the final stage of the ECO route's result (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/beamspace_combiner.toml -j 14 --record`` on the final
+stage built from ``13_eco_route`` (flow of 027bf61) was stopped by process
+id after 1,035 s, once its parasitics check had failed, so it recorded
+nothing. The checks that had finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, structure, design, crossings, corners, grid,
+       bench, equiv, macros, coverage, power, rtl, gatesim
+     - pass (coverage 99.5% of lines and 99.2% of branches)
+   * - parasitics
+     - fail at SS, TT and FF: 806 of 46,308 loaded nets without or with
+       partial parasitics (``net19592`` and others, the nets of new hold
+       cells)
+   * - slack
+     - setup -6.2 ps at SS in the functional mode (36 of 16,655 endpoints,
+       -146.2 ps in all; ``main_cleared_q[4]`` of carrier 0's join into
+       ``half1_data[53]``); hold -12.7 ps at FF in both modes (3 endpoints,
+       a partition reset register into a join's scan input); output hold
+       on ``axi_rdata`` in the shift mode -20.2 ps at FF (23 of 1,344) and
+       -1.7 ps at TT (2)
+   * - electrical
+     - 9 pins over the 320 ps slew limit at SS in each mode (worst
+       ``hold19068/A``, 369.6 ps); capacitance passes
+   * - drc, lvs, routing, clocks, ir, mutants and the rest
+     - not reached
+
+The 806 nets are those that the clock and hold stages after the detailed
+route had left without wires in sessions of their own: the ECO route
+stage's incremental global route (``global_route -start_incremental`` and
+``-end_incremental``) routes only the nets that are new or whose pins move
+in its own session, and its detailed route gave the others no wires. The
+timing above therefore lacks their wires and is not sign-off's figure of a
+whole layout.
+
+Routing the nets left without wires (``13_eco_finish``, d532843)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new stage between the ECO route and the final stage starts an
+incremental global route, takes the wires off the 32 signal nets that the
+ECO route's report names, and marks every signal net without wires for the
+router. Taking each net off one of its pins and putting it back marked
+nothing (the router's log: rerouting 0 nets), and that run was stopped by
+process id; destroying each such net and making it again under its name on
+the same pins gave 836 nets to the incremental route, which routed all of
+them. Its detailed route then runs for at most twelve rounds at fourteen
+threads.
+
+The stage's detailed route counted 969 violations after its first round
+(about 55 minutes) and 131 after its second (about 45 minutes), and in its
+third it stopped with ``DRT-1231``: the pin ``sample_data[248]$_DFF_P_/SI``
+has no access point. The stage took 6,337 s and wrote no database; its
+final stage, GDS and sign-off were not run. Sign-off's notes on ECO routes
+give this stop and its mend (the nets at such pins lose their wires too,
+and the route runs again); that has not been done.
+
 Not run
 -------
 
-On this build: a further route round for the 99 routing violations, flat
-timing, ``make signoff`` from a clean checkout and ``make handoff``. The
+On this build: the end of ``13_eco_finish``'s detailed route, its final
+stage, GDS and sign-off; sign-off's drc, lvs, clocks, ir and mutant checks
+on any layout of this build; flat timing, IR over both levels, ``make
+signoff`` from a clean checkout and ``make handoff``. The
 trials above ran on copies of the previous build, so their figures are of
 that route, not of this one.

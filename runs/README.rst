@@ -1052,3 +1052,15 @@ figure, not that it is zero.
      -
      -
      - Top, hold repair around the detailed route, and the ECO stages
+   * - ECO chain with the clock balance on extracted wires (project build)
+     - top
+     - 027bf61 (build of b604840)
+     - final stage of ``13_eco_route``; sign-off stopped after its parasitics check
+     - -6.2 (SS, sign-off; 806 nets without wires, so without their parasitics)
+     - -146.2 (SS, same)
+     - -12.7 (FF, sign-off)
+     -
+     - 99 (91 shorts, 8 spacing)
+     - 177,336 with decap and filler cells
+     - 39,463.0 um2 of the top's own cells with decap and filler
+     - Top, hold repair around the detailed route, and the ECO stages

@@ -8,18 +8,18 @@ compressor) sit in two columns of four under the top level
 (`beamspace_combiner`: AXI4-Lite control, symbol timing, input pipeline and
 four 256-bit fronthaul streams). The beam lane count is L = 6.
 
-<img src="runs/beamspace_combiner_hb1_routed.png" width="480" alt="detailed route of the top on b604840">
+<img src="runs/beamspace_combiner_eco_routed.png" width="480" alt="final stage of the top after the ECO route, build of b604840">
 
-The top after the detailed route of the build of b604840 (M2 to M7), with
-the eight partitions in two columns of four, the top's own logic in the
-channels between them, and its north-south wires on M7 over the partitions.
+The top's final stage after the ECO route of the build of b604840 (flow of
+027bf61; M2 to M7), with the eight partitions in two columns of four, the
+top's own logic in the channels between them, and its north-south wires on
+M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
-on b0017fb gives SIGNOFF PASS. The top is **not signed off**: the build of
-b604840 is routed on the current RTL with 22 routing violations left, and
-its ECO stages, final stage and sign-off have not been run. The last
-sign-off reading of a routed top (flow of 1b1ac3f) misses setup, hold and
-slew.
+on b0017fb gives SIGNOFF PASS. The top is **not signed off**: the build of b604840 with its ECO chain
+fails sign-off's slack, electrical and parasitics checks and has 99 routing
+violations, and the stage that routes the nets which the ECO route left
+without wires stopped with an error in its detailed route.
 
 The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
 top now numbers each carrier's symbols and both polarizations' halves of a
@@ -47,26 +47,25 @@ checks passed.
 The top was built on the RTL of ee55040 (the current top RTL) and the
 signed-off partition's views, with a floorplan that spreads the control
 registers over two row channels and the fronthaul pins over each carrier's
-stretch of the east edge (runs/2026-12-28-top-congestion.rst). On the build
-of 1b1ac3f's flow, sign-off's timing on the routed and extracted top read
-setup -227.5 ps at SS and hold -56.1 ps at FF, with 123 pins over the slew
-limit. The flow of b604840 to 6f48a9d (runs/2026-12-28-top-route-eco.rst)
-repairs hold at the route stage with HB1xp67 alone under a setup guard,
-which took setup at SS after that stage from -182.5 ps to -26.5 ps (a fresh
-global route, an estimate), separates net names before the routed database
-is written, holds a setup guard at SS during the ECO hold stages, and has
-the final stage take the ECO route stage's database. The detailed route of
-the build of b604840 left 22 violations, 21 of them shorts of seven via
-stacks at the joins' stream inputs on the east partitions' east pins; the
-ECO route stage now blocks M5 to M7 over such pins for its route. Trials on
-copies of the previous build's route showed the ECO hold stage with the
-setup guard taking hold at FF to -31.3 ps with setup TNS at SS about as before
-(-7,093 against -28,691 ps without the guard), and a
-clock balance on extracted wires (flow/top/eco_clock.tcl, not yet in the
-chain) narrowing the core taps' spread at SS from 97.6 to 31.8 ps, after
-which the hold stage reached +15.0 ps at FF. Figures that rest on the
-typical-only SRAM model, on the partition's views or on wires estimated
-before extraction are estimates.
+stretch of the east edge (runs/2026-12-28-top-congestion.rst). After the
+detailed route (runs/2026-12-28-top-route-eco.rst) the chain balances the
+clock again on extracted wires (`13_eco_clock`: 52 padding buffers out,
+every core group's mean register arrival within 534.5 to 588.5 ps at SS),
+repairs hold at FF, TT and in the shift mode under a setup guard at SS,
+repairs slew, setup and hold at SS with an incremental route
+(`13_eco_route`), and routes what that left without wires
+(`13_eco_finish`). On the build of b604840, sign-off on the final stage of
+`13_eco_route` read setup -6.2 ps at SS (36 endpoints), hold -12.7 ps at
+FF (3 endpoints) and 9 pins over the slew limit, where the build of
+1b1ac3f's flow had read -227.5 ps, -56.1 ps and 123 pins; but 806 nets of
+new hold cells had no wires, so those figures lack their parasitics, and
+the run was stopped. `13_eco_finish` gave 836 nets (those and the nets of the ECO route's
+violations, unrouted) to the incremental route; its detailed route counted 969 violations after its
+first round and 131 after its second, and stopped in its third with
+DRT-1231 (the scan input of `sample_data[248]` without an access point), so
+its final stage, GDS and sign-off have not been run. Figures that rest on the typical-only
+SRAM model, on the partition's views or on wires estimated before
+extraction are estimates.
 
 ## Targets and results
 
@@ -77,8 +76,8 @@ before extraction are estimates.
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
-| top setup at SS | met | build of b604840: -26.5 ps on a fresh global route after the route stage (estimate), not yet extracted; build of 1b1ac3f: -227.5 ps routed and extracted (`scan_in` into a row 2 partition behind the FF stage's hold cells, 301 endpoints); -0.4 ps at the global route after its repair, before the FF hold stage; fifth pass, older RTL and views: -353.7 ps | runs/2026-12-28-top-route-eco.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build, runs/2026-12-28-top-congestion.rst; `signoff run --record`, 1b0ad24 |
-| top hold at FF | met | -56.1 ps routed and extracted, in both modes (top scan chains across register groups, 488 endpoints in the functional mode); +14.9 ps at the global route after the FF hold stage; fifth pass -40.5 ps | the same sign-off run on 1b1ac3f's build; 1b0ad24 |
+| top setup at SS | met | build of b604840 after the ECO chain: -6.2 ps on the final stage of `13_eco_route` (36 endpoints; 806 nets of new hold cells without wires, so without their parasitics); build of 1b1ac3f: -227.5 ps; fifth pass, older RTL and views: -353.7 ps | sign-off run on 027bf61's ECO chain, stopped after its parasitics check, runs/2026-12-28-top-route-eco.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | build of b604840 after the ECO chain: -12.7 ps in both modes (3 endpoints) and output hold on `axi_rdata` -20.2 ps in the shift mode, on the same layout as the setup figure; build of 1b1ac3f: -56.1 ps; fifth pass -40.5 ps | the same runs |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
 | port registers | within 47.2 ps of their mean | partition 15.1 ps; top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b0017fb; 1b0ad24 |
@@ -88,7 +87,7 @@ before extraction are estimates.
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.9% (the flow's count after the check stage's swap), top 11.6% (fifth pass) | `12_eco_check` report on 325aea4; `make check-slvt`, 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean; top: 22 violations after the detailed route's 20 rounds on the build of b604840 (21 shorts of seven via stacks at the east partitions' pins, all join stream inputs, and 1 M2 spacing error); its global route showed no overflow in the router's final table; the previous build left 27 | `signoff run --record` on b0017fb; runs/2026-12-28-top-route-eco.rst, b604840 |
+| routing | partition to M6, top to M7, clean | partition clean; top: 99 violations after the ECO route of the build of b604840 (six join stream inputs at the east partitions' pins, three nets of hold cells east of the east partitions, shorts with supply straps) and 806 nets without wires; the stage that routes them (`13_eco_finish`) stopped with DRT-1231 in its detailed route at 131; the detailed route before the ECO stages left 22 | `signoff run --record` on b0017fb; runs/2026-12-28-top-route-eco.rst, b604840 with the chain of 027bf61 to d532843 |
 | DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on cf6e0fb |
@@ -110,18 +109,20 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top timing and routing (runs/2026-12-28-top-route-eco.rst): the build
-  of b604840 is routed with 22 violations (seven join stream inputs reached
-  by via stacks inside an east partition's obstruction, one spacing
-  error); its ECO stages (hold at FF, TT and in the shift mode, then slew,
-  setup and hold at SS and an incremental route that blocks M5 to M7 over
-  those pins), final stage, GDS and every sign-off check have not been run.
-  The hold misses at FF after routing come from the top's clock taps, whose
-  registers' mean arrivals spread over 97.6 ps at SS on extracted wires
-  against the partitions' 22.7 ps; flow/top/eco_clock.tcl, which removes
-  padding buffers of the late taps, ran only as a trial and is not a stage
-  of the chain. Flat timing and IR over both levels have not been run on
-  this layout.
+- Top timing and routing (runs/2026-12-28-top-route-eco.rst): on the
+  build of b604840 with the ECO chain, sign-off of the final stage of
+  `13_eco_route` failed slack (setup -6.2 ps, hold -12.7 ps, output hold
+  -20.2 ps), electrical (9 slew pins) and parasitics (806 nets without
+  wires, which that stage's incremental route did not take), and the
+  route had 99 violations. The stage that routes those nets (`13_eco_finish`) ran its
+  incremental global route on 836 nets and its detailed route stopped
+  in its third round with DRT-1231 (a pin without an access point, the
+  trap that sign-off's notes give for ECO routes: the nets at such pins
+  lose their wires too and the route runs again), 131 violations after
+  its second.The drc, lvs, clocks and ir checks,
+  flat timing and IR over both levels have not been run on this layout. The
+  ECO route's blockages over the join stream pins did not keep the router
+  from the partitions' obstruction there.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
@@ -190,7 +191,8 @@ make test                 # the continuous-integration checks (.ci/run calls thi
 
 The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
 `flow/eco_check.tcl` for the partition; `flow/top/eco_clock.tcl`,
-`eco_guard.tcl`, `eco_hold_*.tcl` and `eco_route.tcl` for the top) are
+`eco_guard.tcl`, `eco_hold_*.tcl`, `eco_route.tcl` and `eco_finish.tcl` for
+the top) are
 stages of their chains and run in every build. No script or patch of an
 earlier layout stands in the tree.
 
