@@ -93,12 +93,14 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 	cat $@ $(T)/reports/12_route_hold.ss.interfaces.txt
 
 # Repair after the detailed route, on extracted parasitics: the clock taps
-# that the extracted tree clocks late lose padding buffers (eco_clock.tcl);
+# and padded clock gates that the extracted tree clocks late lose padding
+# buffers (eco_clock.tcl);
 # then hold at FF and TT in the functional mode and at FF in the shift
 # mode, each under the setup guard at SS written on the clock stage's
 # result (eco_guard.tcl); then slew, setup and hold at SS, and an
-# incremental route of every net they touch. The final stage takes its
-# result (runs/2026-12-28-top-route-eco.rst).
+# incremental route of every net they touch; then a route of every net left
+# without wires (eco_finish.tcl). The final stage takes its result
+# (runs/2026-12-28-top-route-eco.rst).
 ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
 $(eval $(call top_stage,13_eco_clock,13_detail_route,eco_clock.tcl,$(ECO_TOP) $(T)/13_detail_route.spef))
 ECO_GUARD := $(T)/13_eco_clock.setup_guard.txt

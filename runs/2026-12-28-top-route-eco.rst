@@ -253,9 +253,9 @@ nothing. The checks that had finished:
        bench, equiv, macros, coverage, power, rtl, gatesim
      - pass (coverage 99.5% of lines and 99.2% of branches)
    * - parasitics
-     - fail at SS, TT and FF: 806 of 46,308 loaded nets without or with
-       partial parasitics (``net19592`` and others, the nets of new hold
-       cells)
+     - fail at SS, TT and FF: "806 of 46308 loaded nets have no or partial
+       parasitics (unrouted or open?): net19592, net19597, net19575,
+       net19586, net19558 and 801 more", the nets of new hold cells
    * - slack
      - setup -6.2 ps at SS in the functional mode (36 of 16,655 endpoints,
        -146.2 ps in all; ``main_cleared_q[4]`` of carrier 0's join into
@@ -287,13 +287,25 @@ router. Taking each net off one of its pins and putting it back marked
 nothing (the router's log: rerouting 0 nets), and that run was stopped by
 process id; destroying each such net and making it again under its name on
 the same pins gave 836 nets to the incremental route, which routed all of
-them. Its detailed route then runs for at most twelve rounds at fourteen
+them. The router's lines, first and second run::
+
+  [INFO GRT-0009] rerouting 0 nets.
+  [INFO GRT-0009] rerouting 836 nets.
+  [INFO GRT-0014] Routed nets: 836
+
+Its detailed route then runs for at most twelve rounds at fourteen
 threads.
 
 The stage's detailed route counted 969 violations after its first round
 (about 55 minutes) and 131 after its second (about 45 minutes), and in its
 third it stopped with ``DRT-1231``: the pin ``sample_data[248]$_DFF_P_/SI``
-has no access point. The stage took 6,337 s and wrote no database; its
+has no access point::
+
+  [INFO DRT-0199]   Number of violations = 969.
+  [INFO DRT-0199]   Number of violations = 131.
+  [ERROR DRT-1231] Pin sample_data\[248\]$_DFF_P_/SI does not have access point
+
+The stage took 6,337 s and wrote no database; its
 final stage, GDS and sign-off were not run. Sign-off's notes on ECO routes
 give this stop and its mend (the nets at such pins lose their wires too,
 and the route runs again); that has not been done.

@@ -1064,3 +1064,27 @@ figure, not that it is zero.
      - 177,336 with decap and filler cells
      - 39,463.0 um2 of the top's own cells with decap and filler
      - Top, hold repair around the detailed route, and the ECO stages
+   * - ECO chain, clock balance of the taps only (project build)
+     - top
+     - 17950d8 (build of b604840)
+     - ``13_eco_route`` repair; its detailed route stopped by process id
+     - -48.0 (SS, after the ECO route's repair, ``axi_rdata`` from the count snapshot); -108.0 after ``13_eco_clock``
+     - -70.5 (SS, same)
+     - +15.0 (FF, hold stage)
+     -
+     -
+     -
+     -
+     - Top, hold repair around the detailed route, and the ECO stages
+   * - route of the nets left without wires (``13_eco_finish``)
+     - top
+     - d532843 (build of b604840)
+     - detailed route, stopped in its third round with DRT-1231; no database
+     -
+     -
+     -
+     - 836 nets given to the incremental route
+     - 969, then 131
+     -
+     -
+     - Top, hold repair around the detailed route, and the ECO stages
