@@ -1193,7 +1193,7 @@ cycles, mostly across a reset. Their symbols carry only zero beams, and these
 runs check that each section leaves whole, in beam order and zero, not which
 symbols the join pairs. ``marker_key`` is the last such run (see below).
 
-Ten more runs are extra benches of sign-off's coverage and mutant checks,
+Eleven more runs are extra benches of sign-off's coverage and mutant checks,
 because the bench already holds the twelve runs that sign-off allows.
 
 ``reset_skew_sweep`` repeats ``reset_skew``'s second case on symbols of three
@@ -1384,6 +1384,28 @@ then wait alone, and polarization 1's half would still be busy when its
 section 16 was due, so section 16 would be lost on both halves as well. The
 stall is placed for this RTL at L = 6, in the middle of the start points that
 give this outcome (5,084 to 5,285 edges).
+
+``alias_reset`` holds every beam at zero after a core reset until a
+configuration is applied (Configuration and symbol timing), also when the
+reset meets the alias word's load. A partition reads the alias table in the
+cycle after it applies a configuration and loads the alias word register at
+the edge after that read, and the alias table's output after a cycle without
+a read is unknown (the table's model gives an unknown word, which the bench's
+Verilator build makes a random one). The run starts from random register
+values (``+verilator+rand+reset+2``) and sends one section on every stream
+right after power-up, before any table access or strobe. Every partition then
+loads the alias words of state A and has bank B and state A in ``NEXT_CFG``.
+Twelve times, a strobe arms that configuration, every stream sends a one-beat
+symbol whose first beat applies it, and a core reset of the minimum length is
+first sampled 1 to 12 edges after that first beat, one edge more each time.
+These edges put the reset before a partition takes the first beat, on the
+application, on the alias read, on the load and after it. On this RTL the
+reset first sampled 1 edge after the first beat meets the load in the
+polarization 0 partitions, and 3 edges after it in the polarization 1
+partitions, whose samples pass the west partition's two pass registers. After
+each reset, with no strobe, every stream sends one section, its first beat
+more than 248 cycles after the one-beat symbol's, and every beam of it must be zero; ``CURRENT`` must read
+bank A, state 0 and nothing armed on every partition.
 
 Every table window access whose address handshake comes at core edge e is
 checked to be answered SLVERR when ``rst_n`` was sampled low at e - 3. In

@@ -2937,6 +2937,70 @@ module beamspace_combiner_tb;
                      COPY_SECTION, copy_arrival - marker_head, 160 + KEY_MARGIN, 640 - KEY_MARGIN));
   endtask
 
+  // Every beam is zero after a core reset until a configuration is applied, since the reset clears the alias
+  // word register (Configuration and symbol timing), also when the reset meets the register's load. A partition
+  // reads the alias table in the cycle after it applies a configuration and loads the register at the edge after
+  // that read; the table's output after a cycle without a read is unknown, and this Verilator build gives an
+  // unknown a random word. The run needs +verilator+rand+reset+2 for random register values at power-up. First,
+  // one section on every stream right after power-up, before any table access or strobe. Then, ALIAS_RESET_FIRST
+  // to ALIAS_RESET_LAST times, a strobe arms bank B and state A (alias words loaded), every stream sends a
+  // one-beat symbol whose first beat applies it, and a core reset of the minimum length is first sampled k edges
+  // after that first beat, which puts it before the partitions take the beat, on the application, on the alias
+  // read, on the load and after it. On this RTL k = 1 meets the load in the polarization 0 partitions and k = 3
+  // in the polarization 1 partitions, whose samples pass the west partition's two pass registers. After each
+  // reset, with no strobe, every stream sends one section whose beams must all be zero, and CURRENT must read
+  // bank A, state 0 and nothing armed.
+  localparam int ALIAS_RESET_FIRST = 1;
+  localparam int ALIAS_RESET_LAST = 12;
+
+  task automatic zero_section_all(string what);
+    int start;
+    for (int c = 0; c < CARRIERS; c++) begin
+      clear_expectations(c);
+      loose_order[c] = 1'b0;
+      strict_order[c] = 1'b1;
+      if (expect_symbol_for(c, number_ahead(c, 0), KIND_ZERO, 0, 0, KIND_ZERO, 0, 0) != 0)
+        fail("alias_reset: bench expectations not cleared");
+    end
+    start = cycle + 4;
+    for (int s = 0; s < PARTITIONS; s++) queue_job(s, random32() | 1, MODE_UNIFORM, SECTION0_BEATS, start, 8, 1'b1);
+    wait_streams_idle(SECTION0_BEATS + 100);
+    for (int c = 0; c < CARRIERS; c++) begin
+      wait_delivered(c, 1, 200);
+      check_sections(c, 0, 0, 0);
+    end
+    $display("alias_reset: %s, one section of zero beams on each carrier", what);
+  endtask
+
+  task automatic run_alias_reset();
+    int sampled;
+    watchdog_cycles = 30000;
+    power_up(16, 8);
+    zero_section_all("after power-up");
+
+    load_alias_all(1'b0);
+    for (int p = 0; p < PARTITIONS; p++) set_next(p, TABLE_B, state_a);
+    for (int k = ALIAS_RESET_FIRST; k <= ALIAS_RESET_LAST; k++) begin
+      strobe();
+      sampled = cycle + 6;
+      for (int s = 0; s < PARTITIONS; s++) first_beat_at(s, sampled);
+      // core_reset drives rst_n low after the edge that follows its call, for the next edge to sample
+      do begin
+        @(posedge clk_core);
+        #1;
+      end while (cycle < sampled + k - 2);
+      if (cycle != sampled + k - 2) fail($sformatf("alias_reset: bench lost the edge for a reset at %0d", k));
+      core_reset(8);
+      if (core_reset_fall_cycle != sampled + k)
+        fail($sformatf("alias_reset: rst_n first sampled low at %0d, not %0d", core_reset_fall_cycle, sampled + k));
+      model_core_reset();
+      wait_until(sampled + RELEASE_SPACING + 8);
+      zero_section_all($sformatf("core reset first sampled %0d edges after a first beat that applies bank B, state %0d",
+                                 k, state_a));
+      check_current_all();
+    end
+  endtask
+
   // an idle carrier across several strobes while the others swap banks
   task automatic probe_ownership(string phase);
     int response;
@@ -4247,6 +4311,7 @@ module beamspace_combiner_tb;
       "marker_key": run_marker_key();
       "reset_release": run_reset_release();
       "marker_late_copy": run_marker_late_copy();
+      "alias_reset": run_alias_reset();
       "idle_carrier": run_idle_carrier();
       "core_reset": run_core_reset();
       "control_reset": run_control_reset();

@@ -33,7 +33,10 @@ The specification asks for first beats of one polarization at least 248
 cycles apart, which closes that case without an RTL change. The project's
 bench has runs for the first two reviews' cases (`alone_polarization`,
 `lone_marker`), the third's two cases (`marker_key`, `marker_late_copy`)
-and the fourth's (`reset_release`).
+and the fourth's (`reset_release`). `alias_reset` holds every beam at zero
+after power-up and after core resets that meet the alias word register's
+load; a copy of `table_port` whose reset leaves that load's register out fails it
+(a Verilator build of the bench outside the tree).
 
 The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst),
 and the ECO's first round on its routed wires left three sign-off checks
