@@ -82,8 +82,8 @@ $(eval $(call top_stage,11_hold,10_timing,hold.tcl,flow/top/hold_tiers.tcl))
 $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.tcl))
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
-$(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/eco_common.tcl flow/fill.tcl))
-$(eval $(call top_stage,14_final,13_eco_finish,final.tcl,flow/top/eco_common.tcl flow/fill.tcl))
+$(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/net_names.tcl flow/fill.tcl))
+$(eval $(call top_stage,14_final,13_eco_finish,final.tcl,flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
 # at SS for setup.
@@ -98,10 +98,12 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 # then hold at FF and TT in the functional mode and at FF in the shift
 # mode, each under the setup guard at SS written on the clock stage's
 # result (eco_guard.tcl); then slew, setup and hold at SS, and an
-# incremental route of every net they touch; then a route of every net left
-# without wires (eco_finish.tcl). The final stage takes its result
-# (runs/2026-12-28-top-route-eco.rst).
-ECO_TOP := flow/top/eco_common.tcl flow/fill.tcl
+# incremental route of every net that these stages touched or left without
+# wires, after a pin access check around the changed cells; then a second
+# route of whatever that route left in violation (eco_finish.tcl), which
+# passes the database on unchanged when nothing is left. The final stage
+# takes its result.
+ECO_TOP := flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl
 $(eval $(call top_stage,13_eco_clock,13_detail_route,eco_clock.tcl,$(ECO_TOP) $(T)/13_detail_route.spef))
 ECO_GUARD := $(T)/13_eco_clock.setup_guard.txt
 $(ECO_GUARD): $(T)/stamps/13_eco_clock.guard.hash
@@ -114,8 +116,8 @@ $(eval $(call top_stage,13_eco_hold_ff,13_eco_clock,eco_hold_ff.tcl,flow/top/eco
 $(eval $(call top_stage,13_eco_hold_tt,13_eco_hold_ff,eco_hold_tt.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_ff.spef))
 $(eval $(call top_stage,13_eco_hold_shift,13_eco_hold_tt,eco_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(ECO_GUARD) $(T)/13_eco_hold_tt.spef))
 $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/reports/13_detail_route.drc.rpt $(ECO_TOP) $(T)/13_eco_hold_shift.spef))
-# every net that the stages above left without wires, and the nets of the
-# ECO route's last violations, routed once more (eco_finish.tcl)
+# the nets of the ECO route's last violations, and any net still without
+# wires, routed once more (eco_finish.tcl)
 $(eval $(call top_stage,13_eco_finish,13_eco_route,eco_finish.tcl,$(T)/reports/13_eco_route.drc.rpt $(ECO_TOP)))
 
 # files of the further inputs that make builds first

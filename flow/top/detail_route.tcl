@@ -1,6 +1,6 @@
 source flow/top/common.tcl
 source flow/fill.tcl
-source flow/top/eco_common.tcl
+source flow/top/net_names.tcl
 load_stage_corner 12_route_hold SS
 
 # only on a global route without overflow

@@ -1,7 +1,6 @@
-# Slew and setup repair of the routed top at the slow corner, then the route
-# of everything that the repair stages touched. The fifth pass's sign-off
-# read setup at -353.7 ps on fh2_ready's fan-out and 18 shorts left by the
-# detailed route.
+# Slew, setup and hold repair of the routed top at the slow corner, then the
+# route of everything that the repair stages after the detailed route
+# touched or left without wires.
 source flow/top/common.tcl
 source flow/top/eco_common.tcl
 set eco_stage 13_eco_route
@@ -10,39 +9,7 @@ file delete $reports/$eco_stage.eco.txt
 
 # Nets of the detailed route's last violations lose their wires, so that
 # the router takes them again from the start instead of patching around the
-# old ones. Its report names each violation's nets.
-# nets that the detailed route's report names, on the lines that match a
-# pattern (every line by default)
-proc report_nets {file {pattern *}} {
-  set block [ord::get_db_block]
-  if {![file exists $file]} {
-    error "eco: the detailed route's report $file is missing"
-  }
-  set stream [open $file]
-  set names {}
-  foreach line [split [read $stream] \n] {
-    if {![string match $pattern $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
-    }
-  }
-  close $stream
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      # renamed apart from an instance at the end of the detailed route
-      # stage, after the report was written
-      set net [$block findNet ${name}_net]
-    }
-    if {$net eq "NULL"} {
-      error "eco: the detailed route's report names $name, which is no net of the design"
-    }
-    lappend nets $net
-  }
-  return $nets
-}
-
+# old ones.
 proc unroute_violating_nets {file} {
   set unrouted 0
   foreach net [report_nets $file] {
@@ -161,23 +128,7 @@ eco_report $eco_stage repaired SS
 eco_legalize
 set touched [eco_unroute_touched]
 unroute_violating_nets $reports/13_detail_route.drc.rpt
-
-# decap and fillers back in the gaps, then route what changed
-filler_placement [vt_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}]
-global_connect
-$partition_master setType CORE
-global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/13_eco_route.incremental.rpt -verbose
-$partition_master setType BLOCK
-check_placement -verbose
-
-# fourteen threads, pinned, so that the route repeats exactly: the stage
-# has the machine to itself, and on the route of 1b1ac3f's flow the first
-# round of this route reached 70% after 36 minutes at twelve. Bounded at
-# 20 rounds; what is left shows in sign-off's routing and drc checks.
-set_thread_count 14
-detailed_route -output_drc $reports/$eco_stage.drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 20 -verbose 1
-set_thread_count 4
+eco_route_changes $eco_stage 20
 unblock_pin_stacks
 
 finish_stage $eco_stage
