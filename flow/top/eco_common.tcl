@@ -512,3 +512,76 @@ proc eco_route_changes {stage rounds} {
     eco_free_pins [list $inst]
   }
 }
+
+# The global route's gcells are 0.57 um wide, and the one that holds a
+# partition's edge pins lies almost wholly inside the partition, where M4 to
+# M6 are obstructed but M7 is open. The router counts M7 capacity there, so
+# a net that runs north-south on M7 can come down onto a pin through the
+# partition's obstruction (seven join stream inputs at the east partitions'
+# east pins on the build of d55efd5). So each partition edge gets an M7
+# blockage 0.6 um deep for the route of an ECO stage: the router then comes
+# down outside the partition and enters the pin on M4. Every signal net
+# with M7 wires there loses them. The blockages go again after the route.
+proc block_edge_m7 {} {
+  global edge_blockages
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set depth [expr {round(0.6 * $micron)}]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set edge_blockages {}
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend strips [list [$box xMin] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]]
+    lappend strips [list [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach strip $strips {
+    lappend edge_blockages [odb::dbObstruction_create $block $m7 {*}$strip]
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[m7_inside $wire $strips]} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: [llength $edge_blockages] partition edges blocked on M7, $unrouted nets with M7 wires there lose them"
+}
+
+# whether a wire has an M7 segment or via within one of the rectangles
+proc m7_inside {wire strips} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getTopLayer] getName] ne "M7"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc unblock_edge_m7 {} {
+  global edge_blockages
+  foreach obstruction $edge_blockages {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "eco: [llength $edge_blockages] edge blockages removed"
+}

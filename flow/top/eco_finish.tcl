@@ -25,6 +25,7 @@ if {[llength $violating] > 0 || $unwired > 0} {
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4-$max_layer 0.10
   set partition_master [[ord::get_db] findMaster $partition]
+  block_edge_m7
   $partition_master setType CORE
   global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
   $partition_master setType BLOCK
@@ -36,6 +37,7 @@ if {[llength $violating] > 0 || $unwired > 0} {
   # twelve rounds: the ECO route's count changed by less than a tenth after
   # its eleventh
   eco_route_changes $eco_stage 12
+  unblock_edge_m7
   puts "eco: [llength [unwired_nets]] signal nets without wires after the route"
 }
 

@@ -23,61 +23,6 @@ proc unroute_violating_nets {file} {
   puts "eco: $unrouted nets of the detailed route's last violations lose their wires"
 }
 
-# The detailed route of 1b1ac3f's flow reached seven of the joins' stream
-# inputs, and one unused pin, at the east partitions' east edge by a via
-# stack M7-M6-M5-M4 on the M7 track at x = 599.312 um, the last one west of
-# the VDD strap that covers the pin: the stack stands 0.08 um west of the
-# pin and inside the partition's obstruction on M4 to M6, and it stayed a
-# short for 12 rounds. So each partition pin of a net that the detailed
-# route left in a violation with a partition gets a blockage on M5 to M7
-# over its inner end, 0.4 um deep and 0.3 um beyond its sides, for the
-# route of this stage alone: the net then comes down outside the partition
-# and enters the pin on its own layer. Wires of other nets that cross a
-# blockage become violations for the route to mend. The blockages go again
-# after the route.
-proc block_pin_stacks {file} {
-  global pin_blockages
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set micron [$block getDbUnitsPerMicron]
-  set depth [expr {round(0.4 * $micron)}]
-  set side [expr {round(0.3 * $micron)}]
-  set pin_blockages {}
-  set boxes {}
-  foreach net [report_nets $file *inst:*] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock]} continue
-      set pin [$iterm getBBox]
-      set outline [$inst getBBox]
-      if {[$pin xMax] == [$outline xMax]} {
-        set x0 [expr {[$pin xMin] - $depth}]
-        set x1 [$pin xMax]
-      } elseif {[$pin xMin] == [$outline xMin]} {
-        set x0 [$pin xMin]
-        set x1 [expr {[$pin xMax] + $depth}]
-      } else {
-        continue
-      }
-      set y0 [expr {[$pin yMin] - $side}]
-      set y1 [expr {[$pin yMax] + $side}]
-      foreach layer {M5 M6 M7} {
-        lappend pin_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
-      }
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
-  }
-  puts "eco: [llength $boxes] partition pins blocked on M5 to M7 over their inner ends"
-}
-
-proc unblock_pin_stacks {} {
-  global pin_blockages
-  foreach obstruction $pin_blockages {
-    odb::dbObstruction_destroy $obstruction
-  }
-  puts "eco: [llength $pin_blockages] pin blockages removed"
-}
-
 remove_fill
 read_routed_parasitics 13_eco_hold_shift
 read_constraints func
@@ -97,7 +42,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set partition_master [[ord::get_db] findMaster $partition]
-block_pin_stacks $reports/13_detail_route.drc.rpt
+block_edge_m7
 $partition_master setType CORE
 global_route -start_incremental -allow_congestion -congestion_iterations $route_congestion_iterations
 $partition_master setType BLOCK
@@ -129,7 +74,7 @@ eco_legalize
 set touched [eco_unroute_touched]
 unroute_violating_nets $reports/13_detail_route.drc.rpt
 eco_route_changes $eco_stage 20
-unblock_pin_stacks
+unblock_edge_m7
 
 finish_stage $eco_stage
 extract_routed_parasitics $eco_stage.after
