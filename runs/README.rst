@@ -1088,3 +1088,27 @@ figure, not that it is zero.
      -
      -
      - Top, hold repair around the detailed route, and the ECO stages
+   * - both levels rebuilt from an empty build folder (project build)
+     - top
+     - d55efd5 (RTL of ee55040)
+     - detailed route
+     - -0.4 (SS, global route after its repair)
+     - -0.4 (SS, same)
+     - -7.9 (FF, route stage)
+     - 0 in the router's table, 114 gcells in its report
+     - 22 (21 shorts, 1 spacing)
+     -
+     -
+     - Both levels rebuilt, and the top's ECO route with M7 kept off the partition edges
+   * - ECO chain with M7 blocked along the partition edges and every net without wires routed (project build)
+     - top
+     - 9a01e22 (build of d55efd5)
+     - final stage and GDS; sign-off's routing and parasitics checks only
+     - -15.9 (SS, the ECO route's own extraction)
+     - -61.1 (SS, same)
+     - +13.6 (SS, same)
+     -
+     - 0
+     - 177,877 with decap and filler cells
+     - 39,463.0 um2 of the top's own cells with decap and filler
+     - Both levels rebuilt, and the top's ECO route with M7 kept off the partition edges

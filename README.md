@@ -8,79 +8,62 @@ compressor) sit in two columns of four under the top level
 (`beamspace_combiner`: AXI4-Lite control, symbol timing, input pipeline and
 four 256-bit fronthaul streams). The beam lane count is L = 6.
 
-<img src="runs/beamspace_combiner_eco_routed.png" width="480" alt="final stage of the top after the ECO route, build of b604840">
+<img src="runs/beamspace_combiner_rebuild_eco_routed.png" width="480" alt="final stage of the top, build of d55efd5 with the ECO chain of 9a01e22">
 
-The top's final stage after the ECO route of the build of b604840 (flow of
-027bf61; M2 to M7), with the eight partitions in two columns of four, the
+The top's final stage on its current RTL (build of d55efd5, ECO chain of
+9a01e22; M2 to M7), with the eight partitions in two columns of four, the
 top's own logic in the channels between them, and its north-south wires on
 M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
-on b0017fb gives SIGNOFF PASS. The top is **not signed off**: the build of b604840 with its ECO chain
-fails sign-off's slack, electrical and parasitics checks and has 99 routing
-violations, and the stage that routes the nets which the ECO route left
-without wires stopped with an error in its detailed route.
+on b0017fb gives SIGNOFF PASS (setup +12.5 ps at SS, hold +3.0 ps at FF,
+runs/2026-12-27-partition-eco-second.rst).
 
-The RTL changed for design reviews R15 and R16 (doc/design_review.rst): the
-top now numbers each carrier's symbols and both polarizations' halves of a
-symbol carry one number, the join discards a head that has waited alone for
-160 cycles (a drop marker 640), and each PRB of a partition takes its steering words and alias
-fields from one configuration. Three fresh reviews of the change rejected
-its first three states, and the faults they showed are mended. A fourth
-rejected the final state for an input that the input rules allowed at the
-time, a core reset ending between the first beats of a short symbol (R17).
-The specification asks for first beats of one polarization at least 248
-cycles apart, which closes that case without an RTL change. The project's
-bench has runs for the first two reviews' cases (`alone_polarization`,
-`lone_marker`), the third's two cases (`marker_key`, `marker_late_copy`)
-and the fourth's (`reset_release`). `alias_reset` holds every beam at zero
-after power-up and after core resets that meet the alias word register's
-load; a copy of `table_port` whose reset leaves that load's register out fails it
-(a Verilator build of the bench outside the tree).
+The top is **not signed off**, and no top layout on its current RTL (ee55040)
+has been finished. That RTL numbers each carrier's symbols at the top, so
+both polarizations' halves of a symbol carry one number, and the join
+discards a head that has waited alone (design reviews R14 to R16,
+doc/design_review.rst). The bench runs `repeat_number`, `stray_first`,
+`reset_between` and `reset_skew_long` hold the join to the specification
+on the inputs that joined halves of two symbols or lost sections before
+6ff6e1d. The last finished top layout, routed to GDS with a whole sign-off
+run, is the fifth pass of 1b0ad24, and its top RTL predates 6ff6e1d, so it
+still has that fault.
 
-The partition was built once on the new RTL (runs/2026-12-27-partition-fourth-pass.rst),
-and the ECO's first round on its routed wires left three sign-off checks
-failing. A second round on the first round's own wires
-(runs/2026-12-27-partition-eco-second.rst) cuts the one wide clock leaf,
-splits seven resistive nets behind buffers of their own, and the check
-stage's swap may take a hold cell a threshold voltage faster where hold
-stays: setup +12.5 ps at SS, hold +3.0 ps at FF, SIGNOFF PASS with 28
-checks passed.
+The top on the current RTL was built again from an empty build folder on
+d55efd5 and repeated the earlier build of b604840 up to its detailed route
+(runs/2026-12-29-top-rebuild-eco.rst): -0.4 ps at SS after the global
+route's repair, no overflow, and 22 violations after the detailed route,
+21 of them shorts where seven join stream inputs come down on M7 through
+the east partitions' obstruction onto their pins. The ECO chain of 9a01e22
+then balances the clock on extracted wires, repairs hold at FF, TT and in
+the shift mode under a setup guard at SS, repairs slew, setup and hold at
+SS, and routes every net that these stages changed or left without wires,
+with M7 blocked along the partitions' edges and a pin access check around
+the changed cells. Its detailed route ended with no violation and no net
+without wires, and the final stage and GDS were written. On the ECO route's
+own extraction setup reads -15.9 ps at SS (TNS -61.1 ps) and hold +13.6 ps
+at SS. Of sign-off's checks only routing and parasitics have run on this
+layout. Figures that rest on the typical-only SRAM model, on the
+partition's views or on wires estimated before extraction are estimates.
 
-The top was built on the RTL of ee55040 (the current top RTL) and the
-signed-off partition's views, with a floorplan that spreads the control
-registers over two row channels and the fronthaul pins over each carrier's
-stretch of the east edge (runs/2026-12-28-top-congestion.rst). After the
-detailed route (runs/2026-12-28-top-route-eco.rst) the chain balances the
-clock again on extracted wires (`13_eco_clock`: 52 padding buffers out,
-every core group's mean register arrival within 534.5 to 588.5 ps at SS),
-repairs hold at FF, TT and in the shift mode under a setup guard at SS,
-repairs slew, setup and hold at SS with an incremental route
-(`13_eco_route`), and routes what that left without wires
-(`13_eco_finish`). On the build of b604840, sign-off on the final stage of
-`13_eco_route` read setup -6.2 ps at SS (36 endpoints), hold -12.7 ps at
-FF (3 endpoints) and 9 pins over the slew limit, where the build of
-1b1ac3f's flow had read -227.5 ps, -56.1 ps and 123 pins; but 806 nets of
-new hold cells had no wires, so those figures lack their parasitics, and
-the run was stopped. `13_eco_finish` gave 836 nets (those and the nets of the ECO route's
-violations, unrouted) to the incremental route; its detailed route counted 969 violations after its
-first round and 131 after its second, and stopped in its third with
-DRT-1231 (the scan input of `sample_data[248]` without an access point), so
-its final stage, GDS and sign-off have not been run. Figures that rest on the typical-only
-SRAM model, on the partition's views or on wires estimated before
-extraction are estimates.
+The bench has a run for each design review case that the RTL meets, among
+them `alias_reset`, which holds every beam at zero after power-up and
+after core resets that meet the alias word register's load; a copy of
+`table_port` whose reset leaves that register out fails it (a Verilator
+build of the bench outside the tree).
 
 ## Targets and results
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | subcarrier rate per partition | at least 530 M/s | 530.2 M/s at both levels | bench workload: partition in `signoff run --record` on b0017fb (partition RTL of 6ff6e1d), top on 95b97cd |
-| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the signed-off netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist has not been built | partition `signoff run --record` on b0017fb; top bench on 95b97cd |
+| section latency | at most 36 cycles | 21 at the partition's ports, on RTL and on the signed-off netlists; 26 from `rx` to `fh` at the top on RTL, where the bench fails any section over 36 cycles in every run; the top's final netlist of the build of d55efd5 has not been simulated | partition `signoff run --record` on b0017fb; top bench on 95b97cd |
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
-| top setup at SS | met | build of b604840 after the ECO chain: -6.2 ps on the final stage of `13_eco_route` (36 endpoints; 806 nets of new hold cells without wires, so without their parasitics); build of 1b1ac3f: -227.5 ps; fifth pass, older RTL and views: -353.7 ps | sign-off run on 027bf61's ECO chain, stopped after its parasitics check, runs/2026-12-28-top-route-eco.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing` on 1b1ac3f's build; `signoff run --record`, 1b0ad24 |
-| top hold at FF | met | build of b604840 after the ECO chain: -12.7 ps in both modes (3 endpoints) and output hold on `axi_rdata` -20.2 ps in the shift mode, on the same layout as the setup figure; build of 1b1ac3f: -56.1 ps; fifth pass -40.5 ps | the same runs |
+| top setup at SS | met | build of d55efd5 with the ECO chain of 9a01e22: -15.9 ps (TNS -61.1 ps) on the ECO route stage's own extraction, not sign-off's; build of b604840: -6.2 ps in sign-off with 806 nets unrouted; fifth pass, older RTL and views: -353.7 ps | runs/2026-12-29-top-rebuild-eco.rst; sign-off run on 027bf61's ECO chain, runs/2026-12-28-top-route-eco.rst; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | build of d55efd5 with the ECO chain of 9a01e22: not read at FF on the routed result (+13.6 ps at SS, +15.0 ps at FF after the hold stage, before the ECO route); build of b604840: -12.7 ps in both modes and output hold on `axi_rdata` -20.2 ps in the shift mode, sign-off with 806 nets unrouted; fifth pass -40.5 ps | the same runs |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
 | port registers | within 47.2 ps of their mean | partition 15.1 ps; top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b0017fb; 1b0ad24 |
@@ -90,8 +73,8 @@ extraction are estimates.
 | top outline | near 2:1, channels at most 12 um, at most 206,000 um2 | 611.3 x 329.4 um (201,356 um2, 1.86:1), widest channel 11.88 um | `flow/checks/outline.py` and `signoff run --record`, 1b0ad24 |
 | SLVT share | at most 25% per level | partition 9.9% (the flow's count after the check stage's swap), top 11.6% (fifth pass) | `12_eco_check` report on 325aea4; `make check-slvt`, 1b0ad24 |
 | scan chains | at most 400 flops, inside their level | 24 chains of 299 or 300 per partition; the top's 16 stitched as 15 of 398 and one of 399 on the RTL of 9af356e (its final RTL holds 12 flops more, 398 or 399 a chain); the shift simulation ran through the final netlists of the previous pass only | run 3, b4587bf; `flow/checks/scan_shift.py`, partition 7ed2598, top 1b0ad24 |
-| routing | partition to M6, top to M7, clean | partition clean; top: 99 violations after the ECO route of the build of b604840 (six join stream inputs at the east partitions' pins, three nets of hold cells east of the east partitions, shorts with supply straps) and 806 nets without wires; the stage that routes them (`13_eco_finish`) stopped with DRT-1231 in its detailed route at 131; the detailed route before the ECO stages left 22 | `signoff run --record` on b0017fb; runs/2026-12-28-top-route-eco.rst, b604840 with the chain of 027bf61 to d532843 |
-| DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
+| routing | partition to M6, top to M7, clean | partition clean; top clean on the build of d55efd5 with the ECO chain of 9a01e22: sign-off's routing check finds 0 rule violations, 0 shorts and 0 of 47,769 signal nets open, and its parasitics check no net without parasitics (`signoff run --only routing,parasitics`; the run fails only on the pending rows that these checks had, which are removed) | `signoff run --record` on b0017fb; runs/2026-12-29-top-rebuild-eco.rst, build of d55efd5 with the ECO chain of 9a01e22 |
+| DRC and LVS | clean | both pass on the partition; the top's fifth pass passed both; not run on the current top layout | `signoff run --record` on b0017fb; `signoff run`, 1b0ad24 |
 | design review findings R1 to R17 | covered | R1 to R5 and R8 to R11 by bench runs, R14 to R16 by bench runs that failed before their fix, R17 by `reset_release` (a change of the input rules, not of the RTL), R6, R7, R12 and R13 (timing) open | benches on 95b97cd and 9fe0cdb; R17: the twelve runs of `signoff run --only design,bench` and the nine extra runs on the bench that it built, bdc6b0e (RTL unchanged since ee55040) |
 | coverage | 90% of lines and branches | partition 99.75% and 99.70%; top 99.50% and 99.21% with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only coverage` in CI on cf6e0fb |
 | mutants | the sign-off bars | partition 29 of 30 and 19 of 20; top 26 of 30 and 20 of 20 with every extra run, `marker_late_copy` included | partition `signoff run --record` on b0017fb; top `signoff run --only mutants` in CI on cf6e0fb |
@@ -112,20 +95,15 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top timing and routing (runs/2026-12-28-top-route-eco.rst): on the
-  build of b604840 with the ECO chain, sign-off of the final stage of
-  `13_eco_route` failed slack (setup -6.2 ps, hold -12.7 ps, output hold
-  -20.2 ps), electrical (9 slew pins) and parasitics (806 nets without
-  wires, which that stage's incremental route did not take), and the
-  route had 99 violations. The stage that routes those nets (`13_eco_finish`) ran its
-  incremental global route on 836 nets and its detailed route stopped
-  in its third round with DRT-1231 (a pin without an access point, the
-  trap that sign-off's notes give for ECO routes: the nets at such pins
-  lose their wires too and the route runs again), 131 violations after
-  its second.The drc, lvs, clocks and ir checks,
-  flat timing and IR over both levels have not been run on this layout. The
-  ECO route's blockages over the join stream pins did not keep the router
-  from the partitions' obstruction there.
+- Top sign-off (runs/2026-12-29-top-rebuild-eco.rst): the layout of the
+  build of d55efd5 with the ECO chain of 9a01e22 is routed without a
+  violation and has its final stage and GDS, but only sign-off's routing
+  and parasitics checks have run on it (both clean). Its slack rests on the ECO route
+  stage's own extraction (-15.9 ps setup at SS); hold at FF and in the
+  shift mode, slew, clocks, drc, lvs, ir, flat timing and IR over both
+  levels have not been read on it. Until that run passes, the last top
+  layout with a whole sign-off run is the fifth pass of 1b0ad24, whose
+  top RTL predates 6ff6e1d.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
