@@ -176,11 +176,22 @@ The run failed only on its pending items ("nothing fails under the pending
 row ...: remove the row"), since both checks had rows in signoff/pending
 from the build of b604840. Those rows are removed.
 
+``signoff run --only slack,electrical`` on the same final stage::
+
+  setup/func/SS        -15.9 ps, counts_snapshot_q[234] to axi_rdata[10]; 37 of 16655 endpoints
+  hold/func/FF          -5.4 ps, strobe_port_q to g_column[0].answer_data_q[62]/SI; 3 endpoints
+  hold/shift/FF         -5.4 ps, the same 3 endpoints
+  output_hold/shift/FF -21.2 ps, axi_rdata[21]; 21 of 1344
+  output_hold/shift/TT  -4.6 ps, axi_rdata[21]; 6 of 1344
+  slew/func/SS and slew/shift/SS: 11 pins over 320 ps, worst hold19068/A 367.0 ps
+
+These misses stand in signoff/pending.
+
 Not run
 -------
 
-On this layout only sign-off's routing and parasitics checks have run; slack,
-electrical, clocks, drc, lvs, equiv, rtl, gatesim, power, ir and the other
+On this layout sign-off's routing, parasitics, slack and electrical checks
+have run; clocks, drc, lvs, equiv, rtl, gatesim, power, ir and the other
 checks, flat timing and IR over both levels, ``make signoff`` from a clean
 checkout and ``make handoff`` have not. The rebuilt partition was not run
 through sign-off again.

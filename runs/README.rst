@@ -1103,10 +1103,10 @@ figure, not that it is zero.
    * - ECO chain with M7 blocked along the partition edges and every net without wires routed (project build)
      - top
      - 9a01e22 (build of d55efd5)
-     - final stage and GDS; sign-off's routing and parasitics checks only
-     - -15.9 (SS, the ECO route's own extraction)
+     - final stage and GDS; sign-off's routing, parasitics, slack and electrical checks only
+     - -15.9 (SS, sign-off; the same on the ECO route's own extraction)
      - -61.1 (SS, same)
-     - +13.6 (SS, same)
+     - -5.4 (FF, sign-off); output hold on axi_rdata -21.2 in the shift mode
      -
      - 0
      - 177,877 with decap and filler cells

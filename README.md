@@ -42,9 +42,12 @@ SS, and routes every net that these stages changed or left without wires,
 with M7 blocked along the partitions' edges and a pin access check around
 the changed cells. Its detailed route ended with no violation and no net
 without wires, and the final stage and GDS were written. On the ECO route's
-own extraction setup reads -15.9 ps at SS (TNS -61.1 ps) and hold +13.6 ps
-at SS. Of sign-off's checks only routing and parasitics have run on this
-layout. Figures that rest on the typical-only SRAM model, on the
+own extraction setup reads -15.9 ps at SS (TNS -61.1 ps). Sign-off's routing
+and parasitics checks find this layout clean. Its slack check reads setup
+-15.9 ps at SS, hold -5.4 ps at FF and output hold on `axi_rdata` -21.2 ps
+in the shift mode, and its electrical check finds 11 pins over the slew
+limit. No other sign-off check has run on it. Figures that rest on the
+typical-only SRAM model, on the
 partition's views or on wires estimated before extraction are estimates.
 
 The bench has a run for each design review case that the RTL meets, among
@@ -62,8 +65,8 @@ build of the bench outside the tree).
 | withdrawn 256x128 shape | none at any level | none in the sources and in the placed partition's netlist and database; none in the GDS of both levels of the previous pass | CI on fcaff2c; `make check-withdrawn`, 280fee6 |
 | partition setup at SS | met | +12.5 ps | `signoff run --record` on b0017fb |
 | partition hold at FF | met | +3.0 ps in both modes | `signoff run --record` on b0017fb |
-| top setup at SS | met | build of d55efd5 with the ECO chain of 9a01e22: -15.9 ps (TNS -61.1 ps) on the ECO route stage's own extraction, not sign-off's; build of b604840: -6.2 ps in sign-off with 806 nets unrouted; fifth pass, older RTL and views: -353.7 ps | runs/2026-12-29-top-rebuild-eco.rst; sign-off run on 027bf61's ECO chain, runs/2026-12-28-top-route-eco.rst; `signoff run --record`, 1b0ad24 |
-| top hold at FF | met | build of d55efd5 with the ECO chain of 9a01e22: not read at FF on the routed result (+13.6 ps at SS, +15.0 ps at FF after the hold stage, before the ECO route); build of b604840: -12.7 ps in both modes and output hold on `axi_rdata` -20.2 ps in the shift mode, sign-off with 806 nets unrouted; fifth pass -40.5 ps | the same runs |
+| top setup at SS | met | build of d55efd5 with the ECO chain of 9a01e22, routed clean: -15.9 ps (37 endpoints, `counts_snapshot_q` into `axi_rdata`); build of b604840: -6.2 ps with 806 nets unrouted; fifth pass, older RTL and views: -353.7 ps | `signoff run --only slack,electrical` on the final stage of that build, runs/2026-12-29-top-rebuild-eco.rst; runs/2026-12-28-top-route-eco.rst; `signoff run --record`, 1b0ad24 |
+| top hold at FF | met | build of d55efd5 with the ECO chain of 9a01e22: -5.4 ps in both modes (3 endpoints) and output hold on `axi_rdata` -21.2 ps at FF and -4.6 ps at TT in the shift mode; 11 pins over the slew limit; build of b604840: -12.7 ps; fifth pass -40.5 ps | the same runs |
 | core insertion delay | at most 595 ps (plan: 240 ps inside the partition, skew 40 ps) | top's core sinks up to 580.4 ps at the clock balance stage, the partition's SS view at 250.2 ps (estimates, run 3); inside the signed-off partition 267.3 ps at SS, 208.8 ps at TT, 177.5 ps at FF, skew 70.1 ps, routed and extracted; fifth pass 657.9 ps mean | run 3, b4587bf; `signoff run --record` on b0017fb; 1b0ad24 |
 | control insertion delay | at most 420 ps | up to 424.0 ps at the clock balance stage (estimate, run 3); fifth pass 553.9 ps mean | run 3, b4587bf; 1b0ad24 |
 | port registers | within 47.2 ps of their mean | partition 15.1 ps; top 73.0 ps at FF (fifth pass), not measured on these views | `signoff run --record` on b0017fb; 1b0ad24 |
@@ -97,11 +100,13 @@ The sign-off misses stand in signoff/pending with their figures.
   partition pass.
 - Top sign-off (runs/2026-12-29-top-rebuild-eco.rst): the layout of the
   build of d55efd5 with the ECO chain of 9a01e22 is routed without a
-  violation and has its final stage and GDS, but only sign-off's routing
-  and parasitics checks have run on it (both clean). Its slack rests on the ECO route
-  stage's own extraction (-15.9 ps setup at SS); hold at FF and in the
-  shift mode, slew, clocks, drc, lvs, ir, flat timing and IR over both
-  levels have not been read on it. Until that run passes, the last top
+  violation and has its final stage and GDS, sign-off has run only its
+  routing and parasitics checks (both clean) and its slack and electrical
+  checks on it: setup -15.9 ps at SS, hold -5.4 ps at FF, output hold on
+  `axi_rdata` -21.2 ps in the shift mode, 11 pins over the slew limit,
+  which a scripted ECO on the routed database has to mend. Clocks, drc,
+  lvs, equiv, gatesim, ir, flat timing and IR over both levels have not
+  been run on it. Until that run passes, the last top
   layout with a whole sign-off run is the fifth pass of 1b0ad24, whose
   top RTL predates 6ff6e1d.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
