@@ -39,8 +39,8 @@ route:
        the seventh round to the seventeenth: 21 shorts and one M2 spacing
        error
 
-The stage took half the time of the same route on b604840 (8,175 s), which
-had shared the machine with other runs.
+The same stage took 8,175 s on b604840; why it took half that here was not
+examined.
 
 The shorts at the east partitions' pins
 ---------------------------------------
