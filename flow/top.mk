@@ -83,7 +83,7 @@ $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.t
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
 $(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/net_names.tcl flow/fill.tcl))
-$(eval $(call top_stage,14_final,13_eco_finish,final.tcl,flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl))
+$(eval $(call top_stage,14_final,13_eco_last_finish,final.tcl,flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
 # at SS for setup.
@@ -101,8 +101,8 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 # incremental route of every net that these stages touched or left without
 # wires, after a pin access check around the changed cells; then a second
 # route of whatever that route left in violation (eco_finish.tcl), which
-# passes the database on unchanged when nothing is left. The final stage
-# takes its result.
+# passes the database on unchanged when nothing is left. A second round
+# follows (below), whose result the final stage takes.
 ECO_TOP := flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl
 $(eval $(call top_stage,13_eco_clock,13_detail_route,eco_clock.tcl,$(ECO_TOP) $(T)/13_detail_route.spef))
 ECO_GUARD := $(T)/13_eco_clock.setup_guard.txt
@@ -120,15 +120,32 @@ $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/report
 # wires, routed once more (eco_finish.tcl)
 $(eval $(call top_stage,13_eco_finish,13_eco_route,eco_finish.tcl,$(T)/reports/13_eco_route.drc.rpt $(ECO_TOP)))
 
+# A second round on the first round's routed result, on every net's
+# extracted wires: slew, capacitance, setup and hold at SS, and the setup
+# guard of this round (eco_last_setup.tcl); hold at FF in the functional
+# and the shift mode under that guard; one route of everything that the
+# round touched (eco_last_route.tcl) and one more of what that route left
+# (eco_finish.tcl by eco_last_finish.tcl).
+$(eval $(call top_stage,13_eco_last_setup,13_eco_finish,eco_last_setup.tcl,$(ECO_TOP) $(T)/13_eco_finish.spef))
+$(eval $(call top_stage,13_eco_last_hold_ff,13_eco_last_setup,eco_last_hold_ff.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_eco_last_setup.spef))
+$(eval $(call top_stage,13_eco_last_hold_shift,13_eco_last_hold_ff,eco_last_hold_shift.tcl,flow/top/eco_hold.tcl $(ECO_TOP) $(T)/13_eco_last_hold_ff.spef))
+$(eval $(call top_stage,13_eco_last_route,13_eco_last_hold_shift,eco_last_route.tcl,$(ECO_TOP) $(T)/13_eco_last_hold_shift.spef))
+$(eval $(call top_stage,13_eco_last_finish,13_eco_last_route,eco_last_finish.tcl,flow/top/eco_finish.tcl $(T)/reports/13_eco_last_route.drc.rpt $(ECO_TOP)))
+
 # files of the further inputs that make builds first
 $(T)/stamps/13_eco_clock.hash: $(T)/13_detail_route.spef
 $(T)/stamps/13_eco_hold_ff.hash: $(ECO_GUARD) $(T)/13_eco_clock.spef
 $(T)/stamps/13_eco_hold_tt.hash: $(ECO_GUARD) $(T)/13_eco_hold_ff.spef
 $(T)/stamps/13_eco_hold_shift.hash: $(ECO_GUARD) $(T)/13_eco_hold_tt.spef
 $(T)/stamps/13_eco_route.hash: $(T)/13_eco_hold_shift.spef
+$(T)/stamps/13_eco_last_setup.hash: $(T)/13_eco_finish.spef
+$(T)/stamps/13_eco_last_hold_ff.hash: $(T)/13_eco_last_setup.spef
+$(T)/stamps/13_eco_last_hold_shift.hash: $(T)/13_eco_last_hold_ff.spef
+$(T)/stamps/13_eco_last_route.hash: $(T)/13_eco_last_hold_shift.spef
 
 # each ECO stage's source parasitics
-$(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_clock 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift))
+$(eval $(call extract,$(TOP),$(T),13_detail_route 13_eco_clock 13_eco_hold_ff 13_eco_hold_tt 13_eco_hold_shift \
+  13_eco_finish 13_eco_last_setup 13_eco_last_hold_ff 13_eco_last_hold_shift))
 
 # the final stage writes its DEF, netlist and 6_final.odb beside its database
 $(T)/14_final.def $(T)/14_final.v $(T)/6_final.odb: $(T)/14_final.odb ;

@@ -76,6 +76,31 @@ proc eco_snapshot {} {
   }
 }
 
+# The snapshot to a file and back, so that a later stage of the same repair
+# round sees every cell and net that the round changed (13_eco_last_route
+# takes the one written before 13_eco_last_setup's repair).
+proc eco_snapshot_write {file} {
+  global eco_cells eco_pins
+  set stream [open $file w]
+  puts $stream [list $eco_cells $eco_pins]
+  close $stream
+}
+
+proc eco_snapshot_read {file} {
+  global eco_cells eco_pins
+  if {![file exists $file]} {
+    error "eco: the snapshot $file is missing"
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[llength $text] != 2} {
+    error "eco: the snapshot $file does not hold two dictionaries"
+  }
+  lassign $text eco_cells eco_pins
+  puts "eco: snapshot of [dict size $eco_cells] cells and [dict size $eco_pins] nets read from $file"
+}
+
 # Unchanged cells are locked while new and resized ones are legalized, so
 # that only nets near a change lose their wires. A cell that finds no free
 # site between locked ones (DPL-0036) frees the locked cells of its 5 um bin

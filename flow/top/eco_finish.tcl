@@ -1,16 +1,21 @@
-# Route of what the ECO route stage left: the nets of its last violations
+# Route of what an ECO route stage left: the nets of its last violations
 # and any signal net still without wires. With nothing left the stage
 # passes the database on unchanged.
 source flow/top/common.tcl
 source flow/top/eco_common.tcl
-set eco_stage 13_eco_finish
-load_stage_corner 13_eco_route SS
+# The second round's wrapper (eco_last_finish.tcl) sets its own stage and
+# source.
+if {![info exists eco_stage]} {
+  set eco_stage 13_eco_finish
+  set eco_source 13_eco_route
+}
+load_stage_corner $eco_source SS
 read_constraints func
 set block [ord::get_db_block]
 file delete $reports/$eco_stage.eco.txt
 
 set violating {}
-foreach net [report_nets $reports/13_eco_route.drc.rpt] {
+foreach net [report_nets $reports/$eco_source.drc.rpt] {
   if {[$net getSigType] ni {POWER GROUND}} {
     lappend violating $net
   }

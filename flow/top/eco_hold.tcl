@@ -25,7 +25,12 @@ eco_snapshot
 
 # The shared nets near failing at SS on the routed and clock-balanced wires
 # are held (flow/top/eco_guard.tcl); a repair at FF alone cannot see them.
-set guarded [hold_setup_guard $out/13_eco_clock.setup_guard.txt]
+# The second round's stages take the guard that its setup stage wrote
+# (eco_guard_stage, flow/top/eco_last_setup.tcl).
+if {![info exists eco_guard_stage]} {
+  set eco_guard_stage 13_eco_clock
+}
+set guarded [hold_setup_guard $out/$eco_guard_stage.setup_guard.txt]
 repair_hold $eco_stage
 release_setup_guard $guarded
 eco_report $eco_stage $eco_mode.after $eco_corner

@@ -1,0 +1,7 @@
+# second round: hold repair of the routed top at the FF corner in the shift mode (flow/top/eco_hold.tcl)
+set eco_stage 13_eco_last_hold_shift
+set eco_source 13_eco_last_hold_ff
+set eco_corner FF
+set eco_mode shift
+set eco_guard_stage 13_eco_last_setup
+source flow/top/eco_hold.tcl
