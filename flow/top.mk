@@ -13,7 +13,7 @@ $(TOP_LEF): $(ABSTRACT_DIR)/$(PARTITION).lef flow/top/supply_pins.py
 	python3 flow/top/supply_pins.py $< $@ 2.7 VDD VSS
 
 .PHONY: top-synth top-floorplan top-power top-scan top-global-place top-repair top-place top-image \
-  top-cts top-timing top-global-route top-route-hold top-route top-eco top-final top-gds top-views top-ir
+  top-cts top-timing top-global-route top-route-hold top-route top-eco top-eco-last top-final top-gds top-views top-ir
 top-synth: $(T)/1_synth.odb
 top-floorplan: $(T)/2_floorplan.odb
 top-power: $(T)/3_power.odb
@@ -28,6 +28,7 @@ top-global-route: $(T)/12_global_route.odb
 top-route-hold: $(T)/12_route_hold.odb $(T)/reports/12_route_hold.ss.slacks.txt
 top-route: $(T)/13_detail_route.odb
 top-eco: $(T)/13_eco_finish.odb
+top-eco-last: $(T)/13_eco_last_finish.odb
 top-final: $(T)/14_final.odb
 top-gds: $(T)/6_final.gds
 
@@ -83,7 +84,7 @@ $(eval $(call top_stage,11_scan_hold,11_hold,scan_hold.tcl,flow/top/hold_tiers.t
 $(eval $(call top_stage,12_global_route,11_scan_hold,global_route.tcl))
 $(eval $(call top_stage,12_route_hold,12_global_route,route_hold.tcl))
 $(eval $(call top_stage,13_detail_route,12_route_hold,detail_route.tcl,flow/top/net_names.tcl flow/fill.tcl))
-$(eval $(call top_stage,14_final,13_eco_last_finish,final.tcl,flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl))
+$(eval $(call top_stage,14_final,13_eco_finish,final.tcl,flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl))
 
 # The route stage's hold repair sees FF alone, so its database is read again
 # at SS for setup.
@@ -101,8 +102,8 @@ $(T)/reports/12_route_hold.ss.slacks.txt: $(T)/12_route_hold.odb flow/top/route_
 # incremental route of every net that these stages touched or left without
 # wires, after a pin access check around the changed cells; then a second
 # route of whatever that route left in violation (eco_finish.tcl), which
-# passes the database on unchanged when nothing is left. A second round
-# follows (below), whose result the final stage takes.
+# passes the database on unchanged when nothing is left. The final stage
+# takes 13_eco_finish.
 ECO_TOP := flow/top/eco_common.tcl flow/top/net_names.tcl flow/fill.tcl
 $(eval $(call top_stage,13_eco_clock,13_detail_route,eco_clock.tcl,$(ECO_TOP) $(T)/13_detail_route.spef))
 ECO_GUARD := $(T)/13_eco_clock.setup_guard.txt
@@ -120,7 +121,8 @@ $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/report
 # wires, routed once more (eco_finish.tcl)
 $(eval $(call top_stage,13_eco_finish,13_eco_route,eco_finish.tcl,$(T)/reports/13_eco_route.drc.rpt $(ECO_TOP)))
 
-# A second round on the first round's routed result, on every net's
+# A second round on the first round's routed result (make top-eco-last),
+# outside the final stage's chain: no build has run it to its end. On every net's
 # extracted wires: slew, capacitance, setup and hold at SS, and the setup
 # guard of this round (eco_last_setup.tcl); hold at FF in the functional
 # and the shift mode under that guard; one route of everything that the

@@ -1,6 +1,6 @@
 source flow/top/common.tcl
 source flow/top/eco_common.tcl
-load_stage_corner 13_eco_last_finish SS
+load_stage_corner 13_eco_finish SS
 
 # Verilog keeps nets and instances in one name space, and the clock stages
 # name each tree buffer's and gate copy's output net after the cell
