@@ -169,6 +169,9 @@ make partition-route      # partition: synthesis, floorplan, grid, scan, placeme
 make partition-final      # ECO on the routed wires in two rounds, threshold-voltage swap on the final wires, final database and GDS
 make top-abstract ABSTRACT_SOURCE=13_final   # partition views from the routed database, one corner a session
 make top-timing           # the top to its tree and hold repair
+make top-route            # global route, route hold repair, detailed route
+make top-eco              # ECO round on the routed top: clock, hold, setup and slew, incremental route
+make top-final top-gds    # fill, final database, DEF, netlist and GDS from the ECO round's result
 make handoff              # hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff/
 make signoff              # both levels to GDS and views, sign-off and the own scripts
 make check-all            # own scripts on the signoff run folders of both levels
@@ -177,10 +180,16 @@ make test                 # the continuous-integration checks (.ci/run calls thi
 
 The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
 `flow/eco_check.tcl` for the partition; `flow/top/eco_clock.tcl`,
-`eco_guard.tcl`, `eco_hold_*.tcl`, `eco_route.tcl` and `eco_finish.tcl` for
-the top) are
-stages of their chains and run in every build. No script or patch of an
-earlier layout stands in the tree.
+`eco_guard.tcl`, `eco_hold_ff.tcl`, `eco_hold_tt.tcl`, `eco_hold_shift.tcl`,
+`eco_route.tcl` and `eco_finish.tcl` for the top) are stages of their chains
+and run in every build; the top's final stage takes `13_eco_finish`. A
+second top round (`flow/top/eco_last_setup.tcl`, `eco_last_hold_ff.tcl`,
+`eco_last_hold_shift.tcl`, `eco_last_route.tcl` and `eco_last_finish.tcl`,
+`make top-eco-last`) stands outside the final stage's chain and has not been
+run to its end. `flow/top/retired/block_pin_stacks.tcl` holds the blockages
+over single pin stacks that the top's ECO route used before the M7 blockage
+along the partition edges; it is outside the build and CI, and runs in the
+flow of d55efd5.
 
 `make test` runs the model's self-test, the vector freshness check, the
 withdrawn-shape check and its own bad-input test, the four-state simulation,
