@@ -19,36 +19,28 @@ The partition is **signed off** on its current RTL: `signoff run --record`
 on b0017fb gives SIGNOFF PASS (setup +12.5 ps at SS, hold +3.0 ps at FF,
 runs/2026-12-27-partition-eco-second.rst).
 
-The top is **not signed off**, and no top layout on its current RTL (ee55040)
-has been finished. That RTL numbers each carrier's symbols at the top, so
-both polarizations' halves of a symbol carry one number, and the join
-discards a head that has waited alone (design reviews R14 to R16,
-doc/design_review.rst). The bench runs `repeat_number`, `stray_first`,
-`reset_between` and `reset_skew_long` hold the join to the specification
-on the inputs that joined halves of two symbols or lost sections before
-6ff6e1d. The last finished top layout, routed to GDS with a whole sign-off
-run, is the fifth pass of 1b0ad24, and its top RTL predates 6ff6e1d, so it
-still has that fault.
-
-The top on the current RTL was built again from an empty build folder on
-d55efd5 and repeated the earlier build of b604840 up to its detailed route
-(runs/2026-12-29-top-rebuild-eco.rst): -0.4 ps at SS after the global
-route's repair, no overflow, and 22 violations after the detailed route,
-21 of them shorts where seven join stream inputs come down on M7 through
-the east partitions' obstruction onto their pins. The ECO chain of 9a01e22
-then balances the clock on extracted wires, repairs hold at FF, TT and in
-the shift mode under a setup guard at SS, repairs slew, setup and hold at
-SS, and routes every net that these stages changed or left without wires,
-with M7 blocked along the partitions' edges and a pin access check around
-the changed cells. Its detailed route ended with no violation and no net
-without wires, and the final stage and GDS were written. On the ECO route's
-own extraction setup reads -15.9 ps at SS (TNS -61.1 ps). Sign-off's routing
-and parasitics checks find this layout clean. Its slack check reads setup
--15.9 ps at SS, hold -5.4 ps at FF and output hold on `axi_rdata` -21.2 ps
-in the shift mode, and its electrical check finds 11 pins over the slew
-limit. No other sign-off check has run on it. Figures that rest on the
-typical-only SRAM model, on the
-partition's views or on wires estimated before extraction are estimates.
+The top is **not signed off**. Its current RTL (ee55040) numbers each
+carrier's symbols at the top, so both polarizations' halves of a symbol
+carry one number, and the join discards a head that has waited alone
+(design reviews R14 to R16, doc/design_review.rst); the bench runs
+`repeat_number`, `stray_first`, `reset_between` and `reset_skew_long` hold
+the join to the specification on those inputs. The flow in the tree runs the
+stages of the build of d55efd5 with the ECO chain of 9a01e22 on that RTL and
+on the signed-off partition's views, its final stage `14_final` taking
+`13_eco_finish`. That build's layout (runs/2026-12-29-top-rebuild-eco.rst)
+is routed with no
+violation and no net without wires, and has its final stage and GDS. Of
+sign-off's checks only routing, parasitics (both clean), slack and
+electrical have run on it: setup -15.9 ps at SS, hold -5.4 ps at FF, output
+hold on `axi_rdata` -21.2 ps at FF in the shift mode, and 11 pins over the
+slew limit. No whole sign-off run has been made on it, so drc, lvs, equiv,
+rtl, gatesim, clocks, power and ir have not been judged on this RTL's
+layout, and the section latency has not been simulated on its final
+netlist. The last top layout with a whole sign-off run is the fifth pass of
+1b0ad24, whose top RTL predates 6ff6e1d and so still joins halves of two
+symbols and loses sections on the inputs of those four runs. Figures that
+rest on the typical-only SRAM model, on the partition's views or on wires
+estimated before extraction are estimates.
 
 The bench has a run for each design review case that the RTL meets, among
 them `alias_reset`, which holds every beam at zero after power-up and
@@ -98,17 +90,15 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top sign-off (runs/2026-12-29-top-rebuild-eco.rst): the layout of the
-  build of d55efd5 with the ECO chain of 9a01e22 is routed without a
-  violation and has its final stage and GDS, sign-off has run only its
-  routing and parasitics checks (both clean) and its slack and electrical
-  checks on it: setup -15.9 ps at SS, hold -5.4 ps at FF, output hold on
-  `axi_rdata` -21.2 ps in the shift mode, 11 pins over the slew limit,
-  which a scripted ECO on the routed database has to mend. Clocks, drc,
-  lvs, equiv, gatesim, ir, flat timing and IR over both levels have not
-  been run on it. Until that run passes, the last top
-  layout with a whole sign-off run is the fifth pass of 1b0ad24, whose
-  top RTL predates 6ff6e1d.
+- Top sign-off: no whole sign-off run has been made on the top's layout of
+  its current RTL (build of d55efd5 with the ECO chain of 9a01e22,
+  runs/2026-12-29-top-rebuild-eco.rst). Its routing and parasitics checks
+  pass; its slack and electrical checks read setup -15.9 ps at SS, hold
+  -5.4 ps at FF, output hold on `axi_rdata` -21.2 ps in the shift mode and
+  11 pins over the slew limit; drc, lvs, equiv, rtl, gatesim (with the
+  section latency on the final netlist), clocks, power, ir, flat timing and
+  IR over both levels have not run on it. The last top layout with a whole
+  sign-off run is the fifth pass of 1b0ad24, whose top RTL predates 6ff6e1d.
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
