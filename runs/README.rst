@@ -1112,3 +1112,27 @@ figure, not that it is zero.
      - 177,877 with decap and filler cells
      - 39,463.0 um2 of the top's own cells with decap and filler
      - Both levels rebuilt, and the top's ECO route with M7 kept off the partition edges
+   * - rebuild from an empty build folder, partition sign-off again (project build)
+     - partition
+     - 684fde0 (sources of b0017fb)
+     - final stage and GDS; whole sign-off, SIGNOFF PASS
+     - +12.5 (SS, sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     -
+     - 0
+     - 44,352 at synthesis
+     - cells 6,804.4 um2, die 19,916.5 um2
+     - Both levels rebuilt on 40eaa8b, the partition signed off again, and the top towards its final stage
+   * - rebuild from an empty build folder (project build)
+     - top
+     - 40eaa8b (RTL of ee55040, stages of the build of d55efd5 with the ECO chain of 9a01e22)
+     - 12_route_hold; detailed route stopped by process id in its second round
+     - -0.4 (SS, 12_global_route)
+     - -0.4
+     - 
+     - 0
+     - 11,827 after the detailed route's first round
+     - 40,305 at 12_route_hold
+     - 5,811.4 um2 of the top's own cells at 12_route_hold
+     - Both levels rebuilt on 40eaa8b, the partition signed off again, and the top towards its final stage

@@ -17,7 +17,9 @@ M7 over the partitions.
 
 The partition is **signed off** on its current RTL: `signoff run --record`
 on b0017fb gives SIGNOFF PASS (setup +12.5 ps at SS, hold +3.0 ps at FF,
-runs/2026-12-27-partition-eco-second.rst).
+runs/2026-12-27-partition-eco-second.rst), and so does the same run on a
+rebuild from an empty build folder on 684fde0, with every recorded figure
+equal (runs/2027-01-01-rebuild-signoff.rst).
 
 The top is **not signed off**. Its current RTL (ee55040) numbers each
 carrier's symbols at the top, so both polarizations' halves of a symbol
@@ -142,6 +144,15 @@ The sign-off misses stand in signoff/pending with their figures.
   not checked, only the answer within eight cycles.
 - Every slack inside the partition and every power and drop figure rest on
   the typical-only SRAM model.
+- Time: on this machine a rebuild of both levels from an empty build folder
+  does not leave room for a whole top sign-off run in one working session
+  (partition to its views 3 h 22 min at four threads, the top to its
+  detailed route's start 1 h, and its detailed route still in its second
+  round after 1 h 18 min, runs/2027-01-01-rebuild-signoff.rst; the ECO
+  chain took about 1 h 10 min and the last whole top sign-off run about
+  1 h 45 min on earlier builds). So no layout of the current top RTL has
+  had a whole sign-off run. No committed partition views or
+  staged databases shorten it.
 - No complete hand-off set has been built and read back, and `make signoff`
   has not been run from a clean checkout.
 
