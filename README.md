@@ -30,8 +30,10 @@ the join to the specification on those inputs. The flow in the tree runs the
 stages of the build of d55efd5 with the ECO chain of 9a01e22 on that RTL and
 on the signed-off partition's views, its final stage `14_final` taking
 `13_eco_finish`. That build's layout (runs/2026-12-29-top-rebuild-eco.rst)
-is routed with no
-violation and no net without wires, and has its final stage and GDS. Of
+is routed with no violation and no net without wires, and has its final
+stage and GDS. A rebuild on 40eaa8b repeated its figures up to the route
+hold stage and the detailed route's first round, and was stopped before the
+detailed route ended (runs/2027-01-01-rebuild-signoff.rst). Of
 sign-off's checks only routing, parasitics (both clean), slack and
 electrical have run on it: setup -15.9 ps at SS, hold -5.4 ps at FF, output
 hold on `axi_rdata` -21.2 ps at FF in the shift mode, and 11 pins over the
