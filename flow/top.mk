@@ -122,7 +122,7 @@ $(eval $(call top_stage,13_eco_route,13_eco_hold_shift,eco_route.tcl,$(T)/report
 $(eval $(call top_stage,13_eco_finish,13_eco_route,eco_finish.tcl,$(T)/reports/13_eco_route.drc.rpt $(ECO_TOP)))
 
 # A second round on the first round's routed result (make top-eco-last),
-# outside the final stage's chain: no build has run it to its end. On every net's
+# outside the final stage's chain; no build has run it. On every net's
 # extracted wires: slew, capacitance, setup and hold at SS, and the setup
 # guard of this round (eco_last_setup.tcl); hold at FF in the functional
 # and the shift mode under that guard; one route of everything that the

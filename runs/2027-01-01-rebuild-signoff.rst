@@ -92,6 +92,16 @@ The top repeated the build of d55efd5 to the digit as far as it went:
      - 11,827 violations after the first round, as in the build of d55efd5;
        stopped in the second round, so no database was written
 
+The detailed route's log (``13_detail_route``, twelve threads), its last
+lines before it was stopped::
+
+      Completing 100% with 8408 violations.
+      elapsed time = 00:51:48, memory = 19698.70 (MB).
+  [INFO DRT-0199]   Number of violations = 11827.
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 30% with 8032 violations.
+      elapsed time = 00:17:01, memory = 21477.94 (MB).
+
 Not run
 -------
 

@@ -31,18 +31,18 @@ stages of the build of d55efd5 with the ECO chain of 9a01e22 on that RTL and
 on the signed-off partition's views, its final stage `14_final` taking
 `13_eco_finish`. That build's layout (runs/2026-12-29-top-rebuild-eco.rst)
 is routed with no violation and no net without wires, and has its final
-stage and GDS. A rebuild on 40eaa8b repeated its figures up to the route
-hold stage and the detailed route's first round, and was stopped before the
-detailed route ended (runs/2027-01-01-rebuild-signoff.rst). Of
-sign-off's checks only routing, parasitics (both clean), slack and
-electrical have run on it: setup -15.9 ps at SS, hold -5.4 ps at FF, output
+stage and GDS. Of sign-off's checks only routing, parasitics (both clean),
+slack and electrical have run on that layout: setup -15.9 ps at SS, hold -5.4 ps at FF, output
 hold on `axi_rdata` -21.2 ps at FF in the shift mode, and 11 pins over the
 slew limit. No whole sign-off run has been made on it, so drc, lvs, equiv,
 rtl, gatesim, clocks, power and ir have not been judged on this RTL's
 layout, and the section latency has not been simulated on its final
 netlist. The last top layout with a whole sign-off run is the fifth pass of
 1b0ad24, whose top RTL predates 6ff6e1d and so still joins halves of two
-symbols and loses sections on the inputs of those four runs. Figures that
+symbols and loses sections on the inputs of those four runs. A rebuild on
+40eaa8b repeated the d55efd5 build's figures up to the route hold stage and
+the detailed route's first round, and was stopped before its detailed route
+ended (runs/2027-01-01-rebuild-signoff.rst). Figures that
 rest on the typical-only SRAM model, on the partition's views or on wires
 estimated before extraction are estimates.
 
@@ -94,15 +94,9 @@ The sign-off misses stand in signoff/pending with their figures.
 - The partition's tree misses the plan's figures (267.3 ps insertion and
   70.1 ps skew at SS against 240 and 40 ps); sign-off's limits at the
   partition pass.
-- Top sign-off: no whole sign-off run has been made on the top's layout of
-  its current RTL (build of d55efd5 with the ECO chain of 9a01e22,
-  runs/2026-12-29-top-rebuild-eco.rst). Its routing and parasitics checks
-  pass; its slack and electrical checks read setup -15.9 ps at SS, hold
-  -5.4 ps at FF, output hold on `axi_rdata` -21.2 ps in the shift mode and
-  11 pins over the slew limit; drc, lvs, equiv, rtl, gatesim (with the
-  section latency on the final netlist), clocks, power, ir, flat timing and
-  IR over both levels have not run on it. The last top layout with a whole
-  sign-off run is the fifth pass of 1b0ad24, whose top RTL predates 6ff6e1d.
+- Top sign-off: no whole sign-off run on a layout of the current top RTL
+  (see above; the misses of its slack and electrical checks and the checks
+  not run stand in signoff/pending).
 - Clocks at the top: the control clock reaches 424.0 ps at the clock
   balance stage against 420 ps; the port register window and the flat skew
   have not been measured on these views.
@@ -152,9 +146,8 @@ The sign-off misses stand in signoff/pending with their figures.
   detailed route's start 1 h, and its detailed route still in its second
   round after 1 h 18 min, runs/2027-01-01-rebuild-signoff.rst; the ECO
   chain took about 1 h 10 min and the last whole top sign-off run about
-  1 h 45 min on earlier builds). So no layout of the current top RTL has
-  had a whole sign-off run. No committed partition views or
-  staged databases shorten it.
+  1 h 45 min on earlier builds). No committed partition views or staged
+  databases shorten it.
 - No complete hand-off set has been built and read back, and `make signoff`
   has not been run from a clean checkout.
 
@@ -188,8 +181,8 @@ The ECO stages of both levels (`flow/eco.tcl`, `flow/eco_second.tcl` and
 and run in every build; the top's final stage takes `13_eco_finish`. A
 second top round (`flow/top/eco_last_setup.tcl`, `eco_last_hold_ff.tcl`,
 `eco_last_hold_shift.tcl`, `eco_last_route.tcl` and `eco_last_finish.tcl`,
-`make top-eco-last`) stands outside the final stage's chain and has not been
-run to its end. `flow/top/retired/block_pin_stacks.tcl` holds the blockages
+`make top-eco-last`) stands outside the final stage's chain and has never
+run. `flow/top/retired/block_pin_stacks.tcl` holds the blockages
 over single pin stacks that the top's ECO route used before the M7 blockage
 along the partition edges; it is outside the build and CI, and runs in the
 flow of d55efd5.
